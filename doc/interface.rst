@@ -1,0 +1,225 @@
+====================================
+Rosebud-DAS: Ports, Registers and Rules
+====================================
+
+1 Top-Level Ports
+=================
+
+The ports of ``rosebud_das`` are grouped by prefix. The edge is the side of the
+block outline on which the pins are placed. Budgets count from the mean clock
+arrival at the port registers (specification, section 7.3).
+
+=======================  =====  =========  ==================================================
+Port                     Dir    Clock      Function
+=======================  =====  =========  ==================================================
+``clk_core``             in     -          Sample clock, 125 MHz
+``clk_cfg``              in     -          Configuration clock, 62.5 MHz, divided from clk_core
+``rst_core_n``           in     async      Core domain reset, active low
+``rst_cfg_n``            in     async      Configuration domain reset, active low
+``adc_i[15:0]``          in     clk_core   Sample, in-phase part, signed
+``adc_q[15:0]``          in     clk_core   Sample, quadrature part, signed
+``adc_pulse_start``      in     clk_core   Marker: this sample starts a probe pulse
+``m_axis_tdata[31:0]``   out    clk_core   Bin (specification, section 3.7)
+``m_axis_tvalid``        out    clk_core   AXI4-Stream valid
+``m_axis_tready``        in     clk_core   AXI4-Stream ready
+``m_axis_tlast``         out    clk_core   Last bin of a packet
+``m_axis_tuser``         out    clk_core   Bin 0 of a record
+``s_axil_awaddr[13:0]``  in     clk_cfg    Write address (byte address)
+``s_axil_awvalid``       in     clk_cfg
+``s_axil_awready``       out    clk_cfg
+``s_axil_wdata[31:0]``   in     clk_cfg
+``s_axil_wstrb[3:0]``    in     clk_cfg
+``s_axil_wvalid``        in     clk_cfg
+``s_axil_wready``        out    clk_cfg
+``s_axil_bresp[1:0]``    out    clk_cfg    00 OKAY or 10 SLVERR
+``s_axil_bvalid``        out    clk_cfg
+``s_axil_bready``        in     clk_cfg
+``s_axil_araddr[13:0]``  in     clk_cfg    Read address (byte address)
+``s_axil_arvalid``       in     clk_cfg
+``s_axil_arready``       out    clk_cfg
+``s_axil_rdata[31:0]``   out    clk_cfg
+``s_axil_rresp[1:0]``    out    clk_cfg    00 OKAY or 10 SLVERR
+``s_axil_rvalid``        out    clk_cfg
+``s_axil_rready``        in     clk_cfg
+``scan_en``              in     shift      Scan shift enable
+``scan_mode``            in     static     Test mode: clock gates open, resets released
+``scan_in[29:0]``        in     shift      Chain inputs
+``scan_out[29:0]``       out    shift      Chain outputs
+=======================  =====  =========  ==================================================
+
+Chains 6k to 6k+5 run through engine k. Chains 24 to 28 are the top's
+``clk_core`` chains and chain 29 is its ``clk_cfg`` chain.
+
+2 Engine Ports
+==============
+
+The ports of ``pc_engine`` are listed below. All are timed on ``clk_core``.
+
+=====================  =====  =============================================================
+Port                   Dir    Function
+=====================  =====  =============================================================
+``clk_core``           in     Clock
+``rst_core_n``         in     Core domain reset from the top's synchronizer, active low
+``enable``             in     Processing enabled; when 0 the engine drops its blocks
+``in_valid``           in     A sample of a block is on in_data
+``in_first``           in     With in_valid: the first sample of a block (transfer cycle 0)
+``in_data[31:0]``      in     Sample, or replica write data while disabled
+``out_valid``          out    A kept result, or replica read data while disabled
+``out_data[31:0]``     out    Result or replica word; zero while out_valid is 0
+``rep_addr[8:0]``      in     Replica RAM address, used while disabled
+``rep_we``             in     Replica write of in_data, used while disabled
+``rep_re``             in     Replica read, used while disabled
+``scan_en``            in     Scan shift enable
+``scan_mode``          in     Test mode
+``scan_in[5:0]``       in     Chain inputs
+``scan_out[5:0]``      out    Chain outputs
+=====================  =====  =============================================================
+
+Blocks start at least 1,536 cycles apart. The results of a block are 384
+consecutive cycles with ``out_valid`` set, starting at cycle ``1,663 + L`` after its
+``in_first``. A replica read returns its word with ``out_valid`` set exactly 3
+cycles after the cycle in which ``rep_re`` is set. ``rep_we`` and ``rep_re`` are
+never set together and are ignored while ``enable`` is 1.
+
+3 Registers
+===========
+
+Registers are 32 bits wide at word addresses, and address bits 1:0 are ignored.
+A write must have ``s_axil_wstrb`` equal to 4'hF, or it is answered with SLVERR and
+has no effect. The register map is listed below. Domain cfg registers are
+answered by the configuration domain alone. Domain core registers and replica
+windows need the core domain, and are answered with SLVERR while it is in reset.
+
+=================  ===============  ======  ======  ===========  ==============================
+Address            Name             Access  Domain  Reset        Content
+=================  ===============  ======  ======  ===========  ==============================
+0x0000             ``CTRL``         RW      cfg     0            Bit 0 ``ENABLE``
+0x0004             ``RECORD_BINS``  RW      cfg     4096         Bins a record, 1 to 4,096 (12:0)
+0x0008             ``GAUGE_LENGTH`` RW      cfg     1            G, 1 to 200 (7:0)
+0x000C             ``AMP_THRESHOLD``RW      cfg     0            Strong-bin threshold (31:0)
+0x0010             ``MAG_SHIFT``    RW      cfg     0            Magnitude field shift (4:0)
+0x0014             ``STATUS``       RW1C    core    0            Bit 0 ``TRUNCATED``, bit 1
+                                                                 ``MARKER_IGNORED``, sticky
+0x0018             ``MARKERS``      RO      core    0            Accepted markers, wraps
+0x001C             ``IGNORED``      RO      core    0            Ignored markers, wraps
+0x0020             ``DROPPED``      RO      core    0            Dropped bins, wraps
+0x0024             ``ID``           RO      cfg     0x524F5344   Block identifier
+0x1000 to 0x17FF   ``REPLICA_ALL``  WO      core    -            Replica word k at 0x1000 + 4k,
+                                                                 written to all four engines
+0x2000 + 0x800 e   ``REPLICA[e]``   RW      core    -            Replica word k of engine e at
+                                                                 0x2000 + 0x800 e + 4k
+=================  ===============  ======  ======  ===========  ==============================
+
+Unused bits read as 0 and are ignored on write. Status bits and counters are
+cleared by a core reset only, and counters wrap at 2^32.
+
+4 Rules
+=======
+
+4.1 Requests That Meet
+----------------------
+
+The outcome wherever requests can meet on one address or resource is given in
+the table below.
+
+===============================================  ================================================
+Case                                             Outcome
+===============================================  ================================================
+A read and a write are both waiting when the     The write is served first, so a read of the same
+slave is idle                                    address returns the new value
+A write of a data-path setting (``RECORD_BINS``,  SLVERR and no effect while ``ENABLE`` is 1
+``GAUGE_LENGTH``, ``AMP_THRESHOLD``,
+``MAG_SHIFT``)
+A value out of range (``RECORD_BINS`` 0 or over   SLVERR and no effect
+4,096, ``GAUGE_LENGTH`` 0 or over 200)
+Any replica access while ``ENABLE`` is 1          SLVERR and no effect
+A read of ``REPLICA_ALL``                         SLVERR
+A write to ``MARKERS``, ``IGNORED``, ``DROPPED``  SLVERR and no effect
+or ``ID``
+An unmapped address                               SLVERR; reads return 0
+An access to a core register or replica window    SLVERR and no effect
+while the core domain is in reset
+A ``STATUS`` write in the cycle that the core     Sticky bits set in that cycle stay set
+sets the same bit
+``ENABLE`` written to 0 in mid-record             The record ends as in section 4.3
+===============================================  ================================================
+
+SLVERR read data are 0. The slave holds one transaction at a time, and an access
+to the core domain completes before the next one starts.
+
+4.2 Markers
+-----------
+
+================================================  ===============================================
+Case                                              Outcome
+================================================  ================================================
+First marker after processing starts              Accepted
+Marker at or after ``2 * RECORD_BINS`` samples    Accepted; the next record follows the last
+from the last accepted one                        without a gap when exactly 2R
+Marker earlier than that                          Ignored, ``IGNORED`` counts it,
+                                                  ``MARKER_IGNORED`` is set
+No marker                                         No record and no output
+Marker on sample 0                                Accepted; history before processing started is
+                                                  zero
+================================================  ================================================
+
+4.3 Back-Pressure, Drops and Ends of Packets
+--------------------------------------------
+
+The output holds a FIFO of 8 bins behind the held-back register. A packet is one
+record, from bin 0 (``tuser``) to the bin with ``tlast``.
+
+=================================================  =============================================
+Case                                               Outcome
+=================================================  =============================================
+``m_axis_tready`` high                             Every bin is sent; bin R-1 carries ``tlast``
+The held-back bin must enter a full FIFO           That bin is kept with ``tlast`` set and is sent
+                                                   once there is room. The rest of the record is
+                                                   dropped and counted, ``TRUNCATED`` is set
+Bin 0 of a record arrives while a truncated        The whole record is dropped and counted
+record's last bin still waits
+``ENABLE`` falls in mid-record                     The held-back bin is sent with ``tlast``; bins
+                                                   already in the FIFO are sent as they are
+Core reset in mid-record                           The FIFO and held-back bin are cleared,
+                                                   ``tvalid`` falls with no ``tlast``; a sink finds
+                                                   the next record by ``tuser``
+Record of one bin                                  The bin has both ``tuser`` and ``tlast``
+=================================================  =============================================
+
+A bin offered with ``tvalid`` is never changed or withdrawn before
+``m_axis_tready`` takes it, except by a core reset.
+
+4.4 Resets
+----------
+
+Each reset's minimum length, its effect on every port and the fate of an access
+in flight are listed below.
+
+==============================  ====================================================
+Event                           Outcome
+==============================  ====================================================
+``rst_cfg_n`` low, at least 8   Registers of section 3 in domain cfg return to reset
+``clk_cfg`` cycles              values, so processing is disabled. The AXI4-Lite
+                                ports accept nothing and drive no valid while the
+                                domain is in reset. A core access that the core had
+                                already taken completes in the core, and its
+                                response is lost. The core keeps running.
+``rst_core_n`` low, at least    The core domain and the engines are cleared, the
+16 ``clk_core`` cycles          output FIFO is emptied and ``m_axis_tvalid`` falls.
+                                Replica RAM contents are kept. An access waiting for
+                                the core is answered with SLVERR. Configuration
+                                registers keep their values, so processing restarts
+                                with sample 0 if ``ENABLE`` is still set.
+Both together                   Both of the above.
+First cycle after a reset       The domain accepts a transfer from the first
+                                rising edge at which it is out of reset. A cfg access
+                                to the core in the first cycles after a core reset
+                                is answered with SLVERR until the cfg domain sees
+                                the core's reset released, two ``clk_cfg`` edges at
+                                most.
+==============================  ====================================================
+
+Processing may also be stopped by writing ``ENABLE`` to 0. The engines then drop
+their blocks, the framer and post-processing stop, and the next ``ENABLE`` starts
+again from sample 0 with zero history and a first record that sets the unwrap
+state.

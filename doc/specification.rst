@@ -1,0 +1,353 @@
+==================================================
+Rosebud-DAS Chirped-Pulse Demodulator: Specification
+==================================================
+
+1 Design
+========
+
+Rosebud-DAS is the chirped-pulse demodulator of a distributed acoustic sensing
+interrogator. It takes the coherent receiver's complex samples at one sample per
+clock, compresses the echo of each probe pulse by fast convolution with a stored
+replica, and turns the compressed stream into an unwrapped differential phase for
+each range bin. Results leave on an AXI4-Stream port and the block is configured
+over AXI4-Lite.
+
+The block is hardened as one top level, ``rosebud_das``, which holds four
+identical pulse-compression partitions of the module ``pc_engine``. The target is
+IHP SG13G2 at 125 MHz, slow corner 1.08 V and 125 C with 5% on-chip variation.
+The same RTL also synthesizes on sky130 as a reference netlist. Only the memory
+and clock-gate wrappers differ between the kits.
+
+The levels are listed in the table below. Cell counts exclude buffers and ties.
+
+=========  ===============  ==========================  ================  ======
+Level      Module           Instances                   Cells (estimate)  Macros
+=========  ===============  ==========================  ================  ======
+Top        ``rosebud_das``  1                           22,000            7
+Partition  ``pc_engine``    4 (``u_engine0`` to ``3``)  27,000 each       4 each
+=========  ===============  ==========================  ================  ======
+
+The engine is hardened once and placed four times, with no parameter override on
+any instance. ``FFT_WIDTH`` (written W below) is the FFT's I and Q word width. It
+is the sizing parameter, within 12 to 16 bits. No port changes width with it.
+
+2 Clocks, Resets and Modes
+==========================
+
+2.1 Clocks
+----------
+
+Both clocks enter as ports. ``clk_cfg`` is divided from ``clk_core`` outside the
+block, and its rising edges coincide with every second rising edge of
+``clk_core``. The two clocks are timed together and no synchronizer stands
+between them. A signal that crosses is held for at least one whole ``clk_cfg``
+cycle, or is part of a four-phase level handshake.
+
+The clocks of each mode are listed below.
+
+============  ===========  ============  ==============================================
+Clock         Mode func    Mode shift    Domain
+============  ===========  ============  ==============================================
+``clk_core``  8.0 ns       40.0 ns       ADC capture, framer, engines, post-processing
+``clk_cfg``   16.0 ns      40.0 ns       AXI4-Lite slave and configuration registers
+============  ===========  ============  ==============================================
+
+Uncertainty is 250 ps for setup and 50 ps for hold in both modes. The insertion
+delay from a clock port to any register or macro, through the hierarchy, is at
+most 5.1 ns. The SoC balances its ADC capture and packet registers to 5.1 ns, so
+the trees are built to deliver the clock to the port registers at 5.1 ns, within
+0.3 ns below it, and the ports are timed against an external clock latency of
+5.1 ns (section 7.3).
+
+2.2 Resets
+----------
+
+Each domain has its own active-low reset port, ``rst_core_n`` and ``rst_cfg_n``.
+Each domain derives two internal resets from its port:
+
+* The domain reset is asserted asynchronously and released through a two-stage
+  synchronizer. It clears the domain's ordinary logic and the engines.
+* The crossing reset is asserted and released through a two-stage synchronizer,
+  so it changes only on a clock edge. It is a synchronous reset for every
+  register that drives the other domain and every register that feeds one.
+
+A domain is in reset from the second rising edge of its clock after its reset
+port falls until the second rising edge after the port rises. The minimum reset
+length is 8 ``clk_cfg`` cycles for ``rst_cfg_n`` and 16 ``clk_core`` cycles for
+``rst_core_n`` (128 ns each). This covers both synchronizers, the other domain's
+two-stage view of the reset and the return of the access handshake to idle.
+
+Each domain sees the other's reset port through a two-stage synchronizer. A
+reset of one domain alone clears that domain only. The other domain keeps
+running and treats the first as unavailable (section 5.5).
+
+2.3 Modes
+---------
+
+In mode ``func`` the block runs at speed. In mode ``shift`` the tester drives both
+clocks at 25 MHz in phase, ``scan_en`` is 1, and ``scan_mode`` holds every clock
+gate open and every reset synchronizer output inactive. Scan is full, with mux-D
+scan flops. No chain is longer than 1,200 flops and no chain mixes the two clock
+domains, so no lockup latch is needed.
+
+3 Data Path
+===========
+
+3.1 Numbers
+-----------
+
+All arithmetic is two's complement. ``x >> k`` is an arithmetic shift right,
+which rounds toward minus infinity. ``sat_W(x)`` limits x to the range of a W-bit
+signed number. A complex word holds I in bits 15:0 and Q in bits 31:16, each a
+16-bit signed number.
+
+Samples are numbered from 0 from the start of processing. Sample 0 is the sample
+on ``adc_i`` and ``adc_q`` at the first ``clk_core`` rising edge at which the core
+domain sees ``ENABLE`` set. That is the first ``clk_core`` rising edge after the
+one at which ``s_axil_bvalid`` rises for the write that sets ``ENABLE``, or the
+third ``clk_core`` rising edge after ``rst_core_n`` rises while ``ENABLE`` is set.
+A marker belongs to the sample that is captured with it.
+
+3.2 Framer
+----------
+
+The framer writes sample n at address ``(n >> 1) mod 512`` of ring ``n mod 2``.
+Block k holds the 512 samples ``x[384k - 128 + m]`` for positions m = 0 to 511.
+Samples with a negative index are zero, so block 0 starts with 128 zeros and no
+unwritten ring data is ever read. Block k goes to engine ``k mod 4``.
+
+Each block is sent at one sample per cycle in bit-reversed order: in transfer
+cycle j the engine receives position ``bitrev9(j)``. The transfer of block k
+starts 340 cycles after sample 384k is captured. The latest position that the
+bit-reversed order needs arrives 465 cycles after the start of its block's
+positions, which leaves 3 cycles for the ring's write and read latency. Transfers
+last 512 cycles and start every 384, so two overlap for 128 cycles. During the
+overlap the older transfer reads only odd positions (ring 1) and the newer only
+even ones (ring 0), so each ring's read port serves one transfer. The oldest
+sample of block k is overwritten 45 cycles after its transfer ends.
+
+3.3 Engine
+----------
+
+The engine computes, for each block, the circular convolution of the block with
+the impulse response whose spectrum is held in its replica RAM. It uses one
+512-point FFT twice: forward on the block and inverse on the product.
+
+**FFT.** The FFT is a decimation-in-time radix-2^2 transform with bit-reversed
+input and natural-order output, defined here exactly because its rounding is
+part of the result. The data are an array ``a[0..511]`` of W-bit complex values,
+where ``a[j]`` is the input received in transfer cycle j. The input is the top W
+bits of each 16-bit part (``v >> (16 - W)``). Nine stages s = 1 to 9 follow, with
+span ``h = 2^(s-1)``.
+
+* Twiddle multiply, before stages 3, 5, 7 and 9. Before stage s in {3, 5, 7}
+  every element at position p is multiplied by ``T(e * 512 / (4h))`` with
+  ``c = (p mod 4h) div h``, ``i = p mod h`` and ``e = i * [0, 2, 1, 3][c]``.
+  Before stage 9 the element at position p is multiplied by
+  ``T(p mod 256)`` when ``p mod 512 >= 256``, and by ``T(0)`` otherwise.
+* Butterfly, in every stage, for every p with ``(p mod 2h) < h``, between
+  ``u = a[p]`` and ``v = a[p + h]``. In even stages 2, 4, 6 and 8, when
+  ``(p mod h) >= h/2``, v is first multiplied by -j, which is exact
+  (``(vi, -vr)``, formed inside the sums so that nothing overflows). Then
+  ``a[p] = (u + v) >> 1`` and ``a[p + h] = (u - v) >> 1`` for each part.
+  Stage 9 has span 256 and no -j step.
+
+The twiddle table is ``T(k) = (round(16384 cos(2 pi k / 512)),
+round(-16384 sin(2 pi k / 512)))`` for k = 0 to 511, with halves rounded away
+from zero. A twiddle multiply forms the exact complex product of a W-bit value
+and ``T(k)``, shifts each part right by 14 and applies ``sat_W``. Multiplying by
+``T(0)`` therefore returns its input. The output ``X[k] = a[k]`` is the DFT of the
+input scaled by 1/512.
+
+**Replica multiply.** The replica RAM holds the spectrum ``R[k]`` as complex words
+in Q1.15. Each forward output is multiplied by ``R[k]``, read in natural order,
+as ``P[k] = sat_W((X[k] * R[k]) >> 15)`` for each part of the exact complex
+product. ``P[k]`` is written to the product buffer at address k.
+
+**Inverse.** The inverse pass reads ``P`` in bit-reversed order and runs the same
+FFT with I and Q exchanged at its input and at its output, which gives
+``IDFT(P)`` (the 1/512 scaling of the forward FFT becomes the 1/N of the
+inverse). Positions 128 to 511 of the inverse output are the engine's results.
+Each result leaves as a complex word with each W-bit part sign-extended to 16
+bits.
+
+For a probe chirp ``c[0..128]`` the replica to load is ``R = FFT(h) * 2^15 / g``,
+where ``h[m] = conj(c[128 - m])`` for m = 0 to 128 and zero elsewhere, without
+conjugation of the spectrum, and g is a gain chosen by the user so that every
+part fits in Q1.15. The kept results are then the linear convolution
+``y[n] = sum over t of h[t] x[n - t]`` (times ``1/g`` and the FFT scaling), free
+of wrap-around. An echo that starts at sample n peaks at ``y[n + 128]``.
+
+**Cycle plan.** Counted from an engine's first input sample, with L the FFT's
+latency beyond 511 cycles and M the replica multiply's latency, the cycle plan
+is as follows.
+
+=====================  ==========================================================
+Cycles                 Activity
+=====================  ==========================================================
+0 to 511               Forward input from the framer
+511 + L onward         Forward output, replica multiply, product writes
+1,024 to 1,535         Inverse input, products read in bit-reversed order
+1,535 + L to 2,046 + L Inverse output in natural order, positions 128 to 511 kept
+1,536                  Next block's forward input
+=====================  ==========================================================
+
+The product buffer is single-port. Its reads for the inverse pass are issued R
+cycles early, where R is its read latency including the capture register.
+Products whose write would fall into the read window are kept in a register file
+of ``L + M + R`` words, at most 47, and read from there. The engine returns a
+block's last result at cycle ``2,046 + L``, which must not exceed 2,300.
+
+**Delays.** The FFT's delays of 1 to 64 words are flip-flops. The 128-word delay
+is the lower half of one 256x32 two-port macro and the 256-word delay fills the
+other. Every SRAM read lands in a register at the macro's pins with no logic
+between, and every multiply of 16 bits or more is split over at least two
+pipeline stages.
+
+3.4 Reassembly and Markers
+--------------------------
+
+The kept results of the four engines follow one another without a gap, so the
+top rebuilds the compressed stream ``y[n]``, where result position m of block k
+is ``y[384k + m - 128]``.
+
+A marker on sample n is accepted when processing is enabled and either no marker
+has been accepted since processing started or n is at least ``2 * RECORD_BINS``
+samples after the last accepted marker. Every other marker is ignored and
+counted. An accepted marker on sample n opens a record of ``RECORD_BINS`` bins
+formed from ``y[n + 128]`` to ``y[n + 127 + 2 * RECORD_BINS]``. The 128-sample
+offset places an echo that starts on the marked sample in bin 0.
+
+3.5 Gauge, Pair and CORDIC
+--------------------------
+
+The gauge stage forms ``z[n] = y[n] * conj(y[n - G])`` exactly (33-bit parts), with
+``G = GAUGE_LENGTH`` from 1 to 200, through a 256x32 two-port delay line.
+``y[n - G]`` is zero while ``n < G``.
+
+Bin b of a record that starts at compressed sample ``s = n + 128`` is
+``S[b] = z[s + 2b] + z[s + 2b + 1]`` (34-bit parts).
+
+The CORDIC works in vectoring mode on 36-bit parts and a 16-bit angle, in which
+65,536 is a full turn. With ``(x, y) = S[b]``:
+
+1. If ``x < 0``, then ``x = -x``, ``y = -y`` and the angle is 32,768. Otherwise the
+   angle is 0.
+2. For i = 0 to 13: if ``y >= 0``, then ``x = x + (y >> i)``, ``y = y - (x_old >> i)``
+   and the angle grows by ``A[i]``; otherwise ``x = x - (y >> i)``,
+   ``y = y + (x_old >> i)`` and the angle falls by ``A[i]``. ``x_old`` is x before
+   the step.
+3. The phase is ``((angle + 8) >> 4) mod 4096`` as a 12-bit signed number, and the
+   magnitude is ``x >> 3`` as a 32-bit unsigned number.
+
+The angle table is ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10,
+5, 3, 1`` (``round(atan(2^-i) * 65536 / (2 pi))``). All angle sums are modulo
+65,536.
+
+3.6 Unwrap
+----------
+
+Each bin keeps 32 bits of state: the previous wrapped phase (12 bits, 27:16),
+the unwrapped phase (16 bits, 15:0) and the fading count (4 bits, 31:28). Two
+bins share a 64-bit word, bin 2w in bits 31:0 and bin 2w+1 in bits 63:32. Bank
+``w div 512`` holds word w at address ``w mod 512``.
+
+A bin is strong when its magnitude is at least ``AMP_THRESHOLD``. For each bin of
+a record, with phase p:
+
+===============================  ==================================================
+Case                             New state
+===============================  ==================================================
+First record since processing    previous = p, unwrapped = p sign-extended,
+started                          fading = 0 if strong, else 1
+Strong                           d = (p - previous) mod 4096 as a signed 12-bit
+                                 number, unwrapped = unwrapped + d (mod 65,536),
+                                 previous = p, fading = 0
+Weak                             previous and unwrapped kept, fading =
+                                 min(fading + 1, 15)
+===============================  ==================================================
+
+A word is read once and written once per record, with both of its bins updated
+before the write. Reads and writes take absolute slots on a free-running cycle
+phase of ``clk_core``, not slots counted from the record's start, so the last
+write of one record and the first read of the next never meet on a bank. A
+one-word write buffer with forwarding covers a read of a word whose write is
+still pending. A record with an odd bin count writes its last word with the
+unused half unchanged. Unwrap state is updated for every bin of every record,
+whether or not the output drops the bin.
+
+3.7 Output
+----------
+
+Each bin leaves as one AXI4-Stream transfer. The bin's fields are listed below.
+
+=============  ========  ==========================================================
+Field          Bits      Content
+=============  ========  ==========================================================
+Unwrapped      15:0      New unwrapped phase, 65,536 per 16 turns (4,096 a turn)
+Magnitude      27:16     ``min(magnitude >> MAG_SHIFT, 4095)``
+Fading         31:28     New fading count
+``tuser``                1 on bin 0 of a record
+``tlast``                1 on the last bin of a packet
+=============  ========  ==========================================================
+
+A held-back register keeps the newest bin of a record until the next bin of the
+record arrives or the record ends. The record's last bin is passed on with
+``tlast``. The rules for drops and ends of packets are in the interface document,
+section 4.
+
+4 Latency and Throughput
+========================
+
+The figures below follow from the plan and are measured by the benches. Exact
+values of L, M and the post-processing latency are given in section 8 after the
+RTL is built.
+
+==================================  ===============================  ==========
+Figure                              Plan                             Limit
+==================================  ===============================  ==========
+Engine block latency                ``2,046 + L`` cycles             2,300
+Sample to ``y[n]``                  ``340 + 1,535 + 128 + L`` =      -
+                                    ``2,003 + L`` cycles
+Sample to output bin                ``2,003 + L`` + post-processing  3,000
+Output rate                         one bin every two cycles         500 a
+                                                                     kcycle
+==================================  ===============================  ==========
+
+5 Memories
+==========
+
+Every memory is a kit macro behind a wrapper, with its BIST port tied off and its
+delay inputs tied to 1. The wrappers have the same cycle behaviour on both kits:
+inputs are sampled on a rising edge and the read data stand in the wrapper's
+capture register after the next rising edge (read latency 2).
+
+=======  ==================  ===================================  ===========================
+Level    Instance            IHP macro                            Function
+=======  ==================  ===================================  ===========================
+Top      ring 0, ring 1      ``RM_IHPSG13_2P_512x32_c2_bm_bist``  Even and odd samples
+Top      gauge delay         ``RM_IHPSG13_2P_256x32_c2_bm_bist``  ``y[n - G]``
+Top      unwrap bank 0 to 3  ``RM_IHPSG13_1P_512x64_c2_bm_bist``  Unwrap state
+Engine   delay 256, 128      ``RM_IHPSG13_2P_256x32_c2_bm_bist``  The FFT's longest delays
+Engine   replica             ``RM_IHPSG13_1P_512x32_c2_bm_bist``  Replica spectrum
+Engine   product             ``RM_IHPSG13_1P_512x32_c2_bm_bist``  Products between passes
+=======  ==================  ===================================  ===========================
+
+6 Floorplan
+===========
+
+To be derived from the first synthesis (section 8).
+
+7 Timing Plan
+=============
+
+7.3 Port Budgets
+----------------
+
+Port budgets count from the mean clock arrival at the port registers, and the
+trees deliver that arrival at 5.1 ns within 0.3 ns below it.
+
+8 Measured Figures
+==================
+
+To be filled from the first synthesis and placement.
