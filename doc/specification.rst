@@ -148,16 +148,24 @@ span ``h = 2^(s-1)``.
 * Butterfly, in every stage, for every p with ``(p mod 2h) < h``, between
   ``u = a[p]`` and ``v = a[p + h]``. In even stages 2, 4, 6 and 8, when
   ``(p mod h) >= h/2``, v is first multiplied by -j, which is exact
-  (``(vi, -vr)``, formed inside the sums so that nothing overflows). Then
-  ``a[p] = (u + v) >> 1`` and ``a[p + h] = (u - v) >> 1`` for each part.
-  Stage 9 has span 256 and no -j step.
+  (``(vi, -vr)``, formed inside the sums so that nothing overflows). Odd
+  stages halve, so ``a[p] = (u + v) >> 1`` and ``a[p + h] = (u - v) >> 1`` for
+  each part. Even stages keep the gain, so ``a[p] = sat_W(u + v)`` and
+  ``a[p + h] = sat_W(u - v)``. Stage 9 has span 256 and no -j step.
 
 The twiddle table is ``T(k) = (round(16384 cos(2 pi k / 512)),
 round(-16384 sin(2 pi k / 512)))`` for k = 0 to 511, with halves rounded away
 from zero. A twiddle multiply forms the exact complex product of a W-bit value
 and ``T(k)``, shifts each part right by 14 and applies ``sat_W``. Multiplying by
 ``T(0)`` therefore returns its input. The output ``X[k] = a[k]`` is the DFT of the
-input scaled by 1/512.
+input scaled by 1/32.
+
+Halving only in the odd stages keeps the level of a noise-like block about
+constant through the transform, since each stage pair doubles its power and
+halves its amplitude once. Halving in every stage would lose a factor of 22.6
+(the square root of 512) in each pass and leave the compressed backscatter of
+a half-scale input at a few LSB. A coherent input that grows faster than this
+saturates, which the replica gain below controls.
 
 **Replica multiply.** The replica RAM holds the spectrum ``R[k]`` as complex words
 in Q1.15. Each forward output is multiplied by ``R[k]``, read in natural order,
@@ -166,8 +174,9 @@ product. ``P[k]`` is written to the product buffer at address k.
 
 **Inverse.** The inverse pass reads ``P`` in bit-reversed order and runs the same
 FFT with I and Q exchanged at its input and at its output, which gives
-``IDFT(P)`` (the 1/512 scaling of the forward FFT becomes the 1/N of the
-inverse). Positions 128 to 511 of the inverse output are the engine's results.
+``16 * IDFT(P)``. The products enter the inverse pass as they are, without the
+input shift of the forward pass. Positions 128 to 511 of the inverse output are
+the engine's results.
 Each result leaves as a complex word with each W-bit part sign-extended to 16
 bits.
 
@@ -175,8 +184,10 @@ For a probe chirp ``c[0..128]`` the replica to load is ``R = FFT(h) * 2^15 / g``
 where ``h[m] = conj(c[128 - m])`` for m = 0 to 128 and zero elsewhere, without
 conjugation of the spectrum, and g is a gain chosen by the user so that every
 part fits in Q1.15. The kept results are then the linear convolution
-``y[n] = sum over t of h[t] x[n - t]`` (times ``1/g`` and the FFT scaling), free
-of wrap-around. An echo that starts at sample n peaks at ``y[n + 128]``.
+``y[n] = sum over t of h[t] x[n - t]``, scaled and free
+of wrap-around. With the scaling above, ``y = (x * h) / (2g)`` where x is the
+input after its shift to W bits. An echo that starts at sample n peaks at
+``y[n + 128]``. A larger g gives headroom for strong reflections.
 
 **Cycle plan.** Counted from an engine's first input sample, with L the FFT's
 latency beyond 511 cycles and M the replica multiply's latency, the cycle plan
