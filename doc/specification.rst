@@ -164,8 +164,10 @@ Halving only in the odd stages keeps the level of a noise-like block about
 constant through the transform, since each stage pair doubles its power and
 halves its amplitude once. Halving in every stage would lose a factor of 22.6
 (the square root of 512) in each pass and leave the compressed backscatter of
-a half-scale input at a few LSB. A coherent input that grows faster than this
-saturates, which the replica gain below controls.
+a half-scale input at a few LSB. Fibre backscatter is noise-like. A coherent
+tone grows faster and saturates the forward pass above 1/16 of full scale.
+Each floor adds a fixed mean offset, up to about 14 LSB in the first forward
+bins, which the model reproduces exactly.
 
 **Replica multiply.** The replica RAM holds the spectrum ``R[k]`` as complex words
 in Q1.15. Each forward output is multiplied by ``R[k]``, read in natural order,
@@ -185,8 +187,8 @@ where ``h[m] = conj(c[128 - m])`` for m = 0 to 128 and zero elsewhere, without
 conjugation of the spectrum, and g is a gain chosen by the user so that every
 part fits in Q1.15. The kept results are then the linear convolution
 ``y[n] = sum over t of h[t] x[n - t]``, scaled and free
-of wrap-around. With the scaling above, ``y = (x * h) / (2g)`` where x is the
-input after its shift to W bits. An echo that starts at sample n peaks at
+of wrap-around. With the scaling above, y is the convolution of x and h divided
+by 2g, where x is the input after its shift to W bits. An echo that starts at sample n peaks at
 ``y[n + 128]``. A larger g gives headroom for strong reflections.
 
 **Cycle plan.** Counted from an engine's first input sample, with L the FFT's
@@ -227,7 +229,8 @@ has been accepted since processing started or n is at least ``2 * RECORD_BINS``
 samples after the last accepted marker. Every other marker is ignored and
 counted. An accepted marker on sample n opens a record of ``RECORD_BINS`` bins
 formed from ``y[n + 128]`` to ``y[n + 127 + 2 * RECORD_BINS]``. The 128-sample
-offset places an echo that starts on the marked sample in bin 0.
+offset places the compressed peak of an echo that starts on the marked sample
+at ``y[n + 128]``, the first sample of bin 0.
 
 3.5 Gauge, Pair and CORDIC
 --------------------------
