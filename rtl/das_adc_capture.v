@@ -1,0 +1,21 @@
+// ---------------------------------------------------------------------------
+// das_adc_capture.v
+// ADC sample and marker port registers
+// ---------------------------------------------------------------------------
+
+module das_adc_capture (
+    input             clk_core,
+    input      [15:0] adc_i,
+    input      [15:0] adc_q,
+    input             adc_pulse_start,
+    output reg [31:0] sample_data,
+    output reg        sample_marker
+);
+
+    // Port registers
+    always @(posedge clk_core) begin
+        sample_data   <= {adc_q, adc_i};
+        sample_marker <= adc_pulse_start;
+    end
+
+endmodule
