@@ -1,0 +1,86 @@
+# ---------------------------------------------------------------------------
+# pc_engine.sdc
+# Engine constraints, modes func and shift
+# ---------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# Mode
+# The flow reads this file with no mode set: func timing with scan_en left
+# free, so that the chains' shift paths are repaired for hold as well.
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+} else {
+    set mode flow
+}
+
+# ---------------------------------------------------------------------------
+# Clock clk_core
+# ---------------------------------------------------------------------------
+
+set period [expr {$mode eq "shift" ? 40.0 : 8.0}]
+create_clock -name clk_core -period $period [get_ports clk_core]
+set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+set_clock_uncertainty -hold  0.05 [get_clocks clk_core]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ---------------------------------------------------------------------------
+# Test pins
+# ---------------------------------------------------------------------------
+
+# scan_en selects the chains and scan_mode opens the clock gates; both are
+# static in each mode of the tester.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports scan_mode]
+} else {
+    set_case_analysis 0 [get_ports scan_mode]
+}
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# ---------------------------------------------------------------------------
+# Drive and load
+# ---------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.02 [all_outputs]
+set_max_transition 1.0 [current_design]
+
+# ---------------------------------------------------------------------------
+# Ports on clk_core
+# ---------------------------------------------------------------------------
+
+# Budgets. Every engine port is registered on both sides. The top's framer
+# and reassembly registers lie in the band's channel, at most about 1.6 mm
+# of route below the pins of a north engine (785 um of south engine, a
+# 30 um channel and the band). Clock to output and that route, buffered on
+# TopMetal1, take about 1.5 ns at the slow corner. The top gets 3.5 ns on
+# either side, and the engine keeps 8.0 - 0.25 - 3.5 = 4.25 ns between its
+# pins and its registers. The minimum is 0, the top's registers at the same
+# mean clock arrival. Shift mode budgets a quarter of its period for the
+# chains' pins.
+set data_inputs  [get_ports {rst_core_n enable in_valid in_first in_data[*] rep_addr[*] rep_we rep_re}]
+set data_outputs [get_ports {out_valid out_data[*]}]
+set test_inputs  [get_ports {scan_en scan_mode scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+set budget      3.5
+set test_budget [expr {$mode eq "shift" ? 10.0 : $budget}]
+
+set outside [at_mean_arrival clk_core]
+set_input_delay  {*}$outside -max $budget      $data_inputs
+set_input_delay  {*}$outside -min 0.0          $data_inputs
+set_output_delay {*}$outside -max $budget      $data_outputs
+set_output_delay {*}$outside -min 0.0          $data_outputs
+set_input_delay  {*}$outside -max $test_budget $test_inputs
+set_input_delay  {*}$outside -min 0.0          $test_inputs
+set_output_delay {*}$outside -max $test_budget $test_outputs
+set_output_delay {*}$outside -min 0.0          $test_outputs

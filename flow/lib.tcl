@@ -1,0 +1,111 @@
+# ---------------------------------------------------------------------------
+# lib.tcl
+# Procedures shared by the levels' flows
+# ---------------------------------------------------------------------------
+
+# ---------------------------------------------------------------------------
+# Databases
+# ---------------------------------------------------------------------------
+
+proc stage_path {stage suffix} {
+    global build stages
+    set number [expr {[lsearch -exact $stages $stage] + 2}]
+    return $build/${number}_$stage.$suffix
+}
+
+# The database of a stage, with the constraints read afresh. After the tree
+# they count the port budgets from its mean arrival.
+proc load_stage {stage {clock_tree_built 0}} {
+    global sdc signal_min signal_max
+    read_db [stage_path $stage odb]
+    set_routing_layers -signal $signal_min-$signal_max
+    set ::clock_tree_built $clock_tree_built
+    read_sdc $sdc
+    if {$clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+}
+
+# The database, and a DEF for tools that can't read it.
+proc save_stage {stage} {
+    write_db [stage_path $stage odb]
+    write_def [stage_path $stage def]
+}
+
+# A tool's own commands for a stage, kept apart from the flow.
+proc run_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+# The register that a memory's read data land in, moved to the output pin
+# that feeds it, in the first two rows beyond the halo. A read takes most of
+# the period at the slow corner, so that wire must stay short. Returns the
+# registers, which detailed placement legalizes afterwards.
+proc place_capture_registers {macros halo} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set row   [[lindex [$block getRows] 0] getSite]
+    set step  [$row getHeight]
+    set moved {}
+    foreach macro $macros {
+        set box  [$macro getBBox]
+        set down [expr {[$macro getOrient] in {R0 MY}}]
+        set captures {}
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            set loads {}
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend loads $load
+                }
+            }
+            if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+                continue
+            }
+            lassign [lrange [$iterm getAvgXY] end-1 end] x y
+            lappend captures [list $x [[lindex $loads 0] getInst]]
+        }
+        set index 0
+        foreach item [lsort -integer -index 0 $captures] {
+            lassign $item x flop
+            set width [[$flop getMaster] getWidth]
+            set lane  [expr {$index % 2}]
+            if {$down} {
+                set y [expr {[$box yMin] - round($halo * $dbu) - ($lane + 1) * $step}]
+            } else {
+                set y [expr {[$box yMax] + round($halo * $dbu) + $lane * $step}]
+            }
+            $flop setLocation [expr {$x - $width / 2}] $y
+            lappend moved $flop
+            incr index
+        }
+    }
+    return $moved
+}
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+# Timing and design rules of a stage, or of a step within it
+proc report_stage {stage {step ""}} {
+    set file [stage_path $stage [expr {$step eq "" ? "rpt" : "$step.rpt"}]]
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $file
+    report_checks -path_delay min -group_path_count 5 -digits 3 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_tns -digits 3 >> $file
+    report_wns -digits 3 >> $file
+    report_worst_slack -min -digits 3 >> $file
+    report_design_area >> $file
+    puts [format "%s: setup wns %.3f tns %.3f, hold wns %.3f" [string trim "$stage $step"] \
+        [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}

@@ -1,0 +1,45 @@
+# ---------------------------------------------------------------------------
+# cts.tcl
+# Engine clock tree and timing repair
+# ---------------------------------------------------------------------------
+
+source flow/pc_engine/setup.tcl
+load_stage place
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Clusters of eight leaves at most, the kit's fanout limit on every net.
+set cts_options {
+    -root_buf sg13g2_buf_16
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    -sink_clustering_enable
+    -sink_clustering_size 8
+    -sink_clustering_max_diameter 60
+}
+run_hook pc_engine_cts
+clock_tree_synthesis {*}$cts_options
+
+# The port budgets now count from the tree's mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage cts tree
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Hold carries 0.1 ns of margin, which the memories' inputs need at the fast
+# corner.
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage cts
+save_stage cts

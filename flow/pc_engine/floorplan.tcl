@@ -1,0 +1,174 @@
+# ---------------------------------------------------------------------------
+# floorplan.tcl
+# Engine outline, macros, pins and scan flops
+# ---------------------------------------------------------------------------
+
+source flow/pc_engine/setup.tcl
+source scripts/scan_swap.tcl
+
+read_verilog $netlist
+link_design $design
+read_sdc $sdc
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# Scan flops and their plain masters
+set scan_pairs {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# Cell area of the scan netlist
+set db         [ord::get_db]
+set cell_area  0.0
+set macro_list {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macro_list $inst
+        continue
+    }
+    if {[dict exists $scan_pairs [$master getName]]} {
+        set master [$db findMaster [dict get $scan_pairs [$master getName]]]
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# The die height is the top's, from its two rows of engines. The width gives
+# the cells of the scan netlist 64% of the core less the macros and their
+# halos.
+set utilization 0.64
+set margin      4.0
+set die_height  785.0
+set site_width  0.48
+set row_height  3.78
+set core_x      [expr {ceil($margin / $site_width) * $site_width}]
+set core_y      [expr {ceil($margin / $row_height) * $row_height}]
+set rows        [expr {round(($die_height - 2 * $core_y) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+
+set macro_area 0.0
+foreach inst $macro_list {
+    set master [$inst getMaster]
+    set width  [expr {[$master getWidth] / double($dbu) + 2 * $halo}]
+    set height [expr {[$master getHeight] / double($dbu) + 2 * $halo}]
+    set macro_area [expr {$macro_area + $width * $height}]
+}
+set core_width [expr {($cell_area / $utilization + $macro_area) / $core_height}]
+
+# Die on the site grid, core inside it by the margin
+set sites      [expr {int(ceil($core_width / $site_width))}]
+set core_right [expr {$core_x + $sites * $site_width}]
+set core_top   [expr {$core_y + $core_height}]
+set die_width  [expr {$core_right + $core_x}]
+set die_height [expr {$core_top + $core_y}]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y $core_right $core_top]
+
+puts [format "outline: %.2f x %.2f um, cells %.0f um2, macros with halos %.0f um2" \
+    $die_width $die_height $cell_area $macro_area]
+
+# Tracks on the cells' grid, Metal1 to Metal5. The platform's own tracks miss
+# it, which slows the router.
+foreach {layer x_pitch y_pitch} {
+    Metal1 0.48 0.42
+    Metal2 0.48 0.42
+    Metal3 0.48 0.42
+    Metal4 0.48 0.42
+    Metal5 0.48 0.42
+} {
+    make_tracks $layer -x_offset 0 -x_pitch $x_pitch -y_offset 0 -y_pitch $y_pitch
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+set_routing_layers -signal $signal_min-$signal_max
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+# The macros that the RTL names, found by master and instance path
+proc find_macro {master pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: [llength $found] instances of $master match $pattern"
+    }
+    return [lindex $found 0]
+}
+
+set delay_256 [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist u_fft.u_stage9.*]
+set delay_128 [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist u_fft.u_stage8.*]
+set replica   [find_macro RM_IHPSG13_1P_512x32_c2_bm_bist u_replica.*]
+set product   [find_macro RM_IHPSG13_1P_512x32_c2_bm_bist u_product.*]
+
+# Two rows facing each other across a channel along the north edge. The
+# north row stands R0 with its pins down, the south row MX with its pins up.
+# The delay lines sit west of the replica and product RAMs, next to the
+# strip that joins the channel to the rest of the core. A passage between
+# the two columns and a narrower one along the east edge give the channel
+# more ways south, so that its east end is no dead end. The south row's tops
+# line up, so that the channel has one floor under both columns and is
+# taller under the shorter delay macro.
+set channel      150.0
+set passage      80.0
+set east_passage 50.0
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+proc place_at {inst x y orient} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+lassign [macro_size $replica]   replica_width replica_height
+lassign [macro_size $delay_256] delay_width   delay_height
+set replica_x [expr {floor(($core_right - $east_passage - $replica_width) / $site_width) * $site_width}]
+set delay_x   [expr {floor(($replica_x - $passage - $delay_width) / $site_width) * $site_width}]
+set north_delay   [expr {$core_top - $delay_height}]
+set north_replica [expr {$core_top - $replica_height}]
+set floor         [expr {min($north_delay, $north_replica) - $channel}]
+
+place_at $delay_256 $delay_x   $north_delay   R0
+place_at $replica   $replica_x $north_replica R0
+place_at $delay_128 $delay_x   [expr {$floor - $delay_height}]   MX
+place_at $product   $replica_x [expr {$floor - $replica_height}] MX
+
+# No rows under the macros and their halos
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+puts [format "strip beside the macros: %.1f um" [expr {$delay_x - $core_x}]]
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# All ports on the south edge, where the top's band lies
+set_io_pin_constraint -region bottom:* -pin_names [get_ports *]
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+
+# ---------------------------------------------------------------------------
+# Scan flops
+# ---------------------------------------------------------------------------
+
+# Swapped before the grid is built, since swapping crashes after it
+puts "scan flops: [scan_swap $scan_pairs scan_en]"
+
+save_stage floorplan
