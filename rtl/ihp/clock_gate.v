@@ -1,0 +1,20 @@
+// ---------------------------------------------------------------------------
+// clock_gate.v
+// Latch-based clock gate, IHP SG13G2 cell
+// ---------------------------------------------------------------------------
+
+module clock_gate (
+    input  clk,
+    input  enable,
+    input  test_enable,
+    output gclk
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (test_enable),
+        .GCLK (gclk)
+    );
+
+endmodule

@@ -1,0 +1,257 @@
+// ---------------------------------------------------------------------------
+// pc_engine.v
+// Pulse-compression engine, fast convolution with a replica
+// ---------------------------------------------------------------------------
+
+module pc_engine #(
+    parameter FFT_WIDTH = 12
+) (
+    input         clk_core,
+    input         rst_core_n,
+    input         enable,
+    input         in_valid,
+    input         in_first,
+    input  [31:0] in_data,
+    output        out_valid,
+    output [31:0] out_data,
+    input  [8:0]  rep_addr,
+    input         rep_we,
+    input         rep_re,
+    input         scan_en,
+    input         scan_mode,
+    input  [5:0]  scan_in,
+    output [5:0]  scan_out
+);
+
+    localparam W = FFT_WIDTH;
+
+    // ------------------------------------------------------------------
+    // Pass timing
+    // ------------------------------------------------------------------
+
+    // Cycles from the FFT input register to the FFT output register for
+    // position 0, and the multiply and product read latencies.
+    localparam FFT_LATENCY      = 524;
+    localparam MULTIPLY_LATENCY = 2;
+    localparam READ_LATENCY     = 2;
+
+    // Product k is written in cycle WRITE_START + k after in_first, and the
+    // inverse reads hold the port from cycle 1024 - READ_LATENCY.
+    localparam WRITE_START = 1 + FFT_LATENCY + MULTIPLY_LATENCY;
+    localparam FILE_START  = 1024 - READ_LATENCY - WRITE_START;
+
+    localparam [8:0] FILE_FIRST = FILE_START[8:0];
+
+    // ------------------------------------------------------------------
+    // Control
+    // ------------------------------------------------------------------
+
+    wire       fft_first;
+    wire       fft_live;
+    wire       fft_inverse;
+    wire       inverse_select;
+    wire       product_read;
+    wire [8:0] product_read_address;
+    wire [8:0] select_position;
+
+    engine_control #(
+        .READ_LATENCY (READ_LATENCY)
+    ) u_control (
+        .clk                  (clk_core),
+        .rst_n                (rst_core_n),
+        .enable               (enable),
+        .in_valid             (in_valid),
+        .in_first             (in_first),
+        .fft_first            (fft_first),
+        .fft_live             (fft_live),
+        .fft_inverse          (fft_inverse),
+        .inverse_select       (inverse_select),
+        .product_read         (product_read),
+        .product_read_address (product_read_address),
+        .select_position      (select_position)
+    );
+
+    // ------------------------------------------------------------------
+    // FFT input
+    // ------------------------------------------------------------------
+
+    wire [2*W-1:0] sample;
+    wire [2*W-1:0] stored_product;
+    wire [2*W-1:0] fft_in;
+
+    assign sample = {in_data[31:32-W], in_data[15:16-W]};
+    assign fft_in = inverse_select ? stored_product : sample;
+
+    // Forward sample and inverse product never share the FFT input
+    fft_input_single : assert property (
+        @(posedge clk_core) disable iff (!rst_core_n) !(in_valid && inverse_select)
+    );
+
+    // ------------------------------------------------------------------
+    // FFT
+    // ------------------------------------------------------------------
+
+    wire [2*W-1:0] spectrum;
+    wire [8:0]     out_position;
+    wire           out_live;
+    wire           out_inverse;
+    wire [8:0]     ahead_position;
+    wire           ahead_live;
+    wire           ahead_inverse;
+
+    fft_pipeline #(
+        .WIDTH (W)
+    ) u_fft (
+        .clk            (clk_core),
+        .rst_n          (rst_core_n),
+        .enable         (enable),
+        .in_data        (fft_in),
+        .in_first       (fft_first),
+        .in_live        (fft_live),
+        .in_inverse     (fft_inverse),
+        .out_data       (spectrum),
+        .out_position   (out_position),
+        .out_live       (out_live),
+        .out_inverse    (out_inverse),
+        .ahead_position (ahead_position),
+        .ahead_live     (ahead_live),
+        .ahead_inverse  (ahead_inverse)
+    );
+
+    // ------------------------------------------------------------------
+    // Replica multiply
+    // ------------------------------------------------------------------
+
+    wire [31:0]    replica_word;
+    wire [2*W-1:0] product;
+    wire           spectrum_valid;
+
+    assign spectrum_valid = out_live & ~out_inverse;
+
+    replica_multiply #(
+        .WIDTH (W)
+    ) u_replica (
+        .clk            (clk_core),
+        .rst_n          (rst_core_n),
+        .test_enable    (scan_mode),
+        .enable         (enable),
+        .rep_addr       (rep_addr),
+        .rep_we         (rep_we),
+        .rep_re         (rep_re),
+        .rep_wdata      (in_data),
+        .rep_rdata      (replica_word),
+        .read           (ahead_live & ~ahead_inverse),
+        .read_position  (ahead_position),
+        .spectrum_valid (spectrum_valid),
+        .spectrum       (spectrum),
+        .product        (product)
+    );
+
+    // ------------------------------------------------------------------
+    // Product buffer
+    // ------------------------------------------------------------------
+
+    reg  [8:0] product_position;
+    reg  [1:0] product_valid;
+    reg  [8:0] spectrum_position;
+    wire       product_write;
+
+    // Position of the product register
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            spectrum_position <= 9'd0;
+            product_position  <= 9'd0;
+            product_valid     <= 2'b00;
+        end else begin
+            spectrum_position <= out_position;
+            product_position  <= spectrum_position;
+            product_valid     <= {product_valid[0] & enable, spectrum_valid & enable};
+        end
+    end
+
+    assign product_write = product_valid[1];
+
+    // I and Q are exchanged on the way into the inverse pass
+    product_buffer #(
+        .WIDTH      (W),
+        .FILE_FIRST (FILE_FIRST)
+    ) u_product (
+        .clk             (clk_core),
+        .test_enable     (scan_mode),
+        .write           (product_write),
+        .write_position  (product_position),
+        .write_data      ({product[W-1:0], product[2*W-1:W]}),
+        .read            (product_read),
+        .read_address    (product_read_address),
+        .select_position (select_position),
+        .read_data       (stored_product)
+    );
+
+    // A product write and an inverse read never meet on the single port
+    product_port_single : assert property (
+        @(posedge clk_core) disable iff (!rst_core_n)
+        !(product_write && (product_position < FILE_FIRST) && product_read)
+    );
+
+    // ------------------------------------------------------------------
+    // Output
+    // ------------------------------------------------------------------
+
+    reg  [1:0]  replica_pending;
+    reg         out_valid_reg;
+    reg  [31:0] out_data_reg;
+    wire        result_valid;
+    wire        next_valid;
+    wire [31:0] result_word;
+    wire signed [W-1:0] result_i = spectrum[2*W-1:W];
+    wire signed [W-1:0] result_q = spectrum[W-1:0];
+    wire signed [15:0]  result_i_wide = result_i;
+    wire signed [15:0]  result_q_wide = result_q;
+    wire [31:0] next_data;
+    wire        out_clk;
+
+    // Kept results are positions 128 to 511 of the inverse pass
+    assign result_valid = enable & out_live & out_inverse & (out_position[8:7] != 2'b00);
+
+    // I and Q exchanged back, each part sign-extended to 16 bits
+    assign result_word = {result_q_wide, result_i_wide};
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            replica_pending <= 2'b00;
+            out_valid_reg   <= 1'b0;
+        end else begin
+            replica_pending <= {replica_pending[0], rep_re & ~enable};
+            out_valid_reg   <= next_valid;
+        end
+    end
+
+    assign next_valid = result_valid | replica_pending[1];
+    assign next_data  = result_valid       ? result_word  :
+                        replica_pending[1] ? replica_word :
+                                             32'd0;
+
+    // Output data clock runs while results or replica words pass, and for
+    // one more cycle to return the data to zero.
+    clock_gate u_out_gate (
+        .clk         (clk_core),
+        .enable      (next_valid | out_valid_reg),
+        .test_enable (scan_mode),
+        .gclk        (out_clk)
+    );
+
+    always @(posedge out_clk or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            out_data_reg <= 32'd0;
+        end else begin
+            out_data_reg <= next_data;
+        end
+    end
+
+    assign out_valid = out_valid_reg;
+    assign out_data  = out_data_reg;
+
+    // Scan chains are stitched in the layout flow
+    assign scan_out = 6'd0;
+
+endmodule

@@ -1,0 +1,70 @@
+// ---------------------------------------------------------------------------
+// product_buffer.v
+// Products between the forward and inverse passes
+// ---------------------------------------------------------------------------
+
+module product_buffer #(
+    parameter WIDTH      = 16,
+    parameter FILE_FIRST = 495
+) (
+    input                clk,
+    input                test_enable,
+    input                write,
+    input  [8:0]         write_position,
+    input  [2*WIDTH-1:0] write_data,
+    input                read,
+    input  [8:0]         read_address,
+    input  [8:0]         select_position,
+    output [2*WIDTH-1:0] read_data
+);
+
+    localparam       FILE_WORDS = 512 - FILE_FIRST;
+    localparam [8:0] FIRST      = FILE_FIRST;
+
+    wire              to_file;
+    wire              to_memory;
+    wire [31:0]       memory_in;
+    wire [31:0]       memory_out;
+    wire [8:0]        file_offset;
+    wire [2*WIDTH-1:0] file_word;
+
+    // Products from FILE_FIRST on arrive while the inverse reads hold the
+    // single port, so they go to the register file instead.
+    assign to_file   = write & (write_position >= FIRST);
+    assign to_memory = write & ~to_file;
+
+    generate
+        if (WIDTH < 16) begin : g_pad
+            assign memory_in = {{(32-2*WIDTH){1'b0}}, write_data};
+        end else begin : g_no_pad
+            assign memory_in = write_data;
+        end
+    endgenerate
+
+    mem_1p_512x32 u_memory (
+        .clk     (clk),
+        .en      (to_memory | read),
+        .we      (to_memory),
+        .addr    (to_memory ? write_position : read_address),
+        .wr_data (memory_in),
+        .rd_data (memory_out)
+    );
+
+    product_file #(
+        .WIDTH (WIDTH),
+        .WORDS (FILE_WORDS)
+    ) u_file (
+        .clk         (clk),
+        .test_enable (test_enable),
+        .shift       (to_file),
+        .in_data     (write_data),
+        .read_index  (file_offset[4:0]),
+        .out_data    (file_word)
+    );
+
+    // Word 0 of the file holds the last product
+    assign file_offset = 9'd511 - select_position;
+
+    assign read_data = (select_position >= FIRST) ? file_word : memory_out[2*WIDTH-1:0];
+
+endmodule

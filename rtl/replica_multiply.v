@@ -1,0 +1,75 @@
+// ---------------------------------------------------------------------------
+// replica_multiply.v
+// Replica RAM, its access port and the spectrum multiply
+// ---------------------------------------------------------------------------
+
+module replica_multiply #(
+    parameter WIDTH = 16
+) (
+    input                clk,
+    input                rst_n,
+    input                test_enable,
+    input                enable,
+    input  [8:0]         rep_addr,
+    input                rep_we,
+    input                rep_re,
+    input  [31:0]        rep_wdata,
+    output [31:0]        rep_rdata,
+    input                read,
+    input  [8:0]         read_position,
+    input                spectrum_valid,
+    input  [2*WIDTH-1:0] spectrum,
+    output [2*WIDTH-1:0] product
+);
+
+    wire        memory_en;
+    wire        memory_we;
+    wire [8:0]  memory_addr;
+    wire [31:0] replica;
+    wire        multiply_clk;
+    reg         spectrum_valid_delayed;
+
+    // Memory access
+    // The access port drives the macro only while processing is disabled.
+    assign memory_en   = enable ? read : (rep_we | rep_re);
+    assign memory_we   = ~enable & rep_we;
+    assign memory_addr = enable ? read_position : rep_addr;
+
+    mem_1p_512x32 u_memory (
+        .clk     (clk),
+        .en      (memory_en),
+        .we      (memory_we),
+        .addr    (memory_addr),
+        .wr_data (rep_wdata),
+        .rd_data (replica)
+    );
+
+    assign rep_rdata = replica;
+
+    // Multiply clock
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spectrum_valid_delayed <= 1'b0;
+        end else begin
+            spectrum_valid_delayed <= spectrum_valid;
+        end
+    end
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (spectrum_valid | spectrum_valid_delayed),
+        .test_enable (test_enable),
+        .gclk        (multiply_clk)
+    );
+
+    complex_multiply #(
+        .WIDTH (WIDTH),
+        .SHIFT (15)
+    ) u_multiply (
+        .clk         (multiply_clk),
+        .data        (spectrum),
+        .coefficient (replica),
+        .product     (product)
+    );
+
+endmodule
