@@ -158,6 +158,8 @@ Marker at or after ``2 * RECORD_BINS`` samples    Accepted; the next record foll
 from the last accepted one                        without a gap when exactly 2R
 Marker earlier than that                          Ignored, ``IGNORED`` counts it,
                                                   ``MARKER_IGNORED`` is set
+Marker after 32 accepted markers on the 2,303     Ignored and counted as above
+samples before it
 No marker                                         No record and no output
 Marker on sample 0                                Accepted; history before processing started is
                                                   zero

@@ -1,0 +1,111 @@
+# ---------------------------------------------------------------------------
+# cts.tcl
+# Top clock trees, insertion delay and timing repair
+# ---------------------------------------------------------------------------
+
+source flow/rosebud_das/setup.tcl
+source /opt/signoff/sdc.tcl
+load_stage place
+
+# ---------------------------------------------------------------------------
+# Clock trees
+# ---------------------------------------------------------------------------
+
+# Clusters of eight leaves at most, the kit's fanout limit on every net.
+set cts_options {
+    -root_buf sg13g2_buf_16
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    -sink_clustering_enable
+    -sink_clustering_size 8
+    -sink_clustering_max_diameter 60
+}
+run_hook rosebud_das_cts
+clock_tree_synthesis {*}$cts_options
+
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Insertion delay
+# ---------------------------------------------------------------------------
+
+# The SoC clocks its own port registers 5.1 ns after the clock pins, so both
+# trees reach their registers between 4.8 and 5.1 ns at the slow corner. A
+# chain of delay cells between each clock port and its tree makes up what the
+# tree lacks. Each new cell goes next to the port and drives only the one
+# before it. A cell that overshoots gives way to a shorter one, which also
+# takes back what the repairs add later.
+set target      4.90
+set tolerance   0.06
+set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+set chain(clk_core) {}
+set chain(clk_cfg)  {}
+
+proc arrival {clock} {
+    estimate_parasitics -placement
+    mean_clock_arrival $clock slow
+}
+
+# Shortens the chain's cells, newest first, until the clock is no longer late
+proc shorten {clock} {
+    global chain delay_cells target tolerance
+    set late [arrival $clock]
+    foreach cell [lreverse $chain($clock)] {
+        set kind [lsearch -exact $delay_cells [get_property $cell ref_name]]
+        while {$late > $target + $tolerance && $kind < [llength $delay_cells] - 1} {
+            incr kind
+            unset_dont_touch $cell
+            replace_cell $cell [lindex $delay_cells $kind]
+            set_dont_touch $cell
+            set late [arrival $clock]
+        }
+    }
+    return $late
+}
+
+# Adds cells at the port until the clock is no longer early. The repairs
+# leave the chain alone.
+proc lengthen {clock} {
+    global chain delay_cells target tolerance
+    set late [arrival $clock]
+    while {$late < $target - $tolerance && [llength $chain($clock)] < 16} {
+        set root [get_name [get_nets -of_objects [get_ports $clock]]]
+        set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -net $root \
+            -buffer_name ${clock}_delay -net_name ${clock}_delay]
+        set_dont_touch $cell
+        lappend chain($clock) $cell
+        set late [shorten $clock]
+    }
+    return $late
+}
+
+foreach clock {clk_core clk_cfg} {
+    set tree [arrival $clock]
+    puts [format "%s: tree %.3f ns, mean arrival %.3f ns behind %d delay cells" \
+        $clock $tree [lengthen $clock] [llength $chain($clock)]]
+}
+detailed_placement
+estimate_parasitics -placement
+report_stage cts_built
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+# Hold carries 0.1 ns of margin, which the SRAMs' inputs need at the fast
+# corner.
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+foreach clock {clk_core clk_cfg} {
+    puts [format "%s: mean arrival %.3f ns after repair" $clock [shorten $clock]]
+}
+detailed_placement
+estimate_parasitics -placement
+report_stage cts
+save_stage cts

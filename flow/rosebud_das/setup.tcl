@@ -1,0 +1,62 @@
+# ---------------------------------------------------------------------------
+# setup.tcl
+# Top-level libraries, corners and settings
+# ---------------------------------------------------------------------------
+
+source flow/lib.tcl
+
+proc setting {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+
+set design   rosebud_das
+set build    [setting FLOW_BUILD   build/rosebud_das]
+set netlist  [setting FLOW_NETLIST build/synth/rosebud_das.v]
+set sdc      [setting FLOW_SDC     constraints/rosebud_das.sdc]
+set engine   [setting FLOW_ENGINE  build/pc_engine]
+set stages   {floorplan pdn place cts route eco}
+file mkdir $build
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set macros   {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+    read_lef $sram/lef/$macro.lef
+}
+read_lef $engine/pc_engine.lef
+
+define_corners slow fast
+foreach {corner cells memories} {
+    slow slow_1p08V_125C slow_1p08V_125C
+    fast fast_1p32V_m40C fast_1p32V_m55C
+} {
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
+    foreach macro $macros {
+        read_liberty -corner $corner $sram/lib/${macro}_$memories.lib
+    }
+    read_liberty -corner $corner $engine/pc_engine_$corner.lib
+}
+
+# ---------------------------------------------------------------------------
+# Cells and wires
+# ---------------------------------------------------------------------------
+
+# Probe and hold cells are no logic of ours. The plain clock gate stays barred,
+# since every gate needs its test enable.
+set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
+set fillers  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set_dont_use $dont_use
+
+set site       CoreSite
+set signal_min Metal2
+set signal_max TopMetal1
+
+source $platform/setRC.tcl
+set rcx_rules $platform/IHP_rcx_patterns.rules
