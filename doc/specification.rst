@@ -118,9 +118,12 @@ unwritten ring data is ever read. Block k goes to engine ``k mod 4``.
 
 Each block is sent at one sample per cycle in bit-reversed order: in transfer
 cycle j the engine receives position ``bitrev9(j)``. The transfer of block k
-starts 340 cycles after sample 384k is captured. The latest position that the
-bit-reversed order needs arrives 465 cycles after the start of its block's
-positions, which leaves 3 cycles for the ring's write and read latency. Transfers
+reaches the engine's ports 341 cycles after sample 384k is captured, which is
+469 cycles after its position 0. Transfer cycle j needs position
+``bitrev9(j)``, captured ``469 + j - bitrev9(j)`` cycles before. The smallest
+margin is 4 cycles (j = 15 and j = 31, where ``bitrev9(j) - j`` is 465), which
+covers the ring's write, its read latency and the engine feed register. At
+j = 31 position 496 is written at one edge and read at the next. Transfers
 last 512 cycles and start every 384, so two overlap for 128 cycles. During the
 overlap the older transfer reads only odd positions (ring 1) and the newer only
 even ones (ring 0), so each ring's read port serves one transfer. The oldest

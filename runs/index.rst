@@ -1,0 +1,30 @@
+============
+Run Records
+============
+
+1 Runs
+======
+
+Each run that decided something is listed below with its record. Timing is at
+the slow corner with 5% derates and the specification's uncertainty. Area is
+the die area, or the standard-cell area where no die exists yet.
+
+===  ================================  ============  ==========  =======  =========  ========  ===  ===========
+No.  Run                               Stage         Setup WNS   TNS      Hold WNS   Overflow  DRC  Area
+===  ================================  ============  ==========  =======  =========  ========  ===  ===========
+01   FFT scaling, model                model         -           -        -          -         -    -
+02   Trial synthesis, W = 16 to 12     synthesis     -1.28 ns    -230.7   -          -         -    0.61 mm2
+                                                     (engine)                                       cells, W=16
+03   ``pc_engine``, W = 16             global route  +0.779 ns   0        +0.100 ns  0         -    1.555 mm2
+04   ``rosebud_das``, engine stub      detail route  +0.636 ns   0        +0.100 ns  0         0    6.983 mm2
+===  ================================  ============  ==========  =======  =========  ========  ===  ===========
+
+2 Records
+=========
+
+.. toctree::
+
+   01_fft_scaling
+   02_trial_synthesis
+   03_engine_w16_layout
+   04_top_stub_layout
