@@ -230,14 +230,16 @@ is ``y[384k + m - 128]``.
 A marker on sample n is accepted when processing is enabled, fewer than 32
 markers were accepted on samples n - 2,303 to n - 1, and either no marker has
 been accepted since processing started or n is at least ``2 * RECORD_BINS``
-samples after the last accepted marker. Every other marker is ignored and
-counted.
+samples after the last accepted marker. Every other marker on a numbered
+sample is ignored and counted. Markers while processing is disabled are
+neither accepted nor counted, and both rules start afresh at sample 0.
 
 An accepted marker waits about 2,150 cycles for the start of its record in the
 compressed stream. The 32-entry limit bounds the markers in flight, so the top
 keeps their sample numbers in a small queue instead of a delay line of one bit
-per sample. It binds only for marker periods under 72 samples, far below any
-fibre's round trip. An accepted marker on sample n opens a record of ``RECORD_BINS`` bins
+per sample. Because accepted markers are at least 2R samples apart, the limit
+can bind only when ``RECORD_BINS`` is 35 or less, far below any fibre's
+record. An accepted marker on sample n opens a record of ``RECORD_BINS`` bins
 formed from ``y[n + 128]`` to ``y[n + 127 + 2 * RECORD_BINS]``. The 128-sample
 offset places the compressed peak of an echo that starts on the marked sample
 at ``y[n + 128]``, the first sample of bin 0.

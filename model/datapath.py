@@ -2,6 +2,8 @@
 # datapath.py  Markers, gauge, CORDIC, unwrap and output bins
 # ======================================================================
 
+from collections import deque
+
 from engine import HISTORY, compress
 
 ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1)
@@ -10,18 +12,32 @@ CORDIC_BITS = 36
 FIELD_MAX   = 4095
 FADING_MAX  = 15
 
+# Accepted markers allowed on the WINDOW - 1 samples before a marker
+IN_FLIGHT   = 32
+WINDOW      = 2304
+
 
 def accept_markers(markers, record_bins):
     accepted = []
     ignored = []
+    crowded = []
+    recent = deque()
     for n, marker in enumerate(markers):
         if not marker:
             continue
-        if not accepted or n - accepted[-1] >= 2 * record_bins:
+        while recent and n - recent[0] >= WINDOW:
+            recent.popleft()
+        spaced = not accepted or n - accepted[-1] >= 2 * record_bins
+        if spaced and len(recent) < IN_FLIGHT:
             accepted.append(n)
+            recent.append(n)
         else:
             ignored.append(n)
-    return accepted, ignored
+
+            # Turned away by the window alone
+            if spaced:
+                crowded.append(n)
+    return accepted, ignored, crowded
 
 
 def record_samples(marker, record_bins):
@@ -128,7 +144,7 @@ class Record:
 
 
 def measure(samples, markers, replica, record_bins, gauge_length, width):
-    accepted, ignored = accept_markers(markers, record_bins)
+    accepted, ignored, _ = accept_markers(markers, record_bins)
     if not accepted:
         return [], ignored, [], None
 

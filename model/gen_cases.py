@@ -16,7 +16,8 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
 os.environ.setdefault("OMP_NUM_THREADS", "1")
 sys.dont_write_bytecode = True
 
-from datapath import accept_markers, last_needed, measure, output_bins
+from datapath import (FADING_MAX, FIELD_MAX, IN_FLIGHT, WINDOW, accept_markers, last_needed,
+                      measure, output_bins)
 from engine import HISTORY, POINTS, Engine, bitrev9, pack_word
 from replica import chirp, replica_spectrum, write_replica
 from stimulus import Fade, Fibre, Zone, synthesize
@@ -51,7 +52,7 @@ def quantile(values, fraction):
 def fitting_shift(magnitudes, clamp_share):
     top = quantile(magnitudes, 1.0 - clamp_share)
     shift = 0
-    while top >> shift > 4095:
+    while top >> shift > FIELD_MAX:
         shift += 1
     return shift
 
@@ -71,12 +72,80 @@ def cycle(periods, count):
 
 
 # ----------------------------------------------------------------------
+# Claims made by the case summaries
+# ----------------------------------------------------------------------
+
+class Run:
+    def __init__(self, case, accepted, crowded, records, bins, shift):
+        self.case = case
+        self.accepted = accepted
+        self.crowded = crowded
+        self.records = records
+        self.bins = bins
+        self.shift = shift
+
+
+def back_to_back(run):
+    period = 2 * run.case.record_bins
+    return any(b - a == period for a, b in zip(run.accepted, run.accepted[1:]))
+
+
+def window_claims(run):
+    accepted = set(run.accepted)
+    reopened = [n for n in run.accepted if n - WINDOW in accepted and
+                sum(1 for m in run.accepted if n - WINDOW <= m < n) == IN_FLIGHT]
+    late = run.accepted[0] + WINDOW - 1
+    return [
+        ("records back to back", back_to_back(run)),
+        ("more than 32 markers in 2,304 samples", densest(run.case.markers) > IN_FLIGHT),
+        ("marker ignored by the window alone", bool(run.crowded)),
+        ("marker 2,303 after the first accepted ignored", late in run.crowded),
+        ("marker 2,304 after the oldest of 32 accepted", bool(reopened)),
+    ]
+
+
+def spacing_claims(run):
+    return [("records back to back", back_to_back(run))]
+
+
+def largest_claims(meeting):
+    def claims(run):
+        places = [record.magnitudes.index(max(record.magnitudes)) for record in run.records]
+        return [("bin %d largest in every record" % meeting, set(places) == {meeting})]
+    return claims
+
+
+def clamped_claims(meeting):
+    def claims(run):
+        clamped = [record.magnitudes[meeting] >> run.shift > FIELD_MAX for record in run.records]
+        return [("bin %d clamped in every record" % meeting, all(clamped))]
+    return claims
+
+
+def fading_claims(run):
+    counts = {}
+    for index, (_, _, data) in enumerate(run.bins):
+        counts.setdefault(index % run.case.record_bins, []).append(data >> 28)
+    recovered = [b for b, series in counts.items()
+                 if FADING_MAX in series and 0 in series[series.index(FADING_MAX):]]
+    return [("a bin counts to %d and recovers" % FADING_MAX, bool(recovered))]
+
+
+def start_claims(run):
+    return [("marker on sample 0 accepted", run.accepted[0] == 0)]
+
+
+def densest(markers):
+    return max(sum(1 for m in markers if n - WINDOW < m <= n) for n in markers)
+
+
+# ----------------------------------------------------------------------
 # Top cases
 # ----------------------------------------------------------------------
 
 class TopCase:
     def __init__(self, name, summary, record_bins, gauge_length, markers, fibre,
-                 noise=0.02, weak_share=0.05, clamp_share=0.0, seed=1):
+                 noise=0.02, weak_share=0.05, clamp_share=0.0, seed=1, claims=None):
         self.name = name
         self.summary = summary
         self.record_bins = record_bins
@@ -87,6 +156,7 @@ class TopCase:
         self.weak_share = weak_share
         self.clamp_share = clamp_share
         self.seed = seed
+        self.claims = claims
 
 
 def zone(start, end, step, gauge_length, swing=0.0, period=8.0):
@@ -107,7 +177,7 @@ def top_cases():
                   reflectors=[(700, 9.0), (4100, 7.0), (7000, 10.0)])
     cases.append(TopCase(
         "workload", "Three back-to-back records of 4,096 bins over a strained fibre.",
-        bins, 16, markers, fibre, seed=12))
+        bins, 16, markers, fibre, seed=12, claims=spacing_claims))
 
     bins = 1000
     markers = schedule(100, [2 * bins - 1, 2 * bins, 2 * bins + 1, 2 * bins + 2,
@@ -115,18 +185,25 @@ def top_cases():
     fibre = Fibre(1900, seed=21, drift=0.9, zones=[zone(300, 900, 0.3, 8)])
     cases.append(TopCase(
         "markers", "Marker periods 2R-1 (ignored) and 2R to 2R+4 at RECORD_BINS 1,000.",
-        bins, 8, markers, fibre, seed=22))
+        bins, 8, markers, fibre, seed=22, claims=spacing_claims))
 
+    # Two bursts one window apart
     for bins in (1, 2, 3):
         periods = [2 * bins - 1, 2 * bins, 2 * bins + 1]
-        markers = schedule(150, cycle(periods, 63), bins)
+        burst = schedule(150, cycle(periods, 60), bins)
+        markers = burst + [burst[0] + WINDOW - 1] + [n + WINDOW for n in burst]
         fibre = Fibre(2 * bins, seed=30 + bins, drift=0.17)
         cases.append(TopCase(
             "small_r%d" % bins,
-            "Records of %d bin%s at marker periods 2R-1, 2R and 2R+1 in turn. Each period "
-            "counts from the last accepted marker, so every ignored marker is followed one "
-            "sample later by an accepted one." % (bins, "" if bins == 1 else "s"),
-            bins, 4, markers, fibre, weak_share=0.25, seed=40 + bins))
+            "Records of %d bin%s in two bursts of markers at periods 2R-1, 2R and 2R+1 in "
+            "turn. Each period counts from the last marker that the 2R spacing alone would "
+            "accept, so a marker one sample short of 2R is followed one sample later by one "
+            "at 2R. The first 32 accepted markers of a burst fill the window and its later "
+            "markers are ignored. A marker 2,303 samples after the first accepted one is "
+            "ignored, and the second burst repeats the first 2,304 samples later, so each of "
+            "its markers comes exactly 2,304 samples after its counterpart."
+            % (bins, "" if bins == 1 else "s"),
+            bins, 4, markers, fibre, weak_share=0.25, seed=40 + bins, claims=window_claims))
 
     # The two reflectors one gauge apart give the largest bin of gauge1 and
     # the clamped bin of gauge200.
@@ -141,11 +218,13 @@ def top_cases():
             "350 and %d meet in bin %d, " % (length, 350 + length, meeting)
         if clamp_share:
             summary += "whose magnitude is clamped at 4,095 in every record."
+            claims = clamped_claims(meeting)
         else:
             summary += "which holds the largest magnitude of every record."
+            claims = largest_claims(meeting)
         cases.append(TopCase(
             "gauge%d" % length, summary, bins, length, markers, fibre, weak_share=0.1,
-            clamp_share=clamp_share, seed=60 + length))
+            clamp_share=clamp_share, seed=60 + length, claims=claims))
 
     bins = 128
     markers = schedule(200, cycle([256, 257, 258, 259], 23), bins)
@@ -154,14 +233,14 @@ def top_cases():
                          Fade(200, 220, (0, 10))])
     cases.append(TopCase(
         "weak", "Fading scatterers that turn bins weak for some records and strong again.",
-        bins, 8, markers, fibre, noise=0.01, weak_share=0.2, seed=72))
+        bins, 8, markers, fibre, noise=0.01, weak_share=0.2, seed=72, claims=fading_claims))
 
     bins = 300
     markers = [0, 600, 1201, 1900]
     fibre = Fibre(580, seed=81, drift=1.1, zones=[zone(100, 400, 0.25, 160)])
     cases.append(TopCase(
         "start0", "Marker on sample 0, so the first record meets the zero history.",
-        bins, 160, markers, fibre, weak_share=0.1, seed=82))
+        bins, 160, markers, fibre, weak_share=0.1, seed=82, claims=start_claims))
 
     return cases
 
@@ -191,7 +270,7 @@ def write_top_case(case, probe, replica, gain, width, folder):
     flags = [0] * (max(case.markers) + 1)
     for n in case.markers:
         flags[n] = 1
-    accepted, _ = accept_markers(flags, record_bins)
+    accepted, _, crowded = accept_markers(flags, record_bins)
     total = last_needed(accepted, record_bins) + 1 + TRAIL
     flags += [0] * (total - len(flags))
     samples = synthesize(total, accepted, case.fibre, probe, case.noise, case.seed, gain)
@@ -203,6 +282,13 @@ def write_top_case(case, probe, replica, gain, width, folder):
     threshold = max(1, quantile(magnitudes, case.weak_share))
     shift = fitting_shift(magnitudes, case.clamp_share)
     bins = output_bins(records, threshold, shift)
+
+    # A summary that no longer holds stops the run
+    run = Run(case, accepted, crowded, records, bins, shift)
+    claims = case.claims(run) if case.claims else []
+    broken = [claim for claim, holds in claims if not holds]
+    if broken:
+        raise SystemExit("%s: %s no longer holds" % (case.name, ", ".join(broken)))
 
     # Vector files
     os.makedirs(folder, exist_ok=True)
@@ -219,10 +305,12 @@ def write_top_case(case, probe, replica, gain, width, folder):
     # Figures over the samples that the records use
     used = sorted({n + k for record in records for n in record.samples for k in (0, 1)})
     figures = {
-        "samples": total, "records": len(records), "ignored": len(ignored), "bins": len(bins),
+        "samples": total, "records": len(records), "ignored": len(ignored),
+        "crowded": len(crowded), "densest": densest(case.markers), "bins": len(bins),
         "threshold": threshold, "shift": shift,
         "weak": sum(1 for m in magnitudes if m < threshold),
-        "clamped": sum(1 for m in magnitudes if m >> shift > 4095),
+        "fading": max(data >> 28 for _, _, data in bins),
+        "clamped": sum(1 for m in magnitudes if m >> shift > FIELD_MAX),
         "x_rms": round(part_rms([samples[n - HISTORY] for n in used])),
         "x_peak": part_peak(samples),
         "y_rms": round(part_rms([stream[n] for n in used])),
@@ -247,10 +335,14 @@ def write_top_readme(case, folder, width, accepted, figures):
         ("MAG_SHIFT", "%d" % figures["shift"]),
         ("FFT_WIDTH", "%d" % width),
         ("Samples", "%d" % figures["samples"]),
-        ("Records", "%d" % figures["records"]),
+        ("Markers", "%d" % len(case.markers)),
+        ("Most markers in 2,304 samples", "%d" % figures["densest"]),
+        ("Accepted markers (records)", "%d" % figures["records"]),
         ("Ignored markers", "%d" % figures["ignored"]),
+        ("Ignored by the window alone", "%d" % figures["crowded"]),
         ("Expected bins", "%d" % figures["bins"]),
         ("Weak bins", "%d" % figures["weak"]),
+        ("Largest fading count", "%d" % figures["fading"]),
         ("Clamped magnitudes", "%d" % figures["clamped"]),
         ("Input rms a part", "%d" % figures["x_rms"]),
         ("Input largest part", "%d" % figures["x_peak"]),
@@ -326,9 +418,9 @@ def random_blocks():
                        for _ in range(POINTS)])
     corners = [(generator.choice((-32768, 32767)), generator.choice((-32768, 32767)))
                for _ in range(POINTS)]
-    small = [(generator.randint(-4, 3), generator.randint(-4, 3)) for _ in range(POINTS)]
+    small = [(generator.randint(-64, 63), generator.randint(-64, 63)) for _ in range(POINTS)]
     return [("Uniform over the full range", full), ("Gaussian, 8,000 rms a part", normal),
-            ("Random full-scale corners", corners), ("Uniform from -4 to 3", small)]
+            ("Random full-scale corners", corners), ("Uniform from -64 to 63", small)]
 
 
 ENGINE_CASES = [
@@ -436,8 +528,9 @@ def main(arguments):
     def wanted(name):
         return not options.case or name in options.case
 
-    columns = ("samples", "records", "ignored", "bins", "threshold", "shift", "weak", "clamped",
-               "x_rms", "x_peak", "y_rms", "y_peak", "fft_sat", "product_sat")
+    columns = ("samples", "records", "ignored", "crowded", "densest", "bins", "threshold", "shift",
+               "weak", "fading", "clamped", "x_rms", "x_peak", "y_rms", "y_peak", "fft_sat",
+               "product_sat")
     print("%-15s" % "case" + "".join("%12s" % column for column in columns))
     for case in top_cases():
         if wanted(case.name):

@@ -304,18 +304,25 @@ def check_unwrap():
 # Markers
 # ----------------------------------------------------------------------
 
-def marker_rows(record_bins):
+def marker_table(places, expected, record_bins):
     flags = [0] * 20000
+    for samples in places.values():
+        for n in samples:
+            flags[n] = 1
+    accepted, ignored, crowded = accept_markers(flags, record_bins)
+    rows = [(name, all((n in accepted) == expected[name] for n in places[name]))
+            for name in places]
+    return rows, ignored, crowded
+
+
+def spacing_rows(record_bins):
     places = {
-        "first accepted":        500,
-        "exactly 2R accepted":   500 + 2 * record_bins,
-        "earlier ignored":       500 + 4 * record_bins - 1,
-        "at 2R+3 accepted":      500 + 4 * record_bins + 3,
-        "mid-record ignored":    500 + 5 * record_bins,
+        "first accepted":        [500],
+        "exactly 2R accepted":   [500 + 2 * record_bins],
+        "earlier ignored":       [500 + 4 * record_bins - 1],
+        "at 2R+3 accepted":      [500 + 4 * record_bins + 3],
+        "mid-record ignored":    [500 + 5 * record_bins],
     }
-    for n in places.values():
-        flags[n] = 1
-    accepted, ignored = accept_markers(flags, record_bins)
     expected = {
         "first accepted":        True,
         "exactly 2R accepted":   True,
@@ -323,13 +330,38 @@ def marker_rows(record_bins):
         "at 2R+3 accepted":      True,
         "mid-record ignored":    False,
     }
-    return [(name, (places[name] in accepted) == expected[name]) for name in places], \
-        len(ignored) == 2
+    rows, ignored, crowded = marker_table(places, expected, record_bins)
+    return rows + [("ignored counted", len(ignored) == 2 and not crowded)]
+
+
+def window_rows(record_bins, base=1000):
+    # Markers 2R apart fill the window, and a marker one sample short of
+    # 2R follows each of them without counting towards it.
+    period = 2 * record_bins
+    places = {
+        "32 in the window accepted":        [base + period * k for k in range(32)],
+        "short of 2R ignored":              [base + period * k + period - 1 for k in range(31)],
+        "33rd in the window ignored":       [base + period * 32],
+        "2,303 after the oldest ignored":   [base + 2303],
+        "2,304 after the oldest accepted":  [base + 2304],
+        "2,304 after the next accepted":    [base + period + 2304],
+    }
+    expected = {
+        "32 in the window accepted":        True,
+        "short of 2R ignored":              False,
+        "33rd in the window ignored":       False,
+        "2,303 after the oldest ignored":   False,
+        "2,304 after the oldest accepted":  True,
+        "2,304 after the next accepted":    True,
+    }
+    rows, ignored, crowded = marker_table(places, expected, record_bins)
+    full = [base + period * 32, base + 2303]
+    return rows + [("window ignored counted", len(ignored) == 33 and crowded == full)]
 
 
 def check_markers():
     record_bins = 100
-    rows, counted = marker_rows(record_bins)
+    rows = spacing_rows(record_bins) + window_rows(10)
 
     # Records from real samples
     probe = chirp()
@@ -354,7 +386,7 @@ def check_markers():
     one = output_bins(measure(samples, single, replica, 1, 4, 16)[0], 1, 0)
     one_bin = [(last, first) for last, first, _ in one] == [(1, 1), (1, 1)]
 
-    table = rows + [("ignored counted", counted), ("no marker no record", silent),
+    table = rows + [("no marker no record", silent),
                     ("sample 0 accepted", zero), ("2R without a gap", joined),
                     ("tuser and tlast", framing), ("one-bin record", one_bin)]
     failed = [name for name, good in table if not good]
