@@ -12,18 +12,16 @@ module das_cordic (
     input                    bin_valid,
     input  signed     [33:0] bin_real,
     input  signed     [33:0] bin_imag,
-    input             [11:0] bin_index,
     input                    bin_first,
     input                    bin_last,
     input                    bin_first_record,
 
-    output reg               polar_valid,
-    output reg        [11:0] polar_phase,
-    output reg        [31:0] polar_magnitude,
-    output reg        [11:0] polar_index,
-    output reg               polar_first,
-    output reg               polar_last,
-    output reg               polar_first_record
+    output                   polar_valid,
+    output            [11:0] polar_phase,
+    output            [29:0] polar_magnitude,
+    output                   polar_first,
+    output                   polar_last,
+    output                   polar_first_record
 );
 
     // Angle steps A[i] at bits 16i + 15 to 16i, 65,536 to a turn
@@ -32,137 +30,190 @@ module das_cordic (
                                      16'd326, 16'd651,  16'd1297, 16'd2555,
                                      16'd4836, 16'd8192};
 
-    localparam STAGES = 7;
-    localparam TAG    = 15;
+    // Phase rounding 8, less the sum of all steps (18,181), mod 65,536
+    localparam [15:0] ANGLE_BASE = 16'd47363;
 
-    wire [36*(STAGES+1)-1:0]  x_chain;
-    wire [36*STAGES-1:0]      y_chain;
-    wire [16*(STAGES+1)-1:0]  angle_chain;
-    wire [TAG*(STAGES+1)-1:0] tag_chain;
-    wire [STAGES:0]           valid_chain;
+    // |S| <= 2^32 and the rotations grow it by 1.65 at most, so x stays
+    // below 2^33 and 34 bits carry the 36-bit arithmetic exactly. y halves
+    // with each rotation, |y| <= x * 2^(1 - i) + i - 1 before step i, so the
+    // y register of stage k needs only 35 - 2k bits.
+    localparam WIDTH  = 34;
+    localparam STAGES = 8;
+    localparam TAG    = 3;
 
-    reg                start_valid;
-    reg  signed [35:0] start_x;
-    reg  signed [35:0] start_y;
-    reg         [15:0] start_angle;
-    reg     [TAG-1:0]  start_tag;
-    wire               start_clk;
+    wire [WIDTH*STAGES-1:0]     x_chain;
+    wire [WIDTH*(STAGES-1)-1:0] y_chain;
+    wire [TAG*STAGES-1:0]       tag_chain;
+    wire [55:0]                 turn_chain;
+    wire [STAGES:0]             load_chain;
+    wire [15:0]                 coarse_angle;
+    wire [6:0]                  fine_turns;
 
-    wire signed [35:0] wide_real = {{2{bin_real[33]}}, bin_real};
-    wire signed [35:0] wide_imag = {{2{bin_imag[33]}}, bin_imag};
-    wire               flip      = bin_real[33];
+    reg  [15:0] coarse_next;
+    reg  [15:0] angle;
+    integer     i;
 
-    wire signed [35:0] final_x     = x_chain[36*STAGES +: 36];
-    wire        [15:0] final_angle = angle_chain[16*STAGES +: 16];
-    wire        [15:0] rounded     = final_angle + 16'd8;
-    wire               final_clk;
-    wire               unused_final = ^{final_x[35], final_x[2:0], rounded[3:0]};
-
-    // -----------------------------------------------------------------------
-    // Half-plane step
-    // -----------------------------------------------------------------------
-
-    // A bin in the left half-plane is turned by half a turn first.
-    always @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            start_valid <= 1'b0;
-        end else begin
-            start_valid <= en_core & bin_valid;
-        end
-    end
-
-    clock_gate u_start_gate (
-        .clk         (clk_core),
-        .enable      (bin_valid),
-        .test_enable (scan_mode),
-        .gclk        (start_clk)
-    );
-
-    always @(posedge start_clk) begin
-        start_x     <= flip ? -wide_real : wide_real;
-        start_y     <= flip ? -wide_imag : wide_imag;
-        start_angle <= flip ? 16'd32768 : 16'd0;
-        start_tag   <= {bin_first_record, bin_last, bin_first, bin_index};
-    end
-
-    assign x_chain[35:0]      = start_x;
-    assign y_chain[35:0]      = start_y;
-    assign angle_chain[15:0]  = start_angle;
-    assign tag_chain[TAG-1:0] = start_tag;
-    assign valid_chain[0]     = start_valid;
+    assign load_chain[0] = bin_valid;
 
     // -----------------------------------------------------------------------
-    // Rotations
+    // Stages
     // -----------------------------------------------------------------------
 
-    // Each stage does two of the 14 rotations. Bins arrive at most every
-    // second cycle, and each stage clock runs only when a bin enters.
+    // Bins come at least two cycles apart, so a stage uses one rotation
+    // datapath twice, step 2k - 1 as it loads and step 2k in the next cycle.
+    // Stage 0 makes the half-turn as it loads and stage 7 does step 13 alone.
+    // turns holds the half-turn and every direction so far (1 = y >= 0).
     genvar k;
     generate
-        for (k = 1; k <= STAGES; k = k + 1) begin : g_stage
-            localparam integer     FIRST       = 2 * k - 2;
-            localparam integer     SECOND      = 2 * k - 1;
-            localparam [15:0]      FIRST_STEP  = ANGLES[16*FIRST +: 16];
-            localparam [15:0]      SECOND_STEP = ANGLES[16*SECOND +: 16];
+        for (k = 0; k < STAGES; k = k + 1) begin : g_stage
+            localparam integer FIRST  = (k == 0) ? 0 : 2 * k - 1;
+            localparam integer SECOND = 2 * k;
+            localparam integer TURNS  = 2 * k + 2;
+            localparam integer OFFSET = k * (k + 1);
 
-            wire signed [35:0] x_in     = x_chain[36*(k-1) +: 36];
-            wire signed [35:0] y_in     = y_chain[36*(k-1) +: 36];
-            wire        [15:0] angle_in = angle_chain[16*(k-1) +: 16];
+            reg                    loaded;
+            reg signed [WIDTH-1:0] x;
+            reg        [TAG-1:0]   tag;
+            wire                   stage_clk;
+            wire                   load = load_chain[k];
 
-            wire               first_up    = ~y_in[35];
-            wire signed [35:0] first_x     = first_up ? x_in + (y_in >>> FIRST) : x_in - (y_in >>> FIRST);
-            wire signed [35:0] first_y     = first_up ? y_in - (x_in >>> FIRST) : y_in + (x_in >>> FIRST);
-            wire        [15:0] first_angle = first_up ? angle_in + FIRST_STEP : angle_in - FIRST_STEP;
-
-            wire               second_up    = ~first_y[35];
-            wire signed [35:0] second_x     = second_up ? first_x + (first_y >>> SECOND) : first_x - (first_y >>> SECOND);
-            wire signed [35:0] second_y     = second_up ? first_y - (first_x >>> SECOND) : first_y + (first_x >>> SECOND);
-            wire        [15:0] second_angle = second_up ? first_angle + SECOND_STEP : first_angle - SECOND_STEP;
-
-            reg                stage_valid;
-            reg  signed [35:0] stage_x;
-            reg         [15:0] stage_angle;
-            reg     [TAG-1:0]  stage_tag;
-            wire               stage_clk;
+            wire signed [WIDTH-1:0] x_before;
+            wire signed [WIDTH-1:0] y_before;
+            wire signed [WIDTH-1:0] x_step;
+            wire signed [WIDTH-1:0] y_step;
+            wire                    up = ~y_before[WIDTH-1];
+            wire signed [WIDTH-1:0] x_rotated = up ? x_before + y_step : x_before - y_step;
+            wire signed [WIDTH-1:0] y_rotated = up ? y_before - x_step : y_before + x_step;
 
             always @(posedge clk_core or negedge rst_core_n) begin
                 if (!rst_core_n) begin
-                    stage_valid <= 1'b0;
+                    loaded <= 1'b0;
                 end else begin
-                    stage_valid <= en_core & valid_chain[k-1];
+                    loaded <= en_core & load;
                 end
             end
 
-            clock_gate u_gate (
-                .clk         (clk_core),
-                .enable      (valid_chain[k-1]),
-                .test_enable (scan_mode),
-                .gclk        (stage_clk)
-            );
+            if (k == 0) begin : g_start
+                // Half-turn, then step 0
+                reg signed [WIDTH-1:0] y;
+                reg        [1:0]       turns;
+                reg                    done;
+                wire                   flip = bin_real[WIDTH-1];
 
-            always @(posedge stage_clk) begin
-                stage_x     <= second_x;
-                stage_angle <= second_angle;
-                stage_tag   <= tag_chain[TAG*(k-1) +: TAG];
-            end
+                always @(posedge clk_core or negedge rst_core_n) begin
+                    if (!rst_core_n) begin
+                        done <= 1'b0;
+                    end else begin
+                        done <= en_core & loaded;
+                    end
+                end
 
-            // The last stage needs no y
-            if (k < STAGES) begin : g_y
-                reg signed [35:0] stage_y;
+                clock_gate u_gate (
+                    .clk         (clk_core),
+                    .enable      (load | loaded),
+                    .test_enable (scan_mode),
+                    .gclk        (stage_clk)
+                );
 
                 always @(posedge stage_clk) begin
-                    stage_y <= second_y;
+                    if (load) begin
+                        x     <= flip ? -bin_real : bin_real;
+                        y     <= flip ? -bin_imag : bin_imag;
+                        tag   <= {bin_first_record, bin_last, bin_first};
+                        turns <= {flip, 1'b0};
+                    end else begin
+                        x        <= x_rotated;
+                        y        <= y_rotated;
+                        turns[0] <= up;
+                    end
                 end
 
-                assign y_chain[36*k +: 36] = stage_y;
-            end else begin : g_no_y
-                wire unused_y = ^second_y;
+                assign x_before        = x;
+                assign y_before        = y;
+                assign x_step          = x;
+                assign y_step          = y;
+                assign y_chain[WIDTH*k +: WIDTH] = y;
+                assign turn_chain[OFFSET +: TURNS] = turns;
+                assign load_chain[k+1] = done;
+            end else if (k < STAGES - 1) begin : g_middle
+                // Steps 2k - 1 and 2k
+                localparam integer Y_WIDTH = 35 - 2 * k;
+
+                reg  signed [Y_WIDTH-1:0] y;
+                reg         [TURNS-1:0]   turns;
+                reg                       done;
+                wire signed [WIDTH-1:0]   y_wide   = {{(WIDTH-Y_WIDTH){y[Y_WIDTH-1]}}, y};
+                wire                      unused_y = ^y_rotated[WIDTH-1:Y_WIDTH];
+                wire signed [WIDTH-1:0]   x_in     = x_chain[WIDTH*(k-1) +: WIDTH];
+                wire signed [WIDTH-1:0]   y_in     = y_chain[WIDTH*(k-1) +: WIDTH];
+
+                always @(posedge clk_core or negedge rst_core_n) begin
+                    if (!rst_core_n) begin
+                        done <= 1'b0;
+                    end else begin
+                        done <= en_core & loaded;
+                    end
+                end
+
+                clock_gate u_gate (
+                    .clk         (clk_core),
+                    .enable      (load | loaded),
+                    .test_enable (scan_mode),
+                    .gclk        (stage_clk)
+                );
+
+                always @(posedge stage_clk) begin
+                    x <= x_rotated;
+                    y <= y_rotated[Y_WIDTH-1:0];
+                    if (load) begin
+                        tag   <= tag_chain[TAG*(k-1) +: TAG];
+                        turns <= {turn_chain[OFFSET-2*k +: 2*k], up, 1'b0};
+                    end else begin
+                        turns[0] <= up;
+                    end
+                end
+
+                assign x_before        = load ? x_in : x;
+                assign y_before        = load ? y_in : y_wide;
+                assign x_step          = load ? (x_in >>> FIRST) : (x >>> SECOND);
+                assign y_step          = load ? (y_in >>> FIRST) : (y_wide >>> SECOND);
+                assign y_chain[WIDTH*k +: WIDTH] = y_wide;
+                assign turn_chain[OFFSET +: TURNS] = turns;
+                assign load_chain[k+1] = done;
+            end else begin : g_last
+                // Step 13
+                wire signed [WIDTH-1:0] x_in = x_chain[WIDTH*(k-1) +: WIDTH];
+                wire signed [WIDTH-1:0] y_in = y_chain[WIDTH*(k-1) +: WIDTH];
+                reg         [15:0]      coarse;
+                reg         [6:0]       fine;
+
+                clock_gate u_gate (
+                    .clk         (clk_core),
+                    .enable      (load),
+                    .test_enable (scan_mode),
+                    .gclk        (stage_clk)
+                );
+
+                wire unused_y = ^y_rotated;
+
+                always @(posedge stage_clk) begin
+                    x      <= x_rotated;
+                    tag    <= tag_chain[TAG*(k-1) +: TAG];
+                    coarse <= coarse_next;
+                    fine   <= {turn_chain[OFFSET-2*k +: 6], up};
+                end
+
+                assign x_before        = x_in;
+                assign y_before        = y_in;
+                assign x_step          = x_in >>> FIRST;
+                assign y_step          = y_in >>> FIRST;
+                assign coarse_angle    = coarse;
+                assign fine_turns      = fine;
+                assign load_chain[k+1] = loaded;
             end
 
-            assign x_chain[36*k +: 36]     = stage_x;
-            assign angle_chain[16*k +: 16] = stage_angle;
-            assign tag_chain[TAG*k +: TAG] = stage_tag;
-            assign valid_chain[k]          = stage_valid;
+            assign x_chain[WIDTH*k +: WIDTH] = x;
+            assign tag_chain[TAG*k +: TAG]   = tag;
         end
     endgenerate
 
@@ -170,29 +221,37 @@ module das_cordic (
     // Phase and magnitude
     // -----------------------------------------------------------------------
 
-    always @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            polar_valid <= 1'b0;
-        end else begin
-            polar_valid <= en_core & valid_chain[STAGES];
+    // The angle is summed from the directions in two parts, so that no
+    // long sum lies between stage 7 and the unwrap. Stage 7 takes the half-turn
+    // and steps 0 to 6 as it loads, and steps 7 to 13 follow here. It holds a
+    // bin for two cycles at least, until the next one loads.
+    wire [13:0]      last_turns   = turn_chain[55:42];
+    wire [WIDTH-1:0] final_x      = x_chain[WIDTH*(STAGES-1) +: WIDTH];
+    wire             unused_final = ^{final_x[WIDTH-1], final_x[2:0], angle[3:0]};
+
+    always @(*) begin
+        coarse_next = ANGLE_BASE + {last_turns[13], 15'd0};
+        for (i = 0; i < 7; i = i + 1) begin
+            if (last_turns[12 - i]) begin
+                coarse_next = coarse_next + {ANGLES[16*i +: 15], 1'b0};
+            end
         end
     end
 
-    clock_gate u_final_gate (
-        .clk         (clk_core),
-        .enable      (valid_chain[STAGES]),
-        .test_enable (scan_mode),
-        .gclk        (final_clk)
-    );
-
-    // The phase is (angle + 8) >> 4 in 12 bits, the magnitude x >> 3.
-    always @(posedge final_clk) begin
-        polar_phase        <= rounded[15:4];
-        polar_magnitude    <= final_x[34:3];
-        polar_index        <= tag_chain[TAG*STAGES +: 12];
-        polar_first        <= tag_chain[TAG*STAGES + 12];
-        polar_last         <= tag_chain[TAG*STAGES + 13];
-        polar_first_record <= tag_chain[TAG*STAGES + 14];
+    always @(*) begin
+        angle = coarse_angle;
+        for (i = 7; i < 14; i = i + 1) begin
+            if (fine_turns[13 - i]) begin
+                angle = angle + {ANGLES[16*i +: 15], 1'b0};
+            end
+        end
     end
+
+    assign polar_valid        = load_chain[STAGES];
+    assign polar_phase        = angle[15:4];
+    assign polar_magnitude    = final_x[32:3];
+    assign polar_first        = tag_chain[TAG*(STAGES-1)];
+    assign polar_last         = tag_chain[TAG*(STAGES-1) + 1];
+    assign polar_first_record = tag_chain[TAG*(STAGES-1) + 2];
 
 endmodule

@@ -19,8 +19,10 @@ module das_gauge (
 
     output reg               z_valid,
     output reg               z_marker,
-    output reg signed [32:0] z_real,
-    output reg signed [32:0] z_imag
+    output reg signed [24:0] z_high_real,
+    output reg signed [24:0] z_low_real,
+    output reg signed [24:0] z_high_imag,
+    output reg signed [24:0] z_low_imag
 );
 
     reg         [7:0]  delay_index;
@@ -35,43 +37,15 @@ module das_gauge (
     reg         [31:0] sample2;
     wire               sample1_clk;
     wire               sample2_clk;
-
-    reg                operand_valid;
-    reg                operand_record;
-    reg                operand_marker;
-    reg  signed [15:0] now_real;
-    reg  signed [15:0] now_imag;
-    reg  signed [15:0] old_real;
-    reg  signed [15:0] old_imag;
-    wire               operand_clk;
-
-    reg                partial_valid;
-    reg                partial_record;
-    reg                partial_marker;
-    reg  signed [23:0] rr_high;
-    reg  signed [23:0] rr_low;
-    reg  signed [23:0] ii_high;
-    reg  signed [23:0] ii_low;
-    reg  signed [23:0] ir_high;
-    reg  signed [23:0] ir_low;
-    reg  signed [23:0] ri_high;
-    reg  signed [23:0] ri_low;
-    wire               partial_clk;
     wire               product_clk;
 
-    wire signed [8:0]  old_real_low  = {1'b0, old_real[7:0]};
-    wire signed [8:0]  old_imag_low  = {1'b0, old_imag[7:0]};
-    wire signed [7:0]  old_real_high = old_real[15:8];
-    wire signed [7:0]  old_imag_high = old_imag[15:8];
-
-    wire signed [24:0] real_high_sum = rr_high + ii_high;
-    wire signed [24:0] imag_high_sum = ir_high - ri_high;
-    wire signed [32:0] real_high     = {real_high_sum, 8'd0};
-    wire signed [32:0] imag_high     = {imag_high_sum, 8'd0};
-    wire signed [32:0] rr_wide       = {{9{rr_low[23]}}, rr_low};
-    wire signed [32:0] ii_wide       = {{9{ii_low[23]}}, ii_low};
-    wire signed [32:0] ir_wide       = {{9{ir_low[23]}}, ir_low};
-    wire signed [32:0] ri_wide       = {{9{ri_low[23]}}, ri_low};
+    wire        [31:0] old_word      = zero_pipe[1] ? 32'd0 : delay_data;
+    wire signed [15:0] now_real      = sample2[15:0];
+    wire signed [15:0] now_imag      = sample2[31:16];
+    wire signed [8:0]  old_real_low  = {1'b0, old_word[7:0]};
+    wire signed [8:0]  old_imag_low  = {1'b0, old_word[23:16]};
+    wire signed [7:0]  old_real_high = old_word[15:8];
+    wire signed [7:0]  old_imag_high = old_word[31:24];
 
     // -----------------------------------------------------------------------
     // Delay line
@@ -148,96 +122,34 @@ module das_gauge (
     end
 
     // -----------------------------------------------------------------------
-    // Operands
+    // Half products
     // -----------------------------------------------------------------------
 
-    always @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            operand_valid  <= 1'b0;
-            operand_record <= 1'b0;
-            operand_marker <= 1'b0;
-        end else begin
-            operand_valid  <= en_core & valid_pipe[1];
-            operand_record <= en_core & record_pipe[1];
-            operand_marker <= en_core & marker_pipe[1];
-        end
-    end
-
-    clock_gate u_operand_gate (
-        .clk         (clk_core),
-        .enable      (record_pipe[1]),
-        .test_enable (scan_mode),
-        .gclk        (operand_clk)
-    );
-
-    always @(posedge operand_clk) begin
-        now_real <= sample2[15:0];
-        now_imag <= sample2[31:16];
-        old_real <= zero_pipe[1] ? 16'sd0 : delay_data[15:0];
-        old_imag <= zero_pipe[1] ? 16'sd0 : delay_data[31:16];
-    end
-
-    // -----------------------------------------------------------------------
-    // Partial products
-    // -----------------------------------------------------------------------
-
-    // Each 16x16 product is split on the delayed operand into a signed high
-    // byte and an unsigned low byte, which are summed in the next stage.
-    always @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            partial_valid  <= 1'b0;
-            partial_record <= 1'b0;
-            partial_marker <= 1'b0;
-        end else begin
-            partial_valid  <= en_core & operand_valid;
-            partial_record <= en_core & operand_record;
-            partial_marker <= en_core & operand_marker;
-        end
-    end
-
-    clock_gate u_partial_gate (
-        .clk         (clk_core),
-        .enable      (operand_record),
-        .test_enable (scan_mode),
-        .gclk        (partial_clk)
-    );
-
-    always @(posedge partial_clk) begin
-        rr_high <= now_real * old_real_high;
-        rr_low  <= now_real * old_real_low;
-        ii_high <= now_imag * old_imag_high;
-        ii_low  <= now_imag * old_imag_low;
-        ir_high <= now_imag * old_real_high;
-        ir_low  <= now_imag * old_real_low;
-        ri_high <= now_real * old_imag_high;
-        ri_low  <= now_real * old_imag_low;
-    end
-
-    // -----------------------------------------------------------------------
-    // Product
-    // -----------------------------------------------------------------------
-
-    // z = y[n] * conj(y[n - G]), 33 bits a part
+    // z = y[n] * conj(y[n - G]) is split on the delayed word into signed high
+    // bytes and unsigned low bytes. Each register holds the sum of two 16 x 8
+    // products, and the pair unit adds high * 256 and low.
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             z_valid  <= 1'b0;
             z_marker <= 1'b0;
         end else begin
-            z_valid  <= en_core & partial_valid;
-            z_marker <= en_core & partial_marker;
+            z_valid  <= en_core & valid_pipe[1];
+            z_marker <= en_core & marker_pipe[1];
         end
     end
 
     clock_gate u_product_gate (
         .clk         (clk_core),
-        .enable      (partial_record),
+        .enable      (record_pipe[1]),
         .test_enable (scan_mode),
         .gclk        (product_clk)
     );
 
     always @(posedge product_clk) begin
-        z_real <= real_high + rr_wide + ii_wide;
-        z_imag <= imag_high + ir_wide - ri_wide;
+        z_high_real <= now_real * old_real_high + now_imag * old_imag_high;
+        z_low_real  <= now_real * old_real_low + now_imag * old_imag_low;
+        z_high_imag <= now_imag * old_real_high - now_real * old_imag_high;
+        z_low_imag  <= now_imag * old_real_low - now_real * old_imag_low;
     end
 
 endmodule

@@ -1,6 +1,6 @@
 // ---------------------------------------------------------------------------
 // das_marker.v
-// Marker acceptance and marker delay to the stream
+// Marker acceptance and queue of markers in flight
 // ---------------------------------------------------------------------------
 
 module das_marker (
@@ -13,8 +13,6 @@ module das_marker (
     input             sample_marker,
 
     input             y_valid,
-    input      [7:0]  y_index,
-    input             y_past,
     output            y_marker,
     output            y_in_record,
 
@@ -22,42 +20,54 @@ module das_marker (
     output reg        ev_marker_ignored
 );
 
-    // Accepted markers travel to the stream as words of 32 samples. The word
-    // of samples 32w to 32w + 31 is written after sample 32w + 31 and read
-    // 2,102 + L cycles later, with y[32w + 127]. A slot keeps its word for
-    // 32 * SLOTS = 2,368 cycles, which covers an engine latency L up to 266.
-    localparam       SLOTS     = 74;
-    localparam [6:0] SLOT_LAST = SLOTS - 1;
+    // An entry leaves the window when it is 2,303 samples old. The record
+    // start is found LEAD samples ahead of the stream and delayed to it, so
+    // that the queue is read early enough for an engine latency L up to 178.
+    localparam [11:0] WINDOW       = 12'd2303;
+    localparam [11:0] PEAK_OFFSET  = 12'd128;
+    localparam        LEAD         = 8;
+    localparam [11:0] STREAM_FIRST = LEAD - PEAK_OFFSET + WINDOW;
 
     wire [13:0] record_span = {cfg_record_bins, 1'b0};
 
+    reg  [11:0] sample_count;
     reg  [13:0] holdoff;
     wire        marker_seen;
     wire        marker_accept;
 
-    reg  [4:0]  write_bit;
-    reg  [6:0]  write_slot;
-    reg  [30:0] collect;
-    wire [31:0] write_word;
-    wire        write_now;
-    wire [32*SLOTS-1:0] slot_words;
+    reg  [5:0]  write_pointer;
+    reg  [5:0]  window_pointer;
+    reg  [5:0]  record_pointer;
+    wire        window_full;
+    wire [11:0] window_head;
+    wire [11:0] record_head;
+    wire [12*32-1:0] entry_samples;
+    wire        window_pop;
 
-    reg  [6:0]  read_slot;
-    integer     k;
-    reg  [31:0] read_select;
-    reg  [31:0] read_word;
-    wire        read_clk;
-    wire        read_load;
-    wire        y_recorded;
+    reg  [11:0] stream_count;
+    wire        record_due;
+    reg  [LEAD-1:0] due_pipe;
     reg  [13:0] record_left;
 
     // -----------------------------------------------------------------------
     // Acceptance
     // -----------------------------------------------------------------------
 
-    // holdoff counts down the samples until a marker may be accepted again.
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            sample_count <= 12'd0;
+        end else if (!en_core) begin
+            sample_count <= 12'd0;
+        end else begin
+            sample_count <= sample_count + 12'd1;
+        end
+    end
+
+    // holdoff counts the samples until the 2R rule lets a marker in again
+    // The window is full when the pointers differ in the wrap bit alone
+    assign window_full   = (write_pointer[5] != window_pointer[5]) & (write_pointer[4:0] == window_pointer[4:0]);
     assign marker_seen   = en_core & sample_marker;
-    assign marker_accept = marker_seen & (holdoff == 14'd0);
+    assign marker_accept = marker_seen & (holdoff == 14'd0) & ~window_full;
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
@@ -82,95 +92,99 @@ module das_marker (
     end
 
     // -----------------------------------------------------------------------
-    // Marker words
+    // Queue
     // -----------------------------------------------------------------------
 
-    // Bit i of word w is the accepted marker of sample 32w + i.
-    always @(posedge clk_core or negedge rst_core_n) begin
-        if (!rst_core_n) begin
-            write_bit  <= 5'd0;
-            write_slot <= 7'd0;
-        end else if (!en_core) begin
-            write_bit  <= 5'd0;
-            write_slot <= 7'd0;
-        end else begin
-            write_bit <= write_bit + 5'd1;
-            if (write_bit == 5'd31) begin
-                write_slot <= (write_slot == SLOT_LAST) ? 7'd0 : write_slot + 7'd1;
-            end
-        end
-    end
-
-    always @(posedge clk_core) begin
-        collect <= {marker_accept, collect[30:1]};
-    end
-
-    assign write_word = {marker_accept, collect};
-    assign write_now  = en_core & (write_bit == 5'd31);
-
+    // An entry holds the number of the sample at which its marker leaves
+    // the window, m + 2,303 mod 4096, so that the window check needs no sum.
     genvar s;
     generate
-        for (s = 0; s < SLOTS; s = s + 1) begin : g_slot
-            localparam [6:0] INDEX = s;
+        for (s = 0; s < 32; s = s + 1) begin : g_entry
+            localparam [4:0] INDEX = s;
 
-            wire        slot_clk;
-            reg  [31:0] word;
+            wire        entry_clk;
+            reg  [11:0] sample;
 
             clock_gate u_gate (
                 .clk         (clk_core),
-                .enable      (write_now & (write_slot == INDEX)),
+                .enable      (marker_accept & (write_pointer[4:0] == INDEX)),
                 .test_enable (scan_mode),
-                .gclk        (slot_clk)
+                .gclk        (entry_clk)
             );
 
-            always @(posedge slot_clk) begin
-                word <= write_word;
+            always @(posedge entry_clk) begin
+                sample <= sample_count + WINDOW;
             end
 
-            assign slot_words[32*s+31:32*s] = word;
+            assign entry_samples[12*s+11:12*s] = sample;
         end
     endgenerate
 
-    // -----------------------------------------------------------------------
-    // Stream side
-    // -----------------------------------------------------------------------
+    assign window_head = entry_samples[12*window_pointer[4:0] +: 12];
+    assign record_head = entry_samples[12*record_pointer[4:0] +: 12];
 
-    // y[n] carries the marker of sample n - 128. The word of samples 32w to
-    // 32w + 31 is loaded with y[32w + 127], and bit n mod 32 is used.
-    assign read_load  = y_valid & (y_index[4:0] == 5'd31) & (y_past | (y_index >= 8'd127));
-    assign y_recorded = y_past | y_index[7];
+    // The window holds the markers of samples n - 2,303 to n - 1 when
+    // sample n is decided.
+    assign window_pop = (window_pointer != write_pointer) & (window_head == sample_count);
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            read_slot <= 7'd0;
+            write_pointer  <= 6'd0;
+            window_pointer <= 6'd0;
+            record_pointer <= 6'd0;
         end else if (!en_core) begin
-            read_slot <= 7'd0;
-        end else if (read_load) begin
-            read_slot <= (read_slot == SLOT_LAST) ? 7'd0 : read_slot + 7'd1;
-        end
-    end
-
-    clock_gate u_read_gate (
-        .clk         (clk_core),
-        .enable      (read_load),
-        .test_enable (scan_mode),
-        .gclk        (read_clk)
-    );
-
-    always @(*) begin
-        read_select = 32'd0;
-        for (k = 0; k < SLOTS; k = k + 1) begin
-            if (read_slot == k[6:0]) begin
-                read_select = slot_words[32*k +: 32];
+            write_pointer  <= 6'd0;
+            window_pointer <= 6'd0;
+            record_pointer <= 6'd0;
+        end else begin
+            if (marker_accept) begin
+                write_pointer <= write_pointer + 6'd1;
+            end
+            if (window_pop) begin
+                window_pointer <= window_pointer + 6'd1;
+            end
+            if (record_due) begin
+                record_pointer <= record_pointer + 6'd1;
             end
         end
     end
 
-    always @(posedge read_clk) begin
-        read_word <= read_select;
+    // A marker leaves the window no earlier than its record starts
+    record_before_window : assert property (
+        @(posedge clk_core) disable iff (!en_core)
+        !(window_pop && (record_pointer == window_pointer) && !record_due)
+    );
+
+    // -----------------------------------------------------------------------
+    // Record start
+    // -----------------------------------------------------------------------
+
+    // stream_count is the sample number of y LEAD cycles ahead, less 128,
+    // plus 2,303. The compressed stream has no gap once it runs, so the
+    // record of the head marker starts exactly LEAD cycles after the match.
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            stream_count <= STREAM_FIRST;
+        end else if (!en_core) begin
+            stream_count <= STREAM_FIRST;
+        end else if (y_valid) begin
+            stream_count <= stream_count + 12'd1;
+        end
     end
 
-    assign y_marker = y_valid & y_recorded & read_word[y_index[4:0]];
+    assign record_due = y_valid & (record_pointer != write_pointer) & (record_head == stream_count);
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            due_pipe <= {LEAD{1'b0}};
+        end else if (!en_core) begin
+            due_pipe <= {LEAD{1'b0}};
+        end else begin
+            due_pipe <= {due_pipe[LEAD-2:0], record_due};
+        end
+    end
+
+    assign y_marker = y_valid & due_pipe[LEAD-1];
 
     // -----------------------------------------------------------------------
     // Record window

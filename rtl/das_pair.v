@@ -12,13 +12,14 @@ module das_pair (
 
     input                    z_valid,
     input                    z_marker,
-    input  signed     [32:0] z_real,
-    input  signed     [32:0] z_imag,
+    input  signed     [24:0] z_high_real,
+    input  signed     [24:0] z_low_real,
+    input  signed     [24:0] z_high_imag,
+    input  signed     [24:0] z_low_imag,
 
     output reg               bin_valid,
     output reg signed [33:0] bin_real,
     output reg signed [33:0] bin_imag,
-    output reg        [11:0] bin_index,
     output reg               bin_first,
     output reg               bin_last,
     output reg               bin_first_record
@@ -34,6 +35,13 @@ module das_pair (
     reg  signed [32:0] hold_imag;
     wire               hold_clk;
     wire               bin_clk;
+
+    wire signed [33:0] z_high_real_word = {z_high_real[24], z_high_real, 8'd0};
+    wire signed [33:0] z_high_imag_word = {z_high_imag[24], z_high_imag, 8'd0};
+    wire signed [33:0] z_low_real_word  = {{9{z_low_real[24]}}, z_low_real};
+    wire signed [33:0] z_low_imag_word  = {{9{z_low_imag[24]}}, z_low_imag};
+    wire signed [33:0] hold_real_word   = {hold_real[32], hold_real};
+    wire signed [33:0] hold_imag_word   = {hold_imag[32], hold_imag};
 
     wire               in_record    = z_valid & (z_marker | active);
     wire        [12:0] now_position = z_marker ? 13'd0 : position;
@@ -75,9 +83,10 @@ module das_pair (
         .gclk        (hold_clk)
     );
 
+    // z = high * 256 + low, 33 bits a part
     always @(posedge hold_clk) begin
-        hold_real <= z_real;
-        hold_imag <= z_imag;
+        hold_real <= z_high_real_word[32:0] + z_low_real_word[32:0];
+        hold_imag <= z_high_imag_word[32:0] + z_low_imag_word[32:0];
     end
 
     always @(posedge clk_core or negedge rst_core_n) begin
@@ -97,9 +106,8 @@ module das_pair (
 
     // S[b] = z[s + 2b] + z[s + 2b + 1], 34 bits a part
     always @(posedge bin_clk) begin
-        bin_real         <= hold_real + z_real;
-        bin_imag         <= hold_imag + z_imag;
-        bin_index        <= now_position[12:1];
+        bin_real         <= hold_real_word + z_high_real_word + z_low_real_word;
+        bin_imag         <= hold_imag_word + z_high_imag_word + z_low_imag_word;
         bin_first        <= (now_position[12:1] == 12'd0);
         bin_last         <= now_last;
         bin_first_record <= now_first;

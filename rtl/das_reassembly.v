@@ -14,7 +14,7 @@ module das_reassembly (
     input              replica_read,
 
     output             y_valid,
-    output reg  [31:0] y_data,
+    output      [31:0] y_data,
     output reg  [7:0]  y_index,
     output reg         y_past,
 
@@ -24,9 +24,7 @@ module das_reassembly (
 
     reg  [3:0]   result_valid;
     wire [127:0] result_data;
-    reg          y_live;
-    wire         y_clk;
-    reg  [4:0]   read_pipe;
+    reg  [3:0]   read_pipe;
 
     // -----------------------------------------------------------------------
     // Result registers and select
@@ -37,10 +35,8 @@ module das_reassembly (
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             result_valid <= 4'd0;
-            y_live       <= 1'b0;
         end else begin
             result_valid <= engine_out_valid;
-            y_live       <= en_core & (|result_valid);
         end
     end
 
@@ -68,18 +64,8 @@ module das_reassembly (
         end
     endgenerate
 
-    clock_gate u_y_gate (
-        .clk         (clk_core),
-        .enable      (|result_valid),
-        .test_enable (scan_mode),
-        .gclk        (y_clk)
-    );
-
-    always @(posedge y_clk) begin
-        y_data <= result_data[31:0] | result_data[63:32] | result_data[95:64] | result_data[127:96];
-    end
-
-    assign y_valid = y_live & en_core;
+    assign y_data  = result_data[31:0] | result_data[63:32] | result_data[95:64] | result_data[127:96];
+    assign y_valid = en_core & (|result_valid);
 
     // -----------------------------------------------------------------------
     // Stream index
@@ -106,17 +92,17 @@ module das_reassembly (
     // -----------------------------------------------------------------------
 
     // A read leaves the feed register one cycle after rep_valid, the engine
-    // answers three cycles later, and two register stages follow, so the
-    // word is on rep_rdata six cycles after rep_valid.
+    // answers three cycles later and the result register takes it, so the
+    // word is on rep_rdata five cycles after rep_valid.
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            read_pipe <= 5'd0;
+            read_pipe <= 4'd0;
         end else begin
-            read_pipe <= {read_pipe[3:0], replica_read};
+            read_pipe <= {read_pipe[2:0], replica_read};
         end
     end
 
-    assign rep_rvalid = read_pipe[4];
+    assign rep_rvalid = read_pipe[3];
     assign rep_rdata  = y_data;
 
 endmodule

@@ -13,8 +13,7 @@ module das_unwrap (
 
     input              polar_valid,
     input       [11:0] polar_phase,
-    input       [31:0] polar_magnitude,
-    input       [11:0] polar_index,
+    input       [29:0] polar_magnitude,
     input              polar_first,
     input              polar_last,
     input              polar_first_record,
@@ -38,7 +37,7 @@ module das_unwrap (
 
     reg                x_valid;
     reg         [11:0] x_phase;
-    reg         [31:0] x_magnitude;
+    reg         [29:0] x_magnitude;
     reg         [11:0] x_index;
     reg                x_first;
     reg                x_last;
@@ -46,13 +45,12 @@ module das_unwrap (
     wire               x_clk;
     wire               x_read;
 
-    wire        [31:0] shifted = x_magnitude >> cfg_mag_shift;
+    wire        [29:0] shifted = x_magnitude >> cfg_mag_shift;
 
     reg                v_valid;
     reg         [11:0] v_phase;
     reg         [11:0] v_field;
     reg                v_strong;
-    reg         [11:0] v_index;
     reg                v_first;
     reg                v_last;
     reg                v_first_record;
@@ -62,7 +60,6 @@ module das_unwrap (
     reg         [11:0] w_phase;
     reg         [11:0] w_field;
     reg                w_strong;
-    reg         [11:0] w_index;
     reg                w_first;
     reg                w_last;
     reg                w_first_record;
@@ -152,7 +149,7 @@ module das_unwrap (
     always @(posedge x_clk) begin
         x_phase        <= polar_phase;
         x_magnitude    <= polar_magnitude;
-        x_index        <= polar_index;
+        x_index        <= polar_first ? 12'd0 : x_index + 12'd1;
         x_first        <= polar_first;
         x_last         <= polar_last;
         x_first_record <= polar_first_record;
@@ -171,9 +168,8 @@ module das_unwrap (
 
     always @(posedge v_clk) begin
         v_phase        <= x_phase;
-        v_field        <= (shifted[31:12] != 20'd0) ? FIELD_MAX : shifted[11:0];
-        v_strong       <= (x_magnitude >= cfg_amp_threshold);
-        v_index        <= x_index;
+        v_field        <= (shifted[29:12] != 18'd0) ? FIELD_MAX : shifted[11:0];
+        v_strong       <= ({2'b00, x_magnitude} >= cfg_amp_threshold);
         v_first        <= x_first;
         v_last         <= x_last;
         v_first_record <= x_first_record;
@@ -190,7 +186,6 @@ module das_unwrap (
         w_phase        <= v_phase;
         w_field        <= v_field;
         w_strong       <= v_strong;
-        w_index        <= v_index;
         w_first        <= v_first;
         w_last         <= v_last;
         w_first_record <= v_first_record;
@@ -207,7 +202,7 @@ module das_unwrap (
         u_phase        <= w_phase;
         u_field        <= w_field;
         u_strong       <= w_strong;
-        u_index        <= w_index;
+        u_index        <= w_first ? 12'd0 : u_index + 12'd1;
         u_first        <= w_first;
         u_last         <= w_last;
         u_first_record <= w_first_record;

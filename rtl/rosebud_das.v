@@ -103,21 +103,21 @@ module rosebud_das (
 
     wire         z_valid;
     wire         z_marker;
-    wire [32:0]  z_real;
-    wire [32:0]  z_imag;
+    wire [24:0]  z_high_real;
+    wire [24:0]  z_low_real;
+    wire [24:0]  z_high_imag;
+    wire [24:0]  z_low_imag;
 
     wire         bin_valid;
     wire [33:0]  bin_real;
     wire [33:0]  bin_imag;
-    wire [11:0]  bin_index;
     wire         bin_first;
     wire         bin_last;
     wire         bin_first_record;
 
     wire         polar_valid;
     wire [11:0]  polar_phase;
-    wire [31:0]  polar_magnitude;
-    wire [11:0]  polar_index;
+    wire [29:0]  polar_magnitude;
     wire         polar_first;
     wire         polar_last;
     wire         polar_first_record;
@@ -147,12 +147,13 @@ module rosebud_das (
         .rst_sync_n  (rst_cfg_sync_n)
     );
 
-    // Each domain sees the other's reset port. The core's view is cleared
-    // by nothing, so a core reset alone leaves it at 1 and en_core can rise
-    // at the third edge after rst_core_n rises.
+    // Each domain sees the other's reset port. Neither view has a reset, so
+    // each flag changes only on an edge of its own clock, and a core reset
+    // alone leaves cfg_ready_core at 1 for en_core to rise at the third edge
+    // after rst_core_n rises.
     sync_2ff u_sync_core_ready (
         .clk   (clk_cfg),
-        .rst_n (rst_cfg_async_n),
+        .rst_n (1'b1),
         .d     (rst_core_n),
         .q     (core_ready_cfg)
     );
@@ -388,8 +389,6 @@ module rosebud_das (
         .cfg_record_bins    (cfg_record_bins),
         .sample_marker      (sample_marker),
         .y_valid            (y_valid),
-        .y_index            (y_index),
-        .y_past             (y_past),
         .y_marker           (y_marker),
         .y_in_record        (y_in_record),
         .ev_marker_accepted (ev_marker_accepted),
@@ -414,8 +413,10 @@ module rosebud_das (
         .y_in_record      (y_in_record),
         .z_valid          (z_valid),
         .z_marker         (z_marker),
-        .z_real           (z_real),
-        .z_imag           (z_imag)
+        .z_high_real      (z_high_real),
+        .z_low_real       (z_low_real),
+        .z_high_imag      (z_high_imag),
+        .z_low_imag       (z_low_imag)
     );
 
     das_pair u_pair (
@@ -426,12 +427,13 @@ module rosebud_das (
         .cfg_record_bins  (cfg_record_bins),
         .z_valid          (z_valid),
         .z_marker         (z_marker),
-        .z_real           (z_real),
-        .z_imag           (z_imag),
+        .z_high_real      (z_high_real),
+        .z_low_real       (z_low_real),
+        .z_high_imag      (z_high_imag),
+        .z_low_imag       (z_low_imag),
         .bin_valid        (bin_valid),
         .bin_real         (bin_real),
         .bin_imag         (bin_imag),
-        .bin_index        (bin_index),
         .bin_first        (bin_first),
         .bin_last         (bin_last),
         .bin_first_record (bin_first_record)
@@ -445,14 +447,12 @@ module rosebud_das (
         .bin_valid          (bin_valid),
         .bin_real           (bin_real),
         .bin_imag           (bin_imag),
-        .bin_index          (bin_index),
         .bin_first          (bin_first),
         .bin_last           (bin_last),
         .bin_first_record   (bin_first_record),
         .polar_valid        (polar_valid),
         .polar_phase        (polar_phase),
         .polar_magnitude    (polar_magnitude),
-        .polar_index        (polar_index),
         .polar_first        (polar_first),
         .polar_last         (polar_last),
         .polar_first_record (polar_first_record)
@@ -468,7 +468,6 @@ module rosebud_das (
         .polar_valid        (polar_valid),
         .polar_phase        (polar_phase),
         .polar_magnitude    (polar_magnitude),
-        .polar_index        (polar_index),
         .polar_first        (polar_first),
         .polar_last         (polar_last),
         .polar_first_record (polar_first_record),
