@@ -69,7 +69,8 @@ if {[llength $gates]} {
 # Build and write
 # ---------------------------------------------------------------------------
 
-synthesize
+# The inner stages guide the equivalence check.
+synthesize -stages $::env(SYNTH_STAGES)
 write_netlist $netlist
 report_results           > $reports.results.rpt
 report_checks -path_count 20 > $reports.paths.rpt
