@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # Makefile
-# Synthesis, layout and test vectors of Rosebud-DAS
+# Synthesis, layout, views and CI of Rosebud-DAS
 # ---------------------------------------------------------------------------
 
 include tools/tools.mk
@@ -8,13 +8,16 @@ include tools/tools.mk
 SHELL           := /bin/bash
 PYTHON          ?= python3
 STAMP           := $(PYTHON) scripts/stamp.py
-BUILD           := build
+BUILD           ?= build
 
-.PHONY: all model synth synth-pc_engine synth-rosebud_das synth-sky130 \
-        layout-pc_engine floorplan-pc_engine pdn-pc_engine place-pc_engine cts-pc_engine route-pc_engine eco-pc_engine \
-        picture-pc_engine check-pc_engine counts clean-pc_engine FORCE
+.PHONY: all model synth synth-pc_engine synth-rosebud_das synth-sky130 counts \
+        layout-pc_engine floorplan-pc_engine pdn-pc_engine place-pc_engine cts-pc_engine route-pc_engine \
+        eco-pc_engine picture-pc_engine check-pc_engine views-pc_engine clean-pc_engine \
+        layout-rosebud_das floorplan-rosebud_das pdn-rosebud_das place-rosebud_das cts-rosebud_das \
+        route-rosebud_das eco-rosebud_das picture-rosebud_das check-rosebud_das views-rosebud_das \
+        clean-rosebud_das check-bad views signoff ci FORCE
 
-all: synth layout-pc_engine
+all: synth layout-pc_engine layout-rosebud_das
 
 # ---------------------------------------------------------------------------
 # Kits
@@ -23,7 +26,12 @@ all: synth layout-pc_engine
 IHP_PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
 IHP_SRAM        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 IHP_TECH_LEF    := $(IHP_PLATFORM)/lef/sg13g2_tech.lef
+IHP_CELLS_LEF   := $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef
 IHP_CELLS_SLOW  := $(IHP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+IHP_CELLS_GDS   := $(IHP_PLATFORM)/gds/sg13g2_stdcell.gds
+IHP_LAYERS      := --tech $(IHP_PLATFORM)/sg13g2.lyt --map $(IHP_PLATFORM)/sg13g2.map
+# The memories' leaf cells that hold no shapes
+IHP_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # A memory's view from the platform where it has one, as sign-off takes it
 ihp_slow         = $(firstword $(wildcard $(IHP_PLATFORM)/lib/$(1)_slow_1p08V_125C.lib \
@@ -72,20 +80,20 @@ $(BUILD)/model/cases.done: $(BUILD)/model/inputs.stamp
 synth: synth-pc_engine synth-rosebud_das synth-sky130
 
 synth-pc_engine:   $(BUILD)/synth/pc_engine.v $(BUILD)/synth/pc_engine.counts $(BUILD)/pc_engine/synth.v
-synth-rosebud_das: $(BUILD)/synth/rosebud_das.v $(BUILD)/synth/rosebud_das.counts
+synth-rosebud_das: $(BUILD)/synth/rosebud_das.v $(BUILD)/synth/rosebud_das.counts $(BUILD)/rosebud_das/synth.v
 synth-sky130:      $(BUILD)/synth/rosebud_das_sky130.v $(BUILD)/synth/rosebud_das_sky130.counts
 
 $(BUILD)/synth/pc_engine.stamp: FORCE
 	@$(STAMP) $@ --text '$(SYNTH_SETTINGS) $(ENGINE_LIBS) $(IHP_TECH_LEF) $(IHP_SETTINGS)' $(ENGINE_RTL) constraints/pc_engine.sdc \
-	    tools/synth.tcl
+	    tools/synth.tcl tools/tools.mk
 
 $(BUILD)/synth/rosebud_das.stamp: FORCE
 	@$(STAMP) $@ --text '$(SYNTH_SETTINGS) $(TOP_LIBS) $(IHP_TECH_LEF) $(IHP_SETTINGS)' $(TOP_RTL) constraints/rosebud_das.sdc \
-	    tools/synth.tcl
+	    tools/synth.tcl tools/tools.mk
 
 $(BUILD)/synth/rosebud_das_sky130.stamp: FORCE
 	@$(STAMP) $@ --text '$(SYNTH_SETTINGS) $(SKY_LIBS) $(SKY_TECH_LEF) $(SKY_SETTINGS)' $(SKY_RTL) constraints/rosebud_das.sdc \
-	    tools/synth.tcl
+	    tools/synth.tcl tools/tools.mk
 
 $(BUILD)/synth/pc_engine.v: SYNTH_RESETS := rst_core_n
 $(BUILD)/synth/pc_engine.v: $(BUILD)/synth/pc_engine.stamp
@@ -99,42 +107,92 @@ $(BUILD)/synth/rosebud_das_sky130.v: SYNTH_RESETS := rst_core_n rst_cfg_n
 $(BUILD)/synth/rosebud_das_sky130.v: $(BUILD)/synth/rosebud_das_sky130.stamp
 	$(call synthesize,rosebud_das,$@,$(SKY_RTL),,constraints/rosebud_das.sdc,$(SKY_LIBS),$(SKY_TECH_LEF),$(SKY_DONT_USE),$(SKY_TIE_HIGH),$(SKY_TIE_LOW),$(SKY_CLOCK_GATE))
 
-$(BUILD)/synth/pc_engine.counts: $(BUILD)/synth/pc_engine.v
-	$(PYTHON) scripts/cell_counts.py $< --level pc_engine --kit ihp-sg13g2 -o $@
-
-$(BUILD)/synth/rosebud_das.counts: $(BUILD)/synth/rosebud_das.v
-	$(PYTHON) scripts/cell_counts.py $< --level rosebud_das --kit ihp-sg13g2 -o $@
-
-$(BUILD)/synth/rosebud_das_sky130.counts: $(BUILD)/synth/rosebud_das_sky130.v
-	$(PYTHON) scripts/cell_counts.py $< --level rosebud_das --kit sky130hd -o $@
+$(BUILD)/synth/%.counts: $(BUILD)/synth/%.v
+	$(PYTHON) scripts/cell_counts.py $< --level $(firstword $(subst _sky130, ,$*)) \
+	    --kit $(if $(findstring sky130,$*),sky130hd,ihp-sg13g2) -o $@
 
 counts:
 	@cat $(wildcard $(BUILD)/synth/*.counts)
 
-# The engine's netlist where its sign-off configuration reads it
-$(BUILD)/pc_engine/synth.v: $(BUILD)/synth/pc_engine.v
+# Each level's netlist where its sign-off configuration reads it
+$(BUILD)/%/synth.v: $(BUILD)/synth/%.v
 	mkdir -p $(@D)
 	cp $< $@
 
 # ---------------------------------------------------------------------------
-# Engine layout
+# Layout stages
 # ---------------------------------------------------------------------------
 
 # Each stage starts from the saved database of the one before it. Its stamp
 # chains the stamp of that stage with its own scripts, so a change of content
 # reruns the stage where it was made and every stage after it, and a new date
-# alone reruns nothing.
-ENGINE          := $(BUILD)/pc_engine
-ENGINE_COMMON   := flow/lib.tcl flow/pc_engine/setup.tcl constraints/pc_engine.sdc
-engine_stage     = flow/pc_engine/$(1).tcl $(wildcard tools/hooks/pc_engine_$(1).tcl)
+# alone reruns nothing. The last stage, eco, ends after detailed routing and
+# fill, and writes final.def, final.v, final.sdc and final.spef.
 
-layout-pc_engine:    route-pc_engine picture-pc_engine check-pc_engine
-floorplan-pc_engine: $(ENGINE)/2_floorplan.odb
-pdn-pc_engine:       $(ENGINE)/3_pdn.odb
-place-pc_engine:     $(ENGINE)/4_place.odb
-cts-pc_engine:       $(ENGINE)/5_cts.odb
-route-pc_engine:     $(ENGINE)/6_route.odb
-eco-pc_engine:       $(ENGINE)/7_eco.odb
+# $(call stages,LEVEL,FOLDER): the rules of stages pdn to eco
+define stages
+$(2)/pdn.stamp: $(2)/floorplan.stamp FORCE
+	@$$(STAMP) $$@ $$< $$(call level_stage,$(1),pdn)
+
+$(2)/place.stamp: $(2)/pdn.stamp FORCE
+	@$$(STAMP) $$@ $$< $$(call level_stage,$(1),place) scripts/scan_stitch.tcl
+
+$(2)/cts.stamp: $(2)/place.stamp FORCE
+	@$$(STAMP) $$@ $$< $$(call level_stage,$(1),cts)
+
+$(2)/route.stamp: $(2)/cts.stamp FORCE
+	@$$(STAMP) $$@ $$< $$(call level_stage,$(1),route)
+
+$(2)/eco.stamp: $(2)/route.stamp FORCE
+	@$$(STAMP) $$@ $$< $$(call level_stage,$(1),eco)
+
+$(2)/2_floorplan.odb: $(2)/floorplan.stamp
+	$$(call layout,$(1),floorplan,$(2)/2_floorplan.log)
+
+$(2)/3_pdn.odb: $(2)/pdn.stamp | $(2)/2_floorplan.odb
+	$$(call layout,$(1),pdn,$(2)/3_pdn.log)
+
+$(2)/4_place.odb: $(2)/place.stamp | $(2)/3_pdn.odb
+	$$(call layout,$(1),place,$(2)/4_place.log)
+
+$(2)/5_cts.odb: $(2)/cts.stamp | $(2)/4_place.odb
+	$$(call layout,$(1),cts,$(2)/5_cts.log)
+
+$(2)/6_route.odb: $(2)/route.stamp | $(2)/5_cts.odb
+	$$(call layout,$(1),route,$(2)/6_route.log)
+
+$(2)/7_eco.odb: $(2)/eco.stamp | $(2)/6_route.odb
+	$$(call layout,$(1),eco,$(2)/7_eco.log)
+
+floorplan-$(1): $(2)/2_floorplan.odb
+pdn-$(1):       $(2)/3_pdn.odb
+place-$(1):     $(2)/4_place.odb
+cts-$(1):       $(2)/5_cts.odb
+route-$(1):     $(2)/6_route.odb
+eco-$(1):       $(2)/7_eco.odb
+
+clean-$(1):
+	rm -f $(2)/*.stamp $(2)/*.odb $(2)/*.def
+endef
+
+level_stage      = flow/$(1)/$(2).tcl $(wildcard tools/hooks/$(1)_$(2).tcl)
+
+# ---------------------------------------------------------------------------
+# Engine layout
+# ---------------------------------------------------------------------------
+
+ENGINE          := $(BUILD)/pc_engine
+ENGINE_COMMON   := flow/lib.tcl flow/pc_engine/setup.tcl constraints/pc_engine.sdc tools/tools.mk
+ENGINE_LEFS     := $(IHP_TECH_LEF) $(IHP_CELLS_LEF) $(foreach macro,$(ENGINE_MACROS),$(IHP_SRAM)/lef/$(macro).lef)
+ENGINE_GDS      := $(IHP_CELLS_GDS) $(foreach macro,$(ENGINE_MACROS),$(IHP_SRAM)/gds/$(macro).gds)
+
+$(ENGINE)/floorplan.stamp: $(BUILD)/synth/pc_engine.v FORCE
+	@$(STAMP) $@ --text '$(LAYOUT_SETTINGS)' $< $(ENGINE_COMMON) $(call level_stage,pc_engine,floorplan) \
+	    scripts/scan_swap.tcl
+
+$(eval $(call stages,pc_engine,$(ENGINE)))
+
+layout-pc_engine:    eco-pc_engine picture-pc_engine
 picture-pc_engine:   $(ENGINE)/place.png
 
 # Colours of the picture: early FFT stages, their twiddles, the last two
@@ -142,59 +200,194 @@ picture-pc_engine:   $(ENGINE)/place.png
 ENGINE_GROUPS   := u_fft.u_stage[1-7].* u_fft.u_twiddle[357].* u_fft.u_stage[89].* u_fft.u_twiddle9.* \
                    u_replica.* u_product.* u_control.*
 
-$(ENGINE)/floorplan.stamp: $(BUILD)/synth/pc_engine.v FORCE
-	@$(STAMP) $@ --text '$(LAYOUT_SETTINGS)' $< $(ENGINE_COMMON) $(call engine_stage,floorplan) scripts/scan_swap.tcl
-
-$(ENGINE)/pdn.stamp: $(ENGINE)/floorplan.stamp FORCE
-	@$(STAMP) $@ $< $(call engine_stage,pdn)
-
-$(ENGINE)/place.stamp: $(ENGINE)/pdn.stamp FORCE
-	@$(STAMP) $@ $< $(call engine_stage,place) scripts/scan_stitch.tcl
-
-$(ENGINE)/cts.stamp: $(ENGINE)/place.stamp FORCE
-	@$(STAMP) $@ $< $(call engine_stage,cts)
-
-$(ENGINE)/route.stamp: $(ENGINE)/cts.stamp FORCE
-	@$(STAMP) $@ $< $(call engine_stage,route)
-
-$(ENGINE)/eco.stamp: $(ENGINE)/route.stamp FORCE
-	@$(STAMP) $@ $< $(call engine_stage,eco)
-
-$(ENGINE)/2_floorplan.odb: $(ENGINE)/floorplan.stamp
-	$(call layout,pc_engine,floorplan,$(ENGINE)/2_floorplan.log)
-
-$(ENGINE)/3_pdn.odb: $(ENGINE)/pdn.stamp | $(ENGINE)/2_floorplan.odb
-	$(call layout,pc_engine,pdn,$(ENGINE)/3_pdn.log)
-
-$(ENGINE)/4_place.odb: $(ENGINE)/place.stamp | $(ENGINE)/3_pdn.odb
-	$(call layout,pc_engine,place,$(ENGINE)/4_place.log)
-
-$(ENGINE)/5_cts.odb: $(ENGINE)/cts.stamp | $(ENGINE)/4_place.odb
-	$(call layout,pc_engine,cts,$(ENGINE)/5_cts.log)
-
-$(ENGINE)/6_route.odb: $(ENGINE)/route.stamp | $(ENGINE)/5_cts.odb
-	$(call layout,pc_engine,route,$(ENGINE)/6_route.log)
-
-$(ENGINE)/7_eco.odb: $(ENGINE)/eco.stamp | $(ENGINE)/6_route.odb
-	$(call layout,pc_engine,eco,$(ENGINE)/7_eco.log)
-
 $(ENGINE)/picture.stamp: $(ENGINE)/place.stamp FORCE
 	@$(STAMP) $@ $< scripts/picture.tcl
 
 $(ENGINE)/place.png: $(ENGINE)/picture.stamp | $(ENGINE)/4_place.odb
-	$(call picture,$(ENGINE)/4_place.def,$@,$(ENGINE)/picture.log,$(ENGINE_GROUPS))
+	$(call picture,$(ENGINE)/4_place.def,$@,$(ENGINE)/picture.log,$(ENGINE_GROUPS),)
 
-# Floorplan and scan targets
-ENGINE_LEFS     := $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef \
-                   $(foreach macro,$(ENGINE_MACROS),$(IHP_SRAM)/lef/$(macro).lef)
-ENGINE_TARGETS  := utilization 0.64 tolerance 0.01 pin_edge bottom orients {R0 MX} top_layer Metal5 \
-                   keep_out {} chains {clk_core {0 1 2 3 4 5}} max_chain 1200
+# Views of the routed engine: the abstract and a timing view of each corner,
+# which the top reads, and the GDS
+views-pc_engine: $(ENGINE)/pc_engine.lef $(foreach corner,slow typical fast,$(ENGINE)/pc_engine_$(corner).lib) \
+                 $(ENGINE)/final.gds
 
-check-pc_engine: $(ENGINE)/4_place.odb
-	$(call check_floorplan,floorplan,$(ENGINE)/2_floorplan.def,$(ENGINE_LEFS),$(ENGINE_LIBS),constraints/pc_engine.sdc,$(ENGINE_TARGETS),$(ENGINE)/check_floorplan.log)
-	$(call check_floorplan,placed,$(ENGINE)/4_place.def,$(ENGINE_LEFS),$(ENGINE_LIBS),constraints/pc_engine.sdc,$(ENGINE_TARGETS),$(ENGINE)/check_placed.log)
+$(ENGINE)/abstract.stamp: $(ENGINE)/eco.stamp FORCE
+	@$(STAMP) $@ $< flow/abstract.tcl scripts/abstract_pins.py
 
-clean-pc_engine:
-	rm -f $(ENGINE)/*.stamp $(ENGINE)/*.odb $(ENGINE)/*.def
+$(ENGINE)/views.stamp: $(ENGINE)/eco.stamp FORCE
+	@$(STAMP) $@ $< flow/views.tcl
+
+$(ENGINE)/gds.stamp: $(ENGINE)/eco.stamp FORCE
+	@$(STAMP) $@ $< scripts/gds_merge.py
+
+$(ENGINE)/pc_engine.lef: $(ENGINE)/abstract.stamp | $(ENGINE)/7_eco.odb
+	$(call abstract,pc_engine,$(ENGINE)/abstract.log)
+	$(PYTHON) scripts/abstract_pins.py $(ENGINE)/pc_engine_drawn.lef -o $@
+
+$(ENGINE)/pc_engine_%.lib: $(ENGINE)/views.stamp | $(ENGINE)/7_eco.odb
+	$(call timing_view,pc_engine,$*,$(ENGINE)/views_$*.log)
+
+$(ENGINE)/final.gds: $(ENGINE)/gds.stamp | $(ENGINE)/7_eco.odb
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py $(ENGINE)/final.def --top pc_engine $(IHP_LAYERS) \
+	    --lef $(ENGINE_LEFS) --gds $(ENGINE_GDS) --allow-empty '$(IHP_EMPTY_CELLS)' -o $@ > $(ENGINE)/gds.log 2>&1 \
+	    || { tail -20 $(ENGINE)/gds.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Top layout
+# ---------------------------------------------------------------------------
+
+TOP             := $(BUILD)/rosebud_das
+TOP_COMMON      := flow/lib.tcl flow/rosebud_das/setup.tcl constraints/rosebud_das.sdc tools/tools.mk \
+                   $(wildcard tools/hooks/rosebud_das_*.tcl)
+ENGINE_VIEWS    := $(ENGINE)/pc_engine.lef $(ENGINE)/pc_engine_slow.lib $(ENGINE)/pc_engine_fast.lib
+TOP_LEFS        := $(IHP_TECH_LEF) $(IHP_CELLS_LEF) $(foreach macro,$(TOP_MACROS),$(IHP_SRAM)/lef/$(macro).lef) \
+                   $(ENGINE)/pc_engine.lef
+TOP_GDS         := $(IHP_CELLS_GDS) $(foreach macro,$(TOP_MACROS),$(IHP_SRAM)/gds/$(macro).gds) $(ENGINE)/final.gds
+
+$(TOP)/floorplan.stamp: $(BUILD)/synth/rosebud_das.v $(ENGINE_VIEWS) FORCE
+	@$(STAMP) $@ --text '$(LAYOUT_SETTINGS)' $< $(ENGINE_VIEWS) $(TOP_COMMON) \
+	    $(call level_stage,rosebud_das,floorplan) scripts/scan_swap.tcl
+
+$(eval $(call stages,rosebud_das,$(TOP)))
+
+layout-rosebud_das:  eco-rosebud_das picture-rosebud_das
+picture-rosebud_das: $(TOP)/place.png
+
+# Colours of the picture: framer, engine feed and reassembly, gauge, CORDIC,
+# unwrap and output, control
+TOP_GROUPS      := u_framer.* u_feed.* u_reassembly.* u_gauge.* u_cordic.* u_unwrap.* u_output.* u_control.*
+
+$(TOP)/picture.stamp: $(TOP)/place.stamp FORCE
+	@$(STAMP) $@ $< scripts/picture.tcl
+
+$(TOP)/place.png: $(TOP)/picture.stamp | $(TOP)/4_place.odb
+	$(call picture,$(TOP)/4_place.def,$@,$(TOP)/picture.log,$(TOP_GROUPS),$(ENGINE)/pc_engine.lef)
+
+views-rosebud_das: $(TOP)/rosebud_das.lef $(foreach corner,slow typical fast,$(TOP)/rosebud_das_$(corner).lib) \
+                   $(TOP)/final.gds
+
+$(TOP)/abstract.stamp: $(TOP)/eco.stamp FORCE
+	@$(STAMP) $@ $< flow/abstract.tcl scripts/abstract_pins.py
+
+$(TOP)/views.stamp: $(TOP)/eco.stamp $(ENGINE)/pc_engine_typical.lib FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) flow/views.tcl
+
+$(TOP)/gds.stamp: $(TOP)/eco.stamp $(ENGINE)/final.gds FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) scripts/gds_merge.py
+
+$(TOP)/rosebud_das.lef: $(TOP)/abstract.stamp | $(TOP)/7_eco.odb
+	$(call abstract,rosebud_das,$(TOP)/abstract.log)
+	$(PYTHON) scripts/abstract_pins.py $(TOP)/rosebud_das_drawn.lef -o $@
+
+$(TOP)/rosebud_das_%.lib: $(TOP)/views.stamp | $(TOP)/7_eco.odb
+	$(call timing_view,rosebud_das,$*,$(TOP)/views_$*.log)
+
+$(TOP)/final.gds: $(TOP)/gds.stamp | $(TOP)/7_eco.odb
+	$(KLAYOUT_PYTHON) scripts/gds_merge.py $(TOP)/final.def --top rosebud_das $(IHP_LAYERS) \
+	    --lef $(TOP_LEFS) --gds $(TOP_GDS) --allow-empty '$(IHP_EMPTY_CELLS)' -o $@ > $(TOP)/gds.log 2>&1 \
+	    || { tail -20 $(TOP)/gds.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Floorplan and scan checks
+# ---------------------------------------------------------------------------
+
+# The engine's area limit leaves the top's die within 7 mm2 at the plan's
+# engine height of 785 um (at most 1,496 um wide).
+ENGINE_TARGETS  := utilization {0.64 0.01} max_area 1.175 pins {* bottom} orients {R0 MX MY R180} \
+                   top_layer Metal5 top_supply_layer TopMetal1 keep_out {} max_channel 30 \
+                   chains {clk_core {0 1 2 3 4 5}} max_chain 1200
+TOP_TARGETS     := utilization {0.60 at_most} max_area 7.0 \
+                   pins {adc_* left m_axis_* right s_axil_* top clk_* bottom rst_* bottom scan_* bottom} \
+                   orients {R0 MX MY R180} top_layer TopMetal1 top_supply_layer TopMetal2 keep_out {0 0 450 450} \
+                   max_channel 30 chains {clk_core {24 25 26 27 28} clk_cfg {29}} max_chain 1200
+
+check-pc_engine: $(ENGINE)/7_eco.odb
+	$(call check_floorplan,floorplan,$(ENGINE)/2_floorplan.def,$(ENGINE_LEFS),$(ENGINE_LIBS),constraints/pc_engine.sdc,$(ENGINE_TARGETS),$(ENGINE)/check_floorplan.log); \
+	first=$$?; $(call check_floorplan,routed,$(ENGINE)/7_eco.def,$(ENGINE_LEFS),$(ENGINE_LIBS),constraints/pc_engine.sdc,$(ENGINE_TARGETS),$(ENGINE)/check_routed.log) && test $$first -eq 0
+
+check-rosebud_das: $(TOP)/7_eco.odb
+	$(call check_floorplan,floorplan,$(TOP)/2_floorplan.def,$(TOP_LEFS),$(TOP_LIBS) $(ENGINE)/pc_engine_slow.lib,constraints/rosebud_das.sdc,$(TOP_TARGETS),$(TOP)/check_floorplan.log); \
+	first=$$?; $(call check_floorplan,routed,$(TOP)/7_eco.def,$(TOP_LEFS),$(TOP_LIBS) $(ENGINE)/pc_engine_slow.lib,constraints/rosebud_das.sdc,$(TOP_TARGETS),$(TOP)/check_routed.log) && test $$first -eq 0
+
+# The engine's floorplan with the delay macro of stage 8 turned by 90
+# degrees and a pin moved to the north edge, which the check must fail
+check-bad: $(ENGINE)/2_floorplan.odb
+	mkdir -p $(BUILD)/check_bad
+	sed -e '/RM_IHPSG13_2P_256x32_c2_bm_bist/s/ FS ;/ W ;/' \
+	    -e '/^    - enable + NET enable/,/;/s/PLACED ( \([0-9]*\) [0-9]* ) N/PLACED ( \1 $(shell awk '/^DIEAREA/{print $$8}' $(ENGINE)/2_floorplan.def) ) S/' \
+	    $(ENGINE)/2_floorplan.def > $(BUILD)/check_bad/2_floorplan.def
+	if { $(call check_floorplan,floorplan,$(BUILD)/check_bad/2_floorplan.def,$(ENGINE_LEFS),$(ENGINE_LIBS),constraints/pc_engine.sdc,$(ENGINE_TARGETS),$(BUILD)/check_bad/check_floorplan.log); }; \
+	    then echo "check-bad: the check passed a spoiled floorplan"; exit 1; fi
+	@echo "check-bad: the check failed on the spoiled floorplan, as it must"
+
+# ---------------------------------------------------------------------------
+# Flow reports, early sign-off and equivalence
+# ---------------------------------------------------------------------------
+
+PENDING         := signoff/pending
+
+reports-%: $(BUILD)/%/7_eco.odb
+	$(PYTHON) scripts/check_reports.py $* $(BUILD)/$*/7_eco.checks --pending $(PENDING)
+
+early-%: $(BUILD)/%/4_place.odb
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/4_place.def > $(BUILD)/$*/early.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' $(BUILD)/$*/early.log; test $$status -eq 0
+
+# The top's sign-off configuration reads all three of the engine's views.
+early-rosebud_das: $(foreach corner,slow typical fast,$(ENGINE)/pc_engine_$(corner).lib)
+
+equiv-pc_engine: $(ENGINE)/7_eco.odb
+	$(call equivalence,pc_engine,$(ENGINE)/equivalence,$(ENGINE_RTL),,$(ENGINE)/final.v,$(BUILD)/synth/pc_engine.stages,$(ENGINE_LIBS),clk_core)
+
+equiv-rosebud_das: $(TOP)/7_eco.odb
+	$(call equivalence,rosebud_das,$(TOP)/equivalence,$(TOP_RTL),pc_engine,$(TOP)/final.v,$(BUILD)/synth/rosebud_das.stages,$(TOP_LIBS),clk_core clk_cfg)
+
+# ---------------------------------------------------------------------------
+# CI
+# ---------------------------------------------------------------------------
+
+# Mutants join the bench runs once the benches pass (SIGNOFF_CHECKS=lock,design,bench,mutants).
+SIGNOFF_CHECKS  ?= lock,design,bench
+
+bench-%: FORCE
+	@mkdir -p $(BUILD)/ci
+	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_CHECKS) > $(BUILD)/ci/bench_$*.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' $(BUILD)/ci/bench_$*.log; test $$status -eq 0
+
+CI_STEPS        := synth-pc_engine synth-rosebud_das synth-sky130 \
+                   layout-pc_engine reports-pc_engine early-pc_engine check-pc_engine \
+                   layout-rosebud_das reports-rosebud_das early-rosebud_das check-rosebud_das \
+                   bench-pc_engine bench-rosebud_das equiv-pc_engine equiv-rosebud_das
+
+# Every step runs, whatever the steps before it gave, and the last line
+# counts them.
+ci:
+	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); verdict=PASS; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAIL; \
+	    fi; \
+	    printf '%-4s %-22s %5d s\n' $$verdict $$step $$(( $$(date +%s) - start )); \
+	    if [ $$verdict = FAIL ]; then tail -8 $(BUILD)/ci/$$step.log | sed 's/^/     /'; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Hand-off views and sign-off
+# ---------------------------------------------------------------------------
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+views: views-pc_engine views-rosebud_das
+
+SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das
+
+signoff: views
+	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
+	$(SIGNOFF) run signoff/pc_engine.toml
+	$(SIGNOFF) run signoff/rosebud_das.toml
 
 FORCE:

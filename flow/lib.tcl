@@ -4,6 +4,22 @@
 # ---------------------------------------------------------------------------
 
 # ---------------------------------------------------------------------------
+# Settings
+# ---------------------------------------------------------------------------
+
+# A setting from the environment, or its default
+proc setting {name default} {
+    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+}
+
+# Liberty suffixes of the cells and the memories at each corner
+set corner_suffixes {
+    slow    {slow_1p08V_125C slow_1p08V_125C}
+    typical {typ_1p20V_25C   typ_1p20V_25C}
+    fast    {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# ---------------------------------------------------------------------------
 # Databases
 # ---------------------------------------------------------------------------
 
@@ -92,6 +108,45 @@ proc place_capture_registers {macros halo} {
     return $moved
 }
 
+# An antenna diode beside the first gate of every input port, on the port's
+# net. A block's abstract carries no gate area, so the level above can't see
+# how much metal its wires add to these gates. Returns the diodes.
+proc protect_inputs {diode} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $diode]
+    set added  {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set gates {}
+        set protected 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getInst] getMaster] eq $master} {
+                set protected 1
+            } elseif {[$iterm isInputSignal]} {
+                lappend gates $iterm
+            }
+        }
+        if {$protected} {
+            continue
+        }
+        foreach iterm $gates {
+            set gate [$iterm getInst]
+            set name "antenna_[$gate getName]_[[$iterm getMTerm] getName]"
+            regsub -all {[^A-Za-z0-9_]} $name _ name
+            set cell [odb::dbInst_create $block $master $name]
+            [$cell findITerm A] connect $net
+            lassign [$gate getLocation] x y
+            $cell setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+            $cell setPlacementStatus PLACED
+            lappend added $cell
+        }
+    }
+    return $added
+}
+
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
@@ -108,4 +163,50 @@ proc report_stage {stage {step ""}} {
     report_design_area >> $file
     puts [format "%s: setup wns %.3f tns %.3f, hold wns %.3f" [string trim "$stage $step"] \
         [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+}
+
+# Figures of a routed stage that CI holds to the list of pending misses,
+# one line each: check, item and value
+proc write_checks {stage} {
+    set block [ord::get_db_block]
+
+    set violations 0
+    set report [stage_path $stage drc.rpt]
+    if {[file exists $report]} {
+        set file [open $report]
+        set violations [regexp -all -line {^\s*violation type} [read $file]]
+        close $file
+    }
+
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+            incr unrouted
+        }
+    }
+
+    set unconnected 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr unconnected
+            }
+        }
+    }
+
+    set antennas [check_antennas]
+
+    set file [open [stage_path $stage checks] w]
+    puts $file [format "%-8s %-12s %s" slack setup      [format %.3f [worst_slack -max]]]
+    puts $file [format "%-8s %-12s %s" slack setup_tns  [format %.3f [total_negative_slack -max]]]
+    puts $file [format "%-8s %-12s %s" slack hold       [format %.3f [worst_slack -min]]]
+    puts $file [format "%-8s %-12s %s" slack hold_tns   [format %.3f [total_negative_slack -min]]]
+    puts $file [format "%-8s %-12s %s" routing violations $violations]
+    puts $file [format "%-8s %-12s %s" routing unrouted   $unrouted]
+    puts $file [format "%-8s %-12s %s" antenna nets        $antennas]
+    puts $file [format "%-8s %-12s %s" grid    unconnected $unconnected]
+    close $file
 }

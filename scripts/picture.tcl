@@ -11,6 +11,9 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach lef [glob $sram/lef/RM_IHPSG13_*.lef] {
     read_lef $lef
 }
+foreach lef [expr {[info exists ::env(PICTURE_LEFS)] ? $::env(PICTURE_LEFS) : {}}] {
+    read_lef $lef
+}
 read_def $::env(PICTURE_DEF)
 
 # Cells and macros with the supply straps, without the signal wires

@@ -29,6 +29,15 @@ estimate_parasitics -placement
 report_stage cts tree
 
 # ---------------------------------------------------------------------------
+# Antenna diodes
+# ---------------------------------------------------------------------------
+
+# After the tree, so that the clock's root buffer gets one as well
+set diodes [protect_inputs $diode]
+set_dont_touch [get_cells [lmap cell $diodes {$cell getName}]]
+puts "antenna diodes at the inputs: [llength $diodes]"
+
+# ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
 
@@ -42,4 +51,6 @@ check_placement
 
 estimate_parasitics -placement
 report_stage cts
+puts [format "insertion delay of clk_core: %.3f ns slow, %.3f ns fast" \
+    [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_core fast]]
 save_stage cts

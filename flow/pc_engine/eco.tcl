@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # eco.tcl
-# Engine repair on global-route parasitics
+# Engine repair on global routes, then detailed routing
 # ---------------------------------------------------------------------------
 
 source flow/pc_engine/setup.tcl
@@ -8,6 +8,10 @@ load_stage route 1
 
 set_global_routing_layer_adjustment $signal_min-$signal_max 0.3
 set_routing_layers -signal $signal_min-$signal_max -clock Metal3-$signal_max
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
 
 # One round: time on the routes, repair, legalize, and route again only the
 # nets that the repair touched.
@@ -23,5 +27,51 @@ check_placement
 global_route -end_incremental -congestion_report_file [stage_path eco congestion.rpt]
 
 estimate_parasitics -global_routing
+report_stage eco global
+
+# ---------------------------------------------------------------------------
+# Detailed routing and antennas
+# ---------------------------------------------------------------------------
+
+detailed_route -output_drc [stage_path eco drc.rpt] \
+    -bottom_routing_layer $signal_min -top_routing_layer $signal_max -verbose 1
+
+# The router cures the antennas it finds. What remains gets diodes and
+# another route, up to three times.
+set round 0
+while {[check_antennas -report_file [stage_path eco antenna.rpt]] && $round < 3} {
+    repair_antennas $diode -ratio_margin 10
+    detailed_route -output_drc [stage_path eco drc.rpt] \
+        -bottom_routing_layer $signal_min -top_routing_layer $signal_max -verbose 1
+    incr round
+}
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+# Plain fill only, since the kit's decap cells break M1.b.
+filler_placement $fillers
+global_connect
+check_placement
+
+run_hook pc_engine_eco
 report_stage eco
 save_stage eco
+
+# ---------------------------------------------------------------------------
+# Extraction and hand-off
+# ---------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so it follows the saved database.
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_stage eco extracted
+write_checks eco
+puts [format "insertion delay of clk_core: %.3f ns slow, %.3f ns fast" \
+    [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_core fast]]
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/final.spef
+write_verilog $build/final.v
+write_sdc $build/final.sdc
+file copy -force [stage_path eco def] $build/final.def

@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
-# Outline
+# Outline and macros
 # ---------------------------------------------------------------------------
 
 # Scan flops and their plain masters
@@ -41,19 +41,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# The die height is the top's, from its two rows of engines. The width gives
-# the cells of the scan netlist 64% of the core less the macros and their
-# halos.
-set utilization 0.64
-set margin      4.0
-set die_height  785.0
-set site_width  0.48
-set row_height  3.78
-set core_x      [expr {ceil($margin / $site_width) * $site_width}]
-set core_y      [expr {ceil($margin / $row_height) * $row_height}]
-set rows        [expr {round(($die_height - 2 * $core_y) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-
 set macro_area 0.0
 foreach inst $macro_list {
     set master [$inst getMaster]
@@ -61,42 +48,15 @@ foreach inst $macro_list {
     set height [expr {[$master getHeight] / double($dbu) + 2 * $halo}]
     set macro_area [expr {$macro_area + $width * $height}]
 }
-set core_width [expr {($cell_area / $utilization + $macro_area) / $core_height}]
 
-# Die on the site grid, core inside it by the margin
-set sites      [expr {int(ceil($core_width / $site_width))}]
-set core_right [expr {$core_x + $sites * $site_width}]
-set core_top   [expr {$core_y + $core_height}]
-set die_width  [expr {$core_right + $core_x}]
-set die_height [expr {$core_top + $core_y}]
-
-initialize_floorplan -site $site \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $core_x $core_y $core_right $core_top]
-
-puts [format "outline: %.2f x %.2f um, cells %.0f um2, macros with halos %.0f um2" \
-    $die_width $die_height $cell_area $macro_area]
-
-# Tracks on the cells' grid, Metal1 to Metal5. The platform's own tracks miss
-# it, which slows the router.
-foreach {layer x_pitch y_pitch} {
-    Metal1 0.48 0.42
-    Metal2 0.48 0.42
-    Metal3 0.48 0.42
-    Metal4 0.48 0.42
-    Metal5 0.48 0.42
-} {
-    make_tracks $layer -x_offset 0 -x_pitch $x_pitch -y_offset 0 -y_pitch $y_pitch
-}
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
-make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
-set_routing_layers -signal $signal_min-$signal_max
-
-# ---------------------------------------------------------------------------
-# Macros
-# ---------------------------------------------------------------------------
-
-# The macros that the RTL names, found by master and instance path
+# Two rows of macros facing each other across a channel along the north
+# edge. The north row stands R0 with its pins down, the south row MX with
+# its pins up. The delay lines sit west of the replica and product RAMs,
+# next to the strip that joins the channel to the rest of the core. A
+# passage between the two columns and a narrower one along the east edge
+# give the channel more ways south, so that its east end is no dead end.
+# The south row's tops line up, so that the channel has one floor under
+# both columns and is taller under the shorter delay macro.
 proc find_macro {master pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -110,27 +70,12 @@ proc find_macro {master pattern} {
     return [lindex $found 0]
 }
 
-set delay_256 [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist u_fft.u_stage9.*]
-set delay_128 [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist u_fft.u_stage8.*]
-set replica   [find_macro RM_IHPSG13_1P_512x32_c2_bm_bist u_replica.*]
-set product   [find_macro RM_IHPSG13_1P_512x32_c2_bm_bist u_product.*]
-
-# Two rows facing each other across a channel along the north edge. The
-# north row stands R0 with its pins down, the south row MX with its pins up.
-# The delay lines sit west of the replica and product RAMs, next to the
-# strip that joins the channel to the rest of the core. A passage between
-# the two columns and a narrower one along the east edge give the channel
-# more ways south, so that its east end is no dead end. The south row's tops
-# line up, so that the channel has one floor under both columns and is
-# taller under the shorter delay macro.
-set channel      150.0
-set passage      80.0
-set east_passage 50.0
 proc macro_size {inst} {
     set master [$inst getMaster]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
+
 proc place_at {inst x y orient} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     $inst setOrient $orient
@@ -138,31 +83,101 @@ proc place_at {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
+set delay_256 [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist u_fft.u_stage9.*]
+set delay_128 [find_macro RM_IHPSG13_2P_256x32_c2_bm_bist u_fft.u_stage8.*]
+set replica   [find_macro RM_IHPSG13_1P_512x32_c2_bm_bist u_replica.*]
+set product   [find_macro RM_IHPSG13_1P_512x32_c2_bm_bist u_product.*]
 lassign [macro_size $replica]   replica_width replica_height
 lassign [macro_size $delay_256] delay_width   delay_height
-set replica_x [expr {floor(($core_right - $east_passage - $replica_width) / $site_width) * $site_width}]
-set delay_x   [expr {floor(($replica_x - $passage - $delay_width) / $site_width) * $site_width}]
-set north_delay   [expr {$core_top - $delay_height}]
-set north_replica [expr {$core_top - $replica_height}]
-set floor         [expr {min($north_delay, $north_replica) - $channel}]
 
-place_at $delay_256 $delay_x   $north_delay   R0
-place_at $replica   $replica_x $north_replica R0
-place_at $delay_128 $delay_x   [expr {$floor - $delay_height}]   MX
-place_at $product   $replica_x [expr {$floor - $replica_height}] MX
+set channel      150.0
+set passage      80.0
+set east_passage 50.0
 
-# No rows under the macros and their halos
-cut_rows -halo_width_x $halo -halo_width_y $halo
+# The die is 1,480 um wide, the width that the top's two engine columns are
+# planned for, unless the macro rows and a strip of 150 um need more. Its
+# height gives the cells of the scan netlist 64% of the rows that remain
+# once the macros and their halos are cut out.
+set utilization 0.64
+set plan_width  1480.0
+set min_strip   150.0
+set margin      4.0
+set site_width  0.48
+set row_height  3.78
+set core_x      [expr {ceil($margin / $site_width) * $site_width}]
+set core_y      [expr {ceil($margin / $row_height) * $row_height}]
+set die_width   [expr {max($plan_width, 2 * $core_x + $min_strip + $delay_width + $passage + $replica_width + $east_passage)}]
+set sites       [expr {int(floor(($die_width - 2 * $core_x) / $site_width))}]
+set core_right  [expr {$core_x + $sites * $site_width}]
+set die_width   [expr {$core_right + $core_x}]
 
+# Outline, macros and rows for a core of the given rows. Returns the area of
+# the rows.
+proc build_outline {rows} {
+    global block dbu site core_x core_y core_right row_height halo channel passage east_passage site_width \
+        delay_256 delay_128 replica product delay_width delay_height replica_width replica_height \
+        core_top die_height delay_x
+    foreach inst [list $delay_256 $delay_128 $replica $product] {
+        $inst setPlacementStatus NONE
+    }
+    set core_top   [expr {$core_y + $rows * $row_height}]
+    set die_height [expr {$core_top + $core_y}]
+    initialize_floorplan -site $site \
+        -die_area  [list 0 0 [expr {$core_right + $core_x}] $die_height] \
+        -core_area [list $core_x $core_y $core_right $core_top]
+
+    set replica_x [expr {floor(($core_right - $east_passage - $replica_width) / $site_width) * $site_width}]
+    set delay_x   [expr {floor(($replica_x - $passage - $delay_width) / $site_width) * $site_width}]
+    set north_delay   [expr {$core_top - $delay_height}]
+    set north_replica [expr {$core_top - $replica_height}]
+    set floor         [expr {min($north_delay, $north_replica) - $channel}]
+    place_at $delay_256 $delay_x   $north_delay   R0
+    place_at $replica   $replica_x $north_replica R0
+    place_at $delay_128 $delay_x   [expr {$floor - $delay_height}]   MX
+    place_at $product   $replica_x [expr {$floor - $replica_height}] MX
+
+    # No rows under the macros and their halos
+    cut_rows -halo_width_x $halo -halo_width_y $halo
+
+    set area 0.0
+    foreach row [$block getRows] {
+        set box  [$row getBBox]
+        set area [expr {$area + [$box dx] * double([$box dy]) / ($dbu * $dbu)}]
+    }
+    return $area
+}
+
+# From a first guess, one row at a time until the rows are large enough
+set core_width [expr {$core_right - $core_x}]
+set rows [expr {int(floor(($cell_area / $utilization + $macro_area) / $core_width / $row_height)) - 4}]
+set placeable [build_outline $rows]
+while {$cell_area / $placeable > $utilization} {
+    incr rows
+    set placeable [build_outline $rows]
+}
+
+puts [format "outline: %.2f x %.2f um, %d rows, cells %.0f um2 over %.0f um2 of rows (%.1f%%)" \
+    $die_width $die_height $rows $cell_area $placeable [expr {100.0 * $cell_area / $placeable}]]
 puts [format "strip beside the macros: %.1f um" [expr {$delay_x - $core_x}]]
+
+# Tracks on the cells' grid, Metal1 to Metal5. The platform's own tracks miss
+# it, which slows the router.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+set_routing_layers -signal $signal_min-$signal_max
 
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
 
-# All ports on the south edge, where the top's band lies
+# All ports on the south edge, where the top's band lies. They stand at
+# least one TopMetal1 pitch apart, so that the top can carry each one north
+# on a track of its own.
 set_io_pin_constraint -region bottom:* -pin_names [get_ports *]
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 3.28
 
 # ---------------------------------------------------------------------------
 # Scan flops

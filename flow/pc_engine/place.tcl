@@ -16,7 +16,7 @@ set density 0.70
 global_placement -density $density -routability_driven
 
 # Pins follow the logic that they serve, still on the south edge
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 3.28
 
 # ---------------------------------------------------------------------------
 # Capture registers and scan chains

@@ -6,10 +6,12 @@
 source flow/lib.tcl
 
 set design   pc_engine
-set build    build/pc_engine
-set netlist  build/synth/pc_engine.v
+set root     [setting FLOW_BUILD build]
+set build    $root/pc_engine
+set netlist  $root/synth/pc_engine.v
 set sdc      constraints/pc_engine.sdc
 set stages   {floorplan pdn place cts route eco}
+file mkdir $build
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -25,11 +27,11 @@ foreach macro $macros {
     read_lef $sram/lef/$macro.lef
 }
 
-define_corners slow fast
-foreach {corner cells memories} {
-    slow slow_1p08V_125C slow_1p08V_125C
-    fast fast_1p32V_m40C fast_1p32V_m55C
-} {
+# The timing views are written one corner a session
+set corners [setting FLOW_CORNERS {slow fast}]
+define_corners {*}$corners
+foreach corner $corners {
+    lassign [dict get $corner_suffixes $corner] cells memories
     read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
     foreach macro $macros {
         read_liberty -corner $corner $sram/lib/${macro}_$memories.lib
@@ -41,11 +43,17 @@ foreach {corner cells memories} {
 # ---------------------------------------------------------------------------
 
 # The plain clock gate stays barred, since every gate needs its test enable.
+# The kit bars the gate with the test enable as well, which the RTL's
+# wrappers instantiate.
 set_dont_use {sg13g2_sighold sg13g2_lgcp_1}
+unset_dont_use sg13g2_slgcp_1
 
 set site       CoreSite
 set halo       10.0
 set signal_min Metal2
 set signal_max Metal5
+set diode      sg13g2_antennanp
+set fillers    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 source $platform/setRC.tcl
+set rcx_rules $platform/IHP_rcx_patterns.rules

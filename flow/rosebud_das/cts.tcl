@@ -35,10 +35,11 @@ estimate_parasitics -placement
 # trees reach their registers between 4.8 and 5.1 ns at the slow corner. A
 # chain of delay cells between each clock port and its tree makes up what the
 # tree lacks. Each new cell goes next to the port and drives only the one
-# before it. A cell that overshoots gives way to a shorter one, which also
-# takes back what the repairs add later.
-set target      4.90
-set tolerance   0.06
+# before it. A cell that overshoots gives way to a shorter one. The aim lies
+# low in the window, because routed wires add up to 0.15 ns to the estimate
+# of placement.
+set target      4.85
+set tolerance   0.05
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set chain(clk_core) {}
 set chain(clk_cfg)  {}
@@ -88,7 +89,7 @@ foreach clock {clk_core clk_cfg} {
 }
 detailed_placement
 estimate_parasitics -placement
-report_stage cts_built
+report_stage cts built
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -102,10 +103,12 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 
+# Repair resizes the tree, so the chains are set again.
 foreach clock {clk_core clk_cfg} {
-    puts [format "%s: mean arrival %.3f ns after repair" $clock [shorten $clock]]
+    puts [format "%s: mean arrival %.3f ns after repair" $clock [lengthen $clock]]
 }
 detailed_placement
 estimate_parasitics -placement
 report_stage cts
+report_clock_latency -include_internal_latency -corner slow
 save_stage cts

@@ -7,11 +7,11 @@ source flow/rosebud_das/setup.tcl
 load_stage route 1
 
 foreach {layer share} {
-    Metal2    0.65
-    Metal3    0.50
-    Metal4    0.15
-    Metal5    0.15
-    TopMetal1 0.15
+    Metal2    0.30
+    Metal3    0.30
+    Metal4    0.10
+    Metal5    0.10
+    TopMetal1 0.10
 } {
     set_global_routing_layer_adjustment $layer $share
 }
@@ -25,7 +25,7 @@ set_routing_layers -signal $signal_min-$signal_max -clock Metal3-$signal_max
 # nets that the repair touched.
 global_route -start_incremental
 estimate_parasitics -global_routing
-report_stage eco_before
+report_stage eco before
 
 repair_design
 repair_timing -setup -skip_pin_swap
@@ -35,26 +35,54 @@ check_placement
 global_route -end_incremental -congestion_report_file [stage_path eco congestion.rpt]
 
 estimate_parasitics -global_routing
-report_stage eco_global
+report_stage eco global
 
 # ---------------------------------------------------------------------------
-# Detailed routing
+# Detailed routing and antennas
 # ---------------------------------------------------------------------------
-
-filler_placement $fillers
-check_placement
 
 detailed_route -output_drc [stage_path eco drc.rpt] \
     -bottom_routing_layer $signal_min -top_routing_layer $signal_max -verbose 1
-check_antennas -report_file [stage_path eco antenna.rpt]
+
+# The router cures the antennas it finds. What remains gets diodes and
+# another route, up to three times.
+set round 0
+while {[check_antennas -report_file [stage_path eco antenna.rpt]] && $round < 3} {
+    repair_antennas $diode -ratio_margin 10
+    detailed_route -output_drc [stage_path eco drc.rpt] \
+        -bottom_routing_layer $signal_min -top_routing_layer $signal_max -verbose 1
+    incr round
+}
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+# Plain fill only, since the kit's decap cells break M1.b.
+filler_placement $fillers
+global_connect
+check_placement
 
 run_hook rosebud_das_eco
 report_stage eco
 save_stage eco
 
+# ---------------------------------------------------------------------------
+# Extraction and hand-off
+# ---------------------------------------------------------------------------
+
 # Extraction drops the router's patches, so it follows the saved database.
-extract_parasitics -ext_model_file $rcx_rules
-report_stage eco_extracted
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_stage eco extracted
+write_checks eco
 foreach clock {clk_core clk_cfg} {
-    puts [format "%s: mean arrival %.3f ns" $clock [mean_clock_arrival $clock slow]]
+    puts [format "%s: mean arrival %.3f ns slow, %.3f ns fast" $clock \
+        [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
 }
+report_clock_latency -include_internal_latency -corner slow
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/final.spef
+write_verilog $build/final.v
+write_sdc $build/final.sdc
+file copy -force [stage_path eco def] $build/final.def

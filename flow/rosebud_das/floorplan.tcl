@@ -206,16 +206,18 @@ proc build_outline {rows} {
 # The band is sized for the starting utilization, from the plan's height up
 # to the largest die within the area limit. Each added row lengthens the
 # band's channel across the whole core.
+# Engines too large for the limit still get the plan's band, so that the
+# rest of the flow runs. The floorplan check fails such a die.
 if {$die_w * [die_height $plan_rows] > $max_area} {
-    error "floorplan: engines of [format %.2f $engine_w] x [format %.2f $engine_h] um give a die of\
-           [format %.3f [expr {$die_w * [die_height $plan_rows] / 1e6}]] mm2, over the limit"
+    puts "WARNING: engines of [format %.2f $engine_w] x [format %.2f $engine_h] um give a die of\
+          [format %.3f [expr {$die_w * [die_height $plan_rows] / 1e6}]] mm2, over the limit"
 }
 set placeable [build_outline $plan_rows]
 set rows      $plan_rows
 set wanted    [expr {$cell_area / $utilization}]
 if {$placeable < $wanted} {
     set rows [expr {$plan_rows + int(ceil(($wanted - $placeable) / (($core_x1 - $core_x0) * $row_h)))}]
-    while {$die_w * [die_height $rows] > $max_area} {
+    while {$rows > $plan_rows && $die_w * [die_height $rows] > $max_area} {
         incr rows -1
     }
     if {$rows > $plan_rows} {
@@ -224,6 +226,13 @@ if {$placeable < $wanted} {
 }
 set band_top [band_top $rows]
 set die_h    [die_height $rows]
+
+# Engines and SRAMs stay where they are through placement and repair
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 
 # ---------------------------------------------------------------------------
 # PLL keep-out
@@ -234,6 +243,22 @@ create_blockage -region [list 0 0 $keepout $keepout]
 foreach layer [$tech getLayers] {
     if {[$layer getType] in {ROUTING CUT}} {
         create_obstruction -region [list 0 0 $keepout $keepout] -layer [$layer getName]
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Engine obstructions
+# ---------------------------------------------------------------------------
+
+# The engine's abstract keeps its wires as drawn. The top routes nothing
+# over an engine below TopMetal1, except in a strip of 3 um along the south
+# edge where the wires reach the engine's pins.
+foreach name {u_engine0 u_engine1 u_engine2 u_engine3} {
+    set box    [[$block findInst $name] getBBox]
+    set region [list [microns [$box xMin]] [expr {[microns [$box yMin]] + 3.0}] \
+                     [microns [$box xMax]] [microns [$box yMax]]]
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        create_obstruction -region $region -layer $layer
     }
 }
 

@@ -6,14 +6,15 @@
 source flow/rosebud_das/setup.tcl
 load_stage cts 1
 
-# Crowding on Metal2 slows the detailed router most, so it keeps the largest
-# share free.
+# Shares of each layer kept free for the detailed router. Larger shares on
+# Metal2 and Metal3 route faster but overflow the band at its present
+# utilization of about 80%.
 foreach {layer share} {
-    Metal2    0.65
-    Metal3    0.50
-    Metal4    0.15
-    Metal5    0.15
-    TopMetal1 0.15
+    Metal2    0.30
+    Metal3    0.30
+    Metal4    0.10
+    Metal5    0.10
+    TopMetal1 0.10
 } {
     set_global_routing_layer_adjustment $layer $share
 }

@@ -5,15 +5,12 @@
 
 source flow/lib.tcl
 
-proc setting {name default} {
-    expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
-}
-
 set design   rosebud_das
-set build    [setting FLOW_BUILD   build/rosebud_das]
-set netlist  [setting FLOW_NETLIST build/synth/rosebud_das.v]
+set root     [setting FLOW_BUILD build]
+set build    $root/rosebud_das
+set netlist  [setting FLOW_NETLIST $root/synth/rosebud_das.v]
 set sdc      [setting FLOW_SDC     constraints/rosebud_das.sdc]
-set engine   [setting FLOW_ENGINE  build/pc_engine]
+set engine   [setting FLOW_ENGINE  $root/pc_engine]
 set stages   {floorplan pdn place cts route eco}
 file mkdir $build
 
@@ -32,11 +29,11 @@ foreach macro $macros {
 }
 read_lef $engine/pc_engine.lef
 
-define_corners slow fast
-foreach {corner cells memories} {
-    slow slow_1p08V_125C slow_1p08V_125C
-    fast fast_1p32V_m40C fast_1p32V_m55C
-} {
+# The timing views are written one corner a session
+set corners [setting FLOW_CORNERS {slow fast}]
+define_corners {*}$corners
+foreach corner $corners {
+    lassign [dict get $corner_suffixes $corner] cells memories
     read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cells.lib
     foreach macro $macros {
         read_liberty -corner $corner $sram/lib/${macro}_$memories.lib
@@ -48,15 +45,19 @@ foreach {corner cells memories} {
 # Cells and wires
 # ---------------------------------------------------------------------------
 
-# Probe and hold cells are no logic of ours. The plain clock gate stays barred,
-# since every gate needs its test enable.
+# Probe and hold cells are no logic of ours. The plain clock gate stays
+# barred, since every gate needs its test enable. The kit bars the gate with
+# the test enable as well, which the RTL's wrappers instantiate.
 set dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2}
 set fillers  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set_dont_use $dont_use
+unset_dont_use sg13g2_slgcp_1
 
 set site       CoreSite
+set halo       10.0
 set signal_min Metal2
 set signal_max TopMetal1
+set diode      sg13g2_antennanp
 
 source $platform/setRC.tcl
 set rcx_rules $platform/IHP_rcx_patterns.rules
