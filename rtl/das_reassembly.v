@@ -24,7 +24,7 @@ module das_reassembly (
 
     reg  [3:0]   result_valid;
     wire [127:0] result_data;
-    reg  [3:0]   read_pipe;
+    reg          read_wait;
 
     // -----------------------------------------------------------------------
     // Result registers and select
@@ -91,18 +91,19 @@ module das_reassembly (
     // Replica read return
     // -----------------------------------------------------------------------
 
-    // A read leaves the feed register one cycle after rep_valid, the engine
-    // answers three cycles later and the result register takes it, so the
-    // word is on rep_rdata five cycles after rep_valid.
+    // The selected engine answers a read with out_valid, so the return does
+    // not depend on the engine's read latency.
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            read_pipe <= 4'd0;
-        end else begin
-            read_pipe <= {read_pipe[2:0], replica_read};
+            read_wait <= 1'b0;
+        end else if (replica_read) begin
+            read_wait <= 1'b1;
+        end else if (rep_rvalid) begin
+            read_wait <= 1'b0;
         end
     end
 
-    assign rep_rvalid = read_pipe[3];
+    assign rep_rvalid = read_wait & ~en_core & (|result_valid);
     assign rep_rdata  = y_data;
 
 endmodule
