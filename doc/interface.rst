@@ -77,7 +77,7 @@ Port                   Dir    Function
 
 Blocks start at least 1,536 cycles apart. The results of a block are 384
 consecutive cycles with ``out_valid`` set, starting at cycle ``1,663 + L`` after its
-``in_first``. A replica read returns its word with ``out_valid`` set exactly 3
+``in_first``. A replica read returns its word with ``out_valid`` set exactly 4
 cycles after the cycle in which ``rep_re`` is set. ``rep_we`` and ``rep_re`` are
 never set together and are ignored while ``enable`` is 1.
 

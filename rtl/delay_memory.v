@@ -9,36 +9,32 @@ module delay_memory #(
 ) (
     input              clk,
     input              rst_n,
+    input              enable,
     input  [WIDTH-1:0] in_data,
     output [WIDTH-1:0] out_data
 );
 
     localparam BITS = (DEPTH == 256) ? 8 : 7;
-    localparam [BITS-1:0] READ_AHEAD = 3;
+    localparam [BITS-1:0] READ_AHEAD = 2;
 
     reg  [BITS-1:0]  write_pointer;
-    reg  [WIDTH-1:0] write_data;
     wire [BITS-1:0]  read_pointer;
     wire [7:0]       write_address;
     wire [7:0]       read_address;
     wire [31:0]      memory_in;
     wire [31:0]      memory_out;
 
-    // Write pointer
+    // Write pointer, held with the macro while the engine is disabled
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= {BITS{1'b0}};
-        end else begin
+        end else if (enable) begin
             write_pointer <= write_pointer + 1'b1;
         end
     end
 
-    always @(posedge clk) begin
-        write_data <= in_data;
-    end
-
-    // A word written in cycle t+1 is read in cycle t+DEPTH-2 and reaches the
-    // capture register in cycle t+DEPTH, so the read runs 3 words ahead.
+    // A word written in cycle t is read in cycle t+DEPTH-2 and reaches the
+    // capture register in cycle t+DEPTH, so the read runs 2 words ahead.
     assign read_pointer = write_pointer + READ_AHEAD;
 
     generate
@@ -51,18 +47,18 @@ module delay_memory #(
         end
 
         if (WIDTH < 32) begin : g_pad
-            assign memory_in = {{(32-WIDTH){1'b0}}, write_data};
+            assign memory_in = {{(32-WIDTH){1'b0}}, in_data};
         end else begin : g_no_pad
-            assign memory_in = write_data;
+            assign memory_in = in_data;
         end
     endgenerate
 
     mem_2p_256x32 u_memory (
         .clk     (clk),
-        .wr_en   (1'b1),
+        .wr_en   (enable),
         .wr_addr (write_address),
         .wr_data (memory_in),
-        .rd_en   (1'b1),
+        .rd_en   (enable),
         .rd_addr (read_address),
         .rd_data (memory_out)
     );

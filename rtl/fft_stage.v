@@ -7,10 +7,13 @@ module fft_stage #(
     parameter WIDTH      = 16,
     parameter SPAN       = 1,
     parameter ROTATE     = 0,
+    parameter HALVE      = 1,
     parameter OUTPUT_REG = 1
 ) (
     input                clk,
     input                rst_n,
+    input                enable,
+    input                test_enable,
     input                upper,
     input                rotate,
     input  [2*WIDTH-1:0] in_data,
@@ -22,6 +25,7 @@ module fft_stage #(
     wire [2*WIDTH-1:0] sum;
     wire [2*WIDTH-1:0] difference;
     wire [2*WIDTH-1:0] stage_out;
+    wire               stage_clk;
     wire               turn;
 
     wire signed [WIDTH-1:0] u_re = delayed[WIDTH-1:0];
@@ -43,12 +47,40 @@ module fft_stage #(
     wire signed [WIDTH:0] sum_im  = turn ? u_im - op_im : u_im + op_im;
     wire signed [WIDTH:0] diff_im = turn ? u_im + op_im : u_im - op_im;
 
-    assign sum        = {sum_im[WIDTH:1], sum_re[WIDTH:1]};
-    assign difference = {diff_im[WIDTH:1], diff_re[WIDTH:1]};
+    function [WIDTH-1:0] saturate;
+        input [WIDTH:0] value;
+        begin
+            if (value[WIDTH] != value[WIDTH-1]) begin
+                saturate = {value[WIDTH], {(WIDTH-1){~value[WIDTH]}}};
+            end else begin
+                saturate = value[WIDTH-1:0];
+            end
+        end
+    endfunction
+
+    // Scaling
+    generate
+        if (HALVE != 0) begin : g_halve
+            assign sum        = {sum_im[WIDTH:1], sum_re[WIDTH:1]};
+            assign difference = {diff_im[WIDTH:1], diff_re[WIDTH:1]};
+        end else begin : g_saturate
+            assign sum        = {saturate(sum_im), saturate(sum_re)};
+            assign difference = {saturate(diff_im), saturate(diff_re)};
+        end
+    endgenerate
 
     // Feedback
     assign delay_in  = upper ? difference : in_data;
     assign stage_out = upper ? sum : delayed;
+
+    // The delay and the output register hold still outside the window of
+    // a live pass.
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (test_enable),
+        .gclk        (stage_clk)
+    );
 
     generate
         if (SPAN >= 128) begin : g_memory
@@ -58,6 +90,7 @@ module fft_stage #(
             ) u_delay (
                 .clk      (clk),
                 .rst_n    (rst_n),
+                .enable   (enable),
                 .in_data  (delay_in),
                 .out_data (delayed)
             );
@@ -66,7 +99,7 @@ module fft_stage #(
                 .WIDTH (2*WIDTH),
                 .DEPTH (SPAN)
             ) u_delay (
-                .clk      (clk),
+                .clk      (stage_clk),
                 .in_data  (delay_in),
                 .out_data (delayed)
             );
@@ -75,7 +108,7 @@ module fft_stage #(
         if (OUTPUT_REG != 0) begin : g_output_reg
             reg [2*WIDTH-1:0] out_reg;
 
-            always @(posedge clk) begin
+            always @(posedge stage_clk) begin
                 out_reg <= stage_out;
             end
 

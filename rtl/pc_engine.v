@@ -29,18 +29,55 @@ module pc_engine #(
     // Pass timing
     // ------------------------------------------------------------------
 
-    // Cycles from the FFT input register to the FFT output register for
-    // position 0, and the multiply and product read latencies.
-    localparam FFT_LATENCY      = 524;
-    localparam MULTIPLY_LATENCY = 2;
-    localparam READ_LATENCY     = 2;
+    // Cycles are counted from the one in which the first sample stands in
+    // the port register. FFT_LATENCY runs from the FFT input to position 0
+    // at the FFT output, and the replica multiply adds one cycle before its
+    // product is written.
+    localparam FFT_LATENCY  = 520;
+    localparam READ_LATENCY = 2;
 
-    // Product k is written in cycle WRITE_START + k after in_first, and the
-    // inverse reads hold the port from cycle 1024 - READ_LATENCY.
-    localparam WRITE_START = 1 + FFT_LATENCY + MULTIPLY_LATENCY;
+    // Product k is written in cycle WRITE_START + k. The inverse reads hold
+    // the port from cycle 1024 - READ_LATENCY, so later products go to the
+    // register file.
+    localparam WRITE_START = FFT_LATENCY + 1;
     localparam FILE_START  = 1024 - READ_LATENCY - WRITE_START;
 
     localparam [8:0] FILE_FIRST = FILE_START[8:0];
+
+    // ------------------------------------------------------------------
+    // Port registers
+    // ------------------------------------------------------------------
+
+    reg        enable_reg;
+    reg        in_valid_reg;
+    reg        in_first_reg;
+    reg        rep_we_reg;
+    reg        rep_re_reg;
+    reg [31:0] in_data_reg;
+    reg [8:0]  rep_addr_reg;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            enable_reg   <= 1'b0;
+            in_valid_reg <= 1'b0;
+            in_first_reg <= 1'b0;
+            rep_re_reg   <= 1'b0;
+        end else begin
+            enable_reg   <= enable;
+            in_valid_reg <= in_valid;
+            in_first_reg <= in_first;
+            rep_re_reg   <= rep_re;
+        end
+    end
+
+    // The write flag has no reset. A replica write that the top issued
+    // just before a core reset still reaches the RAM, whose contents the
+    // reset keeps.
+    always @(posedge clk_core) begin
+        rep_we_reg   <= rep_we;
+        in_data_reg  <= in_data;
+        rep_addr_reg <= rep_addr;
+    end
 
     // ------------------------------------------------------------------
     // Control
@@ -52,23 +89,26 @@ module pc_engine #(
     wire       inverse_select;
     wire       product_read;
     wire [8:0] product_read_address;
-    wire [8:0] select_position;
+    wire       file_read;
+    wire [8:0] file_index;
 
     engine_control #(
-        .READ_LATENCY (READ_LATENCY)
+        .READ_LATENCY (READ_LATENCY),
+        .FILE_FIRST   (FILE_FIRST)
     ) u_control (
         .clk                  (clk_core),
         .rst_n                (rst_core_n),
-        .enable               (enable),
-        .in_valid             (in_valid),
-        .in_first             (in_first),
+        .enable               (enable_reg),
+        .in_valid             (in_valid_reg),
+        .in_first             (in_first_reg),
         .fft_first            (fft_first),
         .fft_live             (fft_live),
         .fft_inverse          (fft_inverse),
         .inverse_select       (inverse_select),
         .product_read         (product_read),
         .product_read_address (product_read_address),
-        .select_position      (select_position)
+        .file_read            (file_read),
+        .file_index           (file_index)
     );
 
     // ------------------------------------------------------------------
@@ -79,12 +119,12 @@ module pc_engine #(
     wire [2*W-1:0] stored_product;
     wire [2*W-1:0] fft_in;
 
-    assign sample = {in_data[31:32-W], in_data[15:16-W]};
+    assign sample = {in_data_reg[31:32-W], in_data_reg[15:16-W]};
     assign fft_in = inverse_select ? stored_product : sample;
 
     // Forward sample and inverse product never share the FFT input
     fft_input_single : assert property (
-        @(posedge clk_core) disable iff (!rst_core_n) !(in_valid && inverse_select)
+        @(posedge clk_core) disable iff (!rst_core_n) !(in_valid_reg && inverse_select)
     );
 
     // ------------------------------------------------------------------
@@ -104,7 +144,8 @@ module pc_engine #(
     ) u_fft (
         .clk            (clk_core),
         .rst_n          (rst_core_n),
-        .enable         (enable),
+        .enable         (enable_reg),
+        .test_enable    (scan_mode),
         .in_data        (fft_in),
         .in_first       (fft_first),
         .in_live        (fft_live),
@@ -126,19 +167,18 @@ module pc_engine #(
     wire [2*W-1:0] product;
     wire           spectrum_valid;
 
-    assign spectrum_valid = out_live & ~out_inverse;
+    assign spectrum_valid = enable_reg & out_live & ~out_inverse;
 
     replica_multiply #(
         .WIDTH (W)
     ) u_replica (
         .clk            (clk_core),
-        .rst_n          (rst_core_n),
         .test_enable    (scan_mode),
-        .enable         (enable),
-        .rep_addr       (rep_addr),
-        .rep_we         (rep_we),
-        .rep_re         (rep_re),
-        .rep_wdata      (in_data),
+        .enable         (enable_reg),
+        .rep_addr       (rep_addr_reg),
+        .rep_we         (rep_we_reg),
+        .rep_re         (rep_re_reg),
+        .rep_wdata      (in_data_reg),
         .rep_rdata      (replica_word),
         .read           (ahead_live & ~ahead_inverse),
         .read_position  (ahead_position),
@@ -152,45 +192,39 @@ module pc_engine #(
     // ------------------------------------------------------------------
 
     reg  [8:0] product_position;
-    reg  [1:0] product_valid;
-    reg  [8:0] spectrum_position;
-    wire       product_write;
+    reg        product_write;
 
-    // Position of the product register
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            spectrum_position <= 9'd0;
-            product_position  <= 9'd0;
-            product_valid     <= 2'b00;
+            product_position <= 9'd0;
+            product_write    <= 1'b0;
         end else begin
-            spectrum_position <= out_position;
-            product_position  <= spectrum_position;
-            product_valid     <= {product_valid[0] & enable, spectrum_valid & enable};
+            product_position <= out_position;
+            product_write    <= spectrum_valid;
         end
     end
-
-    assign product_write = product_valid[1];
 
     // I and Q are exchanged on the way into the inverse pass
     product_buffer #(
         .WIDTH      (W),
         .FILE_FIRST (FILE_FIRST)
     ) u_product (
-        .clk             (clk_core),
-        .test_enable     (scan_mode),
-        .write           (product_write),
-        .write_position  (product_position),
-        .write_data      ({product[W-1:0], product[2*W-1:W]}),
-        .read            (product_read),
-        .read_address    (product_read_address),
-        .select_position (select_position),
-        .read_data       (stored_product)
+        .clk            (clk_core),
+        .test_enable    (scan_mode),
+        .write          (product_write & enable_reg),
+        .write_position (product_position),
+        .write_data     ({product[W-1:0], product[2*W-1:W]}),
+        .read           (product_read),
+        .read_address   (product_read_address),
+        .file_read      (file_read),
+        .file_index     (file_index),
+        .read_data      (stored_product)
     );
 
     // A product write and an inverse read never meet on the single port
     product_port_single : assert property (
         @(posedge clk_core) disable iff (!rst_core_n)
-        !(product_write && (product_position < FILE_FIRST) && product_read)
+        !(product_write && enable_reg && (product_position < FILE_FIRST) && product_read)
     );
 
     // ------------------------------------------------------------------
@@ -198,6 +232,7 @@ module pc_engine #(
     // ------------------------------------------------------------------
 
     reg  [1:0]  replica_pending;
+    reg         out_settled;
     reg         out_valid_reg;
     reg  [31:0] out_data_reg;
     wire        result_valid;
@@ -211,7 +246,7 @@ module pc_engine #(
     wire        out_clk;
 
     // Kept results are positions 128 to 511 of the inverse pass
-    assign result_valid = enable & out_live & out_inverse & (out_position[8:7] != 2'b00);
+    assign result_valid = enable_reg & out_live & out_inverse & (out_position[8:7] != 2'b00);
 
     // I and Q exchanged back, each part sign-extended to 16 bits
     assign result_word = {result_q_wide, result_i_wide};
@@ -219,9 +254,11 @@ module pc_engine #(
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
             replica_pending <= 2'b00;
+            out_settled     <= 1'b0;
             out_valid_reg   <= 1'b0;
         end else begin
-            replica_pending <= {replica_pending[0], rep_re & ~enable};
+            replica_pending <= {replica_pending[0], rep_re_reg & ~enable_reg};
+            out_settled     <= 1'b1;
             out_valid_reg   <= next_valid;
         end
     end
@@ -232,10 +269,11 @@ module pc_engine #(
                                              32'd0;
 
     // Output data clock runs while results or replica words pass, and for
-    // one more cycle to return the data to zero.
+    // one more cycle to return the data to zero. It also runs in reset, so
+    // the data register clears where a simulator gives the reset no edge.
     clock_gate u_out_gate (
         .clk         (clk_core),
-        .enable      (next_valid | out_valid_reg),
+        .enable      (next_valid | out_valid_reg | ~out_settled),
         .test_enable (scan_mode),
         .gclk        (out_clk)
     );

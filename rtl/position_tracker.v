@@ -12,7 +12,6 @@ module position_tracker #(
     input  [8:0] upstream_position,
     input        upstream_live,
     input        upstream_inverse,
-    output [8:0] position_next,
     output [8:0] position,
     output       live,
     output       inverse
@@ -24,6 +23,7 @@ module position_tracker #(
     reg        live_reg;
     reg        inverse_reg;
     wire       start;
+    wire [8:0] position_next;
 
     // A frame reaches this point LAG cycles after it reached the upstream one.
     // Frames start at least 512 cycles apart, so a start seen upstream always

@@ -14,7 +14,8 @@ module product_buffer #(
     input  [2*WIDTH-1:0] write_data,
     input                read,
     input  [8:0]         read_address,
-    input  [8:0]         select_position,
+    input                file_read,
+    input  [8:0]         file_index,
     output [2*WIDTH-1:0] read_data
 );
 
@@ -25,7 +26,6 @@ module product_buffer #(
     wire              to_memory;
     wire [31:0]       memory_in;
     wire [31:0]       memory_out;
-    wire [8:0]        file_offset;
     wire [2*WIDTH-1:0] file_word;
 
     // Products from FILE_FIRST on arrive while the inverse reads hold the
@@ -58,13 +58,10 @@ module product_buffer #(
         .test_enable (test_enable),
         .shift       (to_file),
         .in_data     (write_data),
-        .read_index  (file_offset[4:0]),
+        .read_index  (file_index[5:0]),
         .out_data    (file_word)
     );
 
-    // Word 0 of the file holds the last product
-    assign file_offset = 9'd511 - select_position;
-
-    assign read_data = (select_position >= FIRST) ? file_word : memory_out[2*WIDTH-1:0];
+    assign read_data = file_read ? file_word : memory_out[2*WIDTH-1:0];
 
 endmodule

@@ -11,7 +11,7 @@ module product_file #(
     input                test_enable,
     input                shift,
     input  [2*WIDTH-1:0] in_data,
-    input  [4:0]         read_index,
+    input  [5:0]         read_index,
     output [2*WIDTH-1:0] out_data
 );
 
@@ -40,7 +40,7 @@ module product_file #(
     always @(*) begin
         selected = word[0];
         for (i = 1; i < WORDS; i = i + 1) begin
-            if (read_index == i[4:0]) begin
+            if (read_index == i[5:0]) begin
                 selected = word[i];
             end
         end

@@ -7,7 +7,6 @@ module replica_multiply #(
     parameter WIDTH = 16
 ) (
     input                clk,
-    input                rst_n,
     input                test_enable,
     input                enable,
     input  [8:0]         rep_addr,
@@ -27,7 +26,6 @@ module replica_multiply #(
     wire [8:0]  memory_addr;
     wire [31:0] replica;
     wire        multiply_clk;
-    reg         spectrum_valid_delayed;
 
     // Memory access
     // The access port drives the macro only while processing is disabled.
@@ -46,18 +44,12 @@ module replica_multiply #(
 
     assign rep_rdata = replica;
 
-    // Multiply clock
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            spectrum_valid_delayed <= 1'b0;
-        end else begin
-            spectrum_valid_delayed <= spectrum_valid;
-        end
-    end
-
+    // Multiply
+    // The product leaves the second stage unregistered and is written to
+    // the product buffer in the cycle after its spectrum value.
     clock_gate u_gate (
         .clk         (clk),
-        .enable      (spectrum_valid | spectrum_valid_delayed),
+        .enable      (spectrum_valid),
         .test_enable (test_enable),
         .gclk        (multiply_clk)
     );

@@ -8,6 +8,8 @@ module twiddle_multiply #(
     parameter STAGE = 3
 ) (
     input                clk,
+    input                enable,
+    input                test_enable,
     input  [8:0]         position_next,
     input  [2*WIDTH-1:0] in_data,
     output [2*WIDTH-1:0] out_data
@@ -15,9 +17,18 @@ module twiddle_multiply #(
 
     wire [31:0] rom_word;
     reg  [31:0] twiddle;
+    wire        multiply_clk;
+
+    clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (test_enable),
+        .gclk        (multiply_clk)
+    );
 
     // Table lookup
-    // The ROM is read with the position of the next sample, so that its
+    // The ROM is read with the position of the next sample, which a
+    // tracker one cycle ahead holds in its register, so that the twiddle
     // register lines up with in_data.
     generate
         if (STAGE == 3) begin : g_stage3
@@ -43,7 +54,7 @@ module twiddle_multiply #(
         end
     endgenerate
 
-    always @(posedge clk) begin
+    always @(posedge multiply_clk) begin
         twiddle <= rom_word;
     end
 
@@ -51,7 +62,7 @@ module twiddle_multiply #(
         .WIDTH (WIDTH),
         .SHIFT (14)
     ) u_multiply (
-        .clk         (clk),
+        .clk         (multiply_clk),
         .data        (in_data),
         .coefficient (twiddle),
         .product     (out_data)

@@ -9,6 +9,7 @@ import os
 import sys
 
 POINTS = 512
+STAGES = (3, 5, 7, 9)
 
 
 def round_away(value):
@@ -35,10 +36,75 @@ def address_bits(stage):
     return 9 if stage == 9 else stage + 1
 
 
+# ---------------------------------------------------------------------------
+# Eighth-wave reconstruction
+# ---------------------------------------------------------------------------
+
+# The ROM holds cos and sin magnitudes for the first octant, m = 0 to 64.
+# Index k splits into a quadrant q = k div 128 and an angle r = k mod 128.
+# Angles above 64 are reflected to m = 128 - r with cos and sin exchanged,
+# and the quadrant multiplies by (-j)^q. Every step is a swap or a
+# negation, so the result equals the full table exactly.
+
+def octant(k):
+    quadrant = (k >> 7) & 3
+    angle = k & 127
+    reflect = angle > 64
+    return quadrant, reflect, (128 - angle) if reflect else angle
+
+
+def rebuilt(k):
+    quadrant, reflect, m = octant(k)
+    cosine, minus_sine = twiddle(m)
+    sine = -minus_sine
+    swap = (quadrant & 1) ^ reflect
+    re = sine if swap else cosine
+    im = cosine if swap else sine
+    if (quadrant & 1) ^ (quadrant >> 1):
+        re = -re
+    if not quadrant >> 1:
+        im = -im
+    return re, im
+
+
+def check(stage):
+    for position in range(1 << address_bits(stage)):
+        k = table_index(stage, position)
+        if rebuilt(k) != twiddle(k):
+            raise SystemExit("stage %d: octant form differs at k = %d" % (stage, k))
+
+
+# ---------------------------------------------------------------------------
+# Module text
+# ---------------------------------------------------------------------------
+
+def index_lines(stage):
+    bits = address_bits(stage)
+    if stage == 9:
+        return ["    assign index = position[8] ? {1'b0, position[7:0]} : 9'd0;"]
+    top = bits - 1
+    low = bits - 3
+    double = "{%d'd0, position[%d:0], 1'b0}" % (7 - low, low)
+    single = "{%d'd0, position[%d:0]}" % (8 - low, low)
+    return [
+        "    always @(*) begin",
+        "        case (position[%d:%d])" % (top, top - 1),
+        "            2'd0:    exponent = 9'd0;",
+        "            2'd1:    exponent = %s;" % double,
+        "            2'd2:    exponent = %s;" % single,
+        "            default: exponent = %s + %s;" % (double, single),
+        "        endcase",
+        "    end",
+        "",
+        "    assign index = exponent << %d;" % (8 - stage),
+    ]
+
+
 def module_text(stage):
     name = "twiddle_rom_%d" % stage
     bits = address_bits(stage)
     rule = "// " + "-" * 75
+    used = sorted({octant(table_index(stage, p))[2] for p in range(1 << bits)})
     lines = [
         rule,
         "// %s.v" % name,
@@ -46,23 +112,56 @@ def module_text(stage):
         rule,
         "",
         "module %s (" % name,
-        "    input      [%d:0] position," % (bits - 1),
-        "    output reg [31:0] twiddle",
+        "    input  [%d:0]  position," % (bits - 1),
+        "    output [31:0] twiddle",
         ");",
         "",
-        "    always @(*) begin",
-        "        case (position)",
     ]
-    for position in range(1 << bits):
-        real, imag = twiddle(table_index(stage, position))
-        if (real, imag) == (16384, 0):
-            continue
-        word = ((imag & 0xFFFF) << 16) | (real & 0xFFFF)
-        lines.append("            %d'd%-3d: twiddle = 32'h%08x;" % (bits, position, word))
+    if stage != 9:
+        lines.append("    reg  [8:0]  exponent;")
     lines += [
-        "            default: twiddle = 32'h00004000;",
+        "    wire [8:0]  index;",
+        "    wire [1:0]  quadrant;",
+        "    wire [6:0]  angle;",
+        "    wire        reflect;",
+        "    wire [6:0]  octant;",
+        "    reg  [14:0] cosine;",
+        "    reg  [14:0] sine;",
+        "    wire        swap;",
+        "    wire [15:0] re_magnitude;",
+        "    wire [15:0] im_magnitude;",
+        "",
+        "    // Table index",
+    ]
+    lines += index_lines(stage)
+    lines += [
+        "",
+        "    // Octant",
+        "    assign quadrant = index[8:7];",
+        "    assign angle    = index[6:0];",
+        "    assign reflect  = angle > 7'd64;",
+        "    assign octant   = reflect ? 7'd0 - angle : angle;",
+        "",
+        "    // Cosine and sine magnitudes",
+        "    always @(*) begin",
+        "        case (octant)",
+    ]
+    for m in used:
+        cosine, minus_sine = twiddle(m)
+        values = ("15'd%d;" % cosine).ljust(10), ("15'd%d;" % -minus_sine).ljust(10)
+        lines.append("            7'd%-3d: begin cosine = %s sine = %s end" % ((m,) + values))
+    lines += [
+        "            default: begin cosine = 15'd0;     sine = 15'd0;      end",
         "        endcase",
         "    end",
+        "",
+        "    // Quadrant",
+        "    assign swap         = quadrant[0] ^ reflect;",
+        "    assign re_magnitude = {1'b0, swap ? sine : cosine};",
+        "    assign im_magnitude = {1'b0, swap ? cosine : sine};",
+        "",
+        "    assign twiddle[15:0]  = (quadrant[0] ^ quadrant[1]) ? 16'd0 - re_magnitude : re_magnitude;",
+        "    assign twiddle[31:16] = quadrant[1] ? im_magnitude : 16'd0 - im_magnitude;",
         "",
         "endmodule",
         "",
@@ -74,7 +173,8 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     target = sys.argv[1] if len(sys.argv) > 1 else os.path.join(root, "rtl", "gen")
     os.makedirs(target, exist_ok=True)
-    for stage in (3, 5, 7, 9):
+    for stage in STAGES:
+        check(stage)
         path = os.path.join(target, "twiddle_rom_%d.v" % stage)
         with open(path, "w") as handle:
             handle.write(module_text(stage))

@@ -4,23 +4,56 @@
 // ---------------------------------------------------------------------------
 
 module twiddle_rom_3 (
-    input      [3:0] position,
-    output reg [31:0] twiddle
+    input  [3:0]  position,
+    output [31:0] twiddle
 );
 
+    reg  [8:0]  exponent;
+    wire [8:0]  index;
+    wire [1:0]  quadrant;
+    wire [6:0]  angle;
+    wire        reflect;
+    wire [6:0]  octant;
+    reg  [14:0] cosine;
+    reg  [14:0] sine;
+    wire        swap;
+    wire [15:0] re_magnitude;
+    wire [15:0] im_magnitude;
+
+    // Table index
     always @(*) begin
-        case (position)
-            4'd5  : twiddle = 32'hd2bf2d41;
-            4'd6  : twiddle = 32'hc0000000;
-            4'd7  : twiddle = 32'hd2bfd2bf;
-            4'd9  : twiddle = 32'he7823b21;
-            4'd10 : twiddle = 32'hd2bf2d41;
-            4'd11 : twiddle = 32'hc4df187e;
-            4'd13 : twiddle = 32'hc4df187e;
-            4'd14 : twiddle = 32'hd2bfd2bf;
-            4'd15 : twiddle = 32'h187ec4df;
-            default: twiddle = 32'h00004000;
+        case (position[3:2])
+            2'd0:    exponent = 9'd0;
+            2'd1:    exponent = {6'd0, position[1:0], 1'b0};
+            2'd2:    exponent = {7'd0, position[1:0]};
+            default: exponent = {6'd0, position[1:0], 1'b0} + {7'd0, position[1:0]};
         endcase
     end
+
+    assign index = exponent << 5;
+
+    // Octant
+    assign quadrant = index[8:7];
+    assign angle    = index[6:0];
+    assign reflect  = angle > 7'd64;
+    assign octant   = reflect ? 7'd0 - angle : angle;
+
+    // Cosine and sine magnitudes
+    always @(*) begin
+        case (octant)
+            7'd0  : begin cosine = 15'd16384; sine = 15'd0;     end
+            7'd32 : begin cosine = 15'd15137; sine = 15'd6270;  end
+            7'd64 : begin cosine = 15'd11585; sine = 15'd11585; end
+            default: begin cosine = 15'd0;     sine = 15'd0;      end
+        endcase
+    end
+
+    // Quadrant
+    assign swap         = quadrant[0] ^ reflect;
+    assign re_magnitude = {1'b0, swap ? sine : cosine};
+    assign im_magnitude = {1'b0, swap ? cosine : sine};
+
+    assign twiddle[15:0]  = (quadrant[0] ^ quadrant[1]) ? 16'd0 - re_magnitude : re_magnitude;
+    assign twiddle[31:16] = quadrant[1] ? im_magnitude : 16'd0 - im_magnitude;
 
 endmodule

@@ -4,59 +4,62 @@
 // ---------------------------------------------------------------------------
 
 module twiddle_rom_5 (
-    input      [5:0] position,
-    output reg [31:0] twiddle
+    input  [5:0]  position,
+    output [31:0] twiddle
 );
 
+    reg  [8:0]  exponent;
+    wire [8:0]  index;
+    wire [1:0]  quadrant;
+    wire [6:0]  angle;
+    wire        reflect;
+    wire [6:0]  octant;
+    reg  [14:0] cosine;
+    reg  [14:0] sine;
+    wire        swap;
+    wire [15:0] re_magnitude;
+    wire [15:0] im_magnitude;
+
+    // Table index
     always @(*) begin
-        case (position)
-            6'd17 : twiddle = 32'hf3843ec5;
-            6'd18 : twiddle = 32'he7823b21;
-            6'd19 : twiddle = 32'hdc723537;
-            6'd20 : twiddle = 32'hd2bf2d41;
-            6'd21 : twiddle = 32'hcac9238e;
-            6'd22 : twiddle = 32'hc4df187e;
-            6'd23 : twiddle = 32'hc13b0c7c;
-            6'd24 : twiddle = 32'hc0000000;
-            6'd25 : twiddle = 32'hc13bf384;
-            6'd26 : twiddle = 32'hc4dfe782;
-            6'd27 : twiddle = 32'hcac9dc72;
-            6'd28 : twiddle = 32'hd2bfd2bf;
-            6'd29 : twiddle = 32'hdc72cac9;
-            6'd30 : twiddle = 32'he782c4df;
-            6'd31 : twiddle = 32'hf384c13b;
-            6'd33 : twiddle = 32'hf9ba3fb1;
-            6'd34 : twiddle = 32'hf3843ec5;
-            6'd35 : twiddle = 32'hed6c3d3f;
-            6'd36 : twiddle = 32'he7823b21;
-            6'd37 : twiddle = 32'he1d53871;
-            6'd38 : twiddle = 32'hdc723537;
-            6'd39 : twiddle = 32'hd7663179;
-            6'd40 : twiddle = 32'hd2bf2d41;
-            6'd41 : twiddle = 32'hce87289a;
-            6'd42 : twiddle = 32'hcac9238e;
-            6'd43 : twiddle = 32'hc78f1e2b;
-            6'd44 : twiddle = 32'hc4df187e;
-            6'd45 : twiddle = 32'hc2c11294;
-            6'd46 : twiddle = 32'hc13b0c7c;
-            6'd47 : twiddle = 32'hc04f0646;
-            6'd49 : twiddle = 32'hed6c3d3f;
-            6'd50 : twiddle = 32'hdc723537;
-            6'd51 : twiddle = 32'hce87289a;
-            6'd52 : twiddle = 32'hc4df187e;
-            6'd53 : twiddle = 32'hc04f0646;
-            6'd54 : twiddle = 32'hc13bf384;
-            6'd55 : twiddle = 32'hc78fe1d5;
-            6'd56 : twiddle = 32'hd2bfd2bf;
-            6'd57 : twiddle = 32'he1d5c78f;
-            6'd58 : twiddle = 32'hf384c13b;
-            6'd59 : twiddle = 32'h0646c04f;
-            6'd60 : twiddle = 32'h187ec4df;
-            6'd61 : twiddle = 32'h289ace87;
-            6'd62 : twiddle = 32'h3537dc72;
-            6'd63 : twiddle = 32'h3d3fed6c;
-            default: twiddle = 32'h00004000;
+        case (position[5:4])
+            2'd0:    exponent = 9'd0;
+            2'd1:    exponent = {4'd0, position[3:0], 1'b0};
+            2'd2:    exponent = {5'd0, position[3:0]};
+            default: exponent = {4'd0, position[3:0], 1'b0} + {5'd0, position[3:0]};
         endcase
     end
+
+    assign index = exponent << 3;
+
+    // Octant
+    assign quadrant = index[8:7];
+    assign angle    = index[6:0];
+    assign reflect  = angle > 7'd64;
+    assign octant   = reflect ? 7'd0 - angle : angle;
+
+    // Cosine and sine magnitudes
+    always @(*) begin
+        case (octant)
+            7'd0  : begin cosine = 15'd16384; sine = 15'd0;     end
+            7'd8  : begin cosine = 15'd16305; sine = 15'd1606;  end
+            7'd16 : begin cosine = 15'd16069; sine = 15'd3196;  end
+            7'd24 : begin cosine = 15'd15679; sine = 15'd4756;  end
+            7'd32 : begin cosine = 15'd15137; sine = 15'd6270;  end
+            7'd40 : begin cosine = 15'd14449; sine = 15'd7723;  end
+            7'd48 : begin cosine = 15'd13623; sine = 15'd9102;  end
+            7'd56 : begin cosine = 15'd12665; sine = 15'd10394; end
+            7'd64 : begin cosine = 15'd11585; sine = 15'd11585; end
+            default: begin cosine = 15'd0;     sine = 15'd0;      end
+        endcase
+    end
+
+    // Quadrant
+    assign swap         = quadrant[0] ^ reflect;
+    assign re_magnitude = {1'b0, swap ? sine : cosine};
+    assign im_magnitude = {1'b0, swap ? cosine : sine};
+
+    assign twiddle[15:0]  = (quadrant[0] ^ quadrant[1]) ? 16'd0 - re_magnitude : re_magnitude;
+    assign twiddle[31:16] = quadrant[1] ? im_magnitude : 16'd0 - im_magnitude;
 
 endmodule

@@ -4,203 +4,86 @@
 // ---------------------------------------------------------------------------
 
 module twiddle_rom_7 (
-    input      [7:0] position,
-    output reg [31:0] twiddle
+    input  [7:0]  position,
+    output [31:0] twiddle
 );
 
+    reg  [8:0]  exponent;
+    wire [8:0]  index;
+    wire [1:0]  quadrant;
+    wire [6:0]  angle;
+    wire        reflect;
+    wire [6:0]  octant;
+    reg  [14:0] cosine;
+    reg  [14:0] sine;
+    wire        swap;
+    wire [15:0] re_magnitude;
+    wire [15:0] im_magnitude;
+
+    // Table index
     always @(*) begin
-        case (position)
-            8'd65 : twiddle = 32'hfcdc3fec;
-            8'd66 : twiddle = 32'hf9ba3fb1;
-            8'd67 : twiddle = 32'hf69c3f4f;
-            8'd68 : twiddle = 32'hf3843ec5;
-            8'd69 : twiddle = 32'hf0733e15;
-            8'd70 : twiddle = 32'hed6c3d3f;
-            8'd71 : twiddle = 32'hea703c42;
-            8'd72 : twiddle = 32'he7823b21;
-            8'd73 : twiddle = 32'he4a339db;
-            8'd74 : twiddle = 32'he1d53871;
-            8'd75 : twiddle = 32'hdf1936e5;
-            8'd76 : twiddle = 32'hdc723537;
-            8'd77 : twiddle = 32'hd9e03368;
-            8'd78 : twiddle = 32'hd7663179;
-            8'd79 : twiddle = 32'hd5052f6c;
-            8'd80 : twiddle = 32'hd2bf2d41;
-            8'd81 : twiddle = 32'hd0942afb;
-            8'd82 : twiddle = 32'hce87289a;
-            8'd83 : twiddle = 32'hcc982620;
-            8'd84 : twiddle = 32'hcac9238e;
-            8'd85 : twiddle = 32'hc91b20e7;
-            8'd86 : twiddle = 32'hc78f1e2b;
-            8'd87 : twiddle = 32'hc6251b5d;
-            8'd88 : twiddle = 32'hc4df187e;
-            8'd89 : twiddle = 32'hc3be1590;
-            8'd90 : twiddle = 32'hc2c11294;
-            8'd91 : twiddle = 32'hc1eb0f8d;
-            8'd92 : twiddle = 32'hc13b0c7c;
-            8'd93 : twiddle = 32'hc0b10964;
-            8'd94 : twiddle = 32'hc04f0646;
-            8'd95 : twiddle = 32'hc0140324;
-            8'd96 : twiddle = 32'hc0000000;
-            8'd97 : twiddle = 32'hc014fcdc;
-            8'd98 : twiddle = 32'hc04ff9ba;
-            8'd99 : twiddle = 32'hc0b1f69c;
-            8'd100: twiddle = 32'hc13bf384;
-            8'd101: twiddle = 32'hc1ebf073;
-            8'd102: twiddle = 32'hc2c1ed6c;
-            8'd103: twiddle = 32'hc3beea70;
-            8'd104: twiddle = 32'hc4dfe782;
-            8'd105: twiddle = 32'hc625e4a3;
-            8'd106: twiddle = 32'hc78fe1d5;
-            8'd107: twiddle = 32'hc91bdf19;
-            8'd108: twiddle = 32'hcac9dc72;
-            8'd109: twiddle = 32'hcc98d9e0;
-            8'd110: twiddle = 32'hce87d766;
-            8'd111: twiddle = 32'hd094d505;
-            8'd112: twiddle = 32'hd2bfd2bf;
-            8'd113: twiddle = 32'hd505d094;
-            8'd114: twiddle = 32'hd766ce87;
-            8'd115: twiddle = 32'hd9e0cc98;
-            8'd116: twiddle = 32'hdc72cac9;
-            8'd117: twiddle = 32'hdf19c91b;
-            8'd118: twiddle = 32'he1d5c78f;
-            8'd119: twiddle = 32'he4a3c625;
-            8'd120: twiddle = 32'he782c4df;
-            8'd121: twiddle = 32'hea70c3be;
-            8'd122: twiddle = 32'hed6cc2c1;
-            8'd123: twiddle = 32'hf073c1eb;
-            8'd124: twiddle = 32'hf384c13b;
-            8'd125: twiddle = 32'hf69cc0b1;
-            8'd126: twiddle = 32'hf9bac04f;
-            8'd127: twiddle = 32'hfcdcc014;
-            8'd129: twiddle = 32'hfe6e3ffb;
-            8'd130: twiddle = 32'hfcdc3fec;
-            8'd131: twiddle = 32'hfb4b3fd4;
-            8'd132: twiddle = 32'hf9ba3fb1;
-            8'd133: twiddle = 32'hf82a3f85;
-            8'd134: twiddle = 32'hf69c3f4f;
-            8'd135: twiddle = 32'hf50f3f0f;
-            8'd136: twiddle = 32'hf3843ec5;
-            8'd137: twiddle = 32'hf1fa3e72;
-            8'd138: twiddle = 32'hf0733e15;
-            8'd139: twiddle = 32'heeee3daf;
-            8'd140: twiddle = 32'hed6c3d3f;
-            8'd141: twiddle = 32'hebed3cc5;
-            8'd142: twiddle = 32'hea703c42;
-            8'd143: twiddle = 32'he8f73bb6;
-            8'd144: twiddle = 32'he7823b21;
-            8'd145: twiddle = 32'he6113a82;
-            8'd146: twiddle = 32'he4a339db;
-            8'd147: twiddle = 32'he33a392b;
-            8'd148: twiddle = 32'he1d53871;
-            8'd149: twiddle = 32'he07437b0;
-            8'd150: twiddle = 32'hdf1936e5;
-            8'd151: twiddle = 32'hddc33612;
-            8'd152: twiddle = 32'hdc723537;
-            8'd153: twiddle = 32'hdb263453;
-            8'd154: twiddle = 32'hd9e03368;
-            8'd155: twiddle = 32'hd8a03274;
-            8'd156: twiddle = 32'hd7663179;
-            8'd157: twiddle = 32'hd6323076;
-            8'd158: twiddle = 32'hd5052f6c;
-            8'd159: twiddle = 32'hd3df2e5a;
-            8'd160: twiddle = 32'hd2bf2d41;
-            8'd161: twiddle = 32'hd1a62c21;
-            8'd162: twiddle = 32'hd0942afb;
-            8'd163: twiddle = 32'hcf8a29ce;
-            8'd164: twiddle = 32'hce87289a;
-            8'd165: twiddle = 32'hcd8c2760;
-            8'd166: twiddle = 32'hcc982620;
-            8'd167: twiddle = 32'hcbad24da;
-            8'd168: twiddle = 32'hcac9238e;
-            8'd169: twiddle = 32'hc9ee223d;
-            8'd170: twiddle = 32'hc91b20e7;
-            8'd171: twiddle = 32'hc8501f8c;
-            8'd172: twiddle = 32'hc78f1e2b;
-            8'd173: twiddle = 32'hc6d51cc6;
-            8'd174: twiddle = 32'hc6251b5d;
-            8'd175: twiddle = 32'hc57e19ef;
-            8'd176: twiddle = 32'hc4df187e;
-            8'd177: twiddle = 32'hc44a1709;
-            8'd178: twiddle = 32'hc3be1590;
-            8'd179: twiddle = 32'hc33b1413;
-            8'd180: twiddle = 32'hc2c11294;
-            8'd181: twiddle = 32'hc2511112;
-            8'd182: twiddle = 32'hc1eb0f8d;
-            8'd183: twiddle = 32'hc18e0e06;
-            8'd184: twiddle = 32'hc13b0c7c;
-            8'd185: twiddle = 32'hc0f10af1;
-            8'd186: twiddle = 32'hc0b10964;
-            8'd187: twiddle = 32'hc07b07d6;
-            8'd188: twiddle = 32'hc04f0646;
-            8'd189: twiddle = 32'hc02c04b5;
-            8'd190: twiddle = 32'hc0140324;
-            8'd191: twiddle = 32'hc0050192;
-            8'd193: twiddle = 32'hfb4b3fd4;
-            8'd194: twiddle = 32'hf69c3f4f;
-            8'd195: twiddle = 32'hf1fa3e72;
-            8'd196: twiddle = 32'hed6c3d3f;
-            8'd197: twiddle = 32'he8f73bb6;
-            8'd198: twiddle = 32'he4a339db;
-            8'd199: twiddle = 32'he07437b0;
-            8'd200: twiddle = 32'hdc723537;
-            8'd201: twiddle = 32'hd8a03274;
-            8'd202: twiddle = 32'hd5052f6c;
-            8'd203: twiddle = 32'hd1a62c21;
-            8'd204: twiddle = 32'hce87289a;
-            8'd205: twiddle = 32'hcbad24da;
-            8'd206: twiddle = 32'hc91b20e7;
-            8'd207: twiddle = 32'hc6d51cc6;
-            8'd208: twiddle = 32'hc4df187e;
-            8'd209: twiddle = 32'hc33b1413;
-            8'd210: twiddle = 32'hc1eb0f8d;
-            8'd211: twiddle = 32'hc0f10af1;
-            8'd212: twiddle = 32'hc04f0646;
-            8'd213: twiddle = 32'hc0050192;
-            8'd214: twiddle = 32'hc014fcdc;
-            8'd215: twiddle = 32'hc07bf82a;
-            8'd216: twiddle = 32'hc13bf384;
-            8'd217: twiddle = 32'hc251eeee;
-            8'd218: twiddle = 32'hc3beea70;
-            8'd219: twiddle = 32'hc57ee611;
-            8'd220: twiddle = 32'hc78fe1d5;
-            8'd221: twiddle = 32'hc9eeddc3;
-            8'd222: twiddle = 32'hcc98d9e0;
-            8'd223: twiddle = 32'hcf8ad632;
-            8'd224: twiddle = 32'hd2bfd2bf;
-            8'd225: twiddle = 32'hd632cf8a;
-            8'd226: twiddle = 32'hd9e0cc98;
-            8'd227: twiddle = 32'hddc3c9ee;
-            8'd228: twiddle = 32'he1d5c78f;
-            8'd229: twiddle = 32'he611c57e;
-            8'd230: twiddle = 32'hea70c3be;
-            8'd231: twiddle = 32'heeeec251;
-            8'd232: twiddle = 32'hf384c13b;
-            8'd233: twiddle = 32'hf82ac07b;
-            8'd234: twiddle = 32'hfcdcc014;
-            8'd235: twiddle = 32'h0192c005;
-            8'd236: twiddle = 32'h0646c04f;
-            8'd237: twiddle = 32'h0af1c0f1;
-            8'd238: twiddle = 32'h0f8dc1eb;
-            8'd239: twiddle = 32'h1413c33b;
-            8'd240: twiddle = 32'h187ec4df;
-            8'd241: twiddle = 32'h1cc6c6d5;
-            8'd242: twiddle = 32'h20e7c91b;
-            8'd243: twiddle = 32'h24dacbad;
-            8'd244: twiddle = 32'h289ace87;
-            8'd245: twiddle = 32'h2c21d1a6;
-            8'd246: twiddle = 32'h2f6cd505;
-            8'd247: twiddle = 32'h3274d8a0;
-            8'd248: twiddle = 32'h3537dc72;
-            8'd249: twiddle = 32'h37b0e074;
-            8'd250: twiddle = 32'h39dbe4a3;
-            8'd251: twiddle = 32'h3bb6e8f7;
-            8'd252: twiddle = 32'h3d3fed6c;
-            8'd253: twiddle = 32'h3e72f1fa;
-            8'd254: twiddle = 32'h3f4ff69c;
-            8'd255: twiddle = 32'h3fd4fb4b;
-            default: twiddle = 32'h00004000;
+        case (position[7:6])
+            2'd0:    exponent = 9'd0;
+            2'd1:    exponent = {2'd0, position[5:0], 1'b0};
+            2'd2:    exponent = {3'd0, position[5:0]};
+            default: exponent = {2'd0, position[5:0], 1'b0} + {3'd0, position[5:0]};
         endcase
     end
+
+    assign index = exponent << 1;
+
+    // Octant
+    assign quadrant = index[8:7];
+    assign angle    = index[6:0];
+    assign reflect  = angle > 7'd64;
+    assign octant   = reflect ? 7'd0 - angle : angle;
+
+    // Cosine and sine magnitudes
+    always @(*) begin
+        case (octant)
+            7'd0  : begin cosine = 15'd16384; sine = 15'd0;     end
+            7'd2  : begin cosine = 15'd16379; sine = 15'd402;   end
+            7'd4  : begin cosine = 15'd16364; sine = 15'd804;   end
+            7'd6  : begin cosine = 15'd16340; sine = 15'd1205;  end
+            7'd8  : begin cosine = 15'd16305; sine = 15'd1606;  end
+            7'd10 : begin cosine = 15'd16261; sine = 15'd2006;  end
+            7'd12 : begin cosine = 15'd16207; sine = 15'd2404;  end
+            7'd14 : begin cosine = 15'd16143; sine = 15'd2801;  end
+            7'd16 : begin cosine = 15'd16069; sine = 15'd3196;  end
+            7'd18 : begin cosine = 15'd15986; sine = 15'd3590;  end
+            7'd20 : begin cosine = 15'd15893; sine = 15'd3981;  end
+            7'd22 : begin cosine = 15'd15791; sine = 15'd4370;  end
+            7'd24 : begin cosine = 15'd15679; sine = 15'd4756;  end
+            7'd26 : begin cosine = 15'd15557; sine = 15'd5139;  end
+            7'd28 : begin cosine = 15'd15426; sine = 15'd5520;  end
+            7'd30 : begin cosine = 15'd15286; sine = 15'd5897;  end
+            7'd32 : begin cosine = 15'd15137; sine = 15'd6270;  end
+            7'd34 : begin cosine = 15'd14978; sine = 15'd6639;  end
+            7'd36 : begin cosine = 15'd14811; sine = 15'd7005;  end
+            7'd38 : begin cosine = 15'd14635; sine = 15'd7366;  end
+            7'd40 : begin cosine = 15'd14449; sine = 15'd7723;  end
+            7'd42 : begin cosine = 15'd14256; sine = 15'd8076;  end
+            7'd44 : begin cosine = 15'd14053; sine = 15'd8423;  end
+            7'd46 : begin cosine = 15'd13842; sine = 15'd8765;  end
+            7'd48 : begin cosine = 15'd13623; sine = 15'd9102;  end
+            7'd50 : begin cosine = 15'd13395; sine = 15'd9434;  end
+            7'd52 : begin cosine = 15'd13160; sine = 15'd9760;  end
+            7'd54 : begin cosine = 15'd12916; sine = 15'd10080; end
+            7'd56 : begin cosine = 15'd12665; sine = 15'd10394; end
+            7'd58 : begin cosine = 15'd12406; sine = 15'd10702; end
+            7'd60 : begin cosine = 15'd12140; sine = 15'd11003; end
+            7'd62 : begin cosine = 15'd11866; sine = 15'd11297; end
+            7'd64 : begin cosine = 15'd11585; sine = 15'd11585; end
+            default: begin cosine = 15'd0;     sine = 15'd0;      end
+        endcase
+    end
+
+    // Quadrant
+    assign swap         = quadrant[0] ^ reflect;
+    assign re_magnitude = {1'b0, swap ? sine : cosine};
+    assign im_magnitude = {1'b0, swap ? cosine : sine};
+
+    assign twiddle[15:0]  = (quadrant[0] ^ quadrant[1]) ? 16'd0 - re_magnitude : re_magnitude;
+    assign twiddle[31:16] = quadrant[1] ? im_magnitude : 16'd0 - im_magnitude;
 
 endmodule

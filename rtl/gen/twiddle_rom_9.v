@@ -4,269 +4,108 @@
 // ---------------------------------------------------------------------------
 
 module twiddle_rom_9 (
-    input      [8:0] position,
-    output reg [31:0] twiddle
+    input  [8:0]  position,
+    output [31:0] twiddle
 );
 
+    wire [8:0]  index;
+    wire [1:0]  quadrant;
+    wire [6:0]  angle;
+    wire        reflect;
+    wire [6:0]  octant;
+    reg  [14:0] cosine;
+    reg  [14:0] sine;
+    wire        swap;
+    wire [15:0] re_magnitude;
+    wire [15:0] im_magnitude;
+
+    // Table index
+    assign index = position[8] ? {1'b0, position[7:0]} : 9'd0;
+
+    // Octant
+    assign quadrant = index[8:7];
+    assign angle    = index[6:0];
+    assign reflect  = angle > 7'd64;
+    assign octant   = reflect ? 7'd0 - angle : angle;
+
+    // Cosine and sine magnitudes
     always @(*) begin
-        case (position)
-            9'd257: twiddle = 32'hff373fff;
-            9'd258: twiddle = 32'hfe6e3ffb;
-            9'd259: twiddle = 32'hfda53ff5;
-            9'd260: twiddle = 32'hfcdc3fec;
-            9'd261: twiddle = 32'hfc133fe1;
-            9'd262: twiddle = 32'hfb4b3fd4;
-            9'd263: twiddle = 32'hfa823fc4;
-            9'd264: twiddle = 32'hf9ba3fb1;
-            9'd265: twiddle = 32'hf8f23f9c;
-            9'd266: twiddle = 32'hf82a3f85;
-            9'd267: twiddle = 32'hf7633f6b;
-            9'd268: twiddle = 32'hf69c3f4f;
-            9'd269: twiddle = 32'hf5d53f30;
-            9'd270: twiddle = 32'hf50f3f0f;
-            9'd271: twiddle = 32'hf4493eeb;
-            9'd272: twiddle = 32'hf3843ec5;
-            9'd273: twiddle = 32'hf2bf3e9d;
-            9'd274: twiddle = 32'hf1fa3e72;
-            9'd275: twiddle = 32'hf1363e45;
-            9'd276: twiddle = 32'hf0733e15;
-            9'd277: twiddle = 32'hefb03de3;
-            9'd278: twiddle = 32'heeee3daf;
-            9'd279: twiddle = 32'hee2d3d78;
-            9'd280: twiddle = 32'hed6c3d3f;
-            9'd281: twiddle = 32'hecac3d03;
-            9'd282: twiddle = 32'hebed3cc5;
-            9'd283: twiddle = 32'heb2e3c85;
-            9'd284: twiddle = 32'hea703c42;
-            9'd285: twiddle = 32'he9b43bfd;
-            9'd286: twiddle = 32'he8f73bb6;
-            9'd287: twiddle = 32'he83c3b6d;
-            9'd288: twiddle = 32'he7823b21;
-            9'd289: twiddle = 32'he6c93ad3;
-            9'd290: twiddle = 32'he6113a82;
-            9'd291: twiddle = 32'he5593a30;
-            9'd292: twiddle = 32'he4a339db;
-            9'd293: twiddle = 32'he3ee3984;
-            9'd294: twiddle = 32'he33a392b;
-            9'd295: twiddle = 32'he28738cf;
-            9'd296: twiddle = 32'he1d53871;
-            9'd297: twiddle = 32'he1243812;
-            9'd298: twiddle = 32'he07437b0;
-            9'd299: twiddle = 32'hdfc6374b;
-            9'd300: twiddle = 32'hdf1936e5;
-            9'd301: twiddle = 32'hde6d367d;
-            9'd302: twiddle = 32'hddc33612;
-            9'd303: twiddle = 32'hdd1935a5;
-            9'd304: twiddle = 32'hdc723537;
-            9'd305: twiddle = 32'hdbcb34c6;
-            9'd306: twiddle = 32'hdb263453;
-            9'd307: twiddle = 32'hda8233df;
-            9'd308: twiddle = 32'hd9e03368;
-            9'd309: twiddle = 32'hd93f32ef;
-            9'd310: twiddle = 32'hd8a03274;
-            9'd311: twiddle = 32'hd80231f8;
-            9'd312: twiddle = 32'hd7663179;
-            9'd313: twiddle = 32'hd6cb30f9;
-            9'd314: twiddle = 32'hd6323076;
-            9'd315: twiddle = 32'hd59b2ff2;
-            9'd316: twiddle = 32'hd5052f6c;
-            9'd317: twiddle = 32'hd4712ee4;
-            9'd318: twiddle = 32'hd3df2e5a;
-            9'd319: twiddle = 32'hd34e2dcf;
-            9'd320: twiddle = 32'hd2bf2d41;
-            9'd321: twiddle = 32'hd2312cb2;
-            9'd322: twiddle = 32'hd1a62c21;
-            9'd323: twiddle = 32'hd11c2b8f;
-            9'd324: twiddle = 32'hd0942afb;
-            9'd325: twiddle = 32'hd00e2a65;
-            9'd326: twiddle = 32'hcf8a29ce;
-            9'd327: twiddle = 32'hcf072935;
-            9'd328: twiddle = 32'hce87289a;
-            9'd329: twiddle = 32'hce0827fe;
-            9'd330: twiddle = 32'hcd8c2760;
-            9'd331: twiddle = 32'hcd1126c1;
-            9'd332: twiddle = 32'hcc982620;
-            9'd333: twiddle = 32'hcc21257e;
-            9'd334: twiddle = 32'hcbad24da;
-            9'd335: twiddle = 32'hcb3a2435;
-            9'd336: twiddle = 32'hcac9238e;
-            9'd337: twiddle = 32'hca5b22e7;
-            9'd338: twiddle = 32'hc9ee223d;
-            9'd339: twiddle = 32'hc9832193;
-            9'd340: twiddle = 32'hc91b20e7;
-            9'd341: twiddle = 32'hc8b5203a;
-            9'd342: twiddle = 32'hc8501f8c;
-            9'd343: twiddle = 32'hc7ee1edc;
-            9'd344: twiddle = 32'hc78f1e2b;
-            9'd345: twiddle = 32'hc7311d79;
-            9'd346: twiddle = 32'hc6d51cc6;
-            9'd347: twiddle = 32'hc67c1c12;
-            9'd348: twiddle = 32'hc6251b5d;
-            9'd349: twiddle = 32'hc5d01aa7;
-            9'd350: twiddle = 32'hc57e19ef;
-            9'd351: twiddle = 32'hc52d1937;
-            9'd352: twiddle = 32'hc4df187e;
-            9'd353: twiddle = 32'hc49317c4;
-            9'd354: twiddle = 32'hc44a1709;
-            9'd355: twiddle = 32'hc403164c;
-            9'd356: twiddle = 32'hc3be1590;
-            9'd357: twiddle = 32'hc37b14d2;
-            9'd358: twiddle = 32'hc33b1413;
-            9'd359: twiddle = 32'hc2fd1354;
-            9'd360: twiddle = 32'hc2c11294;
-            9'd361: twiddle = 32'hc28811d3;
-            9'd362: twiddle = 32'hc2511112;
-            9'd363: twiddle = 32'hc21d1050;
-            9'd364: twiddle = 32'hc1eb0f8d;
-            9'd365: twiddle = 32'hc1bb0eca;
-            9'd366: twiddle = 32'hc18e0e06;
-            9'd367: twiddle = 32'hc1630d41;
-            9'd368: twiddle = 32'hc13b0c7c;
-            9'd369: twiddle = 32'hc1150bb7;
-            9'd370: twiddle = 32'hc0f10af1;
-            9'd371: twiddle = 32'hc0d00a2b;
-            9'd372: twiddle = 32'hc0b10964;
-            9'd373: twiddle = 32'hc095089d;
-            9'd374: twiddle = 32'hc07b07d6;
-            9'd375: twiddle = 32'hc064070e;
-            9'd376: twiddle = 32'hc04f0646;
-            9'd377: twiddle = 32'hc03c057e;
-            9'd378: twiddle = 32'hc02c04b5;
-            9'd379: twiddle = 32'hc01f03ed;
-            9'd380: twiddle = 32'hc0140324;
-            9'd381: twiddle = 32'hc00b025b;
-            9'd382: twiddle = 32'hc0050192;
-            9'd383: twiddle = 32'hc00100c9;
-            9'd384: twiddle = 32'hc0000000;
-            9'd385: twiddle = 32'hc001ff37;
-            9'd386: twiddle = 32'hc005fe6e;
-            9'd387: twiddle = 32'hc00bfda5;
-            9'd388: twiddle = 32'hc014fcdc;
-            9'd389: twiddle = 32'hc01ffc13;
-            9'd390: twiddle = 32'hc02cfb4b;
-            9'd391: twiddle = 32'hc03cfa82;
-            9'd392: twiddle = 32'hc04ff9ba;
-            9'd393: twiddle = 32'hc064f8f2;
-            9'd394: twiddle = 32'hc07bf82a;
-            9'd395: twiddle = 32'hc095f763;
-            9'd396: twiddle = 32'hc0b1f69c;
-            9'd397: twiddle = 32'hc0d0f5d5;
-            9'd398: twiddle = 32'hc0f1f50f;
-            9'd399: twiddle = 32'hc115f449;
-            9'd400: twiddle = 32'hc13bf384;
-            9'd401: twiddle = 32'hc163f2bf;
-            9'd402: twiddle = 32'hc18ef1fa;
-            9'd403: twiddle = 32'hc1bbf136;
-            9'd404: twiddle = 32'hc1ebf073;
-            9'd405: twiddle = 32'hc21defb0;
-            9'd406: twiddle = 32'hc251eeee;
-            9'd407: twiddle = 32'hc288ee2d;
-            9'd408: twiddle = 32'hc2c1ed6c;
-            9'd409: twiddle = 32'hc2fdecac;
-            9'd410: twiddle = 32'hc33bebed;
-            9'd411: twiddle = 32'hc37beb2e;
-            9'd412: twiddle = 32'hc3beea70;
-            9'd413: twiddle = 32'hc403e9b4;
-            9'd414: twiddle = 32'hc44ae8f7;
-            9'd415: twiddle = 32'hc493e83c;
-            9'd416: twiddle = 32'hc4dfe782;
-            9'd417: twiddle = 32'hc52de6c9;
-            9'd418: twiddle = 32'hc57ee611;
-            9'd419: twiddle = 32'hc5d0e559;
-            9'd420: twiddle = 32'hc625e4a3;
-            9'd421: twiddle = 32'hc67ce3ee;
-            9'd422: twiddle = 32'hc6d5e33a;
-            9'd423: twiddle = 32'hc731e287;
-            9'd424: twiddle = 32'hc78fe1d5;
-            9'd425: twiddle = 32'hc7eee124;
-            9'd426: twiddle = 32'hc850e074;
-            9'd427: twiddle = 32'hc8b5dfc6;
-            9'd428: twiddle = 32'hc91bdf19;
-            9'd429: twiddle = 32'hc983de6d;
-            9'd430: twiddle = 32'hc9eeddc3;
-            9'd431: twiddle = 32'hca5bdd19;
-            9'd432: twiddle = 32'hcac9dc72;
-            9'd433: twiddle = 32'hcb3adbcb;
-            9'd434: twiddle = 32'hcbaddb26;
-            9'd435: twiddle = 32'hcc21da82;
-            9'd436: twiddle = 32'hcc98d9e0;
-            9'd437: twiddle = 32'hcd11d93f;
-            9'd438: twiddle = 32'hcd8cd8a0;
-            9'd439: twiddle = 32'hce08d802;
-            9'd440: twiddle = 32'hce87d766;
-            9'd441: twiddle = 32'hcf07d6cb;
-            9'd442: twiddle = 32'hcf8ad632;
-            9'd443: twiddle = 32'hd00ed59b;
-            9'd444: twiddle = 32'hd094d505;
-            9'd445: twiddle = 32'hd11cd471;
-            9'd446: twiddle = 32'hd1a6d3df;
-            9'd447: twiddle = 32'hd231d34e;
-            9'd448: twiddle = 32'hd2bfd2bf;
-            9'd449: twiddle = 32'hd34ed231;
-            9'd450: twiddle = 32'hd3dfd1a6;
-            9'd451: twiddle = 32'hd471d11c;
-            9'd452: twiddle = 32'hd505d094;
-            9'd453: twiddle = 32'hd59bd00e;
-            9'd454: twiddle = 32'hd632cf8a;
-            9'd455: twiddle = 32'hd6cbcf07;
-            9'd456: twiddle = 32'hd766ce87;
-            9'd457: twiddle = 32'hd802ce08;
-            9'd458: twiddle = 32'hd8a0cd8c;
-            9'd459: twiddle = 32'hd93fcd11;
-            9'd460: twiddle = 32'hd9e0cc98;
-            9'd461: twiddle = 32'hda82cc21;
-            9'd462: twiddle = 32'hdb26cbad;
-            9'd463: twiddle = 32'hdbcbcb3a;
-            9'd464: twiddle = 32'hdc72cac9;
-            9'd465: twiddle = 32'hdd19ca5b;
-            9'd466: twiddle = 32'hddc3c9ee;
-            9'd467: twiddle = 32'hde6dc983;
-            9'd468: twiddle = 32'hdf19c91b;
-            9'd469: twiddle = 32'hdfc6c8b5;
-            9'd470: twiddle = 32'he074c850;
-            9'd471: twiddle = 32'he124c7ee;
-            9'd472: twiddle = 32'he1d5c78f;
-            9'd473: twiddle = 32'he287c731;
-            9'd474: twiddle = 32'he33ac6d5;
-            9'd475: twiddle = 32'he3eec67c;
-            9'd476: twiddle = 32'he4a3c625;
-            9'd477: twiddle = 32'he559c5d0;
-            9'd478: twiddle = 32'he611c57e;
-            9'd479: twiddle = 32'he6c9c52d;
-            9'd480: twiddle = 32'he782c4df;
-            9'd481: twiddle = 32'he83cc493;
-            9'd482: twiddle = 32'he8f7c44a;
-            9'd483: twiddle = 32'he9b4c403;
-            9'd484: twiddle = 32'hea70c3be;
-            9'd485: twiddle = 32'heb2ec37b;
-            9'd486: twiddle = 32'hebedc33b;
-            9'd487: twiddle = 32'hecacc2fd;
-            9'd488: twiddle = 32'hed6cc2c1;
-            9'd489: twiddle = 32'hee2dc288;
-            9'd490: twiddle = 32'heeeec251;
-            9'd491: twiddle = 32'hefb0c21d;
-            9'd492: twiddle = 32'hf073c1eb;
-            9'd493: twiddle = 32'hf136c1bb;
-            9'd494: twiddle = 32'hf1fac18e;
-            9'd495: twiddle = 32'hf2bfc163;
-            9'd496: twiddle = 32'hf384c13b;
-            9'd497: twiddle = 32'hf449c115;
-            9'd498: twiddle = 32'hf50fc0f1;
-            9'd499: twiddle = 32'hf5d5c0d0;
-            9'd500: twiddle = 32'hf69cc0b1;
-            9'd501: twiddle = 32'hf763c095;
-            9'd502: twiddle = 32'hf82ac07b;
-            9'd503: twiddle = 32'hf8f2c064;
-            9'd504: twiddle = 32'hf9bac04f;
-            9'd505: twiddle = 32'hfa82c03c;
-            9'd506: twiddle = 32'hfb4bc02c;
-            9'd507: twiddle = 32'hfc13c01f;
-            9'd508: twiddle = 32'hfcdcc014;
-            9'd509: twiddle = 32'hfda5c00b;
-            9'd510: twiddle = 32'hfe6ec005;
-            9'd511: twiddle = 32'hff37c001;
-            default: twiddle = 32'h00004000;
+        case (octant)
+            7'd0  : begin cosine = 15'd16384; sine = 15'd0;     end
+            7'd1  : begin cosine = 15'd16383; sine = 15'd201;   end
+            7'd2  : begin cosine = 15'd16379; sine = 15'd402;   end
+            7'd3  : begin cosine = 15'd16373; sine = 15'd603;   end
+            7'd4  : begin cosine = 15'd16364; sine = 15'd804;   end
+            7'd5  : begin cosine = 15'd16353; sine = 15'd1005;  end
+            7'd6  : begin cosine = 15'd16340; sine = 15'd1205;  end
+            7'd7  : begin cosine = 15'd16324; sine = 15'd1406;  end
+            7'd8  : begin cosine = 15'd16305; sine = 15'd1606;  end
+            7'd9  : begin cosine = 15'd16284; sine = 15'd1806;  end
+            7'd10 : begin cosine = 15'd16261; sine = 15'd2006;  end
+            7'd11 : begin cosine = 15'd16235; sine = 15'd2205;  end
+            7'd12 : begin cosine = 15'd16207; sine = 15'd2404;  end
+            7'd13 : begin cosine = 15'd16176; sine = 15'd2603;  end
+            7'd14 : begin cosine = 15'd16143; sine = 15'd2801;  end
+            7'd15 : begin cosine = 15'd16107; sine = 15'd2999;  end
+            7'd16 : begin cosine = 15'd16069; sine = 15'd3196;  end
+            7'd17 : begin cosine = 15'd16029; sine = 15'd3393;  end
+            7'd18 : begin cosine = 15'd15986; sine = 15'd3590;  end
+            7'd19 : begin cosine = 15'd15941; sine = 15'd3786;  end
+            7'd20 : begin cosine = 15'd15893; sine = 15'd3981;  end
+            7'd21 : begin cosine = 15'd15843; sine = 15'd4176;  end
+            7'd22 : begin cosine = 15'd15791; sine = 15'd4370;  end
+            7'd23 : begin cosine = 15'd15736; sine = 15'd4563;  end
+            7'd24 : begin cosine = 15'd15679; sine = 15'd4756;  end
+            7'd25 : begin cosine = 15'd15619; sine = 15'd4948;  end
+            7'd26 : begin cosine = 15'd15557; sine = 15'd5139;  end
+            7'd27 : begin cosine = 15'd15493; sine = 15'd5330;  end
+            7'd28 : begin cosine = 15'd15426; sine = 15'd5520;  end
+            7'd29 : begin cosine = 15'd15357; sine = 15'd5708;  end
+            7'd30 : begin cosine = 15'd15286; sine = 15'd5897;  end
+            7'd31 : begin cosine = 15'd15213; sine = 15'd6084;  end
+            7'd32 : begin cosine = 15'd15137; sine = 15'd6270;  end
+            7'd33 : begin cosine = 15'd15059; sine = 15'd6455;  end
+            7'd34 : begin cosine = 15'd14978; sine = 15'd6639;  end
+            7'd35 : begin cosine = 15'd14896; sine = 15'd6823;  end
+            7'd36 : begin cosine = 15'd14811; sine = 15'd7005;  end
+            7'd37 : begin cosine = 15'd14724; sine = 15'd7186;  end
+            7'd38 : begin cosine = 15'd14635; sine = 15'd7366;  end
+            7'd39 : begin cosine = 15'd14543; sine = 15'd7545;  end
+            7'd40 : begin cosine = 15'd14449; sine = 15'd7723;  end
+            7'd41 : begin cosine = 15'd14354; sine = 15'd7900;  end
+            7'd42 : begin cosine = 15'd14256; sine = 15'd8076;  end
+            7'd43 : begin cosine = 15'd14155; sine = 15'd8250;  end
+            7'd44 : begin cosine = 15'd14053; sine = 15'd8423;  end
+            7'd45 : begin cosine = 15'd13949; sine = 15'd8595;  end
+            7'd46 : begin cosine = 15'd13842; sine = 15'd8765;  end
+            7'd47 : begin cosine = 15'd13733; sine = 15'd8935;  end
+            7'd48 : begin cosine = 15'd13623; sine = 15'd9102;  end
+            7'd49 : begin cosine = 15'd13510; sine = 15'd9269;  end
+            7'd50 : begin cosine = 15'd13395; sine = 15'd9434;  end
+            7'd51 : begin cosine = 15'd13279; sine = 15'd9598;  end
+            7'd52 : begin cosine = 15'd13160; sine = 15'd9760;  end
+            7'd53 : begin cosine = 15'd13039; sine = 15'd9921;  end
+            7'd54 : begin cosine = 15'd12916; sine = 15'd10080; end
+            7'd55 : begin cosine = 15'd12792; sine = 15'd10238; end
+            7'd56 : begin cosine = 15'd12665; sine = 15'd10394; end
+            7'd57 : begin cosine = 15'd12537; sine = 15'd10549; end
+            7'd58 : begin cosine = 15'd12406; sine = 15'd10702; end
+            7'd59 : begin cosine = 15'd12274; sine = 15'd10853; end
+            7'd60 : begin cosine = 15'd12140; sine = 15'd11003; end
+            7'd61 : begin cosine = 15'd12004; sine = 15'd11151; end
+            7'd62 : begin cosine = 15'd11866; sine = 15'd11297; end
+            7'd63 : begin cosine = 15'd11727; sine = 15'd11442; end
+            7'd64 : begin cosine = 15'd11585; sine = 15'd11585; end
+            default: begin cosine = 15'd0;     sine = 15'd0;      end
         endcase
     end
+
+    // Quadrant
+    assign swap         = quadrant[0] ^ reflect;
+    assign re_magnitude = {1'b0, swap ? sine : cosine};
+    assign im_magnitude = {1'b0, swap ? cosine : sine};
+
+    assign twiddle[15:0]  = (quadrant[0] ^ quadrant[1]) ? 16'd0 - re_magnitude : re_magnitude;
+    assign twiddle[31:16] = quadrant[1] ? im_magnitude : 16'd0 - im_magnitude;
 
 endmodule
