@@ -89,7 +89,6 @@ set keepout     450.0
 set halo        10.0
 set utilization 0.60
 set max_area    7.0e6
-set plan_rows   176
 
 # One row and ten sites between core and die keep the rails and their via
 # stacks inside the die.
@@ -203,26 +202,32 @@ proc build_outline {rows} {
     return $area
 }
 
-# The band is sized for the starting utilization, from the plan's height up
-# to the largest die within the area limit. Each added row lengthens the
-# band's channel across the whole core.
-# Engines too large for the limit still get the plan's band, so that the
-# rest of the flow runs. The floorplan check fails such a die.
-if {$die_w * [die_height $plan_rows] > $max_area} {
-    puts "WARNING: engines of [format %.2f $engine_w] x [format %.2f $engine_h] um give a die of\
-          [format %.3f [expr {$die_w * [die_height $plan_rows] / 1e6}]] mm2, over the limit"
+# The band is the smallest that holds the scan netlist at the starting
+# utilization. It keeps at least 150 um of channel between the SRAM rows and
+# a 55 um strip between the keep-out and the gauge delay for the ADC entry,
+# and it is cut to the largest die within the area limit. A die that is over
+# the limit even so is built and reported, and the floorplan check fails it.
+lassign [size_of $ring0] ring0_w ring0_h
+lassign [size_of $ring1] ring1_w ring1_h
+lassign [size_of $gauge] gauge_w gauge_h
+set min_channel 150.0
+set min_strip   55.0
+set min_rows [expr {int(ceil(max($ring0_h + $min_channel + $ring1_h, \
+                                 $keepout + $min_strip + $gauge_h - $core_y0) / $row_h))}]
+set max_rows $min_rows
+while {$die_w * [die_height [expr {$max_rows + 1}]] <= $max_area} {
+    incr max_rows
 }
-set placeable [build_outline $plan_rows]
-set rows      $plan_rows
-set wanted    [expr {$cell_area / $utilization}]
-if {$placeable < $wanted} {
-    set rows [expr {$plan_rows + int(ceil(($wanted - $placeable) / (($core_x1 - $core_x0) * $row_h)))}]
-    while {$rows > $plan_rows && $die_w * [die_height $rows] > $max_area} {
-        incr rows -1
-    }
-    if {$rows > $plan_rows} {
-        set placeable [build_outline $rows]
-    }
+set wanted [expr {$cell_area / $utilization}]
+set rows   $min_rows
+set placeable [build_outline $rows]
+while {$placeable < $wanted && $rows < $max_rows} {
+    incr rows [expr {max(1, min($max_rows - $rows, int(($wanted - $placeable) / (($core_x1 - $keepout) * $row_h))))}]
+    set placeable [build_outline $rows]
+}
+if {$die_w * [die_height $rows] > $max_area} {
+    puts "WARNING: engines of [format %.2f $engine_w] x [format %.2f $engine_h] um give a die of\
+          [format %.3f [expr {$die_w * [die_height $rows] / 1e6}]] mm2, over the limit"
 }
 set band_top [band_top $rows]
 set die_h    [die_height $rows]
