@@ -293,7 +293,9 @@ $(TOP)/final.gds: $(TOP)/gds.stamp | $(TOP)/7_eco.odb
 
 # The engine's area limit leaves the top's die within 7 mm2 at the plan's
 # engine height of 785 um (at most 1,496 um wide).
-ENGINE_TARGETS  := utilization {0.64 0.01} max_area 1.175 pins {* bottom} orients {R0 MX MY R180} \
+# An engine may be 1.212 mm2: with the top's band of 165 rows (627.48 um),
+# 7 mm2 over 3,009.68 um leaves 2 x 819 um for the engine rows.
+ENGINE_TARGETS  := utilization {0.64 0.01} max_area 1.212 pins {* bottom} orients {R0 MX MY R180} \
                    top_layer Metal5 top_supply_layer TopMetal1 keep_out {} max_channel 30 \
                    chains {clk_core {0 1 2 3 4 5}} max_chain 1200
 TOP_TARGETS     := utilization {0.60 at_most} max_area 7.0 \
@@ -346,8 +348,8 @@ equiv-rosebud_das: $(TOP)/7_eco.odb
 # CI
 # ---------------------------------------------------------------------------
 
-# Mutants join the bench runs once the benches pass (SIGNOFF_CHECKS=lock,design,bench,mutants).
-SIGNOFF_CHECKS  ?= lock,design,bench
+# Mutants run with the benches at every landing.
+SIGNOFF_CHECKS  ?= lock,design,bench,mutants
 
 bench-%: FORCE
 	@mkdir -p $(BUILD)/ci

@@ -111,7 +111,7 @@ proc band_top {rows} {
 }
 
 proc die_height {rows} {
-    expr {ceil(([band_top $rows] + $::band_gap + 2 * $::engine_h + $::channel + $::margin) / 10.0) * 10.0}
+    expr {ceil([band_top $rows] + $::band_gap + 2 * $::engine_h + $::channel + $::margin)}
 }
 
 # Die, engines, SRAM rows and cell rows for a band of the given height.
@@ -204,14 +204,14 @@ proc build_outline {rows} {
 
 # The band is the smallest that holds the scan netlist at the starting
 # utilization. It keeps at least 150 um of channel between the SRAM rows and
-# a 55 um strip between the keep-out and the gauge delay for the ADC entry,
+# a 35 um strip between the keep-out and the gauge delay for the ADC entry,
 # and it is cut to the largest die within the area limit. A die that is over
 # the limit even so is built and reported, and the floorplan check fails it.
 lassign [size_of $ring0] ring0_w ring0_h
 lassign [size_of $ring1] ring1_w ring1_h
 lassign [size_of $gauge] gauge_w gauge_h
 set min_channel 150.0
-set min_strip   55.0
+set min_strip   35.0
 set min_rows [expr {int(ceil(max($ring0_h + $min_channel + $ring1_h, \
                                  $keepout + $min_strip + $gauge_h - $core_y0) / $row_h))}]
 set max_rows $min_rows
@@ -339,7 +339,7 @@ foreach port $axi_ports x $slots {
         -pin_size [list $tm1_width [expr {2 * $tm1_width}]] -force_to_die_boundary
 }
 
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 0.96
+place_pins -hor_layers {Metal3 Metal5} -ver_layers Metal2 -min_distance 0.96
 
 # ---------------------------------------------------------------------------
 # Report
