@@ -1,6 +1,6 @@
-=======================
+========================
 Rosebud-DAS: Plan Review
-=======================
+========================
 
 1 Findings
 ==========
@@ -29,11 +29,11 @@ DR-7   Record-relative unwrap slots made two records     Serious   Absolute slot
        collide on bank 0 (R = 1,000, period 2,002)                 forwarding buffer                                   2R+4) and ``small_records`` (R = 1, 2, 3)
 DR-8   A marker on a record's last sample put two bins   Serious   Markers accepted only 2R samples or more after the  Bench runs ``markers`` and ``small_records``
        one cycle apart                                             last accepted one, others counted                   (periods 2R-1, 2R, 2R+1)
-DR-9   The product read at cycle 1,024 reached the FFT  Minor     Reads issued R cycles early, register file of       Engine bench, assertion that the FFT input never
+DR-9   The product read at cycle 1,024 reached the FFT   Minor     Reads issued R cycles early, register file of       Engine bench, assertion that the FFT input never
        at 1,025 and met the next block at 1,536                    L + M + R words                                     takes two samples in one cycle
 DR-10  A cfg reset mid-transfer corrupted a replica      Serious   Crossing registers reset synchronously, each        Bench run ``reset_phases``
        write's address                                             domain sees the other's reset through a
-                                                                   synchronizer, outcome of an access in flight stated
+                                                                   synchronizer, fate of an access in flight stated  
 DR-11  Unwritten ring data turned block 0 and the        Serious   History before processing started reads as zero,    Bench run ``start0``, four-state simulation after
        first record's unwrap state to X                            gauge reads zero until G samples have arrived       reset, gate simulations from random SRAM contents
 DR-12  A record truncated by back-pressure lost its      Serious   Last bin kept gets ``tlast``, ``TRUNCATED`` set,    Bench run ``backpressure``

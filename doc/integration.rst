@@ -1,6 +1,6 @@
-================================
+==============================
 Rosebud-DAS: Integration Notes
-================================
+==============================
 
 1 Deliverables
 ==============

@@ -1,6 +1,6 @@
-====================================
+=======================================
 Rosebud-DAS: Ports, Registers and Rules
-====================================
+=======================================
 
 1 Top-Level Ports
 =================
@@ -90,25 +90,25 @@ has no effect. The register map is listed below. Domain cfg registers are
 answered by the configuration domain alone. Domain core registers and replica
 windows need the core domain, and are answered with SLVERR while it is in reset.
 
-=================  ===============  ======  ======  ===========  ==============================
-Address            Name             Access  Domain  Reset        Content
-=================  ===============  ======  ======  ===========  ==============================
-0x0000             ``CTRL``         RW      cfg     0            Bit 0 ``ENABLE``
-0x0004             ``RECORD_BINS``  RW      cfg     4096         Bins a record, 1 to 4,096 (12:0)
-0x0008             ``GAUGE_LENGTH`` RW      cfg     1            G, 1 to 200 (7:0)
-0x000C             ``AMP_THRESHOLD``RW      cfg     0            Strong-bin threshold (31:0)
-0x0010             ``MAG_SHIFT``    RW      cfg     0            Magnitude field shift (4:0)
-0x0014             ``STATUS``       RW1C    core    0            Bit 0 ``TRUNCATED``, bit 1
-                                                                 ``MARKER_IGNORED``, sticky
-0x0018             ``MARKERS``      RO      core    0            Accepted markers, wraps
-0x001C             ``IGNORED``      RO      core    0            Ignored markers, wraps
-0x0020             ``DROPPED``      RO      core    0            Dropped bins, wraps
-0x0024             ``ID``           RO      cfg     0x524F5344   Block identifier
-0x1000 to 0x17FF   ``REPLICA_ALL``  WO      core    -            Replica word k at 0x1000 + 4k,
-                                                                 written to all four engines
-0x2000 + 0x800 e   ``REPLICA[e]``   RW      core    -            Replica word k of engine e at
-                                                                 0x2000 + 0x800 e + 4k
-=================  ===============  ======  ======  ===========  ==============================
+=================  =================  ======  ======  ===========  ==============================
+Address            Name               Access  Domain  Reset        Content
+=================  =================  ======  ======  ===========  ==============================
+0x0000             ``CTRL``           RW      cfg     0            Bit 0 ``ENABLE``
+0x0004             ``RECORD_BINS``    RW      cfg     4096         Bins a record, 1 to 4,096 (12:0)
+0x0008             ``GAUGE_LENGTH``   RW      cfg     1            G, 1 to 200 (7:0)
+0x000C             ``AMP_THRESHOLD``  RW      cfg     0            Strong-bin threshold (31:0)
+0x0010             ``MAG_SHIFT``      RW      cfg     0            Magnitude field shift (4:0)
+0x0014             ``STATUS``         RW1C    core    0            Bit 0 ``TRUNCATED``, bit 1
+                                                                   ``MARKER_IGNORED``, sticky
+0x0018             ``MARKERS``        RO      core    0            Accepted markers, wraps
+0x001C             ``IGNORED``        RO      core    0            Ignored markers, wraps
+0x0020             ``DROPPED``        RO      core    0            Dropped bins, wraps
+0x0024             ``ID``             RO      cfg     0x524F5344   Block identifier
+0x1000 to 0x17FF   ``REPLICA_ALL``    WO      core    -            Replica word k at 0x1000 + 4k,
+                                                                   written to all four engines
+0x2000 + 0x800 e   ``REPLICA[e]``     RW      core    -            Replica word k of engine e at
+                                                                   0x2000 + 0x800 e + 4k
+=================  =================  ======  ======  ===========  ==============================
 
 Unused bits read as 0 and are ignored on write. Status bits and counters are
 cleared by a core reset only, and counters wrap at 2^32.
@@ -127,14 +127,14 @@ Case                                             Outcome
 ===============================================  ================================================
 A read and a write are both waiting when the     The write is served first, so a read of the same
 slave is idle                                    address returns the new value
-A write of a data-path setting (``RECORD_BINS``,  SLVERR and no effect while ``ENABLE`` is 1
+A data-path setting write (``RECORD_BINS``,       SLVERR and no effect while ``ENABLE`` is 1
 ``GAUGE_LENGTH``, ``AMP_THRESHOLD``,
 ``MAG_SHIFT``)
 A value out of range (``RECORD_BINS`` 0 or over   SLVERR and no effect
 4,096, ``GAUGE_LENGTH`` 0 or over 200)
 Any replica access while ``ENABLE`` is 1          SLVERR and no effect
 A read of ``REPLICA_ALL``                         SLVERR
-A write to ``MARKERS``, ``IGNORED``, ``DROPPED``  SLVERR and no effect
+Writing ``MARKERS``, ``IGNORED``, ``DROPPED``     SLVERR and no effect
 or ``ID``
 An unmapped address                               SLVERR; reads return 0
 An access to a core register or replica window    SLVERR and no effect
@@ -150,7 +150,7 @@ to the core domain completes before the next one starts.
 4.2 Markers
 -----------
 
-================================================  ===============================================
+================================================  ================================================
 Case                                              Outcome
 ================================================  ================================================
 First marker after processing starts              Accepted

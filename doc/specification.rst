@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Rosebud-DAS Chirped-Pulse Demodulator: Specification
-==================================================
+====================================================
 
 1 Design
 ========
@@ -198,15 +198,15 @@ by 2g, where x is the input after its shift to W bits. An echo that starts at sa
 latency beyond 511 cycles and M the replica multiply's latency, the cycle plan
 is as follows.
 
-=====================  ==========================================================
-Cycles                 Activity
-=====================  ==========================================================
-0 to 511               Forward input from the framer
-511 + L onward         Forward output, replica multiply, product writes
-1,024 to 1,535         Inverse input, products read in bit-reversed order
-1,535 + L to 2,046 + L Inverse output in natural order, positions 128 to 511 kept
-1,536                  Next block's forward input
-=====================  ==========================================================
+======================  ==========================================================
+Cycles                  Activity
+======================  ==========================================================
+0 to 511                Forward input from the framer
+511 + L onward          Forward output, replica multiply, product writes
+1,024 to 1,535          Inverse input, products read in bit-reversed order
+1,535 + L to 2,046 + L  Inverse output in natural order, positions 128 to 511 kept
+1,536                   Next block's forward input
+======================  ==========================================================
 
 The product buffer is single-port. Its reads for the inverse pass are issued R
 cycles early, where R is its read latency including the capture register.
@@ -333,8 +333,8 @@ RTL is built.
 Figure                              Plan                             Limit
 ==================================  ===============================  ==========
 Engine block latency                ``2,046 + L`` cycles             2,300
-Sample to ``y[n]``                  ``340 + 1,535 + 128 + L`` =      -
-                                    ``2,003 + L`` cycles
+Sample to ``y[n]``                  ``341 + 1,535 + 128 + 1 + L`` =  -
+                                    ``2,005 + L`` cycles
 Sample to output bin                ``2,003 + L`` + post-processing  3,000
 Output rate                         one bin every two cycles         500 a
                                                                      kcycle
@@ -362,18 +362,160 @@ Engine   product             ``RM_IHPSG13_1P_512x32_c2_bm_bist``  Products betwe
 6 Floorplan
 ===========
 
-To be derived from the first synthesis (section 8).
+6.1 Outline and Budget
+----------------------
+
+The die is sized from the scan netlists of the first full syntheses at
+``FFT_WIDTH`` 12. The budget is derived in the table below. Heights are in um
+and the die is held within the SoC's 7 mm2.
+
+==========================  ==================  ==================================================
+Quantity                    Value               Derivation
+==========================  ==================  ==================================================
+Engine cells (scan)         493,052 um2         4,232 flops with their scan twins
+Engine rows                 771,476 um2         Cells at 64% (63.9% after rounding to whole rows)
+Engine outline              1,479.84 x 816.48   Width from the plan, 212 rows of 3.78 um
+Die width                   3,009.68            2 x 1,479.84 + 30 (channel) + 2 x 10 (margin)
+Top cells (scan)            351,629 um2         3,233 flops with their scan twins
+Band                        165 rows, 627.48    Smallest band that holds the top's cells at 60%
+                                                (59.3%), with 150 um between the SRAM rows and
+                                                35 um for the ADC entry above the keep-out
+Die height                  2,321.00            627.48 + 20 + 2 x 816.48 + 30 + 10, rounded up
+Die area                    6.985 mm2           Limit 7 mm2
+==========================  ==================  ==================================================
+
+At ``FFT_WIDTH`` 16 the engine needed 1,977.6 um of width (run 03), and the
+first top with a delay line for the markers needed 197 rows (run 04). Both are
+over the budget, which set W = 12 and the 32-entry marker queue.
+
+6.2 Engine
+----------
+
+The engine is placed R0 with its 95 ports on its south edge. The delay 256 and
+the replica RAM form the north row with their pins down, and the delay 128 and
+the product RAM the south row (MX) with their pins up. The channel between
+the rows holds the last FFT stages and the replica multiply, and a strip of
+221.3 um beside the rows carries the early stages and vertical routing. The
+engine routes signals on Metal1 to Metal5, with its grid on Metal5 and
+TopMetal1 and its supply pins on TopMetal1. Each input port has an antenna
+diode beside its first gate, because the top sees no antenna data in the
+abstract.
+
+6.3 Top Level
+-------------
+
+The engines stand in two rows of two along the north edge, all R0, with
+30 um channels. The top's logic and its seven SRAMs fill a band along the
+south edge that wraps around the PLL keep-out. The positions found by the
+floorplan script are listed below (lower-left corners in um).
+
+===================  ===================================  ======  ==========  ==========
+Instance             Macro                                Orient  x           y
+===================  ===================================  ======  ==========  ==========
+``u_engine0``        ``pc_engine``                        R0      10.00       648.04
+``u_engine1``        ``pc_engine``                        R0      1,519.84    648.04
+``u_engine2``        ``pc_engine``                        R0      10.00       1,494.52
+``u_engine3``        ``pc_engine``                        R0      1,519.84    1,494.52
+Gauge delay          ``RM_IHPSG13_2P_256x32_c2_bm_bist``  R0      4.80        490.51
+Ring 1               ``RM_IHPSG13_2P_512x32_c2_bm_bist``  R0      721.44      407.71
+Unwrap bank 2        ``RM_IHPSG13_1P_512x64_c2_bm_bist``  R0      1,421.28    436.14
+Unwrap bank 3        ``RM_IHPSG13_1P_512x64_c2_bm_bist``  R0      2,220.00    436.14
+Ring 0               ``RM_IHPSG13_2P_512x32_c2_bm_bist``  MX      721.44      3.78
+Unwrap bank 0        ``RM_IHPSG13_1P_512x64_c2_bm_bist``  MX      1,421.28    3.78
+Unwrap bank 1        ``RM_IHPSG13_1P_512x64_c2_bm_bist``  MX      2,220.00    3.78
+===================  ===================================  ======  ==========  ==========
+
+The north row holds 2,957.28 um of macros in a core 3,000 um wide, so its
+gaps of 14.24 um lie inside the 10 um halos. The gauge delay, the lowest
+macro, takes the west end above the keep-out (review finding DR-3). The
+channel between the SRAM rows runs from 223.55 to 407.71 um. The keep-out
+from (0, 0) to (450, 450) um has no rows, a hard placement blockage and a
+routing obstruction on every routing and cut layer.
+
+The pins are placed by group. ``adc_*`` lie on the west edge on Metal3 and
+Metal5 between the keep-out and the gauge delay, ``m_axis_*`` on the east edge
+beside the unwrap banks, clocks, resets and scan on the south edge between the
+keep-out and ring 0, and ``s_axil_*`` on TopMetal1 on the north edge in the
+channel between the north engines.
+
+6.4 Power Grid
+--------------
+
+The SoC supplies VDD and VSS on TopMetal2, and the top's TopMetal2 straps (4 um
+wide at a 50 um pitch, VDD and VSS 6 um apart) are the block's supply pins. No
+TopMetal2 line is wider than 5 um, so the kit's TM2.bR spacing of 5 um between
+wide lines does not bind. TopMetal1 straps (2.2 um at 75.6 um) cover the band,
+and Metal5 straps cross every SRAM's Metal4 supply pins. Each engine is joined
+from TopMetal2 by TopVia2 where a TopMetal2 strap crosses one of its own
+TopMetal1 straps. The IR-drop budget of 3% is shared as 1.5% at the top and
+1.5% in each engine.
+
+6.5 TopMetal1 Tracks
+--------------------
+
+The engines' buses and the AXI4-Lite bus cross the north row of SRAMs on
+TopMetal1. Counted at 3.28 um, the north row has 914 tracks, 740 of them clear
+of supply straps, for 4 x 95 engine signals and 110 AXI4-Lite signals (490 in
+all, review finding DR-4). Each engine leaves 367 of its 451 tracks free of
+its own straps.
 
 7 Timing Plan
 =============
 
+7.1 Clocks
+----------
+
+Both clocks are created on their ports with the waveforms of section 2.1 and
+are timed together. Setup uncertainty is 250 ps, hold uncertainty 50 ps, and
+cells and nets are derated by 5% early and late. Asynchronous resets are
+bounded by a maximum delay with a written reason. The trees are built so that
+the port registers receive their clock between 4.8 and 5.1 ns after the clock
+port (review case R2-1), which a chain of delay cells at each clock port
+provides above the tree.
+
+7.2 Engine Ports
+----------------
+
+The engine's ports are registered on both sides. A signal between a top
+register and an engine register crosses up to about 1,000 um of the band and
+an engine on TopMetal1, which takes about 1.5 ns at the slow corner. The top
+side gets 3.5 ns, and the engine keeps 8.0 - 0.25 - 3.5 = 4.25 ns between its
+port and its first or last register, both counted from the mean clock
+arrival.
+
 7.3 Port Budgets
 ----------------
 
-Port budgets count from the mean clock arrival at the port registers, and the
-trees deliver that arrival at 5.1 ns within 0.3 ns below it.
+Port budgets count from the mean clock arrival at the port registers. The
+minimum input and output delays are 0 ns. The budgets are listed in the table
+below.
+
+======================  =========  ============  =============
+Ports                   Clock      Input delay   Output delay
+======================  =========  ============  =============
+``adc_*``               clk_core   3.2 ns        -
+``m_axis_tready``       clk_core   4.0 ns        -
+``m_axis_*`` outputs    clk_core   -             4.0 ns
+``s_axil_*``            clk_cfg    7.2 ns        7.2 ns
+Engine data ports       clk_core   3.5 ns        3.5 ns
+======================  =========  ============  =============
 
 8 Measured Figures
 ==================
 
-To be filled from the first synthesis and placement.
+The cycle constants of the RTL, measured by the benches, are listed below
+(L = 11, M = 1, R = 2, so ``L + M + R`` = 14 and the register file holds
+11 words).
+
+===============================  ===============  ========
+Figure                           Value            Limit
+===============================  ===============  ========
+Engine block latency             2,057 cycles     2,300
+Framer start after sample 384k   341 cycles       -
+Sample to y[n]                   2,005 + L        -
+Sample to output bin             2,046 cycles     3,000
+Output rate                      500.04 a kcycle  500
+Replica read at the engine       4 cycles         -
+===============================  ===============  ========
+
+Layout figures are kept in the run records, which name the run that made each.

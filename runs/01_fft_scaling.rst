@@ -1,6 +1,6 @@
-======================================
+================================
 Run 01: FFT Scaling on the Model
-======================================
+================================
 
 The first model of the engine halved in all nine FFT stages, as the first
 specification stated. Generating the workload case at ``FFT_WIDTH`` 16 showed

@@ -7,16 +7,16 @@ technology LEF for wire estimates, same-polarity registers and registers kept
 as the RTL names them. Cell counts below include the macros and exclude
 nothing, and the area includes the macros (352,000 um2 in an engine).
 
-===============  ==========  ======  =======  ============  =============
-Level            FFT_WIDTH   Cells   Flops    Area (um2)    Worst slack
-===============  ==========  ======  =======  ============  =============
-``pc_engine``    16          37,516  6,509    965,582       -1.28 ns
-``pc_engine``    14          33,362  5,789    897,580       -0.94 ns
-``pc_engine``    13          31,439  5,429    865,985       -1.04 ns
-``pc_engine``    12          29,371  5,069    830,014       -1.21 ns
-``rosebud_das``  -           26,354  5,816    1,483,965     -1.09 ns
-sky130, whole    16          119,766 31,852   8,178,161     -1.97 ns
-===============  ==========  ======  =======  ============  =============
+===============  =========  =======  ======  ==========  ===========
+Level            FFT_WIDTH  Cells    Flops   Area (um2)  Worst slack
+===============  =========  =======  ======  ==========  ===========
+``pc_engine``    16         37,516   6,509   965,582     -1.28 ns
+``pc_engine``    14         33,362   5,789   897,580     -0.94 ns
+``pc_engine``    13         31,439   5,429   865,985     -1.04 ns
+``pc_engine``    12         29,371   5,069   830,014     -1.21 ns
+``rosebud_das``  -          26,354   5,816   1,483,965   -1.09 ns
+sky130, whole    16         119,766  31,852  8,178,161   -1.97 ns
+===============  =========  =======  ======  ==========  ===========
 
 The worst slack is the synthesis tool's own figure before any repair, with
 ideal clocks and wires by fan-out. The worst paths were the first stages of

@@ -1,6 +1,6 @@
-=======================================
+=====================================
 Run 03: Engine Layout at FFT_WIDTH 16
-=======================================
+=====================================
 
 .. image:: img/03_engine_w16_place.png
 

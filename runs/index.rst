@@ -1,6 +1,6 @@
-============
+===========
 Run Records
-============
+===========
 
 1 Runs
 ======
@@ -22,9 +22,4 @@ No.  Run                               Stage         Setup WNS   TNS      Hold W
 2 Records
 =========
 
-.. toctree::
-
-   01_fft_scaling
-   02_trial_synthesis
-   03_engine_w16_layout
-   04_top_stub_layout
+The records are the files of this folder, numbered as in the table.
