@@ -385,11 +385,13 @@ ci:
 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
 views: views-pc_engine views-rosebud_das
 
-SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das
+SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-insertion check-tm2
 
 signoff: views
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
 	$(SIGNOFF) run signoff/pc_engine.toml
 	$(SIGNOFF) run signoff/rosebud_das.toml
+
+include scripts/layout_checks.mk
 
 FORCE:

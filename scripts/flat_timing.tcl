@@ -1,0 +1,44 @@
+# ---------------------------------------------------------------------------
+# flat_timing.tcl
+# Setup and hold of the flat layout, one corner and mode
+# ---------------------------------------------------------------------------
+
+source scripts/flat_load.tcl
+
+set corner $::env(FLAT_CORNER)
+set mode   $::env(FLAT_MODE)
+set report $::env(FLAT_REPORT)
+
+# ---------------------------------------------------------------------------
+# Report
+# ---------------------------------------------------------------------------
+
+set file [open $report w]
+puts $file "flat timing, corner $corner, mode $mode"
+foreach clock {clk_core clk_cfg} {
+    puts $file "port budgets of $clock count from $reference($clock)"
+}
+close $file
+report_parasitic_annotation >> $report
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_wns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+
+# ---------------------------------------------------------------------------
+# Verdict
+# ---------------------------------------------------------------------------
+
+set failed 0
+foreach {check side} {setup max hold min} {
+    set worst [worst_slack -$side]
+    set total [total_negative_slack -$side]
+    set ok [expr {$worst >= 0}]
+    puts [format "%-4s flat %-5s %-5s %-4s worst slack %7.3f ns, total negative %8.3f ns" \
+        [expr {$ok ? "PASS" : "FAIL"}] $check $mode $corner $worst $total]
+    if {!$ok} {
+        set failed 1
+    }
+}
+exit $failed
