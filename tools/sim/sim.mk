@@ -1,0 +1,12 @@
+# ---------------------------------------------------------------------------
+# sim.mk
+# Simulator command of the simulation checks
+# ---------------------------------------------------------------------------
+
+# $(call simulate,FILES,TOP,LOG,PLUSARGS,DEFINES)
+# Four states, every register and memory starting unknown. The kits' timing
+# checks fire on the zero-delay clocks of a netlist, so specify blocks are
+# left out at every level.
+simulate = \
+    $(POPPY) sim --top $(2) --threads $(THREADS) -nospecify \
+        $(addprefix -D,$(5)) $(1) $(4) > $(3) 2>&1
