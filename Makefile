@@ -385,7 +385,8 @@ ci:
 # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
 views: views-pc_engine views-rosebud_das
 
-SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-insertion check-tm2
+SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-insertion check-tm2 \
+                   check-scan-pc_engine check-scan-rosebud_das check-four-state check-kits
 
 signoff: views
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
@@ -393,5 +394,6 @@ signoff: views
 	$(SIGNOFF) run signoff/rosebud_das.toml
 
 include scripts/layout_checks.mk
+include scripts/sim_checks.mk
 
 FORCE:

@@ -1,0 +1,134 @@
+# ---------------------------------------------------------------------------
+# sim_checks.mk
+# Scan shift, four-state and kit comparison simulations
+# ---------------------------------------------------------------------------
+
+include tools/sim/sim.mk
+
+.PHONY: check-scan-pc_engine check-scan-rosebud_das check-four-state check-kits check-sim-bad
+
+BUILD            ?= build
+PYTHON           ?= python3
+SIM_OUT          := $(BUILD)/checks_sim
+SIM_SCRATCH      := $(BUILD)/h_sim
+
+# ---------------------------------------------------------------------------
+# Models
+# ---------------------------------------------------------------------------
+
+SIM_IHP_CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_IHP_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_SKY_CELLS    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SIM_SKY_SRAM     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+
+SIM_IHP_MODELS   := $(SIM_IHP_CELLS)/sg13g2_udp.v $(SIM_IHP_CELLS)/sg13g2_stdcell.v \
+                    $(foreach macro,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+                                    RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+                                    RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal, \
+                                    $(SIM_IHP_SRAM)/$(macro).v)
+SIM_SKY_MODELS   := $(SIM_SKY_CELLS)/primitives.v $(SIM_SKY_CELLS)/sky130_fd_sc_hd.v \
+                    $(SIM_SKY_SRAM)/sky130_sram_1kbyte_1rw1r_32x256_8.v $(SIM_SKY_SRAM)/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SIM_SKY_DEFINES  := FUNCTIONAL UNIT_DELAY=
+
+# The RTL's clock gate wrapper instantiates the IHP cell, so the RTL runs
+# with the cell models too.
+SIM_RTL          = $(shell $(PYTHON) scripts/rtl_files.py rosebud_das rtl/ihp rtl rtl/gen)
+
+SIM_ENGINE_FINAL := $(BUILD)/pc_engine/final.v
+SIM_TOP_FINAL    := $(BUILD)/rosebud_das/final.v
+SIM_ENGINE_SYNTH := $(BUILD)/synth/pc_engine.v
+SIM_TOP_SYNTH    := $(BUILD)/synth/rosebud_das.v
+SIM_SKY_SYNTH    := $(BUILD)/synth/rosebud_das_sky130.v
+
+# ---------------------------------------------------------------------------
+# Verdicts
+# ---------------------------------------------------------------------------
+
+# $(call sim_verdict,LOG,WORD): the simulator's exit, the check's PASS line
+# and no failure of the project testbench where it runs
+sim_verdict = \
+    status=$$?; grep -hE '^(ERROR|$(2) |chain .* expected)|(BENCH|$(2)) (PASS|FAIL)' $(1) | head -40; \
+    test $$status -eq 0 && grep -q '^$(2) PASS' $(1) && ! grep -q '^BENCH FAIL' $(1)
+
+# $(call sim_rejects,LOG,WORD,WHAT): the check must fail on its own verdict
+sim_rejects = \
+    status=$$?; grep -hE '$(2) (PASS|FAIL)' $(1); \
+    if [ $$status -ne 0 ] && grep -q '$(2) FAIL' $(1); then echo "check-sim-bad: $(3) rejected, as it must be"; \
+    else echo "check-sim-bad: $(3) was not rejected"; false; fi
+
+# ---------------------------------------------------------------------------
+# Scan shift
+# ---------------------------------------------------------------------------
+
+# $(call scan_shift,LEVEL,NETLISTS,FOLDER,LOG,BENCH_OPTIONS)
+# The chain lengths are those that the scan stitch printed at placement.
+scan_shift = \
+    rm -rf $(3) && mkdir -p $(3) $(SIM_OUT) && \
+    $(PYTHON) scripts/scan_bench.py $(1) --netlist $(firstword $(2)) $(5) -o $(3)/scan_tb.sv && \
+    $(call simulate,$(SIM_IHP_MODELS) $(2) $(3)/scan_tb.sv,scan_tb,$(4))
+
+SCAN_ENGINE      := --log $(BUILD)/pc_engine/4_place.log
+SCAN_TOP         := --log $(BUILD)/rosebud_das/4_place.log --partition $(BUILD)/pc_engine/4_place.log 4 \
+                    --clocks clk_core clk_cfg --resets rst_core_n rst_cfg_n
+
+check-scan-pc_engine: $(BUILD)/pc_engine/7_eco.odb
+	$(call scan_shift,pc_engine,$(SIM_ENGINE_FINAL),$(SIM_SCRATCH)/scan_pc_engine,$(SIM_OUT)/scan_pc_engine.log,$(SCAN_ENGINE)); \
+	$(call sim_verdict,$(SIM_OUT)/scan_pc_engine.log,SCAN)
+
+check-scan-rosebud_das: $(BUILD)/rosebud_das/7_eco.odb $(BUILD)/pc_engine/7_eco.odb
+	$(call scan_shift,rosebud_das,$(SIM_TOP_FINAL) $(SIM_ENGINE_FINAL),$(SIM_SCRATCH)/scan_rosebud_das,$(SIM_OUT)/scan_rosebud_das.log,$(SCAN_TOP)); \
+	$(call sim_verdict,$(SIM_OUT)/scan_rosebud_das.log,SCAN)
+
+# ---------------------------------------------------------------------------
+# Four-state simulation
+# ---------------------------------------------------------------------------
+
+# $(call four_state,FILES,LOG): the bench's start0 test from unknown flops
+four_state = \
+    mkdir -p $(SIM_OUT) && \
+    $(call simulate,$(SIM_IHP_MODELS) $(1) tb/rosebud_das_tb.sv scripts/four_state_tb.sv,four_state_tb,$(2),+test=start0)
+
+check-four-state: $(SIM_TOP_SYNTH) $(SIM_ENGINE_SYNTH)
+	$(call four_state,$(SIM_RTL),$(SIM_OUT)/four_state_rtl.log); \
+	$(call sim_verdict,$(SIM_OUT)/four_state_rtl.log,FOUR_STATE); \
+	rtl=$$?; $(call four_state,$(SIM_TOP_SYNTH) $(SIM_ENGINE_SYNTH),$(SIM_OUT)/four_state_synth.log); \
+	$(call sim_verdict,$(SIM_OUT)/four_state_synth.log,FOUR_STATE) && test $$rtl -eq 0
+
+# ---------------------------------------------------------------------------
+# Kit comparison
+# ---------------------------------------------------------------------------
+
+# $(call compare_kits,IHP_TOP,FOLDER,LOG): the workload test on the IHP
+# netlist with the sky130 netlist beside it on the same inputs
+compare_kits = \
+    rm -rf $(2) && mkdir -p $(2) $(SIM_OUT) && \
+    $(PYTHON) scripts/kit_netlist.py $(SIM_SKY_SYNTH) --top rosebud_das --name rosebud_das_sky130 \
+        --scope compare_kits_tb.sky -o $(2)/rosebud_das_sky130.v --defparams $(2)/quiet.v && \
+    $(call simulate,$(SIM_IHP_MODELS) $(SIM_SKY_MODELS) $(1) $(SIM_ENGINE_FINAL) $(2)/rosebud_das_sky130.v \
+        $(2)/quiet.v tb/rosebud_das_tb.sv scripts/compare_kits_tb.sv,compare_kits_tb,$(3),+test=workload,$(SIM_SKY_DEFINES))
+
+check-kits: $(SIM_SKY_SYNTH) $(BUILD)/rosebud_das/7_eco.odb $(BUILD)/pc_engine/7_eco.odb
+	$(call compare_kits,$(SIM_TOP_FINAL),$(SIM_SCRATCH)/kits,$(SIM_OUT)/kits.log); \
+	$(call sim_verdict,$(SIM_OUT)/kits.log,KITS)
+
+# ---------------------------------------------------------------------------
+# Deliberate failures
+# ---------------------------------------------------------------------------
+
+# The engine with one scan flop left out of its chain, the RTL without the
+# reset of the AXI4-Lite response error flag, and the IHP top with two bits
+# of m_axis_tdata exchanged. Each check must reject its input.
+SIM_BAD          := $(SIM_SCRATCH)/bad
+
+check-sim-bad: $(BUILD)/pc_engine/7_eco.odb $(BUILD)/rosebud_das/7_eco.odb $(SIM_SKY_SYNTH)
+	rm -rf $(SIM_BAD) && mkdir -p $(SIM_BAD) $(SIM_OUT)
+	$(PYTHON) scripts/spoil_netlist.py $(SIM_ENGINE_FINAL) -o $(SIM_BAD)/pc_engine.v skip-flop 1000
+	sed '/if (!rst_n) begin/,/end else/{/^ *response_error *<= *1.b0;/d}' rtl/das_axil_slave.v > $(SIM_BAD)/das_axil_slave.v
+	! cmp -s rtl/das_axil_slave.v $(SIM_BAD)/das_axil_slave.v
+	$(PYTHON) scripts/spoil_netlist.py $(SIM_TOP_FINAL) -o $(SIM_BAD)/rosebud_das.v swap-nets 'm_axis_tdata[0]' 'm_axis_tdata[1]'
+	$(call scan_shift,pc_engine,$(SIM_BAD)/pc_engine.v,$(SIM_BAD)/scan,$(SIM_OUT)/bad_scan.log,$(SCAN_ENGINE)); \
+	$(call sim_rejects,$(SIM_OUT)/bad_scan.log,SCAN,the engine with a broken chain); \
+	scan=$$?; $(call four_state,$(filter-out rtl/das_axil_slave.v,$(SIM_RTL)) $(SIM_BAD)/das_axil_slave.v,$(SIM_OUT)/bad_four_state.log); \
+	$(call sim_rejects,$(SIM_OUT)/bad_four_state.log,FOUR_STATE,the RTL with a reset removed); \
+	four_state=$$?; $(call compare_kits,$(SIM_BAD)/rosebud_das.v,$(SIM_BAD)/kits,$(SIM_OUT)/bad_kits.log); \
+	$(call sim_rejects,$(SIM_OUT)/bad_kits.log,KITS,the changed IHP netlist) && test $$scan -eq 0 && test $$four_state -eq 0
