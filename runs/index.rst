@@ -17,6 +17,7 @@ No.  Run                               Stage         Setup WNS   TNS      Hold W
                                                      (engine)                                       cells, W=16
 03   ``pc_engine``, W = 16             global route  +0.779 ns   0        +0.100 ns  0         -    1.555 mm2
 04   ``rosebud_das``, engine stub      detail route  +0.636 ns   0        +0.100 ns  0         0    6.983 mm2
+05   Both levels, W = 12               detail route  +0.432 ns   0        +0.066 ns  5         0    6.985 mm2
 ===  ================================  ============  ==========  =======  =========  ========  ===  ===========
 
 2 Records
