@@ -31,18 +31,24 @@ reason = "scan chains are stitched by the layout flow"
 # Port budgets beyond the specification's
 # -----------------------------------------------------------------------------
 
-[[timing.port]]
-name = "*"
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.5]
-driver = "sg13g2_buf_4"
-load_ff = 20
+# Each mode's entries stand first, since an entry binds its ports by first
+# match. In shift the chains' pins get a quarter of the 40 ns shift period.
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
 
 # -----------------------------------------------------------------------------
 # Memories
@@ -53,6 +59,28 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# -----------------------------------------------------------------------------
+# Power workload
+# -----------------------------------------------------------------------------
+
+# The random run keeps every engine input busy with records of random
+# samples, the closest of the engine bench's runs to the top's workload.
+[power]
+workload = "test=random"
+mode = "func"
+
+# -----------------------------------------------------------------------------
+# Faults special to the engine
+# -----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/faults/product_sign.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/hold_uncertainty.patch"
+fails = "sdc"
 
 # -----------------------------------------------------------------------------
 # Built views
