@@ -23,9 +23,10 @@ set_thread_count $::env(SYNTH_THREADS)
 unset_dont_use $::env(SYNTH_CLOCK_GATE)
 
 # Every register without a reset ties its clear pin high, and layout gives
-# each load of a tie cell a cell of its own. Groups of eight share a buffer
-# after one tie cell instead, within the fanout limit of 8.
-set_tie_cells -high $::env(SYNTH_TIE_HIGH) -low $::env(SYNTH_TIE_LOW) -group 8
+# each load of a tie cell a cell of its own. Tied pins share no buffers:
+# groups of eight behind one buffer left clear pins across the engine on
+# one net, with slews up to 1.5 ns at the slow corner against 1 ns.
+set_tie_cells -high $::env(SYNTH_TIE_HIGH) -low $::env(SYNTH_TIE_LOW) -group 0
 
 # ---------------------------------------------------------------------------
 # Registers
