@@ -5,6 +5,11 @@
 include = "signoff/rosebud_das.limits.toml"
 design  = "design.json"
 
+# clk_cfg is divided from clk_core outside the block, with its rising edges
+# on every second edge of clk_core, and the SDC times the two together
+# (specification section 2.1).
+related_clocks = [["clk_cfg", "clk_core"]]
+
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
@@ -26,6 +31,37 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+# The reset ports are the block's only asynchronous inputs (specification
+# section 2.2). Each domain's reset is asserted asynchronously and released
+# through two stages; its crossing reset, and the other domain's view of it,
+# pass through two-stage synchronizers. The clk_cfg domain uses no register
+# with an asynchronous clear, so synthesis removes its first pair of stages. In shift, scan_mode holds every
+# synchronizer output inactive, so the entries are for func.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core.async_stage1", "u_reset_core.async_stage2"]
+modes = ["func"]
+reason = "domain reset of clk_core: asynchronous assertion, release through two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_core.sync_stage1", "u_sync_core_ready.stage1"]
+modes = ["func"]
+reason = "crossing reset of clk_core and its two-stage view in clk_cfg"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_reset_cfg.sync_stage1", "u_sync_cfg_ready.stage1"]
+modes = ["func"]
+reason = "crossing reset of clk_cfg and its two-stage view in clk_core"
 
 # -----------------------------------------------------------------------------
 # Port budgets beyond the specification's

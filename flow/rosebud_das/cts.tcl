@@ -36,10 +36,13 @@ estimate_parasitics -placement
 # chain of delay cells between each clock port and its tree makes up what the
 # tree lacks. Each new cell goes next to the port and drives only the one
 # before it. A cell that overshoots gives way to a shorter one. The aim lies
-# low in the window, because routed wires add up to 0.15 ns to the estimate
-# of placement.
-set target      4.85
-set tolerance   0.05
+# below the window, because routed wires add 0.10 to 0.15 ns to the estimate
+# of placement, and the latest sinks of the tree (engine feed and unwrap
+# capture registers) come up to 0.2 ns after the port registers. Aimed at
+# 4.85 ns, the port registers sat at 4.98 to 5.04 ns and 46 sinks at up to
+# 5.119 ns; aimed at 4.72 ns, 4.85 to 4.95 ns and 5.06 ns.
+set target      4.72
+set tolerance   0.03
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set chain(clk_core) {}
 set chain(clk_cfg)  {}

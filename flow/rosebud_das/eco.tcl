@@ -32,6 +32,21 @@ repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
+global_route -end_incremental
+
+# The incremental route patches the repaired nets without the congestion
+# iterations, and left hundreds of gcell edges over the capacity held back
+# for the detailed router at the top. A full route with its iterations
+# gives detailed routing the guides.
+global_route -congestion_iterations 100 -verbose
+
+# Hold again on the new routes, which move the short paths most; the few
+# buffers go in incrementally.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
 global_route -end_incremental -congestion_report_file [stage_path eco congestion.rpt]
 
 estimate_parasitics -global_routing

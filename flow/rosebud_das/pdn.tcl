@@ -95,6 +95,27 @@ set covers [list \
     [odb::dbObstruction_create $block $layer [$die xMin] $engine_low $west_column [$die yMax]] \
     [odb::dbObstruction_create $block $layer $east_column $engine_low [$die xMax] [$die yMax]]]
 
+# Nor do they run in the gaps between the SRAMs of a row, through which the
+# signal wires between the band and the engines pass on Metal2, Metal4 and
+# TopMetal1: a strap there took the tracks that the congestion map showed
+# short in the gap between ring 1 and bank 2. The SRAMs' own grids reach the
+# straps on either side.
+set rows {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $macros [[$inst getMaster] getName]] >= 0} {
+        set box [$inst getBBox]
+        dict lappend rows [$inst getOrient] [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+}
+dict for {orient boxes} $rows {
+    set boxes [lsort -integer -index 0 $boxes]
+    foreach left [lrange $boxes 0 end-1] right [lrange $boxes 1 end] {
+        set low  [expr {min([lindex $left 2], [lindex $right 2])}]
+        set high [expr {max([lindex $left 3], [lindex $right 3])}]
+        lappend covers [odb::dbObstruction_create $block $layer [lindex $left 1] $low [lindex $right 0] $high]
+    }
+}
+
 pdngen
 
 foreach cover $covers {
