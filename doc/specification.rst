@@ -20,12 +20,17 @@ and clock-gate wrappers differ between the kits.
 
 The levels are listed in the table below. Cell counts exclude buffers and ties.
 
-=========  ===============  ==========================  ================  ======
-Level      Module           Instances                   Cells (estimate)  Macros
-=========  ===============  ==========================  ================  ======
-Top        ``rosebud_das``  1                           22,000            7
-Partition  ``pc_engine``    4 (``u_engine0`` to ``3``)  27,000 each       4 each
-=========  ===============  ==========================  ================  ======
+=========  ===============  ==========================  ================  ============  ======
+Level      Module           Instances                   Cells (estimate)  Cells (plan)  Macros
+=========  ===============  ==========================  ================  ============  ======
+Top        ``rosebud_das``  1                           22,000            17,500        7
+Partition  ``pc_engine``    4 (``u_engine0`` to ``3``)  27,000 each       27,000 each   4 each
+=========  ===============  ==========================  ================  ============  ======
+
+The first estimate of the top held a delay line for the markers. The 32-entry
+marker queue of section 3.4 replaced it, so that the top fits the 7 mm2 die
+(section 6.1), and the top's planned size is now about 17,500 cells: its
+synthesis at ``FFT_WIDTH`` 12 gives 17,472. The function is unchanged.
 
 The engine is hardened once and placed four times, with no parameter override on
 any instance. ``FFT_WIDTH`` (written W below) is the FFT's I and Q word width. It

@@ -22,6 +22,26 @@ close $file
 report_parasitic_annotation >> $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
+# Paths that cross an engine's boundary, either way: the five worst of
+# each side through the engines' hierarchical pins
+set boundary {}
+foreach engine $::env(FLAT_ENGINES) {
+    foreach pin [get_pins $engine/*] {
+        if {[get_property $pin direction] in {input output} && ![string match {*clk_core} [get_full_name $pin]]} {
+            lappend boundary $pin
+        }
+    }
+}
+if {[llength $boundary] == 0} {
+    error "flat_timing: no boundary pin of the engines $::env(FLAT_ENGINES)"
+}
+set file [open $report a]
+puts $file "\npaths between the top and an engine ([llength $boundary] boundary pins)"
+close $file
+report_checks -path_delay max -through $boundary -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -through $boundary -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 3 >> $report
 report_tns -digits 3 >> $report
 report_wns -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
