@@ -10,7 +10,7 @@ PYTHON          ?= python3
 STAMP           := $(PYTHON) scripts/stamp.py
 BUILD           ?= build
 
-.PHONY: all model synth synth-pc_engine synth-rosebud_das synth-sky130 counts \
+.PHONY: pictures all model synth synth-pc_engine synth-rosebud_das synth-sky130 counts \
         layout-pc_engine floorplan-pc_engine pdn-pc_engine place-pc_engine cts-pc_engine route-pc_engine \
         eco-pc_engine picture-pc_engine check-pc_engine views-pc_engine clean-pc_engine \
         layout-rosebud_das floorplan-rosebud_das pdn-rosebud_das place-rosebud_das cts-rosebud_das \
@@ -222,7 +222,8 @@ $(ENGINE)/gds.stamp: $(ENGINE)/eco.stamp FORCE
 
 $(ENGINE)/pc_engine.lef: $(ENGINE)/abstract.stamp | $(ENGINE)/7_eco.odb
 	$(call abstract,pc_engine,$(ENGINE)/abstract.log)
-	$(PYTHON) scripts/abstract_pins.py $(ENGINE)/pc_engine_drawn.lef -o $@
+	$(PYTHON) scripts/abstract_pins.py $(ENGINE)/pc_engine_drawn.lef --cover Metal1 Metal2 Metal3 Metal4 Metal5 \
+	    --cover-from 3.0 -o $@
 
 $(ENGINE)/pc_engine_%.lib: $(ENGINE)/views.stamp | $(ENGINE)/7_eco.odb
 	$(call timing_view,pc_engine,$*,$(ENGINE)/views_$*.log)
@@ -262,6 +263,41 @@ $(TOP)/picture.stamp: $(TOP)/place.stamp FORCE
 
 $(TOP)/place.png: $(TOP)/picture.stamp | $(TOP)/4_place.odb
 	$(call picture,$(TOP)/4_place.def,$@,$(TOP)/picture.log,$(TOP_GROUPS),$(ENGINE)/pc_engine.lef)
+
+# Pictures of the routed levels for the run records, and of the top's
+# global-route congestion: the gcell edges over capacity on the final
+# route, outlined, with 40 um around them. With no such edge there is no
+# congestion picture.
+# $(call picture_routed,DEF,PNG,LOG,LEFS,MARKERS,AREA,SCALE)
+picture_routed = \
+    QT_QPA_PLATFORM=offscreen PICTURE_DEF="$(1)" PICTURE_PNG="$(2)" PICTURE_LEFS="$(4)" \
+    PICTURE_MARKERS="$(5)" PICTURE_AREA="$(6)" PICTURE_SCALE="$(7)" \
+    timeout 300 $(OPENROAD) -gui -no_splash -no_init scripts/picture_routed.tcl > $(3) 2>&1 \
+    && test -s $(2) || { tail -20 $(3); exit 1; }
+
+pictures: $(ENGINE)/route.png $(TOP)/route.png
+	@for level in pc_engine rosebud_das; do \
+	    report=$(BUILD)/$$level/7_eco.congestion.rpt; \
+	    log=$(BUILD)/$$level/7_eco.log; \
+	    grep -q 'detailed_route: wall' $$log || { echo "pictures: $$log shows no detailed route"; exit 1; }; \
+	    if ! test -f $$report; then \
+	        if grep -q 'GRT-9010' $$log; then echo "pictures: $$log reports overflow but $$report is missing"; exit 1; fi; \
+	        rm -f $(BUILD)/$$level/congestion.png; echo "pictures: $$level has no gcell edge over capacity (no report, none in $$log)"; \
+	    elif grep -q 'bbox = ' $$report; then \
+	        lefs=$$(test $$level = rosebud_das && echo $(ENGINE)/pc_engine.lef); \
+	        $(call picture_routed,$(BUILD)/$$level/final.def,$(BUILD)/$$level/congestion.png, \
+	            $(BUILD)/$$level/congestion.log,$$lefs,$$report,markers,0.5); \
+	        echo "pictures: $$level congestion.png, $$(grep -c 'bbox = ' $$report) gcell edges over capacity"; \
+	    else \
+	        rm -f $(BUILD)/$$level/congestion.png; echo "pictures: $$level has no gcell edge over capacity"; \
+	    fi; \
+	done
+
+$(ENGINE)/route.png: $(ENGINE)/eco.stamp scripts/picture_routed.tcl | $(ENGINE)/7_eco.odb
+	$(call picture_routed,$(ENGINE)/final.def,$@,$(ENGINE)/route_picture.log,,,,2.0)
+
+$(TOP)/route.png: $(TOP)/eco.stamp scripts/picture_routed.tcl | $(TOP)/7_eco.odb
+	$(call picture_routed,$(TOP)/final.def,$@,$(TOP)/route_picture.log,$(ENGINE)/pc_engine.lef,,,3.0)
 
 views-rosebud_das: $(TOP)/rosebud_das.lef $(foreach corner,slow typical fast,$(TOP)/rosebud_das_$(corner).lib) \
                    $(TOP)/final.gds

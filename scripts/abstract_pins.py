@@ -6,7 +6,13 @@
 """Copy an abstract LEF in which every obstruction that overlaps a signal
 pin on the same layer is cut back to start a clearance beyond the pin, away
 from the block's edge. Such a shape is the pin's own wire inside the block,
-which the level above would otherwise take for a foreign shape at the pin."""
+which the level above would otherwise take for a foreign shape at the pin.
+
+With --cover, the obstructions of the named layers that lie wholly above
+--cover-from (um from the block's south edge) give way to one rectangle over
+the rest of the block on each such layer. The level above routes nothing
+there below its own top layer, and the drawn wires made the abstract tens of
+megabytes, which the level above's checks then take hours to read."""
 
 import argparse
 import re
@@ -24,6 +30,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", type=Path)
     parser.add_argument("--clearance", type=float, default=0.5, help="um between a pin and the cut shape")
+    parser.add_argument("--cover", nargs="*", default=[], help="layers to obstruct whole above --cover-from")
+    parser.add_argument("--cover-from", type=float, default=0.0, help="um from the south edge")
     parser.add_argument("-o", "--output", type=Path, required=True)
     args = parser.parse_args()
 
@@ -59,6 +67,8 @@ def main():
     width, height = size
     output = []
     cut = 0
+    covered = 0
+    written = set()
     layer = None
     in_obs = False
     for line in lines:
@@ -72,6 +82,12 @@ def main():
             output.append(line)
             continue
         rect = [float(value) for value in match.groups()[1:]]
+        if layer in args.cover and rect[1] >= args.cover_from:
+            covered += 1
+            if layer not in written:
+                written.add(layer)
+                output.append(f"{match.group(1)}RECT  0 {args.cover_from:g} {width:g} {height:g} ;")
+            continue
         for pin_layer, box in pins:
             if pin_layer != layer or not overlaps(rect, box):
                 continue
@@ -87,8 +103,12 @@ def main():
             cut += 1
         if rect[0] < rect[2] and rect[1] < rect[3]:
             output.append(f"{match.group(1)}RECT  {rect[0]:g} {rect[1]:g} {rect[2]:g} {rect[3]:g} ;")
+    missing = set(args.cover) - written
+    if missing:
+        sys.exit(f"abstract_pins.py: no obstruction of {' '.join(sorted(missing))} to cover in {args.lef}")
     args.output.write_text("\n".join(output) + "\n")
-    print(f"abstract_pins.py: {cut} obstructions cut back from {len(pins)} pin shapes")
+    print(f"abstract_pins.py: {cut} obstructions cut back from {len(pins)} pin shapes"
+          + (f", {covered} covered on {' '.join(args.cover)}" if args.cover else ""))
 
 
 if __name__ == "__main__":

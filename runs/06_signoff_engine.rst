@@ -1,0 +1,74 @@
+==========================================
+Run 06: Whole Sign-off of ``pc_engine``
+==========================================
+
+.. image:: img/06_engine_route.png
+
+The routed engine of commit 139207b (the figure above, drawn by ``make
+pictures`` from its final DEF: the delay 256 and replica RAMs in the north
+row, the delay 128 and product RAMs in the south row, signal wires on every
+layer). The sign-off command ran whole on it, in modes ``func`` and
+``shift``, at the slow corner with maximum RC, the typical corner and the
+fast corner with minimum RC.
+
+1 Runs
+======
+
+======  =============  ========  ============  =======================================================
+Run     Layout         Verdict   Time, memory  Failing checks
+======  =============  ========  ============  =======================================================
+06a     d098982        FAIL      14 min, 3.9   electrical (45 clear pins over 1 ns of slew), record
+                                 GB            (no runs/signoff.csv yet)
+06b     139207b        PASS      16 min, 4.1   none; written with ``--record``, which made
+                                 GB            runs/signoff.csv
+======  =============  ========  ============  =======================================================
+
+Run 06a read the layout of the first session's flow. Its only design miss was
+slew on the clear pins of registers without a reset: synthesis had tied
+groups of eight behind one ``sg13g2_buf_1`` each, and a group spread across
+the engine (``in_data_reg[31]`` by the pins, the capture registers of the
+delay 128 in the south row) reached 1.364 ns. The flow's timing holds a
+tied net constant and never saw it. Synthesis now ties each clear pin alone,
+and the layout gives every pin a tie cell beside it (commit 34d29e4). A
+margin of 30% on repair_design's slew was tried first and left 27 pins over
+(1.52 ns), since repair does not act on a constant net; it was not kept.
+
+Commit 139207b also spread the engine's 95 pins to 14 Metal4 tracks apart
+for the top (run 07), which moved the engine's setup slack from +0.583 to
++0.679 ns.
+
+2 Check Lines of Run 06b
+========================
+
+The verdict line of each check as the command printed it (lines cut at 150
+characters), from ``scripts/signoff_excerpt.py``. The first run's lines are
+in 06/engine_first_run.txt.
+
+.. include:: 06/engine_run.txt
+   :literal:
+
+3 Worst Paths
+=============
+
+The five worst setup and hold paths of ``clk_core`` in each mode, at the slow
+corner with maximum RC and the fast corner with minimum RC, from the sign-off
+run's own path reports, condensed by ``scripts/path_excerpts.py`` to the
+start and end points, the slack and the two stages with the most delay.
+
+.. include:: 06/engine_paths.txt
+   :literal:
+
+What limits the engine:
+
+* Setup at the slow corner: the twiddle multiplies' product registers into
+  the delay RAMs of stages 8 and 9 (+0.679 ns), where hold repair's delay
+  cells (``dlygate4sd3``, 0.7 ns) sit on paths that setup can spare, and the
+  replica RAM's read (6.74 ns of access) into its capture registers
+  (+0.756 ns).
+* Hold at the fast corner: the input registers into the replica RAM
+  (+0.046 ns), the RAM's hold time against a register beside it.
+* Shift mode times the same memory paths, and its 40 ns period leaves setup
+  far from binding.
+
+The figures of section 3 in ``shift`` equal those in ``func`` for hold,
+since the memory paths pass no scan multiplexer.
