@@ -384,8 +384,9 @@ equiv-rosebud_das: $(TOP)/7_eco.odb
 # CI
 # ---------------------------------------------------------------------------
 
-# Mutants run with the benches at every landing.
-SIGNOFF_CHECKS  ?= lock,design,bench,mutants
+# Coverage and mutants run with the benches at every landing, coverage from
+# the RTL freeze on.
+SIGNOFF_CHECKS  ?= lock,design,bench,coverage,mutants
 
 bench-%: FORCE
 	@mkdir -p $(BUILD)/ci

@@ -51,8 +51,12 @@ if {$mode eq "func"} {
 # Drive and load
 # ---------------------------------------------------------------------------
 
+# The outputs drive the top's wires to the band: from a north engine about
+# 1.6 mm of TopMetal1 and Metal5 with no room for a repeater, which
+# extracted to 0.32 pF at the top. The engine's output buffers are sized
+# for that load.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 0.02 [all_outputs]
+set_load 0.35 [all_outputs]
 set_max_transition 1.0 [current_design]
 
 # ---------------------------------------------------------------------------

@@ -6,8 +6,9 @@
 source /opt/signoff/sdc.tcl
 
 # Mode
-# The flow reads this file with no mode set: func timing with scan_en left
-# free, so that the chains' shift paths are repaired for hold as well.
+# The flow reads this file with no mode set: func timing with scan_en and
+# scan_mode left free, so that the chains' shift paths are repaired for hold
+# as well and the test nets for slew.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -45,15 +46,18 @@ set_timing_derate -late  1.05 -net_delay
 
 # scan_en selects the chains and scan_mode opens the clock gates and holds
 # the reset synchronizers released; both are static in each mode of the
-# tester.
+# tester. The flow leaves both free, so that repair sees their nets: held
+# constant, scan_mode's tree to the clock gates kept slews of 1.16 ns.
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports scan_mode]
-} else {
+} elseif {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_mode]
-}
-if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Flow only: scan_mode is static in every mode of the tester, so its
+    # paths are not timed; repair still sees its net's slew and load.
+    set_false_path -from [get_ports scan_mode]
 }
 
 # ---------------------------------------------------------------------------

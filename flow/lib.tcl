@@ -210,3 +210,140 @@ proc write_checks {stage} {
     puts $file [format "%-8s %-12s %s" grid    unconnected $unconnected]
     close $file
 }
+
+# ---------------------------------------------------------------------------
+# Tie trees
+# ---------------------------------------------------------------------------
+
+# Removes every buffer and inverter that a tie cell drives, directly or
+# through others, and gives each pin that such a tree fed a tie cell of its
+# own, of the value that the tree gave it, at the pin's cell. Every tie net
+# is then under dont_touch. Returns the cells removed, the cells added and
+# the tie nets held. The new cells need detailed placement.
+proc flatten_tie_trees {high high_pin low low_pin} {
+    set block  [ord::get_db_block]
+    set db     [ord::get_db]
+    set master(1) [$db findMaster $high]
+    set master(0) [$db findMaster $low]
+    set port(1) $high_pin
+    set port(0) $low_pin
+    set removed 0
+    set added 0
+
+    # Leaf pins of each tree with their values, and the tree's cells
+    set leaves {}
+    set doomed {}
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {$name ni [list $high $low]} {
+            continue
+        }
+        set value [expr {$name eq $high}]
+        set stack [list [list [[$inst findITerm $port($value)] getNet] $value]]
+        while {[llength $stack]} {
+            set stack [lassign $stack item]
+            lassign $item net value
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load   [$iterm getInst]
+                set kind   [[$load getMaster] getName]
+                set to_port 0
+                foreach o [$load getITerms] {
+                    if {[$o isOutputSignal] && [$o getNet] ne "NULL" && [llength [[$o getNet] getBTerms]]} {
+                        set to_port 1
+                    }
+                }
+                if {$to_port && [regexp {^sg13g2_buf_\d+$} $kind]} {
+                    # A port's buffer drives the port's wire to the die's
+                    # edge, which repair never sizes on a constant net.
+                    $load swapMaster [$db findMaster sg13g2_buf_16]
+                }
+                if {!$to_port && [regexp {^sg13g2_(buf|inv)_\d+$} $kind -> type]} {
+                    lappend doomed $load
+                    set out [expr {$type eq "inv" ? !$value : $value}]
+                    foreach o [$load getITerms] {
+                        if {[$o isOutputSignal]} {
+                            lappend stack [list [$o getNet] $out]
+                        }
+                    }
+                } else {
+                    lappend leaves [list $iterm $value]
+                }
+            }
+        }
+    }
+    if {[llength $doomed] == 0} {
+        set leaves {}
+    }
+
+    # Only leaves behind a removed cell are moved to new tie cells
+    set gone {}
+    foreach inst $doomed {
+        dict set gone [$inst getName] 1
+    }
+    foreach item $leaves {
+        lassign $item iterm value
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [[$other getInst] getName]
+            }
+        }
+        if {![dict exists $gone $driver]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set name "tie_[$load getName]_[[$iterm getMTerm] getName]"
+        regsub -all {[^A-Za-z0-9_]} $name _ name
+        set tie [odb::dbInst_create $block $master($value) $name]
+        set box [$iterm getBBox]
+        $tie setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $tie setPlacementStatus PLACED
+        set tie_net [odb::dbNet_create $block "${name}_net"]
+        $iterm disconnect
+        $iterm connect $tie_net
+        [$tie findITerm $port($value)] connect $tie_net
+        incr added
+    }
+    foreach inst $doomed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            $iterm disconnect
+            if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                odb::dbNet_destroy $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+
+    # Tie cells left with no load are removed too
+    set held 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni [list $high $low]} {
+            continue
+        }
+        set value [expr {[[$inst getMaster] getName] eq $high}]
+        set net [[$inst findITerm $port($value)] getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+            if {$net ne "NULL"} {
+                [$inst findITerm $port($value)] disconnect
+                if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            odb::dbInst_destroy $inst
+            continue
+        }
+        $net setDoNotTouch 1
+        incr held
+    }
+    global_connect
+    return [list $removed $added $held]
+}

@@ -40,7 +40,7 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
-load_ff = 20
+load_ff = 350
 
 [[timing.port]]
 name = "*"
@@ -48,7 +48,7 @@ modes = ["func", "shift"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
-load_ff = 20
+load_ff = 350
 
 # -----------------------------------------------------------------------------
 # Memories

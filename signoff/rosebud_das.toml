@@ -10,6 +10,9 @@ design  = "design.json"
 # (specification section 2.1).
 related_clocks = [["clk_cfg", "clk_core"]]
 
+# The routing check's tiles of this die outlast the default time-outs.
+patience = 3
+
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
@@ -62,6 +65,20 @@ from = ["rst_cfg_n"]
 to = ["u_reset_cfg.sync_stage1", "u_sync_cfg_ready.stage1"]
 modes = ["func"]
 reason = "crossing reset of clk_cfg and its two-stage view in clk_core"
+
+# -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is 0 (interface, AXI4-Lite port)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words at word addresses; the byte offset within a word is not decoded (interface, register map)"
 
 # -----------------------------------------------------------------------------
 # Port budgets beyond the specification's

@@ -35,13 +35,15 @@ estimate_parasitics -placement
 # trees reach their registers between 4.8 and 5.1 ns at the slow corner. A
 # chain of delay cells between each clock port and its tree makes up what the
 # tree lacks. Each new cell goes next to the port and drives only the one
-# before it. A cell that overshoots gives way to a shorter one. The aim lies
-# below the window, because routed wires add 0.10 to 0.15 ns to the estimate
-# of placement, and the latest sinks of the tree (engine feed and unwrap
-# capture registers) come up to 0.2 ns after the port registers. Aimed at
-# 4.85 ns, the port registers sat at 4.98 to 5.04 ns and 46 sinks at up to
-# 5.119 ns; aimed at 4.72 ns, 4.85 to 4.95 ns and 5.06 ns.
-set target      4.72
+# before it. A cell that overshoots gives way to a shorter one. Each clock
+# has its own aim, below the window's middle (4.95 ns) by what routing and
+# the slow corner's maximum RC then add at its port registers: on the
+# layout of run 07, 0.26 ns for clk_core, whose tree is 2.4 ns long, and
+# 0.03 ns for clk_cfg, whose tree is 1.0 ns. clk_core aims lower still by
+# its latest sinks, the unwrap capture registers, which come up to 0.09 ns
+# after its port registers and must stay within 5.1 ns.
+set target(clk_core) 4.64
+set target(clk_cfg)  4.90
 set tolerance   0.03
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set chain(clk_core) {}
@@ -58,7 +60,7 @@ proc shorten {clock} {
     set late [arrival $clock]
     foreach cell [lreverse $chain($clock)] {
         set kind [lsearch -exact $delay_cells [get_property $cell ref_name]]
-        while {$late > $target + $tolerance && $kind < [llength $delay_cells] - 1} {
+        while {$late > $target($clock) + $tolerance && $kind < [llength $delay_cells] - 1} {
             incr kind
             unset_dont_touch $cell
             replace_cell $cell [lindex $delay_cells $kind]
@@ -74,7 +76,7 @@ proc shorten {clock} {
 proc lengthen {clock} {
     global chain delay_cells target tolerance
     set late [arrival $clock]
-    while {$late < $target - $tolerance && [llength $chain($clock)] < 16} {
+    while {$late < $target($clock) - $tolerance && [llength $chain($clock)] < 16} {
         set root [get_name [get_nets -of_objects [get_ports $clock]]]
         set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -net $root \
             -buffer_name ${clock}_delay -net_name ${clock}_delay]
@@ -101,7 +103,9 @@ report_stage cts built
 # Hold carries 0.1 ns of margin, which the SRAMs' inputs need at the fast
 # corner.
 repair_design
-repair_timing -setup -skip_pin_swap
+# The port buffers stay: setup repair had taken out 18 of the AXI4-Lite
+# inputs' buffers, which the sign-off's electrical check asks for.
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

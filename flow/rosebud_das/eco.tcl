@@ -27,8 +27,13 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 report_stage eco before
 
-repair_design
-repair_timing -setup -skip_pin_swap
+# Slew and capacitance keep 20% and 10% from their limits: once extracted,
+# an engine output (300 fF) ended 3% over its limit and eight long nets in
+# the band up to 27% over the slew limit of 1 ns.
+repair_design -slew_margin 20 -cap_margin 10
+# The port buffers stay: setup repair had taken out 18 of the AXI4-Lite
+# inputs' buffers, which the sign-off's electrical check asks for.
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

@@ -43,6 +43,15 @@ repair_design
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
+# Repair buffers a tie net as if it were a signal: it strung buffers and
+# inverters behind the tie cells, whose nets reached 2.1 ns of slew at the
+# slow corner, which timing cannot see on a constant net. Each such tree
+# gives way to a tie cell of the right value at every pin that it fed, and
+# later repairs leave the tie nets alone.
+set ties [flatten_tie_trees sg13g2_tiehi L_HI sg13g2_tielo L_LO]
+puts "tie trees: [lindex $ties 0] buffers and inverters removed, [lindex $ties 1] tie cells added,\
+      [lindex $ties 2] tie nets held"
+
 run_hook rosebud_das_place
 detailed_placement
 optimize_mirroring
