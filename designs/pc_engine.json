@@ -28,7 +28,7 @@
     "data": ["tests/cases"],
     "timescale": "1ns/1ps",
     "seconds": 1,
-    "plusargs": ["+test=impulse", "+test=tone", "+test=random"]
+    "plusargs": ["+test=impulse", "+test=tone", "+test=random", "+test=random +midreset"]
   },
   "spec": "doc/specification.rst",
   "model": "model/gen_cases.py",
