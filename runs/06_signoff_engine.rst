@@ -4,7 +4,7 @@ Run 06: Whole Sign-off of ``pc_engine``
 
 .. image:: img/06_engine_route.png
 
-The routed engine of commit 139207b (the figure above, drawn by ``make
+The routed engine of commit a5b67fe (the figure above, drawn by ``make
 pictures`` from its final DEF: the delay 256 and replica RAMs in the north
 row, the delay 128 and product RAMs in the south row, signal wires on every
 layer). The sign-off command ran whole on it, in modes ``func`` and
@@ -19,8 +19,10 @@ Run     Layout         Verdict   Time, memory  Failing checks
 ======  =============  ========  ============  =======================================================
 06a     d098982        FAIL      14 min, 3.9   electrical (45 clear pins over 1 ns of slew), record
                                  GB            (no runs/signoff.csv yet)
-06b     139207b        PASS      16 min, 4.1   none; written with ``--record``, which made
-                                 GB            runs/signoff.csv
+06b     139207b        PASS      16 min, 4.1   none; written with ``--record``
+                                 GB
+06c     a5b67fe        PASS      16 min, 3.9   none; written with ``--record`` into runs/signoff.csv
+                                 GB
 ======  =============  ========  ============  =======================================================
 
 Run 06a read the layout of the first session's flow. Its only design miss was
@@ -34,10 +36,13 @@ margin of 30% on repair_design's slew was tried first and left 27 pins over
 (1.52 ns), since repair does not act on a constant net; it was not kept.
 
 Commit 139207b also spread the engine's 95 pins to 14 Metal4 tracks apart
-for the top (run 07), which moved the engine's setup slack from +0.583 to
-+0.679 ns.
+for the top (run 07). Commit a5b67fe loads the engine's outputs with
+0.35 pF, what a north engine's wire to the band extracted to at the top
+(318 fF against the output pins' 300 fF), so that the engine's output
+buffers drive it. Run 06c is the engine's sign-off of record: setup
++0.696 ns, hold +0.056 ns, 31.3 mW on the random run, every check passed.
 
-2 Check Lines of Run 06b
+2 Check Lines of Run 06c
 ========================
 
 The verdict line of each check as the command printed it (lines cut at 150
@@ -60,15 +65,13 @@ start and end points, the slack and the two stages with the most delay.
 
 What limits the engine:
 
-* Setup at the slow corner: the twiddle multiplies' product registers into
-  the delay RAMs of stages 8 and 9 (+0.679 ns), where hold repair's delay
-  cells (``dlygate4sd3``, 0.7 ns) sit on paths that setup can spare, and the
-  replica RAM's read (6.74 ns of access) into its capture registers
-  (+0.756 ns).
+* Setup at the slow corner: the twiddle ROMs' position counters and twiddle
+  registers into the twiddle multiplies of stages 7 and 9, and the products
+  into the delay RAM of stage 9 (+0.696 to +0.710 ns); no path is within
+  0.69 ns of the 8 ns period.
 * Hold at the fast corner: the input registers into the replica RAM
-  (+0.046 ns), the RAM's hold time against a register beside it.
+  (+0.056 ns), the RAM's hold time against a register beside it, padded by
+  the flow's hold buffers.
 * Shift mode times the same memory paths, and its 40 ns period leaves setup
-  far from binding.
-
-The figures of section 3 in ``shift`` equal those in ``func`` for hold,
-since the memory paths pass no scan multiplexer.
+  far from binding; hold there equals func, since the memory paths pass no
+  scan multiplexer.

@@ -11,7 +11,7 @@
 # a path without a slack line, is an error, so that an empty or cut report
 # never reads as a clean one.
 #
-#   path_excerpts.py REPORT [--paths N] [--stages N] [--group GLOB] [--title T]
+#   path_excerpts.py REPORT [--paths N] [--stages N] [--group GLOB] [--type max|min] [--title T]
 
 import argparse
 import fnmatch
@@ -31,7 +31,7 @@ def parse(text):
             continue
         lines = block.splitlines()
         path = {'start': lines[0].split(': ', 1)[1].split(' (')[0].strip(),
-                'end': None, 'group': None, 'slack': None, 'stages': []}
+                'end': None, 'group': None, 'type': None, 'slack': None, 'stages': []}
         # The data path begins at the start point's own pin; the launching
         # clock's tree stands before it and is left out.
         arrival_done = False
@@ -39,6 +39,8 @@ def parse(text):
         for line in lines[1:]:
             if line.startswith('Endpoint: '):
                 path['end'] = line.split(': ', 1)[1].split(' (')[0].strip()
+            elif line.startswith('Path Type: '):
+                path['type'] = line.split(': ', 1)[1].strip()
             elif line.startswith('Path Group: '):
                 path['group'] = line.split(': ', 1)[1].strip()
             elif 'data arrival time' in line:
@@ -65,6 +67,7 @@ def main():
     parser.add_argument('--paths', type=int, default=5)
     parser.add_argument('--stages', type=int, default=3)
     parser.add_argument('--group', default='*', help='path groups to keep (glob)')
+    parser.add_argument('--type', default=None, choices=['max', 'min'], help='setup (max) or hold (min) paths only')
     parser.add_argument('--title', default=None)
     args = parser.parse_args()
 
@@ -74,9 +77,10 @@ def main():
         paths = parse(text)
     except ValueError as error:
         sys.exit('path_excerpts: %s: %s' % (args.report, error))
-    paths = [path for path in paths if fnmatch.fnmatch(path['group'] or '', args.group)]
+    paths = [path for path in paths if fnmatch.fnmatch(path['group'] or '', args.group)
+             and (args.type is None or path['type'] == args.type)]
     if not paths:
-        sys.exit('path_excerpts: %s: no path of group %s' % (args.report, args.group))
+        sys.exit('path_excerpts: %s: no %s path of group %s' % (args.report, args.type or 'timing', args.group))
 
     paths.sort(key=lambda path: path['slack'])
     print(args.title or args.report)
