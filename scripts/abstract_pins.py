@@ -1,12 +1,15 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
 # abstract_pins.py
-# Clear a block's wire stubs from its abstract's pins
+# Give a block's wire stubs to its abstract's pins
 # ---------------------------------------------------------------------------
 """Copy an abstract LEF in which every obstruction that overlaps a signal
-pin on the same layer is cut back to start a clearance beyond the pin, away
-from the block's edge. Such a shape is the pin's own wire inside the block,
-which the level above would otherwise take for a foreign shape at the pin.
+pin on the same layer becomes part of that pin's port. Such a shape is the
+pin's own wire inside the block. As an obstruction the level above would
+take it for a foreign shape at the pin; cut away, the level above would
+place its via on the pin without seeing it, and the two then broke the
+Metal4 notch rule (M4.b, 75 nm) in the merged GDS. As part of the pin it is
+the same net, whose spacing and notch the router keeps.
 
 With --cover, the obstructions of the named layers that lie wholly above
 --cover-from (um from the block's south edge) give way to one rectangle over
@@ -29,13 +32,14 @@ def overlaps(a, b):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", type=Path)
-    parser.add_argument("--clearance", type=float, default=0.5, help="um between a pin and the cut shape")
     parser.add_argument("--cover", nargs="*", default=[], help="layers to obstruct whole above --cover-from")
     parser.add_argument("--cover-from", type=float, default=0.0, help="um from the south edge")
     parser.add_argument("-o", "--output", type=Path, required=True)
     args = parser.parse_args()
 
     lines = args.lef.read_text().splitlines()
+
+    # First pass: the size and every signal pin's port shapes
     size = None
     pins = []
     pin = None
@@ -60,15 +64,13 @@ def main():
             in_obs = True
         match = RECT.match(line)
         if match and pin and use == "SIGNAL" and not in_obs:
-            pins.append((layer, tuple(float(value) for value in match.groups()[1:])))
+            pins.append((pin, layer, tuple(float(value) for value in match.groups()[1:])))
     if size is None or not pins:
         sys.exit(f"abstract_pins.py: no size or no signal pins in {args.lef}")
-
     width, height = size
-    output = []
-    cut = 0
-    covered = 0
-    written = set()
+
+    # Second pass: the obstructions that overlap a pin go to that pin
+    stubs = {}
     layer = None
     in_obs = False
     for line in lines:
@@ -79,35 +81,62 @@ def main():
             layer = words[1]
         match = RECT.match(line)
         if not (in_obs and match):
+            continue
+        rect = tuple(float(value) for value in match.groups()[1:])
+        for name, pin_layer, box in pins:
+            if pin_layer == layer and overlaps(rect, box):
+                stubs.setdefault(name, []).append((layer, rect))
+                break
+    moved = {(layer, rect) for shapes in stubs.values() for layer, rect in shapes}
+
+    # Third pass: write the copy
+    output = []
+    covered = 0
+    written = set()
+    pin = None
+    layer = None
+    in_obs = False
+    given = set()
+    for line in lines:
+        words = line.split()
+        if words and words[0] == "PIN":
+            pin = words[1]
+        elif words and words[0] == "END" and len(words) > 1 and words[1] == pin:
+            pin = None
+        elif words and words[0] == "OBS":
+            in_obs = True
+        elif words and words[0] == "LAYER":
+            layer = words[1]
+        match = RECT.match(line)
+        if not match:
             output.append(line)
             continue
-        rect = [float(value) for value in match.groups()[1:]]
+        rect = tuple(float(value) for value in match.groups()[1:])
+        if not in_obs:
+            output.append(line)
+            if pin in stubs and pin not in given:
+                for stub_layer, stub in stubs[pin]:
+                    if stub_layer == layer:
+                        output.append(f"{match.group(1)}RECT  {stub[0]:g} {stub[1]:g} {stub[2]:g} {stub[3]:g} ;")
+                given.add(pin)
+            continue
+        if (layer, rect) in moved:
+            continue
         if layer in args.cover and rect[1] >= args.cover_from:
             covered += 1
             if layer not in written:
                 written.add(layer)
                 output.append(f"{match.group(1)}RECT  0 {args.cover_from:g} {width:g} {height:g} ;")
             continue
-        for pin_layer, box in pins:
-            if pin_layer != layer or not overlaps(rect, box):
-                continue
-            # Cut on the side of the pin away from the edge that it lies on
-            if box[1] <= 0.0:
-                rect[1] = max(rect[1], box[3] + args.clearance)
-            elif box[3] >= height:
-                rect[3] = min(rect[3], box[1] - args.clearance)
-            elif box[0] <= 0.0:
-                rect[0] = max(rect[0], box[2] + args.clearance)
-            elif box[2] >= width:
-                rect[2] = min(rect[2], box[0] - args.clearance)
-            cut += 1
-        if rect[0] < rect[2] and rect[1] < rect[3]:
-            output.append(f"{match.group(1)}RECT  {rect[0]:g} {rect[1]:g} {rect[2]:g} {rect[3]:g} ;")
+        output.append(line)
+
     missing = set(args.cover) - written
     if missing:
         sys.exit(f"abstract_pins.py: no obstruction of {' '.join(sorted(missing))} to cover in {args.lef}")
+    if set(stubs) - given:
+        sys.exit(f"abstract_pins.py: stubs of {' '.join(sorted(set(stubs) - given))} found no port to join")
     args.output.write_text("\n".join(output) + "\n")
-    print(f"abstract_pins.py: {cut} obstructions cut back from {len(pins)} pin shapes"
+    print(f"abstract_pins.py: {len(moved)} stubs joined {len(stubs)} of {len(pins)} pin shapes"
           + (f", {covered} covered on {' '.join(args.cover)}" if args.cover else ""))
 
 
