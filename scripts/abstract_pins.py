@@ -3,8 +3,9 @@
 # abstract_pins.py
 # Give a block's wire stubs to its abstract's pins
 # ---------------------------------------------------------------------------
-"""Copy an abstract LEF in which every obstruction that overlaps a signal
-pin on the same layer becomes part of that pin's port. Such a shape is the
+"""Copy an abstract LEF in which every obstruction that overlaps or touches a
+signal pin on the same layer, directly or through other such shapes, and
+starts within --cover-from of the edge, becomes part of that pin's port. Such a shape is the
 pin's own wire inside the block. As an obstruction the level above would
 take it for a foreign shape at the pin; cut away, the level above would
 place its via on the pin without seeing it, and the two then broke the
@@ -27,6 +28,10 @@ RECT = re.compile(r"^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;")
 
 def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
 def main():
@@ -69,8 +74,10 @@ def main():
         sys.exit(f"abstract_pins.py: no size or no signal pins in {args.lef}")
     width, height = size
 
-    # Second pass: the obstructions that overlap a pin go to that pin
-    stubs = {}
+    # Second pass: the obstructions that overlap or touch a pin, or a shape
+    # already given to it, on its layer and starting within --cover-from of
+    # the edge, go to that pin
+    obstructions = []
     layer = None
     in_obs = False
     for line in lines:
@@ -80,14 +87,24 @@ def main():
         elif words and words[0] == "LAYER":
             layer = words[1]
         match = RECT.match(line)
-        if not (in_obs and match):
-            continue
-        rect = tuple(float(value) for value in match.groups()[1:])
-        for name, pin_layer, box in pins:
-            if pin_layer == layer and overlaps(rect, box):
-                stubs.setdefault(name, []).append((layer, rect))
-                break
-    moved = {(layer, rect) for shapes in stubs.values() for layer, rect in shapes}
+        if in_obs and match:
+            obstructions.append((layer, tuple(float(value) for value in match.groups()[1:])))
+    reach = args.cover_from if args.cover else float("inf")
+    stubs = {}
+    moved = set()
+    for name, pin_layer, box in pins:
+        shapes = [box]
+        grown = True
+        while grown:
+            grown = False
+            for layer, rect in obstructions:
+                if layer != pin_layer or (layer, rect) in moved or rect[1] >= reach:
+                    continue
+                if any(touches(rect, shape) for shape in shapes):
+                    shapes.append(rect)
+                    stubs.setdefault(name, []).append((layer, rect))
+                    moved.add((layer, rect))
+                    grown = True
 
     # Third pass: write the copy
     output = []
