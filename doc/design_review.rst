@@ -50,10 +50,10 @@ outcome on the design as it stands.
 No.    Failing case                                      Severity  Fix                                                 Covered by
 =====  ================================================  ========  ==================================================  ================================================
 R2-1   A 4.0 ns tree passes the 5.1 ns limit but the     Serious   Trees deliver the port registers' clock at 4.8 to   Insertion-delay script on the routed layout of
-       stream output changes 0.6 ns before the SoC's               5.1 ns, specification section 2.1                   commit 139207b, slow corner with max RC: clk_core
-       capture at 5.1 ns                                                                                               port registers 4.854 to 4.900 ns and every sink
-                                                                                                                       4.309 to 5.007 ns; clk_cfg port registers 4.941
-                                                                                                                       to 4.971 ns (run 06)
+       stream output changes 0.6 ns before the SoC's               5.1 ns, specification section 2.1                   commit 183cc15, slow corner with max RC: clk_core
+       capture at 5.1 ns                                                                                               port registers 4.918 to 5.032 ns and every sink
+                                                                                                                       4.149 to 5.086 ns; clk_cfg port registers 5.009
+                                                                                                                       to 5.023 ns (run 07)
 R2-2   The replica format was undefined and the usual    Serious   Replica defined as the FFT of the time-reversed     Model check that an echo on the marked sample
        conjugate spectrum wraps 128 of 384 results                 conjugate chirp, record offset by 128 samples       peaks in bin 0, bench comparison with the model
 R2-3   A core reset cleared a toggle acknowledge and     Serious   Four-phase level handshake with an idle reset       Bench run ``reset_phases``

@@ -370,23 +370,24 @@ Engine   product             ``RM_IHPSG13_1P_512x32_c2_bm_bist``  Products betwe
 6.1 Outline and Budget
 ----------------------
 
-The die is sized from the scan netlists of the first full syntheses at
-``FFT_WIDTH`` 12. The budget is derived in the table below. Heights are in um
+The die is sized from the scan netlists of the syntheses at ``FFT_WIDTH`` 12
+(commit d6bbd06, run 07). The budget is derived in the table below. Heights are in um
 and the die is held within the SoC's 7 mm2.
 
 ==========================  ==================  ==================================================
 Quantity                    Value               Derivation
 ==========================  ==================  ==================================================
-Engine cells (scan)         493,052 um2         4,232 flops with their scan twins
-Engine rows                 771,476 um2         Cells at 64% (63.9% after rounding to whole rows)
-Engine outline              1,479.84 x 816.48   Width from the plan, 212 rows of 3.78 um
+Engine cells (scan)         487,455 um2         4,232 flops with their scan twins
+Engine rows                 765,914 um2         Cells at 64% (63.6% after rounding to whole rows)
+Engine outline              1,479.84 x 812.70   Width from the plan, 211 rows of 3.78 um
 Die width                   3,009.68            2 x 1,479.84 + 30 (channel) + 2 x 10 (margin)
-Top cells (scan)            351,629 um2         3,233 flops with their scan twins
-Band                        165 rows, 627.48    Smallest band that holds the top's cells at 60%
-                                                (59.3%), with 150 um between the SRAM rows and
+Top cells (scan)            347,142 um2         3,233 flops with their scan twins
+Band                        164 rows, 623.70    Smallest band that holds the top's cells at 60%
+                                                (59.7%), with 150 um between the SRAM rows and
                                                 35 um for the ADC entry above the keep-out
-Die height                  2,321.00            627.48 + 20 + 2 x 816.48 + 30 + 10, rounded up
-Die area                    6.985 mm2           Limit 7 mm2
+Die height                  2,310.00            Band, 20.9 um to the south engines, 2 x 812.70,
+                                                30 (channel) and 10 (margin)
+Die area                    6.952 mm2           Limit 7 mm2
 ==========================  ==================  ==================================================
 
 At ``FFT_WIDTH`` 16 the engine needed 1,977.6 um of width (run 03), and the

@@ -23,6 +23,8 @@ Run     Layout         Verdict   Time, memory  Failing checks
                                  GB
 06c     a5b67fe        PASS      16 min, 3.9   none; written with ``--record`` into runs/signoff.csv
                                  GB
+06d     acfdbc5        PASS      15 min, 4.0   none; record compared; the bench holds the run with a
+                                 GB            reset inside a block; the layout is that of 06c
 ======  =============  ========  ============  =======================================================
 
 Run 06a read the layout of the first session's flow. Its only design miss was
@@ -39,10 +41,22 @@ Commit 139207b also spread the engine's 95 pins to 14 Metal4 tracks apart
 for the top (run 07). Commit a5b67fe loads the engine's outputs with
 0.35 pF, what a north engine's wire to the band extracted to at the top
 (318 fF against the output pins' 300 fF), so that the engine's output
-buffers drive it. Run 06c is the engine's sign-off of record: setup
-+0.696 ns, hold +0.056 ns, 31.3 mW on the random run, every check passed.
+buffers drive it. Run 06d, on the same layout with the bench's new run
+(a reset inside a block), is the engine's sign-off of record: setup
++0.696 ns, hold +0.056 ns, 31.3 mW on the random run, coverage 98.7% of
+lines and 97.7% of branches, 93% of the mutants and 70% of the control
+mutants caught, every check passed (31, and record compared with 06c).
 
-2 Check Lines of Run 06c
+The mutants that survive (named in the check's notes): the position
+trackers' counters without their reset, a tracker's ``!= 511`` term stuck
+at 1, ``ahead_live`` stuck at 1 in the replica read, ``block_cycle >=
+READ_FIRST`` stuck at 1 in the product read, ``enable_reg`` without its
+reset, and the clock of a delay RAM inverted. By reading, the counters
+restart at every frame's start and the stuck terms act only where the live
+flags are already clear, so the outputs may not change; this is not proved.
+The run with a reset inside a block does not catch them.
+
+2 Check Lines of Run 06d
 ========================
 
 The verdict line of each check as the command printed it (lines cut at 150
