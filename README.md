@@ -35,6 +35,11 @@ engines' registers are held to the 5.1 ns ceiling (the insertion check
 counts every sink of the flat layout, 20,046 for clk_core) and to flat
 timing across the hierarchy, which passes in both modes at both corners.
 
+Issues: the full first pass of sign-off, coverage and RTL freeze is closed;
+closure to SIGNOFF PASS at both levels is open on the items below; the port
+requirements, hand-off views, integration notes and release 1.0 are not
+started (the release waits on closure).
+
 Open, each in [signoff/pending](signoff/pending) with its figure and cause:
 
 - `rosebud_das` electrical: slew over 1 ns on 6 pins (worst 1.312 ns). The
@@ -97,7 +102,7 @@ the sky130 synthesis of the whole design, the layout flow of both levels at
 full size through detailed routing, early sign-off of each level's placed
 database, the floorplan and scan check, and equivalence of each level's
 routed netlist with its RTL. It ends with a line `ci: N passed, N failed`;
-from a clean clone of commit 183cc15 it passed in about 10 minutes (15
+from a clean clone of commit 51ac044 it passed in 9 minutes (15
 passed, 0 failed).
 
 Other targets are listed below.
