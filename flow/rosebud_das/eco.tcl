@@ -75,6 +75,36 @@ while {[check_antennas -report_file [stage_path eco antenna.rpt]] && $round < 3}
 }
 
 # ---------------------------------------------------------------------------
+# Repair on the extracted wires
+# ---------------------------------------------------------------------------
+
+# Three two-pin nets in the band, 600 to 760 um long on buf_1 drivers,
+# extracted at 1.03 to 1.15 ns of slew where the global routes had promised
+# under 0.8 (run 07c read 1.31 ns at maximum RC). They are repaired on
+# their routed wires. The margin of 25% covers the sign-off's maximum RC,
+# which reads about 14% above this extraction.
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_stage eco routed
+global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 10
+# The stronger drivers shortened a few paths, which end 6 ps short of
+# hold without another round. Sign-off's fast corner at minimum RC reads
+# hold about 35 ps below this extraction.
+repair_timing -hold -hold_margin 0.07
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc [stage_path eco drc.rpt] \
+    -bottom_routing_layer $signal_min -top_routing_layer $signal_max -verbose 1
+set round 0
+while {[check_antennas -report_file [stage_path eco antenna.rpt]] && $round < 3} {
+    repair_antennas $diode -ratio_margin 10
+    detailed_route -output_drc [stage_path eco drc.rpt] \
+        -bottom_routing_layer $signal_min -top_routing_layer $signal_max -verbose 1
+    incr round
+}
+
+# ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------
 
