@@ -396,7 +396,8 @@ bench-%: FORCE
 CI_STEPS        := synth-pc_engine synth-rosebud_das synth-sky130 \
                    layout-pc_engine reports-pc_engine early-pc_engine check-pc_engine \
                    layout-rosebud_das reports-rosebud_das early-rosebud_das check-rosebud_das \
-                   bench-pc_engine bench-rosebud_das equiv-pc_engine equiv-rosebud_das
+                   bench-pc_engine bench-rosebud_das equiv-pc_engine equiv-rosebud_das \
+                   check-kit-files check-kit-files-bad
 
 # Every step runs, whatever the steps before it gave, and the last line
 # counts them.

@@ -98,6 +98,19 @@ check-four-state: $(SIM_TOP_SYNTH) $(SIM_ENGINE_SYNTH)
 # Kit comparison
 # ---------------------------------------------------------------------------
 
+KIT_WRAPPERS     := clock_gate mem_1p_512x32 mem_1p_512x64 mem_2p_256x32 mem_2p_512x32
+
+# $(call kit_files,ROOT,IHP_FILES,SKY_FILES): the files of each kit's
+# syntheses against the wrappers of ROOT/ihp and ROOT/sky130
+kit_files = \
+    $(PYTHON) scripts/kit_files.py --wrappers $(KIT_WRAPPERS) \
+        --kit IHP $(1)/ihp "$(2)" --kit sky130 $(1)/sky130 "$(3)"
+
+.PHONY: check-kit-files check-kit-files-bad
+
+check-kit-files:
+	@$(call kit_files,rtl,$(ENGINE_RTL) $(TOP_RTL),$(SKY_RTL))
+
 # $(call compare_kits,IHP_TOP,FOLDER,LOG): the workload test on the IHP
 # netlist with the sky130 netlist beside it on the same inputs
 compare_kits = \
@@ -132,3 +145,30 @@ check-sim-bad: $(BUILD)/pc_engine/7_eco.odb $(BUILD)/rosebud_das/7_eco.odb $(SIM
 	$(call sim_rejects,$(SIM_OUT)/bad_four_state.log,FOUR_STATE,the RTL with a reset removed); \
 	four_state=$$?; $(call compare_kits,$(SIM_BAD)/rosebud_das.v,$(SIM_BAD)/kits,$(SIM_OUT)/bad_kits.log); \
 	$(call sim_rejects,$(SIM_OUT)/bad_kits.log,KITS,the changed IHP netlist) && test $$scan -eq 0 && test $$four_state -eq 0
+
+# Two copies of rtl/, one with das_cordic.v also under sky130 and one whose
+# sky130 folder lacks a memory wrapper. The file check must reject each for
+# its own fault. The lists are made by rtl_files.py as the synthesis rules
+# call it, with the copy in place of rtl/.
+KIT_FILES_BAD    := $(SIM_SCRATCH)/kit_files_bad
+
+check-kit-files-bad:
+	@rm -rf $(KIT_FILES_BAD) && mkdir -p $(KIT_FILES_BAD)
+	@cp -r rtl $(KIT_FILES_BAD)/copied && cp rtl/das_cordic.v $(KIT_FILES_BAD)/copied/sky130/
+	@cp -r rtl $(KIT_FILES_BAD)/missing && rm $(KIT_FILES_BAD)/missing/sky130/mem_1p_512x64.v
+	@failed=0; \
+	for fault in 'copied:das_cordic differs by kit and is not a memory or clock-gate wrapper' \
+	             'missing:mem_1p_512x64 is read by IHP but not by sky130'; do \
+	    root=$(KIT_FILES_BAD)/$${fault%%:*}; \
+	    ihp="$$($(PYTHON) scripts/rtl_files.py pc_engine $$root/ihp $$root $$root/gen) \
+	         $$($(PYTHON) scripts/rtl_files.py rosebud_das $$root/ihp $$root $$root/gen --blackbox pc_engine)"; \
+	    sky="$$($(PYTHON) scripts/rtl_files.py rosebud_das $$root/sky130 $$root $$root/gen)"; \
+	    $(call kit_files,$$root,$$ihp,$$sky) > $$root.log; \
+	    status=$$?; grep -E '^(ERROR|KIT_FILES) ' $$root.log; \
+	    if [ $$status -ne 0 ] && grep -q '^KIT_FILES FAIL' $$root.log && grep -qF "ERROR $${fault#*:}" $$root.log; then \
+	        echo "check-kit-files-bad: $$root rejected, as it must be"; \
+	    else \
+	        echo "check-kit-files-bad: $$root was not rejected for its fault"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
