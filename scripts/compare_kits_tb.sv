@@ -13,6 +13,26 @@ module compare_kits_tb;
   rosebud_das_sky130_quiet quiet ();
 
   // ===========================================================================
+  // Back-pressure
+  // ===========================================================================
+
+  // +ready_percent=N holds m_axis_tready high in N% of the cycles, from the
+  // bench's own fixed-seed pattern. The output FIFO can then truncate a
+  // record, so the bench's checker is forced into its lenient mode, in which
+  // it still checks every bin taken and the DROPPED count against its own.
+  int    ready_percent = 100;
+  string run_name      = "workload, tready high";
+
+  initial begin
+    if ($value$plusargs("ready_percent=%d", ready_percent)) begin
+      if (ready_percent < 1 || ready_percent > 99) $fatal(1, "ready_percent %0d is out of 1 to 99", ready_percent);
+      bench.ready_percent = ready_percent;
+      force bench.lenient = 1'b1;
+      run_name = $sformatf("workload, tready %0d%%", ready_percent);
+    end
+  end
+
+  // ===========================================================================
   // sky130 netlist
   // ===========================================================================
 
@@ -67,67 +87,93 @@ module compare_kits_tb;
   );
 
   // ===========================================================================
-  // Port traces
-  // ===========================================================================
-
-  // scan_out is left out, because the sky130 netlist has no scan chains.
-  wire [75:0] ihp_ports = {bench.m_axis_tdata, bench.m_axis_tvalid, bench.m_axis_tlast, bench.m_axis_tuser,
-                           bench.s_axil_awready, bench.s_axil_wready, bench.s_axil_bresp, bench.s_axil_bvalid,
-                           bench.s_axil_arready, bench.s_axil_rdata, bench.s_axil_rresp, bench.s_axil_rvalid};
-  wire [75:0] sky_ports = {m_axis_tdata, m_axis_tvalid, m_axis_tlast, m_axis_tuser,
-                           s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid,
-                           s_axil_arready, s_axil_rdata, s_axil_rresp, s_axil_rvalid};
-
-  function automatic string port_name(int position);
-    if (position >= 44) return $sformatf("m_axis_tdata[%0d]", position - 44);
-    case (position)
-      43: return "m_axis_tvalid";
-      42: return "m_axis_tlast";
-      41: return "m_axis_tuser";
-      40: return "s_axil_awready";
-      39: return "s_axil_wready";
-      38: return "s_axil_bresp[1]";
-      37: return "s_axil_bresp[0]";
-      36: return "s_axil_bvalid";
-      35: return "s_axil_arready";
-      2:  return "s_axil_rresp[1]";
-      1:  return "s_axil_rresp[0]";
-      0:  return "s_axil_rvalid";
-      default: return $sformatf("s_axil_rdata[%0d]", position - 3);
-    endcase
-  endfunction
-
-  // ===========================================================================
   // Comparison
   // ===========================================================================
 
-  int     failures   = 0;
+  // Every output but scan_out is compared, four-state, and once both resets
+  // are released a value unknown on both netlists fails too. scan_out is a
+  // test output: the chains are stitched at placement on IHP alone, so in
+  // functional mode it carries the last flop of each IHP chain, while
+  // synthesis ties it to 0 on sky130.
+  int     mismatches = 0;
   longint cycles     = 0;
-  longint transfers  = 0;
+  longint differing  = 0;
   longint first_diff = -1;
+  longint transfers  = 0;
+  longint records    = 0;
+  longint stalls     = 0;
+  longint unknown    = 0;
+  bit     differ;
+  bit     blind;
+
+  function automatic void compare(string port, int width, logic [31:0] ihp, logic [31:0] sky);
+    if (width > 32) $fatal(1, "%s is wider than the comparison's 32 bits", port);
+    if (ihp !== sky) begin
+      differ = 1'b1;
+      mismatches++;
+      if (mismatches <= 40)
+        $display("KITS cycle %0d: %s is %0d'h%0h on IHP, %0d'h%0h on sky130", bench.cycle, port, width, ihp, width, sky);
+      if (mismatches == 40) $display("KITS later differences are counted only");
+    end else if ($isunknown(ihp) && bench.rst_core_n === 1'b1 && bench.rst_cfg_n === 1'b1) begin
+      blind = 1'b1;
+      if (unknown == 0) $display("KITS cycle %0d: %s is %0d'h%0h on both, unknown after reset", bench.cycle, port, width, ihp);
+    end
+  endfunction
 
   // Sampled 1 ns before each rising edge of clk_core, after every input change
   always @(negedge bench.clk_core) begin
     #(bench.period_ns / 2.0 - 1.0);
     cycles++;
-    if (bench.m_axis_tvalid === 1'b1 && bench.m_axis_tready === 1'b1) transfers++;
-    if (ihp_ports !== sky_ports) begin
-      failures++;
+    differ = 1'b0;
+    blind  = 1'b0;
+
+    compare("m_axis_tdata",   32, bench.m_axis_tdata,   m_axis_tdata);
+    compare("m_axis_tvalid",  1,  bench.m_axis_tvalid,  m_axis_tvalid);
+    compare("m_axis_tlast",   1,  bench.m_axis_tlast,   m_axis_tlast);
+    compare("m_axis_tuser",   1,  bench.m_axis_tuser,   m_axis_tuser);
+    compare("s_axil_awready", 1,  bench.s_axil_awready, s_axil_awready);
+    compare("s_axil_wready",  1,  bench.s_axil_wready,  s_axil_wready);
+    compare("s_axil_bresp",   2,  bench.s_axil_bresp,   s_axil_bresp);
+    compare("s_axil_bvalid",  1,  bench.s_axil_bvalid,  s_axil_bvalid);
+    compare("s_axil_arready", 1,  bench.s_axil_arready, s_axil_arready);
+    compare("s_axil_rdata",   32, bench.s_axil_rdata,   s_axil_rdata);
+    compare("s_axil_rresp",   2,  bench.s_axil_rresp,   s_axil_rresp);
+    compare("s_axil_rvalid",  1,  bench.s_axil_rvalid,  s_axil_rvalid);
+
+    if (differ) begin
+      differing++;
       if (first_diff < 0) first_diff = bench.cycle;
-      if (failures <= 20)
-        for (int position = 75; position >= 0; position--)
-          if (ihp_ports[position] !== sky_ports[position])
-            $display("KITS cycle %0d: %s is %b on IHP, %b on sky130", bench.cycle, port_name(position),
-                     ihp_ports[position], sky_ports[position]);
     end
+    if (blind) unknown++;
+    if (bench.m_axis_tvalid === 1'b1 && bench.m_axis_tready === 1'b1) begin
+      transfers++;
+      if (bench.m_axis_tlast === 1'b1) records++;
+    end
+    if (bench.m_axis_tvalid === 1'b1 && bench.m_axis_tready === 1'b0) stalls++;
   end
 
+  // ===========================================================================
+  // Verdict
+  // ===========================================================================
+
+  // A run passes only if the netlists agree and are known, and it went
+  // through the whole workload: the bench's own checks passed, every record
+  // of the case ended with tlast or was dropped whole, the bench took every
+  // bin counted here and, with back-pressure, a bin waited. Note that the
+  // bench's watchdog ends a run without counting an error.
   final begin
-    if (failures == 0 && transfers > 0)
-      $display("KITS PASS %0d cycles alike, %0d bins", cycles, transfers);
-    else
-      $error("KITS FAIL %0d of %0d cycles differ, the first at cycle %0d, %0d bins", failures, cycles, first_diff,
-             transfers);
+    string counts;
+    bit    whole;
+    whole  = records > 0 && records + bench.records_skipped == bench.record_count && transfers == bench.received;
+    counts = $sformatf("%0d cycles compared, %0d records, %0d bins, %0d cycles stalled, %0d unknown after reset",
+                       cycles, records, transfers, stalls, unknown);
+    if (mismatches == 0 && unknown == 0 && bench.errors == 0 && whole && (ready_percent == 100 || stalls > 0))
+      $display("KITS PASS %s: %s", run_name, counts);
+    else begin
+      $display("KITS FAIL %s: %0d cycles differ, the first at cycle %0d, %0d bench errors, %s, %s", run_name,
+               differing, first_diff, bench.errors, whole ? "whole workload" : "workload incomplete", counts);
+      $error("the netlists of the two kits are not shown alike");
+    end
   end
 
 endmodule

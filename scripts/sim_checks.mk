@@ -111,27 +111,45 @@ kit_files = \
 check-kit-files:
 	@$(call kit_files,rtl,$(ENGINE_RTL) $(TOP_RTL),$(SKY_RTL))
 
-# $(call compare_kits,IHP_TOP,FOLDER,LOG): the workload test on the IHP
-# netlist with the sky130 netlist beside it on the same inputs
+# $(call compare_kits,IHP_TOP,FOLDER,LOG,PLUSARGS): the workload test on the
+# IHP netlist with the sky130 netlist beside it on the same inputs
 compare_kits = \
     rm -rf $(2) && mkdir -p $(2) $(SIM_OUT) && \
     $(PYTHON) scripts/kit_netlist.py $(SIM_SKY_SYNTH) --top rosebud_das --name rosebud_das_sky130 \
-        --scope compare_kits_tb.sky -o $(2)/rosebud_das_sky130.v --defparams $(2)/quiet.v && \
-    $(call simulate,$(SIM_IHP_MODELS) $(SIM_SKY_MODELS) $(1) $(SIM_ENGINE_FINAL) $(2)/rosebud_das_sky130.v \
-        $(2)/quiet.v tb/rosebud_das_tb.sv scripts/compare_kits_tb.sv,compare_kits_tb,$(3),+test=workload,$(SIM_SKY_DEFINES))
+        --scope compare_kits_tb.sky -o $(2)/rosebud_das_sky130.v --defparams $(2)/quiet.v \
+        --bench scripts/compare_kits_tb.sv --untested scan_out && \
+    { start=$$(date +%s); \
+      $(call simulate,$(SIM_IHP_MODELS) $(SIM_SKY_MODELS) $(1) $(SIM_ENGINE_FINAL) $(2)/rosebud_das_sky130.v \
+          $(2)/quiet.v tb/rosebud_das_tb.sv scripts/compare_kits_tb.sv,compare_kits_tb,$(3),+test=workload $(4),$(SIM_SKY_DEFINES)); \
+      status=$$?; echo "$(3): simulation wall time $$(( $$(date +%s) - start )) s"; (exit $$status); }
+
+# The back-pressure run holds m_axis_tready high in 63% of the cycles, low
+# enough that the 8-bin output FIFO fills and truncates a record, so that
+# the run compares truncation as well as stalls.
+KITS_BACKPRESSURE := +ready_percent=63
 
 check-kits: $(SIM_SKY_SYNTH) $(BUILD)/rosebud_das/7_eco.odb $(BUILD)/pc_engine/7_eco.odb
 	$(call compare_kits,$(SIM_TOP_FINAL),$(SIM_SCRATCH)/kits,$(SIM_OUT)/kits.log); \
-	$(call sim_verdict,$(SIM_OUT)/kits.log,KITS)
+	$(call sim_verdict,$(SIM_OUT)/kits.log,KITS); \
+	ready=$$?; $(call compare_kits,$(SIM_TOP_FINAL),$(SIM_SCRATCH)/kits_backpressure,$(SIM_OUT)/kits_backpressure.log,$(KITS_BACKPRESSURE)); \
+	$(call sim_verdict,$(SIM_OUT)/kits_backpressure.log,KITS) && test $$ready -eq 0
 
 # ---------------------------------------------------------------------------
 # Deliberate failures
 # ---------------------------------------------------------------------------
 
 # The engine with one scan flop left out of its chain, the RTL without the
-# reset of the AXI4-Lite response error flag, and the IHP top with two bits
-# of m_axis_tdata exchanged. Each check must reject its input.
+# reset of the AXI4-Lite response error flag, the IHP top with two bits of
+# m_axis_tdata exchanged in both kit runs, and a kit bench that leaves
+# s_axil_rvalid uncompared. Each check must reject its input.
 SIM_BAD          := $(SIM_SCRATCH)/bad
+
+# $(call kits_rejects,LOG,WHAT): the bench fails the changed netlist too, so
+# a kit run must also show the comparison's own report of m_axis_tdata
+kits_rejects = \
+    $(call sim_rejects,$(1),KITS,$(2)) && \
+    if grep -q '^KITS cycle [0-9]*: m_axis_tdata is ' $(1); then true; \
+    else echo "check-sim-bad: $(2) was not found by the comparison"; false; fi
 
 check-sim-bad: $(BUILD)/pc_engine/7_eco.odb $(BUILD)/rosebud_das/7_eco.odb $(SIM_SKY_SYNTH)
 	rm -rf $(SIM_BAD) && mkdir -p $(SIM_BAD) $(SIM_OUT)
@@ -139,12 +157,22 @@ check-sim-bad: $(BUILD)/pc_engine/7_eco.odb $(BUILD)/rosebud_das/7_eco.odb $(SIM
 	sed '/if (!rst_n) begin/,/end else/{/^ *response_error *<= *1.b0;/d}' rtl/das_axil_slave.v > $(SIM_BAD)/das_axil_slave.v
 	! cmp -s rtl/das_axil_slave.v $(SIM_BAD)/das_axil_slave.v
 	$(PYTHON) scripts/spoil_netlist.py $(SIM_TOP_FINAL) -o $(SIM_BAD)/rosebud_das.v swap-nets 'm_axis_tdata[0]' 'm_axis_tdata[1]'
+	sed '/compare("s_axil_rvalid"/d' scripts/compare_kits_tb.sv > $(SIM_BAD)/compare_kits_tb.sv
+	! cmp -s scripts/compare_kits_tb.sv $(SIM_BAD)/compare_kits_tb.sv
+	! $(PYTHON) scripts/kit_netlist.py $(SIM_SKY_SYNTH) --top rosebud_das --name rosebud_das_sky130 \
+	    --scope compare_kits_tb.sky -o $(SIM_BAD)/ports.v --defparams $(SIM_BAD)/ports_quiet.v \
+	    --bench $(SIM_BAD)/compare_kits_tb.sv --untested scan_out > $(SIM_BAD)/ports.log 2>&1
+	grep 'output s_axil_rvalid of 1 bits is compared at no width' $(SIM_BAD)/ports.log
+	@echo "check-sim-bad: the kit bench without s_axil_rvalid rejected, as it must be"
 	$(call scan_shift,pc_engine,$(SIM_BAD)/pc_engine.v,$(SIM_BAD)/scan,$(SIM_OUT)/bad_scan.log,$(SCAN_ENGINE)); \
 	$(call sim_rejects,$(SIM_OUT)/bad_scan.log,SCAN,the engine with a broken chain); \
 	scan=$$?; $(call four_state,$(filter-out rtl/das_axil_slave.v,$(SIM_RTL)) $(SIM_BAD)/das_axil_slave.v,$(SIM_OUT)/bad_four_state.log); \
 	$(call sim_rejects,$(SIM_OUT)/bad_four_state.log,FOUR_STATE,the RTL with a reset removed); \
 	four_state=$$?; $(call compare_kits,$(SIM_BAD)/rosebud_das.v,$(SIM_BAD)/kits,$(SIM_OUT)/bad_kits.log); \
-	$(call sim_rejects,$(SIM_OUT)/bad_kits.log,KITS,the changed IHP netlist) && test $$scan -eq 0 && test $$four_state -eq 0
+	$(call kits_rejects,$(SIM_OUT)/bad_kits.log,the changed IHP netlist); \
+	kits=$$?; $(call compare_kits,$(SIM_BAD)/rosebud_das.v,$(SIM_BAD)/kits_backpressure,$(SIM_OUT)/bad_kits_backpressure.log,$(KITS_BACKPRESSURE)); \
+	$(call kits_rejects,$(SIM_OUT)/bad_kits_backpressure.log,the changed IHP netlist under back-pressure) \
+	    && test $$scan -eq 0 && test $$four_state -eq 0 && test $$kits -eq 0
 
 # Two copies of rtl/, one with das_cordic.v also under sky130 and one whose
 # sky130 folder lacks a memory wrapper. The file check must reject each for
