@@ -2,85 +2,560 @@
 Rosebud-DAS: Integration Notes
 ==============================
 
-1 Deliverables
-==============
+1 Design
+========
 
-The block is delivered as the views listed below, built by ``make views`` from
-this repository. Nothing built is committed, so every view is rebuilt from the
-sources and the installed kits.
+Rosebud-DAS is the chirped-pulse demodulator of a distributed acoustic sensing
+interrogator. It takes one complex ADC sample per ``clk_core`` cycle at
+125 MHz, compresses the echo of each probe pulse by fast convolution with a
+stored replica, and sends an unwrapped differential phase for each range bin
+on AXI4-Stream. It is configured over AXI4-Lite on ``clk_cfg`` at 62.5 MHz.
 
-=====================  ==============================================  ==============================
-View                   File                                            Level
-=====================  ==============================================  ==============================
-GDS                    ``build/rosebud_das/final.gds``                 Top, engines merged in
-LEF abstract           ``build/rosebud_das/rosebud_das.lef``           Top
-Liberty                ``build/rosebud_das/rosebud_das_{slow,typical,  Top, one corner a file
-                       fast}.lib``
-Netlist                ``build/rosebud_das/final.v``                   Top, engines as instances
-Parasitics             ``build/rosebud_das/final.spef``                Top
-Constraints            ``constraints/rosebud_das.sdc``                 Top, modes func and shift
-Engine views           ``build/pc_engine/final.{gds,v,spef}``,         Partition
-                       ``pc_engine.lef``, ``pc_engine_*.lib``
-=====================  ==============================================  ==============================
+The block is delivered as the hard macro ``rosebud_das`` on IHP SG13G2. It
+holds four copies of the hardened partition ``pc_engine`` (``u_engine0`` to
+``u_engine3``) in two rows along its north edge, and its own logic with seven
+SRAM macros in a band along its south edge. The same RTL synthesizes on sky130
+as a reference netlist, which is not a deliverable for integration.
 
-The port record is the interface document, section 1.
+The block is not signed off. ``pc_engine`` passes the whole sign-off (SIGNOFF
+PASS, run 06d, commit acfdbc5). ``rosebud_das`` ends SIGNOFF OPEN with all
+checks passed but the items of section 10 (run 07c, commit 183cc15). The top's
+layout will change slightly in its post-route repair before release, so the
+layout figures stand in tables that section 11 names for refresh.
 
-2 Placement in the SoC
+1.1 Deliverables
+----------------
+
+The views listed below are built by ``make views`` from the repository and
+the installed kits. Nothing built is committed.
+
+==============  =============================================  ===============================================
+View            File                                           Note
+==============  =============================================  ===============================================
+GDS             ``build/rosebud_das/final.gds``                Engines and SRAMs merged in
+LEF abstract    ``build/rosebud_das/rosebud_das.lef``          The block's wires drawn as obstructions
+                                                               (54 MB)
+Liberty         ``build/rosebud_das/rosebud_das_slow.lib``,    Slow 1.08 V 125 C, typical 1.20 V 25 C, fast
+                ``rosebud_das_typical.lib``,                   1.32 V -40 C, one corner a file
+                ``rosebud_das_fast.lib``
+Netlist         ``build/rosebud_das/final.v``                  Engines as instances of ``pc_engine``
+Parasitics      ``build/rosebud_das/final.spef``               Nominal extraction
+Constraints     ``constraints/rosebud_das.sdc``,               Sign-off constraints, and the flow's written
+                ``build/rosebud_das/final.sdc``                copy (section 5.4)
+Engine views    ``build/pc_engine/final.v``, ``final.spef``,   For timing or simulating the block flat
+                ``final.gds``, ``pc_engine_*.lib``
+==============  =============================================  ===============================================
+
+The documents that go with the views are listed below.
+
+==============================  ==============================================================
+Document                        Content
+==============================  ==============================================================
+``doc/specification.rst``       Data path, arithmetic, clocks, floorplan and timing plan
+``doc/interface.rst``           Ports, registers and the rules where requests meet
+``doc/design_review.rst``       Review findings with their fixes and tests
+``doc/integration.rst``         These notes, with the generated pin and strap tables
+``runs/index.rst``              The runs of record, with the check lines and worst paths
+==============================  ==============================================================
+
+2 Outline and Keep-Out
 ======================
 
-The outline is a rectangle about 3,010 um wide and 2,340 um high, with the
-PLL keep-out from (0, 0) to (450, 450) um in its south-west corner. The block
-holds no cell, macro, wire or grid shape in the keep-out on any layer. The
-pins lie on the edges listed below.
+The outline is a rectangle of 3,009.68 by 2,310.00 um (6.952 mm2, within the
+SoC's 7 mm2). Coordinates count from its lower-left corner in orientation R0.
+The PLL keep-out is the square from (0, 0) to (450, 450) um in the south-west
+corner. It holds no row, cell, macro, wire or grid shape on any layer, and
+carries a placement blockage and a routing obstruction on each routing and cut
+layer. The floorplan check (``make check-rosebud_das``) covers the keep-out and
+the pin edges, and it passed in CI at commit 51ac044.
 
-==========================  =======  ==============================================
-Ports                       Edge     Note
-==========================  =======  ==============================================
-``adc_*``                   West     Between the keep-out and the gauge delay macro
-``m_axis_*``                East     Beside the unwrap banks
-``s_axil_*``                North    On TopMetal1, in the channel between the north
-                                     engines
-Clocks, resets, ``scan_*``  South    Between the keep-out and ring 0
-==========================  =======  ==============================================
+Note that the LEF abstract draws the keep-out as one obstruction on each layer
+from Metal1 to TopMetal2. It reserves the square instead of opening it, so an
+SoC flow that places the PLL there needs the abstract without that
+obstruction.
 
-3 Power
+The block routes signals on Metal2 to TopMetal1 and uses TopMetal2 for its
+supply straps alone. Over the engines the top's wires run on TopMetal1 only.
+
+3 Pin Map
+=========
+
+The pins are placed by interface group. The 110 AXI4-Lite pins stand on
+TopMetal1 on the north edge, on the tracks nearest the channel between the
+north engines that keep clear of the engines' supply straps. The placer sets
+the other pins on Metal2, Metal3 and Metal5 inside a region of their edge: the
+ADC pins on the west edge between the keep-out and the gauge delay SRAM, the
+AXI4-Stream pins on the east edge beside the unwrap banks, and the clocks,
+resets and scan pins on the south edge between the keep-out and ring 0. The
+pins and the supply straps are set at floorplan and grid, and no later stage
+moves them.
+
+.. include:: integration_pins.rst
+
+4 Power
 =======
 
-The block's supply pins are its TopMetal2 straps (VDD and VSS, 4 um wide at a
-50 um pitch). The SoC's grid joins them from above. The block routes signals
-up to TopMetal1 and uses TopMetal2 for supply alone. The static IR-drop
-budget of 3% is shared as 1.5% at the top and 1.5% in each engine.
+4.1 Supply Pins
+---------------
 
-4 Clocks and Timing
+The block's supply pins are its TopMetal2 straps, which run east-west over
+the whole block in pairs of VDD and VSS. Each strap is 4 um wide, and the two
+nets are 6 um apart. The straps in the band beside the keep-out start 2 um
+east of it. Under the TopMetal2 straps, TopMetal1 straps of 2.2 um at a
+75.6 um pitch cover
+the band, Metal5 straps cross the SRAMs' Metal4 supply pins, and each engine
+is joined by TopVia2 where a TopMetal2 strap crosses one of its own TopMetal1
+straps.
+
+.. include:: integration_supply.rst
+
+4.2 Hook-Up and Spacing
+-----------------------
+
+TopMetal2 is the top metal of the stack, so the SoC's grid reaches the straps
+on TopMetal2 across the block's west and east edges. The straps beside the
+keep-out can be reached from the east edge alone.
+
+The kit's rule TM2.bR asks 5.0 um of spacing beside a TopMetal2 line wider
+than 5.0 um where the two run alongside for more than 50.0 um. No TopMetal2
+line of the block is wider than 5 um, so the rule does not bind inside it.
+The SoC's TopMetal2 must keep the rule against the block's straps, and a line
+of the SoC wider than 5 um that runs along a strap keeps 5.0 um from it.
+Because the two nets are 6 um apart, a joint wider than 5 um leaves too little
+room (a 7 um line centred on a strap stands 4.5 um from its neighbour). The
+TopMetal2 check (``make check-tm2``) found 92 TopMetal2 shapes, none wider
+than 5.0 um and no place under 5.0 um, on the GDS of commit 183cc15 (run 07).
+
+4.3 IR Drop and Power
+---------------------
+
+The static IR-drop budget of 3% is split as 1.5% at the top and 1.5% in each
+engine. The sign-off's IR check reads 0.12% at the top (run 07c) and 0.07% in
+an engine (run 06d), with each supply fed over all the TopMetal2 straps of the
+top. These figures hold only for a feed at all straps (section 10). The
+power on the sign-off's workload run is 162.7 mW for the block with its
+engines (run 07c) and 31.3 mW for one engine on its random run (run 06d).
+
+5 Clocks and Timing
 ===================
 
-``clk_core`` (125 MHz) and ``clk_cfg`` (62.5 MHz) must be edge-aligned at the
-block's ports, with every rising edge of ``clk_cfg`` on a rising edge of
-``clk_core``. The block contains no synchronizer between them. The clock trees
-deliver the clock to the port registers at 4.8 to 5.1 ns after the clock port,
-matching the SoC's balance point of 5.1 ns, and port budgets count from the
-mean arrival at the port registers.
+5.1 Clocks
+----------
 
-The budgets are listed below. Minimum delays are 0 ns.
+Both clocks enter on their own pins. ``clk_cfg`` is divided from
+``clk_core`` outside the block, and its rising edges must coincide at the
+block's pins with every second rising edge of ``clk_core``. The two clocks
+are timed together with no synchronizer between them, so the SoC times them
+together too, with no clock groups or false paths between them. Any skew
+between the two clock pins counts against the paths that cross, which
+sign-off timed with none.
 
-======================  =========  ============  =============
-Ports                   Clock      Input delay   Output delay
-======================  =========  ============  =============
-``adc_*``               clk_core   3.2 ns        -
-``m_axis_tready``       clk_core   4.0 ns        -
-``m_axis_*`` outputs    clk_core   -             4.0 ns
-``s_axil_*``            clk_cfg    7.2 ns        7.2 ns
-======================  =========  ============  =============
+The clocks of each mode are listed below.
 
-5 Resets and Test
-=================
+============  ===========  ==========  =====================================================
+Clock         Mode func    Mode shift  Domain
+============  ===========  ==========  =====================================================
+``clk_core``  8.0 ns       40.0 ns     ADC capture, framer, engines, post-processing
+``clk_cfg``   16.0 ns      40.0 ns     AXI4-Lite slave and configuration registers
+============  ===========  ==========  =====================================================
 
-Each reset must be held for its minimum length: 16 ``clk_core`` cycles for
-``rst_core_n`` and 8 ``clk_cfg`` cycles for ``rst_cfg_n``. The resets may be
-asserted at any time and in any order. Their effects are given in the
-interface document, section 4.4.
+In mode shift both pins receive the same 25 MHz clock in phase.
 
-In test mode ``scan_mode`` is held at 1, which opens every clock gate and
-releases every reset synchronizer. ``scan_en`` selects shift. Both clocks run
-at 25 MHz in phase. The chains are listed in the interface document, section 1.
-Each chain holds at most 1,200 flops of one clock domain.
+5.2 Insertion Delay
+-------------------
+
+The SoC balances its ADC capture and packet registers to 5.1 ns. The block's
+trees therefore deliver the clock to any register or macro within 5.1 ns
+of its clock pins, and to the port registers, which talk to the SoC, between
+4.8 and 5.1 ns. A chain of delay cells at each clock pin stands above the
+tree to reach that window. In the SoC's clock tree each of the block's clock
+pins is a sink with this insertion delay inside it.
+
+The insertion delays at the slow corner with maximum RC, and at the fast
+corner with minimum RC for reference, are listed below. They come from the
+insertion-delay check (``make check-insertion``) on the flat layout of commit
+183cc15 (run 07), through the engines' hierarchy.
+
+============  ======  ===================  =========  ==================  =================
+Clock         Sinks   All sinks, slow      Port regs  Port regs, slow     All sinks, fast
+============  ======  ===================  =========  ==================  =================
+``clk_core``  20,046  4.149 to 5.086 ns    74         4.918 to 5.032 ns   1.719 to 2.113 ns
+``clk_cfg``   149     4.993 to 5.023 ns    86         5.009 to 5.023 ns   2.076 to 2.095 ns
+============  ======  ===================  =========  ==================  =================
+
+The mean arrival at the port registers, from which the port budgets count, is
+4.977 ns for ``clk_core`` and 5.016 ns for ``clk_cfg`` at the slow corner
+(``build/checks_layout/insertion_slow.tsv``). The 17,134 sinks inside the
+engines are clocked at 4.149 to 5.072 ns. They are not port registers, and
+they are held to the 5.1 ns ceiling and to flat timing across the hierarchy.
+The latest sink is ``u_marker.g_entry[24].sample[9]`` behind a clock gate.
+
+The Liberty views carry the trees as clock-tree-path arcs on the clock pins.
+At the slow corner the longest path of ``clk_core`` grows from 4.946 ns with a
+sharp edge at the pin to 5.105 ns at 0.33 ns of slew and 5.278 ns at 1 ns
+(``make views``, commit 3edcfd3, nominal extraction). The check above took the
+clock pin driven by an ``sg13g2_buf_4`` (0.033 ns of slew at ``clk_core``). The
+SoC must therefore drive the clock pins with a sharp edge, well below the
+0.33 ns at which the views' longest path passes 5.1 ns.
+
+Routing adds 0.1 to 0.26 ns to the placed estimate at the ``clk_core`` port
+registers, and that figure moves by about 0.1 ns from one layout to the next
+against a window of 0.2 ns (run 07). The table must be refreshed after each
+change of the top's layout.
+
+5.3 Port Budgets
+----------------
+
+Port budgets count from the mean clock arrival at the port registers. An input
+delay is the time after that arrival at which the SoC's data reach the pin,
+and an output delay is the time that the SoC needs after the pin before the
+next capture edge. Minimum delays are 0 ns. The budgets are listed below.
+
+=====================================  =========  ===============  ===============
+Ports                                  Clock      Input delay      Output delay
+=====================================  =========  ===============  ===============
+``adc_i``, ``adc_q``,                  clk_core   3.2 ns           -
+``adc_pulse_start``
+``m_axis_tready``                      clk_core   4.0 ns           -
+``m_axis_tdata``, ``tvalid``,          clk_core   -                4.0 ns
+``tlast``, ``tuser``
+``s_axil_*``                           clk_cfg    7.2 ns           7.2 ns
+``scan_en``, ``scan_mode``,            clk_core   1.0 ns (func),   1.0 ns (func),
+``scan_in[28:0]``, ``scan_out[28:0]``             10.0 ns (shift)  10.0 ns (shift)
+``scan_in[29]``, ``scan_out[29]``      clk_cfg    1.0 ns (func),   1.0 ns (func),
+                                                  10.0 ns (shift)  10.0 ns (shift)
+``rst_core_n``, ``rst_cfg_n``          async      4.0 ns maximum   -
+                                                  from the pin,
+                                                  no hold check
+=====================================  =========  ===============  ===============
+
+The budgets assume an ``sg13g2_buf_4`` driving each input pin and a load of
+0.01 pF on each output pin, with at most 1.0 ns of slew.
+
+5.4 Constraints at the SoC Level
+--------------------------------
+
+At the SoC level the block is timed from its Liberty views, with the SoC's
+own constraints. Those constraints must carry the items below, which restate
+the block's sign-off constraints from the SoC's side.
+
+============================  =============================  =============================
+Item                          Mode func                      Mode shift
+============================  =============================  =============================
+``clk_core``                  8.0 ns                         40.0 ns
+``clk_cfg``                   16.0 ns, generated from        40.0 ns, in phase with
+                              ``clk_core`` divided by 2,     ``clk_core``
+                              rising edges aligned
+Between the clocks            Timed together, no clock       Timed together
+                              groups and no false paths
+Uncertainty                   0.25 ns setup, 0.05 ns hold    0.25 ns setup, 0.05 ns hold
+On-chip variation             Derates 0.95 and 1.05 on       Derates 0.95 and 1.05 on
+                              cells and nets                 cells and nets
+``scan_mode``, ``scan_en``    Case analysis 0, 0             Case analysis 1, 1
+Reset pins                    Asynchronous, checked by the   As in func
+                              views' setup arcs, no hold
+============================  =============================  =============================
+
+The block's sign-off constraints (``constraints/rosebud_das.sdc``) select
+their mode from ``SIGNOFF_MODE`` and source the sign-off command's helper,
+which sets each budget against the mean arrival of the layout at hand. That
+helper is installed with the sign-off command and is not delivered. For
+timing the block's netlist and parasitics inside the SoC, the flow's written
+copy (``build/rosebud_das/final.sdc``) holds the same budgets with their
+reference resolved to a port register's clock pin. It is written in the flow's
+mode (func periods, ``scan_en`` free and ``scan_mode`` a false path). The
+Liberty views are written in the same mode, from the sign-off constraints
+without their driving cell.
+
+5.5 Timing Results
+------------------
+
+The block's timing results are listed below. Sign-off timing is at the slow
+corner with maximum RC for setup and the fast corner with minimum RC for
+hold. The flat figures come from the flat timing check (``make
+check-flat-timing``), which reads each engine's routed netlist and parasitics
+in place of its timing view.
+
+=======================================  ==========  ==========  =======================
+Figure                                   Setup       Hold        Run
+=======================================  ==========  ==========  =======================
+``rosebud_das``, func                    +0.542 ns   +0.054 ns   07c, commit 183cc15
+``rosebud_das``, shift                   +3.42 ns    +0.054 ns   07c, commit 183cc15
+Flat across the hierarchy, func          +0.497 ns   +0.042 ns   07, commit 183cc15
+Flat across the hierarchy, shift         +3.422 ns   +0.042 ns   07, commit 183cc15
+Paths through an engine's pins, flat     +2.141 ns   +0.211 ns   07, commit 183cc15
+``pc_engine``, func                      +0.696 ns   +0.056 ns   06d, commit acfdbc5
+=======================================  ==========  ==========  =======================
+
+6 Resets
+========
+
+Each domain has its own active-low reset pin. A reset is asserted
+asynchronously and released through a two-stage synchronizer. A domain is in
+reset from the second rising edge of its clock after its pin falls until the
+second rising edge after the pin rises, so both clocks must run while a reset
+is held. Each domain sees the other's reset pin through a two-stage
+synchronizer.
+
+The minimum lengths and effects are listed below.
+
+==============  =========  ==========================  ==================================================
+Pin             Domain     Minimum length              Effect
+==============  =========  ==========================  ==================================================
+``rst_cfg_n``   clk_cfg    8 ``clk_cfg`` cycles,       Configuration registers return to their reset
+                           128 ns                      values, so processing is disabled. The AXI4-Lite
+                                                       slave accepts nothing and drives no valid. The
+                                                       core keeps running.
+``rst_core_n``  clk_core   16 ``clk_core`` cycles,     The core and the engines are cleared and
+                           128 ns                      ``m_axis_tvalid`` falls. Replica RAM contents and
+                                                       the configuration are kept, so processing restarts
+                                                       from sample 0 if ``ENABLE`` is still set.
+==============  =========  ==========================  ==================================================
+
+The resets need no order. A reset of one domain alone clears that domain, and
+the other keeps running and treats it as unavailable. After ``rst_core_n``
+rises, an access to the core domain is answered with SLVERR until the
+configuration domain sees the release, two ``clk_cfg`` edges at most. The fate
+of an access in flight is given in the interface specification, section 4.4.
+With ``scan_mode`` at 1 the synchronizer outputs are held inactive, so the
+reset pins have no effect in test.
+
+At power-up the SoC proceeds as follows:
+
+1. Start both clocks with ``scan_mode`` and ``scan_en`` at 0.
+2. Hold both reset pins low for at least their minimum lengths.
+3. Release them in either order.
+4. Load the replica and the settings (section 8), then set ``ENABLE``.
+
+7 Test
+======
+
+7.1 Scan Chains
+---------------
+
+Scan is full, with mux-D scan flops. The block has 30 chains, each from
+``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two clock domains, so
+there is no lockup latch. The chains and their lengths are listed below, as
+the scan stitch printed them at placement (``make place-rosebud_das`` and
+``make place-pc_engine``, commit 3edcfd3).
+
+=============  =========  ===============================  =============================
+Chains         Clock      Flops                            Through
+=============  =========  ===============================  =============================
+6k to 6k+5     clk_core   705, 705, 706, 705, 705, 706     Engine k, for k = 0 to 3
+24 to 28       clk_core   616, 617, 617, 617, 617          The top
+29             clk_cfg    149                              The top
+=============  =========  ===============================  =============================
+
+The longest chain holds 706 flops, within the limit of 1,200, so a full load
+takes 706 shift cycles (28.24 us at 25 MHz).
+
+7.2 Protocol
+------------
+
+``scan_mode`` is held at 1 for the whole test. It opens the clock gates and
+holds the reset synchronizer outputs inactive. ``scan_en`` at 1 selects
+shift, and at 0 the flops capture. Both clock pins run at 25 MHz in phase.
+The tester's inputs reach the pins within 10 ns of the mean clock arrival and
+it samples the outputs 10 ns before the next edge, a quarter of the shift
+period on either side. In func mode ``scan_mode`` and ``scan_en`` must be 0.
+
+The scan shift check (``make check-scan-rosebud_das``) shifted a random
+pattern through the 30 chains of the routed netlists with ``scan_mode`` and
+``scan_en`` at 1, the reset pins released and both clocks at 40 ns in phase.
+Each chain delivered it after its length (``SCAN PASS 30 chains of
+rosebud_das``). The check ran on the routed top of commit 93b3c6a, which
+keeps the placement and chains of 3edcfd3.
+
+Note that sign-off times two modes, func and shift. Capture with
+``scan_mode`` at 1 and ``scan_en`` at 0 is a mode of neither.
+
+8 Registers and Replica
+=======================
+
+8.1 Register Map
+----------------
+
+Registers are 32 bits wide at word addresses, and address bits 1:0 are
+ignored. A write must have ``s_axil_wstrb`` at 4'hF, or it is answered with
+SLVERR and has no effect. Domain cfg registers are answered by the
+configuration domain alone. Domain core registers and the replica windows
+need the core domain and are answered with SLVERR while it is in reset. The
+register map is listed below.
+
+=================  =================  ======  ======  ===========  ==============================
+Address            Name               Access  Domain  Reset        Content
+=================  =================  ======  ======  ===========  ==============================
+0x0000             ``CTRL``           RW      cfg     0            Bit 0 ``ENABLE``
+0x0004             ``RECORD_BINS``    RW      cfg     4096         Bins a record, 1 to 4,096 (12:0)
+0x0008             ``GAUGE_LENGTH``   RW      cfg     1            G, 1 to 200 (7:0)
+0x000C             ``AMP_THRESHOLD``  RW      cfg     0            Strong-bin threshold (31:0)
+0x0010             ``MAG_SHIFT``      RW      cfg     0            Magnitude field shift (4:0)
+0x0014             ``STATUS``         RW1C    core    0            Bit 0 ``TRUNCATED``, bit 1
+                                                                   ``MARKER_IGNORED``, sticky
+0x0018             ``MARKERS``        RO      core    0            Accepted markers, wraps
+0x001C             ``IGNORED``        RO      core    0            Ignored markers, wraps
+0x0020             ``DROPPED``        RO      core    0            Dropped bins, wraps
+0x0024             ``ID``             RO      cfg     0x524F5344   Block identifier
+0x1000 to 0x17FF   ``REPLICA_ALL``    WO      core    -            Replica word k at 0x1000 + 4k,
+                                                                   written to all four engines
+0x2000 + 0x800 e   ``REPLICA[e]``     RW      core    -            Replica word k of engine e at
+                                                                   0x2000 + 0x800 e + 4k
+=================  =================  ======  ======  ===========  ==============================
+
+A write of a data-path setting (``RECORD_BINS``, ``GAUGE_LENGTH``,
+``AMP_THRESHOLD``, ``MAG_SHIFT``) or any replica access while ``ENABLE`` is 1
+is answered with SLVERR and has no effect. The other cases are given in the
+interface specification, section 4.1.
+
+8.2 Replica Format
+------------------
+
+Each engine holds the spectrum R[k] of the impulse response in 512 complex
+words, k = 0 to 511. A word holds the real part in bits 15:0 and the
+imaginary part in bits 31:16, each a signed Q1.15 number. For a probe chirp
+c[0..128] the replica to load is given below, without conjugation of the
+spectrum. ::
+
+    R = FFT512(h) * 2^15 / g
+    h[m] = conj(c[128 - m])   for m = 0 to 128
+    h[m] = 0                  for m = 129 to 511
+
+The gain g is chosen by the user so that every part fits in Q1.15. The
+block's compressed stream is then the linear convolution of the input (after
+its shift to ``FFT_WIDTH`` bits) with h, divided by 2g. A larger g gives
+headroom for strong reflections. An echo that starts on the marked sample
+peaks in bin 0 of its record (specification, sections 3.3 and 3.4).
+
+8.3 Loading
+-----------
+
+No reset clears the replica RAMs, so the replica is loaded after power-up and
+is kept through a core reset. Blocks go to the engines in turn, so all four
+engines normally hold the same replica. The replica is loaded as follows:
+
+1. With both domains out of reset, leave ``ENABLE`` at 0, its reset value,
+   or write it to 0.
+2. Write word k of the replica to 0x1000 + 4k for k = 0 to 511, with
+   ``s_axil_wstrb`` at 4'hF. Each write goes to all four engines.
+3. Read words back from 0x2000 + 0x800 e + 4k if a check is wanted.
+   ``REPLICA_ALL`` cannot be read.
+4. Write ``RECORD_BINS``, ``GAUGE_LENGTH``, ``AMP_THRESHOLD`` and
+   ``MAG_SHIFT``.
+5. Write ``CTRL`` with ``ENABLE`` at 1. Sample 0 is the sample at the first
+   ``clk_core`` rising edge after the one at which ``s_axil_bvalid`` rises for
+   that write.
+
+9 Markers and Output
+====================
+
+9.1 Marker Rule
+---------------
+
+A marker is the ``adc_pulse_start`` bit of a sample. A marker on sample n is
+accepted when processing is enabled, fewer than 32 markers were accepted on
+samples n - 2,303 to n - 1, and either no marker has been accepted since
+processing started or n is at least ``2 * RECORD_BINS`` samples after the
+last accepted marker. So at most 32 markers are accepted in any window of
+2,304 samples. Because accepted markers are at least ``2 * RECORD_BINS``
+samples apart, the window binds only when ``RECORD_BINS`` is 35 or less.
+
+Any other marker on a numbered sample is ignored, counted in ``IGNORED``
+and flagged in ``MARKER_IGNORED``. Markers while processing is disabled are
+neither accepted nor counted, and both rules start afresh at sample 0. The
+cases are given in the interface specification, section 4.2.
+
+9.2 Records and Output
+----------------------
+
+An accepted marker on sample n opens a record of ``RECORD_BINS`` bins, formed
+from compressed samples y[n + 128] to y[n + 127 + 2 * RECORD_BINS]. Each bin
+leaves as one AXI4-Stream transfer with ``tuser`` on bin 0 and ``tlast`` on the
+last bin. With markers exactly ``2 * RECORD_BINS`` samples apart the records
+follow one another without a gap.
+
+The block's throughput and latency, measured by the benches, are listed
+below.
+
+============================  =======================  ===========
+Figure                        Value                    Limit
+============================  =======================  ===========
+Output rate                   500.04 bins a kcycle     500
+Sample to output bin          2,046 cycles             3,000
+Engine block latency          2,057 cycles             2,300
+============================  =======================  ===========
+
+The output holds a FIFO of 8 bins. A sink that stalls until the FIFO is full
+truncates the record, which ends early with ``tlast``, and the rest of the
+record is dropped, counted in ``DROPPED`` and flagged in ``TRUNCATED``
+(interface specification, section 4.3). The SoC's sink should therefore keep
+up with one bin in two ``clk_core`` cycles.
+
+10 Known Misses
+===============
+
+The open items of the sign-off of ``rosebud_das`` are listed below, each with
+its figure and cause. Detailed routing is clean, and all other checks pass
+(run 07c, commit 183cc15).
+
+================================  =========================  =====================================================
+Item                              Figure                     Cause
+================================  =========================  =====================================================
+Electrical, slew, mode func,      6 pins over 1 ns of slew,  The AXI4-Lite pins stand on the north edge, 1.9 mm of
+slow corner                       worst 1.312 ns             wire over the engines from the band, driven by the
+                                                             constraints' ``sg13g2_buf_4`` with no row within
+                                                             reach for a buffer by the pin. The others are long
+                                                             two-pin nets in the band. Repeater rows down the
+                                                             channel and at its north end were tried and dropped.
+Electrical, slew, mode shift,     The same 6 pins, worst     As above
+slow corner                       1.312 ns
+Global-route overflow             37 tracks on 37 gcell      The edges lie at the mouths of the SRAM-row gaps and
+                                  edges                      under the north row's pins. They are over the capacity
+                                                             held back for the detailed router, though none is
+                                                             short of the layers' own tracks. Three attempts on
+                                                             causes read from the congestion map did not reach
+                                                             zero. The engine's overflow is 0.
+================================  =========================  =====================================================
+
+The known weaknesses, which fail no check, are listed below.
+
+================================  ================================================================================
+Weakness                          Effect
+================================  ================================================================================
+IR-drop feed                      The IR check feeds each supply over all the top's TopMetal2 straps, because the
+                                  SoC's bump or strap positions are not given. The 0.12% at the top and 0.07% in
+                                  an engine are lower than a real feed would give.
+Mutant survivors                  The benches catch 93% of the drawn mutants in the engine and 100% at the top
+                                  (70% and 90% of the control mutants). The survivors include mutants that drop
+                                  a reset, which the run with a reset inside a block does not catch (run 06).
+================================  ================================================================================
+
+11 Sources of the Figures
+=========================
+
+The figures of these notes, and the run or make target that each was read
+from, are listed below. The rows that depend on the top's layout are read
+again after each change of it.
+
+==============================  ============  ================================================  ==========================
+Figures                         Depends on    Run or make target                                Commit
+==============================  ============  ================================================  ==========================
+Pin map, supply straps          Top layout    ``scripts/pin_map.py`` on                         3edcfd3 (pins and straps
+(sections 3 and 4.1)                          ``build/rosebud_das/final.def``                   of floorplan and grid)
+Outline, keep-out               Top layout    ``make floorplan-rosebud_das``                    3edcfd3
+TopMetal2 spacing               Top layout    ``make check-tm2``, run 07                        183cc15
+Insertion delay                 Top layout    ``make check-insertion``, run 07                  183cc15
+Clock-tree-path arcs            Top layout    ``make views``, Liberty views                     3edcfd3
+Flat timing                     Top layout    ``make check-flat-timing``, run 07                183cc15
+Timing, IR, power, known        Top layout    Sign-off run 07c                                  183cc15
+misses of the top
+Engine timing, IR, power        Engine        Sign-off run 06d                                  acfdbc5
+Scan chains                     Placement     ``make place-rosebud_das``, ``place-pc_engine``   3edcfd3
+Scan shift                      Top layout    ``make check-scan-rosebud_das``                   93b3c6a (routed top)
+Throughput, latency             RTL           Bench checks of runs 07c and 06d                  183cc15, acfdbc5
+==============================  ============  ================================================  ==========================
+
+The pin and strap tables are generated (section 3) and are refreshed with
+the command in their header. The layouts of 183cc15 and 3edcfd3 are built
+from the same files, since no file of the flow, constraints or RTL changed
+between them.
