@@ -224,13 +224,12 @@ Ports                                  Clock      Input delay      Output delay
 ``scan_in[28:0]``, ``scan_out[28:0]``             10.0 ns (shift)  10.0 ns (shift)
 ``scan_in[29]``, ``scan_out[29]``      clk_cfg    1.0 ns (func),   1.0 ns (func),
                                                   10.0 ns (shift)  10.0 ns (shift)
-``rst_core_n``, ``rst_cfg_n``          async      4.0 ns maximum   -
-                                                  from the pin,
-                                                  no hold check
 =====================================  =========  ===============  ===============
 
-The budgets assume an ``sg13g2_buf_4`` driving each input pin and a load of
-0.01 pF on each output pin, with at most 1.0 ns of slew.
+The reset pins have no budget against a clock. Inside the block their paths
+are bounded to 4.0 ns from the pin and have no hold check, since no clock
+launches them. The budgets assume an ``sg13g2_buf_4`` driving each input pin
+and a load of 0.01 pF on each output pin, with at most 1.0 ns of slew.
 
 5.4 Constraints at the SoC Level
 --------------------------------
