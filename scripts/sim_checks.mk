@@ -61,14 +61,16 @@ sim_rejects = \
 # ---------------------------------------------------------------------------
 
 # $(call scan_shift,LEVEL,NETLISTS,FOLDER,LOG,BENCH_OPTIONS)
-# The chain lengths are those that the scan stitch printed at placement.
+# The chain lengths are those that the scan stitch printed at placement, and
+# the period and test pins those of mode shift in the constraints.
 scan_shift = \
     rm -rf $(3) && mkdir -p $(3) $(SIM_OUT) && \
     $(PYTHON) scripts/scan_bench.py $(1) --netlist $(firstword $(2)) $(5) -o $(3)/scan_tb.sv && \
     $(call simulate,$(SIM_IHP_MODELS) $(2) $(3)/scan_tb.sv,scan_tb,$(4))
 
-SCAN_ENGINE      := --log $(BUILD)/pc_engine/4_place.log
-SCAN_TOP         := --log $(BUILD)/rosebud_das/4_place.log --partition $(BUILD)/pc_engine/4_place.log 4 \
+SCAN_ENGINE      := --log $(BUILD)/pc_engine/4_place.log --sdc constraints/pc_engine.sdc
+SCAN_TOP         := --log $(BUILD)/rosebud_das/4_place.log --sdc constraints/rosebud_das.sdc \
+                    --partition $(BUILD)/pc_engine/4_place.log 4 \
                     --clocks clk_core clk_cfg --resets rst_core_n rst_cfg_n
 
 check-scan-pc_engine: $(BUILD)/pc_engine/7_eco.odb
@@ -78,6 +80,46 @@ check-scan-pc_engine: $(BUILD)/pc_engine/7_eco.odb
 check-scan-rosebud_das: $(BUILD)/rosebud_das/7_eco.odb $(BUILD)/pc_engine/7_eco.odb
 	$(call scan_shift,rosebud_das,$(SIM_TOP_FINAL) $(SIM_ENGINE_FINAL),$(SIM_SCRATCH)/scan_rosebud_das,$(SIM_OUT)/scan_rosebud_das.log,$(SCAN_TOP)); \
 	$(call sim_verdict,$(SIM_OUT)/scan_rosebud_das.log,SCAN)
+
+# Chain integrity patterns
+.PHONY: scan-patterns check-scan-patterns check-patterns-pc_engine check-patterns-rosebud_das
+
+# The tester's flush and 0011 patterns of each level, in STIL, are written
+# from the routed netlists and the stitch's chain lengths by scan-patterns
+# and kept in tests/cases/scan. check-scan-patterns writes them anew and
+# fails where they differ from the kept files.
+SCAN_PATTERNS    := tests/cases/scan
+
+# $(call scan_patterns,LEVEL,NETLIST,LOG,FILE,OPTIONS)
+scan_patterns = \
+    $(PYTHON) scripts/scan_patterns.py $(1) --netlist $(2) --log $(3) --sdc constraints/$(1).sdc \
+        --liberty $(IHP_CELLS_SLOW) $(SCAN_PATTERNS_$(1)) -o $(4) $(5)
+
+SCAN_PATTERNS_rosebud_das := --partition $(SIM_ENGINE_FINAL) $(BUILD)/pc_engine/4_place.log \
+                             --clocks clk_core clk_cfg --resets rst_core_n rst_cfg_n
+
+scan-patterns: $(BUILD)/pc_engine/7_eco.odb $(BUILD)/rosebud_das/7_eco.odb
+	$(call scan_patterns,pc_engine,$(SIM_ENGINE_FINAL),$(BUILD)/pc_engine/4_place.log,$(SCAN_PATTERNS)/pc_engine.stil)
+	$(call scan_patterns,rosebud_das,$(SIM_TOP_FINAL),$(BUILD)/rosebud_das/4_place.log,$(SCAN_PATTERNS)/rosebud_das.stil)
+
+check-scan-patterns: $(BUILD)/pc_engine/7_eco.odb $(BUILD)/rosebud_das/7_eco.odb
+	$(call scan_patterns,pc_engine,$(SIM_ENGINE_FINAL),$(BUILD)/pc_engine/4_place.log,$(SCAN_PATTERNS)/pc_engine.stil,--compare); \
+	engine=$$?; $(call scan_patterns,rosebud_das,$(SIM_TOP_FINAL),$(BUILD)/rosebud_das/4_place.log,$(SCAN_PATTERNS)/rosebud_das.stil,--compare) && test $$engine -eq 0
+
+# $(call apply_patterns,LEVEL,NETLISTS,FILE,FOLDER,LOG): the kept file as
+# it stands, every vector driven and every expected scan-out value compared
+apply_patterns = \
+    rm -rf $(4) && mkdir -p $(4) $(SIM_OUT) && \
+    $(PYTHON) scripts/scan_bench.py $(1) --netlist $(firstword $(2)) --patterns $(3) -o $(4)/scan_tb.sv && \
+    $(call simulate,$(SIM_IHP_MODELS) $(2) $(4)/scan_tb.sv,scan_tb,$(5))
+
+check-patterns-pc_engine: $(BUILD)/pc_engine/7_eco.odb
+	$(call apply_patterns,pc_engine,$(SIM_ENGINE_FINAL),$(SCAN_PATTERNS)/pc_engine.stil,$(SIM_SCRATCH)/patterns_pc_engine,$(SIM_OUT)/patterns_pc_engine.log); \
+	$(call sim_verdict,$(SIM_OUT)/patterns_pc_engine.log,PATTERNS)
+
+check-patterns-rosebud_das: $(BUILD)/rosebud_das/7_eco.odb $(BUILD)/pc_engine/7_eco.odb
+	$(call apply_patterns,rosebud_das,$(SIM_TOP_FINAL) $(SIM_ENGINE_FINAL),$(SCAN_PATTERNS)/rosebud_das.stil,$(SIM_SCRATCH)/patterns_rosebud_das,$(SIM_OUT)/patterns_rosebud_das.log); \
+	$(call sim_verdict,$(SIM_OUT)/patterns_rosebud_das.log,PATTERNS)
 
 # ---------------------------------------------------------------------------
 # Four-state simulation
