@@ -82,7 +82,7 @@ check-scan-rosebud_das: $(BUILD)/rosebud_das/7_eco.odb $(BUILD)/pc_engine/7_eco.
 	$(call sim_verdict,$(SIM_OUT)/scan_rosebud_das.log,SCAN)
 
 # Chain integrity patterns
-.PHONY: scan-patterns check-scan-patterns check-patterns-pc_engine check-patterns-rosebud_das
+.PHONY: scan-patterns check-scan-patterns check-patterns-pc_engine check-patterns-rosebud_das check-scan-bad
 
 # The tester's flush and 0011 patterns of each level, in STIL, are written
 # from the routed netlists and the stitch's chain lengths by scan-patterns
@@ -242,3 +242,40 @@ check-kit-files-bad:
 	    fi; \
 	done; \
 	test $$failed -eq 0
+
+# Each case must be refused: the generator given the engine with one scan
+# flop left out of its chain, and given a stitch log with chain 0 a flop
+# short; the pattern bench given that engine, and given the top's patterns
+# with one expected bit inverted; the comparison given the engine's kept
+# patterns with one expected bit inverted.
+SCAN_BAD         := $(SIM_SCRATCH)/scan_bad
+SCAN_FLIP        := sed '/^Pattern flush/,/^}/{/\/\/ cycle 1000$$/{n;s/so = L/so = H/}}'
+
+# $(call scan_rejects,LOG,REASON,WHAT): the step must stop for REASON
+scan_rejects = \
+    status=$$?; grep -hE 'scan_patterns.py|PATTERNS ' $(1) | head -4; \
+    if [ $$status -ne 0 ] && grep -q '$(2)' $(1); then echo "check-scan-bad: $(3) rejected, as it must be"; \
+    else echo "check-scan-bad: $(3) was not rejected"; false; fi
+
+check-scan-bad: $(BUILD)/pc_engine/7_eco.odb $(BUILD)/rosebud_das/7_eco.odb
+	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD) $(SIM_OUT)
+	$(PYTHON) scripts/spoil_netlist.py $(SIM_ENGINE_FINAL) -o $(SCAN_BAD)/pc_engine.v skip-flop 1000
+	awk '/^scan chains:/ { $$3 = $$3 - 1 } { print }' $(BUILD)/pc_engine/4_place.log > $(SCAN_BAD)/4_place.log
+	grep '^scan chains:' $(SCAN_BAD)/4_place.log
+	$(SCAN_FLIP) $(SCAN_PATTERNS)/rosebud_das.stil > $(SCAN_BAD)/rosebud_das.stil
+	$(SCAN_FLIP) $(SCAN_PATTERNS)/pc_engine.stil > $(SCAN_BAD)/pc_engine.stil
+	! cmp -s $(SCAN_PATTERNS)/rosebud_das.stil $(SCAN_BAD)/rosebud_das.stil
+	! cmp -s $(SCAN_PATTERNS)/pc_engine.stil $(SCAN_BAD)/pc_engine.stil
+	$(call scan_patterns,pc_engine,$(SCAN_BAD)/pc_engine.v,$(BUILD)/pc_engine/4_place.log,$(SCAN_BAD)/flop.stil) \
+	    > $(SIM_OUT)/bad_generate_flop.log 2>&1; \
+	$(call scan_rejects,$(SIM_OUT)/bad_generate_flop.log,exactly one scan input was expected,the engine with a broken chain); \
+	flop=$$?; $(call scan_patterns,pc_engine,$(SIM_ENGINE_FINAL),$(SCAN_BAD)/4_place.log,$(SCAN_BAD)/log.stil) \
+	    > $(SIM_OUT)/bad_generate_log.log 2>&1; \
+	$(call scan_rejects,$(SIM_OUT)/bad_generate_log.log,traced chains hold,a stitch log with chain 0 a flop short); \
+	log=$$?; $(call apply_patterns,pc_engine,$(SCAN_BAD)/pc_engine.v,$(SCAN_PATTERNS)/pc_engine.stil,$(SCAN_BAD)/engine,$(SIM_OUT)/bad_patterns_engine.log); \
+	$(call scan_rejects,$(SIM_OUT)/bad_patterns_engine.log,PATTERNS FAIL,the engine with a broken chain under its patterns); \
+	engine=$$?; $(call apply_patterns,rosebud_das,$(SIM_TOP_FINAL) $(SIM_ENGINE_FINAL),$(SCAN_BAD)/rosebud_das.stil,$(SCAN_BAD)/top,$(SIM_OUT)/bad_patterns_top.log); \
+	$(call scan_rejects,$(SIM_OUT)/bad_patterns_top.log,PATTERNS FAIL,the top's patterns with one bit inverted); \
+	top=$$?; $(call scan_patterns,pc_engine,$(SIM_ENGINE_FINAL),$(BUILD)/pc_engine/4_place.log,$(SCAN_BAD)/pc_engine.stil,--compare) > $(SIM_OUT)/bad_compare.log 2>&1; \
+	$(call scan_rejects,$(SIM_OUT)/bad_compare.log,differs,the engine's kept patterns with one bit inverted) \
+	    && test $$flop -eq 0 && test $$log -eq 0 && test $$engine -eq 0 && test $$top -eq 0
