@@ -25,6 +25,9 @@ Run     Layout         Verdict   Time, memory  Failing checks
 08b     93b3c6a        PASS      25 min, 4.7   none: 32 checks pass, ``frozen`` and ``rebuilt`` are
                                  GB            not applicable (no frozen database, no committed view
                                                listed at this commit)
+08c     93b3c6a        PASS      15 min, 3.8   ``pc_engine`` whole, on the engine's layout of run 06
+                                 GB            (unchanged): 30 checks pass, written with
+                                               ``--record`` (no figure moved)
 ======  =============  ========  ============  ========================================================
 
 Run 08b is the top's first SIGNOFF PASS. Its check lines, from
@@ -167,8 +170,8 @@ is the flow's own estimate on the extracted wires.
 4 Not Run or Open
 =================
 
-* The engine's whole run was repeated on this commit as run 08c (see the
-  runs table); the engine's layout did not change.
+* The engine's whole run was repeated as run 08c (see the runs table and
+  08/engine_run.txt); the engine's layout did not change.
 * The committed hand-off views and their ``[[rebuilt]]`` entries came
   later; ``rebuilt`` was not applicable in run 08b.
 * The IR-drop check feeds each supply over all the top's TopMetal2 straps,
