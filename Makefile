@@ -426,7 +426,7 @@ views: views-pc_engine views-rosebud_das
 SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-insertion check-tm2 \
                    check-scan-pc_engine check-scan-rosebud_das check-patterns-pc_engine check-patterns-rosebud_das \
                    check-scan-patterns check-four-state check-kit-files check-kits \
-                   check-bad check-sim-bad check-scan-bad check-kit-files-bad
+                   check-bad check-layout-bad check-sim-bad check-scan-bad check-kit-files-bad
 
 signoff: views
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
