@@ -5,18 +5,28 @@
 # ---------------------------------------------------------------------------
 """Copy an abstract LEF in which every obstruction that overlaps or touches a
 signal pin on the same layer, directly or through other such shapes, and
-starts within --cover-from of the edge, becomes part of that pin's port. Such a shape is the
-pin's own wire inside the block. As an obstruction the level above would
-take it for a foreign shape at the pin; cut away, the level above would
-place its via on the pin without seeing it, and the two then broke the
+reaches outside the covered area, becomes part of that pin's port. Such a
+shape is the pin's own wire inside the block. As an obstruction the level
+above would take it for a foreign shape at the pin; cut away, the level above
+would place its via on the pin without seeing it, and the two then broke the
 Metal4 notch rule (M4.b, 75 nm) in the merged GDS. As part of the pin it is
 the same net, whose spacing and notch the router keeps.
 
-With --cover, the obstructions of the named layers that lie wholly above
---cover-from (um from the block's south edge) give way to one rectangle over
-the rest of the block on each such layer. The level above routes nothing
-there below its own top layer, and the drawn wires made the abstract tens of
-megabytes, which the level above's checks then take hours to read."""
+With --cover, the obstructions of the named layers that lie wholly inside the
+covered area give way to one rectangle over that area on each such layer.
+The area is the block above --cover-from (um from the south edge), or the
+block less a margin of --cover-inset um along every edge. The level above
+routes nothing there below its own top layer, and the drawn wires made the
+abstract tens of megabytes, which the level above's checks then take hours
+to read.
+
+With --join-supply, an obstruction that lies within a supply pin's shape on
+its layer is dropped, since it is that pin's own strap.
+
+The copy is then held against the drawn abstract: every pin shape stands in
+its pin, every drawn obstruction lies within a shape of its layer, and no
+obstruction overlaps a signal pin's drawn shape on its layer. A miss stops
+the script."""
 
 import argparse
 import re
@@ -34,21 +44,26 @@ def touches(a, b):
     return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("lef", type=Path)
-    parser.add_argument("--cover", nargs="*", default=[], help="layers to obstruct whole above --cover-from")
-    parser.add_argument("--cover-from", type=float, default=0.0, help="um from the south edge")
-    parser.add_argument("-o", "--output", type=Path, required=True)
-    args = parser.parse_args()
+def within(inner, outer):
+    return outer[0] <= inner[0] and outer[1] <= inner[1] and inner[2] <= outer[2] and inner[3] <= outer[3]
 
-    lines = args.lef.read_text().splitlines()
 
-    # First pass: the size and every signal pin's port shapes
+def number(value):
+    return f"{value:.3f}".rstrip("0").rstrip(".")
+
+
+# ---------------------------------------------------------------------------
+# Reading
+# ---------------------------------------------------------------------------
+
+def shapes_of(lines):
+    """Size, pin shapes {(pin, layer): [rect]}, each pin's use and the
+    obstructions [(layer, rect)]"""
     size = None
-    pins = []
+    pins = {}
+    uses = {}
+    obstructions = []
     pin = None
-    use = "SIGNAL"
     layer = None
     in_obs = False
     for line in lines:
@@ -58,57 +73,136 @@ def main():
         if words[0] == "SIZE":
             size = (float(words[1]), float(words[3]))
         elif words[0] == "PIN":
-            pin, use = words[1], "SIGNAL"
+            pin = words[1]
+            uses[pin] = "SIGNAL"
         elif words[0] == "USE" and pin:
-            use = words[1]
+            uses[pin] = words[1]
         elif words[0] == "END" and len(words) > 1 and words[1] == pin:
             pin = None
         elif words[0] == "LAYER":
             layer = words[1]
         elif words[0] == "OBS":
             in_obs = True
+            pin = None
         match = RECT.match(line)
-        if match and pin and use == "SIGNAL" and not in_obs:
-            pins.append((pin, layer, tuple(float(value) for value in match.groups()[1:])))
-    if size is None or not pins:
+        if not match:
+            continue
+        rect = tuple(float(value) for value in match.groups()[1:])
+        if in_obs:
+            obstructions.append((layer, rect))
+        elif pin:
+            pins.setdefault((pin, layer), []).append(rect)
+    return size, pins, uses, obstructions
+
+
+# ---------------------------------------------------------------------------
+# Checks of the copy
+# ---------------------------------------------------------------------------
+
+def misses(drawn, written, covers):
+    """What the copy lost or spoiled against the drawn abstract"""
+    _, drawn_pins, uses, drawn_obstructions = drawn
+    _, pins, _, obstructions = written
+    found = []
+
+    for key, rects in drawn_pins.items():
+        if not set(rects) <= set(pins.get(key, [])):
+            found.append(f"pin {key[0]} lost a shape on {key[1]}")
+        if uses[key[0]] in ("POWER", "GROUND") and set(pins.get(key, [])) != set(rects):
+            found.append(f"supply pin {key[0]} changed on {key[1]}")
+
+    # Every drawn obstruction stands as it was, joined to a pin, in a
+    # supply strap or under a cover
+    kept = {}
+    for layer, rect in obstructions:
+        kept.setdefault(layer, set()).add(rect)
+    for (pin, layer), rects in pins.items():
+        kept.setdefault(layer, set()).update(rects)
+    supply = {}
+    for (pin, layer), rects in pins.items():
+        if uses[pin] in ("POWER", "GROUND"):
+            supply.setdefault(layer, []).extend(rects)
+    lost = {}
+    for layer, rect in drawn_obstructions:
+        if rect in kept.get(layer, ()):
+            continue
+        if layer in covers and within(rect, covers[layer]):
+            continue
+        if any(within(rect, strap) for strap in supply.get(layer, [])):
+            continue
+        lost[layer] = lost.get(layer, 0) + 1
+    found += [f"{count} obstructions of {layer} lost" for layer, count in sorted(lost.items())]
+
+    # A joined stub may run under a cover, but the drawn pin stays clear
+    for (pin, layer), rects in drawn_pins.items():
+        if uses[pin] != "SIGNAL":
+            continue
+        for other, rect in obstructions:
+            if other == layer and any(overlaps(rect, shape) for shape in rects):
+                found.append(f"an obstruction of {layer} overlaps pin {pin}")
+                break
+    return found
+
+
+# ---------------------------------------------------------------------------
+# Copy
+# ---------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("lef", type=Path)
+    parser.add_argument("--cover", nargs="*", default=[], help="layers to obstruct whole inside the covered area")
+    area = parser.add_mutually_exclusive_group()
+    area.add_argument("--cover-from", type=float, help="um from the south edge")
+    area.add_argument("--cover-inset", type=float, help="um from every edge")
+    parser.add_argument("--join-supply", action="store_true", help="drop obstructions within supply pins")
+    parser.add_argument("-o", "--output", type=Path, required=True)
+    args = parser.parse_args()
+
+    lines = args.lef.read_text().splitlines()
+    drawn = shapes_of(lines)
+    size, pin_shapes, uses, obstructions = drawn
+    signal_pins = [(pin, layer, rect) for (pin, layer), rects in pin_shapes.items() if uses[pin] == "SIGNAL"
+                   for rect in rects]
+    if size is None or not signal_pins:
         sys.exit(f"abstract_pins.py: no size or no signal pins in {args.lef}")
     width, height = size
 
-    # Second pass: the obstructions that overlap or touch a pin, or a shape
-    # already given to it, on its layer and starting within --cover-from of
-    # the edge, go to that pin
-    obstructions = []
-    layer = None
-    in_obs = False
-    for line in lines:
-        words = line.split()
-        if words and words[0] == "OBS":
-            in_obs = True
-        elif words and words[0] == "LAYER":
-            layer = words[1]
-        match = RECT.match(line)
-        if in_obs and match:
-            obstructions.append((layer, tuple(float(value) for value in match.groups()[1:])))
-    reach = args.cover_from if args.cover else float("inf")
+    # Covered area
+    cover = None
+    if args.cover and args.cover_inset is not None:
+        cover = (args.cover_inset, args.cover_inset, width - args.cover_inset, height - args.cover_inset)
+    elif args.cover:
+        cover = (0.0, args.cover_from or 0.0, width, height)
+
+    # Obstructions that overlap or touch a pin, or a shape already given to
+    # it, on its layer and reaching outside the covered area, go to that pin
     stubs = {}
     moved = set()
-    for name, pin_layer, box in pins:
+    for name, pin_layer, box in signal_pins:
         shapes = [box]
         grown = True
         while grown:
             grown = False
             for layer, rect in obstructions:
-                if layer != pin_layer or (layer, rect) in moved or rect[1] >= reach:
+                if layer != pin_layer or (layer, rect) in moved or cover and within(rect, cover):
                     continue
                 if any(touches(rect, shape) for shape in shapes):
                     shapes.append(rect)
-                    stubs.setdefault(name, []).append((layer, rect))
+                    stubs.setdefault((name, layer), []).append(rect)
                     moved.add((layer, rect))
                     grown = True
 
-    # Third pass: write the copy
+    straps = {}
+    if args.join_supply:
+        for (pin, layer), rects in pin_shapes.items():
+            if uses[pin] in ("POWER", "GROUND"):
+                straps.setdefault(layer, []).extend(rects)
+
+    # Write the copy
     output = []
     covered = 0
+    joined = 0
     written = set()
     pin = None
     layer = None
@@ -122,6 +216,7 @@ def main():
             pin = None
         elif words and words[0] == "OBS":
             in_obs = True
+            pin = None
         elif words and words[0] == "LAYER":
             layer = words[1]
         match = RECT.match(line)
@@ -131,19 +226,21 @@ def main():
         rect = tuple(float(value) for value in match.groups()[1:])
         if not in_obs:
             output.append(line)
-            if pin in stubs and pin not in given:
-                for stub_layer, stub in stubs[pin]:
-                    if stub_layer == layer:
-                        output.append(f"{match.group(1)}RECT  {stub[0]:g} {stub[1]:g} {stub[2]:g} {stub[3]:g} ;")
-                given.add(pin)
+            if (pin, layer) in stubs and (pin, layer) not in given:
+                for stub in stubs[(pin, layer)]:
+                    output.append(f"{match.group(1)}RECT  {' '.join(number(value) for value in stub)} ;")
+                given.add((pin, layer))
             continue
         if (layer, rect) in moved:
             continue
-        if layer in args.cover and rect[1] >= args.cover_from:
+        if any(within(rect, strap) for strap in straps.get(layer, [])):
+            joined += 1
+            continue
+        if layer in args.cover and within(rect, cover):
             covered += 1
             if layer not in written:
                 written.add(layer)
-                output.append(f"{match.group(1)}RECT  0 {args.cover_from:g} {width:g} {height:g} ;")
+                output.append(f"{match.group(1)}RECT  {' '.join(number(value) for value in cover)} ;")
             continue
         output.append(line)
 
@@ -151,10 +248,18 @@ def main():
     if missing:
         sys.exit(f"abstract_pins.py: no obstruction of {' '.join(sorted(missing))} to cover in {args.lef}")
     if set(stubs) - given:
-        sys.exit(f"abstract_pins.py: stubs of {' '.join(sorted(set(stubs) - given))} found no port to join")
+        sys.exit(f"abstract_pins.py: stubs of {' '.join(sorted(pin for pin, _ in set(stubs) - given))} "
+                 "found no port to join")
+
+    found = misses(drawn, shapes_of(output), {layer: cover for layer in written})
+    if found:
+        for line in found[:20]:
+            print(f"abstract_pins.py: {line}", file=sys.stderr)
+        sys.exit(f"abstract_pins.py: the copy of {args.lef} misses {len(found)} times; nothing written")
     args.output.write_text("\n".join(output) + "\n")
-    print(f"abstract_pins.py: {len(moved)} stubs joined {len(stubs)} of {len(pins)} pin shapes"
-          + (f", {covered} covered on {' '.join(args.cover)}" if args.cover else ""))
+    print(f"abstract_pins.py: {len(moved)} stubs joined {len({pin for pin, _ in stubs})} of {len(signal_pins)} "
+          "pin shapes" + (f", {covered} covered on {' '.join(args.cover)}" if args.cover else "")
+          + (f", {joined} within supply pins" if args.join_supply else ""))
 
 
 if __name__ == "__main__":
