@@ -57,6 +57,12 @@ timing_view = \
     $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(3) flow/views.tcl > /dev/null 2>&1 \
     || { tail -30 $(3); exit 1; }
 
+# $(call mode_view,LEVEL,MODE,CORNERS,LOG): one mode a session
+mode_view = \
+    FLOW_HOOKS=tools/hooks FLOW_BUILD='$(BUILD)' FLOW_LEVEL=$(1) FLOW_MODE=$(2) FLOW_CORNERS='$(3)' \
+    $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(4) flow/views.tcl > /dev/null 2>&1 \
+    || { tail -30 $(4); exit 1; }
+
 # $(call abstract,LEVEL,LOG)
 abstract = \
     FLOW_HOOKS=tools/hooks FLOW_BUILD='$(BUILD)' FLOW_LEVEL=$(1) \
