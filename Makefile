@@ -15,7 +15,7 @@ BUILD           ?= build
         eco-pc_engine picture-pc_engine check-pc_engine views-pc_engine clean-pc_engine \
         layout-rosebud_das floorplan-rosebud_das pdn-rosebud_das place-rosebud_das cts-rosebud_das \
         route-rosebud_das eco-rosebud_das picture-rosebud_das check-rosebud_das views-rosebud_das \
-        clean-rosebud_das check-bad views signoff ci FORCE
+        clean-rosebud_das check-bad views views-manifest views-commit check-views check-views-bad signoff ci FORCE
 
 all: synth layout-pc_engine layout-rosebud_das
 
@@ -178,6 +178,21 @@ endef
 level_stage      = flow/$(1)/$(2).tcl $(wildcard tools/hooks/$(1)_$(2).tcl)
 
 # ---------------------------------------------------------------------------
+# View names
+# ---------------------------------------------------------------------------
+
+# Each level's hand-off views stand in build/LEVEL/views. The text views
+# among them are committed under views/LEVEL.
+VIEW_CORNERS    := slow typical fast
+VIEW_MODES      := func shift
+VIEW_LEVELS     := pc_engine rosebud_das
+view_texts       = $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
+                   $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc)
+# $(call view_files,FOLDER,LEVEL)
+view_files       = $(addprefix $(1)/views/,$(call view_texts,$(2)) $(2).gds $(2).v $(2)_physical.v \
+                                           $(2)_max.spef $(2)_min.spef)
+
+# ---------------------------------------------------------------------------
 # Engine layout
 # ---------------------------------------------------------------------------
 
@@ -207,28 +222,33 @@ $(ENGINE)/place.png: $(ENGINE)/picture.stamp | $(ENGINE)/4_place.odb
 	$(call picture,$(ENGINE)/4_place.def,$@,$(ENGINE)/picture.log,$(ENGINE_GROUPS),)
 
 # Views of the routed engine: the abstract and a timing view of each corner,
-# which the top reads, and the GDS
-views-pc_engine: $(ENGINE)/pc_engine.lef $(foreach corner,slow typical fast,$(ENGINE)/pc_engine_$(corner).lib) \
-                 $(ENGINE)/final.gds
+# which the top reads, and the hand-off views
+views-pc_engine: $(call view_files,$(ENGINE),pc_engine)
 
-$(ENGINE)/abstract.stamp: $(ENGINE)/eco.stamp FORCE
-	@$(STAMP) $@ $< flow/abstract.tcl scripts/abstract_pins.py
+ENGINE_COVER    := --cover Metal1 Metal2 Metal3 Metal4 Metal5 --cover-from 3.0
 
-$(ENGINE)/views.stamp: $(ENGINE)/eco.stamp FORCE
-	@$(STAMP) $@ $< flow/views.tcl
+# The views are stamped with the eco stage's outputs as well as its
+# inputs, so a new layout remakes them whatever made it.
+$(ENGINE)/abstract.stamp: $(ENGINE)/7_eco.odb FORCE
+	@$(STAMP) $@ --text '$(ENGINE_COVER)' $(ENGINE)/eco.stamp $< flow/abstract.tcl scripts/abstract_pins.py
 
-$(ENGINE)/gds.stamp: $(ENGINE)/eco.stamp FORCE
-	@$(STAMP) $@ $< scripts/gds_merge.py
+$(ENGINE)/views.stamp: $(ENGINE)/7_eco.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/eco.stamp $< $(ENGINE)/final.spef constraints/pc_engine.sdc flow/views.tcl
 
-$(ENGINE)/pc_engine.lef: $(ENGINE)/abstract.stamp | $(ENGINE)/7_eco.odb
+$(ENGINE)/gds.stamp: $(ENGINE)/7_eco.odb FORCE
+	@$(STAMP) $@ $(ENGINE)/eco.stamp $(ENGINE)/final.def scripts/gds_merge.py
+
+$(ENGINE)/pc_engine.lef $(ENGINE)/views/pc_engine.v $(ENGINE)/views/pc_engine_physical.v &: $(ENGINE)/abstract.stamp
 	$(call abstract,pc_engine,$(ENGINE)/abstract.log)
-	$(PYTHON) scripts/abstract_pins.py $(ENGINE)/pc_engine_drawn.lef --cover Metal1 Metal2 Metal3 Metal4 Metal5 \
-	    --cover-from 3.0 -o $@
+	$(PYTHON) scripts/abstract_pins.py $(ENGINE)/pc_engine_drawn.lef $(ENGINE_COVER) -o $(ENGINE)/pc_engine.lef
 
-$(ENGINE)/pc_engine_%.lib: $(ENGINE)/views.stamp | $(ENGINE)/7_eco.odb
+$(ENGINE)/pc_engine_%.lib: $(ENGINE)/views.stamp
 	$(call timing_view,pc_engine,$*,$(ENGINE)/views_$*.log)
 
-$(ENGINE)/final.gds: $(ENGINE)/gds.stamp | $(ENGINE)/7_eco.odb
+$(ENGINE)/mode_%.sdc: $(ENGINE)/views.stamp
+	$(call mode_view,pc_engine,$*,$(VIEW_CORNERS),$(ENGINE)/mode_$*.log)
+
+$(ENGINE)/final.gds: $(ENGINE)/gds.stamp
 	$(KLAYOUT_PYTHON) scripts/gds_merge.py $(ENGINE)/final.def --top pc_engine $(IHP_LAYERS) \
 	    --lef $(ENGINE_LEFS) --gds $(ENGINE_GDS) --allow-empty '$(IHP_EMPTY_CELLS)' -o $@ > $(ENGINE)/gds.log 2>&1 \
 	    || { tail -20 $(ENGINE)/gds.log; exit 1; }
@@ -299,26 +319,35 @@ $(ENGINE)/route.png: $(ENGINE)/eco.stamp scripts/picture_routed.tcl | $(ENGINE)/
 $(TOP)/route.png: $(TOP)/eco.stamp scripts/picture_routed.tcl | $(TOP)/7_eco.odb
 	$(call picture_routed,$(TOP)/final.def,$@,$(TOP)/route_picture.log,$(ENGINE)/pc_engine.lef,,,3.0)
 
-views-rosebud_das: $(TOP)/rosebud_das.lef $(foreach corner,slow typical fast,$(TOP)/rosebud_das_$(corner).lib) \
-                   $(TOP)/final.gds
+views-rosebud_das: $(call view_files,$(TOP),rosebud_das)
 
-$(TOP)/abstract.stamp: $(TOP)/eco.stamp FORCE
-	@$(STAMP) $@ $< flow/abstract.tcl scripts/abstract_pins.py
+# The block routes signals up to TopMetal1, so the SoC can route over it on
+# TopMetal2 alone. The layers below are covered but for 5 um along every
+# edge, which holds every pin with its stub (the deepest, on the north edge,
+# reaches 3.28 um in). TopMetal2 stays as drawn, with the supply straps and
+# the PLL keep-out.
+TOP_COVER       := --cover Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --join-supply --cover-inset 5.0
 
-$(TOP)/views.stamp: $(TOP)/eco.stamp $(ENGINE)/pc_engine_typical.lib FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) flow/views.tcl
+$(TOP)/abstract.stamp: $(TOP)/7_eco.odb FORCE
+	@$(STAMP) $@ --text '$(TOP_COVER)' $(TOP)/eco.stamp $< flow/abstract.tcl scripts/abstract_pins.py
 
-$(TOP)/gds.stamp: $(TOP)/eco.stamp $(ENGINE)/final.gds FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) scripts/gds_merge.py
+$(TOP)/views.stamp: $(TOP)/7_eco.odb $(foreach corner,$(VIEW_CORNERS),$(ENGINE)/pc_engine_$(corner).lib) FORCE
+	@$(STAMP) $@ $(TOP)/eco.stamp $(filter-out FORCE,$^) $(TOP)/final.spef constraints/rosebud_das.sdc flow/views.tcl
 
-$(TOP)/rosebud_das.lef: $(TOP)/abstract.stamp | $(TOP)/7_eco.odb
+$(TOP)/gds.stamp: $(TOP)/7_eco.odb $(ENGINE)/final.gds FORCE
+	@$(STAMP) $@ $(TOP)/eco.stamp $(TOP)/final.def $(ENGINE)/final.gds scripts/gds_merge.py
+
+$(TOP)/rosebud_das.lef $(TOP)/views/rosebud_das.v $(TOP)/views/rosebud_das_physical.v &: $(TOP)/abstract.stamp
 	$(call abstract,rosebud_das,$(TOP)/abstract.log)
-	$(PYTHON) scripts/abstract_pins.py $(TOP)/rosebud_das_drawn.lef -o $@
+	$(PYTHON) scripts/abstract_pins.py $(TOP)/rosebud_das_drawn.lef $(TOP_COVER) -o $(TOP)/rosebud_das.lef
 
-$(TOP)/rosebud_das_%.lib: $(TOP)/views.stamp | $(TOP)/7_eco.odb
+$(TOP)/rosebud_das_%.lib: $(TOP)/views.stamp
 	$(call timing_view,rosebud_das,$*,$(TOP)/views_$*.log)
 
-$(TOP)/final.gds: $(TOP)/gds.stamp | $(TOP)/7_eco.odb
+$(TOP)/mode_%.sdc: $(TOP)/views.stamp
+	$(call mode_view,rosebud_das,$*,$(VIEW_CORNERS),$(TOP)/mode_$*.log)
+
+$(TOP)/final.gds: $(TOP)/gds.stamp
 	$(KLAYOUT_PYTHON) scripts/gds_merge.py $(TOP)/final.def --top rosebud_das $(IHP_LAYERS) \
 	    --lef $(TOP_LEFS) --gds $(TOP_GDS) --allow-empty '$(IHP_EMPTY_CELLS)' -o $@ > $(TOP)/gds.log 2>&1 \
 	    || { tail -20 $(TOP)/gds.log; exit 1; }
@@ -420,8 +449,105 @@ ci:
 # Hand-off views and sign-off
 # ---------------------------------------------------------------------------
 
-# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-views: views-pc_engine views-rosebud_das
+# GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, and their sums
+views: views-manifest
+
+# $(call view_text,FROM,TO,HEADER): a text view under a header line of its
+# own in place of the writer's leading comment lines
+view_text = \
+    mkdir -p $(dir $(2)) && \
+    { echo '$(3)'; sed -e '1{/^\/\*.*\*\/$$/d}' -e '1,/^[^\#]/{/^\#/d}' $(1); } > $(2).part && \
+    ! grep -q 'generated-by' $(2).part && mv $(2).part $(2) \
+    || { echo "views: $(2) keeps its writer's header"; rm -f $(2).part; exit 1; }
+
+# The kit gives the flow one set of extraction rules, the nominal one. As in
+# the sign-off's corners, maximum and minimum RC are the eco stage's SPEF
+# with every capacitance, to ground and coupling, scaled through its unit by
+# LAYOUT_CHECK_RC_slow and LAYOUT_CHECK_RC_fast, and resistance left nominal.
+# The kit's minimum and maximum rules made with Magic are not used, since the
+# kit's own flow leaves them switched off.
+# $(call handoff,LEVEL,FOLDER)
+define handoff
+$(2)/views/$(1).lef: $(2)/$(1).lef
+	$$(call view_text,$$<,$$@,# $(1).lef: abstract of $(1) generated by make views-$(1) from flow/abstract.tcl and scripts/abstract_pins.py)
+
+$(2)/views/$(1)_%.lib: $(2)/$(1)_%.lib
+	$$(call view_text,$$<,$$@,/* $(1)_$$*.lib: timing model of $(1) at the $$* corner generated by make views-$(1) from flow/views.tcl */)
+
+$(2)/views/$(1)_%.sdc: $(2)/mode_%.sdc
+	$$(call view_text,$$<,$$@,# $(1)_$$*.sdc: constraints of $(1) in mode $$* generated by make views-$(1) from flow/views.tcl and constraints/$(1).sdc)
+
+$(2)/views/$(1).gds: $(2)/final.gds
+	cp $$< $$@
+
+$(2)/views/$(1)_max.spef: $(2)/7_eco.odb
+	$$(call layout_check_rc,$(2)/final.spef,$$(LAYOUT_CHECK_RC_slow),$$@)
+
+$(2)/views/$(1)_min.spef: $(2)/7_eco.odb
+	$$(call layout_check_rc,$(2)/final.spef,$$(LAYOUT_CHECK_RC_fast),$$@)
+endef
+
+$(eval $(call handoff,pc_engine,$(ENGINE)))
+$(eval $(call handoff,rosebud_das,$(TOP)))
+
+.SECONDARY: $(foreach mode,$(VIEW_MODES),$(ENGINE)/mode_$(mode).sdc $(TOP)/mode_$(mode).sdc)
+
+VIEW_FILES      := $(call view_files,$(ENGINE),pc_engine) $(call view_files,$(TOP),rosebud_das)
+VIEW_MANIFEST   := $(BUILD)/views.sha256
+
+# SHA-256 of every built view, for the release notes
+views-manifest: $(VIEW_MANIFEST)
+
+$(VIEW_MANIFEST): $(VIEW_FILES)
+	cd $(BUILD) && sha256sum $(patsubst $(BUILD)/%,%,$(VIEW_FILES)) > $(notdir $@).part
+	mv $@.part $@
+	@echo "views: $$(wc -l < $@) views summed in $@"
+
+# After the final layout, the built text views replace the committed ones.
+views-commit: $(foreach level,$(VIEW_LEVELS),$(addprefix $(BUILD)/$(level)/views/,$(call view_texts,$(level))))
+	$(foreach level,$(VIEW_LEVELS),rm -rf views/$(level) && mkdir -p views/$(level) && \
+	    cp $(addprefix $(BUILD)/$(level)/views/,$(call view_texts,$(level))) views/$(level)/ &&) true
+	git status --short views
+
+# $(call views_compare,FOLDER): the text views under FOLDER/LEVEL against the
+# built ones, file by file, with every difference listed
+views_compare = \
+    failed=0; \
+    for level in $(VIEW_LEVELS); do \
+        built=$$(cd $(BUILD)/$$level/views && ls *.lef *.lib *.sdc | sort); \
+        committed=$$(cd $(1)/$$level 2>/dev/null && ls | sort); \
+        test -n "$$built" || { echo "FAIL $(BUILD)/$$level/views holds no text view"; failed=1; }; \
+        for name in $$(echo $$built $$committed | tr ' ' '\n' | sort -u); do \
+            if ! test -f $(1)/$$level/$$name; then echo "FAIL $(1)/$$level/$$name is missing"; failed=1; \
+            elif ! test -f $(BUILD)/$$level/views/$$name; then echo "FAIL $(1)/$$level/$$name was not built"; failed=1; \
+            elif ! cmp -s $(1)/$$level/$$name $(BUILD)/$$level/views/$$name; then \
+                echo "FAIL $(1)/$$level/$$name differs from $(BUILD)/$$level/views/$$name"; failed=1; \
+            else echo "PASS $(1)/$$level/$$name"; fi; \
+        done; \
+    done; \
+    test $$failed -eq 0
+
+check-views: $(foreach level,$(VIEW_LEVELS),$(addprefix $(BUILD)/$(level)/views/,$(call view_texts,$(level))))
+	@$(call views_compare,views)
+
+# The committed views with one Liberty figure moved and one mode's
+# constraints missing, which the comparison must fail on both, and the top's
+# cover drawn 1 um from the edges, over the north pins, which the abstract's
+# own check must refuse
+check-views-bad: $(foreach level,$(VIEW_LEVELS),$(addprefix $(BUILD)/$(level)/views/,$(call view_texts,$(level))))
+	rm -rf $(BUILD)/views_bad && mkdir -p $(BUILD)/views_bad && cp -r views/. $(BUILD)/views_bad/
+	if $(PYTHON) scripts/abstract_pins.py $(TOP)/rosebud_das_drawn.lef $(TOP_COVER) --cover-inset 1.0 \
+	    -o $(BUILD)/views_bad/rosebud_das.lef > $(BUILD)/views_bad/abstract.log 2>&1; then \
+	    echo "check-views-bad: the abstract's check passed a cover over the north pins"; exit 1; fi
+	@tail -1 $(BUILD)/views_bad/abstract.log
+	@echo "check-views-bad: the abstract's check refused the cover over the north pins, as it must"
+	sed -i '0,/values("0\./s//values("9./' $(BUILD)/views_bad/pc_engine/pc_engine_slow.lib
+	rm $(BUILD)/views_bad/rosebud_das/rosebud_das_shift.sdc
+	@{ $(call views_compare,$(BUILD)/views_bad); } > $(BUILD)/views_bad/compare.log; status=$$?; \
+	grep FAIL $(BUILD)/views_bad/compare.log; \
+	if [ $$status -ne 0 ] && [ $$(grep -c '^FAIL' $(BUILD)/views_bad/compare.log) -eq 2 ]; then \
+	    echo "check-views-bad: both spoiled views failed, as they must"; \
+	else echo "check-views-bad: the comparison did not fail both spoiled views"; false; fi
 
 SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-insertion check-tm2 \
                    check-scan-pc_engine check-scan-rosebud_das check-patterns-pc_engine check-patterns-rosebud_das \

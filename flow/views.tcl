@@ -1,18 +1,53 @@
 # ---------------------------------------------------------------------------
 # views.tcl
-# Timing view of one level at one corner
+# Timing view of one corner, or constraints of one mode
+# ---------------------------------------------------------------------------
+
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+read_db [stage_path eco odb]
+set_routing_layers -signal $signal_min-$signal_max
+set ::clock_tree_built 1
+
+# ---------------------------------------------------------------------------
+# Constraints of a mode
+# ---------------------------------------------------------------------------
+
+# The level's constraints with the mode's case analysis, clocks
+# propagated and the port budgets at their reference registers. The
+# parasitics come first, so that each budget counts from the register
+# nearest the mean extracted arrival at every corner loaded.
+if {[info exists ::env(FLOW_MODE)]} {
+    set mode $::env(FLOW_MODE)
+    set ::SIGNOFF_MODE $mode
+    read_spef $build/final.spef
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    write_sdc $build/mode_$mode.sdc
+
+    # Each driving cell names the first corner's library, which a session
+    # of another corner may lack, so the name is dropped and every corner
+    # takes its own buffer.
+    set file [open $build/mode_$mode.sdc]
+    set text [read $file]
+    close $file
+    regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+    set file [open $build/mode_$mode.sdc w]
+    puts -nonewline $file $text
+    close $file
+    exit
+}
+
+# ---------------------------------------------------------------------------
+# Timing view of a corner
 # ---------------------------------------------------------------------------
 
 # FLOW_CORNERS names the one corner of the session. With several corners
 # loaded, every view gets the slow corner's clock to output, which would
 # hide hold misses at the level above.
-source flow/$::env(FLOW_LEVEL)/setup.tcl
 if {[llength $corners] != 1} {
     error "views: one corner a session, not $corners"
 }
 set corner [lindex $corners 0]
-read_db [stage_path eco odb]
-set_routing_layers -signal $signal_min-$signal_max
 
 # The model would count a driving cell into every arc, so the constraints
 # are read without theirs.
@@ -24,7 +59,6 @@ set file [open $views_sdc w]
 puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
 close $file
 
-set ::clock_tree_built 1
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
 read_spef $build/final.spef

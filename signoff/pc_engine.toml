@@ -90,3 +90,16 @@ fails = "sdc"
 synth = "build/pc_engine/synth.v"
 def   = "build/pc_engine/final.def"
 gds   = "build/pc_engine/final.gds"
+
+# Text views committed under views/, against those that make views builds
+[[rebuilt]]
+committed = "views/pc_engine/*.lef"
+built     = "build/pc_engine/views/*.lef"
+
+[[rebuilt]]
+committed = "views/pc_engine/*.lib"
+built     = "build/pc_engine/views/*.lib"
+
+[[rebuilt]]
+committed = "views/pc_engine/*.sdc"
+built     = "build/pc_engine/views/*.sdc"

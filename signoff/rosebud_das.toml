@@ -188,3 +188,16 @@ fails = "sdc"
 synth = "build/rosebud_das/synth.v"
 def   = "build/rosebud_das/final.def"
 gds   = "build/rosebud_das/final.gds"
+
+# Text views committed under views/, against those that make views builds
+[[rebuilt]]
+committed = "views/rosebud_das/*.lef"
+built     = "build/rosebud_das/views/*.lef"
+
+[[rebuilt]]
+committed = "views/rosebud_das/*.lib"
+built     = "build/rosebud_das/views/*.lib"
+
+[[rebuilt]]
+committed = "views/rosebud_das/*.sdc"
+built     = "build/rosebud_das/views/*.sdc"
