@@ -480,10 +480,10 @@ $(2)/views/$(1)_%.sdc: $(2)/mode_%.sdc
 $(2)/views/$(1).gds: $(2)/final.gds
 	cp $$< $$@
 
-$(2)/views/$(1)_max.spef: $(2)/7_eco.odb
+$(2)/views/$(1)_max.spef: $(2)/views.stamp
 	$$(call layout_check_rc,$(2)/final.spef,$$(LAYOUT_CHECK_RC_slow),$$@)
 
-$(2)/views/$(1)_min.spef: $(2)/7_eco.odb
+$(2)/views/$(1)_min.spef: $(2)/views.stamp
 	$$(call layout_check_rc,$(2)/final.spef,$$(LAYOUT_CHECK_RC_fast),$$@)
 endef
 
