@@ -15,7 +15,7 @@ BUILD           ?= build
         eco-pc_engine picture-pc_engine check-pc_engine views-pc_engine clean-pc_engine \
         layout-rosebud_das floorplan-rosebud_das pdn-rosebud_das place-rosebud_das cts-rosebud_das \
         route-rosebud_das eco-rosebud_das picture-rosebud_das check-rosebud_das views-rosebud_das \
-        clean-rosebud_das check-bad views views-manifest views-commit check-views check-views-bad signoff ci FORCE
+        clean-rosebud_das check-bad views views-manifest views-commit check-views-bad signoff ci FORCE
 
 all: synth layout-pc_engine layout-rosebud_das
 
@@ -326,7 +326,8 @@ views-rosebud_das: $(call view_files,$(TOP),rosebud_das)
 # edge, which holds every pin with its stub (the deepest, on the north edge,
 # reaches 3.28 um in). TopMetal2 stays as drawn, with the supply straps and
 # the PLL keep-out.
-TOP_COVER       := --cover Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --join-supply --cover-inset 5.0
+TOP_COVER       := --cover Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --join-supply --cover-inset 5.0 \
+                   --keep-out 0 0 450 450
 
 $(TOP)/abstract.stamp: $(TOP)/7_eco.odb FORCE
 	@$(STAMP) $@ --text '$(TOP_COVER)' $(TOP)/eco.stamp $< flow/abstract.tcl scripts/abstract_pins.py
@@ -509,50 +510,21 @@ views-commit: $(foreach level,$(VIEW_LEVELS),$(addprefix $(BUILD)/$(level)/views
 	    cp $(addprefix $(BUILD)/$(level)/views/,$(call view_texts,$(level))) views/$(level)/ &&) true
 	git status --short views
 
-# $(call views_compare,FOLDER): the text views under FOLDER/LEVEL against the
-# built ones, file by file, with every difference listed
-views_compare = \
-    failed=0; \
-    for level in $(VIEW_LEVELS); do \
-        built=$$(cd $(BUILD)/$$level/views && ls *.lef *.lib *.sdc | sort); \
-        committed=$$(cd $(1)/$$level 2>/dev/null && ls | sort); \
-        test -n "$$built" || { echo "FAIL $(BUILD)/$$level/views holds no text view"; failed=1; }; \
-        for name in $$(echo $$built $$committed | tr ' ' '\n' | sort -u); do \
-            if ! test -f $(1)/$$level/$$name; then echo "FAIL $(1)/$$level/$$name is missing"; failed=1; \
-            elif ! test -f $(BUILD)/$$level/views/$$name; then echo "FAIL $(1)/$$level/$$name was not built"; failed=1; \
-            elif ! cmp -s $(1)/$$level/$$name $(BUILD)/$$level/views/$$name; then \
-                echo "FAIL $(1)/$$level/$$name differs from $(BUILD)/$$level/views/$$name"; failed=1; \
-            else echo "PASS $(1)/$$level/$$name"; fi; \
-        done; \
-    done; \
-    test $$failed -eq 0
-
-check-views: $(foreach level,$(VIEW_LEVELS),$(addprefix $(BUILD)/$(level)/views/,$(call view_texts,$(level))))
-	@$(call views_compare,views)
-
-# The committed views with one Liberty figure moved and one mode's
-# constraints missing, which the comparison must fail on both, and the top's
-# cover drawn 1 um from the edges, over the north pins, which the abstract's
-# own check must refuse
-check-views-bad: $(foreach level,$(VIEW_LEVELS),$(addprefix $(BUILD)/$(level)/views/,$(call view_texts,$(level))))
-	rm -rf $(BUILD)/views_bad && mkdir -p $(BUILD)/views_bad && cp -r views/. $(BUILD)/views_bad/
+# The top's cover drawn 1 um from the edges, over the north pins, which the
+# abstract's own check must refuse. The committed views are held to the
+# built ones by the sign-off's rebuilt check.
+check-views-bad: $(TOP)/rosebud_das.lef
+	rm -rf $(BUILD)/views_bad && mkdir -p $(BUILD)/views_bad
 	if $(PYTHON) scripts/abstract_pins.py $(TOP)/rosebud_das_drawn.lef $(TOP_COVER) --cover-inset 1.0 \
 	    -o $(BUILD)/views_bad/rosebud_das.lef > $(BUILD)/views_bad/abstract.log 2>&1; then \
 	    echo "check-views-bad: the abstract's check passed a cover over the north pins"; exit 1; fi
 	@tail -1 $(BUILD)/views_bad/abstract.log
 	@echo "check-views-bad: the abstract's check refused the cover over the north pins, as it must"
-	sed -i '0,/values("0\./s//values("9./' $(BUILD)/views_bad/pc_engine/pc_engine_slow.lib
-	rm $(BUILD)/views_bad/rosebud_das/rosebud_das_shift.sdc
-	@{ $(call views_compare,$(BUILD)/views_bad); } > $(BUILD)/views_bad/compare.log; status=$$?; \
-	grep FAIL $(BUILD)/views_bad/compare.log; \
-	if [ $$status -ne 0 ] && [ $$(grep -c '^FAIL' $(BUILD)/views_bad/compare.log) -eq 2 ]; then \
-	    echo "check-views-bad: both spoiled views failed, as they must"; \
-	else echo "check-views-bad: the comparison did not fail both spoiled views"; false; fi
 
 SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-insertion check-tm2 \
                    check-scan-pc_engine check-scan-rosebud_das check-patterns-pc_engine check-patterns-rosebud_das \
                    check-scan-patterns check-four-state check-kit-files check-kits \
-                   check-bad check-layout-bad check-sim-bad check-scan-bad check-kit-files-bad
+                   check-bad check-layout-bad check-views-bad check-sim-bad check-scan-bad check-kit-files-bad
 
 signoff: views
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)

@@ -23,6 +23,11 @@ to read.
 With --join-supply, an obstruction that lies within a supply pin's shape on
 its layer is dropped, since it is that pin's own strap.
 
+With --keep-out, a south-west corner of the outline is opened: its
+obstructions are dropped, the cover goes round it, and the footprint on the
+OVERLAP layer leaves it out, so that the level above can place its own
+macro there.
+
 The copy is then held against the drawn abstract: every pin shape stands in
 its pin, every drawn obstruction lies within a shape of its layer, and no
 obstruction overlaps a signal pin's drawn shape on its layer. A miss stops
@@ -99,7 +104,7 @@ def shapes_of(lines):
 # Checks of the copy
 # ---------------------------------------------------------------------------
 
-def misses(drawn, written, covers):
+def misses(drawn, written, covers, keep_out=None):
     """What the copy lost or spoiled against the drawn abstract"""
     _, drawn_pins, uses, drawn_obstructions = drawn
     _, pins, _, obstructions = written
@@ -128,10 +133,22 @@ def misses(drawn, written, covers):
             continue
         if layer in covers and within(rect, covers[layer]):
             continue
+        if keep_out and within(rect, keep_out):
+            continue
         if any(within(rect, strap) for strap in supply.get(layer, [])):
             continue
         lost[layer] = lost.get(layer, 0) + 1
     found += [f"{count} obstructions of {layer} lost" for layer, count in sorted(lost.items())]
+
+    # Nothing but the footprint may touch the keep-out
+    if keep_out:
+        for layer, rect in obstructions:
+            if layer != "OVERLAP" and overlaps(rect, keep_out):
+                found.append(f"an obstruction of {layer} reaches into the keep-out")
+                break
+        for (pin, layer), rects in pins.items():
+            if any(overlaps(rect, keep_out) for rect in rects):
+                found.append(f"pin {pin} reaches into the keep-out")
 
     # A joined stub may run under a cover, but the drawn pin stays clear
     for (pin, layer), rects in drawn_pins.items():
@@ -156,6 +173,8 @@ def main():
     area.add_argument("--cover-from", type=float, help="um from the south edge")
     area.add_argument("--cover-inset", type=float, help="um from every edge")
     parser.add_argument("--join-supply", action="store_true", help="drop obstructions within supply pins")
+    parser.add_argument("--keep-out", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="a corner of the outline left open on every layer, and out of the footprint")
     parser.add_argument("-o", "--output", type=Path, required=True)
     args = parser.parse_args()
 
@@ -175,6 +194,26 @@ def main():
     elif args.cover:
         cover = (0.0, args.cover_from or 0.0, width, height)
 
+    # The cover goes round the keep-out, which no obstruction may touch and
+    # which the footprint on the OVERLAP layer leaves out, so that the level
+    # above can place its own macro there.
+    keep_out = tuple(args.keep_out) if args.keep_out else None
+    cover_rects = [cover] if cover else []
+    footprint = [(0.0, 0.0, width, height)]
+    if keep_out:
+        x0, y0, x1, y1 = keep_out
+        if x0 != 0.0 or y0 != 0.0 or not (0.0 < x1 < width and 0.0 < y1 < height):
+            sys.exit(f"abstract_pins.py: the keep-out {keep_out} is not a south-west corner of {args.lef}")
+        if cover:
+            cover_rects = [(x1, cover[1], cover[2], y1), (cover[0], y1, cover[2], cover[3])]
+        footprint = [(x1, 0.0, width, y1), (0.0, y1, width, height)]
+
+    def in_keep_out(rect):
+        return keep_out is not None and within(rect, keep_out)
+
+    def under_cover(rect):
+        return cover is not None and within(rect, cover) and not (keep_out and overlaps(rect, keep_out))
+
     # Obstructions that overlap or touch a pin, or a shape already given to
     # it, on its layer and reaching outside the covered area, go to that pin
     stubs = {}
@@ -185,7 +224,7 @@ def main():
         while grown:
             grown = False
             for layer, rect in obstructions:
-                if layer != pin_layer or (layer, rect) in moved or cover and within(rect, cover):
+                if layer != pin_layer or (layer, rect) in moved or under_cover(rect):
                     continue
                 if any(touches(rect, shape) for shape in shapes):
                     shapes.append(rect)
@@ -203,6 +242,7 @@ def main():
     output = []
     covered = 0
     joined = 0
+    opened = 0
     written = set()
     pin = None
     layer = None
@@ -217,6 +257,13 @@ def main():
         elif words and words[0] == "OBS":
             in_obs = True
             pin = None
+            if keep_out:
+                indent = line[:len(line) - len(line.lstrip())]
+                output.append(line)
+                output.append(f"{indent}  LAYER OVERLAP ;")
+                for rect in footprint:
+                    output.append(f"{indent}    RECT  {' '.join(number(value) for value in rect)} ;")
+                continue
         elif words and words[0] == "LAYER":
             layer = words[1]
         match = RECT.match(line)
@@ -233,14 +280,20 @@ def main():
             continue
         if (layer, rect) in moved:
             continue
+        if in_keep_out(rect):
+            opened += 1
+            continue
+        if keep_out and overlaps(rect, keep_out):
+            sys.exit(f"abstract_pins.py: an obstruction of {layer} reaches into the keep-out: {rect}")
         if any(within(rect, strap) for strap in straps.get(layer, [])):
             joined += 1
             continue
-        if layer in args.cover and within(rect, cover):
+        if layer in args.cover and under_cover(rect):
             covered += 1
             if layer not in written:
                 written.add(layer)
-                output.append(f"{match.group(1)}RECT  {' '.join(number(value) for value in cover)} ;")
+                for area in cover_rects:
+                    output.append(f"{match.group(1)}RECT  {' '.join(number(value) for value in area)} ;")
             continue
         output.append(line)
 
@@ -251,7 +304,7 @@ def main():
         sys.exit(f"abstract_pins.py: stubs of {' '.join(sorted(pin for pin, _ in set(stubs) - given))} "
                  "found no port to join")
 
-    found = misses(drawn, shapes_of(output), {layer: cover for layer in written})
+    found = misses(drawn, shapes_of(output), {layer: cover for layer in written}, keep_out)
     if found:
         for line in found[:20]:
             print(f"abstract_pins.py: {line}", file=sys.stderr)
@@ -259,7 +312,8 @@ def main():
     args.output.write_text("\n".join(output) + "\n")
     print(f"abstract_pins.py: {len(moved)} stubs joined {len({pin for pin, _ in stubs})} of {len(signal_pins)} "
           "pin shapes" + (f", {covered} covered on {' '.join(args.cover)}" if args.cover else "")
-          + (f", {joined} within supply pins" if args.join_supply else ""))
+          + (f", {joined} within supply pins" if args.join_supply else "")
+          + (f", {opened} opened in the keep-out" if keep_out else ""))
 
 
 if __name__ == "__main__":
