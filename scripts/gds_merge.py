@@ -62,7 +62,10 @@ def main():
         print(f"gds_merge.py: no layout for cell {name}")
     for name in orphans:
         print(f"gds_merge.py: cell {name} is not placed")
-    merged.write(str(args.output))
+    # No time stamps, so that the same layout always gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(str(args.output), options)
     print(f"gds_merge.py: {args.output}, {merged.cells()} cells")
     if empty or orphans:
         sys.exit(1)
