@@ -17,34 +17,38 @@ holds four copies of the hardened partition ``pc_engine`` (``u_engine0`` to
 SRAM macros in a band along its south edge. The same RTL synthesizes on sky130
 as a reference netlist, which is not a deliverable for integration.
 
-The block is not signed off. ``pc_engine`` passes the whole sign-off (SIGNOFF
-PASS, run 06d, commit acfdbc5). ``rosebud_das`` ends SIGNOFF OPEN with all
-checks passed but the items of section 10 (run 07c, commit 183cc15). The top's
-layout will change slightly in its post-route repair before release, so the
-layout figures stand in tables that section 11 names for refresh.
+Both levels pass the whole sign-off in modes func and shift: ``pc_engine``
+in run 08c and ``rosebud_das`` in run 08b (SIGNOFF PASS), on the layout of
+commit 93b3c6a, which release 1.0 keeps. One target of the layout flow
+that the sign-off does not judge, the top's global-route overflow, is still
+missed (section 10). Section 11 names the run or make target of each
+figure.
 
 1.1 Deliverables
 ----------------
 
 The views listed below are built by ``make views`` from the repository and
-the installed kits. Nothing built is committed.
+the installed kits, for ``rosebud_das`` and alike for ``pc_engine``. The text
+views are also committed under ``views/LEVEL/``, and the sign-off's rebuilt
+check holds them equal to the built ones. ``make views`` writes the SHA-256
+of every built view to ``build/views.sha256``, and the release notes list
+them.
 
-==============  =============================================  ===============================================
-View            File                                           Note
-==============  =============================================  ===============================================
-GDS             ``build/rosebud_das/final.gds``                Engines and SRAMs merged in
-LEF abstract    ``build/rosebud_das/rosebud_das.lef``          The block's wires drawn as obstructions
-                                                               (54 MB)
-Liberty         ``build/rosebud_das/rosebud_das_slow.lib``,    Slow 1.08 V 125 C, typical 1.20 V 25 C, fast
-                ``rosebud_das_typical.lib``,                   1.32 V -40 C, one corner a file
-                ``rosebud_das_fast.lib``
-Netlist         ``build/rosebud_das/final.v``                  Engines as instances of ``pc_engine``
-Parasitics      ``build/rosebud_das/final.spef``               Nominal extraction
-Constraints     ``constraints/rosebud_das.sdc``,               Sign-off constraints, and the flow's written
-                ``build/rosebud_das/final.sdc``                copy (section 5.4)
-Engine views    ``build/pc_engine/final.v``, ``final.spef``,   For timing or simulating the block flat
-                ``final.gds``, ``pc_engine_*.lib``
-==============  =============================================  ===============================================
+==============  ==================================================  ==========================================
+View            File under ``build/rosebud_das/views/``             Note
+==============  ==================================================  ==========================================
+GDS             ``rosebud_das.gds``                                 Engines and SRAMs merged in
+LEF abstract    ``rosebud_das.lef`` (committed)                     Pins as drawn, one obstruction a layer
+                                                                    inside a 5 um margin, keep-out open
+                                                                    (section 2)
+Liberty         ``rosebud_das_slow.lib``, ``_typical.lib``,         Slow 1.08 V 125 C, typical 1.20 V 25 C,
+                ``_fast.lib`` (committed)                           fast 1.32 V -40 C, one corner a session
+Netlist         ``rosebud_das.v``, ``rosebud_das_physical.v``       Logic only, and with fill, diodes and
+                                                                    supply pins
+Parasitics      ``rosebud_das_max.spef``, ``rosebud_das_min.spef``  Maximum and minimum RC (section 5.4)
+Constraints     ``rosebud_das_func.sdc``, ``_shift.sdc``            One mode a file, budgets resolved
+                (committed)                                         (section 5.4)
+==============  ==================================================  ==========================================
 
 The documents that go with the views are listed below.
 
@@ -69,10 +73,9 @@ carries a placement blockage and a routing obstruction on each routing and cut
 layer. The floorplan check (``make check-rosebud_das``) covers the keep-out and
 the pin edges, and it passed in CI at commit 51ac044.
 
-Note that the LEF abstract draws the keep-out as one obstruction on each layer
-from Metal1 to TopMetal2. It reserves the square instead of opening it, so an
-SoC flow that places the PLL there needs the abstract without that
-obstruction.
+The LEF abstract leaves the keep-out open on every layer and gives the
+block's footprint as an L-shape on the OVERLAP layer, so that the SoC can
+place its PLL in the corner.
 
 The block routes signals on Metal2 to TopMetal1 and uses TopMetal2 for its
 supply straps alone. Over the engines the top's wires run on TopMetal1 only.
@@ -124,17 +127,17 @@ of the SoC wider than 5 um that runs along a strap keeps 5.0 um from it.
 Because the two nets are 6 um apart, a joint wider than 5 um leaves too little
 room (a 7 um line centred on a strap stands 4.5 um from its neighbour). The
 TopMetal2 check (``make check-tm2``) found 92 TopMetal2 shapes, none wider
-than 5.0 um and no place under 5.0 um, on the GDS of commit 183cc15 (run 07).
+than 5.0 um and no place under 5.0 um, on the GDS of commit 93b3c6a (run 08).
 
 4.3 IR Drop and Power
 ---------------------
 
 The static IR-drop budget of 3% is split as 1.5% at the top and 1.5% in each
-engine. The sign-off's IR check reads 0.12% at the top (run 07c) and 0.07% in
-an engine (run 06d), with each supply fed over all the TopMetal2 straps of the
+engine. The sign-off's IR check reads 0.12% at the top (run 08b) and 0.07% in
+an engine (run 08c), with each supply fed over all the TopMetal2 straps of the
 top. These figures hold only for a feed at all straps (section 10). The
-power on the sign-off's workload run is 162.7 mW for the block with its
-engines (run 07c) and 31.3 mW for one engine on its random run (run 06d).
+power on the sign-off's workload run is 162.8 mW for the block with its
+engines (run 08b) and 31.3 mW for one engine on its random run (run 08c).
 
 5 Clocks and Timing
 ===================
@@ -174,13 +177,13 @@ pins is a sink with this insertion delay inside it.
 The insertion delays at the slow corner with maximum RC, and at the fast
 corner with minimum RC for reference, are listed below. They come from the
 insertion-delay check (``make check-insertion``) on the flat layout of commit
-183cc15 (run 07), through the engines' hierarchy.
+93b3c6a (run 08), through the engines' hierarchy.
 
 ============  ======  ===================  =========  ==================  =================
 Clock         Sinks   All sinks, slow      Port regs  Port regs, slow     All sinks, fast
 ============  ======  ===================  =========  ==================  =================
 ``clk_core``  20,046  4.149 to 5.086 ns    74         4.918 to 5.032 ns   1.719 to 2.113 ns
-``clk_cfg``   149     4.993 to 5.023 ns    86         5.009 to 5.023 ns   2.076 to 2.095 ns
+``clk_cfg``   149     4.993 to 5.023 ns    86         5.011 to 5.023 ns   2.076 to 2.095 ns
 ============  ======  ===================  =========  ==================  =================
 
 The mean arrival at the port registers, from which the port budgets count, is
@@ -193,15 +196,14 @@ The latest sink is ``u_marker.g_entry[24].sample[9]`` behind a clock gate.
 The Liberty views carry the trees as clock-tree-path arcs on the clock pins.
 At the slow corner the longest path of ``clk_core`` grows from 4.946 ns with a
 sharp edge at the pin to 5.105 ns at 0.33 ns of slew and 5.278 ns at 1 ns
-(``make views``, commit 3edcfd3, nominal extraction). The check above took the
+(``make views``, commit 52e9db9, nominal extraction). The check above took the
 clock pin driven by an ``sg13g2_buf_4`` (0.033 ns of slew at ``clk_core``). The
 SoC must therefore drive the clock pins with a sharp edge, well below the
 0.33 ns at which the views' longest path passes 5.1 ns.
 
 Routing adds 0.1 to 0.26 ns to the placed estimate at the ``clk_core`` port
 registers, and that figure moves by about 0.1 ns from one layout to the next
-against a window of 0.2 ns (run 07). The table must be refreshed after each
-change of the top's layout.
+against a window of 0.2 ns (run 07).
 
 5.3 Port Budgets
 ----------------
@@ -259,12 +261,18 @@ The block's sign-off constraints (``constraints/rosebud_das.sdc``) select
 their mode from ``SIGNOFF_MODE`` and source the sign-off command's helper,
 which sets each budget against the mean arrival of the layout at hand. That
 helper is installed with the sign-off command and is not delivered. For
-timing the block's netlist and parasitics inside the SoC, the flow's written
-copy (``build/rosebud_das/final.sdc``) holds the same budgets with their
-reference resolved to a port register's clock pin. It is written in the flow's
-mode (func periods, ``scan_en`` free and ``scan_mode`` a false path). The
-Liberty views are written in the same mode, from the sign-off constraints
-without their driving cell.
+timing the block's netlist and parasitics inside the SoC, the hand-off
+constraints of each mode (``rosebud_das_func.sdc`` and
+``rosebud_das_shift.sdc``) hold the same budgets with their reference
+resolved to a port register's clock pin and the mode's case analysis
+spelled out. The Liberty views are written in the flow's mode (func
+periods, ``scan_en`` free and ``scan_mode`` a false path), from the sign-off
+constraints without their driving cell.
+
+The kit gives one set of extraction rules, the nominal one. As in the
+sign-off's corners, the maximum and minimum RC files are the nominal
+extraction with every capacitance scaled by 1.12 and 0.88 through the file's
+capacitance unit, and resistance left nominal.
 
 5.5 Timing Results
 ------------------
@@ -278,12 +286,12 @@ in place of its timing view.
 =======================================  ==========  ==========  =======================
 Figure                                   Setup       Hold        Run
 =======================================  ==========  ==========  =======================
-``rosebud_das``, func                    +0.542 ns   +0.054 ns   07c, commit 183cc15
-``rosebud_das``, shift                   +3.42 ns    +0.054 ns   07c, commit 183cc15
-Flat across the hierarchy, func          +0.497 ns   +0.042 ns   07, commit 183cc15
-Flat across the hierarchy, shift         +3.422 ns   +0.042 ns   07, commit 183cc15
-Paths through an engine's pins, flat     +2.141 ns   +0.211 ns   07, commit 183cc15
-``pc_engine``, func                      +0.696 ns   +0.056 ns   06d, commit acfdbc5
+``rosebud_das``, func                    +0.542 ns   +0.099 ns   08b, commit 93b3c6a
+``rosebud_das``, shift                   +3.418 ns   +0.099 ns   08b, commit 93b3c6a
+Flat across the hierarchy, func          +0.497 ns   +0.042 ns   08, commit 93b3c6a
+Flat across the hierarchy, shift         +3.422 ns   +0.042 ns   08, commit 93b3c6a
+Paths through an engine's pins, flat     +2.141 ns   +0.211 ns   08, commit 93b3c6a
+``pc_engine``, func                      +0.696 ns   +0.056 ns   08c, layout of a5b67fe
 =======================================  ==========  ==========  =======================
 
 6 Resets
@@ -365,6 +373,25 @@ pattern through the 30 chains of the routed netlists with ``scan_mode`` and
 Each chain delivered it after its length (``SCAN PASS 30 chains of
 rosebud_das``). The check ran on the routed top of commit 93b3c6a, which
 keeps the placement and chains of 3edcfd3.
+
+7.3 Tester Patterns
+-------------------
+
+The chain-integrity patterns for the tester stand in STIL 1.0 files,
+``tests/cases/scan/rosebud_das.stil`` and ``pc_engine.stil``, written by
+``make scan-patterns`` from the routed netlists. Each holds the chains with
+their pins, clocks, lengths and cells, a flush pattern (0, then 1, then 0,
+each for the longest chain's length, the last plus 4 cycles) and a 0011
+pattern (twice the longest chain's length plus 4 cycles), with the expected
+scan-out value of each cycle. The period is 40 ns: inputs change at 0 ns,
+outputs are strobed at 28 ns and the clocks are high from 30 to 40 ns, which
+keeps the tester inside the shift mode's port budgets for an insertion delay
+up to 8 ns. ``make check-patterns-rosebud_das`` applies the file to the
+routed netlists and compares every expected value (``PATTERNS PASS 3540
+vectors, 65818 scan-out values compared``), and ``make check-scan-patterns``
+holds the committed files to a fresh trace. The simulations carry no cell
+delays, so they prove the chains' wiring and order. The strobe and clock
+edges rest on the shift mode's sign-off timing.
 
 Note that sign-off times two modes, func and shift. Capture with
 ``scan_mode`` at 1 and ``scan_en`` at 0 is a mode of neither.
@@ -493,27 +520,20 @@ up with one bin in two ``clk_core`` cycles.
 10 Known Misses
 ===============
 
-The open items of the sign-off of ``rosebud_das`` are listed below, each with
-its figure and cause. Detailed routing is clean, and all other checks pass
-(run 07c, commit 183cc15).
+Every check of the sign-off passes at both levels (runs 08b and 08c). The
+one target that is still missed is a target of the layout flow, listed
+below with its figure and cause. Detailed routing is clean.
 
 ================================  =========================  =====================================================
 Item                              Figure                     Cause
 ================================  =========================  =====================================================
-Electrical, slew, mode func,      6 pins over 1 ns of slew,  The AXI4-Lite pins stand on the north edge, 1.9 mm of
-slow corner                       worst 1.312 ns             wire over the engines from the band, driven by the
-                                                             constraints' ``sg13g2_buf_4`` with no row within
-                                                             reach for a buffer by the pin. The others are long
-                                                             two-pin nets in the band. Repeater rows down the
-                                                             channel and at its north end were tried and dropped.
-Electrical, slew, mode shift,     The same 6 pins, worst     As above
-slow corner                       1.312 ns
-Global-route overflow             37 tracks on 37 gcell      The edges lie at the mouths of the SRAM-row gaps and
-                                  edges                      under the north row's pins. They are over the capacity
-                                                             held back for the detailed router, though none is
-                                                             short of the layers' own tracks. Three attempts on
-                                                             causes read from the congestion map did not reach
-                                                             zero. The engine's overflow is 0.
+Global-route overflow at the top  37 tracks on 37 gcell      Over the capacity held back for the detailed router,
+                                  edges (run 08)             though none is short of the layers' own tracks. The
+                                                             edges lie at the north SRAM row's pin faces, where
+                                                             the engines' buses cross the row on TopMetal1 alone,
+                                                             and in a column of the channel. Six attempts moved it
+                                                             between 12 and 61 tracks with the placement's draw.
+                                                             The engine's overflow is 0.
 ================================  =========================  =====================================================
 
 The known weaknesses, which fail no check, are listed below.
@@ -524,6 +544,10 @@ Weakness                          Effect
 IR-drop feed                      The IR check feeds each supply over all the top's TopMetal2 straps, because the
                                   SoC's bump or strap positions are not given. The 0.12% at the top and 0.07% in
                                   an engine are lower than a real feed would give.
+Capture mode                      Sign-off times modes func and shift. Capture, with ``scan_mode`` at 1 and
+                                  ``scan_en`` at 0, is timed in neither.
+Clock edge at the pins            The views' longest ``clk_core`` path passes 5.1 ns at 0.33 ns of slew at the
+                                  pin (section 5.2).
 Mutant survivors                  The benches catch 93% of the drawn mutants in the engine and 100% at the top
                                   (70% and 90% of the control mutants). The survivors include mutants that drop
                                   a reset, which the run with a reset inside a block does not catch (run 06).
@@ -542,19 +566,19 @@ Figures                         Depends on    Run or make target                
 Pin map, supply straps          Top layout    ``scripts/pin_map.py`` on                         3edcfd3 (pins and straps
 (sections 3 and 4.1)                          ``build/rosebud_das/final.def``                   of floorplan and grid)
 Outline, keep-out               Top layout    ``make floorplan-rosebud_das``                    3edcfd3
-TopMetal2 spacing               Top layout    ``make check-tm2``, run 07                        183cc15
-Insertion delay                 Top layout    ``make check-insertion``, run 07                  183cc15
-Clock-tree-path arcs            Top layout    ``make views``, Liberty views                     3edcfd3
-Flat timing                     Top layout    ``make check-flat-timing``, run 07                183cc15
-Timing, IR, power, known        Top layout    Sign-off run 07c                                  183cc15
-misses of the top
-Engine timing, IR, power        Engine        Sign-off run 06d                                  acfdbc5
+TopMetal2 spacing               Top layout    ``make check-tm2``, run 08                        93b3c6a
+Insertion delay                 Top layout    ``make check-insertion``, run 08                  93b3c6a
+Clock-tree-path arcs            Top layout    ``make views``, Liberty views                     52e9db9
+Flat timing                     Top layout    ``make check-flat-timing``, run 08                93b3c6a
+Timing, IR, power of the top    Top layout    Sign-off run 08b                                  93b3c6a
+Engine timing, IR, power        Engine        Sign-off run 08c                                  layout of a5b67fe
 Scan chains                     Placement     ``make place-rosebud_das``, ``place-pc_engine``   3edcfd3
-Scan shift                      Top layout    ``make check-scan-rosebud_das``                   93b3c6a (routed top)
-Throughput, latency             RTL           Bench checks of runs 07c and 06d                  183cc15, acfdbc5
+Scan shift, tester patterns     Top layout    ``make check-scan-rosebud_das``,                  93b3c6a (routed top)
+                                              ``check-patterns-rosebud_das``
+Throughput, latency             RTL           Bench checks of runs 08b and 08c                  RTL of 86cd40f
 ==============================  ============  ================================================  ==========================
 
 The pin and strap tables are generated (section 3) and are refreshed with
-the command in their header. The layouts of 183cc15 and 3edcfd3 are built
-from the same files, since no file of the flow, constraints or RTL changed
-between them.
+the command in their header. The layouts of 3edcfd3 and 93b3c6a share
+every stage up to routing. A full rebuild at commit f119116 gave the final
+DEFs, netlists and SPEF of 93b3c6a byte for byte.
