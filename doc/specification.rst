@@ -413,19 +413,20 @@ abstract.
 The engines stand in two rows of two along the north edge, all R0, with
 30 um channels. The top's logic and its seven SRAMs fill a band along the
 south edge that wraps around the PLL keep-out. The positions found by the
-floorplan script are listed below (lower-left corners in um).
+floorplan script are listed below (lower-left corners in um, layout of
+commit 93b3c6a).
 
 ===================  ===================================  ======  ==========  ==========
 Instance             Macro                                Orient  x           y
 ===================  ===================================  ======  ==========  ==========
-``u_engine0``        ``pc_engine``                        R0      10.00       648.04
-``u_engine1``        ``pc_engine``                        R0      1,519.84    648.04
-``u_engine2``        ``pc_engine``                        R0      10.00       1,494.52
-``u_engine3``        ``pc_engine``                        R0      1,519.84    1,494.52
-Gauge delay          ``RM_IHPSG13_2P_256x32_c2_bm_bist``  R0      4.80        490.51
-Ring 1               ``RM_IHPSG13_2P_512x32_c2_bm_bist``  R0      721.44      407.71
-Unwrap bank 2        ``RM_IHPSG13_1P_512x64_c2_bm_bist``  R0      1,421.28    436.14
-Unwrap bank 3        ``RM_IHPSG13_1P_512x64_c2_bm_bist``  R0      2,220.00    436.14
+``u_engine0``        ``pc_engine``                        R0      10.00       644.60
+``u_engine1``        ``pc_engine``                        R0      1,519.84    644.60
+``u_engine2``        ``pc_engine``                        R0      10.00       1,487.30
+``u_engine3``        ``pc_engine``                        R0      1,519.84    1,487.30
+Gauge delay          ``RM_IHPSG13_2P_256x32_c2_bm_bist``  R0      4.80        486.73
+Ring 1               ``RM_IHPSG13_2P_512x32_c2_bm_bist``  R0      721.44      403.93
+Unwrap bank 2        ``RM_IHPSG13_1P_512x64_c2_bm_bist``  R0      1,421.28    432.36
+Unwrap bank 3        ``RM_IHPSG13_1P_512x64_c2_bm_bist``  R0      2,220.00    432.36
 Ring 0               ``RM_IHPSG13_2P_512x32_c2_bm_bist``  MX      721.44      3.78
 Unwrap bank 0        ``RM_IHPSG13_1P_512x64_c2_bm_bist``  MX      1,421.28    3.78
 Unwrap bank 1        ``RM_IHPSG13_1P_512x64_c2_bm_bist``  MX      2,220.00    3.78
@@ -434,7 +435,7 @@ Unwrap bank 1        ``RM_IHPSG13_1P_512x64_c2_bm_bist``  MX      2,220.00    3.
 The north row holds 2,957.28 um of macros in a core 3,000 um wide, so its
 gaps of 14.24 um lie inside the 10 um halos. The gauge delay, the lowest
 macro, takes the west end above the keep-out (review finding DR-3). The
-channel between the SRAM rows runs from 223.55 to 407.71 um. The keep-out
+channel between the SRAM rows runs from 223.55 to 403.93 um. The keep-out
 from (0, 0) to (450, 450) um has no rows, a hard placement blockage and a
 routing obstruction on every routing and cut layer.
 

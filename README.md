@@ -9,77 +9,72 @@ over AXI4-Lite. The block is implemented on IHP SG13G2 as the top level
 `rosebud_das` with four copies of the hardened partition `pc_engine`, and the
 same RTL synthesizes on sky130 as a reference.
 
-![Top level after routing](runs/img/07_top_route.png)
+![Top level after routing](runs/img/08_top_route.png)
 
 ## Status
 
-The block is **not signed off**. `pc_engine` is signed off: the whole
-sign-off run passes at its level in modes `func` and `shift` (SIGNOFF PASS,
-run 06d, commit acfdbc5; the layout is that of a5b67fe, unchanged since). `rosebud_das` ends
-SIGNOFF OPEN: every check passes but those listed in
-[signoff/pending](signoff/pending) (run 07c, commit 183cc15).
+**Release 1.0** is commit RELEASE_COMMIT. Both levels are signed off: the
+sign-off command ends SIGNOFF PASS at `pc_engine` and at `rosebud_das`, in
+modes `func` and `shift` (runs 08c and 08b on the layout of commit 93b3c6a,
+which the release keeps, and the release runs RELEASE_RUNS). The release
+notes are [doc/release_notes.rst](doc/release_notes.rst).
 
-**RTL freeze** is declared at commit 86cd40f, the last change of `rtl/`. From
-here on an RTL change names the report line, review finding or failing test
-that needs it. CI runs coverage with the benches from the freeze on.
+**RTL freeze** is declared at commit 86cd40f, the last change of `rtl/`. An
+RTL change from here on names the report line, review finding or failing
+test that needs it.
 
-Closed: the full first pass of sign-off at both levels in both modes, with
-records of every check, the worst paths of each level and mode and the
-congestion map (runs 06 and 07); coverage at both levels; the port-budget,
-clock-tree, review-table and planned-size findings of the review of the
-landed design; the clock insertion delay (every sink within 5.1 ns, the port
-registers inside their window). The engines' registers, clocked at 4.149 to
-5.072 ns through the hierarchy (17,134 sinks), are not port registers: the window of
-the specification's section 2.1 is for the block's own ports, and the
-engines' registers are held to the 5.1 ns ceiling (the insertion check
-counts every sink of the flat layout, 20,046 for clk_core) and to flat
-timing across the hierarchy, which passes in both modes at both corners.
+Closed: the full first pass of sign-off at both levels; closure to SIGNOFF
+PASS at both levels (the top's last misses, six pins over the slew limit,
+were three long two-pin nets in the band, now repaired on their extracted
+wires, run 08); the port requirements (one RTL source for both kits, the
+sky130 netlist identical to the routed IHP netlists cycle for cycle, with
+and without back-pressure); the hand-off views of both levels, with LEF,
+Liberty and SDC committed under `views/`; the integration notes; shift
+simulation of every chain and the tester's flush and 0011 patterns; release
+1.0.
 
-Issues: the full first pass of sign-off, coverage and RTL freeze is closed;
-closure to SIGNOFF PASS at both levels is open on the items below; the port
-requirements, hand-off views, integration notes and release 1.0 are not
-started (the release waits on closure).
+Open, in [signoff/pending](signoff/pending) with its figure and cause:
 
-Open, each in [signoff/pending](signoff/pending) with its figure and cause:
+- Global-route overflow at the top, a target of the layout flow that the
+  sign-off does not judge: 37 tracks on 37 gcell edges over the capacity held
+  back for the detailed router, none short of tracks, with detailed routing
+  clean. TopMetal1, the only vertical layer over the north SRAM row, limits
+  it. Six attempts moved it between 12 and 61 tracks with the placement's
+  draw (runs 07 and 08). The engine's overflow is 0.
 
-- `rosebud_das` electrical: slew over 1 ns on 6 pins (worst 1.312 ns). The
-  AXI4-Lite pins stand on the north edge, 1.9 mm of wire over the engines
-  from the band, with no row within reach for a buffer by a pin; the others
-  are long two-pin nets in the band.
-- Global-route overflow at the top: 37 tracks on 37 gcell edges over the
-  capacity held back for the detailed router (none short of tracks;
-  detailed routing clean). The engine's is 0.
-- Known weakness, not a failing check: the IR-drop check feeds each supply
-  over all the top's TopMetal2 straps (the command's default), since the
-  SoC's bump or strap positions are not given; 0.12% at the top and 0.07% in
-  an engine are lower than a real feed would give.
-- Mutant survivors (the benches still catch 93% and 100% of the drawn
-  mutants): see run 06; a reset-inside-a-block run was added for the
-  survivors that drop a reset, which it does not catch.
+Known weaknesses, which fail no check:
+
+- The IR-drop check feeds each supply over all the top's TopMetal2 straps,
+  since the SoC's feed points are not given, so 0.12% at the top and 0.07%
+  in an engine are lower than a real feed would give.
+- Capture with `scan_mode` at 1 and `scan_en` at 0 is timed in neither
+  sign-off mode.
+- The engine's mutant survivors (run 06) are not caught, and their
+  harmlessness is not proved.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs 06d (`pc_engine`, commit acfdbc5)
-and 07c (`rosebud_das`, commit 183cc15), and from the project's own checks
-on the layout of 183cc15, as named. Timing is the sign-off command's, at
-the slow corner (1.08 V, 125 C) with maximum RC and the fast corner (1.32 V,
--40 C) with minimum RC, with 5% derates and the specification's uncertainty.
-The engine's layout is the same at both commits (its DEF is unchanged since a5b67fe).
+Figures come from the whole sign-off runs 08b (`rosebud_das`) and 08c
+(`pc_engine`) on the layout of commit 93b3c6a, and from the project's own
+checks on that layout (run 08). Timing is the sign-off command's, at the
+slow corner (1.08 V, 125 C) with maximum RC and the fast corner (1.32 V,
+-40 C) with minimum RC, with 5% derates and the specification's
+uncertainty. The engine's layout is that of a5b67fe, unchanged since.
 
-| Target | Required | `pc_engine` (06d) | `rosebud_das` (07c) | State |
+| Target | Required | `pc_engine` (08c) | `rosebud_das` (08b) | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 31 checks | OPEN, 30 checks pass | open at top |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | met |
 | Setup, func, slow max RC | >= 0 at 8.0 / 16.0 ns | +0.696 ns | +0.542 ns | met |
-| Hold, func, fast min RC | >= 0 | +0.056 ns | +0.054 ns | met |
-| Shift mode (40 ns), setup / hold | >= 0 | +27.8 / +0.056 ns | +3.42 / +0.054 ns | met |
+| Hold, func, fast min RC | >= 0 | +0.056 ns | +0.099 ns | met |
+| Shift mode (40 ns), setup / hold | >= 0 | +27.8 / +0.056 ns | +3.418 / +0.099 ns | met |
 | Flat timing across the hierarchy (own check) | >= 0 | - | setup +0.497 ns, hold +0.042 ns | met |
-| Slew, capacitance, fanout, port buffers | within limits | pass | 6 pins over 1 ns of slew (1.312 ns) | open at top |
+| Slew, capacitance, fanout, port buffers | within limits | pass | pass (worst slew 0.964 ns) | met |
 | Clock insertion, every sink (own check) | <= 5.1 ns | 1.32 ns inside the engine | 4.149 to 5.086 ns | met |
-| Port registers' clock (own check) | 4.8 to 5.1 ns | - | clk_core 4.918 to 5.032 ns, clk_cfg 5.009 to 5.023 ns | met |
-| Global-route overflow (flow) | 0 | 0 | 37 tracks | open at top |
-| Routing, antenna, DRC, LVS | clean | clean | clean (0 router, 0 DRC markers; antenna and LVS pass) | met |
+| Port registers' clock (own check) | 4.8 to 5.1 ns | - | clk_core 4.918 to 5.032 ns, clk_cfg 5.011 to 5.023 ns | met |
+| Global-route overflow (flow) | 0 | 0 | 37 tracks | open |
+| Routing, antenna, DRC, LVS | clean | clean | clean | met |
 | IR drop a level | <= 1.5% | 0.07% | 0.12% | met (see weakness) |
-| Power on the workload | reported | 31.3 mW (random run) | 162.7 mW (workload run, engines included) | - |
+| Power on the workload | reported | 31.3 mW (random run) | 162.8 mW (workload run, engines included) | - |
 | Die area | <= 7,000,000 um2 | 1,202,666 um2 | 6,952,361 um2 (3,009.68 x 2,310 um) | met |
 | Throughput | >= 500 bins a kcycle | - | 500.04 | met |
 | Sample to bin | <= 3,000 cycles | - | 2,046 | met |
@@ -88,7 +83,8 @@ The engine's layout is the same at both commits (its DEF is unchanged since a5b6
 | Coverage, lines / branches | >= 90% | 98.7% / 97.7% | 99.4% / 98.8% | met |
 | Mutants caught | 85% and 70% | 93% / 70% | 100% / 90% | met |
 | TM2.bR spacing (own check) | 5 um by wide lines | - | no line over 5 um | met |
-| Scan chains | <= 1,200 flops | 6 chains, about 706 | 30 chains, at most 617 | met |
+| Scan chains | <= 1,200 flops | 6 chains, at most 706 | 30 chains, at most 706 | met |
+| sky130 against IHP, cycle for cycle (own check) | identical | - | identical, 34,519 and 35,973 cycles | met |
 
 ## Use
 
@@ -100,10 +96,9 @@ It runs the benches through the sign-off command (lock, design, bench,
 coverage and mutants at both levels), the IHP syntheses of both levels and
 the sky130 synthesis of the whole design, the layout flow of both levels at
 full size through detailed routing, early sign-off of each level's placed
-database, the floorplan and scan check, and equivalence of each level's
-routed netlist with its RTL. It ends with a line `ci: N passed, N failed`;
-from a clean clone of commit 51ac044 it passed in 9 minutes (15
-passed, 0 failed).
+database, the floorplan and scan check, equivalence of each level's
+routed netlist with its RTL, and the check that only the wrappers differ by
+kit. It ends with a line `ci: N passed, N failed`; CI_RESULT
 
 Other targets are listed below.
 
@@ -112,7 +107,9 @@ Other targets are listed below.
 | `make model` | Regenerates the test cases in tests/cases from the model |
 | `make synth` | Syntheses of both levels on IHP and of the whole design on sky130 |
 | `make layout-pc_engine`, `make layout-rosebud_das` | Layout of a level to GDS |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels |
+| `make views` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, with their SHA-256 |
+| `make views-commit` | Copies the built LEF, Liberty and SDC over the committed ones in `views/` |
+| `make scan-patterns` | Writes the tester's STIL patterns in tests/cases/scan from the routed netlists |
 | `make pictures` | Routed pictures of both levels and the top's congestion map |
 | `make signoff` | The project's own checks, then the full sign-off at each level |
 
@@ -132,4 +129,5 @@ written by `signoff run --record` from the runs of record.
 | [doc/interface.rst](doc/interface.rst) | Ports, registers and the rules where requests meet |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings with their fixes and tests |
 | [doc/integration.rst](doc/integration.rst) | Notes for the SoC integrator |
+| [doc/release_notes.rst](doc/release_notes.rst) | Release 1.0: contents, figures, open items, view checksums |
 | [runs/index.rst](runs/index.rst) | The runs and their records |
