@@ -3,6 +3,8 @@
 # Flat timing, insertion delay and TopMetal2 checks
 # ---------------------------------------------------------------------------
 
+include tools/checks.mk
+
 .PHONY: check-flat-timing check-insertion check-tm2 check-layout-bad
 
 BUILD                      ?= build
@@ -63,7 +65,7 @@ layout_check_flat          = \
       FLAT_ENGINE_V=$(4) FLAT_TOP_V=$(LAYOUT_CHECK_TOP)/final.v FLAT_ENGINES='$(LAYOUT_CHECK_ENGINES)' \
       FLAT_ENGINE_SPEF=$(LAYOUT_CHECK_SCRATCH)/pc_engine_$(2).spef FLAT_TOP_SPEF=$(LAYOUT_CHECK_SCRATCH)/rosebud_das_$(2).spef \
       FLAT_SDC=$(LAYOUT_CHECK_SDC) FLAT_REPORT=$(6) $(7) \
-      $(LAYPNR) -exit -no_splash -threads $(THREADS) $(1) > $(5) 2>&1; \
+      $(call layout_script,$(1),$(5)); \
       status=$$?; grep -E '^(PASS|FAIL|INFO) ' $(5) || tail -20 $(5); test $$status -eq 0; }
 
 # ---------------------------------------------------------------------------
