@@ -491,7 +491,9 @@ endef
 $(eval $(call handoff,pc_engine,$(ENGINE)))
 $(eval $(call handoff,rosebud_das,$(TOP)))
 
-.SECONDARY: $(foreach mode,$(VIEW_MODES),$(ENGINE)/mode_$(mode).sdc $(TOP)/mode_$(mode).sdc)
+# No built file is removed as an intermediate: the sign-off reads the
+# synthesized netlists and the timing views after make has finished with them.
+.SECONDARY:
 
 VIEW_FILES      := $(call view_files,$(ENGINE),pc_engine) $(call view_files,$(TOP),rosebud_das)
 VIEW_MANIFEST   := $(BUILD)/views.sha256
@@ -526,10 +528,13 @@ SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-ins
                    check-scan-patterns check-four-state check-kit-files check-kits \
                    check-bad check-layout-bad check-views-bad check-sim-bad check-scan-bad check-kit-files-bad
 
-signoff: views
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS   ?=
+
+signoff: synth views
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
-	$(SIGNOFF) run signoff/pc_engine.toml
-	$(SIGNOFF) run signoff/rosebud_das.toml
+	$(SIGNOFF) run signoff/pc_engine.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/rosebud_das.toml $(SIGNOFF_FLAGS)
 
 include scripts/layout_checks.mk
 include scripts/sim_checks.mk
