@@ -21,6 +21,7 @@ No.  Run                               Stage         Setup WNS   TNS      Hold W
 06   ``pc_engine``, whole sign-off     sign-off      +0.696 ns   0        +0.056 ns  0         0    1.203 mm2
 07   ``rosebud_das``, whole sign-off   sign-off      +0.542 ns   0        +0.054 ns  37        0    6.952 mm2
 08   ``rosebud_das``, closure          sign-off      +0.542 ns   0        +0.099 ns  37        0    6.952 mm2
+09   Release 1.0, both levels          sign-off      +0.542 ns   0        +0.099 ns  37        0    6.952 mm2
 ===  ================================  ============  ==========  =======  =========  ========  ===  ===========
 
 From run 06 on, the timing is the sign-off command's (hold at the fast corner
@@ -37,4 +38,5 @@ is the whole sign-off of ``pc_engine`` (06_signoff_engine.rst) and run 07
 that of ``rosebud_das`` (07_signoff_top.rst), each with the check lines, the
 worst paths and the pictures of its run of record. Run 08 is the top's
 closure to SIGNOFF PASS (08_closure.rst), class by class, with the attempts
-on the global route's overflow.
+on the global route's overflow. Run 09 holds the release runs of both levels
+and ``make signoff`` from a clean clone (09_release.rst).

@@ -13,10 +13,11 @@ same RTL synthesizes on sky130 as a reference.
 
 ## Status
 
-**Release 1.0** is commit RELEASE_COMMIT. Both levels are signed off: the
+**Release 1.0** is commit f28cbb4; the commits after it add its records and documents only. Both levels are signed off: the
 sign-off command ends SIGNOFF PASS at `pc_engine` and at `rosebud_das`, in
 modes `func` and `shift` (runs 08c and 08b on the layout of commit 93b3c6a,
-which the release keeps, and the release runs RELEASE_RUNS). The release
+which the release keeps, and the release runs 09a, 09c and 09e, the last
+by `make signoff SIGNOFF_FLAGS=--release` from a clean clone of f28cbb4). The release
 notes are [doc/release_notes.rst](doc/release_notes.rst).
 
 **RTL freeze** is declared at commit 86cd40f, the last change of `rtl/`. An
@@ -98,7 +99,8 @@ the sky130 synthesis of the whole design, the layout flow of both levels at
 full size through detailed routing, early sign-off of each level's placed
 database, the floorplan and scan check, equivalence of each level's
 routed netlist with its RTL, and the check that only the wrappers differ by
-kit. It ends with a line `ci: N passed, N failed`; CI_RESULT
+kit. It ends with a line `ci: N passed, N failed`; from a clean clone of
+commit f28cbb4 it passed in 11 minutes (17 passed, 0 failed).
 
 Other targets are listed below.
 
@@ -111,7 +113,7 @@ Other targets are listed below.
 | `make views-commit` | Copies the built LEF, Liberty and SDC over the committed ones in `views/` |
 | `make scan-patterns` | Writes the tester's STIL patterns in tests/cases/scan from the routed netlists |
 | `make pictures` | Routed pictures of both levels and the top's congestion map |
-| `make signoff` | The project's own checks, then the full sign-off at each level |
+| `make signoff` | Syntheses, layouts, views and the project's own checks, then the full sign-off at each level; `SIGNOFF_FLAGS=--release` applies the release bars (30 minutes from a clean clone, run 09e) |
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2 and
 sky130 kits, the OpenROAD flow's platform files, OpenROAD and KLayout for
