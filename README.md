@@ -13,26 +13,33 @@ same RTL synthesizes on sky130 as a reference.
 
 ## Status
 
-**Release 1.0** is commit f28cbb4; the commits after it add its records and documents only. Both levels are signed off: the
-sign-off command ends SIGNOFF PASS at `pc_engine` and at `rosebud_das`, in
-modes `func` and `shift` (runs 08c and 08b on the layout of commit 93b3c6a,
-which the release keeps, and the release runs 09a, 09c and 09e, the last
-by `make signoff SIGNOFF_FLAGS=--release` from a clean clone of f28cbb4). The release
-notes are [doc/release_notes.rst](doc/release_notes.rst).
+**Release 1.0** is commit f28cbb4, and the commits after it add its records
+and documents only. Both levels are signed off. The sign-off command ends
+SIGNOFF PASS at `pc_engine` and at `rosebud_das`, in modes `func` and
+`shift`, in runs 08c and 08b on the layout of commit 93b3c6a, which the
+release keeps, and in the release runs 09a, 09c and 09e. Run 09e is
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone of f28cbb4. The
+release notes are [doc/release_notes.rst](doc/release_notes.rst).
 
 **RTL freeze** is declared at commit 86cd40f, the last change of `rtl/`. An
 RTL change from here on names the report line, review finding or failing
 test that needs it.
 
-Closed: the full first pass of sign-off at both levels; closure to SIGNOFF
-PASS at both levels (the top's last misses, six pins over the slew limit,
-were three long two-pin nets in the band, now repaired on their extracted
-wires, run 08); the port requirements (one RTL source for both kits, the
-sky130 netlist identical to the routed IHP netlists cycle for cycle, with
-and without back-pressure); the hand-off views of both levels, with LEF,
-Liberty and SDC committed under `views/`; the integration notes; shift
-simulation of every chain and the tester's flush and 0011 patterns; release
-1.0.
+Closed:
+
+- The full first pass of sign-off at both levels, with coverage and RTL
+  freeze.
+- Closure to SIGNOFF PASS at both levels. The top's last misses, six pins
+  over the slew limit, were three long two-pin nets in the band, now
+  repaired on their extracted wires (run 08).
+- The port requirements. Only the memory and clock-gate wrappers differ by
+  kit, and the sky130 netlist matches the routed IHP netlists cycle for
+  cycle, with and without back-pressure.
+- The hand-off views of both levels, with LEF, Liberty and SDC committed
+  under `views/`, and the integration notes.
+- Shift simulation of every chain, and the tester's flush and 0011
+  patterns.
+- Release 1.0.
 
 Open, in [signoff/pending](signoff/pending) with its figure and cause:
 
