@@ -15,7 +15,7 @@ BUILD           ?= build
         eco-pc_engine picture-pc_engine check-pc_engine views-pc_engine clean-pc_engine \
         layout-rosebud_das floorplan-rosebud_das pdn-rosebud_das place-rosebud_das cts-rosebud_das \
         route-rosebud_das eco-rosebud_das picture-rosebud_das check-rosebud_das views-rosebud_das \
-        clean-rosebud_das check-bad views views-manifest views-commit check-views-bad signoff ci FORCE
+        clean-rosebud_das check-bad views views-manifest views-commit check-views-bad feed feed-commit signoff ci FORCE
 
 all: synth layout-pc_engine layout-rosebud_das
 
@@ -523,6 +523,22 @@ check-views-bad: $(TOP)/rosebud_das.lef
 	@tail -1 $(BUILD)/views_bad/abstract.log
 	@echo "check-views-bad: the abstract's check refused the cover over the north pins, as it must"
 
+# ---------------------------------------------------------------------------
+# Supply feed points
+# ---------------------------------------------------------------------------
+
+# The IR-drop check feeds each supply strap at its ends on the die's west
+# and east edges, where the SoC's TopMetal2 grid meets it. The committed
+# copy in signoff/ is held to the built one by the sign-off's rebuilt check.
+$(TOP)/feed.toml: $(TOP)/final.def scripts/feed_points.py scripts/pin_map.py
+	$(PYTHON) scripts/feed_points.py $< -o $@
+
+feed: $(TOP)/feed.toml
+
+feed-commit: $(TOP)/feed.toml
+	cp $< signoff/rosebud_das.feed.toml
+	git status --short signoff/rosebud_das.feed.toml
+
 SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-insertion check-tm2 \
                    check-scan-pc_engine check-scan-rosebud_das check-patterns-pc_engine check-patterns-rosebud_das \
                    check-scan-patterns check-four-state check-kit-files check-kits \
@@ -531,7 +547,7 @@ SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-ins
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS   ?=
 
-signoff: synth views
+signoff: synth views feed
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
 	$(SIGNOFF) run signoff/pc_engine.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/rosebud_das.toml $(SIGNOFF_FLAGS)

@@ -2,7 +2,7 @@
 # rosebud_das.toml           Sign-off of the Rosebud-DAS top level
 # =============================================================================
 
-include = "signoff/rosebud_das.limits.toml"
+include = ["signoff/rosebud_das.limits.toml", "signoff/rosebud_das.feed.toml"]
 design  = "design.json"
 
 # clk_cfg is divided from clk_core outside the block, with its rising edges
@@ -163,7 +163,10 @@ lib  = { slow = "build/pc_engine/pc_engine_slow.lib", typical = "build/pc_engine
 # Power workload
 # -----------------------------------------------------------------------------
 
-# The workload run: back-to-back records of 8,192 samples with markers.
+# The workload run: back-to-back records of 8,192 samples with markers. The
+# supplies are fed at the TopMetal2 straps' ends on the west and east edges
+# (power.sources, in the included feed file that make feed writes from the
+# layout), not over the whole straps, so the drop along the straps counts.
 [power]
 workload = "test=workload"
 mode = "func"
@@ -201,3 +204,8 @@ built     = "build/rosebud_das/views/*.lib"
 [[rebuilt]]
 committed = "views/rosebud_das/*.sdc"
 built     = "build/rosebud_das/views/*.sdc"
+
+# Supply feed points, against those that make feed builds from the layout
+[[rebuilt]]
+committed = "signoff/rosebud_das.feed.toml"
+built     = "build/rosebud_das/feed.toml"
