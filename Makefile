@@ -184,7 +184,7 @@ level_stage      = flow/$(1)/$(2).tcl $(wildcard tools/hooks/$(1)_$(2).tcl)
 # Each level's hand-off views stand in build/LEVEL/views. The text views
 # among them are committed under views/LEVEL.
 VIEW_CORNERS    := slow typical fast
-VIEW_MODES      := func shift
+VIEW_MODES      := func shift capture
 VIEW_LEVELS     := pc_engine rosebud_das
 view_texts       = $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
                    $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc)

@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # pc_engine.sdc
-# Engine constraints, modes func and shift
+# Engine constraints, modes func, shift and capture
 # ---------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
@@ -20,7 +20,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 # Clock clk_core
 # ---------------------------------------------------------------------------
 
-set period [expr {$mode eq "shift" ? 40.0 : 8.0}]
+# The tester shifts and captures at 25 MHz
+set period [expr {$mode in {shift capture} ? 40.0 : 8.0}]
 create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold  0.05 [get_clocks clk_core]
@@ -39,6 +40,9 @@ set_timing_derate -late  1.05 -net_delay
 # static in each mode of the tester.
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports scan_mode]
+} elseif {$mode eq "capture"} {
+    set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 1 [get_ports scan_mode]
 } else {
     set_case_analysis 0 [get_ports scan_mode]
@@ -70,14 +74,14 @@ set_max_transition 1.0 [current_design]
 # TopMetal1, take about 1.5 ns at the slow corner. The top gets 3.5 ns on
 # either side, and the engine keeps 8.0 - 0.25 - 3.5 = 4.25 ns between its
 # pins and its registers. The minimum is 0, the top's registers at the same
-# mean clock arrival. Shift mode budgets a quarter of its period for the
-# chains' pins.
+# mean clock arrival. Shift and capture budget a quarter of the tester's
+# period for the chains' pins.
 set data_inputs  [get_ports {rst_core_n enable in_valid in_first in_data[*] rep_addr[*] rep_we rep_re}]
 set data_outputs [get_ports {out_valid out_data[*]}]
 set test_inputs  [get_ports {scan_en scan_mode scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 set budget      3.5
-set test_budget [expr {$mode eq "shift" ? 10.0 : $budget}]
+set test_budget [expr {$mode in {shift capture} ? 10.0 : $budget}]
 
 set outside [at_mean_arrival clk_core]
 set_input_delay  {*}$outside -max $budget      $data_inputs

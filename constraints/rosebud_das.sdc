@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # rosebud_das.sdc
-# Top-level constraints, modes func and shift
+# Top-level constraints, modes func, shift and capture
 # ---------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
@@ -27,8 +27,9 @@ if {[info exists ::SIGNOFF_MODE]} {
 # waveforms start at 0, so every second clk_core edge meets a clk_cfg edge
 # at the ports, and paths between the two are timed as the synchronous
 # paths they are, with no exception.
-set core_period [expr {$mode eq "shift" ? 40.0 : 8.0}]
-set cfg_period  [expr {$mode eq "shift" ? 40.0 : 16.0}]
+# Shift and capture run both clocks at the tester's 25 MHz
+set core_period [expr {$mode in {shift capture} ? 40.0 : 8.0}]
+set cfg_period  [expr {$mode in {shift capture} ? 40.0 : 16.0}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cfg  -period $cfg_period  [get_ports clk_cfg]
 set_clock_uncertainty -setup 0.25 [get_clocks {clk_core clk_cfg}]
@@ -50,6 +51,9 @@ set_timing_derate -late  1.05 -net_delay
 # constant, scan_mode's tree to the clock gates kept slews of 1.16 ns.
 if {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports scan_mode]
+} elseif {$mode eq "capture"} {
+    set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 1 [get_ports scan_mode]
 } elseif {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_mode]
@@ -107,10 +111,11 @@ set_output_delay {*}$cfg_outside -min 0.0 [get_ports {s_axil_awready s_axil_wrea
 # ---------------------------------------------------------------------------
 
 # Chains 0 to 28 run on clk_core and chain 29 on clk_cfg. The tester takes
-# a quarter of the shift period on either side. In func mode the chain pins
-# carry no data and take 1.0 ns, which leaves the band room to carry an
-# engine's chain pins, at 3.5 ns from their registers, to the south edge.
-set scan_budget [expr {$mode eq "shift" ? 10.0 : 1.0}]
+# a quarter of its 40 ns period on either side, in shift and capture. In
+# func mode the chain pins carry no data and take 1.0 ns, which leaves the
+# band room to carry an engine's chain pins, at 3.5 ns from their
+# registers, to the south edge.
+set scan_budget [expr {$mode in {shift capture} ? 10.0 : 1.0}]
 set core_scan_in  [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
                               scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
                               scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19]

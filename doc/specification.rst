@@ -50,14 +50,14 @@ cycle, or is part of a four-phase level handshake.
 
 The clocks of each mode are listed below.
 
-============  ===========  ============  ==============================================
-Clock         Mode func    Mode shift    Domain
-============  ===========  ============  ==============================================
-``clk_core``  8.0 ns       40.0 ns       ADC capture, framer, engines, post-processing
-``clk_cfg``   16.0 ns      40.0 ns       AXI4-Lite slave and configuration registers
-============  ===========  ============  ==============================================
+============  ===========  ==========================  ==============================================
+Clock         Mode func    Modes shift and capture     Domain
+============  ===========  ==========================  ==============================================
+``clk_core``  8.0 ns       40.0 ns                     ADC capture, framer, engines, post-processing
+``clk_cfg``   16.0 ns      40.0 ns                     AXI4-Lite slave and configuration registers
+============  ===========  ==========================  ==============================================
 
-Uncertainty is 250 ps for setup and 50 ps for hold in both modes. The insertion
+Uncertainty is 250 ps for setup and 50 ps for hold in every mode. The insertion
 delay from a clock port to any register or macro, through the hierarchy, is at
 most 5.1 ns. The SoC balances its ADC capture and packet registers to 5.1 ns, so
 the trees are built to deliver the clock to the port registers at 5.1 ns, within
@@ -91,8 +91,11 @@ running and treats the first as unavailable (section 5.5).
 
 In mode ``func`` the block runs at speed. In mode ``shift`` the tester drives both
 clocks at 25 MHz in phase, ``scan_en`` is 1, and ``scan_mode`` holds every clock
-gate open and every reset synchronizer output inactive. Scan is full, with mux-D
-scan flops. No chain is longer than 1,200 flops and no chain mixes the two clock
+gate open and every reset synchronizer output inactive. Mode ``capture`` is the
+tester's capture pulse between shifts. It differs from ``shift`` only in
+``scan_en``, which is 0, so the functional paths are timed at 40 ns with the
+clock gates open and the resets held off. Scan is full, with mux-D scan
+flops. No chain is longer than 1,200 flops and no chain mixes the two clock
 domains, so no lockup latch is needed.
 
 3 Data Path
@@ -455,7 +458,11 @@ wide lines does not bind. TopMetal1 straps (2.2 um at 75.6 um) cover the band,
 and Metal5 straps cross every SRAM's Metal4 supply pins. Each engine is joined
 from TopMetal2 by TopVia2 where a TopMetal2 strap crosses one of its own
 TopMetal1 straps. The IR-drop budget of 3% is shared as 1.5% at the top and
-1.5% in each engine.
+1.5% in each engine. The top's drop is computed with each TopMetal2 strap fed
+at its ends on the west and east edges, where the SoC's grid meets it, and
+from the east end alone where it stops at the PLL keep-out. An engine is fed
+over its TopMetal1 supply pins, which the top's TopMetal2 straps cross every
+50 um.
 
 6.5 TopMetal1 Tracks
 --------------------

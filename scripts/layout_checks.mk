@@ -75,7 +75,7 @@ layout_check_flat          = \
 # Every corner and mode runs, whatever the ones before it gave.
 check-flat-timing: $(LAYOUT_CHECK_SPEFS)
 	@mkdir -p $(LAYOUT_CHECK_OUT); failed=0; \
-	$(foreach corner,slow fast,$(foreach mode,func shift, \
+	$(foreach corner,slow fast,$(foreach mode,func shift capture, \
 	    $(call layout_check_flat,scripts/flat_timing.tcl,$(corner),$(mode),$(LAYOUT_CHECK_ENGINE)/final.v, \
 	        $(LAYOUT_CHECK_OUT)/flat_$(mode)_$(corner).log,$(LAYOUT_CHECK_OUT)/flat_$(mode)_$(corner).rpt) || failed=1;)) \
 	test $$failed -eq 0

@@ -17,6 +17,19 @@ sdc = ["constraints/pc_engine.sdc"]
 name = "shift"
 sdc = ["constraints/pc_engine.sdc"]
 
+# Capture: one pulse of the tester's clock with scan_en low and scan_mode
+# high, at the tester's 25 MHz like shift, so the functional paths are timed
+# with the clock gates open and the resets held off.
+[[mode]]
+name = "capture"
+sdc = ["constraints/pc_engine.sdc"]
+
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
@@ -36,7 +49,7 @@ reason = "scan chains are stitched by the layout flow"
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
@@ -44,7 +57,7 @@ load_ff = 350
 
 [[timing.port]]
 name = "*"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"

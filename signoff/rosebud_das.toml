@@ -25,6 +25,19 @@ sdc = ["constraints/rosebud_das.sdc"]
 name = "shift"
 sdc = ["constraints/rosebud_das.sdc"]
 
+# Capture: one pulse of the tester's clock with scan_en low and scan_mode
+# high, at the tester's 25 MHz like shift, so the functional paths are timed
+# with the clock gates open and the resets held off.
+[[mode]]
+name = "capture"
+sdc = ["constraints/rosebud_das.sdc"]
+
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
@@ -43,8 +56,11 @@ reason = "scan chains are stitched by the layout flow"
 # section 2.2). Each domain's reset is asserted asynchronously and released
 # through two stages; its crossing reset, and the other domain's view of it,
 # pass through two-stage synchronizers. The clk_cfg domain uses no register
-# with an asynchronous clear, so synthesis removes its first pair of stages. In shift, scan_mode holds every
-# synchronizer output inactive, so the entries are for func.
+# with an asynchronous clear, so synthesis removes its first pair of stages.
+# scan_mode holds every synchronizer output inactive and the clears off, so
+# in shift the entries are for func alone. In capture, scan_en is low and
+# each reset port still reaches the first stages of its crossing reset and
+# of the other domain's view.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
@@ -56,14 +72,14 @@ reason = "domain reset of clk_core: asynchronous assertion, release through two 
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_reset_core.sync_stage1", "u_sync_core_ready.stage1"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "crossing reset of clk_core and its two-stage view in clk_cfg"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_cfg_n"]
 to = ["u_reset_cfg.sync_stage1", "u_sync_cfg_ready.stage1"]
-modes = ["func"]
+modes = ["func", "capture"]
 reason = "crossing reset of clk_cfg and its two-stage view in clk_core"
 
 # -----------------------------------------------------------------------------
@@ -90,7 +106,7 @@ reason = "registers are 32-bit words at word addresses; the byte offset within a
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
@@ -98,14 +114,14 @@ load_ff = 10
 
 [[timing.port]]
 name = "adc_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.2]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "m_axis_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
@@ -113,7 +129,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "s_axil_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 7.2]
 output_ns = [0.0, 7.2]
 driver = "sg13g2_buf_4"
@@ -129,7 +145,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "*"
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
