@@ -25,7 +25,8 @@
       "+test=small_records",
       "+test=gauge",
       "+test=weak",
-      "+test=start0"
+      "+test=start0",
+      "+test=short_disable"
     ]
   },
   "spec": "doc/specification.rst",
