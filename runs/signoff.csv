@@ -4,13 +4,13 @@ pc_engine,cell_area_um2,529977
 pc_engine,core_area_um2,1.1734e+06
 pc_engine,die_area_um2,1.20267e+06
 pc_engine,excepted_endpoints,0
-pc_engine,exceptions,4
+pc_engine,exceptions,6
 pc_engine,hold_slack_ns,0.055868
 pc_engine,period_ns,8
 pc_engine,power_mw,31.337
 pc_engine,setup_slack_ns,0.696192
 pc_engine,synth_cells,27284
-pc_engine,timed_endpoints,17760
+pc_engine,timed_endpoints,26640
 pc_engine,wire_length_um,1.1001e+06
 rosebud_das,bench_bins_per_kcycle,500.04
 rosebud_das,bench_sample_to_bin_cycles,2046
