@@ -17,13 +17,13 @@ rosebud_das,bench_sample_to_bin_cycles,2046
 rosebud_das,cell_area_um2,447752
 rosebud_das,core_area_um2,1.4175e+06
 rosebud_das,die_area_um2,6.95236e+06
-rosebud_das,excepted_endpoints,22
-rosebud_das,exceptions,6
+rosebud_das,excepted_endpoints,32
+rosebud_das,exceptions,8
 rosebud_das,hold_slack_ns,0.098847
 rosebud_das,max_delays_ns,4
 rosebud_das,period_ns,8
 rosebud_das,power_mw,162.761
 rosebud_das,setup_slack_ns,0.541675
 rosebud_das,synth_cells,17821
-rosebud_das,timed_endpoints,14922
+rosebud_das,timed_endpoints,22240
 rosebud_das,wire_length_um,2.29967e+06
