@@ -17,9 +17,10 @@ holds four copies of the hardened partition ``pc_engine`` (``u_engine0`` to
 SRAM macros in a band along its south edge. The same RTL synthesizes on sky130
 as a reference netlist, which is not a deliverable for integration.
 
-Both levels pass the whole sign-off in modes func and shift: ``pc_engine``
-in run 08c and ``rosebud_das`` in run 08b (SIGNOFF PASS), on the layout of
-commit 93b3c6a, which release 1.0 keeps. One target of the layout flow
+Both levels pass the whole sign-off in modes func, shift and capture:
+``pc_engine`` in run 11d and ``rosebud_das`` in run 11f (SIGNOFF PASS, with
+the release bars), on the layout of commit 93b3c6a, which every later commit
+rebuilds byte for byte. One target of the layout flow
 that the sign-off does not judge, the top's global-route overflow, is still
 missed (section 10). Section 11 names the run or make target of each
 figure.
@@ -46,8 +47,8 @@ Liberty         ``rosebud_das_slow.lib``, ``_typical.lib``,         Slow 1.08 V 
 Netlist         ``rosebud_das.v``, ``rosebud_das_physical.v``       Logic only, and with fill, diodes and
                                                                     supply pins
 Parasitics      ``rosebud_das_max.spef``, ``rosebud_das_min.spef``  Maximum and minimum RC (section 5.4)
-Constraints     ``rosebud_das_func.sdc``, ``_shift.sdc``            One mode a file, budgets resolved
-                (committed)                                         (section 5.4)
+Constraints     ``rosebud_das_func.sdc``, ``_shift.sdc``,           One mode a file, budgets resolved
+                ``_capture.sdc`` (committed)                        (section 5.4)
 ==============  ==================================================  ==========================================
 
 The documents that go with the views are listed below.
@@ -133,9 +134,12 @@ than 5.0 um and no place under 5.0 um, on the GDS of commit 93b3c6a (run 08).
 ---------------------
 
 The static IR-drop budget of 3% is split as 1.5% at the top and 1.5% in each
-engine. The sign-off's IR check reads 0.12% at the top (run 08b) and 0.07% in
-an engine (run 08c), with each supply fed over all the TopMetal2 straps of the
-top. These figures hold only for a feed at all straps (section 10). The
+engine. The sign-off's IR check reads 0.37% at the top (run 11c) with each
+supply fed at the ends of its TopMetal2 straps on the west and east edges,
+and from the east end alone where a strap stops at the PLL keep-out, and
+0.07% in an engine (run 11a), fed over its TopMetal1 supply pins. The SoC's
+grid must therefore join every strap at each end that reaches the edge. The
+feed points are listed in signoff/rosebud_das.feed.toml. The
 power on the sign-off's workload run is 162.8 mW for the block with its
 engines (run 08b) and 31.3 mW for one engine on its random run (run 08c).
 
@@ -262,8 +266,8 @@ their mode from ``SIGNOFF_MODE`` and source the sign-off command's helper,
 which sets each budget against the mean arrival of the layout at hand. That
 helper is installed with the sign-off command and is not delivered. For
 timing the block's netlist and parasitics inside the SoC, the hand-off
-constraints of each mode (``rosebud_das_func.sdc`` and
-``rosebud_das_shift.sdc``) hold the same budgets with their reference
+constraints of each mode (``rosebud_das_func.sdc``,
+``rosebud_das_shift.sdc`` and ``rosebud_das_capture.sdc``) hold the same budgets with their reference
 resolved to a port register's clock pin and the mode's case analysis
 spelled out. The Liberty views are written in the flow's mode (func
 periods, ``scan_en`` free and ``scan_mode`` a false path), from the sign-off
@@ -286,12 +290,15 @@ in place of its timing view.
 =======================================  ==========  ==========  =======================
 Figure                                   Setup       Hold        Run
 =======================================  ==========  ==========  =======================
-``rosebud_das``, func                    +0.542 ns   +0.099 ns   08b, commit 93b3c6a
-``rosebud_das``, shift                   +3.418 ns   +0.099 ns   08b, commit 93b3c6a
+``rosebud_das``, func                    +0.542 ns   +0.099 ns   11f, commit 93b3c6a
+``rosebud_das``, shift                   +3.418 ns   +0.099 ns   11f, commit 93b3c6a
+``rosebud_das``, capture                 +3.418 ns   +0.099 ns   11f, commit 93b3c6a
 Flat across the hierarchy, func          +0.497 ns   +0.042 ns   08, commit 93b3c6a
 Flat across the hierarchy, shift         +3.422 ns   +0.042 ns   08, commit 93b3c6a
+Flat across the hierarchy, capture       +3.422 ns   +0.042 ns   11, commit cba84ac
 Paths through an engine's pins, flat     +2.141 ns   +0.211 ns   08, commit 93b3c6a
-``pc_engine``, func                      +0.696 ns   +0.056 ns   08c, layout of a5b67fe
+``pc_engine``, func                      +0.696 ns   +0.056 ns   11d, layout of a5b67fe
+``pc_engine``, shift and capture         +27.787 ns  +0.056 ns   11d, layout of a5b67fe
 =======================================  ==========  ==========  =======================
 
 6 Resets
@@ -393,8 +400,9 @@ holds the committed files to a fresh trace. The simulations carry no cell
 delays, so they prove the chains' wiring and order. The strobe and clock
 edges rest on the shift mode's sign-off timing.
 
-Note that sign-off times two modes, func and shift. Capture with
-``scan_mode`` at 1 and ``scan_en`` at 0 is a mode of neither.
+Sign-off times three modes. Mode capture, with ``scan_mode`` at 1 and
+``scan_en`` at 0, is the tester's capture pulse at 40 ns, and its SDC is
+``rosebud_das_capture.sdc`` among the views.
 
 8 Registers and Replica
 =======================
@@ -520,7 +528,7 @@ up with one bin in two ``clk_core`` cycles.
 10 Known Misses
 ===============
 
-Every check of the sign-off passes at both levels (runs 08b and 08c). The
+Every check of the sign-off passes at both levels (runs 11d and 11f). The
 one target that is still missed is a target of the layout flow, listed
 below with its figure and cause. Detailed routing is clean.
 
@@ -541,16 +549,18 @@ The known weaknesses, which fail no check, are listed below.
 ================================  ================================================================================
 Weakness                          Effect
 ================================  ================================================================================
-IR-drop feed                      The IR check feeds each supply over all the top's TopMetal2 straps, because the
-                                  SoC's bump or strap positions are not given. The 0.12% at the top and 0.07% in
-                                  an engine are lower than a real feed would give.
-Capture mode                      Sign-off times modes func and shift. Capture, with ``scan_mode`` at 1 and
-                                  ``scan_en`` at 0, is timed in neither.
+Engine IR feed                    An engine is fed over its whole TopMetal1 supply pins, where the top joins them by
+                                  TopVia2 every 50 um.
+Replica write in reset            An engine carries out a ``rep_we`` strobe that arrives while its core reset is
+                                  asserted, even with ``enable`` at 1, which the engine's interface says is
+                                  ignored. The top clears its strobes in a core reset, so no input of the block
+                                  produces it (run 10).
 Clock edge at the pins            The views' longest ``clk_core`` path passes 5.1 ns at 0.33 ns of slew at the
                                   pin (section 5.2).
 Mutant survivors                  The benches catch 93% of the drawn mutants in the engine and 100% at the top
-                                  (70% and 90% of the control mutants). The survivors include mutants that drop
-                                  a reset, which the run with a reset inside a block does not catch (run 06).
+                                  (70% and 95% of the control mutants). Run 10 argues from the RTL that none of
+                                  the nine survivors changes an output under inputs that the interface allows.
+                                  That is reasoning, not proof.
 ================================  ================================================================================
 
 11 Sources of the Figures
@@ -570,8 +580,8 @@ TopMetal2 spacing               Top layout    ``make check-tm2``, run 08        
 Insertion delay                 Top layout    ``make check-insertion``, run 08                  93b3c6a
 Clock-tree-path arcs            Top layout    ``make views``, Liberty views                     52e9db9
 Flat timing                     Top layout    ``make check-flat-timing``, run 08                93b3c6a
-Timing, IR, power of the top    Top layout    Sign-off run 08b                                  93b3c6a
-Engine timing, IR, power        Engine        Sign-off run 08c                                  layout of a5b67fe
+Timing, IR, power of the top    Top layout    Sign-off runs 11c and 11f                         93b3c6a
+Engine timing, IR, power        Engine        Sign-off runs 11a and 11d                         layout of a5b67fe
 Scan chains                     Placement     ``make place-rosebud_das``, ``place-pc_engine``   3edcfd3
 Scan shift, tester patterns     Top layout    ``make check-scan-rosebud_das``,                  93b3c6a (routed top)
                                               ``check-patterns-rosebud_das``

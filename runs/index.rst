@@ -22,6 +22,8 @@ No.  Run                               Stage         Setup WNS   TNS      Hold W
 07   ``rosebud_das``, whole sign-off   sign-off      +0.542 ns   0        +0.054 ns  37        0    6.952 mm2
 08   ``rosebud_das``, closure          sign-off      +0.542 ns   0        +0.099 ns  37        0    6.952 mm2
 09   Release 1.0, both levels          sign-off      +0.542 ns   0        +0.099 ns  37        0    6.952 mm2
+10   Mutant survivors                  bench         -           -        -          -         -    -
+11   Capture mode, edge-fed IR drop    sign-off      +0.542 ns   0        +0.099 ns  37        0    6.952 mm2
 ===  ================================  ============  ==========  =======  =========  ========  ===  ===========
 
 From run 06 on, the timing is the sign-off command's (hold at the fast corner
@@ -39,4 +41,8 @@ that of ``rosebud_das`` (07_signoff_top.rst), each with the check lines, the
 worst paths and the pictures of its run of record. Run 08 is the top's
 closure to SIGNOFF PASS (08_closure.rst), class by class, with the attempts
 on the global route's overflow. Run 09 holds the release runs of both levels
-and ``make signoff`` from a clean clone (09_release.rst).
+and ``make signoff`` from a clean clone (09_release.rst). Run 10 answers the
+release runs' surviving mutants with a new top test and, for the rest,
+reasoning from the RTL (10_mutants.rst). Run 11 adds the capture mode and
+feeds the top's IR check at its straps' ends, with the whole and release runs
+of both levels that follow (11_capture_ir.rst).
