@@ -59,7 +59,8 @@ def shift_mode(sdc, tool="scan_patterns.py"):
     text = Path(sdc).read_text()
 
     periods = {float(value) for value in
-               re.findall(r"^\s*set\s+\w*period\s+\[expr\s+\{\$mode eq \"shift\" \?\s*([0-9.]+)", text, re.M)}
+               re.findall(r"^\s*set\s+\w*period\s+\[expr\s+\{\$mode (?:eq \"shift\"|in \{[^}]*\bshift\b[^}]*\})"
+                          r"\s+\?\s*([0-9.]+)", text, re.M)}
     if len(periods) != 1:
         sys.exit(f"{tool}: {sdc} gives {len(periods)} shift periods, one expected")
 
