@@ -46,12 +46,44 @@ Run     Commit     Command                                           Verdict    
 11b     fbb0230    ``signoff run signoff/pc_engine.toml --only       PARTIAL         2 min           Renewed the engine's timing figures
                    slack,exceptions,sdc,constrained,clocks                                           in runs/signoff.csv
                    --record``
-11c     23baf76    ``signoff run signoff/rosebud_das.toml``          RESULT_11C      TIME_11C        NOTE_11C
+11c     23baf76    ``signoff run signoff/rosebud_das.toml``          FAIL            26 min          31 checks pass; record: 8 exceptions,
+                                                                                                     32 excepted and 22,240 timed
+                                                                                                     endpoints; levels: read run 11a
+11d     23baf76    ``signoff run signoff/pc_engine.toml --release``  PASS, release   17 min          32 checks pass
+11e     dc49e8e    ``signoff run signoff/rosebud_das.toml --only     PARTIAL         3 min           Renewed the top's timing figures in
+                   slack,exceptions,sdc,constrained,clocks                                           runs/signoff.csv
+                   --record``
+11f     7464d55    ``signoff run signoff/rosebud_das.toml            PASS, release   13 min          33 checks pass
+                   --release``
+11g     7464d55    ``make signoff SIGNOFF_FLAGS=--release`` from a   FAIL            6 min           Layouts rebuilt; the own scan check
+                   clean clone                                                                       could not read the shift period
+11h     89b1bf7    ``make signoff SIGNOFF_FLAGS=--release`` from a   RESULT_11H      TIME_11H        NOTE_11H
+                   clean clone
 ======  =========  ================================================  ==============  ===============  ======================================
 
 Run 11a's record check failed only on the figures that the new mode adds,
 as expected, and run 11b wrote them. Commit fbb0230 adds the top bench's
-``short_disable`` test of run 10, which run 11c includes.
+``short_disable`` test of run 10, which run 11c includes. Run 11c failed its
+record check on the same kind of figures, and its levels check, which reads
+the engine's last whole run (``fail pc_engine: .../r10_engine/report.json
+says FAIL``, run 11a). After the engine's release run 11d and the top's
+record run 11e, the release run 11f passed every check. Between 11d and
+11f only documents and runs/signoff.csv changed.
+
+Run 11g, from a clean clone, rebuilt both layouts and then stopped in the
+project's own scan check: the parser of the shift period expected the old
+form of the line and found none (``constraints/pc_engine.sdc gives 0 shift
+periods, one expected``). Commit 89b1bf7 lets it read the mode list, and
+every own check passed at once in the working tree; run 11h repeats the
+clean clone. Release 1.1 is commit 89b1bf7, whose sign-off inputs equal
+those of 7464d55.
+
+The check lines of runs 11d and 11f are in 11/engine_release.txt and
+11/top_release.txt, and those of run 11c in 11/top_whole.txt. Run 11f, cut
+to its verdicts:
+
+.. include:: 11/top_release.txt
+   :literal:
 
 3 Figures
 =========
