@@ -39,14 +39,14 @@ estimate_parasitics -placement
 # has its own aim, below the window's middle (4.95 ns) by what routing and
 # the slow corner's maximum RC then add at its port registers: 0.12 to
 # 0.26 ns for clk_core, whose tree is 2.3 to 2.4 ns long, and 0.03 to
-# 0.16 ns for clk_cfg, whose tree is 1.0 ns. clk_core aims lower still by
+# 0.10 ns for clk_cfg, whose tree is 1.0 ns. clk_core aims lower still by
 # its latest sinks, the unwrap capture registers, which come up to 0.09 ns
 # after its port registers and must stay within 5.1 ns. What routing adds
 # moves by 0.1 ns from one layout to the next, so the aims are set again
-# after a change of floorplan or abstract (runs 07 and 12); a trim of the
-# chains after routing would remove that step.
+# after a change of floorplan or abstract (run 07); a trim of the chains
+# after routing would remove that step.
 set target(clk_core) 4.75
-set target(clk_cfg)  4.82
+set target(clk_cfg)  4.90
 set tolerance   0.03
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set chain(clk_core) {}

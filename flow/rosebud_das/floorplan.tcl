@@ -84,20 +84,11 @@ set row_h  3.78
 
 set channel     30.0
 set margin      10.0
-set band_gap    35.0
-set ring0_shift 80.16
-set gcell       7.2
+set band_gap    20.0
 set keepout     450.0
 set halo        10.0
 set utilization 0.60
 set max_area    7.0e6
-
-# The gap between the band and the south engines lets the stacked engines'
-# buses fan out on Metal3 and Metal5 before they cross the north row on
-# TopMetal1; at 20 um the top's global route overflowed TopMetal1 there.
-# Ring 0 stands west of ring 1, which opens the south row between ring 0 and
-# bank 0, where the band's east-west traffic passes the rings' ends. The
-# gcell is the global router's, 15 Metal2 pitches.
 
 # One row and ten sites between core and die keep the rails and their via
 # stacks inside the die.
@@ -161,23 +152,20 @@ proc build_outline {rows} {
         place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
     }
 
-    # North row R0, pins down, spread over the core's width, with each pin
-    # edge lifted from the band's top less the macro's height to the next
-    # gcell boundary. The gcells below the pins then hold no macro, so the
-    # buses that leave TopMetal1 there keep every track of the lower layers.
+    # North row R0, pins down, tops on the band's top edge, spread over the
+    # core's width
     set gap [expr {($core_x1 - $core_x0 - $row_width) / ([llength $north_row] - 1)}]
     set x $core_x0
     foreach name $north_row {
         lassign [size_of $name] width height
         set column($name) [expr {floor($x / $site_w + 1e-6) * $site_w}]
-        set low [expr {ceil(($band_top - $height) / $::gcell - 1e-6) * $::gcell}]
-        place_macro -macro_name $name -orientation R0 -exact -location [list $column($name) $low]
+        place_macro -macro_name $name -orientation R0 -exact \
+            -location [list $column($name) [expr {$band_top - $height}]]
         set x [expr {$x + $width + $gap}]
     }
 
-    # South row MX, pins up, the banks under their partners in the north row
-    # and ring 0 shifted west
-    set column($ring0) [expr {$column($ring1) - $::ring0_shift}]
+    # South row MX, pins up, each macro under its partner in the north row
+    set column($ring0) $column($ring1)
     set column($bank0) $column($bank2)
     set column($bank1) $column($bank3)
     foreach name [list $ring0 $bank0 $bank1] {
@@ -361,8 +349,8 @@ set report [open [stage_path floorplan rpt] w]
 puts $report [format "%-28s %9.2f x %.2f um, %.3f mm2" die $die_w $die_h [expr {$die_w * $die_h / 1e6}]]
 puts $report [format "%-28s %9d rows, top at %.2f um" band $rows $band_top]
 puts $report [format "%-28s %9.2f um" "band to south engines" [expr {$die_h - $margin - 2 * $engine_h - $channel - $band_top}]]
-puts $report [format "%-28s %9.2f to %.2f um" "channel between rings" \
-    [microns [[[$block findInst $ring0] getBBox] yMax]] [microns [[[$block findInst $ring1] getBBox] yMin]]]
+puts $report [format "%-28s %9.2f to %.2f um" "channel between rows" \
+    [expr {$core_y0 + [lindex [size_of $ring0] 1]}] [expr {$band_top - [lindex [size_of $ring1] 1]}]]
 foreach name [list u_engine0 u_engine1 u_engine2 u_engine3 $gauge $ring1 $bank2 $bank3 $ring0 $bank0 $bank1] {
     set inst [$block findInst $name]
     set box  [$inst getBBox]
