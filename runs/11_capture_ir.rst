@@ -37,29 +37,29 @@ fed over its TopMetal1 supply pins, which the top's straps cross every 50 um.
 The runs are listed below. Run 11a is the engine's whole run, 11c the top's,
 on the layouts of commit cba84ac.
 
-======  =========  ================================================  ==============  ===============  ======================================
-Run     Commit     Command                                           Verdict         Time            Note
-======  =========  ================================================  ==============  ===============  ======================================
-11a     cba84ac    ``signoff run signoff/pc_engine.toml``            FAIL            17 min          31 checks pass; record: 6 exceptions
-                                                                                                     and 26,640 timed endpoints against
-                                                                                                     4 and 17,760 recorded
-11b     fbb0230    ``signoff run signoff/pc_engine.toml --only       PARTIAL         2 min           Renewed the engine's timing figures
-                   slack,exceptions,sdc,constrained,clocks                                           in runs/signoff.csv
+======  =========  ================================================  ==============  =======  ======================================
+Run     Commit     Command                                           Verdict         Time     Note
+======  =========  ================================================  ==============  =======  ======================================
+11a     cba84ac    ``signoff run signoff/pc_engine.toml``            FAIL            17 min   31 checks pass; record: 6 exceptions
+                                                                                              and 26,640 timed endpoints against
+                                                                                              4 and 17,760 recorded
+11b     fbb0230    ``signoff run signoff/pc_engine.toml --only       PARTIAL         2 min    Renewed the engine's timing figures
+                   slack,exceptions,sdc,constrained,clocks                                    in runs/signoff.csv
                    --record``
-11c     23baf76    ``signoff run signoff/rosebud_das.toml``          FAIL            26 min          31 checks pass; record: 8 exceptions,
-                                                                                                     32 excepted and 22,240 timed
-                                                                                                     endpoints; levels: read run 11a
-11d     23baf76    ``signoff run signoff/pc_engine.toml --release``  PASS, release   17 min          32 checks pass
-11e     dc49e8e    ``signoff run signoff/rosebud_das.toml --only     PARTIAL         3 min           Renewed the top's timing figures in
-                   slack,exceptions,sdc,constrained,clocks                                           runs/signoff.csv
+11c     23baf76    ``signoff run signoff/rosebud_das.toml``          FAIL            26 min   31 checks pass; record: 8 exceptions,
+                                                                                              32 excepted and 22,240 timed
+                                                                                              endpoints; levels: read run 11a
+11d     23baf76    ``signoff run signoff/pc_engine.toml --release``  PASS, release   17 min   32 checks pass
+11e     dc49e8e    ``signoff run signoff/rosebud_das.toml --only     PARTIAL         3 min    Renewed the top's timing figures in
+                   slack,exceptions,sdc,constrained,clocks                                    runs/signoff.csv
                    --record``
-11f     7464d55    ``signoff run signoff/rosebud_das.toml            PASS, release   13 min          33 checks pass
+11f     7464d55    ``signoff run signoff/rosebud_das.toml            PASS, release   13 min   33 checks pass
                    --release``
-11g     7464d55    ``make signoff SIGNOFF_FLAGS=--release`` from a   FAIL            6 min           Layouts rebuilt; the own scan check
-                   clean clone                                                                       could not read the shift period
-11h     89b1bf7    ``make signoff SIGNOFF_FLAGS=--release`` from a   RESULT_11H      TIME_11H        NOTE_11H
-                   clean clone
-======  =========  ================================================  ==============  ===============  ======================================
+11g     7464d55    ``make signoff SIGNOFF_FLAGS=--release`` from a   FAIL            6 min    Layouts rebuilt; the own scan check
+                   clean clone                                                                could not read the shift period
+11h     89b1bf7    ``make signoff SIGNOFF_FLAGS=--release`` from a   PASS, release   30 min   Own checks pass; 31 and 32 checks
+                   clean clone                                                                pass, ``lock`` not applicable
+======  =========  ================================================  ==============  =======  ======================================
 
 Run 11a's record check failed only on the figures that the new mode adds,
 as expected, and run 11b wrote them. Commit fbb0230 adds the top bench's
@@ -77,6 +77,15 @@ periods, one expected``). Commit 89b1bf7 lets it read the mode list, and
 every own check passed at once in the working tree; run 11h repeats the
 clean clone. Release 1.1 is commit 89b1bf7, whose sign-off inputs equal
 those of 7464d55.
+
+Run 11h cloned commit 89b1bf7 into an empty folder, with an empty home
+folder, and ran ``make signoff SIGNOFF_FLAGS=--release``: syntheses, both
+layouts to GDS, the views, every own check, then the sign-off command with
+the release bars at each level. Both levels passed in 30 minutes, with every
+figure of runs 11d and 11f but the simulation times, and the 24 view
+checksums of doc/release_views.txt byte for byte. The ``lock`` check was not
+applicable, since the clone has no copy of the locked limits beside it. Its
+check lines are in 11/clone_engine.txt and 11/clone_top.txt.
 
 The check lines of runs 11d and 11f are in 11/engine_release.txt and
 11/top_release.txt, and those of run 11c in 11/top_whole.txt. Run 11f, cut

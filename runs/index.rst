@@ -24,6 +24,8 @@ No.  Run                               Stage         Setup WNS   TNS      Hold W
 09   Release 1.0, both levels          sign-off      +0.542 ns   0        +0.099 ns  37        0    6.952 mm2
 10   Mutant survivors                  bench         -           -        -          -         -    -
 11   Capture mode, edge-fed IR drop    sign-off      +0.542 ns   0        +0.099 ns  37        0    6.952 mm2
+12   Top floorplan against overflow    sign-off      +0.449 ns   0        +0.084 ns  10        0    6.998 mm2
+     (not kept)
 ===  ================================  ============  ==========  =======  =========  ========  ===  ===========
 
 From run 06 on, the timing is the sign-off command's (hold at the fast corner
@@ -45,4 +47,6 @@ and ``make signoff`` from a clean clone (09_release.rst). Run 10 answers the
 release runs' surviving mutants with a new top test and, for the rest,
 reasoning from the RTL (10_mutants.rst). Run 11 adds the capture mode and
 feeds the top's IR check at its straps' ends, with the whole and release runs
-of both levels that follow (11_capture_ir.rst).
+of both levels that follow (11_capture_ir.rst). Run 12 tries three more
+changes of the top's floorplan against the global route's overflow, and
+records why the best of them was not kept (12_overflow.rst).

@@ -13,12 +13,16 @@ same RTL synthesizes on sky130 as a reference.
 
 ## Status
 
-**Release 1.0** is commit f28cbb4, and the commits after it add its records
-and documents only. Both levels are signed off. The sign-off command ends
-SIGNOFF PASS at `pc_engine` and at `rosebud_das`, in modes `func` and
-`shift`, in runs 08c and 08b on the layout of commit 93b3c6a, which the
-release keeps, and in the release runs 09a, 09c and 09e. Run 09e is
-`make signoff SIGNOFF_FLAGS=--release` from a clean clone of f28cbb4. The
+**Release 1.1** is commit 89b1bf7. The commits after it add records and
+documents, and a trial of the top's floorplan (run 12) that was reverted, so
+the layout and sign-off inputs of the main branch equal the release's. Both
+levels are signed off. The sign-off command ends
+SIGNOFF PASS with the release bars at `pc_engine` and at `rosebud_das`, in
+modes `func`, `shift` and `capture`, in runs 11d and 11f on the layout of
+commit 93b3c6a, which every later commit rebuilds byte for byte, and in run
+11h, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 89b1bf7.
+Release 1.1 adds the capture mode, the top's IR drop fed at its straps'
+ends and a new top test to release 1.0 (commit f28cbb4, runs 09). The
 release notes are [doc/release_notes.rst](doc/release_notes.rst).
 
 **RTL freeze** is declared at commit 86cd40f, the last change of `rtl/`. An
@@ -39,7 +43,10 @@ Closed:
   under `views/`, and the integration notes.
 - Shift simulation of every chain, and the tester's flush and 0011
   patterns.
-- Release 1.0.
+- Release 1.0, and release 1.1 with the capture mode timed at both levels
+  and the top's IR drop fed at the straps' ends (run 11).
+- The surviving mutants of release 1.0: the top's `short_disable` test
+  catches one, and run 10 gives the reasoning for the other nine.
 
 Open, in [signoff/pending](signoff/pending) with its figure and cause:
 
@@ -47,41 +54,50 @@ Open, in [signoff/pending](signoff/pending) with its figure and cause:
   sign-off does not judge: 37 tracks on 37 gcell edges over the capacity held
   back for the detailed router, none short of tracks, with detailed routing
   clean. TopMetal1, the only vertical layer over the north SRAM row, limits
-  it. Six attempts moved it between 12 and 61 tracks with the placement's
-  draw (runs 07 and 08). The engine's overflow is 0.
+  it. Ten attempts moved it between 10 and 61 tracks (runs 07, 08 and 12).
+  The best, a wider band gap with the north row's pin edges on gcell
+  boundaries, reached 10 tracks but was not kept, since its layout broke
+  the slew limit on three AXI4-Lite inputs that the router led 3.3 mm round
+  (run 12). The engine's overflow is 0.
 
 Known weaknesses, which fail no check:
 
-- The IR-drop check feeds each supply over all the top's TopMetal2 straps,
-  since the SoC's feed points are not given, so 0.12% at the top and 0.07%
-  in an engine are lower than a real feed would give.
-- Capture with `scan_mode` at 1 and `scan_en` at 0 is timed in neither
-  sign-off mode.
-- The engine's mutant survivors (run 06) are not caught, and their
-  harmlessness is not proved.
+- The engine's eight mutant survivors and the top's one are not caught.
+  Run 10 argues from the RTL that none changes an output under inputs that
+  the interface allows, which is reasoning, not proof.
+- An engine carries out a replica write strobe that arrives while its core
+  reset is asserted, even with `enable` at 1, which its interface says is
+  ignored. The top clears its strobes in a core reset, so no input of the
+  block produces it (run 10).
+- The top test `short_disable` finds its window by fixed cycle numbers, so
+  a change of the framer's or engine's timing would leave it passing
+  without reaching the window.
+- An engine's IR drop is computed with it fed over its whole TopMetal1
+  supply pins, which the top joins every 50 um.
 
 ## Targets and results
 
-Figures come from the whole sign-off runs 08b (`rosebud_das`) and 08c
+Figures come from the release runs 11f (`rosebud_das`) and 11d
 (`pc_engine`) on the layout of commit 93b3c6a, and from the project's own
-checks on that layout (run 08). Timing is the sign-off command's, at the
+checks on that layout (runs 08 and 11). Timing is the sign-off command's, at the
 slow corner (1.08 V, 125 C) with maximum RC and the fast corner (1.32 V,
 -40 C) with minimum RC, with 5% derates and the specification's
 uncertainty. The engine's layout is that of a5b67fe, unchanged since.
 
 | Target | Required | `pc_engine` (08c) | `rosebud_das` (08b) | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 32 checks | met |
+| Sign-off verdict | SIGNOFF PASS | PASS, 32 checks (11d) | PASS, 33 checks (11f) | met |
 | Setup, func, slow max RC | >= 0 at 8.0 / 16.0 ns | +0.696 ns | +0.542 ns | met |
 | Hold, func, fast min RC | >= 0 | +0.056 ns | +0.099 ns | met |
 | Shift mode (40 ns), setup / hold | >= 0 | +27.8 / +0.056 ns | +3.418 / +0.099 ns | met |
-| Flat timing across the hierarchy (own check) | >= 0 | - | setup +0.497 ns, hold +0.042 ns | met |
+| Capture mode (40 ns), setup / hold | >= 0 | +27.8 / +0.056 ns | +3.418 / +0.099 ns | met |
+| Flat timing across the hierarchy (own check) | >= 0 | - | setup +0.497 ns, hold +0.042 ns (func) | met |
 | Slew, capacitance, fanout, port buffers | within limits | pass | pass (worst slew 0.964 ns) | met |
 | Clock insertion, every sink (own check) | <= 5.1 ns | 1.32 ns inside the engine | 4.149 to 5.086 ns | met |
 | Port registers' clock (own check) | 4.8 to 5.1 ns | - | clk_core 4.918 to 5.032 ns, clk_cfg 5.011 to 5.023 ns | met |
 | Global-route overflow (flow) | 0 | 0 | 37 tracks | open |
 | Routing, antenna, DRC, LVS | clean | clean | clean | met |
-| IR drop a level | <= 1.5% | 0.07% | 0.12% | met (see weakness) |
+| IR drop a level | <= 1.5% | 0.07% | 0.37%, fed at the straps' ends | met |
 | Power on the workload | reported | 31.3 mW (random run) | 162.8 mW (workload run, engines included) | - |
 | Die area | <= 7,000,000 um2 | 1,202,666 um2 | 6,952,361 um2 (3,009.68 x 2,310 um) | met |
 | Throughput | >= 500 bins a kcycle | - | 500.04 | met |
@@ -89,7 +105,7 @@ uncertainty. The engine's layout is that of a5b67fe, unchanged since.
 | Engine block latency | <= 2,300 cycles | 2,057 | - | met |
 | Cells (synthesis) | at most 1.5 times the plan | 27,284 | 17,821 | met |
 | Coverage, lines / branches | >= 90% | 98.7% / 97.7% | 99.4% / 98.8% | met |
-| Mutants caught | 85% and 70% | 93% / 70% | 100% / 90% | met |
+| Mutants caught, all / control | 85% and 70% | 93% / 70% | 100% / 95% | met |
 | TM2.bR spacing (own check) | 5 um by wide lines | - | no line over 5 um | met |
 | Scan chains | <= 1,200 flops | 6 chains, at most 706 | 30 chains, at most 706 | met |
 | sky130 against IHP, cycle for cycle (own check) | identical | - | identical, 34,519 and 35,973 cycles | met |
@@ -138,5 +154,5 @@ written by `signoff run --record` from the runs of record.
 | [doc/interface.rst](doc/interface.rst) | Ports, registers and the rules where requests meet |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings with their fixes and tests |
 | [doc/integration.rst](doc/integration.rst) | Notes for the SoC integrator |
-| [doc/release_notes.rst](doc/release_notes.rst) | Release 1.0: contents, figures, open items, view checksums |
+| [doc/release_notes.rst](doc/release_notes.rst) | Release 1.1: contents, figures, open items, view checksums |
 | [runs/index.rst](runs/index.rst) | The runs and their records |
