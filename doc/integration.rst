@@ -539,7 +539,7 @@ Global-route overflow at the top  37 tracks on 37 gcell      Over the capacity h
                                   edges (run 08)             though none is short of the layers' own tracks. The
                                                              edges lie at the north SRAM row's pin faces, where
                                                              the engines' buses cross the row on TopMetal1 alone,
-                                                             and in a column of the channel. Ten attempts moved it
+                                                             and in a column of the channel. Eleven attempts moved it
                                                              between 10 and 61 tracks (runs 07, 08 and 12); the
                                                              best layout broke the slew limit and was not kept.
                                                              The engine's overflow is 0.

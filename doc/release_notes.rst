@@ -134,7 +134,7 @@ Row                         Reason
                             tracks, and detailed routing is clean. TopMetal1 limits it: its 3.28 um
                             tracks give two or three to a 7.2 um gcell, and the share held back
                             rounds down by a whole track over the north SRAM row, where two engines'
-                            buses cross in the same columns. Ten attempts moved it between 10 and 61
+                            buses cross in the same columns. Eleven attempts moved it between 10 and 61
                             tracks (runs 07, 08 and 12). The best, 10 tracks with a wider band gap,
                             was not kept, because its layout broke the slew limit on three AXI4-Lite
                             inputs that the router then led 3.3 mm round (run 12).

@@ -8,8 +8,9 @@ on 37 gcell edges, after six attempts in runs 07 and 08. Three more changes
 of the top's floorplan, each taken from the congestion report and the
 placement picture, brought it to 10 tracks on 10 edges. The whole sign-off
 of that layout (run 12a) then failed the electrical check on AXI4-Lite
-inputs that the new floorplan let the router lead round, and a fourth change
-against that made the overflow worse. The layout was not kept, and the row
+inputs that the new floorplan let the router lead round, a fourth change
+against that made the overflow worse, and a fifth without the wider gap
+ended at 23 and 29 tracks. The layout was not kept, and the row
 stays on signoff/pending with the record's 37 tracks and this run's best
 figure.
 
@@ -114,6 +115,17 @@ so that their bus would cross bank 2 in columns that no engine bus uses.
 It raised the final overflow to 55 tracks (extracted setup +0.435 ns) and
 was dropped at global route.
 
+A fifth try kept the 20 um gap of the layout of record with the other two
+changes, so that the die stays at 6.952 mm2 and the inputs have no wide gap
+to run along. It ended at 23 tracks, with every slew within its limit
+(``signoff run --only electrical,slack``: worst 0.896 ns, setup +0.520 ns,
+hold +0.102 ns), but with 879 ``clk_core`` sinks over 5.1 ns (up to 5.175
+ns). With ``clk_core`` aimed 0.09 ns lower to meet the insertion limit, the
+placement moved and the overflow came to 29 tracks, with the flow's own
+setup estimate at +0.157 ns. Both figures lie within the spread that the
+placement's draw gave the earlier attempts (12 to 61 tracks), so this
+layout was not taken through a whole sign-off either.
+
 The main figures of run 12a, beside those of the layout of record (run
 11f), are listed below.
 
@@ -136,7 +148,7 @@ DEFs, netlists and view checksums byte for byte).
 4 Not Done and Open
 ===================
 
-* The target of no overflow is missed after ten attempts. The layout of
+* The target of no overflow is missed after eleven attempts. The layout of
   record keeps 37 tracks; the best figure, 10 tracks, came with a layout
   that broke the slew limit.
 * A layout that keeps the wider gap would need the AXI4-Lite inputs held to

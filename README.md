@@ -54,7 +54,7 @@ Open, in [signoff/pending](signoff/pending) with its figure and cause:
   sign-off does not judge: 37 tracks on 37 gcell edges over the capacity held
   back for the detailed router, none short of tracks, with detailed routing
   clean. TopMetal1, the only vertical layer over the north SRAM row, limits
-  it. Ten attempts moved it between 10 and 61 tracks (runs 07, 08 and 12).
+  it. Eleven attempts moved it between 10 and 61 tracks (runs 07, 08 and 12).
   The best, a wider band gap with the north row's pin edges on gcell
   boundaries, reached 10 tracks but was not kept, since its layout broke
   the slew limit on three AXI4-Lite inputs that the router led 3.3 mm round
