@@ -123,7 +123,8 @@ full size through detailed routing, early sign-off of each level's placed
 database, the floorplan and scan check, equivalence of each level's
 routed netlist with its RTL, and the check that only the wrappers differ by
 kit. It ends with a line `ci: N passed, N failed`; from a clean clone of
-commit f28cbb4 it passed in 11 minutes (17 passed, 0 failed).
+commit 3d421c4, with an empty home folder, it passed in 9 minutes (17
+passed, 0 failed).
 
 Other targets are listed below.
 
