@@ -14,8 +14,9 @@ same RTL synthesizes on sky130 as a reference.
 ## Status
 
 **Release 1.1** is commit 89b1bf7. The commits after it add records and
-documents, and a trial of the top's floorplan (run 12) that was reverted, so
-the layout and sign-off inputs of the main branch equal the release's. Both
+documents, the reasons of signoff/pending, and a trial of the top's
+floorplan (run 12) that was reverted, so the RTL, constraints, flow, layout
+and sign-off configurations of the main branch equal the release's. Both
 levels are signed off. The sign-off command ends
 SIGNOFF PASS with the release bars at `pc_engine` and at `rosebud_das`, in
 modes `func`, `shift` and `capture`, in runs 11d and 11f on the layout of
