@@ -554,5 +554,6 @@ signoff: synth views feed
 
 include scripts/layout_checks.mk
 include scripts/sim_checks.mk
+include eco/eco.mk
 
 FORCE:
