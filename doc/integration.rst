@@ -442,6 +442,13 @@ A write of a data-path setting (``RECORD_BINS``, ``GAUGE_LENGTH``,
 is answered with SLVERR and has no effect. The other cases are given in the
 interface specification, section 4.1.
 
+An engine ignores its replica strobes while its ``rst_core_n`` is low, whatever
+its ``enable`` is, so a replica write or read that meets a core reset is
+dropped and the replica RAM keeps its contents (from release 1.2). A strobe is
+taken from the first rising edge of ``clk_core`` after the reset is released.
+The interface specification, section 2, gives the rule cycle by cycle. In
+release 1.1 an engine still carried out a write that arrived during its reset.
+
 8.2 Replica Format
 ------------------
 

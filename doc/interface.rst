@@ -81,6 +81,16 @@ consecutive cycles with ``out_valid`` set, starting at cycle ``1,663 + L`` after
 cycles after the cycle in which ``rep_re`` is set. ``rep_we`` and ``rep_re`` are
 never set together and are ignored while ``enable`` is 1.
 
+``rst_core_n`` is asserted asynchronously and released on a rising edge of
+``clk_core``, and it must be low at one rising edge at least. While it is low,
+the engine clears its control and output registers, drops the block in flight
+and ignores ``rep_we`` and ``rep_re``, whatever ``enable`` is. The replica RAM
+keeps its contents. A replica strobe is sampled at a rising edge and reaches
+the RAM at the next one, and it is carried out only if ``rst_core_n`` is high
+at both edges. The first strobe taken after a reset is the one sampled at the
+first rising edge after ``rst_core_n`` rises. A read that meets the reset
+returns no word.
+
 3 Registers
 ===========
 
