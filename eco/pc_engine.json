@@ -46,7 +46,13 @@
       "+test=impulse",
       "+test=tone",
       "+test=random",
-      "+test=random +midreset"
+      "+test=random +midreset",
+      "+test=reset_write",
+      "+test=reset_write_enabled",
+      "+test=reset_read",
+      "+test=reset_release",
+      "+test=reset_traffic",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",
