@@ -288,10 +288,10 @@ $(TOP)/place.png: $(TOP)/picture.stamp | $(TOP)/4_place.odb
 # global-route congestion: the gcell edges over capacity on the final
 # route, outlined, with 40 um around them. With no such edge there is no
 # congestion picture.
-# $(call picture_routed,DEF,PNG,LOG,LEFS,MARKERS,AREA,SCALE)
+# $(call picture_routed,DEF,PNG,LOG,LEFS,MARKERS,AREA,SCALE,NETS)
 picture_routed = \
     QT_QPA_PLATFORM=offscreen PICTURE_DEF="$(1)" PICTURE_PNG="$(2)" PICTURE_LEFS="$(4)" \
-    PICTURE_MARKERS="$(5)" PICTURE_AREA="$(6)" PICTURE_SCALE="$(7)" \
+    PICTURE_MARKERS="$(5)" PICTURE_AREA="$(6)" PICTURE_SCALE="$(7)" PICTURE_NETS="$(8)" \
     timeout 300 $(OPENROAD) -gui -no_splash -no_init scripts/picture_routed.tcl > $(3) 2>&1 \
     && test -s $(2) || { tail -20 $(3); exit 1; }
 

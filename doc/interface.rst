@@ -82,7 +82,9 @@ cycles after the cycle in which ``rep_re`` is set. ``rep_we`` and ``rep_re`` are
 never set together and are ignored while ``enable`` is 1.
 
 ``rst_core_n`` is asserted asynchronously and released on a rising edge of
-``clk_core``, and it must be low at one rising edge at least. While it is low,
+``clk_core``. It stays low for 16 ``clk_core`` cycles at least, since it comes
+from the top's reset pin through the top's synchronizer (section 4.4). While it
+is low,
 the engine clears its control and output registers, drops the block in flight
 and ignores ``rep_we`` and ``rep_re``, whatever ``enable`` is. The replica RAM
 keeps its contents. A replica strobe is sampled at a rising edge and reaches

@@ -185,3 +185,19 @@ equiv-eco: $(ECO_ENGINE)/7_eco.odb $(ECO)/synth/pc_engine.v
 	$(call equivalence,pc_engine,$(ECO_ENGINE)/equivalence,$(ECO_ENGINE_RTL),,$(ECO_ENGINE)/final.v,$(ECO)/synth/pc_engine.stages,$(ENGINE_LIBS),clk_core)
 
 .PHONY: reports-eco equiv-eco
+
+# After the ECO, its built text views replace the committed ones
+eco-views-commit: $(foreach level,$(VIEW_LEVELS),$(addprefix $(ECO)/$(level)/views/,$(call view_texts,$(level))))
+	$(foreach level,$(VIEW_LEVELS),rm -rf views/$(level) && mkdir -p views/$(level) && \
+	    cp $(addprefix $(ECO)/$(level)/views/,$(call view_texts,$(level))) views/$(level)/ &&) true
+	git status --short views
+
+.PHONY: eco-views-commit
+
+# The engine around the two rerouted nets, each outlined by its box
+$(ECO_ENGINE)/change.png: $(ECO_ENGINE)/eco.stamp scripts/picture_routed.tcl | $(ECO_ENGINE)/7_eco.odb
+	$(call picture_routed,$(ECO_ENGINE)/final.def,$@,$(ECO_ENGINE)/change_picture.log,,$(ECO_ENGINE)/eco_nets.rpt,markers,0.4,$$(cut -d" " -f1 $(ECO_ENGINE)/eco_nets.rpt))
+
+eco-picture: $(ECO_ENGINE)/change.png
+
+.PHONY: eco-picture

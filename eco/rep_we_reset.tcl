@@ -156,6 +156,17 @@ if {$violations != 0 || $antennas != 0} {
 
 save_stage eco
 
+# Each rerouted net's box, in the congestion report's form, for the
+# picture of the change
+set markers [open $build/eco_nets.rpt w]
+foreach net [list $tie_net $best] {
+    set box [[$net getWire] getBBox]
+    puts $markers [format "%s bbox = (%.2f, %.2f) - (%.2f, %.2f)" [$net getName] \
+        [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}] \
+        [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]]
+}
+close $markers
+
 # ---------------------------------------------------------------------------
 # Extraction and hand-off
 # ---------------------------------------------------------------------------

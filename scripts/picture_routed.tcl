@@ -11,6 +11,7 @@
 # PICTURE_AREA     optional: x0 y0 x1 y1 in um, or "markers" for the box
 #                  around the markers and 40 um more; default the die
 # PICTURE_SCALE    optional: um a pixel; default 1
+# PICTURE_NETS     optional: nets shown alone, highlighted, over the cells
 
 # The whole script runs under catch, since an error would leave the window
 # waiting for input.
@@ -60,6 +61,18 @@ if {[info exists ::env(PICTURE_MARKERS)] && $::env(PICTURE_MARKERS) ne ""} {
     }
     close $file
     puts "picture_routed: $count gcells marked"
+}
+
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+    gui::set_display_controls "Nets/*" visible false
+    set group 0
+    foreach name $::env(PICTURE_NETS) {
+        if {[[ord::get_db_block] findNet $name] eq "NULL"} {
+            error "picture_routed: no net $name"
+        }
+        select -type Net -name $name -highlight $group
+        incr group
+    }
 }
 
 set block [ord::get_db_block]

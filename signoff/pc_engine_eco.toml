@@ -110,10 +110,10 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 # Power workload
 # -----------------------------------------------------------------------------
 
-# The random run keeps every engine input busy with records of random
-# samples, the closest of the engine bench's runs to the top's workload.
+# Engine 0's share of the top's workload run, port for port: back-to-back
+# records of 8,192 samples with markers, in blocks 1,536 cycles apart.
 [power]
-workload = "test=random"
+workload = "test=workload"
 mode = "func"
 
 # -----------------------------------------------------------------------------
@@ -128,6 +128,11 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/hold_uncertainty.patch"
 fails = "sdc"
+
+# The ECO undone in the patched copy, which the reset runs must catch
+[[fault]]
+patch = "tests/faults/replica_reset.patch"
+fails = "bench"
 
 # -----------------------------------------------------------------------------
 # Built views
