@@ -129,6 +129,10 @@ $(BUILD)/%/synth.v: $(BUILD)/synth/%.v
 # alone reruns nothing. The last stage, eco, ends after detailed routing and
 # fill, and writes final.def, final.v, final.sdc and final.spef.
 
+# Every file of a stage that another rule reads is a target of the stage's
+# grouped rule, so that make -j waits for it. Note that final.def keeps the
+# date of 7_eco.def cut to whole seconds, older than 7_eco.odb.
+
 # $(call stages,LEVEL,FOLDER): the rules of stages pdn to eco
 define stages
 $(2)/pdn.stamp: $(2)/floorplan.stamp FORCE
@@ -146,22 +150,23 @@ $(2)/route.stamp: $(2)/cts.stamp FORCE
 $(2)/eco.stamp: $(2)/route.stamp FORCE
 	@$$(STAMP) $$@ $$< $$(call level_stage,$(1),eco)
 
-$(2)/2_floorplan.odb: $(2)/floorplan.stamp
+$(2)/2_floorplan.odb $(2)/2_floorplan.def $(2)/2_floorplan.log &: $(2)/floorplan.stamp
 	$$(call layout,$(1),floorplan,$(2)/2_floorplan.log)
 
-$(2)/3_pdn.odb: $(2)/pdn.stamp | $(2)/2_floorplan.odb
+$(2)/3_pdn.odb $(2)/3_pdn.def $(2)/3_pdn.log &: $(2)/pdn.stamp | $(2)/2_floorplan.odb
 	$$(call layout,$(1),pdn,$(2)/3_pdn.log)
 
-$(2)/4_place.odb: $(2)/place.stamp | $(2)/3_pdn.odb
+$(2)/4_place.odb $(2)/4_place.def $(2)/4_place.log &: $(2)/place.stamp | $(2)/3_pdn.odb
 	$$(call layout,$(1),place,$(2)/4_place.log)
 
-$(2)/5_cts.odb: $(2)/cts.stamp | $(2)/4_place.odb
+$(2)/5_cts.odb $(2)/5_cts.def $(2)/5_cts.log &: $(2)/cts.stamp | $(2)/4_place.odb
 	$$(call layout,$(1),cts,$(2)/5_cts.log)
 
-$(2)/6_route.odb: $(2)/route.stamp | $(2)/5_cts.odb
+$(2)/6_route.odb $(2)/6_route.def $(2)/6_route.log &: $(2)/route.stamp | $(2)/5_cts.odb
 	$$(call layout,$(1),route,$(2)/6_route.log)
 
-$(2)/7_eco.odb: $(2)/eco.stamp | $(2)/6_route.odb
+$(2)/7_eco.odb $(2)/7_eco.def $(2)/7_eco.log $(2)/7_eco.checks \
+$(2)/final.def $(2)/final.v $(2)/final.sdc $(2)/final.spef &: $(2)/eco.stamp | $(2)/6_route.odb
 	$$(call layout,$(1),eco,$(2)/7_eco.log)
 
 floorplan-$(1): $(2)/2_floorplan.odb
@@ -218,7 +223,7 @@ ENGINE_GROUPS   := u_fft.u_stage[1-7].* u_fft.u_twiddle[357].* u_fft.u_stage[89]
 $(ENGINE)/picture.stamp: $(ENGINE)/place.stamp FORCE
 	@$(STAMP) $@ $< scripts/picture.tcl
 
-$(ENGINE)/place.png: $(ENGINE)/picture.stamp | $(ENGINE)/4_place.odb
+$(ENGINE)/place.png: $(ENGINE)/picture.stamp | $(ENGINE)/4_place.def
 	$(call picture,$(ENGINE)/4_place.def,$@,$(ENGINE)/picture.log,$(ENGINE_GROUPS),)
 
 # Views of the routed engine: the abstract and a timing view of each corner,
@@ -238,7 +243,8 @@ $(ENGINE)/views.stamp: $(ENGINE)/7_eco.odb FORCE
 $(ENGINE)/gds.stamp: $(ENGINE)/7_eco.odb FORCE
 	@$(STAMP) $@ $(ENGINE)/eco.stamp $(ENGINE)/final.def scripts/gds_merge.py
 
-$(ENGINE)/pc_engine.lef $(ENGINE)/views/pc_engine.v $(ENGINE)/views/pc_engine_physical.v &: $(ENGINE)/abstract.stamp
+$(ENGINE)/pc_engine.lef $(ENGINE)/pc_engine_drawn.lef $(ENGINE)/views/pc_engine.v $(ENGINE)/views/pc_engine_physical.v &: \
+    $(ENGINE)/abstract.stamp
 	$(call abstract,pc_engine,$(ENGINE)/abstract.log)
 	$(PYTHON) scripts/abstract_pins.py $(ENGINE)/pc_engine_drawn.lef $(ENGINE_COVER) -o $(ENGINE)/pc_engine.lef
 
@@ -281,7 +287,7 @@ TOP_GROUPS      := u_framer.* u_feed.* u_reassembly.* u_gauge.* u_cordic.* u_unw
 $(TOP)/picture.stamp: $(TOP)/place.stamp FORCE
 	@$(STAMP) $@ $< scripts/picture.tcl
 
-$(TOP)/place.png: $(TOP)/picture.stamp | $(TOP)/4_place.odb
+$(TOP)/place.png: $(TOP)/picture.stamp | $(TOP)/4_place.def
 	$(call picture,$(TOP)/4_place.def,$@,$(TOP)/picture.log,$(TOP_GROUPS),$(ENGINE)/pc_engine.lef)
 
 # Pictures of the routed levels for the run records, and of the top's
@@ -313,10 +319,10 @@ pictures: $(ENGINE)/route.png $(TOP)/route.png
 	    fi; \
 	done
 
-$(ENGINE)/route.png: $(ENGINE)/eco.stamp scripts/picture_routed.tcl | $(ENGINE)/7_eco.odb
+$(ENGINE)/route.png: $(ENGINE)/eco.stamp scripts/picture_routed.tcl | $(ENGINE)/final.def
 	$(call picture_routed,$(ENGINE)/final.def,$@,$(ENGINE)/route_picture.log,,,,2.0)
 
-$(TOP)/route.png: $(TOP)/eco.stamp scripts/picture_routed.tcl | $(TOP)/7_eco.odb
+$(TOP)/route.png: $(TOP)/eco.stamp scripts/picture_routed.tcl | $(TOP)/final.def
 	$(call picture_routed,$(TOP)/final.def,$@,$(TOP)/route_picture.log,$(ENGINE)/pc_engine.lef,,,3.0)
 
 views-rosebud_das: $(call view_files,$(TOP),rosebud_das)
@@ -338,7 +344,8 @@ $(TOP)/views.stamp: $(TOP)/7_eco.odb $(foreach corner,$(VIEW_CORNERS),$(ENGINE)/
 $(TOP)/gds.stamp: $(TOP)/7_eco.odb $(ENGINE)/final.gds FORCE
 	@$(STAMP) $@ $(TOP)/eco.stamp $(TOP)/final.def $(ENGINE)/final.gds scripts/gds_merge.py
 
-$(TOP)/rosebud_das.lef $(TOP)/views/rosebud_das.v $(TOP)/views/rosebud_das_physical.v &: $(TOP)/abstract.stamp
+$(TOP)/rosebud_das.lef $(TOP)/rosebud_das_drawn.lef $(TOP)/views/rosebud_das.v $(TOP)/views/rosebud_das_physical.v &: \
+    $(TOP)/abstract.stamp
 	$(call abstract,rosebud_das,$(TOP)/abstract.log)
 	$(PYTHON) scripts/abstract_pins.py $(TOP)/rosebud_das_drawn.lef $(TOP_COVER) -o $(TOP)/rosebud_das.lef
 
@@ -369,17 +376,17 @@ TOP_TARGETS     := utilization {0.60 at_most} max_area 7.0 \
                    orients {R0 MX MY R180} top_layer TopMetal1 top_supply_layer TopMetal2 keep_out {0 0 450 450} \
                    max_channel 30 chains {clk_core {24 25 26 27 28} clk_cfg {29}} max_chain 1200
 
-check-pc_engine: $(ENGINE)/7_eco.odb
+check-pc_engine: $(ENGINE)/2_floorplan.def $(ENGINE)/7_eco.def
 	$(call check_floorplan,floorplan,$(ENGINE)/2_floorplan.def,$(ENGINE_LEFS),$(ENGINE_LIBS),constraints/pc_engine.sdc,$(ENGINE_TARGETS),$(ENGINE)/check_floorplan.log); \
 	first=$$?; $(call check_floorplan,routed,$(ENGINE)/7_eco.def,$(ENGINE_LEFS),$(ENGINE_LIBS),constraints/pc_engine.sdc,$(ENGINE_TARGETS),$(ENGINE)/check_routed.log) && test $$first -eq 0
 
-check-rosebud_das: $(TOP)/7_eco.odb
+check-rosebud_das: $(TOP)/2_floorplan.def $(TOP)/7_eco.def
 	$(call check_floorplan,floorplan,$(TOP)/2_floorplan.def,$(TOP_LEFS),$(TOP_LIBS) $(ENGINE)/pc_engine_slow.lib,constraints/rosebud_das.sdc,$(TOP_TARGETS),$(TOP)/check_floorplan.log); \
 	first=$$?; $(call check_floorplan,routed,$(TOP)/7_eco.def,$(TOP_LEFS),$(TOP_LIBS) $(ENGINE)/pc_engine_slow.lib,constraints/rosebud_das.sdc,$(TOP_TARGETS),$(TOP)/check_routed.log) && test $$first -eq 0
 
 # The engine's floorplan with the delay macro of stage 8 turned by 90
 # degrees and a pin moved to the north edge, which the check must fail
-check-bad: $(ENGINE)/2_floorplan.odb
+check-bad: $(ENGINE)/2_floorplan.def
 	mkdir -p $(BUILD)/check_bad
 	sed -e '/RM_IHPSG13_2P_256x32_c2_bm_bist/s/ FS ;/ W ;/' \
 	    -e '/^    - enable + NET enable/,/;/s/PLACED ( \([0-9]*\) [0-9]* ) N/PLACED ( \1 $(shell awk '/^DIEAREA/{print $$8}' $(ENGINE)/2_floorplan.def) ) S/' \
@@ -394,20 +401,20 @@ check-bad: $(ENGINE)/2_floorplan.odb
 
 PENDING         := signoff/pending
 
-reports-%: $(BUILD)/%/7_eco.odb
+reports-%: $(BUILD)/%/7_eco.checks
 	$(PYTHON) scripts/check_reports.py $* $(BUILD)/$*/7_eco.checks --pending $(PENDING)
 
-early-%: $(BUILD)/%/4_place.odb
+early-%: $(BUILD)/%/4_place.def
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/4_place.def > $(BUILD)/$*/early.log 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|N/A|SIGNOFF) ' $(BUILD)/$*/early.log; test $$status -eq 0
 
 # The top's sign-off configuration reads all three of the engine's views.
 early-rosebud_das: $(foreach corner,slow typical fast,$(ENGINE)/pc_engine_$(corner).lib)
 
-equiv-pc_engine: $(ENGINE)/7_eco.odb
+equiv-pc_engine: $(ENGINE)/final.v
 	$(call equivalence,pc_engine,$(ENGINE)/equivalence,$(ENGINE_RTL),,$(ENGINE)/final.v,$(BUILD)/synth/pc_engine.stages,$(ENGINE_LIBS),clk_core)
 
-equiv-rosebud_das: $(TOP)/7_eco.odb
+equiv-rosebud_das: $(TOP)/final.v
 	$(call equivalence,rosebud_das,$(TOP)/equivalence,$(TOP_RTL),pc_engine,$(TOP)/final.v,$(BUILD)/synth/rosebud_das.stages,$(TOP_LIBS),clk_core clk_cfg)
 
 # ---------------------------------------------------------------------------

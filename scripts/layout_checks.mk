@@ -52,6 +52,7 @@ layout_check_rc            = \
     || { echo "FAIL $(1) has no capacitance unit of 1 PF to scale"; rm -f $(3).part; exit 1; }
 
 LAYOUT_CHECK_SPEFS         := $(foreach level,pc_engine rosebud_das,$(foreach corner,slow fast,$(LAYOUT_CHECK_SCRATCH)/$(level)_$(corner).spef))
+LAYOUT_CHECK_NETLISTS      := $(LAYOUT_CHECK_ENGINE)/final.v $(LAYOUT_CHECK_TOP)/final.v
 
 # ---------------------------------------------------------------------------
 # Flat sessions
@@ -73,7 +74,7 @@ layout_check_flat          = \
 # ---------------------------------------------------------------------------
 
 # Every corner and mode runs, whatever the ones before it gave.
-check-flat-timing: $(LAYOUT_CHECK_SPEFS)
+check-flat-timing: $(LAYOUT_CHECK_SPEFS) $(LAYOUT_CHECK_NETLISTS)
 	@mkdir -p $(LAYOUT_CHECK_OUT); failed=0; \
 	$(foreach corner,slow fast,$(foreach mode,func shift capture, \
 	    $(call layout_check_flat,scripts/flat_timing.tcl,$(corner),$(mode),$(LAYOUT_CHECK_ENGINE)/final.v, \
@@ -89,7 +90,7 @@ check-flat-timing: $(LAYOUT_CHECK_SPEFS)
 INSERTION_LIMIT            := 5.1
 INSERTION_WINDOW           := 4.8 5.1
 
-check-insertion: $(LAYOUT_CHECK_SPEFS)
+check-insertion: $(LAYOUT_CHECK_SPEFS) $(LAYOUT_CHECK_NETLISTS)
 	@mkdir -p $(LAYOUT_CHECK_OUT); failed=0; \
 	$(call layout_check_flat,scripts/clock_insertion.tcl,slow,func,$(LAYOUT_CHECK_ENGINE)/final.v, \
 	    $(LAYOUT_CHECK_OUT)/insertion_slow.log,$(LAYOUT_CHECK_OUT)/insertion_slow.rpt, \
@@ -114,8 +115,7 @@ layout_check_tm2           = \
       fi; \
       status=$$?; grep -E '^(PASS|FAIL|INFO|    ) ' $(2) || tail -20 $(2); test $$status -eq 0; }
 
-# The GDS is read where the Makefile writes it, and never remade here.
-check-tm2:
+check-tm2: $(LAYOUT_CHECK_TOP)/final.gds
 	@mkdir -p $(LAYOUT_CHECK_OUT)
 	@$(call layout_check_tm2,$(LAYOUT_CHECK_TOP)/final.gds,$(LAYOUT_CHECK_OUT)/tm2.log,$(LAYOUT_CHECK_OUT)/tm2.lyrdb)
 
@@ -149,7 +149,7 @@ layout_check_must_fail     = \
         echo "check-layout-bad: $(1) failed on its spoiled input, as it must"; \
     fi
 
-check-layout-bad: $(LAYOUT_CHECK_SPEFS) $(LAYOUT_CHECK_BAD)/pc_engine.v
+check-layout-bad: $(LAYOUT_CHECK_SPEFS) $(LAYOUT_CHECK_NETLISTS) $(LAYOUT_CHECK_BAD)/pc_engine.v $(LAYOUT_CHECK_TOP)/final.gds
 	@mkdir -p $(LAYOUT_CHECK_OUT) $(LAYOUT_CHECK_BAD); failed=0; \
 	$(call layout_check_must_fail,check-flat-timing,$(LAYOUT_CHECK_BAD)/flat.log, \
 	    $(call layout_check_flat,scripts/flat_timing.tcl,slow,func,$(LAYOUT_CHECK_BAD)/pc_engine.v, \
