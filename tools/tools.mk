@@ -78,7 +78,7 @@ LAYOUT_SETTINGS  = $(shell $(LAYPNR) -version) threads=$(THREADS)
 # $(call picture,DEF,PNG,LOG,GROUPS,LEFS)
 picture = \
     QT_QPA_PLATFORM=offscreen PICTURE_DEF='$(1)' PICTURE_PNG='$(2)' PICTURE_GROUPS='$(4)' PICTURE_LEFS='$(5)' \
-    $(OPENROAD) -gui -no_splash -no_init scripts/picture.tcl > $(3) 2>&1 \
+    timeout 300 $(OPENROAD) -gui -no_splash -no_init scripts/picture.tcl > $(3) 2>&1 \
     && test -s $(2) || { tail -20 $(3); exit 1; }
 
 # $(call check_floorplan,STAGE,DEF,LEFS,LIBS,SDC,TARGETS,LOG)
