@@ -15,7 +15,7 @@ BUILD           ?= build
         eco-pc_engine picture-pc_engine check-pc_engine views-pc_engine clean-pc_engine \
         layout-rosebud_das floorplan-rosebud_das pdn-rosebud_das place-rosebud_das cts-rosebud_das \
         route-rosebud_das eco-rosebud_das picture-rosebud_das check-rosebud_das views-rosebud_das \
-        clean-rosebud_das check-bad views views-manifest views-commit check-views-bad feed feed-commit signoff ci FORCE
+        clean-rosebud_das check-bad views views-manifest views-commit check-views-bad feed feed-commit engine-feed check-engine-feed-bad signoff ci FORCE
 
 all: synth layout-pc_engine layout-rosebud_das
 
@@ -546,6 +546,47 @@ feed: $(TOP)/feed.toml
 feed-commit: $(TOP)/feed.toml
 	cp $< signoff/rosebud_das.feed.toml
 	git status --short signoff/rosebud_das.feed.toml
+
+# An engine's IR-drop check feeds it where the top joins it, at the TopVia2
+# where a TopMetal2 strap of the top crosses one of the engine's TopMetal1
+# supply pins. The points are given in the engine's own coordinates, for the
+# ECO's sign-off configuration.
+ENGINE_FEED     := $(BUILD)/eco/pc_engine/feed.toml
+
+$(ENGINE_FEED): $(TOP)/final.def $(ENGINE)/final.def scripts/engine_feed_points.py scripts/pin_map.py
+	$(PYTHON) scripts/engine_feed_points.py $(TOP)/final.def $(ENGINE)/final.def -o $@
+
+engine-feed: $(ENGINE_FEED)
+
+# The top's DEF without its TopVia2 vias, with u_engine1 turned by 180
+# degrees, and with u_engine1 in an orientation that DEF does not have. Each
+# must be refused for its own fault.
+ENGINE_FEED_BAD := $(BUILD)/engine_feed_bad
+ENGINE_TURN     := s/^\( *- u_engine1 pc_engine + [A-Z]* ( [0-9]* [0-9]* )\) N ;$$/\1
+
+check-engine-feed-bad: $(TOP)/final.def $(ENGINE)/final.def scripts/engine_feed_points.py scripts/pin_map.py
+	rm -rf $(ENGINE_FEED_BAD) && mkdir -p $(ENGINE_FEED_BAD)
+	awk '/^VIAS /, /^END VIAS/ { if (/TopVia2/) cut[$$2] = 1 } \
+	     /^SPECIALNETS /, /^END SPECIALNETS/ { for (name in cut) sub(" " name, "") } { print }' \
+	    $(TOP)/final.def > $(ENGINE_FEED_BAD)/no_join.def
+	sed '$(ENGINE_TURN) S ;/' $(TOP)/final.def > $(ENGINE_FEED_BAD)/turned.def
+	sed '$(ENGINE_TURN) R90 ;/' $(TOP)/final.def > $(ENGINE_FEED_BAD)/unknown.def
+	@failed=0; \
+	for fault in 'no_join:u_engine0 (N): no TopVia2 join on VDD' 'turned:off its TopMetal1 VDD pins' \
+	             'unknown:u_engine1 has the unknown orientation R90'; do \
+	    case=$(ENGINE_FEED_BAD)/$${fault%%:*}; \
+	    if cmp -s $(TOP)/final.def $$case.def; then \
+	        echo "check-engine-feed-bad: $$case.def is the DEF unchanged"; failed=1; continue; \
+	    fi; \
+	    $(PYTHON) scripts/engine_feed_points.py $$case.def $(ENGINE)/final.def -o $$case.toml > $$case.log 2>&1; \
+	    status=$$?; tail -1 $$case.log; \
+	    if [ $$status -ne 0 ] && grep -qF "$${fault#*:}" $$case.log && ! test -e $$case.toml; then \
+	        echo "check-engine-feed-bad: $$case.def refused, as it must be"; \
+	    else \
+	        echo "check-engine-feed-bad: $$case.def was not refused for its fault"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
 
 SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-insertion check-tm2 \
                    check-scan-pc_engine check-scan-rosebud_das check-patterns-pc_engine check-patterns-rosebud_das \
