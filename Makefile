@@ -574,16 +574,16 @@ check-engine-feed-bad: $(TOP)/final.def $(ENGINE)/final.def scripts/engine_feed_
 	@failed=0; \
 	for fault in 'no_join:u_engine0 (N): no TopVia2 join on VDD' 'turned:off its TopMetal1 VDD pins' \
 	             'unknown:u_engine1 has the unknown orientation R90'; do \
-	    case=$(ENGINE_FEED_BAD)/$${fault%%:*}; \
-	    if cmp -s $(TOP)/final.def $$case.def; then \
-	        echo "check-engine-feed-bad: $$case.def is the DEF unchanged"; failed=1; continue; \
+	    spoiled=$(ENGINE_FEED_BAD)/$${fault%%:*}; \
+	    if cmp -s $(TOP)/final.def $$spoiled.def; then \
+	        echo "check-engine-feed-bad: $$spoiled.def is the DEF unchanged"; failed=1; continue; \
 	    fi; \
-	    $(PYTHON) scripts/engine_feed_points.py $$case.def $(ENGINE)/final.def -o $$case.toml > $$case.log 2>&1; \
-	    status=$$?; tail -1 $$case.log; \
-	    if [ $$status -ne 0 ] && grep -qF "$${fault#*:}" $$case.log && ! test -e $$case.toml; then \
-	        echo "check-engine-feed-bad: $$case.def refused, as it must be"; \
+	    $(PYTHON) scripts/engine_feed_points.py $$spoiled.def $(ENGINE)/final.def -o $$spoiled.toml > $$spoiled.log 2>&1; \
+	    status=$$?; tail -1 $$spoiled.log; \
+	    if [ $$status -ne 0 ] && grep -qF "$${fault#*:}" $$spoiled.log && ! test -e $$spoiled.toml; then \
+	        echo "check-engine-feed-bad: $$spoiled.def refused, as it must be"; \
 	    else \
-	        echo "check-engine-feed-bad: $$case.def was not refused for its fault"; failed=1; \
+	        echo "check-engine-feed-bad: $$spoiled.def was not refused for its fault"; failed=1; \
 	    fi; \
 	done; \
 	test $$failed -eq 0
