@@ -59,12 +59,12 @@ ECO_ENGINE      := $(ECO)/pc_engine
 ECO_TOP         := $(ECO)/rosebud_das
 
 $(ECO_ENGINE)/eco.stamp: $(ENGINE)/7_eco.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/eco.stamp $< eco/rep_we_reset.tcl $(ENGINE_COMMON) tools/eco.mk
+	@$(STAMP) $@ $(ENGINE)/eco.stamp $< eco/rep_we_gate.tcl $(ENGINE_COMMON) tools/eco.mk
 
 $(ECO_ENGINE)/7_eco.odb $(ECO_ENGINE)/final.def $(ECO_ENGINE)/final.v $(ECO_ENGINE)/final.spef \
 $(ECO_ENGINE)/final.sdc $(ECO_ENGINE)/eco_change.rpt &: $(ECO_ENGINE)/eco.stamp
 	mkdir -p $(ECO_ENGINE)
-	$(call eco_layout,eco/rep_we_reset.tcl,$(ECO),$(ENGINE)/7_eco.odb,$(ECO_ENGINE)/eco.log)
+	$(call eco_layout,eco/rep_we_gate.tcl,$(ECO),$(ENGINE)/7_eco.odb,$(ECO_ENGINE)/eco.log)
 
 eco-layout: $(ECO_ENGINE)/7_eco.odb
 
@@ -152,8 +152,8 @@ $(ECO_TOP)/synth.v: $(BUILD)/synth/rosebud_das.v
 # Hand-off views of release 1.2
 # ---------------------------------------------------------------------------
 
-$(eval $(call handoff,pc_engine,$(ECO_ENGINE)))
-$(eval $(call handoff,rosebud_das,$(ECO_TOP)))
+$(eval $(call handoff,pc_engine,$(ECO_ENGINE),eco-views))
+$(eval $(call handoff,rosebud_das,$(ECO_TOP),eco-views))
 
 ECO_VIEW_FILES  := $(call view_files,$(ECO_ENGINE),pc_engine) $(call view_files,$(ECO_TOP),rosebud_das)
 ECO_MANIFEST    := $(ECO)/views.sha256
@@ -201,3 +201,11 @@ $(ECO_ENGINE)/change.png: $(ECO_ENGINE)/eco.stamp scripts/picture_routed.tcl | $
 eco-picture: $(ECO_ENGINE)/change.png
 
 .PHONY: eco-picture
+
+# The engine's supply feed points where the top joins it, committed as the
+# ECO's sign-off include and held to the built copy by its rebuilt check
+eco-feed-commit: $(ENGINE_FEED)
+	cp $< signoff/pc_engine_eco.feed.toml
+	git status --short signoff/pc_engine_eco.feed.toml
+
+.PHONY: eco-feed-commit

@@ -10,8 +10,10 @@ include tools/checks.mk
 BUILD                      ?= build
 LAYOUT_CHECK_OUT           := $(BUILD)/checks_layout
 LAYOUT_CHECK_SCRATCH       := $(BUILD)/checks_layout/spoiled
-LAYOUT_CHECK_ENGINE        := $(BUILD)/pc_engine
-LAYOUT_CHECK_TOP           := $(BUILD)/rosebud_das
+# Release 1.2: the ECO'd engine and the top's layout beside it
+LAYOUT_CHECK_LAYOUTS       := $(BUILD)/eco
+LAYOUT_CHECK_ENGINE        := $(LAYOUT_CHECK_LAYOUTS)/pc_engine
+LAYOUT_CHECK_TOP           := $(LAYOUT_CHECK_LAYOUTS)/rosebud_das
 LAYOUT_CHECK_ENGINES       := u_engine0 u_engine1 u_engine2 u_engine3
 LAYOUT_CHECK_SDC           := constraints/rosebud_das.sdc
 LAYOUT_CHECK_MAP           = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
@@ -38,10 +40,10 @@ layout_check_libs          = $(IHP_PLATFORM)/lib/sg13g2_stdcell_$(LAYOUT_CHECK_C
 # The flow extracts one nominal SPEF a level. Each corner scales its
 # capacitance by the spread that the sign-off gives IHP's rules (max RC at
 # the slow corner, min RC at the fast one), and resistance stays nominal.
-$(LAYOUT_CHECK_SCRATCH)/%_slow.spef: $(BUILD)/%/final.spef
+$(LAYOUT_CHECK_SCRATCH)/%_slow.spef: $(LAYOUT_CHECK_LAYOUTS)/%/final.spef
 	$(call layout_check_rc,$<,$(LAYOUT_CHECK_RC_slow),$@)
 
-$(LAYOUT_CHECK_SCRATCH)/%_fast.spef: $(BUILD)/%/final.spef
+$(LAYOUT_CHECK_SCRATCH)/%_fast.spef: $(LAYOUT_CHECK_LAYOUTS)/%/final.spef
 	$(call layout_check_rc,$<,$(LAYOUT_CHECK_RC_fast),$@)
 
 # $(call layout_check_rc,SPEF,SCALE,OUTPUT)

@@ -32,11 +32,15 @@ SIM_SKY_DEFINES  := FUNCTIONAL UNIT_DELAY=
 
 # The RTL's clock gate wrapper instantiates the IHP cell, so the RTL runs
 # with the cell models too.
-SIM_RTL          = $(shell $(PYTHON) scripts/rtl_files.py rosebud_das rtl/ihp rtl rtl/gen)
+# Release 1.2: the patched RTL, and the ECO'd engine in the top's layout.
+# The ECO changed no scan chain, so the chains' lengths come from the
+# release 1.1 placement logs.
+SIM_RTL          = $(shell $(PYTHON) scripts/rtl_files.py rosebud_das $(BUILD)/eco/rtl/ihp $(BUILD)/eco/rtl $(BUILD)/eco/rtl/gen)
 
-SIM_ENGINE_FINAL := $(BUILD)/pc_engine/final.v
+SIM_ENGINE_ODB   := $(BUILD)/eco/pc_engine/7_eco.odb
+SIM_ENGINE_FINAL := $(BUILD)/eco/pc_engine/final.v
 SIM_TOP_FINAL    := $(BUILD)/rosebud_das/final.v
-SIM_ENGINE_SYNTH := $(BUILD)/synth/pc_engine.v
+SIM_ENGINE_SYNTH := $(BUILD)/eco/synth/pc_engine.v
 SIM_TOP_SYNTH    := $(BUILD)/synth/rosebud_das.v
 SIM_SKY_SYNTH    := $(BUILD)/synth/rosebud_das_sky130.v
 
@@ -73,11 +77,11 @@ SCAN_TOP         := --log $(BUILD)/rosebud_das/4_place.log --sdc constraints/ros
                     --partition $(BUILD)/pc_engine/4_place.log 4 \
                     --clocks clk_core clk_cfg --resets rst_core_n rst_cfg_n
 
-check-scan-pc_engine: $(BUILD)/pc_engine/7_eco.odb
+check-scan-pc_engine: $(SIM_ENGINE_ODB)
 	$(call scan_shift,pc_engine,$(SIM_ENGINE_FINAL),$(SIM_SCRATCH)/scan_pc_engine,$(SIM_OUT)/scan_pc_engine.log,$(SCAN_ENGINE)); \
 	$(call sim_verdict,$(SIM_OUT)/scan_pc_engine.log,SCAN)
 
-check-scan-rosebud_das: $(BUILD)/rosebud_das/7_eco.odb $(BUILD)/pc_engine/7_eco.odb
+check-scan-rosebud_das: $(BUILD)/rosebud_das/7_eco.odb $(SIM_ENGINE_ODB)
 	$(call scan_shift,rosebud_das,$(SIM_TOP_FINAL) $(SIM_ENGINE_FINAL),$(SIM_SCRATCH)/scan_rosebud_das,$(SIM_OUT)/scan_rosebud_das.log,$(SCAN_TOP)); \
 	$(call sim_verdict,$(SIM_OUT)/scan_rosebud_das.log,SCAN)
 
@@ -98,11 +102,11 @@ scan_patterns = \
 SCAN_PATTERNS_rosebud_das := --partition $(SIM_ENGINE_FINAL) $(BUILD)/pc_engine/4_place.log \
                              --clocks clk_core clk_cfg --resets rst_core_n rst_cfg_n
 
-scan-patterns: $(BUILD)/pc_engine/7_eco.odb $(BUILD)/rosebud_das/7_eco.odb
+scan-patterns: $(SIM_ENGINE_ODB) $(BUILD)/rosebud_das/7_eco.odb
 	$(call scan_patterns,pc_engine,$(SIM_ENGINE_FINAL),$(BUILD)/pc_engine/4_place.log,$(SCAN_PATTERNS)/pc_engine.stil)
 	$(call scan_patterns,rosebud_das,$(SIM_TOP_FINAL),$(BUILD)/rosebud_das/4_place.log,$(SCAN_PATTERNS)/rosebud_das.stil)
 
-check-scan-patterns: $(BUILD)/pc_engine/7_eco.odb $(BUILD)/rosebud_das/7_eco.odb
+check-scan-patterns: $(SIM_ENGINE_ODB) $(BUILD)/rosebud_das/7_eco.odb
 	$(call scan_patterns,pc_engine,$(SIM_ENGINE_FINAL),$(BUILD)/pc_engine/4_place.log,$(SCAN_PATTERNS)/pc_engine.stil,--compare); \
 	engine=$$?; $(call scan_patterns,rosebud_das,$(SIM_TOP_FINAL),$(BUILD)/rosebud_das/4_place.log,$(SCAN_PATTERNS)/rosebud_das.stil,--compare) && test $$engine -eq 0
 
@@ -113,11 +117,11 @@ apply_patterns = \
     $(PYTHON) scripts/scan_bench.py $(1) --netlist $(firstword $(2)) --patterns $(3) -o $(4)/scan_tb.sv && \
     $(call simulate,$(SIM_IHP_MODELS) $(2) $(4)/scan_tb.sv,scan_tb,$(5))
 
-check-patterns-pc_engine: $(BUILD)/pc_engine/7_eco.odb
+check-patterns-pc_engine: $(SIM_ENGINE_ODB)
 	$(call apply_patterns,pc_engine,$(SIM_ENGINE_FINAL),$(SCAN_PATTERNS)/pc_engine.stil,$(SIM_SCRATCH)/patterns_pc_engine,$(SIM_OUT)/patterns_pc_engine.log); \
 	$(call sim_verdict,$(SIM_OUT)/patterns_pc_engine.log,PATTERNS)
 
-check-patterns-rosebud_das: $(BUILD)/rosebud_das/7_eco.odb $(BUILD)/pc_engine/7_eco.odb
+check-patterns-rosebud_das: $(BUILD)/rosebud_das/7_eco.odb $(SIM_ENGINE_ODB)
 	$(call apply_patterns,rosebud_das,$(SIM_TOP_FINAL) $(SIM_ENGINE_FINAL),$(SCAN_PATTERNS)/rosebud_das.stil,$(SIM_SCRATCH)/patterns_rosebud_das,$(SIM_OUT)/patterns_rosebud_das.log); \
 	$(call sim_verdict,$(SIM_OUT)/patterns_rosebud_das.log,PATTERNS)
 
@@ -130,7 +134,7 @@ four_state = \
     mkdir -p $(SIM_OUT) && \
     $(call simulate,$(SIM_IHP_MODELS) $(1) tb/rosebud_das_tb.sv scripts/four_state_tb.sv,four_state_tb,$(2),+test=start0)
 
-check-four-state: $(SIM_TOP_SYNTH) $(SIM_ENGINE_SYNTH)
+check-four-state: $(SIM_TOP_SYNTH) $(SIM_ENGINE_SYNTH) $(BUILD)/eco/sources.done
 	$(call four_state,$(SIM_RTL),$(SIM_OUT)/four_state_rtl.log); \
 	$(call sim_verdict,$(SIM_OUT)/four_state_rtl.log,FOUR_STATE); \
 	rtl=$$?; $(call four_state,$(SIM_TOP_SYNTH) $(SIM_ENGINE_SYNTH),$(SIM_OUT)/four_state_synth.log); \
@@ -170,7 +174,7 @@ compare_kits = \
 # the run compares truncation as well as stalls.
 KITS_BACKPRESSURE := +ready_percent=63
 
-check-kits: $(SIM_SKY_SYNTH) $(BUILD)/rosebud_das/7_eco.odb $(BUILD)/pc_engine/7_eco.odb
+check-kits: $(SIM_SKY_SYNTH) $(BUILD)/rosebud_das/7_eco.odb $(SIM_ENGINE_ODB)
 	$(call compare_kits,$(SIM_TOP_FINAL),$(SIM_SCRATCH)/kits,$(SIM_OUT)/kits.log); \
 	$(call sim_verdict,$(SIM_OUT)/kits.log,KITS); \
 	ready=$$?; $(call compare_kits,$(SIM_TOP_FINAL),$(SIM_SCRATCH)/kits_backpressure,$(SIM_OUT)/kits_backpressure.log,$(KITS_BACKPRESSURE)); \
@@ -193,7 +197,7 @@ kits_rejects = \
     if grep -q '^KITS cycle [0-9]*: m_axis_tdata is ' $(1); then true; \
     else echo "check-sim-bad: $(2) was not found by the comparison"; false; fi
 
-check-sim-bad: $(BUILD)/pc_engine/7_eco.odb $(BUILD)/rosebud_das/7_eco.odb $(SIM_SKY_SYNTH)
+check-sim-bad: $(SIM_ENGINE_ODB) $(BUILD)/rosebud_das/7_eco.odb $(SIM_SKY_SYNTH) $(BUILD)/eco/sources.done
 	rm -rf $(SIM_BAD) && mkdir -p $(SIM_BAD) $(SIM_OUT)
 	$(PYTHON) scripts/spoil_netlist.py $(SIM_ENGINE_FINAL) -o $(SIM_BAD)/pc_engine.v skip-flop 1000
 	sed '/if (!rst_n) begin/,/end else/{/^ *response_error *<= *1.b0;/d}' rtl/das_axil_slave.v > $(SIM_BAD)/das_axil_slave.v
@@ -208,7 +212,7 @@ check-sim-bad: $(BUILD)/pc_engine/7_eco.odb $(BUILD)/rosebud_das/7_eco.odb $(SIM
 	@echo "check-sim-bad: the kit bench without s_axil_rvalid rejected, as it must be"
 	$(call scan_shift,pc_engine,$(SIM_BAD)/pc_engine.v,$(SIM_BAD)/scan,$(SIM_OUT)/bad_scan.log,$(SCAN_ENGINE)); \
 	$(call sim_rejects,$(SIM_OUT)/bad_scan.log,SCAN,the engine with a broken chain); \
-	scan=$$?; $(call four_state,$(filter-out rtl/das_axil_slave.v,$(SIM_RTL)) $(SIM_BAD)/das_axil_slave.v,$(SIM_OUT)/bad_four_state.log); \
+	scan=$$?; $(call four_state,$(filter-out $(BUILD)/eco/rtl/das_axil_slave.v,$(SIM_RTL)) $(SIM_BAD)/das_axil_slave.v,$(SIM_OUT)/bad_four_state.log); \
 	$(call sim_rejects,$(SIM_OUT)/bad_four_state.log,FOUR_STATE,the RTL with a reset removed); \
 	four_state=$$?; $(call compare_kits,$(SIM_BAD)/rosebud_das.v,$(SIM_BAD)/kits,$(SIM_OUT)/bad_kits.log); \
 	$(call kits_rejects,$(SIM_OUT)/bad_kits.log,the changed IHP netlist); \
@@ -257,7 +261,7 @@ scan_rejects = \
     if [ $$status -ne 0 ] && grep -q '$(2)' $(1); then echo "check-scan-bad: $(3) rejected, as it must be"; \
     else echo "check-scan-bad: $(3) was not rejected"; false; fi
 
-check-scan-bad: $(BUILD)/pc_engine/7_eco.odb $(BUILD)/rosebud_das/7_eco.odb
+check-scan-bad: $(SIM_ENGINE_ODB) $(BUILD)/rosebud_das/7_eco.odb
 	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD) $(SIM_OUT)
 	$(PYTHON) scripts/spoil_netlist.py $(SIM_ENGINE_FINAL) -o $(SCAN_BAD)/pc_engine.v skip-flop 1000
 	awk '/^scan chains:/ { $$3 = $$3 - 1 } { print }' $(BUILD)/pc_engine/4_place.log > $(SCAN_BAD)/4_place.log

@@ -2,7 +2,7 @@
 # pc_engine_eco.toml         Sign-off of the engine ECO of release 1.2
 # =============================================================================
 
-include = "signoff/pc_engine.limits.toml"
+include = ["signoff/pc_engine.limits.toml", "signoff/pc_engine_eco.feed.toml"]
 design  = "eco/pc_engine.json"
 
 # -----------------------------------------------------------------------------
@@ -112,6 +112,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # Engine 0's share of the top's workload run, port for port: back-to-back
 # records of 8,192 samples with markers, in blocks 1,536 cycles apart.
+# The supplies are fed where the top's TopMetal2 straps join the engine's
+# TopMetal1 pins (power.sources, in the included feed file that make
+# engine-feed writes from both layouts), not over the whole pins.
 [power]
 workload = "test=workload"
 mode = "func"
@@ -155,3 +158,8 @@ built     = "build/eco/pc_engine/views/*.lib"
 [[rebuilt]]
 committed = "views/pc_engine/*.sdc"
 built     = "build/eco/pc_engine/views/*.sdc"
+
+# Supply feed points, against those that make engine-feed builds
+[[rebuilt]]
+committed = "signoff/pc_engine_eco.feed.toml"
+built     = "build/eco/pc_engine/feed.toml"
