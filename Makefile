@@ -591,14 +591,18 @@ check-engine-feed-bad: $(TOP)/final.def $(ENGINE)/final.def scripts/engine_feed_
 SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-insertion check-tm2 \
                    check-scan-pc_engine check-scan-rosebud_das check-patterns-pc_engine check-patterns-rosebud_das \
                    check-scan-patterns check-four-state check-kit-files check-kits \
-                   check-bad check-layout-bad check-views-bad check-sim-bad check-scan-bad check-kit-files-bad
+                   check-bad check-layout-bad check-views-bad check-sim-bad check-scan-bad check-kit-files-bad \
+                   check-engine-feed-bad check-short-disable-bad
 
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS   ?=
 
-signoff: synth views feed
+# Release 1.2: release 1.1's layouts, the engine ECO on its routed
+# database, then the sign-off of the ECO'd engine and of the top with it.
+# signoff/pc_engine.toml still signs off release 1.1's engine by hand.
+signoff: synth views feed eco engine-feed
 	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
-	$(SIGNOFF) run signoff/pc_engine.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/pc_engine_eco.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/rosebud_das.toml $(SIGNOFF_FLAGS)
 
 include scripts/layout_checks.mk

@@ -442,12 +442,15 @@ A write of a data-path setting (``RECORD_BINS``, ``GAUGE_LENGTH``,
 is answered with SLVERR and has no effect. The other cases are given in the
 interface specification, section 4.1.
 
-An engine ignores its replica strobes while its ``rst_core_n`` is low, whatever
-its ``enable`` is, so a replica write or read that meets a core reset is
-dropped and the replica RAM keeps its contents (from release 1.2). A strobe is
-taken from the first rising edge of ``clk_core`` after the reset is released.
-The interface specification, section 2, gives the rule cycle by cycle. In
-release 1.1 an engine still carried out a write that arrived during its reset.
+From release 1.2 an engine takes a replica strobe only at a rising edge of
+``clk_core`` at which its ``rst_core_n`` is high and its ``enable`` is 0, so a
+strobe that arrives during a core reset is ignored, whatever ``enable`` is, and
+the replica RAM keeps its contents. A write taken at the edge before the reset
+still reaches the RAM, so a replica write that the block has answered OKAY is
+never lost. Strobes are taken again from the first rising edge after the reset
+is released. The interface specification, section 2, gives the rule cycle by
+cycle. In release 1.1 an engine still carried out a write that arrived during
+its reset.
 
 8.2 Replica Format
 ------------------

@@ -84,14 +84,18 @@ never set together and are ignored while ``enable`` is 1.
 ``rst_core_n`` is asserted asynchronously and released on a rising edge of
 ``clk_core``. It stays low for 16 ``clk_core`` cycles at least, since it comes
 from the top's reset pin through the top's synchronizer (section 4.4). While it
-is low,
-the engine clears its control and output registers, drops the block in flight
-and ignores ``rep_we`` and ``rep_re``, whatever ``enable`` is. The replica RAM
-keeps its contents. A replica strobe is sampled at a rising edge and reaches
-the RAM at the next one, and it is carried out only if ``rst_core_n`` is high
-at both edges. The first strobe taken after a reset is the one sampled at the
-first rising edge after ``rst_core_n`` rises. A read that meets the reset
-returns no word.
+is low, the engine clears its control and output registers and drops the block
+in flight. The replica RAM keeps its contents.
+
+A replica strobe is taken at a rising edge of ``clk_core`` at which
+``rst_core_n`` is high and ``enable`` is 0. At every other edge ``rep_we`` and
+``rep_re`` are ignored, so no strobe is taken while ``rst_core_n`` is low,
+whatever ``enable`` is. A write reaches the RAM at the edge after the one that
+took it, even when ``rst_core_n`` has fallen in between. A read that the reset
+meets before its word is returned gives no ``out_valid``. The first strobe
+taken after a reset is the one at the first rising edge after ``rst_core_n``
+rises. Where ``rst_core_n`` falls within the setup time of an edge, a strobe
+at that edge may be taken or ignored.
 
 3 Registers
 ===========

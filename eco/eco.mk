@@ -47,6 +47,7 @@ eco-synth: $(ECO)/synth/pc_engine.v
 .PHONY: eco-synth
 
 include tools/eco.mk
+include eco/checks.mk
 
 # ---------------------------------------------------------------------------
 # Engine ECO on the routed database

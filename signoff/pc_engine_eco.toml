@@ -9,18 +9,20 @@ design  = "eco/pc_engine.json"
 # Change against release 1.1
 # -----------------------------------------------------------------------------
 
-# The ECO moves the reset pin of rep_we_reg from the tie net onto a branch
-# of the reset tree. Cells, their places, the clock tree, the pins and the
-# supply straps stay as release 1.1 left them, and only the two nets that
-# lose or gain the pin are routed again.
+# The ECO adds an sg13g2_and2_1 and an sg13g2_nor2b_1 ahead of rep_we_reg, on
+# the sites of two fillers beside it. No other cell moves or changes, the
+# clock tree, the pins and the supply straps stay as release 1.1 left them,
+# and the fill under the gates is the only change of the base layers, so
+# base_layers is not kept. The five nets of the gates are routed again, and
+# the router moved one more beside them.
 [frozen]
 start  = "build/pc_engine/final.def"
-keep   = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+keep   = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1"]
 
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 2
 
 [[goal]]
 figure = "cells_removed"
@@ -36,7 +38,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2
+max = 6
 
 # -----------------------------------------------------------------------------
 # Modes
