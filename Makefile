@@ -432,8 +432,9 @@ bench-%: FORCE
 
 CI_STEPS        := synth-pc_engine synth-rosebud_das synth-sky130 \
                    layout-pc_engine reports-pc_engine early-pc_engine check-pc_engine \
+                   eco reports-eco \
                    layout-rosebud_das reports-rosebud_das early-rosebud_das check-rosebud_das \
-                   bench-pc_engine bench-rosebud_das equiv-pc_engine equiv-rosebud_das \
+                   bench-pc_engine bench-pc_engine_eco bench-rosebud_das equiv-pc_engine equiv-eco equiv-rosebud_das \
                    check-kit-files check-kit-files-bad
 
 # Every step runs, whatever the steps before it gave, and the last line

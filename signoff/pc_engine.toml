@@ -104,18 +104,17 @@ synth = "build/pc_engine/synth.v"
 def   = "build/pc_engine/final.def"
 gds   = "build/pc_engine/final.gds"
 
-# Text views committed under views/, against those that make views builds
+# Release 1.1's text views, kept under views/release_1.1 since views/pc_engine
+# holds those of the ECO'd engine of release 1.2, against those that make
+# views builds
 [[rebuilt]]
-committed = "views/pc_engine/*.lef"
+committed = "views/release_1.1/*.lef"
 built     = "build/pc_engine/views/*.lef"
 
-# Release 1.1's Liberty is kept apart, since the ECO of release 1.2 moved one
-# port arc by 1% and the hand-off views under views/pc_engine are 1.2's. Its
-# LEF and SDC are the same in both releases.
 [[rebuilt]]
 committed = "views/release_1.1/*.lib"
 built     = "build/pc_engine/views/*.lib"
 
 [[rebuilt]]
-committed = "views/pc_engine/*.sdc"
+committed = "views/release_1.1/*.sdc"
 built     = "build/pc_engine/views/*.sdc"
