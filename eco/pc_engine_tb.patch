@@ -120,11 +120,11 @@ top bench's workload run (applied by make to a copy of tb/ under build/eco)
 +    return number >= reset_low_edge && number < reset_high_edge;
 +  endfunction
 +
-+  // A strobe is taken with enable low when the edge that samples it and
-+  // the next one are out of reset. A read's word must also leave before
-+  // the next reset.
++  // A strobe is taken at an edge out of reset with enable low. A write
++  // taken at the edge before a reset still reaches the RAM, but a read's
++  // word must leave before the next reset.
 +  function automatic bit write_taken(longint number);
-+    return !enable && !in_reset(number) && !in_reset(number + 1);
++    return !enable && !in_reset(number);
 +  endfunction
 +
 +  function automatic bit read_taken(longint number);
@@ -259,7 +259,7 @@ top bench's workload run (applied by make to a copy of tb/ under build/eco)
  
      // With +midreset, a reset arrives while a block is inside the engine,
      // before any of its results: the engine must come back as from power-up,
-@@ -465,6 +542,380 @@
+@@ -465,6 +542,381 @@
      $display("NOTE %0d blocks checked, %0d results each", done_count, KEPT);
      if (done_count != fed_count) fail("not every block gave its results");
      $display("FIGURE block_latency_cycles %0d", worst_latency);
@@ -342,7 +342,8 @@ top bench's workload run (applied by make to a copy of tb/ under build/eco)
 +  endtask
 +
 +  // Writes sampled at the edge before each reset and at every edge inside
-+  // it, with enable at the given level. None may reach the RAM.
++  // it, with enable at the given level. With enable 0 the write before the
++  // reset must reach the RAM and none inside it, with enable 1 none may.
 +  task automatic test_reset_write(bit enabled);
 +    int address;
 +    address = 5;
