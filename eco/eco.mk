@@ -197,7 +197,7 @@ eco-views-commit: $(foreach level,$(VIEW_LEVELS),$(addprefix $(ECO)/$(level)/vie
 
 # The engine around the two rerouted nets, each outlined by its box
 $(ECO_ENGINE)/change.png: $(ECO_ENGINE)/eco.stamp scripts/picture_routed.tcl | $(ECO_ENGINE)/7_eco.odb
-	$(call picture_routed,$(ECO_ENGINE)/final.def,$@,$(ECO_ENGINE)/change_picture.log,,$(ECO_ENGINE)/eco_nets.rpt,markers,0.4,$$(cut -d" " -f1 $(ECO_ENGINE)/eco_nets.rpt))
+	$(call picture_routed,$(ECO_ENGINE)/final.def,$@,$(ECO_ENGINE)/change_picture.log,,$(ECO_ENGINE)/eco_nets.rpt,markers,0.8,$$(cut -d" " -f1 $(ECO_ENGINE)/eco_nets.rpt))
 
 eco-picture: $(ECO_ENGINE)/change.png
 
