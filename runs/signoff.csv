@@ -12,6 +12,19 @@ pc_engine,setup_slack_ns,0.696192
 pc_engine,synth_cells,27284
 pc_engine,timed_endpoints,26640
 pc_engine,wire_length_um,1.1001e+06
+pc_engine_eco,bench_block_latency_cycles,2057
+pc_engine_eco,cell_area_um2,529995
+pc_engine_eco,core_area_um2,1.1734e+06
+pc_engine_eco,die_area_um2,1.20267e+06
+pc_engine_eco,excepted_endpoints,0
+pc_engine_eco,exceptions,6
+pc_engine_eco,hold_slack_ns,0.055868
+pc_engine_eco,period_ns,8
+pc_engine_eco,power_mw,41.71
+pc_engine_eco,setup_slack_ns,0.696124
+pc_engine_eco,synth_cells,27294
+pc_engine_eco,timed_endpoints,26640
+pc_engine_eco,wire_length_um,1.10078e+06
 rosebud_das,bench_bins_per_kcycle,500.04
 rosebud_das,bench_sample_to_bin_cycles,2046
 rosebud_das,cell_area_um2,447752
@@ -22,7 +35,7 @@ rosebud_das,exceptions,8
 rosebud_das,hold_slack_ns,0.098847
 rosebud_das,max_delays_ns,4
 rosebud_das,period_ns,8
-rosebud_das,power_mw,162.761
+rosebud_das,power_mw,204.253
 rosebud_das,setup_slack_ns,0.541675
 rosebud_das,synth_cells,17821
 rosebud_das,timed_endpoints,22240
