@@ -65,3 +65,22 @@ R2-5   An asynchronous reset assertion could change a    Serious   Crossing rese
        crossing register inside its setup window                   synchronously, used by crossing registers and       simulation cannot show metastability, so the
                                                                    their feeders                                       rule is also held by the RTL's structure
 =====  ================================================  ========  ==================================================  ================================================
+
+3 Release 1.2
+=============
+
+Release 1.2 changes the engine's replica port by an ECO (runs/13_eco.rst).
+Its cases are listed below.
+
+=====  ================================================  ========  ==================================================  ================================================
+No.    Failing case                                      Severity  Fix                                                 Covered by
+=====  ================================================  ========  ==================================================  ================================================
+R3-1   An engine carried out a ``rep_we`` strobe that    Serious   ECO: ``rep_we_reg`` takes a strobe only with        Engine bench runs ``reset_write``,
+       arrived during its core reset, and one sampled              ``rst_core_n`` high and ``enable`` low, interface   ``reset_write_enabled``, ``reset_release`` and
+       with ``enable`` at 1 when a reset followed it               specification section 2                             ``reset_traffic`` (fail on release 1.1's RTL)
+R3-2   An asynchronous clear of ``rep_we_reg`` dropped   Serious   The clear was not kept; the strobe is refused at    Top bench run ``reset_phases``, engine runs
+       a write taken at the edge before a reset, which             the register's input, so a taken write completes    ``reset_write`` and ``reset_traffic`` (fail on
+       the top had answered OKAY                                                                                       the clear)
+R3-3   ``short_disable`` passed without reaching its     Minor     The window is timed from engine 1's first bin on    ``make check-short-disable-bad``
+       window when the framer's timing moved                       ``m_axis_tdata``, and a miss fails the test
+=====  ================================================  ========  ==================================================  ================================================

@@ -17,10 +17,11 @@ holds four copies of the hardened partition ``pc_engine`` (``u_engine0`` to
 SRAM macros in a band along its south edge. The same RTL synthesizes on sky130
 as a reference netlist, which is not a deliverable for integration.
 
-Both levels pass the whole sign-off in modes func, shift and capture:
-``pc_engine`` in run 11d and ``rosebud_das`` in run 11f (SIGNOFF PASS, with
-the release bars), on the layout of commit 93b3c6a, which every later commit
-rebuilds byte for byte. One target of the layout flow
+Both levels of release 1.2 pass the whole sign-off in modes func, shift and
+capture: the ECO'd ``pc_engine`` in run 13c and ``rosebud_das`` with it in
+run 13f (SIGNOFF PASS, with the release bars). The top's layout is that of
+commit 93b3c6a, and the engine's is release 1.1's with the ECO of release 1.2
+(section 8), which every later commit rebuilds byte for byte. One target of the layout flow
 that the sign-off does not judge, the top's global-route overflow, is still
 missed (section 10). Section 11 names the run or make target of each
 figure.
@@ -134,14 +135,16 @@ than 5.0 um and no place under 5.0 um, on the GDS of commit 93b3c6a (run 08).
 ---------------------
 
 The static IR-drop budget of 3% is split as 1.5% at the top and 1.5% in each
-engine. The sign-off's IR check reads 0.37% at the top (run 11c) with each
+engine. The sign-off's IR check reads 0.378% at the top (run 13e) with each
 supply fed at the ends of its TopMetal2 straps on the west and east edges,
 and from the east end alone where a strap stops at the PLL keep-out, and
-0.07% in an engine (run 11a), fed over its TopMetal1 supply pins. The SoC's
-grid must therefore join every strap at each end that reaches the edge. The
-feed points are listed in signoff/rosebud_das.feed.toml. The
-power on the sign-off's workload run is 162.8 mW for the block with its
-engines (run 08b) and 31.3 mW for one engine on its random run (run 08c).
+0.080% in an engine (run 13b), fed at the points where the top's TopMetal2
+straps join its TopMetal1 supply pins by TopVia2. The two add up to 0.458%.
+The SoC's grid must therefore join every strap at each end that reaches the
+edge. The feed points are listed in signoff/rosebud_das.feed.toml and
+signoff/pc_engine_eco.feed.toml. The power on the sign-off's workload run
+is 204.3 mW for the block with its engines (run 13e), of which 41.7 mW for
+each engine on engine 0's share of the same workload (run 13b).
 
 5 Clocks and Timing
 ===================
@@ -290,15 +293,15 @@ in place of its timing view.
 =======================================  ==========  ==========  =======================
 Figure                                   Setup       Hold        Run
 =======================================  ==========  ==========  =======================
-``rosebud_das``, func                    +0.542 ns   +0.099 ns   11f, commit 93b3c6a
-``rosebud_das``, shift                   +3.418 ns   +0.099 ns   11f, commit 93b3c6a
-``rosebud_das``, capture                 +3.418 ns   +0.099 ns   11f, commit 93b3c6a
+``rosebud_das``, func                    +0.542 ns   +0.099 ns   13f, commit 93b3c6a
+``rosebud_das``, shift                   +3.418 ns   +0.099 ns   13f, commit 93b3c6a
+``rosebud_das``, capture                 +3.418 ns   +0.099 ns   13f, commit 93b3c6a
 Flat across the hierarchy, func          +0.497 ns   +0.042 ns   08, commit 93b3c6a
 Flat across the hierarchy, shift         +3.422 ns   +0.042 ns   08, commit 93b3c6a
 Flat across the hierarchy, capture       +3.422 ns   +0.042 ns   11, commit cba84ac
 Paths through an engine's pins, flat     +2.141 ns   +0.211 ns   08, commit 93b3c6a
-``pc_engine``, func                      +0.696 ns   +0.056 ns   11d, layout of a5b67fe
-``pc_engine``, shift and capture         +27.787 ns  +0.056 ns   11d, layout of a5b67fe
+``pc_engine``, func                      +0.696 ns   +0.056 ns   13c, ECO of release 1.2
+``pc_engine``, shift and capture         +27.787 ns  +0.056 ns   13c, ECO of release 1.2
 =======================================  ==========  ==========  =======================
 
 6 Resets
@@ -538,7 +541,7 @@ up with one bin in two ``clk_core`` cycles.
 10 Known Misses
 ===============
 
-Every check of the sign-off passes at both levels (runs 11d and 11f). The
+Every check of the sign-off passes at both levels (runs 13c and 13f). The
 one target that is still missed is a target of the layout flow, listed
 below with its figure and cause. Detailed routing is clean.
 
@@ -560,12 +563,9 @@ The known weaknesses, which fail no check, are listed below.
 ================================  ================================================================================
 Weakness                          Effect
 ================================  ================================================================================
-Engine IR feed                    An engine is fed over its whole TopMetal1 supply pins, where the top joins them by
-                                  TopVia2 every 50 um.
-Replica write in reset            An engine carries out a ``rep_we`` strobe that arrives while its core reset is
-                                  asserted, even with ``enable`` at 1, which the engine's interface says is
-                                  ignored. The top clears its strobes in a core reset, so no input of the block
-                                  produces it (run 10).
+Replica strobe at a reset edge    ``rep_we_reg`` samples ``rst_core_n`` on its data input. A reset that falls within
+                                  the setup time of an edge can leave it metastable for that edge, whose strobe the
+                                  rule lets go either way. It resolves a cycle before the RAM samples it (run 13).
 Clock edge at the pins            The views' longest ``clk_core`` path passes 5.1 ns at 0.33 ns of slew at the
                                   pin (section 5.2).
 Mutant survivors                  The benches catch 93% of the drawn mutants in the engine and 100% at the top
@@ -591,8 +591,8 @@ TopMetal2 spacing               Top layout    ``make check-tm2``, run 08        
 Insertion delay                 Top layout    ``make check-insertion``, run 08                  93b3c6a
 Clock-tree-path arcs            Top layout    ``make views``, Liberty views                     52e9db9
 Flat timing                     Top layout    ``make check-flat-timing``, run 08                93b3c6a
-Timing, IR, power of the top    Top layout    Sign-off runs 11c and 11f                         93b3c6a
-Engine timing, IR, power        Engine        Sign-off runs 11a and 11d                         layout of a5b67fe
+Timing, IR, power of the top    Top layout    Sign-off runs 13e and 13f                         93b3c6a, ECO'd engine
+Engine timing, IR, power        Engine        Sign-off runs 13b and 13c                         a5b67fe with the ECO
 Scan chains                     Placement     ``make place-rosebud_das``, ``place-pc_engine``   3edcfd3
 Scan shift, tester patterns     Top layout    ``make check-scan-rosebud_das``,                  93b3c6a (routed top)
                                               ``check-patterns-rosebud_das``

@@ -106,7 +106,8 @@ Run                      Release 1.1, first failing line           Metal-only   
                          11: out_data 251d9d86, expected           errors
                          dae26279``
 ``reset_write_enabled``  FAIL, 38 errors: ``replica read of word   PASS            PASS
-                         5: out_data 59dc3464, expected a623cb9b``
+                         5: out_data 59dc3464, expected
+                         a623cb9b``
 ``reset_read``           PASS                                      PASS            PASS
 ``reset_release``        FAIL, 16 errors: ``replica read of word   PASS            PASS
                          215: out_data 04919e15, expected
@@ -172,10 +173,26 @@ Run     Commit     Command                                           Verdict    
                    --release``
 13d     41fabd4    ``make ci`` from a clean clone, empty HOME        21 passed,      14 min
                                                                      0 failed
+13e     97b5c8f    ``signoff run signoff/rosebud_das.toml            PASS            25 min   32 checks; levels reads 13b; records
+                   --record``                                                                 the top's power with the engines
+13f     f16a79d    ``signoff run signoff/rosebud_das.toml            PASS, release   14 min   33 checks
+                   --release``
+13g     f16a79d    ``make -j4 signoff SIGNOFF_FLAGS=--release``      PASS, release   29 min   Own checks pass; 32 and 32 checks,
+                   from a clean clone, empty HOME                                             lock N/A in the clone; views and
+                                                                                              final layouts byte for byte as here
 ======  =========  ================================================  ==============  =======  ======================================
 
-The excerpts are runs/13/engine_metal_only.txt, runs/13/engine_whole.txt and
-runs/13/engine_release.txt.
+The excerpts are runs/13/engine_metal_only.txt, runs/13/engine_whole.txt,
+runs/13/engine_release.txt, runs/13/top_whole.txt, runs/13/top_release.txt,
+runs/13/clone_engine.txt and runs/13/clone_top.txt.
+Commits 41fabd4 to f16a79d share the layouts, views and sign-off inputs of
+both levels. The top's ``levels`` check reads the engine's whole run and finds it
+passed on the ECO's GDS and the patched RTL:
+
+.. code-block:: text
+
+   pass pc_engine build/signoff/pc_engine_eco/report.json says PASS
+   note: black boxes, not checked inside: pc_engine (passed in build/signoff/pc_engine_eco/report.json)
 
 4 Before and After
 ==================
@@ -188,7 +205,7 @@ Figure                                Release 1.1 (11d)           Release 1.2 (1
 ====================================  ==========================  ==========================
 Setup, func, slow max RC              +0.696 ns                   +0.696 ns
 Hold, func, fast min RC               +0.056 ns                   +0.056 ns
-Setup through the new gates          -                           +1.73 ns from rst_core_n
+Setup through the new gates           -                           +1.73 ns from rst_core_n
                                                                   (the stage's own timing,
                                                                   slow corner)
 Cells in the layout                   no change of the placed     +2 (and2, nor2b), 2 fillers
@@ -200,6 +217,24 @@ IR drop, fed at the top's TopVia2     -                           0.080% (0.96 m
 joins                                                             and 327 VSS points
 Coverage, lines / branches            98.7% / 97.7%               98.7% / 97.7%
 Mutants, all / control                28 of 30 / 14 of 20         28 of 30 / 14 of 20
+====================================  ==========================  ==========================
+
+The top's figures with the ECO'd engine are listed below. Its layout is
+release 1.1's, so only the engine's views and power move them.
+
+====================================  ==========================  ==========================
+Figure                                Release 1.1 (11f)           Release 1.2 (13e, 13f)
+====================================  ==========================  ==========================
+Setup, func, slow max RC              +0.542 ns                   +0.542 ns
+Hold, func, fast min RC               +0.099 ns                   +0.099 ns
+Flat timing, func, setup / hold       +0.497 / +0.042 ns          +0.497 / +0.042 ns
+(own check)
+Worst slew                            0.964 ns                    0.964 ns
+Power on the workload, engines        162.8 mW (31.34 mW an       204.3 mW (41.71 mW an
+included                              engine)                     engine)
+IR drop, top                          0.37%                       0.378% (4.53 mV)
+IR drop, top and engine added         -                           0.458%, within 3%
+DRC, LVS on the merged GDS            clean                       clean
 ====================================  ==========================  ==========================
 
 The random run kept the engine's inputs busy but with longer gaps between

@@ -26,6 +26,7 @@ No.  Run                               Stage         Setup WNS   TNS      Hold W
 11   Capture mode, edge-fed IR drop    sign-off      +0.542 ns   0        +0.099 ns  37        0    6.952 mm2
 12   Top floorplan against overflow    sign-off      +0.449 ns   0        +0.084 ns  10        0    6.998 mm2
      (not kept)
+13   Engine ECO, release 1.2           sign-off      +0.542 ns   0        +0.099 ns  37        0    6.952 mm2
 ===  ================================  ============  ==========  =======  =========  ========  ===  ===========
 
 From run 06 on, the timing is the sign-off command's (hold at the fast corner
@@ -49,4 +50,7 @@ reasoning from the RTL (10_mutants.rst). Run 11 adds the capture mode and
 feeds the top's IR check at its straps' ends, with the whole and release runs
 of both levels that follow (11_capture_ir.rst). Run 12 tries three more
 changes of the top's floorplan against the global route's overflow, and
-records why the best of them was not kept (12_overflow.rst).
+records why the best of them was not kept (12_overflow.rst). Run 13 is the
+engine's ECO on the replica strobes in reset, its first form on metal alone
+that the top's bench refused, the gated form with its frozen figures and
+tests, and the whole and release runs of release 1.2 (13_eco.rst).

@@ -13,30 +13,31 @@ same RTL synthesizes on sky130 as a reference.
 
 ## Status
 
-**Release 1.1** is commit 89b1bf7. The commits after it add records and
-documents, the reasons of signoff/pending, and a trial of the top's
-floorplan (run 12) that was reverted, so the RTL, constraints, flow, layout
-and sign-off configurations of the main branch equal the release's. Both
-levels are signed off. The sign-off command ends
-SIGNOFF PASS with the release bars at `pc_engine` and at `rosebud_das`, in
-modes `func`, `shift` and `capture`, in runs 11d and 11f on the layout of
-commit 93b3c6a, which every later commit rebuilds byte for byte, and in run
-11h, `make signoff SIGNOFF_FLAGS=--release` from a clean clone of 89b1bf7.
-Release 1.1 adds the capture mode, the top's IR drop fed at its straps'
-ends and a new top test to release 1.0 (commit f28cbb4, runs 09). The
-release notes are [doc/release_notes.rst](doc/release_notes.rst).
+**Release 1.2** is commit f16a79d. It is release 1.1 (commit 89b1bf7) with
+one functional ECO on the engine's routed database: an engine now takes a
+replica strobe only at a rising edge at which `rst_core_n` is high and
+`enable` is 0, so a strobe that meets a core reset is ignored and a write
+taken before the reset still completes. The ECO adds an AND and a NOR gate
+on the sites of two fillers beside `rep_we_reg` and reroutes six nets. The
+frozen RTL and release 1.1's scripts stay as they are, so `make` rebuilds
+release 1.1's layouts byte for byte, and `make eco` builds the ECO from
+them. Both levels are signed off: the sign-off command ends SIGNOFF PASS
+with the release bars for the ECO'd engine (signoff/pc_engine_eco.toml, run
+13c) and for the top with it (signoff/rosebud_das.toml, run 13f), and
+`make -j4 signoff SIGNOFF_FLAGS=--release` from a clean clone of f16a79d
+passed at both levels in 29 minutes (run 13g). The commits after f16a79d add records and
+documents only. The release notes are
+[doc/release_notes.rst](doc/release_notes.rst) and the ECO's record is
+[runs/13_eco.rst](runs/13_eco.rst).
 
 **RTL freeze** is declared at commit 86cd40f, the last change of `rtl/`. An
-RTL change from here on names the report line, review finding or failing
-test that needs it.
+RTL change from here on is a patch in `eco/` that names the report line,
+review finding or failing test that needs it.
 
 Closed:
 
 - The full first pass of sign-off at both levels, with coverage and RTL
-  freeze.
-- Closure to SIGNOFF PASS at both levels. The top's last misses, six pins
-  over the slew limit, were three long two-pin nets in the band, now
-  repaired on their extracted wires (run 08).
+  freeze, and closure to SIGNOFF PASS at both levels (runs 06 to 08).
 - The port requirements. Only the memory and clock-gate wrappers differ by
   kit, and the sky130 netlist matches the routed IHP netlists cycle for
   cycle, with and without back-pressure.
@@ -44,10 +45,15 @@ Closed:
   under `views/`, and the integration notes.
 - Shift simulation of every chain, and the tester's flush and 0011
   patterns.
-- Release 1.0, and release 1.1 with the capture mode timed at both levels
-  and the top's IR drop fed at the straps' ends (run 11).
-- The surviving mutants of release 1.0: the top's `short_disable` test
-  catches one, and run 10 gives the reasoning for the other nine.
+- Releases 1.0 and 1.1 (runs 09 and 11), and release 1.2 with the engine
+  ECO (run 13).
+- The replica strobes during a core reset: the engine bench's new reset
+  runs fail on release 1.1's RTL and pass on the ECO, and the top's
+  `short_disable` now fails when it misses its window.
+- The engine's IR drop fed where the top joins it, and its power taken
+  from the sustained workload.
+- Parallel make: every built file has its rule, and `make -j4` builds from
+  an empty build folder.
 
 Open, in [signoff/pending](signoff/pending) with its figure and cause:
 
@@ -65,51 +71,66 @@ Known weaknesses, which fail no check:
 
 - The engine's eight mutant survivors and the top's one are not caught.
   Run 10 argues from the RTL that none changes an output under inputs that
-  the interface allows, which is reasoning, not proof.
-- An engine carries out a replica write strobe that arrives while its core
-  reset is asserted, even with `enable` at 1, which its interface says is
-  ignored. The top clears its strobes in a core reset, so no input of the
-  block produces it (run 10).
-- The top test `short_disable` finds its window by fixed cycle numbers, so
-  a change of the framer's or engine's timing would leave it passing
-  without reaching the window.
-- An engine's IR drop is computed with it fed over its whole TopMetal1
-  supply pins, which the top joins every 50 um.
+  the interface allows, which is reasoning, not proof. The engine's control
+  mutants are caught at exactly the bar (14 of 20).
+- `rep_we_reg` now samples `rst_core_n`, whose assertion is asynchronous,
+  on its data input. A reset that falls within the setup time of an edge
+  can leave it metastable for that edge, whose strobe the rule lets go
+  either way. It resolves a cycle before the RAM samples it (reasoning, not
+  a test).
+- The engine bench's `reset_read` passes on release 1.1 as well, since the
+  read strobe was already cleared by the reset there.
+- `short_disable` follows timing changes ahead of the engines, but its lead
+  from the fourth FFT stage to the output port and its model of the enable
+  path are constants of the present RTL.
+- The engine's `workload` run copies engine 0's port activity from the top's
+  run. A scratch simulation compared the two once, and nothing compares
+  them again when either bench changes.
+- The sky130 reference netlist is synthesized from the frozen RTL, without
+  the ECO's patch. It differs from the ECO only for a replica strobe that
+  meets a core reset, which the comparison's workload does not produce.
 
 ## Targets and results
 
-Figures come from the release runs 11f (`rosebud_das`) and 11d
-(`pc_engine`) on the layout of commit 93b3c6a, and from the project's own
-checks on that layout (runs 08 and 11). Timing is the sign-off command's, at the
-slow corner (1.08 V, 125 C) with maximum RC and the fast corner (1.32 V,
--40 C) with minimum RC, with 5% derates and the specification's
-uncertainty. The engine's layout is that of a5b67fe, unchanged since.
+Figures come from the runs of release 1.2: 13b and 13c (`pc_engine` with
+the ECO, signoff/pc_engine_eco.toml) and 13e and 13f (`rosebud_das` with it)
+at commits 41fabd4 to f16a79d, which share the layouts, views and sign-off
+inputs of f16a79d, and from the project's own checks on them (run 13g).
+Timing is the sign-off command's, at the slow corner (1.08 V, 125 C) with
+maximum RC and the fast corner (1.32 V, -40 C) with minimum RC, with 5%
+derates and the specification's uncertainty. The top's layout is that of
+commit 93b3c6a and the engine's that of a5b67fe with the ECO.
 
-| Target | Required | `pc_engine` (08c) | `rosebud_das` (08b) | State |
+| Target | Required | `pc_engine` | `rosebud_das` | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 32 checks (11d) | PASS, 33 checks (11f) | met |
+| Sign-off verdict | SIGNOFF PASS | PASS, 33 checks (13c) | PASS, 33 checks (13f) | met |
 | Setup, func, slow max RC | >= 0 at 8.0 / 16.0 ns | +0.696 ns | +0.542 ns | met |
 | Hold, func, fast min RC | >= 0 | +0.056 ns | +0.099 ns | met |
-| Shift mode (40 ns), setup / hold | >= 0 | +27.8 / +0.056 ns | +3.418 / +0.099 ns | met |
-| Capture mode (40 ns), setup / hold | >= 0 | +27.8 / +0.056 ns | +3.418 / +0.099 ns | met |
+| Shift and capture modes (40 ns), setup / hold | >= 0 | +27.8 / +0.056 ns | +3.418 / +0.099 ns | met |
 | Flat timing across the hierarchy (own check) | >= 0 | - | setup +0.497 ns, hold +0.042 ns (func) | met |
 | Slew, capacitance, fanout, port buffers | within limits | pass | pass (worst slew 0.964 ns) | met |
 | Clock insertion, every sink (own check) | <= 5.1 ns | 1.32 ns inside the engine | 4.149 to 5.086 ns | met |
 | Port registers' clock (own check) | 4.8 to 5.1 ns | - | clk_core 4.918 to 5.032 ns, clk_cfg 5.011 to 5.023 ns | met |
 | Global-route overflow (flow) | 0 | 0 | 37 tracks | open |
 | Routing, antenna, DRC, LVS | clean | clean | clean | met |
-| IR drop a level | <= 1.5% | 0.07% | 0.37%, fed at the straps' ends | met |
-| Power on the workload | reported | 31.3 mW (random run) | 162.8 mW (workload run, engines included) | - |
+| IR drop a level | <= 1.5% | 0.080%, fed at the top's joins | 0.378%, fed at the straps' ends | met |
+| IR drop, both levels added | <= 3% | 0.458% (0.96 + 4.53 mV) | | met |
+| Power on the workload | reported | 41.71 mW (the top's workload, engine 0) | 204.3 mW (engines included) | - |
 | Die area | <= 7,000,000 um2 | 1,202,666 um2 | 6,952,361 um2 (3,009.68 x 2,310 um) | met |
 | Throughput | >= 500 bins a kcycle | - | 500.04 | met |
 | Sample to bin | <= 3,000 cycles | - | 2,046 | met |
 | Engine block latency | <= 2,300 cycles | 2,057 | - | met |
-| Cells (synthesis) | at most 1.5 times the plan | 27,284 | 17,821 | met |
+| Cells (synthesis) | at most 1.5 times the plan | 27,294 (patched RTL) | 17,821 | met |
 | Coverage, lines / branches | >= 90% | 98.7% / 97.7% | 99.4% / 98.8% | met |
 | Mutants caught, all / control | 85% and 70% | 93% / 70% | 100% / 95% | met |
+| ECO size (the ECO's goals) | smallest change that carries the fix | 2 cells added, 0 moved or resized, 6 nets rerouted | - | met |
 | TM2.bR spacing (own check) | 5 um by wide lines | - | no line over 5 um | met |
 | Scan chains | <= 1,200 flops | 6 chains, at most 706 | 30 chains, at most 706 | met |
 | sky130 against IHP, cycle for cycle (own check) | identical | - | identical, 34,519 and 35,973 cycles | met |
+
+In release 1.1 the engine's power came from its bench's random run (31.34
+mW, so 162.8 mW for the block) and its IR drop from a feed over its whole
+TopMetal1 pins (0.07%).
 
 ## Use
 
@@ -118,14 +139,15 @@ The test command, run by CI on every landing, is
     make ci
 
 It runs the benches through the sign-off command (lock, design, bench,
-coverage and mutants at both levels), the IHP syntheses of both levels and
-the sky130 synthesis of the whole design, the layout flow of both levels at
-full size through detailed routing, early sign-off of each level's placed
-database, the floorplan and scan check, equivalence of each level's
-routed netlist with its RTL, and the check that only the wrappers differ by
-kit. It ends with a line `ci: N passed, N failed`; from a clean clone of
-commit 3d421c4, with an empty home folder, it passed in 9 minutes (17
-passed, 0 failed).
+coverage and mutants of the engine of release 1.1, of the ECO'd engine and
+of the top), the IHP syntheses of both levels and the sky130 synthesis of
+the whole design, the layout flow of both levels at full size through
+detailed routing, the engine ECO on its routed database, early sign-off of
+each level's placed database, the floorplan and scan check, equivalence of
+each level's routed netlist and of the ECO's netlist with their RTL, and the
+check that only the wrappers differ by kit. It ends with a line
+`ci: N passed, N failed`; from a clean clone of commit 41fabd4, with an
+empty home folder, it passed in 14 minutes (21 passed, 0 failed, run 13d).
 
 Other targets are listed below.
 
@@ -133,20 +155,35 @@ Other targets are listed below.
 |---|---|
 | `make model` | Regenerates the test cases in tests/cases from the model |
 | `make synth` | Syntheses of both levels on IHP and of the whole design on sky130 |
-| `make layout-pc_engine`, `make layout-rosebud_das` | Layout of a level to GDS |
-| `make views` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, with their SHA-256 |
-| `make views-commit` | Copies the built LEF, Liberty and SDC over the committed ones in `views/` |
+| `make layout-pc_engine`, `make layout-rosebud_das` | Release 1.1's layout of a level to GDS, byte for byte |
+| `make views` | Release 1.1's GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, with their SHA-256 |
+| `make eco` | Release 1.2: the patched RTL and benches under build/eco, its synthesis, the engine ECO on release 1.1's routed engine, and the views of the ECO'd engine and of the top with it, with their SHA-256 |
+| `make eco-views-commit` | Copies the built LEF, Liberty and SDC of release 1.2 over the committed ones in `views/` |
+| `make engine-feed` | The engine's supply feed points where the top joins it, for the ECO's IR check |
 | `make scan-patterns` | Writes the tester's STIL patterns in tests/cases/scan from the routed netlists |
-| `make pictures` | Routed pictures of both levels and the top's congestion map |
-| `make signoff` | Syntheses, layouts, views and the project's own checks, then the full sign-off at each level; `SIGNOFF_FLAGS=--release` applies the release bars (30 minutes from a clean clone, run 09e) |
+| `make pictures`, `make eco-picture` | Routed pictures of both levels, the top's congestion map, and the ECO's rerouted nets |
+| `make signoff` | Release 1.1's syntheses, layouts and views, the ECO and its views, the project's own checks on the ECO'd levels, then the full sign-off of the ECO'd engine and of the top; `SIGNOFF_FLAGS=--release` applies the release bars (29 minutes from a clean clone with -j4, run 13g) |
+
+Make runs in parallel. `make -j4` is safe for the syntheses, the layout
+stages and `layout-LEVEL`, `views`, `eco`, `feed`, `engine-feed`,
+`pictures`, `reports-*`, `equiv-*`, `check-*`, the project's own checks
+together, and `signoff`, whose own checks run in parallel and whose two
+sign-off runs follow one after the other. `ci` runs its steps one by one on
+purpose. The `bench-*` and `early-*` targets are sign-off runs and go one at
+a time. `scan-patterns` writes what `check-scan-patterns`, `check-patterns-*`
+and `check-scan-bad` read, `model` writes what the benches read, and
+`views-commit`, `eco-views-commit`, `feed-commit`, `eco-feed-commit` and
+`clean-LEVEL` change files that others read, so none of these runs beside
+them. Every layout job runs 4 threads.
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2 and
 sky130 kits, the OpenROAD flow's platform files, OpenROAD and KLayout for
-pictures and the GDS merge, and Python 3 with NumPy. The synthesis, layout,
-simulation and equivalence tools, their versions and the step each one runs
-are listed in [tools/README.rst](tools/README.rst). `build/` holds every
-result and is rebuilt by make from the committed files. runs/signoff.csv is
-written by `signoff run --record` from the runs of record.
+pictures and the GDS merge, GNU patch, and Python 3 with NumPy. The
+synthesis, layout, simulation and equivalence tools, their versions and the
+step each one runs are listed in [tools/README.rst](tools/README.rst).
+`build/` holds every result and is rebuilt by make from the committed files.
+runs/signoff.csv is written by `signoff run --record` from the runs of
+record.
 
 ## Documents
 
@@ -156,5 +193,5 @@ written by `signoff run --record` from the runs of record.
 | [doc/interface.rst](doc/interface.rst) | Ports, registers and the rules where requests meet |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings with their fixes and tests |
 | [doc/integration.rst](doc/integration.rst) | Notes for the SoC integrator |
-| [doc/release_notes.rst](doc/release_notes.rst) | Release 1.1: contents, figures, open items, view checksums |
+| [doc/release_notes.rst](doc/release_notes.rst) | Release 1.2: the ECO, figures, open items, view checksums |
 | [runs/index.rst](runs/index.rst) | The runs and their records |
