@@ -79,7 +79,10 @@ Liberty changed in the constraint arcs of ``enable``, ``rep_we`` and
 ``rst_core_n`` (18 entries at the slow corner, for example a constraint
 arc of ``rep_we`` from 0.547 to 0.284 ns), so the hand-off views of
 release 1.2 replace those under ``views/``, and release 1.1's engine views
-move to ``views/release_1.1``.
+move to ``views/release_1.1``. The rebuilt check of a scratch copy of the
+ECO's configuration, pointed at release 1.1's views, gives the differences
+(runs/13/views_against_1.1.txt). The LEF and SDC differ there in their
+header line alone.
 
 Equivalence shows the change is the one the patch asks for. The ECO's
 netlist is proved equal to the patched RTL's synthesis (equiv, 4,232

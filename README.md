@@ -25,8 +25,8 @@ them. Both levels are signed off: the sign-off command ends SIGNOFF PASS
 with the release bars for the ECO'd engine (signoff/pc_engine_eco.toml, run
 13c) and for the top with it (signoff/rosebud_das.toml, run 13f), and
 `make -j4 signoff SIGNOFF_FLAGS=--release` from a clean clone of f16a79d
-passed at both levels in 29 minutes (run 13g). The commits after f16a79d add records and
-documents only. The release notes are
+passed at both levels in 29 minutes (run 13g). The commits after f16a79d
+add records, documents and the wording of signoff/pending's row only. The release notes are
 [doc/release_notes.rst](doc/release_notes.rst) and the ECO's record is
 [runs/13_eco.rst](runs/13_eco.rst).
 
@@ -47,9 +47,10 @@ Closed:
   patterns.
 - Releases 1.0 and 1.1 (runs 09 and 11), and release 1.2 with the engine
   ECO (run 13).
-- The replica strobes during a core reset: the engine bench's new reset
-  runs fail on release 1.1's RTL and pass on the ECO, and the top's
-  `short_disable` now fails when it misses its window.
+- The replica strobes during a core reset: four of the engine bench's five
+  new reset runs fail on release 1.1's RTL (`reset_read` cannot) and all
+  pass on the ECO, and the top's `short_disable` now fails when it misses
+  its window.
 - The engine's IR drop fed where the top joins it, and its power taken
   from the sustained workload.
 - Parallel make: every built file has its rule, and `make -j4` builds from
