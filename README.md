@@ -147,8 +147,9 @@ detailed routing, the engine ECO on its routed database, early sign-off of
 each level's placed database, the floorplan and scan check, equivalence of
 each level's routed netlist and of the ECO's netlist with their RTL, and the
 check that only the wrappers differ by kit. It ends with a line
-`ci: N passed, N failed`; from a clean clone of commit 41fabd4, with an
-empty home folder, it passed in 14 minutes (21 passed, 0 failed, run 13d).
+`ci: N passed, N failed`; from a clean clone of commit 3032205, with an
+empty home folder, it passed in 15 minutes (21 passed, 0 failed), as it did
+at 41fabd4 (run 13d).
 
 Other targets are listed below.
 
