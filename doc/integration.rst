@@ -29,15 +29,26 @@ figure.
 1.1 Deliverables
 ----------------
 
-The views listed below are built by ``make views`` from the repository and
-the installed kits, for ``rosebud_das`` and alike for ``pc_engine``. The text
-views are also committed under ``views/LEVEL/``, and the sign-off's rebuilt
-check holds them equal to the built ones. ``make views`` writes the SHA-256
-of every built view to ``build/views.sha256``, and the release notes list
-them.
+The views of release 1.2 listed below are built by ``make eco-views`` from
+the repository and the installed kits, for ``rosebud_das`` and alike for
+``pc_engine``, under ``build/eco/LEVEL/views/``. The text views are also
+committed under ``views/LEVEL/``, and the sign-off's rebuilt check holds
+them equal to the built ones. ``make eco-views`` writes the SHA-256 of every
+built view to ``build/eco/views.sha256``, and the release notes list them.
+``make views`` still builds release 1.1's under ``build/LEVEL/views/``.
+
+Against release 1.1, the views of release 1.2 differ as follows. The GDS of
+both levels holds the ECO'd engines. The engine's Liberty changed in the
+constraint arcs of ``enable``, ``rep_we`` and ``rst_core_n`` by more than 1%.
+The top's Liberty moved in 50 of its 241 arcs at the slow corner, every one
+within 1% or 0.5 ps of release 1.1's (the sign-off's rebuilt check against
+release 1.1's top Liberty, run 13). The LEF and SDC of both levels differ in
+their header line alone, and the top's netlists and parasitics are
+unchanged, since the top's layout is release 1.1's, so a floorplan or route
+built on release 1.1's abstract stays valid.
 
 ==============  ==================================================  ==========================================
-View            File under ``build/rosebud_das/views/``             Note
+View            File under ``build/eco/rosebud_das/views/``         Note
 ==============  ==================================================  ==========================================
 GDS             ``rosebud_das.gds``                                 Engines and SRAMs merged in
 LEF abstract    ``rosebud_das.lef`` (committed)                     Pins as drawn, one obstruction a layer

@@ -82,7 +82,9 @@ release 1.2 replace those under ``views/``, and release 1.1's engine views
 move to ``views/release_1.1``. The rebuilt check of a scratch copy of the
 ECO's configuration, pointed at release 1.1's views, gives the differences
 (runs/13/views_against_1.1.txt). The LEF and SDC differ there in their
-header line alone.
+header line alone. The top's Liberty, checked the same way against release
+1.1's, agrees within the check's 1% or 0.5 ps
+(runs/13/top_views_against_1.1.txt).
 
 Equivalence shows the change is the one the patch asks for. The ECO's
 netlist is proved equal to the patched RTL's synthesis (equiv, 4,232
