@@ -598,7 +598,8 @@ SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-ins
                    check-scan-patterns check-four-state check-kit-files check-kits \
                    check-bad check-layout-bad check-views-bad check-sim-bad check-scan-bad check-kit-files-bad \
                    check-engine-feed-bad check-short-disable-bad check-pins check-pins-bad \
-                   check-ports-1.2 check-ports-1.2-bad check-engine-workload check-engine-workload-bad
+                   check-ports-1.2 check-ports-1.2-bad check-engine-workload check-engine-workload-bad \
+                   check-spares check-spares-bad
 
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS   ?=
@@ -615,5 +616,6 @@ include scripts/sim_checks.mk
 include scripts/pin_checks.mk
 include scripts/power_checks.mk
 include scripts/port_checks.mk
+include scripts/spare_checks.mk
 
 FORCE:

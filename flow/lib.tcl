@@ -347,3 +347,346 @@ proc flatten_tie_trees {high high_pin low low_pin} {
     global_connect
     return [list $removed $added $held]
 }
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+
+# A spare group: the gates that this design uses most, with the and2 and
+# nor2b that release 1.2's ECO took, two scan flops of the design's kind,
+# and a tie of each value with its output open
+set spare_gates {
+    sg13g2_inv_1    2
+    sg13g2_nand2_1  2
+    sg13g2_nor2_1   1
+    sg13g2_nor2b_1  1
+    sg13g2_and2_1   1
+    sg13g2_or2_1    1
+    sg13g2_xor2_1   1
+    sg13g2_xnor2_1  1
+    sg13g2_mux2_1   1
+    sg13g2_a21oi_1  1
+    sg13g2_a22oi_1  1
+    sg13g2_o21ai_1  1
+    sg13g2_buf_2    1
+}
+set spare_flop   sg13g2_sdfrbpq_1
+set spare_flops  2
+set spare_high   {sg13g2_tiehi L_HI}
+set spare_low    {sg13g2_tielo L_LO}
+# The kit's fanout limit holds on tie nets too
+set spare_fanout 8
+
+# Points along every row, 10 um apart, in database units. Coverage of the
+# rows holds for cells that repair and the tree add later, such as port and
+# hold buffers.
+proc row_points {} {
+    set block [ord::get_db_block]
+    set step  [expr {10 * [$block getDbUnitsPerMicron]}]
+    set points {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+            lappend points [list $x $y]
+        }
+    }
+    return $points
+}
+
+# Sites of the spare groups: on a square grid of the given pitch, each at
+# the row point nearest to its grid point, then one more at the farthest
+# point until every point of every row lies within reach of a site
+# (Manhattan, in um)
+proc spare_sites {pitch reach} {
+    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+    set step  [expr {round($pitch * $dbu)}]
+    set limit [expr {round($reach * $dbu)}]
+    set points [row_points]
+
+    set best {}
+    foreach point $points {
+        lassign $point x y
+        set column [expr {round(double($x) / $step)}]
+        set row    [expr {round(double($y) / $step)}]
+        set distance [expr {abs($x - $column * $step) + abs($y - $row * $step)}]
+        set key $column,$row
+        if {![dict exists $best $key] || $distance < [lindex [dict get $best $key] 0]} {
+            dict set best $key [list $distance $x $y]
+        }
+    }
+    set sites {}
+    dict for {key value} $best {
+        lappend sites [lrange $value 1 2]
+    }
+
+    set nearest {}
+    foreach point $points {
+        lassign $point x y
+        set distance 1e12
+        foreach site $sites {
+            lassign $site site_x site_y
+            set distance [expr {min($distance, abs($x - $site_x) + abs($y - $site_y))}]
+        }
+        lappend nearest $distance
+    }
+    while {1} {
+        set worst 0
+        set index -1
+        foreach distance $nearest position [lsearch -all $nearest *] {
+            if {$distance > $worst} {
+                set worst $distance
+                set index $position
+            }
+        }
+        if {$worst <= $limit} {
+            break
+        }
+        lassign [lindex $points $index] site_x site_y
+        lappend sites [list $site_x $site_y]
+        set updated {}
+        foreach point $points distance $nearest {
+            lassign $point x y
+            lappend updated [expr {min($distance, abs($x - $site_x) + abs($y - $site_y))}]
+        }
+        set nearest $updated
+    }
+    return $sites
+}
+
+# The net at the root of a clock pin's tree: through clock gates, buffers
+# and inverters back to a port
+proc clock_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return $net
+        }
+        set driver "NULL"
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set input "NULL"
+        foreach pin {CLK A} {
+            if {[$driver findITerm $pin] ne "NULL"} {
+                set input [$driver findITerm $pin]
+                break
+            }
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return "NULL"
+}
+
+# The spare flops of each site, before the scan stitch takes them into the
+# chains. Each is clocked by the root of the nearest design flop's clock,
+# free-running, and its scan enable joins the port's net. Data and clear
+# stay open until the ties are added with the gates. Returns the flops.
+proc add_spare_flops {sites enable} {
+    global spare_flop spare_flops
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $spare_flop]
+    set enable_net [[$block findBTerm $enable] getNet]
+
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $spare_flop} {
+            lassign [$inst getLocation] x y
+            lappend flops [list $x $y $inst]
+        }
+    }
+
+    set added {}
+    set group 0
+    foreach site $sites {
+        lassign $site x y
+        set root "NULL"
+        set distance 1e12
+        foreach flop $flops {
+            lassign $flop flop_x flop_y inst
+            set gap [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$gap < $distance} {
+                set found [clock_root [$inst findITerm CLK]]
+                if {$found ne "NULL"} {
+                    set root $found
+                    set distance $gap
+                }
+            }
+        }
+        if {$root eq "NULL"} {
+            error "add_spare_flops: no clocked flop near site $group"
+        }
+        for {set index 0} {$index < $spare_flops} {incr index} {
+            set inst [odb::dbInst_create $block $master spare_${group}_flop_$index]
+            [$inst findITerm CLK] connect $root
+            [$inst findITerm SCE] connect $enable_net
+            $inst setLocation [expr {$x + $index * [$master getWidth]}] $y
+            $inst setPlacementStatus PLACED
+            lappend added $inst
+        }
+        incr group
+    }
+    return $added
+}
+
+# The spare gates and ties of each site, after the flow's tie clean-up. The
+# gates' inputs and the flops' data pins are tied low, eight pins to a tie,
+# and the flops' clears high. The gates, the ties and the tie nets go under
+# dont_touch. Returns the new cells, which detailed placement legalizes.
+proc add_spare_gates {sites} {
+    global spare_gates spare_high spare_low spare_fanout
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    lassign $spare_high high high_pin
+    lassign $spare_low  low  low_pin
+
+    set added {}
+    set group 0
+    foreach site $sites {
+        lassign $site x y
+        set cells {}
+        dict for {kind count} $spare_gates {
+            regsub {^sg13g2_} $kind {} short
+            for {set index 0} {$index < $count} {incr index} {
+                lappend cells [odb::dbInst_create $block [$db findMaster $kind] spare_${group}_${short}_$index]
+            }
+        }
+        lappend cells [odb::dbInst_create $block [$db findMaster $high] spare_${group}_tiehi]
+        lappend cells [odb::dbInst_create $block [$db findMaster $low]  spare_${group}_tielo]
+
+        # Tied pins
+        set low_pins {}
+        foreach inst $cells {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend low_pins $iterm
+                }
+            }
+        }
+        set clear_pins {}
+        for {set index 0} {1} {incr index} {
+            set flop [$block findInst spare_${group}_flop_$index]
+            if {$flop eq "NULL"} {
+                break
+            }
+            lappend low_pins   [$flop findITerm D]
+            lappend clear_pins [$flop findITerm RESET_B]
+        }
+        set ties {}
+        for {set start 0} {$start < [llength $low_pins]} {incr start $spare_fanout} {
+            set number [expr {$start / $spare_fanout}]
+            set tie [odb::dbInst_create $block [$db findMaster $low] spare_${group}_low_$number]
+            set net [odb::dbNet_create $block spare_${group}_low_${number}_net]
+            [$tie findITerm $low_pin] connect $net
+            foreach iterm [lrange $low_pins $start [expr {$start + $spare_fanout - 1}]] {
+                $iterm connect $net
+            }
+            lappend ties $tie
+        }
+        set tie [odb::dbInst_create $block [$db findMaster $high] spare_${group}_high]
+        set net [odb::dbNet_create $block spare_${group}_high_net]
+        [$tie findITerm $high_pin] connect $net
+        foreach iterm $clear_pins {
+            $iterm connect $net
+        }
+        lappend ties $tie
+
+        # Rows of 24 um or less, stacked on the site, so that every cell
+        # of the group stays close to it
+        set wrap   [expr {24 * [$block getDbUnitsPerMicron]}]
+        set height [[[lindex $cells 0] getMaster] getHeight]
+        set line 1
+        set next $wrap
+        foreach inst [concat $cells $ties] {
+            set width [[$inst getMaster] getWidth]
+            if {$next + $width > $wrap} {
+                set next 0
+                set offset [expr {($line % 2 ? 1 : -1) * ($line / 2) * $height}]
+                incr line
+            }
+            $inst setLocation [expr {$x - $wrap / 2 + $next}] [expr {$y + $offset}]
+            $inst setPlacementStatus PLACED
+            incr next $width
+            $inst setDoNotTouch 1
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [string match spare_* [$net getName]]} {
+                    $net setDoNotTouch 1
+                }
+            }
+            lappend added $inst
+        }
+        incr group
+    }
+    global_connect
+    return $added
+}
+
+# Spare cells held where detailed placement left them, and the flops under
+# dont_touch once the tree and hold repair are done with them
+proc fix_spares {{flops 0}} {
+    global spare_flop
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match spare_* [$inst getName]]} {
+            continue
+        }
+        if {[[$inst getMaster] getName] eq $spare_flop} {
+            if {!$flops} {
+                continue
+            }
+            $inst setDoNotTouch 1
+        }
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Each tie cell that feeds a pin of the revision register's gates keeps its
+# place and net, and gets a tie of the other value beside it, so that a
+# metal-only change can set the bit either way. Returns the ties kept.
+proc keep_revision_ties {pattern} {
+    global spare_high spare_low
+    set block [ord::get_db_block]
+    set db    [ord::get_db]
+    lassign $spare_high high high_pin
+    lassign $spare_low  low  low_pin
+
+    set kept {}
+    foreach inst [$block getInsts] {
+        set kind [[$inst getMaster] getName]
+        if {$kind ni [list $high $low]} {
+            continue
+        }
+        set net [[$inst findITerm [expr {$kind eq $high ? $high_pin : $low_pin}]] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1 || ![string match $pattern [[[lindex $loads 0] getInst] getName]]} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+        set other [expr {$kind eq $high ? $low : $high}]
+        set twin [odb::dbInst_create $block [$db findMaster $other] spare_revision_[llength $kept]]
+        lassign [$inst getLocation] x y
+        $twin setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+        $twin setPlacementStatus PLACED
+        $twin setDoNotTouch 1
+        lappend kept $inst
+    }
+    global_connect
+    return $kept
+}

@@ -49,6 +49,9 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 
+# The spare flops are fixed once the tree and hold repair are done with them.
+fix_spares 1
+
 estimate_parasitics -placement
 report_stage cts
 puts [format "insertion delay of clk_core: %.3f ns slow, %.3f ns fast" \

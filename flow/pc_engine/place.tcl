@@ -16,6 +16,22 @@ set density 0.70
 global_placement -density $density -routability_driven
 
 # ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+
+# Groups every 130 um, with one more wherever a row lies farther than that
+# from a site, so that with the group's own spread every cell stays within
+# 150 um of each spare kind. The flops join the chains and the clock tree
+# like any other, and are held at their sites while the rest is placed
+# again.
+set sites [spare_sites 130.0 130.0]
+set spare_flops [add_spare_flops $sites scan_en]
+puts "spare groups: [llength $sites], spare flops: [llength $spare_flops]"
+foreach flop $spare_flops {
+    $flop setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------------------
 # Capture registers and scan chains
 # ---------------------------------------------------------------------------
 
@@ -40,7 +56,7 @@ puts "scan chains: $lengths"
 
 global_placement -density $density -routability_driven -timing_driven -incremental
 
-foreach flop $captures {
+foreach flop [concat $captures $spare_flops] {
     $flop setPlacementStatus PLACED
 }
 
@@ -54,9 +70,19 @@ repair_design
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
+# ---------------------------------------------------------------------------
+# Spare gates
+# ---------------------------------------------------------------------------
+
+# After the tie repair, which would give every tied spare pin a tie of its
+# own. The gates and ties stay where legalization puts them.
+set spare_cells [add_spare_gates $sites]
+puts "spare gates and ties: [llength $spare_cells]"
+
 detailed_placement
 optimize_mirroring
 check_placement
+fix_spares
 
 estimate_parasitics -placement
 report_stage place

@@ -118,6 +118,10 @@ foreach clock {clk_core clk_cfg} {
     puts [format "%s: mean arrival %.3f ns after repair" $clock [lengthen $clock]]
 }
 detailed_placement
+
+# The spare flops are fixed once the tree and hold repair are done with them.
+fix_spares 1
+
 estimate_parasitics -placement
 report_stage cts
 report_clock_latency -include_internal_latency -corner slow

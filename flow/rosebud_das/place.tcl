@@ -17,6 +17,20 @@ set density 0.80
 global_placement -density $density -routability_driven
 
 # ---------------------------------------------------------------------------
+# Spare flops
+# ---------------------------------------------------------------------------
+
+# Groups every 130 um over the rows, as in the engine. Each group's
+# flops take the clock of the nearest flop, so those beside the control
+# unit run on clk_cfg and join its chain.
+set sites [spare_sites 130.0 130.0]
+set spare_flops [add_spare_flops $sites scan_en]
+puts "spare groups: [llength $sites], spare flops: [llength $spare_flops]"
+foreach flop $spare_flops {
+    $flop setPlacementStatus FIRM
+}
+
+# ---------------------------------------------------------------------------
 # Scan chains
 # ---------------------------------------------------------------------------
 
@@ -32,6 +46,10 @@ set lengths [scan_stitch {clk_core {24 28} clk_cfg {29 29}} 40.0 $first_stages]
 puts "scan chains: $lengths"
 
 global_placement -density $density -routability_driven -timing_driven -incremental
+
+foreach flop $spare_flops {
+    $flop setPlacementStatus PLACED
+}
 
 # ---------------------------------------------------------------------------
 # Repair and legalization
@@ -52,10 +70,21 @@ set ties [flatten_tie_trees sg13g2_tiehi L_HI sg13g2_tielo L_LO]
 puts "tie trees: [lindex $ties 0] buffers and inverters removed, [lindex $ties 1] tie cells added,\
       [lindex $ties 2] tie nets held"
 
+# ---------------------------------------------------------------------------
+# Revision ties and spare gates
+# ---------------------------------------------------------------------------
+
+# Both after the tie clean-up, which removes ties that drive nothing.
+set revision [keep_revision_ties *u_revision*]
+puts "revision ties kept: [llength $revision]"
+set spare_cells [add_spare_gates $sites]
+puts "spare gates and ties: [llength $spare_cells]"
+
 run_hook rosebud_das_place
 detailed_placement
 optimize_mirroring
 check_placement
+fix_spares
 
 estimate_parasitics -placement
 report_stage place
