@@ -617,5 +617,6 @@ include scripts/pin_checks.mk
 include scripts/power_checks.mk
 include scripts/port_checks.mk
 include scripts/spare_checks.mk
+include eco/eco.mk
 
 FORCE:
