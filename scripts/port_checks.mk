@@ -1,98 +1,126 @@
 # ---------------------------------------------------------------------------
 # port_checks.mk
-# Ports against release 1.2 and the engine's workload
+# Ports against earlier releases and the engine's workload
 # ---------------------------------------------------------------------------
 
-.PHONY: check-ports-1.2 check-ports-1.2-bad check-engine-workload check-engine-workload-bad
+.PHONY: check-ports-1.2 check-ports-1.2-bad check-ports-1.3 check-ports-1.3-bad \
+        check-engine-workload check-engine-workload-bad
 
 BUILD             ?= build
 PYTHON            ?= python3
 PORT_OUT          := $(BUILD)/ports
 
 # ---------------------------------------------------------------------------
-# Release 1.2 at the top's ports
+# Earlier releases at the top's ports
 # ---------------------------------------------------------------------------
 
-# Release 1.2's RTL is commit f16a79d's rtl/ with the engine ECO's patch of
-# that commit, which the release's equivalence runs proved equal to its
-# netlists. It is taken from git on every run, and a clone without that
-# commit fails the check.
-PORT_RELEASE      := f16a79d
-PORT_PATCH        := eco/pc_engine.patch
-PORT_PREFIX       := r12_
-PORT_REFERENCE    := $(PORT_OUT)/release_1.2
+# A release's RTL is its commit's rtl/, with the engine ECO's patch where
+# the release had one, as its equivalence runs proved it equal to its
+# netlists. It is taken from git on every run, and a clone without the
+# commit fails the check. Each release's modules carry a prefix of their
+# own, and the comparison bench picks the release by a define.
+PORT_RELEASES     := 1.2 1.3
 
-# $(call release_rtl,FOLDER,COMMIT): FOLDER/rtl from git, patched, and
-# the list of the top's files in FOLDER/rtl_files
+PORT_COMMIT_1.2   := f16a79d
+PORT_PATCH_1.2    := eco/pc_engine.patch
+PORT_PREFIX_1.2   := r12_
+PORT_DEFINE_1.2   :=
+
+PORT_COMMIT_1.3   := 4aa7c48
+PORT_PATCH_1.3    :=
+PORT_PREFIX_1.3   := r13_
+PORT_DEFINE_1.3   := PORTS_RELEASE_1_3
+
+# PORT_NETLIST=synth runs both levels' synthesized netlists in place of the
+# routed ones, for an RTL change that has no layout yet.
+PORT_NETLIST      ?= routed
+PORT_FILES_routed := $(SIM_TOP_FINAL) $(SIM_ENGINE_FINAL)
+PORT_FILES_synth  := $(SIM_TOP_SYNTH) $(SIM_ENGINE_SYNTH)
+PORT_NEEDS_routed := $(BUILD)/rosebud_das/7_eco.odb $(SIM_ENGINE_ODB)
+PORT_NEEDS_synth  := $(SIM_TOP_SYNTH) $(SIM_ENGINE_SYNTH)
+PORT_FILES        := $(PORT_FILES_$(PORT_NETLIST))
+PORT_NEEDS        := $(PORT_NEEDS_$(PORT_NETLIST))
+
+ifeq ($(PORT_FILES),)
+$(error PORT_NETLIST is '$(PORT_NETLIST)', not routed or synth)
+endif
+
+# $(call release_rtl,FOLDER,RELEASE,COMMIT): FOLDER/rtl from git, patched
+# where the release has a patch, and the list of the top's files in
+# FOLDER/rtl_files
 release_rtl = \
     rm -rf $(1) && mkdir -p $(1) && \
-    if ! git cat-file -e '$(2)^{commit}' 2>/dev/null; then \
-        echo "PORTS FAIL: commit $(2) of release 1.2 is not in this clone (shallow or without history)"; exit 1; fi && \
-    git archive $(2) rtl | tar -x -C $(1) && \
-    git show $(2):$(PORT_PATCH) > $(1)/pc_engine.patch && \
-    patch -p1 --forward --batch --no-backup-if-mismatch -d "$$(realpath $(1))" -i "$$(realpath $(1)/pc_engine.patch)" && \
+    if ! git cat-file -e '$(3)^{commit}' 2>/dev/null; then \
+        echo "PORTS FAIL: commit $(3) of release $(2) is not in this clone (shallow or without history)"; exit 1; fi && \
+    git archive $(3) rtl | tar -x -C $(1) && \
+    $(if $(PORT_PATCH_$(2)), \
+    git show $(3):$(PORT_PATCH_$(2)) > $(1)/pc_engine.patch && \
+    patch -p1 --forward --batch --no-backup-if-mismatch -d "$$(realpath $(1))" -i "$$(realpath $(1)/pc_engine.patch)" &&) \
     $(PYTHON) scripts/rtl_files.py rosebud_das $(1)/rtl/ihp $(1)/rtl $(1)/rtl/gen > $(1)/rtl_files
 
-# $(call prefix_rtl,FILES,OUTPUT,BENCH)
+# $(call prefix_rtl,FILES,OUTPUT,BENCH,RELEASE)
 prefix_rtl = \
-    $(PYTHON) scripts/prefix_modules.py $(1) --prefix $(PORT_PREFIX) --top rosebud_das -o $(2) \
+    $(PYTHON) scripts/prefix_modules.py $(1) --prefix $(PORT_PREFIX_$(4)) --top rosebud_das -o $(2) \
         --bench $(3) --untested scan_out
 
-# $(call compare_release,IHP_TOP,REFERENCE,LOG,PLUSARGS): the top bench's
-# workload on the routed netlists with release 1.2 beside them
+# $(call compare_release,NETLISTS,REFERENCE,LOG,RELEASE,PLUSARGS): the top
+# bench's workload on the netlists with the release beside them
 compare_release = \
     mkdir -p $(dir $(3)) && \
     { start=$$(date +%s); \
-      $(call simulate,$(SIM_IHP_MODELS) $(1) $(SIM_ENGINE_FINAL) $(2) tb/rosebud_das_tb.sv scripts/ports_tb.sv,ports_tb,$(3),+test=workload $(4)); \
+      $(call simulate,$(SIM_IHP_MODELS) $(1) $(2) tb/rosebud_das_tb.sv scripts/ports_tb.sv,ports_tb,$(3),+test=workload $(5),$(PORT_DEFINE_$(4))); \
       status=$$?; echo "$(3): simulation wall time $$(( $$(date +%s) - start )) s"; (exit $$status); }
+
+PORT_RUN          = $(PORT_OUT)/$(PORT_NETLIST)_$*
+PORT_REFERENCE    = $(PORT_RUN)/release_$*
 
 # Both runs go ahead whatever the first gave. The back-pressure run is the
 # kit comparison's, KITS_BACKPRESSURE.
-check-ports-1.2: $(BUILD)/rosebud_das/7_eco.odb $(SIM_ENGINE_ODB)
-	$(call release_rtl,$(PORT_REFERENCE),$(PORT_RELEASE))
-	$(call prefix_rtl,$$(cat $(PORT_REFERENCE)/rtl_files),$(PORT_REFERENCE)/r12_rosebud_das.v,scripts/ports_tb.sv)
-	$(call compare_release,$(SIM_TOP_FINAL),$(PORT_REFERENCE)/r12_rosebud_das.v,$(PORT_OUT)/workload.log); \
-	$(call sim_verdict,$(PORT_OUT)/workload.log,PORTS); \
-	ready=$$?; $(call compare_release,$(SIM_TOP_FINAL),$(PORT_REFERENCE)/r12_rosebud_das.v,$(PORT_OUT)/backpressure.log,$(KITS_BACKPRESSURE)); \
-	$(call sim_verdict,$(PORT_OUT)/backpressure.log,PORTS) && test $$ready -eq 0
+$(addprefix check-ports-,$(PORT_RELEASES)): check-ports-%: $(PORT_NEEDS)
+	$(call release_rtl,$(PORT_REFERENCE),$*,$(PORT_COMMIT_$*))
+	$(call prefix_rtl,$$(cat $(PORT_REFERENCE)/rtl_files),$(PORT_REFERENCE)/$(PORT_PREFIX_$*)rosebud_das.v,scripts/ports_tb.sv,$*)
+	$(call compare_release,$(PORT_FILES),$(PORT_REFERENCE)/$(PORT_PREFIX_$*)rosebud_das.v,$(PORT_RUN)/workload.log,$*); \
+	$(call sim_verdict,$(PORT_RUN)/workload.log,PORTS); \
+	ready=$$?; $(call compare_release,$(PORT_FILES),$(PORT_REFERENCE)/$(PORT_PREFIX_$*)rosebud_das.v,$(PORT_RUN)/backpressure.log,$*,$(KITS_BACKPRESSURE)); \
+	$(call sim_verdict,$(PORT_RUN)/backpressure.log,PORTS) && test $$ready -eq 0
 
 # ---------------------------------------------------------------------------
-# Release 1.2 spoiled
+# Earlier releases spoiled
 # ---------------------------------------------------------------------------
 
 # A commit that the clone lacks, as in a shallow clone, which must fail
 # the reference's step. The comparison bench without its s_axil_rvalid
-# line, which the renaming step must refuse. Release 1.2's top with
+# line, which the renaming step must refuse. The release's top with
 # m_axis_tdata one register late, which the workload run must fail at
 # m_axis_tdata.
-PORT_BAD          := $(PORT_OUT)/bad
+PORT_BAD          = $(PORT_RUN)/bad
 PORT_ABSENT       := 0123456789abcdef0123456789abcdef01234567
 PORT_LATE         := /^    das_output u_output (/i\    wire [31:0] m_axis_tdata_early;\n    reg  [31:0] m_axis_tdata_late;\n\n    always @(posedge clk_core) m_axis_tdata_late <= m_axis_tdata_early;\n\n    assign m_axis_tdata = m_axis_tdata_late;\n
 PORT_EARLY        := s/^\( *\.m_axis_tdata *\)(m_axis_tdata)/\1(m_axis_tdata_early)/
 
-check-ports-1.2-bad: $(BUILD)/rosebud_das/7_eco.odb $(SIM_ENGINE_ODB)
+$(addsuffix -bad,$(addprefix check-ports-,$(PORT_RELEASES))): check-ports-%-bad: $(PORT_NEEDS)
 	rm -rf $(PORT_BAD) && mkdir -p $(PORT_BAD)
-	! ( $(call release_rtl,$(PORT_BAD)/absent,$(PORT_ABSENT)) ) > $(PORT_BAD)/absent.log 2>&1
-	grep 'PORTS FAIL: commit $(PORT_ABSENT) of release 1.2 is not in this clone' $(PORT_BAD)/absent.log
-	@echo "check-ports-1.2-bad: a clone without the release's commit refused, as it must be"
-	$(call release_rtl,$(PORT_BAD)/release_1.2,$(PORT_RELEASE))
-	sed -e '$(PORT_LATE)' -e '$(PORT_EARLY)' $(PORT_BAD)/release_1.2/rtl/rosebud_das.v > $(PORT_BAD)/rosebud_das.v
+	! ( $(call release_rtl,$(PORT_BAD)/absent,$*,$(PORT_ABSENT)) ) > $(PORT_BAD)/absent.log 2>&1
+	grep 'PORTS FAIL: commit $(PORT_ABSENT) of release $* is not in this clone' $(PORT_BAD)/absent.log
+	@echo "check-ports-$*-bad: a clone without the release's commit refused, as it must be"
+	$(call release_rtl,$(PORT_BAD)/release_$*,$*,$(PORT_COMMIT_$*))
+	sed -e '$(PORT_LATE)' -e '$(PORT_EARLY)' $(PORT_BAD)/release_$*/rtl/rosebud_das.v > $(PORT_BAD)/rosebud_das.v
 	test $$(grep -c 'm_axis_tdata_early' $(PORT_BAD)/rosebud_das.v) -eq 3
 	sed '/compare("s_axil_rvalid"/d' scripts/ports_tb.sv > $(PORT_BAD)/ports_tb.sv
 	! cmp -s scripts/ports_tb.sv $(PORT_BAD)/ports_tb.sv
-	! $(call prefix_rtl,$$(cat $(PORT_BAD)/release_1.2/rtl_files),$(PORT_BAD)/unchecked.v,$(PORT_BAD)/ports_tb.sv) \
+	! $(call prefix_rtl,$$(cat $(PORT_BAD)/release_$*/rtl_files),$(PORT_BAD)/unchecked.v,$(PORT_BAD)/ports_tb.sv,$*) \
 	    > $(PORT_BAD)/bench.log 2>&1
 	grep 'output s_axil_rvalid of 1 bits is compared at no width' $(PORT_BAD)/bench.log
-	@echo "check-ports-1.2-bad: the comparison bench without s_axil_rvalid refused, as it must be"
-	$(call prefix_rtl,$$(grep -o '[^ ]*' $(PORT_BAD)/release_1.2/rtl_files | grep -v '/rtl/rosebud_das\.v$$') \
-	    $(PORT_BAD)/rosebud_das.v,$(PORT_BAD)/r12_rosebud_das.v,scripts/ports_tb.sv)
-	$(call compare_release,$(SIM_TOP_FINAL),$(PORT_BAD)/r12_rosebud_das.v,$(PORT_BAD)/late.log); \
+	@echo "check-ports-$*-bad: the comparison bench without s_axil_rvalid refused, as it must be"
+	$(call prefix_rtl,$$(grep -o '[^ ]*' $(PORT_BAD)/release_$*/rtl_files | grep -v '/rtl/rosebud_das\.v$$') \
+	    $(PORT_BAD)/rosebud_das.v,$(PORT_BAD)/$(PORT_PREFIX_$*)rosebud_das.v,scripts/ports_tb.sv,$*)
+	$(call compare_release,$(PORT_FILES),$(PORT_BAD)/$(PORT_PREFIX_$*)rosebud_das.v,$(PORT_BAD)/late.log,$*); \
 	status=$$?; grep -h '^PORTS cycle' $(PORT_BAD)/late.log | head -4; grep -h '^PORTS FAIL' $(PORT_BAD)/late.log; \
 	if [ $$status -ne 0 ] && grep -q '^PORTS FAIL ' $(PORT_BAD)/late.log \
 	    && grep -q '^PORTS cycle [0-9]*: m_axis_tdata is ' $(PORT_BAD)/late.log; then \
-	    echo "check-ports-1.2-bad: release 1.2 with m_axis_tdata a cycle late refused at m_axis_tdata, as it must be"; \
+	    echo "check-ports-$*-bad: release $* with m_axis_tdata a cycle late refused at m_axis_tdata, as it must be"; \
 	else \
-	    echo "check-ports-1.2-bad: release 1.2 with m_axis_tdata a cycle late was not refused at m_axis_tdata"; false; \
+	    echo "check-ports-$*-bad: release $* with m_axis_tdata a cycle late was not refused at m_axis_tdata"; false; \
 	fi
 
 # ---------------------------------------------------------------------------

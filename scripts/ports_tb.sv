@@ -1,14 +1,20 @@
 // =============================================================================
-// ports_tb.sv                Routed netlists against release 1.2's RTL
+// ports_tb.sv                Netlists against an earlier release's RTL
 // =============================================================================
 
 `timescale 1ns/1ps
 
 module ports_tb;
 
-  // The bench drives the routed netlists as its dut, and release 1.2's RTL,
-  // renamed r12_, takes the same inputs.
+  // The bench drives the netlists as its dut, and the release's RTL, renamed
+  // by its prefix, takes the same inputs. Release 1.2 is the default.
   rosebud_das_tb bench ();
+
+`ifdef PORTS_RELEASE_1_3
+  localparam string RELEASE = "release 1.3";
+`else
+  localparam string RELEASE = "release 1.2";
+`endif
 
   // ===========================================================================
   // Back-pressure
@@ -30,7 +36,7 @@ module ports_tb;
   end
 
   // ===========================================================================
-  // Release 1.2
+  // Earlier release
   // ===========================================================================
 
   wire [31:0] m_axis_tdata;
@@ -47,7 +53,11 @@ module ports_tb;
   wire        s_axil_rvalid;
   wire [29:0] scan_out;
 
+`ifdef PORTS_RELEASE_1_3
+  r13_rosebud_das reference (
+`else
   r12_rosebud_das reference (
+`endif
     .clk_core        (bench.clk_core),
     .clk_cfg         (bench.clk_cfg),
     .rst_core_n      (bench.rst_core_n),
@@ -101,14 +111,14 @@ module ports_tb;
   bit     differ;
   bit     blind;
 
-  function automatic void compare(string port, int width, logic [31:0] netlist, logic [31:0] release_1_2);
+  function automatic void compare(string port, int width, logic [31:0] netlist, logic [31:0] reference);
     if (width > 32) $fatal(1, "%s is wider than the comparison's 32 bits", port);
-    if (netlist !== release_1_2) begin
+    if (netlist !== reference) begin
       differ = 1'b1;
       mismatches++;
       if (mismatches <= 40)
-        $display("PORTS cycle %0d: %s is %0d'h%0h on the routed netlists, %0d'h%0h on release 1.2",
-                 bench.cycle, port, width, netlist, width, release_1_2);
+        $display("PORTS cycle %0d: %s is %0d'h%0h on the netlists, %0d'h%0h on %s",
+                 bench.cycle, port, width, netlist, width, reference, RELEASE);
       if (mismatches == 40) $display("PORTS later differences are counted only");
     end else if ($isunknown(netlist) && bench.rst_core_n === 1'b1 && bench.rst_cfg_n === 1'b1) begin
       blind = 1'b1;
@@ -165,11 +175,12 @@ module ports_tb;
     counts = $sformatf("%0d cycles compared, %0d records, %0d bins, %0d cycles stalled, %0d unknown after reset",
                        cycles, records, transfers, stalls, unknown);
     if (mismatches == 0 && unknown == 0 && bench.errors == 0 && whole && (ready_percent == 100 || stalls > 0))
-      $display("PORTS PASS %s: %s", run_name, counts);
+      $display("PORTS PASS %s against %s: %s", run_name, RELEASE, counts);
     else begin
-      $display("PORTS FAIL %s: %0d cycles differ, the first at cycle %0d, %0d bench errors, %s, %s", run_name,
-               differing, first_diff, bench.errors, whole ? "whole workload" : "workload incomplete", counts);
-      $error("the routed netlists are not shown equal to release 1.2 at the ports");
+      $display("PORTS FAIL %s against %s: %0d cycles differ, the first at cycle %0d, %0d bench errors, %s, %s",
+               run_name, RELEASE, differing, first_diff, bench.errors, whole ? "whole workload" : "workload incomplete",
+               counts);
+      $error("the netlists are not shown equal to %s at the ports", RELEASE);
     end
   end
 
