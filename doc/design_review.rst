@@ -121,3 +121,36 @@ R4-9   A bank's clock gate enabled late for the first    Serious   Each gate lat
 R4-10  The engine's workload run no longer copying       Minor     An own check compares engine 0's ports in the top   ``make check-engine-workload``, ``make
        engine 0's share of the top's workload                      bench's run with the engine bench's, edge for edge  check-engine-workload-bad``
 =====  ================================================  ========  ==================================================  ================================================
+
+5 Release 1.4
+=============
+
+Release 1.4 adds the read-only register ``REVISION`` (issue 20), so that
+software can read the block's release and a metal-only change can set it.
+The cases of that change are listed below.
+
+=====  ================================================  ========  ==================================================  ================================================
+No.    Failing case                                      Severity  Fix                                                 Covered by
+=====  ================================================  ========  ==================================================  ================================================
+R5-1   Software cannot read the block's release, and a   Minor     ``REVISION`` at 0x0028 in the cfg domain, 0x0104    Top bench run ``revision``, with the core domain
+       metal-only change has no register to set                    for release 1.4, its bits 15:0 each from a tie      in reset and out of it
+                                                                   cell at an AND gate of its own
+R5-2   A revision bit folded into the read multiplexer   Serious   The constant enters the kept module                 ``make check-revision-ties`` on both kits'
+       by synthesis, which leaves no gate input for a              ``revision_select`` through its port. A ``keep``    synthesized netlists, ``make
+       metal-only change to rewire                                 or ``dont_touch`` wire holding it, or a             check-revision-ties-bad`` (a bit on a constant,
+                                                                   ``set_dont_touch`` on it, was folded, and so were   two bits exchanged, a gate moved); a copy without
+                                                                   the bits of the module without its attribute        the attribute fails the check
+R5-3   A write to ``REVISION`` answered otherwise than   Minor     ``REVISION`` takes the write error term of ``ID``   Bench run ``revision`` (fails with ``REVISION``
+       a write to ``ID``                                                                                               left out of the term)
+R5-4   Release 1.3's bench reads 0x0028 as unmapped      Minor     The unmapped reads and writes moved to 0x002C,      Bench run ``registers``
+       and expects SLVERR                                          0x0030 and 0x003C, beside 0x0040 and above
+R5-5   A bench run that reads ``REVISION`` puts a read   Minor     Only the ``revision`` run reads 0x0028, and the     ``make check-ports-1.3`` on the synthesized and
+       at the ports that release 1.3 answers with                  port comparisons run ``workload`` alone             routed netlists of release 1.4
+       SLVERR, and the port comparison would fail
+R5-6   A revision bit wrong in the RTL or the netlist    Minor     The bench holds the expected value once, as         Bench run ``revision`` on a copy of the RTL with
+                                                                   ``REVISION_VALUE``                                  bit 0 set (29 errors), and the sign-off's
+                                                                                                                       gate-level runs of every bench
+R5-7   The kept module changes how synthesis estimates   Minor     None in the RTL. The top's layout times it          ``make eco-rosebud_das``: setup +0.508 ns, hold
+       the top, and the estimate misses the clock by               after repair                                        +0.108 ns, against +0.268 and +0.103 ns at
+       0.62 ns, where release 1.3's met it                                                                             6339ec0 (release 1.3's RTL, same flow)
+=====  ================================================  ========  ==================================================  ================================================

@@ -52,6 +52,10 @@ module das_axil_slave (
 
     localparam [31:0] ID_VALUE = 32'h524F_5344;
 
+    // Release 1.4
+    localparam [7:0]  REVISION_MAJOR = 8'd1;
+    localparam [7:0]  REVISION_MINOR = 8'd4;
+
     reg  [1:0]  state;
     reg         strobe_full;
     reg         write_ready;
@@ -80,6 +84,7 @@ module das_axil_slave (
     wire sel_ignored        = low_page & (req_address[3:0] == 4'd7);
     wire sel_dropped        = low_page & (req_address[3:0] == 4'd8);
     wire sel_id             = low_page & (req_address[3:0] == 4'd9);
+    wire sel_revision       = low_page & (req_address[3:0] == 4'd10);
     wire sel_replica_all    = (req_address[11:9] == 3'b010);
     wire sel_replica_engine = req_address[11];
 
@@ -87,7 +92,8 @@ module das_axil_slave (
     wire sel_counter = sel_markers | sel_ignored | sel_dropped;
     wire sel_replica = sel_replica_all | sel_replica_engine;
     wire sel_core    = sel_status | sel_counter | sel_replica;
-    wire mapped      = sel_ctrl | sel_setting | sel_id | sel_core;
+    wire sel_fixed   = sel_id | sel_revision;
+    wire mapped      = sel_ctrl | sel_setting | sel_fixed | sel_core;
 
     // -----------------------------------------------------------------------
     // Access checks
@@ -104,7 +110,7 @@ module das_axil_slave (
                      | (sel_record_bins & record_bad)
                      | (sel_gauge_length & gauge_bad)
                      | sel_counter
-                     | sel_id
+                     | sel_fixed
                      | (sel_replica & enable);
 
     wire read_error  = ~mapped
@@ -117,12 +123,24 @@ module das_axil_slave (
     // Local read data
     // -----------------------------------------------------------------------
 
+    wire [15:0] revision_data;
+
+    // Each revision bit stays a tie cell at an AND gate of its own, where a
+    // metal-only change can rewire it. Synthesis would otherwise fold the
+    // constant into the read multiplexer.
+    revision_select u_revision (
+        .value  ({REVISION_MAJOR, REVISION_MINOR}),
+        .select (sel_revision),
+        .data   (revision_data)
+    );
+
     wire [31:0] local_rdata = ({32{sel_ctrl}}          & {31'd0, enable})
                             | ({32{sel_record_bins}}   & {19'd0, record_bins})
                             | ({32{sel_gauge_length}}  & {24'd0, gauge_length})
                             | ({32{sel_amp_threshold}} & amp_threshold)
                             | ({32{sel_mag_shift}}     & {27'd0, mag_shift})
-                            | ({32{sel_id}}            & ID_VALUE);
+                            | ({32{sel_id}}            & ID_VALUE)
+                            | {16'd0, revision_data};
 
     // -----------------------------------------------------------------------
     // Transaction control
