@@ -26,7 +26,8 @@
       "+test=gauge",
       "+test=weak",
       "+test=start0",
-      "+test=short_disable"
+      "+test=short_disable",
+      "+test=revision"
     ]
   },
   "spec": "doc/specification.rst",
