@@ -447,6 +447,8 @@ Address            Name               Access  Domain  Reset        Content
 0x001C             ``IGNORED``        RO      core    0            Ignored markers, wraps
 0x0020             ``DROPPED``        RO      core    0            Dropped bins, wraps
 0x0024             ``ID``             RO      cfg     0x524F5344   Block identifier
+0x0028             ``REVISION``       RO      cfg     0x00000104   Release, major (15:8) and minor
+                                                                   (7:0), set by tie cells
 0x1000 to 0x17FF   ``REPLICA_ALL``    WO      core    -            Replica word k at 0x1000 + 4k,
                                                                    written to all four engines
 0x2000 + 0x800 e   ``REPLICA[e]``     RW      core    -            Replica word k of engine e at
@@ -457,6 +459,12 @@ A write of a data-path setting (``RECORD_BINS``, ``GAUGE_LENGTH``,
 ``AMP_THRESHOLD``, ``MAG_SHIFT``) or any replica access while ``ENABLE`` is 1
 is answered with SLVERR and has no effect. The other cases are given in the
 interface specification, section 4.1.
+
+Release 1.4 adds the read-only register ``REVISION`` at 0x0028, which was
+unmapped in release 1.3 and answered SLVERR. It reads 0x00000104, the
+release's major number in bits 15:8 and its minor number in bits 7:0. A
+write to it is answered with SLVERR, as one to ``ID``, and has no effect. The
+other registers, the ports and the pins are those of release 1.3.
 
 From release 1.2 an engine takes a replica strobe only at a rising edge of
 ``clk_core`` at which its ``rst_core_n`` is high and its ``enable`` is 0, so a
@@ -505,6 +513,19 @@ engines normally hold the same replica. The replica is loaded as follows:
 5. Write ``CTRL`` with ``ENABLE`` at 1. Sample 0 is the sample at the first
    ``clk_core`` rising edge after the one at which ``s_axil_bvalid`` rises for
    that write.
+
+8.4 Revision After a Metal-Only Change
+--------------------------------------
+
+Each of bits 15:0 of ``REVISION`` comes from a tie cell of its own at one
+input of an AND gate, whose other input is the register's select. The gates
+stand in the top's instance ``u_control.u_slave.u_revision``, and the layout
+places a tie of the other value beside each tie cell (specification, section
+1.1). A metal-only change of the top or of an engine sets a new value by
+moving the gate input of each bit that changes from its tie to the other one,
+in the top's metal layers. The engines carry no revision, so an engine change
+needs this edit of the top as well. The release notes of the change give the
+new value.
 
 9 Markers and Output
 ====================

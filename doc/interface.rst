@@ -120,6 +120,8 @@ Address            Name               Access  Domain  Reset        Content
 0x001C             ``IGNORED``        RO      core    0            Ignored markers, wraps
 0x0020             ``DROPPED``        RO      core    0            Dropped bins, wraps
 0x0024             ``ID``             RO      cfg     0x524F5344   Block identifier
+0x0028             ``REVISION``       RO      cfg     0x00000104   Release, major (15:8) and minor
+                                                                   (7:0), set by tie cells
 0x1000 to 0x17FF   ``REPLICA_ALL``    WO      core    -            Replica word k at 0x1000 + 4k,
                                                                    written to all four engines
 0x2000 + 0x800 e   ``REPLICA[e]``     RW      core    -            Replica word k of engine e at
@@ -128,6 +130,11 @@ Address            Name               Access  Domain  Reset        Content
 
 Unused bits read as 0 and are ignored on write. Status bits and counters are
 cleared by a core reset only, and counters wrap at 2^32.
+
+``REVISION`` reads the release of the block, 0x00000104 for release 1.4, with
+bits 31:16 at 0. It needs no reset and is answered while the core domain is in
+reset. The engines carry no revision, so a metal-only change of either level
+sets a new value in the top, and the release notes of that change give it.
 
 4 Rules
 =======
@@ -150,8 +157,8 @@ A value out of range (``RECORD_BINS`` 0 or over   SLVERR and no effect
 4,096, ``GAUGE_LENGTH`` 0 or over 200)
 Any replica access while ``ENABLE`` is 1          SLVERR and no effect
 A read of ``REPLICA_ALL``                         SLVERR
-Writing ``MARKERS``, ``IGNORED``, ``DROPPED``     SLVERR and no effect
-or ``ID``
+Writing ``MARKERS``, ``IGNORED``, ``DROPPED``,    SLVERR and no effect
+``ID`` or ``REVISION``
 An unmapped address                               SLVERR; reads return 0
 An access to a core register or replica window    SLVERR and no effect
 while the core domain is in reset

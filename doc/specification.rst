@@ -36,6 +36,19 @@ The engine is hardened once and placed four times, with no parameter override on
 any instance. ``FFT_WIDTH`` (written W below) is the FFT's I and Q word width. It
 is the sizing parameter, within 12 to 16 bits. No port changes width with it.
 
+1.1 Revision
+------------
+
+The register ``REVISION`` (interface specification, section 3) reads the
+block's release, its major number in bits 15:8 and its minor number in bits
+7:0, so that a metal-only change can set a new value. Each of bits 15:0 must
+come from a tie cell of its own at an AND gate with the register's select,
+which neither synthesis nor layout may fold into the read multiplexer. The
+gates stand in the module ``revision_select``, which synthesis keeps whole
+through its ``dont_touch`` attribute. No kit cell is named in the RTL, so
+that one RTL serves both kits. Layout must keep each tie cell and place a
+tie of the other value beside it.
+
 2 Clocks, Resets and Modes
 ==========================
 
