@@ -1,10 +1,10 @@
 # ---------------------------------------------------------------------------
 # port_checks.mk
-# Ports against earlier releases and the engine's workload
+# Ports against earlier releases, revision ties, engine workload
 # ---------------------------------------------------------------------------
 
 .PHONY: check-ports-1.2 check-ports-1.2-bad check-ports-1.3 check-ports-1.3-bad \
-        check-engine-workload check-engine-workload-bad
+        check-revision-ties check-revision-ties-bad check-engine-workload check-engine-workload-bad
 
 BUILD             ?= build
 PYTHON            ?= python3
@@ -122,6 +122,55 @@ $(addsuffix -bad,$(addprefix check-ports-,$(PORT_RELEASES))): check-ports-%-bad:
 	else \
 	    echo "check-ports-$*-bad: release $* with m_axis_tdata a cycle late was not refused at m_axis_tdata"; false; \
 	fi
+
+# ---------------------------------------------------------------------------
+# Revision ties
+# ---------------------------------------------------------------------------
+
+# Each bit of REVISION must reach a gate of the kept revision module from a
+# tie cell in both kits' synthesized netlists, where a metal-only change
+# can rewire it.
+REVISION_VALUE    := 0x0104
+REVISION_OUT      := $(BUILD)/revision_ties
+
+# $(call revision_ties,NETLIST,TIE_HIGH,TIE_LOW,LOG)
+revision_ties = \
+    $(PYTHON) scripts/revision_ties.py $(1) --value $(REVISION_VALUE) --tie-high $(2) --tie-low $(3) > $(4) 2>&1; \
+    status=$$?; grep -E 'REVISION_TIES (PASS|FAIL)' $(4); test $$status -eq 0
+
+check-revision-ties: $(SIM_TOP_SYNTH) $(SIM_SKY_SYNTH)
+	@mkdir -p $(REVISION_OUT)
+	@$(call revision_ties,$(SIM_TOP_SYNTH),$(IHP_TIE_HIGH),$(IHP_TIE_LOW),$(REVISION_OUT)/ihp.log); \
+	ihp=$$?; $(call revision_ties,$(SIM_SKY_SYNTH),$(SKY_TIE_HIGH),$(SKY_TIE_LOW),$(REVISION_OUT)/sky130.log) \
+	    && test $$ihp -eq 0
+
+# The IHP netlist with bit 3 of the value a constant in place of its tie,
+# with the nets of bits 0 and 2 exchanged, and with the gate of bit 5
+# moved to bit 4. Each must be refused for its own fault.
+REVISION_BAD      := $(REVISION_OUT)/bad
+REVISION_SPOILS   := 'constant:s/(\.value\(\{( [^ ,]+,){12}) [^ ,]+,/\1 1'"'"'b0,/:value[3] is 1'"'"'b0, which no tie cell drives' \
+                     'exchanged:s/(\.value\(\{( [^ ,]+,){13}) ([^ ,]+), ([^ ,]+), ([^ ,]+) \}\)/\1 \5, \4, \3 })/:the ties give 0x0101, expected 0x0104' \
+                     'moved:s/\.B\(value\[5\]\)/.B(value[4])/:reads value[4] at 2 gates, expected 1'
+
+check-revision-ties-bad: $(SIM_TOP_SYNTH)
+	@rm -rf $(REVISION_BAD) && mkdir -p $(REVISION_BAD)
+	@failed=0; \
+	for spoil in $(REVISION_SPOILS); do \
+	    name=$${spoil%%:*}; rest=$${spoil#*:}; edit=$${rest%%:*}; message=$${rest#*:}; \
+	    sed -E "$$edit" $(SIM_TOP_SYNTH) > $(REVISION_BAD)/$$name.v; \
+	    if cmp -s $(SIM_TOP_SYNTH) $(REVISION_BAD)/$$name.v; then \
+	        echo "check-revision-ties-bad: $$name.v is the netlist unchanged"; failed=1; continue; \
+	    fi; \
+	    $(PYTHON) scripts/revision_ties.py $(REVISION_BAD)/$$name.v --value $(REVISION_VALUE) \
+	        --tie-high $(IHP_TIE_HIGH) --tie-low $(IHP_TIE_LOW) > $(REVISION_BAD)/$$name.log 2>&1; \
+	    status=$$?; grep 'REVISION_TIES FAIL' $(REVISION_BAD)/$$name.log; \
+	    if [ $$status -ne 0 ] && grep -qF "$$message" $(REVISION_BAD)/$$name.log; then \
+	        echo "check-revision-ties-bad: $$name.v refused, as it must be"; \
+	    else \
+	        echo "check-revision-ties-bad: $$name.v was not refused for '$$message'"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
 
 # ---------------------------------------------------------------------------
 # Engine bench's workload against the top's engine 0
