@@ -32,21 +32,20 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 
 # The SoC clocks its own port registers 5.1 ns after the clock pins, so both
-# trees reach their registers between 4.8 and 5.1 ns at the slow corner. A
-# chain of delay cells between each clock port and its tree makes up what the
-# tree lacks. Each new cell goes next to the port and drives only the one
-# before it. A cell that overshoots gives way to a shorter one. Each clock
-# has its own aim, below the window's middle (4.95 ns) by what routing and
-# the slow corner's maximum RC then add at its port registers: 0.12 to
-# 0.26 ns for clk_core, whose tree is 2.3 to 2.4 ns long, and 0.03 to
-# 0.10 ns for clk_cfg, whose tree is 1.0 ns. clk_core aims lower still by
-# its latest sinks, the unwrap capture registers, which come up to 0.09 ns
-# after its port registers and must stay within 5.1 ns. What routing adds
-# moves by 0.1 ns from one layout to the next, so the aims are set again
-# after a change of floorplan or abstract (runs 07 and 14); a trim of the
-# chains after routing would remove that step.
-set target(clk_core) 4.65
-set target(clk_cfg)  4.90
+# trees reach their port registers between 4.8 and 5.1 ns at the slow corner,
+# and clk_core keeps its latest sink by 5.05 ns. A chain of delay cells
+# between each clock port and its tree makes up what the tree lacks. Each new
+# cell goes next to the port and drives only the one before it. A cell that
+# overshoots gives way to a shorter one. Each clock aims below the middle of
+# its window by what routing and the slow corner's maximum RC then add to the
+# mean: 0.17 to 0.19 ns for clk_core, whose tree is 1.9 ns long, and 0.06 ns
+# for clk_cfg, whose tree is 0.9 ns. clk_core's port registers come up to
+# 0.04 ns before its mean and its latest sinks 0.07 ns after it, so its
+# window for the mean is 4.84 to 4.98 ns. The aims hold while the tree is
+# built on the extraction rules' wire values; they are set again after a
+# change of floorplan or abstract (runs 07, 14 and 15).
+set target(clk_core) 4.72
+set target(clk_cfg)  4.87
 set tolerance   0.03
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set chain(clk_core) {}
@@ -113,8 +112,10 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 
-# Repair resizes the tree, so the chains are set again.
+# Repair resizes the tree, so the chains are set again. A clock that repair
+# made late is shortened first, since lengthen only adds cells.
 foreach clock {clk_core clk_cfg} {
+    shorten $clock
     puts [format "%s: mean arrival %.3f ns after repair" $clock [lengthen $clock]]
 }
 detailed_placement
