@@ -38,7 +38,7 @@ estimate_parasitics -placement
 # cell goes next to the port and drives only the one before it. A cell that
 # overshoots gives way to a shorter one. Each clock aims below the middle of
 # its window by what routing and the slow corner's maximum RC then add to the
-# mean: 0.17 to 0.19 ns for clk_core, whose tree is 1.9 ns long, and 0.06 ns
+# mean: 0.15 to 0.21 ns for clk_core, whose tree is 1.9 ns long, and 0.06 ns
 # for clk_cfg, whose tree is 0.9 ns. clk_core's port registers come up to
 # 0.04 ns before its mean and its latest sinks 0.07 ns after it, so its
 # window for the mean is 4.84 to 4.98 ns. The aims hold while the tree is
@@ -98,6 +98,12 @@ detailed_placement
 estimate_parasitics -placement
 report_stage cts built
 
+# The tree and the chains are measured on the extraction rules' wire values,
+# which the platform's values replace again for the repairs below. With the
+# rules over the repairs, the router led s_axil_awaddr[2] 3.1 mm round the
+# band and sign-off read 1.066 ns of slew on it (run 15).
+source $platform/setRC.tcl
+
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
@@ -114,6 +120,7 @@ check_placement
 
 # Repair resizes the tree, so the chains are set again. A clock that repair
 # made late is shortened first, since lengthen only adds cells.
+run_hook rosebud_das_cts_chain
 foreach clock {clk_core clk_cfg} {
     shorten $clock
     puts [format "%s: mean arrival %.3f ns after repair" $clock [lengthen $clock]]
