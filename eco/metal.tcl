@@ -99,10 +99,7 @@ proc eco_route {} {
         # A net that lost every pin goes with its wires
         if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
             eco_note "net [$net getName] removed, no pin left"
-            set index [lsearch -exact $::eco_held $net]
-            if {$index >= 0} {
-                set ::eco_held [lreplace $::eco_held $index $index]
-            }
+            $net setDoNotTouch 0
             odb::dbNet_destroy $net
         } else {
             lappend kept $net

@@ -20,7 +20,8 @@ set ties  {sg13g2_tielo L_LO sg13g2_tiehi L_HI}
 # The bit's tie
 # ---------------------------------------------------------------------------
 
-# Registers that a net reaches through logic, up to depth levels of cells
+# Registers that a net reaches through logic, up to depth levels of cells,
+# by their names without the escapes
 proc reached_registers {net depth} {
     set found {}
     set nets [list $net]
@@ -33,7 +34,7 @@ proc reached_registers {net depth} {
                 }
                 set inst [$iterm getInst]
                 if {[[$inst getMaster] isSequential]} {
-                    lappend found [$inst getName]
+                    lappend found [string map {\\ ""} [$inst getName]]
                     continue
                 }
                 foreach output [$inst getITerms] {
