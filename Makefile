@@ -434,7 +434,8 @@ CI_STEPS        := synth-pc_engine synth-rosebud_das synth-sky130 \
                    layout-pc_engine reports-pc_engine early-pc_engine check-pc_engine \
                    layout-rosebud_das reports-rosebud_das early-rosebud_das check-rosebud_das \
                    bench-pc_engine bench-rosebud_das equiv-pc_engine equiv-rosebud_das \
-                   check-kit-files check-kit-files-bad check-engine-workload check-engine-workload-bad
+                   check-kit-files check-kit-files-bad check-engine-workload check-engine-workload-bad \
+                   check-revision-ties check-spares
 
 # Every step runs, whatever the steps before it gave, and the last line
 # counts them.
@@ -599,6 +600,7 @@ SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-ins
                    check-bad check-layout-bad check-views-bad check-sim-bad check-scan-bad check-kit-files-bad \
                    check-engine-feed-bad check-short-disable-bad check-pins check-pins-bad \
                    check-ports-1.2 check-ports-1.2-bad check-engine-workload check-engine-workload-bad \
+                   check-ports-1.3 check-ports-1.3-bad check-revision-ties check-revision-ties-bad \
                    check-spares check-spares-bad
 
 # SIGNOFF_FLAGS=--release applies the release bars.

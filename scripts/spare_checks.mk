@@ -3,7 +3,7 @@
 # Spare groups of both levels and their failure cases
 # ---------------------------------------------------------------------------
 
-.PHONY: check-spares check-spares-bad
+.PHONY: check-spares check-spares-bad spare-places
 
 # Every cell of a level lies within 150 um of a spare of each kind in the
 # group's mix, every spare input is tied, and every spare output is open but
@@ -44,3 +44,10 @@ check-spares-bad: $(ENGINE)/final.def scripts/spare_check.py flow/lib.tcl
 	    fi; \
 	done; \
 	test $$failed -eq 0
+
+# Table of each level's groups for the integration notes
+SPARE_PLACES    := doc/spare_groups_pc_engine.txt doc/spare_groups_rosebud_das.txt
+
+spare-places: $(ENGINE)/final.def $(TOP)/final.def scripts/spare_check.py
+	$(call spare_check,pc_engine,$(ENGINE)/final.def,$(ENGINE_LEFS),--places doc/spare_groups_pc_engine.txt)
+	$(call spare_check,rosebud_das,$(TOP)/final.def,$(TOP_LEFS),--revision 16 --places doc/spare_groups_rosebud_das.txt)
