@@ -232,6 +232,17 @@ figure = "nets_rerouted"
 max = 20
 
 # -----------------------------------------------------------------------------
+# Faults special to the trial
+# -----------------------------------------------------------------------------
+
+# The trial without its RTL and bench patch: the netlist reads 0x00000105
+# against an RTL and a synthesis of 0x00000104.
+[[fault]]
+patch = "tests/faults/eco_unpatched.patch"
+build = "make eco-sources eco-synth"
+fails = "equiv"
+
+# -----------------------------------------------------------------------------
 # Built views
 # -----------------------------------------------------------------------------
 
