@@ -39,11 +39,12 @@ layout_check_libs          = $(IHP_PLATFORM)/lib/sg13g2_stdcell_$(LAYOUT_CHECK_C
 # The flow extracts one nominal SPEF a level. Each corner scales its
 # capacitance by the spread that the sign-off gives IHP's rules (max RC at
 # the slow corner, min RC at the fast one), and resistance stays nominal.
-$(LAYOUT_CHECK_SCRATCH)/%_slow.spef: $(LAYOUT_CHECK_LAYOUTS)/%/final.spef
-	$(call layout_check_rc,$<,$(LAYOUT_CHECK_RC_slow),$@)
+# Each level's SPEF comes from the folder that its netlist comes from.
+$(LAYOUT_CHECK_SCRATCH)/pc_engine_%.spef: $(LAYOUT_CHECK_ENGINE)/final.spef
+	$(call layout_check_rc,$<,$(LAYOUT_CHECK_RC_$*),$@)
 
-$(LAYOUT_CHECK_SCRATCH)/%_fast.spef: $(LAYOUT_CHECK_LAYOUTS)/%/final.spef
-	$(call layout_check_rc,$<,$(LAYOUT_CHECK_RC_fast),$@)
+$(LAYOUT_CHECK_SCRATCH)/rosebud_das_%.spef: $(LAYOUT_CHECK_TOP)/final.spef
+	$(call layout_check_rc,$<,$(LAYOUT_CHECK_RC_$*),$@)
 
 # $(call layout_check_rc,SPEF,SCALE,OUTPUT)
 layout_check_rc            = \
