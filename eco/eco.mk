@@ -172,9 +172,9 @@ eco-checks-rosebud_das: eco-top
 
 # The area around the rerouted nets, each outlined by its box
 $(ECO_ENGINE)/change.png: $(ECO_ENGINE)/eco.stamp scripts/picture_routed.tcl | $(ECO_ENGINE)/final.def
-	$(call picture_routed,$(ECO_ENGINE)/final.def,$@,$(ECO_ENGINE)/change_picture.log,,$(ECO_ENGINE)/eco_nets.rpt,markers,0.8,$$(cut -d" " -f1 $(ECO_ENGINE)/eco_nets.rpt))
+	$(call picture_routed,$(ECO_ENGINE)/final.def,$@,$(ECO_ENGINE)/change_picture.log,,$(ECO_ENGINE)/eco_nets.rpt,markers,0.12,$$(cut -d" " -f1 $(ECO_ENGINE)/eco_nets.rpt))
 
 $(ECO_TOP)/change.png: $(ECO_TOP)/eco.stamp scripts/picture_routed.tcl | $(ECO_TOP)/final.def
-	$(call picture_routed,$(ECO_TOP)/final.def,$@,$(ECO_TOP)/change_picture.log,$(ENGINE)/pc_engine.lef,$(ECO_TOP)/eco_nets.rpt,markers,0.8,$$(cut -d" " -f1 $(ECO_TOP)/eco_nets.rpt))
+	$(call picture_routed,$(ECO_TOP)/final.def,$@,$(ECO_TOP)/change_picture.log,$(ENGINE)/pc_engine.lef,$(ECO_TOP)/eco_nets.rpt,markers,0.1,$$(cut -d" " -f1 $(ECO_TOP)/eco_nets.rpt))
 
 eco-pictures: $(ECO_ENGINE)/change.png $(ECO_TOP)/change.png

@@ -3,7 +3,7 @@
 # Spare groups of both levels and their failure cases
 # ---------------------------------------------------------------------------
 
-.PHONY: check-spares check-spares-bad spare-places
+.PHONY: check-spares check-spares-bad spare-places spare-pictures
 
 # Every cell of a level lies within 150 um of a spare of each kind in the
 # group's mix, every spare input is tied, and every spare output is open but
@@ -51,3 +51,13 @@ SPARE_PLACES    := doc/spare_groups_pc_engine.txt doc/spare_groups_rosebud_das.t
 spare-places: $(ENGINE)/final.def $(TOP)/final.def scripts/spare_check.py
 	$(call spare_check,pc_engine,$(ENGINE)/final.def,$(ENGINE_LEFS),--places doc/spare_groups_pc_engine.txt)
 	$(call spare_check,rosebud_das,$(TOP)/final.def,$(TOP_LEFS),--revision 16 --places doc/spare_groups_rosebud_das.txt)
+
+# Each level's routed layout with its spare cells coloured, for the run
+# record
+spare-pictures: $(ENGINE)/spares.png $(TOP)/spares.png
+
+$(ENGINE)/spares.png: $(ENGINE)/final.def scripts/picture.tcl
+	$(call picture,$(ENGINE)/final.def,$@,$(ENGINE)/spares_picture.log,spare_*,)
+
+$(TOP)/spares.png: $(TOP)/final.def scripts/picture.tcl
+	$(call picture,$(TOP)/final.def,$@,$(TOP)/spares_picture.log,spare_*,$(ENGINE)/pc_engine.lef)
