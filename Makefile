@@ -622,3 +622,4 @@ include scripts/spare_checks.mk
 include eco/eco.mk
 
 FORCE:
+include scripts/mutant_proofs.mk

@@ -1,0 +1,76 @@
+# ---------------------------------------------------------------------------
+# mutant_proofs.mk
+# Proofs that surviving mutants change no output
+# ---------------------------------------------------------------------------
+
+.PHONY: prove-mutants prove-mutants-bad prove-mutant-top-92
+
+BUILD            ?= build
+PYTHON           ?= python3
+YOSYS            ?= yosys
+SBY              ?= sby
+PROOF_OUT        := $(BUILD)/mutant_proofs
+
+# ---------------------------------------------------------------------------
+# Miter and model check
+# ---------------------------------------------------------------------------
+
+# $(call mutant_cone,NAME,MUTANT,MITER,HARNESS,VERDICT,PARAMETERS)
+# The design and the mutated copy of rtl/, its modules renamed mutant_,
+# stand side by side in MITER of scripts/mutant_miters.sv. Kit cells and
+# macros are black boxes, and the design's own assertions are dropped, as
+# in the sign-off's mutants. Every register starts at 0, which is the reset
+# value of each register that the compare points read, and the reset stays
+# a free input. abc pdr must prove every assertion of the miter (VERDICT
+# PASS) or refute one (VERDICT FAIL, for a bad input).
+mutant_cone = \
+    folder=$(PROOF_OUT)/$(1) && rm -rf $$folder && mkdir -p $$folder && \
+    $(PYTHON) scripts/mutant_rtl.py $(2) -o $$folder/rtl > $$folder/mutant.log && \
+    $(PYTHON) scripts/prefix_modules.py --prefix mutant_ --top $(4) -o $$folder/mutant.v \
+        $$($(PYTHON) scripts/rtl_files.py pc_engine $$folder/rtl/ihp $$folder/rtl $$folder/rtl/gen) \
+        scripts/proof_harness.v >> $$folder/mutant.log && \
+    { $(foreach lib,$(ENGINE_LIBS),echo 'read_liberty -lib $(lib)';) \
+      echo "read_slang --top $(3) $(6) $(ENGINE_RTL) scripts/proof_harness.v $$folder/mutant.v scripts/mutant_miters.sv"; \
+      echo 'select -set design_checks t:$$check a:src=*mutant_miters.sv* %d'; \
+      echo 'chformal -remove @design_checks'; \
+      echo 'proc'; \
+      echo 'opt_clean'; \
+      echo 'setundef -zero -init'; \
+      echo 'stat'; \
+      echo "write_rtlil $$folder/miter.il"; } > $$folder/miter.ys && \
+    $(YOSYS) -q -l $$folder/miter.log $$folder/miter.ys > /dev/null \
+        || { tail -5 $$folder/miter.log; exit 1; } && \
+    printf '[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\nread_rtlil miter.il\nprep -top $(3)\n\n[files]\n%s\n' \
+        $$folder/miter.il > $$folder/proof.sby && \
+    start=$$(date +%s) && \
+    { timeout $(PROOF_TIMEOUT) $(SBY) -f -d $$folder/proof $$folder/proof.sby > $$folder/proof.log 2>&1; status=$$?; } ; \
+    grep -E 'summary: (engine_0|  failed assertion)|DONE' $$folder/proof.log | sed 's/^SBY [0-9:]* //'; \
+    echo "$(1): $(5) expected, sby exit $$status after $$(( $$(date +%s) - start )) s"; \
+    case $(5) in \
+        PASS) test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $$folder/proof.log ;; \
+        FAIL) test $$status -eq 2 && grep -q 'DONE (FAIL, rc=2)' $$folder/proof.log \
+                  && grep -q 'failed assertion $(3)\.' $$folder/proof.log ;; \
+        *)    false ;; \
+    esac
+
+PROOF_TIMEOUT    := 1800
+
+# ---------------------------------------------------------------------------
+# Proofs
+# ---------------------------------------------------------------------------
+
+prove-mutants: prove-mutant-top-92
+
+# The engine as the top drives it: enable low for two cycles at least
+prove-mutant-top-92:
+	@$(call mutant_cone,top-92,top-92,miter_top_92,engine_fed_by_top,PASS,)
+
+# ---------------------------------------------------------------------------
+# Deliberate failure
+# ---------------------------------------------------------------------------
+
+# Mutant 92 with enable free to fall for a single cycle, which the engine's
+# own interface allows. An inverse pass that starts in that cycle then runs
+# on as a live pass in the mutant, so the proof must find the difference.
+prove-mutants-bad:
+	@$(call mutant_cone,top-92-bad,top-92,miter_top_92,engine_fed_by_top,FAIL,-G SHORTEST_LOW=1)

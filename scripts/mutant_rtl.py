@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+# =============================================================================
+# mutant_rtl.py              Copy of rtl/ with one survivor mutant
+# =============================================================================
+
+import argparse
+import shutil
+import sys
+from pathlib import Path
+
+# =============================================================================
+# Mutants
+# =============================================================================
+
+# Each mutant is a list of edits (file, text, replacement), and each text
+# must stand exactly once in its file. The copy changes every engine, where
+# the sign-off's mutant changes u_engine1 alone, which the proofs on one
+# engine do not tell apart.
+
+MUTANTS = {
+    "top-92": [
+        ("rtl/fft_pipeline.v",
+         "in_first ? in_live & enable\n",
+         "in_first ? 1'b1\n"),
+    ],
+}
+
+# =============================================================================
+# Copy and edit
+# =============================================================================
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Copy of rtl/ with one mutant")
+    parser.add_argument("mutant", choices=sorted(MUTANTS))
+    parser.add_argument("-o", "--output", required=True, help="folder that receives the copy of rtl/")
+    arguments = parser.parse_args()
+
+    output = Path(arguments.output)
+    if output.exists():
+        shutil.rmtree(output)
+    shutil.copytree("rtl", output)
+
+    for name, text, replacement in MUTANTS[arguments.mutant]:
+        path = output / Path(name).relative_to("rtl")
+        source = path.read_text()
+        count = source.count(text)
+        if count != 1:
+            sys.exit(f"mutant_rtl.py: {arguments.mutant}: '{text.strip()}' stands {count} times in {name}, expected once")
+        path.write_text(source.replace(text, replacement))
+
+    print(f"mutant_rtl.py: {arguments.mutant} written to {output}")
+
+
+if __name__ == "__main__":
+    main()
