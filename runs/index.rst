@@ -28,6 +28,7 @@ No.  Run                               Stage         Setup WNS   TNS      Hold W
      (not kept)
 13   Engine ECO, release 1.2           sign-off      +0.542 ns   0        +0.099 ns  37        0    6.952 mm2
 14   Power recovery, release 1.3       sign-off      +0.338 ns   0        +0.094 ns  1         0    6.952 mm2
+15   Mutant survivors, open benches    bench, proof  -           -        -          -         -    -
 ===  ================================  ============  ==========  =======  =========  ========  ===  ===========
 
 From run 06 on, the timing is the sign-off command's (hold at the fast corner
@@ -58,4 +59,7 @@ tests, and the whole and release runs of release 1.2 (13_eco.rst). Run 14 is
 the power recovery of release 1.3: release 1.2's breakdown, the banked
 delay lines that carry the saving, the layout changes that frozen pins and
 outline needed, the breakdowns of both releases side by side, and the whole
-and release runs of release 1.3 (14_power.rst).
+and release runs of release 1.3 (14_power.rst). Run 15 traces the survivors of
+release 1.3 with the benches open, proves top mutant 92 equivalent behind the
+top's feed rules and gives the engine's eight with the reasons that no
+legal input exposes them (15_mutants.rst).

@@ -77,11 +77,13 @@ Open, in [signoff/pending](signoff/pending) with its figure and cause:
 
 Known weaknesses, which fail no check:
 
-- The engine's eight mutant survivors and the top's one are not caught.
-  Run 10 argues from the RTL that none changes an output under inputs that
-  the interface allows, which is reasoning, not proof. The engine's control
-  mutants are caught at exactly the bar (14 of 20), and the banked delays'
-  select counter has a reset value that any other start would also serve.
+- The engine's eight mutant survivors and the top's one are not caught,
+  since no input that the interface allows exposes them (run 15). The top's
+  mutant 92 is proved to change no output behind the top's feed rules
+  (`make prove-mutant-top-92`). The engine's eight rest on reasoning from
+  the RTL, which is not proof, and their control mutants are caught at
+  exactly the bar (14 of 20). The banked delays' select counter has a reset
+  value that any other start would also serve.
 - `rep_we_reg` samples `rst_core_n`, whose assertion is asynchronous, on its
   data input. A reset that falls within the setup time of an edge can leave
   it metastable for that edge, whose strobe the rule lets go either way. It
@@ -179,6 +181,8 @@ Other targets are listed below.
 | `make check-ports-1.2-bad` | The check on its spoiled inputs, which it must refuse |
 | `make check-engine-workload` | Engine 0's ports in the top bench's workload run against the engine bench's `workload` run, edge for edge |
 | `make check-engine-workload-bad` | The check on spoiled recordings, which it must refuse |
+| `make prove-mutant-top-92` | Top mutant 92 proved to change no output of an engine driven as the top's feed drives it (94 s in run 15) |
+| `make prove-mutants-bad` | The same proof with enable free to fall for one cycle, which must fail |
 | `make signoff` | Syntheses, layouts and views, the project's own checks, the full sign-off of the engine and of the top, then both power breakdowns; `SIGNOFF_FLAGS=--release` applies the release bars (run 14h) |
 
 Make runs in parallel. `make -j4` is safe for the syntheses, the layout
@@ -196,7 +200,8 @@ them. Every layout job runs 4 threads.
 The project needs the installed sign-off command `signoff`, the IHP SG13G2 and
 sky130 kits, the OpenROAD flow's platform files, OpenROAD and KLayout for
 pictures and the GDS merge, GNU patch, git with the history back to
-release 1.2 (for `check-ports-1.2`), and Python 3 with NumPy. The
+release 1.2 (for `check-ports-1.2`), Yosys with its SystemVerilog reader
+and SBY (for the mutant proofs), and Python 3 with NumPy. The
 synthesis, layout, simulation and equivalence tools, their versions and the
 step each one runs are listed in [tools/README.rst](tools/README.rst).
 `build/` holds every result and is rebuilt by make from the committed files.
