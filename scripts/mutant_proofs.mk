@@ -3,7 +3,8 @@
 # Proofs that surviving mutants change no output
 # ---------------------------------------------------------------------------
 
-.PHONY: prove-mutants prove-mutants-bad prove-mutant-top-92
+.PHONY: prove-mutants prove-mutants-bad prove-mutant-top-92 prove-mutant-engine-99 \
+        prove-mutant-top-92-bad prove-mutant-engine-99-bad
 
 BUILD            ?= build
 PYTHON           ?= python3
@@ -15,14 +16,15 @@ PROOF_OUT        := $(BUILD)/mutant_proofs
 # Miter and model check
 # ---------------------------------------------------------------------------
 
-# $(call mutant_cone,NAME,MUTANT,MITER,HARNESS,VERDICT,PARAMETERS)
+# $(call mutant_cone,NAME,MUTANT,MITER,HARNESS,VERDICT,PARAMETERS,ENGINE)
 # The design and the mutated copy of rtl/, its modules renamed mutant_,
 # stand side by side in MITER of scripts/mutant_miters.sv. Kit cells and
 # macros are black boxes, and the design's own assertions are dropped, as
 # in the sign-off's mutants. Every register starts at 0, which is the reset
 # value of each register that the compare points read, and the reset stays
-# a free input. abc pdr must prove every assertion of the miter (VERDICT
-# PASS) or refute one (VERDICT FAIL, for a bad input).
+# a free input. ENGINE must prove every assertion of the miter (VERDICT
+# PASS) or refute one (VERDICT FAIL, for a bad input). A miter left with
+# no assertion is refused, since it would pass whatever the mutant does.
 mutant_cone = \
     folder=$(PROOF_OUT)/$(1) && rm -rf $$folder && mkdir -p $$folder && \
     $(PYTHON) scripts/mutant_rtl.py $(2) -o $$folder/rtl > $$folder/mutant.log && \
@@ -40,12 +42,14 @@ mutant_cone = \
       echo "write_rtlil $$folder/miter.il"; } > $$folder/miter.ys && \
     $(YOSYS) -q -l $$folder/miter.log $$folder/miter.ys > /dev/null \
         || { tail -5 $$folder/miter.log; exit 1; } && \
-    printf '[options]\nmode prove\n\n[engines]\nabc pdr\n\n[script]\nread_rtlil miter.il\nprep -top $(3)\n\n[files]\n%s\n' \
+    checks=$$(awk '$$2 == "$$check" { print $$1 }' $$folder/miter.log | tail -1) && \
+    { test "$${checks:-0}" -gt 0 || { echo "$(1): the miter holds no assertion"; exit 1; }; } && \
+    printf '[options]\nmode prove\n$(PROOF_$(firstword $(7)))\n\n[engines]\n$(7)\n\n[script]\nread_rtlil miter.il\nprep -top $(3)\n\n[files]\n%s\n' \
         $$folder/miter.il > $$folder/proof.sby && \
     start=$$(date +%s) && \
     { timeout $(PROOF_TIMEOUT) $(SBY) -f -d $$folder/proof $$folder/proof.sby > $$folder/proof.log 2>&1; status=$$?; } ; \
     grep -E 'summary: (engine_0|  failed assertion)|DONE' $$folder/proof.log | sed 's/^SBY [0-9:]* //'; \
-    echo "$(1): $(5) expected, sby exit $$status after $$(( $$(date +%s) - start )) s"; \
+    echo "$(1): $(5) expected, $$checks assertions, sby exit $$status after $$(( $$(date +%s) - start )) s"; \
     case $(5) in \
         PASS) test $$status -eq 0 && grep -q 'DONE (PASS, rc=0)' $$folder/proof.log ;; \
         FAIL) test $$status -eq 2 && grep -q 'DONE (FAIL, rc=2)' $$folder/proof.log \
@@ -55,15 +59,25 @@ mutant_cone = \
 
 PROOF_TIMEOUT    := 1800
 
+# k-induction needs the compare points to hold every register that the
+# mutated logic reaches, and then three steps suffice. abc pdr finds its own
+# invariant but can take long.
+PROOF_smtbmc     := depth 3
+PROOF_abc        :=
+
 # ---------------------------------------------------------------------------
 # Proofs
 # ---------------------------------------------------------------------------
 
-prove-mutants: prove-mutant-top-92
+prove-mutants: prove-mutant-top-92 prove-mutant-engine-99
 
 # The engine as the top drives it: enable low for two cycles at least
 prove-mutant-top-92:
-	@$(call mutant_cone,top-92,top-92,miter_top_92,engine_fed_by_top,PASS,)
+	@$(call mutant_cone,top-92,top-92,miter_top_92,engine_fed_by_top,PASS,,abc pdr)
+
+# The engine under any inputs
+prove-mutant-engine-99:
+	@$(call mutant_cone,engine-99,engine-99,miter_engine_99,pc_engine,PASS,,smtbmc yices)
 
 # ---------------------------------------------------------------------------
 # Deliberate failure
@@ -72,5 +86,12 @@ prove-mutant-top-92:
 # Mutant 92 with enable free to fall for a single cycle, which the engine's
 # own interface allows. An inverse pass that starts in that cycle then runs
 # on as a live pass in the mutant, so the proof must find the difference.
-prove-mutants-bad:
-	@$(call mutant_cone,top-92-bad,top-92,miter_top_92,engine_fed_by_top,FAIL,-G SHORTEST_LOW=1)
+prove-mutants-bad: prove-mutant-top-92-bad prove-mutant-engine-99-bad
+
+prove-mutant-top-92-bad:
+	@$(call mutant_cone,top-92-bad,top-92,miter_top_92,engine_fed_by_top,FAIL,-G SHORTEST_LOW=1,abc pdr)
+
+# enable_reg reset to 1 in place of 0: a replica write taken at the edge
+# before a reset no longer reaches the RAM, which a later read shows.
+prove-mutant-engine-99-bad:
+	@$(call mutant_cone,engine-99-bad,engine-99-bad,miter_engine_99,pc_engine,FAIL,,smtbmc yices)

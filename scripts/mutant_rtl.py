@@ -13,11 +13,30 @@ from pathlib import Path
 # =============================================================================
 
 # Each mutant is a list of edits (file, text, replacement), and each text
-# must stand exactly once in its file. The copy changes every engine, where
-# the sign-off's mutant changes u_engine1 alone, which the proofs on one
-# engine do not tell apart.
+# must stand exactly once in its file. A lost reset moves the register into
+# an always block of its own without one, so that it goes on clocking in
+# reset, as the sign-off's mutant does. The top's mutant changes every
+# engine, where the sign-off's changes u_engine1 alone, which a proof on one
+# engine does not tell apart. engine-99-bad resets enable_reg to 1, which
+# loses a replica write taken at the edge before a reset.
 
 MUTANTS = {
+    "engine-99": [
+        ("rtl/pc_engine.v",
+         "            enable_reg   <= 1'b0;\n",
+         ""),
+        ("rtl/pc_engine.v",
+         "            enable_reg   <= enable;\n",
+         ""),
+        ("rtl/pc_engine.v",
+         "    // The write flag takes",
+         "    always @(posedge clk_core) enable_reg <= enable;\n\n    // The write flag takes"),
+    ],
+    "engine-99-bad": [
+        ("rtl/pc_engine.v",
+         "            enable_reg   <= 1'b0;\n",
+         "            enable_reg   <= 1'b1;\n"),
+    ],
     "top-92": [
         ("rtl/fft_pipeline.v",
          "in_first ? in_live & enable\n",
