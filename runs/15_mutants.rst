@@ -10,9 +10,10 @@ test was added and the caught counts stand where they were. Top mutant 92
 is proved to change no output under the top's drivers (``make
 prove-mutant-top-92``). Run 10 had argued it equivalent on a wrong reading
 of the mutant, and it does change an engine's output when the engine's
-enable falls for a single cycle, which the top never gives. The eight engine
-survivors remain open: no legal input exposes them, but no proof of this
-was reached either.
+enable falls for a single cycle, which the top never gives. Engine mutant
+99 is proved to change no output under any inputs (``make
+prove-mutant-engine-99``). The other seven engine survivors remain open: no
+legal input exposes them, but no proof of this was reached.
 
 1 Runs
 ======
@@ -27,12 +28,14 @@ Run     Command                                                     Result      
 15a     ``signoff run signoff/pc_engine.toml --only                 bench, coverage, mutants pass; 28 of 30     2 min
         bench,coverage,mutants --out /var/cache/rosebud/so/         and 14 of 20 mutants caught
         mut_engine`` at 6339ec0
-15b     ``make prove-mutant-top-92`` at 73f13cc                     PASS, every assertion proved                94 s
-15c     ``make prove-mutants-bad`` at 73f13cc                       FAIL at step 1,026, as it must              60 s
+15b     ``make prove-mutant-top-92`` at c6481e8                     PASS, both assertions proved                146 s
+15c     ``make prove-mutant-top-92-bad`` at c6481e8                 FAIL at step 1,026, as it must              60 s
 15d     Differential search on the sign-off's mutated engine        no difference on any survivor               -
         (scratch, not kept)
 15e     Equivalence checker, six runs on four survivors (scratch,   no pass (tools/README.rst, section 5)       43 min
         not kept)
+15f     ``make prove-mutant-engine-99`` at c6481e8                  PASS by k-induction over 3 steps            1 s
+15g     ``make prove-mutant-engine-99-bad`` at c6481e8              FAIL at step 1, as it must                  1 s
 ======  ==========================================================  ==========================================  ==========
 
 The caught counts before and after are given in the table below. Before is
@@ -114,7 +117,7 @@ the compare points. abc pdr proved both assertions (run 15b).
 
    [build/mutant_proofs/top-92/proof] summary: engine_0 (abc pdr) returned PASS
    [build/mutant_proofs/top-92/proof] DONE (PASS, rc=0)
-   top-92: PASS expected, sby exit 0 after 94 s
+   top-92: PASS expected, 2 assertions, sby exit 0 after 146 s
 
 The bad input is the same proof with ``SHORTEST_LOW = 1``, where ``enable``
 follows the request as the engine's own interface allows. It must fail, and
@@ -130,10 +133,44 @@ The equivalence checker was tried first on the whole engine behind the same
 harness and ended without an answer after 8 minutes, so the model checker
 stands in for it here.
 
-3 Engine Survivors
-==================
+3 Engine 99, ``enable_reg`` Without Its Reset
+=============================================
 
-Each engine survivor is listed below with the only change it makes and the
+Without its reset ``enable_reg`` follows ``enable`` while the core is in
+reset. Every register that it gates is cleared by the reset, and since
+release 1.2 the replica write strobe is gated by ``enable`` and
+``rst_core_n`` directly rather than by ``enable_reg``. Only the replica
+RAM's address pins differ, while the RAM is idle, so the mutant changes no
+output under any inputs. Run 10 (section 3.6) found a difference only
+through the strobe gating that release 1.2 replaced.
+
+The miter ``miter_engine_99`` compares every reader of ``enable_reg``
+(``u_control``'s registers, the FFT's live flags and clock windows, the
+replica RAM's enable, write enable and, while enabled, address,
+``spectrum_valid``, the product write, ``result_valid`` and
+``replica_pending``), and with them the trackers' positions and inverse
+flags and the port registers that these read, so that the assertions are
+inductive. k-induction over 3 steps proved all eight assertions from reset
+(run 15f). The bad input resets ``enable_reg`` to 1 in place of 0, which loses a
+replica write taken at the edge before a reset. Its proof failed at the
+first step (run 15g), and the engine bench built on that copy fails
+``reset_write`` and ``reset_traffic`` on the read-back.
+
+.. code-block:: text
+
+   [build/mutant_proofs/engine-99/proof] summary: engine_0 (smtbmc yices) returned pass for induction
+   [build/mutant_proofs/engine-99/proof] DONE (PASS, rc=0)
+   engine-99: PASS expected, 8 assertions, sby exit 0 after 1 s
+   [build/mutant_proofs/engine-99-bad/proof] summary:   failed assertion miter_engine_99.replica_enable at scripts/mutant_miters.sv:164.9-165.95 step 1
+   engine-99-bad: FAIL expected, 8 assertions, sby exit 2 after 1 s
+
+The first form of the miter left out the top bit of ``previous_position``
+by a width error, and induction failed on it.
+
+4 Engine Survivors Without Proof
+================================
+
+Each of the seven is listed below with the only change it makes and the
 reason that no legal input carries that change to an output. The reasons are
 worked from the RTL and were not proved.
 
@@ -150,10 +187,6 @@ Mutant   Change                                  Why no legal input shows it
                                                  read-back, whose read is made with ``enable_reg`` at 0
 98       Product RAM read from block cycle 1     Writes keep the port, and the capture register is read from
                                                  cycle 1,024, when it holds the read of cycle 1,022 in both
-99       ``enable_reg`` follows ``enable`` in    Every register that it gates is cleared by the reset. Since
-         reset                                   release 1.2 the write strobe is gated by ``enable`` and
-                                                 ``rst_core_n`` directly, so only the replica RAM's address pins
-                                                 differ, while the RAM is idle
 29, 94   Position of stage 4 (29) or ROM 7       The position is wrong only until the upstream point first
          (94) not reset                          passes ``LAG - 1``, while every live flag is clear. At ROM 7
                                                  the upper flag of stage 7 differs in the two slots before the
@@ -164,13 +197,12 @@ Mutant   Change                                  Why no legal input shows it
                                                  same clock windows open and no next tracker starts
 =======  ======================================  ==============================================================
 
-For 99 the reason has changed since run 10, where the design's own strobe
-gating read ``enable_reg``. For 96 and 102 the bound on the extra cycles
+For 96 and 102 the bound on the extra cycles
 needs passes to start 512 cycles apart or more, which the block spacing of
 1,536 cycles gives. Blocks restarted every few cycles could keep the flag
 alive, so these two hold only under the interface's spacing rule.
 
-No proof was reached for any of the eight. The equivalence checker compares
+No proof was reached for any of the seven. The equivalence checker compares
 a macro at its pins, where mutants 90, 98 and 99 change an address or a
 read while the word goes unused, and where mutant 18 inverts a clock. With
 the memories written as logic for the proof, the engine grew to about
@@ -181,7 +213,7 @@ it is not known whether that run broke the block spacing. abc pdr on mutant
 102 behind a harness that holds blocks 1,536 cycles apart had no answer
 after 30 minutes, and that harness was not kept.
 
-4 Search
+5 Search
 ========
 
 The candidate sequences of the task were also run in a scratch
@@ -197,21 +229,22 @@ survivor differed in any run. Caught mutants 91 and 100 differed in the
 first seed, and the design against itself did not. The search proves
 nothing and was not kept.
 
-5 Not Done and Open
+6 Not Done and Open
 ===================
 
 * No bench test was added, so the control figure of the engine stays at 14
   of 20, exactly the bar.
-* The eight engine survivors have neither a catching test nor a proof.
-  Section 3 gives the reasoning. Mutants 96 and 102 rest on the block
-  spacing, the others on no input rule.
-* The proof of top 92 compares the readers of the mutated term, and that
-  these are its only readers is read from the RTL, not checked by a tool.
+* Seven engine survivors (18, 29, 90, 94, 96, 98 and 102) have neither a
+  catching test nor a proof. Section 4 gives the reasoning. Mutants 96 and
+  102 rest on the block spacing, the others on no input rule.
+* The proofs of top 92 and engine 99 compare the readers of the mutated
+  logic, and that these are its only readers is read from the RTL, not
+  checked by a tool.
   It holds for one engine behind the harness, which stands for the top's
   feed and is itself reasoned from ``das_engine_feed`` and the clock
   relation, not proved on the top.
-* The sign-off's mutants check still counts top 92 as a survivor, since its
-  own proof does not settle it on the whole top. The top's function checks
+* The sign-off's mutants check still counts top 92 and engine 99 as
+  survivors, since its own proof does not settle them. The top's function checks
   were not run again.
 * Run 10's section 3.7 is left as written. This record corrects its
   reading of mutant 92.

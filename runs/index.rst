@@ -61,5 +61,6 @@ delay lines that carry the saving, the layout changes that frozen pins and
 outline needed, the breakdowns of both releases side by side, and the whole
 and release runs of release 1.3 (14_power.rst). Run 15 traces the survivors of
 release 1.3 with the benches open, proves top mutant 92 equivalent behind the
-top's feed rules and gives the engine's eight with the reasons that no
-legal input exposes them (15_mutants.rst).
+top's feed rules and engine mutant 99 under any inputs, and gives the
+engine's other seven with the reasons that no legal input exposes them
+(15_mutants.rst).

@@ -80,10 +80,11 @@ Known weaknesses, which fail no check:
 - The engine's eight mutant survivors and the top's one are not caught,
   since no input that the interface allows exposes them (run 15). The top's
   mutant 92 is proved to change no output behind the top's feed rules
-  (`make prove-mutant-top-92`). The engine's eight rest on reasoning from
-  the RTL, which is not proof, and their control mutants are caught at
-  exactly the bar (14 of 20). The banked delays' select counter has a reset
-  value that any other start would also serve.
+  (`make prove-mutant-top-92`) and the engine's mutant 99 under any inputs
+  (`make prove-mutant-engine-99`). The engine's other seven rest on
+  reasoning from the RTL, which is not proof, and its control mutants are
+  caught at exactly the bar (14 of 20). The banked delays' select counter
+  has a reset value that any other start would also serve.
 - `rep_we_reg` samples `rst_core_n`, whose assertion is asynchronous, on its
   data input. A reset that falls within the setup time of an edge can leave
   it metastable for that edge, whose strobe the rule lets go either way. It
@@ -181,8 +182,9 @@ Other targets are listed below.
 | `make check-ports-1.2-bad` | The check on its spoiled inputs, which it must refuse |
 | `make check-engine-workload` | Engine 0's ports in the top bench's workload run against the engine bench's `workload` run, edge for edge |
 | `make check-engine-workload-bad` | The check on spoiled recordings, which it must refuse |
-| `make prove-mutant-top-92` | Top mutant 92 proved to change no output of an engine driven as the top's feed drives it (94 s in run 15) |
-| `make prove-mutants-bad` | The same proof with enable free to fall for one cycle, which must fail |
+| `make prove-mutant-top-92` | Top mutant 92 proved to change no output of an engine driven as the top's feed drives it (146 s in run 15) |
+| `make prove-mutant-engine-99` | Engine mutant 99 proved to change no output under any inputs (1 s) |
+| `make prove-mutants-bad` | The proof of top 92 with enable free to fall for one cycle, and that of engine 99 with `enable_reg` reset to 1, each of which must fail |
 | `make signoff` | Syntheses, layouts and views, the project's own checks, the full sign-off of the engine and of the top, then both power breakdowns; `SIGNOFF_FLAGS=--release` applies the release bars (run 14h) |
 
 Make runs in parallel. `make -j4` is safe for the syntheses, the layout
