@@ -601,7 +601,7 @@ SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-ins
                    check-engine-feed-bad check-short-disable-bad check-pins check-pins-bad \
                    check-ports-1.2 check-ports-1.2-bad check-engine-workload check-engine-workload-bad \
                    check-ports-1.3 check-ports-1.3-bad check-revision-ties check-revision-ties-bad \
-                   check-spares check-spares-bad
+                   check-spares check-spares-bad prove-mutants prove-mutants-bad
 
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS   ?=
@@ -620,6 +620,6 @@ include scripts/power_checks.mk
 include scripts/port_checks.mk
 include scripts/spare_checks.mk
 include eco/eco.mk
+include scripts/mutant_proofs.mk
 
 FORCE:
-include scripts/mutant_proofs.mk

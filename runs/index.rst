@@ -28,7 +28,9 @@ No.  Run                               Stage         Setup WNS   TNS      Hold W
      (not kept)
 13   Engine ECO, release 1.2           sign-off      +0.542 ns   0        +0.099 ns  37        0    6.952 mm2
 14   Power recovery, release 1.3       sign-off      +0.338 ns   0        +0.094 ns  1         0    6.952 mm2
-15   Mutant survivors, open benches    bench, proof  -           -        -          -         -    -
+15   Top clk_core insertion window     detail route  +0.407 ns   0        +0.091 ns  20        -    6.952 mm2
+16   Mutant survivors, open benches    bench, proof  -           -        -          -         -    -
+17   Spares, REVISION, release 1.4     sign-off      +0.541 ns   0        +0.097 ns  1         0    6.952 mm2
 ===  ================================  ============  ==========  =======  =========  ========  ===  ===========
 
 From run 06 on, the timing is the sign-off command's (hold at the fast corner
@@ -59,8 +61,12 @@ tests, and the whole and release runs of release 1.2 (13_eco.rst). Run 14 is
 the power recovery of release 1.3: release 1.2's breakdown, the banked
 delay lines that carry the saving, the layout changes that frozen pins and
 outline needed, the breakdowns of both releases side by side, and the whole
-and release runs of release 1.3 (14_power.rst). Run 15 traces the survivors of
+and release runs of release 1.3 (14_power.rst). Run 15 finds why the top's
+latest clk_core sinks were late and builds the tree and delay chains on the
+extraction rules' wire values (15_clock.rst). Run 16 traces the survivors of
 release 1.3 with the benches open, proves top mutant 92 equivalent behind the
 top's feed rules and engine mutant 99 under any inputs, and gives the
 engine's other seven with the reasons that no legal input exposes them
-(15_mutants.rst).
+(16_mutants.rst). Run 17 adds the spare cells and ``REVISION``, tries the
+metal-only ECO stage once at each level, and holds the whole and release
+runs of release 1.4 (17_release.rst).

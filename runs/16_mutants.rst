@@ -1,5 +1,5 @@
 ==========================================
-Run 15: Mutant Survivors With Open Benches
+Run 16: Mutant Survivors With Open Benches
 ==========================================
 
 Release 1.3's sign-off leaves eight surviving mutants in the engine and one
@@ -25,22 +25,22 @@ added, so the top's function checks were not run again.
 ======  ==========================================================  ==========================================  ==========
 Run     Command                                                     Result                                      Time
 ======  ==========================================================  ==========================================  ==========
-15a     ``signoff run signoff/pc_engine.toml --only                 bench, coverage, mutants pass; 28 of 30     2 min
+16a     ``signoff run signoff/pc_engine.toml --only                 bench, coverage, mutants pass; 28 of 30     2 min
         bench,coverage,mutants --out /var/cache/rosebud/so/         and 14 of 20 mutants caught
         mut_engine`` at 6339ec0
-15b     ``make prove-mutant-top-92`` at c6481e8                     PASS, both assertions proved                146 s
-15c     ``make prove-mutant-top-92-bad`` at c6481e8                 FAIL at step 1,026, as it must              60 s
-15d     Differential search on the sign-off's mutated engine        no difference on any survivor               -
+16b     ``make prove-mutant-top-92`` at c6481e8                     PASS, both assertions proved                146 s
+16c     ``make prove-mutant-top-92-bad`` at c6481e8                 FAIL at step 1,026, as it must              60 s
+16d     Differential search on the sign-off's mutated engine        no difference on any survivor               -
         (scratch, not kept)
-15e     Equivalence checker, six runs on four survivors (scratch,   no pass (tools/README.rst, section 5)       43 min
+16e     Equivalence checker, six runs on four survivors (scratch,   no pass (tools/README.rst, section 5)       43 min
         not kept)
-15f     ``make prove-mutant-engine-99`` at c6481e8                  PASS by k-induction over 3 steps            1 s
-15g     ``make prove-mutant-engine-99-bad`` at c6481e8              FAIL at step 1, as it must                  1 s
+16f     ``make prove-mutant-engine-99`` at c6481e8                  PASS by k-induction over 3 steps            1 s
+16g     ``make prove-mutant-engine-99-bad`` at c6481e8              FAIL at step 1, as it must                  1 s
 ======  ==========================================================  ==========================================  ==========
 
 The caught counts before and after are given in the table below. Before is
 the sign-off of the release 1.3 build that this run started from, and run
-15a gave the same verdict for every mutant of the engine's draw.
+16a gave the same verdict for every mutant of the engine's draw.
 
 ===============  =======  ==========  ===========
 Level            Draw     Before      After
@@ -51,7 +51,7 @@ Level            Draw     Before      After
 ``rosebud_das``  control  19 of 20    not run
 ===============  =======  ==========  ===========
 
-The mutants check of run 15a is shown below (survivor lines cut).
+The mutants check of run 16a is shown below (survivor lines cut).
 
 .. code-block:: text
 
@@ -111,7 +111,7 @@ how ``live_input``, ``window_stage2`` and ``u_position_rom3`` read it. All
 other logic of the two engines is identical and reads the term only
 through these, so their agreement from reset on gives equal registers and
 equal outputs. Kit cells and macros are black boxes, outside the cone of
-the compare points. abc pdr proved both assertions (run 15b).
+the compare points. abc pdr proved both assertions (run 16b).
 
 .. code-block:: text
 
@@ -121,7 +121,7 @@ the compare points. abc pdr proved both assertions (run 15b).
 
 The bad input is the same proof with ``SHORTEST_LOW = 1``, where ``enable``
 follows the request as the engine's own interface allows. It must fail, and
-it failed at the inverse start (run 15c).
+it failed at the inverse start (run 16c).
 
 .. code-block:: text
 
@@ -151,9 +151,9 @@ replica RAM's enable, write enable and, while enabled, address,
 ``replica_pending``), and with them the trackers' positions and inverse
 flags and the port registers that these read, so that the assertions are
 inductive. k-induction over 3 steps proved all eight assertions from reset
-(run 15f). The bad input resets ``enable_reg`` to 1 in place of 0, which loses a
+(run 16f). The bad input resets ``enable_reg`` to 1 in place of 0, which loses a
 replica write taken at the edge before a reset. Its proof failed at the
-first step (run 15g), and the engine bench built on that copy fails
+first step (run 16g), and the engine bench built on that copy fails
 ``reset_write`` and ``reset_traffic`` on the read-back.
 
 .. code-block:: text
