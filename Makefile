@@ -15,7 +15,7 @@ BUILD           ?= build
         eco-pc_engine picture-pc_engine check-pc_engine views-pc_engine clean-pc_engine \
         layout-rosebud_das floorplan-rosebud_das pdn-rosebud_das place-rosebud_das cts-rosebud_das \
         route-rosebud_das eco-rosebud_das picture-rosebud_das check-rosebud_das views-rosebud_das \
-        clean-rosebud_das check-bad views views-manifest views-commit check-views-bad feed feed-commit engine-feed engine-feed-commit check-engine-feed-bad signoff ci FORCE
+        clean-rosebud_das check-bad views views-manifest views-commit check-views-bad feed feed-commit engine-feed engine-feed-commit check-engine-feed-bad own-checks signoff ci FORCE
 
 all: synth layout-pc_engine layout-rosebud_das
 
@@ -603,12 +603,15 @@ SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-ins
                    check-ports-1.3 check-ports-1.3-bad check-revision-ties check-revision-ties-bad \
                    check-spares check-spares-bad prove-mutants prove-mutants-bad
 
+# The project's own checks, in parallel under -j
+own-checks: $(SIGNOFF_SCRIPTS)
+
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS   ?=
 
 # The top's sign-off reads the engine's report, so the engine goes first.
 signoff: synth views feed engine-feed
-	$(MAKE) --no-print-directory $(SIGNOFF_SCRIPTS)
+	$(MAKE) --no-print-directory own-checks
 	$(SIGNOFF) run signoff/pc_engine.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/rosebud_das.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory power-breakdown-pc_engine power-breakdown-rosebud_das check-power-breakdown-bad

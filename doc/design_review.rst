@@ -126,8 +126,9 @@ R4-10  The engine's workload run no longer copying       Minor     An own check 
 =============
 
 Release 1.4 adds the read-only register ``REVISION`` (issue 20), so that
-software can read the block's release and a metal-only change can set it.
-The cases of that change are listed below.
+software can read the block's release and a metal-only change can set it,
+spare cells at both levels, and a metal-only ECO stage tried on them. The
+cases of these changes are listed below.
 
 =====  ================================================  ========  ==================================================  ================================================
 No.    Failing case                                      Severity  Fix                                                 Covered by
@@ -150,7 +151,29 @@ R5-5   A bench run that reads ``REVISION`` puts a read   Minor     Only the ``re
 R5-6   A revision bit wrong in the RTL or the netlist    Minor     The bench holds the expected value once, as         Bench run ``revision`` on a copy of the RTL with
                                                                    ``REVISION_VALUE``                                  bit 0 set (29 errors), and the sign-off's
                                                                                                                        gate-level runs of every bench
-R5-7   The kept module changes how synthesis estimates   Minor     None in the RTL. The top's layout times it          ``make eco-rosebud_das``: setup +0.508 ns, hold
-       the top, and the estimate misses the clock by               after repair                                        +0.108 ns, against +0.268 and +0.103 ns at
-       0.62 ns, where release 1.3's met it                                                                             6339ec0 (release 1.3's RTL, same flow)
+R5-7   The kept module changes how synthesis estimates   Minor     None in the RTL. The top's layout times it          The top's whole sign-off run of release 1.4
+       the top, and the estimate misses the clock by               after repair                                        (runs/17_release.rst)
+       0.62 ns, where release 1.3's met it
+R5-8   Spare ties removed by the tie clean-up, spare     Serious   Spare flops are placed before the stitch and stay   ``make check-spares`` on every layout (groups,
+       flops stopped by the tree builder (ODB-0370) or             free through the tree and hold repair, then are     mix, ties, open outputs); the spare counts of
+       left off the chains by the scan stitch                      fixed. Gates and ties are added after the tie       each layout in its place log and the run record
+                                                                   clean-up, then fixed under dont_touch
+R5-9   A spare input tied to a net of more than eight    Minor     Eight tied pins a tie cell                          ``make check-spares`` (fanout of every spare tie
+       loads, against the kit's fanout limit                                                                           net), the sign-off's electrical check
+R5-10  Cells that repair and the tree add late (port     Serious   Group sites cover every row, not the cells of the   ``make check-spares`` (reach from every cell of
+       and hold buffers) standing farther than 150 um              first placement                                     the routed layout), ``make check-spares-bad``
+       from a spare                                                                                                    (spares moved away)
+R5-11  The revision trial run without its RTL and        Serious   The trial's configuration reads the patched         Fault ``eco_unpatched`` of
+       bench patch, so that its netlist and its RTL                copies and their synthesis, and proves the ECO'd    ``signoff/rosebud_das_eco.toml`` (equivalence
+       disagree unseen                                             netlist against them                                must fail)
+R5-12  Revision ties placed in an engine, which has no   Minor     Revision ties are kept at the top alone; engines    ``make check-spares`` (16 revision ties at the
+       read path for them                                          carry spare groups only                             top, none in the engine)
+R5-13  A metal change that moves a clock trunk past      Serious   The release's own checks run on the ECO'd           ``make eco-checks`` (insertion at every sink, the
+       5.1 ns while the frozen check passes                        databases                                           port registers' window, flat timing, scan shift,
+                                                                                                                       tester patterns)
+R5-14  A control figure that only an RTL change or a     Minor     Each survivor gets a test under allowed inputs or   runs/16_mutants.rst
+       ruled-out input could raise                                 a proof; none changes the RTL or the draw
+R5-15  A metal-only ECO whose rerouted nets break an     Serious   The ECO stage lets the router change layers, adds   The trials' ECO logs (one route pass, clean) and
+       antenna rule, where a diode would change the                no diode, and stops on any violation left           their sign-off's antenna and DRC checks
+       base layers
 =====  ================================================  ========  ==================================================  ================================================

@@ -527,6 +527,61 @@ in the top's metal layers. The engines carry no revision, so an engine change
 needs this edit of the top as well. The release notes of the change give the
 new value.
 
+8.5 Spare Cells
+---------------
+
+Both levels carry groups of spare cells for a later metal-only fix. A group
+holds the cells listed below, chosen after the gates that this design uses
+most and the and2 and nor2b that release 1.2's functional ECO needed. Every
+gate and data input of a spare is tied low, eight pins to a tie cell, and
+the flops' clears are tied high. The outputs are open, but for the flops'
+scan outputs.
+
+=============================  =====  ==============================================
+Cell                           Count  Use
+=============================  =====  ==============================================
+``sg13g2_inv_1``               2      Inversion
+``sg13g2_nand2_1``             2      Two-input NAND
+``sg13g2_nor2_1``              1      Two-input NOR
+``sg13g2_nor2b_1``             1      NOR with one inverted input
+``sg13g2_and2_1``              1      Two-input AND
+``sg13g2_or2_1``               1      Two-input OR
+``sg13g2_xor2_1``              1      XOR
+``sg13g2_xnor2_1``             1      XNOR
+``sg13g2_mux2_1``              1      Two-input multiplexer
+``sg13g2_a21oi_1``             1      AOI
+``sg13g2_a22oi_1``             1      AOI, two by two
+``sg13g2_o21ai_1``             1      OAI
+``sg13g2_buf_2``               1      Buffer
+``sg13g2_sdfrbpq_1``           2      Scan flop with clear, as in the design
+``sg13g2_tiehi``               1      Tie-hi, output open
+``sg13g2_tielo``               1      Tie-lo, output open
+=============================  =====  ==============================================
+
+The groups stand 130 um apart, with more wherever a row lies farther from
+one, so that every standard cell has a spare of each kind within 150 um
+(Manhattan). The engine holds 72 groups and the top 50, all in its logic
+band. Their centres and the flops' clocks are listed in
+``doc/spare_groups_pc_engine.txt`` and ``doc/spare_groups_rosebud_das.txt``.
+The spares take 4.3% of the engine's cell area and 3.7% of the top's, and
+count apart from the design's cells.
+
+The spare flops are clocked like the design's flops, free-running, from the
+root of the nearest flop's clock. At the top one group, beside the control
+unit, runs on ``clk_cfg`` and the others on ``clk_core``. The flops are
+sinks of the clock tree, so a fix that uses one adds no load to a clock
+net. They sit on the scan chains, so their scan data and enable pins are
+already wired, and a fix that uses one keeps the chain's length. To use a
+spare flop, its data and clear pins are moved from their ties to the new
+logic and the reset net.
+
+A metal-only change is a patch in ``eco/`` with a script after
+``eco/replica_gate.tcl`` and ``eco/revision_bit.tcl``, run by ``make eco``
+from the routed databases. Its own sign-off configuration keeps the base
+layers, the placement, the clock tree, the pins and the outline
+(``signoff/pc_engine_eco.toml``, ``signoff/rosebud_das_eco.toml``). The
+integrator sees no change of the views' pins or outline from such a fix.
+
 9 Markers and Output
 ====================
 
