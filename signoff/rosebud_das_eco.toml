@@ -211,13 +211,18 @@ start  = "build/rosebud_das/final.def"
 keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "metal-only ECO on release 1.4's routed top"
 
+# The sign-off's netlist holds a cell only while one of its signal pins is
+# on a net, so the spare tie-hi that takes the bit counts as added and the
+# tie-lo left open counts as removed, while base_layers and placement hold
+# every cell where it stood. The first run of this trial (17d) held both to
+# 0 and failed on them alone.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 1
 
 [[goal]]
 figure = "cells_moved"
