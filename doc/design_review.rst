@@ -155,9 +155,9 @@ R5-7   The kept module changes how synthesis estimates   Minor     None in the R
        the top, and the estimate misses the clock by               after repair                                        (runs/17_release.rst)
        0.62 ns, where release 1.3's met it
 R5-8   Spare ties removed by the tie clean-up, spare     Serious   Spare flops are placed before the stitch and stay   ``make check-spares`` on every layout (groups,
-       flops stopped by the tree builder (ODB-0370) or             free through the tree and hold repair, then are     mix, ties, open outputs); the spare counts of
-       left off the chains by the scan stitch                      fixed. Gates and ties are added after the tie       each layout in its place log and the run record
-                                                                   clean-up, then fixed under dont_touch
+       flops stopped by the tree builder (a flop under             free through the tree and hold repair, then are     mix, ties, open outputs); the spare counts of
+       dont_touch) or left off the chains by the scan              fixed. Gates and ties are added after the tie       each layout in its place log and the run record
+       stitch                                                      clean-up, then fixed under dont_touch
 R5-9   A spare input tied to a net of more than eight    Minor     Eight tied pins a tie cell                          ``make check-spares`` (fanout of every spare tie
        loads, against the kit's fanout limit                                                                           net), the sign-off's electrical check
 R5-10  Cells that repair and the tree add late (port     Serious   Group sites cover every row, not the cells of the   ``make check-spares`` (reach from every cell of

@@ -17,11 +17,12 @@ holds four copies of the hardened partition ``pc_engine`` (``u_engine0`` to
 SRAM macros in a band along its south edge. The same RTL synthesizes on sky130
 as a reference netlist, which is not a deliverable for integration.
 
-Both levels of release 1.3 pass the whole sign-off in modes func, shift and
-capture: ``pc_engine`` in run 14f and ``rosebud_das`` in run 14g (SIGNOFF
-PASS, with the release bars), on the layouts of commit fca5e52. Release 1.3
-lowers the power of both levels on the sustained workload (section 4.3) and
-keeps every pin at its place of release 1.2, with the same outline. One
+Both levels of release 1.4 pass the whole sign-off in modes func, shift and
+capture: ``pc_engine`` in run 17e and ``rosebud_das`` in run 17f (SIGNOFF
+PASS, with the release bars), on the layouts of commit cd7ea63. Release 1.4
+adds the read-only register ``REVISION`` (section 8.4) and spare cells for a
+metal-only fix (section 8.5), and keeps every pin at its place of release
+1.2, with the same outline. One
 target of the layout flow that the sign-off does not judge, the top's
 global-route overflow, is still missed (section 10). Section 11 names the run
 or make target of each figure.
@@ -29,24 +30,27 @@ or make target of each figure.
 1.1 Deliverables
 ----------------
 
-The views of release 1.3 listed below are built by ``make views`` from the
+The views of release 1.4 listed below are built by ``make views`` from the
 repository and the installed kits, for ``rosebud_das`` and alike for
 ``pc_engine``, under ``build/LEVEL/views/``. The text views are also
 committed under ``views/LEVEL/``, and the sign-off's rebuilt check holds
 them equal to the built ones. ``make views`` writes the SHA-256 of every
 built view to ``build/views.sha256``, and the release notes list them.
-Release 1.2's text views stay under ``views/release_1.2``.
+Release 1.3's text views stay under ``views/release_1.3`` and release
+1.2's under ``views/release_1.2``.
 
-Against release 1.2, the integrator sees the following change. Both levels
+Against release 1.3, the integrator sees the following change. Both levels
 are new layouts, so the GDS, netlists and parasitics are new. The LEF keeps
 every pin's name, direction, layer, edge, place, size and order and the
-outline (``make check-pins`` against release 1.2's LEF), while the routed
-pin stubs, the antenna areas and the obstructions changed, so a route built
-on release 1.2's abstract must be checked again for antennas. The Liberty of
-both levels changed in its arcs, and the engine's clock latency is 1.36 ns
-in place of 1.32 ns. The SDC views keep their budgets, counted from another
-reference register. The block's power on the workload fell from 204.3 to
-155.9 mW.
+outline (``make check-pins`` against release 1.2's LEF, which release 1.3
+kept), while the routed pin stubs, the antenna areas and the obstructions
+changed, so a route built on release 1.3's abstract must be checked again
+for antennas. The Liberty of both levels changed in its arcs, and the
+engine's clock latency is 1.45 ns in place of 1.36 ns, since its tree also
+reaches the spare flops. The SDC views keep their budgets. The register map
+gains ``REVISION`` at 0x0028, which release 1.3 answered with SLVERR. The
+block's power on the workload rose from 155.9 to 164.5 mW with the spares,
+within release 1.3's goal of 173.6 mW.
 
 ==============  ==================================================  ==========================================
 View            File under ``build/rosebud_das/views/``             Note
@@ -147,17 +151,18 @@ than 5.0 um and no place under 5.0 um, on the GDS of commit 93b3c6a (run 08).
 ---------------------
 
 The static IR-drop budget of 3% is split as 1.5% at the top and 1.5% in each
-engine. The sign-off's IR check reads 0.378% at the top (run 14e) with each
+engine. The sign-off's IR check reads 0.380% at the top (run 17b) with each
 supply fed at the ends of its TopMetal2 straps on the west and east edges,
 and from the east end alone where a strap stops at the PLL keep-out, and
-0.067% in an engine (run 14d), fed at the points where the top's TopMetal2
-straps join its TopMetal1 supply pins by TopVia2. The two add up to 0.445%.
+0.087% in an engine (run 17a), fed at the points where the top's TopMetal2
+straps join its TopMetal1 supply pins by TopVia2. The two add up to 0.466%.
 The SoC's grid must therefore join every strap at each end that reaches the
 edge. The feed points are listed in signoff/rosebud_das.feed.toml and
 signoff/pc_engine.feed.toml. The power on the sign-off's workload run is
-155.9 mW for the block with its engines (run 14e), of which 29.7 mW for each
-engine on engine 0's share of the same workload (run 14d). Release 1.2 drew
-204.3 and 41.7 mW.
+164.5 mW for the block with its engines (run 17b), of which 31.6 mW for each
+engine on engine 0's share of the same workload (run 17a). Release 1.3 drew
+155.9 and 29.7 mW, and the spares' part of the difference is given in
+runs/17/power_compare_pc_engine.rst.
 
 5 Clocks and Timing
 ===================
@@ -197,22 +202,22 @@ pins is a sink with this insertion delay inside it.
 The insertion delays at the slow corner with maximum RC, and at the fast
 corner with minimum RC for reference, are listed below. They come from the
 insertion-delay check (``make check-insertion``) on the flat layout of commit
-fca5e52 (run 14), through the engines' hierarchy.
+cd7ea63 (run 17), through the engines' hierarchy.
 
 ============  ======  ===================  =========  ==================  =================
 Clock         Sinks   All sinks, slow      Port regs  Port regs, slow     All sinks, fast
 ============  ======  ===================  =========  ==================  =================
-``clk_core``  20,082  4.249 to 5.090 ns    74         4.875 to 4.979 ns   1.714 to 2.056 ns
-``clk_cfg``   149     4.957 to 4.989 ns    86         4.958 to 4.976 ns   2.112 to 2.133 ns
+``clk_core``  20,756  4.597 to 4.998 ns    74         4.908 to 4.942 ns   1.945 to 2.099 ns
+``clk_cfg``   151     4.946 to 4.990 ns    86         4.946 to 4.976 ns   2.098 to 2.122 ns
 ============  ======  ===================  =========  ==================  =================
 
 The mean arrival at the port registers, from which the port budgets count, is
-4.911 ns for ``clk_core`` and 4.966 ns for ``clk_cfg`` at the slow corner
-(``build/checks_layout/insertion_slow.tsv``). The 16,988 sinks inside the
-engines are clocked at 4.249 to 4.925 ns. They are not port registers, and
-they are held to the 5.1 ns ceiling and to flat timing across the hierarchy.
-The latest sink is ``u_engine_feed.g_engine[3].in_data`` behind a clock gate,
-10 ps below the ceiling.
+4.927 ns for ``clk_core`` and 4.966 ns for ``clk_cfg`` at the slow corner
+(``build/checks_layout/insertion_slow.tsv``). The 17,746 sinks inside the
+engines, their spare flops included, are clocked at 4.597 to 4.945 ns. They
+are not port registers, and they are held to the 5.1 ns ceiling and to flat
+timing across the hierarchy. The latest sink is in ``u_marker``, 102 ps
+below the ceiling. The sinks include the spare flops of both levels.
 
 The Liberty views carry the trees as clock-tree-path arcs on the clock pins.
 At the slow corner the longest path of ``clk_core`` grows from 4.946 ns with a
@@ -222,9 +227,10 @@ clock pin driven by an ``sg13g2_buf_4`` (0.033 ns of slew at ``clk_core``). The
 SoC must therefore drive the clock pins with a sharp edge, well below the
 0.33 ns at which the views' longest path passes 5.1 ns.
 
-Routing adds 0.1 to 0.26 ns to the placed estimate at the ``clk_core`` port
-registers, and that figure moves by about 0.1 ns from one layout to the next
-against a window of 0.2 ns (runs 07 and 14).
+From release 1.4 the top's tree and delay chains are built on the
+extraction rules' wire values, so the routed tree keeps the balance that it
+was built with. What routing adds to the mean arrival still moved by 0.05
+ns between layouts against a window of 0.14 ns for the mean (run 15).
 
 5.3 Port Budgets
 ----------------
@@ -307,14 +313,14 @@ in place of its timing view.
 =======================================  ==========  ==========  =======================
 Figure                                   Setup       Hold        Run
 =======================================  ==========  ==========  =======================
-``rosebud_das``, func                    +0.338 ns   +0.094 ns   14e, commit fca5e52
-``rosebud_das``, shift                   +2.876 ns   +0.094 ns   14e, commit fca5e52
-``rosebud_das``, capture                 +2.876 ns   +0.094 ns   14e, commit fca5e52
-Flat across the hierarchy, func          +0.169 ns   +0.031 ns   14, commit fca5e52
-Flat across the hierarchy, shift         +2.883 ns   +0.031 ns   14, commit fca5e52
-Flat across the hierarchy, capture       +2.883 ns   +0.031 ns   14, commit fca5e52
-``pc_engine``, func                      +0.596 ns   +0.042 ns   14d, commit fca5e52
-``pc_engine``, shift and capture         +27.176 ns  +0.042 ns   14d, commit fca5e52
+``rosebud_das``, func                    +0.541 ns   +0.097 ns   17b, commit cd7ea63
+``rosebud_das``, shift                   +3.420 ns   +0.097 ns   17b, commit cd7ea63
+``rosebud_das``, capture                 +3.420 ns   +0.097 ns   17b, commit cd7ea63
+Flat across the hierarchy, func          +0.512 ns   +0.056 ns   17, commit cd7ea63
+Flat across the hierarchy, shift         +3.442 ns   +0.056 ns   17, commit cd7ea63
+Flat across the hierarchy, capture       +3.442 ns   +0.056 ns   17, commit cd7ea63
+``pc_engine``, func                      +0.678 ns   +0.058 ns   17a, commit cd7ea63
+``pc_engine``, shift and capture         +27.389 ns  +0.058 ns   17a, commit cd7ea63
 =======================================  ==========  ==========  =======================
 
 6 Resets
@@ -367,18 +373,18 @@ Scan is full, with mux-D scan flops. The block has 30 chains, each from
 ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two clock domains, so
 there is no lockup latch. The chains and their lengths are listed below, as
 the scan stitch printed them at placement (``make place-rosebud_das`` and
-``make place-pc_engine``, commit fca5e52).
+``make place-pc_engine``, commit cd7ea63). They hold the spare flops.
 
 =============  =========  ===============================  =============================
 Chains         Clock      Flops                            Through
 =============  =========  ===============================  =============================
-6k to 6k+5     clk_core   706, 707, 707, 707, 707, 707     Engine k, for k = 0 to 3
-24 to 28       clk_core   616, 617, 617, 617, 617          The top
-29             clk_cfg    149                              The top
+6k to 6k+5     clk_core   730, 731, 731, 731, 731, 731     Engine k, for k = 0 to 3
+24 to 28       clk_core   636, 636, 637, 636, 637          The top
+29             clk_cfg    151                              The top
 =============  =========  ===============================  =============================
 
-The longest chain holds 707 flops, within the limit of 1,200, so a full load
-takes 707 shift cycles (28.28 us at 25 MHz).
+The longest chain holds 731 flops, within the limit of 1,200, so a full load
+takes 731 shift cycles (29.24 us at 25 MHz).
 
 7.2 Protocol
 ------------
@@ -630,7 +636,7 @@ up with one bin in two ``clk_core`` cycles.
 10 Known Misses
 ===============
 
-Every check of the sign-off passes at both levels (runs 14f and 14g). The
+Every check of the sign-off passes at both levels (runs 17e and 17f). The
 one target that is still missed is a target of the layout flow, listed
 below with its figure and cause. Detailed routing is clean.
 
@@ -638,12 +644,11 @@ below with its figure and cause. Detailed routing is clean.
 Item                              Figure                     Cause
 ================================  =========================  =====================================================
 Global-route overflow at the top  1 track on 1 gcell edge    Over the capacity held back for the detailed router,
-                                  (run 14e)                  though not short of the layer's own tracks. The
-                                                             edges of this layout lie in the band where the
-                                                             AXI4-Lite nets come in from the north pins, beside
-                                                             the band's SRAMs. The figure moved between 1 and 53
-                                                             tracks with the changes of run 14, and release 1.2
-                                                             carried 37. The engine's overflow is 0.
+                                  (run 17b)                  though not short of the layer's own tracks. The
+                                                             edge of this layout lies beside the control unit,
+                                                             where the AXI4-Lite nets come in from the north
+                                                             pins. Release 1.3 also ended at 1 track, and
+                                                             release 1.2 at 37. The engine's overflow is 0.
 ================================  =========================  =====================================================
 
 The known weaknesses, which fail no check, are listed below.
@@ -656,11 +661,15 @@ Replica strobe at a reset edge    ``rep_we_reg`` samples ``rst_core_n`` on its d
                                   rule lets go either way. It resolves a cycle before the RAM samples it (run 13).
 Clock edge at the pins            The views' longest ``clk_core`` path passes 5.1 ns at 0.33 ns of slew at the
                                   pin (section 5.2, release 1.1's views; not measured again).
-Latest clock sink                 The top's latest ``clk_core`` sink is 10 ps below the 5.1 ns ceiling (run 14).
+Clock aims                        The top's delay chains are aimed at placement, and the mean arrival has a window
+                                  of 0.14 ns, so the aims are set again after a change of floorplan or abstract
+                                  (run 15).
 Mutant survivors                  The benches catch 93% of the drawn mutants in the engine and 100% at the top
-                                  (70% and 95% of the control mutants). Run 10 argues from the RTL that none of
-                                  the nine survivors changes an output under inputs that the interface allows.
-                                  That is reasoning, not proof.
+                                  (70% and 95% of the control mutants). Of the nine survivors, top 92 and engine
+                                  99 are proved to change no output (run 16). The other seven rest on reasoning
+                                  from the RTL, not proof.
+Spare flops                       The spare flops run on the free clock and cost an engine 0.81 mW at their clock
+                                  pins and 1.13 mW in its tree (run 17).
 ================================  ================================================================================
 
 11 Sources of the Figures
@@ -676,21 +685,22 @@ Figures                         Depends on    Run or make target                
 Pin map, supply straps          Top layout    ``scripts/pin_map.py`` on                         3edcfd3 (pins and straps
 (sections 3 and 4.1)                          ``build/rosebud_das/final.def``                   of floorplan and grid,
                                                                                                 held by ``make check-pins``
-                                                                                                at fca5e52)
+                                                                                                at cd7ea63)
 Outline, keep-out               Top layout    ``make floorplan-rosebud_das``                    3edcfd3
-TopMetal2 spacing               Top layout    ``make check-tm2``, run 14                        fca5e52
-Insertion delay                 Top layout    ``make check-insertion``, run 14                  fca5e52
+TopMetal2 spacing               Top layout    ``make check-tm2``, run 17                        cd7ea63
+Insertion delay                 Top layout    ``make check-insertion``, run 17                  cd7ea63
 Clock-tree-path arcs            Top layout    ``make views``, Liberty views                     52e9db9
-Flat timing                     Top layout    ``make check-flat-timing``, run 14                fca5e52
-Timing, IR, power of the top    Top layout    Sign-off runs 14e and 14g                         fca5e52
-Engine timing, IR, power        Engine        Sign-off runs 14d and 14f                         fca5e52
-Scan chains                     Placement     ``make place-rosebud_das``, ``place-pc_engine``   fca5e52
-Scan shift, tester patterns     Top layout    ``make check-scan-rosebud_das``,                  fca5e52 (routed top)
+Flat timing                     Top layout    ``make check-flat-timing``, run 17                cd7ea63
+Timing, IR, power of the top    Top layout    Sign-off runs 17b and 17f                         cd7ea63
+Engine timing, IR, power        Engine        Sign-off runs 17a and 17e                         cd7ea63
+Scan chains                     Placement     ``make place-rosebud_das``, ``place-pc_engine``   cd7ea63
+Scan shift, tester patterns     Top layout    ``make check-scan-rosebud_das``,                  cd7ea63 (routed top)
                                               ``check-patterns-rosebud_das``
-Throughput, latency             RTL           Bench checks of runs 14d and 14e                  RTL of fca5e52
+Spare groups                    Both layouts  ``make check-spares``, ``make spare-places``      cd7ea63
+Throughput, latency             RTL           Bench checks of runs 17a and 17b                  RTL of cd7ea63
 ==============================  ============  ================================================  ==========================
 
 The pin and strap tables are generated (section 3) and are refreshed with
-the command in their header. Release 1.3 places every pin from release
-1.2's abstracts and builds the same power grid, so the pins and straps of
-3edcfd3 stand unchanged in the layouts of fca5e52.
+the command in their header. Releases 1.3 and 1.4 place every pin from
+release 1.2's abstracts and build the same power grid, so the pins and
+straps of 3edcfd3 stand unchanged in the layouts of cd7ea63.
