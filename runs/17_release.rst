@@ -182,9 +182,11 @@ Flat setup / hold (func)      +0.512 / +0.056 ns   +0.512 / +0.056 ns
 Scan shift, tester patterns   pass                 pass
 ============================  ===================  ===================
 
-The incremental route moved no wire beyond the touched nets in either
-trial, so no clock net was rerouted and the insertion figures equal the
-base to the picosecond. The own checks read each trial's own netlist and
+The sign-off counted 4 rerouted nets in the engine's trial, the four that
+it touched, and 3 in the top's, which touched two (the new net and the one
+it emptied). Which third net it counted was not looked up. The insertion
+figures equal the base to the picosecond, so no clock net moved
+measurably. The own checks read each trial's own netlist and
 extraction (``make eco-checks``), where they read the base layout's
 extraction until this run. The areas of the changes are shown below, the
 rerouted nets outlined.
