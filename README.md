@@ -186,7 +186,7 @@ differ by kit, the comparison of the engine bench's workload with the
 top's, the revision ties of both kits' netlists and the spare groups of
 both layouts. It ends with a line `ci: N passed, N failed`; from a clean
 clone of commit e764b88, with an empty home folder, it passed in 10 minutes
-(21 passed, 0 failed, run 17i).
+(21 passed, 0 failed, run 17i), and from one of e97d1a1 in 9 minutes.
 
 Other targets are listed below.
 
