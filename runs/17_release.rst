@@ -25,7 +25,7 @@ Run    Configuration           What                                            V
                                sums equal, own checks pass
 17h    ``rosebud_das_eco``     Top trial, whole, ``--record``, goals as the    PASS, 32 checks
                                sign-off counts cells
-17i    CI                      ``.ci/run`` from clean clones of e764b88 and    21 passed, 10 and 9 min
+17i    CI                      ``.ci/run`` from clean clones of e764b88 and    21 passed (10, 9 min)
                                e97d1a1
 =====  ======================  ==============================================  ======================
 
