@@ -252,7 +252,7 @@ def differs(first, second):
 # Comparison
 # ---------------------------------------------------------------------------
 
-def compare_macro(name, reference, built, lines):
+def compare_macro(name, reference, built, lines, new_pins=(), taller=False):
     errors = []
 
     # Outline
@@ -260,6 +260,10 @@ def compare_macro(name, reference, built, lines):
         ours, theirs = reference["outline"].get(word), built["outline"].get(word)
         if word == "ORIGIN":
             ours, theirs = ours or ["0", "0"], theirs or ["0", "0"]
+        if taller and word == "SIZE" and grown_north(ours, theirs):
+            lines.append(f"  taller         SIZE {show(theirs)}, reference {show(ours)}: the north edge "
+                         f"moved up by {microns(Decimal(theirs[2]) - Decimal(ours[2]))} um")
+            continue
         if normal(ours) != normal(theirs):
             errors.append(f"{word}: reference {show(ours)}, built {show(theirs)}")
     try:
@@ -272,7 +276,25 @@ def compare_macro(name, reference, built, lines):
     for pin in sorted(set(pins_ref) - set(pins_built)):
         errors.append(f"pin {pin} is in the reference but not in the built LEF")
     for pin in sorted(set(pins_built) - set(pins_ref)):
-        errors.append(f"pin {pin} is in the built LEF but not in the reference")
+        if pin not in new_pins:
+            errors.append(f"pin {pin} is in the built LEF but not in the reference")
+    for pin in new_pins:
+        if pin in pins_ref:
+            errors.append(f"new pin {pin} is already in the reference")
+        elif pin not in pins_built:
+            errors.append(f"new pin {pin} is missing from the built LEF")
+        else:
+            try:
+                shapes, _, shape_errors = edge_shapes(pin, pins_built[pin], boundary(built))
+            except LefError as error:
+                shapes, shape_errors = [], [str(error)]
+            errors.extend(f"built: {text}" for text in shape_errors)
+            if len(shapes) != 1:
+                errors.append(f"new pin {pin}: {len(shapes)} shapes on the outline, not one")
+            else:
+                shape = shapes[0]
+                lines.append(f"  new pin        {pin} {pins_built[pin]['DIRECTION'] or ''} on {shape['layer']}, "
+                             f"{EDGES[shape['edge']]} edge, {microns(shape['low'])} to {microns(shape['high'])} um")
     common = [pin for pin in pins_ref if pin in pins_built]
 
     # Direction and use
@@ -359,6 +381,16 @@ def compare_macro(name, reference, built, lines):
     return errors
 
 
+def grown_north(ours, theirs):
+    """SIZE equal in width and taller in the built LEF"""
+    if not ours or not theirs or len(ours) != 3 or len(theirs) != 3 or ours[1] != "BY" or theirs[1] != "BY":
+        return False
+    try:
+        return Decimal(ours[0]) == Decimal(theirs[0]) and Decimal(theirs[2]) > Decimal(ours[2])
+    except InvalidOperation:
+        return False
+
+
 def shapes_text(shapes):
     return ", ".join(f"{shape['layer']} {EDGES[shape['edge']]} {microns(shape['low'])} to {microns(shape['high'])}"
                      for shape in shapes) or "none"
@@ -400,6 +432,10 @@ def main():
     parser.add_argument("reference", type=Path, help="the reference LEF")
     parser.add_argument("built", type=Path, help="the built LEF")
     parser.add_argument("-o", "--output", type=Path, required=True, help="the report")
+    parser.add_argument("--new", nargs="*", default=[], metavar="PIN",
+                        help="signal pins that only the built LEF may hold, each once on the outline")
+    parser.add_argument("--taller", action="store_true",
+                        help="the built outline may be taller with the same width, its south-west corner kept")
     args = parser.parse_args()
 
     lines = [f"{'Reference LEF':30s}{args.reference}", f"{'Built LEF':30s}{args.built}",
@@ -429,7 +465,8 @@ def main():
             if name in built["macros"]:
                 try:
                     errors.extend(f"MACRO {name}: {text}" for text in
-                                  compare_macro(name, reference["macros"][name], built["macros"][name], lines))
+                                  compare_macro(name, reference["macros"][name], built["macros"][name], lines,
+                                                args.new, args.taller))
                 except LefError as error:
                     errors.append(f"MACRO {name}: {error}")
 

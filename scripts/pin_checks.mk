@@ -11,14 +11,22 @@ PIN_OUT               := $(BUILD)/pins
 PIN_BAD               := $(PIN_OUT)/bad
 
 # The SoC holds each level to the pins of the release it was built against.
-PIN_REFERENCE         ?= views/release_1.2
+# Release 1.5 adds the engine's memory test pins, and the top's die may grow
+# north by whole rows for the test logic, its pins kept on their edges.
+PIN_REFERENCE         ?= views/release_1.4
+PIN_NEW_pc_engine     := bist_start bist_busy $(foreach bit,0 1 2 3,bist_fail[$(bit)])
+PIN_NEW_rosebud_das   :=
+PIN_TALLER_pc_engine  :=
+PIN_TALLER_rosebud_das := --taller
+PIN_NORTH_rosebud_das := --north die_h
 PIN_LEVELS            := pc_engine rosebud_das
 PIN_BUILT_pc_engine   ?= $(BUILD)/pc_engine/pc_engine.lef
 PIN_BUILT_rosebud_das ?= $(BUILD)/rosebud_das/rosebud_das.lef
 PIN_BUILT             := $(foreach level,$(PIN_LEVELS),$(PIN_BUILT_$(level)))
 
 # $(call pin_check,LEVEL,BUILT,REPORT)
-pin_check              = $(PYTHON) scripts/pin_check.py $(PIN_REFERENCE)/$(1)/$(1).lef $(2) -o $(3)
+pin_check              = $(PYTHON) scripts/pin_check.py $(PIN_REFERENCE)/$(1)/$(1).lef $(2) -o $(3) \
+                             $(PIN_TALLER_$(1)) $(if $(PIN_NEW_$(1)),--new $(foreach pin,$(PIN_NEW_$(1)),'$(pin)'))
 
 # Both levels run, whatever the first gave.
 check-pins: $(PIN_BUILT)
@@ -81,5 +89,5 @@ check-pins-bad: $(PIN_BUILT)
 # abstracts and committed beside the flow scripts.
 pin-places:
 	$(foreach level,$(PIN_LEVELS),$(PYTHON) scripts/pin_places.py $(PIN_REFERENCE)/$(level)/$(level).lef \
-	    --macro $(level) -o flow/$(level)/pins.tcl &&) true
+	    --macro $(level) $(PIN_NORTH_$(level)) -o flow/$(level)/pins.tcl &&) true
 	git status --short flow/*/pins.tcl

@@ -173,6 +173,14 @@ set_routing_layers -signal $signal_min-$signal_max
 # track beside each pin where the top crosses a row of SRAMs.
 source flow/pc_engine/pins.tcl
 
+# Memory test pins of release 1.5, at the same pitch in the free span east
+# of enable, which comes from the same control unit at the top
+set test_x [expr {552.96 + 2 * 6.72}]
+foreach port [lsort -dictionary [get_ports -quiet bist_*]] {
+    place_pin -pin_name [get_name $port] -layer Metal4 -location [list $test_x 0.36] -pin_size {0.2 0.72}
+    set test_x [expr {$test_x + 6.72}]
+}
+
 # ---------------------------------------------------------------------------
 # Scan flops
 # ---------------------------------------------------------------------------
