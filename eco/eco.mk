@@ -94,22 +94,23 @@ $(eval $(call handoff,pc_engine,$(ECO_ENGINE),eco-engine))
 eco-engine: $(call view_files,$(ECO_ENGINE),pc_engine)
 
 # ---------------------------------------------------------------------------
-# Top: REVISION bit 0 set on metal
+# Top: REVISION bits 1 and 0 set on metal
 # ---------------------------------------------------------------------------
 
-# eco/rosebud_das.patch sets the RTL's revision to 0x0105 and the bench's
-# expected value with it, which the trial's equivalence and bench check.
-ECO_BIT         := 0
-ECO_VALUE       := 1
+# eco/rosebud_das.patch sets the RTL's revision from 0x0105 to 0x0106 and
+# the bench's expected value with it, which the trial's equivalence and
+# bench check.
+ECO_BITS        := 0 1
+ECO_VALUES      := 0 1
 
 $(ECO_TOP)/eco.stamp: $(TOP)/7_eco.odb FORCE
-	@$(STAMP) $@ --text 'bit $(ECO_BIT) value $(ECO_VALUE)' $(TOP)/eco.stamp $< eco/revision_bit.tcl eco/metal.tcl \
+	@$(STAMP) $@ --text 'bits $(ECO_BITS) values $(ECO_VALUES)' $(TOP)/eco.stamp $< eco/revision_bit.tcl eco/metal.tcl \
 	    $(TOP_COMMON) tools/eco.mk
 
 $(ECO_TOP)/7_eco.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef \
 $(ECO_TOP)/final.sdc $(ECO_TOP)/eco_change.rpt &: $(ECO_TOP)/eco.stamp
 	mkdir -p $(ECO_TOP)
-	ECO_BIT=$(ECO_BIT) ECO_VALUE=$(ECO_VALUE) \
+	ECO_BITS='$(ECO_BITS)' ECO_VALUES='$(ECO_VALUES)' \
 	    $(call eco_layout,eco/revision_bit.tcl,$(ECO),$(TOP)/7_eco.odb,$(ECO_TOP)/eco.log)
 
 $(ECO_TOP)/abstract.stamp: $(ECO_TOP)/7_eco.odb FORCE
