@@ -11,12 +11,12 @@ PIN_OUT               := $(BUILD)/pins
 PIN_BAD               := $(PIN_OUT)/bad
 
 # The SoC holds each level to the pins of the release it was built against.
-# Release 1.5 adds the engine's memory test pins, and the top's die may grow
-# north by whole rows for the test logic, its pins kept on their edges.
+# Release 1.5 adds the engine's memory test pins, and both outlines may grow
+# north by whole rows for the test logic, with every pin kept on its edge.
 PIN_REFERENCE         ?= views/release_1.4
 PIN_NEW_pc_engine     := bist_start bist_busy $(foreach bit,0 1 2 3,bist_fail[$(bit)])
 PIN_NEW_rosebud_das   :=
-PIN_TALLER_pc_engine  :=
+PIN_TALLER_pc_engine  := --taller
 PIN_TALLER_rosebud_das := --taller
 PIN_NORTH_rosebud_das := --north die_h
 PIN_LEVELS            := pc_engine rosebud_das

@@ -134,10 +134,12 @@ proc build_outline {rows} {
     return $area
 }
 
-# The outline stays at release 1.2's 211 rows, which the SoC's floorplan
-# holds. The rows were first sized for the utilization target, so the
-# utilization now follows the cells.
-set rows 211
+# Release 1.2 sized the outline at 211 rows for the utilization target,
+# and the SoC's floorplan held it through release 1.4. Release 1.5's memory
+# test logic (4,749 um2 at the floorplan) takes the cells past 65% of those
+# rows, so the core gains one row on its north edge, which the top's die
+# can still hold within 7 mm2.
+set rows 212
 set placeable [build_outline $rows]
 
 puts [format "outline: %.2f x %.2f um, %d rows, cells %.0f um2 over %.0f um2 of rows (%.1f%%)" \
