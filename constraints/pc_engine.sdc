@@ -76,8 +76,8 @@ set_max_transition 1.0 [current_design]
 # pins and its registers. The minimum is 0, the top's registers at the same
 # mean clock arrival. Shift and capture budget a quarter of the tester's
 # period for the chains' pins.
-set data_inputs  [get_ports {rst_core_n enable in_valid in_first in_data[*] rep_addr[*] rep_we rep_re}]
-set data_outputs [get_ports {out_valid out_data[*]}]
+set data_inputs  [get_ports {rst_core_n enable in_valid in_first in_data[*] rep_addr[*] rep_we rep_re bist_start}]
+set data_outputs [get_ports {out_valid out_data[*] bist_busy bist_fail[*]}]
 set test_inputs  [get_ports {scan_en scan_mode scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 set budget      3.5
