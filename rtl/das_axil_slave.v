@@ -52,9 +52,9 @@ module das_axil_slave (
 
     localparam [31:0] ID_VALUE = 32'h524F_5344;
 
-    // Release 1.4
+    // Release 1.5
     localparam [7:0]  REVISION_MAJOR = 8'd1;
-    localparam [7:0]  REVISION_MINOR = 8'd4;
+    localparam [7:0]  REVISION_MINOR = 8'd5;
 
     reg  [1:0]  state;
     reg         strobe_full;

@@ -130,7 +130,7 @@ $(addsuffix -bad,$(addprefix check-ports-,$(PORT_RELEASES))): check-ports-%-bad:
 # Each bit of REVISION must reach a gate of the kept revision module from a
 # tie cell in both kits' synthesized netlists, where a metal-only change
 # can rewire it.
-REVISION_VALUE    := 0x0104
+REVISION_VALUE    := 0x0105
 REVISION_OUT      := $(BUILD)/revision_ties
 
 # $(call revision_ties,NETLIST,TIE_HIGH,TIE_LOW,LOG)
@@ -145,11 +145,11 @@ check-revision-ties: $(SIM_TOP_SYNTH) $(SIM_SKY_SYNTH)
 	    && test $$ihp -eq 0
 
 # The IHP netlist with bit 3 of the value a constant in place of its tie,
-# with the nets of bits 0 and 2 exchanged, and with the gate of bit 5
+# with the nets of bits 0 and 1 exchanged, and with the gate of bit 5
 # moved to bit 4. Each must be refused for its own fault.
 REVISION_BAD      := $(REVISION_OUT)/bad
 REVISION_SPOILS   := 'constant:s/(\.value\(\{( [^ ,]+,){12}) [^ ,]+,/\1 1'"'"'b0,/:value[3] is 1'"'"'b0, which no tie cell drives' \
-                     'exchanged:s/(\.value\(\{( [^ ,]+,){13}) ([^ ,]+), ([^ ,]+), ([^ ,]+) \}\)/\1 \5, \4, \3 })/:the ties give 0x0101, expected 0x0104' \
+                     'exchanged:s/(\.value\(\{( [^ ,]+,){14}) ([^ ,]+), ([^ ,]+) \}\)/\1 \4, \3 })/:the ties give 0x0106, expected 0x0105' \
                      'moved:s/\.B\(value\[5\]\)/.B(value[4])/:reads value[4] at 2 gates, expected 1'
 
 check-revision-ties-bad: $(SIM_TOP_SYNTH)
