@@ -3,21 +3,38 @@
 // Single-port 512x32 memory, IHP SG13G2 macro
 // ---------------------------------------------------------------------------
 
-module mem_1p_512x32 (
+module mem_1p_512x32 #(
+    parameter [31:0] CHECK_MASK = {32{1'b1}}
+) (
     input         clk,
     input         en,
     input         we,
     input  [8:0]  addr,
     input  [31:0] wr_data,
-    output [31:0] rd_data
+    output [31:0] rd_data,
+    input  [18:0] bist_bus,
+    output        bist_mismatch
 );
 
     wire [31:0] macro_dout;
     reg  [31:0] capture;
 
+    // BIST bus
+    wire        bist_hold  = bist_bus[0];
+    wire        bist_en    = bist_bus[1];
+    wire        bist_write = bist_bus[2];
+    wire        bist_read  = bist_bus[3];
+    wire [8:0]  bist_addr  = bist_bus[12:4];
+    wire [31:0] bist_data  = {16{bist_bus[14], bist_bus[13]}};
+
+    // Macro enables
+    wire memory_men = en & ~bist_hold;
+    wire bist_men   = bist_write | bist_read;
+    wire access     = memory_men | bist_men;
+
     RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (en),
+        .A_MEN       (memory_men),
         .A_WEN       (we),
         .A_REN       (~we),
         .A_ADDR      (addr),
@@ -25,14 +42,14 @@ module mem_1p_512x32 (
         .A_DLY       (1'b1),
         .A_DOUT      (macro_dout),
         .A_BM        ({32{1'b1}}),
-        .A_BIST_CLK  (1'b0),
-        .A_BIST_EN   (1'b0),
-        .A_BIST_MEN  (1'b0),
-        .A_BIST_WEN  (1'b0),
-        .A_BIST_REN  (1'b0),
-        .A_BIST_ADDR (9'd0),
-        .A_BIST_DIN  (32'd0),
-        .A_BIST_BM   (32'd0)
+        .A_BIST_CLK  (clk),
+        .A_BIST_EN   (bist_en),
+        .A_BIST_MEN  (bist_men),
+        .A_BIST_WEN  (bist_write),
+        .A_BIST_REN  (bist_read),
+        .A_BIST_ADDR (bist_addr),
+        .A_BIST_DIN  (bist_data),
+        .A_BIST_BM   ({32{1'b1}})
     );
 
     // Capture register
@@ -41,5 +58,24 @@ module mem_1p_512x32 (
     end
 
     assign rd_data = capture;
+
+    // BIST compare
+    mbist_compare #(
+        .WIDTH (32),
+        .MASK  (CHECK_MASK)
+    ) u_compare (
+        .clk         (clk),
+        .data        (capture),
+        .check       (bist_bus[15]),
+        .expect_even (bist_bus[17]),
+        .expect_odd  (bist_bus[18]),
+        .mismatch    (bist_mismatch)
+    );
+
+    // The kit bars any access at the edge before, at and after a change of
+    // BIST_EN. Sampled values are the ones that the macro takes at each edge.
+    bist_enable_rule : assert property (
+        @(posedge clk) ($past(bist_en) != $past(bist_en, 2)) |-> !(access || $past(access) || $past(access, 2))
+    );
 
 endmodule

@@ -3,26 +3,44 @@
 // Single-port 512x32 memory, sky130 OpenRAM macro
 // ---------------------------------------------------------------------------
 
-module mem_1p_512x32 (
+module mem_1p_512x32 #(
+    parameter [31:0] CHECK_MASK = {32{1'b1}}
+) (
     input         clk,
     input         en,
     input         we,
     input  [8:0]  addr,
     input  [31:0] wr_data,
-    output [31:0] rd_data
+    output [31:0] rd_data,
+    input  [18:0] bist_bus,
+    output        bist_mismatch
 );
 
     wire [31:0] macro_dout;
     reg  [31:0] capture;
 
+    // BIST bus
+    wire        bist_hold  = bist_bus[0];
+    wire        bist_en    = bist_bus[1];
+    wire        bist_write = bist_bus[2];
+    wire        bist_read  = bist_bus[3];
+    wire [8:0]  bist_addr  = bist_bus[12:4];
+    wire [31:0] bist_data  = {16{bist_bus[14], bist_bus[13]}};
+
+    // BIST accesses take the read-write port while en is 1
+    wire        port_en   = bist_en ? (bist_write | bist_read) : (en & ~bist_hold);
+    wire        port_we   = bist_en ? bist_write : we;
+    wire [8:0]  port_addr = bist_en ? bist_addr : addr;
+    wire [31:0] port_data = bist_en ? bist_data : wr_data;
+
     // Read-write port only, read port idle
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
         .clk0   (clk),
-        .csb0   (~en),
-        .web0   (~we),
+        .csb0   (~port_en),
+        .web0   (~port_we),
         .wmask0 (4'hf),
-        .addr0  (addr),
-        .din0   (wr_data),
+        .addr0  (port_addr),
+        .din0   (port_data),
         .dout0  (macro_dout),
         .clk1   (clk),
         .csb1   (1'b1),
@@ -37,5 +55,18 @@ module mem_1p_512x32 (
     end
 
     assign rd_data = capture;
+
+    // BIST compare
+    mbist_compare #(
+        .WIDTH (32),
+        .MASK  (CHECK_MASK)
+    ) u_compare (
+        .clk         (clk),
+        .data        (capture),
+        .check       (bist_bus[15]),
+        .expect_even (bist_bus[17]),
+        .expect_odd  (bist_bus[18]),
+        .mismatch    (bist_mismatch)
+    );
 
 endmodule

@@ -3,27 +3,45 @@
 // Single-port 512x64 memory, two sky130 OpenRAM macros
 // ---------------------------------------------------------------------------
 
-module mem_1p_512x64 (
+module mem_1p_512x64 #(
+    parameter [63:0] CHECK_MASK = {64{1'b1}}
+) (
     input         clk,
     input         en,
     input         we,
     input  [8:0]  addr,
     input  [63:0] wr_data,
-    output [63:0] rd_data
+    output [63:0] rd_data,
+    input  [18:0] bist_bus,
+    output        bist_mismatch
 );
 
     wire [31:0] low_dout;
     wire [31:0] high_dout;
     reg  [63:0] capture;
 
+    // BIST bus
+    wire        bist_hold  = bist_bus[0];
+    wire        bist_en    = bist_bus[1];
+    wire        bist_write = bist_bus[2];
+    wire        bist_read  = bist_bus[3];
+    wire [8:0]  bist_addr  = bist_bus[12:4];
+    wire [63:0] bist_data  = {32{bist_bus[14], bist_bus[13]}};
+
+    // BIST accesses take the read-write port while en is 1
+    wire        port_en   = bist_en ? (bist_write | bist_read) : (en & ~bist_hold);
+    wire        port_we   = bist_en ? bist_write : we;
+    wire [8:0]  port_addr = bist_en ? bist_addr : addr;
+    wire [63:0] port_data = bist_en ? bist_data : wr_data;
+
     // Bits 31:0
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro_low (
         .clk0   (clk),
-        .csb0   (~en),
-        .web0   (~we),
+        .csb0   (~port_en),
+        .web0   (~port_we),
         .wmask0 (4'hf),
-        .addr0  (addr),
-        .din0   (wr_data[31:0]),
+        .addr0  (port_addr),
+        .din0   (port_data[31:0]),
         .dout0  (low_dout),
         .clk1   (clk),
         .csb1   (1'b1),
@@ -34,11 +52,11 @@ module mem_1p_512x64 (
     // Bits 63:32
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro_high (
         .clk0   (clk),
-        .csb0   (~en),
-        .web0   (~we),
+        .csb0   (~port_en),
+        .web0   (~port_we),
         .wmask0 (4'hf),
-        .addr0  (addr),
-        .din0   (wr_data[63:32]),
+        .addr0  (port_addr),
+        .din0   (port_data[63:32]),
         .dout0  (high_dout),
         .clk1   (clk),
         .csb1   (1'b1),
@@ -53,5 +71,18 @@ module mem_1p_512x64 (
     end
 
     assign rd_data = capture;
+
+    // BIST compare
+    mbist_compare #(
+        .WIDTH (64),
+        .MASK  (CHECK_MASK)
+    ) u_compare (
+        .clk         (clk),
+        .data        (capture),
+        .check       (bist_bus[15]),
+        .expect_even (bist_bus[17]),
+        .expect_odd  (bist_bus[18]),
+        .mismatch    (bist_mismatch)
+    );
 
 endmodule

@@ -3,31 +3,52 @@
 // Two-port 256x32 memory, sky130 OpenRAM macro
 // ---------------------------------------------------------------------------
 
-module mem_2p_256x32 (
+module mem_2p_256x32 #(
+    parameter [31:0] CHECK_MASK = {32{1'b1}}
+) (
     input         clk,
     input         wr_en,
     input  [7:0]  wr_addr,
     input  [31:0] wr_data,
     input         rd_en,
     input  [7:0]  rd_addr,
-    output [31:0] rd_data
+    output [31:0] rd_data,
+    input  [18:0] bist_bus,
+    output        bist_mismatch
 );
 
     wire [31:0] macro_dout;
     reg  [31:0] capture;
 
+    // BIST bus
+    wire        bist_hold  = bist_bus[0];
+    wire        bist_en    = bist_bus[1];
+    wire        bist_write = bist_bus[2];
+    wire        bist_read  = bist_bus[3];
+    wire [8:0]  bist_addr  = bist_bus[12:4];
+    wire [31:0] bist_data  = {16{bist_bus[14], bist_bus[13]}};
+
+    // BIST accesses take both ports while en is 1, and reach this 256-word
+    // macro only at addresses below 256
+    wire       bist_low   = ~bist_addr[8];
+    wire       write_en   = bist_en ? (bist_write & bist_low) : (wr_en & ~bist_hold);
+    wire       read_en    = bist_en ? (bist_read & bist_low) : (rd_en & ~bist_hold);
+    wire [7:0] write_addr = bist_en ? bist_addr[7:0] : wr_addr;
+    wire [7:0] read_addr  = bist_en ? bist_addr[7:0] : rd_addr;
+    wire [31:0] write_data = bist_en ? bist_data : wr_data;
+
     // Port 0 writes, port 1 reads
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
         .clk0   (clk),
-        .csb0   (~wr_en),
+        .csb0   (~write_en),
         .web0   (1'b0),
         .wmask0 (4'hf),
-        .addr0  (wr_addr),
-        .din0   (wr_data),
+        .addr0  (write_addr),
+        .din0   (write_data),
         .dout0  (),
         .clk1   (clk),
-        .csb1   (~rd_en),
-        .addr1  (rd_addr),
+        .csb1   (~read_en),
+        .addr1  (read_addr),
         .dout1  (macro_dout)
     );
 
@@ -38,5 +59,18 @@ module mem_2p_256x32 (
     end
 
     assign rd_data = capture;
+
+    // BIST compare
+    mbist_compare #(
+        .WIDTH (32),
+        .MASK  (CHECK_MASK)
+    ) u_compare (
+        .clk         (clk),
+        .data        (capture),
+        .check       (bist_bus[15] & ~bist_bus[16]),
+        .expect_even (bist_bus[17]),
+        .expect_odd  (bist_bus[18]),
+        .mismatch    (bist_mismatch)
+    );
 
 endmodule
