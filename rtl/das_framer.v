@@ -86,23 +86,27 @@ module das_framer (
     end
 
     mem_2p_512x32 u_ring0 (
-        .clk     (clk_core),
-        .wr_en   (en_core & ~sample_count[0]),
-        .wr_addr (sample_count[9:1]),
-        .wr_data (sample_data),
-        .rd_en   (ring0_rd_en),
-        .rd_addr (ring0_rd_addr),
-        .rd_data (lane0_data)
+        .clk           (clk_core),
+        .wr_en         (en_core & ~sample_count[0]),
+        .wr_addr       (sample_count[9:1]),
+        .wr_data       (sample_data),
+        .rd_en         (ring0_rd_en),
+        .rd_addr       (ring0_rd_addr),
+        .rd_data       (lane0_data),
+        .bist_bus      (19'd0),
+        .bist_mismatch ()
     );
 
     mem_2p_512x32 u_ring1 (
-        .clk     (clk_core),
-        .wr_en   (en_core & sample_count[0]),
-        .wr_addr (sample_count[9:1]),
-        .wr_data (sample_data),
-        .rd_en   (ring1_rd_en),
-        .rd_addr (ring1_rd_addr),
-        .rd_data (lane1_data)
+        .clk           (clk_core),
+        .wr_en         (en_core & sample_count[0]),
+        .wr_addr       (sample_count[9:1]),
+        .wr_data       (sample_data),
+        .rd_en         (ring1_rd_en),
+        .rd_addr       (ring1_rd_addr),
+        .rd_data       (lane1_data),
+        .bist_bus      (19'd0),
+        .bist_mismatch ()
     );
 
     // -----------------------------------------------------------------------

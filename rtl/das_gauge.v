@@ -67,13 +67,15 @@ module das_gauge (
     assign delay_zero = ~y_past & (y_index < cfg_gauge_length);
 
     mem_2p_256x32 u_delay (
-        .clk     (clk_core),
-        .wr_en   (y_valid),
-        .wr_addr (y_index),
-        .wr_data (y_data),
-        .rd_en   (y_in_record & ~delay_zero),
-        .rd_addr (delay_index),
-        .rd_data (delay_data)
+        .clk           (clk_core),
+        .wr_en         (y_valid),
+        .wr_addr       (y_index),
+        .wr_data       (y_data),
+        .rd_en         (y_in_record & ~delay_zero),
+        .rd_addr       (delay_index),
+        .rd_data       (delay_data),
+        .bist_bus      (19'd0),
+        .bist_mismatch ()
     );
 
     // -----------------------------------------------------------------------

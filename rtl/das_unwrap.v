@@ -268,12 +268,14 @@ module das_unwrap (
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
             mem_1p_512x64 u_bank (
-                .clk     (clk_core),
-                .en      (bank_en[b]),
-                .we      (bank_we),
-                .addr    (bank_addr),
-                .wr_data (bank_wdata),
-                .rd_data (bank_rdata[64*b+63:64*b])
+                .clk           (clk_core),
+                .en            (bank_en[b]),
+                .we            (bank_we),
+                .addr          (bank_addr),
+                .wr_data       (bank_wdata),
+                .rd_data       (bank_rdata[64*b+63:64*b]),
+                .bist_bus      (19'd0),
+                .bist_mismatch ()
             );
         end
     endgenerate
