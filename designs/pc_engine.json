@@ -14,6 +14,8 @@
     "rtl/replica_multiply.v",
     "rtl/product_buffer.v",
     "rtl/product_file.v",
+    "rtl/mbist_control.v",
+    "rtl/mbist_compare.v",
     "rtl/gen/twiddle_rom_*.v",
     "rtl/ihp/clock_gate.v",
     "rtl/ihp/mem_1p_512x32.v",
@@ -39,7 +41,8 @@
       "+test=reset_read",
       "+test=reset_release",
       "+test=reset_traffic",
-      "+test=workload"
+      "+test=workload",
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,11 +11,16 @@ module delay_memory #(
     input              rst_n,
     input              enable,
     input  [WIDTH-1:0] in_data,
-    output [WIDTH-1:0] out_data
+    output [WIDTH-1:0] out_data,
+    input  [18:0]      bist_bus,
+    output             bist_mismatch
 );
 
     localparam BITS = (DEPTH == 256) ? 8 : 7;
     localparam [BITS-1:0] READ_AHEAD = 2;
+
+    // Only the bits that the stage reads have capture flops
+    localparam [31:0] READ_MASK = (WIDTH >= 32) ? 32'hFFFF_FFFF : (32'd1 << WIDTH) - 32'd1;
 
     reg  [BITS-1:0]  write_pointer;
     wire [BITS-1:0]  read_pointer;
@@ -53,14 +58,18 @@ module delay_memory #(
         end
     endgenerate
 
-    mem_2p_256x32 u_memory (
-        .clk     (clk),
-        .wr_en   (enable),
-        .wr_addr (write_address),
-        .wr_data (memory_in),
-        .rd_en   (enable),
-        .rd_addr (read_address),
-        .rd_data (memory_out)
+    mem_2p_256x32 #(
+        .CHECK_MASK (READ_MASK)
+    ) u_memory (
+        .clk           (clk),
+        .wr_en         (enable),
+        .wr_addr       (write_address),
+        .wr_data       (memory_in),
+        .rd_en         (enable),
+        .rd_addr       (read_address),
+        .rd_data       (memory_out),
+        .bist_bus      (bist_bus),
+        .bist_mismatch (bist_mismatch)
     );
 
     assign out_data = memory_out[WIDTH-1:0];

@@ -20,7 +20,9 @@ module fft_pipeline #(
     output               out_inverse,
     output [8:0]         ahead_position,
     output               ahead_live,
-    output               ahead_inverse
+    output               ahead_inverse,
+    input  [18:0]        bist_bus,
+    output [1:0]         bist_mismatch
 );
 
     // Data between units
@@ -149,14 +151,16 @@ module fft_pipeline #(
         .HALVE      (1),
         .OUTPUT_REG (0)
     ) u_stage1 (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .enable      (window_stage1),
-        .test_enable (test_enable),
-        .upper       (position_input[0]),
-        .rotate      (1'b0),
-        .in_data     (in_data),
-        .out_data    (data_stage1)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .enable        (window_stage1),
+        .test_enable   (test_enable),
+        .upper         (position_input[0]),
+        .rotate        (1'b0),
+        .in_data       (in_data),
+        .out_data      (data_stage1),
+        .bist_bus      (bist_bus),
+        .bist_mismatch ()
     );
 
     fft_stage #(
@@ -166,14 +170,16 @@ module fft_pipeline #(
         .HALVE      (0),
         .OUTPUT_REG (1)
     ) u_stage2 (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .enable      (window_stage2),
-        .test_enable (test_enable),
-        .upper       (position_stage2[1]),
-        .rotate      (position_stage2[0]),
-        .in_data     (data_stage1),
-        .out_data    (data_stage2)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .enable        (window_stage2),
+        .test_enable   (test_enable),
+        .upper         (position_stage2[1]),
+        .rotate        (position_stage2[0]),
+        .in_data       (data_stage1),
+        .out_data      (data_stage2),
+        .bist_bus      (bist_bus),
+        .bist_mismatch ()
     );
 
     // Stages 3 and 4
@@ -210,14 +216,16 @@ module fft_pipeline #(
         .HALVE      (1),
         .OUTPUT_REG (0)
     ) u_stage3 (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .enable      (window_stage3),
-        .test_enable (test_enable),
-        .upper       (upper_stage3[1]),
-        .rotate      (1'b0),
-        .in_data     (data_twiddle3),
-        .out_data    (data_stage3)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .enable        (window_stage3),
+        .test_enable   (test_enable),
+        .upper         (upper_stage3[1]),
+        .rotate        (1'b0),
+        .in_data       (data_twiddle3),
+        .out_data      (data_stage3),
+        .bist_bus      (bist_bus),
+        .bist_mismatch ()
     );
 
     position_tracker #(
@@ -241,14 +249,16 @@ module fft_pipeline #(
         .HALVE      (0),
         .OUTPUT_REG (1)
     ) u_stage4 (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .enable      (window_stage4),
-        .test_enable (test_enable),
-        .upper       (position_stage4[3]),
-        .rotate      (position_stage4[2]),
-        .in_data     (data_stage3),
-        .out_data    (data_stage4)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .enable        (window_stage4),
+        .test_enable   (test_enable),
+        .upper         (position_stage4[3]),
+        .rotate        (position_stage4[2]),
+        .in_data       (data_stage3),
+        .out_data      (data_stage4),
+        .bist_bus      (bist_bus),
+        .bist_mismatch ()
     );
 
     // Stages 5 and 6
@@ -285,14 +295,16 @@ module fft_pipeline #(
         .HALVE      (1),
         .OUTPUT_REG (0)
     ) u_stage5 (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .enable      (window_stage5),
-        .test_enable (test_enable),
-        .upper       (upper_stage5[1]),
-        .rotate      (1'b0),
-        .in_data     (data_twiddle5),
-        .out_data    (data_stage5)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .enable        (window_stage5),
+        .test_enable   (test_enable),
+        .upper         (upper_stage5[1]),
+        .rotate        (1'b0),
+        .in_data       (data_twiddle5),
+        .out_data      (data_stage5),
+        .bist_bus      (bist_bus),
+        .bist_mismatch ()
     );
 
     position_tracker #(
@@ -316,14 +328,16 @@ module fft_pipeline #(
         .HALVE      (0),
         .OUTPUT_REG (1)
     ) u_stage6 (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .enable      (window_stage6),
-        .test_enable (test_enable),
-        .upper       (position_stage6[5]),
-        .rotate      (position_stage6[4]),
-        .in_data     (data_stage5),
-        .out_data    (data_stage6)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .enable        (window_stage6),
+        .test_enable   (test_enable),
+        .upper         (position_stage6[5]),
+        .rotate        (position_stage6[4]),
+        .in_data       (data_stage5),
+        .out_data      (data_stage6),
+        .bist_bus      (bist_bus),
+        .bist_mismatch ()
     );
 
     // Stages 7 and 8
@@ -360,14 +374,16 @@ module fft_pipeline #(
         .HALVE      (1),
         .OUTPUT_REG (0)
     ) u_stage7 (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .enable      (window_stage7),
-        .test_enable (test_enable),
-        .upper       (upper_stage7[1]),
-        .rotate      (1'b0),
-        .in_data     (data_twiddle7),
-        .out_data    (data_stage7)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .enable        (window_stage7),
+        .test_enable   (test_enable),
+        .upper         (upper_stage7[1]),
+        .rotate        (1'b0),
+        .in_data       (data_twiddle7),
+        .out_data      (data_stage7),
+        .bist_bus      (bist_bus),
+        .bist_mismatch ()
     );
 
     position_tracker #(
@@ -391,14 +407,16 @@ module fft_pipeline #(
         .HALVE      (0),
         .OUTPUT_REG (1)
     ) u_stage8 (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .enable      (window_stage8),
-        .test_enable (test_enable),
-        .upper       (position_stage8[7]),
-        .rotate      (position_stage8[6]),
-        .in_data     (data_stage7),
-        .out_data    (data_stage8)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .enable        (window_stage8),
+        .test_enable   (test_enable),
+        .upper         (position_stage8[7]),
+        .rotate        (position_stage8[6]),
+        .in_data       (data_stage7),
+        .out_data      (data_stage8),
+        .bist_bus      (bist_bus),
+        .bist_mismatch (bist_mismatch[1])
     );
 
     // Stage 9
@@ -435,14 +453,16 @@ module fft_pipeline #(
         .HALVE      (1),
         .OUTPUT_REG (1)
     ) u_stage9 (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .enable      (window_stage9),
-        .test_enable (test_enable),
-        .upper       (upper_stage9[1]),
-        .rotate      (1'b0),
-        .in_data     (data_twiddle9),
-        .out_data    (data_stage9)
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .enable        (window_stage9),
+        .test_enable   (test_enable),
+        .upper         (upper_stage9[1]),
+        .rotate        (1'b0),
+        .in_data       (data_twiddle9),
+        .out_data      (data_stage9),
+        .bist_bus      (bist_bus),
+        .bist_mismatch (bist_mismatch[0])
     );
 
     // Output, and two cycles ahead of it

@@ -17,7 +17,9 @@ module fft_stage #(
     input                upper,
     input                rotate,
     input  [2*WIDTH-1:0] in_data,
-    output [2*WIDTH-1:0] out_data
+    output [2*WIDTH-1:0] out_data,
+    input  [18:0]        bist_bus,
+    output               bist_mismatch
 );
 
     wire [2*WIDTH-1:0] delayed;
@@ -90,11 +92,13 @@ module fft_stage #(
                 .WIDTH (2*WIDTH),
                 .DEPTH (SPAN)
             ) u_delay (
-                .clk      (clk),
-                .rst_n    (rst_n),
-                .enable   (enable),
-                .in_data  (delay_in),
-                .out_data (delayed)
+                .clk           (clk),
+                .rst_n         (rst_n),
+                .enable        (enable),
+                .in_data       (delay_in),
+                .out_data      (delayed),
+                .bist_bus      (bist_bus),
+                .bist_mismatch (bist_mismatch)
             );
         end else if (SPAN >= 8) begin : g_banks
             delay_banks #(
@@ -109,6 +113,8 @@ module fft_stage #(
                 .in_data     (delay_in),
                 .out_data    (delayed)
             );
+
+            assign bist_mismatch = 1'b0;
         end else begin : g_flops
             delay_line #(
                 .WIDTH (2*WIDTH),
@@ -118,6 +124,8 @@ module fft_stage #(
                 .in_data  (delay_in),
                 .out_data (delayed)
             );
+
+            assign bist_mismatch = 1'b0;
         end
 
         if (OUTPUT_REG != 0) begin : g_output_reg

@@ -17,6 +17,9 @@ module pc_engine #(
     input  [8:0]  rep_addr,
     input         rep_we,
     input         rep_re,
+    input         bist_start,
+    output        bist_busy,
+    output [3:0]  bist_fail,
     input         scan_en,
     input         scan_mode,
     input  [5:0]  scan_in,
@@ -43,6 +46,9 @@ module pc_engine #(
     localparam FILE_START  = 1024 - READ_LATENCY - WRITE_START;
 
     localparam [8:0] FILE_FIRST = FILE_START[8:0];
+
+    wire [18:0] bist_bus;
+    wire [3:0]  bist_mismatch;
 
     // ------------------------------------------------------------------
     // Port registers
@@ -158,7 +164,9 @@ module pc_engine #(
         .out_inverse    (out_inverse),
         .ahead_position (ahead_position),
         .ahead_live     (ahead_live),
-        .ahead_inverse  (ahead_inverse)
+        .ahead_inverse  (ahead_inverse),
+        .bist_bus       (bist_bus),
+        .bist_mismatch  (bist_mismatch[1:0])
     );
 
     // ------------------------------------------------------------------
@@ -186,7 +194,9 @@ module pc_engine #(
         .read_position  (ahead_position),
         .spectrum_valid (spectrum_valid),
         .spectrum       (spectrum),
-        .product        (product)
+        .product        (product),
+        .bist_bus       (bist_bus),
+        .bist_mismatch  (bist_mismatch[2])
     );
 
     // ------------------------------------------------------------------
@@ -220,7 +230,9 @@ module pc_engine #(
         .read_address   (product_read_address),
         .file_read      (file_read),
         .file_index     (file_index),
-        .read_data      (stored_product)
+        .read_data      (stored_product),
+        .bist_bus       (bist_bus),
+        .bist_mismatch  (bist_mismatch[3])
     );
 
     // A product write and an inverse read never meet on the single port
@@ -290,6 +302,43 @@ module pc_engine #(
 
     assign out_valid = out_valid_reg;
     assign out_data  = out_data_reg;
+
+    // ------------------------------------------------------------------
+    // Memory BIST
+    // ------------------------------------------------------------------
+
+    // Fail bits: 0 the delay memory of FFT stage 9, 1 that of stage 8, 2 the
+    // replica memory, 3 the product memory
+    reg bist_start_reg;
+    reg bist_busy_reg;
+    wire test_busy;
+
+    always @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            bist_start_reg <= 1'b0;
+            bist_busy_reg  <= 1'b0;
+        end else begin
+            bist_start_reg <= bist_start;
+            bist_busy_reg  <= test_busy;
+        end
+    end
+
+    // The fail bits leave straight from the controller's registers.
+    mbist_control #(
+        .MEMORIES (4)
+    ) u_mbist (
+        .clk       (clk_core),
+        .rst_n     (rst_core_n),
+        .scan_mode (scan_mode),
+        .start     (bist_start_reg),
+        .busy      (test_busy),
+        .done      (),
+        .fail      (bist_fail),
+        .bist_bus  (bist_bus),
+        .mismatch  (bist_mismatch)
+    );
+
+    assign bist_busy = bist_busy_reg;
 
     // Scan chains are stitched in the layout flow
     assign scan_out = 6'd0;

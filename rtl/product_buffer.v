@@ -16,11 +16,16 @@ module product_buffer #(
     input  [8:0]         read_address,
     input                file_read,
     input  [8:0]         file_index,
-    output [2*WIDTH-1:0] read_data
+    output [2*WIDTH-1:0] read_data,
+    input  [18:0]        bist_bus,
+    output               bist_mismatch
 );
 
     localparam       FILE_WORDS = 512 - FILE_FIRST;
     localparam [8:0] FIRST      = FILE_FIRST;
+
+    // Only the bits that the inverse pass reads have capture flops
+    localparam [31:0] READ_MASK = (WIDTH >= 16) ? 32'hFFFF_FFFF : (32'd1 << (2*WIDTH)) - 32'd1;
 
     wire              to_file;
     wire              to_memory;
@@ -41,13 +46,17 @@ module product_buffer #(
         end
     endgenerate
 
-    mem_1p_512x32 u_memory (
-        .clk     (clk),
-        .en      (to_memory | read),
-        .we      (to_memory),
-        .addr    (to_memory ? write_position : read_address),
-        .wr_data (memory_in),
-        .rd_data (memory_out)
+    mem_1p_512x32 #(
+        .CHECK_MASK (READ_MASK)
+    ) u_memory (
+        .clk           (clk),
+        .en            (to_memory | read),
+        .we            (to_memory),
+        .addr          (to_memory ? write_position : read_address),
+        .wr_data       (memory_in),
+        .rd_data       (memory_out),
+        .bist_bus      (bist_bus),
+        .bist_mismatch (bist_mismatch)
     );
 
     product_file #(

@@ -18,7 +18,9 @@ module replica_multiply #(
     input  [8:0]         read_position,
     input                spectrum_valid,
     input  [2*WIDTH-1:0] spectrum,
-    output [2*WIDTH-1:0] product
+    output [2*WIDTH-1:0] product,
+    input  [18:0]        bist_bus,
+    output               bist_mismatch
 );
 
     wire        memory_en;
@@ -34,12 +36,14 @@ module replica_multiply #(
     assign memory_addr = enable ? read_position : rep_addr;
 
     mem_1p_512x32 u_memory (
-        .clk     (clk),
-        .en      (memory_en),
-        .we      (memory_we),
-        .addr    (memory_addr),
-        .wr_data (rep_wdata),
-        .rd_data (replica)
+        .clk           (clk),
+        .en            (memory_en),
+        .we            (memory_we),
+        .addr          (memory_addr),
+        .wr_data       (rep_wdata),
+        .rd_data       (replica),
+        .bist_bus      (bist_bus),
+        .bist_mismatch (bist_mismatch)
     );
 
     assign rep_rdata = replica;
