@@ -37,6 +37,7 @@ module das_axil_slave (
     output            write_mag_shift,
 
     input             core_ready,
+    input             test_busy,
     output reg        req,
     output reg        req_write,
     output reg [11:0] req_address,
@@ -64,6 +65,8 @@ module das_axil_slave (
     reg         rvalid;
     reg         response_error;
     reg  [31:0] rdata;
+    reg         test_started;
+    reg         test_busy_seen;
 
     // Byte offsets within a word are ignored
     wire [3:0] unused_byte_offset = {s_axil_awaddr[1:0], s_axil_araddr[1:0]};
@@ -85,13 +88,16 @@ module das_axil_slave (
     wire sel_dropped        = low_page & (req_address[3:0] == 4'd8);
     wire sel_id             = low_page & (req_address[3:0] == 4'd9);
     wire sel_revision       = low_page & (req_address[3:0] == 4'd10);
+    wire sel_mbist_ctrl     = low_page & (req_address[3:0] == 4'd13);
+    wire sel_mbist_status   = low_page & (req_address[3:0] == 4'd14);
     wire sel_replica_all    = (req_address[11:9] == 3'b010);
     wire sel_replica_engine = req_address[11];
 
     wire sel_setting = sel_record_bins | sel_gauge_length | sel_amp_threshold | sel_mag_shift;
     wire sel_counter = sel_markers | sel_ignored | sel_dropped;
     wire sel_replica = sel_replica_all | sel_replica_engine;
-    wire sel_core    = sel_status | sel_counter | sel_replica;
+    wire sel_mbist   = sel_mbist_ctrl | sel_mbist_status;
+    wire sel_core    = sel_status | sel_counter | sel_replica | sel_mbist;
     wire sel_fixed   = sel_id | sel_revision;
     wire mapped      = sel_ctrl | sel_setting | sel_fixed | sel_core;
 
@@ -103,6 +109,7 @@ module das_axil_slave (
     wire [7:0]  gauge_value  = req_wdata[7:0];
     wire        record_bad   = (record_value == 13'd0) | (record_value > 13'd4096);
     wire        gauge_bad    = (gauge_value == 8'd0) | (gauge_value > 8'd200);
+    wire        testing      = test_started | test_busy;
 
     wire write_error = ~strobe_full
                      | ~mapped
@@ -111,11 +118,14 @@ module das_axil_slave (
                      | (sel_gauge_length & gauge_bad)
                      | sel_counter
                      | sel_fixed
-                     | (sel_replica & enable);
+                     | (sel_replica & (enable | testing))
+                     | (sel_ctrl & req_wdata[0] & testing)
+                     | (sel_mbist_ctrl & (enable | testing))
+                     | sel_mbist_status;
 
     wire read_error  = ~mapped
                      | sel_replica_all
-                     | (sel_replica & enable);
+                     | (sel_replica & (enable | testing));
 
     wire access_error = req_write ? write_error : read_error;
 
@@ -214,6 +224,34 @@ module das_axil_slave (
             req <= 1'b0;
         end else if (raise_req) begin
             req <= 1'b1;
+        end
+    end
+
+    // -----------------------------------------------------------------------
+    // Memory test in progress
+    // -----------------------------------------------------------------------
+
+    // test_busy is the core's busy through two synchronizer stages, so it
+    // rises a few cycles after the core has taken START. The core takes START
+    // before it raises ack, and this side answers only after ack, so a flag
+    // set when START is answered OKAY covers every access that the slave
+    // decodes after that answer. The flag holds until the synchronized busy
+    // has been seen high and has fallen, or until the core domain is seen in
+    // reset, which ends the test.
+    wire start_answered = finish_core & req_write & sel_mbist_ctrl & req_wdata[0];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            test_started   <= 1'b0;
+            test_busy_seen <= 1'b0;
+        end else if (start_answered) begin
+            test_started   <= 1'b1;
+            test_busy_seen <= 1'b0;
+        end else if (~core_ready | (test_busy_seen & ~test_busy)) begin
+            test_started   <= 1'b0;
+            test_busy_seen <= 1'b0;
+        end else if (test_started & test_busy) begin
+            test_busy_seen <= 1'b1;
         end
     end
 

@@ -49,7 +49,14 @@ module das_control (
     input         ev_marker_accepted,
     input         ev_marker_ignored,
     input         ev_bin_dropped,
-    input         ev_truncated
+    input         ev_truncated,
+
+    output        mbist_start,
+    input         mbist_busy,
+    input         mbist_done,
+    input  [6:0]  mbist_fail,
+    input  [3:0]  engine_bist_busy,
+    input  [15:0] engine_bist_fail
 );
 
     wire        write_ctrl;
@@ -65,9 +72,13 @@ module das_control (
     wire        ack;
     wire [31:0] ack_rdata;
 
-    wire [1:0]  register_select;
+    wire [2:0]  register_select;
     wire [31:0] register_value;
     wire [1:0]  status_clear;
+
+    wire        test_busy;
+    wire        test_busy_cfg;
+    wire [31:0] mbist_status;
 
     // The whole cfg domain takes the crossing reset, because all of it feeds
     // the configuration outputs or the request. The domain reset is not used.
@@ -108,6 +119,7 @@ module das_control (
         .write_amp_threshold (write_amp_threshold),
         .write_mag_shift     (write_mag_shift),
         .core_ready          (core_ready_cfg),
+        .test_busy           (test_busy_cfg),
         .req                 (req),
         .req_write           (req_write),
         .req_address         (req_address),
@@ -150,6 +162,7 @@ module das_control (
         .register_select (register_select),
         .register_value  (register_value),
         .status_clear    (status_clear),
+        .mbist_start     (mbist_start),
         .rep_valid       (rep_valid),
         .rep_engines     (rep_engines),
         .rep_addr        (rep_addr),
@@ -168,8 +181,33 @@ module das_control (
         .ev_bin_dropped     (ev_bin_dropped),
         .ev_truncated       (ev_truncated),
         .status_clear       (status_clear),
+        .mbist_status       (mbist_status),
         .register_select    (register_select),
         .register_value     (register_value)
+    );
+
+    // -----------------------------------------------------------------------
+    // Memory test status
+    // -----------------------------------------------------------------------
+
+    das_mbist_status u_mbist_status (
+        .clk         (clk_core),
+        .rst_n       (rst_core_sync_n),
+        .start       (mbist_start),
+        .top_busy    (mbist_busy),
+        .top_done    (mbist_done),
+        .top_fail    (mbist_fail),
+        .engine_busy (engine_bist_busy),
+        .engine_fail (engine_bist_fail),
+        .test_busy   (test_busy),
+        .status      (mbist_status)
+    );
+
+    sync_2ff u_sync_test_busy (
+        .clk   (clk_cfg),
+        .rst_n (1'b1),
+        .d     (test_busy),
+        .q     (test_busy_cfg)
     );
 
 endmodule

@@ -15,9 +15,10 @@ module das_core_access (
     output reg        ack,
     output reg [31:0] ack_rdata,
 
-    output     [1:0]  register_select,
+    output     [2:0]  register_select,
     input      [31:0] register_value,
     output     [1:0]  status_clear,
+    output reg        mbist_start,
 
     output reg        rep_valid,
     output reg [3:0]  rep_engines,
@@ -46,9 +47,23 @@ module das_core_access (
     wire take_replica = take & to_replica;
     wire replica_done = replica_pending & (rep_write ? (write_settle == 2'd0) : return_valid);
 
-    // STATUS is word 5, the counters words 6 to 8
-    assign register_select = req_address[1:0];
-    assign status_clear    = (take & ~to_replica & req_write & (req_address[1:0] == 2'b01)) ? req_wdata[1:0] : 2'b00;
+    // STATUS is word 5, the counters words 6 to 8, MBIST_CTRL and
+    // MBIST_STATUS words 13 and 14. Of these, the cfg side lets only writes
+    // to STATUS and MBIST_CTRL through.
+    wire mbist_select  = req_address[3] & req_address[2];
+    wire take_register = take & ~to_replica;
+
+    assign register_select = {mbist_select, req_address[1:0]};
+    assign status_clear    = (take_register & req_write & ~mbist_select) ? req_wdata[1:0] : 2'b00;
+
+    // START of MBIST_CTRL
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            mbist_start <= 1'b0;
+        end else begin
+            mbist_start <= take_register & req_write & mbist_select & req_wdata[0];
+        end
+    end
 
     // -----------------------------------------------------------------------
     // Read return
@@ -117,7 +132,7 @@ module das_core_access (
     always @(posedge clk) begin
         if (!rst_n) begin
             ack <= 1'b0;
-        end else if (take & ~to_replica) begin
+        end else if (take_register) begin
             ack <= 1'b1;
         end else if (replica_done & req & ~request_dropped) begin
             ack <= 1'b1;
@@ -129,7 +144,7 @@ module das_core_access (
     always @(posedge clk) begin
         if (!rst_n) begin
             ack_rdata <= 32'd0;
-        end else if (take & ~to_replica) begin
+        end else if (take_register) begin
             ack_rdata <= register_value;
         end else if (replica_done & ~rep_write) begin
             ack_rdata <= return_data;

@@ -18,7 +18,10 @@ module das_framer (
     output reg        lane1_valid,
     output reg [1:0]  lane1_engine,
     output reg        lane1_zero,
-    output     [31:0] lane1_data
+    output     [31:0] lane1_data,
+
+    input      [18:0] bist_bus,
+    output     [1:0]  bist_mismatch
 );
 
     // Phase 0 of block k comes 337 cycles after sample 384k is captured. Its
@@ -85,7 +88,10 @@ module das_framer (
         end
     end
 
-    mem_2p_512x32 u_ring0 (
+    // Lanes read every bit of both rings
+    mem_2p_512x32 #(
+        .CHECK_MASK (32'hFFFF_FFFF)
+    ) u_ring0 (
         .clk           (clk_core),
         .wr_en         (en_core & ~sample_count[0]),
         .wr_addr       (sample_count[9:1]),
@@ -93,11 +99,13 @@ module das_framer (
         .rd_en         (ring0_rd_en),
         .rd_addr       (ring0_rd_addr),
         .rd_data       (lane0_data),
-        .bist_bus      (19'd0),
-        .bist_mismatch ()
+        .bist_bus      (bist_bus),
+        .bist_mismatch (bist_mismatch[0])
     );
 
-    mem_2p_512x32 u_ring1 (
+    mem_2p_512x32 #(
+        .CHECK_MASK (32'hFFFF_FFFF)
+    ) u_ring1 (
         .clk           (clk_core),
         .wr_en         (en_core & sample_count[0]),
         .wr_addr       (sample_count[9:1]),
@@ -105,8 +113,8 @@ module das_framer (
         .rd_en         (ring1_rd_en),
         .rd_addr       (ring1_rd_addr),
         .rd_data       (lane1_data),
-        .bist_bus      (19'd0),
-        .bist_mismatch ()
+        .bist_bus      (bist_bus),
+        .bist_mismatch (bist_mismatch[1])
     );
 
     // -----------------------------------------------------------------------

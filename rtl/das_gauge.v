@@ -22,7 +22,10 @@ module das_gauge (
     output reg signed [24:0] z_high_real,
     output reg signed [24:0] z_low_real,
     output reg signed [24:0] z_high_imag,
-    output reg signed [24:0] z_low_imag
+    output reg signed [24:0] z_low_imag,
+
+    input             [18:0] bist_bus,
+    output                   bist_mismatch
 );
 
     reg         [7:0]  delay_index;
@@ -66,7 +69,10 @@ module das_gauge (
     // y[n - G] reads as zero while n < G
     assign delay_zero = ~y_past & (y_index < cfg_gauge_length);
 
-    mem_2p_256x32 u_delay (
+    // The half products read all four bytes of the delayed word
+    mem_2p_256x32 #(
+        .CHECK_MASK (32'hFFFF_FFFF)
+    ) u_delay (
         .clk           (clk_core),
         .wr_en         (y_valid),
         .wr_addr       (y_index),
@@ -74,8 +80,8 @@ module das_gauge (
         .rd_en         (y_in_record & ~delay_zero),
         .rd_addr       (delay_index),
         .rd_data       (delay_data),
-        .bist_bus      (19'd0),
-        .bist_mismatch ()
+        .bist_bus      (bist_bus),
+        .bist_mismatch (bist_mismatch)
     );
 
     // -----------------------------------------------------------------------

@@ -14,7 +14,8 @@ module das_status_counters (
     input             ev_truncated,
 
     input      [1:0]  status_clear,
-    input      [1:0]  register_select,
+    input      [31:0] mbist_status,
+    input      [2:0]  register_select,
     output reg [31:0] register_value
 );
 
@@ -86,12 +87,14 @@ module das_status_counters (
         .count       (dropped)
     );
 
-    // Read select
+    // Read select, MBIST_CTRL reading 0
     always @(*) begin
         case (register_select)
-            2'b01:   register_value = {30'd0, marker_ignored, truncated};
-            2'b10:   register_value = markers;
-            2'b11:   register_value = ignored;
+            3'b001:  register_value = {30'd0, marker_ignored, truncated};
+            3'b010:  register_value = markers;
+            3'b011:  register_value = ignored;
+            3'b110:  register_value = mbist_status;
+            3'b101:  register_value = 32'd0;
             default: register_value = dropped;
         endcase
     end

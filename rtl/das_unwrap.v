@@ -21,7 +21,10 @@ module das_unwrap (
     output reg         result_valid,
     output reg  [31:0] result_data,
     output reg         result_first,
-    output reg         result_last
+    output reg         result_last,
+
+    input       [18:0] bist_bus,
+    output      [3:0]  bist_mismatch
 );
 
     localparam [3:0]  FADING_MAX = 4'd15;
@@ -267,15 +270,18 @@ module das_unwrap (
     genvar b;
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
-            mem_1p_512x64 u_bank (
+            // Both halves of a word hold a bin's whole state
+            mem_1p_512x64 #(
+                .CHECK_MASK (64'hFFFF_FFFF_FFFF_FFFF)
+            ) u_bank (
                 .clk           (clk_core),
                 .en            (bank_en[b]),
                 .we            (bank_we),
                 .addr          (bank_addr),
                 .wr_data       (bank_wdata),
                 .rd_data       (bank_rdata[64*b+63:64*b]),
-                .bist_bus      (19'd0),
-                .bist_mismatch ()
+                .bist_bus      (bist_bus),
+                .bist_mismatch (bist_mismatch[b])
             );
         end
     endgenerate

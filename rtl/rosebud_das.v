@@ -127,6 +127,15 @@ module rosebud_das (
     wire         result_first;
     wire         result_last;
 
+    wire         mbist_start;
+    wire         mbist_busy;
+    wire         mbist_done;
+    wire [6:0]   mbist_fail;
+    wire [18:0]  bist_bus;
+    wire [6:0]   bist_mismatch;
+    wire [3:0]   engine_bist_busy;
+    wire [15:0]  engine_bist_fail;
+
     // -----------------------------------------------------------------------
     // Resets and enable
     // -----------------------------------------------------------------------
@@ -219,7 +228,32 @@ module rosebud_das (
         .ev_marker_accepted (ev_marker_accepted),
         .ev_marker_ignored  (ev_marker_ignored),
         .ev_bin_dropped     (ev_bin_dropped),
-        .ev_truncated       (ev_truncated)
+        .ev_truncated       (ev_truncated),
+        .mbist_start        (mbist_start),
+        .mbist_busy         (mbist_busy),
+        .mbist_done         (mbist_done),
+        .mbist_fail         (mbist_fail),
+        .engine_bist_busy   (engine_bist_busy),
+        .engine_bist_fail   (engine_bist_fail)
+    );
+
+    // -----------------------------------------------------------------------
+    // Memory test
+    // -----------------------------------------------------------------------
+
+    // Fail bits: ring 0, ring 1, gauge delay, unwrap banks 0 to 3
+    mbist_control #(
+        .MEMORIES (7)
+    ) u_mbist (
+        .clk       (clk_core),
+        .rst_n     (rst_core_async_n),
+        .scan_mode (scan_mode),
+        .start     (mbist_start),
+        .busy      (mbist_busy),
+        .done      (mbist_done),
+        .fail      (mbist_fail),
+        .bist_bus  (bist_bus),
+        .mismatch  (bist_mismatch)
     );
 
     // -----------------------------------------------------------------------
@@ -236,19 +270,21 @@ module rosebud_das (
     );
 
     das_framer u_framer (
-        .clk_core     (clk_core),
-        .rst_core_n   (rst_core_async_n),
-        .en_core      (en_core),
-        .sample_data  (sample_data),
-        .lane0_valid  (lane0_valid),
-        .lane0_engine (lane0_engine),
-        .lane0_first  (lane0_first),
-        .lane0_zero   (lane0_zero),
-        .lane0_data   (lane0_data),
-        .lane1_valid  (lane1_valid),
-        .lane1_engine (lane1_engine),
-        .lane1_zero   (lane1_zero),
-        .lane1_data   (lane1_data)
+        .clk_core      (clk_core),
+        .rst_core_n    (rst_core_async_n),
+        .en_core       (en_core),
+        .sample_data   (sample_data),
+        .lane0_valid   (lane0_valid),
+        .lane0_engine  (lane0_engine),
+        .lane0_first   (lane0_first),
+        .lane0_zero    (lane0_zero),
+        .lane0_data    (lane0_data),
+        .lane1_valid   (lane1_valid),
+        .lane1_engine  (lane1_engine),
+        .lane1_zero    (lane1_zero),
+        .lane1_data    (lane1_data),
+        .bist_bus      (bist_bus),
+        .bist_mismatch (bist_mismatch[1:0])
     );
 
     das_engine_feed u_engine_feed (
@@ -299,7 +335,10 @@ module rosebud_das (
         .scan_en    (scan_en),
         .scan_mode  (scan_mode),
         .scan_in    (scan_in[5:0]),
-        .scan_out   (scan_out[5:0])
+        .scan_out   (scan_out[5:0]),
+        .bist_start (mbist_start),
+        .bist_busy  (engine_bist_busy[0]),
+        .bist_fail  (engine_bist_fail[3:0])
     );
 
     pc_engine u_engine1 (
@@ -317,7 +356,10 @@ module rosebud_das (
         .scan_en    (scan_en),
         .scan_mode  (scan_mode),
         .scan_in    (scan_in[11:6]),
-        .scan_out   (scan_out[11:6])
+        .scan_out   (scan_out[11:6]),
+        .bist_start (mbist_start),
+        .bist_busy  (engine_bist_busy[1]),
+        .bist_fail  (engine_bist_fail[7:4])
     );
 
     pc_engine u_engine2 (
@@ -335,7 +377,10 @@ module rosebud_das (
         .scan_en    (scan_en),
         .scan_mode  (scan_mode),
         .scan_in    (scan_in[17:12]),
-        .scan_out   (scan_out[17:12])
+        .scan_out   (scan_out[17:12]),
+        .bist_start (mbist_start),
+        .bist_busy  (engine_bist_busy[2]),
+        .bist_fail  (engine_bist_fail[11:8])
     );
 
     pc_engine u_engine3 (
@@ -353,7 +398,10 @@ module rosebud_das (
         .scan_en    (scan_en),
         .scan_mode  (scan_mode),
         .scan_in    (scan_in[23:18]),
-        .scan_out   (scan_out[23:18])
+        .scan_out   (scan_out[23:18]),
+        .bist_start (mbist_start),
+        .bist_busy  (engine_bist_busy[3]),
+        .bist_fail  (engine_bist_fail[15:12])
     );
 
     // Chains 24 to 29 of the top are stitched in the layout flow
@@ -416,7 +464,9 @@ module rosebud_das (
         .z_high_real      (z_high_real),
         .z_low_real       (z_low_real),
         .z_high_imag      (z_high_imag),
-        .z_low_imag       (z_low_imag)
+        .z_low_imag       (z_low_imag),
+        .bist_bus         (bist_bus),
+        .bist_mismatch    (bist_mismatch[2])
     );
 
     das_pair u_pair (
@@ -474,7 +524,9 @@ module rosebud_das (
         .result_valid       (result_valid),
         .result_data        (result_data),
         .result_first       (result_first),
-        .result_last        (result_last)
+        .result_last        (result_last),
+        .bist_bus           (bist_bus),
+        .bist_mismatch      (bist_mismatch[6:3])
     );
 
     das_output u_output (
