@@ -4,7 +4,8 @@
 # ---------------------------------------------------------------------------
 
 .PHONY: check-ports-1.2 check-ports-1.2-bad check-ports-1.3 check-ports-1.3-bad \
-        check-revision-ties check-revision-ties-bad check-engine-workload check-engine-workload-bad
+        check-ports-1.4 check-ports-1.4-bad check-revision-ties check-revision-ties-bad \
+        check-engine-workload check-engine-workload-bad
 
 BUILD             ?= build
 PYTHON            ?= python3
@@ -19,7 +20,7 @@ PORT_OUT          := $(BUILD)/ports
 # netlists. It is taken from git on every run, and a clone without the
 # commit fails the check. Each release's modules carry a prefix of their
 # own, and the comparison bench picks the release by a define.
-PORT_RELEASES     := 1.2 1.3
+PORT_RELEASES     := 1.2 1.3 1.4
 
 PORT_COMMIT_1.2   := f16a79d
 PORT_PATCH_1.2    := eco/pc_engine.patch
@@ -31,18 +32,26 @@ PORT_PATCH_1.3    :=
 PORT_PREFIX_1.3   := r13_
 PORT_DEFINE_1.3   := PORTS_RELEASE_1_3
 
+PORT_COMMIT_1.4   := 98ec069
+PORT_PATCH_1.4    :=
+PORT_PREFIX_1.4   := r14_
+PORT_DEFINE_1.4   := PORTS_RELEASE_1_4
+
 # PORT_NETLIST=synth runs both levels' synthesized netlists in place of the
-# routed ones, for an RTL change that has no layout yet.
+# routed ones, for an RTL change that has no layout yet, and PORT_NETLIST=rtl
+# the present RTL, for a change that has no netlist yet.
 PORT_NETLIST      ?= routed
 PORT_FILES_routed := $(SIM_TOP_FINAL) $(SIM_ENGINE_FINAL)
 PORT_FILES_synth  := $(SIM_TOP_SYNTH) $(SIM_ENGINE_SYNTH)
+PORT_FILES_rtl     = $(SIM_RTL)
 PORT_NEEDS_routed := $(BUILD)/rosebud_das/7_eco.odb $(SIM_ENGINE_ODB)
 PORT_NEEDS_synth  := $(SIM_TOP_SYNTH) $(SIM_ENGINE_SYNTH)
+PORT_NEEDS_rtl    :=
 PORT_FILES        := $(PORT_FILES_$(PORT_NETLIST))
 PORT_NEEDS        := $(PORT_NEEDS_$(PORT_NETLIST))
 
 ifeq ($(PORT_FILES),)
-$(error PORT_NETLIST is '$(PORT_NETLIST)', not routed or synth)
+$(error PORT_NETLIST is '$(PORT_NETLIST)', not routed, synth or rtl)
 endif
 
 # $(call release_rtl,FOLDER,RELEASE,COMMIT): FOLDER/rtl from git, patched
