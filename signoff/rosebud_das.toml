@@ -208,6 +208,43 @@ fails = "bench"
 patch = "tests/faults/shift_budget.patch"
 fails = "sdc"
 
+# Memory faults of the 2P 512x32 rings and the 1P 512x64 unwrap banks: a
+# data-out bit stuck, a BIST address line stuck and one stored bit inverted,
+# which the memory test must find, and a functional address pin stuck, which
+# the runs of release 1.4 must find
+
+[[fault]]
+patch = "tests/faults/bist_ring_dout.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_ring_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_ring_cell.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_bank_dout.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_bank_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_bank_cell.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_address.patch"
+fails = "bench"
+
 # -----------------------------------------------------------------------------
 # Built views
 # -----------------------------------------------------------------------------
