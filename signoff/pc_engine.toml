@@ -111,6 +111,42 @@ fails = "sdc"
 patch = "tests/faults/replica_reset.patch"
 fails = "bench"
 
+# Memory BIST: a faulty copy of a wrapper at one SRAM of each kind, which the
+# mbist run must report by its fail bit
+[[fault]]
+patch = "tests/faults/bist_replica_dout.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_product_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_replica_cell.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_delay_dout.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_delay_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_delay_cell.patch"
+fails = "bench"
+
+# A functional address pin stuck, which the BIST does not reach on IHP and
+# the case runs must catch
+[[fault]]
+patch = "tests/faults/product_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/delay_address.patch"
+fails = "bench"
+
 # -----------------------------------------------------------------------------
 # Built views
 # -----------------------------------------------------------------------------
