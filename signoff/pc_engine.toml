@@ -67,11 +67,16 @@ load_ff = 350
 # Memories
 # -----------------------------------------------------------------------------
 
+# Own models of the kit's behaviour with the kit's rule on BIST_EN inside,
+# since the wrappers and their assertion are gone from the netlists that
+# gate simulation runs
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/ihp_sram_port.v", "tb/models/ihp_sram_2p.v", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/ihp_sram_port.v", "tb/models/ihp_sram_1p.v", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
 # -----------------------------------------------------------------------------
 # Power workload
