@@ -152,6 +152,16 @@ fails = "bench"
 patch = "tests/faults/delay_address.patch"
 fails = "bench"
 
+# The kit's rule on BIST_EN broken by the controller, caught by the wrappers'
+# assertions and the macro models, and by the models alone
+[[fault]]
+patch = "tests/faults/bist_enable_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_enable_early_models.patch"
+fails = "bench"
+
 # -----------------------------------------------------------------------------
 # Built views
 # -----------------------------------------------------------------------------
