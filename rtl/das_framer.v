@@ -18,7 +18,10 @@ module das_framer (
     output reg        lane1_valid,
     output reg [1:0]  lane1_engine,
     output reg        lane1_zero,
-    output     [31:0] lane1_data
+    output     [31:0] lane1_data,
+
+    input      [18:0] bist_bus,
+    output     [1:0]  bist_mismatch
 );
 
     // Phase 0 of block k comes 337 cycles after sample 384k is captured. Its
@@ -85,24 +88,33 @@ module das_framer (
         end
     end
 
-    mem_2p_512x32 u_ring0 (
-        .clk     (clk_core),
-        .wr_en   (en_core & ~sample_count[0]),
-        .wr_addr (sample_count[9:1]),
-        .wr_data (sample_data),
-        .rd_en   (ring0_rd_en),
-        .rd_addr (ring0_rd_addr),
-        .rd_data (lane0_data)
+    // Lanes read every bit of both rings
+    mem_2p_512x32 #(
+        .CHECK_MASK (32'hFFFF_FFFF)
+    ) u_ring0 (
+        .clk           (clk_core),
+        .wr_en         (en_core & ~sample_count[0]),
+        .wr_addr       (sample_count[9:1]),
+        .wr_data       (sample_data),
+        .rd_en         (ring0_rd_en),
+        .rd_addr       (ring0_rd_addr),
+        .rd_data       (lane0_data),
+        .bist_bus      (bist_bus),
+        .bist_mismatch (bist_mismatch[0])
     );
 
-    mem_2p_512x32 u_ring1 (
-        .clk     (clk_core),
-        .wr_en   (en_core & sample_count[0]),
-        .wr_addr (sample_count[9:1]),
-        .wr_data (sample_data),
-        .rd_en   (ring1_rd_en),
-        .rd_addr (ring1_rd_addr),
-        .rd_data (lane1_data)
+    mem_2p_512x32 #(
+        .CHECK_MASK (32'hFFFF_FFFF)
+    ) u_ring1 (
+        .clk           (clk_core),
+        .wr_en         (en_core & sample_count[0]),
+        .wr_addr       (sample_count[9:1]),
+        .wr_data       (sample_data),
+        .rd_en         (ring1_rd_en),
+        .rd_addr       (ring1_rd_addr),
+        .rd_data       (lane1_data),
+        .bist_bus      (bist_bus),
+        .bist_mismatch (bist_mismatch[1])
     );
 
     // -----------------------------------------------------------------------

@@ -67,11 +67,16 @@ load_ff = 350
 # Memories
 # -----------------------------------------------------------------------------
 
+# Own models of the kit's behaviour with the kit's rule on BIST_EN inside,
+# since the wrappers and their assertion are gone from the netlists that
+# gate simulation runs
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/ihp_sram_port.v", "tb/models/ihp_sram_2p.v", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/ihp_sram_port.v", "tb/models/ihp_sram_1p.v", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
 # -----------------------------------------------------------------------------
 # Power workload
@@ -109,6 +114,52 @@ fails = "sdc"
 # which the reset runs must catch
 [[fault]]
 patch = "tests/faults/replica_reset.patch"
+fails = "bench"
+
+# Memory BIST: a faulty copy of a wrapper at one SRAM of each kind, which the
+# mbist run must report by its fail bit
+[[fault]]
+patch = "tests/faults/bist_replica_dout.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_product_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_replica_cell.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_delay_dout.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_delay_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_delay_cell.patch"
+fails = "bench"
+
+# A functional address pin stuck, which the BIST does not reach on IHP and
+# the case runs must catch
+[[fault]]
+patch = "tests/faults/product_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/delay_address.patch"
+fails = "bench"
+
+# The kit's rule on BIST_EN broken by the controller, caught by the wrappers'
+# assertions and the macro models, and by the models alone
+[[fault]]
+patch = "tests/faults/bist_enable_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_enable_early_models.patch"
 fails = "bench"
 
 # -----------------------------------------------------------------------------

@@ -153,17 +153,24 @@ load_ff = 10
 # Memories
 # -----------------------------------------------------------------------------
 
+# Own models of the kit's behaviour with the kit's rule on BIST_EN inside,
+# since gate simulation runs netlists without the wrappers and their
+# assertion. The engine's two kinds serve its RTL in the top's runs.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/ihp_sram_port.v", "tb/models/ihp_sram_2p.v", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/ihp_sram_port.v", "tb/models/ihp_sram_2p.v", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/ihp_sram_port.v", "tb/models/ihp_sram_1p.v", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/ihp_sram_port.v", "tb/models/ihp_sram_1p.v", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
 # -----------------------------------------------------------------------------
 # Engine partition
@@ -207,6 +214,43 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/shift_budget.patch"
 fails = "sdc"
+
+# Memory faults of the 2P 512x32 rings and the 1P 512x64 unwrap banks: a
+# data-out bit stuck, a BIST address line stuck and one stored bit inverted,
+# which the memory test must find, and a functional address pin stuck, which
+# the runs of release 1.4 must find
+
+[[fault]]
+patch = "tests/faults/bist_ring_dout.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_ring_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_ring_cell.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_bank_dout.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_bank_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bist_bank_cell.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/bank_address.patch"
+fails = "bench"
 
 # -----------------------------------------------------------------------------
 # Built views
