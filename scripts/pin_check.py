@@ -306,15 +306,23 @@ def compare_macro(name, reference, built, lines, new_pins=(), taller=False):
     supplies = [pin for pin in common if pins_ref[pin]["USE"] in SUPPLY]
     signals = [pin for pin in common if pin not in supplies]
 
-    # Supply shapes, exact
+    # Supply shapes, exact. In a taller outline the stripes run to the new
+    # edge and the macros between them move, so a shape is matched by its
+    # layer and its place across its run, where the level above joins it,
+    # and shapes that only the built LEF holds are listed.
     supply_shapes = 0
     for pin in supplies:
         ours, theirs = Counter(pins_ref[pin]["rects"]), Counter(pins_built[pin]["rects"])
         supply_shapes += sum(ours.values())
-        for shape in sorted((ours - theirs).elements()):
-            errors.append(f"supply pin {pin}: {rect_text(shape)} is missing from the built LEF")
-        for shape in sorted((theirs - ours).elements()):
-            errors.append(f"supply pin {pin}: {rect_text(shape)} is in the built LEF only")
+        if taller:
+            missing, added = across(ours - theirs, theirs - ours)
+            for shape in added:
+                lines.append(f"  added supply   {pin} {rect_text(shape)}")
+        else:
+            missing = sorted((ours - theirs).elements())
+            errors.extend(f"supply pin {pin}: {rect_text(shape)} is in the built LEF only"
+                          for shape in sorted((theirs - ours).elements()))
+        errors.extend(f"supply pin {pin}: {rect_text(shape)} is missing from the built LEF" for shape in missing)
 
     # Signal pins where they meet the outline
     found_ref, found_built, stubs = {}, {}, [0, 0]
@@ -381,6 +389,24 @@ def compare_macro(name, reference, built, lines, new_pins=(), taller=False):
     return errors
 
 
+def across(ours, theirs):
+    """Reference shapes with no built shape on the same layer at the same
+    place across its run (x for an upright shape, y for a flat one), and
+    the built shapes left over"""
+    def place(shape):
+        layer, x0, y0, x1, y1 = shape
+        return (layer, "x", x0, x1) if y1 - y0 >= x1 - x0 else (layer, "y", y0, y1)
+    left = sorted(theirs.elements())
+    missing = []
+    for shape in sorted(ours.elements()):
+        match = next((other for other in left if place(other) == place(shape)), None)
+        if match is None:
+            missing.append(shape)
+        else:
+            left.remove(match)
+    return missing, left
+
+
 def grown_north(ours, theirs):
     """SIZE equal in width and taller in the built LEF"""
     if not ours or not theirs or len(ours) != 3 or len(theirs) != 3 or ours[1] != "BY" or theirs[1] != "BY":
@@ -432,7 +458,7 @@ def main():
     parser.add_argument("reference", type=Path, help="the reference LEF")
     parser.add_argument("built", type=Path, help="the built LEF")
     parser.add_argument("-o", "--output", type=Path, required=True, help="the report")
-    parser.add_argument("--new", nargs="*", default=[], metavar="PIN",
+    parser.add_argument("--new", default="", metavar="PIN,PIN",
                         help="signal pins that only the built LEF may hold, each once on the outline")
     parser.add_argument("--taller", action="store_true",
                         help="the built outline may be taller with the same width, its south-west corner kept")
@@ -466,7 +492,7 @@ def main():
                 try:
                     errors.extend(f"MACRO {name}: {text}" for text in
                                   compare_macro(name, reference["macros"][name], built["macros"][name], lines,
-                                                args.new, args.taller))
+                                                [pin for pin in args.new.split(",") if pin], args.taller))
                 except LefError as error:
                     errors.append(f"MACRO {name}: {error}")
 

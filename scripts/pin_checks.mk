@@ -14,26 +14,25 @@ PIN_BAD               := $(PIN_OUT)/bad
 # Release 1.5 adds the engine's memory test pins, and both outlines may grow
 # north by whole rows for the test logic, with every pin kept on its edge.
 PIN_REFERENCE         ?= views/release_1.4
-PIN_NEW_pc_engine     := bist_start bist_busy $(foreach bit,0 1 2 3,bist_fail[$(bit)])
-PIN_NEW_rosebud_das   :=
-PIN_TALLER_pc_engine  := --taller
-PIN_TALLER_rosebud_das := --taller
+PIN_OPTIONS_pc_engine := --taller --new bist_start,bist_busy,bist_fail[0],bist_fail[1],bist_fail[2],bist_fail[3]
+PIN_OPTIONS_rosebud_das := --taller
 PIN_NORTH_rosebud_das := --north die_h
+PIN_CLOSE             := )
+PIN_CASES              = $(foreach level,$(PIN_LEVELS),$(level)$(PIN_CLOSE) options='$(PIN_OPTIONS_$(level))';;)
 PIN_LEVELS            := pc_engine rosebud_das
 PIN_BUILT_pc_engine   ?= $(BUILD)/pc_engine/pc_engine.lef
 PIN_BUILT_rosebud_das ?= $(BUILD)/rosebud_das/rosebud_das.lef
 PIN_BUILT             := $(foreach level,$(PIN_LEVELS),$(PIN_BUILT_$(level)))
 
 # $(call pin_check,LEVEL,BUILT,REPORT)
-pin_check              = $(PYTHON) scripts/pin_check.py $(PIN_REFERENCE)/$(1)/$(1).lef $(2) -o $(3) \
-                             $(PIN_TALLER_$(1)) $(if $(PIN_NEW_$(1)),--new $(foreach pin,$(PIN_NEW_$(1)),'$(pin)'))
+pin_check              = $(PYTHON) scripts/pin_check.py $(PIN_REFERENCE)/$(1)/$(1).lef $(2) -o $(3) $(4)
 
 # Both levels run, whatever the first gave.
 check-pins: $(PIN_BUILT)
 	@mkdir -p $(PIN_OUT); failed=0; \
 	$(foreach level,$(PIN_LEVELS), \
 	    rm -f $(PIN_OUT)/$(level).txt; \
-	    $(call pin_check,$(level),$(PIN_BUILT_$(level)),$(PIN_OUT)/$(level).txt) || failed=1;) \
+	    $(call pin_check,$(level),$(PIN_BUILT_$(level)),$(PIN_OUT)/$(level).txt,$(PIN_OPTIONS_$(level))) || failed=1;) \
 	test $$failed -eq 0
 
 # ---------------------------------------------------------------------------
@@ -43,17 +42,22 @@ check-pins: $(PIN_BUILT)
 # Each level's built LEF with one signal pin moved by a track along its edge,
 # and with two neighbours on an edge swapped. The engine's LEF also gets a
 # pin drawn as a POLYGON, which the check does not read, and a missing file.
-# Each must be refused with the message that names its pin or its fault.
+# A third engine LEF lacks a new memory test pin, and a top LEF is wider,
+# which a taller outline does not allow. Each must be refused with the
+# message that names its pin or its fault.
 PIN_MOVE_pc_engine    := enable 0.48 0
 PIN_SWAP_pc_engine    := scan_mode rst_core_n
 PIN_MOVE_rosebud_das  := rst_core_n 0.48 0
 PIN_SWAP_rosebud_das  := s_axil_awvalid s_axil_bready
 PIN_POLYGON           := $(firstword $(PIN_MOVE_pc_engine))
+PIN_DROPPED           := bist_busy
 
 PIN_FAULTS             = $(foreach level,$(PIN_LEVELS), \
                              '$(level)_moved:pin $(firstword $(PIN_MOVE_$(level))): from ' \
                              $(foreach pin,$(PIN_SWAP_$(level)),'$(level)_swapped:holds pin $(pin), ')) \
                          'pc_engine_polygon:unparsed statement POLYGON in a PORT of PIN $(PIN_POLYGON)' \
+                         'pc_engine_untested:new pin $(PIN_DROPPED) is missing from the built LEF' \
+                         'rosebud_das_wider:SIZE: reference ' \
                          'pc_engine_missing:the built LEF $(PIN_BAD)/pc_engine_missing.lef is missing'
 
 check-pins-bad: $(PIN_BUILT)
@@ -66,10 +70,15 @@ check-pins-bad: $(PIN_BUILT)
 	sed '/^  PIN $(PIN_POLYGON)$$/,/^  END $(PIN_POLYGON)$$/s/^\( *\)RECT /\1POLYGON /' \
 	    $(PIN_BUILT_pc_engine) > $(PIN_BAD)/pc_engine_polygon.lef
 	! cmp -s $(PIN_BUILT_pc_engine) $(PIN_BAD)/pc_engine_polygon.lef
+	sed '/^  PIN $(PIN_DROPPED)$$/,/^  END $(PIN_DROPPED)$$/d' $(PIN_BUILT_pc_engine) > $(PIN_BAD)/pc_engine_untested.lef
+	! cmp -s $(PIN_BUILT_pc_engine) $(PIN_BAD)/pc_engine_untested.lef
+	sed 's/^\( *SIZE \)[0-9.]* BY/\13100 BY/' $(PIN_BUILT_rosebud_das) > $(PIN_BAD)/rosebud_das_wider.lef
+	! cmp -s $(PIN_BUILT_rosebud_das) $(PIN_BAD)/rosebud_das_wider.lef
 	@failed=0; \
 	for fault in $(PIN_FAULTS); do \
 	    spoiled=$(PIN_BAD)/$${fault%%:*}; level=$${spoiled##*/}; level=$${level%_*}; \
-	    $(call pin_check,$$level,$$spoiled.lef,$$spoiled.txt) > $$spoiled.log 2>&1; \
+	    case $$level in $(PIN_CASES) esac; \
+	    $(call pin_check,$$level,$$spoiled.lef,$$spoiled.txt,$$options) > $$spoiled.log 2>&1; \
 	    status=$$?; grep -F "$${fault#*:}" $$spoiled.log; \
 	    if [ $$status -ne 0 ] && grep -q '^PINS FAIL ' $$spoiled.log && grep -qF "$${fault#*:}" $$spoiled.log; then \
 	        echo "check-pins-bad: $$spoiled.lef refused for '$${fault#*:}', as it must be"; \
