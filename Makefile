@@ -15,7 +15,7 @@ BUILD           ?= build
         eco-pc_engine picture-pc_engine check-pc_engine views-pc_engine clean-pc_engine \
         layout-rosebud_das floorplan-rosebud_das pdn-rosebud_das place-rosebud_das cts-rosebud_das \
         route-rosebud_das eco-rosebud_das picture-rosebud_das check-rosebud_das views-rosebud_das \
-        clean-rosebud_das check-bad views views-manifest views-commit check-views-bad feed feed-commit engine-feed engine-feed-commit check-engine-feed-bad own-checks signoff ci FORCE
+        clean-rosebud_das check-bad views views-manifest views-commit check-views-bad feed feed-commit engine-feed engine-feed-commit check-engine-feed-bad own-checks signoff signoff-mbist ci FORCE
 
 all: synth layout-pc_engine layout-rosebud_das
 
@@ -600,7 +600,8 @@ SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-ins
                    check-bad check-layout-bad check-views-bad check-sim-bad check-scan-bad check-kit-files-bad \
                    check-engine-feed-bad check-short-disable-bad check-pins check-pins-bad \
                    check-ports-1.2 check-ports-1.2-bad check-engine-workload check-engine-workload-bad \
-                   check-ports-1.3 check-ports-1.3-bad check-revision-ties check-revision-ties-bad \
+                   check-ports-1.3 check-ports-1.3-bad check-ports-1.4 check-ports-1.4-bad \
+                   check-revision-ties check-revision-ties-bad \
                    check-spares check-spares-bad prove-mutants prove-mutants-bad
 
 # The project's own checks, in parallel under -j
@@ -615,6 +616,13 @@ signoff: synth views feed engine-feed
 	$(SIGNOFF) run signoff/pc_engine.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/rosebud_das.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory power-breakdown-pc_engine power-breakdown-rosebud_das check-power-breakdown-bad
+	$(MAKE) --no-print-directory signoff-mbist
+
+# Power and static IR drop of the memory test at both levels, each in its
+# own configuration; the top's counts each engine at the engine's run.
+signoff-mbist: synth views feed engine-feed
+	$(SIGNOFF) run signoff/pc_engine_mbist.toml --only power,ir
+	$(SIGNOFF) run signoff/rosebud_das_mbist.toml --only power,ir
 
 include scripts/layout_checks.mk
 include scripts/sim_checks.mk

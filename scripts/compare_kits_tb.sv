@@ -21,9 +21,12 @@ module compare_kits_tb;
   // record, so the bench's checker is forced into its lenient mode, in which
   // it still checks every bin taken and the DROPPED count against its own.
   int    ready_percent = 100;
+  string test_name     = "workload";
   string run_name      = "workload, tready high";
 
   initial begin
+    if ($value$plusargs("test=%s", test_name) && test_name != "workload")
+      run_name = test_name;
     if ($value$plusargs("ready_percent=%d", ready_percent)) begin
       if (ready_percent < 1 || ready_percent > 99) $fatal(1, "ready_percent %0d is out of 1 to 99", ready_percent);
       bench.ready_percent = ready_percent;

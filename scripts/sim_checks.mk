@@ -154,8 +154,9 @@ kit_files = \
 check-kit-files:
 	@$(call kit_files,rtl,$(ENGINE_RTL) $(TOP_RTL),$(SKY_RTL))
 
-# $(call compare_kits,IHP_TOP,FOLDER,LOG,PLUSARGS): the workload test on the
-# IHP netlist with the sky130 netlist beside it on the same inputs
+# $(call compare_kits,IHP_TOP,FOLDER,LOG,PLUSARGS,TEST): a test of the top
+# bench (the workload unless named) on the IHP netlist with the sky130
+# netlist beside it on the same inputs
 compare_kits = \
     rm -rf $(2) && mkdir -p $(2) $(SIM_OUT) && \
     $(PYTHON) scripts/kit_netlist.py $(SIM_SKY_SYNTH) --top rosebud_das --name rosebud_das_sky130 \
@@ -163,7 +164,7 @@ compare_kits = \
         --bench scripts/compare_kits_tb.sv --untested scan_out && \
     { start=$$(date +%s); \
       $(call simulate,$(SIM_IHP_MODELS) $(SIM_SKY_MODELS) $(1) $(SIM_ENGINE_FINAL) $(2)/rosebud_das_sky130.v \
-          $(2)/quiet.v tb/rosebud_das_tb.sv scripts/compare_kits_tb.sv,compare_kits_tb,$(3),+test=workload $(4),$(SIM_SKY_DEFINES)); \
+          $(2)/quiet.v tb/rosebud_das_tb.sv scripts/compare_kits_tb.sv,compare_kits_tb,$(3),+test=$(or $(5),workload) $(4),$(SIM_SKY_DEFINES)); \
       status=$$?; echo "$(3): simulation wall time $$(( $$(date +%s) - start )) s"; (exit $$status); }
 
 # The back-pressure run holds m_axis_tready high in 63% of the cycles, low
@@ -171,11 +172,15 @@ compare_kits = \
 # the run compares truncation as well as stalls.
 KITS_BACKPRESSURE := +ready_percent=63
 
+# The registers run holds two memory tests of all 23 SRAMs, so the sky130
+# netlist runs the same test as the IHP netlist, with the case after them.
 check-kits: $(SIM_SKY_SYNTH) $(BUILD)/rosebud_das/7_eco.odb $(SIM_ENGINE_ODB)
 	$(call compare_kits,$(SIM_TOP_FINAL),$(SIM_SCRATCH)/kits,$(SIM_OUT)/kits.log); \
 	$(call sim_verdict,$(SIM_OUT)/kits.log,KITS); \
 	ready=$$?; $(call compare_kits,$(SIM_TOP_FINAL),$(SIM_SCRATCH)/kits_backpressure,$(SIM_OUT)/kits_backpressure.log,$(KITS_BACKPRESSURE)); \
-	$(call sim_verdict,$(SIM_OUT)/kits_backpressure.log,KITS) && test $$ready -eq 0
+	$(call sim_verdict,$(SIM_OUT)/kits_backpressure.log,KITS); \
+	stalled=$$?; $(call compare_kits,$(SIM_TOP_FINAL),$(SIM_SCRATCH)/kits_registers,$(SIM_OUT)/kits_registers.log,,registers); \
+	$(call sim_verdict,$(SIM_OUT)/kits_registers.log,KITS) && test $$ready -eq 0 && test $$stalled -eq 0
 
 # ---------------------------------------------------------------------------
 # Deliberate failures
