@@ -67,11 +67,16 @@ load_ff = 350
 # Memories
 # -----------------------------------------------------------------------------
 
+# Own models of the kit's behaviour with the kit's rule on BIST_EN inside,
+# since the wrappers and their assertion are gone from the netlists that
+# gate simulation runs
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/ihp_sram_port.v", "tb/models/ihp_sram_2p.v", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/ihp_sram_port.v", "tb/models/ihp_sram_1p.v", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
 # -----------------------------------------------------------------------------
 # Power workload
@@ -94,7 +99,7 @@ figure = "power_mw"
 max = 35.4
 
 # -----------------------------------------------------------------------------
-# Change against release 1.4
+# Change against release 1.5
 # -----------------------------------------------------------------------------
 
 # The trial moves one gate of the replica path onto the nearest spare of its
@@ -104,7 +109,7 @@ max = 35.4
 [frozen]
 start  = "build/pc_engine/final.def"
 keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "metal-only ECO on release 1.4's routed engine"
+reason = "metal-only ECO on release 1.5's routed engine"
 
 [[goal]]
 figure = "cells_added"
@@ -130,7 +135,7 @@ max = 20
 # Built views
 # -----------------------------------------------------------------------------
 
-# The netlist is proved against release 1.4's synthesis, since the trial
+# The netlist is proved against release 1.5's synthesis, since the trial
 # leaves the function as it was.
 [files]
 synth = "build/pc_engine/synth.v"

@@ -153,17 +153,24 @@ load_ff = 10
 # Memories
 # -----------------------------------------------------------------------------
 
+# Own models of the kit's behaviour with the kit's rule on BIST_EN inside,
+# since gate simulation runs netlists without the wrappers and their
+# assertion. The engine's two kinds serve its RTL in the top's runs.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/ihp_sram_port.v", "tb/models/ihp_sram_2p.v", "tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/ihp_sram_port.v", "tb/models/ihp_sram_2p.v", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/ihp_sram_port.v", "tb/models/ihp_sram_1p.v", "tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["tb/models/ihp_sram_port.v", "tb/models/ihp_sram_1p.v", "tb/models/RM_IHPSG13_1P_512x32_c2_bm_bist.v"]
 
 # -----------------------------------------------------------------------------
 # Engine partition
@@ -197,32 +204,33 @@ figure = "power_mw"
 max = 173.6
 
 # -----------------------------------------------------------------------------
-# Change against release 1.4
+# Change against release 1.5
 # -----------------------------------------------------------------------------
 
-# The trial sets REVISION to 0x00000105 by metal alone (make eco-top,
-# eco/revision_bit.tcl): bit 0's gate pin leaves its tie-lo for the spare
-# tie-hi beside it. eco/rosebud_das.patch makes the same change in copies of
-# the RTL and the bench, which this configuration reads. Every cell stays
+# The trial sets REVISION from 0x00000105 to 0x00000106 by metal alone
+# (make eco-top, eco/revision_bit.tcl): bit 0's gate pin leaves its tie-hi
+# for the spare tie-lo beside it, and bit 1's its tie-lo for a spare
+# tie-hi. eco/rosebud_das.patch makes the same change in copies of the RTL
+# and the bench, which this configuration reads. Every cell stays
 # where it is with its size, so the base layers are kept. The router moves
 # neighbours of the touched nets too.
 [frozen]
 start  = "build/rosebud_das/final.def"
 keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "metal-only ECO on release 1.4's routed top"
+reason = "metal-only ECO on release 1.5's routed top"
 
 # The sign-off's netlist holds a cell only while one of its signal pins is
-# on a net, so the spare tie-hi that takes the bit counts as added and the
-# tie-lo left open counts as removed, while base_layers and placement hold
-# every cell where it stood. The first run of this trial (17d) held both to
-# 0 and failed on them alone.
+# on a net, so each spare tie that takes a bit counts as added and each tie
+# left open counts as removed, two of each for two bits, while base_layers
+# and placement hold every cell where it stood. Release 1.4's first run of
+# its one-bit trial (17d) held both to 0 and failed on them alone.
 [[goal]]
 figure = "cells_added"
-max = 1
+max = 2
 
 [[goal]]
 figure = "cells_removed"
-max = 1
+max = 2
 
 [[goal]]
 figure = "cells_moved"
@@ -240,8 +248,8 @@ max = 20
 # Faults special to the trial
 # -----------------------------------------------------------------------------
 
-# The trial without its RTL and bench patch: the netlist reads 0x00000105
-# against an RTL and a synthesis of 0x00000104.
+# The trial without its RTL and bench patch: the netlist reads 0x00000106
+# against an RTL and a synthesis of 0x00000105.
 [[fault]]
 patch = "tests/faults/eco_unpatched.patch"
 build = "make eco-sources eco-synth"
