@@ -177,3 +177,74 @@ R5-15  A metal-only ECO whose rerouted nets break an     Serious   The ECO stage
        antenna rule, where a diode would change the                no diode, and stops on any violation left           their sign-off's antenna and DRC checks
        base layers
 =====  ================================================  ========  ==================================================  ================================================
+
+6 Release 1.5
+=============
+
+Release 1.5 adds an at-speed memory test of the block's 23 SRAMs, with one
+controller at each level and two registers in the core domain. The cases of
+its plan, and those that its design brings, are listed below.
+
+=====  ================================================  ========  ==================================================  ================================================
+No.    Failing case                                      Severity  Fix                                                 Covered by
+=====  ================================================  ========  ==================================================  ================================================
+R6-1   The 23 SRAMs have no manufacturing test, since    Serious   At-speed March C- memory BIST through each macro's  The healthy test in top bench runs ``registers``
+       every BIST port is tied off                                 BIST port, one controller a level, all five         and ``resets`` and in a run of the engine bench,
+                                                                   started at once from ``MBIST_CTRL``                 and the sign-off's faults on copies of the
+                                                                   (specification, section 5.1)                        wrappers, which must fail the bench
+R6-2   A memory test that needs a thirteenth run of the  Minor     The tests join existing runs, and each memory       Top bench runs ``registers`` and ``resets``, the
+       top bench, which uses all 12, or a bench that               fault is a sign-off fault, a patch on a copy of a   engine bench's run, the sign-off's fault check
+       reaches inside the design by hierarchical names             wrapper, so the benches see the design at its
+       that the netlists do not keep                               ports alone
+R6-3   New registers placed where release 1.4's bench    Minor     ``MBIST_CTRL`` at 0x0034 and ``MBIST_STATUS`` at    Bench run ``registers``
+       expects SLVERR for an unmapped address (0x002C,             0x0038, and the unmapped checks stay as they are
+       0x0030, 0x003C)
+R6-4   A core reset in mid-test that drops               Serious   The access enables clear at once with the reset,    The wrappers' assertions of the rule in every
+       ``*_BIST_EN`` next to a BIST access, against the            ``en`` one edge later, and ``hold`` stays up two    bench run and every gate-level run, bench run
+       kit's rule of no access in the cycle before and             edges after ``en`` (specification, section 5.5)     ``resets``
+       the cycle after a change of ``*_BIST_EN``
+R6-5   Test logic that outgrows the room in the          Serious   One controller a level and the compare on the       The budget table from a trial synthesis
+       engine's rows, about 4,595 um2 of cells beyond              existing capture registers as AND and OR            (specification, section 5.8)
+       release 1.4's, or the top's band within 7 mm2               reductions, with only the bits that the function
+                                                                   reads compared
+R6-6   A fault on a functional address, data or enable   Serious   A functional test program for the SoC, which        The sign-off's faults on a functional address
+       pin of a macro, which the BIST port bypasses                writes and reads back the replica windows and       pin of each macro kind, which the benches must
+                                                                   compares one known record (integration notes,       catch
+                                                                   section 7.5)
+R6-7   A ``*_BIST_CLK`` gated or driven apart from its   Serious   Each ``*_BIST_CLK`` on its port's functional clock  Sign-off timing of both levels
+       port's functional clock, which leaves the test's            net, so the timer's reads from ``*_CLK`` also time
+       reads untimed                                               the test's reads
+R6-8   Every SRAM is accessed in every cycle of a test,  Serious   A sign-off configuration of the project's own at    The power and IR checks of those configurations,
+       where the workload reaches the unwrap banks                 each level, with the test's run as its workload,    beside the workload's
+       rarely, so the workload's power and IR figures              held to 1.5% a level and 3% for both
+       do not bound the test's
+R6-9   ``ENABLE`` or a replica access taken by the cfg   Serious   A test counts as running from the answer of its     Bench run ``registers`` (a write of ``ENABLE``
+       side right after the start write is answered,               start write (interface specification, section 4.1)  and a replica access straight after the start
+       before the core's busy has crossed to it                                                                        write, each answered SLVERR)
+R6-10  ``DONE`` set by the top's own controller before   Serious   ``DONE`` waits for all five controllers             Bench run ``registers``
+       the engines end, since each engine's busy
+       reaches the top through the port registers some
+       cycles after the start
+R6-11  The functional enables gated by ``hold`` in the   Minor     One AND with the inverted ``hold`` on each          Sign-off timing of both levels, and every
+       wrappers, which puts one gate on each macro's               functional ``*_MEN``, driven from the controller's  functional bench run, in which ``hold`` stays
+       enable path                                                 registers                                           low
+R6-12  A scan load that sets the controller's ``en``     Serious   ``scan_mode`` holds ``en`` and ``hold`` low         The RTL's structure, since no bench run sets
+       flop, which switches the macros to their BIST               (specification, section 5.6)                        ``scan_mode``
+       port and changes ``*_BIST_EN`` in shift and
+       capture
+R6-13  The controller's clock gate shut during a reset,  Serious   The gate is open during a reset and after the end   Bench run ``resets`` (a start in the first cycle
+       so that the synchronous resets do not load, or              until the chain has cleared, with ``scan_mode`` as  after a reset, functional traffic after a test),
+       shut at the end of a test before the ``en``                 its test enable                                     the sign-off's clock-gate checks
+       delay chain has cleared, which leaves ``hold``
+       high
+R6-14  A 256-word SRAM addressed at 256 to 511, where    Serious   The wrapper gates the BIST ``*_MEN`` with the       The healthy test of both levels, since without
+       its 8-bit BIST address folds the access onto the            inverted address bit 8, and the compare skips       the gate the writes of M3 at 511 to 256 fold
+       lower half                                                  reads with ``check_high``                           onto the lower half and its reads there fail
+R6-15  The sky130 macros have no BIST port               Minor     The sky130 wrappers switch the test's address,      ``make check-kit-files`` (only the wrappers
+                                                                   data and enables onto the functional pins while     differ by kit)
+                                                                   ``en`` is 1, with the IHP wrappers' cycle
+                                                                   behaviour
+R6-16  The first record after a test starts on SRAMs     Minor     The replica spectra are loaded again before         Bench run ``registers``
+       that hold the test's last background                        ``ENABLE``, and the first record's outcome is
+                                                                   stated (interface specification, section 4.5)
+=====  ================================================  ========  ==================================================  ================================================
