@@ -367,21 +367,258 @@ Output rate                         one bin every two cycles         500 a
 5 Memories
 ==========
 
-Every memory is a kit macro behind a wrapper, with its BIST port tied off and its
-delay inputs tied to 1. The wrappers have the same cycle behaviour on both kits:
-inputs are sampled on a rising edge and the read data stand in the wrapper's
-capture register after the next rising edge (read latency 2).
+Every memory is a kit macro behind a wrapper, with its delay inputs tied to 1.
+The wrappers have the same cycle behaviour on both kits: inputs are sampled on
+a rising edge and the read data stand in the wrapper's capture register after
+the next rising edge (read latency 2). From release 1.5 each IHP macro's BIST
+port carries the memory test of section 5.1, where release 1.4 tied it off.
+The memories are listed below with the bit that reports each one's test, in
+``MBIST_STATUS`` at the top and in ``bist_fail`` in an engine (interface
+specification, sections 2 and 3.1).
 
-=======  ==================  ===================================  ===========================
-Level    Instance            IHP macro                            Function
-=======  ==================  ===================================  ===========================
-Top      ring 0, ring 1      ``RM_IHPSG13_2P_512x32_c2_bm_bist``  Even and odd samples
-Top      gauge delay         ``RM_IHPSG13_2P_256x32_c2_bm_bist``  ``y[n - G]``
-Top      unwrap bank 0 to 3  ``RM_IHPSG13_1P_512x64_c2_bm_bist``  Unwrap state
-Engine   delay 256, 128      ``RM_IHPSG13_2P_256x32_c2_bm_bist``  The FFT's longest delays
-Engine   replica             ``RM_IHPSG13_1P_512x32_c2_bm_bist``  Replica spectrum
-Engine   product             ``RM_IHPSG13_1P_512x32_c2_bm_bist``  Products between passes
-=======  ==================  ===================================  ===========================
+=======  ==================  ===================================  ===========================  ==========
+Level    Instance            IHP macro                            Function                     Fail bit
+=======  ==================  ===================================  ===========================  ==========
+Top      ring 0, ring 1      ``RM_IHPSG13_2P_512x32_c2_bm_bist``  Even and odd samples         8, 9
+Top      gauge delay         ``RM_IHPSG13_2P_256x32_c2_bm_bist``  ``y[n - G]``                 10
+Top      unwrap bank 0 to 3  ``RM_IHPSG13_1P_512x64_c2_bm_bist``  Unwrap state                 11 to 14
+Engine   delay 256, 128      ``RM_IHPSG13_2P_256x32_c2_bm_bist``  The FFT's longest delays     0, 1
+Engine   replica             ``RM_IHPSG13_1P_512x32_c2_bm_bist``  Replica spectrum             2
+Engine   product             ``RM_IHPSG13_1P_512x32_c2_bm_bist``  Products between passes      3
+=======  ==================  ===================================  ===========================  ==========
+
+5.1 Test Algorithm
+------------------
+
+Each level tests its SRAMs with March C-, run twice over every word, first on
+a solid background and then on a checkerboard. The six elements of a pass are
+listed below in their order.
+
+=======  =========  ==========  =================
+Element  Addresses  Operations  Cycles an address
+=======  =========  ==========  =================
+M0       Up         w0          1
+M1       Up         r0, w1      2
+M2       Up         r1, w0      2
+M3       Down       r0, w1      2
+M4       Down       r1, w0      2
+M5       Up         r0          1
+=======  =========  ==========  =================
+
+One address counter of 9 bits serves every SRAM of a level. It runs from 0 to
+511 in an element that goes up and from 511 to 0 in one that goes down. A
+256-word SRAM takes part only at the addresses whose bit 8 is 0. The
+controller makes one access a cycle, so an element with two operations spends
+two cycles at each address, the read first.
+
+The value written to data bit i at address a is
+``v ^ (checker & (a[0] ^ i[0]))``, where v is the element's value (0 or 1) and
+``checker`` is 0 in the solid pass and 1 in the checkerboard pass. Every even
+bit of a word therefore carries ``data_even = v ^ (checker & a[0])`` and every
+odd bit ``data_odd = v ^ (checker & ~a[0])``. A read expects the same function
+of the element's read value. The checkerboard is defined on the logical
+address and bit, not on the bit cells' places in the array.
+
+5.2 Faults Covered
+------------------
+
+March C- detects every stuck-at, transition and address-decoder fault of an
+array, and the unlinked inversion, idempotent and state coupling faults
+between any two cells of different words. The solid pass gives all bits of a
+word one value, so it cannot excite a coupling between two bits of the same
+word. The checkerboard pass gives the even and the odd bits of every word
+opposite values, which adds the couplings between an even and an odd bit of
+one word, among them every pair of logically adjacent bits. The test has no
+pause, so it does not look for data-retention faults.
+
+A macro takes its BIST pins in place of its functional address, data and
+enable pins, so the test reaches the decoders, the array and the read data but
+none of those functional pins. The functional test program in the integration
+notes, section 7.5, covers them. Port A's read path and port B's write path
+of a two-port macro, which the function never uses, are not tested.
+
+Only the bits that the function reads are compared. At ``FFT_WIDTH`` 12 the
+engine's delay and product memories hold 24-bit words, and bits 31:24 are
+written as 0 and never read. A fault there changes no output, and those bits
+have no capture flop in release 1.4, so the test writes them but does not
+compare them, rather than add eight flops to each of the three wrappers.
+
+5.3 Access and Compare
+----------------------
+
+The test runs at speed on ``clk_core`` through each macro's BIST port, with
+the bit mask all enabled. Each ``*_BIST_CLK`` is on the same net as its port's
+functional clock, so the timer's paths from ``*_CLK`` also time the test's
+reads and writes. A two-port macro is written on port A and read on port B,
+and a single-port macro takes both on its one port. The wrapper drives the
+macro's pins from the bus of section 5.4 as listed below.
+
+================  ======================  ======================  ======================
+Pin               Single-port             Two-port, port A        Two-port, port B
+================  ======================  ======================  ======================
+``*_BIST_CLK``    ``clk``                 ``clk``                 ``clk``
+``*_BIST_EN``     en                      en                      en
+``*_BIST_MEN``    write or read           write                   read
+``*_BIST_WEN``    write                   write                   0
+``*_BIST_REN``    read                    0                       read
+``*_BIST_ADDR``   addr                    addr                    addr
+``*_BIST_DIN``    data_odd, data_even     data_odd, data_even     -
+                  repeated                repeated
+``*_BIST_BM``     All ones                All ones                All ones
+``*_MEN``         Functional enable and   Functional enable and   Functional enable and
+                  not hold                not hold                not hold
+``*_DLY``         1                       1                       1
+================  ======================  ======================  ======================
+
+A 256-word macro also gates its BIST ``*_MEN`` with the inverse of address
+bit 8. The sky130 memories have no BIST port, so their wrappers switch the
+test's address, data and enables onto the functional pins while ``en`` is 1,
+with the same cycle behaviour. One RTL serves both kits, and only the wrappers
+differ.
+
+The compare reads the wrapper's existing capture register, so the macros'
+read paths gain no logic. The top's ring reads take about 6.9 ns of the 8.0 ns
+cycle into their capture registers at the slow corner (6.93 ns in runs 07 and
+08), which leaves no room for logic before the register. A read requested in
+cycle t is sampled by the macro at edge t and reaches the capture register at
+edge t+1. The controller raises ``check`` between edges t+1 and t+2, and the
+compare's flop samples at edge t+2. The compare reduces the masked even bits
+with AND and OR and sets them against the expected even bit, and does the same
+for the odd bits, which takes fewer cells than an XOR for each bit. Its
+``mismatch`` flop has no reset and pulses once for each failed compare. A
+256-word SRAM does not compare a read at an address of 256 or more
+(``check_high``).
+
+5.4 Controllers and Bus
+-----------------------
+
+Each level holds one controller, ``mbist_control``, for its own SRAMs, four in
+each engine and seven at the top. A write of 1 to ``START`` in ``MBIST_CTRL``
+starts the top's controller and, through each engine's ``bist_start``, the
+four engines' controllers behind their port registers, so the five tests run
+together. A test needs processing disabled, and the top refuses the start
+write while ``ENABLE`` is 1 (interface specification, section 4.1). A
+controller ignores a start unless it is idle. It sets ``done`` at the end of a
+test and holds a sticky ``fail`` bit for each of its SRAMs, and a start or a
+core reset clears both. ``DONE`` in ``MBIST_STATUS`` is set when all five
+controllers have finished.
+
+Each controller drives a bus of 19 bits, ``bist_bus``, into every wrapper of
+its level, and each wrapper returns one ``mismatch`` pulse for each failed
+compare. The bus is listed below.
+
+======  ============  ==============================================================
+Bit     Name          Meaning
+======  ============  ==============================================================
+0       hold          Forces the functional memory enables low in the wrappers
+1       en            Drives every ``*_BIST_EN`` of the level
+2       write         BIST write in this cycle (port A of a two-port macro, the one
+                      port of a single-port macro)
+3       read          BIST read in this cycle (port B of a two-port macro, the one
+                      port of a single-port macro)
+12:4    addr          BIST address. A 256-word SRAM uses bits 7:0 and ignores an
+                      access with bit 8 set
+13      data_even     Write data of the even bits
+14      data_odd      Write data of the odd bits
+15      check         The wrappers' capture registers hold BIST read data to compare
+                      now
+16      check_high    That read was at an address of 256 or more, which 256-word
+                      SRAMs do not compare
+17      expect_even   Expected value of the even bits
+18      expect_odd    Expected value of the odd bits
+======  ============  ==============================================================
+
+5.5 BIST Enable Rule
+--------------------
+
+The kit's operation tables forbid a read or write, functional or BIST, in the
+cycle before and the cycle after a change of ``*_BIST_EN``. As checked, the
+rule says that where ``*_BIST_EN`` sampled at edge n of the macro's clock
+differs from its value at edge n-1, no access (functional ``*_MEN`` or
+``*_BIST_MEN`` high) may be sampled at edges n-1, n and n+1. The controller
+keeps the rule as listed below.
+
+======================  ==================================================================
+Event                   Sequence
+======================  ==================================================================
+Entry                   ``hold`` rises first and ``en`` one edge later. No BIST access is
+                        made in the two cycles after ``en`` rises.
+Exit                    No access is made in the cycle after the last one, then ``en``
+                        falls, and ``hold`` stays up for two more edges.
+Core reset in mid-test  ``write``, ``read`` and ``check`` fall with the reset, since each
+                        output is ANDed with it. ``en`` falls at the next edge through its
+                        synchronous reset, and ``hold`` stays up until two edges after
+                        ``en`` has fallen (``hold = hold_reg | en | en_d1 | en_d2``). The
+                        reset also clears ``busy``, ``done`` and ``fail``.
+Start in the first      The test starts as after any other idle cycle.
+cycle after a reset
+======================  ==================================================================
+
+Each IHP wrapper asserts the rule on its own macro's pins, so that a violation
+fails any bench run. Gate-level runs lose the wrappers, so the rule is also
+checked on the macro pins in gate-level simulation.
+
+5.6 Scan Mode and Clock Gate
+----------------------------
+
+``scan_mode`` holds ``en`` and ``hold`` low, so every ``*_BIST_EN`` stays at 0
+in modes shift and capture, and a scan load into the controller's flops never
+switches a macro to its BIST port. The controller's registers are clocked
+through a ``clock_gate`` wrapper whose test enable is ``scan_mode``. The gate
+is open for a start, while a test runs, during a core reset, so that the
+synchronous resets load, and after the end of a test until the ``en`` delay
+chain has cleared. It is shut at every other time.
+
+5.7 Engine Ports
+----------------
+
+Each engine gains three ports, ``bist_start``, ``bist_busy`` and
+``bist_fail[3:0]``, registered at the boundary like the others and timed with
+the engine data ports' budgets of section 7.3. ``bist_fail`` holds the
+engine's fail bits in the order of the table in section 5. The interface
+specification, section 2, lists the ports. The top's ports do not change.
+
+5.8 Budget
+----------
+
+The engine's outline is held at release 1.2's 211 rows (765,914 um2), and its
+floorplan check holds its cells to 64 +- 1% of them. Release 1.4's engine
+starts at 64.4%, so it can take about 4,595 um2 more cells (0.6% of its rows)
+before the check fails. All test logic in the engine, its port registers and
+compares included, must therefore stay under about 4,000 um2 after synthesis on
+IHP, which leaves the rest for the buffers that layout adds. The top's band
+starts at 60.0% against its limit of 60%, so the top's test logic has no room
+in its present rows. At the die's width of 3,009.68 um, 7 mm2 allows a height
+of 2,325.8 um, which is 15.8 um or four rows of 3.78 um above the present
+2,310 um. A change of height also changes the outline, which release 1.4 holds to
+release 1.2's abstract.
+
+The test logic's cells and area at each level, from a trial synthesis of
+release 1.5's RTL, and the rows that each level needs for them, are listed
+below.
+
+========  ============  ================  ================  ==============
+Level     Test cells    Test area         Room              Rows needed
+========  ============  ================  ================  ==============
+Engine                                    4,595 um2
+Top                                       None at 60.0%
+========  ============  ================  ================  ==============
+
+5.9 Test Length
+---------------
+
+A pass spends 10 cycles at each of 512 addresses (section 5.1), so the two
+passes take 10,240 cycles of access, 81.92 us at 125 MHz. Entry, exit and the
+two cycles from the last read to its compare come on top. The count from the
+start pulse to ``busy`` falling at each level, as the controller's RTL states
+it and the benches measure it, is listed below.
+
+========  ========================  ========================
+Level     Cycles, start to busy     Time at 125 MHz
+========  ========================  ========================
+Engine
+Top
+========  ========================  ========================
 
 6 Floorplan
 ===========
