@@ -73,6 +73,9 @@ Port                   Dir    Function
 ``scan_mode``          in     Test mode
 ``scan_in[5:0]``       in     Chain inputs
 ``scan_out[5:0]``      out    Chain outputs
+``bist_start``         in     Start a memory test, a pulse of one cycle
+``bist_busy``          out    Memory test running
+``bist_fail[3:0]``     out    Sticky fail bit of each SRAM
 =====================  =====  =============================================================
 
 Blocks start at least 1,536 cycles apart. The results of a block are 384
@@ -97,6 +100,22 @@ taken after a reset is the one at the first rising edge after ``rst_core_n``
 rises. Where ``rst_core_n`` falls within the setup time of an edge, a strobe
 at that edge may be taken or ignored.
 
+The memory test ports are registered at the boundary like the others. The
+engine ignores ``bist_start`` unless its test is idle. ``bist_busy`` is high
+while the test runs, and ``bist_fail`` holds one bit for each SRAM, set by a
+failed compare and cleared by the next start and by a core reset. The top
+starts a test only while ``enable`` is 0 and sends no replica strobe during
+it (section 4.1). The bits of ``bist_fail`` are listed below.
+
+=====  ==================================  ============================================
+Bit    SRAM                                Wrapper instance
+=====  ==================================  ============================================
+0      FFT delay of 256 words (stage 9)    ``u_fft.u_stage9.g_memory.u_delay.u_memory``
+1      FFT delay of 128 words (stage 8)    ``u_fft.u_stage8.g_memory.u_delay.u_memory``
+2      Replica                             ``u_replica.u_memory``
+3      Product                             ``u_product.u_memory``
+=====  ==================================  ============================================
+
 3 Registers
 ===========
 
@@ -120,21 +139,70 @@ Address            Name               Access  Domain  Reset        Content
 0x001C             ``IGNORED``        RO      core    0            Ignored markers, wraps
 0x0020             ``DROPPED``        RO      core    0            Dropped bins, wraps
 0x0024             ``ID``             RO      cfg     0x524F5344   Block identifier
-0x0028             ``REVISION``       RO      cfg     0x00000104   Release, major (15:8) and minor
+0x0028             ``REVISION``       RO      cfg     0x00000105   Release, major (15:8) and minor
                                                                    (7:0), set by tie cells
+0x0034             ``MBIST_CTRL``     W       core    0            Bit 0 ``START`` of a memory
+                                                                   test, reads 0 (section 3.1)
+0x0038             ``MBIST_STATUS``   RO      core    0            Memory test state and fail
+                                                                   bits (section 3.1)
 0x1000 to 0x17FF   ``REPLICA_ALL``    WO      core    -            Replica word k at 0x1000 + 4k,
                                                                    written to all four engines
 0x2000 + 0x800 e   ``REPLICA[e]``     RW      core    -            Replica word k of engine e at
                                                                    0x2000 + 0x800 e + 4k
 =================  =================  ======  ======  ===========  ==============================
 
-Unused bits read as 0 and are ignored on write. Status bits and counters are
-cleared by a core reset only, and counters wrap at 2^32.
+Unused bits read as 0 and are ignored on write. The bits of ``STATUS`` and the
+counters are cleared by a core reset only, and counters wrap at 2^32.
 
-``REVISION`` reads the release of the block, 0x00000104 for release 1.4, with
+``REVISION`` reads the release of the block, 0x00000105 for release 1.5, with
 bits 31:16 at 0. It needs no reset and is answered while the core domain is in
 reset. The engines carry no revision, so a metal-only change of either level
 sets a new value in the top, and the release notes of that change give it.
+
+3.1 Memory Test Registers
+-------------------------
+
+``MBIST_CTRL`` starts the memory test of all 23 SRAMs (specification, section
+5), and ``MBIST_STATUS`` reports it. Both are in the core domain. The bits of
+``MBIST_CTRL`` are listed below.
+
+======  =============  =======  ======  ==================================================
+Bits    Name           Access   Reset   Content
+======  =============  =======  ======  ==================================================
+0       ``START``      W        0       Writing 1 starts a test of all 23 SRAMs. Reads 0
+31:1    -              -        0       Reads 0, ignored on write
+======  =============  =======  ======  ==================================================
+
+The bits of ``MBIST_STATUS`` are listed below. A start clears ``DONE`` and the
+fail bits, and a core reset clears the whole register.
+
+======  ===============  =======  ======  ==================================================
+Bits    Name             Access   Reset   Content
+======  ===============  =======  ======  ==================================================
+0       ``BUSY``         R        0       A test runs
+1       ``DONE``         R        0       Every one of the five controllers has finished the
+                                          test since the last start
+7:2     -                R        0       Reads 0
+14:8    ``TOP_FAIL``     R        0       One sticky bit for each of the top's SRAMs, listed
+                                          below
+15      -                R        0       Reads 0
+31:16   ``ENGINE_FAIL``  R        0       Bit 16 + 4e + k for SRAM k of engine e, with k as
+                                          in ``bist_fail`` (section 2)
+======  ===============  =======  ======  ==================================================
+
+The top's SRAMs and their bits in ``TOP_FAIL`` are listed below.
+
+=====  ==================  ====================================
+Bit    SRAM                Wrapper instance
+=====  ==================  ====================================
+8      Ring 0              ``u_framer.u_ring0``
+9      Ring 1              ``u_framer.u_ring1``
+10     Gauge delay         ``u_gauge.u_delay``
+11     Unwrap bank 0       ``u_unwrap.g_bank[0].u_bank``
+12     Unwrap bank 1       ``u_unwrap.g_bank[1].u_bank``
+13     Unwrap bank 2       ``u_unwrap.g_bank[2].u_bank``
+14     Unwrap bank 3       ``u_unwrap.g_bank[3].u_bank``
+=====  ==================  ====================================
 
 4 Rules
 =======
@@ -165,10 +233,22 @@ while the core domain is in reset
 A ``STATUS`` write in the cycle that the core     Sticky bits set in that cycle stay set
 sets the same bit
 ``ENABLE`` written to 0 in mid-record             The record ends as in section 4.3
+A write to ``MBIST_CTRL`` while ``ENABLE`` is 1  SLVERR and no effect
+``ENABLE`` written to 1 while a memory test      SLVERR and no effect
+runs
+Any replica access while a memory test runs      SLVERR and no effect
+A write to ``MBIST_CTRL`` while a memory test    SLVERR and no effect, and the test goes on
+runs
+A write to ``MBIST_STATUS``                      SLVERR and no effect
+Core reset while a memory test runs              The test ends and ``MBIST_STATUS`` returns to 0
 ===============================================  ================================================
 
 SLVERR read data are 0. The slave holds one transaction at a time, and an access
 to the core domain completes before the next one starts.
+
+A memory test runs from the OKAY answer of its start write until ``DONE`` is
+set or a core reset ends it. The cfg side refuses ``ENABLE`` and replica
+accesses from that answer on, before the core's ``BUSY`` has reached it.
 
 4.2 Markers
 -----------
@@ -248,3 +328,16 @@ Processing may also be stopped by writing ``ENABLE`` to 0. The engines then drop
 their blocks, the framer and post-processing stop, and the next ``ENABLE`` starts
 again from sample 0 with zero history and a first record that sets the unwrap
 state.
+
+4.5 After a Memory Test
+-----------------------
+
+A memory test leaves every SRAM with the last background that it wrote. Its
+last write element is M4 of the checkerboard pass, which writes the value 0,
+and M5 only reads, so bit i of word a holds ``a[0] ^ i[0]`` in every SRAM, at
+every address that the SRAM has. A replica RAM then holds 0xAAAAAAAA at even
+words and 0x55555555 at odd words. A test that a core reset ends leaves the
+SRAMs partly rewritten.
+
+The replica spectra must therefore be loaded again before ``ENABLE`` is set,
+or the engines compress with the test's pattern as their replica.
