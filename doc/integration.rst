@@ -80,6 +80,31 @@ Document                        Content
 ``runs/index.rst``              The runs of record, with the check lines and worst paths
 ==============================  ==============================================================
 
+1.2 Release 1.5
+---------------
+
+Release 1.5 adds an at-speed memory test of the block's 23 SRAMs, which the
+SoC starts and reads over AXI4-Lite (section 7.4). Until release 1.5's runs of
+record are entered, the figures of these notes are release 1.4's. Against
+release 1.4, the integrator sees the changes listed below.
+
+==============================  ==========================  ==================================================
+Item                            Release 1.4                 Release 1.5
+==============================  ==========================  ==================================================
+0x0034 and 0x0038               Unmapped, SLVERR            ``MBIST_CTRL`` and ``MBIST_STATUS`` (section 8.1)
+``REVISION``                    0x00000104                  0x00000105
+``ENABLE`` and replica          As in release 1.3           SLVERR and no effect while a memory test runs
+accesses
+SRAM contents                   Kept through a core reset   Also overwritten by a memory test, so the replica
+                                                            is loaded again after one
+Engine abstract                 95 signal pins              101, with ``bist_start``, ``bist_busy`` and
+                                                            ``bist_fail[3:0]``
+Top's ports and pins            Release 1.2's               Unchanged
+SoC test program                Scan (sections 7.1 to 7.3)  Adds the memory test and the functional test of
+                                                            the memories (sections 7.4 and 7.5)
+Power and IR drop               On the workload             Also during a memory test (section 7.4)
+==============================  ==========================  ==================================================
+
 2 Outline and Keep-Out
 ======================
 
@@ -426,6 +451,101 @@ Sign-off times three modes. Mode capture, with ``scan_mode`` at 1 and
 ``scan_en`` at 0, is the tester's capture pulse at 40 ns, and its SDC is
 ``rosebud_das_capture.sdc`` among the views.
 
+7.4 Memory Test
+---------------
+
+The block tests its 23 SRAMs at speed with March C-, on a solid and then a
+checkerboard background, through each macro's BIST port, with one controller
+at each level (specification, section 5). The test runs on ``clk_core`` in
+mode func, with both domains out of reset, ``scan_mode`` at 0 and processing
+disabled, and it overwrites every SRAM, the replica spectra included. The
+SoC's test program runs it as follows:
+
+1. Write ``CTRL`` with ``ENABLE`` at 0, or leave it at 0.
+2. Write ``MBIST_CTRL`` with ``START`` at 1. The write is answered with SLVERR
+   and starts nothing while ``ENABLE`` is 1 or a test runs.
+3. Poll ``MBIST_STATUS`` until ``DONE`` reads 1, with a time-out of a few
+   times the test's length. A core reset during the test clears the
+   register, and ``DONE`` then stays at 0.
+4. Read the fail bits, ``TOP_FAIL`` (bits 14:8) and ``ENGINE_FAIL`` (bits
+   31:16). The test passes when all of them are 0, and each bit that is set
+   names one SRAM (interface specification, section 3.1).
+5. Load the replica spectra again (section 8.3, steps 2 and 3).
+6. Write ``CTRL`` with ``ENABLE`` at 1.
+
+While the test runs, a write of ``ENABLE`` at 1 and every replica access are
+answered with SLVERR and have no effect. The settings registers can be written
+as usual.
+
+A test takes 10,240 cycles of access, 81.92 us at 125 MHz, and a few cycles
+of entry and exit. The count from the start write to ``DONE`` is given with the
+run that measures it in the specification, section 5.9.
+
+During a test every SRAM is read or written in every cycle, where the
+workload reaches each unwrap bank in about one cycle in eight, so the block
+draws more power than on the workload. The test's power and static IR drop
+are measured at each level by a sign-off configuration of the project's own,
+with the test's run as its workload, and held to 1.5% a level and 3% for both
+levels. They are listed below beside the workload's figures of release 1.4.
+
+==========================  ============================  ==========================
+Figure                      Workload, release 1.4         Memory test, release 1.5
+==========================  ============================  ==========================
+Power, ``rosebud_das``      164.5 mW (run 17b)
+Power, ``pc_engine``        31.56 mW (run 17a)
+IR drop, top                0.380% (run 17b)
+IR drop, engine             0.087% (run 17a)
+IR drop, both levels        0.466% (runs 17a, 17b)
+==========================  ============================  ==========================
+
+7.5 Functional Test of the Memories
+-----------------------------------
+
+A macro takes its BIST pins in place of its functional address, data-in and
+enable pins, so the memory test leaves those functional pins untested. The
+SoC's test program covers them in two steps after the memory test, before the
+replica is loaded for use.
+
+First, with ``ENABLE`` at 0, the replica windows are written and read back
+over the replica ports, which exercises the functional address, data-in and
+enable pins of the four replica memories:
+
+1. For each bit i from 0 to 31, write word 0 through ``REPLICA_ALL`` with
+   bit i alone set and read it back from ``REPLICA[e]`` of every engine, then
+   do the same with bit i alone clear.
+2. Write word 0, word 511, and words 2^j and 511 - 2^j for j = 0 to 8 through
+   ``REPLICA_ALL``, each with its index k in bits 15:0 and the inverse of k
+   in bits 31:16. Then read the 20 words back from every engine. An address
+   pin that is stuck or bridged makes two of these words one, and a read
+   returns the other word's value.
+
+Second, known records are compared at ``m_axis_tdata``, which exercises the
+functional pins of the FFT delay, product, ring, gauge delay and unwrap
+memories. A known replica and the settings are loaded, with ``RECORD_BINS`` at
+4,096 so that a record's words cover every address of the four unwrap banks,
+and ``ENABLE`` is set. A known sample sequence is then driven on ``adc_*`` with
+markers for two records in a row, and their bins are compared with those that
+the project's model gives for the same input, replica and settings. The
+second record is needed, because the first record after ``ENABLE`` sets the
+unwrap state without reading it (specification, section 3.6). The SoC needs a
+way to drive a known sequence onto ``adc_*`` for this step.
+
+The program covers the replica memories' functional pins through the replica
+port, and the other memories' functional pins wherever a stuck value changes a
+bin of the known records. It does not cover the following:
+
+* Functional pins whose fault changes no bin of the known records, for
+  instance a data bit whose error the arithmetic rounds away.
+* Bits that the function never reads, such as bits 31:24 of the engine's
+  delay and product memories at ``FFT_WIDTH`` 12, where a fault changes no
+  output at all.
+* Port A's read pins and port B's write pins of the two-port macros, which
+  the function does not use.
+
+No fault simulation grades the program. The sign-off faults of design review
+row R6-6 put a stuck functional address pin on one macro of each kind, which
+the benches must catch.
+
 8 Registers and Replica
 =======================
 
@@ -453,8 +573,12 @@ Address            Name               Access  Domain  Reset        Content
 0x001C             ``IGNORED``        RO      core    0            Ignored markers, wraps
 0x0020             ``DROPPED``        RO      core    0            Dropped bins, wraps
 0x0024             ``ID``             RO      cfg     0x524F5344   Block identifier
-0x0028             ``REVISION``       RO      cfg     0x00000104   Release, major (15:8) and minor
+0x0028             ``REVISION``       RO      cfg     0x00000105   Release, major (15:8) and minor
                                                                    (7:0), set by tie cells
+0x0034             ``MBIST_CTRL``     W       core    0            Bit 0 ``START`` of a memory
+                                                                   test, reads 0
+0x0038             ``MBIST_STATUS``   RO      core    0            Bit 0 ``BUSY``, bit 1 ``DONE``,
+                                                                   fail bits 14:8 and 31:16
 0x1000 to 0x17FF   ``REPLICA_ALL``    WO      core    -            Replica word k at 0x1000 + 4k,
                                                                    written to all four engines
 0x2000 + 0x800 e   ``REPLICA[e]``     RW      core    -            Replica word k of engine e at
@@ -466,11 +590,14 @@ A write of a data-path setting (``RECORD_BINS``, ``GAUGE_LENGTH``,
 is answered with SLVERR and has no effect. The other cases are given in the
 interface specification, section 4.1.
 
-Release 1.4 adds the read-only register ``REVISION`` at 0x0028, which was
-unmapped in release 1.3 and answered SLVERR. It reads 0x00000104, the
-release's major number in bits 15:8 and its minor number in bits 7:0. A
-write to it is answered with SLVERR, as one to ``ID``, and has no effect. The
-other registers, the ports and the pins are those of release 1.3.
+Release 1.4 added the read-only register ``REVISION`` at 0x0028, which was
+unmapped in release 1.3 and answered SLVERR. It reads the release's major
+number in bits 15:8 and its minor number in bits 7:0, 0x00000105 for release
+1.5. A write to it is answered with SLVERR, as one to ``ID``, and has no
+effect. Release 1.5 adds ``MBIST_CTRL`` and ``MBIST_STATUS`` at 0x0034 and
+0x0038, which release 1.4 answered with SLVERR (section 7.4, interface
+specification, section 3.1). The other registers and the top's ports are
+those of release 1.3.
 
 From release 1.2 an engine takes a replica strobe only at a rising edge of
 ``clk_core`` at which its ``rst_core_n`` is high and its ``enable`` is 0, so a
@@ -670,6 +797,8 @@ Mutant survivors                  The benches catch 93% of the drawn mutants in 
                                   from the RTL, not proof.
 Spare flops                       The spare flops run on the free clock and cost an engine 0.81 mW at their clock
                                   pins and 1.13 mW in its tree (run 17).
+Memories' functional pins         The memory test bypasses them, and the SoC's functional test program, which no
+                                  fault simulation grades, covers them alone (section 7.5).
 ================================  ================================================================================
 
 11 Sources of the Figures
