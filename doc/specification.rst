@@ -548,8 +548,10 @@ Exit                    No access is made in the cycle after the last one, then 
 Core reset in mid-test  ``write``, ``read`` and ``check`` fall with the reset, since each
                         output is ANDed with it. ``en`` falls at the next edge through its
                         synchronous reset, and ``hold`` stays up until two edges after
-                        ``en`` has fallen (``hold = hold_reg | en | en_d1 | en_d2``). The
-                        reset also clears ``busy``, ``done`` and ``fail``.
+                        ``en`` has fallen, since ``hold`` is the controller's ``busy``, the
+                        OR of its running state, ``en`` and two delayed copies of
+                        ``en``. The reset clears ``done`` and ``fail`` at once, and
+                        ``busy`` falls with ``hold``.
 Start in the first      The test starts as after any other idle cycle.
 cycle after a reset
 ======================  ==================================================================
@@ -590,8 +592,16 @@ IHP, which leaves the rest for the buffers that layout adds. The top's band
 starts at 60.0% against its limit of 60%, so the top's test logic has no room
 in its present rows. At the die's width of 3,009.68 um, 7 mm2 allows a height
 of 2,325.8 um, which is 15.8 um or four rows of 3.78 um above the present
-2,310 um. A change of height also changes the outline, which release 1.4 holds to
-release 1.2's abstract.
+2,310 um. A change of height also changes the outline, which release 1.4
+holds to release 1.2's abstract.
+
+A trial synthesis of the controller and the compare alone on IHP (commit
+30fb2d1) gave 118 cells and 2,346 um2 for a controller of four SRAMs and 129
+cells and 2,544 um2 for one of seven, and 283, 343 and 572 um2 for the compares
+of a 32-bit word with 24 bits read, a 32-bit word and a 64-bit word. The
+engine's controller and four compares thus take 3,538 um2 and the top's
+5,861 um2, before the engine's port registers, the enable gates and the top's
+register logic.
 
 The test logic's cells and area at each level, from a trial synthesis of
 release 1.5's RTL, and the rows that each level needs for them, are listed
@@ -608,17 +618,19 @@ Top                                       None at 60.0%
 ---------------
 
 A pass spends 10 cycles at each of 512 addresses (section 5.1), so the two
-passes take 10,240 cycles of access, 81.92 us at 125 MHz. Entry, exit and the
-two cycles from the last read to its compare come on top. The count from the
-start pulse to ``busy`` falling at each level, as the controller's RTL states
-it and the benches measure it, is listed below.
+passes take 10,240 cycles of access, 81.92 us at 125 MHz. Each controller adds
+three cycles without access after the edge that samples ``start`` and three
+after its last access, up to the edge at which ``busy`` falls. The engines
+start and report behind their port registers, so the top's count from the start
+write to ``DONE`` is longer. The counts are listed below.
 
-========  ========================  ========================
-Level     Cycles, start to busy     Time at 125 MHz
-========  ========================  ========================
-Engine
-Top
-========  ========================  ========================
+==============================  ========  ================  ==============================
+Count                           Cycles    Time at 125 MHz   Source
+==============================  ========  ================  ==============================
+Each controller, start to       10,246    81.97 us          The controller's RTL, commit
+``busy`` falling                                            30fb2d1
+Top, start write to ``DONE``                                Top bench
+==============================  ========  ================  ==============================
 
 6 Floorplan
 ===========
