@@ -215,9 +215,9 @@ R6-7   A ``*_BIST_CLK`` gated or driven apart from its   Serious   Each ``*_BIST
        port's functional clock, which leaves the test's            net, so the timer's reads from ``*_CLK`` also time
        reads untimed                                               the test's reads
 R6-8   Every SRAM is accessed in every cycle of a test,  Serious   A sign-off configuration of the project's own at    The power and IR checks of those configurations,
-       where the workload reaches the unwrap banks                 each level, with the test's run as its workload,    beside the workload's
-       rarely, so the workload's power and IR figures              held to 1.5% a level and 3% for both
-       do not bound the test's
+       where the workload reaches each unwrap bank in              each level, with the test's run as its workload,    beside the workload's
+       about one cycle in eight, so the workload's                 held to 1.5% a level and 3% for both
+       power and IR figures do not bound the test's
 R6-9   ``ENABLE`` or a replica access taken by the cfg   Serious   A test counts as running from the answer of its     Bench run ``registers`` (a write of ``ENABLE``
        side right after the start write is answered,               start write (interface specification, section 4.1)  and a replica access straight after the start
        before the core's busy has crossed to it                                                                        write, each answered SLVERR)
