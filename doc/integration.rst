@@ -477,9 +477,11 @@ While the test runs, a write of ``ENABLE`` at 1 and every replica access are
 answered with SLVERR and have no effect. The settings registers can be written
 as usual.
 
-A test takes 10,240 cycles of access, 81.92 us at 125 MHz, and a few cycles
-of entry and exit. The count from the start write to ``DONE`` is given with the
-run that measures it in the specification, section 5.9.
+Each level's controller takes 10,246 ``clk_core`` cycles (81.97 us) from its
+start to its end, of which 10,240 are accesses. The engines start and report
+behind their port registers, so the count from the start write to ``DONE`` is
+a few cycles longer, and it is given with the run that measures it in the
+specification, section 5.9.
 
 During a test every SRAM is read or written in every cycle, where the
 workload reaches each unwrap bank in about one cycle in eight, so the block
@@ -526,7 +528,7 @@ memories. A known replica and the settings are loaded, with ``RECORD_BINS`` at
 and ``ENABLE`` is set. A known sample sequence is then driven on ``adc_*`` with
 markers for two records in a row, and their bins are compared with those that
 the project's model gives for the same input, replica and settings. The
-second record is needed, because the first record after ``ENABLE`` sets the
+second record is needed because the first record after ``ENABLE`` sets the
 unwrap state without reading it (specification, section 3.6). The SoC needs a
 way to drive a known sequence onto ``adc_*`` for this step.
 
