@@ -575,9 +575,10 @@ chain has cleared. It is shut at every other time.
 ----------------
 
 Each engine gains three ports, ``bist_start``, ``bist_busy`` and
-``bist_fail[3:0]``, registered at the boundary like the others and timed with
-the engine data ports' budgets of section 7.3. ``bist_fail`` holds the
-engine's fail bits in the order of the table in section 5. The interface
+``bist_fail[3:0]``, timed with the engine data ports' budgets of section 7.3.
+``bist_start`` and ``bist_busy`` pass through port registers like the others,
+and ``bist_fail`` leaves straight from the controller's registers. It holds
+the engine's fail bits in the order of the table in section 5. The interface
 specification, section 2, lists the ports. The top's ports do not change.
 
 5.8 Budget
@@ -603,16 +604,29 @@ engine's controller and four compares thus take 3,538 um2 and the top's
 5,861 um2, before the engine's port registers, the enable gates and the top's
 register logic.
 
-The test logic's cells and area at each level, from a trial synthesis of
-release 1.5's RTL, and the rows that each level needs for them, are listed
-below.
+The test logic's cells and area at each level, from the trial syntheses of
+release 1.5's RTL against release 1.4's, and the rows that each level needs for
+them, are listed below. Synthesis counts plain flops, and the scan swap at
+placement adds 14.5 um2 to each (``sg13g2_sdfrbpq_1`` at 63.50 um2 against
+``sg13g2_dfrbpq_1`` at 48.99 um2).
 
-========  ============  ================  ================  ==============
-Level     Test cells    Test area         Room              Rows needed
-========  ============  ================  ================  ==============
-Engine                                    4,595 um2
-Top                                       None at 60.0%
-========  ============  ================  ================  ==============
+========  ==============  ====================  ================  ==========  ==============
+Level     Test cells      Area, synthesis       With scan flops   Room        Rows needed
+========  ==============  ====================  ================  ==========  ==============
+Engine    228, 36 flops   4,224 um2             About 4,750 um2   4,595 um2   Open
+Top                                                               None        One at least
+========  ==============  ====================  ================  ==========  ==============
+
+The engine's figures come from its synthesis at commit ded7af2 (27,940 cells
+and 787,658.6 um2 against 27,712 and 783,434.4 um2). They exceed the target
+of about 4,000 um2, and with its 36 flops swapped the test logic exceeds the
+room by about 150 um2, a starting utilization near 65.0%. That is within the
+rounding of release 1.4's 64.4% (0.05% of the rows is 383 um2), so only the
+floorplan check of release 1.5 can tell whether the engine keeps its 211 rows.
+The top's figures wait for its trial synthesis. Its controller and compares
+alone need 9,768 um2 of rows at 60%. A row across the 3,000 um core clear of
+macros holds 11,340 um2, so they need one row at least, and more where the
+added rows meet macros.
 
 5.9 Test Length
 ---------------
@@ -629,6 +643,8 @@ Count                           Cycles    Time at 125 MHz   Source
 ==============================  ========  ================  ==============================
 Each controller, start to       10,246    81.97 us          The controller's RTL, commit
 ``busy`` falling                                            30fb2d1
+Engine ports, ``bist_start``    10,248    81.98 us          Engine bench run ``mbist``,
+to ``bist_busy`` falling                                    commit ded7af2
 Top, start write to ``DONE``                                Top bench
 ==============================  ========  ================  ==============================
 
