@@ -100,12 +100,15 @@ taken after a reset is the one at the first rising edge after ``rst_core_n``
 rises. Where ``rst_core_n`` falls within the setup time of an edge, a strobe
 at that edge may be taken or ignored.
 
-The memory test ports are registered at the boundary like the others. The
-engine ignores ``bist_start`` unless its test is idle. ``bist_busy`` is high
-while the test runs, and ``bist_fail`` holds one bit for each SRAM, set by a
-failed compare and cleared by the next start and by a core reset. The top
-starts a test only while ``enable`` is 0 and sends no replica strobe during
-it (section 4.1). The bits of ``bist_fail`` are listed below.
+``bist_start`` and ``bist_busy`` pass through port registers like the other
+ports, and ``bist_fail`` comes straight from the memory test controller's
+registers. The engine ignores ``bist_start`` unless its test is idle.
+Counted from the edge that takes ``bist_start`` at 1, ``bist_busy`` rises at
+the second edge and falls at the 10,248th. ``bist_fail`` holds one bit for
+each SRAM, set by a failed compare and cleared by the next start and by a
+core reset. The top starts a test only while ``enable`` is 0 and sends no
+replica strobe during it (section 4.1). The bits of ``bist_fail`` are listed
+below.
 
 =====  ==================================  ============================================
 Bit    SRAM                                Wrapper instance
