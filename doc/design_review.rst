@@ -189,20 +189,20 @@ its plan, and those that its design brings, are listed below.
 No.    Failing case                                      Severity  Fix                                                 Covered by
 =====  ================================================  ========  ==================================================  ================================================
 R6-1   The 23 SRAMs have no manufacturing test, since    Serious   At-speed March C- memory BIST through each macro's  The healthy test in top bench runs ``registers``
-       every BIST port is tied off                                 BIST port, one controller a level, all five         and ``resets`` and in a run of the engine bench,
-                                                                   started at once from ``MBIST_CTRL``                 and the sign-off's faults on copies of the
-                                                                   (specification, section 5.1)                        wrappers, which must fail the bench
-R6-2   A memory test that needs a thirteenth run of the  Minor     The tests join existing runs, and each memory       Top bench runs ``registers`` and ``resets``, the
-       top bench, which uses all 12, or a bench that               fault is a sign-off fault, a patch on a copy of a   engine bench's run, the sign-off's fault check
-       reaches inside the design by hierarchical names             wrapper, so the benches see the design at its
+       every BIST port is tied off                                 BIST port, one controller a level, all five         and ``resets`` and in engine bench run
+                                                                   started at once from ``MBIST_CTRL``                 ``mbist``, and the sign-off's faults on copies
+                                                                   (specification, section 5.1)                        of the wrappers, which must fail the bench
+R6-2   A memory test that needs a thirteenth run of the  Minor     The tests join existing runs, and each memory       Top bench runs ``registers`` and ``resets``,
+       top bench, which uses all 12, or a bench that               fault is a sign-off fault, a patch on a copy of a   engine bench run ``mbist`` (its eleventh), the
+       reaches inside the design by hierarchical names             wrapper, so the benches see the design at its       sign-off's fault check
        that the netlists do not keep                               ports alone
 R6-3   New registers placed where release 1.4's bench    Minor     ``MBIST_CTRL`` at 0x0034 and ``MBIST_STATUS`` at    Bench run ``registers``
        expects SLVERR for an unmapped address (0x002C,             0x0038, and the unmapped checks stay as they are
        0x0030, 0x003C)
 R6-4   A core reset in mid-test that drops               Serious   The access enables clear at once with the reset,    The wrappers' assertions of the rule in every
-       ``*_BIST_EN`` next to a BIST access, against the            ``en`` one edge later, and ``hold`` stays up two    bench run and every gate-level run, bench run
-       kit's rule of no access in the cycle before and             edges after ``en`` (specification, section 5.5)     ``resets``
-       the cycle after a change of ``*_BIST_EN``
+       ``*_BIST_EN`` next to a BIST access, against the            ``en`` one edge later, and ``hold`` stays up two    bench run and every gate-level run, engine bench
+       kit's rule of no access in the cycle before and             edges after ``en`` (specification, section 5.5)     run ``mbist`` (a reset in mid-test) and top
+       the cycle after a change of ``*_BIST_EN``                                                                       bench run ``resets``
 R6-5   Test logic that outgrows the room in the          Serious   One controller a level and the compare on the       The budget table from a trial synthesis
        engine's rows, about 4,595 um2 of cells beyond              existing capture registers as AND and OR            (specification, section 5.8)
        release 1.4's, or the top's band within 7 mm2               reductions, with only the bits that the function
@@ -232,10 +232,10 @@ R6-12  A scan load that sets the controller's ``en``     Serious   ``scan_mode``
        flop, which switches the macros to their BIST               (specification, section 5.6)                        ``scan_mode``
        port and changes ``*_BIST_EN`` in shift and
        capture
-R6-13  The controller's clock gate shut during a reset,  Serious   The gate is open during a reset and after the end   Bench run ``resets`` (a start in the first cycle
-       so that the synchronous resets do not load, or              until the chain has cleared, with ``scan_mode`` as  after a reset, functional traffic after a test),
-       shut at the end of a test before the ``en``                 its test enable                                     the sign-off's clock-gate checks
-       delay chain has cleared, which leaves ``hold``
+R6-13  The controller's clock gate shut during a reset,  Serious   The gate is open during a reset and after the end   Engine bench run ``mbist`` (a test started at
+       so that the synchronous resets do not load, or              until the chain has cleared, with ``scan_mode`` as  the first edge after a reset in mid-test, the
+       shut at the end of a test before the ``en``                 its test enable                                     replica memory's function after it), top bench
+       delay chain has cleared, which leaves ``hold``                                                                  run ``resets``, the sign-off's clock-gate checks
        high
 R6-14  A 256-word SRAM addressed at 256 to 511, where    Serious   The wrapper gates the BIST ``*_MEN`` with the       The healthy test of both levels, since without
        its 8-bit BIST address folds the access onto the            inverted address bit 8, and the compare skips       the gate the writes of M3 at 511 to 256 fold
