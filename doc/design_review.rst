@@ -188,10 +188,12 @@ its plan, and those that its design brings, are listed below.
 =====  ================================================  ========  ==================================================  ================================================
 No.    Failing case                                      Severity  Fix                                                 Covered by
 =====  ================================================  ========  ==================================================  ================================================
-R6-1   The 23 SRAMs have no manufacturing test, since    Serious   At-speed March C- memory BIST through each macro's  The healthy test in top bench runs ``registers``
-       every BIST port is tied off                                 BIST port, one controller a level, all five         and ``resets`` and in engine bench run
-                                                                   started at once from ``MBIST_CTRL``                 ``mbist``, and the sign-off's faults on copies
-                                                                   (specification, section 5.1)                        of the wrappers, which must fail the bench
+R6-1   The 23 SRAMs have no manufacturing test, since    Serious   At-speed March C- memory BIST through each macro's  Healthy tests in top bench run ``registers`` and
+       every BIST port is tied off                                 BIST port, one controller a level, all five         engine bench run ``mbist``, and the sign-off's
+                                                                   started at once from ``MBIST_CTRL``                 faults on copies of the wrappers (a data-out bit
+                                                                   (specification, section 5.1)                        stuck, a BIST address line stuck and a stored
+                                                                                                                       bit inverted on each macro kind of each level,
+                                                                                                                       12 in all), each of which must fail the bench
 R6-2   A memory test that needs a thirteenth run of the  Minor     The tests join existing runs, and each memory       Top bench runs ``registers`` and ``resets``,
        top bench, which uses all 12, or a bench that               fault is a sign-off fault, a patch on a copy of a   engine bench run ``mbist`` (its eleventh), the
        reaches inside the design by hierarchical names             wrapper, so the benches see the design at its       sign-off's fault check
@@ -200,17 +202,20 @@ R6-3   New registers placed where release 1.4's bench    Minor     ``MBIST_CTRL`
        expects SLVERR for an unmapped address (0x002C,             0x0038, and the unmapped checks stay as they are
        0x0030, 0x003C)
 R6-4   A core reset in mid-test that drops               Serious   The access enables clear at once with the reset,    The wrappers' assertions of the rule in every
-       ``*_BIST_EN`` next to a BIST access, against the            ``en`` one edge later, and ``hold`` stays up two    bench run and every gate-level run, engine bench
-       kit's rule of no access in the cycle before and             edges after ``en`` (specification, section 5.5)     run ``mbist`` (a reset in mid-test) and top
-       the cycle after a change of ``*_BIST_EN``                                                                       bench run ``resets``
+       ``*_BIST_EN`` next to a BIST access, against the            ``en`` one edge later, and ``hold`` stays up two    bench run, the rule inside own models of the
+       kit's rule of no access in the cycle before and             edges after ``en`` (specification, section 5.5)     engine's two macro kinds in its gate-level runs
+       the cycle after a change of ``*_BIST_EN``                                                                       (none yet for the top's), engine bench run
+                                                                                                                       ``mbist`` and top bench run ``resets`` (a reset
+                                                                                                                       in mid-test)
 R6-5   Test logic that outgrows the room in the          Serious   One controller a level and the compare on the       The budget table from a trial synthesis
        engine's rows, about 4,595 um2 of cells beyond              existing capture registers as AND and OR            (specification, section 5.8)
        release 1.4's, or the top's band within 7 mm2               reductions, with only the bits that the function
                                                                    reads compared
-R6-6   A fault on a functional address, data or enable   Serious   A functional test program for the SoC, which        The sign-off's faults on a functional address
-       pin of a macro, which the BIST port bypasses                writes and reads back the replica windows and       pin of each macro kind, which the benches must
-                                                                   compares one known record (integration notes,       catch
-                                                                   section 7.5)
+R6-6   A fault on a functional address, data or enable   Serious   A functional test program for the SoC, which        The sign-off's faults with a functional address
+       pin of a macro, which the BIST port bypasses                writes and reads back the replica windows and       pin stuck on the product, stage 9 delay, ring 1
+                                                                   compares two known records (integration notes,      and unwrap bank 0 memories, one of each macro
+                                                                   section 7.5)                                        kind, which the engine's case runs and the top's
+                                                                                                                       ``workload`` run must catch
 R6-7   A ``*_BIST_CLK`` gated or driven apart from its   Serious   Each ``*_BIST_CLK`` on its port's functional clock  Sign-off timing of both levels
        port's functional clock, which leaves the test's            net, so the timer's reads from ``*_CLK`` also time
        reads untimed                                               the test's reads
@@ -218,12 +223,14 @@ R6-8   Every SRAM is accessed in every cycle of a test,  Serious   A sign-off co
        where the workload reaches each unwrap bank in              each level, with the test's run as its workload,    beside the workload's
        about one cycle in eight, so the workload's                 held to 1.5% a level and 3% for both
        power and IR figures do not bound the test's
-R6-9   ``ENABLE`` or a replica access taken by the cfg   Serious   A test counts as running from the answer of its     Bench run ``registers`` (a write of ``ENABLE``
-       side right after the start write is answered,               start write (interface specification, section 4.1)  and a replica access straight after the start
-       before the core's busy has crossed to it                                                                        write, each answered SLVERR)
-R6-10  ``DONE`` set by the top's own controller before   Serious   ``DONE`` waits for all five controllers             Bench run ``registers``
-       the engines end, since each engine's busy
-       reaches the top through the port registers some
+R6-9   ``ENABLE`` or a replica access taken by the cfg   Serious   The cfg side sets a flag when it answers the start  Bench run ``registers`` (every refused request
+       side right after the start write is answered,               write OKAY and holds it until it has seen the       straight after the start write), bench run
+       before the core's busy has crossed to it                    core's busy, through a two-stage synchronizer,      ``resets`` (a core reset in each of 12 cycles of
+                                                                   rise and fall, or sees the core in reset            the start write)
+                                                                   (interface specification, section 4.1)
+R6-10  ``DONE`` set by the top's own controller before   Serious   ``DONE`` needs the top's ``done`` and each          Bench run ``registers`` (``BUSY`` alone up to
+       the engines end, since each engine's busy                   engine's ``bist_busy`` seen to rise and fall since  10,250 cycles after the start write is taken,
+       reaches the top through the port registers some             the start                                           ``DONE`` alone from 10,251)
        cycles after the start
 R6-11  The functional enables gated by ``hold`` in the   Minor     One AND with the inverted ``hold`` on each          Sign-off timing of both levels, and every
        wrappers, which puts one gate on each macro's               functional ``*_MEN``, driven from the controller's  functional bench run, in which ``hold`` stays
@@ -235,8 +242,9 @@ R6-12  A scan load that sets the controller's ``en``     Serious   ``scan_mode``
 R6-13  The controller's clock gate shut during a reset,  Serious   The gate is open during a reset and after the end   Engine bench run ``mbist`` (a test started at
        so that the synchronous resets do not load, or              until the chain has cleared, with ``scan_mode`` as  the first edge after a reset in mid-test, the
        shut at the end of a test before the ``en``                 its test enable                                     replica memory's function after it), top bench
-       delay chain has cleared, which leaves ``hold``                                                                  run ``resets``, the sign-off's clock-gate checks
-       high
+       delay chain has cleared, which leaves ``hold``                                                                  run ``resets`` (a start taken as soon as the
+       high                                                                                                            core is out of reset), the sign-off's clock-gate
+                                                                                                                       checks
 R6-14  A 256-word SRAM addressed at 256 to 511, where    Serious   The wrapper gates the BIST ``*_MEN`` with the       The healthy test of both levels, since without
        its 8-bit BIST address folds the access onto the            inverted address bit 8, and the compare skips       the gate the writes of M3 at 511 to 256 fold
        lower half                                                  reads with ``check_high``                           onto the lower half and its reads there fail
@@ -244,7 +252,8 @@ R6-15  The sky130 macros have no BIST port               Minor     The sky130 wr
                                                                    data and enables onto the functional pins while     differ by kit)
                                                                    ``en`` is 1, with the IHP wrappers' cycle
                                                                    behaviour
-R6-16  The first record after a test starts on SRAMs     Minor     The replica spectra are loaded again before         Bench run ``registers``
-       that hold the test's last background                        ``ENABLE``, and the first record's outcome is
-                                                                   stated (interface specification, section 4.5)
+R6-16  The first record after a test starts on SRAMs     Minor     The replica spectra are loaded again before         Top bench run ``registers`` (the replicas read
+       that hold the test's last background                        ``ENABLE``, and the first record's outcome is       back as the test left them, then a whole case
+                                                                   stated (interface specification, section 4.5)       compared strictly after a reload), engine bench
+                                                                                                                       run ``mbist``
 =====  ================================================  ========  ==================================================  ================================================
