@@ -182,9 +182,10 @@ fail bits, and a core reset clears the whole register.
 ======  ===============  =======  ======  ==================================================
 Bits    Name             Access   Reset   Content
 ======  ===============  =======  ======  ==================================================
-0       ``BUSY``         R        0       A test runs
-1       ``DONE``         R        0       Every one of the five controllers has finished the
-                                          test since the last start
+0       ``BUSY``         R        0       The top's controller or an engine's is running
+1       ``DONE``         R        0       All five controllers have finished since the last
+                                          start. Stays set until the next start or a core
+                                          reset
 7:2     -                R        0       Reads 0
 14:8    ``TOP_FAIL``     R        0       One sticky bit for each of the top's SRAMs, listed
                                           below
@@ -343,4 +344,8 @@ words and 0x55555555 at odd words. A test that a core reset ends leaves the
 SRAMs partly rewritten.
 
 The replica spectra must therefore be loaded again before ``ENABLE`` is set,
-or the engines compress with the test's pattern as their replica.
+or the engines compress with the test's pattern as their replica. After the
+reload, the first record equals the one that the same input gives after
+power-up, because ``ENABLE`` starts from sample 0 with zero history and a
+first record that sets the unwrap state (top bench run ``registers``, which
+compares a whole case strictly after a test).
