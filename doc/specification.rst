@@ -501,7 +501,8 @@ write while ``ENABLE`` is 1 (interface specification, section 4.1). A
 controller ignores a start unless it is idle. It sets ``done`` at the end of a
 test and holds a sticky ``fail`` bit for each of its SRAMs, and a start or a
 core reset clears both. ``DONE`` in ``MBIST_STATUS`` is set when all five
-controllers have finished.
+controllers have finished, which the top takes as its own ``done`` and each
+engine's ``bist_busy`` seen to rise and fall since the start.
 
 Each controller drives a bus of 19 bits, ``bist_bus``, into every wrapper of
 its level, and each wrapper returns one ``mismatch`` pulse for each failed
@@ -557,8 +558,10 @@ cycle after a reset
 ======================  ==================================================================
 
 Each IHP wrapper asserts the rule on its own macro's pins, so that a violation
-fails any bench run. Gate-level runs lose the wrappers, so the rule is also
-checked on the macro pins in gate-level simulation.
+fails any bench run. Gate-level runs lose the wrappers, so the sign-off takes
+own simulation models of the macros, which check the rule at every edge of
+each port, in place of the kit's. The engine's configuration gives them for
+its two macro kinds (commit 25f2bad), and the top's gives none yet.
 
 5.6 Scan Mode and Clock Gate
 ----------------------------
@@ -635,8 +638,9 @@ A pass spends 10 cycles at each of 512 addresses (section 5.1), so the two
 passes take 10,240 cycles of access, 81.92 us at 125 MHz. Each controller adds
 three cycles without access after the edge that samples ``start`` and three
 after its last access, up to the edge at which ``busy`` falls. The engines
-start and report behind their port registers, so the top's count from the start
-write to ``DONE`` is longer. The counts are listed below.
+start and report behind their port registers, and the top's status register
+adds its own, so the top's count from the start write to ``DONE`` is longer.
+The counts are listed below.
 
 ==============================  ========  ================  ==============================
 Count                           Cycles    Time at 125 MHz   Source
@@ -645,7 +649,8 @@ Each controller, start to       10,246    81.97 us          The controller's RTL
 ``busy`` falling                                            30fb2d1
 Engine ports, ``bist_start``    10,248    81.98 us          Engine bench run ``mbist``,
 to ``bist_busy`` falling                                    commit ded7af2
-Top, start write to ``DONE``                                Top bench
+Top, start write taken to       10,251    82.01 us          Top bench run ``registers``,
+``DONE`` read                                               commit 55d1d9a
 ==============================  ========  ================  ==============================
 
 6 Floorplan
