@@ -478,10 +478,10 @@ answered with SLVERR and have no effect. The settings registers can be written
 as usual.
 
 Each level's controller takes 10,246 ``clk_core`` cycles (81.97 us) from its
-start to its end, of which 10,240 are accesses. The engines start and report
-behind their port registers, so the count from the start write to ``DONE`` is
-a few cycles longer, and it is given with the run that measures it in the
-specification, section 5.9.
+start to its end, of which 10,240 are accesses. ``DONE`` reads 1 from 10,251
+cycles (82.01 us) after the block takes the start write, since the engines
+start and report behind their port registers (top bench run ``registers``,
+specification, section 5.9).
 
 During a test every SRAM is read or written in every cycle, where the
 workload reaches each unwrap bank in about one cycle in eight, so the block
@@ -544,9 +544,11 @@ bin of the known records. It does not cover the following:
 * Port A's read pins and port B's write pins of the two-port macros, which
   the function does not use.
 
-No fault simulation grades the program. The sign-off faults of design review
-row R6-6 put a stuck functional address pin on one macro of each kind, which
-the benches must catch.
+No fault simulation grades the program, and no bench runs it as written here.
+The sign-off faults of design review row R6-6 put a stuck functional address
+pin on one macro of each kind (the product, stage 9 delay, ring 1 and unwrap
+bank 0 memories), and the benches' runs, which compare known records as the
+program does, must catch each.
 
 8 Registers and Replica
 =======================
