@@ -831,6 +831,8 @@ Scan shift, tester patterns     Top layout    ``make check-scan-rosebud_das``,  
                                               ``check-patterns-rosebud_das``
 Spare groups                    Both layouts  ``make check-spares``, ``make spare-places``      cd7ea63
 Throughput, latency             RTL           Bench checks of runs 17a and 17b                  RTL of cd7ea63
+Memory test length              RTL           Top bench run ``registers``, engine bench run     55d1d9a, ded7af2
+(section 7.4)                                 ``mbist``
 ==============================  ============  ================================================  ==========================
 
 The pin and strap tables are generated (section 3) and are refreshed with
