@@ -427,9 +427,11 @@ array, and the unlinked inversion, idempotent and state coupling faults
 between any two cells of different words. The solid pass gives all bits of a
 word one value, so it cannot excite a coupling between two bits of the same
 word. The checkerboard pass gives the even and the odd bits of every word
-opposite values, which adds the couplings between an even and an odd bit of
-one word, among them every pair of logically adjacent bits. The test has no
-pause, so it does not look for data-retention faults.
+opposite values, so the two passes together read each pair of an even and an
+odd bit of one word in all four states, which finds the state couplings
+between them, among them every pair of logically adjacent bits. Other
+couplings inside a word are not covered, since a write changes all its bits
+at once. The test has no pause, so it does not look for data-retention faults.
 
 A macro takes its BIST pins in place of its functional address, data and
 enable pins, so the test reaches the decoders, the array and the read data but
