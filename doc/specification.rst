@@ -562,8 +562,11 @@ cycle after a reset
 Each IHP wrapper asserts the rule on its own macro's pins, so that a violation
 fails any bench run. Gate-level runs lose the wrappers, so the sign-off takes
 own simulation models of the macros, which check the rule at every edge of
-each port, in place of the kit's. The engine's configuration gives them for
-its two macro kinds (commit 25f2bad), and the top's gives none yet.
+each port, in place of the kit's. Both levels' configurations give them for
+every kit macro (commits 25f2bad and 701bc46). The engine's sign-off faults
+``bist_enable_early`` and ``bist_enable_early_models`` make the controller
+access the memories at the edge after ``en`` rises, the second also without
+the wrappers' assertions, and each must fail the bench.
 
 5.6 Scan Mode and Clock Gate
 ----------------------------
