@@ -202,11 +202,12 @@ R6-3   New registers placed where release 1.4's bench    Minor     ``MBIST_CTRL`
        expects SLVERR for an unmapped address (0x002C,             0x0038, and the unmapped checks stay as they are
        0x0030, 0x003C)
 R6-4   A core reset in mid-test that drops               Serious   The access enables clear at once with the reset,    The wrappers' assertions of the rule in every
-       ``*_BIST_EN`` next to a BIST access, against the            ``en`` one edge later, and ``hold`` stays up two    bench run, the rule inside own models of the
-       kit's rule of no access in the cycle before and             edges after ``en`` (specification, section 5.5)     engine's two macro kinds in its gate-level runs
-       the cycle after a change of ``*_BIST_EN``                                                                       (none yet for the top's), engine bench run
-                                                                                                                       ``mbist`` and top bench run ``resets`` (a reset
-                                                                                                                       in mid-test)
+       ``*_BIST_EN`` next to a BIST access, against the            ``en`` one edge later, and ``hold`` stays up two    bench run and the rule inside own models of
+       kit's rule of no access in the cycle before and             edges after ``en`` (specification, section 5.5)     every kit macro in gate-level runs, with
+       the cycle after a change of ``*_BIST_EN``                                                                       sign-off faults ``bist_enable_early`` and
+                                                                                                                       ``bist_enable_early_models`` that must fail the
+                                                                                                                       bench, and engine bench run ``mbist`` and top
+                                                                                                                       bench run ``resets`` (a reset in mid-test)
 R6-5   Test logic that outgrows the room in the          Serious   One controller a level and the compare on the       The budget table from a trial synthesis
        engine's rows, about 4,595 um2 of cells beyond              existing capture registers as AND and OR            (specification, section 5.8)
        release 1.4's, or the top's band within 7 mm2               reductions, with only the bits that the function
