@@ -97,9 +97,13 @@ Item                            Release 1.4                 Release 1.5
 accesses
 SRAM contents                   Kept through a core reset   Also overwritten by a memory test, so the replica
                                                             is loaded again after one
-Engine abstract                 95 signal pins              101, with ``bist_start``, ``bist_busy`` and
-                                                            ``bist_fail[3:0]``
-Top's ports and pins            Release 1.2's               Unchanged
+Engine abstract                 95 signal pins,             101, with ``bist_start``, ``bist_busy`` and
+                                1,479.84 x 812.70 um        ``bist_fail[3:0]``, 1,479.84 x 816.48 um
+Top's ports                     Release 1.2's               Unchanged
+Top's outline and pins          3,009.68 x 2,310 um         3,009.68 x 2,325 um (6.998 mm2); every pin on
+                                                            its edge in its order, the north edge and its
+                                                            110 AXI4-Lite pins 15 um higher, the other
+                                                            pins where they were
 SoC test program                Scan (sections 7.1 to 7.3)  Adds the memory test and the functional test of
                                                             the memories (sections 7.4 and 7.5)
 Power and IR drop               On the workload             Also during a memory test (section 7.4)
@@ -108,8 +112,8 @@ Power and IR drop               On the workload             Also during a memory
 2 Outline and Keep-Out
 ======================
 
-The outline is a rectangle of 3,009.68 by 2,310.00 um (6.952 mm2, within the
-SoC's 7 mm2). Coordinates count from its lower-left corner in orientation R0.
+The outline is a rectangle of 3,009.68 by 2,325.00 um (6.998 mm2, within the
+SoC's 7 mm2), 15 um taller than release 1.4's for the memory test logic. Coordinates count from its lower-left corner in orientation R0.
 The PLL keep-out is the square from (0, 0) to (450, 450) um in the south-west
 corner. It holds no row, cell, macro, wire or grid shape on any layer, and
 carries a placement blockage and a routing obstruction on each routing and cut

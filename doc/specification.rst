@@ -592,17 +592,12 @@ specification, section 2, lists the ports. The top's ports do not change.
 5.8 Budget
 ----------
 
-The engine's outline is held at release 1.2's 211 rows (765,914 um2), and its
-floorplan check holds its cells to 64 +- 1% of them. Release 1.4's engine
-starts at 64.4%, so it can take about 4,595 um2 more cells (0.6% of its rows)
-before the check fails. All test logic in the engine, its port registers and
-compares included, must therefore stay under about 4,000 um2 after synthesis on
-IHP, which leaves the rest for the buffers that layout adds. The top's band
-starts at 60.0% against its limit of 60%, so the top's test logic has no room
-in its present rows. At the die's width of 3,009.68 um, 7 mm2 allows a height
-of 2,325.8 um, which is 15.8 um or four rows of 3.78 um above the present
-2,310 um. A change of height also changes the outline, which release 1.4
-holds to release 1.2's abstract.
+Release 1.4's engine filled 64.4% of its 211 rows (765,914 um2), so the
+floorplan check's 64 +- 1% left it about 4,595 um2 for more cells. The top's
+band started at 60.0% against its limit of 60%, so the top's test logic had
+no room in its rows. At the die's width of 3,009.68 um, 7 mm2 allows a height
+of 2,325.8 um, 15.8 um above release 1.4's 2,310 um. Each engine row adds
+7.56 um to the die, since two engines stand one above the other.
 
 A trial synthesis of the controller and the compare alone on IHP (commit
 30fb2d1) gave 118 cells and 2,346 um2 for a controller of four SRAMs and 129
@@ -612,29 +607,28 @@ engine's controller and four compares thus take 3,538 um2 and the top's
 5,861 um2, before the engine's port registers, the enable gates and the top's
 register logic.
 
-The test logic's cells and area at each level, from the trial syntheses of
-release 1.5's RTL against release 1.4's, and the rows that each level needs for
-them, are listed below. Synthesis counts plain flops, and the scan swap at
-placement adds 14.5 um2 to each (``sg13g2_sdfrbpq_1`` at 63.50 um2 against
-``sg13g2_dfrbpq_1`` at 48.99 um2).
+The test logic at each level is listed below as the difference between
+release 1.5's and release 1.4's synthesis and scan netlists, with the rows
+that each level needed. Synthesis counts plain flops, and the scan swap at
+the floorplan adds 14.5 um2 to each (``sg13g2_sdfrbpq_1`` at 63.50 um2
+against ``sg13g2_dfrbpq_1`` at 48.99 um2).
 
-========  ==============  ====================  ================  ==========  ==============
-Level     Test cells      Area, synthesis       With scan flops   Room        Rows needed
-========  ==============  ====================  ================  ==========  ==============
-Engine    228, 36 flops   4,224 um2             About 4,750 um2   4,595 um2   Open
-Top                                                               None        One at least
-========  ==============  ====================  ================  ==========  ==============
+========  ==============  ==============  ================  ==========  ===============================
+Level     Cells added     Synthesis       Scan netlist      Room        Rows
+========  ==============  ==============  ================  ==========  ===============================
+Engine    228, 36 flops   4,224 um2       4,749 um2         4,595 um2   One more: 212 rows, 64.5%
+Top       547, 52 flops   7,058 um2       7,815 um2         130 um2     Two more in the band: 166
+                                                                        rows, 59.0%
+========  ==============  ==============  ================  ==========  ===============================
 
-The engine's figures come from its synthesis at commit ded7af2 (27,940 cells
-and 787,658.6 um2 against 27,712 and 783,434.4 um2). They exceed the target
-of about 4,000 um2, and with its 36 flops swapped the test logic exceeds the
-room by about 150 um2, a starting utilization near 65.0%. That is within the
-rounding of release 1.4's 64.4% (0.05% of the rows is 383 um2), so only the
-floorplan check of release 1.5 can tell whether the engine keeps its 211 rows.
-The top's figures wait for its trial synthesis. Its controller and compares
-alone need 9,768 um2 of rows at 60%. A row across the 3,000 um core clear of
-macros holds 11,340 um2, so they need one row at least, and more where the
-added rows meet macros.
+The engine's 497,877 um2 of cells would fill 65.004% of 211 rows, just past
+the check's limit, so its core has 212 rows (771,476 um2) and the engine is
+1,479.84 x 816.48 um. The top's floorplan sizes its band for its cells at
+60% and took two more rows (604,297 um2 of rows). With the taller engines
+the die is 3,009.68 x 2,325 um, 6.998 mm2, with an aspect of 1.29. Every pin
+stays on its edge in its order. The north edge moved up by 15 um with the
+AXI4-Lite pins on it, and the engine's north edge by 3.78 um. The figures
+come from the floorplans of release 1.5 (run 18).
 
 5.9 Test Length
 ---------------
@@ -684,6 +678,10 @@ Die height                  2,310.00            Band, 20.9 um to the south engin
 Die area                    6.952 mm2           Limit 7 mm2
 ==========================  ==================  ==================================================
 
+Release 1.5's memory test logic gives the engine 212 rows (1,479.84 x
+816.48 um) and the top's band 166 rows, for a die of 3,009.68 x 2,325 um
+(6.998 mm2), as section 5.8 derives.
+
 At ``FFT_WIDTH`` 16 the engine needed 1,977.6 um of width (run 03), and the
 first top with a delay line for the markers needed 197 rows (run 04). Both are
 over the budget, which set W = 12 and the 32-entry marker queue.
@@ -691,7 +689,7 @@ over the budget, which set W = 12 and the 32-entry marker queue.
 6.2 Engine
 ----------
 
-The engine is placed R0 with its 95 ports on its south edge. The delay 256 and
+The engine is placed R0 with its 101 ports on its south edge. The delay 256 and
 the replica RAM form the north row with their pins down, and the delay 128 and
 the product RAM the south row (MX) with their pins up. The channel between
 the rows holds the last FFT stages and the replica multiply, and a strip of
@@ -761,7 +759,8 @@ over its TopMetal1 supply pins, which the top's TopMetal2 straps cross every
 The engines' buses and the AXI4-Lite bus cross the north row of SRAMs on
 TopMetal1. Counted at 3.28 um, the north row has 914 tracks, 740 of them clear
 of supply straps, for 4 x 95 engine signals and 110 AXI4-Lite signals (490 in
-all, review finding DR-4). Each engine leaves 367 of its 451 tracks free of
+all, review finding DR-4). Release 1.5's six test pins an engine bring the count
+to 514. Each engine leaves 367 of its 451 tracks free of
 its own straps.
 
 7 Timing Plan
