@@ -20,7 +20,8 @@ PROOF_OUT        := $(BUILD)/mutant_proofs
 # The design and the mutated copy of rtl/, its modules renamed mutant_,
 # stand side by side in MITER of scripts/mutant_miters.sv. Kit cells and
 # macros are black boxes, and the design's own assertions are dropped, as
-# in the sign-off's mutants. Every register starts at 0, which is the reset
+# in the sign-off's mutants: the wrappers' concurrent ones from both copies
+# of rtl/, since the reader does not take them, the rest after reading. Every register starts at 0, which is the reset
 # value of each register that the compare points read, and the reset stays
 # a free input. ENGINE must prove every assertion of the miter (VERDICT
 # PASS) or refute one (VERDICT FAIL, for a bad input). A miter left with
@@ -28,11 +29,12 @@ PROOF_OUT        := $(BUILD)/mutant_proofs
 mutant_cone = \
     folder=$(PROOF_OUT)/$(1) && rm -rf $$folder && mkdir -p $$folder && \
     $(PYTHON) scripts/mutant_rtl.py $(2) -o $$folder/rtl > $$folder/mutant.log && \
+    $(PYTHON) scripts/mutant_rtl.py none -o $$folder/gold >> $$folder/mutant.log && \
     $(PYTHON) scripts/prefix_modules.py --prefix mutant_ --top $(4) -o $$folder/mutant.v \
         $$($(PYTHON) scripts/rtl_files.py pc_engine $$folder/rtl/ihp $$folder/rtl $$folder/rtl/gen) \
         scripts/proof_harness.v >> $$folder/mutant.log && \
     { $(foreach lib,$(ENGINE_LIBS),echo 'read_liberty -lib $(lib)';) \
-      echo "read_slang --top $(3) $(6) $(ENGINE_RTL) scripts/proof_harness.v $$folder/mutant.v scripts/mutant_miters.sv"; \
+      echo "read_slang --top $(3) $(6) $$($(PYTHON) scripts/rtl_files.py pc_engine $$folder/gold/ihp $$folder/gold $$folder/gold/gen) scripts/proof_harness.v $$folder/mutant.v scripts/mutant_miters.sv"; \
       echo 'select -set design_checks t:$$check a:src=*mutant_miters.sv* %d'; \
       echo 'chformal -remove @design_checks'; \
       echo 'proc'; \

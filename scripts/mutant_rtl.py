@@ -4,9 +4,14 @@
 # =============================================================================
 
 import argparse
+import re
 import shutil
 import sys
 from pathlib import Path
+
+# A named concurrent assertion with the comment lines above it. The proofs'
+# reader does not take $past, and the proofs drop the design's own checks.
+PROPERTY = re.compile(r"\n(?:[ \t]*//[^\n]*\n)*[ \t]*\w+[ \t]*:[ \t]*assert[ \t]+property[ \t]*\(.*?\n[ \t]*\);\n", re.S)
 
 # =============================================================================
 # Mutants
@@ -50,8 +55,8 @@ MUTANTS = {
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copy of rtl/ with one mutant")
-    parser.add_argument("mutant", choices=sorted(MUTANTS))
+    parser = argparse.ArgumentParser(description="Copy of rtl/ with one mutant, or none, without concurrent assertions")
+    parser.add_argument("mutant", choices=sorted(MUTANTS) + ["none"])
     parser.add_argument("-o", "--output", required=True, help="folder that receives the copy of rtl/")
     arguments = parser.parse_args()
 
@@ -60,7 +65,14 @@ def main():
         shutil.rmtree(output)
     shutil.copytree("rtl", output)
 
-    for name, text, replacement in MUTANTS[arguments.mutant]:
+    dropped = 0
+    for path in sorted(output.rglob("*.v")):
+        source, count = PROPERTY.subn("\n", path.read_text())
+        if count:
+            path.write_text(source)
+            dropped += count
+
+    for name, text, replacement in MUTANTS.get(arguments.mutant, []):
         path = output / Path(name).relative_to("rtl")
         source = path.read_text()
         count = source.count(text)
@@ -68,7 +80,7 @@ def main():
             sys.exit(f"mutant_rtl.py: {arguments.mutant}: '{text.strip()}' stands {count} times in {name}, expected once")
         path.write_text(source.replace(text, replacement))
 
-    print(f"mutant_rtl.py: {arguments.mutant} written to {output}")
+    print(f"mutant_rtl.py: {arguments.mutant} written to {output}, {dropped} concurrent assertions dropped")
 
 
 if __name__ == "__main__":
