@@ -163,11 +163,13 @@ module compare_kits_tb;
   // through the whole workload: the bench's own checks passed, every record
   // of the case ended with tlast or was dropped whole, the bench took every
   // bin counted here and, with back-pressure, a bin waited. Note that the
-  // bench's watchdog ends a run without counting an error.
+  // bench's watchdog ends a run without counting an error. Another test is
+  // whole when its bench ends with BENCH PASS, which make looks for.
   final begin
     string counts;
     bit    whole;
     whole  = records > 0 && records + bench.records_skipped == bench.record_count && transfers == bench.received;
+    if (test_name != "workload") whole = 1'b1;
     counts = $sformatf("%0d cycles compared, %0d records, %0d bins, %0d cycles stalled, %0d unknown after reset",
                        cycles, records, transfers, stalls, unknown);
     if (mismatches == 0 && unknown == 0 && bench.errors == 0 && whole && (ready_percent == 100 || stalls > 0))

@@ -180,7 +180,8 @@ check-kits: $(SIM_SKY_SYNTH) $(BUILD)/rosebud_das/7_eco.odb $(SIM_ENGINE_ODB)
 	ready=$$?; $(call compare_kits,$(SIM_TOP_FINAL),$(SIM_SCRATCH)/kits_backpressure,$(SIM_OUT)/kits_backpressure.log,$(KITS_BACKPRESSURE)); \
 	$(call sim_verdict,$(SIM_OUT)/kits_backpressure.log,KITS); \
 	stalled=$$?; $(call compare_kits,$(SIM_TOP_FINAL),$(SIM_SCRATCH)/kits_registers,$(SIM_OUT)/kits_registers.log,,registers); \
-	$(call sim_verdict,$(SIM_OUT)/kits_registers.log,KITS) && test $$ready -eq 0 && test $$stalled -eq 0
+	$(call sim_verdict,$(SIM_OUT)/kits_registers.log,KITS) && grep -q '^BENCH PASS' $(SIM_OUT)/kits_registers.log \
+	    && test $$ready -eq 0 && test $$stalled -eq 0
 
 # ---------------------------------------------------------------------------
 # Deliberate failures
