@@ -125,7 +125,7 @@ R4-10  The engine's workload run no longer copying       Minor     An own check 
 5 Release 1.4
 =============
 
-Release 1.4 adds the read-only register ``REVISION`` (issue 20), so that
+Release 1.4 adds the read-only register ``REVISION``, so that
 software can read the block's release and a metal-only change can set it,
 spare cells at both levels, and a metal-only ECO stage tried on them. The
 cases of these changes are listed below.

@@ -6,8 +6,8 @@ The SoC clocks its port registers 5.1 ns after the block's clock pins, so
 every clock sink of the top is reached by 5.1 ns at the slow corner and the
 port registers (those next to ``m_axis_*`` and ``s_axil_*``) between 4.8 and
 5.1 ns. Release 1.3 met this by 10 ps: its latest clk_core sink was
-``u_engine_feed.g_engine[3].in_data[19]`` at 5.090 ns. Issue 20, section 4
-asks for 50 ps under the limit (latest sink at most 5.050 ns) with the port
+``u_engine_feed.g_engine[3].in_data[19]`` at 5.090 ns. Release 1.4's job
+asked for 50 ps under the limit (latest sink at most 5.050 ns) with the port
 registers still inside their window. Run 15 meets it with the latest sink at
 5.023 ns and the port registers at 4.920 to 4.993 ns (commit 58779d2).
 

@@ -3,7 +3,7 @@ Run 16: Mutant Survivors With Open Benches
 ==========================================
 
 Release 1.3's sign-off leaves eight surviving mutants in the engine and one
-at the top. With the benches open again (issue 20), each survivor was traced
+at the top. With the benches open again for release 1.4, each survivor was traced
 cycle by cycle through the RTL in search of an input sequence that the
 interface allows and that changes an output. None was found, so no bench
 test was added and the caught counts stand where they were. Top mutant 92

@@ -4,7 +4,7 @@ Run 17: Spare Cells, REVISION and Release 1.4
 
 Release 1.4 adds spare cells to both levels, a ``REVISION`` register whose
 bits a metal-only change can set, and a scripted metal-only ECO stage, tried
-once at each level (issue 20). The top's tree was rebuilt with 50 ps under
+once at each level. The top's tree was rebuilt with 50 ps under
 the SoC's 5.1 ns at every sink (run 15), and the mutant survivors were
 answered by proofs where no legal input exposes them (run 16). Ports, pins,
 outline, clocks, constraints and ``FFT_WIDTH`` are those of release 1.3. The
@@ -62,7 +62,7 @@ Scan chains                            6 of 731           5 of 636 to 637,
                                                           1 of 151
 =====================================  =================  =================
 
-The flow handles them as issue 20 asks. The flops are made after the first
+The flow handles them as release 1.4's plan asks. The flops are made after the first
 global placement, clocked from the root of the nearest flop's clock, with
 their scan enable on ``scan_en``, and held at their sites while the rest is
 placed again. The scan stitch takes them into the chains by location, the

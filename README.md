@@ -42,7 +42,7 @@ notes are [doc/release_notes_1.3.rst](doc/release_notes_1.3.rst) and
 
 **RTL freeze** is declared at commit 86cd40f. An RTL change from there on
 names the report line, review finding or failing test that needs it.
-Release 1.4's names design review rows R5-1 and R5-2 (issue 20).
+Release 1.4's names design review rows R5-1 and R5-2, and release 1.5's row R6-1.
 
 Closed:
 
