@@ -87,10 +87,10 @@ check-flat-timing: $(LAYOUT_CHECK_SPEFS) $(LAYOUT_CHECK_NETLISTS)
 # Clock insertion delay
 # ---------------------------------------------------------------------------
 
-# The limit and the port registers' window hold at the slow corner. The
-# fast corner is recorded only.
-INSERTION_LIMIT            := 5.1
-INSERTION_WINDOW           := 4.8 5.1
+# The limit and the port registers' window hold at the slow corner, with
+# 50 ps to spare under the SoC's 5.1 ns. The fast corner is recorded only.
+INSERTION_LIMIT            := 5.05
+INSERTION_WINDOW           := 4.8 5.05
 
 check-insertion: $(LAYOUT_CHECK_SPEFS) $(LAYOUT_CHECK_NETLISTS)
 	@mkdir -p $(LAYOUT_CHECK_OUT); failed=0; \
