@@ -152,7 +152,7 @@ Back-pressure, tready 63%       35,973            10,375   6,296           ident
 and their SHA-256 in ``build/views.sha256``. The sums are listed below. The
 GDS is written without time stamps, so a rebuild gives the same sums.
 
-.. include:: release_views.txt
+.. include:: release_views_1.4.txt
    :literal:
 
 Against release 1.3, the GDS, netlists and parasitics of both levels are new

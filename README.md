@@ -31,7 +31,7 @@ SIGNOFF PASS with the release bars for `pc_engine` (run 17e) and for
 `rosebud_das` (run 17f), and `make -j4 signoff SIGNOFF_FLAGS=--release` from
 a clean clone of 98ec069 passed at both levels in 40 minutes with view sums
 equal to the committed ones (run 17g). The release
-notes are [doc/release_notes.rst](doc/release_notes.rst) and the run record
+notes are [doc/release_notes_1.4.rst](doc/release_notes_1.4.rst) and the run record
 is [runs/17_release.rst](runs/17_release.rst).
 
 Releases 1.3 and 1.2 are rebuilt from clean clones of 4aa7c48 and f16a79d
@@ -249,7 +249,7 @@ record.
 | [doc/interface.rst](doc/interface.rst) | Ports, registers and the rules where requests meet |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings with their fixes and tests |
 | [doc/integration.rst](doc/integration.rst) | Notes for the SoC integrator |
-| [doc/release_notes.rst](doc/release_notes.rst) | Release 1.4: spares, `REVISION`, the metal-only ECO stage, figures, open items, view checksums |
+| [doc/release_notes_1.4.rst](doc/release_notes_1.4.rst) | Release 1.4: spares, `REVISION`, the metal-only ECO stage, figures, open items, view checksums |
 | [doc/release_notes_1.3.rst](doc/release_notes_1.3.rst) | Release 1.3: the power recovery |
 | [doc/release_notes_1.2.rst](doc/release_notes_1.2.rst) | Release 1.2: the engine ECO |
 | [runs/index.rst](runs/index.rst) | The runs and their records |
