@@ -31,6 +31,7 @@ No.  Run                               Stage         Setup WNS   TNS      Hold W
 15   Top clk_core insertion window     detail route  +0.407 ns   0        +0.091 ns  20        -    6.952 mm2
 16   Mutant survivors, open benches    bench, proof  -           -        -          -         -    -
 17   Spares, REVISION, release 1.4     sign-off      +0.541 ns   0        +0.097 ns  1         0    6.952 mm2
+18   Memory BIST, release 1.5          sign-off      +0.361 ns   0        +0.105 ns  25        0    6.998 mm2
 ===  ================================  ============  ==========  =======  =========  ========  ===  ===========
 
 From run 06 on, the timing is the sign-off command's (hold at the fast corner
@@ -69,4 +70,7 @@ top's feed rules and engine mutant 99 under any inputs, and gives the
 engine's other seven with the reasons that no legal input exposes them
 (16_mutants.rst). Run 17 adds the spare cells and ``REVISION``, tries the
 metal-only ECO stage once at each level, and holds the whole and release
-runs of release 1.4 (17_release.rst).
+runs of release 1.4 (17_release.rst). Run 18 adds the memory BIST of all 23 SRAMs, grows both outlines for its
+logic, repeats the metal-only ECO trials on the new layouts, measures the
+test's power and IR drop, and holds the whole and release runs of release
+1.5 (18_release.rst).
