@@ -619,7 +619,9 @@ signoff: synth views feed engine-feed
 	$(MAKE) --no-print-directory signoff-mbist
 
 # Power and static IR drop of the memory test at both levels, each in its
-# own configuration; the top's counts each engine at the engine's run.
+# own configuration. With --only the top's run leaves the engines' power
+# out (the sign-off notes its figures as estimates); whole runs of both
+# configurations, the engine's first, count each engine at its own run.
 signoff-mbist: synth views feed engine-feed
 	$(SIGNOFF) run signoff/pc_engine_mbist.toml --only power,ir
 	$(SIGNOFF) run signoff/rosebud_das_mbist.toml --only power,ir
