@@ -17,12 +17,13 @@ holds four copies of the hardened partition ``pc_engine`` (``u_engine0`` to
 SRAM macros in a band along its south edge. The same RTL synthesizes on sky130
 as a reference netlist, which is not a deliverable for integration.
 
-Both levels of release 1.4 pass the whole sign-off in modes func, shift and
-capture: ``pc_engine`` in run 17e and ``rosebud_das`` in run 17f (SIGNOFF
-PASS, with the release bars), on the layouts of commit cd7ea63. Release 1.4
-adds the read-only register ``REVISION`` (section 8.4) and spare cells for a
-metal-only fix (section 8.5), and keeps every pin at its place of release
-1.2, with the same outline. One
+Both levels of release 1.5 pass the whole sign-off in modes func, shift and
+capture: ``pc_engine`` in run 18g and ``rosebud_das`` in run 18h (SIGNOFF
+PASS, with the release bars), on the layouts of commit e7642e6. Release 1.5
+adds a memory test of all 23 SRAMs, started and read over AXI4-Lite
+(section 7.4), to release 1.4's ``REVISION`` register (section 8.4) and
+spare cells (section 8.5). Its die is 15 um taller than release 1.4's, with
+every pin on its edge in its order (section 1.2). One
 target of the layout flow that the sign-off does not judge, the top's
 global-route overflow, is still missed (section 10). Section 11 names the run
 or make target of each figure.
@@ -180,18 +181,17 @@ than 5.0 um and no place under 5.0 um, on the GDS of commit 93b3c6a (run 08).
 ---------------------
 
 The static IR-drop budget of 3% is split as 1.5% at the top and 1.5% in each
-engine. The sign-off's IR check reads 0.380% at the top (run 17b) with each
+engine. The sign-off's IR check reads 0.417% at the top (run 18b) with each
 supply fed at the ends of its TopMetal2 straps on the west and east edges,
 and from the east end alone where a strap stops at the PLL keep-out, and
-0.087% in an engine (run 17a), fed at the points where the top's TopMetal2
-straps join its TopMetal1 supply pins by TopVia2. The two add up to 0.466%.
+0.095% in an engine (run 18a), fed at the points where the top's TopMetal2
+straps join its TopMetal1 supply pins by TopVia2. The two add up to 0.512%.
 The SoC's grid must therefore join every strap at each end that reaches the
 edge. The feed points are listed in signoff/rosebud_das.feed.toml and
 signoff/pc_engine.feed.toml. The power on the sign-off's workload run is
-164.5 mW for the block with its engines (run 17b), of which 31.6 mW for each
-engine on engine 0's share of the same workload (run 17a). Release 1.3 drew
-155.9 and 29.7 mW, and the spares' part of the difference is given in
-runs/17/power_compare_pc_engine.rst.
+164.9 mW for the block with its engines (run 18b), of which 31.6 mW for each
+engine on engine 0's share of the same workload (run 18a). Release 1.4 drew
+164.5 and 31.6 mW. The memory test's power and drop are given in section 7.4.
 
 5 Clocks and Timing
 ===================
@@ -231,22 +231,22 @@ pins is a sink with this insertion delay inside it.
 The insertion delays at the slow corner with maximum RC, and at the fast
 corner with minimum RC for reference, are listed below. They come from the
 insertion-delay check (``make check-insertion``) on the flat layout of commit
-cd7ea63 (run 17), through the engines' hierarchy.
+e7642e6 (run 18), through the engines' hierarchy.
 
 ============  ======  ===================  =========  ==================  =================
 Clock         Sinks   All sinks, slow      Port regs  Port regs, slow     All sinks, fast
 ============  ======  ===================  =========  ==================  =================
-``clk_core``  20,756  4.597 to 4.998 ns    74         4.908 to 4.942 ns   1.945 to 2.099 ns
-``clk_cfg``   151     4.946 to 4.990 ns    86         4.946 to 4.976 ns   2.098 to 2.122 ns
+``clk_core``  20,982  4.498 to 4.940 ns    74         4.816 to 4.888 ns   1.899 to 2.065 ns
+``clk_cfg``   155     4.949 to 4.975 ns    86         4.949 to 4.975 ns   2.114 to 2.130 ns
 ============  ======  ===================  =========  ==================  =================
 
 The mean arrival at the port registers, from which the port budgets count, is
-4.927 ns for ``clk_core`` and 4.966 ns for ``clk_cfg`` at the slow corner
-(``build/checks_layout/insertion_slow.tsv``). The 17,746 sinks inside the
-engines, their spare flops included, are clocked at 4.597 to 4.945 ns. They
-are not port registers, and they are held to the 5.1 ns ceiling and to flat
-timing across the hierarchy. The latest sink is in ``u_marker``, 102 ps
-below the ceiling. The sinks include the spare flops of both levels.
+4.854 ns for ``clk_core`` and 4.961 ns for ``clk_cfg`` at the slow corner
+(``build/checks_layout/insertion_slow.tsv``). The 17,914 sinks inside the
+engines, their spare flops included, are clocked at 4.498 to 4.919 ns. They
+are not port registers, and they are held to the 5.1 ns ceiling less 50 ps
+and to flat timing across the hierarchy. The latest sink is in
+``u_marker``, 160 ps below the ceiling. The sinks include the spare flops of both levels.
 
 The Liberty views carry the trees as clock-tree-path arcs on the clock pins.
 At the slow corner the longest path of ``clk_core`` grows from 4.946 ns with a
@@ -342,14 +342,14 @@ in place of its timing view.
 =======================================  ==========  ==========  =======================
 Figure                                   Setup       Hold        Run
 =======================================  ==========  ==========  =======================
-``rosebud_das``, func                    +0.541 ns   +0.097 ns   17b, commit cd7ea63
-``rosebud_das``, shift                   +3.420 ns   +0.097 ns   17b, commit cd7ea63
-``rosebud_das``, capture                 +3.420 ns   +0.097 ns   17b, commit cd7ea63
-Flat across the hierarchy, func          +0.512 ns   +0.056 ns   17, commit cd7ea63
-Flat across the hierarchy, shift         +3.442 ns   +0.056 ns   17, commit cd7ea63
-Flat across the hierarchy, capture       +3.442 ns   +0.056 ns   17, commit cd7ea63
-``pc_engine``, func                      +0.678 ns   +0.058 ns   17a, commit cd7ea63
-``pc_engine``, shift and capture         +27.389 ns  +0.058 ns   17a, commit cd7ea63
+``rosebud_das``, func                    +0.361 ns   +0.105 ns   18b, commit e7642e6
+``rosebud_das``, shift                   +3.458 ns   +0.105 ns   18b, commit e7642e6
+``rosebud_das``, capture                 +3.458 ns   +0.105 ns   18b, commit e7642e6
+Flat across the hierarchy, func          +0.294 ns   +0.003 ns   18, commit e7642e6
+Flat across the hierarchy, shift         +3.467 ns   +0.003 ns   18, commit e7642e6
+Flat across the hierarchy, capture       +3.467 ns   +0.003 ns   18, commit e7642e6
+``pc_engine``, func                      +0.429 ns   +0.006 ns   18a, commit e7642e6
+``pc_engine``, shift and capture         +27.758 ns  +0.006 ns   18a, commit e7642e6
 =======================================  ==========  ==========  =======================
 
 6 Resets
@@ -402,18 +402,19 @@ Scan is full, with mux-D scan flops. The block has 30 chains, each from
 ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two clock domains, so
 there is no lockup latch. The chains and their lengths are listed below, as
 the scan stitch printed them at placement (``make place-rosebud_das`` and
-``make place-pc_engine``, commit cd7ea63). They hold the spare flops.
+``make place-pc_engine``, commit e7642e6). They hold the spare flops and the
+memory test's flops.
 
 =============  =========  ===============================  =============================
 Chains         Clock      Flops                            Through
 =============  =========  ===============================  =============================
-6k to 6k+5     clk_core   730, 731, 731, 731, 731, 731     Engine k, for k = 0 to 3
-24 to 28       clk_core   636, 636, 637, 636, 637          The top
-29             clk_cfg    151                              The top
+6k to 6k+5     clk_core   736, 737, 737, 737, 737, 737     Engine k, for k = 0 to 3
+24 to 28       clk_core   646, 646, 646, 646, 646          The top
+29             clk_cfg    155                              The top
 =============  =========  ===============================  =============================
 
-The longest chain holds 731 flops, within the limit of 1,200, so a full load
-takes 731 shift cycles (29.24 us at 25 MHz).
+The longest chain holds 737 flops, within the limit of 1,200, so a full load
+takes 737 shift cycles (29.48 us at 25 MHz).
 
 7.2 Protocol
 ------------
@@ -494,15 +495,21 @@ are measured at each level by a sign-off configuration of the project's own,
 with the test's run as its workload, and held to 1.5% a level and 3% for both
 levels. They are listed below beside the workload's figures of release 1.4.
 
-==========================  ============================  ==========================
-Figure                      Workload, release 1.4         Memory test, release 1.5
-==========================  ============================  ==========================
-Power, ``rosebud_das``      164.5 mW (run 17b)
-Power, ``pc_engine``        31.56 mW (run 17a)
-IR drop, top                0.380% (run 17b)
-IR drop, engine             0.087% (run 17a)
-IR drop, both levels        0.466% (runs 17a, 17b)
-==========================  ============================  ==========================
+==========================  ==================  ==================  ==================
+Figure                      Workload, 1.4       Workload, 1.5       Memory test, 1.5
+==========================  ==================  ==================  ==================
+Power, ``rosebud_das``      164.5 mW (17b)      164.9 mW (18b)      128.1 mW (18d)
+Power, ``pc_engine``        31.56 mW (17a)      31.64 mW (18a)      18.14 mW (18c)
+IR drop, top                0.380% (17b)        0.417% (18b)        0.434% (18d)
+IR drop, engine             0.087% (17a)        0.095% (18a)        0.069% (18c)
+IR drop, both levels        0.466%              0.512%              0.503%
+==========================  ==================  ==================  ==================
+
+The top's power includes the four engines, each at the power of its own
+run. The test draws less than the workload because the engines' FFT logic
+stands still, while the top's seven SRAMs draw 40.4 mW against 11.3 mW on
+the workload. The figures are the sign-off's, at the typical corner, from
+the runs named (run record 18).
 
 7.5 Functional Test of the Memories
 -----------------------------------
@@ -771,18 +778,18 @@ up with one bin in two ``clk_core`` cycles.
 10 Known Misses
 ===============
 
-Every check of the sign-off passes at both levels (runs 17e and 17f). The
+Every check of the sign-off passes at both levels (runs 18g and 18h). The
 one target that is still missed is a target of the layout flow, listed
 below with its figure and cause. Detailed routing is clean.
 
 ================================  =========================  =====================================================
 Item                              Figure                     Cause
 ================================  =========================  =====================================================
-Global-route overflow at the top  1 track on 1 gcell edge    Over the capacity held back for the detailed router,
-                                  (run 17b)                  though not short of the layer's own tracks. The
-                                                             edge of this layout lies beside the control unit,
-                                                             where the AXI4-Lite nets come in from the north
-                                                             pins. Release 1.3 also ended at 1 track, and
+Global-route overflow at the top  25 tracks on 25 gcell      Over the capacity held back for the detailed router,
+                                  edges (run 18b)            though not short of the layer's own tracks. The
+                                                             edges of this layout lie along the pin edges of the
+                                                             north row of SRAMs, whose BIST pins release 1.5
+                                                             connects. Releases 1.4 and 1.3 ended at 1 track, and
                                                              release 1.2 at 37. The engine's overflow is 0.
 ================================  =========================  =====================================================
 
@@ -799,10 +806,13 @@ Clock edge at the pins            The views' longest ``clk_core`` path passes 5.
 Clock aims                        The top's delay chains are aimed at placement, and the mean arrival has a window
                                   of 0.14 ns, so the aims are set again after a change of floorplan or abstract
                                   (run 15).
-Mutant survivors                  The benches catch 93% of the drawn mutants in the engine and 100% at the top
-                                  (70% and 95% of the control mutants). Of the nine survivors, top 92 and engine
-                                  99 are proved to change no output (run 16). The other seven rest on reasoning
-                                  from the RTL, not proof.
+Mutant survivors                  The benches catch 100% of the drawn mutants in the engine and at the top (70%
+                                  and 95% of the control mutants, runs 18a and 18b). Of the seven survivors, top
+                                  92 and engine 101 (release 1.4's 99) are proved to change no output. The other
+                                  five rest on reasoning from the RTL, not proof (run 16).
+Hold margins                      6 ps inside the engine and 3 ps in flat timing at the fast corner, against 58
+                                  and 56 ps in release 1.4 (run 18). Both pass with the specification's
+                                  uncertainty and derates.
 Spare flops                       The spare flops run on the free clock and cost an engine 0.81 mW at their clock
                                   pins and 1.13 mW in its tree (run 17).
 Memories' functional pins         The memory test bypasses them, and the SoC's functional test program, which no
@@ -819,27 +829,27 @@ again after each change of it.
 ==============================  ============  ================================================  ==========================
 Figures                         Depends on    Run or make target                                Commit
 ==============================  ============  ================================================  ==========================
-Pin map, supply straps          Top layout    ``scripts/pin_map.py`` on                         3edcfd3 (pins and straps
-(sections 3 and 4.1)                          ``build/rosebud_das/final.def``                   of floorplan and grid,
-                                                                                                held by ``make check-pins``
-                                                                                                at cd7ea63)
-Outline, keep-out               Top layout    ``make floorplan-rosebud_das``                    3edcfd3
-TopMetal2 spacing               Top layout    ``make check-tm2``, run 17                        cd7ea63
-Insertion delay                 Top layout    ``make check-insertion``, run 17                  cd7ea63
+Pin map, supply straps          Top layout    ``scripts/pin_map.py`` on                         e7642e6
+(sections 3 and 4.1)                          ``build/rosebud_das/final.def``
+Outline, keep-out               Top layout    ``make floorplan-rosebud_das``                    e7642e6
+TopMetal2 spacing               Top layout    ``make check-tm2``, run 18                        e7642e6
+Insertion delay                 Top layout    ``make check-insertion``, run 18                  e7642e6
 Clock-tree-path arcs            Top layout    ``make views``, Liberty views                     52e9db9
-Flat timing                     Top layout    ``make check-flat-timing``, run 17                cd7ea63
-Timing, IR, power of the top    Top layout    Sign-off runs 17b and 17f                         cd7ea63
-Engine timing, IR, power        Engine        Sign-off runs 17a and 17e                         cd7ea63
-Scan chains                     Placement     ``make place-rosebud_das``, ``place-pc_engine``   cd7ea63
-Scan shift, tester patterns     Top layout    ``make check-scan-rosebud_das``,                  cd7ea63 (routed top)
+Flat timing                     Top layout    ``make check-flat-timing``, run 18                e7642e6
+Timing, IR, power of the top    Top layout    Sign-off runs 18b and 18h                         e7642e6
+Engine timing, IR, power        Engine        Sign-off runs 18a and 18g                         e7642e6
+Memory test's power and IR      Both layouts  Sign-off runs 18c and 18d                         e7642e6
+(section 7.4)
+Scan chains                     Placement     ``make place-rosebud_das``, ``place-pc_engine``   e7642e6
+Scan shift, tester patterns     Top layout    ``make check-scan-rosebud_das``,                  e7642e6 (routed top)
                                               ``check-patterns-rosebud_das``
-Spare groups                    Both layouts  ``make check-spares``, ``make spare-places``      cd7ea63
-Throughput, latency             RTL           Bench checks of runs 17a and 17b                  RTL of cd7ea63
-Memory test length              RTL           Top bench run ``registers``, engine bench run     55d1d9a, ded7af2
-(section 7.4)                                 ``mbist``
+Spare groups                    Both layouts  ``make check-spares``, ``make spare-places``      e7642e6
+Throughput, latency             RTL           Bench checks of runs 18a and 18b                  RTL of e7642e6
+Memory test length              RTL           Top bench run ``registers``, engine bench run     RTL of e7642e6
+(section 7.4)                                 ``mbist``, runs 18a and 18b
 ==============================  ============  ================================================  ==========================
 
 The pin and strap tables are generated (section 3) and are refreshed with
-the command in their header. Releases 1.3 and 1.4 place every pin from
-release 1.2's abstracts and build the same power grid, so the pins and
-straps of 3edcfd3 stand unchanged in the layouts of cd7ea63.
+the command in their header. Release 1.5 places every pin from release
+1.4's abstracts, the top's north pins from the taller die's edge, and the
+power grid is built by the same scripts on the taller outline.
