@@ -189,7 +189,7 @@ level_stage      = flow/$(1)/$(2).tcl $(wildcard tools/hooks/$(1)_$(2).tcl)
 # Each level's hand-off views stand in build/LEVEL/views. The text views
 # among them are committed under views/LEVEL.
 VIEW_CORNERS    := slow typical fast
-VIEW_MODES      := func shift capture
+VIEW_MODES      := func shift capture func_133 shift_133 capture_133
 VIEW_LEVELS     := pc_engine rosebud_das
 view_texts       = $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
                    $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc)
@@ -601,6 +601,7 @@ SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-ins
                    check-engine-feed-bad check-short-disable-bad check-pins check-pins-bad \
                    check-ports-1.2 check-ports-1.2-bad check-engine-workload check-engine-workload-bad \
                    check-ports-1.3 check-ports-1.3-bad check-ports-1.4 check-ports-1.4-bad \
+                   check-ports-1.5 check-ports-1.5-bad check-rtl-1.5 check-rtl-1.5-bad check-grades check-grades-bad \
                    check-revision-ties check-revision-ties-bad \
                    check-spares check-spares-bad prove-mutants prove-mutants-bad
 
@@ -625,6 +626,110 @@ signoff: synth views feed engine-feed
 signoff-mbist: synth views feed engine-feed
 	$(SIGNOFF) run signoff/pc_engine_mbist.toml --only power,ir
 	$(SIGNOFF) run signoff/rosebud_das_mbist.toml --only power,ir
+
+# ---------------------------------------------------------------------------
+# Speed grades
+# ---------------------------------------------------------------------------
+
+# The 133 MHz grade's design files and configurations are the 125 MHz
+# grade's, written again by scripts/grade_configs.py with the grade's clocks,
+# limits, power goals and engine entries. make grades writes them, and
+# check-grades holds the committed ones to what the script writes now.
+GRADE_OUT       := $(BUILD)/grades
+GRADE_PAIRS     := designs/pc_engine.json:designs/pc_engine_133.json design.json:designs/rosebud_das_133.json \
+                   $(foreach config,pc_engine rosebud_das,signoff/$(config).toml:signoff/$(config)_133.toml \
+                       $(foreach kind,mbist eco,signoff/$(config)_$(kind).toml:signoff/$(config)_133_$(kind).toml))
+
+.PHONY: grades check-grades check-grades-bad check-rtl-1.5 check-rtl-1.5-bad rtl-freeze-list
+
+grades:
+	$(foreach pair,$(GRADE_PAIRS),$(PYTHON) scripts/grade_configs.py $(subst :, ,$(pair)) &&) true
+	git status --short designs signoff
+
+# $(call grade_compare,FOLDER,LOG): each file that the script writes, under
+# $(GRADE_OUT)/written, against its copy under FOLDER
+grade_compare = \
+    failed=0; \
+    for pair in $(GRADE_PAIRS); do \
+        output=$${pair\#*:}; \
+        if ! cmp -s $(GRADE_OUT)/written/$$output $(1)/$$output; then \
+            echo "FAIL $(1)/$$output differs from what scripts/grade_configs.py writes from $${pair%%:*}"; failed=1; \
+        fi; \
+    done; \
+    test $$failed -eq 0 && echo "PASS the 133 MHz grade's $(words $(GRADE_PAIRS)) files equal what scripts/grade_configs.py writes"
+
+$(GRADE_OUT)/written.done: $(foreach pair,$(GRADE_PAIRS),$(firstword $(subst :, ,$(pair)))) scripts/grade_configs.py
+	rm -rf $(GRADE_OUT)/written && mkdir -p $(GRADE_OUT)/written/designs $(GRADE_OUT)/written/signoff
+	$(foreach pair,$(GRADE_PAIRS),$(PYTHON) scripts/grade_configs.py $(firstword $(subst :, ,$(pair))) \
+	    $(GRADE_OUT)/written/$(lastword $(subst :, ,$(pair))) &&) true
+	touch $@
+
+check-grades: $(GRADE_OUT)/written.done
+	@$(call grade_compare,.)
+
+# Copies of the committed files with the engine's clk_core back at 8.0 ns in
+# its design file, and with the grade's variable gone from the top's func
+# mode. Each copy must be refused by its name.
+GRADE_BAD       := $(GRADE_OUT)/bad
+
+check-grades-bad: $(GRADE_OUT)/written.done
+	@failed=0; \
+	for spoil in 'designs/pc_engine_133.json:s/"period_ns": 7.5/"period_ns": 8.0/' \
+	             'signoff/rosebud_das_133.toml:0,/^vars = /{/^vars = /d}'; do \
+	    file=$${spoil%%:*}; edit=$${spoil#*:}; \
+	    rm -rf $(GRADE_BAD) && mkdir -p $(GRADE_BAD)/designs $(GRADE_BAD)/signoff; \
+	    for pair in $(GRADE_PAIRS); do cp $${pair#*:} $(GRADE_BAD)/$${pair#*:}; done; \
+	    sed -i "$$edit" $(GRADE_BAD)/$$file; \
+	    if cmp -s $$file $(GRADE_BAD)/$$file; then \
+	        echo "check-grades-bad: the spoiled $$file is unchanged"; failed=1; continue; \
+	    fi; \
+	    if ( $(call grade_compare,$(GRADE_BAD)) ) > $(GRADE_OUT)/bad.log 2>&1; then \
+	        echo "check-grades-bad: a spoiled $$file passed"; failed=1; \
+	    elif grep -q "^FAIL $(GRADE_BAD)/$$file differs" $(GRADE_OUT)/bad.log; then \
+	        echo "check-grades-bad: a spoiled $$file refused, as it must be"; \
+	    else \
+	        echo "check-grades-bad: a spoiled $$file was not refused by its name"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
+
+# ---------------------------------------------------------------------------
+# Release 1.5's RTL
+# ---------------------------------------------------------------------------
+
+# Release 1.5.1 is release 1.5's logic: rtl/ holds release 1.5's files byte
+# for byte (specification, speed grades), held to the list of their sums
+# that rtl-freeze-list writes from commit 480db97.
+RTL_FREEZE      := doc/release_1.5_rtl.sha256
+RTL_FREEZE_BAD  := $(BUILD)/rtl_freeze_bad
+
+rtl-freeze-list:
+	$(PYTHON) scripts/rtl_freeze.py write 480db97 rtl -o $(RTL_FREEZE)
+
+check-rtl-1.5:
+	@$(PYTHON) scripts/rtl_freeze.py check $(RTL_FREEZE)
+
+# Copies of rtl/ with one file changed by a comment, one removed and one
+# added. Each must be refused with the file's name.
+check-rtl-1.5-bad:
+	@failed=0; \
+	for spoil in 'changed:rtl/das_unwrap.v' 'missing:rtl/mbist_compare.v' 'added:rtl/extra.v'; do \
+	    kind=$${spoil%%:*}; file=$${spoil#*:}; \
+	    rm -rf $(RTL_FREEZE_BAD) && mkdir -p $(RTL_FREEZE_BAD) && cp -r rtl $(RTL_FREEZE_BAD)/; \
+	    case $$kind in \
+	        changed) echo '// one more line' >> $(RTL_FREEZE_BAD)/$$file;; \
+	        missing) rm $(RTL_FREEZE_BAD)/$$file;; \
+	        added)   echo '// a new file' > $(RTL_FREEZE_BAD)/$$file;; \
+	    esac; \
+	    if $(PYTHON) scripts/rtl_freeze.py check $(RTL_FREEZE) --root $(RTL_FREEZE_BAD) > $(RTL_FREEZE_BAD).log 2>&1; then \
+	        echo "check-rtl-1.5-bad: rtl/ with $$file $$kind passed"; failed=1; \
+	    elif grep -q "^    $$kind *$$file$$" $(RTL_FREEZE_BAD).log && grep -q '^FAIL ' $(RTL_FREEZE_BAD).log; then \
+	        echo "check-rtl-1.5-bad: rtl/ with $$file $$kind refused, as it must be"; \
+	    else \
+	        echo "check-rtl-1.5-bad: rtl/ with $$file $$kind was not refused by its name"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed -eq 0
 
 include scripts/layout_checks.mk
 include scripts/sim_checks.mk

@@ -20,8 +20,24 @@ if {[info exists ::SIGNOFF_MODE]} {
 # Clock clk_core
 # ---------------------------------------------------------------------------
 
+# Speed grade: clk_core runs at 8.0 ns in the 125 MHz grade and at 7.5 ns in
+# the 133 MHz grade, on one layout (specification, speed grades). The 133
+# MHz grade's configurations and the layout flow set GRADE_PERIOD, a Tcl or
+# environment variable, to 7.5; without it the period is the 125 MHz
+# grade's. Any other value stops the reading.
+if {[info exists ::GRADE_PERIOD]} {
+    set grade_period $::GRADE_PERIOD
+} elseif {[info exists ::env(GRADE_PERIOD)]} {
+    set grade_period $::env(GRADE_PERIOD)
+} else {
+    set grade_period 8.0
+}
+if {$grade_period != 8.0 && $grade_period != 7.5} {
+    error "pc_engine.sdc: GRADE_PERIOD $grade_period is neither grade's period (8.0 or 7.5 ns)"
+}
+
 # The tester shifts and captures at 25 MHz
-set period [expr {$mode in {shift capture} ? 40.0 : 8.0}]
+set period [expr {$mode in {shift capture} ? 40.0 : double($grade_period)}]
 create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
 set_clock_uncertainty -hold  0.05 [get_clocks clk_core]

@@ -27,9 +27,26 @@ if {[info exists ::SIGNOFF_MODE]} {
 # waveforms start at 0, so every second clk_core edge meets a clk_cfg edge
 # at the ports, and paths between the two are timed as the synchronous
 # paths they are, with no exception.
+# Speed grade: clk_core runs at 8.0 ns and clk_cfg at 16.0 ns in the 125 MHz
+# grade, and at 7.5 and 15.0 ns in the 133 MHz grade, on one layout
+# (specification, speed grades). The 133 MHz grade's configurations and the
+# layout flow set GRADE_PERIOD, a Tcl or environment variable, to 7.5;
+# without it the periods are the 125 MHz grade's. Any other value stops the
+# reading.
+if {[info exists ::GRADE_PERIOD]} {
+    set grade_period $::GRADE_PERIOD
+} elseif {[info exists ::env(GRADE_PERIOD)]} {
+    set grade_period $::env(GRADE_PERIOD)
+} else {
+    set grade_period 8.0
+}
+if {$grade_period != 8.0 && $grade_period != 7.5} {
+    error "rosebud_das.sdc: GRADE_PERIOD $grade_period is neither grade's period (8.0 or 7.5 ns)"
+}
+
 # Shift and capture run both clocks at the tester's 25 MHz
-set core_period [expr {$mode in {shift capture} ? 40.0 : 8.0}]
-set cfg_period  [expr {$mode in {shift capture} ? 40.0 : 16.0}]
+set core_period [expr {$mode in {shift capture} ? 40.0 : double($grade_period)}]
+set cfg_period  [expr {$mode in {shift capture} ? 40.0 : 2.0 * $grade_period}]
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_cfg  -period $cfg_period  [get_ports clk_cfg]
 set_clock_uncertainty -setup 0.25 [get_clocks {clk_core clk_cfg}]
@@ -141,8 +158,9 @@ set_output_delay {*}$cfg_outside  -min 0.0          [get_ports {scan_out[29]}]
 
 # Each reset port is asserted asynchronously and reaches only the clears of
 # its domain's synchronizer, the first flop of its release synchronizer and
-# the other domain's two-stage view of it. Its path is bounded to half a
-# core period, so that the tree behind it stays short, and has no hold
-# check, since no clock launches it.
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+# the other domain's two-stage view of it. Its path is bounded to half the
+# grade's core period (4.0 ns at 125 MHz, 3.75 ns at 133 MHz), so that the
+# tree behind it stays short, and has no hold check, since no clock
+# launches it.
+set_max_delay [expr {$grade_period / 2.0}] -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

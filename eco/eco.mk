@@ -24,16 +24,17 @@ eco: eco-engine eco-top
 # Patched sources and their synthesis
 # ---------------------------------------------------------------------------
 
-# The design file of the top names the patched copies.
+# The design files of the top, one a grade, name the patched copies.
 $(ECO)/sources.stamp: FORCE
-	@$(STAMP) $@ $(ECO_PATCHES) $(sort $(wildcard rtl/*.v rtl/*/*.v tb/*.sv)) design.json
+	@$(STAMP) $@ $(ECO_PATCHES) $(sort $(wildcard rtl/*.v rtl/*/*.v tb/*.sv)) design.json designs/rosebud_das_133.json
 
-$(ECO)/sources.done $(ECO)/rosebud_das.json &: $(ECO)/sources.stamp
+$(ECO)/sources.done $(ECO)/rosebud_das.json $(ECO)/rosebud_das_133.json &: $(ECO)/sources.stamp
 	rm -rf $(ECO)/rtl $(ECO)/tb
 	mkdir -p $(ECO)
 	cp -r rtl tb $(ECO)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO) < $$patch || exit 1; done
 	sed -e 's#"rtl/#"$(ECO)/rtl/#g' -e 's#"tb/#"$(ECO)/tb/#g' design.json > $(ECO)/rosebud_das.json
+	sed -e 's#"rtl/#"$(ECO)/rtl/#g' -e 's#"tb/#"$(ECO)/tb/#g' designs/rosebud_das_133.json > $(ECO)/rosebud_das_133.json
 	touch $(ECO)/sources.done
 
 eco-sources: $(ECO)/sources.done

@@ -16,22 +16,31 @@ set ::clock_tree_built 1
 # propagated and the port budgets at their reference registers. The
 # parasitics come first, so that each budget counts from the register
 # nearest the mean extracted arrival at every corner loaded.
+# A mode whose name ends in _133 is the 133 MHz grade's (clk_core at 7.5
+# ns), any other the 125 MHz grade's (8.0 ns), whatever the layout was
+# closed at.
 if {[info exists ::env(FLOW_MODE)]} {
-    set mode $::env(FLOW_MODE)
+    set view $::env(FLOW_MODE)
+    if {[regexp {^(\w+)_133$} $view -> mode]} {
+        set ::GRADE_PERIOD 7.5
+    } else {
+        set mode $view
+        set ::GRADE_PERIOD 8.0
+    }
     set ::SIGNOFF_MODE $mode
     read_spef $build/final.spef
     read_sdc $sdc
     set_propagated_clock [all_clocks]
-    write_sdc $build/mode_$mode.sdc
+    write_sdc $build/mode_$view.sdc
 
     # Each driving cell names the first corner's library, which a session
     # of another corner may lack, so the name is dropped and every corner
     # takes its own buffer.
-    set file [open $build/mode_$mode.sdc]
+    set file [open $build/mode_$view.sdc]
     set text [read $file]
     close $file
     regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
-    set file [open $build/mode_$mode.sdc w]
+    set file [open $build/mode_$view.sdc w]
     puts -nonewline $file $text
     close $file
     exit

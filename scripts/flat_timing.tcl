@@ -8,13 +8,17 @@ source scripts/flat_load.tcl
 set corner $::env(FLAT_CORNER)
 set mode   $::env(FLAT_MODE)
 set report $::env(FLAT_REPORT)
+set table  $::env(FLAT_TABLE)
+# Hold's least slack: the specification's margin at both grades. The grade
+# itself comes to the constraints as GRADE_PERIOD in the environment.
+set hold_margin $::env(FLAT_HOLD_MARGIN)
 
 # ---------------------------------------------------------------------------
 # Report
 # ---------------------------------------------------------------------------
 
 set file [open $report w]
-puts $file "flat timing, corner $corner, mode $mode"
+puts $file "flat timing, corner $corner, mode $mode, clk_core period [get_property [get_clocks clk_core] period] ns"
 foreach clock {clk_core clk_cfg} {
     puts $file "port budgets of $clock count from $reference($clock)"
 }
@@ -46,17 +50,30 @@ report_tns -digits 3 >> $report
 report_wns -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
 
+# Every endpoint within 0.3 ns of its least slack, with its startpoint, as
+# a table for the paths' classes (scripts/path_classes.py)
+set file [open $table w]
+puts $file "side\tslack_ns\tendpoint\tstartpoint"
+foreach {side least} [list max 0.3 min [expr {$hold_margin + 0.3}]] {
+    foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $least] {
+        puts $file [format "%s\t%.4f\t%s\t%s" $side [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+    }
+}
+close $file
+
 # ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
 
 set failed 0
-foreach {check side} {setup max hold min} {
+foreach {check side least} [list setup max 0.0 hold min $hold_margin] {
     set worst [worst_slack -$side]
     set total [total_negative_slack -$side]
-    set ok [expr {$worst >= 0}]
-    puts [format "%-4s flat %-5s %-5s %-4s worst slack %7.3f ns, total negative %8.3f ns" \
-        [expr {$ok ? "PASS" : "FAIL"}] $check $mode $corner $worst $total]
+    set ok [expr {$worst >= $least}]
+    puts [format "%-4s flat %-5s %-5s %-4s worst slack %7.3f ns (at least %.3f), total negative %8.3f ns" \
+        [expr {$ok ? "PASS" : "FAIL"}] $check $mode $corner $worst $least $total]
     if {!$ok} {
         set failed 1
     }

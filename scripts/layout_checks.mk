@@ -75,12 +75,25 @@ layout_check_flat          = \
 # Flat timing
 # ---------------------------------------------------------------------------
 
-# Every corner and mode runs, whatever the ones before it gave.
+# Every grade, corner and mode runs, whatever the ones before it gave. The
+# 125 MHz grade's files keep release 1.5's names, and the 133 MHz grade's
+# end in _133. Hold is held to the specification's 30 ps margin at both
+# grades, setup to zero.
+FLAT_GRADES                := 125 133
+FLAT_PERIOD_125            := 8.0
+FLAT_PERIOD_133            := 7.5
+FLAT_SUFFIX_125            :=
+FLAT_SUFFIX_133            := _133
+FLAT_HOLD_MARGIN           := 0.030
+
 check-flat-timing: $(LAYOUT_CHECK_SPEFS) $(LAYOUT_CHECK_NETLISTS)
 	@mkdir -p $(LAYOUT_CHECK_OUT); failed=0; \
-	$(foreach corner,slow fast,$(foreach mode,func shift capture, \
+	$(foreach grade,$(FLAT_GRADES),$(foreach corner,slow fast,$(foreach mode,func shift capture, \
 	    $(call layout_check_flat,scripts/flat_timing.tcl,$(corner),$(mode),$(LAYOUT_CHECK_ENGINE)/final.v, \
-	        $(LAYOUT_CHECK_OUT)/flat_$(mode)_$(corner).log,$(LAYOUT_CHECK_OUT)/flat_$(mode)_$(corner).rpt) || failed=1;)) \
+	        $(LAYOUT_CHECK_OUT)/flat_$(mode)_$(corner)$(FLAT_SUFFIX_$(grade)).log, \
+	        $(LAYOUT_CHECK_OUT)/flat_$(mode)_$(corner)$(FLAT_SUFFIX_$(grade)).rpt, \
+	        GRADE_PERIOD=$(FLAT_PERIOD_$(grade)) FLAT_HOLD_MARGIN=$(FLAT_HOLD_MARGIN) \
+	        FLAT_TABLE=$(LAYOUT_CHECK_OUT)/flat_$(mode)_$(corner)$(FLAT_SUFFIX_$(grade)).tsv) || failed=1;))) \
 	test $$failed -eq 0
 
 # ---------------------------------------------------------------------------
@@ -155,7 +168,8 @@ check-layout-bad: $(LAYOUT_CHECK_SPEFS) $(LAYOUT_CHECK_NETLISTS) $(LAYOUT_CHECK_
 	@mkdir -p $(LAYOUT_CHECK_OUT) $(LAYOUT_CHECK_BAD); failed=0; \
 	$(call layout_check_must_fail,check-flat-timing,$(LAYOUT_CHECK_BAD)/flat.log, \
 	    $(call layout_check_flat,scripts/flat_timing.tcl,slow,func,$(LAYOUT_CHECK_BAD)/pc_engine.v, \
-	        $(LAYOUT_CHECK_BAD)/flat.log,$(LAYOUT_CHECK_BAD)/flat.rpt)); \
+	        $(LAYOUT_CHECK_BAD)/flat.log,$(LAYOUT_CHECK_BAD)/flat.rpt, \
+	        GRADE_PERIOD=$(FLAT_PERIOD_125) FLAT_HOLD_MARGIN=$(FLAT_HOLD_MARGIN) FLAT_TABLE=$(LAYOUT_CHECK_BAD)/flat.tsv)); \
 	$(call layout_check_must_fail,check-insertion,$(LAYOUT_CHECK_BAD)/insertion.log, \
 	    $(call layout_check_flat,scripts/clock_insertion.tcl,slow,func,$(LAYOUT_CHECK_BAD)/pc_engine.v, \
 	        $(LAYOUT_CHECK_BAD)/insertion.log,$(LAYOUT_CHECK_BAD)/insertion.rpt, \

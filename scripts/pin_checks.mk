@@ -11,11 +11,11 @@ PIN_OUT               := $(BUILD)/pins
 PIN_BAD               := $(PIN_OUT)/bad
 
 # The SoC holds each level to the pins of the release it was built against.
-# Release 1.5 adds the engine's memory test pins, and both outlines may grow
-# north by whole rows for the test logic, with every pin kept on its edge.
-PIN_REFERENCE         ?= views/release_1.4
-PIN_OPTIONS_pc_engine := --taller --new bist_start,bist_busy,bist_fail[0],bist_fail[1],bist_fail[2],bist_fail[3]
-PIN_OPTIONS_rosebud_das := --taller
+# Release 1.5.1 keeps release 1.5's pins and outlines at both levels
+# (specification, speed grades): no new pin and no taller outline.
+PIN_REFERENCE         ?= views/release_1.5
+PIN_OPTIONS_pc_engine :=
+PIN_OPTIONS_rosebud_das :=
 PIN_NORTH_rosebud_das := --north die_h
 PIN_CLOSE             := )
 PIN_CASES              = $(foreach level,$(PIN_LEVELS),$(level)$(PIN_CLOSE) options='$(PIN_OPTIONS_$(level))';;)
@@ -42,9 +42,9 @@ check-pins: $(PIN_BUILT)
 # Each level's built LEF with one signal pin moved by a track along its edge,
 # and with two neighbours on an edge swapped. The engine's LEF also gets a
 # pin drawn as a POLYGON, which the check does not read, and a missing file.
-# A third engine LEF lacks a new memory test pin, and a top LEF is wider,
-# which a taller outline does not allow. Each must be refused with the
-# message that names its pin or its fault.
+# A third engine LEF lacks a memory test pin, a top LEF is wider and another
+# is one row taller, which release 1.5.1 does not allow. Each must be
+# refused with the message that names its pin or its fault.
 PIN_MOVE_pc_engine    := enable 0.48 0
 PIN_SWAP_pc_engine    := scan_mode rst_core_n
 PIN_MOVE_rosebud_das  := rst_core_n 0.48 0
@@ -56,8 +56,9 @@ PIN_FAULTS             = $(foreach level,$(PIN_LEVELS), \
                              '$(level)_moved:pin $(firstword $(PIN_MOVE_$(level))): from ' \
                              $(foreach pin,$(PIN_SWAP_$(level)),'$(level)_swapped:holds pin $(pin), ')) \
                          'pc_engine_polygon:unparsed statement POLYGON in a PORT of PIN $(PIN_POLYGON)' \
-                         'pc_engine_untested:new pin $(PIN_DROPPED) is missing from the built LEF' \
+                         'pc_engine_untested:pin $(PIN_DROPPED) is in the reference but not in the built LEF' \
                          'rosebud_das_wider:SIZE: reference ' \
+                         'rosebud_das_taller:SIZE: reference ' \
                          'pc_engine_missing:the built LEF $(PIN_BAD)/pc_engine_missing.lef is missing'
 
 check-pins-bad: $(PIN_BUILT)
@@ -74,6 +75,8 @@ check-pins-bad: $(PIN_BUILT)
 	! cmp -s $(PIN_BUILT_pc_engine) $(PIN_BAD)/pc_engine_untested.lef
 	sed 's/^\( *SIZE \)[0-9.]* BY/\13100 BY/' $(PIN_BUILT_rosebud_das) > $(PIN_BAD)/rosebud_das_wider.lef
 	! cmp -s $(PIN_BUILT_rosebud_das) $(PIN_BAD)/rosebud_das_wider.lef
+	sed 's/^\( *SIZE [0-9.]* BY \)2325 ;/\12328.78 ;/' $(PIN_BUILT_rosebud_das) > $(PIN_BAD)/rosebud_das_taller.lef
+	! cmp -s $(PIN_BUILT_rosebud_das) $(PIN_BAD)/rosebud_das_taller.lef
 	@failed=0; \
 	for fault in $(PIN_FAULTS); do \
 	    spoiled=$(PIN_BAD)/$${fault%%:*}; level=$${spoiled##*/}; level=$${level%_*}; \

@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------------------
 
 .PHONY: check-ports-1.2 check-ports-1.2-bad check-ports-1.3 check-ports-1.3-bad \
-        check-ports-1.4 check-ports-1.4-bad check-revision-ties check-revision-ties-bad \
+        check-ports-1.4 check-ports-1.4-bad check-ports-1.5 check-ports-1.5-bad check-revision-ties check-revision-ties-bad \
         check-engine-workload check-engine-workload-bad
 
 BUILD             ?= build
@@ -20,7 +20,7 @@ PORT_OUT          := $(BUILD)/ports
 # netlists. It is taken from git on every run, and a clone without the
 # commit fails the check. Each release's modules carry a prefix of their
 # own, and the comparison bench picks the release by a define.
-PORT_RELEASES     := 1.2 1.3 1.4
+PORT_RELEASES     := 1.2 1.3 1.4 1.5
 
 PORT_COMMIT_1.2   := f16a79d
 PORT_PATCH_1.2    := eco/pc_engine.patch
@@ -36,6 +36,11 @@ PORT_COMMIT_1.4   := 98ec069
 PORT_PATCH_1.4    :=
 PORT_PREFIX_1.4   := r14_
 PORT_DEFINE_1.4   := PORTS_RELEASE_1_4
+
+PORT_COMMIT_1.5   := 480db97
+PORT_PATCH_1.5    :=
+PORT_PREFIX_1.5   := r15_
+PORT_DEFINE_1.5   := PORTS_RELEASE_1_5
 
 # PORT_NETLIST=synth runs both levels' synthesized netlists in place of the
 # routed ones, for an RTL change that has no layout yet, and PORT_NETLIST=rtl

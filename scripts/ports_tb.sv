@@ -10,7 +10,9 @@ module ports_tb;
   // by its prefix, takes the same inputs. Release 1.2 is the default.
   rosebud_das_tb bench ();
 
-`ifdef PORTS_RELEASE_1_4
+`ifdef PORTS_RELEASE_1_5
+  localparam string RELEASE = "release 1.5";
+`elsif PORTS_RELEASE_1_4
   localparam string RELEASE = "release 1.4";
 `elsif PORTS_RELEASE_1_3
   localparam string RELEASE = "release 1.3";
@@ -55,7 +57,9 @@ module ports_tb;
   wire        s_axil_rvalid;
   wire [29:0] scan_out;
 
-`ifdef PORTS_RELEASE_1_4
+`ifdef PORTS_RELEASE_1_5
+  r15_rosebud_das reference (
+`elsif PORTS_RELEASE_1_4
   r14_rosebud_das reference (
 `elsif PORTS_RELEASE_1_3
   r13_rosebud_das reference (

@@ -163,6 +163,16 @@ patch = "tests/faults/bist_enable_early_models.patch"
 fails = "bench"
 
 # -----------------------------------------------------------------------------
+# Hold margin
+# -----------------------------------------------------------------------------
+
+# At least 30 ps of hold at the fast corner in every mode, at each level and
+# grade (specification, speed grades), above the limits' zero
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.030
+
+# -----------------------------------------------------------------------------
 # Built views
 # -----------------------------------------------------------------------------
 

@@ -99,6 +99,16 @@ figure = "power_mw"
 max = 35.4
 
 # -----------------------------------------------------------------------------
+# Hold margin
+# -----------------------------------------------------------------------------
+
+# At least 30 ps of hold at the fast corner in every mode, at each level and
+# grade (specification, speed grades), above the limits' zero
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.030
+
+# -----------------------------------------------------------------------------
 # Change against release 1.5
 # -----------------------------------------------------------------------------
 

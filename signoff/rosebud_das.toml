@@ -253,6 +253,16 @@ patch = "tests/faults/bank_address.patch"
 fails = "bench"
 
 # -----------------------------------------------------------------------------
+# Hold margin
+# -----------------------------------------------------------------------------
+
+# At least 30 ps of hold at the fast corner in every mode, at each level and
+# grade (specification, speed grades), above the limits' zero
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.030
+
+# -----------------------------------------------------------------------------
 # Built views
 # -----------------------------------------------------------------------------
 

@@ -202,6 +202,16 @@ from_ns = "mbist_start_ns"
 to_ns = "mbist_end_ns"
 
 # -----------------------------------------------------------------------------
+# Hold margin
+# -----------------------------------------------------------------------------
+
+# At least 30 ps of hold at the fast corner in every mode, at each level and
+# grade (specification, speed grades), above the limits' zero
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.030
+
+# -----------------------------------------------------------------------------
 # Built views
 # -----------------------------------------------------------------------------
 
