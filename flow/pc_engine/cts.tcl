@@ -42,9 +42,13 @@ puts "antenna diodes at the inputs: [llength $diodes]"
 # ---------------------------------------------------------------------------
 
 # Hold carries 0.1 ns of margin, which the memories' inputs need at the fast
-# corner.
+# corner. Setup carries 0.22 ns: the sign-off's maximum RC read the engine
+# 84 ps slower than the flow's extraction in release 1.5 (0.429 against
+# 0.513 ns), and the flat timing read its paths about 0.1 ns slower again
+# than the engine's own sign-off (run 19's baseline at 7.5 ns: -0.176
+# against -0.071 ns at the stage 9 delay memory's data input).
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 0.22
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

@@ -20,7 +20,7 @@ estimate_parasitics -global_routing
 report_stage eco before
 
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin 0.22
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
@@ -41,6 +41,34 @@ detailed_route -output_drc [stage_path eco drc.rpt] \
 
 # The router cures the antennas it finds. What remains gets diodes and
 # another route, up to three times.
+set round 0
+while {[check_antennas -report_file [stage_path eco antenna.rpt]] && $round < 3} {
+    repair_antennas $diode -ratio_margin 10
+    detailed_route -output_drc [stage_path eco drc.rpt] \
+        -bottom_routing_layer $signal_min -top_routing_layer $signal_max -verbose 1
+    incr round
+}
+
+# ---------------------------------------------------------------------------
+# Repair on the extracted routes
+# ---------------------------------------------------------------------------
+
+# In release 1.5 the flow's extraction read 21 ps of hold after the repair
+# above had left 0.1 ns on the global routes, and the sign-off's minimum RC
+# 6 ps (the stage 8 delay memory's data input). One round on the extracted
+# routes, as at the top, keeps 80 ps of hold and 0.2 ns of setup (as the
+# CTS stage) in the flow's figures and routes the touched nets again.
+extract_parasitics -ext_model_file $rcx_rules -for_timing
+report_stage eco routed
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.2
+repair_timing -hold -hold_margin 0.08
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc [stage_path eco drc.rpt] \
+    -bottom_routing_layer $signal_min -top_routing_layer $signal_max -verbose 1
 set round 0
 while {[check_antennas -report_file [stage_path eco antenna.rpt]] && $round < 3} {
     repair_antennas $diode -ratio_margin 10

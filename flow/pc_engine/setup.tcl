@@ -11,6 +11,12 @@ set build    $root/pc_engine
 set netlist  $root/synth/pc_engine.v
 set sdc      constraints/pc_engine.sdc
 set stages   {floorplan pdn place cts route eco}
+
+# The layout closes the 133 MHz grade, whose 7.5 ns clk_core also covers the
+# 125 MHz grade's 8.0 ns on the same layout (specification, speed grades).
+# The constraints read GRADE_PERIOD; views.tcl sets it again for each
+# grade's mode constraints.
+set ::GRADE_PERIOD [setting FLOW_GRADE_PERIOD 7.5]
 file mkdir $build
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2

@@ -28,6 +28,110 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
+# Earlier clock at the SRAMs
+# ---------------------------------------------------------------------------
+
+# At 7.5 ns an SRAM read takes nearly the whole period: the kit's slow table
+# gives the 2P 512x32 up to 6.86 ns of access (7.21 ns derated), and
+# release 1.5's layout read -0.137 ns from unwrap bank 0 into its capture
+# registers at 7.5 ns with the SRAM and its registers clocked alike (run 19,
+# the baseline by class). The tree gives every SRAM a leaf buffer of its
+# own. Each such leaf is fed from the net above its parent buffer, so the
+# SRAM's clock pins come one buffer stage, about 0.15 to 0.2 ns at the slow
+# corner, before its capture registers' clock. The SRAMs' inputs had over
+# 1.2 ns to spare at 7.5 ns (address, data and enables 1.449 ns, the BIST
+# bus 1.234 ns), which pays for it; their hold gains as much. A net that
+# already drives the kit's eight loads keeps its leaves where they are.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    error "cts: [$inst getName] has no input"
+}
+
+proc clock_loads {net} {
+    expr {[llength [$net getITerms]] - 1}
+}
+
+proc advance_memory_clocks {} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [string match {u_engine*} [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![string match {*CLK} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set leaf [clock_driver [$iterm getNet]]
+            if {$leaf eq "" || [lsearch -exact $leaves $leaf] >= 0} {
+                continue
+            }
+            # A leaf of the SRAM's own: every load on its net is a macro pin
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+                    error "cts: [$leaf getName] drives [[$load getInst] getName] beside an SRAM"
+                }
+            }
+            lappend leaves $leaf
+        }
+    }
+    # The leaves by parent buffer. A parent whose loads all move is removed,
+    # so that no buffer is left driving nothing.
+    set parents {}
+    foreach leaf $leaves {
+        set parent [clock_driver [[clock_input $leaf] getNet]]
+        if {$parent eq "" || ![string match {clkbuf*} [$parent getName]]} {
+            puts "cts: [$leaf getName] hangs on no tree buffer, left as it is"
+            continue
+        }
+        dict lappend parents [$parent getName] $leaf
+    }
+    set moved 0
+    dict for {name group} $parents {
+        set parent [$block findInst $name]
+        set below  [[$parent findITerm X] getNet]
+        set above  [[clock_input $parent] getNet]
+        set empty  [expr {[llength $group] == [clock_loads $below]}]
+        set loads  [expr {[clock_loads $above] + [llength $group] - $empty}]
+        if {$loads > 8} {
+            puts "cts: [$above getName] would drive $loads loads, the leaves of $name left as they are"
+            continue
+        }
+        foreach leaf $group {
+            set input [clock_input $leaf]
+            $input disconnect
+            $input connect $above
+            incr moved
+            puts "cts: [$leaf getName] fed from [$above getName], ahead of $name"
+        }
+        if {$empty} {
+            [clock_input $parent] disconnect
+            odb::dbInst_destroy $parent
+            odb::dbNet_destroy $below
+            puts "cts: $name removed, since all its loads moved"
+        }
+    }
+    list [llength $leaves] $moved
+}
+
+lassign [advance_memory_clocks] leaves moved
+puts "SRAM leaf buffers: $leaves, fed one stage earlier: $moved"
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
 # Insertion delay
 # ---------------------------------------------------------------------------
 
@@ -109,11 +213,11 @@ source $platform/setRC.tcl
 # ---------------------------------------------------------------------------
 
 # Hold carries 0.1 ns of margin, which the SRAMs' inputs need at the fast
-# corner.
+# corner, and setup 0.1 ns at 7.5 ns.
 repair_design
 # The port buffers stay: setup repair had taken out 18 of the AXI4-Lite
 # inputs' buffers, which the sign-off's electrical check asks for.
-repair_timing -setup -skip_pin_swap -skip_buffer_removal
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

@@ -33,7 +33,7 @@ report_stage eco before
 repair_design -slew_margin 20 -cap_margin 10
 # The port buffers stay: setup repair had taken out 18 of the AXI4-Lite
 # inputs' buffers, which the sign-off's electrical check asks for.
-repair_timing -setup -skip_pin_swap -skip_buffer_removal
+repair_timing -setup -setup_margin 0.1 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
@@ -90,6 +90,9 @@ extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_stage eco routed
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 10
+# Setup at 7.5 ns is repaired on the routed wires as well, with 80 ps over
+# what this extraction reads.
+repair_timing -setup -setup_margin 0.08 -skip_pin_swap -skip_buffer_removal
 # The stronger drivers shortened a few paths, which end 6 ps short of
 # hold without another round. Sign-off's fast corner at minimum RC reads
 # hold about 35 ps below this extraction.

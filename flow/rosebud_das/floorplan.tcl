@@ -240,6 +240,27 @@ foreach inst [$block getInsts] {
 }
 
 # ---------------------------------------------------------------------------
+# Room at the north SRAMs' pin edges
+# ---------------------------------------------------------------------------
+
+# Release 1.5's global routes overflowed by 25 tracks on 25 gcell edges, 9 of
+# them along the pin edges of unwrap banks 2 and 3 (y 432 to 446 um), where
+# the BIST pins joined the functional ones, and the congestion map showed
+# the band's cells packed up to the halo there. A strip below each of the
+# two banks' pin edges, beyond the halo, holds at most half the density, so
+# that the pins' wires find tracks to leave the edge. The gauge and ring 1
+# get none: under the gauge the band is only 35 um tall beside the PLL
+# keep-out, and a strip there slowed the gauge's logic by 0.3 ns (run 19b).
+set pin_strip         20.0
+set pin_strip_density 50
+foreach name [list $bank2 $bank3] {
+    set box [[$block findInst $name] getBBox]
+    set top [expr {[microns [$box yMin]] - $halo}]
+    create_blockage -region [list [microns [$box xMin]] [expr {$top - $pin_strip}] [microns [$box xMax]] $top] \
+        -max_density $pin_strip_density
+}
+
+# ---------------------------------------------------------------------------
 # PLL keep-out
 # ---------------------------------------------------------------------------
 

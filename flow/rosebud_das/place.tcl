@@ -17,6 +17,31 @@ set density 0.80
 global_placement -density $density -routability_driven
 
 # ---------------------------------------------------------------------------
+# The engines' reset on a branch of its own
+# ---------------------------------------------------------------------------
+
+# The core's reset reaches every clk_core register of the band and the four
+# engines' rst_core_n pins, whose timing views ask 1.29 ns ahead of the
+# clock for the engines' own reset trees. Buffered with the band's
+# registers, the pins sat 20 buffers deep and missed 7.5 ns by 0.100 ns
+# (run 19a). A buffer beside the net's driver takes the four pins, so that
+# repair buffers their long wires apart from the band's registers. It goes
+# in after the first placement, since the timing-driven one buffers the net.
+set engine_resets [get_pins {u_engine0/rst_core_n u_engine1/rst_core_n u_engine2/rst_core_n u_engine3/rst_core_n}]
+set reset_net [get_nets -of_objects [lindex $engine_resets 0]]
+foreach pin $engine_resets {
+    if {[get_name [get_nets -of_objects $pin]] ne [get_name $reset_net]} {
+        error "place: [get_full_name $pin] is not on [get_name $reset_net]"
+    }
+}
+set reset_driver [lindex [get_pins -of_objects $reset_net -filter "direction == output"] 0]
+set reset_box [[[ord::get_db_block] findInst [get_name [get_cells -of_objects $reset_driver]]] getBBox]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $engine_resets -buffer_name engine_reset -net_name engine_reset \
+    -location [list [expr {double([$reset_box xMin]) / $dbu}] [expr {double([$reset_box yMin]) / $dbu}]]
+puts "engines' reset: [llength $engine_resets] pins on a buffer beside [get_full_name $reset_driver]"
+
+# ---------------------------------------------------------------------------
 # Spare flops
 # ---------------------------------------------------------------------------
 
@@ -57,6 +82,7 @@ foreach flop $spare_flops {
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
 repair_design
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI

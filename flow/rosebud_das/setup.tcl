@@ -12,6 +12,12 @@ set netlist  [setting FLOW_NETLIST $root/synth/rosebud_das.v]
 set sdc      [setting FLOW_SDC     constraints/rosebud_das.sdc]
 set engine   [setting FLOW_ENGINE  $root/pc_engine]
 set stages   {floorplan pdn place cts route eco}
+
+# The layout closes the 133 MHz grade, whose 7.5 ns clk_core also covers the
+# 125 MHz grade's 8.0 ns on the same layout (specification, speed grades).
+# The constraints read GRADE_PERIOD; views.tcl sets it again for each
+# grade's mode constraints.
+set ::GRADE_PERIOD [setting FLOW_GRADE_PERIOD 7.5]
 file mkdir $build
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
