@@ -15,6 +15,7 @@ over AXI4-Lite.
 The block is hardened as one top level, ``rosebud_das``, which holds four
 identical pulse-compression partitions of the module ``pc_engine``. The target is
 IHP SG13G2 at 125 MHz, slow corner 1.08 V and 125 C with 5% on-chip variation.
+From release 1.5.1 the same layout is also signed off at 133 MHz (section 9).
 The same RTL also synthesizes on sky130 as a reference netlist. Only the memory
 and clock-gate wrappers differ between the kits.
 
@@ -69,6 +70,9 @@ Clock         Mode func    Modes shift and capture     Domain
 ``clk_core``  8.0 ns       40.0 ns                     ADC capture, framer, engines, post-processing
 ``clk_cfg``   16.0 ns      40.0 ns                     AXI4-Lite slave and configuration registers
 ============  ===========  ==========================  ==============================================
+
+These are the clocks of the 125 MHz grade. The 133 MHz grade's clocks are
+listed in section 9.
 
 Uncertainty is 250 ps for setup and 50 ps for hold in every mode. The insertion
 delay from a clock port to any register or macro, through the hierarchy, is at
@@ -770,12 +774,13 @@ its own straps.
 ----------
 
 Both clocks are created on their ports with the waveforms of section 2.1 and
-are timed together. Setup uncertainty is 250 ps, hold uncertainty 50 ps, and
-cells and nets are derated by 5% early and late. Asynchronous resets are
-bounded by a maximum delay with a written reason. The trees are built so that
-the port registers receive their clock between 4.8 and 5.1 ns after the clock
-port (review case R2-1), which a chain of delay cells at each clock port
-provides above the tree.
+are timed together. The 133 MHz grade's waveforms are given in section 9.
+Setup uncertainty is 250 ps, hold uncertainty 50 ps, and cells and nets are
+derated by 5% early and late. Asynchronous resets are bounded by a maximum
+delay with a written reason. The trees are built so that the port registers
+receive their clock between 4.8 and 5.1 ns after the clock port (review case
+R2-1), which a chain of delay cells at each clock port provides above the
+tree.
 
 7.2 Engine Ports
 ----------------
@@ -785,7 +790,8 @@ register and an engine register crosses up to about 1,000 um of the band and
 an engine on TopMetal1, which takes about 1.5 ns at the slow corner. The top
 side gets 3.5 ns, and the engine keeps 8.0 - 0.25 - 3.5 = 4.25 ns between its
 port and its first or last register, both counted from the mean clock
-arrival.
+arrival. At the 133 MHz grade's 7.5 ns the engine keeps 3.75 ns, as section
+9.3 derives.
 
 7.3 Port Budgets
 ----------------
@@ -823,3 +829,166 @@ Replica read at the engine       4 cycles         -
 ===============================  ===============  ========
 
 Layout figures are kept in the run records, which name the run that made each.
+
+9 Speed Grades
+==============
+
+From release 1.5.1 the block is signed off at two speed grades from one
+layout. The logic is release 1.5's, with the RTL unchanged byte for byte
+from commit 480db97, and it is laid out once more so that one GDS and one
+netlist serve both grades. The grades are listed below.
+
+=======  =====================  ===========  =================================
+Grade    ``clk_core``           ``clk_cfg``  Modes shift and capture
+=======  =====================  ===========  =================================
+125 MHz  8.0 ns (125 MHz)       16.0 ns      40.0 ns (25 MHz tester)
+133 MHz  7.5 ns (133.33 MHz)    15.0 ns      40.0 ns (25 MHz tester)
+=======  =====================  ===========  =================================
+
+In both grades ``clk_cfg`` is ``clk_core`` divided by two and is timed with it
+as in section 2.1. Uncertainty is 250 ps for setup and 50 ps for hold, and
+cells and nets are derated by 5% early and late. Setup is timed at the slow
+corner with maximum RC and hold at the fast corner with minimum RC. The
+constraints take the grade's core period as ``GRADE_PERIOD``, 7.5 for the
+133 MHz grade and 8.0 when it is not set, and derive both clocks and the reset
+ports' bound from it. Counts in cycles hold at both grades, so the minimum
+reset lengths of section 2.2 last 120 ns at 133 MHz.
+
+9.1 Targets of the 133 MHz Grade
+--------------------------------
+
+The port budgets of section 7.3 keep their values in nanoseconds, because
+the SoC's side of each path does not shorten with the grade. The other
+targets of the 133 MHz grade are listed below, with power taken on the
+workload at 133.33 MHz.
+
+==============================  ====================  ==========================================
+Figure                          Target                Note
+==============================  ====================  ==========================================
+Setup, each level               At least 0 ns         Every mode
+Setup, flat across the levels   At least 0 ns         Flat timing check, with the same derates
+                                                      and uncertainty
+Reset ports, maximum delay      3.75 ns               Half the core period (4.0 ns at 125 MHz)
+Engine ports, inside engine     3.75 ns               Section 9.3
+Clock insertion                 At most 5.05 ns       Every ``clk_core`` sink at the slow
+                                                      corner, insertion check, as at 125 MHz
+Port registers' clock           4.8 to 5.05 ns        Slow corner, insertion check
+Power, each engine              At most 37.7 mW       Release 1.3's goal of 35.4 mW at the same
+                                                      energy per cycle
+Power, block                    At most 185.1 mW      Release 1.3's goal of 173.6 mW at the same
+                                                      energy per cycle
+Static IR drop                  At most 1.5% a level  At the workload's power
+==============================  ====================  ==========================================
+
+The power figures are goals in the 133 MHz configurations. The memory
+test's power and static IR drop at 133.33 MHz are measured from whole runs of
+the grade's memory-test configurations.
+
+9.2 Both Grades
+---------------
+
+The requirements that both grades share on the one layout are listed below.
+
+=========================  ==================================================================
+Item                       Requirement
+=========================  ==================================================================
+Hold                       At least +30 ps at the fast corner, at each level and in the flat
+                           timing, in every mode. It is a goal on the sign-off's
+                           ``hold_slack_ns`` in every configuration and the flat check's
+                           threshold.
+Die                        3,009.68 x 2,325 um (6.998 mm2), release 1.5's outline
+Engine                     1,479.84 x 816.48 um, release 1.5's outline
+Pins                       Release 1.5's abstracts, held by the pin check
+Starting utilization       64 +- 1% in the engine and at most 60% at the top, on the scan
+                           netlists and measured as in section 5.8
+Release 1.5's targets      Every one at 125 MHz on the new layout, with release 1.3's power
+                           goals of 35.4 and 173.6 mW
+=========================  ==================================================================
+
+The die leaves 2,494 um2 of the SoC's 7 mm2, less than one more engine row,
+which adds 7.56 um of height and would take the die to 7.020 mm2. The faster
+grade gains no area for a faster synthesis, and its timing closes mainly in
+layout.
+
+The hand-off views are listed below, with ``LEVEL`` for ``pc_engine`` or
+``rosebud_das`` and ``MODE`` for ``func``, ``shift`` or ``capture``.
+
+===================================  ===================================  ==========
+View                                 Files                                Grades
+===================================  ===================================  ==========
+GDS, LEF, netlist and SPEF           One set for each level               Both
+Liberty, slow, typical and fast      One set for each level               Both
+Mode constraints                     ``views/LEVEL/LEVEL_MODE.sdc``       125 MHz
+Mode constraints                     ``views/LEVEL/LEVEL_MODE_133.sdc``   133 MHz
+===================================  ===================================  ==========
+
+``REVISION`` reads 0x00000105 in both grades and in both releases, because
+the number names the logic, which a new layout of the same logic keeps.
+Layouts of release 1.5 and 1.5.1 are told apart by the sums of their views,
+and a metal fix is made on release 1.5.1's layout.
+
+9.3 Engine Port Budget
+----------------------
+
+The engine's ports stay registered on both sides (section 7.2). The top's
+share holds clock to output and the route on TopMetal1, about 1.5 ns at the
+slow corner, which does not shorten with the period. The top therefore keeps
+3.5 ns on either side at both grades, and the engine's share falls with the
+period. The split is listed below, counted from the mean clock arrival.
+
+=======  ======  ===========  ==============  ===========================
+Grade    Period  Uncertainty  Top, each side  Engine, port to register
+=======  ======  ===========  ==============  ===========================
+125 MHz  8.0 ns  0.25 ns      3.5 ns          8.0 - 0.25 - 3.5 = 4.25 ns
+133 MHz  7.5 ns  0.25 ns      3.5 ns          7.5 - 0.25 - 3.5 = 3.75 ns
+=======  ======  ===========  ==============  ===========================
+
+Release 1.5's engine had at least 1.15 ns to spare on its port paths at
+8.0 ns, so the 0.5 ns that the 133 MHz grade takes still leaves room.
+
+9.4 Design Files and Configurations
+-----------------------------------
+
+The sign-off passes the design's period to every bench run and checks the
+power workload's clock against the constraints' period, so each grade has
+design files and configurations of its own at each level. They are listed
+below, the configurations by their names under ``signoff/``.
+
+===================  ==================================  ==================================
+File                 125 MHz grade                       133 MHz grade
+===================  ==================================  ==================================
+Design, engine       ``designs/pc_engine.json``          ``designs/pc_engine_133.json``
+Design, top          ``design.json``                     ``designs/rosebud_das_133.json``
+Whole run            ``pc_engine``, ``rosebud_das``      ``pc_engine_133``,
+                                                         ``rosebud_das_133``
+Memory test          ``pc_engine_mbist``,                ``pc_engine_133_mbist``,
+                     ``rosebud_das_mbist``               ``rosebud_das_133_mbist``
+ECO trial            ``pc_engine_eco``,                  ``pc_engine_133_eco``,
+                     ``rosebud_das_eco``                 ``rosebud_das_133_eco``
+``GRADE_PERIOD``     Not set (8.0)                       7.5
+===================  ==================================  ==================================
+
+The 133 MHz design files equal the 125 MHz ones except for the clocks. The
+133 MHz configurations differ from the 125 MHz ones in the grade's limits,
+design file, ``GRADE_PERIOD``, power goals and engine entry, and the top's
+133 MHz engine entry reads the engine's 133 MHz run. Both kinds of file are
+written from the 125 MHz ones by ``scripts/grade_configs.py``
+(``make grades``), and ``make check-grades`` fails where a committed file
+differs from what the script writes.
+
+9.5 Closure
+-----------
+
+At 7.5 ns an SRAM's read takes nearly the whole period, since the kit's slow
+table gives ``RM_IHPSG13_2P_512x32_c2_bm_bist`` up to 6.86 ns of access,
+7.21 ns derated. A
+later clock at the capture registers can gain at most 110 ps under the
+5.05 ns insertion ceiling, with the latest sink of release 1.5 at 4.940 ns
+(run 18). The main lever for the SRAM reads is therefore an earlier clock at
+the SRAMs' clock pins, after which the SRAMs' input setup (address setup up
+to about 1.4 ns in the kit's tables) and the BIST bus are timed again.
+Buffering and placement of long nets, and sizing, close the rest. No
+multicycle path is added to meet the grade on a single-cycle path. A target
+that three different, well-founded attempts miss stays in the project's
+pending list with its best figure and what limits it, and the 125 MHz grade
+is never given up for the 133 MHz one.
