@@ -611,21 +611,36 @@ own-checks: $(SIGNOFF_SCRIPTS)
 # SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS   ?=
 
-# The top's sign-off reads the engine's report, so the engine goes first.
+# Both grades are signed off on the one layout. The top's sign-off reads the
+# engine's report of its grade, so the engines go first. The two grades'
+# runs of a level go side by side, and each pair ends before the next step
+# whatever the first run gave.
+# $(call signoff_pair,CONFIG): CONFIG and its 133 MHz twin side by side
+signoff_pair    = \
+    $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(1).log 2>&1 & first=$$!; \
+    $(SIGNOFF) run signoff/$(1)_133.toml $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(1)_133.log 2>&1; second=$$?; \
+    wait $$first; first=$$?; \
+    grep -h -e '^SIGNOFF' -e '^FAIL' $(BUILD)/signoff_$(1).log $(BUILD)/signoff_$(1)_133.log; \
+    test $$first -eq 0 && test $$second -eq 0
+
 signoff: synth views feed engine-feed
 	$(MAKE) --no-print-directory own-checks
-	$(SIGNOFF) run signoff/pc_engine.toml $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/rosebud_das.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory power-breakdown-pc_engine power-breakdown-rosebud_das check-power-breakdown-bad
+	@$(call signoff_pair,pc_engine)
+	@$(call signoff_pair,rosebud_das)
+	$(MAKE) --no-print-directory $(foreach config,pc_engine rosebud_das,power-breakdown-$(config) power-breakdown-$(config)_133) \
+	    check-power-breakdown-bad
 	$(MAKE) --no-print-directory signoff-mbist
 
-# Power and static IR drop of the memory test at both levels, each in its
-# own configuration. With --only the top's run leaves the engines' power
-# out (the sign-off notes its figures as estimates); whole runs of both
-# configurations, the engine's first, count each engine at its own run.
+# Power and static IR drop of the memory test at both levels and grades,
+# each in its own configuration. With --only the top's run leaves the
+# engines' power out (the sign-off notes its figures as estimates); whole
+# runs of both configurations, the engine's first, count each engine at its
+# own run.
 signoff-mbist: synth views feed engine-feed
 	$(SIGNOFF) run signoff/pc_engine_mbist.toml --only power,ir
 	$(SIGNOFF) run signoff/rosebud_das_mbist.toml --only power,ir
+	$(SIGNOFF) run signoff/pc_engine_133_mbist.toml --only power,ir
+	$(SIGNOFF) run signoff/rosebud_das_133_mbist.toml --only power,ir
 
 # ---------------------------------------------------------------------------
 # Speed grades
