@@ -109,7 +109,7 @@ figure = "hold_slack_ns"
 min = 0.030
 
 # -----------------------------------------------------------------------------
-# Change against release 1.5
+# Change against release 1.5.1
 # -----------------------------------------------------------------------------
 
 # The trial moves one gate of the replica path onto the nearest spare of its
@@ -119,7 +119,7 @@ min = 0.030
 [frozen]
 start  = "build/pc_engine/final.def"
 keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "metal-only ECO on release 1.5's routed engine"
+reason = "metal-only ECO on release 1.5.1's routed engine"
 
 [[goal]]
 figure = "cells_added"
@@ -145,7 +145,7 @@ max = 20
 # Built views
 # -----------------------------------------------------------------------------
 
-# The netlist is proved against release 1.5's synthesis, since the trial
+# The netlist is proved against release 1.5.1's synthesis, since the trial
 # leaves the function as it was.
 [files]
 synth = "build/pc_engine/synth.v"

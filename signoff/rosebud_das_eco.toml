@@ -214,7 +214,7 @@ figure = "hold_slack_ns"
 min = 0.030
 
 # -----------------------------------------------------------------------------
-# Change against release 1.5
+# Change against release 1.5.1
 # -----------------------------------------------------------------------------
 
 # The trial sets REVISION from 0x00000105 to 0x00000106 by metal alone
@@ -227,7 +227,7 @@ min = 0.030
 [frozen]
 start  = "build/rosebud_das/final.def"
 keep   = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-reason = "metal-only ECO on release 1.5's routed top"
+reason = "metal-only ECO on release 1.5.1's routed top"
 
 # The sign-off's netlist holds a cell only while one of its signal pins is
 # on a net, so each spare tie that takes a bit counts as added and each tie
