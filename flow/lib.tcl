@@ -12,6 +12,39 @@ proc setting {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
 
+# The platform's wire values, with each via's resistance from the technology
+# LEF. The platform's values give Via1 to Via4 2 ohms a cut and the top vias
+# a tenth of the LEF's too, where the LEF and the sign-off's extraction give
+# 20, 4.0 and 2.2 ohms. On those values the flow read the routed top's nets
+# at a third to a sixth of the sign-off's resistance, and s_axil_rdata[15]
+# at 0.44 ns of slew where the sign-off read 1.105 ns (run 19k).
+proc platform_rc {platform lef} {
+    uplevel #0 [list source $platform/setRC.tcl]
+    set file [open $lef]
+    set layer ""
+    set cut 0
+    set count 0
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && $layer ni {Cont} && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+            incr count
+        } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
+            set layer ""
+            set cut 0
+        }
+    }
+    close $file
+    if {$count == 0} {
+        error "platform_rc: no via resistance in $lef"
+    }
+    return $count
+}
+
 # Liberty suffixes of the cells and the memories at each corner
 set corner_suffixes {
     slow    {slow_1p08V_125C slow_1p08V_125C}

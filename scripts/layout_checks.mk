@@ -85,15 +85,15 @@ FLAT_PERIOD_133            := 7.5
 FLAT_SUFFIX_125            :=
 FLAT_SUFFIX_133            := _133
 FLAT_HOLD_MARGIN           := 0.030
+flat_name                   = $(LAYOUT_CHECK_OUT)/flat_$(1)_$(2)$(FLAT_SUFFIX_$(3))
 
 check-flat-timing: $(LAYOUT_CHECK_SPEFS) $(LAYOUT_CHECK_NETLISTS)
 	@mkdir -p $(LAYOUT_CHECK_OUT); failed=0; \
 	$(foreach grade,$(FLAT_GRADES),$(foreach corner,slow fast,$(foreach mode,func shift capture, \
 	    $(call layout_check_flat,scripts/flat_timing.tcl,$(corner),$(mode),$(LAYOUT_CHECK_ENGINE)/final.v, \
-	        $(LAYOUT_CHECK_OUT)/flat_$(mode)_$(corner)$(FLAT_SUFFIX_$(grade)).log, \
-	        $(LAYOUT_CHECK_OUT)/flat_$(mode)_$(corner)$(FLAT_SUFFIX_$(grade)).rpt, \
+	        $(call flat_name,$(mode),$(corner),$(grade)).log,$(call flat_name,$(mode),$(corner),$(grade)).rpt, \
 	        GRADE_PERIOD=$(FLAT_PERIOD_$(grade)) FLAT_HOLD_MARGIN=$(FLAT_HOLD_MARGIN) \
-	        FLAT_TABLE=$(LAYOUT_CHECK_OUT)/flat_$(mode)_$(corner)$(FLAT_SUFFIX_$(grade)).tsv) || failed=1;))) \
+	        FLAT_TABLE=$(call flat_name,$(mode),$(corner),$(grade)).tsv) || failed=1;))) \
 	test $$failed -eq 0
 
 # ---------------------------------------------------------------------------

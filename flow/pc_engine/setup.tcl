@@ -61,5 +61,5 @@ set signal_max Metal5
 set diode      sg13g2_antennanp
 set fillers    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-source $platform/setRC.tcl
+platform_rc $platform $platform/lef/sg13g2_tech.lef
 set rcx_rules $platform/IHP_rcx_patterns.rules

@@ -142,14 +142,19 @@ estimate_parasitics -placement
 # cell goes next to the port and drives only the one before it. A cell that
 # overshoots gives way to a shorter one. Each clock aims below the middle of
 # its window by what routing and the slow corner's maximum RC then add to the
-# mean: 0.15 to 0.21 ns for clk_core, whose tree is 1.9 ns long, and 0.06 ns
+# mean: 0.15 to 0.21 ns for clk_core, whose tree is 1.9 ns long, and 0.16 ns
 # for clk_cfg, whose tree is 0.9 ns. clk_core's port registers come up to
 # 0.04 ns before its mean and its latest sinks 0.07 ns after it, so its
 # window for the mean is 4.84 to 4.98 ns. The aims hold while the tree is
 # built on the extraction rules' wire values; they are set again after a
-# change of floorplan or abstract (runs 07, 14 and 15).
-set target(clk_core) 4.72
-set target(clk_cfg)  4.87
+# change of floorplan or abstract (runs 07, 14, 15 and 19). In run 19c
+# clk_cfg's sinks came 5.021 to 5.064 ns from an aim of 4.87 ns, and in run
+# 19g clk_core's port registers 4.792 to 4.845 ns from an aim of 4.72 ns,
+# with its latest sink at 4.969 ns, and in run 19h 4.883 to 4.927 ns from
+# an aim of 4.75 ns, with ring 1's capture registers up to 5.068 ns. The
+# chains are trimmed to their aims after repair (below).
+set target(clk_core) 4.725
+set target(clk_cfg)  4.77
 set tolerance   0.03
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set chain(clk_core) {}
@@ -206,7 +211,7 @@ report_stage cts built
 # which the platform's values replace again for the repairs below. With the
 # rules over the repairs, the router led s_axil_awaddr[2] 3.1 mm round the
 # band and sign-off read 1.066 ns of slew on it (run 15).
-source $platform/setRC.tcl
+platform_rc $platform $platform/lef/sg13g2_tech.lef
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -228,6 +233,53 @@ run_hook rosebud_das_cts_chain
 foreach clock {clk_core clk_cfg} {
     shorten $clock
     puts [format "%s: mean arrival %.3f ns after repair" $clock [lengthen $clock]]
+}
+
+# The chains move in steps of about 0.09 ns, from a buf_1 to nothing, while
+# clk_core's mean must land within a window of 0.05 ns: its port registers
+# came 0.02 to 0.04 ns after the flow's final mean and its latest sinks 0.21
+# to 0.22 ns after it, and the mean rose 0.07 to 0.09 ns from here to the
+# end (runs 19c, 19g, 19h and 19i). One chain cell at a time is swapped
+# among buffers whose delays differ by about 20 ps, for the mean nearest
+# the aim.
+set trim_cells {sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+proc trim {clock} {
+    global chain trim_cells target
+    set best [arrival $clock]
+    set improved 1
+    while {$improved} {
+        set improved 0
+        foreach cell $chain($clock) {
+            set kept [get_property $cell ref_name]
+            if {[lsearch -exact $trim_cells $kept] < 0} {
+                continue
+            }
+            set choice $kept
+            foreach kind $trim_cells {
+                if {$kind eq $kept} {
+                    continue
+                }
+                unset_dont_touch $cell
+                replace_cell $cell $kind
+                set_dont_touch $cell
+                set late [arrival $clock]
+                if {abs($late - $target($clock)) < abs($best - $target($clock)) - 0.002} {
+                    set best $late
+                    set choice $kind
+                    set improved 1
+                }
+            }
+            unset_dont_touch $cell
+            replace_cell $cell $choice
+            set_dont_touch $cell
+        }
+    }
+    return [arrival $clock]
+}
+
+foreach clock {clk_core clk_cfg} {
+    puts [format "%s: mean arrival %.3f ns after trimming" $clock [trim $clock]]
 }
 detailed_placement
 

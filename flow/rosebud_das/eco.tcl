@@ -111,31 +111,44 @@ while {[check_antennas -report_file [stage_path eco antenna.rpt]] && $round < 3}
 }
 
 # ---------------------------------------------------------------------------
-# Long port nets
+# Long nets
 # ---------------------------------------------------------------------------
 
 # The last routes can lead an AXI4-Lite input round the band's congestion
 # (s_axil_araddr[7]: 3.3 mm, 1.02 ns of slew at sign-off, run 14c), and
-# repair cannot buffer a net that the port drives over the engines, since
-# no row lies near its pin. Sign-off reads such a net about 16% above this
-# extraction, so one over 0.86 ns is routed again at twice the width and
-# spacing on Metal2 to Metal5, which halves its resistance there.
+# repair cannot buffer a net that a port drives over the engines, since no
+# row lies near its pin. Sign-off read such nets up to 30% above this
+# extraction (run 15), and in run 19j an output, s_axil_rdata[15], at
+# 1.111 ns and a net in the band at 1.007 ns, so every signal net whose
+# slew here passes 0.77 ns, at a pin or at its output port, is routed again
+# at twice the width and spacing on Metal2 to Metal5, which halves its
+# resistance there.
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 set block [ord::get_db_block]
 set long  {}
-foreach port [get_ports -filter "direction == input" s_axil_*] {
-    set net   [[$block findBTerm [get_name $port]] getNet]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] == 0} {
+        continue
+    }
     set worst 0.0
     foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
         set pin   [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     }
-    if {$worst > 0.86} {
-        puts [format "long port net %s: %.3f ns of slew, routed again wide" [$net getName] $worst]
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            set port  [get_ports [$bterm getName]]
+            set worst [expr {max($worst, [get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
+        }
+    }
+    if {$worst > 0.77} {
+        puts [format "long net %s: %.3f ns of slew, routed again wide" [$net getName] $worst]
         lappend long $net
     }
 }
-
 if {[llength $long] > 0} {
     set tech   [ord::get_db_tech]
     set widths {}

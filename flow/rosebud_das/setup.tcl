@@ -65,5 +65,5 @@ set signal_min Metal2
 set signal_max TopMetal1
 set diode      sg13g2_antennanp
 
-source $platform/setRC.tcl
+platform_rc $platform $platform/lef/sg13g2_tech.lef
 set rcx_rules $platform/IHP_rcx_patterns.rules
