@@ -435,7 +435,7 @@ CI_STEPS        := synth-pc_engine synth-rosebud_das synth-sky130 \
                    layout-rosebud_das reports-rosebud_das early-rosebud_das check-rosebud_das \
                    bench-pc_engine bench-rosebud_das equiv-pc_engine equiv-rosebud_das \
                    check-kit-files check-kit-files-bad check-engine-workload check-engine-workload-bad \
-                   check-revision-ties check-spares
+                   check-revision-ties check-spares check-grades check-rtl-1.5
 
 # Every step runs, whatever the steps before it gave, and the last line
 # counts them.
