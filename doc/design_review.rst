@@ -270,27 +270,27 @@ cases listed below.
 No.    Failing case                                      Severity  Fix                                                 Covered by
 =====  ================================================  ========  ==================================================  ================================================
 SG-1   The 133 MHz configurations on the 8 ns design     Serious   Each grade has its own design files, equal but for  The power and levels checks of the 133 MHz whole
-       file. The sign-off passes the design's period to            the clocks, and the top's 133 MHz engine entry      runs (runs 19h and 19j), ``make check-grades``
+       file. The sign-off passes the design's period to            the clocks, and the top's 133 MHz engine entry      runs (runs 19n and 19r), ``make check-grades``
        every bench run, and its power check needs the              reads the engine's 133 MHz run (specification,
        workload's clock within 1% of the constraints'              section 9)
        period, so the grade's power, IR drop and
        test-mode figures fail or are taken at 125 MHz,
        and the top counts its engines at 125 MHz
 SG-2   SRAM reads that take nearly all of 7.5 ns.        Serious   Release 1.5's layouts timed at 7.5 ns by path       The baseline table of run record 19, the 133 MHz
-       Release 1.5's layouts read -0.071, -0.139 and               class as a baseline before the new layout, then an  whole runs (19h, 19j), ``make
+       Release 1.5's layouts read -0.071, -0.139 and               class as a baseline before the new layout, then an  whole runs (19n, 19r), ``make
        -0.206 ns at 7.5 ns (engine, top, flat), and a              earlier clock at the SRAMs' clock pins for the      check-flat-timing``
        later clock at the capture registers gains at               reads, with the SRAMs' input setup and the BIST
        most 110 ps under the 5.05 ns ceiling                       bus timed again after it
 SG-3   No area for a faster synthesis in the frozen      Serious   Starting utilization held within 64 +- 1% in the    The budget table of run record 19 and the die
-       outline. The engine stands at 64.5% with its                engine and at most 60% at the top on the scan       goal (runs 19g to 19j)
+       outline. The engine stands at 64.5% with its                engine and at most 60% at the top on the scan       goal (runs 19m to 19r)
        band ending at 65% (about 3,600 um2), and one               netlists, with a budget table, and timing closed
        more engine row takes the die to 7.020 mm2                  mainly in layout
-SG-4   ECO trials at 7.5 ns with no configurations of    Minor     ``pc_engine_133_eco`` and ``rosebud_das_133_eco``,  The ECO trial runs of both grades (runs 19o to
-       their own, which need the grade's limits and a              written from the 125 MHz trial configurations       19r)
+SG-4   ECO trials at 7.5 ns with no configurations of    Minor     ``pc_engine_133_eco`` and ``rosebud_das_133_eco``,  The ECO trial runs of both grades (runs 19u to
+       their own, which need the grade's limits and a              written from the 125 MHz trial configurations       19x)
        ``[frozen]`` table
 SG-5   Releases 1.5 and 1.5.1 read the same              Minor     The integration notes tell the two layouts apart    The view sums of the release run from a clean
-       ``REVISION``                                                by their view sums (``doc/release_views.txt``),     clone (run 19s)
+       ``REVISION``                                                by their view sums (``doc/release_views.txt``),     clone (run 19y)
                                                                    and a metal fix is made on release 1.5.1's layout
 SG-6   The reset ports' bound of half a core period,     Minor     The bound follows the grade's period, 3.75 ns at    The sign-off's timing of the top at both grades
-       4.0 ns, which is no longer half of 7.5 ns                   133 MHz                                             (runs 19i and 19j)
+       4.0 ns, which is no longer half of 7.5 ns                   133 MHz                                             (runs 19q and 19r)
 =====  ================================================  ========  ==================================================  ================================================
