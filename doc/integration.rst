@@ -7,9 +7,10 @@ Rosebud-DAS: Integration Notes
 
 Rosebud-DAS is the chirped-pulse demodulator of a distributed acoustic sensing
 interrogator. It takes one complex ADC sample per ``clk_core`` cycle at
-125 MHz, compresses the echo of each probe pulse by fast convolution with a
-stored replica, and sends an unwrapped differential phase for each range bin
-on AXI4-Stream. It is configured over AXI4-Lite on ``clk_cfg`` at 62.5 MHz.
+125 MHz, or at 133.33 MHz in the faster speed grade, compresses the echo of
+each probe pulse by fast convolution with a stored replica, and sends an
+unwrapped differential phase for each range bin on AXI4-Stream. It is
+configured over AXI4-Lite on ``clk_cfg`` at half the core clock.
 
 The block is delivered as the hard macro ``rosebud_das`` on IHP SG13G2. It
 holds four copies of the hardened partition ``pc_engine`` (``u_engine0`` to
@@ -17,57 +18,64 @@ holds four copies of the hardened partition ``pc_engine`` (``u_engine0`` to
 SRAM macros in a band along its south edge. The same RTL synthesizes on sky130
 as a reference netlist, which is not a deliverable for integration.
 
-Both levels of release 1.5 pass the whole sign-off in modes func, shift and
-capture: ``pc_engine`` in run 18g and ``rosebud_das`` in run 18h (SIGNOFF
-PASS, with the release bars), on the layouts of commit e7642e6. Release 1.5
-adds a memory test of all 23 SRAMs, started and read over AXI4-Lite
-(section 7.4), to release 1.4's ``REVISION`` register (section 8.4) and
-spare cells (section 8.5). Its die is 15 um taller than release 1.4's, with
-every pin on its edge in its order (section 1.2). One
-target of the layout flow that the sign-off does not judge, the top's
-global-route overflow, is still missed (section 10). Section 11 names the run
-or make target of each figure.
+Release 1.5.1 (commit 2eb5fd6) is release 1.5's logic laid out once more, so
+that one GDS and one netlist serve two speed grades, 125 MHz and 133 MHz
+(specification, section 9). Both levels pass the whole sign-off in modes
+func, shift and capture at both grades on the layouts of commit 3cff10d:
+``pc_engine`` in runs 19m (125 MHz) and 19n (133 MHz) and ``rosebud_das`` in
+runs 19q and 19r (SIGNOFF PASS). The RTL, ports, register map and
+``REVISION`` value are release 1.5's, and so are the outline and every pin
+(section 1.3). Release 1.5 added a memory test of all 23 SRAMs, started and
+read over AXI4-Lite (section 7.4), to release 1.4's ``REVISION`` register
+(section 8.4) and spare cells (section 8.5). One target of the layout flow
+that the sign-off does not judge, the top's global-route overflow, is still
+missed (section 10). Section 11 names the run or make target of each figure.
 
 1.1 Deliverables
 ----------------
 
-The views of release 1.4 listed below are built by ``make views`` from the
-repository and the installed kits, for ``rosebud_das`` and alike for
-``pc_engine``, under ``build/LEVEL/views/``. The text views are also
-committed under ``views/LEVEL/``, and the sign-off's rebuilt check holds
-them equal to the built ones. ``make views`` writes the SHA-256 of every
-built view to ``build/views.sha256``, and the release notes list them.
-Release 1.3's text views stay under ``views/release_1.3`` and release
-1.2's under ``views/release_1.2``.
+The views of release 1.5.1 are built by ``make views`` from the repository
+and the installed kits, for ``rosebud_das`` and alike for ``pc_engine``,
+under ``build/LEVEL/views/``. The text views are also committed under
+``views/LEVEL/``, and the sign-off's rebuilt check holds them equal to the
+built ones. ``make views`` writes the SHA-256 of every built view to
+``build/views.sha256``, and ``doc/release_views.txt`` lists them for the
+layouts of commit 3cff10d. Release 1.5's text views stay under
+``views/release_1.5``, release 1.4's under ``views/release_1.4``, release
+1.3's under ``views/release_1.3`` and release 1.2's under
+``views/release_1.2``.
 
-Against release 1.3, the integrator sees the following change. Both levels
+Against release 1.5, the integrator sees the following change. Both levels
 are new layouts, so the GDS, netlists and parasitics are new. The LEF keeps
-every pin's name, direction, layer, edge, place, size and order and the
-outline (``make check-pins`` against release 1.2's LEF, which release 1.3
-kept), while the routed pin stubs, the antenna areas and the obstructions
-changed, so a route built on release 1.3's abstract must be checked again
-for antennas. The Liberty of both levels changed in its arcs, and the
-engine's clock latency is 1.45 ns in place of 1.36 ns, since its tree also
-reaches the spare flops. The SDC views keep their budgets. The register map
-gains ``REVISION`` at 0x0028, which release 1.3 answered with SLVERR. The
-block's power on the workload rose from 155.9 to 164.5 mW with the spares,
-within release 1.3's goal of 173.6 mW.
+every pin and the outline (``make check-pins`` against release 1.5's LEF
+finds no new pin and no taller outline), while the routed pin stubs, the
+antenna areas and the obstructions changed, so a route built on release
+1.5's abstract must be checked again for antennas. The Liberty of both
+levels changed in its arcs, and the engine's clock latency at the slow
+corner is 1.312 ns in place of 1.31 ns. The mode constraints now come as one
+set for each grade, with the same budgets.
 
-==============  ==================================================  ==========================================
-View            File under ``build/rosebud_das/views/``             Note
-==============  ==================================================  ==========================================
-GDS             ``rosebud_das.gds``                                 Engines and SRAMs merged in
-LEF abstract    ``rosebud_das.lef`` (committed)                     Pins as drawn, one obstruction a layer
-                                                                    inside a 5 um margin, keep-out open
-                                                                    (section 2)
-Liberty         ``rosebud_das_slow.lib``, ``_typical.lib``,         Slow 1.08 V 125 C, typical 1.20 V 25 C,
-                ``_fast.lib`` (committed)                           fast 1.32 V -40 C, one corner a session
-Netlist         ``rosebud_das.v``, ``rosebud_das_physical.v``       Logic only, and with fill, diodes and
-                                                                    supply pins
-Parasitics      ``rosebud_das_max.spef``, ``rosebud_das_min.spef``  Maximum and minimum RC (section 5.4)
-Constraints     ``rosebud_das_func.sdc``, ``_shift.sdc``,           One mode a file, budgets resolved
-                ``_capture.sdc`` (committed)                        (section 5.4)
-==============  ==================================================  ==========================================
+The top's views are listed below, and the engine's are named alike. Every
+view but the mode constraints serves both grades.
+
+====================  ==================================================  ==========================================
+View                  File under ``build/rosebud_das/views/``             Note
+====================  ==================================================  ==========================================
+GDS                   ``rosebud_das.gds``                                 Engines and SRAMs merged in
+LEF abstract          ``rosebud_das.lef`` (committed)                     Pins as drawn, one obstruction a layer
+                                                                          inside a 5 um margin, keep-out open
+                                                                          (section 2)
+Liberty               ``rosebud_das_slow.lib``, ``_typical.lib``,         Slow 1.08 V 125 C, typical 1.20 V 25 C,
+                      ``_fast.lib`` (committed)                           fast 1.32 V -40 C, one corner a session,
+                                                                          both grades
+Netlist               ``rosebud_das.v``, ``rosebud_das_physical.v``       Logic only, and with fill, diodes and
+                                                                          supply pins
+Parasitics            ``rosebud_das_max.spef``, ``rosebud_das_min.spef``  Maximum and minimum RC (section 5.4)
+Constraints, 125 MHz  ``rosebud_das_func.sdc``, ``_shift.sdc``,           One mode a file, budgets resolved
+                      ``_capture.sdc`` (committed)                        (section 5.4)
+Constraints, 133 MHz  ``rosebud_das_func_133.sdc``, ``_shift_133.sdc``,   As at 125 MHz, with a core period of
+                      ``_capture_133.sdc`` (committed)                    7.5 ns (section 5.4)
+====================  ==================================================  ==========================================
 
 The documents that go with the views are listed below.
 
@@ -85,9 +93,8 @@ Document                        Content
 ---------------
 
 Release 1.5 adds an at-speed memory test of the block's 23 SRAMs, which the
-SoC starts and reads over AXI4-Lite (section 7.4). Until release 1.5's runs of
-record are entered, the figures of these notes are release 1.4's. Against
-release 1.4, the integrator sees the changes listed below.
+SoC starts and reads over AXI4-Lite (section 7.4). Against release 1.4, the
+integrator sees the changes listed below.
 
 ==============================  ==========================  ==================================================
 Item                            Release 1.4                 Release 1.5
@@ -109,6 +116,40 @@ SoC test program                Scan (sections 7.1 to 7.3)  Adds the memory test
                                                             the memories (sections 7.4 and 7.5)
 Power and IR drop               On the workload             Also during a memory test (section 7.4)
 ==============================  ==========================  ==================================================
+
+1.3 Release 1.5.1
+-----------------
+
+Release 1.5.1 keeps release 1.5's logic, with the RTL of commit 480db97
+byte for byte, and lays it out once more so that the block meets timing at
+133 MHz as well as at 125 MHz from one layout. Against release 1.5, the
+integrator sees the changes listed below.
+
+==============================  ==============================  ==================================================
+Item                            Release 1.5                     Release 1.5.1
+==============================  ==============================  ==================================================
+Layout, GDS, netlists and       Layouts of commit e7642e6       New, layouts of commit 3cff10d
+parasitics
+LEF pins and outline            Die 3,009.68 x 2,325 um,        Unchanged (``make check-pins`` against release
+                                engine 1,479.84 x 816.48 um     1.5's LEF)
+Liberty                         Engine clock latency 1.31 ns    Arcs changed, engine clock latency 1.312 ns,
+                                                                one set for both grades
+``REVISION``                    0x00000105                      0x00000105
+Ports and register map          Section 8.1                     Unchanged
+Speed grades                    125 MHz                         125 MHz and 133 MHz (section 5.1)
+Mode constraints                One set                         One set a grade, ``LEVEL_MODE.sdc`` at 125 MHz
+                                                                and ``LEVEL_MODE_133.sdc`` at 133 MHz
+Power and IR drop               125 MHz (run 18)                Each grade, on the workload and during a memory
+                                                                test (sections 4.3 and 7.4)
+View sums                       ``doc/release_views_1.5.txt``   ``doc/release_views.txt``
+==============================  ==============================  ==================================================
+
+``REVISION`` names the logic, which a new layout of the same logic keeps,
+so releases 1.5 and 1.5.1 both read 0x00000105. The integrator tells the
+two layouts apart by the SHA-256 of their views, listed in
+``doc/release_views_1.5.txt`` for release 1.5 and in
+``doc/release_views.txt`` for release 1.5.1. A metal-only fix is made on
+release 1.5.1's layout (section 8.4).
 
 2 Outline and Keep-Out
 ======================
@@ -181,17 +222,35 @@ than 5.0 um and no place under 5.0 um, on the GDS of commit 93b3c6a (run 08).
 ---------------------
 
 The static IR-drop budget of 3% is split as 1.5% at the top and 1.5% in each
-engine. The sign-off's IR check reads 0.417% at the top (run 18b) with each
-supply fed at the ends of its TopMetal2 straps on the west and east edges,
-and from the east end alone where a strap stops at the PLL keep-out, and
-0.095% in an engine (run 18a), fed at the points where the top's TopMetal2
-straps join its TopMetal1 supply pins by TopVia2. The two add up to 0.512%.
-The SoC's grid must therefore join every strap at each end that reaches the
+engine. The sign-off's IR check feeds each supply of the top at the ends of
+its TopMetal2 straps on the west and east edges, and from the east end alone
+where a strap stops at the PLL keep-out. An engine is fed at the points where
+the top's TopMetal2 straps join its TopMetal1 supply pins by TopVia2. The
+SoC's grid must therefore join every strap at each end that reaches the
 edge. The feed points are listed in signoff/rosebud_das.feed.toml and
-signoff/pc_engine.feed.toml. The power on the sign-off's workload run is
-164.9 mW for the block with its engines (run 18b), of which 31.6 mW for each
-engine on engine 0's share of the same workload (run 18a). Release 1.4 drew
-164.5 and 31.6 mW. The memory test's power and drop are given in section 7.4.
+signoff/pc_engine.feed.toml.
+
+The power and static IR drop on the sign-off's workload are listed below
+for each grade, from runs 19m and 19q at 125 MHz and runs 19n and 19r at
+133 MHz, on the layouts of commit 3cff10d. The top's power includes the four
+engines, each at the power of its own run of the same grade, and an engine's
+power is engine 0's share of the workload. The power goals of the 133 MHz
+grade are release 1.3's at the same energy per cycle (specification,
+section 9.1).
+
+=========================  ==================  ==================  =======================
+Figure                     125 MHz             133 MHz             Limit
+=========================  ==================  ==================  =======================
+Power, ``rosebud_das``     166.34 mW           177.42 mW           173.6 and 185.1 mW
+Power, ``pc_engine``       31.75 mW            33.86 mW            35.4 and 37.7 mW
+IR drop, top               0.404% (4.842 mV)   0.430% (5.164 mV)   1.5%
+IR drop, engine            0.083% (0.997 mV)   0.089% (1.064 mV)   1.5%
+IR drop, both levels       0.487%              0.519%              3%
+=========================  ==================  ==================  =======================
+
+Release 1.5 drew 164.9 and 31.64 mW at 125 MHz, with 0.417% of drop at the
+top and 0.095% in an engine, 0.512% for both (run 18). The memory test's
+power and drop are given in section 7.4.
 
 5 Clocks and Timing
 ===================
@@ -207,16 +266,18 @@ together too, with no clock groups or false paths between them. Any skew
 between the two clock pins counts against the paths that cross, which
 sign-off timed with none.
 
-The clocks of each mode are listed below.
+The clock periods of each mode and grade are listed below.
 
-============  ===========  ==========  =====================================================
-Clock         Mode func    Mode shift  Domain
-============  ===========  ==========  =====================================================
-``clk_core``  8.0 ns       40.0 ns     ADC capture, framer, engines, post-processing
-``clk_cfg``   16.0 ns      40.0 ns     AXI4-Lite slave and configuration registers
-============  ===========  ==========  =====================================================
+============  ==============  ==============  ===========  =============================================
+Clock         Func, 125 MHz   Func, 133 MHz   Shift and    Domain
+                                              capture
+============  ==============  ==============  ===========  =============================================
+``clk_core``  8.0 ns          7.5 ns          40.0 ns      ADC capture, framer, engines, post-processing
+``clk_cfg``   16.0 ns         15.0 ns         40.0 ns      AXI4-Lite slave and configuration registers
+============  ==============  ==============  ===========  =============================================
 
-In mode shift both pins receive the same 25 MHz clock in phase.
+The 133 MHz grade runs ``clk_core`` at 133.33 MHz. In modes shift and
+capture both pins receive the same 25 MHz clock in phase, at either grade.
 
 5.2 Insertion Delay
 -------------------
@@ -228,25 +289,27 @@ of its clock pins, and to the port registers, which talk to the SoC, between
 tree to reach that window. In the SoC's clock tree each of the block's clock
 pins is a sink with this insertion delay inside it.
 
-The insertion delays at the slow corner with maximum RC, and at the fast
-corner with minimum RC for reference, are listed below. They come from the
-insertion-delay check (``make check-insertion``) on the flat layout of commit
-e7642e6 (run 18), through the engines' hierarchy.
+The insertion delays at the slow corner with maximum RC are listed below.
+They come from the insertion-delay check (``make check-insertion``) on the
+flat layouts of commit 3cff10d, through the engines' hierarchy, and hold at
+both grades, since one layout serves both. The check holds every sink to
+5.05 ns, the SoC's 5.1 ns less 50 ps, and the port registers to 4.8 to
+5.05 ns. The fast corner is not listed.
 
-============  ======  ===================  =========  ==================  =================
-Clock         Sinks   All sinks, slow      Port regs  Port regs, slow     All sinks, fast
-============  ======  ===================  =========  ==================  =================
-``clk_core``  20,982  4.498 to 4.940 ns    74         4.816 to 4.888 ns   1.899 to 2.065 ns
-``clk_cfg``   155     4.949 to 4.975 ns    86         4.949 to 4.975 ns   2.114 to 2.130 ns
-============  ======  ===================  =========  ==================  =================
+============  ======  ===================  ==============  ======================
+Clock         Sinks   Arrival, all sinks   Port registers  Arrival, port registers
+============  ======  ===================  ==============  ======================
+``clk_core``  20,982  4.471 to 4.953 ns    74              4.910 to 4.932 ns
+``clk_cfg``   155     4.835 to 4.877 ns    86              4.839 to 4.860 ns
+============  ======  ===================  ==============  ======================
 
-The mean arrival at the port registers, from which the port budgets count, is
-4.854 ns for ``clk_core`` and 4.961 ns for ``clk_cfg`` at the slow corner
-(``build/checks_layout/insertion_slow.tsv``). The 17,914 sinks inside the
-engines, their spare flops included, are clocked at 4.498 to 4.919 ns. They
-are not port registers, and they are held to the 5.1 ns ceiling less 50 ps
-and to flat timing across the hierarchy. The latest sink is in
-``u_marker``, 160 ps below the ceiling. The sinks include the spare flops of both levels.
+The sinks include the engines' registers and the spare flops of both
+levels. The engines' sinks are not port registers, and they are held to the
+ceiling and to flat timing across the hierarchy. The latest ``clk_core``
+sink is a capture register of unwrap bank 2 in ``u_unwrap``, 97 ps below the
+5.05 ns limit. Release 1.5's ``clk_core`` reached its sinks at 4.498 to
+4.940 ns and its port registers at 4.816 to 4.888 ns, and its ``clk_cfg``
+reached its sinks at 4.949 to 4.975 ns (run 18).
 
 The Liberty views carry the trees as clock-tree-path arcs on the clock pins.
 At the slow corner the longest path of ``clk_core`` grows from 4.946 ns with a
@@ -256,10 +319,12 @@ clock pin driven by an ``sg13g2_buf_4`` (0.033 ns of slew at ``clk_core``). The
 SoC must therefore drive the clock pins with a sharp edge, well below the
 0.33 ns at which the views' longest path passes 5.1 ns.
 
-From release 1.4 the top's tree and delay chains are built on the
-extraction rules' wire values, so the routed tree keeps the balance that it
-was built with. What routing adds to the mean arrival still moved by 0.05
-ns between layouts against a window of 0.14 ns for the mean (run 15).
+The top's delay chains are aimed at a mean arrival of 4.725 ns for
+``clk_core`` and 4.77 ns for ``clk_cfg`` when the tree is built, below the
+middle of the window by what routing and the slow corner add later. After
+repair each chain is trimmed toward its aim among buffers about 20 ps apart,
+because a whole buffer moves the mean by more than ``clk_core``'s window
+allows.
 
 5.3 Port Budgets
 ----------------
@@ -267,7 +332,9 @@ ns between layouts against a window of 0.14 ns for the mean (run 15).
 Port budgets count from the mean clock arrival at the port registers. An input
 delay is the time after that arrival at which the SoC's data reach the pin,
 and an output delay is the time that the SoC needs after the pin before the
-next capture edge. Minimum delays are 0 ns. The budgets are listed below.
+next capture edge. Minimum delays are 0 ns. The budgets keep their values
+in nanoseconds at both grades, because the SoC's side of each path does not
+shorten with the period. They are listed below.
 
 =====================================  =========  ===============  ===============
 Ports                                  Clock      Input delay      Output delay
@@ -285,9 +352,10 @@ Ports                                  Clock      Input delay      Output delay
 =====================================  =========  ===============  ===============
 
 The reset pins have no budget against a clock. Inside the block their paths
-are bounded to 4.0 ns from the pin and have no hold check, since no clock
-launches them. The budgets assume an ``sg13g2_buf_4`` driving each input pin
-and a load of 0.01 pF on each output pin, with at most 1.0 ns of slew.
+are bounded to half the core period from the pin, 4.0 ns at 125 MHz and
+3.75 ns at 133 MHz, and have no hold check, since no clock launches them.
+The budgets assume an ``sg13g2_buf_4`` driving each input pin and a load of
+0.01 pF on each output pin, with at most 1.0 ns of slew.
 
 5.4 Constraints at the SoC Level
 --------------------------------
@@ -299,9 +367,11 @@ the block's sign-off constraints from the SoC's side.
 ============================  =============================  =============================
 Item                          Mode func                      Mode shift
 ============================  =============================  =============================
-``clk_core``                  8.0 ns                         40.0 ns
-``clk_cfg``                   16.0 ns, generated from        40.0 ns, in phase with
-                              ``clk_core`` divided by 2,     ``clk_core``
+``clk_core``                  8.0 ns at 125 MHz, 7.5 ns at   40.0 ns at both grades
+                              133 MHz
+``clk_cfg``                   16.0 ns at 125 MHz, 15.0 ns    40.0 ns, in phase with
+                              at 133 MHz, generated from     ``clk_core``
+                              ``clk_core`` divided by 2,
                               rising edges aligned
 Between the clocks            Timed together, no clock       Timed together
                               groups and no false paths
@@ -314,16 +384,20 @@ Reset pins                    Asynchronous, checked by the   As in func
 ============================  =============================  =============================
 
 The block's sign-off constraints (``constraints/rosebud_das.sdc``) select
-their mode from ``SIGNOFF_MODE`` and source the sign-off command's helper,
-which sets each budget against the mean arrival of the layout at hand. That
-helper is installed with the sign-off command and is not delivered. For
-timing the block's netlist and parasitics inside the SoC, the hand-off
-constraints of each mode (``rosebud_das_func.sdc``,
-``rosebud_das_shift.sdc`` and ``rosebud_das_capture.sdc``) hold the same budgets with their reference
-resolved to a port register's clock pin and the mode's case analysis
-spelled out. The Liberty views are written in the flow's mode (func
-periods, ``scan_en`` free and ``scan_mode`` a false path), from the sign-off
-constraints without their driving cell.
+their mode from ``SIGNOFF_MODE`` and their core period from
+``GRADE_PERIOD`` (7.5 for the 133 MHz grade, 8.0 when it is not set), and
+source the sign-off command's helper, which sets each budget against the
+mean arrival of the layout at hand. That helper is installed with the
+sign-off command and is not delivered. For timing the block's netlist and
+parasitics inside the SoC, the hand-off constraints of each mode and grade
+hold the same budgets with their reference resolved to a port register's
+clock pin and the mode's case analysis spelled out. They are
+``rosebud_das_func.sdc``, ``rosebud_das_shift.sdc`` and
+``rosebud_das_capture.sdc`` at 125 MHz, and ``rosebud_das_func_133.sdc``,
+``rosebud_das_shift_133.sdc`` and ``rosebud_das_capture_133.sdc`` at
+133 MHz, with the engine's named alike. The Liberty views are written in
+the flow's mode (func periods, ``scan_en`` free and ``scan_mode`` a false
+path), from the sign-off constraints without their driving cell.
 
 The kit gives one set of extraction rules, the nominal one. As in the
 sign-off's corners, the maximum and minimum RC files are the nominal
@@ -333,24 +407,36 @@ capacitance unit, and resistance left nominal.
 5.5 Timing Results
 ------------------
 
-The block's timing results are listed below. Sign-off timing is at the slow
-corner with maximum RC for setup and the fast corner with minimum RC for
-hold. The flat figures come from the flat timing check (``make
-check-flat-timing``), which reads each engine's routed netlist and parasitics
-in place of its timing view.
+The block's timing results on the layouts of commit 3cff10d are listed
+below. Sign-off timing is at the slow corner with maximum RC for setup and
+the fast corner with minimum RC for hold. The level figures come from runs
+19m and 19q at 125 MHz and runs 19n and 19r at 133 MHz. The flat figures come
+from the flat timing check (``make check-flat-timing``), which reads each
+engine's routed netlist and parasitics in place of its timing view and
+takes 30 ps as its hold threshold. The engine's shift and capture figures
+are the same at both grades.
 
-=======================================  ==========  ==========  =======================
-Figure                                   Setup       Hold        Run
-=======================================  ==========  ==========  =======================
-``rosebud_das``, func                    +0.361 ns   +0.105 ns   18b, commit e7642e6
-``rosebud_das``, shift                   +3.458 ns   +0.105 ns   18b, commit e7642e6
-``rosebud_das``, capture                 +3.458 ns   +0.105 ns   18b, commit e7642e6
-Flat across the hierarchy, func          +0.294 ns   +0.003 ns   18, commit e7642e6
-Flat across the hierarchy, shift         +3.467 ns   +0.003 ns   18, commit e7642e6
-Flat across the hierarchy, capture       +3.467 ns   +0.003 ns   18, commit e7642e6
-``pc_engine``, func                      +0.429 ns   +0.006 ns   18a, commit e7642e6
-``pc_engine``, shift and capture         +27.758 ns  +0.006 ns   18a, commit e7642e6
-=======================================  ==========  ==========  =======================
+=======================================  ==========  ==========  ==========  ============================
+Figure                                   Setup,      Setup,      Hold        Run
+                                         125 MHz     133 MHz
+=======================================  ==========  ==========  ==========  ============================
+``rosebud_das``, func                    +0.578 ns   +0.078 ns   +0.088 ns   19q, 19r
+``rosebud_das``, shift and capture       +3.283 ns   +3.033 ns   +0.088 ns   19q, 19r
+Flat across the hierarchy, func          +0.526 ns   +0.026 ns   +0.083 ns   ``make check-flat-timing``
+Flat across the hierarchy, shift         +3.290 ns   +3.040 ns   +0.083 ns   ``make check-flat-timing``
+Flat across the hierarchy, capture       +3.290 ns   +3.040 ns   +0.084 ns   ``make check-flat-timing``
+``pc_engine``, func                      +0.688 ns   +0.188 ns   +0.113 ns   19m, 19n
+``pc_engine``, shift and capture         +27.93 ns   +27.93 ns   +0.113 ns   19m, 19n
+=======================================  ==========  ==========  ==========  ============================
+
+The flat hold figures of modes shift and capture are those of the 125 MHz
+check. Release 1.5 reached +0.294 ns of setup and +0.003 ns of hold in flat
+timing at 125 MHz (run 18). At 7.5 ns the limiting paths are the engine's
+stage 9 delay memory input ``A_DIN`` from the twiddle-9 multiplier
+(+0.188 ns), and at the top the core reset synchronizer to the gauge
+compare's synchronous reset (+0.078 ns), which also limits the flat timing
+(+0.026 ns). At the top, ring 1's read into its capture registers follows
+at +0.155 ns.
 
 6 Resets
 ========
@@ -402,7 +488,7 @@ Scan is full, with mux-D scan flops. The block has 30 chains, each from
 ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two clock domains, so
 there is no lockup latch. The chains and their lengths are listed below, as
 the scan stitch printed them at placement (``make place-rosebud_das`` and
-``make place-pc_engine``, commit e7642e6). They hold the spare flops and the
+``make place-pc_engine``, commit 3cff10d). They hold the spare flops and the
 memory test's flops.
 
 =============  =========  ===============================  =============================
@@ -482,34 +568,37 @@ While the test runs, a write of ``ENABLE`` at 1 and every replica access are
 answered with SLVERR and have no effect. The settings registers can be written
 as usual.
 
-Each level's controller takes 10,246 ``clk_core`` cycles (81.97 us) from its
-start to its end, of which 10,240 are accesses. ``DONE`` reads 1 from 10,251
-cycles (82.01 us) after the block takes the start write, since the engines
-start and report behind their port registers (top bench run ``registers``,
-specification, section 5.9).
+``DONE`` reads 1 from 10,251 ``clk_core`` cycles after the block takes the
+start write, 82.01 us at 125 MHz and 76.9 us at 133.33 MHz, since the
+engines start and report behind their port registers (top bench run
+``registers``, specification, section 5.9). The engine bench's ``mbist``
+run passes with a test of 10,248 cycles.
 
 During a test every SRAM is read or written in every cycle, where the
-workload reaches each unwrap bank in about one cycle in eight, so the block
-draws more power than on the workload. The test's power and static IR drop
-are measured at each level by a sign-off configuration of the project's own,
-with the test's run as its workload, and held to 1.5% a level and 3% for both
-levels. They are listed below beside the workload's figures of release 1.4.
+workload reaches each unwrap bank in about one cycle in eight. The test's
+power and static IR drop are measured at each level and grade by a sign-off
+configuration of the project's own, with the test's run as its workload,
+and held to 1.5% a level and 3% for both levels. They are listed below for
+both grades of release 1.5.1 on the layouts of commit 3cff10d, beside the
+workload's figures and release 1.5's at 125 MHz.
 
-==========================  ==================  ==================  ==================
-Figure                      Workload, 1.4       Workload, 1.5       Memory test, 1.5
-==========================  ==================  ==================  ==================
-Power, ``rosebud_das``      164.5 mW (17b)      164.9 mW (18b)      128.1 mW (18d)
-Power, ``pc_engine``        31.56 mW (17a)      31.64 mW (18a)      18.14 mW (18c)
-IR drop, top                0.380% (17b)        0.417% (18b)        0.434% (18d)
-IR drop, engine             0.087% (17a)        0.095% (18a)        0.069% (18c)
-IR drop, both levels        0.466%              0.512%              0.503%
-==========================  ==================  ==================  ==================
+===========================  ===============  ==============  ==============  ============  ===============  ==========
+Load, release and grade      Power,           Power,          IR drop, top    IR drop,      IR drop, both    Runs
+                             ``rosebud_das``  ``pc_engine``                   engine        levels
+===========================  ===============  ==============  ==============  ============  ===============  ==========
+Workload, 1.5, 125 MHz       164.9 mW         31.64 mW        0.417%          0.095%        0.512%           18a, 18b
+Workload, 1.5.1, 125 MHz     166.34 mW        31.75 mW        0.404%          0.083%        0.487%           19m, 19q
+Workload, 1.5.1, 133 MHz     177.42 mW        33.86 mW        0.430%          0.089%        0.519%           19n, 19r
+Memory test, 1.5, 125 MHz    128.1 mW         18.14 mW        0.434%          0.069%        0.503%           18c, 18d
+Memory test, 1.5.1, 125 MHz  128.50 mW        18.08 mW        0.458%          0.065%        0.523%           19o, 19s
+Memory test, 1.5.1, 133 MHz  137.07 mW        19.29 mW        0.489%          0.069%        0.558%           19p, 19t
+===========================  ===============  ==============  ==============  ============  ===============  ==========
 
-The top's power includes the four engines, each at the power of its own
-run. The test draws less than the workload because the engines' FFT logic
-stands still, while the top's seven SRAMs draw 40.4 mW against 11.3 mW on
-the workload. The figures are the sign-off's, at the typical corner, from
-the runs named (run record 18).
+The top's power includes the four engines, each at the power of its own run
+of the same grade and load. The test draws less than the workload because
+the engines' FFT logic stands still, while the top's seven SRAMs draw more
+than on the workload, so the top's drop is higher during the test. The
+figures are the sign-off's, at the typical corner, from the runs named.
 
 7.5 Functional Test of the Memories
 -----------------------------------
@@ -675,6 +764,12 @@ in the top's metal layers. The engines carry no revision, so an engine change
 needs this edit of the top as well. The release notes of the change give the
 new value.
 
+Release 1.5.1 is a new layout of release 1.5's logic, not a metal-only
+change, so it keeps 0x00000105 (section 1.3). A metal-only fix is made on
+release 1.5.1's layout, which the SHA-256 of its views in
+``doc/release_views.txt`` identifies, since release 1.5's layout reads the
+same value.
+
 8.5 Spare Cells
 ---------------
 
@@ -709,7 +804,9 @@ Cell                           Count  Use
 The groups stand 130 um apart, with more wherever a row lies farther from
 one, so that every standard cell has a spare of each kind within 150 um
 (Manhattan). The engine holds 72 groups and the top 50, all in its logic
-band. Their centres and the flops' clocks are listed in
+band. On the layouts of commit 3cff10d every cell has a spare of each kind
+within 132.1 um in the engine and 140.6 um at the top (``make
+check-spares``). Their centres and the flops' clocks are listed in
 ``doc/spare_groups_pc_engine.txt`` and ``doc/spare_groups_rosebud_das.txt``.
 The spares take 4.3% of the engine's cell area and 3.7% of the top's, and
 count apart from the design's cells.
@@ -778,19 +875,22 @@ up with one bin in two ``clk_core`` cycles.
 10 Known Misses
 ===============
 
-Every check of the sign-off passes at both levels (runs 18g and 18h). The
-one target that is still missed is a target of the layout flow, listed
-below with its figure and cause. Detailed routing is clean.
+Every check of the sign-off passes at both levels and both grades (runs
+19m, 19n, 19q and 19r). The one target that is still missed is a target of
+the layout flow, listed below with its figure and cause. Detailed routing is
+clean.
 
 ================================  =========================  =====================================================
 Item                              Figure                     Cause
 ================================  =========================  =====================================================
-Global-route overflow at the top  25 tracks on 25 gcell      Over the capacity held back for the detailed router,
-                                  edges (run 18b)            though not short of the layer's own tracks. The
-                                                             edges of this layout lie along the pin edges of the
-                                                             north row of SRAMs, whose BIST pins release 1.5
-                                                             connects. Releases 1.4 and 1.3 ended at 1 track, and
-                                                             release 1.2 at 37. The engine's overflow is 0.
+Global-route overflow at the top  6 gcell edges (run 19l,    Over the capacity held back for the detailed router,
+                                  layouts of commit          in the band's channel below unwrap bank 2 (x 1,534
+                                  3cff10d)                   to 1,634 um, y 288 to 346 um). Release 1.5 ended at
+                                                             25 tracks on 25 edges. The layout places
+                                                             half-density strips below unwrap banks 2 and 3,
+                                                             and the attempts against the overflow are given in
+                                                             run record 19, section 5. The engine's overflow is
+                                                             0.
 ================================  =========================  =====================================================
 
 The known weaknesses, which fail no check, are listed below.
@@ -803,16 +903,20 @@ Replica strobe at a reset edge    ``rep_we_reg`` samples ``rst_core_n`` on its d
                                   rule lets go either way. It resolves a cycle before the RAM samples it (run 13).
 Clock edge at the pins            The views' longest ``clk_core`` path passes 5.1 ns at 0.33 ns of slew at the
                                   pin (section 5.2, release 1.1's views; not measured again).
-Clock aims                        The top's delay chains are aimed at placement, and the mean arrival has a window
-                                  of 0.14 ns, so the aims are set again after a change of floorplan or abstract
-                                  (run 15).
+Clock aims                        The top's delay chains are aimed at 4.725 ns (``clk_core``) and 4.77 ns
+                                  (``clk_cfg``) when the tree is built and trimmed after repair in steps of about
+                                  20 ps. ``clk_core``'s port registers stand 110 ps above the window's 4.8 ns and
+                                  its latest sink 97 ps below 5.05 ns, so the aims are set again after a change of
+                                  floorplan or abstract (section 5.2).
 Mutant survivors                  The benches catch 100% of the drawn mutants in the engine and at the top (70%
                                   and 95% of the control mutants, runs 18a and 18b). Of the seven survivors, top
                                   92 and engine 101 (release 1.4's 99) are proved to change no output. The other
                                   five rest on reasoning from the RTL, not proof (run 16).
-Hold margins                      6 ps inside the engine and 3 ps in flat timing at the fast corner, against 58
-                                  and 56 ps in release 1.4 (run 18). Both pass with the specification's
-                                  uncertainty and derates.
+Setup margins at 7.5 ns           +0.188 ns in the engine (run 19n), +0.078 ns at the top (run 19r) and
+                                  +0.026 ns in flat timing, on the engine's stage 9 delay memory input from the
+                                  twiddle-9 multiplier and on the core reset synchronizer to the gauge compare's
+                                  synchronous reset (section 5.5). A fix on these paths has little room at
+                                  133 MHz.
 Spare flops                       The spare flops run on the free clock and cost an engine 0.81 mW at their clock
                                   pins and 1.13 mW in its tree (run 17).
 Memories' functional pins         The memory test bypasses them, and the SoC's functional test program, which no
@@ -831,25 +935,26 @@ Figures                         Depends on    Run or make target                
 ==============================  ============  ================================================  ==========================
 Pin map, supply straps          Top layout    ``scripts/pin_map.py`` on                         e7642e6
 (sections 3 and 4.1)                          ``build/rosebud_das/final.def``
-Outline, keep-out               Top layout    ``make floorplan-rosebud_das``                    e7642e6
-TopMetal2 spacing               Top layout    ``make check-tm2``, run 18                        e7642e6
-Insertion delay                 Top layout    ``make check-insertion``, run 18                  e7642e6
+Outline, pins                   Top layout    ``make check-pins`` against release 1.5's LEF     3cff10d
+Keep-out (section 2)            Top layout    ``make check-rosebud_das``                        51ac044
+TopMetal2 spacing               Top layout    ``make check-tm2``                                3cff10d
+Insertion delay                 Top layout    ``make check-insertion``                          3cff10d
 Clock-tree-path arcs            Top layout    ``make views``, Liberty views                     52e9db9
-Flat timing                     Top layout    ``make check-flat-timing``, run 18                e7642e6
-Timing, IR, power of the top    Top layout    Sign-off runs 18b and 18h                         e7642e6
-Engine timing, IR, power        Engine        Sign-off runs 18a and 18g                         e7642e6
-Memory test's power and IR      Both layouts  Sign-off runs 18c and 18d                         e7642e6
-(section 7.4)
-Scan chains                     Placement     ``make place-rosebud_das``, ``place-pc_engine``   e7642e6
-Scan shift, tester patterns     Top layout    ``make check-scan-rosebud_das``,                  e7642e6 (routed top)
-                                              ``check-patterns-rosebud_das``
-Spare groups                    Both layouts  ``make check-spares``, ``make spare-places``      e7642e6
-Throughput, latency             RTL           Bench checks of runs 18a and 18b                  RTL of e7642e6
-Memory test length              RTL           Top bench run ``registers``, engine bench run     RTL of e7642e6
-(section 7.4)                                 ``mbist``, runs 18a and 18b
+Flat timing                     Top layout    ``make check-flat-timing``                        3cff10d
+Timing, IR, power of the top    Top layout    Sign-off runs 19q (125 MHz) and 19r (133 MHz)     3cff10d
+Engine timing, IR, power        Engine        Sign-off runs 19m (125 MHz) and 19n (133 MHz)     3cff10d
+Memory test's power and IR      Both layouts  Sign-off runs 19o and 19s (125 MHz), 19p and      3cff10d
+(section 7.4)                                 19t (133 MHz)
+Scan chains                     Placement     ``make place-rosebud_das``, ``place-pc_engine``   3cff10d
+Scan shift (section 7.2)        Top layout    ``make check-scan-rosebud_das``                   93b3c6a (routed top)
+Tester patterns (section 7.3)   Top layout    ``make scan-patterns``                            3cff10d (routed top)
+Spare groups                    Both layouts  ``make check-spares``, ``make spare-places``      3cff10d
+Throughput, latency             RTL           Bench checks of runs 19m and 19q                  RTL of 480db97
+Memory test length              RTL           Top bench run ``registers``, engine bench run     RTL of 480db97
+(section 7.4)                                 ``mbist``, runs 19m and 19q
 ==============================  ============  ================================================  ==========================
 
-The pin and strap tables are generated (section 3) and are refreshed with
-the command in their header. Release 1.5 places every pin from release
-1.4's abstracts, the top's north pins from the taller die's edge, and the
-power grid is built by the same scripts on the taller outline.
+The pin and strap tables are generated (section 3) from release 1.5's top,
+commit e7642e6, and are refreshed with the command in their header. Release
+1.5.1 keeps release 1.5's pins and outline, which ``make check-pins`` holds
+against release 1.5's LEF.
