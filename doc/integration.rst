@@ -215,8 +215,8 @@ The SoC's TopMetal2 must keep the rule against the block's straps, and a line
 of the SoC wider than 5 um that runs along a strap keeps 5.0 um from it.
 Because the two nets are 6 um apart, a joint wider than 5 um leaves too little
 room (a 7 um line centred on a strap stands 4.5 um from its neighbour). The
-TopMetal2 check (``make check-tm2``) found 92 TopMetal2 shapes, none wider
-than 5.0 um and no place under 5.0 um, on the GDS of commit 93b3c6a (run 08).
+TopMetal2 check (``make check-tm2``) found no place under 5.0 um beside a
+line wider than 5.0 um on the GDS of commit 3cff10d (run 19y).
 
 4.3 IR Drop and Power
 ---------------------
@@ -516,8 +516,8 @@ The scan shift check (``make check-scan-rosebud_das``) shifted a random
 pattern through the 30 chains of the routed netlists with ``scan_mode`` and
 ``scan_en`` at 1, the reset pins released and both clocks at 40 ns in phase.
 Each chain delivered it after its length (``SCAN PASS 30 chains of
-rosebud_das``). The check ran on the routed top of commit 93b3c6a, which
-keeps the placement and chains of 3edcfd3.
+rosebud_das``). The check ran on the routed layouts of commit 3cff10d
+(run 19y).
 
 7.3 Tester Patterns
 -------------------
@@ -532,8 +532,9 @@ scan-out value of each cycle. The period is 40 ns: inputs change at 0 ns,
 outputs are strobed at 28 ns and the clocks are high from 30 to 40 ns, which
 keeps the tester inside the shift mode's port budgets for an insertion delay
 up to 8 ns. ``make check-patterns-rosebud_das`` applies the file to the
-routed netlists and compares every expected value (``PATTERNS PASS 3540
-vectors, 65818 scan-out values compared``), and ``make check-scan-patterns``
+routed netlists and compares every expected value (``PATTERNS PASS 3695
+vectors, 68652 scan-out values compared`` on commit 3cff10d, run 19y), and
+``make check-scan-patterns``
 holds the committed files to a fresh trace. The simulations carry no cell
 delays, so they prove the chains' wiring and order. The strobe and clock
 edges rest on the shift mode's sign-off timing.
@@ -933,7 +934,7 @@ again after each change of it.
 ==============================  ============  ================================================  ==========================
 Figures                         Depends on    Run or make target                                Commit
 ==============================  ============  ================================================  ==========================
-Pin map, supply straps          Top layout    ``scripts/pin_map.py`` on                         e7642e6
+Pin map, supply straps          Top layout    ``scripts/pin_map.py`` on                         3cff10d
 (sections 3 and 4.1)                          ``build/rosebud_das/final.def``
 Outline, pins                   Top layout    ``make check-pins`` against release 1.5's LEF     3cff10d
 Keep-out (section 2)            Top layout    ``make check-rosebud_das``                        51ac044
@@ -946,7 +947,7 @@ Engine timing, IR, power        Engine        Sign-off runs 19m (125 MHz) and 19
 Memory test's power and IR      Both layouts  Sign-off runs 19o and 19s (125 MHz), 19p and      3cff10d
 (section 7.4)                                 19t (133 MHz)
 Scan chains                     Placement     ``make place-rosebud_das``, ``place-pc_engine``   3cff10d
-Scan shift (section 7.2)        Top layout    ``make check-scan-rosebud_das``                   93b3c6a (routed top)
+Scan shift (section 7.2)        Top layout    ``make check-scan-rosebud_das``, run 19y          3cff10d
 Tester patterns (section 7.3)   Top layout    ``make scan-patterns``                            3cff10d (routed top)
 Spare groups                    Both layouts  ``make check-spares``, ``make spare-places``      3cff10d
 Throughput, latency             RTL           Bench checks of runs 19m and 19q                  RTL of 480db97
@@ -954,7 +955,8 @@ Memory test length              RTL           Top bench run ``registers``, engin
 (section 7.4)                                 ``mbist``, runs 19m and 19q
 ==============================  ============  ================================================  ==========================
 
-The pin and strap tables are generated (section 3) from release 1.5's top,
-commit e7642e6, and are refreshed with the command in their header. Release
-1.5.1 keeps release 1.5's pins and outline, which ``make check-pins`` holds
-against release 1.5's LEF.
+The pin and strap tables are generated (section 3) from release 1.5.1's
+top, commit 3cff10d, and are refreshed with the command in their header.
+Their rows are release 1.5's, since release 1.5.1 keeps its pins, outline
+and straps, and ``make check-pins`` holds the pins against release 1.5's
+LEF.
