@@ -26,6 +26,10 @@ PROOF_OUT        := $(BUILD)/mutant_proofs
 # a free input. ENGINE must prove every assertion of the miter (VERDICT
 # PASS) or refute one (VERDICT FAIL, for a bad input). A miter left with
 # no assertion is refused, since it would pass whatever the mutant does.
+# The reader runs inside the folder on copies there, so that the names it
+# makes from source paths, and with them the model checker's run, are the
+# same in every checkout: with build/ a link the proof of top 92 took 85 s,
+# in a clean clone over 1,800 s (run 19y).
 mutant_cone = \
     folder=$(PROOF_OUT)/$(1) && rm -rf $$folder && mkdir -p $$folder && \
     $(PYTHON) scripts/mutant_rtl.py $(2) -o $$folder/rtl > $$folder/mutant.log && \
@@ -33,16 +37,17 @@ mutant_cone = \
     $(PYTHON) scripts/prefix_modules.py --prefix mutant_ --top $(4) -o $$folder/mutant.v \
         $$($(PYTHON) scripts/rtl_files.py pc_engine $$folder/rtl/ihp $$folder/rtl $$folder/rtl/gen) \
         scripts/proof_harness.v >> $$folder/mutant.log && \
+    cp scripts/proof_harness.v scripts/mutant_miters.sv $$folder/ && \
     { $(foreach lib,$(ENGINE_LIBS),echo 'read_liberty -lib $(lib)';) \
-      echo "read_slang --top $(3) $(6) $$($(PYTHON) scripts/rtl_files.py pc_engine $$folder/gold/ihp $$folder/gold $$folder/gold/gen) scripts/proof_harness.v $$folder/mutant.v scripts/mutant_miters.sv"; \
+      echo "read_slang --top $(3) $(6) $$(cd $$folder && $(PYTHON) $(CURDIR)/scripts/rtl_files.py pc_engine gold/ihp gold gold/gen) proof_harness.v mutant.v mutant_miters.sv"; \
       echo 'select -set design_checks t:$$check a:src=*mutant_miters.sv* %d'; \
       echo 'chformal -remove @design_checks'; \
       echo 'proc'; \
       echo 'opt_clean'; \
       echo 'setundef -zero -init'; \
       echo 'stat'; \
-      echo "write_rtlil $$folder/miter.il"; } > $$folder/miter.ys && \
-    $(YOSYS) -q -l $$folder/miter.log $$folder/miter.ys > /dev/null \
+      echo "write_rtlil miter.il"; } > $$folder/miter.ys && \
+    ( cd $$folder && $(YOSYS) -q -l miter.log miter.ys > /dev/null ) \
         || { tail -5 $$folder/miter.log; exit 1; } && \
     checks=$$(awk '$$2 == "$$check" { print $$1 }' $$folder/miter.log | tail -1) && \
     { test "$${checks:-0}" -gt 0 || { echo "$(1): the miter holds no assertion"; exit 1; }; } && \
