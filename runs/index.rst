@@ -32,6 +32,8 @@ No.  Run                               Stage         Setup WNS   TNS      Hold W
 16   Mutant survivors, open benches    bench, proof  -           -        -          -         -    -
 17   Spares, REVISION, release 1.4     sign-off      +0.541 ns   0        +0.097 ns  1         0    6.952 mm2
 18   Memory BIST, release 1.5          sign-off      +0.361 ns   0        +0.105 ns  25        0    6.998 mm2
+19   133 MHz grade, release 1.5.1      sign-off      +0.078 ns   0        +0.088 ns  6         0    6.998 mm2
+     (7.5 ns; +0.578 ns at 8.0 ns)
 ===  ================================  ============  ==========  =======  =========  ========  ===  ===========
 
 From run 06 on, the timing is the sign-off command's (hold at the fast corner
@@ -73,4 +75,8 @@ metal-only ECO stage once at each level, and holds the whole and release
 runs of release 1.4 (17_release.rst). Run 18 adds the memory BIST of all 23 SRAMs, grows both outlines for its
 logic, repeats the metal-only ECO trials on the new layouts, measures the
 test's power and IR drop, and holds the whole and release runs of release
-1.5 (18_release.rst).
+1.5 (18_release.rst). Run 19 times release 1.5's layouts at 7.5 ns by path
+class, lays the same logic out again for a 133 MHz speed grade with the
+SRAMs clocked early, the via resistances of the technology LEF and the
+clock chains trimmed, and holds the whole, memory-test, ECO-trial and
+release runs of release 1.5.1 at both grades (19_speed_grade.rst).
