@@ -18,7 +18,7 @@ holds four copies of the hardened partition ``pc_engine`` (``u_engine0`` to
 SRAM macros in a band along its south edge. The same RTL synthesizes on sky130
 as a reference netlist, which is not a deliverable for integration.
 
-Release 1.5.1 (commit 2eb5fd6) is release 1.5's logic laid out once more, so
+Release 1.5.1 (commit 87e76da) is release 1.5's logic laid out once more, so
 that one GDS and one netlist serve two speed grades, 125 MHz and 133 MHz
 (specification, section 9). Both levels pass the whole sign-off in modes
 func, shift and capture at both grades on the layouts of commit 3cff10d:
