@@ -1,228 +1,210 @@
-=====================================
-Rosebud-DAS: Release Notes, 1.5
-=====================================
+=======================================
+Rosebud-DAS: Release Notes, 1.5.1
+=======================================
 
 1 Release
 =========
 
-Release 1.5 of Rosebud-DAS is the block ``rosebud_das`` on IHP SG13G2 at
-125 MHz, with its four hardened partitions ``pc_engine``, at commit 480db97.
-It is release 1.4 (commit 98ec069) with an at-speed memory BIST of all 23
-SRAMs, started and read over AXI4-Lite, and the SoC sees the same ports. It
-contains the following:
+Release 1.5.1 of Rosebud-DAS is release 1.5's logic (commit 480db97) laid
+out once more and signed off at two speed grades from one layout: 125 MHz,
+as before, and 133.33 MHz (specification, section 9). One GDS, LEF,
+netlist and parasitics set serve both grades. The RTL, the benches and the
+test cases are release 1.5's byte for byte, so the ports and ``REVISION``
+(0x00000105) do not change. Release 1.5.1 is commit 87e76da. It contains
+the following:
 
-* The RTL, with the memory test's controller, compare and wrappers, the
-  two new registers and ``REVISION`` at 0x00000105, the testbenches,
-  reference model and test cases. The benches keep every check of release
-  1.4, add the memory test to the top's ``registers`` and ``resets`` runs,
-  and add the engine's ``mbist`` run.
-* The project's own simulation models of the four IHP SRAM macros, which
-  carry the kit's rule on ``BIST_EN`` into the gate-level runs
-  (``tb/models``).
-* The constraints of modes func, shift and capture, with the engine's test
-  ports on the data ports' budgets, and the scripts of both levels, from
-  which ``make`` rebuilds the layouts to GDS.
-* The sign-off configurations of both levels, with 16 memory faults, and
-  the own configurations of the test's power and IR drop,
-  ``signoff/pc_engine_mbist.toml`` and ``signoff/rosebud_das_mbist.toml``.
-* The metal-only ECO stage (``eco/``, ``make eco``) with its two trials on
-  release 1.5's layouts. The trials do not ship.
+* Release 1.5's RTL, held to its files by ``make check-rtl-1.5``, and
+  release 1.5's testbenches, models and test cases.
+* The constraints of modes func, shift and capture, which take the grade's
+  core period as ``GRADE_PERIOD`` (8.0 ns by default, 7.5 ns for the 133
+  MHz grade), and the layout scripts of both levels, which close the layout
+  at 7.5 ns.
+* The sign-off configurations of both grades at both levels: whole,
+  memory-test and ECO-trial ones. The 133 MHz grade's design files and
+  configurations are written from the 125 MHz grade's by
+  ``scripts/grade_configs.py`` (``make grades``, held by ``make
+  check-grades``).
 * The hand-off views of both levels (section 5), with the LEF, Liberty and
-  SDC files committed under ``views/LEVEL``. Release 1.4's stay under
-  ``views/release_1.4``, beside release 1.3's and 1.2's.
-* The chain-integrity patterns for the tester, in STIL, under
-  ``tests/cases/scan/``, written again for the chains of release 1.5.
-* The specification, interface specification, design review, integration
+  SDC committed under ``views/LEVEL``. Release 1.5's stay under
+  ``views/release_1.5``, beside those of releases 1.4, 1.3 and 1.2.
+* The tester's chain-integrity patterns for the new chains, under
+  ``tests/cases/scan``.
+* The specification with its section 9 on the speed grades, the interface
+  specification, the design review with its section 7, the integration
   notes, the tables of the spare groups and the records of the runs.
 
-Release 1.4's notes are doc/release_notes_1.4.rst.
+Release 1.5's notes are doc/release_notes_1.5.rst.
 
 2 The Change
 ============
 
-Every SRAM's BIST port was tied off in release 1.4, so the 23 SRAMs, about a
-third of the die, had no manufacturing test, and the SoC's test flow cannot
-insert one into a hardened block. Release 1.5 changes the following.
+Release 1.5 was signed off at 125 MHz with 6 ps of hold in the engine and
+3 ps in the flat timing. At 7.5 ns its layouts missed setup by 0.071 ns in
+the engine, 0.139 ns at the top and 0.206 ns flat, in the stage 9 delay
+memory's data input, the CORDIC and unwrap bank 0's reads (run 19, the
+baseline by path class). Release 1.5.1 changes the layout alone:
 
-* Each level has a March C- controller that tests every word of its SRAMs
-  twice, on a solid and on a checkerboard background, at speed on
-  ``clk_core`` through each macro's BIST port (specification, section 5).
-  The engines test their four SRAMs and the top its seven, and the top
-  starts all five controllers at once.
-* ``MBIST_CTRL`` at 0x0034 starts the test and ``MBIST_STATUS`` at 0x0038
-  reads BUSY, DONE and a fail bit for each SRAM (interface specification,
-  section 3). DONE reads 1 from 10,251 cycles (82.01 us) after the start
-  write is taken. A start while ``ENABLE`` is 1, ``ENABLE`` written to 1
-  during a test, a replica access during a test and a start during a test
-  are each answered SLVERR with no effect, and a core reset ends a test and
-  clears the status.
-* After a test the SRAMs hold the last background, so the replica spectra
-  must be loaded again before ``ENABLE``. The first record after that is
-  the same as after a reset.
-* The engine gains ``bist_start``, ``bist_busy`` and ``bist_fail[3:0]``.
-* ``REVISION`` reads 0x00000105.
-* The test logic takes one more row in each engine and two more in the
-  top's band. The engine is 1,479.84 x 816.48 um and the die 3,009.68 x
-  2,325 um (6.998 mm2). Every pin keeps its edge and order, the north edge
-  and its AXI4-Lite pins are 15 um higher, and the other pins did not move
-  (integration notes, section 1.2).
+* The flow closes the layout at 7.5 ns, with setup margins in its repairs
+  and a repair round on the engine's extracted routes.
+* Each SRAM's clock at the top comes one buffer stage before its capture
+  registers' clock, which pays for the reads at 7.5 ns.
+* The four engines' reset pins have a buffer of their own at the top.
+* The flow takes each via's resistance from the technology LEF, as the
+  sign-off's extraction does. The platform's values, a tenth of the LEF's,
+  had the flow read the top's nets at a third to a sixth of the sign-off's
+  resistance.
+* Long nets whose slew passes 0.77 ns are routed wide, and the clock
+  chains at the top's clock pins are trimmed to their aims in steps of
+  about 20 ps.
+* A strip under unwrap banks 2 and 3 holds half the cell density.
 
-The release runs of the sign-off command are listed below.
+The outlines, the pins and the cell areas of the syntheses are release
+1.5's. The release runs of the sign-off command are listed below.
 
-======  ===================  ==========================  ===================  =======
-Run     Configuration        Command                     Verdict              Time
-======  ===================  ==========================  ===================  =======
-18g     ``pc_engine``        ``signoff run --release``   PASS, 32 checks      23 min
-18h     ``rosebud_das``      ``signoff run --release``   PASS, 33 checks      28 min
-18i     Both                 ``make -j4 signoff          PASS, 31 and 32      45 min
-                             SIGNOFF_FLAGS=--release``   checks, own checks
-                             from a clean clone          pass
-======  ===================  ==========================  ===================  =======
+======  ==========================  ==============================  ========================  =======
+Run     Configuration               Command                         Verdict                   Time
+======  ==========================  ==============================  ========================  =======
+19y     ``pc_engine``,              ``make -j4 signoff              PASS, 31, 31, 32 and 32   48 min
+        ``pc_engine_133``,          SIGNOFF_FLAGS=--release`` from  checks with the release
+        ``rosebud_das``,            a clean clone of 87e76da        bars, own checks pass,
+        ``rosebud_das_133``                                         view sums equal
+======  ==========================  ==============================  ========================  =======
+
+The runs of record, with ``--record``, are runs 19m to 19x (section 3), and
+their figures equal run 19y's.
 
 3 Targets
 =========
 
-Each target is listed below with its figure from runs 18a and 18g
-(``pc_engine``), 18b and 18h (``rosebud_das``) and 18c and 18d (the memory
-test's own configurations) on the layouts of commit e7642e6, and from the
-project's own checks on those layouts, with release 1.4's figure in
+Each target is listed below at both grades, with its figure from runs 19m
+to 19x on the layouts of commit 3cff10d and from the project's own checks
+on those layouts (run 19y), with release 1.5's figure at 125 MHz in
 brackets where it differs. Timing is at the slow corner (1.08 V, 125 C)
 with maximum RC and the fast corner (1.32 V, -40 C) with minimum RC, with
 5% derates and the specification's uncertainty.
 
-=========================================  ======================  ======================  ======================
-Target                                     Required                ``pc_engine``           ``rosebud_das``
-=========================================  ======================  ======================  ======================
-Sign-off verdict                           SIGNOFF PASS            PASS (18a, 18g)         PASS (18b, 18h)
-Memory test, healthy SRAMs                 pass on RTL and         pass, 10,248 cycles     pass, DONE after
-                                           netlists                                        10,251 cycles
-Memory faults, each found                  fail the bench,         8 of 8 and 2 rule       8 of 8
-                                           naming the SRAM         faults
-Power on the workload                      <= 35.4 / 173.6 mW      31.64 mW (31.56)        164.9 mW (164.5)
-Power during the memory test               measured                18.14 mW                128.1 mW
-Setup, func, slow max RC                   >= 0 at 8.0 / 16.0 ns   +0.429 ns (+0.678)      +0.361 ns (+0.541)
-Hold, func, fast min RC                    >= 0                    +0.006 ns (+0.058)      +0.105 ns (+0.097)
-Shift and capture (40 ns), setup / hold    >= 0                    +27.8 / +0.006 ns       +3.458 / +0.105 ns
-Flat timing across the hierarchy           >= 0                    -                       +0.294 / +0.003 ns
-                                                                                           (+0.512 / +0.056)
-Slew, capacitance, fanout, port buffers    within limits           pass                    pass
-Clock insertion, every sink                <= 5.05 ns              1.31 ns inside (1.45)   4.498 to 4.940 ns
-                                                                                           (4.597 to 4.998)
-Port registers' clock                      4.8 to 5.05 ns          -                       clk_core 4.816 to
-                                                                                           4.888, clk_cfg 4.949
-                                                                                           to 4.975 ns
-Pins and outline against release 1.4       same edges and order    6 pins added, 3.78 um   every pin in place,
-                                                                   taller                  15 um taller
-Ports against release 1.4, every cycle     identical               -                       identical, 34,519 and
-                                                                                           35,973 cycles
-Spares within 150 um of every cell         each kind               132.4 um                141.1 um
-Static IR drop, workload, a level          <= 1.5%                 0.095%                  0.417%
-Static IR drop, workload, both added       <= 3%                   0.512%, 1.14 + 5.01 mV
-Static IR drop, memory test, a level       <= 1.5%                 0.069%                  0.434%
-Static IR drop, memory test, both added    <= 3%                   0.503%, 0.83 + 5.21 mV
-Routing, antenna, DRC, LVS                 clean                   clean                   clean
-Global-route overflow (flow)               0                       0                       25 tracks (1), open
-Die area                                   <= 7,000,000 um2        1,208,260 um2           6,997,506 um2
-Starting utilization                       64 +- 1% / <= 60%       64.5%, 212 rows         59.0%, 166 band rows
-Throughput                                 >= 500 bins a kcycle    -                       500.04
-Sample to bin                              <= 3,000 cycles         -                       2,046
-Engine block latency                       <= 2,300 cycles         2,057                   -
-Coverage, lines / branches                 >= 90%                  98.9% / 98.0%           99.4% / 98.9%
-Mutants caught, all / control              85% / 70%               100% / 70%              100% / 95%
-Scan chains                                <= 1,200 flops          6, 737 at most          30, 737 at most
-TM2.bR spacing (own check)                 5 um by wide lines      -                       no line over 5 um
-sky130 against IHP, cycle for cycle        identical               -                       identical (section 4)
-ECO trials, own sign-off                   SIGNOFF PASS            PASS (18e)              PASS (18f)
-=========================================  ======================  ======================  ======================
+==========================================  ======================  =====================  =====================  =====================  =====================
+Target                                      Required                ``pc_engine``,         ``pc_engine``,         ``rosebud_das``,       ``rosebud_das``,
+                                                                    125 MHz                133 MHz                125 MHz                133 MHz
+==========================================  ======================  =====================  =====================  =====================  =====================
+Sign-off verdict                            SIGNOFF PASS            PASS (19m)             PASS (19n)             PASS (19q)             PASS (19r)
+Setup, func, slow max RC                    >= 0                    +0.688 ns (+0.429)     +0.188 ns              +0.578 ns (+0.361)     +0.078 ns
+Hold, every mode, fast min RC               >= +30 ps               +0.113 ns (+0.006)     +0.113 ns              +0.088 ns (+0.105)     +0.088 ns
+Shift and capture (40 ns), setup            >= 0                    +27.93 ns              +27.93 ns              +3.283 ns              +3.033 ns
+Flat timing, func, setup / hold             >= 0 / >= +30 ps        -                      -                      +0.526 / +0.083 ns     +0.026 / +0.083 ns
+                                                                                                                  (+0.294 / +0.003)
+Power on the workload                       <= 35.4 / 173.6 mW at   31.75 mW (31.64)       33.86 mW               166.3 mW (164.9)       177.4 mW
+                                            125 MHz, 37.7 / 185.1
+                                            mW at 133 MHz
+Static IR drop, workload, a level           <= 1.5%                 0.083% (0.095%)        0.089%                 0.404% (0.417%)        0.430%
+Static IR drop, workload, both added        <= 3%                   -                      -                      0.487% (0.512%)        0.519%
+Power during the memory test                measured                18.08 mW (18.14)       19.29 mW               128.5 mW (128.1)       137.1 mW
+Static IR drop, memory test, a level        <= 1.5%                 0.065% (0.069%)        0.069%                 0.458% (0.434%)        0.489%
+Static IR drop, memory test, both added     <= 3%                   -                      -                      0.523% (0.503%)        0.558%
+Slew, capacitance, fanout, port buffers     within limits           pass                   pass                   pass                   pass
+Clock insertion, every sink (slow)          <= 5.05 ns              1.31 ns inside         same layout            4.471 to 4.953 ns      same layout
+                                                                                                                  (4.498 to 4.940)
+Port registers' clock (slow)                4.8 to 5.05 ns          -                      -                      clk_core 4.910 to      same layout
+                                                                                                                  4.932, clk_cfg 4.839
+                                                                                                                  to 4.860 ns
+Pins and outline against release 1.5        identical               identical              same layout            identical              same layout
+Spares within 150 um of every cell          each kind               132.1 um               same layout            140.6 um               same layout
+Routing, antenna, DRC, LVS                  clean                   clean                  clean                  clean                  clean
+Global-route overflow (flow)                0                       0                      same layout            6 edges (25), open     same layout
+Die area                                    <= 7,000,000 um2        1,208,260 um2          same layout            6,997,506 um2          same layout
+Starting utilization                        64 +- 1% / <= 60%       64.5%, 212 rows        same netlist           59.0%, 166 band rows   same netlist
+Throughput, sample to bin, block latency    >= 500 / <= 3,000 /     2,057 cycles           2,057 cycles           500.04, 2,046 cycles   500.04, 2,046 cycles
+                                            <= 2,300
+Coverage, lines / branches                  >= 90%                  98.9% / 98.0%          98.9% / 98.0%          99.4% / 98.9%          99.4% / 98.9%
+Mutants caught, all / control               85% / 70%               100% / 70%             100% / 70%             100% / 95%             100% / 95%
+Scan chains                                 <= 1,200 flops          6, 737 at most         same layout            30, 737 at most        same layout
+ECO trials, own sign-off                    SIGNOFF PASS            PASS (19u)             PASS (19v)             PASS (19w)             PASS (19x)
+==========================================  ======================  =====================  =====================  =====================  =====================
+
+The own checks that are not in the table, the ports against release 1.5
+and the earlier releases, the sky130 comparison, the RTL against release
+1.5's files, TopMetal2 spacing, the scan shift and the tester's patterns,
+passed in run 19y (section 8).
 
 4 Port Requirements
 ===================
 
-One RTL source serves both kits. The sky130 wrappers have no BIST port on
-their macros, so they put the test's accesses on the functional pins with
-the same cycle behaviour, and the sky130 netlist runs the same test.
-``make check-kits`` runs the sky130 netlist beside the routed IHP netlists
-on the workload, with and without back-pressure, and on the top bench's
-``registers`` run with its two memory tests. ``make check-ports-1.4``,
+One RTL source serves both kits, and the RTL is release 1.5's. ``make
+check-kits`` runs the sky130 netlist beside the routed IHP netlists on the
+workload, with and without back-pressure, and on the top bench's
+``registers`` run. ``make check-ports-1.5``, ``check-ports-1.4``,
 ``check-ports-1.3`` and ``check-ports-1.2`` run the routed netlists beside
 those releases' RTL, taken from git. Each compares every output but
-``scan_out`` in every ``clk_core`` cycle, and the workload runs never start a
-test or read 0x0028. The results are listed below.
+``scan_out`` in every ``clk_core`` cycle. The results are listed below.
 
-==============================  ==========  =======  ==========  ==========  ==========  ==========
-Run                             Cycles      Bins     sky130      Release     Release     Release
-                                compared             against     1.4         1.3         1.2
+==============================  ==========  =======  ==========  ==========  ==========  ==========  ==========
+Run                             Cycles      Bins     sky130      Release     Release     Release     Release
+                                compared             against     1.5         1.4         1.3         1.2
                                                      IHP
-==============================  ==========  =======  ==========  ==========  ==========  ==========
-``m_axis_tready`` high          34,519      12,288   identical   identical   identical   identical
-Back-pressure, tready 63%       35,973      10,375   identical   identical   identical   identical
-``registers``, two memory       102,124     137      identical   -           -           -
+==============================  ==========  =======  ==========  ==========  ==========  ==========  ==========
+``m_axis_tready`` high          34,519      12,288   identical   identical   identical   identical   identical
+Back-pressure, tready 63%       35,973      10,375   identical   identical   identical   identical   identical
+``registers``, two memory       102,124     137      identical   -           -           -           -
 tests
-==============================  ==========  =======  ==========  ==========  ==========  ==========
+==============================  ==========  =======  ==========  ==========  ==========  ==========  ==========
+
+The runs compare at the 125 MHz grade's period, since the benches' cycles do
+not depend on the grade.
 
 5 Hand-off Views
 ================
 
-``make views`` builds the views of release 1.5 under ``build/LEVEL/views/``
-and their SHA-256 in ``build/views.sha256``. The sums are listed below. The
-GDS is written without time stamps, so a rebuild gives the same sums.
+``make views`` builds the views of release 1.5.1 under
+``build/LEVEL/views/`` and their SHA-256 in ``build/views.sha256``. The
+sums are listed below. The GDS is written without time stamps, so a rebuild
+gives the same sums.
 
 .. include:: release_views.txt
    :literal:
 
-Against release 1.4, every view of both levels is new. The engine's LEF
-gains the six test pins and is 3.78 um taller, its other pins in place. The
-top's LEF is 15 um taller, with its north pins 15 um higher and the others
-in place, and one more TopMetal2 ground strap along the new north edge
-(``make check-pins``). The engine's Liberty gives a clock latency of
-1.31 ns in place of 1.45 ns and models the test ports. The SDC views hold
-the same budgets, with the engine's test ports on the data ports'. The
-register map gains ``MBIST_CTRL`` and ``MBIST_STATUS``.
+One GDS, LEF, netlist and SPEF of each level serve both grades, and so does
+each corner's Liberty. The mode constraints come in one file for each grade
+and mode, ``LEVEL_MODE.sdc`` at 125 MHz and ``LEVEL_MODE_133.sdc`` at 133
+MHz. Against release 1.5, every view is new except for the pins and
+outlines of the LEF (``make check-pins`` against ``views/release_1.5``).
+Releases 1.5 and 1.5.1 read the same ``REVISION``, so the SoC tells their
+layouts apart by these sums, and a metal-only fix is made on 1.5.1's
+layout (integration notes, section 1.3).
 
 6 Open Items
 ============
 
-Every check of the sign-off passes at both levels. The one open row of
-signoff/pending is a target of the layout flow that the sign-off does not
-judge.
+Every check of the sign-off passes at both levels and grades. The one open
+row of signoff/pending is a target of the layout flow that the sign-off does
+not judge.
 
 ==========================  ==========================================================================
 Row                         Reason
 ==========================  ==========================================================================
-``global_route_overflow``   The top's final global route ends 25 tracks over the capacity held back for
-                            the detailed router, on 25 gcell edges along the pin edges of the north
-                            row of SRAMs, where release 1.5 connects the BIST pins, none short of the
-                            layer's tracks, and detailed routing is clean. Releases 1.4 and 1.3 ended
-                            at 1 track, and release 1.2 at 37. No attempt was made for release 1.5.
+``global_route_overflow``   The top's final global route ends over the capacity held back for the
+                            detailed router on 6 gcell edges, in the band's channel below unwrap bank 2,
+                            and detailed routing is clean. Release 1.5 ended at 25 tracks on 25 edges
+                            along the north row's pin edges. Strips of half the cell density below the
+                            north SRAMs' pin edges and a north row split under the engines' channel were
+                            tried (run record 19, section 5).
 ==========================  ==========================================================================
 
 The known weaknesses, which fail no check, are listed below. The README
 lists them as well.
 
-* Five of the engine's control mutant survivors of this draw (90, 94, 97,
-  100 and 104, release 1.4's 90, 94, 96, 98 and 102) have neither a test
-  nor a proof and rest on reasoning from the RTL (run 16). The engine's
-  control mutants are caught at exactly the bar (14 of 20). Top mutant 92
-  is proved with no memory test started.
-* Hold margins are 6 ps in the engine and 3 ps in the flat timing, against
-  58 and 56 ps in release 1.4.
-* The IHP macros' BIST port bypasses their functional pins. The functional
-  test program of the integration notes (section 7.5) covers them, shown by
-  one stuck functional address pin of each kind, but no bench runs the
-  program as written.
-* The top's cfg-side test flag is not needed at today's timings, so a
-  mutant that holds it at 0 would survive. None was drawn.
-* A START in the first cycle after a core reset ends cannot be placed from
-  the top's ports; the engine bench covers the controller's first edge.
-* ``make signoff-mbist`` gives the top's test-mode figures without the
-  engines (``--only power,ir``). The figures of record are whole runs.
-* The weaknesses of release 1.4 that still hold: ``rep_we_reg``'s sampling
-  of the asynchronous reset, ``reset_read`` passing on release 1.1,
-  ``short_disable``'s constants, ``check-engine-workload``'s unknown inputs,
-  the clock aims' window, the wide-route slew threshold, the spare flops'
-  clock power, synthesis's estimate of the top (now 0.59 ns short) and
-  ``check-revision-ties``' separate expected value with all 12 top bench
-  runs used.
+* Setup margins at 7.5 ns are thin: +0.188 ns in the engine, at the stage 9
+  delay memory's data input, +0.078 ns at the top and +0.026 ns in the flat
+  timing, at the gauge compare's synchronous reset from the core reset
+  synchronizer.
+* The top's clock aims leave ``clk_core``'s mean a window of about 0.05 ns,
+  which repair and routing moved by 0.02 ns between layouts. The chains are
+  trimmed in steps of about 20 ps, and the aims are set again after a change
+  of floorplan or abstract.
+* The flat timing check reads the flow's own extraction with its
+  capacitance scaled, not the sign-off's, and the two differed by up to
+  0.1 ns on long paths.
+* The weaknesses of release 1.5 that still hold (doc/release_notes_1.5.rst,
+  section 6), but for its thin hold margins and the overflow's figure.
 
 7 Tools
 =======
@@ -235,19 +217,18 @@ equivalence tools and the step that each runs.
 ==============
 
 ``make signoff`` rebuilds both levels from a clean checkout to GDS and
-their views, runs the project's own checks, the sign-off command with
-signoff/pc_engine.toml and signoff/rosebud_das.toml, the power breakdowns
-of both and the memory test's power runs. With
-``SIGNOFF_FLAGS=--release`` it applies the release bars, and it runs with
-``-j4``. Run 18i ran it from a clean clone of commit 480db97 with an empty
-home folder. It passed at both levels in 45 minutes, with the figures of
-runs 18a, 18b, 18g and 18h and the view checksums of section 5 byte for
-byte, and its lock check had no lock folder beside the clone to compare.
-Its ``signoff-mbist`` step runs with ``--only power,ir``, where the top
-counts the engines' power as zero, so the memory test's figures of record
-come from whole runs of ``signoff/pc_engine_mbist.toml`` and then
-``signoff/rosebud_das_mbist.toml`` (runs 18c and 18d). ``make eco`` and
-``signoff run
-signoff/pc_engine_eco.toml`` and ``signoff/rosebud_das_eco.toml`` repeat
-the trials on the rebuilt layouts. Release 1.4 is reproduced the same way
-from a clean clone of 98ec069 (run 17g).
+their views, runs the project's own checks, the sign-off command with each
+level's configurations of both grades, the engines' first and each level's
+two grades side by side, the power breakdowns, and the memory test's power
+runs of both grades. With ``SIGNOFF_FLAGS=--release`` it applies the
+release bars, and it runs with ``-j4``. Run 19y ran it from a clean clone
+of commit 87e76da with an empty home folder. It passed at both levels and
+grades in 48 minutes, with the figures of runs 19m, 19n, 19q and 19r and
+the view checksums of section 5 byte for byte, and its lock check had no
+lock folder beside the clone to compare. Its ``signoff-mbist`` step runs
+with ``--only power,ir``, where the top counts the engines' power as zero
+(56.2 and 59.9 mW), so the memory test's figures of record come from whole
+runs of the memory-test configurations, the engine's first (runs 19o, 19p,
+19s and 19t). ``make eco`` and ``signoff run`` with the four ECO-trial
+configurations repeat the trials on the rebuilt layouts. Release 1.5 is
+reproduced the same way from a clean clone of 480db97 (run 18i).
