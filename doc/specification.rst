@@ -42,7 +42,9 @@ is the sizing parameter, within 12 to 16 bits. No port changes width with it.
 
 The register ``REVISION`` (interface specification, section 3) reads the
 block's release, its major number in bits 15:8 and its minor number in bits
-7:0, so that a metal-only change can set a new value. Each of bits 15:0 must
+7:0, so that a metal-only change can set a new value. The number names the
+logic, so a new layout of the same logic keeps it: release 1.5.1 reads
+0x00000105, as release 1.5 does (section 9.2). Each of bits 15:0 must
 come from a tie cell of its own at an AND gate with the register's select,
 which neither synthesis nor layout may fold into the read multiplexer. The
 gates stand in the module ``revision_select``, which synthesis keeps whole
