@@ -30,7 +30,7 @@ Run        Configuration                    What                                
 19y        Both levels and grades           ``make -j4 signoff                          PASS, 31, 31, 32 and 32
                                             SIGNOFF_FLAGS=--release`` from a clean      checks, 48 min
                                             clone of 87e76da
-19z        CI                               ``.ci/run`` from a clean clone of 1eea556   23 passed, 9 min
+19z        CI                               ``.ci/run`` from a clean clone of 7d1e6c7   23 passed, 9 min
 =========  ===============================  ==========================================  ==============================
 
 The layouts of record are those of commit 3cff10d (run 19l). The excerpts of
