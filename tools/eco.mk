@@ -6,7 +6,7 @@
 # $(call eco_layout,SCRIPT,ROOT,START,LOG): a stage that reads START and
 # writes its databases under ROOT
 eco_layout = \
-    FLOW_HOOKS=tools/hooks FLOW_BUILD='$(2)' ECO_START='$(3)' \
+    FLOW_HOOKS=tools/hooks FLOW_BUILD='$(2)' ECO_START='$(3)' FLOW_EXTRACTOR='$(OPENROAD)' \
     $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(4) $(1) > /dev/null 2>&1 \
     || { tail -30 $(4); exit 1; }
 

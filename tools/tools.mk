@@ -47,7 +47,7 @@ SKY_SETTINGS     = $(SKY_DONT_USE) $(SKY_TIE_HIGH) $(SKY_TIE_LOW) $(SKY_CLOCK_GA
 
 # $(call layout,LEVEL,STAGE,LOG)
 layout = \
-    FLOW_HOOKS=tools/hooks FLOW_BUILD='$(BUILD)' \
+    FLOW_HOOKS=tools/hooks FLOW_BUILD='$(BUILD)' FLOW_EXTRACTOR='$(OPENROAD)' \
     $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(3) flow/$(1)/$(2).tcl > /dev/null 2>&1 \
     || { tail -30 $(3); exit 1; }
 
@@ -69,7 +69,7 @@ abstract = \
     $(LAYPNR) -exit -no_splash -threads $(THREADS) -log $(2) flow/abstract.tcl > /dev/null 2>&1 \
     || { tail -30 $(2); exit 1; }
 
-LAYOUT_SETTINGS  = $(shell $(LAYPNR) -version) threads=$(THREADS)
+LAYOUT_SETTINGS  = $(shell $(LAYPNR) -version) extraction $(shell $(OPENROAD) -version) threads=$(THREADS)
 
 # ---------------------------------------------------------------------------
 # Open tools
