@@ -127,7 +127,8 @@ $(BUILD)/%/synth.v: $(BUILD)/synth/%.v
 # chains the stamp of that stage with its own scripts, so a change of content
 # reruns the stage where it was made and every stage after it, and a new date
 # alone reruns nothing. The last stage, eco, ends after detailed routing and
-# fill, and writes final.def, final.v, final.sdc and final.spef.
+# fill, and writes final.def, final.v, final.sdc, final.spef (nominal) and
+# final_CORNER.spef for each view corner.
 
 # Every file of a stage that another rule reads is a target of the stage's
 # grouped rule, so that make -j waits for it. Note that final.def keeps the
@@ -166,7 +167,8 @@ $(2)/6_route.odb $(2)/6_route.def $(2)/6_route.log &: $(2)/route.stamp | $(2)/5_
 	$$(call layout,$(1),route,$(2)/6_route.log)
 
 $(2)/7_eco.odb $(2)/7_eco.def $(2)/7_eco.log $(2)/7_eco.checks \
-$(2)/final.def $(2)/final.v $(2)/final.sdc $(2)/final.spef &: $(2)/eco.stamp | $(2)/6_route.odb
+$(2)/final.def $(2)/final.v $(2)/final.sdc $(2)/final.spef $(foreach corner,$(VIEW_CORNERS),$(2)/final_$(corner).spef) &: \
+    $(2)/eco.stamp | $(2)/6_route.odb
 	$$(call layout,$(1),eco,$(2)/7_eco.log)
 
 floorplan-$(1): $(2)/2_floorplan.odb
@@ -195,14 +197,14 @@ view_texts       = $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib)
                    $(foreach mode,$(VIEW_MODES),$(1)_$(mode).sdc)
 # $(call view_files,FOLDER,LEVEL)
 view_files       = $(addprefix $(1)/views/,$(call view_texts,$(2)) $(2).gds $(2).v $(2)_physical.v \
-                                           $(2)_max.spef $(2)_min.spef)
+                                           $(foreach corner,$(VIEW_CORNERS),$(2)_$(corner).spef))
 
 # ---------------------------------------------------------------------------
 # Engine layout
 # ---------------------------------------------------------------------------
 
 ENGINE          := $(BUILD)/pc_engine
-ENGINE_COMMON   := flow/lib.tcl flow/pc_engine/setup.tcl constraints/pc_engine.sdc tools/tools.mk
+ENGINE_COMMON   := flow/lib.tcl flow/extract.tcl flow/pc_engine/setup.tcl constraints/pc_engine.sdc tools/tools.mk
 ENGINE_LEFS     := $(IHP_TECH_LEF) $(IHP_CELLS_LEF) $(foreach macro,$(ENGINE_MACROS),$(IHP_SRAM)/lef/$(macro).lef)
 ENGINE_GDS      := $(IHP_CELLS_GDS) $(foreach macro,$(ENGINE_MACROS),$(IHP_SRAM)/gds/$(macro).gds)
 
@@ -238,7 +240,8 @@ $(ENGINE)/abstract.stamp: $(ENGINE)/7_eco.odb FORCE
 	@$(STAMP) $@ --text '$(ENGINE_COVER)' $(ENGINE)/eco.stamp $< flow/abstract.tcl scripts/abstract_pins.py
 
 $(ENGINE)/views.stamp: $(ENGINE)/7_eco.odb FORCE
-	@$(STAMP) $@ $(ENGINE)/eco.stamp $< $(ENGINE)/final.spef constraints/pc_engine.sdc flow/views.tcl
+	@$(STAMP) $@ $(ENGINE)/eco.stamp $< $(foreach corner,$(VIEW_CORNERS),$(ENGINE)/final_$(corner).spef) \
+	    constraints/pc_engine.sdc flow/views.tcl
 
 $(ENGINE)/gds.stamp: $(ENGINE)/7_eco.odb FORCE
 	@$(STAMP) $@ $(ENGINE)/eco.stamp $(ENGINE)/final.def scripts/gds_merge.py
@@ -264,7 +267,7 @@ $(ENGINE)/final.gds: $(ENGINE)/gds.stamp
 # ---------------------------------------------------------------------------
 
 TOP             := $(BUILD)/rosebud_das
-TOP_COMMON      := flow/lib.tcl flow/rosebud_das/setup.tcl constraints/rosebud_das.sdc tools/tools.mk \
+TOP_COMMON      := flow/lib.tcl flow/extract.tcl flow/rosebud_das/setup.tcl constraints/rosebud_das.sdc tools/tools.mk \
                    $(wildcard tools/hooks/rosebud_das_*.tcl)
 ENGINE_VIEWS    := $(ENGINE)/pc_engine.lef $(ENGINE)/pc_engine_slow.lib $(ENGINE)/pc_engine_fast.lib
 TOP_LEFS        := $(IHP_TECH_LEF) $(IHP_CELLS_LEF) $(foreach macro,$(TOP_MACROS),$(IHP_SRAM)/lef/$(macro).lef) \
@@ -339,7 +342,8 @@ $(TOP)/abstract.stamp: $(TOP)/7_eco.odb FORCE
 	@$(STAMP) $@ --text '$(TOP_COVER)' $(TOP)/eco.stamp $< flow/abstract.tcl scripts/abstract_pins.py
 
 $(TOP)/views.stamp: $(TOP)/7_eco.odb $(foreach corner,$(VIEW_CORNERS),$(ENGINE)/pc_engine_$(corner).lib) FORCE
-	@$(STAMP) $@ $(TOP)/eco.stamp $(filter-out FORCE,$^) $(TOP)/final.spef constraints/rosebud_das.sdc flow/views.tcl
+	@$(STAMP) $@ $(TOP)/eco.stamp $(filter-out FORCE,$^) $(foreach corner,$(VIEW_CORNERS),$(TOP)/final_$(corner).spef) \
+	    constraints/rosebud_das.sdc flow/views.tcl
 
 $(TOP)/gds.stamp: $(TOP)/7_eco.odb $(ENGINE)/final.gds FORCE
 	@$(STAMP) $@ $(TOP)/eco.stamp $(TOP)/final.def $(ENGINE)/final.gds scripts/gds_merge.py
@@ -469,12 +473,9 @@ view_text = \
     ! grep -q 'generated-by' $(2).part && mv $(2).part $(2) \
     || { echo "views: $(2) keeps its writer's header"; rm -f $(2).part; exit 1; }
 
-# The kit gives the flow one set of extraction rules, the nominal one. As in
-# the sign-off's corners, maximum and minimum RC are the eco stage's SPEF
-# with every capacitance, to ground and coupling, scaled through its unit by
-# LAYOUT_CHECK_RC_slow and LAYOUT_CHECK_RC_fast, and resistance left nominal.
-# The kit's minimum and maximum rules made with Magic are not used, since the
-# kit's own flow leaves them switched off.
+# The SPEF of each corner is the eco stage's, extracted from the final DEF
+# as the sign-off extracts it (flow/extract.tcl), with the corner's
+# capacitance scale in its unit and resistance nominal.
 # $(call handoff,LEVEL,FOLDER,TARGET): TARGET names the make target in the headers
 define handoff
 $(2)/views/$(1).lef: $(2)/$(1).lef
@@ -490,11 +491,9 @@ $(2)/views/$(1).gds: $(2)/final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 
-$(2)/views/$(1)_max.spef: $(2)/views.stamp
-	$$(call layout_check_rc,$(2)/final.spef,$$(LAYOUT_CHECK_RC_slow),$$@)
-
-$(2)/views/$(1)_min.spef: $(2)/views.stamp
-	$$(call layout_check_rc,$(2)/final.spef,$$(LAYOUT_CHECK_RC_fast),$$@)
+$(2)/views/$(1)_%.spef: $(2)/final_%.spef
+	mkdir -p $$(@D)
+	cp $$< $$@
 endef
 
 $(eval $(call handoff,pc_engine,$(ENGINE)))
@@ -754,5 +753,6 @@ include scripts/port_checks.mk
 include scripts/spare_checks.mk
 include eco/eco.mk
 include scripts/mutant_proofs.mk
+include scripts/parasitics_checks.mk
 
 FORCE:

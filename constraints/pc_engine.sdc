@@ -88,8 +88,9 @@ set_max_transition 1.0 [current_design]
 # of route below the pins of a north engine (785 um of south engine, a
 # 30 um channel and the band). Clock to output and that route, buffered on
 # TopMetal1, take about 1.5 ns at the slow corner. The top gets 3.5 ns on
-# either side, and the engine keeps 8.0 - 0.25 - 3.5 = 4.25 ns between its
-# pins and its registers. The minimum is 0, the top's registers at the same
+# either side at both grades, and the engine keeps 8.0 - 0.25 - 3.5 =
+# 4.25 ns between its pins and its registers at 125 MHz, and 7.5 - 0.25 -
+# 3.5 = 3.75 ns at 133 MHz. The minimum is 0, the top's registers at the same
 # mean clock arrival. Shift and capture budget a quarter of the tester's
 # period for the chains' pins.
 set data_inputs  [get_ports {rst_core_n enable in_valid in_first in_data[*] rep_addr[*] rep_we rep_re bist_start}]

@@ -61,6 +61,7 @@ $(ECO_ENGINE)/eco.stamp: $(ENGINE)/7_eco.odb FORCE
 	@$(STAMP) $@ $(ENGINE)/eco.stamp $< eco/replica_gate.tcl eco/metal.tcl $(ENGINE_COMMON) tools/eco.mk
 
 $(ECO_ENGINE)/7_eco.odb $(ECO_ENGINE)/final.def $(ECO_ENGINE)/final.v $(ECO_ENGINE)/final.spef \
+$(foreach corner,$(VIEW_CORNERS),$(ECO_ENGINE)/final_$(corner).spef) \
 $(ECO_ENGINE)/final.sdc $(ECO_ENGINE)/eco_change.rpt &: $(ECO_ENGINE)/eco.stamp
 	mkdir -p $(ECO_ENGINE)
 	$(call eco_layout,eco/replica_gate.tcl,$(ECO),$(ENGINE)/7_eco.odb,$(ECO_ENGINE)/eco.log)
@@ -69,7 +70,7 @@ $(ECO_ENGINE)/abstract.stamp: $(ECO_ENGINE)/7_eco.odb FORCE
 	@$(STAMP) $@ --text '$(ENGINE_COVER)' $(ECO_ENGINE)/eco.stamp $< flow/abstract.tcl scripts/abstract_pins.py
 
 $(ECO_ENGINE)/views.stamp: $(ECO_ENGINE)/7_eco.odb FORCE
-	@$(STAMP) $@ $(ECO_ENGINE)/eco.stamp $< $(ECO_ENGINE)/final.spef constraints/pc_engine.sdc flow/views.tcl
+	@$(STAMP) $@ $(ECO_ENGINE)/eco.stamp $< $(foreach corner,$(VIEW_CORNERS),$(ECO_ENGINE)/final_$(corner).spef) constraints/pc_engine.sdc flow/views.tcl
 
 $(ECO_ENGINE)/gds.stamp: $(ECO_ENGINE)/7_eco.odb FORCE
 	@$(STAMP) $@ $(ECO_ENGINE)/eco.stamp $(ECO_ENGINE)/final.def scripts/gds_merge.py
@@ -109,6 +110,7 @@ $(ECO_TOP)/eco.stamp: $(TOP)/7_eco.odb FORCE
 	    $(TOP_COMMON) tools/eco.mk
 
 $(ECO_TOP)/7_eco.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v $(ECO_TOP)/final.spef \
+$(foreach corner,$(VIEW_CORNERS),$(ECO_TOP)/final_$(corner).spef) \
 $(ECO_TOP)/final.sdc $(ECO_TOP)/eco_change.rpt &: $(ECO_TOP)/eco.stamp
 	mkdir -p $(ECO_TOP)
 	ECO_BITS='$(ECO_BITS)' ECO_VALUES='$(ECO_VALUES)' \
@@ -118,7 +120,7 @@ $(ECO_TOP)/abstract.stamp: $(ECO_TOP)/7_eco.odb FORCE
 	@$(STAMP) $@ --text '$(TOP_COVER)' $(ECO_TOP)/eco.stamp $< flow/abstract.tcl scripts/abstract_pins.py
 
 $(ECO_TOP)/views.stamp: $(ECO_TOP)/7_eco.odb $(foreach corner,$(VIEW_CORNERS),$(ENGINE)/pc_engine_$(corner).lib) FORCE
-	@$(STAMP) $@ $(ECO_TOP)/eco.stamp $(filter-out FORCE,$^) $(ECO_TOP)/final.spef constraints/rosebud_das.sdc flow/views.tcl
+	@$(STAMP) $@ $(ECO_TOP)/eco.stamp $(filter-out FORCE,$^) $(foreach corner,$(VIEW_CORNERS),$(ECO_TOP)/final_$(corner).spef) constraints/rosebud_das.sdc flow/views.tcl
 
 $(ECO_TOP)/gds.stamp: $(ECO_TOP)/7_eco.odb $(ENGINE)/final.gds FORCE
 	@$(STAMP) $@ $(ECO_TOP)/eco.stamp $(ECO_TOP)/final.def $(ENGINE)/final.gds scripts/gds_merge.py

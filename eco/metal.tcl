@@ -141,7 +141,7 @@ proc eco_route {} {
 # flow's last stage writes them. Each touched net's box goes to a report in
 # the congestion report's form, for the picture of the change.
 proc eco_finish {} {
-    global build rcx_rules
+    global build
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     set markers [open [file join $build eco_nets.rpt] w]
     foreach net $::eco_nets {
@@ -158,12 +158,11 @@ proc eco_finish {} {
     close $::eco_report
 
     save_stage eco
-    extract_parasitics -ext_model_file $rcx_rules -for_timing
+    read_corner_parasitics [stage_path eco def] $build/final.spef
+    corner_spef $build/final.spef typical $build/final_typical.spef
     report_stage eco extracted
     write_checks eco
 
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $build/final.spef
     write_verilog $build/final.v
     write_sdc $build/final.sdc
     file copy -force [stage_path eco def] $build/final.def

@@ -52,6 +52,72 @@ set corner_suffixes {
     fast    {fast_1p32V_m40C fast_1p32V_m55C}
 }
 
+# Capacitance of each corner against the nominal extraction, as the
+# sign-off's corners take IHP's rules (maximum RC slow, minimum RC fast).
+# Resistance stays nominal at every corner.
+set corner_rc {
+    slow    1.12
+    typical 1.0
+    fast    0.88
+}
+
+# ---------------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------------
+
+# Nominal parasitics of a routed DEF from the open extraction
+proc open_extraction {def spef} {
+    global lefs rcx_rules
+    set ::env(EXTRACT_LEFS) $lefs
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_RULES) $rcx_rules
+    set ::env(EXTRACT_SPEF) $spef
+    file delete -force $spef
+    if {[catch {exec {*}$::env(FLOW_EXTRACTOR) -no_splash -no_init -threads 1 -exit flow/extract.tcl \
+                    > [file rootname $spef].log 2>@1} message] || ![file exists $spef]} {
+        error "open_extraction: no parasitics from $def, see [file rootname $spef].log"
+    }
+
+    # The writer dates its file, which would change the hand-off's sums on
+    # every run.
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    if {![regsub -line {^\*DATE ".*"$} $text {*DATE ""} text]} {
+        error "open_extraction: $spef has no date line"
+    }
+    set file [open $spef w]
+    puts -nonewline $file $text
+    close $file
+}
+
+# A corner's copy of a nominal SPEF, with the capacitance unit scaled
+proc corner_spef {nominal corner output} {
+    global corner_rc
+    set scale [dict get $corner_rc $corner]
+    set file [open $nominal]
+    set text [read $file]
+    close $file
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+        error "corner_spef: $nominal has no capacitance unit of 1 PF"
+    }
+    set file [open $output w]
+    puts -nonewline $file $text
+    close $file
+}
+
+# The routed stage's parasitics at each corner loaded, as the sign-off
+# extracts them, so that each repair reads the corner it repairs for
+proc read_corner_parasitics {def nominal} {
+    global corners
+    open_extraction $def $nominal
+    foreach corner $corners {
+        set spef [file rootname $nominal]_$corner.spef
+        corner_spef $nominal $corner $spef
+        read_spef -corner $corner $spef
+    }
+}
+
 # ---------------------------------------------------------------------------
 # Databases
 # ---------------------------------------------------------------------------

@@ -28,7 +28,9 @@ if {[info exists ::env(FLOW_MODE)]} {
         set ::GRADE_PERIOD 8.0
     }
     set ::SIGNOFF_MODE $mode
-    read_spef $build/final.spef
+    foreach corner $corners {
+        read_spef -corner $corner $build/final_$corner.spef
+    }
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     write_sdc $build/mode_$view.sdc
@@ -68,8 +70,9 @@ set file [open $views_sdc w]
 puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
 close $file
 
+# Each corner's view is characterized on that corner's parasitics.
 read_sdc $views_sdc
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+read_spef $build/final_$corner.spef
 
 write_timing_model -corner $corner -library_name ${design}_$corner $build/${design}_$corner.lib

@@ -57,8 +57,10 @@ while {[check_antennas -report_file [stage_path eco antenna.rpt]] && $round < 3}
 # above had left 0.1 ns on the global routes, and the sign-off's minimum RC
 # 6 ps (the stage 8 delay memory's data input). One round on the extracted
 # routes, as at the top, keeps 80 ps of hold and 0.2 ns of setup (as the
-# CTS stage) in the flow's figures and routes the touched nets again.
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+# CTS stage) and routes the touched nets again. Each corner reads the
+# sign-off's extraction of the routed layout at its own RC.
+write_def [stage_path eco routed.def]
+read_corner_parasitics [stage_path eco routed.def] [stage_path eco routed.spef]
 report_stage eco routed
 global_route -start_incremental
 repair_design
@@ -94,15 +96,15 @@ save_stage eco
 # Extraction and hand-off
 # ---------------------------------------------------------------------------
 
-# Extraction drops the router's patches, so it follows the saved database.
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+# The hand-off parasitics: the sign-off's extraction of the saved DEF, at
+# each corner
+read_corner_parasitics [stage_path eco def] $build/final.spef
+corner_spef $build/final.spef typical $build/final_typical.spef
 report_stage eco extracted
 write_checks eco
 puts [format "insertion delay of clk_core: %.3f ns slow, %.3f ns fast" \
     [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_core fast]]
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/final.spef
 write_verilog $build/final.v
 write_sdc $build/final.sdc
 file copy -force [stage_path eco def] $build/final.def

@@ -27,10 +27,12 @@ set macros   {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 # Views
 # ---------------------------------------------------------------------------
 
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
+set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
 foreach macro $macros {
-    read_lef $sram/lef/$macro.lef
+    lappend lefs $sram/lef/$macro.lef
+}
+foreach lef $lefs {
+    read_lef $lef
 }
 
 # The timing views are written one corner a session

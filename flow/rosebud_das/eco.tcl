@@ -83,19 +83,17 @@ while {[check_antennas -report_file [stage_path eco antenna.rpt]] && $round < 3}
 
 # Three two-pin nets in the band, 600 to 760 um long on buf_1 drivers,
 # extracted at 1.03 to 1.15 ns of slew where the global routes had promised
-# under 0.8 (run 07c read 1.31 ns at maximum RC). They are repaired on
-# their routed wires. The margin of 25% covers the sign-off's maximum RC,
-# which reads about 14% above this extraction.
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+# under 0.8 (run 07c). They are repaired on their routed wires, which each
+# corner reads as the sign-off extracts them at its own RC, so the margins
+# cover only the routes that the repair changes.
+write_def [stage_path eco routed.def]
+read_corner_parasitics [stage_path eco routed.def] [stage_path eco routed.spef]
 report_stage eco routed
 global_route -start_incremental
-repair_design -slew_margin 25 -cap_margin 10
-# Setup at 7.5 ns is repaired on the routed wires as well, with 80 ps over
-# what this extraction reads.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.08 -skip_pin_swap -skip_buffer_removal
 # The stronger drivers shortened a few paths, which end 6 ps short of
-# hold without another round. Sign-off's fast corner at minimum RC reads
-# hold about 35 ps below this extraction.
+# hold without another round.
 repair_timing -hold -hold_margin 0.07
 detailed_placement
 check_placement
@@ -117,13 +115,13 @@ while {[check_antennas -report_file [stage_path eco antenna.rpt]] && $round < 3}
 # The last routes can lead an AXI4-Lite input round the band's congestion
 # (s_axil_araddr[7]: 3.3 mm, 1.02 ns of slew at sign-off, run 14c), and
 # repair cannot buffer a net that a port drives over the engines, since no
-# row lies near its pin. Sign-off read such nets up to 30% above this
-# extraction (run 15), and in run 19j an output, s_axil_rdata[15], at
-# 1.111 ns and a net in the band at 1.007 ns, so every signal net whose
-# slew here passes 0.77 ns, at a pin or at its output port, is routed again
-# at twice the width and spacing on Metal2 to Metal5, which halves its
-# resistance there.
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+# row lies near its pin. Every signal net whose slew at the slow corner
+# passes 0.9 ns, at a pin or at its output port, is routed again at twice
+# the width and spacing on Metal2 to Metal5, which halves its resistance
+# there. The slew is the sign-off's reading, so the 0.1 ns under the limit
+# covers the neighbours that the wide routes push aside.
+write_def [stage_path eco long.def]
+read_corner_parasitics [stage_path eco long.def] [stage_path eco long.spef]
 set block [ord::get_db_block]
 set long  {}
 foreach net [$block getNets] {
@@ -144,7 +142,7 @@ foreach net [$block getNets] {
             set worst [expr {max($worst, [get_property $port slew_max_rise], [get_property $port slew_max_fall])}]
         }
     }
-    if {$worst > 0.77} {
+    if {$worst > 0.9} {
         puts [format "long net %s: %.3f ns of slew, routed again wide" [$net getName] $worst]
         lappend long $net
     }
@@ -195,8 +193,10 @@ save_stage eco
 # Extraction and hand-off
 # ---------------------------------------------------------------------------
 
-# Extraction drops the router's patches, so it follows the saved database.
-extract_parasitics -ext_model_file $rcx_rules -for_timing
+# The hand-off parasitics: the sign-off's extraction of the saved DEF, at
+# each corner
+read_corner_parasitics [stage_path eco def] $build/final.spef
+corner_spef $build/final.spef typical $build/final_typical.spef
 report_stage eco extracted
 write_checks eco
 foreach clock {clk_core clk_cfg} {
@@ -205,8 +205,6 @@ foreach clock {clk_core clk_cfg} {
 }
 report_clock_latency -include_internal_latency -corner slow
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/final.spef
 write_verilog $build/final.v
 write_sdc $build/final.sdc
 file copy -force [stage_path eco def] $build/final.def
