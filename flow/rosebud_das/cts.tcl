@@ -151,10 +151,16 @@ estimate_parasitics -placement
 # clk_cfg's sinks came 5.021 to 5.064 ns from an aim of 4.87 ns, and in run
 # 19g clk_core's port registers 4.792 to 4.845 ns from an aim of 4.72 ns,
 # with its latest sink at 4.969 ns, and in run 19h 4.883 to 4.927 ns from
-# an aim of 4.75 ns, with ring 1's capture registers up to 5.068 ns. The
+# an aim of 4.75 ns, with ring 1's capture registers up to 5.068 ns. On the
+# sign-off's extraction (run 20a), which reads clock nets about 8% lighter
+# than the flow's own had, an aim of 4.725 ns gave clk_core's port
+# registers 4.729 to 4.831 ns and its latest sink 4.896 ns, and clk_cfg's
+# 4.77 ns gave 4.818 to 4.861 ns, so both aims rise by the middle of what
+# the window leaves. In run 20b clk_core's 4.835 ns gave 4.853 to 4.970 ns
+# and a latest sink at 5.033 ns, and its aim comes down by 25 ps. The
 # chains are trimmed to their aims after repair (below).
-set target(clk_core) 4.725
-set target(clk_cfg)  4.77
+set target(clk_core) 4.81
+set target(clk_cfg)  4.85
 set tolerance   0.03
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 set chain(clk_core) {}

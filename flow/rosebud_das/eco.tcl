@@ -117,9 +117,12 @@ while {[check_antennas -report_file [stage_path eco antenna.rpt]] && $round < 3}
 # repair cannot buffer a net that a port drives over the engines, since no
 # row lies near its pin. Every signal net whose slew at the slow corner
 # passes 0.9 ns, at a pin or at its output port, is routed again at twice
-# the width and spacing on Metal2 to Metal5, which halves its resistance
-# there. The slew is the sign-off's reading, so the 0.1 ns under the limit
-# covers the neighbours that the wide routes push aside.
+# the width and spacing on the vertical layers Metal4 and TopMetal1, which
+# carry its long runs over the engines. The slew is the sign-off's reading,
+# so the 0.1 ns under the limit covers the neighbours that the wide routes
+# push aside. Widened on Metal2 to Metal5 as well, three such nets took
+# five horizontal tracks too many in the band's channel below unwrap bank 2,
+# where their port buffers stand (run 20a).
 write_def [stage_path eco long.def]
 read_corner_parasitics [stage_path eco long.def] [stage_path eco long.spef]
 set block [ord::get_db_block]
@@ -151,7 +154,7 @@ if {[llength $long] > 0} {
     set tech   [ord::get_db_tech]
     set widths {}
     set spaces {}
-    foreach name {Metal2 Metal3 Metal4 Metal5} {
+    foreach name {Metal4 TopMetal1} {
         set layer [$tech findLayer $name]
         lappend widths $name [expr {2.0 * [$layer getWidth] / [$tech getDbUnitsPerMicron]}]
         lappend spaces $name [expr {2.0 * [$layer getSpacing] / [$tech getDbUnitsPerMicron]}]
