@@ -594,10 +594,10 @@ check-engine-feed-bad: $(TOP)/final.def $(ENGINE)/final.def scripts/engine_feed_
 	done; \
 	test $$failed -eq 0
 
-SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-insertion check-tm2 \
+SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-tm2 \
                    check-scan-pc_engine check-scan-rosebud_das check-patterns-pc_engine check-patterns-rosebud_das \
                    check-scan-patterns check-four-state check-kit-files check-kits \
-                   check-bad check-layout-bad check-views-bad check-sim-bad check-scan-bad check-kit-files-bad \
+                   check-bad check-views-bad check-sim-bad check-scan-bad check-kit-files-bad \
                    check-engine-feed-bad check-short-disable-bad check-pins check-pins-bad \
                    check-ports-1.2 check-ports-1.2-bad check-engine-workload check-engine-workload-bad \
                    check-ports-1.3 check-ports-1.3-bad check-ports-1.4 check-ports-1.4-bad \
@@ -627,6 +627,7 @@ signoff: synth views feed engine-feed
 	$(MAKE) --no-print-directory own-checks
 	@$(call signoff_pair,pc_engine)
 	@$(call signoff_pair,rosebud_das)
+	$(MAKE) --no-print-directory -k $(FLAT_CHECKS)
 	$(MAKE) --no-print-directory $(foreach config,pc_engine rosebud_das,power-breakdown-$(config) power-breakdown-$(config)_133) \
 	    check-power-breakdown-bad
 	$(MAKE) --no-print-directory signoff-mbist

@@ -118,6 +118,7 @@ proc verdict {ok text} {
 
 set file [open $report w]
 puts $file "clock insertion delay, flat, corner $corner"
+puts $file "netlists and $parasitics parasitics of $engine_run and $top_run"
 puts $file [format "%-10s %-9s %7s %9s %9s %9s  %s" clock sinks ports min_ns mean_ns max_ns "latest pin"]
 foreach clock {clk_core clk_cfg} {
     set rows [lsort -real -index 1 [lmap {name values} $arrivals {

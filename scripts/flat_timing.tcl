@@ -19,6 +19,7 @@ set hold_margin $::env(FLAT_HOLD_MARGIN)
 
 set file [open $report w]
 puts $file "flat timing, corner $corner, mode $mode, clk_core period [get_property [get_clocks clk_core] period] ns"
+puts $file "netlists and $parasitics parasitics of $engine_run and $top_run"
 foreach clock {clk_core clk_cfg} {
     puts $file "port budgets of $clock count from $reference($clock)"
 }
@@ -68,12 +69,13 @@ close $file
 # ---------------------------------------------------------------------------
 
 set failed 0
+set period [get_property [get_clocks clk_core] period]
 foreach {check side least} [list setup max 0.0 hold min $hold_margin] {
     set worst [worst_slack -$side]
     set total [total_negative_slack -$side]
     set ok [expr {$worst >= $least}]
-    puts [format "%-4s flat %-5s %-5s %-4s worst slack %7.3f ns (at least %.3f), total negative %8.3f ns" \
-        [expr {$ok ? "PASS" : "FAIL"}] $check $mode $corner $worst $least $total]
+    puts [format "%-4s flat %-5s %-5s %-4s %.1f ns, worst slack %7.3f ns (at least %.3f), total negative %8.3f ns" \
+        [expr {$ok ? "PASS" : "FAIL"}] $check $mode $corner $period $worst $least $total]
     if {!$ok} {
         set failed 1
     }
