@@ -15,8 +15,8 @@ ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
 ECO_ENGINE      := $(ECO)/pc_engine
 ECO_TOP         := $(ECO)/rosebud_das
 
-.PHONY: eco eco-sources eco-synth eco-engine eco-top eco-checks eco-checks-pc_engine eco-checks-rosebud_das \
-        eco-pictures
+.PHONY: eco eco-sources eco-synth eco-engine eco-top eco-signoff eco-checks eco-checks-pc_engine \
+        eco-checks-rosebud_das eco-pictures
 
 eco: eco-engine eco-top
 
@@ -151,20 +151,37 @@ eco-top: $(call view_files,$(ECO_TOP),rosebud_das) $(ECO)/synth/rosebud_das.v $(
 # release's: insertion at every sink and the port registers' window, flat
 # timing at the top, scan shift and the tester patterns. The engine's trial
 # is read inside the release's top, and the top's around the release's
-# engine.
+# engine. The flat checks take the trial's level from the trial's own
+# sign-off runs and the other level from its runs of record, so the trials
+# are signed off first at both grades, the engine's pair, then the top's.
 ECO_CHECKS      := check-insertion check-flat-timing check-scan-pc_engine check-scan-rosebud_das \
                    check-patterns-pc_engine check-patterns-rosebud_das
+ECO_RUNS        := build/signoff
+
+# $(call eco_signoff_pair,LEVEL): the trial of LEVEL at both grades, side by side
+eco_signoff_pair = \
+    $(SIGNOFF) run signoff/$(1)_eco.toml $(SIGNOFF_FLAGS) > $(ECO)/signoff_$(1)_eco.log 2>&1 & first=$$!; \
+    $(SIGNOFF) run signoff/$(1)_133_eco.toml $(SIGNOFF_FLAGS) > $(ECO)/signoff_$(1)_133_eco.log 2>&1; second=$$?; \
+    wait $$first; first=$$?; \
+    grep -h -e '^SIGNOFF' -e '^FAIL' $(ECO)/signoff_$(1)_eco.log $(ECO)/signoff_$(1)_133_eco.log; \
+    test $$first -eq 0 && test $$second -eq 0
+
+eco-signoff: eco-engine eco-top
+	@$(call eco_signoff_pair,pc_engine)
+	@$(call eco_signoff_pair,rosebud_das)
 
 eco-checks: eco-checks-pc_engine eco-checks-rosebud_das
 
-eco-checks-pc_engine: eco-engine
+eco-checks-pc_engine: eco-signoff
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) LAYOUT_CHECK_ENGINE=$(ECO_ENGINE) \
+	    FLAT_ENGINE_RUN_125=$(ECO_RUNS)/pc_engine_eco FLAT_ENGINE_RUN_133=$(ECO_RUNS)/pc_engine_133_eco \
 	    LAYOUT_CHECK_OUT=$(ECO_ENGINE)/checks_layout LAYOUT_CHECK_SCRATCH=$(ECO_ENGINE)/checks_layout/spoiled \
 	    SIM_ENGINE_ODB=$(ECO_ENGINE)/7_eco.odb SIM_ENGINE_FINAL=$(ECO_ENGINE)/final.v \
 	    SIM_OUT=$(ECO_ENGINE)/checks_sim SIM_SCRATCH=$(ECO_ENGINE)/h_sim
 
-eco-checks-rosebud_das: eco-top
+eco-checks-rosebud_das: eco-signoff
 	$(MAKE) --no-print-directory -k $(ECO_CHECKS) LAYOUT_CHECK_TOP=$(ECO_TOP) \
+	    FLAT_TOP_RUN_125=$(ECO_RUNS)/rosebud_das_eco FLAT_TOP_RUN_133=$(ECO_RUNS)/rosebud_das_133_eco \
 	    LAYOUT_CHECK_OUT=$(ECO_TOP)/checks_layout LAYOUT_CHECK_SCRATCH=$(ECO_TOP)/checks_layout/spoiled \
 	    SIM_TOP_FINAL=$(ECO_TOP)/final.v SIM_OUT=$(ECO_TOP)/checks_sim SIM_SCRATCH=$(ECO_TOP)/h_sim
 
