@@ -31,14 +31,20 @@ Run    Commit   What                                                Result      
 20c    a711923  Engine ECO trial: ``signoff run                     Every verdict equal to 20b  55 + 50
                 signoff/pc_engine_eco.toml`` and its ``_133`` twin                              + 110 s
                 ``--only parasitics``, then both checks on those
-                folders inside the runs of record of 20b
+                folders inside the top's folders of 20b
+20d    490778b  Top ECO trial: the same with                        Every verdict equal to 20b  64 + 68
+                ``rosebud_das_eco`` and ``rosebud_das_133_eco``                                 + 121 s
+                around the engine's folders of 20b
 =====  =======  ==================================================  ==========================  =======
 
-Run 20c passed the variables that ``make eco-checks-pc_engine`` passes
-(``LAYOUT_CHECK_ENGINE=build/eco/pc_engine`` and the trial's folders for
-``FLAT_ENGINE_RUN_125`` and ``FLAT_ENGINE_RUN_133``). The same checks with
-the release's engine folders against the trial's DEF stopped at once with
-``is not the layout of record`` and ``records no input hash``.
+Runs 20c and 20d passed the variables that ``make eco-checks-pc_engine``
+and ``eco-checks-rosebud_das`` pass (``LAYOUT_CHECK_ENGINE`` or
+``LAYOUT_CHECK_TOP`` at the trial's folder under build/eco, and the
+trial's run folders for both grades). The trials change metal alone
+(a replica gate taken over by a spare, and ``REVISION`` bits 0 and 1), and
+no flat figure moved. The checks with the release's engine folders against
+the engine trial's DEF stopped at once with ``is not the layout of record``
+and ``records no input hash``.
 
 2 Inputs
 ========
@@ -231,9 +237,9 @@ widened strap   TopMetal2 strap 7 um wide             ``FAIL TM2.bR``
   exists in this build. The checks read the ``--only timing`` folders of
   build/base29 through ``FLAT_RUNS``.
 - ``make eco-checks`` was not run whole. Its sign-off of the trials
-  (``make eco-signoff``, four whole runs) was not made. Only the engine's
-  trial was read (run 20c), from ``--only parasitics`` folders, and the
-  top's trial was not read at all.
+  (``make eco-signoff``, four whole runs) was not made, and the trials
+  were read from ``--only parasitics`` folders (runs 20c and 20d). Scan
+  shift and the tester patterns were not run on the trials.
 - The checks do not judge a folder's verdict, so a PARTIAL or failed run
   is read as long as it holds the layout of record. Nor do they judge
   whether a folder is of the grade that reads it, which both grades' equal
