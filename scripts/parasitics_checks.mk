@@ -14,6 +14,9 @@ PARASITICS_MIN_CAP := 10.0
 # Each view corner and the sign-off's name for it
 PARASITICS_CORNERS := slow:slow_1p08V_125C typical:typ_1p20V_25C fast:fast_1p32V_m40C
 
+# They run after the whole runs, with the flat checks.
+FLAT_CHECKS        += check-parasitics check-parasitics-bad
+
 # The sign-off's run of each level at 125 MHz. The 133 MHz runs read the
 # same layout.
 PARASITICS_RUN_pc_engine   ?= $(BUILD)/signoff/pc_engine
@@ -24,7 +27,7 @@ PARASITICS_RUN_rosebud_das ?= $(BUILD)/signoff/rosebud_das
 # missing or extra
 parasitics_compare = \
     $(PYTHON) scripts/spef_compare.py $(1) $(2) --check --aim $(PARASITICS_AIM) \
-        --min-cap $(PARASITICS_MIN_CAP) --label '$(3)' --table $(4)
+        --min-cap $(PARASITICS_MIN_CAP) --label "$(3)" --table $(4)
 
 # ---------------------------------------------------------------------------
 # Check
@@ -37,9 +40,7 @@ check-parasitics:
 	@mkdir -p $(PARASITICS_OUT); failed=0; \
 	for level in pc_engine rosebud_das; do \
 	    run=$$(test $$level = pc_engine && echo $(PARASITICS_RUN_pc_engine) || echo $(PARASITICS_RUN_rosebud_das)); \
-	    if ! cmp -s $(BUILD)/$$level/final.def $$run/layout/final.def; then \
-	        echo "FAIL $$run is not a run of build/$$level/final.def"; failed=1; continue; \
-	    fi; \
+	    $(PYTHON) scripts/run_of_record.py $$run $(BUILD)/$$level/final.def || { failed=1; continue; }; \
 	    for pair in $(PARASITICS_CORNERS); do \
 	        corner=$${pair%%:*}; name=$${pair#*:}; \
 	        $(call parasitics_compare,$(BUILD)/$$level/views/$${level}_$$corner.spef,$$run/parasitics/$$name.spef, \
