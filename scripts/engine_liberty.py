@@ -7,8 +7,8 @@
 
     engine_liberty.py steps LIB --load PF -o STEPS
     engine_liberty.py compare LIB STEPS LAYOUT --corner NAME --tolerance NS
-                      --derate EARLY LATE --load PF --table POINTS
-    engine_liberty.py groups POINTS... --tolerance NS -o TABLE
+                      --output-tolerance NS --derate EARLY LATE --load PF --table POINTS
+    engine_liberty.py groups POINTS... --tolerance NS --output-tolerance NS -o TABLE
     engine_liberty.py spoil LIB --setup PIN --output PIN --by NS -o LIB
     engine_liberty.py boundary TABLES... -o TEXT
 
@@ -277,6 +277,10 @@ def lookup(arc, slew, value):
             + (1 - u) * v * table[row][column + 1] + u * v * table[row + 1][column + 1])
 
 
+def allowed(arguments, check):
+    return arguments.output_tolerance if check in ("max", "min") else arguments.tolerance
+
+
 def group_name(pin):
     return re.sub(r"\[\d+\]$", "", pin)
 
@@ -347,8 +351,9 @@ def compare(arguments):
             else:
                 # Positive: the Liberty promises more than the layout gives
                 optimism = layout - liberty if check in ("setup", "hold", "max") else liberty - layout
-                verdict = "FAIL optimistic" if optimism > arguments.tolerance else \
-                    "pessimistic" if optimism < -arguments.tolerance else "ok"
+                tolerance = allowed(arguments, check)
+                verdict = "FAIL optimistic" if optimism > tolerance else \
+                    "pessimistic" if optimism < -tolerance else "ok"
             if verdict.startswith("FAIL"):
                 failed.append((pin, check, edge, slew, value, optimism, verdict))
             key = (group_name(pin), check)
@@ -373,10 +378,11 @@ def compare(arguments):
             failed.append((port, check, "", 0, 0, None, "FAIL timed in the layout, no arc in the Liberty"))
 
     print(f"INFO {arguments.corner}: {len(rows)} table points of {len(tables)} tables, tolerance "
-          f"{arguments.tolerance * 1000:.0f} ps, clock to output derated {early} / {late}, "
+          f"{arguments.tolerance * 1000:.0f} ps on checks and {arguments.output_tolerance * 1000:.0f} ps on "
+          f"clock to output, clock to output derated {early} / {late}, "
           f"loads up to {arguments.load} pF")
     for (group, check), (most, least, pin, count) in sorted(worst.items()):
-        state = "FAIL" if most > arguments.tolerance or most != most else "PASS"
+        state = "FAIL" if most > allowed(arguments, check) or most != most else "PASS"
         print(f"{state} {arguments.corner:<5} {group:<11} {check:<5} optimism at most {most * 1000:8.1f} ps "
               f"({pin}), at least {least * 1000:8.1f} ps, {count} points")
     for pin, check, edge, slew, value, optimism, verdict in failed[:40]:
@@ -420,7 +426,7 @@ def groups(arguments):
             cells, verdict = [], "PASS"
             for corner in corners:
                 most, least, count = worst.get((group, check, corner), [None, None, 0])
-                if most is None or most > arguments.tolerance:
+                if most is None or most > allowed(arguments, check):
                     verdict = "FAIL"
                 cells += ["" if most is None else f"{most:.4f}", "" if least is None else f"{least:.4f}",
                           str(count)]
@@ -516,12 +522,14 @@ def main():
     check.add_argument("layout")
     check.add_argument("--corner", required=True)
     check.add_argument("--tolerance", type=float, required=True)
+    check.add_argument("--output-tolerance", type=float, required=True)
     check.add_argument("--derate", type=float, nargs=2, required=True, metavar=("EARLY", "LATE"))
     check.add_argument("--table", required=True)
     check.add_argument("--load", type=float, required=True)
     table = commands.add_parser("groups")
     table.add_argument("points", nargs="+")
     table.add_argument("--tolerance", type=float, required=True)
+    table.add_argument("--output-tolerance", type=float, required=True)
     table.add_argument("-o", dest="output", required=True)
     spoiled = commands.add_parser("spoil")
     spoiled.add_argument("liberty")

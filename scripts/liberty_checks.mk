@@ -5,22 +5,22 @@
 
 .PHONY: check-engine-liberty check-engine-liberty-bad report-engine-boundary
 
-BUILD                   ?= build
-PYTHON                  ?= python3
-LIBERTY_OUT             := $(BUILD)/checks_liberty
+BUILD                    ?= build
+PYTHON                   ?= python3
+LIBERTY_OUT              := $(BUILD)/checks_liberty
 
 # The engine's sign-off run folder (netlist and corner parasitics) and the
 # folder of the Liberty under test
-ENGINE_LIBERTY_RUN      ?= $(BUILD)/signoff/pc_engine
-ENGINE_LIBERTY_VIEWS    ?= $(BUILD)/pc_engine
+ENGINE_LIBERTY_RUN       ?= $(BUILD)/signoff/pc_engine
+ENGINE_LIBERTY_VIEWS     ?= $(BUILD)/pc_engine
 
 # ---------------------------------------------------------------------------
 # Corners
 # ---------------------------------------------------------------------------
 
-LIBERTY_CORNERS         := slow fast
-LIBERTY_SPEF_slow       := slow_1p08V_125C
-LIBERTY_SPEF_fast       := fast_1p32V_m40C
+LIBERTY_CORNERS          := slow fast
+LIBERTY_SPEF_slow        := slow_1p08V_125C
+LIBERTY_SPEF_fast        := fast_1p32V_m40C
 
 # Libraries as the flat checks pick them (scripts/layout_checks.mk)
 LIBERTY_LEFS             = $(IHP_TECH_LEF) $(IHP_CELLS_LEF) $(foreach macro,$(ENGINE_MACROS),$(IHP_SRAM)/lef/$(macro).lef)
@@ -32,24 +32,26 @@ liberty_libs             = $(IHP_PLATFORM)/lib/sg13g2_stdcell_$(LAYOUT_CHECK_CEL
 # ---------------------------------------------------------------------------
 
 # Timed on the parasitics that the views were written from, the layout
-# gives every setup and hold table point within 1.5 ps of the Liberty, and
-# every clock to output up to 0.0936 pF within 2.1 ps. The 0.35 pF design
-# load lies between table points, and there the top's linear reading of
-# the table is up to 11 ps early for the latest arrival (run record 20).
-# The tolerance covers that reading, and nothing of the parasitics.
-LIBERTY_TOLERANCE       := 0.012
+# gives every setup and hold table point within 1.4 ps of the Liberty, and
+# every clock to output at a table point within 2.1 ps. The 0.35 pF design
+# load lies between the points 0.0936 and 0.72 pF, where the top reads the
+# table linearly: there the latest clock to output of out_data comes up to
+# 13.5 ps early (slow corner, 13.3 ps fast; run record 20). Each tolerance
+# covers that reproduction and reading, and nothing of the parasitics.
+LIBERTY_TOLERANCE        := 0.003
+LIBERTY_OUTPUT_TOLERANCE := 0.015
 # The top derates the model's clock to output as it derates every cell's
 # delay (constraints/rosebud_das.sdc), and takes its checks as they stand.
-LIBERTY_DERATE          := 0.95 1.05
+LIBERTY_DERATE           := 0.95 1.05
 # The engine's outputs are sized for 0.35 pF (constraints/pc_engine.sdc).
 # Loads beyond it are not compared.
-LIBERTY_LOAD            := 0.35
+LIBERTY_LOAD             := 0.35
 
 # $(call liberty_corner,CORNER,LIB,NETLIST,SPEF,FOLDER): one corner's
 # steps, session and comparison. The verdict lines are shown, or the end of
 # the log where there are none.
-liberty_corner = $(call liberty_session,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4)),$(strip $(5)))
-liberty_session = \
+liberty_corner           = $(call liberty_session,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4)),$(strip $(5)))
+liberty_session          = \
     { mkdir -p $(5) && rm -f $(5)/$(1)_* && \
       { test -s $(2) || { echo "FAIL engine Liberty: $(2) is missing"; false; }; } && \
       { test -s $(3) || { echo "FAIL engine Liberty: $(3) is missing"; false; }; } && \
@@ -62,7 +64,7 @@ liberty_session = \
             > $(5)/$(1)_session.log 2>&1 \
         || { grep -E '^(FAIL|Error)' $(5)/$(1)_session.log || tail -20 $(5)/$(1)_session.log; false; }; } && \
       $(PYTHON) scripts/engine_liberty.py compare $(2) $(5)/$(1)_steps.tsv $(5)/$(1)_layout.tsv --corner $(1) \
-          --tolerance $(LIBERTY_TOLERANCE) --derate $(LIBERTY_DERATE) --load $(LIBERTY_LOAD) \
+          --tolerance $(LIBERTY_TOLERANCE) --output-tolerance $(LIBERTY_OUTPUT_TOLERANCE) --derate $(LIBERTY_DERATE) --load $(LIBERTY_LOAD) \
           --table $(5)/$(1)_points.tsv > $(5)/$(1)_compare.log 2>&1; \
       status=$$?; grep -E '^(PASS|FAIL|INFO|    )' $(5)/$(1)_compare.log || tail -20 $(5)/$(1)_compare.log; \
       test $$status -eq 0; }
@@ -80,7 +82,7 @@ check-engine-liberty:
 	        $(ENGINE_LIBERTY_RUN)/layout/final.v,$(ENGINE_LIBERTY_RUN)/parasitics/$(LIBERTY_SPEF_$(corner)).spef, \
 	        $(LIBERTY_OUT)) || failed=1;) \
 	$(PYTHON) scripts/engine_liberty.py groups $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_OUT)/$(corner)_points.tsv) \
-	    --tolerance $(LIBERTY_TOLERANCE) -o $(LIBERTY_OUT)/groups.tsv || failed=1; \
+	    --tolerance $(LIBERTY_TOLERANCE) --output-tolerance $(LIBERTY_OUTPUT_TOLERANCE) -o $(LIBERTY_OUT)/groups.tsv || failed=1; \
 	test $$failed -eq 0
 
 # ---------------------------------------------------------------------------
@@ -91,7 +93,7 @@ check-engine-liberty:
 # smaller and out_valid's clock to output 0.1 ns earlier. Both copies are
 # timed on the parasitics that the views were written from, where the
 # true Liberty must pass and the spoiled one must fail with each pin named.
-LIBERTY_BAD             := $(LIBERTY_OUT)/bad
+LIBERTY_BAD              := $(LIBERTY_OUT)/bad
 
 check-engine-liberty-bad:
 	@rm -rf $(LIBERTY_BAD) && mkdir -p $(LIBERTY_BAD)/true $(LIBERTY_BAD)/spoiled
@@ -119,15 +121,15 @@ check-engine-liberty-bad:
 # the flat timing of the same paths, at both grades, setup at the slow
 # corner and hold at the fast one, from the sign-off's run folders. A
 # report: it fails only when a session cannot run.
-BOUNDARY_TOP_RUN_125    ?= $(BUILD)/signoff/rosebud_das
-BOUNDARY_TOP_RUN_133    ?= $(BUILD)/signoff/rosebud_das_133
-BOUNDARY_ENGINE_RUN     ?= $(ENGINE_LIBERTY_RUN)
-BOUNDARY_OUT            := $(BUILD)/checks_liberty/boundary
-BOUNDARY_SIDE_slow      := max
-BOUNDARY_SIDE_fast      := min
+BOUNDARY_TOP_RUN_125     ?= $(BUILD)/signoff/rosebud_das
+BOUNDARY_TOP_RUN_133     ?= $(BUILD)/signoff/rosebud_das_133
+BOUNDARY_ENGINE_RUN      ?= $(ENGINE_LIBERTY_RUN)
+BOUNDARY_OUT             := $(BUILD)/checks_liberty/boundary
+BOUNDARY_SIDE_slow       := max
+BOUNDARY_SIDE_fast       := min
 
 # $(call boundary_session,KIND,GRADE,CORNER)
-boundary_session = \
+boundary_session         = \
     FLAT_LEFS='$(LAYOUT_CHECK_LEFS) $(ENGINE_LIBERTY_VIEWS)/pc_engine.lef' \
     FLAT_LIBS='$(call layout_check_libs,$(3)) $(if $(filter liberty,$(1)),$(ENGINE_LIBERTY_VIEWS)/pc_engine_$(3).lib)' \
     FLAT_CORNER=$(3) FLAT_MODE=func GRADE_PERIOD=$(FLAT_PERIOD_$(2)) FLAT_ENGINES='$(LAYOUT_CHECK_ENGINES)' \
