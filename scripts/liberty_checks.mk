@@ -63,11 +63,11 @@ liberty_session          = \
         timeout 900 $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/engine_liberty.tcl \
             > $(5)/$(1)_session.log 2>&1 \
         || { grep -E '^(FAIL|Error)' $(5)/$(1)_session.log || tail -20 $(5)/$(1)_session.log; false; }; } && \
-      $(PYTHON) scripts/engine_liberty.py compare $(2) $(5)/$(1)_steps.tsv $(5)/$(1)_layout.tsv --corner $(1) \
-          --tolerance $(LIBERTY_TOLERANCE) --output-tolerance $(LIBERTY_OUTPUT_TOLERANCE) --derate $(LIBERTY_DERATE) --load $(LIBERTY_LOAD) \
-          --table $(5)/$(1)_points.tsv > $(5)/$(1)_compare.log 2>&1; \
-      status=$$?; grep -E '^(PASS|FAIL|INFO|    )' $(5)/$(1)_compare.log || tail -20 $(5)/$(1)_compare.log; \
-      test $$status -eq 0; }
+      { $(PYTHON) scripts/engine_liberty.py compare $(2) $(5)/$(1)_steps.tsv $(5)/$(1)_layout.tsv --corner $(1) \
+            --tolerance $(LIBERTY_TOLERANCE) --output-tolerance $(LIBERTY_OUTPUT_TOLERANCE) \
+            --derate $(LIBERTY_DERATE) --load $(LIBERTY_LOAD) --table $(5)/$(1)_points.tsv > $(5)/$(1)_compare.log 2>&1; \
+        status=$$?; grep -E '^(PASS|FAIL|INFO|    )' $(5)/$(1)_compare.log || tail -20 $(5)/$(1)_compare.log; \
+        test $$status -eq 0; }; }
 
 # ---------------------------------------------------------------------------
 # Check
@@ -125,6 +125,9 @@ BOUNDARY_TOP_RUN_125     ?= $(BUILD)/signoff/rosebud_das
 BOUNDARY_TOP_RUN_133     ?= $(BUILD)/signoff/rosebud_das_133
 BOUNDARY_ENGINE_RUN      ?= $(ENGINE_LIBERTY_RUN)
 BOUNDARY_OUT             := $(BUILD)/checks_liberty/boundary
+BOUNDARY_TABLE           := $(BUILD)/checks_liberty/engine_boundary.txt
+# The run record's copy
+BOUNDARY_RECORD          ?= runs/20/engine_boundary.txt
 BOUNDARY_SIDE_slow       := max
 BOUNDARY_SIDE_fast       := min
 
@@ -150,5 +153,7 @@ report-engine-boundary:
 	    { $(call boundary_session,$(kind),$(grade),fast); } || failed=1; \
 	    wait $$first || failed=1;)) \
 	test $$failed -eq 0 && \
-	$(PYTHON) scripts/engine_liberty.py boundary $(BOUNDARY_OUT)/*.tsv -o $(BUILD)/checks_liberty/engine_boundary.txt && \
-	cat $(BUILD)/checks_liberty/engine_boundary.txt
+	$(PYTHON) scripts/engine_liberty.py boundary $(BOUNDARY_OUT)/*.tsv -o $(BOUNDARY_TABLE) \
+	    --runs '$(BOUNDARY_TOP_RUN_125), $(BOUNDARY_TOP_RUN_133) and $(BOUNDARY_ENGINE_RUN)' && \
+	mkdir -p $(dir $(BOUNDARY_RECORD)) && cp $(BOUNDARY_TABLE) $(BOUNDARY_RECORD) && \
+	cat $(BOUNDARY_TABLE)
