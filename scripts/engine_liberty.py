@@ -175,15 +175,17 @@ def arcs(library):
     pins = []
     for group in cells[0].groups:
         if group.kind == "pin":
-            pins.append(group)
+            pins.append((group, None))
         elif group.kind == "bus":
-            pins.extend(group.find("pin"))
+            pins.extend((pin, group.attributes.get("direction")) for pin in group.find("pin"))
         elif group.kind not in ("pg_pin",):
             raise Unparsed(f"cell group {group.kind}({','.join(group.args)}) is not read")
     found, directions = [], {}
-    for pin in pins:
+    for pin, bus_direction in pins:
         name = pin.args[0]
-        directions[name] = pin.attributes.get("direction")
+        directions[name] = pin.attributes.get("direction", bus_direction)
+        if directions[name] not in ("input", "output"):
+            raise Unparsed(f"pin {name} has the direction {directions[name]}")
         for timing in pin.groups:
             if timing.kind in ("internal_power",):
                 continue
@@ -289,8 +291,8 @@ def compare(arguments):
     found, _ = read(arguments.liberty)
     early, late = arguments.derate
 
-    # Layout: step, port, check, edge, time; the step's clock transition
-    # and port value come from the steps file
+    # The session's times by step, port, check and edge, and the settings
+    # of each step
     setting, measured, timed = {}, {}, set()
     with open(arguments.steps) as file:
         next(file)
