@@ -33,7 +33,7 @@ liberty_libs             = $(IHP_PLATFORM)/lib/sg13g2_stdcell_$(LAYOUT_CHECK_CEL
 
 # Timed on the parasitics that the views were written from, the layout
 # gives every setup and hold table point within 1.4 ps of the Liberty, and
-# every clock to output at a table point within 2.1 ps. The 0.35 pF design
+# every clock to output at a table point within 3 ps. The 0.35 pF design
 # load lies between the points 0.0936 and 0.72 pF, where the top reads the
 # table linearly: there the latest clock to output of out_data comes up to
 # 13.5 ps early (slow corner, 13.3 ps fast; run record 20). Each tolerance

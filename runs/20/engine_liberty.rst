@@ -18,15 +18,20 @@ Every figure below comes from the layouts of commit 3cff10d (release
 1.5.1), from the sign-off run folders ``build/base29/pc_engine``,
 ``build/base29/rosebud_das`` and ``build/base29/rosebud_das_133``
 (``signoff run CONFIG --only timing``), with the views of the same build.
-They were made with the scripts of commit eee1aca; the later commits
-change only the targets' handling of a missing file and the boundary
-table's header.
+They were made with the scripts of commit eee1aca. The later commits
+change the targets' handling of a missing file, the boundary table's
+header and its copy here, and the reading of a bus's direction, which
+give the same tables (``report-engine-boundary`` was run again on
+8e5961f). ``check-engine-liberty`` takes 4.5 minutes for both corners,
+``check-engine-liberty-bad`` 5 minutes and ``report-engine-boundary`` 5
+minutes, each with four threads.
 
 1 What a Model Arc Holds
 ========================
 
-The arcs were reproduced in OpenSTA on the engine's own netlist and SPEF,
-the inputs of the views, and agree with the tables as listed below.
+The arcs were reproduced in OpenROAD's timer on the engine's own netlist
+and SPEF, the inputs of the views, and agree with the tables as listed
+below.
 
 =======================  ================================================  ==========================================
 Arc                      Value                                             Table index
@@ -53,9 +58,8 @@ where the engine times 1.8447 ns early and 2.0390 ns late. The top applies
 its own cell derates to these arcs, as the path from ``u_engine2/out_data[0]``
 in the top's session shows: 2.3609 ns at a clock transition of 0.112 ns,
 which is 1.05 times the table at 0.207 pF, a little under the net's 0.218
-pF as an effective load is. The
-constraints without a driving cell give every port a transition of 0 ns,
-which is the table's first point.
+pF as an effective load is. The constraints without a driving cell give
+every port a transition of 0 ns, which is the table's first point.
 
 The check therefore times the routed engine with the engine's constraints
 as the views read them (no mode set, no ``set_driving_cell``, clocks
@@ -89,14 +93,14 @@ positive where the Liberty is optimistic.
 Points                                          Slow            Fast
 ==============================================  ==============  ==============
 Setup and hold, every table point               +0.8 / -1.4 ps  +0.6 / -0.8 ps
-Clock to output, table points up to 0.0936 pF   +1.7 / -2.1 ps  +0.7 / -1.8 ps
+Clock to output, table points up to 0.0936 pF   +1.6 / -3.0 ps  +0.7 / -1.6 ps
 Clock to output, late, at 0.35 pF               +13.5 ps        +13.3 ps
 Clock to output, early, at 0.35 pF              -14.3 ps        -12.9 ps
 ==============================================  ==============  ==============
 
 Above 0.0936 pF the model's clock to output grows more slowly with load
 than the engine's own timing of the same load: by 24 ps at 0.72 pF and 40
-to 48 ps at 1.2 pF (slow corner, ``bist_busy`` and ``out_data``), so the
+to 48 ps at 1.2 pF (slow corner, every output group), so the
 top's linear reading between the points comes early. The tolerance is 3
 ps on setup and hold and 15 ps on clock to output, which covers the
 reproduction and that reading, and nothing of the parasitics. Loads above
@@ -229,16 +233,17 @@ the four engines is listed below in ns (runs/20/engine_boundary.txt).
    scan_out    out   |            3.0634  3.2936    0.4868  0.4154 |            2.5634  2.7936    0.4868  0.4154
 
 The top's own timing is pessimistic for setup out of the engines by 0.23
-to 0.79 ns, and for setup into ``rst_core_n`` and ``scan_in`` by 0.21 ns.
-Its hold through the engines is optimistic: by 97 ps at ``out_data``, 152
-to 199 ps at ``out_valid``, ``bist_busy`` and ``bist_fail``, 62 to 104 ps
-into ``in_data``, ``in_first`` and ``scan_in``. The least flat hold
-through an engine pin is 0.153 ns (``out_data``), above the 30 ps goal. Its
-setup into ``in_data``, ``rep_addr`` and ``enable`` is optimistic by 18 to
-43 ps, where the flat slack is still 2.45 ns or more at 7.5 ns. Setup at
-7.5 ns is that at 8.0 ns less 0.5 ns in every group, and hold is the same
-at both grades. ``scan_en`` and ``scan_mode`` are held constant in mode
-func and have no timed path.
+to 0.79 ns, and for setup into ``scan_in`` and ``rst_core_n`` by 0.21 and
+0.23 ns. It is optimistic for setup into ``rep_addr``, ``in_data`` and
+``enable`` by 18 to 43 ps, where the flat slack is still 2.4 ns or more
+at 7.5 ns. Its hold through the engines is optimistic by 97 ps at
+``out_data``, by 152 to 199 ps at ``out_valid``, ``bist_busy`` and
+``bist_fail``, by 62 to 104 ps into ``in_data``, ``in_first`` and
+``scan_in``, and by less elsewhere (``rep_re``'s is 25 ps pessimistic).
+The least flat hold through an engine pin is 0.153 ns (``out_data``),
+above the 30 ps goal. Setup at 7.5 ns is that at 8.0 ns less 0.5 ns in
+every group, and hold is the same at both grades. ``scan_en`` and
+``scan_mode`` are held constant in mode func and have no timed path.
 
 Part of the hold difference is the fast corner's early clock to output,
 which the check finds 27 ps late in the model at ``out_data``. The rest
