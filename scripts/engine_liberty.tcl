@@ -53,7 +53,7 @@ foreach line [split $annotation \n] {
         set pin [get_ports -quiet $name]
     }
     set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-    if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
+    if {$pin eq "" || ($net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
         lappend unannotated $name
     }
 }
