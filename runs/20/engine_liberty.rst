@@ -18,11 +18,10 @@ Every figure below comes from the layouts of commit 3cff10d (release
 1.5.1), from the sign-off run folders ``build/base29/pc_engine``,
 ``build/base29/rosebud_das`` and ``build/base29/rosebud_das_133``
 (``signoff run CONFIG --only timing``), with the views of the same build.
-They were made with the scripts of commit eee1aca. The later commits
-change the targets' handling of a missing file, the boundary table's
-header and its copy here, and the reading of a bus's direction, which
-give the same tables (``report-engine-boundary`` was run again on
-8e5961f). ``check-engine-liberty`` takes 4.5 minutes for both corners,
+They were first made with the scripts of commit eee1aca, and
+``check-engine-liberty`` and ``check-engine-liberty-bad`` were run again
+on 7896b9e and ``report-engine-boundary`` on 8e5961f, with the same
+tables. ``check-engine-liberty`` takes 4.5 minutes for both corners,
 ``check-engine-liberty-bad`` 5 minutes and ``report-engine-boundary`` 5
 minutes, each with four threads.
 
