@@ -755,5 +755,6 @@ include scripts/spare_checks.mk
 include eco/eco.mk
 include scripts/mutant_proofs.mk
 include scripts/parasitics_checks.mk
+include scripts/liberty_checks.mk
 
 FORCE:
