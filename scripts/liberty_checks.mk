@@ -12,10 +12,10 @@ LIBERTY_OUT              := $(BUILD)/checks_liberty
 # The engine's sign-off run folder (netlist and corner parasitics) and the
 # folder of the Liberty under test
 ENGINE_LIBERTY_RUN       ?= $(BUILD)/signoff/pc_engine
+ENGINE_LIBERTY_VIEWS     ?= $(BUILD)/pc_engine
 
 # They read the engine's whole run, so they run with the flat checks.
 FLAT_CHECKS              += check-engine-liberty check-engine-liberty-bad
-ENGINE_LIBERTY_VIEWS     ?= $(BUILD)/pc_engine
 
 # ---------------------------------------------------------------------------
 # Corners
