@@ -10,3 +10,10 @@
 simulate = \
     $(POPPY) sim --top $(2) --threads $(THREADS) -nospecify \
         $(addprefix -D,$(5)) $(1) $(4) > $(3) 2>&1
+
+# $(call simulate_cached,FILES,TOP,LOG,PLUSARGS,DEFINES,CACHE,INCLUDES)
+# One thread, for runs side by side. The first run builds the image into
+# CACHE and every later run of the same sources takes it from there.
+simulate_cached = \
+    $(POPPY) sim --top $(2) --threads 1 --cache $(6) -nospecify \
+        $(addprefix -D,$(5)) $(addprefix -I,$(7)) $(1) $(4) > $(3) 2>&1
