@@ -603,7 +603,8 @@ SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-flat-timing check-ins
                    check-ports-1.3 check-ports-1.3-bad check-ports-1.4 check-ports-1.4-bad \
                    check-ports-1.5 check-ports-1.5-bad check-rtl-1.5 check-rtl-1.5-bad check-grades check-grades-bad \
                    check-revision-ties check-revision-ties-bad \
-                   check-spares check-spares-bad prove-mutants prove-mutants-bad
+                   check-spares check-spares-bad prove-mutants prove-mutants-bad \
+                   check-memory-program check-memory-program-bad
 
 # The project's own checks, in parallel under -j
 own-checks: $(SIGNOFF_SCRIPTS)
@@ -754,5 +755,6 @@ include scripts/port_checks.mk
 include scripts/spare_checks.mk
 include eco/eco.mk
 include scripts/mutant_proofs.mk
+include scripts/memory_program.mk
 
 FORCE:
