@@ -645,11 +645,37 @@ bin of the known records. It does not cover the following:
 * Port A's read pins and port B's write pins of the two-port macros, which
   the function does not use.
 
-No fault simulation grades the program, and no bench runs it as written here.
-The sign-off faults of design review row R6-6 put a stuck functional address
-pin on one macro of each kind (the product, stage 9 delay, ring 1 and unwrap
-bank 0 memories), and the benches' runs, which compare known records as the
-program does, must catch each.
+The program runs as written here, with the memory test first and the known
+records of ``tests/cases/memory_program``, on the routed netlists of both
+levels linked together (``make check-memory-program``, 43,830 ``clk_core``
+cycles, every step passed at commit aaee64b, run 20a) and on the RTL in the top
+bench's ``registers`` run. A fault simulation on the RTL grades it (``make
+grade-memory-program`` at commit aaee64b, run 20c). Each functional address,
+enable and write-enable pin, and three data-in bits, of one macro of each role
+is held at 0 and at 1, and the program detects 211 of the 232 faults. Replica
+faults show in steps 1 and 2, those of the FFT delay, product, ring and gauge
+delay memories in the first record, and those of the unwrap banks in the
+second. The misses are listed below.
+
+=================================================  ======  ====================================================
+Faults                                             Number  Reason
+=================================================  ======  ====================================================
+Port enable or strobe held at 1 on a two-port      12      The enable and the strobe carry the same signal, and
+macro (FFT delay, ring, gauge delay)                       the macro acts only with both at 1
+Chip enable held at 1 (replica, product)           2       Adds reads whose data the function does not take
+Read enable held at 1 on a single-port macro       3       Makes a write also drive the written word out,
+(replica, product, unwrap bank)                            which the function does not take
+Ring data-in bit 0                                 2       Dropped by the engines' input shift to
+                                                           ``FFT_WIDTH`` 12
+Unwrap bank data-in bits 31 and 63 held at 0       2       Bit 3 of the fading count, which two records raise
+                                                           to 2 at most
+=================================================  ======  ====================================================
+
+The memory test detects none of the 232 faults. The sign-off faults of design
+review row R6-6 put a stuck functional address pin on one macro of each kind
+(the product, stage 9 delay, ring 1 and unwrap bank 0 memories), and the
+benches' runs, which compare known records as the program does, must catch
+each.
 
 8 Registers and Replica
 =======================
