@@ -16,8 +16,9 @@ each of 232 stuck functional pins on the RTL.
 1 Runs
 ======
 
-The runs of this record are listed below. All were made at commit aaee64b
-on the layouts of commit 3cff10d.
+The runs of this record are listed below. Runs 20a to 20d were made at
+commit aaee64b, and 20e and 20f at commit 0276ef7, whose benches are those
+of aaee64b, on the layouts of commit 3cff10d.
 
 ======  ===================================================  ==============================================  ======
 Run     Command                                              Result                                          Time
@@ -29,6 +30,9 @@ Run     Command                                              Result             
 20d     ``signoff run signoff/rosebud_das.toml --only        bench 16 of 16, coverage 3 of 3 passed          65 s
         bench,coverage --out /var/cache/rosebud/so/
         memtest_top``
+20e     The same with ``--only gatesim``                     24 of 24 passed, the program included           57 s
+20f     The same with ``--only mutants``                     30 of 30 and 19 of 20 (control) caught, as      189 s
+                                                             before, survivor 92
 ======  ===================================================  ==============================================  ======
 
 Run 20a simulates 22 s on 4 threads with the kit's cell and SRAM models.
@@ -185,5 +189,5 @@ memory test sees the macro as built. The netlist's deliberate fault in run
 
 The grading runs on the RTL only, with one instance of each role and three
 data bits of each. Data-out pins, the other instances and the netlists are
-not graded. The sign-off's mutants, gatesim and the whole ``make signoff``
-were not run on this commit. The program is not run on the sky130 netlist.
+not graded. The whole ``make signoff`` was not run, and the program is not
+run on the sky130 netlist.
