@@ -17,8 +17,8 @@ each of 232 stuck functional pins on the RTL.
 ======
 
 The runs of this record are listed below. Runs 20a to 20d were made at
-commit aaee64b, and 20e and 20f at commit 0276ef7, whose benches are those
-of aaee64b, on the layouts of commit 3cff10d.
+commit aaee64b, 20e and 20f at commit 0276ef7, whose benches are those of
+aaee64b, and 20g at commit 75c2b55, all on the layouts of commit 3cff10d.
 
 ======  ===================================================  ==============================================  ======
 Run     Command                                              Result                                          Time
@@ -33,6 +33,8 @@ Run     Command                                              Result             
 20e     The same with ``--only gatesim``                     24 of 24 passed, the program included           57 s
 20f     The same with ``--only mutants``                     30 of 30 and 19 of 20 (control) caught, as      189 s
                                                              before, survivor 92
+20g     ``make check-kits``                                  PASS, ``registers`` 145,915 cycles identical    62 s
+                                                             (102,124 before the program)
 ======  ===================================================  ==============================================  ======
 
 Run 20a simulates 22 s on 4 threads with the kit's cell and SRAM models.
@@ -59,8 +61,9 @@ All 12 runs           7.75 s       8.74 s       40 s
 ``registers`` length  817 us       1,167 us     -
 ====================  ===========  ===========  ==============
 
-The project's own bench runs the program on the RTL within the sign-off, so
-no separate RTL target was needed.
+The sign-off's bench runs the program on the RTL, so no separate RTL target
+was needed. Since ``check-kits`` replays the ``registers`` run, the sky130
+netlist now takes the program's inputs as well (run 20g).
 
 3 Fault Grading
 ===============
@@ -189,5 +192,6 @@ memory test sees the macro as built. The netlist's deliberate fault in run
 
 The grading runs on the RTL only, with one instance of each role and three
 data bits of each. Data-out pins, the other instances and the netlists are
-not graded. The whole ``make signoff`` was not run, and the program is not
-run on the sky130 netlist.
+not graded. The whole ``make signoff`` was not run. The sky130 netlist runs
+the program only beside the IHP netlists in ``check-kits`` (run 20g), where
+its ports are compared and its bins are not checked against the model.
