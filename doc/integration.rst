@@ -650,9 +650,10 @@ records of ``tests/cases/memory_program``, on the routed netlists of both
 levels linked together (``make check-memory-program``, 43,830 ``clk_core``
 cycles, every step passed at commit aaee64b, run 20a) and on the RTL in the top
 bench's ``registers`` run. A fault simulation on the RTL grades it (``make
-grade-memory-program`` at commit aaee64b, run 20c). Each functional address,
-enable and write-enable pin, and three data-in bits, of one macro of each role
-is held at 0 and at 1, and the program detects 211 of the 232 faults. Replica
+grade-memory-program`` at commit aaee64b, run 20c). Every functional address
+and enable pin (chip, port, write and read enables) and three data-in bits of
+one macro of each role are held at 0 and at 1 in turn, and the program detects
+211 of the 232 faults. Replica
 faults show in steps 1 and 2, those of the FFT delay, product, ring and gauge
 delay memories in the first record, and those of the unwrap banks in the
 second. The misses are listed below.
