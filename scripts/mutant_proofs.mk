@@ -16,7 +16,7 @@ PROOF_OUT        := $(BUILD)/mutant_proofs
 # Miter and model check
 # ---------------------------------------------------------------------------
 
-# $(call mutant_cone,NAME,MUTANT,MITER,HARNESS,VERDICT,PARAMETERS,ENGINE)
+# $(call mutant_cone,NAME,MUTANT,MITER,HARNESS,VERDICT,PARAMETERS,ENGINE,MODELS)
 # The design and the mutated copy of rtl/, its modules renamed mutant_,
 # stand side by side in MITER of scripts/mutant_miters.sv. Kit cells and
 # macros are black boxes, and the design's own assertions are dropped, as
@@ -26,6 +26,7 @@ PROOF_OUT        := $(BUILD)/mutant_proofs
 # a free input. ENGINE must prove every assertion of the miter (VERDICT
 # PASS) or refute one (VERDICT FAIL, for a bad input). A miter left with
 # no assertion is refused, since it would pass whatever the mutant does.
+# MODELS, if given, replace black boxes of the same names.
 # The reader runs inside the folder on copies there, so that the names it
 # makes from source paths, and with them the model checker's run, are the
 # same in every checkout: with build/ a link the proof of top 92 took 85 s,
@@ -37,9 +38,10 @@ mutant_cone = \
     $(PYTHON) scripts/prefix_modules.py --prefix mutant_ --top $(4) -o $$folder/mutant.v \
         $$($(PYTHON) scripts/rtl_files.py pc_engine $$folder/rtl/ihp $$folder/rtl $$folder/rtl/gen) \
         scripts/proof_harness.v >> $$folder/mutant.log && \
-    cp scripts/proof_harness.v scripts/mutant_miters.sv $$folder/ && \
+    cp scripts/proof_harness.v scripts/mutant_miters.sv $(8) $$folder/ && \
     { $(foreach lib,$(ENGINE_LIBS),echo 'read_liberty -lib $(lib)';) \
       echo "read_slang --top $(3) $(6) $$(cd $$folder && $(PYTHON) $(CURDIR)/scripts/rtl_files.py pc_engine gold/ihp gold gold/gen) proof_harness.v mutant.v mutant_miters.sv"; \
+      $(if $(8),echo 'read_verilog -overwrite $(notdir $(8))'; echo 'hierarchy -top $(3)'; echo 'flatten';) \
       echo 'select -set design_checks t:$$check a:src=*mutant_miters.sv* %d'; \
       echo 'chformal -remove @design_checks'; \
       echo 'proc'; \
@@ -102,3 +104,48 @@ prove-mutant-top-92-bad:
 # before a reset no longer reaches the RAM, which a later read shows.
 prove-mutant-engine-99-bad:
 	@$(call mutant_cone,engine-99-bad,engine-99-bad,miter_engine_99,pc_engine,FAIL,,smtbmc yices)
+
+# ---------------------------------------------------------------------------
+# Extra reads of the replica and product RAMs
+# ---------------------------------------------------------------------------
+
+.PHONY: prove-mutant-engine-90 prove-mutant-engine-100 prove-mutant-engine-90-bad prove-mutant-engine-100-bad
+
+prove-mutants: prove-mutant-engine-90 prove-mutant-engine-100
+prove-mutants-bad: prove-mutant-engine-90-bad prove-mutant-engine-100-bad
+
+# The engine under the memory test rule
+prove-mutant-engine-90:
+	@$(call mutant_cone,engine-90,engine-90,miter_engine_reads,engine_memory_rule,PASS,,smtbmc yices,scripts/proof_clock_gate.v)
+
+prove-mutant-engine-100:
+	@$(call mutant_cone,engine-100,engine-100,miter_engine_reads,engine_memory_rule,PASS,,smtbmc yices,scripts/proof_clock_gate.v)
+
+# Mutant 90 with a replica read let in beside a write, which the interface
+# forbids: the read-back then returns the word of the last read, which the
+# mutant's own reads have changed. The product read of block cycle 1,022
+# left out, so that the inverse pass takes a stale word (engine-100-bad).
+# Both leave the helper assertions out.
+prove-mutant-engine-90-bad:
+	@$(call mutant_cone,engine-90-bad,engine-90,miter_engine_reads,engine_memory_rule,FAIL,-G HELPERS=0 -G READ_WITH_WRITE=1,abc pdr,scripts/proof_clock_gate.v)
+
+prove-mutant-engine-100-bad:
+	@$(call mutant_cone,engine-100-bad,engine-100-bad,miter_engine_reads,engine_memory_rule,FAIL,-G HELPERS=0,abc pdr,scripts/proof_clock_gate.v)
+
+# ---------------------------------------------------------------------------
+# Top 92 with the memory test free
+# ---------------------------------------------------------------------------
+
+.PHONY: prove-mutant-top-92-bist prove-mutant-top-92-bist-bad
+
+prove-mutants: prove-mutant-top-92-bist
+prove-mutants-bad: prove-mutant-top-92-bist-bad
+
+# k-induction over the helper assertions of miter_top_92_bist
+prove-mutant-top-92-bist:
+	@$(call mutant_cone,top-92-bist,top-92,miter_top_92_bist,engine_fed_by_top,PASS,,smtbmc yices)
+
+# Enable free to fall for a single cycle, which turns the helpers off, so
+# abc pdr must find the inverse pass that runs on
+prove-mutant-top-92-bist-bad:
+	@$(call mutant_cone,top-92-bist-bad,top-92,miter_top_92_bist,engine_fed_by_top,FAIL,-G SHORTEST_LOW=1,abc pdr)
