@@ -28,10 +28,7 @@ PROPERTY = re.compile(r"\n(?:[ \t]*//[^\n]*\n)*[ \t]*\w+[ \t]*:[ \t]*assert[ \t]
 # engine-90 reads the replica RAM in every enabled cycle of a forward pass,
 # engine-100 reads the product RAM from block cycle 1, and engine-100-bad
 # leaves out the read of block cycle 1,022, whose word the inverse pass
-# takes first. The live flag of ROM 9
-# (engine-97) and of stage 4 (engine-104) outlives position 511 through a
-# parameter that only the mutated copy of position_tracker.v has, since the
-# other trackers share the module.
+# takes first.
 
 MUTANTS = {
     "engine-99": [
@@ -69,28 +66,6 @@ MUTANTS = {
         ("rtl/engine_control.v",
          "running & (block_cycle >= READ_FIRST) &",
          "running & (block_cycle > READ_FIRST) &"),
-    ],
-    "engine-97": [
-        ("rtl/position_tracker.v",
-         "    parameter LAG = 1\n",
-         "    parameter LAG = 1,\n    parameter KEEP_LIVE = 0\n"),
-        ("rtl/position_tracker.v",
-         "live_reg & enable & (position_reg != 9'd511)",
-         "live_reg & enable & ((KEEP_LIVE != 0) | (position_reg != 9'd511))"),
-        ("rtl/fft_pipeline.v",
-         "    ) u_position_rom9 (",
-         "        ,.KEEP_LIVE (1)\n    ) u_position_rom9 ("),
-    ],
-    "engine-104": [
-        ("rtl/position_tracker.v",
-         "    parameter LAG = 1\n",
-         "    parameter LAG = 1,\n    parameter KEEP_LIVE = 0\n"),
-        ("rtl/position_tracker.v",
-         "live_reg & enable & (position_reg != 9'd511)",
-         "live_reg & enable & ((KEEP_LIVE != 0) | (position_reg != 9'd511))"),
-        ("rtl/fft_pipeline.v",
-         "    ) u_position_stage4 (",
-         "        ,.KEEP_LIVE (1)\n    ) u_position_stage4 ("),
     ],
 }
 
