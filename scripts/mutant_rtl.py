@@ -24,6 +24,11 @@ PROPERTY = re.compile(r"\n(?:[ \t]*//[^\n]*\n)*[ \t]*\w+[ \t]*:[ \t]*assert[ \t]
 # engine, where the sign-off's changes u_engine1 alone, which a proof on one
 # engine does not tell apart. engine-99-bad resets enable_reg to 1, which
 # loses a replica write taken at the edge before a reset.
+#
+# engine-90 reads the replica RAM in every enabled cycle of a forward pass,
+# engine-100 reads the product RAM from block cycle 1, and engine-100-bad
+# leaves out the read of block cycle 1,022, whose word the inverse pass
+# takes first.
 
 MUTANTS = {
     "engine-99": [
@@ -46,6 +51,21 @@ MUTANTS = {
         ("rtl/fft_pipeline.v",
          "in_first ? in_live & enable\n",
          "in_first ? 1'b1\n"),
+    ],
+    "engine-90": [
+        ("rtl/pc_engine.v",
+         ".read           (ahead_live & ~ahead_inverse),",
+         ".read           (1'b1 & ~ahead_inverse),"),
+    ],
+    "engine-100": [
+        ("rtl/engine_control.v",
+         "running & (block_cycle >= READ_FIRST) &",
+         "running & 1'b1 &"),
+    ],
+    "engine-100-bad": [
+        ("rtl/engine_control.v",
+         "running & (block_cycle >= READ_FIRST) &",
+         "running & (block_cycle > READ_FIRST) &"),
     ],
 }
 
