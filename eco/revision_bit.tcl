@@ -76,7 +76,9 @@ proc set_revision_bit {bit value} {
                 set gate_out [$iterm getNet]
             }
         }
-        set registers [reached_registers $gate_out 8]
+        # Repair buffers put bits 0 and 3 of release 1.5.2's read mux nine
+        # cells from their register, where release 1.5.1 had at most eight.
+        set registers [reached_registers $gate_out 12]
         if {[lsearch -glob $registers "*rdata\\\[$bit\\\]*"] >= 0} {
             lappend found [list $inst $load]
         }

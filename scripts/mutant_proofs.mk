@@ -39,12 +39,12 @@ mutant_cone = \
     $(PYTHON) scripts/mutant_rtl.py none -o $$folder/gold >> $$folder/mutant.log && \
     $(PYTHON) scripts/prefix_modules.py --prefix mutant_ --top $(4) -o $$folder/mutant.v \
         $$($(PYTHON) scripts/rtl_files.py pc_engine $$folder/rtl/ihp $$folder/rtl $$folder/rtl/gen) \
-        scripts/proof_harness.v >> $$folder/mutant.log && \
-    cp scripts/proof_harness.v scripts/mutant_miters.sv $(8) $$folder/ && \
+        $(call proof_harnesses,$(1)) >> $$folder/mutant.log && \
+    cp $(call proof_harnesses,$(1)) $(call proof_miters,$(1)) $(8) $$folder/ && \
     { $(foreach lib,$(ENGINE_LIBS),echo 'read_liberty -lib $(lib)';) \
-      echo "read_slang --top $(3) $(6) $$(cd $$folder && $(PYTHON) $(CURDIR)/scripts/rtl_files.py pc_engine gold/ihp gold gold/gen) proof_harness.v mutant.v mutant_miters.sv"; \
+      echo "read_slang --top $(3) $(6) $$(cd $$folder && $(PYTHON) $(CURDIR)/scripts/rtl_files.py pc_engine gold/ihp gold gold/gen) $(notdir $(call proof_harnesses,$(1))) mutant.v $(notdir $(call proof_miters,$(1)))"; \
       $(if $(8),echo 'read_verilog -overwrite $(notdir $(8))'; echo 'hierarchy -top $(3)'; echo 'flatten';) \
-      echo 'select -set design_checks t:$$check a:src=*mutant_miters.sv* %d'; \
+      echo 'select -set design_checks t:$$check a:src=*mutant_miters* %d'; \
       echo 'chformal -remove @design_checks'; \
       echo 'proc'; \
       echo 'opt_clean'; \
@@ -72,6 +72,14 @@ mutant_cone = \
     esac
 
 PROOF_TIMEOUT    := 1800
+
+# Each proof reads the harness and miter files that it needs. The first
+# proofs keep theirs alone, since abc pdr's time on top 92 follows the cell
+# names that every module read steers (171 s alone, 915 s beside the later
+# miters).
+PROOF_FIRST      := top-92 top-92-bad engine-99 engine-99-bad
+proof_harnesses  = scripts/proof_harness.v $(if $(filter $(1),$(PROOF_FIRST)),,scripts/proof_rules.v)
+proof_miters     = scripts/mutant_miters.sv $(if $(filter $(1),$(PROOF_FIRST)),,scripts/mutant_miters_rules.sv)
 
 # k-induction needs the compare points to hold every register that the
 # mutated logic reaches, and then three steps suffice. abc pdr finds its own
