@@ -294,3 +294,38 @@ SG-5   Releases 1.5 and 1.5.1 read the same              Minor     The integrati
 SG-6   The reset ports' bound of half a core period,     Minor     The bound follows the grade's period, 3.75 ns at    The sign-off's timing of the top at both grades
        4.0 ns, which is no longer half of 7.5 ns                   133 MHz                                             (runs 19q and 19r)
 =====  ================================================  ========  ==================================================  ================================================
+
+8 Release 1.5.2
+===============
+
+Release 1.5.2 keeps release 1.5's logic and gives the integrator parasitics
+and timing views that agree with the sign-off, with the flat timing proved on
+the sign-off's own parasitics. The findings of its review are listed below.
+
+=====  ================================================  ========  ==================================================  ================================================
+No.    Failing case                                      Severity  Fix                                                 Covered by
+=====  ================================================  ========  ==================================================  ================================================
+PX-1   Hand-off parasitics that are not the sign-off's.  Serious   Every routed layout is extracted as the sign-off    ``make check-parasitics`` (every net over 10 fF
+       The flow's own extraction read 5.0% (engine) and            extracts it, in the open OpenROAD with the kit's    within 2%, none missing) and its spoiled twin;
+       2.5% (top) more capacitance than the sign-off's             rules, and each corner scales it as the sign-off    0.00% on release 1.5.2's layouts (run record
+       on release 1.5.1's layouts, with 2,860 of 4,701             does; the SPEF of each corner is a hand-off view,   20, sections 1 and 2)
+       engine nets over 10 fF more than 2% apart                   and the repair after routing reads the corner it
+                                                                   repairs for
+PX-2   The engine's Liberty, by which the top is timed,  Serious   Each corner's view is characterized on that         ``make check-engine-liberty`` against the
+       characterized on the nominal SPEF at every                  corner's parasitics, and an own check holds its     engine's whole run, and its spoiled twin;
+       corner and held to no layout: at the slow                   arcs to the routed netlist within 3 ps (setup,      ``make report-engine-boundary`` for the top's
+       corner its setup arcs were up to 86 ps and its              hold) and 15 ps (clock to output)                   slack through the engine pins beside flat
+       clock to output up to 125 ps optimistic
+PX-3   Flat timing, insertion and the port-register      Serious   The flat checks read each level's netlist and       ``make check-flat-timing``, ``check-insertion``
+       window judged on the flow's scaled SPEF. On the             parasitics from the sign-off's run folders, after   and ``check-layout-bad`` (seven spoiled cases)
+       sign-off's, release 1.5.1's clk_core port                   the whole runs, and fail on a missing file, an      in ``make signoff``; the clock aims set again
+       registers came 0.06 to 0.08 ns earlier and                  unannotated net or another layout                   (run record 20, section 3)
+       clk_cfg's 15 ps from the window's edge
+PX-4   The functional memory test program of the         Serious   The program runs in the top bench's ``registers``   ``make check-memory-program`` and its spoiled
+       integration notes never run by a bench and not              run and on the routed netlists of both levels,      twin in the own checks, the sign-off's bench and
+       graded, so faults of the SRAMs' functional pins             and is fault-graded on the RTL                      gatesim, ``make grade-memory-program`` (211 of
+       that the memory test bypasses could go unseen                                                                   232 faults, misses listed)
+PX-5   Five engine control mutant survivors without a    Minor     Proofs under the interface's memory test rule for   ``make prove-mutants`` and
+       test or proof, and top mutant 92 proved only                90 and 100, and of top 92 with ``bist_start``       ``prove-mutants-bad``; 94, 97 and 104 stay open
+       with no memory test started                                 free, each with a bad twin                          with their reasoning (runs/20/mutants.rst)
+=====  ================================================  ========  ==================================================  ================================================
