@@ -13,11 +13,11 @@ Run        Configuration or target              What                            
 =========  ===================================  ==========================================  =================================
 20         All four, ``--only timing``          Release 1.5.1's layouts (commit 3cff10d),   Parasitics baseline, section 1
                                                 the sign-off's parasitics
-20p - 20s  Flat and insertion checks            On the flow's and on the sign-off's         runs/20/flat_baseline.rst
+20h - 20k  Flat and insertion checks            On the flow's and on the sign-off's         runs/20/flat_baseline.rst
                                                 parasitics, 3cff10d's layouts
 20a        Both levels, ``--only timing``       New layouts on the sign-off's extraction    Section 3
 20b, 20c   ``rosebud_das``, flat                Clock aims and the long-net rule set again  Section 3
-20e - 20g  Top bench, check-kits                The memory test program in the registers    runs/20/memory_program.rst
+20.1-20.7  Top bench, check-kits                The memory test program in the registers    runs/20/memory_program.rst
                                                 run
 =========  ===================================  ==========================================  =================================
 
@@ -74,7 +74,7 @@ The causes are the following.
 On these parasitics the flat timing gained 58 ps of setup at both grades
 (+0.026 to +0.084 ns at 7.5 ns) and 5 ps of hold, and clk_core's port
 registers came 0.06 to 0.08 ns earlier (4.827 to 4.869 ns), since the
-clock nets are lighter (runs/20/flat_baseline.rst, runs 20p and 20q). The
+clock nets are lighter (runs/20/flat_baseline.rst, runs 20h and 20i). The
 engine's Liberty of release 1.5.1 fails the new Liberty check against
 these parasitics, with setup up to 86 ps and clock to output up to 125 ps
 optimistic at the slow corner (runs/20/engine_liberty.rst).

@@ -15,29 +15,29 @@ layouts and sets it beside the figures of the flow's parasitics.
 1 Runs
 ======
 
-The runs are listed below. Runs 20q and 20r read the ``--only timing`` run
+The runs are listed below. Runs 20i and 20j read the ``--only timing`` run
 folders of this release in build/base29 (``pc_engine``, ``pc_engine_133``,
 ``rosebud_das``, ``rosebud_das_133``, each PARTIAL with 8 checks passed).
 
 =====  =======  ==================================================  ==========================  =======
 Run    Commit   What                                                Result                      Time
 =====  =======  ==================================================  ==========================  =======
-20p    6dbb850  ``make check-flat-timing check-insertion``, the     24 timing and 8 insertion   84 s
+20h    6dbb850  ``make check-flat-timing check-insertion``, the     24 timing and 8 insertion   84 s
                 flow's SPEF scaled, ``LAYOUT_CHECK_OUT=build/``     verdicts pass
                 ``flow_spef``
-20q    09d4699  ``make -k check-flat-timing check-insertion         24 timing and 16 insertion  144 s
+20i    09d4699  ``make -k check-flat-timing check-insertion         24 timing and 16 insertion  144 s
                 check-layout-bad FLAT_RUNS=build/base29``           verdicts pass, 7 spoiled
                                                                     cases fail as they must
-20r    a711923  Engine ECO trial: ``signoff run                     Every verdict equal to 20q  55 + 50
+20j    a711923  Engine ECO trial: ``signoff run                     Every verdict equal to 20i  55 + 50
                 signoff/pc_engine_eco.toml`` and its ``_133`` twin                              + 110 s
                 ``--only parasitics``, then both checks on those
-                folders inside the top's folders of 20q
-20s    490778b  Top ECO trial: the same with                        Every verdict equal to 20q  64 + 68
+                folders inside the top's folders of 20i
+20k    490778b  Top ECO trial: the same with                        Every verdict equal to 20i  64 + 68
                 ``rosebud_das_eco`` and ``rosebud_das_133_eco``                                 + 121 s
-                around the engine's folders of 20q
+                around the engine's folders of 20i
 =====  =======  ==================================================  ==========================  =======
 
-Runs 20r and 20s passed the variables that ``make eco-checks-pc_engine``
+Runs 20j and 20k passed the variables that ``make eco-checks-pc_engine``
 and ``eco-checks-rosebud_das`` pass (``LAYOUT_CHECK_ENGINE`` or
 ``LAYOUT_CHECK_TOP`` at the trial's folder under build/eco, and the
 trial's run folders for both grades). The trials change metal alone
@@ -58,7 +58,7 @@ another order. The checks therefore compare the two DEFs as their lines
 sorted. Both grades' folders hold the same netlists and parasitics, apart
 from the date line of the engine's SPEF.
 
-Every net with a load was annotated in every session of 20q. The 6,222
+Every net with a load was annotated in every session of 20i. The 6,222
 drivers that ``report_parasitic_annotation`` lists without parasitics have
 nothing else on their net. They are listed below.
 
@@ -82,11 +82,11 @@ register.
 ================
 
 The worst slack of every mode and corner at both grades is listed below,
-from the flow's parasitics (20p) and from the sign-off's (20q). Setup is
+from the flow's parasitics (20h) and from the sign-off's (20i). Setup is
 held to zero and hold to 30 ps.
 
 =========  =======  ======  ==============  ==============  ==============  ==============
-Grade      Mode     Corner  Setup, 20p      Setup, 20q      Hold, 20p       Hold, 20q
+Grade      Mode     Corner  Setup, 20h      Setup, 20i      Hold, 20h       Hold, 20i
 =========  =======  ======  ==============  ==============  ==============  ==============
 125 MHz    func     slow    +0.526 ns       +0.584 ns       +0.176 ns       +0.192 ns
 125 MHz    shift    slow    +3.290 ns       +3.283 ns       +0.176 ns       +0.192 ns
@@ -102,7 +102,7 @@ Grade      Mode     Corner  Setup, 20p      Setup, 20q      Hold, 20p       Hold
 133 MHz    capture  fast    +3.438 ns       +3.433 ns       +0.083 ns       +0.088 ns
 =========  =======  ======  ==============  ==============  ==============  ==============
 
-The func figures of 20p are those of the release (+0.526 / +0.083 ns and
+The func figures of 20h are those of the release (+0.526 / +0.083 ns and
 +0.026 / +0.083 ns). Shift and capture are limited at the slow corner by
 ``rst_core_n`` into ``u_reset_core.sync_stage1``, whose data arrives 4 ps
 later and whose required time comes 3 ps earlier on the sign-off's
@@ -118,7 +118,7 @@ under 0.3 ns, so each cell gives their count and the least slack. Resets,
 the BIST bus and the ports had no endpoint under 0.3 ns in either run.
 
 =====================  ==================  ==================  =========
-Class                  20p, flow SPEF      20q, sign-off SPEF  Change
+Class                  20h, flow SPEF      20i, sign-off SPEF  Change
 =====================  ==================  ==================  =========
 SRAM reads             205, +0.145 ns      217, +0.154 ns      +0.009 ns
 Macro input setup      20, +0.068 ns       16, +0.188 ns       +0.120 ns
@@ -138,7 +138,7 @@ Hold at the fast corner (``flat_func_fast.tsv``, endpoints under 0.33 ns)
 is listed below by class in the same way. Resets and SRAM reads had none.
 
 =====================  ==================  ==================
-Class                  20p, flow SPEF      20q, sign-off SPEF
+Class                  20h, flow SPEF      20i, sign-off SPEF
 =====================  ==================  ==================
 BIST bus               487, +0.094 ns      503, +0.093 ns
 Macro input setup      1,010, +0.084 ns    1,012, +0.088 ns
@@ -152,12 +152,12 @@ Other logic            8,198, +0.115 ns    8,224, +0.112 ns
 5 Insertion Delay
 =================
 
-The clock insertion delays of func mode are listed below. The 20q figures
+The clock insertion delays of func mode are listed below. The 20i figures
 are the same at both grades. The limit of 5.05 ns and the port registers'
 window of 4.8 to 5.05 ns hold at the slow corner.
 
 ==========================  ==================  ==================
-Figure                      20p, flow SPEF      20q, sign-off SPEF
+Figure                      20h, flow SPEF      20i, sign-off SPEF
 ==========================  ==================  ==================
 clk_core sinks, slow        4.471 to 4.953 ns   4.436 to 4.894 ns
 clk_core port registers     4.910 to 4.932 ns   4.827 to 4.869 ns
@@ -189,11 +189,11 @@ capturing clock comes 51 ps earlier, so the slack grows by 58 ps.
 
 ::
 
-    20p   5.133    5.133   clock network delay (propagated)
+    20h   5.133    5.133   clock network delay (propagated)
          11.895   data arrival time
           4.642   12.142   clock network delay (propagated)
           0.026   slack (MET)
-    20q   5.092    5.092   clock network delay (propagated)
+    20i   5.092    5.092   clock network delay (propagated)
          11.784   data arrival time
           4.591   12.091   clock network delay (propagated)
           0.084   slack (MET)
@@ -211,7 +211,7 @@ registers now sit near the window's lower edge.
 ================
 
 ``make check-layout-bad`` builds copies of the 125 MHz engine folder, each
-with one fault and links to the rest of its files. Each case of run 20q
+with one fault and links to the rest of its files. Each case of run 20i
 and its verdict line are listed below.
 
 ==============  ====================================  =====================================================
@@ -238,7 +238,7 @@ widened strap   TopMetal2 strap 7 um wide             ``FAIL TM2.bR``
   build/base29 through ``FLAT_RUNS``.
 - ``make eco-checks`` was not run whole. Its sign-off of the trials
   (``make eco-signoff``, four whole runs) was not made, and the trials
-  were read from ``--only parasitics`` folders (runs 20r and 20s). Scan
+  were read from ``--only parasitics`` folders (runs 20j and 20k). Scan
   shift and the tester patterns were not run on the trials.
 - The checks do not judge a folder's verdict, so a PARTIAL or failed run
   is read as long as it holds the layout of record. Nor do they judge

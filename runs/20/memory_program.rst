@@ -16,33 +16,33 @@ each of 232 stuck functional pins on the RTL.
 1 Runs
 ======
 
-The runs of this record are listed below. Runs 20a to 20d were made at
-commit aaee64b, 20e and 20f at commit 0276ef7, whose benches are those of
-aaee64b, and 20g at commit 75c2b55, all on the layouts of commit 3cff10d.
+The runs of this record are listed below. Runs 20.1 to 20.4 were made at
+commit aaee64b, 20.5 and 20.6 at commit 0276ef7, whose benches are those of
+aaee64b, and 20.7 at commit 75c2b55, all on the layouts of commit 3cff10d.
 
 ======  ===================================================  ==============================================  ======
 Run     Command                                              Result                                          Time
 ======  ===================================================  ==============================================  ======
-20a     ``make check-memory-program``                        PASS, 6 steps, 43,830 cycles, 8,192 bins        26 s
-20b     ``make check-memory-program-bad``                    3 bad inputs, each refused for its cause        41 s
-20c     ``make grade-memory-program``                        232 faults, 211 detected, 21 missed with        683 s
+20.1    ``make check-memory-program``                        PASS, 6 steps, 43,830 cycles, 8,192 bins        26 s
+20.2    ``make check-memory-program-bad``                    3 bad inputs, each refused for its cause        41 s
+20.3    ``make grade-memory-program``                        232 faults, 211 detected, 21 missed with        683 s
                                                              reasons; selection ignored: 0 of 232 detected
-20d     ``signoff run signoff/rosebud_das.toml --only        bench 16 of 16, coverage 3 of 3 passed          65 s
+20.4    ``signoff run signoff/rosebud_das.toml --only        bench 16 of 16, coverage 3 of 3 passed          65 s
         bench,coverage --out /var/cache/rosebud/so/
         memtest_top``
-20e     The same with ``--only gatesim``                     24 of 24 passed, the program included           57 s
-20f     The same with ``--only mutants``                     30 of 30 and 19 of 20 (control) caught, as      189 s
+20.5    The same with ``--only gatesim``                     24 of 24 passed, the program included           57 s
+20.6    The same with ``--only mutants``                     30 of 30 and 19 of 20 (control) caught, as      189 s
                                                              before, survivor 92
-20g     ``make check-kits``                                  PASS, ``registers`` 145,915 cycles identical    62 s
+20.7    ``make check-kits``                                  PASS, ``registers`` 145,915 cycles identical    62 s
                                                              (102,124 before the program)
 ======  ===================================================  ==============================================  ======
 
-Run 20a simulates 22 s on 4 threads with the kit's cell and SRAM models.
-Run 20b refuses the committed case with one expected bin changed (the case
+Run 20.1 simulates 22 s on 4 threads with the kit's cell and SRAM models.
+Run 20.2 refuses the committed case with one expected bin changed (the case
 check), the routed netlist with address pin 3 of engine 1's product memory
 held at 0 (``PROGRAM FAIL record 0`` after the memory test and steps 1 and
 2 passed), and the case with bin 1,000 of record 1 one LSB off (``record 1
-bin 1000: tdata 0043fad0, expected 0043fad1``). Run 20c ran 8 one-thread
+bin 1000: tdata 0043fad0, expected 0043fad1``). Run 20.3 ran 8 one-thread
 runs side by side from one build for each list, the fault-free run first.
 
 2 Sign-off Budget
@@ -50,7 +50,7 @@ runs side by side from one build for each list, the fault-free run first.
 
 The program joins the ``registers`` run after its two memory tests, so the
 top bench keeps its 12 runs. The run times of the sign-off's bench are
-listed below, before (commit 6dbb850) and after (run 20d). Coverage is
+listed below, before (commit 6dbb850) and after (run 20.4). Coverage is
 unchanged at 99.447% of lines and 98.932% of branches.
 
 ====================  ===========  ===========  ==============
@@ -63,7 +63,7 @@ All 12 runs           7.75 s       8.74 s       40 s
 
 The sign-off's bench runs the program on the RTL, so no separate RTL target
 was needed. Since ``check-kits`` replays the ``registers`` run, the sky130
-netlist now takes the program's inputs as well (run 20g).
+netlist now takes the program's inputs as well (run 20.7).
 
 3 Fault Grading
 ===============
@@ -185,7 +185,7 @@ detected through the ring's ``A_MEN``. The faults now go on the kit
 model's multiplexer behind each pin, which takes the BIST port while
 ``BIST_EN`` is 1, so that a fault stays on its one functional pin and the
 memory test sees the macro as built. The netlist's deliberate fault in run
-20b is forced the same way.
+20.2 is forced the same way.
 
 6 Not Run
 =========
@@ -193,5 +193,5 @@ memory test sees the macro as built. The netlist's deliberate fault in run
 The grading runs on the RTL only, with one instance of each role and three
 data bits of each. Data-out pins, the other instances and the netlists are
 not graded. The whole ``make signoff`` was not run. The sky130 netlist runs
-the program only beside the IHP netlists in ``check-kits`` (run 20g), where
+the program only beside the IHP netlists in ``check-kits`` (run 20.7), where
 its ports are compared and its bins are not checked against the model.
