@@ -18,14 +18,15 @@ holds four copies of the hardened partition ``pc_engine`` (``u_engine0`` to
 SRAM macros in a band along its south edge. The same RTL synthesizes on sky130
 as a reference netlist, which is not a deliverable for integration.
 
-Release 1.5.1 (commit 87e76da) is release 1.5's logic laid out once more, so
-that one GDS and one netlist serve two speed grades, 125 MHz and 133 MHz
-(specification, section 9). Both levels pass the whole sign-off in modes
-func, shift and capture at both grades on the layouts of commit 3cff10d:
-``pc_engine`` in runs 19m (125 MHz) and 19n (133 MHz) and ``rosebud_das`` in
-runs 19q and 19r (SIGNOFF PASS). The RTL, ports, register map and
-``REVISION`` value are release 1.5's, and so are the outline and every pin
-(section 1.3). Release 1.5 added a memory test of all 23 SRAMs, started and
+Release 1.5.2 is release 1.5's logic laid out once more, with parasitics
+and timing views that agree with the sign-off's own extraction at every
+corner, so that one GDS and one netlist serve two speed grades, 125 MHz and
+133 MHz (specification, section 9). Both levels pass the whole sign-off in
+modes func, shift and capture at both grades on the layouts of commit
+32be856: ``pc_engine`` in runs 20m (125 MHz) and 20n (133 MHz) and
+``rosebud_das`` in runs 20q and 20r (SIGNOFF PASS). The RTL, ports,
+register map and ``REVISION`` value are release 1.5's, and so are the
+outline and every pin (sections 1.3 and 1.4). Release 1.5 added a memory test of all 23 SRAMs, started and
 read over AXI4-Lite (section 7.4), to release 1.4's ``REVISION`` register
 (section 8.4) and spare cells (section 8.5). One target of the layout flow
 that the sign-off does not judge, the top's global-route overflow, is still
@@ -34,26 +35,27 @@ missed (section 10). Section 11 names the run or make target of each figure.
 1.1 Deliverables
 ----------------
 
-The views of release 1.5.1 are built by ``make views`` from the repository
+The views of release 1.5.2 are built by ``make views`` from the repository
 and the installed kits, for ``rosebud_das`` and alike for ``pc_engine``,
 under ``build/LEVEL/views/``. The text views are also committed under
 ``views/LEVEL/``, and the sign-off's rebuilt check holds them equal to the
 built ones. ``make views`` writes the SHA-256 of every built view to
 ``build/views.sha256``, and ``doc/release_views.txt`` lists them for the
-layouts of commit 3cff10d. Release 1.5's text views stay under
-``views/release_1.5``, release 1.4's under ``views/release_1.4``, release
+layouts of commit 32be856. Release 1.5.1's text views stay under
+``views/release_1.5.1``, release 1.5's under ``views/release_1.5``,
+release 1.4's under ``views/release_1.4``, release
 1.3's under ``views/release_1.3`` and release 1.2's under
 ``views/release_1.2``.
 
-Against release 1.5, the integrator sees the following change. Both levels
-are new layouts, so the GDS, netlists and parasitics are new. The LEF keeps
-every pin and the outline (``make check-pins`` against release 1.5's LEF
-finds no new pin and no taller outline), while the routed pin stubs, the
-antenna areas and the obstructions changed, so a route built on release
-1.5's abstract must be checked again for antennas. The Liberty of both
-levels changed in its arcs, and the engine's clock latency at the slow
-corner is 1.312 ns in place of 1.31 ns. The mode constraints now come as one
-set for each grade, with the same budgets.
+Against release 1.5.1, the integrator sees the following change. Both
+levels are new layouts, so the GDS, netlists and parasitics are new. The LEF
+keeps every pin and the outline (``make check-pins`` against release 1.5's
+LEF finds no new pin and no taller outline), while the routed pin stubs, the
+antenna areas and the obstructions changed, so a route built on an earlier
+abstract must be checked again for antennas. The parasitics come as one SPEF
+for each corner, in place of the maximum and minimum files, and each
+corner's Liberty is characterized on that corner's parasitics (section 1.4).
+The engine's clock latency at the slow corner stays 1.312 ns.
 
 The top's views are listed below, and the engine's are named alike. Every
 view but the mode constraints serves both grades.
@@ -70,7 +72,8 @@ Liberty               ``rosebud_das_slow.lib``, ``_typical.lib``,         Slow 1
                                                                           both grades
 Netlist               ``rosebud_das.v``, ``rosebud_das_physical.v``       Logic only, and with fill, diodes and
                                                                           supply pins
-Parasitics            ``rosebud_das_max.spef``, ``rosebud_das_min.spef``  Maximum and minimum RC (section 5.4)
+Parasitics            ``rosebud_das_slow.spef``, ``_typical.spef``,       One a corner, as the sign-off extracts
+                      ``_fast.spef``                                      (sections 1.4 and 5.4)
 Constraints, 125 MHz  ``rosebud_das_func.sdc``, ``_shift.sdc``,           One mode a file, budgets resolved
                       ``_capture.sdc`` (committed)                        (section 5.4)
 Constraints, 133 MHz  ``rosebud_das_func_133.sdc``, ``_shift_133.sdc``,   As at 125 MHz, with a core period of
@@ -141,15 +144,62 @@ Mode constraints                One set                         One set a grade,
                                                                 and ``LEVEL_MODE_133.sdc`` at 133 MHz
 Power and IR drop               125 MHz (run 18)                Each grade, on the workload and during a memory
                                                                 test (sections 4.3 and 7.4)
-View sums                       ``doc/release_views_1.5.txt``   ``doc/release_views.txt``
+View sums                       ``doc/release_views_1.5.txt``   ``doc/release_views_1.5.1.txt``
 ==============================  ==============================  ==================================================
 
 ``REVISION`` names the logic, which a new layout of the same logic keeps,
 so releases 1.5 and 1.5.1 both read 0x00000105. The integrator tells the
 two layouts apart by the SHA-256 of their views, listed in
 ``doc/release_views_1.5.txt`` for release 1.5 and in
-``doc/release_views.txt`` for release 1.5.1. A metal-only fix is made on
-release 1.5.1's layout (section 8.4).
+``doc/release_views_1.5.1.txt`` for release 1.5.1.
+
+1.4 Release 1.5.2
+-----------------
+
+Release 1.5.2 keeps release 1.5's logic and lays it out once more, with the
+parasitics and timing views taken from the sign-off's own extraction. In
+release 1.5.1 the flow's extraction read 5.0% (engine) and 2.5% (top) more
+capacitance than the sign-off's, and the engine's Liberty, characterized on
+the nominal parasitics at every corner, was up to 86 ps optimistic in setup
+and 125 ps in clock to output at the slow corner. Against release 1.5.1,
+the integrator sees the changes listed below.
+
+==============================  ==============================  ==================================================
+Item                            Release 1.5.1                   Release 1.5.2
+==============================  ==============================  ==================================================
+Layout, GDS, netlists           Layouts of commit 3cff10d       New, layouts of commit 32be856
+Parasitics                      ``LEVEL_max.spef``,             ``LEVEL_slow.spef``, ``_typical.spef``,
+                                ``LEVEL_min.spef``, the flow's  ``_fast.spef``, the sign-off's extraction, equal
+                                extraction scaled               to the sign-off's net for net
+Liberty                         Every corner on the nominal     Each corner on its own parasitics, held to the
+                                parasitics                      engine's layout by an own check
+LEF pins and outline            Release 1.5's                   Unchanged (``make check-pins``)
+``REVISION``                    0x00000105                      0x00000105
+Ports, register map, grades     Sections 5.1 and 8.1            Unchanged
+View sums                       ``doc/release_views_1.5.1.txt`` ``doc/release_views.txt``
+==============================  ==============================  ==================================================
+
+Releases 1.5, 1.5.1 and 1.5.2 all read 0x00000105, so the integrator tells
+the layouts apart by the SHA-256 of their views, listed in
+``doc/release_views.txt`` for release 1.5.2. A metal-only fix is made on
+release 1.5.2's layout (section 8.4).
+
+The views of each corner go together as listed below. Each corner's SPEF is
+the nominal extraction with its capacitance unit scaled, and resistance is
+nominal at every corner, as in the sign-off.
+
+==========  ====================  ===================================  ===========  ===========================
+Corner      Conditions            Liberty                              Capacitance  SPEF
+==========  ====================  ===================================  ===========  ===========================
+Slow        1.08 V, 125 C         ``LEVEL_slow.lib``                   1.12         ``LEVEL_slow.spef``
+Typical     1.20 V, 25 C          ``LEVEL_typical.lib``                1.0          ``LEVEL_typical.spef``
+Fast        1.32 V, -40 C         ``LEVEL_fast.lib``                   0.88         ``LEVEL_fast.spef``
+==========  ====================  ===================================  ===========  ===========================
+
+Setup is timed at the slow corner and hold at the fast one. On the
+sign-off's parasitics the flat timing across the hierarchy, with each
+engine's netlist and SPEF in place of its Liberty, keeps +0.599 ns of setup
+at 125 MHz, +0.099 ns at 133 MHz and +0.089 ns of hold (section 5.5).
 
 2 Outline and Keep-Out
 ======================
