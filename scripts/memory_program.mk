@@ -105,17 +105,17 @@ check-memory-program-bad: $(PROGRAM_NEEDS)
 # run ends at the first step that fails. A run that leaves no verdict, a
 # time-out included, fails the target, and a missed fault is listed with
 # its reason. The list with its selection ignored must show no detection.
-GRADE_OUT        := $(PROGRAM_OUT)/grade
-GRADE_JOBS       := 8
-GRADE_TIMEOUT    := 600
-GRADE_FILES       = $(SIM_IHP_MODELS) $(SIM_RTL) $(PROGRAM_BENCH)
+FAULT_GRADE_OUT        := $(PROGRAM_OUT)/grade
+FAULT_GRADE_JOBS       := 8
+FAULT_GRADE_TIMEOUT    := 600
+FAULT_GRADE_FILES       = $(SIM_IHP_MODELS) $(SIM_RTL) $(PROGRAM_BENCH)
 
 # $(call grade_run,FOLDER,LOG,PLUSARGS): one run with FOLDER's list and build
 grade_run = \
-    timeout $(GRADE_TIMEOUT) $(call simulate_cached,$(GRADE_FILES),memory_program_tb,$(2),+test=memory_program $(3),MEMORY_PROGRAM_FAULTS,$(1)/cache,$(1))
+    timeout $(FAULT_GRADE_TIMEOUT) $(call simulate_cached,$(FAULT_GRADE_FILES),memory_program_tb,$(2),+test=memory_program $(3),MEMORY_PROGRAM_FAULTS,$(1)/cache,$(1))
 
 # $(call grade_faults,FOLDER,LIST_OPTIONS): the list, a fault-free run that
-# makes the build, then every fault, GRADE_JOBS side by side
+# makes the build, then every fault, FAULT_GRADE_JOBS side by side
 grade_faults = \
     rm -rf $(1) && mkdir -p $(1) && \
     $(PYTHON) scripts/memory_faults.py header -o $(1)/memory_faults.svh $(2) && \
@@ -123,16 +123,16 @@ grade_faults = \
       $(call program_verdict,$(1)/fault_free.log); } \
     || { echo "GRADE FAIL the fault-free run of $(1) did not pass"; exit 1; }; \
     count=$$($(PYTHON) scripts/memory_faults.py count) && \
-    seq 0 $$((count - 1)) | xargs -P $(GRADE_JOBS) -I % sh -c '$(call grade_run,$(1),$(1)/fault_%.log,+fault=% +program_first_failure)'; \
+    seq 0 $$((count - 1)) | xargs -P $(FAULT_GRADE_JOBS) -I % sh -c '$(call grade_run,$(1),$(1)/fault_%.log,+fault=% +program_first_failure)'; \
     true
 
 grade-memory-program:
 	@start=$$(date +%s); \
-	$(call grade_faults,$(GRADE_OUT)/faults,) && \
-	$(PYTHON) scripts/memory_faults.py grade $(GRADE_OUT)/faults -o $(GRADE_OUT)/coverage.rst; \
+	$(call grade_faults,$(FAULT_GRADE_OUT)/faults,) && \
+	$(PYTHON) scripts/memory_faults.py grade $(FAULT_GRADE_OUT)/faults -o $(FAULT_GRADE_OUT)/coverage.rst; \
 	graded=$$?; \
-	$(call grade_faults,$(GRADE_OUT)/ignored,--ignored) && \
-	$(PYTHON) scripts/memory_faults.py grade $(GRADE_OUT)/ignored -o $(GRADE_OUT)/ignored.rst --ignored; \
+	$(call grade_faults,$(FAULT_GRADE_OUT)/ignored,--ignored) && \
+	$(PYTHON) scripts/memory_faults.py grade $(FAULT_GRADE_OUT)/ignored -o $(FAULT_GRADE_OUT)/ignored.rst --ignored; \
 	ignored=$$?; \
-	echo "grade-memory-program: run time $$(( $$(date +%s) - start )) s, $(GRADE_JOBS) runs side by side"; \
+	echo "grade-memory-program: run time $$(( $$(date +%s) - start )) s, $(FAULT_GRADE_JOBS) runs side by side"; \
 	test $$graded -eq 0 && test $$ignored -eq 0
