@@ -9,105 +9,130 @@ over AXI4-Lite. The block is implemented on IHP SG13G2 as the top level
 `rosebud_das` with four copies of the hardened partition `pc_engine`, and the
 same RTL synthesizes on sky130 as a reference.
 
-![Top level of release 1.5.1 after routing](runs/img/19_top_route.png)
+![Top level of release 1.5.2 after routing](runs/img/20_top_route.png)
 
 ## Status
 
-**Release 1.5.1** is commit 87e76da. It is release 1.5's logic (commit
-480db97), with the same RTL, benches, ports and `REVISION` (0x00000105),
-laid out once more and signed off at two speed grades from one layout:
-125 MHz and 133.33 MHz (`clk_core` at 7.5 ns, `clk_cfg` at 15.0 ns). One
-GDS, LEF, netlist and SPEF of each level serve both grades, with each
-grade's mode constraints beside them (specification, section 9). At 7.5 ns
-release 1.5's layouts missed setup by 0.071 ns in the engine, 0.139 ns at
-the top and 0.206 ns flat (run 19, the baseline by path class). The new
-layout clocks the top's SRAMs one buffer stage early, gives the engines'
-reset pins a buffer of their own, takes each via's resistance from the
-technology LEF as the sign-off's extraction does, and trims the clock
-chains, in the same outlines and pins. Hold is at least 30 ps at every
-level and grade, as a goal of every configuration. Both levels are signed
-off at both grades: the sign-off command ends SIGNOFF PASS for `pc_engine`
-and `pc_engine_133` (runs 19m and 19n), `rosebud_das` and `rosebud_das_133`
-(runs 19q and 19r), their memory-test configurations (19o, 19p, 19s, 19t)
-and the ECO trials of both grades (19u to 19x), and `make -j4 signoff
-SIGNOFF_FLAGS=--release` from a clean clone of 87e76da with an empty home
-folder passed at both levels and grades in 48 minutes, with the release
-bars, the own checks and view sums equal to the committed ones (run 19y). The commits
-after 87e76da add records and documents. The release notes are
-[doc/release_notes.rst](doc/release_notes.rst) and the run record is
-[runs/19_speed_grade.rst](runs/19_speed_grade.rst).
+**Release 1.5.2** is commit @REL@. It is release 1.5's logic (commit
+480db97), with the same RTL, ports and `REVISION` (0x00000105), laid out
+once more with parasitics and timing views that agree with the sign-off's
+own extraction, and signed off at both speed grades, 125 MHz and 133.33 MHz
+(`clk_core` at 7.5 ns), from one layout. On release 1.5.1's layouts the
+flow's extraction read 5.0% (engine) and 2.5% (top) more capacitance than
+the sign-off's, with 2,860 of 4,701 engine nets over 10 fF more than 2%
+apart, and the engine's Liberty, characterized on the nominal SPEF at every
+corner, was up to 86 ps optimistic in setup and 125 ps in clock to output
+at the slow corner (run 20, section 1). The flow now extracts every routed
+layout as the sign-off does, in the open OpenROAD, and each corner's repair,
+SPEF and Liberty read that corner's parasitics: on the new layouts the
+hand-off SPEFs equal the sign-off's net for net (`make check-parasitics`),
+and the engine's Liberty holds to its layout within 3 ps of setup and hold
+and 15 ps of clock to output (`make check-engine-liberty`). The flat timing,
+insertion and port-register checks now read the sign-off's own run folders,
+after the whole runs. Both levels are signed off at both grades: the
+sign-off command ends SIGNOFF PASS for `pc_engine` and `pc_engine_133`
+(runs 20m and 20n), `rosebud_das` and `rosebud_das_133` (runs 20q and 20r),
+the memory-test configurations (20o, 20p, 20s, 20t) and the ECO trials of
+both grades (20u to 20x). Runs 20m, 20n, 20q and 20r are the whole runs of
+run 20y, `make -j4 signoff SIGNOFF_FLAGS="--release --record"` from a clean
+clone of @REL@ with an empty home folder, which passed at both levels and
+grades in @RELTIME@ minutes with the release bars, the own checks and view sums
+equal to the committed ones. The figures come from those runs, on the
+layouts of commit 32be856, which later commits build unchanged. The release
+notes are [doc/release_notes.rst](doc/release_notes.rst) and the run record
+is [runs/20_parasitics.rst](runs/20_parasitics.rst), with its parts under
+runs/20.
 
-Release 1.5 is rebuilt from a clean clone of 480db97 with `make -j4
-signoff`, its text views stay under `views/release_1.5` and its notes are
+Release 1.5.1 is rebuilt from a clean clone of 87e76da with `make -j4
+signoff`, its text views stay under `views/release_1.5.1` and its notes are
+[doc/release_notes_1.5.1.rst](doc/release_notes_1.5.1.rst). Release 1.5 is
+rebuilt from a clean clone of 480db97, its text views stay under
+`views/release_1.5` and its notes are
 [doc/release_notes_1.5.rst](doc/release_notes_1.5.rst). Releases 1.4, 1.3
 and 1.2 are rebuilt from clean clones of 98ec069, 4aa7c48 and f16a79d with
-`make -j4 signoff`. Their text views stay under
-`views/release_1.4`, `views/release_1.3` and `views/release_1.2`, beside
-release 1.5.1's under `views/LEVEL`, and their notes are
+`make -j4 signoff`. Their text views stay under `views/release_1.4`,
+`views/release_1.3` and `views/release_1.2`, beside release 1.5.2's under
+`views/LEVEL`, and their notes are
 [doc/release_notes_1.4.rst](doc/release_notes_1.4.rst),
 [doc/release_notes_1.3.rst](doc/release_notes_1.3.rst) and
 [doc/release_notes_1.2.rst](doc/release_notes_1.2.rst).
 
 **RTL freeze** is declared at commit 86cd40f. An RTL change from there on
 names the report line, review finding or failing test that needs it.
-Release 1.4's names design review rows R5-1 and R5-2, and release 1.5's row R6-1.
-Release 1.5.1 changes no RTL (`make check-rtl-1.5`).
+Release 1.4's names design review rows R5-1 and R5-2, and release 1.5's row
+R6-1. Releases 1.5.1 and 1.5.2 change no RTL (`make check-rtl-1.5`).
 
 Closed:
 
 - The full first pass of sign-off at both levels, with coverage and RTL
   freeze, and closure to SIGNOFF PASS at both levels (runs 06 to 08).
+- Releases 1.0 to 1.3 (runs 09, 11, 13 and 14), release 1.4 (run 17),
+  release 1.5 (run 18), release 1.5.1 (run 19) and release 1.5.2 (run 20).
+- Hand-off parasitics and timing views that agree with the sign-off: the SPEF
+  of each corner is the sign-off's extraction, equal net for net on both
+  levels at every corner (every net over 10 fF within 2%, `make
+  check-parasitics`, with a spoiled twin), each corner's Liberty is
+  characterized on that corner's parasitics, and the flow's repair after
+  routing reads the corner it repairs for. The flow's last timing equals the
+  sign-off's within 5 ps (run record 20, section 2).
+- The engine's Liberty against its layout, an own check that the sign-off
+  does not make: every setup, hold and clock-to-output arc at the slow and
+  fast corners against the routed netlist and the sign-off run's parasitics
+  (`make check-engine-liberty`, seen failing on release 1.5.1's Liberty and
+  on a spoiled copy). The top's slack through each engine pin group beside
+  the flat slack of the same paths is in runs/20/engine_boundary_1.5.2.txt
+  (`make report-engine-boundary`).
+- Flat timing across the hierarchy, clock insertion and the port-register
+  window on the sign-off's own netlists and parasitics, at both grades, every
+  mode and both corners, after the whole runs in `make signoff`: +0.599 ns
+  of setup at 8.0 ns, +0.099 ns at 7.5 ns and +0.089 ns of hold; clk_core's
+  sinks at 4.524 to 5.007 ns and its port registers at 4.832 to 4.950 ns,
+  clk_cfg's at 4.903 to 4.946 ns (limit 5.05 ns, window 4.8 to 5.05 ns).
+  The checks fail on a missing file, an unannotated net or a run of another
+  layout (`make check-layout-bad`, seven spoiled cases).
+- The functional memory test program of the integration notes (section
+  7.5) as written: in the top bench's `registers` run on the RTL, and on the
+  routed netlists of both levels linked together (`make
+  check-memory-program`, with a spoiled twin). Its fault grading on the RTL
+  (`make grade-memory-program`, 13 minutes) detects 211 of 232 stuck
+  functional pins of one macro of each role; the 21 misses are listed with
+  their reasons in runs/20/memory_program.rst.
+- Engine mutants 90 and 100 proved to change no output under the
+  interface's memory test rule, and top mutant 92 proved with `bist_start`
+  free (`make prove-mutants`, each proof with a bad twin in `make
+  prove-mutants-bad`).
 - The port requirements. Only the memory and clock-gate wrappers differ by
   kit, and the sky130 netlist, synthesized from the same RTL as the IHP
   layouts, matches the routed IHP netlists cycle for cycle, with and without
   back-pressure and through the top bench's `registers` run with its two
-  memory tests. The sky130 netlist reads the same `REVISION`.
+  memory tests and the functional test program. The sky130 netlist reads the
+  same `REVISION`.
 - The hand-off views of both levels, with LEF, Liberty and SDC committed
   under `views/`, and the integration notes.
 - Shift simulation of every chain, and the tester's flush and 0011
   patterns, with the spare flops and the test logic's flops in the chains.
-- Releases 1.0 to 1.3 (runs 09, 11, 13 and 14), release 1.4 (run 17),
-  release 1.5 (run 18) and release 1.5.1 at both speed grades (run 19).
 - The 133 MHz speed grade of release 1.5's logic on the same layout as the
-  125 MHz grade (specification, section 9): setup at 7.5 ns at each level,
-  in the flat timing across the hierarchy and in the memory test's
-  configurations, the port budgets in nanoseconds, the reset ports' bound
-  at half the period, power within release 1.3's energy per cycle, the
-  memory test's power and IR drop at 133.33 MHz, and the ECO trial at 7.5
-  ns (runs 19m to 19x). The 133 MHz grade's design files and
-  configurations are written from the 125 MHz ones (`make grades`, held by
+  125 MHz grade (specification, section 9), with its own design files and
+  configurations written from the 125 MHz ones (`make grades`, held by
   `make check-grades`).
 - Hold of at least 30 ps at the fast corner at each level, in every mode
-  and grade, and in the flat timing: 113 ps in the engine, 88 ps at the top
-  and 83 ps flat (release 1.5: 6, 105 and 3 ps).
-- The memory BIST of all 23 SRAMs at both levels: the test passes on
-  healthy SRAMs on the RTL and on the synthesized and routed netlists
-  (the sign-off's bench and gatesim), the kit's `BIST_EN` rule is asserted
-  in every bench and gate-level run, and each of the 16 memory faults fails
-  the bench, the BIST faults naming the SRAM (runs 18a and 18b, and at both
-  grades runs 19m, 19n, 19q and 19r). Its power and static IR drop are
-  measured in own configurations at both grades (runs 19o, 19p, 19s and
-  19t).
+  and grade, and in the flat timing: 115 ps in the engine, 88 ps at the top
+  and 89 ps flat.
+- The memory BIST of all 23 SRAMs at both levels, its power and static IR
+  drop in own configurations at both grades (runs 20o, 20p, 20s and 20t).
 - Spare groups at both levels, their places and mix in the integration
   notes (section 8.5) and `doc/spare_groups_*.txt`, and the metal-only ECO
-  stage with its two trials signed off on release 1.5.1's layouts at both
-  grades (`make eco`, `make eco-checks`, signoff/pc_engine_eco.toml,
-  signoff/rosebud_das_eco.toml and their `_133` twins, runs 19u to 19x).
-- The top's clock insertion with 50 ps under 5.1 ns at every sink and the
-  port registers within 4.8 to 5.05 ns (run 15, figures of run 19).
+  stage with its two trials signed off on release 1.5.2's layouts at both
+  grades (`make eco`, `make eco-checks`, runs 20u to 20x).
 - The SoC sees no change at the ports: the routed netlists equal release
   1.5's, 1.4's, 1.3's and 1.2's RTL, taken from git, at `m_axis_*` and
-  `s_axil_*` in every cycle of the workload, 34,519 cycles with
-  `m_axis_tready` high and 35,973 with it high in 63% of them (`make
-  check-ports-1.5` and the same for 1.4, 1.3 and 1.2). The pins and
-  outlines are release 1.5's at both levels, every pin on its edge, layer
-  and place along the edge and in its order (`make check-pins`), and rtl/
-  is release 1.5's file for file (`make check-rtl-1.5`).
+  `s_axil_*` in every cycle of the workload (`make check-ports-1.5` and the
+  same for 1.4, 1.3 and 1.2). The pins and outlines are release 1.5's at
+  both levels (`make check-pins`), and rtl/ is release 1.5's file for file
+  (`make check-rtl-1.5`).
 - The power goals of release 1.3 at both levels on the workload, and at
-  133.33 MHz the same goals at the same energy per cycle (runs 19m, 19n,
-  19q and 19r).
-- Two of the nine mutant survivors of release 1.4 proved to change no output
-  (run 16), and both proofs repeated on release 1.5's RTL.
+  133 MHz the same goals at the same energy per cycle (runs 20m, 20n, 20q
+  and 20r).
 - The engine bench's `workload` run equals engine 0's ports in the top's
   run over all 34,520 edges (`make check-engine-workload`, in `make ci`).
 - Parallel make: every built file has its rule, and `make -j4` builds from
@@ -116,98 +141,92 @@ Closed:
 Open, in [signoff/pending](signoff/pending) with its figure and cause:
 
 - Global-route overflow at the top, a target of the layout flow that the
-  sign-off does not judge: 6 gcell edges over the capacity held back for
-  the detailed router, in the band's channel below unwrap bank 2 (x 1,534
-  to 1,634 um, y 288 to 346 um), with detailed routing clean. Release 1.5
-  ended at 25 tracks on 25 edges along the north row's pin edges. Run 19
-  tried half-density strips below the north SRAMs' pin edges (1 to 183
-  edges as the other changes of each trial moved the placement, and the
-  strip below the gauge pushed its capture registers away) and a north row
-  split in two pairs under the engines' channel (1,434 edges). The layouts
-  of record keep the strips below banks 2 and 3. The engine's overflow is
-  0.
+  sign-off does not judge: 32 gcell edges over the capacity held back for
+  the detailed router at the layouts of record, 23 of them along the north
+  SRAM row's pin edges and 9 in the band below, each by one track, with
+  detailed routing clean. The third attempt of this release, from run 20a's
+  map, where the only overflow was 3 edges taken by two widened AXI4-Lite
+  nets below unwrap bank 2, widens those nets on Metal4 and TopMetal1 alone.
+  No wide net overflows since, but the placement that the new clock aims
+  gave crowds the pin edges again, which moves with every placement (1 to
+  183 edges in runs 19 and 20). Best figure of this release: 3 edges (run
+  20a). The engine's overflow is 0.
 
 Known weaknesses, which fail no check:
 
-- Five of the engine's control mutant survivors of this draw (90, 94, 97,
-  100 and 104) have neither a test nor a proof. They are the changes that
-  run 16 traced for release 1.4 (its 90, 94, 96, 98 and 102): no input
-  that the interface allows was found to expose them, and they rest on
-  reasoning from the RTL. The sixth, 101, is release 1.4's engine 99,
-  which `make prove-mutant-engine-99` proves with `bist_start` free. The
-  engine's control mutants are caught at exactly the bar (14 of 20). Top
-  mutant 92 is proved with no memory test started: with `bist_start` free
-  the proof also passed once, in 1,523 s, over the own checks' limit. The
-  sign-off took engine mutant 26 (`active` stuck at 1 in `mbist_control`)
-  as proved equivalent, though the `mbist` run fails with that change made
-  by hand, since `busy` then falls four edges early.
-- Setup margins at 7.5 ns are thin: +0.188 ns in the engine (the stage 9
-  delay memory's data input), +0.078 ns at the top and +0.026 ns in the
-  flat timing, both at the gauge compare's synchronous reset from the core
-  reset synchronizer, and +0.155 ns at ring 1's reads. They pass, with the
-  specification's uncertainty and derates.
-- The flat timing check reads the flow's own extraction with its
-  capacitance scaled by 1.12 and 0.88, not the sign-off's, and the two
-  differ by up to 0.1 ns on long paths in either direction (run 19's
-  baseline: the engines' paths 0.1 ns slower flat than in the engine's
-  sign-off). From run 19l both take the technology LEF's via resistances.
+- Engine control mutant survivors 94, 97 and 104 have neither a test nor a
+  proof. No input that the interface allows was found to expose them
+  (runs/20/mutants.rst, section 4), and their proofs would need the
+  block-spacing rule and the stage 7 delay line's contents in the harness.
+  The engine's control mutants are caught at exactly the bar (14 of 20), as
+  the sign-off counts them, since a proof does not change its count. The
+  proofs of 90 and 100 rest on the interface's memory test rule, on the kit
+  models' read and write behaviour and on an ungated model of the clock
+  cell, and the bad twin of 100 is a failed induction, since its difference
+  lies 1,024 cycles from reset. The sign-off took engine mutant 26 (`active`
+  stuck at 1 in `mbist_control`) as proved equivalent, though the `mbist`
+  run fails with that change made by hand.
+- The fault grading of the memory test program runs on the RTL, one macro of
+  each role, three data bits a macro and no data-out pins, with the fault
+  on the kit model's input multiplexer behind each pin. Two unwrap bank bits
+  (31 and 63 at 0) are beyond any two-record program as the notes write it.
+- The engine's Liberty check compares clock to output at loads up to the
+  engine's design load of 0.35 pF, leaves out pulse-width, minimum-period
+  and clock-tree arcs, output transitions, pin capacitances, the typical
+  view and modes shift and capture, and allows 15 ps on clock to output,
+  the model's own error between its table points.
+- The top's sign-off times the engines by their Liberty, which at the fast
+  corner reads hold through the engine pins up to 199 ps better than flat
+  timing does (runs/20/engine_boundary.txt, on release 1.5.1's layouts);
+  the flat check holds that hold to 30 ps.
+- The estimates before routing keep the platform's wire values at both
+  corners; only the repair after routing reads each corner's extraction.
+- Setup margins at 7.5 ns stay thin: +0.239 ns in the engine (the stage 9
+  delay memory's data input), +0.100 ns at the top and +0.099 ns flat, at
+  the core reset synchronizer's fan-out to the CORDIC's and the gauge
+  compare's synchronous resets.
+- The top's clock aims (4.81 ns for clk_core, 4.85 ns for clk_cfg) leave
+  clk_core a window of about 0.08 ns on the sign-off's extraction: its port
+  registers stand 32 ps above 4.8 ns and its latest sink 43 ps below
+  5.05 ns. The aims are set again after a change of floorplan or abstract.
+- The flat checks accept a run folder of any verdict that holds the layout
+  of record, and compare the top's DEF by its sorted lines, since the
+  sign-off writes its blockages in another order.
+- The top's eco stage routes every signal net wide whose slew at the slow
+  corner passes 0.9 ns; on the layouts of record it widened four AXI4-Lite
+  nets that read 0.96 to 1.08 ns, over the limit of 1.0 ns, before.
+- The IHP macros' BIST port bypasses their functional address, data and
+  enable pins, so the memory test cannot see faults there; the functional
+  test program covers them. The stored-bit faults are modelled at the
+  wrapper's write data, not inside the macro. Bits 31:24 of the engine's
+  delay and product memories are written by the test but never compared.
 - The top's cfg-side flag that refuses ENABLE and replica accesses right
-  after a START is answered is not needed at today's timings, since the
-  synchronized BUSY arrives before the slave's next decision can, so a
-  mutant that holds the flag at 0 would survive. No such mutant was drawn.
+  after a START is answered is not needed at today's timings, so a mutant
+  that holds it at 0 would survive. No such mutant was drawn.
 - A START in the first cycle after a core reset ends cannot be placed from
   the top's ports. The top bench uses the first START that the slave
   accepts, and the engine bench covers the controller's first edge.
-- The IHP macros' BIST port bypasses their functional address, data and
-  enable pins, so the memory test cannot see faults there. The functional
-  test program of the integration notes (section 7.5) covers them and was
-  shown by one stuck functional address pin of each kind, but no bench runs
-  the program as written. The stored-bit faults are modelled at the
-  wrapper's write data, not inside the macro. Bits 31:24 of the engine's
-  delay and product memories are written by the test but never compared,
-  since the function never reads them.
 - `rep_we_reg` samples `rst_core_n`, whose assertion is asynchronous, on its
   data input. A reset that falls within the setup time of an edge can leave
-  it metastable for that edge, whose strobe the rule lets go either way. It
-  resolves a cycle before the RAM samples it (reasoning, not a test).
-- The engine bench's `reset_read` passes on release 1.1 as well, since the
-  read strobe was already cleared by the reset there.
-- `short_disable` follows timing changes ahead of the engines, but its lead
-  from the fourth FFT stage to the output port and its model of the enable
-  path are constants of the present RTL.
+  it metastable for that edge. It resolves a cycle before the RAM samples it
+  (reasoning, not a test).
+- The engine bench's `reset_read` passes on release 1.1 as well.
+- `short_disable`'s lead from the fourth FFT stage to the output port and
+  its model of the enable path are constants of the present RTL.
 - `make check-engine-workload` takes the top's engine inputs that are
   unknown (at edge 0, and `in_data` and `rep_addr` up to the first replica
-  write, where the engine bench drives 0) as equal.
-- The top's clock aims (4.725 ns for clk_core, 4.77 ns for clk_cfg) leave
-  clk_core's mean a window of about 0.05 ns: its port registers come 0.02
-  to 0.04 ns after the flow's final mean and ring 1's capture registers,
-  its latest sinks, 0.21 to 0.22 ns after it, and what repair and routing
-  add moved by 0.02 ns between layouts (runs 19g to 19j). The chains are
-  trimmed in steps of about 20 ps, and the aims are set again after a
-  change of floorplan or abstract. Release 1.5.1's port registers stand at
-  4.910 to 4.932 ns and its latest sink at 4.953 ns.
-- The top's eco stage routes every signal net wide whose slew passes
-  0.77 ns on its own extraction, a ratio to the sign-off's reading taken
-  from the nets of runs 15 and 19k. On release 1.5.1's layout it routed six
-  AXI4-Lite inputs wide, and the sign-off's worst slew is 0.835 ns against
-  the limit of 1.0 ns.
+  write) as equal.
 - The spare flops run on the free clock and cost about 0.8 mW an engine at
-  their clock pins, and the engine's tree about 1.1 mW more to reach them
-  (run 17).
+  their clock pins, and the engine's tree about 1.1 mW more (run 17).
 - Synthesis's estimate of the top misses the clock by 0.59 ns at 8.0 ns,
-  which layout repairs; the syntheses stay at 8.0 ns for both grades, and
-  the layout closes 7.5 ns.
+  which layout repairs; the syntheses stay at 8.0 ns for both grades.
 - `make signoff-mbist` runs the memory test's configurations with
-  `--only power,ir`, where the top counts the engines' power as zero and
-  the sign-off marks the figures as estimates. The test-mode figures of
-  record come from whole runs (19o, 19p, 19s and 19t).
-- The proof of top mutant 92 hangs on the model checker's path through
-  the miter, which the names of its cells steer: it took 85 s with build/
-  a link and over 1,800 s in a clean clone until the sources were read
-  inside the proof's folder (218 s, and 171 s in run 19y).
+  `--only power,ir`, where the top counts the engines' power as zero; the
+  test-mode figures of record come from whole runs (20o, 20p, 20s, 20t).
 - `make check-revision-ties` holds its expected value (0x0105) apart from
   the RTL and the bench, and the top's bench uses all 12 of its runs, so a
-  new test must join an existing run.
+  new test joins an existing run, as the memory test program joined
+  `registers`.
 
 ## Targets and results
 
