@@ -34,6 +34,9 @@ No.  Run                               Stage         Setup WNS   TNS      Hold W
 18   Memory BIST, release 1.5          sign-off      +0.361 ns   0        +0.105 ns  25        0    6.998 mm2
 19   133 MHz grade, release 1.5.1      sign-off      +0.078 ns   0        +0.088 ns  6         0    6.998 mm2
      (7.5 ns; +0.578 ns at 8.0 ns)
+20   Sign-off parasitics, release      sign-off      +0.100 ns   0        +0.088 ns  32        0    6.998 mm2
+     1.5.2 (7.5 ns; +0.600 ns at
+     8.0 ns)
 ===  ================================  ============  ==========  =======  =========  ========  ===  ===========
 
 From run 06 on, the timing is the sign-off command's (hold at the fast corner
@@ -79,4 +82,12 @@ test's power and IR drop, and holds the whole and release runs of release
 class, lays the same logic out again for a 133 MHz speed grade with the
 SRAMs clocked early, the via resistances of the technology LEF and the
 clock chains trimmed, and holds the whole, memory-test, ECO-trial and
-release runs of release 1.5.1 at both grades (19_speed_grade.rst).
+release runs of release 1.5.1 at both grades (19_speed_grade.rst). Run 20
+compares the flow's parasitics with the sign-off's on release 1.5.1's
+layouts, has the flow extract as the sign-off does, lays both levels out
+again with the clock aims set anew, and holds the whole, memory-test,
+ECO-trial and release runs of release 1.5.2 (20_parasitics.rst). Its parts
+under runs/20 give the flat checks on the sign-off's run folders
+(flat_baseline.rst), the engine's Liberty against its layout
+(engine_liberty.rst), the functional memory test program and its fault
+grading (memory_program.rst) and the mutant proofs (mutants.rst).
