@@ -230,58 +230,59 @@ Known weaknesses, which fail no check:
 
 ## Targets and results
 
-Figures come from the runs of release 1.5.1 on the layouts of commit
-3cff10d, which 87e76da builds unchanged: 19m and 19n (`pc_engine` at 125
-and 133 MHz), 19q and 19r (`rosebud_das`), 19o, 19p, 19s and 19t (the
-memory test's own configurations) and 19u to 19x (the ECO trials), and
-from the project's own checks on the same layouts (run 19y,
-runs/19/own_checks.txt). Timing is the
-sign-off command's, at the slow corner (1.08 V, 125 C) with maximum RC and
-the fast corner (1.32 V, -40 C) with minimum RC, with 5% derates and the
-specification's uncertainty. Release 1.5's figure at 125 MHz is given in
-brackets where it differs.
+Figures come from the runs of release 1.5.2 on the layouts of commit
+32be856: 20m and 20n (`pc_engine` at 125 and 133 MHz), 20q and 20r
+(`rosebud_das`), which are the whole runs of the release run 20y, 20o,
+20p, 20s and 20t (the memory test's own configurations) and 20u to 20x
+(the ECO trials), and from the project's own checks on the same layouts
+(run 20y). Timing is the sign-off command's, at the slow corner (1.08 V,
+125 C) with maximum RC and the fast corner (1.32 V, -40 C) with minimum RC,
+with 5% derates and the specification's uncertainty. Release 1.5.1's
+figure is given in brackets where it differs.
 
 The targets of the 133 MHz grade (specification, section 9) are listed
 below.
 
 | Target | Required | `pc_engine` | `rosebud_das` | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 31 checks (19n) | PASS, 32 checks (19r) | met |
-| Setup, func, slow max RC | >= 0 at 7.5 / 15.0 ns | +0.188 ns | +0.078 ns | met |
-| Hold, every mode, fast min RC | >= +30 ps | +0.113 ns | +0.088 ns | met |
-| Flat timing across the hierarchy (own check) | setup >= 0, hold >= 30 ps | - | +0.026 / +0.083 ns (func) | met |
-| Power on the workload at 133.33 MHz | <= 37.7 / 185.1 mW | 33.86 mW | 177.4 mW | met |
-| IR drop a level / both added, workload | <= 1.5% / 3% | 0.089% | 0.430%; 0.519% added | met |
-| Memory test's power and IR drop at 133.33 MHz (own configuration) | measured, <= 1.5% a level | 19.29 mW, 0.069% (19p) | 137.1 mW, 0.489%; 0.558% added (19t) | met |
-| Reset ports' bound | half the period, 3.75 ns | - | met (19r) | met |
-| Metal-only ECO trial at 7.5 ns (own configuration) | SIGNOFF PASS, frozen base layers | PASS, 4 nets rerouted (19v) | PASS, bits 1 and 0 of `REVISION` on spare ties, 2 cells added and 2 removed, 4 nets rerouted (19x) | met |
+| Sign-off verdict | SIGNOFF PASS | PASS, @CE@ checks (20n) | PASS, @CT@ checks (20r) | met |
+| Setup, func, slow max RC | >= 0 at 7.5 / 15.0 ns | +0.239 ns (+0.188) | +0.100 ns (+0.078) | met |
+| Hold, every mode, fast min RC | >= +30 ps | +0.115 ns (+0.113) | +0.088 ns | met |
+| Flat timing on the sign-off's parasitics (own check) | setup >= 0, hold >= 30 ps | - | +0.099 / +0.089 ns (func; +0.084 / +0.088 on 1.5.1's layouts) | met |
+| Power on the workload at 133.33 MHz | <= 37.7 / 185.1 mW | 33.87 mW | 176.5 mW (177.4) | met |
+| IR drop a level / both added, workload | <= 1.5% / 3% | 0.089% | 0.427%; 0.516% added | met |
+| Memory test's power and IR drop at 133.33 MHz (own configuration) | measured, <= 1.5% a level | @ME133R@ | @MT133R@ | met |
+| Reset ports' bound | half the period, 3.75 ns | - | met (20r) | met |
+| Metal-only ECO trial at 7.5 ns (own configuration) | SIGNOFF PASS, frozen base layers | @EVR@ | @EXR@ | met |
 
-The targets of the 125 MHz grade, which are release 1.5's, and those that
-both grades share on the one layout are listed below.
+The targets of the 125 MHz grade and those that both grades share on the
+one layout are listed below.
 
 | Target | Required | `pc_engine` | `rosebud_das` | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 31 checks (19m) | PASS, 32 checks (19q) | met |
-| Memory test of every SRAM, at speed | passes, each fault found | 4 SRAMs, 10,248 cycles at the ports; 6 BIST and 2 functional faults caught | 7 SRAMs, DONE 10,251 cycles after the start write; 6 BIST and 2 functional faults caught | met |
-| Power on the workload (goal of release 1.3) | <= 35.4 / 173.6 mW | 31.75 mW (31.64) | 166.3 mW (164.9) | met |
-| Power during the memory test (own configuration) | measured | 18.08 mW (19o) | 128.5 mW, engines included (19s) | met |
-| Setup, func, slow max RC | >= 0 at 8.0 / 16.0 ns | +0.688 ns (+0.429) | +0.578 ns (+0.361) | met |
-| Hold, every mode, fast min RC | >= +30 ps | +0.113 ns (+0.006) | +0.088 ns (+0.105) | met |
-| Shift and capture modes (40 ns), setup / hold | >= 0 / >= +30 ps | +27.93 / +0.113 ns | +3.283 / +0.088 ns | met |
-| Flat timing across the hierarchy (own check) | setup >= 0, hold >= 30 ps | - | +0.526 / +0.083 ns (+0.294 / +0.003) (func) | met |
+| Sign-off verdict | SIGNOFF PASS | PASS, @CE@ checks (20m) | PASS, @CT@ checks (20q) | met |
+| Hand-off SPEF against the sign-off's (own check) | every net over 10 fF within 2%, each corner | 0.00% | 0.00% | met |
+| Engine Liberty against its layout (own check) | 3 ps setup and hold, 15 ps clock to output | pass at slow and fast (1.5.1's: 86 and 125 ps optimistic) | - | met |
+| Memory test of every SRAM, at speed | passes, each fault found | 4 SRAMs, 10,248 cycles at the ports | 7 SRAMs, DONE 10,251 cycles after the start write | met |
+| Functional memory test program (own checks) | runs as written | - | passes on the RTL and the routed netlists; 211 of 232 stuck pins detected | met |
+| Power on the workload (goal of release 1.3) | <= 35.4 / 173.6 mW | 31.75 mW | 165.5 mW (166.3) | met |
+| Power during the memory test (own configuration) | measured | @ME125P@ | @MT125P@ | met |
+| Setup, func, slow max RC | >= 0 at 8.0 / 16.0 ns | +0.739 ns (+0.688) | +0.600 ns (+0.578) | met |
+| Hold, every mode, fast min RC | >= +30 ps | +0.115 ns (+0.113) | +0.088 ns | met |
+| Flat timing on the sign-off's parasitics (own check) | setup >= 0, hold >= 30 ps | - | +0.599 / +0.089 ns (func; +0.584 / +0.088 on 1.5.1's layouts) | met |
 | Slew, capacitance, fanout, port buffers | within limits | pass | pass | met |
-| Clock insertion, every sink (own check) | <= 5.1 ns, 50 ps to spare | 1.31 ns inside the engine | clk_core 4.471 to 4.953 ns (4.498 to 4.940), clk_cfg 4.835 to 4.877 ns | met |
-| Port registers' clock (own check) | 4.8 to 5.05 ns | - | clk_core 4.910 to 4.932 ns (4.816 to 4.888), clk_cfg 4.839 to 4.860 ns | met |
+| Clock insertion, every sink (own check, sign-off's parasitics) | <= 5.1 ns, 50 ps to spare | 1.31 ns inside the engine | clk_core 4.524 to 5.007 ns, clk_cfg 4.903 to 4.952 ns | met |
+| Port registers' clock (own check) | 4.8 to 5.05 ns | - | clk_core 4.832 to 4.950 ns, clk_cfg 4.903 to 4.946 ns (1.5.1 on the sign-off's parasitics: 4.827 to 4.869 and 4.815 to 4.836 ns) | met |
 | Pins and outline against release 1.5 (own check) | same pins, edges, order and outline | 101 pins in place | 245 signal pins in place, same outline | met |
 | RTL against release 1.5 (own check) | identical files | 50 files of rtl/ identical | | met |
 | Ports against release 1.5, cycle for cycle (own check) | identical | - | identical, 34,519 and 35,973 cycles (also against 1.4, 1.3 and 1.2) | met |
-| Spare of each kind within 150 um of every cell (own check) | each kind | 132.1 um, 72 groups | 140.6 um, 50 groups | met |
-| Metal-only ECO trial (own configuration) | SIGNOFF PASS, frozen base layers | PASS, 4 nets rerouted (19u) | PASS, the same change (19w) | met |
-| Global-route overflow (flow) | 0 | 0 | 6 gcell edges (25) | open |
+| Spare of each kind within 150 um of every cell (own check) | each kind | 132.1 um, 72 groups | 142.1 um, 50 groups | met |
+| Metal-only ECO trial (own configuration) | SIGNOFF PASS, frozen base layers | @EUR@ | @EWR@ | met |
+| Global-route overflow (flow) | 0 | 0 | 32 gcell edges (6) | open |
 | Routing, antenna, DRC, LVS | clean | clean | clean | met |
-| IR drop a level, workload | <= 1.5% | 0.083%, fed at the top's joins | 0.404%, fed at the straps' ends | met |
-| IR drop, both levels added, workload | <= 3% | 0.487% | | met |
-| IR drop during the memory test (own configuration) | <= 1.5% a level, 3% added | 0.065% (19o) | 0.458%; 0.523% added (19s) | met |
+| IR drop a level, workload | <= 1.5% | 0.083%, fed at the top's joins | 0.400%, fed at the straps' ends | met |
+| IR drop, both levels added, workload | <= 3% | 0.483% | | met |
+| IR drop during the memory test (own configuration) | <= 1.5% a level, 3% added | @IE125R@ | @IT125R@ | met |
 | Die area | <= 7,000,000 um2 | 1,208,260 um2 | 6,997,506 um2 (3,009.68 x 2,325 um) | met |
 | Starting utilization (own check) | 64 +- 1% / at most 60% | 64.5%, 212 rows | 59.0%, 166 band rows | met |
 | Throughput | >= 500 bins a kcycle | - | 500.04 | met |
@@ -292,7 +293,7 @@ both grades share on the one layout are listed below.
 | Mutants caught, all / control | 85% and 70% | 100% / 70% | 100% / 95% | met |
 | TM2.bR spacing (own check) | 5 um by wide lines | - | no place under 5 um beside a wider line | met |
 | Scan chains | <= 1,200 flops | 6 chains, at most 737 | 30 chains, at most 737 | met |
-| sky130 against IHP, cycle for cycle (own check) | identical | - | identical, 34,519, 35,973 and 102,124 cycles (`registers`) | met |
+| sky130 against IHP, cycle for cycle (own check) | identical | - | identical, 34,519, 35,973 and 145,915 cycles (`registers`, with the memory test program) | met |
 
 ## Use
 
@@ -339,13 +340,18 @@ Other targets are listed below.
 | `make check-spares`, `make check-spares-bad` | Spare groups of both routed levels: the mix, every cell within 150 um of each kind, tied inputs, open outputs, the 16 revision ties with their twins; and three spoiled DEFs, which it must refuse |
 | `make spare-places`, `make spare-pictures` | The groups' tables in `doc/spare_groups_*.txt`, and pictures of the spares on the routed layouts |
 | `make eco` | The metal-only ECO trials of both levels from the routed databases, with their views and GDS under `build/eco` |
-| `make eco-checks` | The own checks (insertion, port registers, flat timing, scan shift, tester patterns) on the trials' databases |
+| `make eco-checks` | `eco-signoff`, then the own checks (insertion, port registers, flat timing on the trials' own runs, scan shift, tester patterns) on the trials' databases |
 | `make check-engine-workload` | Engine 0's ports in the top bench's workload run against the engine bench's `workload` run, edge for edge |
 | `make check-engine-workload-bad` | The check on spoiled recordings, which it must refuse |
-| `make prove-mutant-top-92` | Top mutant 92 of release 1.4 proved to change no output of an engine driven as the top's feed drives it, with no memory test started (about 100 s) |
-| `make prove-mutant-engine-99` | Engine mutant 99 of release 1.4 (`enable_reg` without its reset) proved to change no output under any inputs, `bist_start` included (1 s) |
-| `make prove-mutants-bad` | The proof of top 92 with enable free to fall for one cycle, and that of engine 99 with `enable_reg` reset to 1, each of which must fail |
-| `make signoff` | Syntheses, layouts and views, the project's own checks, the full sign-off of each level at both grades (the engine's two configurations side by side, then the top's), the power breakdowns and `signoff-mbist`; `SIGNOFF_FLAGS=--release` applies the release bars (run 19y) |
+| `make prove-mutants` | Top mutant 92 proved to change no output of an engine driven as the top's feed drives it, with no memory test started (`prove-mutant-top-92`, about 170 s) and with `bist_start` free (`prove-mutant-top-92-bist`, 1 s); engine mutant 99 (release 1.4's numbering, `enable_reg` without its reset) under any inputs (1 s); engine mutants 90 and 100 under the memory test rule (2 s each) |
+| `make prove-mutants-bad` | Each proof's bad twin (enable free to fall for one cycle, `enable_reg` reset to 1, a replica read beside a write, a product read left out), each of which must fail |
+| `make check-parasitics`, `make check-parasitics-bad` | The views' SPEF of each level and corner against the sign-off's run of the same layout (`build/signoff/LEVEL`), every net over 10 fF within 2% in capacitance and resistance and none missing; and a SPEF 3% heavier and one with a net cut off, which it must refuse |
+| `make check-engine-liberty`, `make check-engine-liberty-bad` | The engine's Liberty at the slow and fast corners against its routed netlist and the sign-off run's parasitics, every setup, hold and clock-to-output table point (3 ps and 15 ps), about 5 minutes; and a copy with one setup and one clock to output 0.1 ns smaller, which it must refuse by pin |
+| `make report-engine-boundary` | The top's worst slack through each engine pin group beside the flat slack of the same paths, both grades, into `BOUNDARY_RECORD` |
+| `make check-memory-program`, `make check-memory-program-bad` | The integration notes' functional memory test program on the routed netlists of both levels linked together, and a changed case, a stuck address pin and a wrong expected bin, which it must refuse |
+| `make grade-memory-program` | The program's fault grading on the RTL: 232 stuck functional pins, 8 runs side by side, about 13 minutes, with the coverage table in `build/memory_program/grade/coverage.rst` |
+| `make eco-signoff` | The ECO trials' whole sign-off at both grades, the engine's first (`SIGNOFF_FLAGS` applies) |
+| `make signoff` | Syntheses, layouts and views, the project's own checks, the full sign-off of each level at both grades (the engine's two configurations side by side, then the top's), then the checks that read those runs (flat timing, insertion, `check-layout-bad`, parasitics, the engine's Liberty), the power breakdowns and `signoff-mbist`; `SIGNOFF_FLAGS=--release` applies the release bars (run 20y) |
 | `make signoff-mbist` | The memory test's power and static IR drop at both levels and grades, each in its own configuration (`signoff/*_mbist.toml`, `--only power,ir`); the top's figure then leaves the engines out, so the figures of record come from whole runs of the configurations, the engine's first (runs 19o, 19p, 19s and 19t) |
 
 Make runs in parallel. `make -j4` is safe for the syntheses, the layout
@@ -362,7 +368,7 @@ them. Every layout job runs 4 threads.
 
 The project needs the installed sign-off command `signoff`, the IHP SG13G2 and
 sky130 kits, the OpenROAD flow's platform files, OpenROAD and KLayout for
-pictures and the GDS merge, GNU patch, git with the history back to
+pictures, the GDS merge and the extraction of the routed layouts, GNU patch, git with the history back to
 releases 1.2 and 1.3 (for `check-ports-1.2` and `check-ports-1.3`), Yosys with its SystemVerilog reader
 and SBY (for the mutant proofs), and Python 3 with NumPy. The
 synthesis, layout, simulation and equivalence tools, their versions and the
@@ -379,7 +385,8 @@ record.
 | [doc/interface.rst](doc/interface.rst) | Ports, registers and the rules where requests meet |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings with their fixes and tests |
 | [doc/integration.rst](doc/integration.rst) | Notes for the SoC integrator |
-| [doc/release_notes.rst](doc/release_notes.rst) | Release 1.5.1: the 133 MHz grade on a new layout of release 1.5's logic, figures of both grades, open items, view checksums |
+| [doc/release_notes.rst](doc/release_notes.rst) | Release 1.5.2: parasitics and timing views from the sign-off's extraction on a new layout of release 1.5's logic, figures of both grades, open items, view checksums |
+| [doc/release_notes_1.5.1.rst](doc/release_notes_1.5.1.rst) | Release 1.5.1: the 133 MHz grade |
 | [doc/release_notes_1.5.rst](doc/release_notes_1.5.rst) | Release 1.5: the memory BIST |
 | [doc/release_notes_1.4.rst](doc/release_notes_1.4.rst) | Release 1.4: spares, `REVISION`, the metal-only ECO stage |
 | [doc/release_notes_1.3.rst](doc/release_notes_1.3.rst) | Release 1.3: the power recovery |
