@@ -266,7 +266,7 @@ of the SoC wider than 5 um that runs along a strap keeps 5.0 um from it.
 Because the two nets are 6 um apart, a joint wider than 5 um leaves too little
 room (a 7 um line centred on a strap stands 4.5 um from its neighbour). The
 TopMetal2 check (``make check-tm2``) found no place under 5.0 um beside a
-line wider than 5.0 um on the GDS of commit 3cff10d (run 19y).
+line wider than 5.0 um on the GDS of commit 32be856 (run 20y).
 
 4.3 IR Drop and Power
 ---------------------
@@ -341,7 +341,8 @@ pins is a sink with this insertion delay inside it.
 
 The insertion delays at the slow corner with maximum RC are listed below.
 They come from the insertion-delay check (``make check-insertion``) on the
-flat layouts of commit 3cff10d, through the engines' hierarchy, and hold at
+flat layouts of commit 32be856, with the netlists and parasitics of the
+sign-off's runs, through the engines' hierarchy, and hold at
 both grades, since one layout serves both. The check holds every sink to
 5.05 ns, the SoC's 5.1 ns less 50 ps, and the port registers to 4.8 to
 5.05 ns. The fast corner is not listed.
@@ -349,17 +350,19 @@ both grades, since one layout serves both. The check holds every sink to
 ============  ======  ===================  ==============  ======================
 Clock         Sinks   Arrival, all sinks   Port registers  Arrival, port registers
 ============  ======  ===================  ==============  ======================
-``clk_core``  20,982  4.471 to 4.953 ns    74              4.910 to 4.932 ns
-``clk_cfg``   155     4.835 to 4.877 ns    86              4.839 to 4.860 ns
+``clk_core``  20,982  4.524 to 5.007 ns    74              4.832 to 4.950 ns
+``clk_cfg``   155     4.903 to 4.952 ns    86              4.903 to 4.946 ns
 ============  ======  ===================  ==============  ======================
 
 The sinks include the engines' registers and the spare flops of both
 levels. The engines' sinks are not port registers, and they are held to the
 ceiling and to flat timing across the hierarchy. The latest ``clk_core``
-sink is a capture register of unwrap bank 2 in ``u_unwrap``, 97 ps below the
-5.05 ns limit. Release 1.5's ``clk_core`` reached its sinks at 4.498 to
-4.940 ns and its port registers at 4.816 to 4.888 ns, and its ``clk_cfg``
-reached its sinks at 4.949 to 4.975 ns (run 18).
+sink is ``u_pair.bin_first_record``, 43 ps below the 5.05 ns limit. On the
+sign-off's parasitics release 1.5.1's ``clk_core`` port registers stood at
+4.827 to 4.869 ns and its ``clk_cfg`` port registers at 4.815 to 4.836 ns
+(run record 20, runs 20h and 20i); the figures that release 1.5.1 gave,
+4.910 to 4.932 and 4.839 to 4.860 ns, came from the flow's own extraction,
+whose clock nets were 6% to 8% heavier.
 
 The Liberty views carry the trees as clock-tree-path arcs on the clock pins.
 At the slow corner the longest path of ``clk_core`` grows from 4.946 ns with a
@@ -369,8 +372,8 @@ clock pin driven by an ``sg13g2_buf_4`` (0.033 ns of slew at ``clk_core``). The
 SoC must therefore drive the clock pins with a sharp edge, well below the
 0.33 ns at which the views' longest path passes 5.1 ns.
 
-The top's delay chains are aimed at a mean arrival of 4.725 ns for
-``clk_core`` and 4.77 ns for ``clk_cfg`` when the tree is built, below the
+The top's delay chains are aimed at a mean arrival of 4.81 ns for
+``clk_core`` and 4.85 ns for ``clk_cfg`` when the tree is built, below the
 middle of the window by what routing and the slow corner add later. After
 repair each chain is trimmed toward its aim among buffers about 20 ps apart,
 because a whole buffer moves the mean by more than ``clk_core``'s window
@@ -449,44 +452,47 @@ clock pin and the mode's case analysis spelled out. They are
 the flow's mode (func periods, ``scan_en`` free and ``scan_mode`` a false
 path), from the sign-off constraints without their driving cell.
 
-The kit gives one set of extraction rules, the nominal one. As in the
-sign-off's corners, the maximum and minimum RC files are the nominal
-extraction with every capacitance scaled by 1.12 and 0.88 through the file's
-capacitance unit, and resistance left nominal.
+The kit gives one set of extraction rules, the nominal one. The flow
+extracts the routed layout with those rules as the sign-off does, and the
+SPEF of each corner is that extraction with every capacitance scaled through
+the file's capacitance unit, by 1.12 at the slow corner, 1.0 at the typical
+and 0.88 at the fast, and resistance left nominal. Each corner's Liberty is
+characterized on that corner's SPEF (section 1.4).
 
 5.5 Timing Results
 ------------------
 
-The block's timing results on the layouts of commit 3cff10d are listed
+The block's timing results on the layouts of commit 32be856 are listed
 below. Sign-off timing is at the slow corner with maximum RC for setup and
 the fast corner with minimum RC for hold. The level figures come from runs
-19m and 19q at 125 MHz and runs 19n and 19r at 133 MHz. The flat figures come
-from the flat timing check (``make check-flat-timing``), which reads each
-engine's routed netlist and parasitics in place of its timing view and
-takes 30 ps as its hold threshold. The engine's shift and capture figures
+20m and 20q at 125 MHz and runs 20n and 20r at 133 MHz. The flat figures come
+from the flat timing check (``make check-flat-timing``), which reads both
+levels' netlists and parasitics from those runs' folders, each engine's in
+place of its timing view, and takes 30 ps as its hold threshold. The engine's shift and capture figures
 are the same at both grades.
 
 =======================================  ==========  ==========  ==========  ============================
 Figure                                   Setup,      Setup,      Hold        Run
                                          125 MHz     133 MHz
 =======================================  ==========  ==========  ==========  ============================
-``rosebud_das``, func                    +0.578 ns   +0.078 ns   +0.088 ns   19q, 19r
-``rosebud_das``, shift and capture       +3.283 ns   +3.033 ns   +0.088 ns   19q, 19r
-Flat across the hierarchy, func          +0.526 ns   +0.026 ns   +0.083 ns   ``make check-flat-timing``
-Flat across the hierarchy, shift         +3.290 ns   +3.040 ns   +0.083 ns   ``make check-flat-timing``
-Flat across the hierarchy, capture       +3.290 ns   +3.040 ns   +0.084 ns   ``make check-flat-timing``
-``pc_engine``, func                      +0.688 ns   +0.188 ns   +0.113 ns   19m, 19n
-``pc_engine``, shift and capture         +27.93 ns   +27.93 ns   +0.113 ns   19m, 19n
+``rosebud_das``, func                    +0.600 ns   +0.100 ns   +0.088 ns   20q, 20r
+``rosebud_das``, shift and capture       +1.847 ns   +1.597 ns   +0.088 ns   20q, 20r
+Flat across the hierarchy, func          +0.599 ns   +0.099 ns   +0.089 ns   ``make check-flat-timing``
+Flat across the hierarchy, shift         +1.847 ns   +1.597 ns   +0.089 ns   ``make check-flat-timing``
+Flat across the hierarchy, capture       +1.847 ns   +1.597 ns   +0.089 ns   ``make check-flat-timing``
+``pc_engine``, func                      +0.739 ns   +0.239 ns   +0.115 ns   20m, 20n
+``pc_engine``, shift and capture         +27.93 ns   +27.93 ns   +0.115 ns   20m, 20n
 =======================================  ==========  ==========  ==========  ============================
 
-The flat hold figures of modes shift and capture are those of the 125 MHz
-check. Release 1.5 reached +0.294 ns of setup and +0.003 ns of hold in flat
-timing at 125 MHz (run 18). At 7.5 ns the limiting paths are the engine's
-stage 9 delay memory input ``A_DIN`` from the twiddle-9 multiplier
-(+0.188 ns), and at the top the core reset synchronizer to the gauge
-compare's synchronous reset (+0.078 ns), which also limits the flat timing
-(+0.026 ns). At the top, ring 1's read into its capture registers follows
-at +0.155 ns.
+The flat hold figures are the same at both grades. Release 1.5.1 gave
++0.526 and +0.026 ns of flat setup on the flow's extraction, and +0.584 and
++0.084 ns on the sign-off's (run record 20). At 7.5 ns the limiting paths
+are the engine's stage 9 delay memory input ``A_DIN`` from the twiddle-9
+multiplier (+0.239 ns), and at the top the core reset synchronizer's
+fan-out to the CORDIC's and the gauge compare's synchronous resets
+(+0.100 ns), which also limits the flat timing (+0.099 ns). In shift and
+capture the top is limited by ``rst_core_n`` to its first synchronizer
+stage, held to half the core period by the reset ports' bound.
 
 6 Resets
 ========
@@ -538,7 +544,7 @@ Scan is full, with mux-D scan flops. The block has 30 chains, each from
 ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two clock domains, so
 there is no lockup latch. The chains and their lengths are listed below, as
 the scan stitch printed them at placement (``make place-rosebud_das`` and
-``make place-pc_engine``, commit 3cff10d). They hold the spare flops and the
+``make place-pc_engine``, commit 32be856). They hold the spare flops and the
 memory test's flops.
 
 =============  =========  ===============================  =============================
@@ -566,8 +572,8 @@ The scan shift check (``make check-scan-rosebud_das``) shifted a random
 pattern through the 30 chains of the routed netlists with ``scan_mode`` and
 ``scan_en`` at 1, the reset pins released and both clocks at 40 ns in phase.
 Each chain delivered it after its length (``SCAN PASS 30 chains of
-rosebud_das``). The check ran on the routed layouts of commit 3cff10d
-(run 19y).
+rosebud_das``). The check ran on the routed layouts of commit 32be856
+(run 20y).
 
 7.3 Tester Patterns
 -------------------
@@ -583,7 +589,7 @@ outputs are strobed at 28 ns and the clocks are high from 30 to 40 ns, which
 keeps the tester inside the shift mode's port budgets for an insertion delay
 up to 8 ns. ``make check-patterns-rosebud_das`` applies the file to the
 routed netlists and compares every expected value (``PATTERNS PASS 3695
-vectors, 68652 scan-out values compared`` on commit 3cff10d, run 19y), and
+vectors, 68652 scan-out values compared`` on commit 32be856, run 20y), and
 ``make check-scan-patterns``
 holds the committed files to a fresh trace. The simulations carry no cell
 delays, so they prove the chains' wiring and order. The strobe and clock
@@ -882,8 +888,8 @@ Cell                           Count  Use
 The groups stand 130 um apart, with more wherever a row lies farther from
 one, so that every standard cell has a spare of each kind within 150 um
 (Manhattan). The engine holds 72 groups and the top 50, all in its logic
-band. On the layouts of commit 3cff10d every cell has a spare of each kind
-within 132.1 um in the engine and 140.6 um at the top (``make
+band. On the layouts of commit 32be856 every cell has a spare of each kind
+within 132.1 um in the engine and 142.1 um at the top (``make
 check-spares``). Their centres and the flops' clocks are listed in
 ``doc/spare_groups_pc_engine.txt`` and ``doc/spare_groups_rosebud_das.txt``.
 The spares take 4.3% of the engine's cell area and 3.7% of the top's, and
@@ -954,21 +960,20 @@ up with one bin in two ``clk_core`` cycles.
 ===============
 
 Every check of the sign-off passes at both levels and both grades (runs
-19m, 19n, 19q and 19r). The one target that is still missed is a target of
+20m, 20n, 20q and 20r). The one target that is still missed is a target of
 the layout flow, listed below with its figure and cause. Detailed routing is
 clean.
 
 ================================  =========================  =====================================================
 Item                              Figure                     Cause
 ================================  =========================  =====================================================
-Global-route overflow at the top  6 gcell edges (run 19l,    Over the capacity held back for the detailed router,
-                                  layouts of commit          in the band's channel below unwrap bank 2 (x 1,534
-                                  3cff10d)                   to 1,634 um, y 288 to 346 um). Release 1.5 ended at
-                                                             25 tracks on 25 edges. The layout places
-                                                             half-density strips below unwrap banks 2 and 3,
-                                                             and the attempts against the overflow are given in
-                                                             run record 19, section 5. The engine's overflow is
-                                                             0.
+Global-route overflow at the top  32 gcell edges, 33 tracks  Over the capacity held back for the detailed router,
+                                  (run 20c, layouts of       23 edges along the north SRAM row's pin edges and 9
+                                  commit 32be856)            in the band below, each by one track. The crowding
+                                                             moves with every placement; the best layout of
+                                                             release 1.5.2 had 3 edges (run 20a) and release
+                                                             1.5.1 had 6 (run record 20, section 4). The
+                                                             engine's overflow is 0.
 ================================  =========================  =====================================================
 
 The known weaknesses, which fail no check, are listed below.
@@ -981,24 +986,26 @@ Replica strobe at a reset edge    ``rep_we_reg`` samples ``rst_core_n`` on its d
                                   rule lets go either way. It resolves a cycle before the RAM samples it (run 13).
 Clock edge at the pins            The views' longest ``clk_core`` path passes 5.1 ns at 0.33 ns of slew at the
                                   pin (section 5.2, release 1.1's views; not measured again).
-Clock aims                        The top's delay chains are aimed at 4.725 ns (``clk_core``) and 4.77 ns
+Clock aims                        The top's delay chains are aimed at 4.81 ns (``clk_core``) and 4.85 ns
                                   (``clk_cfg``) when the tree is built and trimmed after repair in steps of about
-                                  20 ps. ``clk_core``'s port registers stand 110 ps above the window's 4.8 ns and
-                                  its latest sink 97 ps below 5.05 ns, so the aims are set again after a change of
+                                  20 ps. ``clk_core``'s port registers stand 32 ps above the window's 4.8 ns and
+                                  its latest sink 43 ps below 5.05 ns, so the aims are set again after a change of
                                   floorplan or abstract (section 5.2).
 Mutant survivors                  The benches catch 100% of the drawn mutants in the engine and at the top (70%
-                                  and 95% of the control mutants, runs 18a and 18b). Of the seven survivors, top
-                                  92 and engine 101 (release 1.4's 99) are proved to change no output. The other
-                                  five rest on reasoning from the RTL, not proof (run 16).
-Setup margins at 7.5 ns           +0.188 ns in the engine (run 19n), +0.078 ns at the top (run 19r) and
-                                  +0.026 ns in flat timing, on the engine's stage 9 delay memory input from the
-                                  twiddle-9 multiplier and on the core reset synchronizer to the gauge compare's
-                                  synchronous reset (section 5.5). A fix on these paths has little room at
-                                  133 MHz.
+                                  and 95% of the control mutants). Top 92 and engine 90, 99 and 100 are proved to
+                                  change no output, 90 and 100 under the memory test rule of section 7.4. Engine
+                                  94, 97 and 104 rest on reasoning from the RTL, not proof (run record 20).
+Setup margins at 7.5 ns           +0.239 ns in the engine (run 20n), +0.100 ns at the top (run 20r) and
+                                  +0.099 ns in flat timing, on the engine's stage 9 delay memory input from the
+                                  twiddle-9 multiplier and on the core reset synchronizer's fan-out to the
+                                  CORDIC's and gauge compare's synchronous resets (section 5.5).
+Engine views at the top           The top is timed by the engines' Liberty, which reads hold through the engine
+                                  pins better than flat timing does; the flat check holds every path through
+                                  them to 30 ps (section 5.5).
 Spare flops                       The spare flops run on the free clock and cost an engine 0.81 mW at their clock
                                   pins and 1.13 mW in its tree (run 17).
-Memories' functional pins         The memory test bypasses them, and the SoC's functional test program, which no
-                                  fault simulation grades, covers them alone (section 7.5).
+Memories' functional pins         The memory test bypasses them. The functional test program of section 7.5 covers
+                                  211 of 232 graded stuck pins on the RTL; the misses are listed there.
 ================================  ================================================================================
 
 11 Sources of the Figures
@@ -1011,29 +1018,29 @@ again after each change of it.
 ==============================  ============  ================================================  ==========================
 Figures                         Depends on    Run or make target                                Commit
 ==============================  ============  ================================================  ==========================
-Pin map, supply straps          Top layout    ``scripts/pin_map.py`` on                         3cff10d
+Pin map, supply straps          Top layout    ``scripts/pin_map.py`` on                         32be856
 (sections 3 and 4.1)                          ``build/rosebud_das/final.def``
-Outline, pins                   Top layout    ``make check-pins`` against release 1.5's LEF     3cff10d
+Outline, pins                   Top layout    ``make check-pins`` against release 1.5's LEF     32be856
 Keep-out (section 2)            Top layout    ``make check-rosebud_das``                        51ac044
-TopMetal2 spacing               Top layout    ``make check-tm2``                                3cff10d
-Insertion delay                 Top layout    ``make check-insertion``                          3cff10d
+TopMetal2 spacing               Top layout    ``make check-tm2``                                32be856
+Insertion delay                 Top layout    ``make check-insertion``                          32be856
 Clock-tree-path arcs            Top layout    ``make views``, Liberty views                     52e9db9
-Flat timing                     Top layout    ``make check-flat-timing``                        3cff10d
-Timing, IR, power of the top    Top layout    Sign-off runs 19q (125 MHz) and 19r (133 MHz)     3cff10d
-Engine timing, IR, power        Engine        Sign-off runs 19m (125 MHz) and 19n (133 MHz)     3cff10d
-Memory test's power and IR      Both layouts  Sign-off runs 19o and 19s (125 MHz), 19p and      3cff10d
-(section 7.4)                                 19t (133 MHz)
-Scan chains                     Placement     ``make place-rosebud_das``, ``place-pc_engine``   3cff10d
-Scan shift (section 7.2)        Top layout    ``make check-scan-rosebud_das``, run 19y          3cff10d
-Tester patterns (section 7.3)   Top layout    ``make scan-patterns``                            3cff10d (routed top)
-Spare groups                    Both layouts  ``make check-spares``, ``make spare-places``      3cff10d
-Throughput, latency             RTL           Bench checks of runs 19m and 19q                  RTL of 480db97
+Flat timing                     Top layout    ``make check-flat-timing``                        32be856
+Timing, IR, power of the top    Top layout    Sign-off runs 20q (125 MHz) and 20r (133 MHz)     32be856
+Engine timing, IR, power        Engine        Sign-off runs 20m (125 MHz) and 20n (133 MHz)     32be856
+Memory test's power and IR      Both layouts  Sign-off runs 20o and 20s (125 MHz), 20p and      32be856
+(section 7.4)                                 20t (133 MHz)
+Scan chains                     Placement     ``make place-rosebud_das``, ``place-pc_engine``   32be856
+Scan shift (section 7.2)        Top layout    ``make check-scan-rosebud_das``, run 20y          32be856
+Tester patterns (section 7.3)   Top layout    ``make scan-patterns``                            32be856 (routed top)
+Spare groups                    Both layouts  ``make check-spares``, ``make spare-places``      32be856
+Throughput, latency             RTL           Bench checks of runs 20m and 20q                  RTL of 480db97
 Memory test length              RTL           Top bench run ``registers``, engine bench run     RTL of 480db97
-(section 7.4)                                 ``mbist``, runs 19m and 19q
+(section 7.4)                                 ``mbist``, runs 20m and 20q
 ==============================  ============  ================================================  ==========================
 
-The pin and strap tables are generated (section 3) from release 1.5.1's
-top, commit 3cff10d, and are refreshed with the command in their header.
-Their rows are release 1.5's, since release 1.5.1 keeps its pins, outline
+The pin and strap tables are generated (section 3) from release 1.5.2's
+top, commit 32be856, and are refreshed with the command in their header.
+Their rows are release 1.5's, since release 1.5.2 keeps its pins, outline
 and straps, and ``make check-pins`` holds the pins against release 1.5's
 LEF.
