@@ -94,7 +94,7 @@ check-engine-liberty:
 
 # A copy of the slow Liberty with in_valid's setup constraint 0.1 ns
 # smaller and out_valid's clock to output 0.1 ns earlier. Both copies are
-# timed on the parasitics that the views were written from, where the
+# timed on the slow parasitics that the view was written from, where the
 # true Liberty must pass and the spoiled one must fail with each pin named.
 LIBERTY_BAD              := $(LIBERTY_OUT)/bad
 
@@ -102,9 +102,9 @@ check-engine-liberty-bad:
 	@rm -rf $(LIBERTY_BAD) && mkdir -p $(LIBERTY_BAD)/true $(LIBERTY_BAD)/spoiled
 	@$(PYTHON) scripts/engine_liberty.py spoil $(ENGINE_LIBERTY_VIEWS)/pc_engine_slow.lib \
 	    --setup in_valid --output out_valid --by 0.1 -o $(LIBERTY_BAD)/pc_engine_slow.lib
-	@$(call liberty_corner,slow,$(ENGINE_LIBERTY_VIEWS)/pc_engine_slow.lib,$(ENGINE_LIBERTY_VIEWS)/final.v,$(ENGINE_LIBERTY_VIEWS)/final.spef,$(LIBERTY_BAD)/true) \
+	@$(call liberty_corner,slow,$(ENGINE_LIBERTY_VIEWS)/pc_engine_slow.lib,$(ENGINE_LIBERTY_VIEWS)/final.v,$(ENGINE_LIBERTY_VIEWS)/final_slow.spef,$(LIBERTY_BAD)/true) \
 	    || { echo "check-engine-liberty-bad: the true Liberty failed on its own parasitics"; exit 1; }
-	@if $(call liberty_corner,slow,$(LIBERTY_BAD)/pc_engine_slow.lib,$(ENGINE_LIBERTY_VIEWS)/final.v,$(ENGINE_LIBERTY_VIEWS)/final.spef,$(LIBERTY_BAD)/spoiled); then \
+	@if $(call liberty_corner,slow,$(LIBERTY_BAD)/pc_engine_slow.lib,$(ENGINE_LIBERTY_VIEWS)/final.v,$(ENGINE_LIBERTY_VIEWS)/final_slow.spef,$(LIBERTY_BAD)/spoiled); then \
 	    echo "check-engine-liberty-bad: the spoiled Liberty passed"; exit 1; fi; \
 	failed=0; \
 	for pin in in_valid out_valid; do \
@@ -139,6 +139,9 @@ boundary_session         = \
     FLAT_LEFS='$(LAYOUT_CHECK_LEFS) $(ENGINE_LIBERTY_VIEWS)/pc_engine.lef' \
     FLAT_LIBS='$(call layout_check_libs,$(3)) $(if $(filter liberty,$(1)),$(ENGINE_LIBERTY_VIEWS)/pc_engine_$(3).lib)' \
     FLAT_CORNER=$(3) FLAT_MODE=func GRADE_PERIOD=$(FLAT_PERIOD_$(2)) FLAT_ENGINES='$(LAYOUT_CHECK_ENGINES)' \
+    FLAT_PARASITICS=$(LIBERTY_SPEF_$(3)) FLAT_ENGINE_RUN=$(BOUNDARY_ENGINE_RUN) \
+    FLAT_ENGINE_RECORD=$(LAYOUT_CHECK_ENGINE)/final.def FLAT_TOP_RUN=$(BOUNDARY_TOP_RUN_$(2)) \
+    FLAT_TOP_RECORD=$(LAYOUT_CHECK_TOP)/final.def \
     FLAT_ENGINE_V=$(BOUNDARY_ENGINE_RUN)/layout/final.v FLAT_TOP_V=$(BOUNDARY_TOP_RUN_$(2))/layout/final.v \
     FLAT_ENGINE_SPEF=$(BOUNDARY_ENGINE_RUN)/parasitics/$(LIBERTY_SPEF_$(3)).spef \
     FLAT_TOP_SPEF=$(BOUNDARY_TOP_RUN_$(2))/parasitics/$(LIBERTY_SPEF_$(3)).spef FLAT_SDC=$(LAYOUT_CHECK_SDC) \
