@@ -11,7 +11,9 @@ set side   $::env(BOUNDARY_SIDE)
 set corner $::env(FLAT_CORNER)
 
 if {$kind eq "flat"} {
+    # The loader uses the name kind for its own loop.
     source scripts/flat_load.tcl
+    set kind $::env(BOUNDARY_KIND)
 } else {
     foreach lef $::env(FLAT_LEFS) {
         read_lef $lef

@@ -146,10 +146,12 @@ boundary_session         = \
     FLAT_ENGINE_SPEF=$(BOUNDARY_ENGINE_RUN)/parasitics/$(LIBERTY_SPEF_$(3)).spef \
     FLAT_TOP_SPEF=$(BOUNDARY_TOP_RUN_$(2))/parasitics/$(LIBERTY_SPEF_$(3)).spef FLAT_SDC=$(LAYOUT_CHECK_SDC) \
     BOUNDARY_KIND=$(1) BOUNDARY_SIDE=$(BOUNDARY_SIDE_$(3)) BOUNDARY_TABLE=$(BOUNDARY_OUT)/$(1)_$(2)_$(3).tsv \
-    timeout 900 $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/engine_boundary.tcl \
-        > $(BOUNDARY_OUT)/$(1)_$(2)_$(3).log 2>&1 \
+    timeout 900 $(if $(filter flat,$(1)),$(call layout_script,scripts/engine_boundary.tcl,$(BOUNDARY_OUT)/$(1)_$(2)_$(3).log), \
+        $(OPENROAD) -no_init -no_splash -threads 2 -exit scripts/engine_boundary.tcl > $(BOUNDARY_OUT)/$(1)_$(2)_$(3).log 2>&1) \
     || { echo "FAIL engine boundary: $(1) $(2) $(3) did not run"; tail -5 $(BOUNDARY_OUT)/$(1)_$(2)_$(3).log; false; }
 
+# The flat sessions load both levels as the flat checks do, in the same
+# tool (scripts/flat_load.tcl); OpenROAD stops there on a hierarchical port.
 # A flat session takes about three minutes, so the two corners of a kind
 # run side by side, two threads each.
 report-engine-boundary:

@@ -175,10 +175,13 @@ Known weaknesses, which fail no check:
   and clock-tree arcs, output transitions, pin capacitances, the typical
   view and modes shift and capture, and allows 15 ps on clock to output,
   the model's own error between its table points.
-- The top's sign-off times the engines by their Liberty, which at the fast
-  corner reads hold through the engine pins up to 199 ps better than flat
-  timing does (runs/20/engine_boundary.txt, on release 1.5.1's layouts);
-  the flat check holds that hold to 30 ps.
+- The top's sign-off times the engines by their Liberty. On release 1.5.2's
+  layouts it agrees with flat timing through every engine pin group within
+  7 ps, but for `scan_out`, whose hold it reads 69 ps better (0.516 against
+  0.447 ns), and `rst_core_n`, whose setup it reads 0.23 ns worse
+  (runs/20/engine_boundary_1.5.2.txt; release 1.5.1's Liberty read hold up
+  to 199 ps better, runs/20/engine_boundary.txt). The flat check holds
+  every path through the pins to 30 ps of hold.
 - The estimates before routing keep the platform's wire values at both
   corners; only the repair after routing reads each corner's extraction.
 - Setup margins at 7.5 ns stay thin: +0.239 ns in the engine (the stage 9
