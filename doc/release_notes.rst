@@ -63,14 +63,15 @@ run of the sign-off command is listed below.
 Run     Configuration               Command                         Verdict                   Time
 ======  ==========================  ==============================  ========================  =======
 20y     ``pc_engine``,              ``make -j4 signoff              PASS, @CHECKS@ checks     @RELTIME@ min
-        ``pc_engine_133``,          SIGNOFF_FLAGS="--release        with the release bars,
-        ``rosebud_das``,            --record"`` from a clean clone  own and flat checks
-        ``rosebud_das_133``         of @REL@                        pass, view sums equal
+        ``pc_engine_133``,          SIGNOFF_FLAGS=--release`` from  with the release bars,
+        ``rosebud_das``,            a clean clone of @REL@          own and flat checks
+        ``rosebud_das_133``                                         pass, view sums equal
 ======  ==========================  ==============================  ========================  =======
 
-Its four whole runs, with ``--record``, are the runs of record 20m, 20n,
-20q and 20r. The memory-test configurations (20o, 20p, 20s, 20t) and the ECO
-trials (20u to 20x) were run whole with ``--record`` on the same layouts.
+Its four whole runs are the runs of record 20m, 20n, 20q and 20r, whose
+figures its record check held to runs/signoff.csv, written by ``--record``
+runs on the same layouts. The memory-test configurations (20o, 20p, 20s,
+20t) and the ECO trials (20u to 20x) were run whole with ``--record``.
 
 3 Targets
 =========
@@ -100,9 +101,9 @@ Power on the workload                       <= 35.4 / 173.6 mW at   31.75 mW    
                                             mW at 133 MHz
 Static IR drop, workload, a level           <= 1.5%                 0.083%                 0.089%                 0.400% (0.404%)        0.427% (0.430%)
 Static IR drop, workload, both added        <= 3%                   -                      -                      0.483% (0.487%)        0.516% (0.519%)
-Power during the memory test               measured                @ME125@                @ME133@                @MT125@                @MT133@
-Static IR drop, memory test, a level        <= 1.5%                 @IE125@                @IE133@                @IT125@                @IT133@
-Static IR drop, memory test, both added     <= 3%                   -                      -                      @IS125@                @IS133@
+Power during the memory test               measured                18.09 mW (18.08)                19.29 mW                127.8 mW (128.5)                136.3 mW (137.1)
+Static IR drop, memory test, a level        <= 1.5%                 0.065%                0.069%                @IT125@                0.487% (0.489%)
+Static IR drop, memory test, both added     <= 3%                   -                      -                      @IS125@                0.556% (0.558%)
 Clock insertion, every sink (slow, flat)    <= 5.05 ns              1.31 ns inside         same layout            4.524 to 5.007 ns      same layout
 Port registers' clock (slow, flat)          4.8 to 5.05 ns          -                      -                      clk_core 4.832 to      same layout
                                                                                                                   4.950, clk_cfg 4.903
@@ -114,7 +115,7 @@ Global-route overflow (flow)                0                       0           
 Die area                                    <= 7,000,000 um2        1,208,260 um2          same layout            6,997,506 um2          same layout
 Starting utilization                        64 +- 1% / <= 60%       64.5%                  same netlist           59.0%                  same netlist
 Mutants caught, all / control               85% / 70%               100% / 70%             100% / 70%             100% / 95%             100% / 95%
-ECO trials, own sign-off                    SIGNOFF PASS            @EU@                   @EV@                   @EW@                   @EX@
+ECO trials, own sign-off                    SIGNOFF PASS            PASS (20u)                   PASS (20v)                   PASS (20w)                   PASS (20x)
 ==========================================  ======================  =====================  =====================  =====================  =====================
 
 The own checks that are not in the table (the ports against release 1.5

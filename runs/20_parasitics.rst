@@ -180,3 +180,62 @@ same floorplan). Detailed routing is clean on every layout.
 
 The congestion map of 20c is shown above, the markers on the gcell edges
 over capacity with 40 um around them.
+
+5 Runs of Record and Release
+============================
+
+The runs of record are listed below, all on the layouts of commit 32be856.
+Whole runs were first made in the build of the working tree (SIGNOFF PASS
+for all four main configurations, 32 and 33 checks, excerpts in
+runs/20/*_whole_validation*.txt). Their figures were then written to
+runs/signoff.csv by ``--record`` runs of the checks that give them (bench,
+size, placement, timing, power, routing, and levels at the top, so that the
+top counts each engine at its own run), since a release run may not
+record.
+
+=========  ===============================  ==========================================  ==============================
+Run        Configuration                    What                                        Verdict
+=========  ===============================  ==========================================  ==============================
+20m, 20n   ``pc_engine``, ``_133``          Whole runs of the release run 20y           @V_E@
+20o, 20p   ``pc_engine_mbist``, ``_133``    Memory test, whole, ``--record``            PASS, 30 checks
+20q, 20r   ``rosebud_das``, ``_133``        Whole runs of the release run 20y           @V_T@
+20s, 20t   ``rosebud_das_mbist``, ``_133``  Memory test, whole, ``--record``, engines   @V_S@
+                                            at 20o and 20p
+20u - 20x  ``*_eco``, ``*_133_eco``         Metal-only ECO trials of both levels and    PASS, 30, 30, 32 and 32
+                                            grades, ``make eco-checks``                 checks
+20y        Both levels and grades           ``make -j4 signoff                          @V_Y@
+                                            SIGNOFF_FLAGS=--release`` from a clean
+                                            clone of @REL@, empty home folder
+20z        CI                               ``.ci/run`` from a clean clone of a9b5579   23 passed, 24 min under load
+=========  ===============================  ==========================================  ==============================
+
+Three earlier attempts at run 20y stopped. The first, on 48d6f4a,
+failed in ``check-grades``, since the memory test program's make include
+had named its own folder ``GRADE_OUT`` and sent the speed grades' written
+files there (fixed in 5d199fa). The second asked for ``--release --record``,
+which the sign-off refuses. The third, beside the ECO trials and the
+memory-test runs, ran out of disk in the faults check, whose planted copies
+of the project took the free space (``No space left on device``); old build
+folders were removed before the fourth. The first memory-test run of
+``rosebud_das_mbist`` failed its mutants check on a busy bench file (``Text
+file busy``) and passed when run again.
+
+The ECO trials changed the same cells as before on the new layouts: in the
+engine a replica gate taken over by the spare ``spare_56_xor2_1_0``
+(18.0 um away), 4 nets rerouted; at the top ``REVISION`` bits 0 and 1 on
+the spare ties ``spare_revision_15`` and ``spare_revision_11``. The top's
+trial now searches 12 cells from each revision gate, since repair put bits
+0 and 3 nine cells from their read data register (``eco/revision_bit.tcl``).
+Each trial keeps the figures of its base layout (setup +0.739 / +0.239 ns
+and +0.600 / +0.100 ns, hold +0.115 and +0.088 ns).
+
+The memory test's figures are listed below beside release 1.5.1's.
+
+=============================  ==============  ==============  ==============  ==============
+Figure                         125 MHz         133 MHz         1.5.1, 125 MHz  1.5.1, 133 MHz
+=============================  ==============  ==============  ==============  ==============
+Power, ``pc_engine``           18.09 mW        19.29 mW        18.08 mW        19.29 mW
+Power, ``rosebud_das``         127.8 mW        136.3 mW        128.5 mW        137.1 mW
+IR drop, engine                0.065%          0.069%          0.065%          0.069%
+IR drop, top                   @IT125@          0.487%          0.458%          0.489%
+=============================  ==============  ==============  ==============  ==============

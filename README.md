@@ -34,10 +34,12 @@ sign-off command ends SIGNOFF PASS for `pc_engine` and `pc_engine_133`
 (runs 20m and 20n), `rosebud_das` and `rosebud_das_133` (runs 20q and 20r),
 the memory-test configurations (20o, 20p, 20s, 20t) and the ECO trials of
 both grades (20u to 20x). Runs 20m, 20n, 20q and 20r are the whole runs of
-run 20y, `make -j4 signoff SIGNOFF_FLAGS="--release --record"` from a clean
-clone of @REL@ with an empty home folder, which passed at both levels and
-grades in @RELTIME@ minutes with the release bars, the own checks and view sums
-equal to the committed ones. The figures come from those runs, on the
+run 20y, `make -j4 signoff SIGNOFF_FLAGS=--release` from a clean clone of
+@REL@ with an empty home folder, which passed at both levels and grades in
+@RELTIME@ minutes with the release bars, the own checks, the flat checks on
+its runs and view sums equal to the committed ones. Its record check held
+its figures to runs/signoff.csv, written by `--record` runs of every
+configuration on the same layouts. The figures come from those runs, on the
 layouts of commit 32be856, which later commits build unchanged. The release
 notes are [doc/release_notes.rst](doc/release_notes.rst) and the run record
 is [runs/20_parasitics.rst](runs/20_parasitics.rst), with its parts under
@@ -254,9 +256,9 @@ below.
 | Flat timing on the sign-off's parasitics (own check) | setup >= 0, hold >= 30 ps | - | +0.099 / +0.089 ns (func; +0.084 / +0.088 on 1.5.1's layouts) | met |
 | Power on the workload at 133.33 MHz | <= 37.7 / 185.1 mW | 33.87 mW | 176.5 mW (177.4) | met |
 | IR drop a level / both added, workload | <= 1.5% / 3% | 0.089% | 0.427%; 0.516% added | met |
-| Memory test's power and IR drop at 133.33 MHz (own configuration) | measured, <= 1.5% a level | @ME133R@ | @MT133R@ | met |
+| Memory test's power and IR drop at 133.33 MHz (own configuration) | measured, <= 1.5% a level | 19.29 mW, 0.069% (20p) | 136.3 mW, 0.487%; 0.556% added (20t) | met |
 | Reset ports' bound | half the period, 3.75 ns | - | met (20r) | met |
-| Metal-only ECO trial at 7.5 ns (own configuration) | SIGNOFF PASS, frozen base layers | @EVR@ | @EXR@ | met |
+| Metal-only ECO trial at 7.5 ns (own configuration) | SIGNOFF PASS, frozen base layers | PASS, 4 nets rerouted (20v) | PASS, bits 1 and 0 of `REVISION` on spare ties, 2 nets rerouted (20x) | met |
 
 The targets of the 125 MHz grade and those that both grades share on the
 one layout are listed below.
@@ -269,7 +271,7 @@ one layout are listed below.
 | Memory test of every SRAM, at speed | passes, each fault found | 4 SRAMs, 10,248 cycles at the ports | 7 SRAMs, DONE 10,251 cycles after the start write | met |
 | Functional memory test program (own checks) | runs as written | - | passes on the RTL and the routed netlists; 211 of 232 stuck pins detected | met |
 | Power on the workload (goal of release 1.3) | <= 35.4 / 173.6 mW | 31.75 mW | 165.5 mW (166.3) | met |
-| Power during the memory test (own configuration) | measured | @ME125P@ | @MT125P@ | met |
+| Power during the memory test (own configuration) | measured | 18.09 mW (20o) | 127.8 mW, engines included (20s) | met |
 | Setup, func, slow max RC | >= 0 at 8.0 / 16.0 ns | +0.739 ns (+0.688) | +0.600 ns (+0.578) | met |
 | Hold, every mode, fast min RC | >= +30 ps | +0.115 ns (+0.113) | +0.088 ns | met |
 | Flat timing on the sign-off's parasitics (own check) | setup >= 0, hold >= 30 ps | - | +0.599 / +0.089 ns (func; +0.584 / +0.088 on 1.5.1's layouts) | met |
@@ -280,12 +282,12 @@ one layout are listed below.
 | RTL against release 1.5 (own check) | identical files | 50 files of rtl/ identical | | met |
 | Ports against release 1.5, cycle for cycle (own check) | identical | - | identical, 34,519 and 35,973 cycles (also against 1.4, 1.3 and 1.2) | met |
 | Spare of each kind within 150 um of every cell (own check) | each kind | 132.1 um, 72 groups | 142.1 um, 50 groups | met |
-| Metal-only ECO trial (own configuration) | SIGNOFF PASS, frozen base layers | @EUR@ | @EWR@ | met |
+| Metal-only ECO trial (own configuration) | SIGNOFF PASS, frozen base layers | PASS, a replica gate taken over by a spare, 4 nets rerouted (20u) | PASS, the same change (20w) | met |
 | Global-route overflow (flow) | 0 | 0 | 32 gcell edges (6) | open |
 | Routing, antenna, DRC, LVS | clean | clean | clean | met |
 | IR drop a level, workload | <= 1.5% | 0.083%, fed at the top's joins | 0.400%, fed at the straps' ends | met |
 | IR drop, both levels added, workload | <= 3% | 0.483% | | met |
-| IR drop during the memory test (own configuration) | <= 1.5% a level, 3% added | @IE125R@ | @IT125R@ | met |
+| IR drop during the memory test (own configuration) | <= 1.5% a level, 3% added | 0.065% (20o) | @IT125R@ | met |
 | Die area | <= 7,000,000 um2 | 1,208,260 um2 | 6,997,506 um2 (3,009.68 x 2,325 um) | met |
 | Starting utilization (own check) | 64 +- 1% / at most 60% | 64.5%, 212 rows | 59.0%, 166 band rows | met |
 | Throughput | >= 500 bins a kcycle | - | 500.04 | met |
