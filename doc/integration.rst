@@ -281,8 +281,8 @@ edge. The feed points are listed in signoff/rosebud_das.feed.toml and
 signoff/pc_engine.feed.toml.
 
 The power and static IR drop on the sign-off's workload are listed below
-for each grade, from runs 19m and 19q at 125 MHz and runs 19n and 19r at
-133 MHz, on the layouts of commit 3cff10d. The top's power includes the four
+for each grade, from runs 20m and 20q at 125 MHz and runs 20n and 20r at
+133 MHz, on the layouts of commit 32be856. The top's power includes the four
 engines, each at the power of its own run of the same grade, and an engine's
 power is engine 0's share of the workload. The power goals of the 133 MHz
 grade are release 1.3's at the same energy per cycle (specification,
@@ -291,11 +291,11 @@ section 9.1).
 =========================  ==================  ==================  =======================
 Figure                     125 MHz             133 MHz             Limit
 =========================  ==================  ==================  =======================
-Power, ``rosebud_das``     166.34 mW           177.42 mW           173.6 and 185.1 mW
-Power, ``pc_engine``       31.75 mW            33.86 mW            35.4 and 37.7 mW
-IR drop, top               0.404% (4.842 mV)   0.430% (5.164 mV)   1.5%
-IR drop, engine            0.083% (0.997 mV)   0.089% (1.064 mV)   1.5%
-IR drop, both levels       0.487%              0.519%              3%
+Power, ``rosebud_das``     165.47 mW           176.50 mW           173.6 and 185.1 mW
+Power, ``pc_engine``       31.75 mW            33.87 mW            35.4 and 37.7 mW
+IR drop, top               0.400% (4.803 mV)   0.427% (5.123 mV)   1.5%
+IR drop, engine            0.083% (0.997 mV)   0.089% (1.063 mV)   1.5%
+IR drop, both levels       0.483%              0.516%              3%
 =========================  ==================  ==================  =======================
 
 Release 1.5 drew 164.9 and 31.64 mW at 125 MHz, with 0.417% of drop at the
@@ -636,8 +636,8 @@ workload reaches each unwrap bank in about one cycle in eight. The test's
 power and static IR drop are measured at each level and grade by a sign-off
 configuration of the project's own, with the test's run as its workload,
 and held to 1.5% a level and 3% for both levels. They are listed below for
-both grades of release 1.5.1 on the layouts of commit 3cff10d, beside the
-workload's figures and release 1.5's at 125 MHz.
+both grades of release 1.5.2 on the layouts of commit 32be856, beside the
+workload's figures and those of releases 1.5 and 1.5.1 at 125 MHz.
 
 ===========================  ===============  ==============  ==============  ============  ===============  ==========
 Load, release and grade      Power,           Power,          IR drop, top    IR drop,      IR drop, both    Runs
@@ -645,10 +645,12 @@ Load, release and grade      Power,           Power,          IR drop, top    IR
 ===========================  ===============  ==============  ==============  ============  ===============  ==========
 Workload, 1.5, 125 MHz       164.9 mW         31.64 mW        0.417%          0.095%        0.512%           18a, 18b
 Workload, 1.5.1, 125 MHz     166.34 mW        31.75 mW        0.404%          0.083%        0.487%           19m, 19q
-Workload, 1.5.1, 133 MHz     177.42 mW        33.86 mW        0.430%          0.089%        0.519%           19n, 19r
+Workload, 1.5.2, 125 MHz     165.47 mW        31.75 mW        0.400%          0.083%        0.483%           20m, 20q
+Workload, 1.5.2, 133 MHz     176.50 mW        33.87 mW        0.427%          0.089%        0.516%           20n, 20r
 Memory test, 1.5, 125 MHz    128.1 mW         18.14 mW        0.434%          0.069%        0.503%           18c, 18d
 Memory test, 1.5.1, 125 MHz  128.50 mW        18.08 mW        0.458%          0.065%        0.523%           19o, 19s
-Memory test, 1.5.1, 133 MHz  137.07 mW        19.29 mW        0.489%          0.069%        0.558%           19p, 19t
+Memory test, 1.5.2, 125 MHz  127.80 mW        18.09 mW        0.456%          0.065%        0.521%           20o, 20s
+Memory test, 1.5.2, 133 MHz  136.32 mW        19.29 mW        0.487%          0.069%        0.556%           20p, 20t
 ===========================  ===============  ==============  ==============  ============  ===============  ==========
 
 The top's power includes the four engines, each at the power of its own run

@@ -102,8 +102,8 @@ Power on the workload                       <= 35.4 / 173.6 mW at   31.75 mW    
 Static IR drop, workload, a level           <= 1.5%                 0.083%                 0.089%                 0.400% (0.404%)        0.427% (0.430%)
 Static IR drop, workload, both added        <= 3%                   -                      -                      0.483% (0.487%)        0.516% (0.519%)
 Power during the memory test               measured                18.09 mW (18.08)                19.29 mW                127.8 mW (128.5)                136.3 mW (137.1)
-Static IR drop, memory test, a level        <= 1.5%                 0.065%                0.069%                @IT125@                0.487% (0.489%)
-Static IR drop, memory test, both added     <= 3%                   -                      -                      @IS125@                0.556% (0.558%)
+Static IR drop, memory test, a level        <= 1.5%                 0.065%                0.069%                0.456% (0.458%)                0.487% (0.489%)
+Static IR drop, memory test, both added     <= 3%                   -                      -                      0.521% (0.523%)                0.556% (0.558%)
 Clock insertion, every sink (slow, flat)    <= 5.05 ns              1.31 ns inside         same layout            4.524 to 5.007 ns      same layout
 Port registers' clock (slow, flat)          4.8 to 5.05 ns          -                      -                      clk_core 4.832 to      same layout
                                                                                                                   4.950, clk_cfg 4.903

@@ -199,7 +199,7 @@ Run        Configuration                    What                                
 20m, 20n   ``pc_engine``, ``_133``          Whole runs of the release run 20y           @V_E@
 20o, 20p   ``pc_engine_mbist``, ``_133``    Memory test, whole, ``--record``            PASS, 30 checks
 20q, 20r   ``rosebud_das``, ``_133``        Whole runs of the release run 20y           @V_T@
-20s, 20t   ``rosebud_das_mbist``, ``_133``  Memory test, whole, ``--record``, engines   @V_S@
+20s, 20t   ``rosebud_das_mbist``, ``_133``  Memory test, whole, ``--record``, engines   PASS, 31 checks
                                             at 20o and 20p
 20u - 20x  ``*_eco``, ``*_133_eco``         Metal-only ECO trials of both levels and    PASS, 30, 30, 32 and 32
                                             grades, ``make eco-checks``                 checks
@@ -237,5 +237,5 @@ Figure                         125 MHz         133 MHz         1.5.1, 125 MHz  1
 Power, ``pc_engine``           18.09 mW        19.29 mW        18.08 mW        19.29 mW
 Power, ``rosebud_das``         127.8 mW        136.3 mW        128.5 mW        137.1 mW
 IR drop, engine                0.065%          0.069%          0.065%          0.069%
-IR drop, top                   @IT125@          0.487%          0.458%          0.489%
+IR drop, top                   0.456%          0.487%          0.458%          0.489%
 =============================  ==============  ==============  ==============  ==============

@@ -287,7 +287,7 @@ one layout are listed below.
 | Routing, antenna, DRC, LVS | clean | clean | clean | met |
 | IR drop a level, workload | <= 1.5% | 0.083%, fed at the top's joins | 0.400%, fed at the straps' ends | met |
 | IR drop, both levels added, workload | <= 3% | 0.483% | | met |
-| IR drop during the memory test (own configuration) | <= 1.5% a level, 3% added | 0.065% (20o) | @IT125R@ | met |
+| IR drop during the memory test (own configuration) | <= 1.5% a level, 3% added | 0.065% (20o) | 0.456%; 0.521% added (20s) | met |
 | Die area | <= 7,000,000 um2 | 1,208,260 um2 | 6,997,506 um2 (3,009.68 x 2,325 um) | met |
 | Starting utilization (own check) | 64 +- 1% / at most 60% | 64.5%, 212 rows | 59.0%, 166 band rows | met |
 | Throughput | >= 500 bins a kcycle | - | 500.04 | met |
