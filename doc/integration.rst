@@ -176,7 +176,7 @@ Liberty                         Every corner on the nominal     Each corner on i
 LEF pins and outline            Release 1.5's                   Unchanged (``make check-pins``)
 ``REVISION``                    0x00000105                      0x00000105
 Ports, register map, grades     Sections 5.1 and 8.1            Unchanged
-View sums                       ``doc/release_views_1.5.1.txt`` ``doc/release_views.txt``
+View sums                       ``release_views_1.5.1.txt``     ``doc/release_views.txt``
 ==============================  ==============================  ==================================================
 
 Releases 1.5, 1.5.1 and 1.5.2 all read 0x00000105, so the integrator tells
