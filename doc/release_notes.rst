@@ -101,9 +101,9 @@ Power on the workload                       <= 35.4 / 173.6 mW at   31.75 mW    
                                             mW at 133 MHz
 Static IR drop, workload, a level           <= 1.5%                 0.083%                 0.089%                 0.400% (0.404%)        0.427% (0.430%)
 Static IR drop, workload, both added        <= 3%                   -                      -                      0.483% (0.487%)        0.516% (0.519%)
-Power during the memory test               measured                18.09 mW (18.08)                19.29 mW                127.8 mW (128.5)                136.3 mW (137.1)
-Static IR drop, memory test, a level        <= 1.5%                 0.065%                0.069%                0.456% (0.458%)                0.487% (0.489%)
-Static IR drop, memory test, both added     <= 3%                   -                      -                      0.521% (0.523%)                0.556% (0.558%)
+Power during the memory test                measured                18.09 mW (18.08)       19.29 mW               127.8 mW (128.5)       136.3 mW (137.1)
+Static IR drop, memory test, a level        <= 1.5%                 0.065%                 0.069%                 0.456% (0.458%)        0.487% (0.489%)
+Static IR drop, memory test, both added     <= 3%                   -                      -                      0.521% (0.523%)        0.556% (0.558%)
 Clock insertion, every sink (slow, flat)    <= 5.05 ns              1.31 ns inside         same layout            4.524 to 5.007 ns      same layout
 Port registers' clock (slow, flat)          4.8 to 5.05 ns          -                      -                      clk_core 4.832 to      same layout
                                                                                                                   4.950, clk_cfg 4.903
@@ -115,7 +115,7 @@ Global-route overflow (flow)                0                       0           
 Die area                                    <= 7,000,000 um2        1,208,260 um2          same layout            6,997,506 um2          same layout
 Starting utilization                        64 +- 1% / <= 60%       64.5%                  same netlist           59.0%                  same netlist
 Mutants caught, all / control               85% / 70%               100% / 70%             100% / 70%             100% / 95%             100% / 95%
-ECO trials, own sign-off                    SIGNOFF PASS            PASS (20u)                   PASS (20v)                   PASS (20w)                   PASS (20x)
+ECO trials, own sign-off                    SIGNOFF PASS            PASS (20u)             PASS (20v)             PASS (20w)             PASS (20x)
 ==========================================  ======================  =====================  =====================  =====================  =====================
 
 The own checks that are not in the table (the ports against release 1.5
