@@ -153,6 +153,13 @@ Engine setup, 8.0 / 7.5 ns (sign-off)    +0.688 / +0.188 ns  +0.739 / +0.239 ns
 Global-route overflow, top               6 edges             32 edges
 =======================================  ==================  ==================
 
+The routed top of the layouts of record is shown below, the engines as
+their abstracts (``make pictures``); the engine's routed picture is
+runs/img/20_engine_route.png.
+
+.. image:: img/20_top_route.png
+   :width: 100%
+
 The release 1.5.1 insertion figures came from the flow's extraction, whose
 clock nets were 6% to 8% heavier. The limiting setup path at 7.5 ns is
 still the core reset synchronizer's fan-out to the CORDIC's and the gauge
