@@ -250,7 +250,7 @@ below.
 
 | Target | Required | `pc_engine` | `rosebud_das` | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, @CE@ checks (20n) | PASS, @CT@ checks (20r) | met |
+| Sign-off verdict | SIGNOFF PASS | PASS, 31 checks (20n) | PASS, @CT@ checks (20r) | met |
 | Setup, func, slow max RC | >= 0 at 7.5 / 15.0 ns | +0.239 ns (+0.188) | +0.100 ns (+0.078) | met |
 | Hold, every mode, fast min RC | >= +30 ps | +0.115 ns (+0.113) | +0.088 ns | met |
 | Flat timing on the sign-off's parasitics (own check) | setup >= 0, hold >= 30 ps | - | +0.099 / +0.089 ns (func; +0.084 / +0.088 on 1.5.1's layouts) | met |
@@ -265,7 +265,7 @@ one layout are listed below.
 
 | Target | Required | `pc_engine` | `rosebud_das` | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, @CE@ checks (20m) | PASS, @CT@ checks (20q) | met |
+| Sign-off verdict | SIGNOFF PASS | PASS, 31 checks (20m) | PASS, @CT@ checks (20q) | met |
 | Hand-off SPEF against the sign-off's (own check) | every net over 10 fF within 2%, each corner | 0.00% | 0.00% | met |
 | Engine Liberty against its layout (own check) | 3 ps setup and hold, 15 ps clock to output | pass at slow and fast (1.5.1's: 86 and 125 ps optimistic) | - | met |
 | Memory test of every SRAM, at speed | passes, each fault found | 4 SRAMs, 10,248 cycles at the ports | 7 SRAMs, DONE 10,251 cycles after the start write | met |
