@@ -10,7 +10,7 @@ out once more, with hand-off parasitics and timing views that agree with
 the sign-off's own extraction at every corner, and signed off at both
 speed grades, 125 MHz and 133.33 MHz, from one layout. The RTL is release
 1.5's byte for byte, so the ports and ``REVISION`` (0x00000105) do not
-change. Release 1.5.2 is commit @REL@. It contains the following:
+change. Release 1.5.2 is commit fa15da4. It contains the following:
 
 * Release 1.5's RTL, held to its files by ``make check-rtl-1.5``, and
   release 1.5's testbenches with added checks (section 4).
@@ -62,9 +62,9 @@ run of the sign-off command is listed below.
 ======  ==========================  ==============================  ========================  =======
 Run     Configuration               Command                         Verdict                   Time
 ======  ==========================  ==============================  ========================  =======
-20y     ``pc_engine``,              ``make -j4 signoff              PASS, @CHECKS@ checks     @RELTIME@ min
-        ``pc_engine_133``,          SIGNOFF_FLAGS=--release`` from  with the release bars,
-        ``rosebud_das``,            a clean clone of @REL@          own and flat checks
+20y     ``pc_engine``,              ``make -j4 signoff              PASS, 31, 31, 32 and 32   54 min
+        ``pc_engine_133``,          SIGNOFF_FLAGS=--release`` from  checks with the release
+        ``rosebud_das``,            a clean clone of fa15da4        bars, own, flat checks
         ``rosebud_das_133``                                         pass, view sums equal
 ======  ==========================  ==============================  ========================  =======
 
@@ -204,7 +204,7 @@ level's configurations of both grades, the engines' first, then the flat,
 insertion, parasitics and Liberty checks on those runs, the power
 breakdowns and the memory test's power runs of both grades. With
 ``SIGNOFF_FLAGS=--release`` it applies the release bars, and it runs with
-``-j4``. Run 20y ran it from a clean clone of commit @REL@ with an empty home
-folder, in @RELTIME@ minutes. ``make eco-checks`` signs off the ECO trials of
+``-j4``. Run 20y ran it from a clean clone of commit fa15da4 with an empty home
+folder, in 54 minutes. ``make eco-checks`` signs off the ECO trials of
 both grades and runs the own checks on them (runs 20u to 20x). Release
 1.5.1 is reproduced the same way from a clean clone of 87e76da (run 19y).

@@ -203,16 +203,16 @@ record.
 =========  ===============================  ==========================================  ==============================
 Run        Configuration                    What                                        Verdict
 =========  ===============================  ==========================================  ==============================
-20m, 20n   ``pc_engine``, ``_133``          Whole runs of the release run 20y           @V_E@
+20m, 20n   ``pc_engine``, ``_133``          Whole runs of the release run 20y           PASS, 31 checks each
 20o, 20p   ``pc_engine_mbist``, ``_133``    Memory test, whole, ``--record``            PASS, 30 checks
-20q, 20r   ``rosebud_das``, ``_133``        Whole runs of the release run 20y           @V_T@
+20q, 20r   ``rosebud_das``, ``_133``        Whole runs of the release run 20y           PASS, 32 checks each
 20s, 20t   ``rosebud_das_mbist``, ``_133``  Memory test, whole, ``--record``, engines   PASS, 31 checks
                                             at 20o and 20p
 20u - 20x  ``*_eco``, ``*_133_eco``         Metal-only ECO trials of both levels and    PASS, 30, 30, 32 and 32
                                             grades, ``make eco-checks``                 checks
-20y        Both levels and grades           ``make -j4 signoff                          @V_Y@
-                                            SIGNOFF_FLAGS=--release`` from a clean
-                                            clone of @REL@, empty home folder
+20y        Both levels and grades           ``make -j4 signoff                          PASS, 31, 31, 32 and 32
+                                            SIGNOFF_FLAGS=--release`` from a clean      checks, own and flat checks
+                                            clone of fa15da4, empty home folder         pass, view sums equal, 54 min
 20z        CI                               ``.ci/run`` from a clean clone of a9b5579   23 passed, 24 min under load
 =========  ===============================  ==========================================  ==============================
 

@@ -13,7 +13,7 @@ same RTL synthesizes on sky130 as a reference.
 
 ## Status
 
-**Release 1.5.2** is commit @REL@. It is release 1.5's logic (commit
+**Release 1.5.2** is commit fa15da4. It is release 1.5's logic (commit
 480db97), with the same RTL, ports and `REVISION` (0x00000105), laid out
 once more with parasitics and timing views that agree with the sign-off's
 own extraction, and signed off at both speed grades, 125 MHz and 133.33 MHz
@@ -35,12 +35,13 @@ sign-off command ends SIGNOFF PASS for `pc_engine` and `pc_engine_133`
 the memory-test configurations (20o, 20p, 20s, 20t) and the ECO trials of
 both grades (20u to 20x). Runs 20m, 20n, 20q and 20r are the whole runs of
 run 20y, `make -j4 signoff SIGNOFF_FLAGS=--release` from a clean clone of
-@REL@ with an empty home folder, which passed at both levels and grades in
-@RELTIME@ minutes with the release bars, the own checks, the flat checks on
+fa15da4 with an empty home folder, which passed at both levels and grades in
+54 minutes with the release bars, the own checks, the flat checks on
 its runs and view sums equal to the committed ones. Its record check held
 its figures to runs/signoff.csv, written by `--record` runs of every
 configuration on the same layouts. The figures come from those runs, on the
-layouts of commit 32be856, which later commits build unchanged. The release
+layouts of commit 32be856, which later commits build unchanged; the commits
+after fa15da4 add records and documents. The release
 notes are [doc/release_notes.rst](doc/release_notes.rst) and the run record
 is [runs/20_parasitics.rst](runs/20_parasitics.rst), with its parts under
 runs/20.
@@ -250,7 +251,7 @@ below.
 
 | Target | Required | `pc_engine` | `rosebud_das` | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 31 checks (20n) | PASS, @CT@ checks (20r) | met |
+| Sign-off verdict | SIGNOFF PASS | PASS, 31 checks (20n) | PASS, 32 checks (20r) | met |
 | Setup, func, slow max RC | >= 0 at 7.5 / 15.0 ns | +0.239 ns (+0.188) | +0.100 ns (+0.078) | met |
 | Hold, every mode, fast min RC | >= +30 ps | +0.115 ns (+0.113) | +0.088 ns | met |
 | Flat timing on the sign-off's parasitics (own check) | setup >= 0, hold >= 30 ps | - | +0.099 / +0.089 ns (func; +0.084 / +0.088 on 1.5.1's layouts) | met |
@@ -265,7 +266,7 @@ one layout are listed below.
 
 | Target | Required | `pc_engine` | `rosebud_das` | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 31 checks (20m) | PASS, @CT@ checks (20q) | met |
+| Sign-off verdict | SIGNOFF PASS | PASS, 31 checks (20m) | PASS, 32 checks (20q) | met |
 | Hand-off SPEF against the sign-off's (own check) | every net over 10 fF within 2%, each corner | 0.00% | 0.00% | met |
 | Engine Liberty against its layout (own check) | 3 ps setup and hold, 15 ps clock to output | pass at slow and fast (1.5.1's: 86 and 125 ps optimistic) | - | met |
 | Memory test of every SRAM, at speed | passes, each fault found | 4 SRAMs, 10,248 cycles at the ports | 7 SRAMs, DONE 10,251 cycles after the start write | met |
