@@ -213,7 +213,7 @@ Run        Configuration                    What                                
 20y        Both levels and grades           ``make -j4 signoff                          PASS, 31, 31, 32 and 32
                                             SIGNOFF_FLAGS=--release`` from a clean      checks, own and flat checks
                                             clone of fa15da4, empty home folder         pass, view sums equal, 54 min
-20z        CI                               ``.ci/run`` from a clean clone of a9b5579   23 passed, 24 min under load
+20z        CI                               ``.ci/run`` from a clean clone of 19a23ba   23 passed, 10 min
 =========  ===============================  ==========================================  ==============================
 
 Three earlier attempts at run 20y stopped. The first, on 48d6f4a,

@@ -317,8 +317,8 @@ differ by kit, the comparison of the engine bench's workload with the
 top's, the revision ties of both kits' netlists and the spare groups of
 both layouts, the 133 MHz grade's files against their generator and rtl/
 against release 1.5's. The benches hold the memory tests of both levels. It
-ends with a line `ci: N passed, N failed`; from a clean clone of commit 7d1e6c7, with an empty home folder, it
-passed in 9 minutes (23 passed, 0 failed, run 19z).
+ends with a line `ci: N passed, N failed`; from a clean clone of commit 19a23ba, with an empty home folder, it
+passed in 10 minutes (23 passed, 0 failed, run 20z).
 
 Other targets are listed below.
 
