@@ -17,3 +17,9 @@ simulate = \
 simulate_cached = \
     $(POPPY) sim --top $(2) --threads 1 --cache $(6) -nospecify \
         $(addprefix -D,$(5)) $(addprefix -I,$(7)) $(1) $(4) > $(3) 2>&1
+
+# $(call simulator_command,FILES,TOP,CACHE)
+# One thread and a cached image, without log or plusargs, for scripts that
+# start many runs of one compile themselves.
+simulator_command = \
+    $(POPPY) sim --top $(2) --threads 1 --cache $(3) -nospecify $(1)
