@@ -1,0 +1,628 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# crosscheck.py
+# Planted stuck-at faults against the gate-level simulator
+# ---------------------------------------------------------------------------
+"""Run every fault of a planted netlist (atpg/plant.py) in the simulator with
+the patterns that give it its class, and compare detected or not with the
+pattern generator's verdict. DT-chain faults run the chain integrity STIL
+serially with the functional inputs unknown, twice with every flop powered up
+at 0 and at 1 where the fault is flagged power-up. DT faults run the capture
+patterns with parallel load and unload. UD, AU and ND faults run both and
+must stay undetected. The simulator commands come from the caller, one for
+each bench; this script adds only the benches' own plusargs."""
+
+import argparse
+import concurrent.futures
+import re
+import shlex
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parent / "scripts"))
+sys.path.insert(0, str(HERE))
+
+from scan_bench import EVENTS, Patterns, StilError, ports, statements, tokens, unquote  # noqa: E402
+
+VERDICT = re.compile(r"^PLANT (DETECTED|UNDETECTED) (.*)$", re.M)
+NO_FAULT = -1
+
+
+class CheckError(Exception):
+    pass
+
+
+# ---------------------------------------------------------------------------
+# Ports and flops
+# ---------------------------------------------------------------------------
+
+def port_bits(port_list):
+    """Input and output bit names in declaration order, and the DUT's
+    connections to the bench's stimulus and response vectors."""
+    inputs, outputs, connections = [], [], []
+    for direction, name, width in port_list:
+        names = [f"{name}[{bit}]" for bit in range(width)] if width > 1 else [name]
+        order = inputs if direction == "input" else outputs
+        vector = "stimulus" if direction == "input" else "response"
+        first = len(order)
+        order += names
+        selected = [f"{vector}[{first + bit}]" for bit in reversed(range(width))]
+        connections.append(f"    .{name:<16}({selected[0] if width == 1 else '{' + ', '.join(selected) + '}'})")
+    return inputs, outputs, connections
+
+
+def scan_cells(stil):
+    """Cells of each chain from the STIL's ScanStructures, scan-in side first."""
+    top = statements(tokens(Path(stil).read_text()))
+    chains = []
+    for words, block in top:
+        if words and words[0] == "ScanStructures":
+            for chain, fields in block:
+                values = {field[0]: field[1:] for field, _ in fields}
+                cells = [unquote(word) for word in values.get("ScanCells", []) if word != "!"]
+                if len(cells) != int(values["ScanLength"][0]):
+                    raise CheckError(f"{stil}: {chain[1]} lists {len(cells)} cells")
+                chains.append((int(re.search(r"\d+$", chain[1]).group()), cells))
+    if not chains:
+        raise CheckError(f"{stil} has no ScanStructures")
+    chains.sort()
+    if [index for index, _ in chains] != list(range(len(chains))):
+        raise CheckError(f"{stil}: the chains are not numbered 0 to {len(chains) - 1}")
+    return [cells for _, cells in chains]
+
+
+def flop_path(cell):
+    """Hierarchical name of a flop below the DUT; the engines' cells carry
+    their instance name."""
+    scope, _, name = cell.rpartition("/")
+    return "dut." + (scope.replace("/", ".") + "." if scope else "") + "\\" + name + " "
+
+
+def load_task(paths):
+    """Parallel load of every flop: its mux output is forced to the state and
+    its own clock pin pulsed, so the clock tree and the scan path play no part."""
+    lines = ["  task load_flops();", "    load_clock = 1'b0;"]
+    lines += [f"    force {path}.int_fwire_d = loaded[{index}];" for index, path in enumerate(paths)]
+    lines += [f"    force {path}.delayed_CLK = load_clock;" for path in paths]
+    lines += ["    #1 load_clock = 1'b1;", "    #1;"]
+    lines += [f"    release {path}.delayed_CLK;" for path in paths]
+    lines += [f"    release {path}.int_fwire_d;" for path in paths]
+    lines += ["  endtask", ""]
+    return lines
+
+
+def power_up_task(paths):
+    """Power-up state of one flop, by its index in paths, the same way. A
+    forced net slows the simulator on every step, so only the flops that a
+    power-up fault names are forced, and only in this task."""
+    lines = ["  task power_up();", "    load_clock = 1'b0;", "    case (power_flop)"]
+    lines += [f"      {index}: begin force {path}.int_fwire_d = power_value; force {path}.delayed_CLK = load_clock; end"
+              for index, path in enumerate(paths)]
+    lines += ["      default: $fatal(1, \"no flop %0d to power up\", power_flop);", "    endcase",
+              "    #1 load_clock = 1'b1;", "    #1;", "    case (power_flop)", "      default: ;"]
+    lines += [f"      {index}: begin release {path}.delayed_CLK; release {path}.int_fwire_d; end"
+              for index, path in enumerate(paths)]
+    lines += ["    endcase", "  endtask", ""]
+    return lines
+
+
+def header(top, title):
+    return ["// " + "=" * 77, f"// plant_tb.sv               {title}", "// " + "=" * 77,
+            "// Generated by atpg/crosscheck.py", "", "`timescale 1ns/1ps", "", "module plant_tb;", ""]
+
+
+def dut(top, port_list):
+    _, _, connections = port_bits(port_list)
+    return [f"  {top} dut ("] + [",\n".join(connections)] + ["  );", ""]
+
+
+def words(bits, width):
+    digits = (width + 3) // 4
+    return f"{bits:0{digits}x}\n"
+
+
+# ---------------------------------------------------------------------------
+# Chain bench: the chain integrity STIL, serially
+# ---------------------------------------------------------------------------
+
+def chain_bench(top, port_list, stil, power_flops, folder):
+    patterns = Patterns(stil)
+    inputs, outputs, _ = port_bits(port_list)
+    if set(inputs) | set(outputs) != set(patterns.signals):
+        raise CheckError(f"the ports of {top} and the signals of {stil} differ")
+    if "held" not in patterns.groups:
+        raise CheckError(f"{stil} has no group held")
+    held = set(patterns.groups["held"])
+
+    times = sorted({time for waveform in patterns.waveforms.values() for events in waveform.values()
+                    for time, _ in events})
+    drive = {time: [] for time in times}
+    check = {time: [] for time in times}
+    compares = 0
+    for _, _, state in patterns.vectors:
+        for time in times:
+            drive[time].append([0, 0])
+            check[time].append([0, 0])
+        for index, name in enumerate(inputs):
+            if name in held:
+                continue
+            for time, event in patterns.waveforms[name][state[name]]:
+                drive[time][-1][0] |= 1 << index
+                drive[time][-1][1] |= int(EVENTS[event]) << index
+        for index, name in enumerate(outputs):
+            for time, event in patterns.waveforms[name].get(state[name], []):
+                if EVENTS[event] is not None:
+                    check[time][-1][0] |= 1 << index
+                    check[time][-1][1] |= int(EVENTS[event]) << index
+                    compares += 1
+    for slot, time in enumerate(times):
+        (folder / f"chain_drive_{slot}.mem").write_text(
+            "".join(words(mask << len(inputs) | value, 2 * len(inputs)) for mask, value in drive[time]))
+        (folder / f"chain_check_{slot}.mem").write_text(
+            "".join(words(mask << len(outputs) | value, 2 * len(outputs)) for mask, value in check[time]))
+
+    pattern_of = [patterns.burst.index(pattern) for pattern, _, _ in patterns.vectors]
+    cycle_of = [cycle for _, cycle, _ in patterns.vectors]
+    lines = header(top, f"Chain test of {top}, functional inputs unknown") + [
+        f"  localparam int INPUTS   = {len(inputs)};",
+        f"  localparam int OUTPUTS  = {len(outputs)};",
+        f"  localparam int VECTORS  = {len(patterns.vectors)};",
+        f"  localparam real PERIOD  = {patterns.period:g};",
+        "",
+        "  logic [INPUTS-1:0]  stimulus = 'x;",
+        "  wire  [OUTPUTS-1:0] response;",
+        "  int                 power_flop;",
+        "  logic               power_value;",
+        "  logic               load_clock;",
+        "",
+        "  string pattern_name [" + str(len(patterns.burst)) + "] = '{"
+        + ", ".join(f'"{name}"' for name in patterns.burst) + "};",
+        "  string output_name [OUTPUTS] = '{" + ", ".join(f'"{name}"' for name in outputs) + "};",
+        "  int pattern_of [VECTORS] = '{" + ", ".join(map(str, pattern_of)) + "};",
+        "  int cycle_of [VECTORS] = '{" + ", ".join(map(str, cycle_of)) + "};",
+        "",
+    ]
+    for slot in range(len(times)):
+        lines += [f"  logic [2*INPUTS-1:0]  drive_{slot} [VECTORS];", f"  logic [2*OUTPUTS-1:0] check_{slot} [VECTORS];"]
+    lines += [""] + dut(top, port_list) + power_up_task([flop_path(cell) for cell in power_flops]) + [
+        "  int compared = 0;",
+        "  int unknown  = 0;",
+        "",
+        "  task automatic apply(input logic [2*INPUTS-1:0] word);",
+        "    for (int i = 0; i < INPUTS; i++)",
+        "      if (word[INPUTS + i]) stimulus[i] = word[i];",
+        "  endtask",
+        "",
+        "  // A strobe detects where the output is known and differs; an unknown",
+        "  // output where a value is expected is counted apart.",
+        "  task automatic strobe(input logic [2*OUTPUTS-1:0] word, input int vector);",
+        "    for (int i = 0; i < OUTPUTS; i++) begin",
+        "      if (!word[OUTPUTS + i]) continue;",
+        "      compared++;",
+        "      if (response[i] !== 1'b0 && response[i] !== 1'b1) unknown++;",
+        "      else if (response[i] !== word[i]) begin",
+        '        $display("PLANT DETECTED %s cycle %0d %s: expected %b, got %b", pattern_name[pattern_of[vector]],',
+        "                 cycle_of[vector], output_name[i], word[i], response[i]);",
+        "        $finish;",
+        "      end",
+        "    end",
+        "  endtask",
+        "",
+        "  initial begin",
+        '    if (!$value$plusargs("plant_fault=%d", plant::fault_select)) plant::fault_select = -1;',
+    ]
+    for slot in range(len(times)):
+        lines += [f'    $readmemh("{(folder / f"chain_drive_{slot}.mem").resolve()}", drive_{slot});',
+                  f'    $readmemh("{(folder / f"chain_check_{slot}.mem").resolve()}", check_{slot});']
+    lines += [
+        "",
+        "    // Power-up state of one flop, the others unknown. The first vector's",
+        "    // inputs go first, so that the flop's clear is released.",
+        '    if ($value$plusargs("plant_flop=%d", power_flop)) begin',
+        '      if (!$value$plusargs("plant_powerup=%b", power_value)) $fatal(1, "plant_flop without plant_powerup");',
+        "      apply(drive_0[0]);",
+        "      #1 power_up();",
+        "    end",
+        "",
+        "    for (int vector = 0; vector < VECTORS; vector++) begin",
+    ]
+    previous = 0.0
+    for slot, time in enumerate(times):
+        if time > previous:
+            lines.append(f"      #({time - previous:g});")
+        lines += [f"      strobe(check_{slot}[vector], vector);", f"      apply(drive_{slot}[vector]);"]
+        previous = time
+    lines += [
+        f"      #(PERIOD - {previous:g});",
+        "    end",
+        '    $display("PLANT UNDETECTED %0d values compared, %0d unknown", compared, unknown);',
+        "    $finish;",
+        "  end",
+        "",
+        "endmodule",
+    ]
+    (folder / "chain_tb.sv").write_text("\n".join(lines) + "\n")
+    return len(patterns.vectors), compares
+
+
+# ---------------------------------------------------------------------------
+# Capture bench: the capture patterns, loaded and unloaded in parallel
+# ---------------------------------------------------------------------------
+
+def read_patterns(path, level):
+    lines = Path(path).read_text().splitlines()
+    first = lines[0].split() if lines else []
+    if first[:3] != ["patterns", "1", level] or len(first) != 4:
+        raise CheckError(f"{path} does not begin with 'patterns 1 {level} RUN'")
+    patterns, current, ended = [], None, False
+    for number, text in enumerate(lines[1:], 2):
+        text = text.split("#", 1)[0].strip()
+        if not text:
+            continue
+        if ended:
+            raise CheckError(f"{path} line {number}: text after end")
+        fields = text.split()
+        if fields[0] == "pattern" and len(fields) == 2:
+            current = {"number": int(fields[1]), "pi": {}, "po": {}, "load": {}, "unload": {}}
+            patterns.append(current)
+        elif fields[0] in ("pi", "po") and current is not None:
+            for item in fields[1:]:
+                name, _, value = item.partition("=")
+                if value not in ("0", "1", "X", "L", "H"):
+                    raise CheckError(f"{path} line {number}: value {item}")
+                current[fields[0]][name] = value
+        elif fields[0] in ("load", "unload") and len(fields) == 3 and current is not None:
+            current[fields[0]][int(fields[1])] = fields[2]
+        elif fields[0] == "end" and len(fields) == 1:
+            if current is None and not patterns:
+                raise CheckError(f"{path} holds no pattern")
+            ended = True
+        else:
+            raise CheckError(f"{path} line {number}: unreadable: {text[:60]}")
+    if not ended:
+        raise CheckError(f"{path} has no end line")
+    return first[3], patterns
+
+
+def capture_bench(top, port_list, patterns_path, level, cells, clocks, folder):
+    run, patterns = read_patterns(patterns_path, level)
+    inputs, outputs, _ = port_bits(port_list)
+    for clock in clocks:
+        if clock not in inputs:
+            raise CheckError(f"{top} has no clock input {clock}")
+    lengths = [len(chain) for chain in cells]
+    flops = sum(lengths)
+    pi_words, po_words, load_words, unload_words = [], [], [], []
+    for pattern in patterns:
+        pins = {name for name in inputs if name not in clocks}
+        if set(pattern["pi"]) != pins:
+            missing = sorted(pins ^ set(pattern["pi"]))
+            raise CheckError(f"pattern {pattern['number']}: pi differs from the inputs at {missing[0]}")
+        mask = value = 0
+        for index, name in enumerate(inputs):
+            if pattern["pi"].get(name, "X") != "X":
+                mask |= 1 << index
+                value |= int(pattern["pi"][name]) << index
+        pi_words.append(words(mask << len(inputs) | value, 2 * len(inputs)))
+        mask = value = 0
+        for name, expected in pattern["po"].items():
+            if name not in outputs:
+                raise CheckError(f"pattern {pattern['number']}: po names no output {name}")
+            if expected != "X":
+                mask |= 1 << outputs.index(name)
+                value |= (expected == "H") << outputs.index(name)
+        po_words.append(words(mask << len(outputs) | value, 2 * len(outputs)))
+        load = unload_mask = unload_value = 0
+        position = 0
+        for chain, length in enumerate(lengths):
+            state = pattern["load"].get(chain, "")
+            expected = pattern["unload"].get(chain, "")
+            if len(state) != length or len(expected) != length:
+                raise CheckError(f"pattern {pattern['number']}: chain {chain} load or unload is not {length} long")
+            for link in range(length):
+                load |= int(state[link]) << position
+                if expected[link] in "LH":
+                    unload_mask |= 1 << position
+                    unload_value |= (expected[link] == "H") << position
+                elif expected[link] != "X":
+                    raise CheckError(f"pattern {pattern['number']}: unload value {expected[link]}")
+                position += 1
+        load_words.append(words(load, flops))
+        unload_words.append(words(unload_mask << flops | unload_value, 2 * flops))
+    for name, data in (("pi", pi_words), ("po", po_words), ("load", load_words), ("unload", unload_words)):
+        (folder / f"capture_{name}.mem").write_text("".join(data))
+
+    paths = [flop_path(cell) for chain in cells for cell in chain]
+    lines = header(top, f"Capture patterns of {top}, parallel load") + [
+        f"  localparam int INPUTS   = {len(inputs)};",
+        f"  localparam int OUTPUTS  = {len(outputs)};",
+        f"  localparam int PATTERNS = {len(patterns)};",
+        f"  localparam int FLOPS    = {flops};",
+        "",
+        "  logic [INPUTS-1:0]  stimulus = 'x;",
+        "  wire  [OUTPUTS-1:0] response;",
+        "  logic [FLOPS-1:0]   loaded;",
+        "  logic [FLOPS-1:0]   captured;",
+        "  logic               load_clock;",
+        "",
+        "  logic [2*INPUTS-1:0]  pi_word     [PATTERNS];",
+        "  logic [2*OUTPUTS-1:0] po_word     [PATTERNS];",
+        "  logic [FLOPS-1:0]     load_word   [PATTERNS];",
+        "  logic [2*FLOPS-1:0]   unload_word [PATTERNS];",
+        "  int                   number      [PATTERNS] = '{" + ", ".join(str(p["number"]) for p in patterns) + "};",
+        "  string output_name [OUTPUTS] = '{" + ", ".join(f'"{name}"' for name in outputs) + "};",
+        "",
+    ] + dut(top, port_list) + load_task(paths) + ["  task observe_flops();"]
+    lines += [f"    captured[{index}] = {path}.Q;" for index, path in enumerate(paths)]
+    lines += [
+        "  endtask",
+        "",
+        "  int compared = 0;",
+        "  int unknown  = 0;",
+        "",
+        "  function automatic void compare(input logic actual, input logic expected, input int pattern, input string where);",
+        "    compared++;",
+        "    if (actual !== 1'b0 && actual !== 1'b1) unknown++;",
+        "    else if (actual !== expected) begin",
+        '      $display("PLANT DETECTED pattern %0d %s: expected %b, got %b", number[pattern], where, expected, actual);',
+        "      $finish;",
+        "    end",
+        "  endfunction",
+        "",
+        "  initial begin",
+        "    logic [2*FLOPS-1:0] expected;",
+        "",
+        '    if (!$value$plusargs("plant_fault=%d", plant::fault_select)) plant::fault_select = -1;',
+        f'    $readmemh("{(folder / "capture_pi.mem").resolve()}", pi_word);',
+        f'    $readmemh("{(folder / "capture_po.mem").resolve()}", po_word);',
+        f'    $readmemh("{(folder / "capture_load.mem").resolve()}", load_word);',
+        f'    $readmemh("{(folder / "capture_unload.mem").resolve()}", unload_word);',
+        "",
+        "    for (int pattern = 0; pattern < PATTERNS; pattern++) begin",
+        "      // Load, inputs of the capture cycle",
+        "      for (int i = 0; i < INPUTS; i++)",
+        "        stimulus[i] = pi_word[pattern][INPUTS + i] ? pi_word[pattern][i] : 1'bx;",
+    ]
+    lines += [f"      stimulus[{inputs.index(clock)}] = 1'b0;" for clock in clocks]
+    lines += [
+        "      loaded = load_word[pattern];",
+        "      load_flops();",
+        "",
+        "      // Strobe at 28 ns, clocks at 30 ns",
+        "      #26;",
+        "      for (int i = 0; i < OUTPUTS; i++)",
+        "        if (po_word[pattern][OUTPUTS + i]) compare(response[i], po_word[pattern][i], pattern, output_name[i]);",
+        "      #2;",
+    ]
+    lines += [f"      stimulus[{inputs.index(clock)}] = 1'b1;" for clock in clocks]
+    lines += ["      #10;"]
+    lines += [f"      stimulus[{inputs.index(clock)}] = 1'b0;" for clock in clocks]
+    lines += [
+        "      #1;",
+        "",
+        "      // Unload",
+        "      observe_flops();",
+        "      expected = unload_word[pattern];",
+        "      for (int k = 0; k < FLOPS; k++)",
+        '        if (expected[FLOPS + k]) compare(captured[k], expected[k], pattern, $sformatf("flop %0d", k));',
+        "    end",
+        '    $display("PLANT UNDETECTED %0d values compared, %0d unknown", compared, unknown);',
+        "    $finish;",
+        "  end",
+        "",
+        "endmodule",
+    ]
+    (folder / "capture_tb.sv").write_text("\n".join(lines) + "\n")
+    return run, len(patterns)
+
+
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+
+class Plant:
+    def __init__(self, fields):
+        self.select = int(fields[0])
+        self.id = int(fields[1])
+        self.fault_class, self.reason, self.detail = fields[3], fields[4], fields[5]
+        self.site, self.value, self.kind, self.unit, self.pin = fields[6], fields[7], fields[8], fields[9], fields[10]
+
+
+def read_table(path, level):
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split() != ["plants", "1", level]:
+        raise CheckError(f"{path} does not begin with 'plants 1 {level}'")
+    plants = []
+    for text in lines[1:]:
+        text = text.split("#", 1)[0].strip()
+        if text:
+            fields = text.split()
+            if len(fields) != 11:
+                raise CheckError(f"{path}: unreadable line {text[:60]}")
+            plants.append(Plant(fields))
+    return plants
+
+
+def simulate(command, plusargs, log, limit):
+    """(DETECTED or UNDETECTED, text, seconds); anything else raises."""
+    start = time.monotonic()
+    with open(log, "w") as stream:
+        try:
+            status = subprocess.run(shlex.split(command) + plusargs, stdout=stream, stderr=subprocess.STDOUT,
+                                    timeout=limit).returncode
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"{log}: no end after {limit} s")
+    seconds = time.monotonic() - start
+    found = VERDICT.findall(Path(log).read_text())
+    if status != 0 or len(found) != 1:
+        raise CheckError(f"{log}: exit {status}, {len(found)} verdict lines")
+    return found[0][0], found[0][1], seconds
+
+
+def runs_of(plant, capture, power_flops):
+    """The runs that judge a fault: (bench, plusargs, must detect)."""
+    select = [f"+plant_fault={plant.select}"]
+    if plant.fault_class == "DT-chain":
+        if plant.reason == "power-up":
+            flop = f"+plant_flop={power_flops.index(plant.detail)}"
+            return [("chain", select + [flop, f"+plant_powerup={value}"], True) for value in (0, 1)]
+        return [("chain", select, True)]
+    if plant.fault_class == "DT":
+        return [("capture", select, True)]
+    found = [("chain", select, False)]
+    if capture:
+        found.append(("capture", select, False))
+    return found
+
+
+def judge(plant, results, capture):
+    """Agreement of one fault, and the note of the table."""
+    detected = [verdict == "DETECTED" for _, verdict, _ in results]
+    if plant.fault_class in ("DT-chain", "DT"):
+        agree = all(detected) and bool(detected)
+    else:
+        agree = not any(detected)
+        # A parallel load leaves the shift path out, so a capture detection
+        # of a fault that the generator refuses for its shift path is no
+        # disagreement. The serial chain run still judges it.
+        if plant.reason == "shift-path" and [bench for bench, _, _ in results] == ["chain", "capture"]:
+            agree = not detected[0]
+    if plant.fault_class == "DT" and agree and plant.detail.isdigit():
+        first = re.match(r"pattern (\d+)", results[0][2])
+        if first and int(first.group(1)) > int(plant.detail):
+            agree = False
+    return agree
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level")
+    parser.add_argument("--netlist", required=True, help="the level's routed netlist, for its ports")
+    parser.add_argument("--table", type=Path, help="the planted faults (atpg/plant.py --table)")
+    parser.add_argument("--stil", required=True, help="the level's chain integrity STIL")
+    parser.add_argument("--patterns", help="the level's capture patterns")
+    parser.add_argument("--clocks", nargs="+", default=["clk_core"])
+    parser.add_argument("--chain-command", help="simulator command of the chain bench, without plusargs")
+    parser.add_argument("--capture-command", help="simulator command of the capture bench, without plusargs")
+    parser.add_argument("--folder", type=Path, required=True, help="benches and logs")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--limit", type=int, default=900, help="seconds a run may take")
+    parser.add_argument("--benches-only", action="store_true", help="write the benches and stop")
+    parser.add_argument("--patterns-only", action="store_true",
+                        help="run the fault-free capture patterns alone, as the pattern check does")
+    args = parser.parse_args()
+    args.folder.mkdir(parents=True, exist_ok=True)
+    logs = args.folder / "logs"
+    logs.mkdir(exist_ok=True)
+
+    try:
+        port_list = ports(args.netlist, args.level)
+        cells = scan_cells(args.stil)
+        plants = read_table(args.table, args.level) if args.table else []
+        flops = {cell for chain in cells for cell in chain}
+        power_flops = sorted({plant.detail for plant in plants if plant.reason == "power-up"})
+        for flop in power_flops:
+            if flop not in flops:
+                raise CheckError(f"power-up flop {flop} is in no chain of {args.stil}")
+        capture = bool(args.patterns)
+        for plant in plants:
+            if plant.fault_class == "DT" and not capture:
+                raise CheckError(f"fault {plant.id} is DT and no capture patterns are given")
+
+        # Benches
+        if not args.patterns_only:
+            vectors, compares = chain_bench(args.level, port_list, args.stil, power_flops, args.folder)
+            print(f"crosscheck.py: chain bench, {vectors} vectors, {compares} scan-out values, "
+                  f"{len(power_flops)} flops to power up")
+        if capture:
+            if not Path(args.patterns).is_file():
+                raise CheckError(f"no capture patterns {args.patterns}")
+            run, count = capture_bench(args.level, port_list, args.patterns, args.level, cells, args.clocks, args.folder)
+            print(f"crosscheck.py: capture bench, {count} patterns of run {run}")
+        if args.benches_only:
+            return
+        commands = {"chain": args.chain_command, "capture": args.capture_command}
+
+        # Fault-free runs, which also build each image
+        benches = ["capture"] if args.patterns_only else ["chain"] + (["capture"] if capture else [])
+        for bench in benches:
+            if not commands[bench]:
+                raise CheckError(f"no simulator command for the {bench} bench")
+            verdict, text, seconds = simulate(commands[bench], [f"+plant_fault={NO_FAULT}"],
+                                              logs / f"{bench}_good.log", args.limit)
+            print(f"no fault {bench:<8} {verdict} {text} ({seconds:.0f} s)")
+            unknown = re.search(r"(\d+) unknown", text)
+            if verdict != "UNDETECTED" or not unknown or int(unknown.group(1)) != 0:
+                print(f"ATPG {'PATTERNS' if args.patterns_only else 'FAULTS'} FAIL the {bench} run with no fault selected "
+                      f"does not match its patterns")
+                sys.exit(1)
+        if args.patterns_only:
+            print(f"ATPG PATTERNS PASS {args.patterns} on {args.netlist}")
+            return
+        if not plants:
+            raise CheckError("no planted fault")
+    except (CheckError, StilError, OSError, ValueError, KeyError) as error:
+        sys.exit(f"crosscheck.py: {error}")
+
+    # One run at a time per fault, several faults side by side; a fault
+    # stops at its first detecting run where it must be detected
+    def check(plant):
+        results = []
+        for bench, plusargs, must in runs_of(plant, capture, power_flops):
+            suffix = "_".join(argument.split("=")[1] for argument in plusargs[1:])
+            log = logs / f"{bench}_{plant.select}{('_' + suffix) if suffix else ''}.log"
+            verdict, text, seconds = simulate(commands[bench], plusargs, log, args.limit)
+            results.append((bench, verdict, text, seconds))
+        return results
+
+    start = time.monotonic()
+    failures, broken = 0, 0
+    rows = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = {pool.submit(check, plant): plant for plant in plants}
+        outcome = {}
+        for future in concurrent.futures.as_completed(futures):
+            plant = futures[future]
+            try:
+                outcome[plant.select] = future.result()
+            except CheckError as error:
+                outcome[plant.select] = error
+    print(f"{'#':>4}  {'fault':>8}  {'class':<8} {'reason':<14} {'detail':<10} {'site':<60} {'value':<5} "
+          f"{'runs':<36} {'result':<9} seconds")
+    for plant in plants:
+        results = outcome[plant.select]
+        if isinstance(results, CheckError):
+            broken += 1
+            rows.append(f"{plant.select:>4}  {plant.id:>8}  {plant.fault_class:<8} {plant.reason:<14} "
+                        f"{plant.detail:<10} {plant.site:<60} {plant.value:<5} ERROR {results}")
+            continue
+        agree = judge(plant, [(bench, verdict, text) for bench, verdict, text, _ in results], capture)
+        failures += not agree
+        summary = " ".join(f"{bench}:{'det' if verdict == 'DETECTED' else 'undet'}"
+                           for bench, verdict, _, _ in results)
+        seconds = sum(item[3] for item in results)
+        rows.append(f"{plant.select:>4}  {plant.id:>8}  {plant.fault_class:<8} {plant.reason:<14} "
+                    f"{plant.detail:<10} {plant.site:<60} {plant.value:<5} {summary:<36} "
+                    f"{'agrees' if agree else 'DIFFERS':<9} {seconds:.1f}")
+        for bench, verdict, text, _ in results:
+            if verdict == "DETECTED":
+                rows.append(f"{'':>16}{bench}: {text}")
+    print("\n".join(rows))
+    elapsed = time.monotonic() - start
+    counts = {}
+    for plant in plants:
+        counts[plant.fault_class] = counts.get(plant.fault_class, 0) + 1
+    tally = ", ".join(f"{name} {count}" for name, count in counts.items())
+    if failures or broken:
+        print(f"ATPG FAULTS FAIL {args.level}: {failures} of {len(plants)} faults disagree, {broken} runs "
+              f"failed ({tally}; {elapsed:.0f} s)")
+        sys.exit(1)
+    print(f"ATPG FAULTS PASS {args.level}: {len(plants)} faults agree ({tally}; {elapsed:.0f} s with "
+          f"{args.jobs} runs side by side)")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,357 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# plant.py
+# Stuck-at fault draw and planted netlist copies
+# ---------------------------------------------------------------------------
+"""Draw a stratified sample of the stuck-at fault list with a fixed seed and
+write a copy of the routed netlists in which every drawn fault is planted
+behind a multiplexer. The simulator picks the fault at run time through the
+package variable plant::fault_select, so every fault of a level runs from one
+compiled image. An input-pin fault reconnects that pin alone to a new wire;
+an output-pin fault moves the cell onto a new wire and drives the original
+net (the stem) through the multiplexer. With --permanent the one named fault
+is tied in the copy instead, with no selection."""
+
+import argparse
+import random
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+CLASSES = ["DT-chain", "DT", "UD", "AU", "ND"]
+ENGINE = "pc_engine"
+ENGINES = 4
+
+MODULE = re.compile(r"^module\s+(\S+)\s*\(.*?\);", re.M | re.S)
+INSTANCE = re.compile(r"^[ \t]*([A-Za-z_][\w$]*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);[ \t]*$", re.M | re.S)
+CONNECTION = re.compile(r"\.\s*([A-Za-z_]\w*)\s*\(([^()]*)\)")
+CELL_MODULE = re.compile(r"^\s*module\s+(\w+)\s*\((.*?)\);(.*?)^\s*endmodule", re.M | re.S)
+CELL_OUTPUT = re.compile(r"^\s*output\s+([^;]+);", re.M)
+KEYWORDS = {"wire", "input", "output", "inout", "assign", "module", "endmodule", "reg", "supply0", "supply1"}
+
+
+class PlantError(Exception):
+    pass
+
+
+# ---------------------------------------------------------------------------
+# Netlist
+# ---------------------------------------------------------------------------
+
+class Instance:
+    def __init__(self, cell, name, start, end):
+        self.cell = cell
+        self.name = name
+        self.start = start                  # span of the whole statement
+        self.end = end
+        self.pins = {}                      # pin -> (start, end, expression)
+
+
+class Module:
+    def __init__(self, name, header_end, end):
+        self.name = name
+        self.header_end = header_end
+        self.end = end                      # offset of its endmodule
+        self.instances = {}
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = Path(path)
+        if not self.path.is_file():
+            raise PlantError(f"no netlist {path}")
+        self.text = self.path.read_text()
+        self.modules = {}
+        for match in MODULE.finditer(self.text):
+            end = self.text.find("endmodule", match.end())
+            if end < 0:
+                raise PlantError(f"{path}: module {match.group(1)} has no endmodule")
+            module = Module(match.group(1), match.end(), end)
+            body = self.text[match.end():end]
+            for found in INSTANCE.finditer(body):
+                cell, name, connections = found.groups()
+                if cell in KEYWORDS:
+                    continue
+                offset = match.end() + found.start(3)
+                instance = Instance(cell, name.lstrip("\\"), match.end() + found.start(), match.end() + found.end())
+                for pin in CONNECTION.finditer(connections):
+                    instance.pins[pin.group(1)] = (offset + pin.start(2), offset + pin.end(2), pin.group(2).strip())
+                if instance.name in module.instances:
+                    raise PlantError(f"{path}: instance {instance.name} twice in {module.name}")
+                module.instances[instance.name] = instance
+            self.modules[module.name] = module
+        if not self.modules:
+            raise PlantError(f"{path}: no module")
+
+
+def cell_outputs(models):
+    """Output pins of each cell of the simulation models."""
+    outputs = {}
+    for path in models:
+        text = Path(path).read_text()
+        for name, _, body in CELL_MODULE.findall(text):
+            pins = []
+            for declaration in CELL_OUTPUT.findall(body):
+                declaration = re.sub(r"\[[^\]]*\]", "", declaration)
+                pins += [word.strip() for word in declaration.split(",") if word.strip()]
+            outputs[name] = set(pins)
+    if not outputs:
+        raise PlantError("no cell module in the simulation models")
+    return outputs
+
+
+# ---------------------------------------------------------------------------
+# Fault list
+# ---------------------------------------------------------------------------
+
+class Fault:
+    def __init__(self, fields, line):
+        if len(fields) != 9 or fields[6] not in ("SA0", "SA1"):
+            raise PlantError(f"fault line {line}: {' '.join(fields)}")
+        self.id = int(fields[0])
+        self.representative = int(fields[1])
+        self.fault_class, self.reason, self.detail = fields[2], fields[3], fields[4]
+        self.site, self.value = fields[5], int(fields[6][2])
+        self.kind, self.unit = fields[7], fields[8]
+        if self.fault_class not in CLASSES:
+            raise PlantError(f"fault line {line}: unknown class {self.fault_class}")
+        if "/" not in self.site:
+            raise PlantError(f"fault line {line}: site {self.site} has no pin")
+        self.instance, self.pin = self.site.rsplit("/", 1)
+        self.direction = "-"
+
+    def line(self):
+        return (f"{self.id} {self.representative} {self.fault_class} {self.reason} {self.detail} "
+                f"{self.site} SA{self.value} {self.kind} {self.unit}")
+
+
+def read_faults(path, level):
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split() != ["faults", "1", level]:
+        raise PlantError(f"{path} does not begin with 'faults 1 {level}'")
+    faults = []
+    for number, text in enumerate(lines[1:], 2):
+        text = text.split("#", 1)[0].strip()
+        if text:
+            faults.append(Fault(text.split(), number))
+    if not faults:
+        raise PlantError(f"{path} holds no fault")
+    return faults
+
+
+def hand_faults(specifications):
+    """CLASS:INSTANCE/PIN:SA0|SA1[:REASON:DETAIL], for runs before the fault
+    list exists."""
+    faults = []
+    for number, text in enumerate(specifications):
+        parts = text.split(":")
+        if len(parts) not in (3, 5):
+            raise PlantError(f"--fault {text}: CLASS:INSTANCE/PIN:SA0|SA1[:REASON:DETAIL] expected")
+        fault_class, site, value = parts[:3]
+        unit = site.split("/", 1)[0] if site.startswith("u_engine") else "hand"
+        reason, detail = parts[3:] or ({"DT-chain": "chain", "DT": "pattern"}.get(fault_class, "hand"), "-")
+        faults.append(Fault([str(-1 - number), str(-1 - number), fault_class, reason, detail, site, value, "hand", unit],
+                            f"--fault {number + 1}"))
+    return faults
+
+
+def side(fault):
+    return "engine" if fault.unit.startswith(("u_engine", ENGINE)) else "top"
+
+
+def draw(faults, count, seed):
+    """Round robin over the strata (class, reason, engine or top, input or
+    output pin), each stratum shuffled with the seed, so that every stratum
+    gives one fault before any gives a second."""
+    strata = defaultdict(list)
+    for fault in faults:
+        if fault.id == fault.representative:
+            strata[(fault.fault_class, fault.reason, side(fault), fault.direction)].append(fault)
+    generator = random.Random(seed)
+    keys = sorted(strata, key=lambda key: (CLASSES.index(key[0]), key[1:]))
+    for key in keys:
+        strata[key].sort(key=lambda fault: fault.id)
+        generator.shuffle(strata[key])
+    drawn = []
+    while len(drawn) < count and any(strata[key] for key in keys):
+        for key in keys:
+            if strata[key] and len(drawn) < count:
+                drawn.append(strata[key].pop())
+    return sorted(drawn, key=lambda fault: (CLASSES.index(fault.fault_class), fault.id))
+
+
+# ---------------------------------------------------------------------------
+# Sites
+# ---------------------------------------------------------------------------
+
+def locate(fault, level, netlists):
+    """(netlist, module, instance, engine index or None) of a fault site."""
+    if level == ENGINE:
+        netlist = netlists[ENGINE]
+        module, engine, name = netlist.modules[ENGINE], None, fault.instance
+    else:
+        match = re.match(r"u_engine(\d+)/(.*)$", fault.instance)
+        if match:
+            netlist = netlists[ENGINE]
+            module, engine, name = netlist.modules[ENGINE], int(match.group(1)), match.group(2)
+            if engine >= ENGINES:
+                raise PlantError(f"{fault.site}: no engine {engine}")
+        else:
+            netlist = netlists[level]
+            module, engine, name = netlist.modules[level], None, fault.instance
+    instance = module.instances.get(name)
+    if instance is None:
+        raise PlantError(f"{fault.site}: no instance {name} in module {module.name}")
+    return netlist, module, instance, engine
+
+
+def plant(level, netlists, faults, outputs, permanent):
+    """Edits of each netlist: (start, end, text) replacements, new wires and
+    assignments by module. Returns the status of each fault."""
+    sites = defaultdict(list)       # (netlist, module, instance, pin) -> [(select, engine, value)]
+    status = {}
+    for number, fault in enumerate(faults):
+        netlist, module, instance, engine = locate(fault, level, netlists)
+        if instance.cell not in outputs:
+            raise PlantError(f"{fault.site}: cell {instance.cell} is not in the simulation models")
+        direction = "output" if fault.pin in outputs[instance.cell] else "input"
+        if fault.direction not in ("-", direction):
+            raise PlantError(f"{fault.site}: the fault list gives an {fault.direction} pin")
+        fault.direction = direction
+        connection = instance.pins.get(fault.pin)
+        if connection is None or not connection[2]:
+            status[number] = "open"
+            continue
+        if connection[2].startswith("{"):
+            raise PlantError(f"{fault.site}: pin connects to a concatenation")
+        sites[(netlist.path, module.name, instance.name, fault.pin)].append((number, engine, fault.value))
+        status[number] = direction
+
+    edits = defaultdict(list)
+    declarations = defaultdict(list)
+    assignments = defaultdict(list)
+    engine_modules = set()
+    counter = defaultdict(int)
+    for (path, module_name, instance_name, pin), selections in sorted(sites.items(), key=lambda item: str(item[0])):
+        netlist = next(item for item in netlists.values() if item.path == path)
+        instance = netlist.modules[module_name].instances[instance_name]
+        start, end, net = instance.pins[pin]
+        wire = f"plant_site_{counter[(path, module_name)]}"
+        counter[(path, module_name)] += 1
+        stem = status[selections[0][0]] == "output"
+        expression = wire if stem else net
+        for select, engine, value in reversed(selections):
+            terms = [] if permanent else [f"plant::fault_select == {select}"]
+            if engine is not None:
+                terms.append(f"PLANT_ENGINE == {engine}")
+                engine_modules.add(module_name)
+            expression = f"({' && '.join(terms)}) ? 1'b{value} : {expression}" if terms else f"1'b{value}"
+        key = (path, module_name)
+        edits[path].append((start, end, wire))
+        declarations[key].append(f" wire {wire};")
+        assignments[key].append(f" assign {net if stem else wire} = {expression};")
+    return edits, declarations, assignments, engine_modules, status
+
+
+def write(level, netlists, edits, declarations, assignments, engine_modules, permanent, header, output):
+    parts = ["// " + "-" * 75, f"// {output.name}", f"// {header}", "// " + "-" * 75, ""]
+    parts += ["package plant;", "  int fault_select = -1;", "endpackage", ""]
+    order = [ENGINE] if level == ENGINE else [level, ENGINE]
+    for key in order:
+        netlist = netlists[key]
+        text = netlist.text
+        inserts = list(edits.get(netlist.path, []))
+        for module in netlist.modules.values():
+            lines = list(declarations.get((netlist.path, module.name), []))
+            if module.name in engine_modules or (module.name == ENGINE and level != ENGINE):
+                lines.insert(0, " parameter integer PLANT_ENGINE = 0;")
+            if lines:
+                inserts.append((module.header_end, module.header_end, "\n" + "\n".join(lines)))
+            body = assignments.get((netlist.path, module.name), [])
+            if body:
+                inserts.append((module.end, module.end, "\n".join(body) + "\n"))
+            if module.name != ENGINE and level != ENGINE:
+                for instance in module.instances.values():
+                    match = re.fullmatch(r"u_engine(\d+)", instance.name)
+                    if instance.cell == ENGINE and match:
+                        position = instance.start + text[instance.start:].index(ENGINE) + len(ENGINE)
+                        inserts.append((position, position, f" #(.PLANT_ENGINE({match.group(1)}))"))
+        for start, end, replacement in sorted(inserts, key=lambda item: (item[0], item[1]), reverse=True):
+            text = text[:start] + replacement + text[end:]
+        parts.append(text)
+    output.write_text("\n".join(parts))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=[ENGINE, "rosebud_das"])
+    parser.add_argument("--netlist", required=True, help="the level's routed netlist")
+    parser.add_argument("--engine", help="the engine's routed netlist, for the top")
+    parser.add_argument("--models", nargs="+", required=True, help="cell models of the simulation")
+    parser.add_argument("--faults", type=Path, help="the level's fault list")
+    parser.add_argument("--fault", action="append", default=[], help="CLASS:INSTANCE/PIN:SA0|SA1, by hand")
+    parser.add_argument("--count", type=int, default=120)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--permanent", help="tie one fault in the copy: an id, INSTANCE/PIN:SA0|SA1, or a class "
+                        "for the first fault of the draw in that class")
+    parser.add_argument("--table", type=Path, help="the drawn faults, one a line")
+    parser.add_argument("-o", "--output", type=Path, required=True)
+    args = parser.parse_args()
+
+    try:
+        netlists = {args.level: Netlist(args.netlist)}
+        if args.level != ENGINE:
+            if not args.engine:
+                raise PlantError("the top needs --engine")
+            netlists[ENGINE] = Netlist(args.engine)
+            if ENGINE not in netlists[ENGINE].modules:
+                raise PlantError(f"{args.engine} has no module {ENGINE}")
+        outputs = cell_outputs(args.models)
+
+        faults = read_faults(args.faults, args.level) if args.faults else []
+        for fault in faults:
+            if fault.id == fault.representative:
+                _, _, instance, _ = locate(fault, args.level, netlists)
+                fault.direction = "output" if fault.pin in outputs.get(instance.cell, ()) else "input"
+        if args.permanent in CLASSES:
+            drawn = [fault for fault in draw(faults, args.count, args.seed) if fault.fault_class == args.permanent][:1]
+            if not drawn:
+                raise PlantError(f"the draw holds no {args.permanent} fault")
+        elif args.permanent and ":" in args.permanent:
+            drawn = hand_faults([f"DT:{args.permanent}"])
+        elif args.permanent:
+            drawn = [fault for fault in faults if str(fault.id) == args.permanent]
+            if len(drawn) != 1:
+                raise PlantError(f"--permanent {args.permanent} is no fault of {args.faults}")
+        else:
+            drawn = draw(faults, args.count, args.seed) + hand_faults(args.fault)
+        if not drawn:
+            raise PlantError("no fault to plant")
+        edits, declarations, assignments, engine_modules, status = plant(
+            args.level, netlists, drawn, outputs, bool(args.permanent))
+    except (PlantError, OSError, ValueError) as error:
+        sys.exit(f"plant.py: {error}")
+
+    source = f"{args.faults}, seed {args.seed}" if args.faults else "faults given by hand"
+    header = (f"Generated by atpg/plant.py from {args.netlist}" + (f" and {args.engine}" if args.engine else "")
+              + (f"; fault {drawn[0].id} ({drawn[0].site} SA{drawn[0].value}) tied" if args.permanent
+                 else f"; {len(drawn)} faults from {source}"))
+    args.output.parent.mkdir(parents=True, exist_ok=True)
+    write(args.level, netlists, edits, declarations, assignments, engine_modules, bool(args.permanent),
+          header, args.output)
+    if args.table:
+        lines = [f"plants 1 {args.level}", f"# {header}",
+                 "# select fault representative class reason detail site value kind unit pin"]
+        for number, fault in enumerate(drawn):
+            lines.append(f"{number} {fault.line()} {status[number]}")
+        args.table.write_text("\n".join(lines) + "\n")
+    tally = defaultdict(int)
+    for fault in drawn:
+        tally[fault.fault_class] += 1
+    print(f"plant.py: {args.level}: {len(drawn)} faults planted in {args.output} ("
+          + ", ".join(f"{name} {tally[name]}" for name in CLASSES if tally[name]) + ")")
+
+
+if __name__ == "__main__":
+    main()

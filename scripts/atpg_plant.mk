@@ -1,0 +1,71 @@
+# ---------------------------------------------------------------------------
+# atpg_plant.mk
+# Planted stuck-at faults against the simulator
+# ---------------------------------------------------------------------------
+
+.PHONY: check-atpg-faults check-atpg-faults-bad
+
+PLANT            := $(BUILD)/atpg_plant
+PLANT_COUNT      := 120
+PLANT_SEED       := 153
+PLANT_JOBS       := 4
+
+PLANT_FAULTS_pc_engine     ?= $(BUILD)/atpg/pc_engine/faults.txt
+PLANT_FAULTS_rosebud_das   ?= $(BUILD)/atpg/rosebud_das/faults.txt
+PLANT_PATTERNS_pc_engine   ?= $(BUILD)/atpg/pc_engine/patterns.txt
+PLANT_PATTERNS_rosebud_das ?= $(BUILD)/atpg/rosebud_das/patterns.txt
+
+PLANT_NETLIST_pc_engine    := --netlist $(SIM_ENGINE_FINAL)
+PLANT_NETLIST_rosebud_das  := --netlist $(SIM_TOP_FINAL) --engine $(SIM_ENGINE_FINAL)
+PLANT_CLOCKS_pc_engine     := clk_core
+PLANT_CLOCKS_rosebud_das   := clk_core clk_cfg
+
+# $(call plant_netlist,LEVEL,FOLDER,OPTIONS): the planted copy and its table
+plant_netlist = \
+    rm -rf $(2) && mkdir -p $(2) && \
+    $(PYTHON) atpg/plant.py $(1) $(PLANT_NETLIST_$(1)) --models $(SIM_IHP_CELLS)/sg13g2_stdcell.v \
+        --faults $(PLANT_FAULTS_$(1)) --count $(PLANT_COUNT) --seed $(PLANT_SEED) \
+        --table $(2)/plants.txt -o $(2)/plant.v $(3)
+
+# $(call plant_bench,FOLDER,BENCH): the simulator command of one bench
+plant_bench = \
+    '$(call simulator_command,$(SIM_IHP_MODELS) $(1)/plant.v $(1)/$(2)_tb.sv,plant_tb,$(1)/image_$(2))'
+
+# $(call plant_check,LEVEL,FOLDER,LOG,OPTIONS)
+plant_check = \
+    $(PYTHON) atpg/crosscheck.py $(1) --netlist $(firstword $(filter-out --netlist,$(PLANT_NETLIST_$(1)))) \
+        --stil $(SCAN_PATTERNS)/$(1).stil --patterns $(PLANT_PATTERNS_$(1)) --clocks $(PLANT_CLOCKS_$(1)) \
+        --folder $(2) --jobs $(PLANT_JOBS) --chain-command $(call plant_bench,$(2),chain) \
+        --capture-command $(call plant_bench,$(2),capture) $(4) > $(3) 2>&1
+
+# $(call plant_verdict,LOG)
+plant_verdict = \
+    status=$$?; grep -hE '^(crosscheck.py|plant.py|no fault|ATPG FAULTS)' $(1); \
+    test $$status -eq 0 && grep -q '^ATPG FAULTS PASS' $(1)
+
+# Each level's draw runs the chain test serially and the capture patterns
+# in parallel with every fault selected in turn from one compiled image.
+check-atpg-faults:
+	@mkdir -p $(PLANT)
+	@start=$$(date +%s); \
+	$(call plant_netlist,pc_engine,$(PLANT)/pc_engine) && \
+	$(call plant_check,pc_engine,$(PLANT)/pc_engine,$(PLANT)/pc_engine.log,--table $(PLANT)/pc_engine/plants.txt); \
+	$(call plant_verdict,$(PLANT)/pc_engine.log); \
+	engine=$$?; $(call plant_netlist,rosebud_das,$(PLANT)/rosebud_das) && \
+	$(call plant_check,rosebud_das,$(PLANT)/rosebud_das,$(PLANT)/rosebud_das.log,--table $(PLANT)/rosebud_das/plants.txt); \
+	$(call plant_verdict,$(PLANT)/rosebud_das.log); \
+	top=$$?; echo "check-atpg-faults: $$(( $$(date +%s) - start )) s"; \
+	test $$engine -eq 0 && test $$top -eq 0
+
+# The engine with the draw's first DT fault tied for good. Its capture
+# patterns must then fail.
+check-atpg-faults-bad:
+	@mkdir -p $(PLANT)
+	$(call plant_netlist,pc_engine,$(PLANT)/bad,--permanent DT)
+	@$(call plant_check,pc_engine,$(PLANT)/bad,$(PLANT)/bad.log,--patterns-only); \
+	status=$$?; grep -hE '^(crosscheck.py|no fault|ATPG PATTERNS)' $(PLANT)/bad.log; \
+	if [ $$status -ne 0 ] && grep -q '^ATPG PATTERNS FAIL' $(PLANT)/bad.log; then \
+	    echo "check-atpg-faults-bad: the engine with $$(sed -n 's/.*; fault \(.*\) tied$$/\1/p' $(PLANT)/bad/plant.v | head -1) tied rejected, as it must be"; \
+	else \
+	    echo "check-atpg-faults-bad: the engine with a DT fault tied was not rejected"; false; \
+	fi
