@@ -94,19 +94,21 @@ def load_task(paths):
     return lines
 
 
-def power_up_task(paths):
-    """Power-up state of one flop, by its index in paths, the same way. A
-    forced net slows the simulator on every step, so only the flops that a
-    power-up fault names are forced, and only in this task."""
-    lines = ["  task power_up();", "    load_clock = 1'b0;", "    case (power_flop)"]
-    lines += [f"      {index}: begin force {path}.int_fwire_d = power_value; force {path}.delayed_CLK = load_clock; end"
-              for index, path in enumerate(paths)]
-    lines += ["      default: $fatal(1, \"no flop %0d to power up\", power_flop);", "    endcase",
-              "    #1 load_clock = 1'b1;", "    #1;", "    case (power_flop)", "      default: ;"]
-    lines += [f"      {index}: begin release {path}.delayed_CLK; release {path}.int_fwire_d; end"
-              for index, path in enumerate(paths)]
-    lines += ["    endcase", "  endtask", ""]
-    return lines
+def power_up_task(cells, flops):
+    """Power-up state of one labelled cell, by its index in cells, the same
+    way: a flop's mux output or a clock gate's latch input is forced while its
+    own clock pin pulses. A forced net slows the simulator on every step, so
+    only the cells that a power-up fault names are forced, and only here."""
+    forces, releases = [], []
+    for index, cell in enumerate(cells):
+        path = flop_path(cell)
+        data, clock = ("int_fwire_d", "delayed_CLK") if cell in flops else ("int_fwire_test", "int_fwire_clk")
+        forces.append(f"      {index}: begin force {path}.{data} = power_value; force {path}.{clock} = load_clock; end")
+        releases.append(f"      {index}: begin release {path}.{clock}; release {path}.{data}; end")
+    return (["  task power_up();", "    load_clock = 1'b0;", "    case (power_flop)"] + forces
+            + ["      default: $fatal(1, \"no cell %0d to power up\", power_flop);", "    endcase",
+               "    #1 load_clock = 1'b1;", "    #1;", "    case (power_flop)", "      default: ;"]
+            + releases + ["    endcase", "  endtask", ""])
 
 
 def header(top, title):
@@ -128,7 +130,7 @@ def words(bits, width):
 # Chain bench: the chain integrity STIL, serially
 # ---------------------------------------------------------------------------
 
-def chain_bench(top, port_list, stil, power_flops, folder):
+def chain_bench(top, port_list, stil, labels, flops, folder):
     patterns = Patterns(stil)
     inputs, outputs, _ = port_bits(port_list)
     if set(inputs) | set(outputs) != set(patterns.signals):
@@ -187,7 +189,7 @@ def chain_bench(top, port_list, stil, power_flops, folder):
     ]
     for slot in range(len(times)):
         lines += [f"  logic [2*INPUTS-1:0]  drive_{slot} [VECTORS];", f"  logic [2*OUTPUTS-1:0] check_{slot} [VECTORS];"]
-    lines += [""] + dut(top, port_list) + power_up_task([flop_path(cell) for cell in power_flops]) + [
+    lines += [""] + dut(top, port_list) + power_up_task(labels, flops) + [
         "  int compared = 0;",
         "  int unknown  = 0;",
         "",
@@ -204,8 +206,8 @@ def chain_bench(top, port_list, stil, power_flops, folder):
         "      compared++;",
         "      if (response[i] !== 1'b0 && response[i] !== 1'b1) unknown++;",
         "      else if (response[i] !== word[i]) begin",
-        '        $display("PLANT DETECTED %s cycle %0d %s: expected %b, got %b", pattern_name[pattern_of[vector]],',
-        "                 cycle_of[vector], output_name[i], word[i], response[i]);",
+        '        $display("PLANT DETECTED vector %0d (%s cycle %0d) %s: expected %b, got %b", vector,',
+        "                 pattern_name[pattern_of[vector]], cycle_of[vector], output_name[i], word[i], response[i]);",
         "        $finish;",
         "      end",
         "    end",
@@ -462,12 +464,12 @@ def simulate(command, plusargs, log, limit):
     return found[0][0], found[0][1], seconds
 
 
-def runs_of(plant, capture, power_flops):
+def runs_of(plant, capture, labels):
     """The runs that judge a fault: (bench, plusargs, must detect)."""
     select = [f"+plant_fault={plant.select}"]
     if plant.fault_class == "DT-chain":
         if plant.reason == "power-up":
-            flop = f"+plant_flop={power_flops.index(plant.detail)}"
+            flop = f"+plant_flop={labels.index(plant.detail.split(',')[0])}"
             return [("chain", select + [flop, f"+plant_powerup={value}"], True) for value in (0, 1)]
         return [("chain", select, True)]
     if plant.fault_class == "DT":
@@ -478,23 +480,39 @@ def runs_of(plant, capture, power_flops):
     return found
 
 
-def judge(plant, results, capture):
-    """Agreement of one fault, and the note of the table."""
+def claimed(plant):
+    """The vector or pattern of each run at which the generator claims the
+    detection: a DT fault names its pattern, a DT-chain fault its strobe
+    (VECTOR/PORT), a power-up fault its label and the strobes for 0 and 1."""
+    fields = plant.detail.split(",")
+    if plant.fault_class == "DT" and plant.detail.isdigit():
+        return [int(plant.detail)]
+    if plant.fault_class == "DT-chain" and plant.reason == "power-up" and len(fields) == 3:
+        return [int(field.split("/")[0]) for field in fields[1:]]
+    if plant.fault_class == "DT-chain" and re.fullmatch(r"\d+/\S+", plant.detail):
+        return [int(plant.detail.split("/")[0])]
+    return []
+
+
+def judge(plant, results):
+    """Agreement of one fault: detected or not as its class says, and where
+    the generator names the vector or pattern, no later than that."""
     detected = [verdict == "DETECTED" for _, verdict, _ in results]
     if plant.fault_class in ("DT-chain", "DT"):
-        agree = all(detected) and bool(detected)
-    else:
-        agree = not any(detected)
-        # A parallel load leaves the shift path out, so a capture detection
-        # of a fault that the generator refuses for its shift path is no
-        # disagreement. The serial chain run still judges it.
-        if plant.reason == "shift-path" and [bench for bench, _, _ in results] == ["chain", "capture"]:
-            agree = not detected[0]
-    if plant.fault_class == "DT" and agree and plant.detail.isdigit():
-        first = re.match(r"pattern (\d+)", results[0][2])
-        if first and int(first.group(1)) > int(plant.detail):
-            agree = False
-    return agree
+        if not detected or not all(detected):
+            return False
+        for (_, _, text), limit in zip(results, claimed(plant)):
+            found = re.match(r"(?:vector|pattern) (\d+)", text)
+            if not found or int(found.group(1)) > limit:
+                return False
+        return True
+
+    # A parallel load leaves the shift path out, so a capture detection of
+    # a fault that the generator refuses for its shift path is no
+    # disagreement. The serial chain run still judges it.
+    if plant.reason == "shift-path":
+        return not detected[0]
+    return not any(detected)
 
 
 def main():
@@ -523,10 +541,7 @@ def main():
         cells = scan_cells(args.stil)
         plants = read_table(args.table, args.level) if args.table else []
         flops = {cell for chain in cells for cell in chain}
-        power_flops = sorted({plant.detail for plant in plants if plant.reason == "power-up"})
-        for flop in power_flops:
-            if flop not in flops:
-                raise CheckError(f"power-up flop {flop} is in no chain of {args.stil}")
+        labels = sorted({plant.detail.split(",")[0] for plant in plants if plant.reason == "power-up"})
         capture = bool(args.patterns)
         for plant in plants:
             if plant.fault_class == "DT" and not capture:
@@ -534,9 +549,9 @@ def main():
 
         # Benches
         if not args.patterns_only:
-            vectors, compares = chain_bench(args.level, port_list, args.stil, power_flops, args.folder)
+            vectors, compares = chain_bench(args.level, port_list, args.stil, labels, flops, args.folder)
             print(f"crosscheck.py: chain bench, {vectors} vectors, {compares} scan-out values, "
-                  f"{len(power_flops)} flops to power up")
+                  f"{len(labels)} labelled cells to power up")
         if capture:
             if not Path(args.patterns).is_file():
                 raise CheckError(f"no capture patterns {args.patterns}")
@@ -571,13 +586,14 @@ def main():
     # stops at its first detecting run where it must be detected
     def check(plant):
         results = []
-        for bench, plusargs, must in runs_of(plant, capture, power_flops):
+        for bench, plusargs, must in runs_of(plant, capture, labels):
             suffix = "_".join(argument.split("=")[1] for argument in plusargs[1:])
             log = logs / f"{bench}_{plant.select}{('_' + suffix) if suffix else ''}.log"
             verdict, text, seconds = simulate(commands[bench], plusargs, log, args.limit)
             results.append((bench, verdict, text, seconds))
         return results
 
+    order = [cell for chain in cells for cell in chain]
     start = time.monotonic()
     failures, broken = 0, 0
     rows = []
@@ -590,26 +606,26 @@ def main():
                 outcome[plant.select] = future.result()
             except CheckError as error:
                 outcome[plant.select] = error
-    print(f"{'#':>4}  {'fault':>8}  {'class':<8} {'reason':<14} {'detail':<10} {'site':<60} {'value':<5} "
-          f"{'runs':<36} {'result':<9} seconds")
+    print(f"{'#':>4} {'fault':>8} {'class':<8} {'reason':<13} {'value':<5} {'result':<8} {'seconds':>7}  "
+          f"{'runs':<28} site, claimed detection")
     for plant in plants:
         results = outcome[plant.select]
+        head = f"{plant.select:>4} {plant.id:>8} {plant.fault_class:<8} {plant.reason:<13} {plant.value:<5}"
         if isinstance(results, CheckError):
             broken += 1
-            rows.append(f"{plant.select:>4}  {plant.id:>8}  {plant.fault_class:<8} {plant.reason:<14} "
-                        f"{plant.detail:<10} {plant.site:<60} {plant.value:<5} ERROR {results}")
+            rows.append(f"{head} {'ERROR':<8} {'':>7}  {plant.site}: {results}")
             continue
-        agree = judge(plant, [(bench, verdict, text) for bench, verdict, text, _ in results], capture)
+        agree = judge(plant, [(bench, verdict, text) for bench, verdict, text, _ in results])
         failures += not agree
         summary = " ".join(f"{bench}:{'det' if verdict == 'DETECTED' else 'undet'}"
                            for bench, verdict, _, _ in results)
         seconds = sum(item[3] for item in results)
-        rows.append(f"{plant.select:>4}  {plant.id:>8}  {plant.fault_class:<8} {plant.reason:<14} "
-                    f"{plant.detail:<10} {plant.site:<60} {plant.value:<5} {summary:<36} "
-                    f"{'agrees' if agree else 'DIFFERS':<9} {seconds:.1f}")
+        rows.append(f"{head} {'agrees' if agree else 'DIFFERS':<8} {seconds:>7.1f}  {summary:<28} "
+                    f"{plant.site} {plant.detail}")
         for bench, verdict, text, _ in results:
             if verdict == "DETECTED":
-                rows.append(f"{'':>16}{bench}: {text}")
+                text = re.sub(r"flop (\d+)", lambda found: order[int(found.group(1))], text)
+                rows.append(f"{'':>14}{bench}: {text}")
     print("\n".join(rows))
     elapsed = time.monotonic() - start
     counts = {}
