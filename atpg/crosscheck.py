@@ -6,11 +6,12 @@
 """Run every fault of a planted netlist (atpg/plant.py) in the simulator with
 the patterns that give it its class, and compare detected or not with the
 pattern generator's verdict. DT-chain faults run the chain integrity STIL
-serially with the functional inputs unknown, twice with every flop powered up
-at 0 and at 1 where the fault is flagged power-up. DT faults run the capture
-patterns with parallel load and unload. UD, AU and ND faults run both and
-must stay undetected. The simulator commands come from the caller, one for
-each bench; this script adds only the benches' own plusargs."""
+serially with the functional inputs unknown; a fault flagged power-up runs
+it twice, with its labelled cell powered up at 0 and at 1 and every other
+flop unknown. DT faults run the capture patterns with parallel load and
+unload. UD, AU and ND faults run both and must stay undetected. The
+simulator commands come from the caller, one for each bench; this script
+adds only the benches' own plusargs."""
 
 import argparse
 import concurrent.futures
@@ -81,37 +82,56 @@ def flop_path(cell):
     return "dut." + (scope.replace("/", ".") + "." if scope else "") + "\\" + name + " "
 
 
-def load_task(paths):
-    """Parallel load of every flop: its mux output is forced to the state and
-    its own clock pin pulsed, so the clock tree and the scan path play no part."""
-    lines = ["  task load_flops();", "    load_clock = 1'b0;"]
-    lines += [f"    force {path}.int_fwire_d = loaded[{index}];" for index, path in enumerate(paths)]
-    lines += [f"    force {path}.delayed_CLK = load_clock;" for path in paths]
-    lines += ["    #1 load_clock = 1'b1;", "    #1;"]
-    lines += [f"    release {path}.delayed_CLK;" for path in paths]
-    lines += [f"    release {path}.int_fwire_d;" for path in paths]
-    lines += ["  endtask", ""]
-    return lines
+LOAD_TASK = [
+    "  // Parallel load through the flops' own load multiplexers (atpg/plant.py);",
+    "  // the clock tree and the scan path play no part.",
+    "  task load_flops(input logic [FLOPS-1:0] state);",
+    "    plant::load_state = state;",
+    "    plant::load_clock = 1'b0;",
+    "    plant::loading    = 1'b1;",
+    "    #1 plant::load_clock = 1'b1;",
+    "    #1 plant::loading    = 1'b0;",
+    "    plant::load_clock = 1'b0;",
+    "  endtask",
+    "",
+]
 
 
-def power_up_task(cells, flops):
-    """Power-up state of one labelled cell, by its index in cells, the same
-    way: a flop's mux output or a clock gate's latch input is forced while its
-    own clock pin pulses. A forced net slows the simulator on every step, so
-    only the cells that a power-up fault names are forced, and only here."""
+def power_up_task(labels, flops):
+    """Power-up state of one labelled cell, by its place in labels, the others
+    left unknown: a flop's mux output, or a clock gate's latch input, is
+    forced while its own clock pin pulses or its latch opens. A forced net
+    slows the simulator on every step, so only the labelled cells are."""
     forces, releases = [], []
-    for index, cell in enumerate(cells):
+    for number, cell in enumerate(labels):
         path = flop_path(cell)
-        data, clock = ("int_fwire_d", "delayed_CLK") if cell in flops else ("int_fwire_test", "int_fwire_clk")
-        forces.append(f"      {index}: begin force {path}.{data} = power_value; force {path}.{clock} = load_clock; end")
-        releases.append(f"      {index}: begin release {path}.{clock}; release {path}.{data}; end")
-    return (["  task power_up();", "    load_clock = 1'b0;", "    case (power_flop)"] + forces
+        if cell in flops:
+            path += ".flop"
+            data, clock = "int_fwire_d", "delayed_CLK"
+        else:
+            data, clock = "int_fwire_test", "int_fwire_clk"
+        forces.append(f"      {number}: begin force {path}.{data} = power_value; force {path}.{clock} = load_clock; end")
+        releases.append(f"      {number}: begin release {path}.{clock}; release {path}.{data}; end")
+    return (["  logic load_clock;", "", "  task power_up();", "    load_clock = 1'b0;", "    case (power_flop)"] + forces
             + ["      default: $fatal(1, \"no cell %0d to power up\", power_flop);", "    endcase",
                "    #1 load_clock = 1'b1;", "    #1;", "    case (power_flop)", "      default: ;"]
             + releases + ["    endcase", "  endtask", ""])
 
 
-def header(top, title):
+def read_flops(path, level):
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split() != ["flops", "1", level]:
+        raise CheckError(f"{path} does not begin with 'flops 1 {level}'")
+    index = {}
+    for text in lines[1:]:
+        number, name = text.split(" ", 1)
+        if int(number) != len(index):
+            raise CheckError(f"{path}: flop {number} out of order")
+        index[name] = int(number)
+    return index
+
+
+def header(title):
     return ["// " + "=" * 77, f"// plant_tb.sv               {title}", "// " + "=" * 77,
             "// Generated by atpg/crosscheck.py", "", "`timescale 1ns/1ps", "", "module plant_tb;", ""]
 
@@ -130,7 +150,7 @@ def words(bits, width):
 # Chain bench: the chain integrity STIL, serially
 # ---------------------------------------------------------------------------
 
-def chain_bench(top, port_list, stil, labels, flops, folder):
+def chain_bench(top, port_list, stil, labels, flop_index, folder):
     patterns = Patterns(stil)
     inputs, outputs, _ = port_bits(port_list)
     if set(inputs) | set(outputs) != set(patterns.signals):
@@ -168,17 +188,17 @@ def chain_bench(top, port_list, stil, labels, flops, folder):
 
     pattern_of = [patterns.burst.index(pattern) for pattern, _, _ in patterns.vectors]
     cycle_of = [cycle for _, cycle, _ in patterns.vectors]
-    lines = header(top, f"Chain test of {top}, functional inputs unknown") + [
+    lines = header(f"Chain test of {top}, functional inputs unknown") + [
         f"  localparam int INPUTS   = {len(inputs)};",
         f"  localparam int OUTPUTS  = {len(outputs)};",
         f"  localparam int VECTORS  = {len(patterns.vectors)};",
+        f"  localparam int FLOPS    = {len(flop_index)};",
         f"  localparam real PERIOD  = {patterns.period:g};",
         "",
         "  logic [INPUTS-1:0]  stimulus = 'x;",
         "  wire  [OUTPUTS-1:0] response;",
         "  int                 power_flop;",
         "  logic               power_value;",
-        "  logic               load_clock;",
         "",
         "  string pattern_name [" + str(len(patterns.burst)) + "] = '{"
         + ", ".join(f'"{name}"' for name in patterns.burst) + "};",
@@ -189,7 +209,7 @@ def chain_bench(top, port_list, stil, labels, flops, folder):
     ]
     for slot in range(len(times)):
         lines += [f"  logic [2*INPUTS-1:0]  drive_{slot} [VECTORS];", f"  logic [2*OUTPUTS-1:0] check_{slot} [VECTORS];"]
-    lines += [""] + dut(top, port_list) + power_up_task(labels, flops) + [
+    lines += [""] + dut(top, port_list) + power_up_task(labels, set(flop_index)) + [
         "  int compared = 0;",
         "  int unknown  = 0;",
         "",
@@ -255,21 +275,19 @@ def chain_bench(top, port_list, stil, labels, flops, folder):
 # ---------------------------------------------------------------------------
 
 def read_patterns(path, level):
+    """Patterns in file order, each closed by its own end line."""
     lines = Path(path).read_text().splitlines()
     first = lines[0].split() if lines else []
     if first[:3] != ["patterns", "1", level] or len(first) != 4:
         raise CheckError(f"{path} does not begin with 'patterns 1 {level} RUN'")
-    patterns, current, ended = [], None, False
+    patterns, current = [], None
     for number, text in enumerate(lines[1:], 2):
         text = text.split("#", 1)[0].strip()
         if not text:
             continue
-        if ended:
-            raise CheckError(f"{path} line {number}: text after end")
         fields = text.split()
-        if fields[0] == "pattern" and len(fields) == 2:
+        if fields[0] == "pattern" and len(fields) == 2 and current is None:
             current = {"number": int(fields[1]), "pi": {}, "po": {}, "load": {}, "unload": {}}
-            patterns.append(current)
         elif fields[0] in ("pi", "po") and current is not None:
             for item in fields[1:]:
                 name, _, value = item.partition("=")
@@ -278,25 +296,29 @@ def read_patterns(path, level):
                 current[fields[0]][name] = value
         elif fields[0] in ("load", "unload") and len(fields) == 3 and current is not None:
             current[fields[0]][int(fields[1])] = fields[2]
-        elif fields[0] == "end" and len(fields) == 1:
-            if current is None and not patterns:
-                raise CheckError(f"{path} holds no pattern")
-            ended = True
+        elif fields[0] == "end" and len(fields) == 1 and current is not None:
+            patterns.append(current)
+            current = None
         else:
             raise CheckError(f"{path} line {number}: unreadable: {text[:60]}")
-    if not ended:
-        raise CheckError(f"{path} has no end line")
+    if current is not None:
+        raise CheckError(f"{path}: pattern {current['number']} has no end line")
+    if not patterns:
+        raise CheckError(f"{path} holds no pattern")
     return first[3], patterns
 
 
-def capture_bench(top, port_list, patterns_path, level, cells, clocks, folder):
+def capture_bench(top, port_list, patterns_path, level, cells, flop_index, clocks, folder):
     run, patterns = read_patterns(patterns_path, level)
     inputs, outputs, _ = port_bits(port_list)
     for clock in clocks:
         if clock not in inputs:
             raise CheckError(f"{top} has no clock input {clock}")
     lengths = [len(chain) for chain in cells]
-    flops = sum(lengths)
+    flops = len(flop_index)
+    position_of = [flop_index[cell] for chain in cells for cell in chain]
+    if sorted(position_of) != list(range(flops)):
+        raise CheckError(f"the chains hold {len(position_of)} of the {flops} flops of the planted netlist")
     pi_words, po_words, load_words, unload_words = [], [], [], []
     for pattern in patterns:
         pins = {name for name in inputs if name not in clocks}
@@ -325,7 +347,7 @@ def capture_bench(top, port_list, patterns_path, level, cells, clocks, folder):
             if len(state) != length or len(expected) != length:
                 raise CheckError(f"pattern {pattern['number']}: chain {chain} load or unload is not {length} long")
             for link in range(length):
-                load |= int(state[link]) << position
+                load |= int(state[link]) << position_of[position]
                 if expected[link] in "LH":
                     unload_mask |= 1 << position
                     unload_value |= (expected[link] == "H") << position
@@ -338,7 +360,7 @@ def capture_bench(top, port_list, patterns_path, level, cells, clocks, folder):
         (folder / f"capture_{name}.mem").write_text("".join(data))
 
     paths = [flop_path(cell) for chain in cells for cell in chain]
-    lines = header(top, f"Capture patterns of {top}, parallel load") + [
+    lines = header(f"Capture patterns of {top}, parallel load") + [
         f"  localparam int INPUTS   = {len(inputs)};",
         f"  localparam int OUTPUTS  = {len(outputs)};",
         f"  localparam int PATTERNS = {len(patterns)};",
@@ -346,9 +368,7 @@ def capture_bench(top, port_list, patterns_path, level, cells, clocks, folder):
         "",
         "  logic [INPUTS-1:0]  stimulus = 'x;",
         "  wire  [OUTPUTS-1:0] response;",
-        "  logic [FLOPS-1:0]   loaded;",
         "  logic [FLOPS-1:0]   captured;",
-        "  logic               load_clock;",
         "",
         "  logic [2*INPUTS-1:0]  pi_word     [PATTERNS];",
         "  logic [2*OUTPUTS-1:0] po_word     [PATTERNS];",
@@ -357,7 +377,7 @@ def capture_bench(top, port_list, patterns_path, level, cells, clocks, folder):
         "  int                   number      [PATTERNS] = '{" + ", ".join(str(p["number"]) for p in patterns) + "};",
         "  string output_name [OUTPUTS] = '{" + ", ".join(f'"{name}"' for name in outputs) + "};",
         "",
-    ] + dut(top, port_list) + load_task(paths) + ["  task observe_flops();"]
+    ] + dut(top, port_list) + LOAD_TASK + ["  task observe_flops();"]
     lines += [f"    captured[{index}] = {path}.Q;" for index, path in enumerate(paths)]
     lines += [
         "  endtask",
@@ -376,6 +396,7 @@ def capture_bench(top, port_list, patterns_path, level, cells, clocks, folder):
         "",
         "  initial begin",
         "    logic [2*FLOPS-1:0] expected;",
+        "    logic [FLOPS-1:0]   difference;",
         "",
         '    if (!$value$plusargs("plant_fault=%d", plant::fault_select)) plant::fault_select = -1;',
         f'    $readmemh("{(folder / "capture_pi.mem").resolve()}", pi_word);',
@@ -390,8 +411,7 @@ def capture_bench(top, port_list, patterns_path, level, cells, clocks, folder):
     ]
     lines += [f"      stimulus[{inputs.index(clock)}] = 1'b0;" for clock in clocks]
     lines += [
-        "      loaded = load_word[pattern];",
-        "      load_flops();",
+        "      load_flops(load_word[pattern]);",
         "",
         "      // Strobe at 28 ns, clocks at 30 ns",
         "      #26;",
@@ -405,11 +425,16 @@ def capture_bench(top, port_list, patterns_path, level, cells, clocks, folder):
     lines += [
         "      #1;",
         "",
-        "      // Unload",
+        "      // Unload: a bit of difference is 1 where a compared flop differs",
+        "      // and unknown where it is unknown",
         "      observe_flops();",
-        "      expected = unload_word[pattern];",
-        "      for (int k = 0; k < FLOPS; k++)",
-        '        if (expected[FLOPS + k]) compare(captured[k], expected[k], pattern, $sformatf("flop %0d", k));',
+        "      expected   = unload_word[pattern];",
+        "      difference = (captured ^ expected[FLOPS-1:0]) & expected[2*FLOPS-1:FLOPS];",
+        "      compared  += $countones(expected[2*FLOPS-1:FLOPS]);",
+        "      unknown   += $countbits(difference, 1'bx, 1'bz);",
+        "      if ($countbits(difference, 1'b1) != 0)",
+        "        for (int k = 0; k < FLOPS; k++)",
+        '          if (difference[k] === 1\'b1) compare(captured[k], expected[k], pattern, $sformatf("flop %0d", k));',
         "    end",
         '    $display("PLANT UNDETECTED %0d values compared, %0d unknown", compared, unknown);',
         "    $finish;",
@@ -520,6 +545,7 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--netlist", required=True, help="the level's routed netlist, for its ports")
     parser.add_argument("--table", type=Path, help="the planted faults (atpg/plant.py --table)")
+    parser.add_argument("--flops", type=Path, required=True, help="the planted netlist's flops (atpg/plant.py --flops)")
     parser.add_argument("--stil", required=True, help="the level's chain integrity STIL")
     parser.add_argument("--patterns", help="the level's capture patterns")
     parser.add_argument("--clocks", nargs="+", default=["clk_core"])
@@ -540,7 +566,7 @@ def main():
         port_list = ports(args.netlist, args.level)
         cells = scan_cells(args.stil)
         plants = read_table(args.table, args.level) if args.table else []
-        flops = {cell for chain in cells for cell in chain}
+        index = read_flops(args.flops, args.level)
         labels = sorted({plant.detail.split(",")[0] for plant in plants if plant.reason == "power-up"})
         capture = bool(args.patterns)
         for plant in plants:
@@ -549,13 +575,13 @@ def main():
 
         # Benches
         if not args.patterns_only:
-            vectors, compares = chain_bench(args.level, port_list, args.stil, labels, flops, args.folder)
+            vectors, compares = chain_bench(args.level, port_list, args.stil, labels, index, args.folder)
             print(f"crosscheck.py: chain bench, {vectors} vectors, {compares} scan-out values, "
                   f"{len(labels)} labelled cells to power up")
         if capture:
             if not Path(args.patterns).is_file():
                 raise CheckError(f"no capture patterns {args.patterns}")
-            run, count = capture_bench(args.level, port_list, args.patterns, args.level, cells, args.clocks, args.folder)
+            run, count = capture_bench(args.level, port_list, args.patterns, args.level, cells, index, args.clocks, args.folder)
             print(f"crosscheck.py: capture bench, {count} patterns of run {run}")
         if args.benches_only:
             return

@@ -85,6 +85,19 @@ class Netlist:
             raise PlantError(f"{path}: no module")
 
 
+FLOP_PINS = {"Q", "CLK", "D", "RESET_B", "SCD", "SCE"}
+
+
+def flop_cells(models):
+    """Scan flop cells of the simulation models, by their pins."""
+    found = set()
+    for path in models:
+        for name, pins, _ in CELL_MODULE.findall(Path(path).read_text()):
+            if {pin.strip() for pin in pins.split(",")} == FLOP_PINS:
+                found.add(name)
+    return found
+
+
 def cell_outputs(models):
     """Output pins of each cell of the simulation models."""
     outputs = {}
@@ -161,9 +174,12 @@ def side(fault):
 
 
 def draw(faults, count, seed):
-    """Round robin over the strata (class, reason, engine or top, input or
-    output pin), each stratum shuffled with the seed, so that every stratum
-    gives one fault before any gives a second."""
+    """Two pools, the detected classes (DT-chain, DT) with two thirds of the
+    count and the undetected ones (UD, AU, ND) with the rest, since a fault
+    that must stay undetected runs every pattern. Within a pool the strata
+    (class, reason, engine or top, input or output pin) take turns, each
+    shuffled with the seed, so that every stratum gives one fault before any
+    gives a second. What one pool can't fill goes to the other."""
     strata = defaultdict(list)
     for fault in faults:
         if fault.id == fault.representative:
@@ -173,11 +189,19 @@ def draw(faults, count, seed):
     for key in keys:
         strata[key].sort(key=lambda fault: fault.id)
         generator.shuffle(strata[key])
+    pools = [[key for key in keys if key[0] in ("DT-chain", "DT")], [key for key in keys if key[0] in ("UD", "AU", "ND")]]
+    sizes = [sum(len(strata[key]) for key in pool) for pool in pools]
+    shares = [min(sizes[0], (2 * count + 2) // 3)]
+    shares.append(min(sizes[1], count - shares[0]))
+    shares[0] = min(sizes[0], count - shares[1])
     drawn = []
-    while len(drawn) < count and any(strata[key] for key in keys):
-        for key in keys:
-            if strata[key] and len(drawn) < count:
-                drawn.append(strata[key].pop())
+    for pool, share in zip(pools, shares):
+        taken = 0
+        while taken < share:
+            for key in pool:
+                if strata[key] and taken < share:
+                    drawn.append(strata[key].pop())
+                    taken += 1
     return sorted(drawn, key=lambda fault: (CLASSES.index(fault.fault_class), fault.id))
 
 
@@ -237,6 +261,8 @@ def plant(level, netlists, faults, outputs, permanent):
         netlist = next(item for item in netlists.values() if item.path == path)
         instance = netlist.modules[module_name].instances[instance_name]
         start, end, net = instance.pins[pin]
+        if net.startswith("\\"):
+            net += " "          # an escaped name ends at white space
         wire = f"plant_site_{counter[(path, module_name)]}"
         counter[(path, module_name)] += 1
         stem = status[selections[0][0]] == "output"
@@ -254,9 +280,53 @@ def plant(level, netlists, faults, outputs, permanent):
     return edits, declarations, assignments, engine_modules, status
 
 
-def write(level, netlists, edits, declarations, assignments, engine_modules, permanent, header, output):
+def flop_order(level, netlists, flops):
+    """Every scan flop of the level: the top's own in netlist order, then each
+    engine's. Returns the names (engine cells under u_engineN/) and the
+    count of the top's own and of one engine's."""
+    engine = [name for name, instance in netlists[ENGINE].modules[ENGINE].instances.items()
+              if instance.cell in flops]
+    if level == ENGINE:
+        return engine, 0, len(engine)
+    own = [name for name, instance in netlists[level].modules[level].instances.items() if instance.cell in flops]
+    return own + [f"u_engine{index}/{name}" for index in range(ENGINES) for name in engine], len(own), len(engine)
+
+
+def wrapper(cell, load):
+    """The flop under a module of its own. With load, while plant::loading is
+    high its data comes from plant::load_state and its clock from
+    plant::load_clock; the clear and the shift data are connected straight,
+    because an assignment on SCD slowed the chain test five times in the
+    simulator. The fault-free runs of both benches show that the clock's
+    extra assignment leaves no race in the shift. Without load the module
+    only passes the pins, for the chain test, which needs no load."""
+    lines = [f"module plant_{cell} #(parameter integer INDEX = 0) (Q, CLK, D, RESET_B, SCD, SCE);",
+             "  output Q;", "  input  CLK, D, RESET_B, SCD, SCE;"]
+    if load:
+        lines += ["  wire   clock, data, shift_enable;", "",
+                  "  assign clock        = plant::loading ? plant::load_clock : CLK;",
+                  "  assign data         = plant::loading ? plant::load_state[INDEX] : D;",
+                  "  assign shift_enable = plant::loading ? 1'b0 : SCE;", "",
+                  f"  {cell} flop (.Q(Q), .CLK(clock), .D(data), .RESET_B(RESET_B), .SCD(SCD), .SCE(shift_enable));"]
+    else:
+        lines += [f"  {cell} flop (.Q(Q), .CLK(CLK), .D(D), .RESET_B(RESET_B), .SCD(SCD), .SCE(SCE));"]
+    return "\n".join(lines + ["endmodule", ""])
+
+
+def write_wrappers(flops, header, output):
+    """OUTPUT_load.v and OUTPUT_plain.v beside the netlist copy."""
+    for kind in ("load", "plain"):
+        path = output.with_name(f"{output.stem}_{kind}.v")
+        text = ["// " + "-" * 75, f"// {path.name}", f"// {header}", "// " + "-" * 75, ""]
+        text += [wrapper(cell, kind == "load") for cell in sorted(flops)]
+        path.write_text("\n".join(text))
+
+
+def write(level, netlists, edits, declarations, assignments, engine_modules, flops, header, output):
+    names, own, per_engine = flop_order(level, netlists, flops)
     parts = ["// " + "-" * 75, f"// {output.name}", f"// {header}", "// " + "-" * 75, ""]
-    parts += ["package plant;", "  int fault_select = -1;", "endpackage", ""]
+    parts += ["package plant;", "  int   fault_select = -1;", "  logic loading = 1'b0;", "  logic load_clock = 1'b0;",
+              f"  logic [{len(names) - 1}:0] load_state;", "endpackage", ""]
     order = [ENGINE] if level == ENGINE else [level, ENGINE]
     for key in order:
         netlist = netlists[key]
@@ -271,16 +341,25 @@ def write(level, netlists, edits, declarations, assignments, engine_modules, per
             body = assignments.get((netlist.path, module.name), [])
             if body:
                 inserts.append((module.end, module.end, "\n".join(body) + "\n"))
-            if module.name != ENGINE and level != ENGINE:
-                for instance in module.instances.values():
-                    match = re.fullmatch(r"u_engine(\d+)", instance.name)
-                    if instance.cell == ENGINE and match:
-                        position = instance.start + text[instance.start:].index(ENGINE) + len(ENGINE)
-                        inserts.append((position, position, f" #(.PLANT_ENGINE({match.group(1)}))"))
+            if module.name not in (ENGINE, level):
+                continue
+            count = 0
+            for instance in module.instances.values():
+                match = re.fullmatch(r"u_engine(\d+)", instance.name)
+                if module.name != ENGINE and instance.cell == ENGINE and match:
+                    position = instance.start + text[instance.start:].index(ENGINE) + len(ENGINE)
+                    inserts.append((position, position, f" #(.PLANT_ENGINE({match.group(1)}))"))
+                if instance.cell in flops:
+                    index = str(count) if module.name == level else f"{own} + PLANT_ENGINE * {per_engine} + {count}"
+                    position = instance.start + text[instance.start:].index(instance.cell)
+                    inserts.append((position, position + len(instance.cell),
+                                    f"plant_{instance.cell} #(.INDEX({index}))"))
+                    count += 1
         for start, end, replacement in sorted(inserts, key=lambda item: (item[0], item[1]), reverse=True):
             text = text[:start] + replacement + text[end:]
         parts.append(text)
     output.write_text("\n".join(parts))
+    return names
 
 
 def main():
@@ -296,6 +375,7 @@ def main():
     parser.add_argument("--permanent", help="tie one fault in the copy: an id, INSTANCE/PIN:SA0|SA1, or a class "
                         "for the first fault of the draw in that class")
     parser.add_argument("--table", type=Path, help="the drawn faults, one a line")
+    parser.add_argument("--flops", type=Path, help="the scan flops by their index in plant::load_state")
     parser.add_argument("-o", "--output", type=Path, required=True)
     args = parser.parse_args()
 
@@ -338,8 +418,11 @@ def main():
               + (f"; fault {drawn[0].id} ({drawn[0].site} SA{drawn[0].value}) tied" if args.permanent
                  else f"; {len(drawn)} faults from {source}"))
     args.output.parent.mkdir(parents=True, exist_ok=True)
-    write(args.level, netlists, edits, declarations, assignments, engine_modules, bool(args.permanent),
-          header, args.output)
+    flops = flop_cells(args.models)
+    names = write(args.level, netlists, edits, declarations, assignments, engine_modules, flops, header, args.output)
+    write_wrappers(flops, "Generated by atpg/plant.py: scan flops of the planted netlist", args.output)
+    if args.flops:
+        args.flops.write_text(f"flops 1 {args.level}\n" + "".join(f"{index} {name}\n" for index, name in enumerate(names)))
     if args.table:
         lines = [f"plants 1 {args.level}", f"# {header}",
                  "# select fault representative class reason detail site value kind unit pin"]

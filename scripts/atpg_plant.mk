@@ -6,7 +6,8 @@
 .PHONY: check-atpg-faults check-atpg-faults-bad
 
 PLANT            := $(BUILD)/atpg_plant
-PLANT_COUNT      := 120
+PLANT_COUNT_pc_engine      := 120
+PLANT_COUNT_rosebud_das    := 100
 PLANT_SEED       := 153
 PLANT_JOBS       := 4
 
@@ -24,19 +25,20 @@ PLANT_CLOCKS_rosebud_das   := clk_core clk_cfg
 plant_netlist = \
     rm -rf $(2) && mkdir -p $(2) && \
     $(PYTHON) atpg/plant.py $(1) $(PLANT_NETLIST_$(1)) --models $(SIM_IHP_CELLS)/sg13g2_stdcell.v \
-        --faults $(PLANT_FAULTS_$(1)) --count $(PLANT_COUNT) --seed $(PLANT_SEED) \
-        --table $(2)/plants.txt -o $(2)/plant.v $(3)
+        --faults $(PLANT_FAULTS_$(1)) --count $(PLANT_COUNT_$(1)) --seed $(PLANT_SEED) \
+        --table $(2)/plants.txt --flops $(2)/flops.txt -o $(2)/plant.v $(3)
 
-# $(call plant_bench,FOLDER,BENCH): the simulator command of one bench
+# $(call plant_bench,FOLDER,BENCH,FLOPS): the simulator command of one bench,
+# with the flops that load in parallel or the plain ones
 plant_bench = \
-    '$(call simulator_command,$(SIM_IHP_MODELS) $(1)/plant.v $(1)/$(2)_tb.sv,plant_tb,$(1)/image_$(2))'
+    '$(call simulator_command,$(SIM_IHP_MODELS) $(1)/plant.v $(1)/plant_$(3).v $(1)/$(2)_tb.sv,plant_tb,$(1)/image_$(2))'
 
 # $(call plant_check,LEVEL,FOLDER,LOG,OPTIONS)
 plant_check = \
     $(PYTHON) atpg/crosscheck.py $(1) --netlist $(firstword $(filter-out --netlist,$(PLANT_NETLIST_$(1)))) \
         --stil $(SCAN_PATTERNS)/$(1).stil --patterns $(PLANT_PATTERNS_$(1)) --clocks $(PLANT_CLOCKS_$(1)) \
-        --folder $(2) --jobs $(PLANT_JOBS) --chain-command $(call plant_bench,$(2),chain) \
-        --capture-command $(call plant_bench,$(2),capture) $(4) > $(3) 2>&1
+        --flops $(2)/flops.txt --folder $(2) --jobs $(PLANT_JOBS) --chain-command $(call plant_bench,$(2),chain,plain) \
+        --capture-command $(call plant_bench,$(2),capture,load) $(4) > $(3) 2>&1
 
 # $(call plant_verdict,LOG)
 plant_verdict = \
