@@ -234,7 +234,6 @@ def chain_bench(top, port_list, stil, labels, flop_index, folder):
         "  endtask",
         "",
         "  initial begin",
-        '    if (!$value$plusargs("plant_fault=%d", plant::fault_select)) plant::fault_select = -1;',
     ]
     for slot in range(len(times)):
         lines += [f'    $readmemh("{(folder / f"chain_drive_{slot}.mem").resolve()}", drive_{slot});',
@@ -398,7 +397,6 @@ def capture_bench(top, port_list, patterns_path, level, cells, flop_index, clock
         "    logic [2*FLOPS-1:0] expected;",
         "    logic [FLOPS-1:0]   difference;",
         "",
-        '    if (!$value$plusargs("plant_fault=%d", plant::fault_select)) plant::fault_select = -1;',
         f'    $readmemh("{(folder / "capture_pi.mem").resolve()}", pi_word);',
         f'    $readmemh("{(folder / "capture_po.mem").resolve()}", po_word);',
         f'    $readmemh("{(folder / "capture_load.mem").resolve()}", load_word);',

@@ -6,11 +6,13 @@
 """Draw a stratified sample of the stuck-at fault list with a fixed seed and
 write a copy of the routed netlists in which every drawn fault is planted
 behind a multiplexer. The simulator picks the fault at run time through the
-package variable plant::fault_select, so every fault of a level runs from one
-compiled image. An input-pin fault reconnects that pin alone to a new wire;
-an output-pin fault moves the cell onto a new wire and drives the original
-net (the stem) through the multiplexer. With --permanent the one named fault
-is tied in the copy instead, with no selection."""
+package variable plant::fault_select, set from the plusarg plant_fault, so
+every fault of a level runs from one compiled image under any testbench. An
+input-pin fault reconnects that pin alone to a new wire; an output-pin fault
+moves the cell onto a new wire and drives the original net (the stem)
+through the multiplexer. Every scan flop sits in a module of its own, which
+can load it in parallel. With --permanent one fault is tied in the copy
+instead, with no selection."""
 
 import argparse
 import random
@@ -173,33 +175,56 @@ def side(fault):
     return "engine" if fault.unit.startswith(("u_engine", ENGINE)) else "top"
 
 
-def draw(faults, count, seed):
-    """Two pools, the detected classes (DT-chain, DT) with two thirds of the
-    count and the undetected ones (UD, AU, ND) with the rest, since a fault
-    that must stay undetected runs every pattern. Within a pool the strata
-    (class, reason, engine or top, input or output pin) take turns, each
-    shuffled with the seed, so that every stratum gives one fault before any
-    gives a second. What one pool can't fill goes to the other."""
+def interleave(groups):
+    """One item of each group in turn."""
+    found = []
+    for position in range(max((len(group) for group in groups), default=0)):
+        found += [group[position] for group in groups if position < len(group)]
+    return found
+
+
+def stratum_order(keys, classes):
+    """Strata of the given classes in the order of the draw: classes in turn,
+    within a class its reasons in turn, and each reason starting on another
+    pairing of engine or top with input or output pin."""
+    pairs = sorted({key[2:] for key in keys})
+    by_class = []
+    for name in classes:
+        reasons = sorted({key[1] for key in keys if key[0] == name})
+        lists = []
+        for number, reason in enumerate(reasons):
+            own = [key for key in keys if key[:2] == (name, reason)]
+            lists.append(sorted(own, key=lambda key: (pairs.index(key[2:]) - number) % len(pairs)))
+        by_class.append(interleave(lists))
+    return interleave(by_class)
+
+
+def draw(faults, count, seed, share):
+    """Two pools: the detected classes (DT-chain, DT), and the undetected ones
+    (UD, AU, ND) with the given share of the count, since a fault that must
+    stay undetected runs every pattern. Within a pool the strata (class,
+    reason, engine or top, input or output pin) take turns, each shuffled
+    with the seed, so that every stratum gives one fault before any gives a
+    second. What one pool can't fill goes to the other."""
     strata = defaultdict(list)
     for fault in faults:
         if fault.id == fault.representative:
             strata[(fault.fault_class, fault.reason, side(fault), fault.direction)].append(fault)
     generator = random.Random(seed)
-    keys = sorted(strata, key=lambda key: (CLASSES.index(key[0]), key[1:]))
-    for key in keys:
+    for key in sorted(strata):
         strata[key].sort(key=lambda fault: fault.id)
         generator.shuffle(strata[key])
-    pools = [[key for key in keys if key[0] in ("DT-chain", "DT")], [key for key in keys if key[0] in ("UD", "AU", "ND")]]
+    pools = [stratum_order(list(strata), ["DT-chain", "DT"]), stratum_order(list(strata), ["UD", "AU", "ND"])]
     sizes = [sum(len(strata[key]) for key in pool) for pool in pools]
-    shares = [min(sizes[0], (2 * count + 2) // 3)]
+    undetected = min(sizes[1], round(count * share))
+    shares = [min(sizes[0], count - undetected)]
     shares.append(min(sizes[1], count - shares[0]))
-    shares[0] = min(sizes[0], count - shares[1])
     drawn = []
-    for pool, share in zip(pools, shares):
+    for pool, wanted in zip(pools, shares):
         taken = 0
-        while taken < share:
+        while taken < wanted:
             for key in pool:
-                if strata[key] and taken < share:
+                if strata[key] and taken < wanted:
                     drawn.append(strata[key].pop())
                     taken += 1
     return sorted(drawn, key=lambda fault: (CLASSES.index(fault.fault_class), fault.id))
@@ -325,7 +350,9 @@ def write_wrappers(flops, header, output):
 def write(level, netlists, edits, declarations, assignments, engine_modules, flops, header, output):
     names, own, per_engine = flop_order(level, netlists, flops)
     parts = ["// " + "-" * 75, f"// {output.name}", f"// {header}", "// " + "-" * 75, ""]
-    parts += ["package plant;", "  int   fault_select = -1;", "  logic loading = 1'b0;", "  logic load_clock = 1'b0;",
+    parts += ["package plant;", "  function automatic int selected();", "    int fault;",
+              '    if (!$value$plusargs("plant_fault=%d", fault)) fault = -1;', "    return fault;", "  endfunction", "",
+              "  int   fault_select = selected();", "  logic loading = 1'b0;", "  logic load_clock = 1'b0;",
               f"  logic [{len(names) - 1}:0] load_state;", "endpackage", ""]
     order = [ENGINE] if level == ENGINE else [level, ENGINE]
     for key in order:
@@ -372,6 +399,7 @@ def main():
     parser.add_argument("--fault", action="append", default=[], help="CLASS:INSTANCE/PIN:SA0|SA1, by hand")
     parser.add_argument("--count", type=int, default=120)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--undetected", type=float, default=1 / 3, help="share of UD, AU and ND faults in the draw")
     parser.add_argument("--permanent", help="tie one fault in the copy: an id, INSTANCE/PIN:SA0|SA1, or a class "
                         "for the first fault of the draw in that class")
     parser.add_argument("--table", type=Path, help="the drawn faults, one a line")
@@ -395,7 +423,7 @@ def main():
                 _, _, instance, _ = locate(fault, args.level, netlists)
                 fault.direction = "output" if fault.pin in outputs.get(instance.cell, ()) else "input"
         if args.permanent in CLASSES:
-            drawn = [fault for fault in draw(faults, args.count, args.seed) if fault.fault_class == args.permanent][:1]
+            drawn = [fault for fault in draw(faults, args.count, args.seed, args.undetected) if fault.fault_class == args.permanent][:1]
             if not drawn:
                 raise PlantError(f"the draw holds no {args.permanent} fault")
         elif args.permanent and ":" in args.permanent:
@@ -405,7 +433,7 @@ def main():
             if len(drawn) != 1:
                 raise PlantError(f"--permanent {args.permanent} is no fault of {args.faults}")
         else:
-            drawn = draw(faults, args.count, args.seed) + hand_faults(args.fault)
+            drawn = draw(faults, args.count, args.seed, args.undetected) + hand_faults(args.fault)
         if not drawn:
             raise PlantError("no fault to plant")
         edits, declarations, assignments, engine_modules, status = plant(

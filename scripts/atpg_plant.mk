@@ -6,8 +6,12 @@
 .PHONY: check-atpg-faults check-atpg-faults-bad
 
 PLANT            := $(BUILD)/atpg_plant
-PLANT_COUNT_pc_engine      := 120
-PLANT_COUNT_rosebud_das    := 100
+# A fault that must stay undetected runs every capture pattern, about a
+# minute at the top, so the top's draw holds fewer of them.
+PLANT_COUNT_pc_engine      := 150
+PLANT_COUNT_rosebud_das    := 60
+PLANT_UNDETECTED_pc_engine   := 0.33
+PLANT_UNDETECTED_rosebud_das := 0.2
 PLANT_SEED       := 153
 PLANT_JOBS       := 4
 
@@ -25,7 +29,7 @@ PLANT_CLOCKS_rosebud_das   := clk_core clk_cfg
 plant_netlist = \
     rm -rf $(2) && mkdir -p $(2) && \
     $(PYTHON) atpg/plant.py $(1) $(PLANT_NETLIST_$(1)) --models $(SIM_IHP_CELLS)/sg13g2_stdcell.v \
-        --faults $(PLANT_FAULTS_$(1)) --count $(PLANT_COUNT_$(1)) --seed $(PLANT_SEED) \
+        --faults $(PLANT_FAULTS_$(1)) --count $(PLANT_COUNT_$(1)) --undetected $(PLANT_UNDETECTED_$(1)) --seed $(PLANT_SEED) \
         --table $(2)/plants.txt --flops $(2)/flops.txt -o $(2)/plant.v $(3)
 
 # $(call plant_bench,FOLDER,BENCH,FLOPS): the simulator command of one bench,
