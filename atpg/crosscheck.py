@@ -565,6 +565,7 @@ def main():
         cells = scan_cells(args.stil)
         plants = read_table(args.table, args.level) if args.table else []
         index = read_flops(args.flops, args.level)
+        order = [cell for chain in cells for cell in chain]
         labels = sorted({plant.detail.split(",")[0] for plant in plants if plant.reason == "power-up"})
         capture = bool(args.patterns)
         for plant in plants:
@@ -592,6 +593,7 @@ def main():
                 raise CheckError(f"no simulator command for the {bench} bench")
             verdict, text, seconds = simulate(commands[bench], [f"+plant_fault={NO_FAULT}"],
                                               logs / f"{bench}_good.log", args.limit)
+            text = re.sub(r"flop (\d+)", lambda found: order[int(found.group(1))], text)
             print(f"no fault {bench:<8} {verdict} {text} ({seconds:.0f} s)")
             unknown = re.search(r"(\d+) unknown", text)
             if verdict != "UNDETECTED" or not unknown or int(unknown.group(1)) != 0:
@@ -617,7 +619,6 @@ def main():
             results.append((bench, verdict, text, seconds))
         return results
 
-    order = [cell for chain in cells for cell in chain]
     start = time.monotonic()
     failures, broken = 0, 0
     rows = []

@@ -5,25 +5,26 @@
 
 .PHONY: check-atpg-faults check-atpg-faults-bad
 
-PLANT            := $(BUILD)/atpg_plant
+PLANT                        := $(BUILD)/atpg_plant
+PLANT_SEED                   := 153
+PLANT_JOBS                   := 4
+
 # A fault that must stay undetected runs every capture pattern, about a
 # minute at the top, so the top's draw holds fewer of them.
-PLANT_COUNT_pc_engine      := 150
-PLANT_COUNT_rosebud_das    := 60
+PLANT_COUNT_pc_engine        := 150
+PLANT_COUNT_rosebud_das      := 60
 PLANT_UNDETECTED_pc_engine   := 0.33
 PLANT_UNDETECTED_rosebud_das := 0.2
-PLANT_SEED       := 153
-PLANT_JOBS       := 4
 
-PLANT_FAULTS_pc_engine     ?= $(BUILD)/atpg/pc_engine/faults.txt
-PLANT_FAULTS_rosebud_das   ?= $(BUILD)/atpg/rosebud_das/faults.txt
-PLANT_PATTERNS_pc_engine   ?= $(BUILD)/atpg/pc_engine/patterns.txt
-PLANT_PATTERNS_rosebud_das ?= $(BUILD)/atpg/rosebud_das/patterns.txt
+PLANT_FAULTS_pc_engine       ?= $(BUILD)/atpg/pc_engine/faults.txt
+PLANT_FAULTS_rosebud_das     ?= $(BUILD)/atpg/rosebud_das/faults.txt
+PLANT_PATTERNS_pc_engine     ?= $(BUILD)/atpg/pc_engine/patterns.txt
+PLANT_PATTERNS_rosebud_das   ?= $(BUILD)/atpg/rosebud_das/patterns.txt
 
-PLANT_NETLIST_pc_engine    := --netlist $(SIM_ENGINE_FINAL)
-PLANT_NETLIST_rosebud_das  := --netlist $(SIM_TOP_FINAL) --engine $(SIM_ENGINE_FINAL)
-PLANT_CLOCKS_pc_engine     := clk_core
-PLANT_CLOCKS_rosebud_das   := clk_core clk_cfg
+PLANT_NETLIST_pc_engine      := --netlist $(SIM_ENGINE_FINAL)
+PLANT_NETLIST_rosebud_das    := --netlist $(SIM_TOP_FINAL) --engine $(SIM_ENGINE_FINAL)
+PLANT_CLOCKS_pc_engine       := clk_core
+PLANT_CLOCKS_rosebud_das     := clk_core clk_cfg
 
 # $(call plant_netlist,LEVEL,FOLDER,OPTIONS): the planted copy and its table
 plant_netlist = \
@@ -63,11 +64,16 @@ check-atpg-faults:
 	top=$$?; echo "check-atpg-faults: $$(( $$(date +%s) - start )) s"; \
 	test $$engine -eq 0 && test $$top -eq 0
 
-# The engine with the draw's first DT fault tied for good. Its capture
-# patterns must then fail.
+# The engine with the draw's first DT fault tied for good: its capture
+# patterns must fail, where the same patterns pass on the copy with no
+# fault selected.
 check-atpg-faults-bad:
 	@mkdir -p $(PLANT)
+	$(call plant_netlist,pc_engine,$(PLANT)/bad_clean)
 	$(call plant_netlist,pc_engine,$(PLANT)/bad,--permanent DT)
+	@$(call plant_check,pc_engine,$(PLANT)/bad_clean,$(PLANT)/bad_clean.log,--patterns-only); \
+	status=$$?; grep -hE '^(crosscheck.py|no fault|ATPG PATTERNS)' $(PLANT)/bad_clean.log; \
+	test $$status -eq 0 && grep -q '^ATPG PATTERNS PASS' $(PLANT)/bad_clean.log
 	@$(call plant_check,pc_engine,$(PLANT)/bad,$(PLANT)/bad.log,--patterns-only); \
 	status=$$?; grep -hE '^(crosscheck.py|no fault|ATPG PATTERNS)' $(PLANT)/bad.log; \
 	if [ $$status -ne 0 ] && grep -q '^ATPG PATTERNS FAIL' $(PLANT)/bad.log; then \
