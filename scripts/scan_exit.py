@@ -343,8 +343,8 @@ STATIC = """\
   bit finished  = 1'b0;
 
   initial begin
-    string exit_kind = "zero_load";
-    void'($value$plusargs("exit=%s", exit_kind));
+    string exit_kind;
+    if (!$value$plusargs("exit=%s", exit_kind)) exit_kind = "zero_load";
     if (exit_kind == "no_zero_load") begin
       zero_load = 1'b0;
     end else if (exit_kind == "reset") begin
