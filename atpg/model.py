@@ -436,7 +436,9 @@ def classify(flat, types, ports, level):
     # and clock cells have their own units, as have the level module's own
     # flops, gates and memories. Any other cell (synthesis's _N_ cells,
     # buffers, ties) takes the unit of every cell it drives when they share
-    # one in its own scope, else (glue).
+    # one, else (glue). A load outside the cell's own module, or an output
+    # port, counts as (own), so an engine's units are the same alone and
+    # linked into the top.
     units = [None] * count
     for index, (name, cell, scope, _) in enumerate(flat.instances):
         prefix = scope[:-1] if scope else ("top" if level != "pc_engine" else "pc_engine")
@@ -476,7 +478,7 @@ def classify(flat, types, ports, level):
                 continue
             found = {f"{prefix}/(own)" if load is None else units[load] for load in loads}
             found.discard("")
-            found = {unit for unit in found if unit.startswith(prefix + "/")}
+            found = {unit if unit.startswith(prefix + "/") else f"{prefix}/(own)" for unit in found}
             units[index] = found.pop() if len(found) == 1 and len(loads) else f"{prefix}/(glue)"
             stack.pop()
 
