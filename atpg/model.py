@@ -326,8 +326,8 @@ class Flat:
 # Kinds and units
 # ---------------------------------------------------------------------------
 
-def classify(flat, types, ports, level):
-    """kind and unit of every instance."""
+def classify(flat, types, ports, top):
+    """kind and unit of every instance; top names the level's own scope."""
     count = len(flat.instances)
     driver = {}                                     # net -> (instance, output index)
     sinks = {}                                      # net -> [(instance, input index)]
@@ -377,7 +377,12 @@ def classify(flat, types, ports, level):
             reaches[passed] = found
             clock[instance] = clock[instance] or found
 
-    # Test-control cone: 1 scan_en/scan_mode, 2 resets, 4 anything else
+    # Test cells. A combinational cell is a test cell when its inputs come
+    # from scan_en, scan_mode and the reset ports alone, through other
+    # combinational cells or from ties, and at least one from scan_en or
+    # scan_mode. This takes in the scan-enable and scan-mode trees and the
+    # reset-or-scan-mode gates, but not a reset tree without scan_mode.
+    # Net masks: 1 scan_en or scan_mode, 2 a reset, 4 anything else.
     origin = {net: 1 for net in ports.test_nets}
     origin.update({net: 2 for net in ports.reset_nets})
     mask = {}
@@ -441,7 +446,7 @@ def classify(flat, types, ports, level):
     # linked into the top.
     units = [None] * count
     for index, (name, cell, scope, _) in enumerate(flat.instances):
-        prefix = scope[:-1] if scope else ("top" if level != "pc_engine" else "pc_engine")
+        prefix = scope[:-1] if scope else top
         local = name[len(scope):]
         if "." in local:
             units[index] = f"{prefix}/{local.split('.')[0]}"
@@ -462,7 +467,7 @@ def classify(flat, types, ports, level):
                 stack.pop()
                 continue
             name, cell, scope, nets = flat.instances[index]
-            prefix = scope[:-1] if scope else ("top" if level != "pc_engine" else "pc_engine")
+            prefix = scope[:-1] if scope else top
             kind = types[cell]
             loads = []
             for net in nets[len(kind.inputs):]:
@@ -485,9 +490,9 @@ def classify(flat, types, ports, level):
     for index in range(count):
         if units[index] is None:
             resolve(index)
-    for index in range(count):
+    for index, (_, _, scope, _) in enumerate(flat.instances):
         if not units[index]:
-            units[index] = "(glue)"
+            units[index] = f"{scope[:-1] if scope else top}/(glue)"
     return kinds, units
 
 
@@ -594,7 +599,7 @@ def main():
     for chain in chains:
         if chain.clock not in args.clocks:
             fail(f"chain {chain.index} is clocked by {chain.clock}, which is not among --clocks")
-    kinds, units = classify(flat, types, ports, args.level)
+    kinds, units = classify(flat, types, ports, "top" if partitions else args.level)
 
     # Names must stay unique once the escapes are gone
     if len(set(flat.net_names)) != len(flat.net_names):
