@@ -22,10 +22,11 @@ import scan_patterns                                # noqa: E402
 X = 2
 RULES = ("chains", "clocks", "resets", "loops")
 SPOILS = {
-    "chains": "the middle flop of chain 0 taken off its chain",
-    "clocks": "a clock gate's test enable driven by a functional input",
-    "resets": "a flop's clear driven by a functional input",
-    "loops": "a gate's input tied back to its own output",
+    "chain": ("chains", "the middle flop of chain 0 taken off its chain"),
+    "clock-source": ("clocks", "a flop's clock pin driven by a functional input"),
+    "gate-enable": ("clocks", "a clock gate's enables driven by a functional input"),
+    "clear": ("resets", "a flop's clear driven by a functional input"),
+    "loop": ("loops", "a gate's input tied back to its own output"),
 }
 
 
@@ -467,25 +468,29 @@ def x_sources(model, graph):
 # Spoiled models
 # ---------------------------------------------------------------------------
 
-def spoil(model, rule):
+def spoil(model, name):
     """A copy of the model with one rule broken."""
     model = copy.deepcopy(model)
     functional = next(net for direction, _, net, role in model.ports if direction == "in" and role == "func")
-    if rule == "chains":
+    if name == "chain":
         chain = model.chains[0]
         del chain[6][len(chain[6]) // 2]
         chain[4] -= 1
-    elif rule == "clocks":
+    elif name == "clock-source":
+        index = next(index for index, (_, kind, _, _) in enumerate(model.instances) if kind.kind == "flop")
+        _, kind, _, nets = model.instances[index]
+        nets[kind.clock] = functional
+    elif name == "gate-enable":
         index = next(index for index, (_, kind, _, _) in enumerate(model.instances) if kind.kind == "gate")
         _, kind, _, nets = model.instances[index]
         for pin in kind.data():
             nets[pin] = functional
-    elif rule == "resets":
+    elif name == "clear":
         index = next(index for index, (_, kind, _, _) in enumerate(model.instances)
                      if kind.kind == "flop" and kind.clear >= 0)
         _, kind, _, nets = model.instances[index]
         nets[kind.clear] = functional
-    elif rule == "loops":
+    elif name == "loop":
         index = next(index for index, (_, kind, _, nets) in enumerate(model.instances)
                      if kind.kind == "comb" and len(kind.inputs) >= 2 and nets[len(kind.inputs)] >= 0)
         _, kind, _, nets = model.instances[index]
@@ -563,21 +568,21 @@ def main():
 
     if args.bad:
         missed = 0
-        for rule in RULES:
-            results, _ = run(spoil(model, rule), lengths, args.resets)
-            broken = [name for name in RULES if results[name][0]]
+        for name, (rule, description) in SPOILS.items():
+            results, _ = run(spoil(model, name), lengths, args.resets)
+            broken = [other for other in RULES if results[other][0]]
             if broken == [rule]:
-                print(f"rules.py: {SPOILS[rule]}: rule {rule} broken, as it must be: {results[rule][0][0]}")
+                print(f"rules.py: {description}: rule {rule} broken, as it must be: {results[rule][0][0]}")
             else:
                 missed += 1
-                print(f"rules.py: {SPOILS[rule]}: broken rules are {broken or 'none'}, only {rule} expected")
-        print(f"rules.py: {args.level}: {len(RULES) - missed} of {len(RULES)} spoiled models rejected "
+                print(f"rules.py: {description}: broken rules are {broken or 'none'}, only {rule} expected")
+        print(f"rules.py: {args.level}: {len(SPOILS) - missed} of {len(SPOILS)} spoiled models rejected "
               f"in {time.time() - started:.0f} s")
         sys.exit(1 if missed else 0)
 
     if args.spoil:
         model = spoil(model, args.spoil)
-        print(f"rules.py: spoiled model, {SPOILS[args.spoil]}")
+        print(f"rules.py: spoiled model, {SPOILS[args.spoil][1]}")
     results, sources = run(model, lengths, args.resets)
     text, broken = report(model, results, sources, args.output, args.model)
     sys.stdout.write(text)
