@@ -181,13 +181,13 @@ def cell_type(library, cell):
         kind = CellType(name, "macro", inputs, outputs)
         kind.clock_pins = [group.args[0] for group in cell.children("pin") if group.get("clock") == "true"]
         return kind
+    if len(inputs) > 6:
+        fail(f"{name}: more than six inputs")
     kind = CellType(name, "comb", inputs, outputs)
     for pin in outputs:
         if functions.get(pin) is None:
             fail(f"{name}: output {pin} has no function")
         kind.tables.append(liberty.table(liberty.expression(functions[pin]), inputs))
-    if len(inputs) > 6:
-        fail(f"{name}: more than six inputs")
     return kind
 
 
