@@ -420,9 +420,9 @@ def classify(flat, types, ports, top):
         return mask[start]
 
     kinds = []
-    for index, (name, cell, _, nets) in enumerate(flat.instances):
+    for index, (name, cell, scope, nets) in enumerate(flat.instances):
         kind = types[cell]
-        local = name.rsplit("/", 1)[-1]
+        local = name[len(scope):]
         if kind.kind == "comb" and not kind.inputs:
             kinds.append("tie")
         elif local.startswith("spare_"):

@@ -286,6 +286,9 @@ def check_chains(model, graph, lengths):
         errors.append(f"{len(twice)} flops are on two chains, such as {model.instances[twice[0]][0]}")
 
     # Own flops of each module per chain, in chain order, against the stitch
+    # Names of the level's own cells may hold a slash as well, so scopes are
+    # told apart by the partition prefixes alone.
+    scopes = [scope for scope in lengths if scope]
     for scope, printed in lengths.items():
         counts = []
         for chain in model.chains:
@@ -293,7 +296,7 @@ def check_chains(model, graph, lengths):
             if scope:
                 own = sum(name.startswith(scope) for name in names)
             else:
-                own = sum("/" not in name for name in names)
+                own = sum(not any(name.startswith(other) for other in scopes) for name in names)
             if own:
                 counts.append(own)
         if counts != printed:
