@@ -17,3 +17,10 @@ simulate = \
 simulate_cached = \
     $(POPPY) sim --top $(2) --threads 1 --cache $(6) -nospecify \
         $(addprefix -D,$(5)) $(addprefix -I,$(7)) $(1) $(4) > $(3) 2>&1
+
+# $(call simulate_over,FILES,LIBRARY,TOP,LOG,PLUSARGS)
+# LIBRARY is read with -v, so its modules serve only where FILES define none
+# of the same name. A module of FILES thus replaces the kit's cell model.
+simulate_over = \
+    $(POPPY) sim --top $(3) --threads $(THREADS) -nospecify \
+        -v $(2) $(1) $(5) > $(4) 2>&1
