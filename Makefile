@@ -758,5 +758,6 @@ include scripts/mutant_proofs.mk
 include scripts/parasitics_checks.mk
 include scripts/liberty_checks.mk
 include scripts/memory_program.mk
+include scripts/atpg_sim.mk
 
 FORCE:
