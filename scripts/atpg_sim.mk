@@ -118,15 +118,23 @@ check-stuck-patterns-rosebud_das: $(BUILD)/rosebud_das/7_eco.odb $(SIM_ENGINE_OD
 	test $$parallel -eq 0
 
 # The engine's file with the first known value of pattern 0's unload flipped,
-# in both modes
+# in both modes, and the writer on a chain file with two cells swapped
 STUCK_BAD        := $(STUCK_SCRATCH)/bad
 
 check-stuck-patterns-bad: $(SIM_ENGINE_ODB) $(STUCK_STIL_pc_engine)
 	rm -rf $(STUCK_BAD) $(SIM_OUT)/stuck_bad_*.log && mkdir -p $(STUCK_BAD) $(SIM_OUT)
-	$(PYTHON) atpg/stil_flip.py $(STUCK_STIL_pc_engine) -o $(STUCK_BAD)/flipped.stil
+	$(PYTHON) atpg/stil_spoil.py --flip $(STUCK_STIL_pc_engine) -o $(STUCK_BAD)/flipped.stil
 	$(call stuck_bench,pc_engine,$(STUCK_BAD)/flipped.stil,$(STUCK_BAD)/parallel,--mode parallel --load model) && \
 	$(call simulate_over,$(STUCK_BAD)/parallel/flop_models.v $(STUCK_MODELS) $(STUCK_NETLISTS_pc_engine) $(STUCK_BAD)/parallel/stuck_tb.sv,$(STUCK_KIT_CELLS),stuck_tb,$(SIM_OUT)/stuck_bad_parallel.log,+count=3); \
 	$(call stuck_rejects,$(SIM_OUT)/stuck_bad_parallel.log,parallel load)
 	$(call stuck_bench,pc_engine,$(STUCK_BAD)/flipped.stil,$(STUCK_BAD)/serial,--mode serial) && \
 	$(call simulate,$(SIM_IHP_MODELS) $(STUCK_NETLISTS_pc_engine) $(STUCK_BAD)/serial/stuck_tb.sv,stuck_tb,$(SIM_OUT)/stuck_bad_serial.log); \
 	$(call stuck_rejects,$(SIM_OUT)/stuck_bad_serial.log,serial shift)
+	$(PYTHON) atpg/stil_spoil.py --swap $(STUCK_CHAINS)/pc_engine.stil -o $(STUCK_BAD)/swapped.stil
+	$(PYTHON) atpg/stil.py pc_engine --patterns $(BUILD)/atpg/pc_engine/patterns.txt --model $(BUILD)/atpg/pc_engine/model.txt \
+	    --chain-stil $(STUCK_BAD)/swapped.stil -o $(STUCK_BAD)/swapped_stuck.stil > $(SIM_OUT)/stuck_bad_writer.log 2>&1; \
+	status=$$?; cat $(SIM_OUT)/stuck_bad_writer.log; \
+	if [ $$status -ne 0 ] && grep -q 'chain 0 of the model differs' $(SIM_OUT)/stuck_bad_writer.log && \
+	        [ ! -e $(STUCK_BAD)/swapped_stuck.stil ]; then \
+	    echo "check-stuck-patterns-bad: writer on swapped cells rejected, as it must be"; \
+	else echo "check-stuck-patterns-bad: writer on swapped cells was not rejected"; false; fi
