@@ -5,26 +5,27 @@
 
 .PHONY: stuck-stil check-stuck-patterns-pc_engine check-stuck-patterns-rosebud_das check-stuck-patterns-bad
 
-# Models, netlists and log folder of sim_checks.mk
-STUCK_SCRATCH          := $(BUILD)/h_sim/stuck
-STUCK_CHAINS           := tests/cases/scan
-STUCK_STIL_pc_engine   ?= $(BUILD)/atpg/pc_engine/pc_engine_stuck.stil
-STUCK_STIL_rosebud_das ?= $(BUILD)/atpg/rosebud_das/rosebud_das_stuck.stil
+# The models, netlists and log folder are those of sim_checks.mk, which the
+# Makefile includes first.
+STUCK_SCRATCH              := $(BUILD)/h_sim/stuck
+STUCK_CHAINS               := tests/cases/scan
+STUCK_STIL_pc_engine       ?= $(BUILD)/atpg/pc_engine/pc_engine_stuck.stil
+STUCK_STIL_rosebud_das     ?= $(BUILD)/atpg/rosebud_das/rosebud_das_stuck.stil
 STUCK_NETLISTS_pc_engine   := $(SIM_ENGINE_FINAL)
 STUCK_NETLISTS_rosebud_das := $(SIM_TOP_FINAL) $(SIM_ENGINE_FINAL)
 
 # Patterns a simulator run. Memory grows by about 25 MB a pattern at the flat
 # top, so its parallel load runs in batches of 100, 4 GB each.
-STUCK_BATCH_pc_engine   ?= 1000
-STUCK_BATCH_rosebud_das ?= 100
+STUCK_BATCH_pc_engine      ?= 1000
+STUCK_BATCH_rosebud_das    ?= 100
 
 # Engine patterns also run on the kit's own flop model, forced
-STUCK_FORCED            ?= 100
+STUCK_FORCED               ?= 100
 
 # The bench's scan flop takes the place of the kit's, whose cell file
 # supplies every other cell
-STUCK_KIT_CELLS  := $(SIM_IHP_CELLS)/sg13g2_stdcell.v
-STUCK_MODELS     := $(filter-out $(STUCK_KIT_CELLS),$(SIM_IHP_MODELS))
+STUCK_KIT_CELLS            := $(SIM_IHP_CELLS)/sg13g2_stdcell.v
+STUCK_MODELS               := $(filter-out $(STUCK_KIT_CELLS),$(SIM_IHP_MODELS))
 
 # ---------------------------------------------------------------------------
 # STIL
@@ -119,7 +120,7 @@ check-stuck-patterns-rosebud_das: $(BUILD)/rosebud_das/7_eco.odb $(SIM_ENGINE_OD
 
 # The engine's file with the first known value of pattern 0's unload flipped,
 # in both modes, and the writer on a chain file with two cells swapped
-STUCK_BAD        := $(STUCK_SCRATCH)/bad
+STUCK_BAD                  := $(STUCK_SCRATCH)/bad
 
 check-stuck-patterns-bad: $(SIM_ENGINE_ODB) $(STUCK_STIL_pc_engine)
 	rm -rf $(STUCK_BAD) $(SIM_OUT)/stuck_bad_*.log && mkdir -p $(STUCK_BAD) $(SIM_OUT)
