@@ -52,16 +52,17 @@ stuck_bench = \
     $(PYTHON) atpg/stil_bench.py $(1) --netlist $(firstword $(STUCK_NETLISTS_$(1))) --patterns $(2) $(4) \
         -o $(3)/stuck_tb.sv
 
-# $(call stuck_parallel,LEVEL,STIL,FOLDER,LOG): every pattern, in batches of
-# STUCK_BATCH_LEVEL, each batch's log appended to LOG; the patterns passed
-# must add up to the file's
+# $(call stuck_parallel,LEVEL,STIL,FOLDER,LOG,PLUSARGS): every pattern, in
+# batches of STUCK_BATCH_LEVEL, each batch's log appended to LOG; the
+# patterns passed must add up to the file's. PLUSARGS may name the batch's
+# first pattern as $$first.
 stuck_parallel = \
     SECONDS=0; status=1; patterns=; rm -f $(4); \
     $(call stuck_bench,$(1),$(2),$(3),--mode parallel --load model) && \
     patterns=$$(sed -n 's/^ *localparam int PATTERNS = \([0-9]*\);/\1/p' $(3)/stuck_tb.sv) && \
     test -n "$$patterns" && status=0 && touch $(4) && \
     for first in $$(seq 0 $(STUCK_BATCH_$(1)) $$((patterns - 1))); do \
-        $(call simulate_over,$(3)/flop_models.v $(STUCK_MODELS) $(STUCK_NETLISTS_$(1)) $(3)/stuck_tb.sv,$(STUCK_KIT_CELLS),stuck_tb,$(3)/batch_$$first.log,+first=$$first +count=$(STUCK_BATCH_$(1))) || status=1; \
+        $(call simulate_over,$(3)/flop_models.v $(STUCK_MODELS) $(STUCK_NETLISTS_$(1)) $(3)/stuck_tb.sv,$(STUCK_KIT_CELLS),stuck_tb,$(3)/batch_$$first.log,+first=$$first +count=$(STUCK_BATCH_$(1)) $(5)) || status=1; \
         cat $(3)/batch_$$first.log >> $(4); \
     done; \
     grep -hE '^(ERROR|STUCK )' $(4) | head -40; \
@@ -73,13 +74,19 @@ stuck_parallel = \
         echo "STUCK FAIL parallel $(1): $$passed of $${patterns:-?} patterns passed in $$SECONDS s" | tee -a $(4); false; \
     fi
 
-# $(call stuck_forced,LEVEL,STIL,FOLDER,LOG): the first STUCK_FORCED
-# patterns with the kit's flop model, its mux output forced to each load
+# $(call stuck_forced,LEVEL,STIL,FOLDER,LOG,DUMP): the first STUCK_FORCED
+# patterns with the kit's flop model, its mux output forced to each load,
+# and every captured state the same, X included, as in the parallel run's
+# DUMP
 stuck_forced = \
     SECONDS=0; rm -f $(4); \
     $(call stuck_bench,$(1),$(2),$(3),--mode parallel --load force) && \
-    $(call simulate,$(SIM_IHP_MODELS) $(STUCK_NETLISTS_$(1)) $(3)/stuck_tb.sv,stuck_tb,$(4),+count=$(STUCK_FORCED)); \
-    $(call stuck_verdict,$(4),$(1) forced)
+    $(call simulate,$(SIM_IHP_MODELS) $(STUCK_NETLISTS_$(1)) $(3)/stuck_tb.sv,stuck_tb,$(4),+count=$(STUCK_FORCED) +dump=$(3)/forced.dump); \
+    $(call stuck_verdict,$(4),$(1) forced) && \
+    compared=$$(wc -l < $(3)/forced.dump) && test $$compared -gt 0 && \
+    if head -n $$compared $(5) | cmp -s - $(3)/forced.dump; then \
+        echo "STUCK PASS flop models: the bench's and the kit's capture the same states in $$compared patterns"; \
+    else echo "STUCK FAIL flop models: the bench's and the kit's capture different states"; false; fi
 
 # $(call stuck_serial,LEVEL,STIL,FOLDER,LOG): the sample shifted through the ports
 stuck_serial = \
@@ -105,9 +112,9 @@ stuck_rejects = \
 # ---------------------------------------------------------------------------
 
 check-stuck-patterns-pc_engine: $(SIM_ENGINE_ODB) $(STUCK_STIL_pc_engine)
-	$(call stuck_parallel,pc_engine,$(STUCK_STIL_pc_engine),$(STUCK_SCRATCH)/pc_engine_parallel,$(SIM_OUT)/stuck_pc_engine_parallel.log); \
+	$(call stuck_parallel,pc_engine,$(STUCK_STIL_pc_engine),$(STUCK_SCRATCH)/pc_engine_parallel,$(SIM_OUT)/stuck_pc_engine_parallel.log,+dump=$(STUCK_SCRATCH)/pc_engine_parallel/batch_$$first.dump); \
 	parallel=$$?; \
-	$(call stuck_forced,pc_engine,$(STUCK_STIL_pc_engine),$(STUCK_SCRATCH)/pc_engine_forced,$(SIM_OUT)/stuck_pc_engine_forced.log); \
+	$(call stuck_forced,pc_engine,$(STUCK_STIL_pc_engine),$(STUCK_SCRATCH)/pc_engine_forced,$(SIM_OUT)/stuck_pc_engine_forced.log,$(STUCK_SCRATCH)/pc_engine_parallel/batch_0.dump); \
 	forced=$$?; \
 	$(call stuck_serial,pc_engine,$(STUCK_STIL_pc_engine),$(STUCK_SCRATCH)/pc_engine_serial,$(SIM_OUT)/stuck_pc_engine_serial.log) && \
 	test $$parallel -eq 0 && test $$forced -eq 0
