@@ -758,6 +758,8 @@ include scripts/mutant_proofs.mk
 include scripts/parasitics_checks.mk
 include scripts/liberty_checks.mk
 include scripts/memory_program.mk
+include scripts/scan_exit.mk
+include scripts/atpg_sim.mk
 include scripts/atpg_plant.mk
 
 FORCE:

@@ -23,3 +23,10 @@ simulate_cached = \
 # start many runs of one compile themselves.
 simulator_command = \
     $(POPPY) sim --top $(2) --threads 1 --cache $(3) -nospecify $(1)
+
+# $(call simulate_over,FILES,LIBRARY,TOP,LOG,PLUSARGS)
+# LIBRARY is read with -v, so its modules serve only where FILES define none
+# of the same name. A module of FILES thus replaces the kit's cell model.
+simulate_over = \
+    $(POPPY) sim --top $(3) --threads $(THREADS) -nospecify \
+        -v $(2) $(1) $(5) > $(4) 2>&1
