@@ -30,3 +30,8 @@ simulator_command = \
 simulate_over = \
     $(POPPY) sim --top $(3) --threads $(THREADS) -nospecify \
         -v $(2) $(1) $(5) > $(4) 2>&1
+
+# $(call simulator_command_over,FILES,TOP,CACHE,LIBRARY): simulator_command
+# with LIBRARY read as simulate_over reads it
+simulator_command_over = \
+    $(POPPY) sim --top $(2) --threads 1 --cache $(3) -nospecify -v $(4) $(1)
