@@ -76,10 +76,12 @@ def scan_cells(stil):
 
 
 def flop_path(cell):
-    """Hierarchical name of a flop below the DUT; the engines' cells carry
-    their instance name."""
-    scope, _, name = cell.rpartition("/")
-    return "dut." + (scope.replace("/", ".") + "." if scope else "") + "\\" + name + " "
+    """Hierarchical name of a flop below the DUT. The engines' cells carry
+    their instance name (u_engine2/...); the top's own names can hold a
+    slash of their own."""
+    found = re.match(r"(u_engine\d+)/(.*)$", cell)
+    scope, name = found.groups() if found else ("", cell)
+    return "dut." + (scope + "." if scope else "") + "\\" + name + " "
 
 
 LOAD_TASK = [
@@ -487,7 +489,32 @@ def simulate(command, plusargs, log, limit):
     return found[0][0], found[0][1], seconds
 
 
-def runs_of(plant, capture, labels):
+STUCK = re.compile(r"STUCK (PASS|FAIL) (.*)$", re.M)
+MISMATCH = re.compile(r"^STUCK MISMATCH (pattern \d+ .*)$", re.M)
+
+
+def simulate_stil(command, plusargs, log, limit):
+    """A run of the stuck-at STIL bench (atpg/stil_bench.py): its FAIL on a
+    mismatch is a detection, its PASS none; anything else raises."""
+    start = time.monotonic()
+    with open(log, "w") as stream:
+        try:
+            status = subprocess.run(shlex.split(command) + plusargs, stdout=stream, stderr=subprocess.STDOUT,
+                                    timeout=limit).returncode
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"{log}: no end after {limit} s")
+    seconds = time.monotonic() - start
+    text = Path(log).read_text()
+    found = STUCK.findall(text)
+    mismatch = MISMATCH.search(text)
+    if len(found) == 1 and found[0][0] == "PASS" and status == 0:
+        return "UNDETECTED", found[0][1], seconds
+    if len(found) == 1 and found[0][0] == "FAIL" and status != 0 and mismatch:
+        return "DETECTED", mismatch.group(1), seconds
+    raise CheckError(f"{log}: exit {status}, {len(found)} verdict lines")
+
+
+def runs_of(plant, capture, labels, stil):
     """The runs that judge a fault: (bench, plusargs, must detect)."""
     select = [f"+plant_fault={plant.select}"]
     if plant.fault_class == "DT-chain":
@@ -496,7 +523,10 @@ def runs_of(plant, capture, labels):
             return [("chain", select + [flop, f"+plant_powerup={value}"], True) for value in (0, 1)]
         return [("chain", select, True)]
     if plant.fault_class == "DT":
-        return [("capture", select, True)]
+        found = [("capture", select, True)]
+        if stil and plant.detail.isdigit():
+            found.append(("stil", select + [f"+first={plant.detail}", "+count=1"], True))
+        return found
     found = [("chain", select, False)]
     if capture:
         found.append(("capture", select, False))
@@ -524,7 +554,7 @@ def judge(plant, results):
     if plant.fault_class in ("DT-chain", "DT"):
         if not detected or not all(detected):
             return False
-        for (_, _, text), limit in zip(results, claimed(plant)):
+        for (_, _, text), limit in zip(results, claimed(plant) * (1 + (plant.fault_class == "DT"))):
             found = re.match(r"(?:vector|pattern) (\d+)", text)
             if not found or int(found.group(1)) > limit:
                 return False
@@ -549,6 +579,8 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=["clk_core"])
     parser.add_argument("--chain-command", help="simulator command of the chain bench, without plusargs")
     parser.add_argument("--capture-command", help="simulator command of the capture bench, without plusargs")
+    parser.add_argument("--stil-command", help="simulator command of the stuck-at STIL bench (atpg/stil_bench.py, "
+                        "parallel mode), without plusargs; DT faults then also run the pattern that names them")
     parser.add_argument("--folder", type=Path, required=True, help="benches and logs")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--limit", type=int, default=900, help="seconds a run may take")
@@ -584,7 +616,7 @@ def main():
             print(f"crosscheck.py: capture bench, {count} patterns of run {run}")
         if args.benches_only:
             return
-        commands = {"chain": args.chain_command, "capture": args.capture_command}
+        commands = {"chain": args.chain_command, "capture": args.capture_command, "stil": args.stil_command}
 
         # Fault-free runs, which also build each image
         benches = ["capture"] if args.patterns_only else ["chain"] + (["capture"] if capture else [])
@@ -603,6 +635,16 @@ def main():
         if args.patterns_only:
             print(f"ATPG PATTERNS PASS {args.patterns} on {args.netlist}")
             return
+
+        # The stuck-at STIL up to the last pattern that a drawn DT fault names
+        named = [int(plant.detail) for plant in plants if plant.fault_class == "DT" and plant.detail.isdigit()]
+        if args.stil_command and named:
+            verdict, text, seconds = simulate_stil(args.stil_command, [f"+plant_fault={NO_FAULT}",
+                                                   f"+count={max(named) + 1}"], logs / "stil_good.log", args.limit)
+            print(f"no fault stil     {verdict} {text} ({seconds:.0f} s)")
+            if verdict != "UNDETECTED":
+                print("ATPG FAULTS FAIL the stuck-at STIL run with no fault selected does not match its patterns")
+                sys.exit(1)
         if not plants:
             raise CheckError("no planted fault")
     except (CheckError, StilError, OSError, ValueError, KeyError) as error:
@@ -612,10 +654,11 @@ def main():
     # stops at its first detecting run where it must be detected
     def check(plant):
         results = []
-        for bench, plusargs, must in runs_of(plant, capture, labels):
+        for bench, plusargs, must in runs_of(plant, capture, labels, bool(args.stil_command)):
             suffix = "_".join(argument.split("=")[1] for argument in plusargs[1:])
             log = logs / f"{bench}_{plant.select}{('_' + suffix) if suffix else ''}.log"
-            verdict, text, seconds = simulate(commands[bench], plusargs, log, args.limit)
+            run = simulate_stil if bench == "stil" else simulate
+            verdict, text, seconds = run(commands[bench], plusargs, log, args.limit)
             results.append((bench, verdict, text, seconds))
         return results
 

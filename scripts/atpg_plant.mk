@@ -20,6 +20,8 @@ PLANT_FAULTS_pc_engine       ?= $(BUILD)/atpg/pc_engine/faults.txt
 PLANT_FAULTS_rosebud_das     ?= $(BUILD)/atpg/rosebud_das/faults.txt
 PLANT_PATTERNS_pc_engine     ?= $(BUILD)/atpg/pc_engine/patterns.txt
 PLANT_PATTERNS_rosebud_das   ?= $(BUILD)/atpg/rosebud_das/patterns.txt
+PLANT_STIL_pc_engine         ?= $(STUCK_STIL_pc_engine)
+PLANT_STIL_rosebud_das       ?= $(STUCK_STIL_rosebud_das)
 
 PLANT_NETLIST_pc_engine      := --netlist $(SIM_ENGINE_FINAL)
 PLANT_NETLIST_rosebud_das    := --netlist $(SIM_TOP_FINAL) --engine $(SIM_ENGINE_FINAL)
@@ -31,12 +33,20 @@ plant_netlist = \
     rm -rf $(2) && mkdir -p $(2) && \
     $(PYTHON) atpg/plant.py $(1) $(PLANT_NETLIST_$(1)) --models $(SIM_IHP_CELLS)/sg13g2_stdcell.v \
         --faults $(PLANT_FAULTS_$(1)) --count $(PLANT_COUNT_$(1)) --undetected $(PLANT_UNDETECTED_$(1)) --seed $(PLANT_SEED) \
-        --table $(2)/plants.txt --flops $(2)/flops.txt -o $(2)/plant.v $(3)
+        --table $(2)/plants.txt --flops $(2)/flops.txt -o $(2)/plant.v --bare $(2)/plant_bare.v $(3)
 
 # $(call plant_bench,FOLDER,BENCH,FLOPS): the simulator command of one bench,
 # with the flops that load in parallel or the plain ones
 plant_bench = \
     '$(call simulator_command,$(SIM_IHP_MODELS) $(1)/plant.v $(1)/plant_$(3).v $(1)/$(2)_tb.sv,plant_tb,$(1)/image_$(2))'
+
+# $(call plant_stil,LEVEL,FOLDER): the stuck-at STIL bench on the copy with
+# the kit's flops, and its simulator command
+plant_stil = \
+    $(PYTHON) atpg/stil_bench.py $(1) --netlist $(firstword $(filter-out --netlist,$(PLANT_NETLIST_$(1)))) \
+        --patterns $(PLANT_STIL_$(1)) --mode parallel --load model -o $(2)/stil/stuck_tb.sv
+plant_stil_command = \
+    '$(call simulator_command_over,$(1)/stil/flop_models.v $(STUCK_MODELS) $(1)/plant_bare.v $(1)/stil/stuck_tb.sv,stuck_tb,$(1)/image_stil,$(STUCK_KIT_CELLS))'
 
 # $(call plant_check,LEVEL,FOLDER,LOG,OPTIONS)
 plant_check = \
@@ -47,19 +57,22 @@ plant_check = \
 
 # $(call plant_verdict,LOG)
 plant_verdict = \
-    status=$$?; grep -hE '^(crosscheck.py|plant.py|no fault|ATPG FAULTS)' $(1); \
+    status=$$?; grep -hE '^(crosscheck.py|plant.py|stil_bench.py|no fault|ATPG FAULTS)' $(1); \
     test $$status -eq 0 && grep -q '^ATPG FAULTS PASS' $(1)
 
 # Each level's draw runs the chain test serially and the capture patterns
-# in parallel with every fault selected in turn from one compiled image.
+# in parallel with every fault selected in turn from one compiled image. A
+# DT fault also runs the stuck-at STIL at the pattern that names it.
 check-atpg-faults:
 	@mkdir -p $(PLANT)
 	@start=$$(date +%s); \
-	$(call plant_netlist,pc_engine,$(PLANT)/pc_engine) && \
-	$(call plant_check,pc_engine,$(PLANT)/pc_engine,$(PLANT)/pc_engine.log,--table $(PLANT)/pc_engine/plants.txt); \
+	$(call plant_netlist,pc_engine,$(PLANT)/pc_engine) && $(call plant_stil,pc_engine,$(PLANT)/pc_engine) && \
+	$(call plant_check,pc_engine,$(PLANT)/pc_engine,$(PLANT)/pc_engine.log,--table $(PLANT)/pc_engine/plants.txt \
+	    --stil-command $(call plant_stil_command,$(PLANT)/pc_engine)); \
 	$(call plant_verdict,$(PLANT)/pc_engine.log); \
-	engine=$$?; $(call plant_netlist,rosebud_das,$(PLANT)/rosebud_das) && \
-	$(call plant_check,rosebud_das,$(PLANT)/rosebud_das,$(PLANT)/rosebud_das.log,--table $(PLANT)/rosebud_das/plants.txt); \
+	engine=$$?; $(call plant_netlist,rosebud_das,$(PLANT)/rosebud_das) && $(call plant_stil,rosebud_das,$(PLANT)/rosebud_das) && \
+	$(call plant_check,rosebud_das,$(PLANT)/rosebud_das,$(PLANT)/rosebud_das.log,--table $(PLANT)/rosebud_das/plants.txt \
+	    --stil-command $(call plant_stil_command,$(PLANT)/rosebud_das)); \
 	$(call plant_verdict,$(PLANT)/rosebud_das.log); \
 	top=$$?; echo "check-atpg-faults: $$(( $$(date +%s) - start )) s"; \
 	test $$engine -eq 0 && test $$top -eq 0
