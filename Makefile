@@ -760,5 +760,6 @@ include scripts/liberty_checks.mk
 include scripts/memory_program.mk
 include scripts/scan_exit.mk
 include scripts/atpg_sim.mk
+include scripts/atpg_plant.mk
 
 FORCE:
