@@ -1,0 +1,1301 @@
+// ---------------------------------------------------------------------------
+// chainsim.cpp
+// Fault simulation of the chain integrity patterns
+// ---------------------------------------------------------------------------
+#include "model.h"
+
+#include <algorithm>
+#include <atomic>
+#include <chrono>
+#include <cstdio>
+#include <cstring>
+#include <fstream>
+#include <iostream>
+#include <memory>
+#include <mutex>
+#include <sstream>
+#include <stdexcept>
+#include <string>
+#include <thread>
+#include <vector>
+
+using namespace atpg;
+
+namespace {
+
+// ===========================================================================
+// Values
+// ===========================================================================
+
+// 0, 1, plain unknown, or a power-up label: 4 + 2 * label + negated
+using Value = uint32_t;
+constexpr Value ZERO = 0, ONE = 1, UNKNOWN = 2;
+
+inline bool is_label(Value value) { return value >= 4; }
+inline int label_of(Value value) { return static_cast<int>((value - 4) >> 1); }
+inline Value make_label(int label) { return 4 + 2 * static_cast<Value>(label); }
+
+constexpr uint64_t COFACTOR[6] = {
+    0x5555555555555555ull, 0x3333333333333333ull, 0x0f0f0f0f0f0f0f0full,
+    0x00ff00ff00ff00ffull, 0x0000ffff0000ffffull, 0x00000000ffffffffull,
+};
+
+// Exact evaluation of a table over constants, unknowns and labels. Every
+// plain unknown input is a variable of its own, every label one variable
+// however many inputs carry it.
+Value evaluate(uint64_t table, int count, const Value *in) {
+    int index = 0;
+    bool known = true;
+    for (int k = 0; k < count; ++k) {
+        if (in[k] < 2) index |= static_cast<int>(in[k]) << k;
+        else known = false;
+    }
+    if (known) return (table >> index) & 1;
+
+    int variable[6];
+    bool negated[6];
+    Value base[6];
+    int variables = 0;
+    for (int k = 0; k < count; ++k) {
+        variable[k] = -1;
+        negated[k] = false;
+        if (in[k] < 2) continue;
+        if (in[k] == UNKNOWN) {
+            base[variables] = UNKNOWN;
+            variable[k] = variables++;
+            continue;
+        }
+        Value label = in[k] & ~1u;
+        negated[k] = in[k] & 1;
+        for (int v = 0; v < variables; ++v)
+            if (base[v] == label) variable[k] = v;
+        if (variable[k] < 0) {
+            base[variables] = label;
+            variable[k] = variables++;
+        }
+    }
+
+    int assignments = 1 << variables;
+    uint64_t function = 0;
+    for (int a = 0; a < assignments; ++a) {
+        int bits = index;
+        for (int k = 0; k < count; ++k)
+            if (variable[k] >= 0) bits |= (((a >> variable[k]) & 1) ^ static_cast<int>(negated[k])) << k;
+        function |= ((table >> bits) & 1ull) << a;
+    }
+    uint64_t all = assignments == 64 ? ~0ull : (1ull << assignments) - 1;
+    if (function == 0) return ZERO;
+    if (function == all) return ONE;
+
+    int dependent = -1;
+    for (int v = 0; v < variables; ++v) {
+        uint64_t low = function & COFACTOR[v] & all;
+        uint64_t high = (function >> (1 << v)) & COFACTOR[v] & all;
+        if (low != high) {
+            if (dependent >= 0) return UNKNOWN;
+            dependent = v;
+        }
+    }
+    if (base[dependent] == UNKNOWN) return UNKNOWN;
+    return base[dependent] | static_cast<Value>(((function >> (1 << dependent)) & 1) == 0);
+}
+
+inline Value evaluate2(uint64_t table, Value a, Value b) {
+    Value in[2] = {a, b};
+    return evaluate(table, 2, in);
+}
+
+inline Value evaluate3(uint64_t table, Value a, Value b, Value c) {
+    Value in[3] = {a, b, c};
+    return evaluate(table, 3, in);
+}
+
+// Small tables, input 0 is bit 0
+constexpr uint64_t RISING = 0x4;       // (before, after): before 0, after 1
+constexpr uint64_t SELECT = 0xe4;      // (select, a, b): select ? b : a
+constexpr uint64_t AND2 = 0x8;
+
+// A value that equals itself does not switch, whatever it is
+inline Value edge(Value before, Value after) {
+    if (before == after) return ZERO;
+    return evaluate2(RISING, before, after);
+}
+
+inline Value update(Value before, Value after, Value state, Value next) {
+    if (before == ZERO && after == ONE) return next;
+    Value pulse = edge(before, after);
+    if (pulse == ZERO) return state;
+    return evaluate3(SELECT, pulse, state, next);
+}
+
+// Asynchronous clear and preset: (pin, state)
+inline uint64_t clear_table(int active) { return active ? 0x4 : 0x8; }
+inline uint64_t preset_table(int active) { return active ? 0xe : 0xd; }
+
+// ===========================================================================
+// Vectors
+// ===========================================================================
+
+struct Vectors {
+    std::string level;
+    std::vector<int> inputs;            // model port per input column
+    std::vector<int> outputs;           // model port per output column
+    std::vector<std::string> names;     // pattern and cycle per vector
+    std::vector<std::string> drive;     // 0 1 X P per input
+    std::vector<std::string> expect;    // L H X per output
+    long compares = 0;
+};
+
+Vectors read_vectors(const std::string &path, const Model &model) {
+    Vectors vectors;
+    std::ifstream stream(path);
+    if (!stream) throw std::runtime_error("can't read " + path);
+    std::string line;
+    int number = 0;
+    bool ended = false;
+    auto fail = [&](const std::string &message) {
+        throw std::runtime_error(path + ":" + std::to_string(number) + ": " + message + ": " + line);
+    };
+    while (std::getline(stream, line)) {
+        ++number;
+        if (line.empty() || line[0] == '#') continue;
+        if (ended) fail("text after end");
+        std::istringstream words(line);
+        std::string keyword;
+        words >> keyword;
+        if (keyword == "vectors") {
+            int version = 0;
+            words >> version >> vectors.level;
+            if (version != 1) fail("unknown version");
+            if (vectors.level != model.level) fail("the model is of level " + model.level);
+        } else if (keyword == "timing") {
+            continue;
+        } else if (keyword == "input" || keyword == "output") {
+            std::string name, role;
+            words >> name >> role;
+            auto found = model.port_index.find(name);
+            if (!words || found == model.port_index.end()) fail("no such port in the model");
+            const Port &port = model.ports[found->second];
+            if (port.input != (keyword == "input") || port.role != role) fail("port differs from the model");
+            (keyword == "input" ? vectors.inputs : vectors.outputs).push_back(found->second);
+        } else if (keyword == "vector") {
+            std::string pattern, cycle, drive, expect;
+            words >> pattern >> cycle >> drive >> expect;
+            if (!words || drive.size() != vectors.inputs.size() || expect.size() != vectors.outputs.size())
+                fail("vector of the wrong width");
+            if (drive.find_first_not_of("01XP") != std::string::npos) fail("bad input value");
+            if (expect.find_first_not_of("LHX") != std::string::npos) fail("bad output value");
+            for (char c : expect) vectors.compares += c != 'X';
+            vectors.names.push_back(pattern + ":" + cycle);
+            vectors.drive.push_back(drive);
+            vectors.expect.push_back(expect);
+        } else if (keyword == "end") {
+            size_t count = 0;
+            long compares = -1;
+            words >> count >> compares;
+            if (!words || count != vectors.drive.size() || compares != vectors.compares) fail("vector count differs");
+            ended = true;
+        } else {
+            fail("unknown keyword " + keyword);
+        }
+    }
+    if (!ended) throw std::runtime_error(path + ": no end line, the file is cut short");
+    std::vector<bool> listed(model.ports.size());
+    for (int port : vectors.inputs) listed[port] = true;
+    for (int port : vectors.outputs) listed[port] = true;
+    for (size_t port = 0; port < model.ports.size(); ++port)
+        if (!listed[port]) throw std::runtime_error(path + ": no column for port " + model.ports[port].name);
+    return vectors;
+}
+
+// ===========================================================================
+// Circuit
+// ===========================================================================
+
+struct FlopInfo {
+    int instance;
+    int clock, clear = -1, preset = -1, mode = -1;   // local pins
+    std::vector<int> outputs;                        // nets, -1 where open
+};
+
+struct Circuit {
+    const Model &model;
+    int instance_count = 0;
+    std::vector<Kind> kind;
+    std::vector<int> level;              // evaluation order of comb, gate and flop nodes
+    int levels = 0;
+    std::vector<int> flop_of, gate_of;   // instance -> index or -1
+    std::vector<FlopInfo> flops;
+    std::vector<int> gates;              // instances
+    std::vector<uint8_t> shift_cone;     // per instance
+    std::vector<uint8_t> observed;       // per net: reaches a compared output
+    std::vector<std::vector<int>> net_outputs;   // per net: output columns
+
+    explicit Circuit(const Model &source) : model(source) {}
+    int label_count() const { return static_cast<int>(flops.size() + gates.size()); }
+    std::string label_name(int label) const {
+        int size = static_cast<int>(flops.size());
+        return model.instances[label < size ? flops[label].instance : gates[label - size]].name;
+    }
+};
+
+// Data pins that the next state still reads while the mode pin is 1
+std::vector<bool> shift_data(const CellType &type, int mode) {
+    std::vector<bool> used(type.inputs.size(), false);
+    int count = static_cast<int>(type.data.size());
+    int mode_bit = -1;
+    for (int k = 0; k < count; ++k)
+        if (type.data[k] == mode) mode_bit = k;
+    for (int k = 0; k < count; ++k) {
+        if (k == mode_bit) continue;
+        for (int i = 0; i < (1 << count); ++i) {
+            if (mode_bit >= 0 && !((i >> mode_bit) & 1)) continue;
+            if (((type.next >> i) & 1) != ((type.next >> (i ^ (1 << k))) & 1)) used[type.data[k]] = true;
+        }
+    }
+    return used;
+}
+
+Circuit build_circuit(const Model &model, const Vectors &vectors) {
+    Circuit circuit(model);
+    int count = static_cast<int>(model.instances.size());
+    circuit.instance_count = count;
+    circuit.kind.resize(count);
+    circuit.flop_of.assign(count, -1);
+    circuit.gate_of.assign(count, -1);
+    for (int i = 0; i < count; ++i) {
+        const CellType &type = model.type_of(i);
+        circuit.kind[i] = type.kind;
+        if (type.kind == Kind::Flop) {
+            FlopInfo flop;
+            flop.instance = i;
+            flop.clock = type.clock;
+            flop.clear = type.clear;
+            flop.preset = type.preset;
+            for (int pin : type.data)
+                if (type.inputs[pin] == "SCE") flop.mode = pin;
+            for (size_t k = 0; k < type.outputs.size(); ++k)
+                flop.outputs.push_back(model.instances[i].nets[type.inputs.size() + k]);
+            circuit.flop_of[i] = static_cast<int>(circuit.flops.size());
+            circuit.flops.push_back(flop);
+        } else if (type.kind == Kind::Gate) {
+            circuit.gate_of[i] = static_cast<int>(circuit.gates.size());
+            circuit.gates.push_back(i);
+        }
+    }
+
+    // Levels: comb cells and gates in topological order, a flop one past its
+    // clear and preset
+    int nets = static_cast<int>(model.nets.size());
+    std::vector<int> net_level(nets, 0), pending(count, 0);
+    auto driver_of = [&](int net) {
+        int pin = model.nets[net].driver;
+        return pin < 0 ? -1 : model.pin_instance[pin];
+    };
+    auto combinational = [&](int i) { return circuit.kind[i] == Kind::Comb || circuit.kind[i] == Kind::Gate; };
+    std::vector<int> ready;
+    for (int i = 0; i < count; ++i) {
+        if (!combinational(i)) continue;
+        const CellType &type = model.type_of(i);
+        for (size_t k = 0; k < type.inputs.size(); ++k) {
+            int net = model.instances[i].nets[k];
+            if (net >= 0 && driver_of(net) >= 0 && combinational(driver_of(net))) ++pending[i];
+        }
+        if (pending[i] == 0) ready.push_back(i);
+    }
+    circuit.level.assign(count, 0);
+    int placed = 0;
+    while (!ready.empty()) {
+        int i = ready.back();
+        ready.pop_back();
+        ++placed;
+        const CellType &type = model.type_of(i);
+        int level = 1;
+        for (size_t k = 0; k < type.inputs.size(); ++k) {
+            int net = model.instances[i].nets[k];
+            if (net >= 0) level = std::max(level, net_level[net] + 1);
+        }
+        circuit.level[i] = level;
+        for (size_t k = type.inputs.size(); k < model.instances[i].nets.size(); ++k) {
+            int net = model.instances[i].nets[k];
+            if (net < 0) continue;
+            net_level[net] = level;
+            for (int pin : model.nets[net].sinks) {
+                int sink = model.pin_instance[pin];
+                if (combinational(sink) && --pending[sink] == 0) ready.push_back(sink);
+            }
+        }
+    }
+    int combinational_count = 0;
+    for (int i = 0; i < count; ++i) combinational_count += combinational(i);
+    if (placed != combinational_count)
+        throw std::runtime_error("combinational loop through " + std::to_string(combinational_count - placed) + " cells");
+    for (auto &flop : circuit.flops) {
+        int level = 1;
+        for (int pin : {flop.clear, flop.preset}) {
+            if (pin < 0) continue;
+            int net = model.instances[flop.instance].nets[pin];
+            if (net >= 0) level = std::max(level, net_level[net] + 1);
+        }
+        circuit.level[flop.instance] = level;
+    }
+    for (int i = 0; i < count; ++i) circuit.levels = std::max(circuit.levels, circuit.level[i] + 1);
+
+    // Compared outputs
+    circuit.net_outputs.resize(nets);
+    for (size_t column = 0; column < vectors.outputs.size(); ++column) {
+        const Port &port = model.ports[vectors.outputs[column]];
+        if (port.role == "scan_out") circuit.net_outputs[port.net].push_back(static_cast<int>(column));
+    }
+
+    // Shift cone: the fan-in of every pin that acts while the chains shift
+    circuit.shift_cone.assign(count, 0);
+    std::vector<uint8_t> seen(nets, 0);
+    std::vector<int> stack;
+    auto reach = [&](int net) {
+        if (net >= 0 && !seen[net]) {
+            seen[net] = 1;
+            stack.push_back(net);
+        }
+    };
+    for (auto &flop : circuit.flops) {
+        const CellType &type = model.type_of(flop.instance);
+        std::vector<bool> used = shift_data(type, flop.mode);
+        for (size_t k = 0; k < type.inputs.size(); ++k) {
+            bool data = std::find(type.data.begin(), type.data.end(), static_cast<int>(k)) != type.data.end();
+            if (!data || used[k] || static_cast<int>(k) == flop.mode) reach(model.instances[flop.instance].nets[k]);
+        }
+    }
+    for (int gate : circuit.gates)
+        for (size_t k = 0; k < model.type_of(gate).inputs.size(); ++k) reach(model.instances[gate].nets[k]);
+    for (int net = 0; net < nets; ++net)
+        if (!circuit.net_outputs[net].empty()) reach(net);
+    while (!stack.empty()) {
+        int net = stack.back();
+        stack.pop_back();
+        int driver = driver_of(net);
+        if (driver < 0 || !combinational(driver) || circuit.shift_cone[driver]) continue;
+        circuit.shift_cone[driver] = 1;
+        for (size_t k = 0; k < model.type_of(driver).inputs.size(); ++k) reach(model.instances[driver].nets[k]);
+    }
+    return circuit;
+}
+
+// ===========================================================================
+// Faults
+// ===========================================================================
+
+enum class Scope : uint8_t { Shift, Extended, Full };
+
+struct Fault {
+    int id = 0;
+    int pin = 0;
+    Value stuck = ZERO;
+    int instance = -1, local = -1;
+    int stem = -1;                  // net forced by an output fault
+    bool input = false;
+    Scope scope = Scope::Shift;
+    std::shared_ptr<const std::vector<int>> extended;   // nodes beyond the shift cone, sorted
+
+    // Result
+    bool detected = false;
+    bool power_up = false;
+    std::string detail;
+};
+
+// Fault scope. The next state of a scan flop ignores D while its mode pin
+// (SCE) is 1, and SCE is 1 throughout the chain test. A fault outside the
+// fan-in of every SCE pin leaves every SCE at 1, so nothing that reaches
+// only D pins can change a flop, and its machine needs the shift cone alone
+// (the fan-in of SCD, SCE, CLK, clear, preset, the clock gates' pins and the
+// compared outputs). A fault that can reach SCE pins also needs the D cones
+// of the flops it reaches there; where those are most of the circuit, or
+// where an SCE pin's fan-in runs through a flop, the whole circuit is kept.
+struct ScopeBuilder {
+    const Circuit &circuit;
+    const Model &model;
+    std::vector<uint8_t> mode_fanin;        // per net
+    bool through_state = false;
+    std::vector<std::shared_ptr<const std::vector<int>>> cones;   // per flop, D cone
+
+    explicit ScopeBuilder(const Circuit &source) : circuit(source), model(source.model) {
+        mode_fanin.assign(model.nets.size(), 0);
+        std::vector<int> stack;
+        for (auto &flop : circuit.flops) {
+            if (flop.mode < 0) continue;
+            int net = model.instances[flop.instance].nets[flop.mode];
+            if (net >= 0 && !mode_fanin[net]) {
+                mode_fanin[net] = 1;
+                stack.push_back(net);
+            }
+        }
+        while (!stack.empty()) {
+            int net = stack.back();
+            stack.pop_back();
+            int pin = model.nets[net].driver;
+            if (pin < 0) continue;
+            int driver = model.pin_instance[pin];
+            Kind kind = circuit.kind[driver];
+            if (kind == Kind::Flop) through_state = true;
+            if (kind != Kind::Comb && kind != Kind::Gate) continue;
+            for (size_t k = 0; k < model.type_of(driver).inputs.size(); ++k) {
+                int input = model.instances[driver].nets[k];
+                if (input >= 0 && !mode_fanin[input]) {
+                    mode_fanin[input] = 1;
+                    stack.push_back(input);
+                }
+            }
+        }
+        cones.resize(circuit.flops.size());
+    }
+
+    const std::shared_ptr<const std::vector<int>> &cone(int flop_index) {
+        auto &cached = cones[flop_index];
+        if (cached) return cached;
+        const FlopInfo &flop = circuit.flops[flop_index];
+        const CellType &type = model.type_of(flop.instance);
+        std::vector<bool> used = shift_data(type, flop.mode);
+        std::vector<int> nodes, stack;
+        std::vector<int> &seen = scratch();
+        ++stamp;
+        for (int pin : type.data)
+            if (!used[pin] && pin != flop.mode) {
+                int net = model.instances[flop.instance].nets[pin];
+                if (net >= 0) stack.push_back(net);
+            }
+        while (!stack.empty()) {
+            int net = stack.back();
+            stack.pop_back();
+            int pin = model.nets[net].driver;
+            if (pin < 0) continue;
+            int driver = model.pin_instance[pin];
+            if ((circuit.kind[driver] != Kind::Comb && circuit.kind[driver] != Kind::Gate) || seen[driver] == stamp)
+                continue;
+            seen[driver] = stamp;
+            if (!circuit.shift_cone[driver]) nodes.push_back(driver);
+            for (size_t k = 0; k < model.type_of(driver).inputs.size(); ++k) {
+                int input = model.instances[driver].nets[k];
+                if (input >= 0) stack.push_back(input);
+            }
+        }
+        std::sort(nodes.begin(), nodes.end());
+        cached = std::make_shared<const std::vector<int>>(std::move(nodes));
+        return cached;
+    }
+
+    std::vector<int> seen_store;
+    int stamp = 0;
+    std::vector<int> &scratch() {
+        if (seen_store.empty()) seen_store.assign(circuit.instance_count, 0);
+        return seen_store;
+    }
+
+    // Flops whose SCE pin the fault reaches
+    std::vector<int> reached(const Fault &fault) {
+        std::vector<int> flops, stack;
+        const CellType &type = model.type_of(fault.instance);
+        if (fault.input) {
+            if (circuit.kind[fault.instance] == Kind::Flop) {
+                int index = circuit.flop_of[fault.instance];
+                if (circuit.flops[index].mode == fault.local) flops.push_back(index);
+                return flops;
+            }
+            if (circuit.kind[fault.instance] == Kind::Macro) return flops;
+            for (size_t k = type.inputs.size(); k < model.instances[fault.instance].nets.size(); ++k)
+                stack.push_back(model.instances[fault.instance].nets[k]);
+        } else {
+            stack.push_back(fault.stem);
+        }
+        std::vector<int> &seen = scratch();
+        ++stamp;
+        while (!stack.empty()) {
+            int net = stack.back();
+            stack.pop_back();
+            if (net < 0 || !mode_fanin[net]) continue;
+            for (int pin : model.nets[net].sinks) {
+                int sink = model.pin_instance[pin];
+                int local = model.pin_local[pin];
+                if (circuit.kind[sink] == Kind::Flop) {
+                    int index = circuit.flop_of[sink];
+                    if (circuit.flops[index].mode == local) flops.push_back(index);
+                } else if ((circuit.kind[sink] == Kind::Comb || circuit.kind[sink] == Kind::Gate) && seen[sink] != stamp) {
+                    seen[sink] = stamp;
+                    const CellType &sink_type = model.type_of(sink);
+                    for (size_t k = sink_type.inputs.size(); k < model.instances[sink].nets.size(); ++k)
+                        stack.push_back(model.instances[sink].nets[k]);
+                }
+            }
+        }
+        std::sort(flops.begin(), flops.end());
+        flops.erase(std::unique(flops.begin(), flops.end()), flops.end());
+        return flops;
+    }
+
+    void assign(Fault &fault) {
+        if (through_state) {
+            fault.scope = Scope::Full;
+            return;
+        }
+        std::vector<int> flops = reached(fault);
+        if (flops.empty()) return;
+        if (flops.size() == 1) {
+            fault.scope = Scope::Extended;
+            fault.extended = cone(flops[0]);
+            return;
+        }
+        std::vector<int> nodes;
+        for (int flop : flops) {
+            const auto &part = *cone(flop);
+            nodes.insert(nodes.end(), part.begin(), part.end());
+            if (nodes.size() > static_cast<size_t>(circuit.instance_count) / 4) {
+                fault.scope = Scope::Full;
+                return;
+            }
+        }
+        std::sort(nodes.begin(), nodes.end());
+        nodes.erase(std::unique(nodes.begin(), nodes.end()), nodes.end());
+        fault.scope = Scope::Extended;
+        fault.extended = std::make_shared<const std::vector<int>>(std::move(nodes));
+    }
+};
+
+Fault make_fault(const Model &model, int id) {
+    Fault fault;
+    fault.id = id;
+    fault.pin = id >> 1;
+    fault.stuck = id & 1;
+    fault.instance = model.pin_instance[fault.pin];
+    fault.local = model.pin_local[fault.pin];
+    fault.input = !model.pin_is_output(fault.pin);
+    if (!fault.input) fault.stem = model.pin_net(fault.pin);
+    return fault;
+}
+
+// Representatives that the fault list marks for the chain test
+std::vector<int> read_candidates(const std::string &path, const Model &model) {
+    std::ifstream stream(path);
+    if (!stream) throw std::runtime_error("can't read " + path);
+    std::vector<int> ids;
+    std::string line;
+    int number = 0;
+    bool header = false;
+    while (std::getline(stream, line)) {
+        ++number;
+        if (line.empty() || line[0] == '#') continue;
+        std::istringstream words(line);
+        std::string first;
+        words >> first;
+        if (!header) {
+            int version = 0;
+            std::string level;
+            words >> version >> level;
+            if (first != "faults" || version != 1 || level != model.level)
+                throw std::runtime_error(path + ":" + std::to_string(number) + ": not a fault list of " + model.level);
+            header = true;
+            continue;
+        }
+        if (first == "end") break;
+        long id = -1, representative = -1;
+        std::string fault_class, reason, detail, pin, value;
+        try {
+            id = std::stol(first);
+        } catch (...) {
+            id = -1;
+        }
+        words >> representative >> fault_class >> reason >> detail >> pin >> value;
+        if (!words || id < 0 || id >= model.fault_count())
+            throw std::runtime_error(path + ":" + std::to_string(number) + ": unreadable fault line: " + line);
+        if (model.fault_name(static_cast<int>(id)) != pin + " " + value)
+            throw std::runtime_error(path + ":" + std::to_string(number) + ": fault " + std::to_string(id) +
+                                     " is " + model.fault_name(static_cast<int>(id)) + " in the model");
+        if (id == representative && reason == "shift-path") ids.push_back(static_cast<int>(id));
+    }
+    if (!header) throw std::runtime_error(path + ": empty fault list");
+    return ids;
+}
+
+// ===========================================================================
+// Simulation
+// ===========================================================================
+
+struct Level {
+    std::vector<std::vector<int>> buckets;
+    std::vector<uint64_t> busy;
+    explicit Level(int levels) : buckets(levels), busy((levels + 63) / 64, 0) {}
+    void push(int level, int node) {
+        buckets[level].push_back(node);
+        busy[level >> 6] |= 1ull << (level & 63);
+    }
+    // Lowest busy level, or -1
+    int lowest() const {
+        for (size_t w = 0; w < busy.size(); ++w)
+            if (busy[w]) return static_cast<int>(w * 64 + __builtin_ctzll(busy[w]));
+        return -1;
+    }
+    int pop(int level) {
+        int node = buckets[level].back();
+        buckets[level].pop_back();
+        if (buckets[level].empty()) busy[level >> 6] &= ~(1ull << (level & 63));
+        return node;
+    }
+};
+
+struct Good {
+    const Circuit &circuit;
+    const Model &model;
+    std::vector<Value> net, state, latch, state_before, latch_before;
+    std::vector<Value> clock_before, next, after;   // per flop, around the edge
+    std::vector<uint8_t> queued;
+    Level queue;
+
+    explicit Good(const Circuit &source)
+        : circuit(source), model(source.model), queue(source.levels) {
+        net.assign(model.nets.size(), UNKNOWN);
+        state.resize(circuit.flops.size());
+        latch.resize(circuit.gates.size());
+        for (size_t f = 0; f < state.size(); ++f) state[f] = make_label(static_cast<int>(f));
+        for (size_t g = 0; g < latch.size(); ++g) latch[g] = make_label(static_cast<int>(state.size() + g));
+        clock_before.assign(state.size(), UNKNOWN);
+        next.assign(state.size(), UNKNOWN);
+        after.assign(state.size(), UNKNOWN);
+        queued.assign(circuit.instance_count, 0);
+        for (size_t n = 0; n < net.size(); ++n)
+            if (model.nets[n].constant >= 0) net[n] = model.nets[n].constant;
+        for (size_t f = 0; f < state.size(); ++f) drive_outputs(static_cast<int>(f), false);
+        for (int i = 0; i < circuit.instance_count; ++i)
+            if (circuit.kind[i] != Kind::Macro) schedule(i);
+    }
+
+    Value pin(int instance, int local) const {
+        int n = model.instances[instance].nets[local];
+        return n < 0 ? UNKNOWN : net[n];
+    }
+
+    void schedule(int instance) {
+        if (queued[instance]) return;
+        queued[instance] = 1;
+        queue.push(circuit.level[instance], instance);
+    }
+
+    void schedule_sinks(int n) {
+        for (int p : model.nets[n].sinks) {
+            int sink = model.pin_instance[p];
+            Kind kind = circuit.kind[sink];
+            if (kind == Kind::Comb || kind == Kind::Gate) {
+                schedule(sink);
+            } else if (kind == Kind::Flop) {
+                const FlopInfo &flop = circuit.flops[circuit.flop_of[sink]];
+                int local = model.pin_local[p];
+                if (local == flop.clear || local == flop.preset) schedule(sink);
+            }
+        }
+    }
+
+    void set(int n, Value value) {
+        if (n < 0 || net[n] == value) return;
+        net[n] = value;
+        schedule_sinks(n);
+    }
+
+    void drive_outputs(int f, bool events) {
+        const FlopInfo &flop = circuit.flops[f];
+        const CellType &type = model.type_of(flop.instance);
+        for (size_t k = 0; k < flop.outputs.size(); ++k) {
+            Value value = state[f];
+            if (type.inverted[k] && value != UNKNOWN) value ^= 1;
+            if (events) set(flop.outputs[k], value);
+            else if (flop.outputs[k] >= 0) net[flop.outputs[k]] = value;
+        }
+    }
+
+    void evaluate_node(int i) {
+        const CellType &type = model.type_of(i);
+        const Instance &instance = model.instances[i];
+        int inputs = static_cast<int>(type.inputs.size());
+        if (type.kind == Kind::Comb) {
+            Value in[6];
+            for (int k = 0; k < inputs; ++k) in[k] = pin(i, k);
+            for (size_t k = 0; k < type.outputs.size(); ++k)
+                set(instance.nets[inputs + k], evaluate(type.tables[k], inputs, in));
+        } else if (type.kind == Kind::Gate) {
+            int g = circuit.gate_of[i];
+            Value in[6];
+            int count = 0;
+            for (int k : type.data) in[count++] = pin(i, k);
+            Value clock = pin(i, type.clock);
+            Value enable = evaluate(type.enable, count, in);
+            latch[g] = clock == ZERO ? enable : clock == ONE ? latch[g] : evaluate3(SELECT, clock, enable, latch[g]);
+            set(instance.nets[inputs], evaluate2(AND2, clock, latch[g]));
+        } else if (type.kind == Kind::Flop) {
+            int f = circuit.flop_of[i];
+            Value value = state[f];
+            if (type.clear >= 0) value = evaluate2(clear_table(type.clear_active), pin(i, type.clear), value);
+            if (type.preset >= 0) value = evaluate2(preset_table(type.preset_active), pin(i, type.preset), value);
+            if (value != state[f]) {
+                state[f] = value;
+                drive_outputs(f, true);
+            }
+        }
+    }
+
+    void settle() {
+        state_before = state;
+        latch_before = latch;
+        for (int level; (level = queue.lowest()) >= 0;) {
+            int i = queue.pop(level);
+            queued[i] = 0;
+            evaluate_node(i);
+        }
+    }
+
+    Value next_state(int f) const {
+        const FlopInfo &flop = circuit.flops[f];
+        const CellType &type = model.type_of(flop.instance);
+        Value in[6];
+        int count = 0;
+        for (int k : type.data) in[count++] = pin(flop.instance, k);
+        return evaluate(type.next, count, in);
+    }
+
+    // Before the edge, after the strobe
+    void sample() {
+        for (size_t f = 0; f < state.size(); ++f) {
+            clock_before[f] = pin(circuit.flops[f].instance, circuit.flops[f].clock);
+            next[f] = next_state(static_cast<int>(f));
+        }
+    }
+
+    // With the clocks high, before any flop moves
+    void edge_states() {
+        for (size_t f = 0; f < state.size(); ++f)
+            after[f] = update(clock_before[f], pin(circuit.flops[f].instance, circuit.flops[f].clock), state[f], next[f]);
+    }
+
+    void commit() {
+        for (size_t f = 0; f < state.size(); ++f)
+            if (after[f] != state[f]) {
+                state[f] = after[f];
+                drive_outputs(static_cast<int>(f), true);
+                if (circuit.flops[f].clear >= 0 || circuit.flops[f].preset >= 0) schedule(circuit.flops[f].instance);
+            }
+    }
+};
+
+// One fault's machine between vectors: the states that differ from the good
+// machine, and what the strobes have shown of each label so far
+struct Pending {
+    int flop;
+    Value clock, next;
+};
+
+struct Mismatch {
+    int label;
+    long strobe[2] = {-1, -1};     // vector * outputs + column, per label value
+};
+
+struct Machine {
+    Fault *fault;
+    std::vector<std::pair<int, Value>> states, latches;
+    std::vector<Pending> pending;
+    std::vector<Mismatch> mismatches;
+};
+
+struct Worker {
+    const Circuit &circuit;
+    const Model &model;
+    const Vectors &vectors;
+    Good good;
+    std::vector<Machine> machines;
+
+    // Scratch of the machine in hand
+    uint64_t epoch = 0;
+    std::vector<uint64_t> net_mark, state_mark, latch_mark, queued, touched_mark;
+    std::vector<Value> net_value, state_value, latch_value;
+    std::vector<int> state_list, latch_list, touched, observed;
+    Level queue;
+    Machine *machine = nullptr;
+    uint64_t settle_epoch = 0;
+
+    std::string error;
+    long evaluations = 0;
+
+    Worker(const Circuit &source, const Vectors &vectors_in)
+        : circuit(source), model(source.model), vectors(vectors_in), good(source), queue(source.levels) {
+        net_mark.assign(model.nets.size(), 0);
+        net_value.assign(model.nets.size(), 0);
+        state_mark.assign(circuit.flops.size(), 0);
+        state_value.assign(circuit.flops.size(), 0);
+        latch_mark.assign(circuit.gates.size(), 0);
+        latch_value.assign(circuit.gates.size(), 0);
+        queued.assign(circuit.instance_count, 0);
+        touched_mark.assign(circuit.flops.size(), 0);
+    }
+
+    // ---- machine state ----------------------------------------------------
+
+    void load(Machine &m) {
+        machine = &m;
+        ++epoch;
+        state_list.clear();
+        latch_list.clear();
+        for (auto &[f, value] : m.states) set_state(f, value);
+        for (auto &[g, value] : m.latches) set_latch(g, value);
+    }
+
+    void store() {
+        Machine &m = *machine;
+        m.states.clear();
+        m.latches.clear();
+        for (int f : state_list)
+            if (state_mark[f] == epoch && state_value[f] != good.state[f]) m.states.emplace_back(f, state_value[f]);
+        for (int g : latch_list)
+            if (latch_mark[g] == epoch && latch_value[g] != good.latch[g]) m.latches.emplace_back(g, latch_value[g]);
+        std::sort(m.states.begin(), m.states.end());
+        std::sort(m.latches.begin(), m.latches.end());
+    }
+
+    void set_state(int f, Value value) {
+        if (state_mark[f] != epoch) {
+            state_mark[f] = epoch;
+            state_list.push_back(f);
+        }
+        state_value[f] = value;
+    }
+
+    void set_latch(int g, Value value) {
+        if (latch_mark[g] != epoch) {
+            latch_mark[g] = epoch;
+            latch_list.push_back(g);
+        }
+        latch_value[g] = value;
+    }
+
+    // Faulty state before this settle
+    Value state_of(int f) const { return state_mark[f] == epoch ? state_value[f] : good.state_before[f]; }
+    Value latch_of(int g) const { return latch_mark[g] == epoch ? latch_value[g] : good.latch_before[g]; }
+
+    // Faulty state after it
+    Value state_after(int f) const { return state_mark[f] == epoch ? state_value[f] : good.state[f]; }
+
+    Value net_of(int n) const {
+        if (n < 0) return UNKNOWN;
+        return net_mark[n] == settle_epoch ? net_value[n] : good.net[n];
+    }
+
+    Value pin(int instance, int local) const {
+        const Fault &fault = *machine->fault;
+        if (fault.input && instance == fault.instance && local == fault.local) return fault.stuck;
+        return net_of(model.instances[instance].nets[local]);
+    }
+
+    // ---- settling ---------------------------------------------------------
+
+    bool allowed(int node) const {
+        const Fault &fault = *machine->fault;
+        if (circuit.kind[node] == Kind::Flop || fault.scope == Scope::Full || circuit.shift_cone[node]) return true;
+        return fault.scope == Scope::Extended &&
+               std::binary_search(fault.extended->begin(), fault.extended->end(), node);
+    }
+
+    void schedule(int node) {
+        if (queued[node] == settle_epoch || !allowed(node)) return;
+        queued[node] = settle_epoch;
+        queue.push(circuit.level[node], node);
+    }
+
+    void touch(int f) {
+        if (touched_mark[f] == settle_epoch) return;
+        touched_mark[f] = settle_epoch;
+        touched.push_back(f);
+    }
+
+    void schedule_sinks(int n) {
+        if (!circuit.net_outputs[n].empty()) observed.push_back(n);
+        for (int p : model.nets[n].sinks) {
+            int sink = model.pin_instance[p];
+            Kind kind = circuit.kind[sink];
+            if (kind == Kind::Comb || kind == Kind::Gate) {
+                schedule(sink);
+            } else if (kind == Kind::Flop) {
+                int f = circuit.flop_of[sink];
+                int local = model.pin_local[p];
+                touch(f);
+                if (local == circuit.flops[f].clear || local == circuit.flops[f].preset) schedule(sink);
+            }
+        }
+    }
+
+    // The faulty value of a net, kept only where it differs from the good one
+    void set(int n, Value value) {
+        if (n < 0 || n == machine->fault->stem) return;
+        bool marked = net_mark[n] == settle_epoch;
+        Value old = marked ? net_value[n] : good.net[n];
+        if (value == old) return;
+        if (value == good.net[n]) {
+            net_mark[n] = 0;
+        } else {
+            net_mark[n] = settle_epoch;
+            net_value[n] = value;
+        }
+        schedule_sinks(n);
+    }
+
+    void drive_outputs(int f, Value state) {
+        const FlopInfo &flop = circuit.flops[f];
+        const CellType &type = model.type_of(flop.instance);
+        for (size_t k = 0; k < flop.outputs.size(); ++k) {
+            Value value = state;
+            if (type.inverted[k] && value != UNKNOWN) value ^= 1;
+            set(flop.outputs[k], value);
+        }
+    }
+
+    void evaluate_node(int i) {
+        ++evaluations;
+        const CellType &type = model.type_of(i);
+        const Instance &instance = model.instances[i];
+        int inputs = static_cast<int>(type.inputs.size());
+        if (type.kind == Kind::Comb) {
+            Value in[6];
+            for (int k = 0; k < inputs; ++k) in[k] = pin(i, k);
+            for (size_t k = 0; k < type.outputs.size(); ++k)
+                set(instance.nets[inputs + k], evaluate(type.tables[k], inputs, in));
+        } else if (type.kind == Kind::Gate) {
+            int g = circuit.gate_of[i];
+            Value in[6];
+            int count = 0;
+            for (int k : type.data) in[count++] = pin(i, k);
+            Value clock = pin(i, type.clock);
+            Value enable = evaluate(type.enable, count, in);
+            Value held = latch_of(g);
+            Value value = clock == ZERO ? enable : clock == ONE ? held : evaluate3(SELECT, clock, enable, held);
+            if (value != good.latch[g] || latch_mark[g] == epoch) set_latch(g, value);
+            set(instance.nets[inputs], evaluate2(AND2, clock, value));
+        } else if (type.kind == Kind::Flop) {
+            int f = circuit.flop_of[i];
+            Value value = state_of(f);
+            if (type.clear >= 0) value = evaluate2(clear_table(type.clear_active), pin(i, type.clear), value);
+            if (type.preset >= 0) value = evaluate2(preset_table(type.preset_active), pin(i, type.preset), value);
+            if (value != good.state[f] || state_mark[f] == epoch) set_state(f, value);
+            drive_outputs(f, value);
+        }
+    }
+
+    // Every faulty value is found again from the fault site and from the
+    // states that differ, so a value that matches the good one needs no entry.
+    void settle() {
+        Fault &fault = *machine->fault;
+        ++settle_epoch;
+        touched.clear();
+        observed.clear();
+        if (fault.stem >= 0 && good.net[fault.stem] != fault.stuck) {
+            net_mark[fault.stem] = settle_epoch;
+            net_value[fault.stem] = fault.stuck;
+            schedule_sinks(fault.stem);
+        }
+        if (fault.input) {
+            if (circuit.kind[fault.instance] == Kind::Flop) touch(circuit.flop_of[fault.instance]);
+            if (circuit.kind[fault.instance] != Kind::Macro) schedule(fault.instance);
+        }
+        for (int f : state_list) {
+            if (state_mark[f] != epoch) continue;
+            const FlopInfo &flop = circuit.flops[f];
+            if (flop.clear >= 0 || flop.preset >= 0) schedule(flop.instance);
+            else drive_outputs(f, state_value[f]);
+            touch(f);
+        }
+        for (int g : latch_list)
+            if (latch_mark[g] == epoch) schedule(circuit.gates[g]);
+        for (int level; (level = queue.lowest()) >= 0;) {
+            int i = queue.pop(level);
+            queued[i] = 0;
+            evaluate_node(i);
+        }
+    }
+
+    // ---- one vector -------------------------------------------------------
+
+    Value next_state(int f) const {
+        const FlopInfo &flop = circuit.flops[f];
+        const CellType &type = model.type_of(flop.instance);
+        Value in[6];
+        int count = 0;
+        for (int k : type.data) in[count++] = pin(flop.instance, k);
+        return evaluate(type.next, count, in);
+    }
+
+    void strobe(long vector) {
+        Machine &m = *machine;
+        Fault &fault = *m.fault;
+        const std::string &expect = vectors.expect[vector];
+        std::sort(observed.begin(), observed.end());
+        observed.erase(std::unique(observed.begin(), observed.end()), observed.end());
+        long best = -1;
+        for (int n : observed) {
+            Value value = net_of(n);
+            for (int column : circuit.net_outputs[n]) {
+                char wanted = expect[column];
+                if (wanted == 'X') continue;
+                Value bit = wanted == 'H';
+                long strobe = vector * static_cast<long>(vectors.outputs.size()) + column;
+                if (value < 2) {
+                    if (value != bit && (best < 0 || strobe < best)) best = strobe;
+                } else if (is_label(value)) {
+                    // Mismatch when the label takes this value
+                    int when = static_cast<int>((value & 1) ? bit : bit ^ 1);
+                    int label = label_of(value);
+                    auto found = std::find_if(m.mismatches.begin(), m.mismatches.end(),
+                                              [&](const Mismatch &item) { return item.label == label; });
+                    if (found == m.mismatches.end()) {
+                        m.mismatches.push_back(Mismatch{label});
+                        found = m.mismatches.end() - 1;
+                    }
+                    if (found->strobe[when] < 0) found->strobe[when] = strobe;
+                }
+            }
+        }
+        if (best >= 0) {
+            fault.detected = true;
+            fault.detail = strobe_name(best);
+            return;
+        }
+        const Mismatch *first = nullptr;
+        for (const Mismatch &item : m.mismatches)
+            if (item.strobe[0] >= 0 && item.strobe[1] >= 0 && (!first || item.label < first->label)) first = &item;
+        if (first) {
+            fault.detected = true;
+            fault.power_up = true;
+            fault.detail = circuit.label_name(first->label) + "," + strobe_name(first->strobe[0]) + "," +
+                           strobe_name(first->strobe[1]);
+        }
+    }
+
+    std::string strobe_name(long strobe) const {
+        long columns = static_cast<long>(vectors.outputs.size());
+        return std::to_string(strobe / columns) + "/" + model.ports[vectors.outputs[strobe % columns]].name;
+    }
+
+    void phase_low(Machine &m, long vector) {
+        load(m);
+        settle();
+        strobe(vector);
+        m.pending.clear();
+        for (int f : touched) {
+            const FlopInfo &flop = circuit.flops[f];
+            m.pending.push_back(Pending{f, pin(flop.instance, flop.clock), next_state(f)});
+        }
+        store();
+    }
+
+    void phase_edge(Machine &m) {
+        load(m);
+        settle();
+        std::vector<int> flops = touched;
+        for (auto &item : m.pending) flops.push_back(item.flop);
+        for (auto &[f, value] : m.states) flops.push_back(f);
+        std::sort(flops.begin(), flops.end());
+        flops.erase(std::unique(flops.begin(), flops.end()), flops.end());
+        std::vector<std::pair<int, Value>> states;
+        size_t next_pending = 0;
+        std::vector<Pending> pending = m.pending;
+        std::sort(pending.begin(), pending.end(), [](const Pending &a, const Pending &b) { return a.flop < b.flop; });
+        for (int f : flops) {
+            Value before = good.clock_before[f], next = good.next[f];
+            while (next_pending < pending.size() && pending[next_pending].flop < f) ++next_pending;
+            if (next_pending < pending.size() && pending[next_pending].flop == f) {
+                before = pending[next_pending].clock;
+                next = pending[next_pending].next;
+            }
+            const FlopInfo &flop = circuit.flops[f];
+            Value value = update(before, pin(flop.instance, flop.clock), state_after(f), next);
+            if (value != good.after[f]) states.emplace_back(f, value);
+        }
+        m.pending.clear();
+        m.latches.clear();
+        for (int g : latch_list)
+            if (latch_mark[g] == epoch && latch_value[g] != good.latch[g]) m.latches.emplace_back(g, latch_value[g]);
+        m.states = std::move(states);
+    }
+
+    void phase_high(Machine &m) {
+        load(m);
+        settle();
+        store();
+    }
+
+    // ---- the run ----------------------------------------------------------
+
+    void apply(long vector, bool high) {
+        const std::string &drive = vectors.drive[vector];
+        for (size_t column = 0; column < drive.size(); ++column) {
+            char c = drive[column];
+            Value value = c == '0' ? ZERO : c == '1' ? ONE : c == 'X' ? UNKNOWN : high ? ONE : ZERO;
+            good.set(model.ports[vectors.inputs[column]].net, value);
+        }
+    }
+
+    bool check_good(long vector) {
+        const std::string &expect = vectors.expect[vector];
+        for (size_t column = 0; column < expect.size(); ++column) {
+            if (expect[column] == 'X') continue;
+            Value value = good.net[model.ports[vectors.outputs[column]].net];
+            if (value != static_cast<Value>(expect[column] == 'H')) {
+                std::ostringstream message;
+                message << "the good machine disagrees with the committed chain patterns at cycle " << vector
+                        << " (" << vectors.names[vector] << ") port " << model.ports[vectors.outputs[column]].name
+                        << ": expected " << expect[column] << ", got "
+                        << (value == ZERO ? "0" : value == ONE ? "1" : value == UNKNOWN ? "X" : "a power-up value");
+                error = message.str();
+                return false;
+            }
+        }
+        return true;
+    }
+
+    void run() {
+        std::vector<Machine *> active;
+        for (auto &m : machines) active.push_back(&m);
+        long count = static_cast<long>(vectors.drive.size());
+        for (long vector = 0; vector < count; ++vector) {
+            apply(vector, false);
+            good.settle();
+            if (!check_good(vector)) return;
+            good.sample();
+            for (Machine *m : active) phase_low(*m, vector);
+            active.erase(std::remove_if(active.begin(), active.end(), [](Machine *m) { return m->fault->detected; }),
+                         active.end());
+
+            if (vectors.drive[vector].find('P') == std::string::npos) {
+                for (Machine *m : active) m->pending.clear();
+                continue;
+            }
+            apply(vector, true);
+            good.settle();
+            good.edge_states();
+            for (Machine *m : active) phase_edge(*m);
+            good.commit();
+            good.settle();
+            for (Machine *m : active) phase_high(*m);
+        }
+    }
+};
+
+// ===========================================================================
+// Main
+// ===========================================================================
+
+long peak_memory_kb() {
+    std::ifstream status("/proc/self/status");
+    std::string line;
+    while (std::getline(status, line))
+        if (line.rfind("VmHWM:", 0) == 0) return std::stol(line.substr(6));
+    return -1;
+}
+
+int usage() {
+    std::cerr << "usage: chainsim MODEL VECTORS [--faults LIST | --good] [--threads N] -o OUTPUT\n";
+    return 2;
+}
+
+}
+
+int main(int argc, char **argv) {
+    std::string model_path, vectors_path, faults_path, output_path;
+    int threads = 4;
+    bool good_only = false;
+    std::vector<std::string> positional;
+    for (int a = 1; a < argc; ++a) {
+        std::string arg = argv[a];
+        if ((arg == "--faults" || arg == "--threads" || arg == "-o") && a + 1 >= argc) return usage();
+        if (arg == "--faults") faults_path = argv[++a];
+        else if (arg == "--threads") threads = std::atoi(argv[++a]);
+        else if (arg == "-o") output_path = argv[++a];
+        else if (arg == "--good") good_only = true;
+        else if (!arg.empty() && arg[0] == '-') return usage();
+        else positional.push_back(arg);
+    }
+    if (positional.size() != 2 || output_path.empty() || threads < 1 || threads > 64) return usage();
+    if (good_only && !faults_path.empty()) return usage();
+    model_path = positional[0];
+    vectors_path = positional[1];
+
+    auto start = std::chrono::steady_clock::now();
+    try {
+        Model model = load_model(model_path);
+        Vectors vectors = read_vectors(vectors_path, model);
+        Circuit circuit = build_circuit(model, vectors);
+
+        // Faults
+        std::vector<int> ids;
+        if (faults_path.empty() && !good_only) {
+            for (int id = 0; id < model.fault_count(); ++id)
+                if (model.type_of(model.pin_instance[id >> 1]).kind != Kind::Macro) ids.push_back(id);
+        } else if (!good_only) {
+            ids = read_candidates(faults_path, model);
+        }
+        std::vector<Fault> faults;
+        faults.reserve(ids.size());
+        ScopeBuilder scopes(circuit);
+        int counts[3] = {0, 0, 0};
+        for (int id : ids) {
+            faults.push_back(make_fault(model, id));
+            scopes.assign(faults.back());
+            ++counts[static_cast<int>(faults.back().scope)];
+        }
+        int shift_nodes = 0;
+        for (uint8_t flag : circuit.shift_cone) shift_nodes += flag;
+        std::cerr << "chainsim: " << model.level << ": " << model.instances.size() << " cells, "
+                  << circuit.flops.size() << " flops, " << circuit.gates.size() << " clock gates, "
+                  << shift_nodes << " cells in the shift cone, " << vectors.drive.size() << " vectors\n"
+                  << "chainsim: " << faults.size() << " faults, " << counts[0] << " in the shift cone alone, "
+                  << counts[1] << " with D cones, " << counts[2] << " on the whole circuit"
+                  << (scopes.through_state ? " (an SCE pin's fan-in runs through a flop)" : "") << "\n";
+
+        // Faults go round the workers by index, so each result is the same
+        // for any thread count
+        std::vector<std::unique_ptr<Worker>> workers;
+        for (int t = 0; t < threads; ++t) workers.push_back(std::make_unique<Worker>(circuit, vectors));
+        for (size_t k = 0; k < faults.size(); ++k) {
+            Machine m;
+            m.fault = &faults[k];
+            workers[k % threads]->machines.push_back(std::move(m));
+        }
+        std::vector<std::thread> pool;
+        for (auto &worker : workers) pool.emplace_back([&worker] { worker->run(); });
+        for (auto &thread : pool) thread.join();
+        for (auto &worker : workers)
+            if (!worker->error.empty()) throw std::runtime_error(worker->error);
+        long evaluations = 0;
+        for (auto &worker : workers) evaluations += worker->evaluations;
+
+        // Results
+        std::sort(faults.begin(), faults.end(), [](const Fault &a, const Fault &b) { return a.id < b.id; });
+        std::string temporary = output_path + ".tmp";
+        std::ofstream out(temporary);
+        if (!out) throw std::runtime_error("can't write " + temporary);
+        out << "chain 1 " << model.level << "\n";
+        long detected = 0, power_up = 0;
+        for (const Fault &fault : faults) {
+            if (!fault.detected) continue;
+            ++detected;
+            power_up += fault.power_up;
+            out << fault.id << (fault.power_up ? " power-up " : " chain ") << fault.detail << "\n";
+        }
+        out << "end " << faults.size() << " " << detected << "\n";
+        out.close();
+        if (!out) throw std::runtime_error("can't write " + temporary);
+        if (std::rename(temporary.c_str(), output_path.c_str()) != 0)
+            throw std::runtime_error("can't rename " + temporary);
+
+        double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+        std::cerr << "chainsim: " << faults.size() << " simulated, " << detected - power_up << " detected by chain, "
+                  << power_up << " by power-up, " << faults.size() - detected << " not detected, "
+                  << vectors.compares << " good values matched, " << evaluations << " faulty evaluations, "
+                  << threads << " threads, " << static_cast<long>(seconds + 0.5) << " s, peak "
+                  << peak_memory_kb() / 1024 << " MB\n";
+    } catch (const std::exception &error) {
+        std::cerr << "chainsim: " << error.what() << "\n";
+        return 1;
+    }
+    return 0;
+}
