@@ -88,7 +88,7 @@ Model load_model(const std::string &path) {
             type.outputs.resize(count);
             for (auto &pin : type.outputs) words >> pin;
             if (!words) reader.fail("short type line");
-            if (type.inputs.size() > 6) reader.fail("more than six inputs");
+            if (kind != "macro" && type.inputs.size() > 6) reader.fail("more than six inputs");
 
             if (kind == "comb") {
                 type.kind = Kind::Comb;
