@@ -218,6 +218,8 @@ struct FlopInfo {
     std::vector<int> outputs;                        // nets, -1 where open
 };
 
+constexpr uint8_t CLOCK_ZONE = 1, CLEAR_ZONE = 2;
+
 struct Circuit {
     const Model &model;
     int instance_count = 0;
@@ -228,8 +230,10 @@ struct Circuit {
     std::vector<FlopInfo> flops;
     std::vector<int> gates;              // instances
     std::vector<uint8_t> shift_cone;     // per instance
-    std::vector<uint8_t> observed;       // per net: reaches a compared output
+    std::vector<uint8_t> zone;           // per instance: CLOCK_ZONE, CLEAR_ZONE
+    std::vector<uint8_t> clear_fanout;   // per flop: its outputs reach a clear or preset pin
     std::vector<std::vector<int>> net_outputs;   // per net: output columns
+    std::vector<std::vector<int>> shift_sinks, other_sinks;   // per net: sink pins in and out of the shift cone
 
     explicit Circuit(const Model &source) : model(source) {}
     int label_count() const { return static_cast<int>(flops.size() + gates.size()); }
@@ -378,6 +382,93 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
         circuit.shift_cone[driver] = 1;
         for (size_t k = 0; k < model.type_of(driver).inputs.size(); ++k) reach(model.instances[driver].nets[k]);
     }
+
+    // Sink pins that a fault in the shift cone alone can need
+    circuit.shift_sinks.resize(nets);
+    circuit.other_sinks.resize(nets);
+    std::vector<std::vector<bool>> used(model.types.size());
+    for (auto &flop : circuit.flops) {
+        int type = model.instances[flop.instance].type;
+        if (used[type].empty()) used[type] = shift_data(model.types[type], flop.mode);
+    }
+    for (int net = 0; net < nets; ++net) {
+        for (int pin : model.nets[net].sinks) {
+            int sink = model.pin_instance[pin];
+            int local = model.pin_local[pin];
+            bool shift = false;
+            if (combinational(sink)) {
+                shift = circuit.shift_cone[sink];
+            } else if (circuit.kind[sink] == Kind::Flop) {
+                const CellType &type = model.type_of(sink);
+                const FlopInfo &flop = circuit.flops[circuit.flop_of[sink]];
+                bool data = std::find(type.data.begin(), type.data.end(), local) != type.data.end();
+                shift = !data || local == flop.mode || used[model.instances[sink].type][local];
+            } else {
+                continue;
+            }
+            (shift ? circuit.shift_sinks : circuit.other_sinks)[net].push_back(pin);
+        }
+    }
+
+    // Clock zone: the fan-in of clock pins and whatever the clock ports reach;
+    // clear zone: the fan-in of clear and preset pins
+    circuit.zone.assign(count, 0);
+    auto backward = [&](uint8_t flag, const std::vector<int> &start) {
+        std::vector<int> work = start;
+        std::vector<uint8_t> visited(nets, 0);
+        while (!work.empty()) {
+            int net = work.back();
+            work.pop_back();
+            if (net < 0 || visited[net]) continue;
+            visited[net] = 1;
+            int driver = driver_of(net);
+            if (driver < 0 || !combinational(driver)) continue;
+            circuit.zone[driver] |= flag;
+            for (size_t k = 0; k < model.type_of(driver).inputs.size(); ++k) work.push_back(model.instances[driver].nets[k]);
+        }
+    };
+    std::vector<int> clock_pins, clear_pins;
+    for (auto &flop : circuit.flops) {
+        clock_pins.push_back(model.instances[flop.instance].nets[flop.clock]);
+        for (int pin : {flop.clear, flop.preset})
+            if (pin >= 0) clear_pins.push_back(model.instances[flop.instance].nets[pin]);
+    }
+    for (int gate : circuit.gates) {
+        circuit.zone[gate] |= CLOCK_ZONE;
+        for (size_t k = 0; k < model.type_of(gate).inputs.size(); ++k) clock_pins.push_back(model.instances[gate].nets[k]);
+    }
+    backward(CLOCK_ZONE, clock_pins);
+    backward(CLEAR_ZONE, clear_pins);
+    std::vector<int> work;
+    std::vector<uint8_t> visited(nets, 0);
+    for (const Port &port : model.ports)
+        if (port.input && port.role == "clock") work.push_back(port.net);
+    while (!work.empty()) {
+        int net = work.back();
+        work.pop_back();
+        if (visited[net]) continue;
+        visited[net] = 1;
+        for (int pin : model.nets[net].sinks) {
+            int sink = model.pin_instance[pin];
+            if (!combinational(sink)) continue;
+            circuit.zone[sink] |= CLOCK_ZONE;
+            for (size_t k = model.type_of(sink).inputs.size(); k < model.instances[sink].nets.size(); ++k)
+                if (model.instances[sink].nets[k] >= 0) work.push_back(model.instances[sink].nets[k]);
+        }
+    }
+    circuit.clear_fanout.assign(circuit.flops.size(), 0);
+    for (size_t f = 0; f < circuit.flops.size(); ++f)
+        for (int net : circuit.flops[f].outputs) {
+            if (net < 0) continue;
+            for (int pin : model.nets[net].sinks) {
+                int sink = model.pin_instance[pin];
+                int local = model.pin_local[pin];
+                if (combinational(sink) ? (circuit.zone[sink] & CLEAR_ZONE) != 0
+                                        : circuit.kind[sink] == Kind::Flop &&
+                                              (local == model.type_of(sink).clear || local == model.type_of(sink).preset))
+                    circuit.clear_fanout[f] = 1;
+            }
+        }
     return circuit;
 }
 
@@ -395,6 +486,8 @@ struct Fault {
     int stem = -1;                  // net forced by an output fault
     bool input = false;
     Scope scope = Scope::Shift;
+    bool clock_site = false;        // at a clock pin or in the clock zone
+    bool clear_site = false;        // at a clear or preset pin or in the clear zone
     std::shared_ptr<const std::vector<int>> extended;   // nodes beyond the shift cone, sorted
 
     // Result
@@ -559,7 +652,8 @@ struct ScopeBuilder {
     }
 };
 
-Fault make_fault(const Model &model, int id) {
+Fault make_fault(const Circuit &circuit, int id) {
+    const Model &model = circuit.model;
     Fault fault;
     fault.id = id;
     fault.pin = id >> 1;
@@ -568,10 +662,15 @@ Fault make_fault(const Model &model, int id) {
     fault.local = model.pin_local[fault.pin];
     fault.input = !model.pin_is_output(fault.pin);
     if (!fault.input) fault.stem = model.pin_net(fault.pin);
+    const CellType &type = model.type_of(fault.instance);
+    fault.clock_site = (circuit.zone[fault.instance] & CLOCK_ZONE) || (type.kind == Kind::Flop && fault.local == type.clock);
+    fault.clear_site = (circuit.zone[fault.instance] & CLEAR_ZONE) ||
+                       (type.kind == Kind::Flop && (fault.local == type.clear || fault.local == type.preset));
     return fault;
 }
 
-// Representatives that the fault list marks for the chain test
+// Representatives in the shift cone or the clock network (cone column of
+// the first fault list), untestable ones left out
 std::vector<int> read_candidates(const std::string &path, const Model &model) {
     std::ifstream stream(path);
     if (!stream) throw std::runtime_error("can't read " + path);
@@ -579,6 +678,9 @@ std::vector<int> read_candidates(const std::string &path, const Model &model) {
     std::string line;
     int number = 0;
     bool header = false;
+    auto fail = [&](const std::string &message) {
+        throw std::runtime_error(path + ":" + std::to_string(number) + ": " + message + ": " + line);
+    };
     while (std::getline(stream, line)) {
         ++number;
         if (line.empty() || line[0] == '#') continue;
@@ -589,26 +691,25 @@ std::vector<int> read_candidates(const std::string &path, const Model &model) {
             int version = 0;
             std::string level;
             words >> version >> level;
-            if (first != "faults" || version != 1 || level != model.level)
-                throw std::runtime_error(path + ":" + std::to_string(number) + ": not a fault list of " + model.level);
+            if (first != "faults" || version != 1 || level != model.level) fail("not a fault list of " + model.level);
             header = true;
             continue;
         }
-        if (first == "end") break;
+        size_t used = 0;
         long id = -1, representative = -1;
-        std::string fault_class, reason, detail, pin, value;
         try {
-            id = std::stol(first);
-        } catch (...) {
-            id = -1;
+            id = std::stol(first, &used);
+        } catch (const std::exception &) {
+            used = 0;
         }
-        words >> representative >> fault_class >> reason >> detail >> pin >> value;
-        if (!words || id < 0 || id >= model.fault_count())
-            throw std::runtime_error(path + ":" + std::to_string(number) + ": unreadable fault line: " + line);
+        std::string fault_class, reason, detail, pin, value, kind, unit, cone, extra;
+        words >> representative >> fault_class >> reason >> detail >> pin >> value >> kind >> unit >> cone;
+        if (!words || used != first.size() || id < 0 || id >= model.fault_count()) fail("unreadable fault line");
+        if (words >> extra) fail("extra words");
         if (model.fault_name(static_cast<int>(id)) != pin + " " + value)
-            throw std::runtime_error(path + ":" + std::to_string(number) + ": fault " + std::to_string(id) +
-                                     " is " + model.fault_name(static_cast<int>(id)) + " in the model");
-        if (id == representative && reason == "shift-path") ids.push_back(static_cast<int>(id));
+            fail("the model names fault " + std::to_string(id) + " " + model.fault_name(static_cast<int>(id)));
+        if (cone != "capture" && cone != "shift-held" && cone != "shift" && cone != "clock") fail("unknown cone");
+        if (id == representative && cone != "capture" && fault_class != "UD") ids.push_back(static_cast<int>(id));
     }
     if (!header) throw std::runtime_error(path + ": empty fault list");
     return ids;
@@ -644,7 +745,8 @@ struct Good {
     const Circuit &circuit;
     const Model &model;
     std::vector<Value> net, state, latch, state_before, latch_before;
-    std::vector<Value> clock_before, next, after;   // per flop, around the edge
+    std::vector<Value> clock_before, clock_after, next, after;   // per flop, around the edge
+    bool clears_held = false;       // every clear and preset pin at its inactive constant
     std::vector<uint8_t> queued;
     Level queue;
 
@@ -656,6 +758,7 @@ struct Good {
         for (size_t f = 0; f < state.size(); ++f) state[f] = make_label(static_cast<int>(f));
         for (size_t g = 0; g < latch.size(); ++g) latch[g] = make_label(static_cast<int>(state.size() + g));
         clock_before.assign(state.size(), UNKNOWN);
+        clock_after.assign(state.size(), UNKNOWN);
         next.assign(state.size(), UNKNOWN);
         after.assign(state.size(), UNKNOWN);
         queued.assign(circuit.instance_count, 0);
@@ -759,16 +862,25 @@ struct Good {
 
     // Before the edge, after the strobe
     void sample() {
+        clears_held = true;
         for (size_t f = 0; f < state.size(); ++f) {
-            clock_before[f] = pin(circuit.flops[f].instance, circuit.flops[f].clock);
+            const FlopInfo &flop = circuit.flops[f];
+            const CellType &type = model.type_of(flop.instance);
+            clock_before[f] = pin(flop.instance, flop.clock);
             next[f] = next_state(static_cast<int>(f));
+            if (flop.clear >= 0 && pin(flop.instance, flop.clear) != static_cast<Value>(!type.clear_active))
+                clears_held = false;
+            if (flop.preset >= 0 && pin(flop.instance, flop.preset) != static_cast<Value>(!type.preset_active))
+                clears_held = false;
         }
     }
 
     // With the clocks high, before any flop moves
     void edge_states() {
-        for (size_t f = 0; f < state.size(); ++f)
-            after[f] = update(clock_before[f], pin(circuit.flops[f].instance, circuit.flops[f].clock), state[f], next[f]);
+        for (size_t f = 0; f < state.size(); ++f) {
+            clock_after[f] = pin(circuit.flops[f].instance, circuit.flops[f].clock);
+            after[f] = update(clock_before[f], clock_after[f], state[f], next[f]);
+        }
     }
 
     void commit() {
@@ -798,6 +910,8 @@ struct Machine {
     std::vector<std::pair<int, Value>> states, latches;
     std::vector<Pending> pending;
     std::vector<Mismatch> mismatches;
+    bool high = false;              // the clock-high settles are needed
+    bool clear = false;             // a clear or preset pin is reached
 };
 
 struct Worker {
@@ -809,15 +923,18 @@ struct Worker {
 
     // Scratch of the machine in hand
     uint64_t epoch = 0;
-    std::vector<uint64_t> net_mark, state_mark, latch_mark, queued, touched_mark;
+    std::vector<uint64_t> net_mark, state_mark, latch_mark, queued, touched_mark, edge_mark;
     std::vector<Value> net_value, state_value, latch_value;
-    std::vector<int> state_list, latch_list, touched, observed;
+    std::vector<int> state_list, latch_list, touched, observed, pending_slot, candidates;
+    bool hit_clock = false, hit_clear = false;
+    uint64_t edge_epoch = 0;
     Level queue;
     Machine *machine = nullptr;
     uint64_t settle_epoch = 0;
 
     std::string error;
     long evaluations = 0;
+    bool report = false;
 
     Worker(const Circuit &source, const Vectors &vectors_in)
         : circuit(source), model(source.model), vectors(vectors_in), good(source), queue(source.levels) {
@@ -829,6 +946,8 @@ struct Worker {
         latch_value.assign(circuit.gates.size(), 0);
         queued.assign(circuit.instance_count, 0);
         touched_mark.assign(circuit.flops.size(), 0);
+        edge_mark.assign(circuit.flops.size(), 0);
+        pending_slot.assign(circuit.flops.size(), -1);
     }
 
     // ---- machine state ----------------------------------------------------
@@ -850,8 +969,6 @@ struct Worker {
             if (state_mark[f] == epoch && state_value[f] != good.state[f]) m.states.emplace_back(f, state_value[f]);
         for (int g : latch_list)
             if (latch_mark[g] == epoch && latch_value[g] != good.latch[g]) m.latches.emplace_back(g, latch_value[g]);
-        std::sort(m.states.begin(), m.states.end());
-        std::sort(m.latches.begin(), m.latches.end());
     }
 
     void set_state(int f, Value value) {
@@ -898,7 +1015,10 @@ struct Worker {
     }
 
     void schedule(int node) {
-        if (queued[node] == settle_epoch || !allowed(node)) return;
+        if (queued[node] == settle_epoch) return;
+        if (machine->fault->scope == Scope::Extended && !circuit.shift_cone[node] && circuit.kind[node] != Kind::Flop &&
+            !std::binary_search(machine->fault->extended->begin(), machine->fault->extended->end(), node))
+            return;
         queued[node] = settle_epoch;
         queue.push(circuit.level[node], node);
     }
@@ -909,20 +1029,28 @@ struct Worker {
         touched.push_back(f);
     }
 
+    void schedule_pin(int p) {
+        int sink = model.pin_instance[p];
+        if (circuit.kind[sink] != Kind::Flop) {
+            schedule(sink);
+            return;
+        }
+        int f = circuit.flop_of[sink];
+        int local = model.pin_local[p];
+        const FlopInfo &flop = circuit.flops[f];
+        touch(f);
+        if (local == flop.clock) hit_clock = true;
+        if (local == flop.clear || local == flop.preset) {
+            hit_clear = true;
+            schedule(sink);
+        }
+    }
+
     void schedule_sinks(int n) {
         if (!circuit.net_outputs[n].empty()) observed.push_back(n);
-        for (int p : model.nets[n].sinks) {
-            int sink = model.pin_instance[p];
-            Kind kind = circuit.kind[sink];
-            if (kind == Kind::Comb || kind == Kind::Gate) {
-                schedule(sink);
-            } else if (kind == Kind::Flop) {
-                int f = circuit.flop_of[sink];
-                int local = model.pin_local[p];
-                touch(f);
-                if (local == circuit.flops[f].clear || local == circuit.flops[f].preset) schedule(sink);
-            }
-        }
+        for (int p : circuit.shift_sinks[n]) schedule_pin(p);
+        if (machine->fault->scope != Scope::Shift)
+            for (int p : circuit.other_sinks[n]) schedule_pin(p);
     }
 
     // The faulty value of a net, kept only where it differs from the good one
@@ -952,6 +1080,8 @@ struct Worker {
 
     void evaluate_node(int i) {
         ++evaluations;
+        if (circuit.zone[i] & CLOCK_ZONE) hit_clock = true;
+        if (circuit.zone[i] & CLEAR_ZONE) hit_clear = true;
         const CellType &type = model.type_of(i);
         const Instance &instance = model.instances[i];
         int inputs = static_cast<int>(type.inputs.size());
@@ -988,20 +1118,25 @@ struct Worker {
         ++settle_epoch;
         touched.clear();
         observed.clear();
+        hit_clock = hit_clear = false;
         if (fault.stem >= 0 && good.net[fault.stem] != fault.stuck) {
             net_mark[fault.stem] = settle_epoch;
             net_value[fault.stem] = fault.stuck;
             schedule_sinks(fault.stem);
         }
-        if (fault.input) {
-            if (circuit.kind[fault.instance] == Kind::Flop) touch(circuit.flop_of[fault.instance]);
-            if (circuit.kind[fault.instance] != Kind::Macro) schedule(fault.instance);
+        if (fault.input && circuit.kind[fault.instance] == Kind::Flop) {
+            int f = circuit.flop_of[fault.instance];
+            const FlopInfo &flop = circuit.flops[f];
+            touch(f);
+            if (fault.local == flop.clock) hit_clock = true;
+            if (fault.local == flop.clear || fault.local == flop.preset) hit_clear = true;
         }
+        if (fault.input && circuit.kind[fault.instance] != Kind::Macro && allowed(fault.instance))
+            schedule(fault.instance);
         for (int f : state_list) {
             if (state_mark[f] != epoch) continue;
-            const FlopInfo &flop = circuit.flops[f];
-            if (flop.clear >= 0 || flop.preset >= 0) schedule(flop.instance);
-            else drive_outputs(f, state_value[f]);
+            drive_outputs(f, state_value[f]);
+            if (!good.clears_held) schedule(circuit.flops[f].instance);
             touch(f);
         }
         for (int g : latch_list)
@@ -1084,40 +1219,65 @@ struct Worker {
             const FlopInfo &flop = circuit.flops[f];
             m.pending.push_back(Pending{f, pin(flop.instance, flop.clock), next_state(f)});
         }
+        m.high = hit_clock || m.fault->clock_site;
+        m.clear = hit_clear || m.fault->clear_site;
         store();
     }
 
+    void candidate(int f) {
+        if (edge_mark[f] == edge_epoch) return;
+        edge_mark[f] = edge_epoch;
+        candidates.push_back(f);
+    }
+
+    // Unless the faulty machine reached the clock zone with the clocks low,
+    // its clock pins follow the good ones when they rise, so the new states
+    // come from the pending next states without a settle.
     void phase_edge(Machine &m) {
+        const Fault &fault = *m.fault;
         load(m);
-        settle();
-        std::vector<int> flops = touched;
-        for (auto &item : m.pending) flops.push_back(item.flop);
-        for (auto &[f, value] : m.states) flops.push_back(f);
-        std::sort(flops.begin(), flops.end());
-        flops.erase(std::unique(flops.begin(), flops.end()), flops.end());
-        std::vector<std::pair<int, Value>> states;
-        size_t next_pending = 0;
-        std::vector<Pending> pending = m.pending;
-        std::sort(pending.begin(), pending.end(), [](const Pending &a, const Pending &b) { return a.flop < b.flop; });
-        for (int f : flops) {
-            Value before = good.clock_before[f], next = good.next[f];
-            while (next_pending < pending.size() && pending[next_pending].flop < f) ++next_pending;
-            if (next_pending < pending.size() && pending[next_pending].flop == f) {
-                before = pending[next_pending].clock;
-                next = pending[next_pending].next;
-            }
-            const FlopInfo &flop = circuit.flops[f];
-            Value value = update(before, pin(flop.instance, flop.clock), state_after(f), next);
-            if (value != good.after[f]) states.emplace_back(f, value);
+        if (m.high) settle();
+        ++edge_epoch;
+        candidates.clear();
+        for (size_t k = 0; k < m.pending.size(); ++k) {
+            pending_slot[m.pending[k].flop] = static_cast<int>(k);
+            candidate(m.pending[k].flop);
         }
+        for (auto &[f, value] : m.states) candidate(f);
+        if (m.high)
+            for (int f : touched) candidate(f);
+        std::vector<std::pair<int, Value>> states;
+        bool clear = false;
+        for (int f : candidates) {
+            const FlopInfo &flop = circuit.flops[f];
+            Value before = good.clock_before[f], next = good.next[f];
+            int slot = pending_slot[f];
+            if (slot >= 0 && slot < static_cast<int>(m.pending.size()) && m.pending[slot].flop == f) {
+                before = m.pending[slot].clock;
+                next = m.pending[slot].next;
+            }
+            Value after = good.clock_after[f];
+            if (m.high) after = pin(flop.instance, flop.clock);
+            else if (fault.input && fault.instance == flop.instance && fault.local == flop.clock) after = fault.stuck;
+            Value value = update(before, after, state_after(f), next);
+            if (value != good.after[f]) {
+                states.emplace_back(f, value);
+                clear = clear || circuit.clear_fanout[f];
+            }
+        }
+        for (auto &item : m.pending) pending_slot[item.flop] = -1;
         m.pending.clear();
-        m.latches.clear();
-        for (int g : latch_list)
-            if (latch_mark[g] == epoch && latch_value[g] != good.latch[g]) m.latches.emplace_back(g, latch_value[g]);
+        if (m.high) {
+            m.latches.clear();
+            for (int g : latch_list)
+                if (latch_mark[g] == epoch && latch_value[g] != good.latch[g]) m.latches.emplace_back(g, latch_value[g]);
+        }
         m.states = std::move(states);
+        m.high = m.high || m.clear || clear || !good.clears_held;
     }
 
     void phase_high(Machine &m) {
+        if (!m.high) return;
         load(m);
         settle();
         store();
@@ -1169,6 +1329,9 @@ struct Worker {
                 for (Machine *m : active) m->pending.clear();
                 continue;
             }
+            if (report && vector % 500 == 0)
+                std::cerr << "chainsim: cycle " << vector << ", " << active.size() << " of " << machines.size()
+                          << " faults of the first thread still running" << std::endl;
             apply(vector, true);
             good.settle();
             good.edge_states();
@@ -1238,7 +1401,7 @@ int main(int argc, char **argv) {
         ScopeBuilder scopes(circuit);
         int counts[3] = {0, 0, 0};
         for (int id : ids) {
-            faults.push_back(make_fault(model, id));
+            faults.push_back(make_fault(circuit, id));
             scopes.assign(faults.back());
             ++counts[static_cast<int>(faults.back().scope)];
         }
@@ -1255,6 +1418,7 @@ int main(int argc, char **argv) {
         // for any thread count
         std::vector<std::unique_ptr<Worker>> workers;
         for (int t = 0; t < threads; ++t) workers.push_back(std::make_unique<Worker>(circuit, vectors));
+        workers[0]->report = true;
         for (size_t k = 0; k < faults.size(); ++k) {
             Machine m;
             m.fault = &faults[k];
