@@ -10,6 +10,7 @@
 #include <cstdio>
 #include <cstring>
 #include <fstream>
+#include <functional>
 #include <iostream>
 #include <memory>
 #include <mutex>
@@ -220,6 +221,24 @@ struct FlopInfo {
 
 constexpr uint8_t CLOCK_ZONE = 1, CLEAR_ZONE = 2;
 
+// A sink pin with what the simulators need of it
+constexpr uint8_t SINK_NODE = 0, SINK_DATA = 1, SINK_CLOCK = 2, SINK_CLEAR = 3;
+
+struct Sink {
+    int instance;
+    int flop;                       // flop index, or -1
+    uint8_t role;
+};
+
+// A flop's pins as nets, for the edge
+struct Flat {
+    int instance;
+    int clock_net;
+    int count;                      // data inputs
+    int data_local[6];
+    uint64_t next;
+};
+
 struct Circuit {
     const Model &model;
     int instance_count = 0;
@@ -233,7 +252,8 @@ struct Circuit {
     std::vector<uint8_t> zone;           // per instance: CLOCK_ZONE, CLEAR_ZONE
     std::vector<uint8_t> clear_fanout;   // per flop: its outputs reach a clear or preset pin
     std::vector<std::vector<int>> net_outputs;   // per net: output columns
-    std::vector<std::vector<int>> shift_sinks, other_sinks;   // per net: sink pins in and out of the shift cone
+    std::vector<std::vector<Sink>> shift_sinks, other_sinks;  // per net: sinks in and out of the shift cone
+    std::vector<Flat> flat;              // per flop
 
     explicit Circuit(const Model &source) : model(source) {}
     int label_count() const { return static_cast<int>(flops.size() + gates.size()); }
@@ -406,7 +426,14 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
             } else {
                 continue;
             }
-            (shift ? circuit.shift_sinks : circuit.other_sinks)[net].push_back(pin);
+            Sink item{sink, -1, SINK_NODE};
+            if (circuit.kind[sink] == Kind::Flop) {
+                const FlopInfo &flop = circuit.flops[circuit.flop_of[sink]];
+                item.flop = circuit.flop_of[sink];
+                item.role = local == flop.clock ? SINK_CLOCK
+                            : local == flop.clear || local == flop.preset ? SINK_CLEAR : SINK_DATA;
+            }
+            (shift ? circuit.shift_sinks : circuit.other_sinks)[net].push_back(item);
         }
     }
 
@@ -456,6 +483,12 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
                 if (model.instances[sink].nets[k] >= 0) work.push_back(model.instances[sink].nets[k]);
         }
     }
+    for (auto &flop : circuit.flops) {
+        const CellType &type = model.type_of(flop.instance);
+        Flat item{flop.instance, model.instances[flop.instance].nets[flop.clock], 0, {}, type.next};
+        for (int k : type.data) item.data_local[item.count++] = k;
+        circuit.flat.push_back(item);
+    }
     circuit.clear_fanout.assign(circuit.flops.size(), 0);
     for (size_t f = 0; f < circuit.flops.size(); ++f)
         for (int net : circuit.flops[f].outputs) {
@@ -486,7 +519,7 @@ struct Fault {
     int stem = -1;                  // net forced by an output fault
     bool input = false;
     Scope scope = Scope::Shift;
-    bool clock_site = false;        // at a clock pin or in the clock zone
+    bool clock_site = false;        // in the clock zone (a flop's own clock pin is not)
     bool clear_site = false;        // at a clear or preset pin or in the clear zone
     std::shared_ptr<const std::vector<int>> extended;   // nodes beyond the shift cone, sorted
 
@@ -663,7 +696,7 @@ Fault make_fault(const Circuit &circuit, int id) {
     fault.input = !model.pin_is_output(fault.pin);
     if (!fault.input) fault.stem = model.pin_net(fault.pin);
     const CellType &type = model.type_of(fault.instance);
-    fault.clock_site = (circuit.zone[fault.instance] & CLOCK_ZONE) || (type.kind == Kind::Flop && fault.local == type.clock);
+    fault.clock_site = circuit.zone[fault.instance] & CLOCK_ZONE;
     fault.clear_site = (circuit.zone[fault.instance] & CLEAR_ZONE) ||
                        (type.kind == Kind::Flop && (fault.local == type.clear || fault.local == type.preset));
     return fault;
@@ -747,6 +780,8 @@ struct Good {
     std::vector<Value> net, state, latch, state_before, latch_before;
     std::vector<Value> clock_before, clock_after, next, after;   // per flop, around the edge
     bool clears_held = false;       // every clear and preset pin at its inactive constant
+    bool recording = false;
+    std::vector<std::pair<int, Value>> undo_nets, undo_latches;
     std::vector<uint8_t> queued;
     Level queue;
 
@@ -796,6 +831,7 @@ struct Good {
 
     void set(int n, Value value) {
         if (n < 0 || net[n] == value) return;
+        if (recording) undo_nets.emplace_back(n, net[n]);
         net[n] = value;
         schedule_sinks(n);
     }
@@ -827,7 +863,9 @@ struct Good {
             for (int k : type.data) in[count++] = pin(i, k);
             Value clock = pin(i, type.clock);
             Value enable = evaluate(type.enable, count, in);
-            latch[g] = clock == ZERO ? enable : clock == ONE ? latch[g] : evaluate3(SELECT, clock, enable, latch[g]);
+            Value held = clock == ZERO ? enable : clock == ONE ? latch[g] : evaluate3(SELECT, clock, enable, latch[g]);
+            if (recording && held != latch[g]) undo_latches.emplace_back(g, latch[g]);
+            latch[g] = held;
             set(instance.nets[inputs], evaluate2(AND2, clock, latch[g]));
         } else if (type.kind == Kind::Flop) {
             int f = circuit.flop_of[i];
@@ -883,6 +921,26 @@ struct Good {
         }
     }
 
+    // The clock-high settle and the new states, then back to the strobe's
+    // values, so that the faults can take their edge straight after it.
+    // Only while every clear is held, since a clear would move a state.
+    bool look_ahead(const std::function<void(bool)> &apply_clocks) {
+        if (!clears_held) return false;
+        std::vector<Value> states = state_before, latches = latch_before;
+        recording = true;
+        apply_clocks(true);
+        settle();
+        recording = false;
+        edge_states();
+        for (auto it = undo_nets.rbegin(); it != undo_nets.rend(); ++it) net[it->first] = it->second;
+        for (auto it = undo_latches.rbegin(); it != undo_latches.rend(); ++it) latch[it->first] = it->second;
+        undo_nets.clear();
+        undo_latches.clear();
+        state_before = std::move(states);
+        latch_before = std::move(latches);
+        return true;
+    }
+
     void commit() {
         for (size_t f = 0; f < state.size(); ++f)
             if (after[f] != state[f]) {
@@ -912,6 +970,7 @@ struct Machine {
     std::vector<Mismatch> mismatches;
     bool high = false;              // the clock-high settles are needed
     bool clear = false;             // a clear or preset pin is reached
+    bool deferred = false;          // the edge waits for the clock-high settle
 };
 
 struct Worker {
@@ -1029,28 +1088,24 @@ struct Worker {
         touched.push_back(f);
     }
 
-    void schedule_pin(int p) {
-        int sink = model.pin_instance[p];
-        if (circuit.kind[sink] != Kind::Flop) {
-            schedule(sink);
+    void schedule_pin(const Sink &sink) {
+        if (sink.flop < 0) {
+            schedule(sink.instance);
             return;
         }
-        int f = circuit.flop_of[sink];
-        int local = model.pin_local[p];
-        const FlopInfo &flop = circuit.flops[f];
-        touch(f);
-        if (local == flop.clock) hit_clock = true;
-        if (local == flop.clear || local == flop.preset) {
+        touch(sink.flop);
+        if (sink.role == SINK_CLOCK) hit_clock = true;
+        if (sink.role == SINK_CLEAR) {
             hit_clear = true;
-            schedule(sink);
+            schedule(sink.instance);
         }
     }
 
     void schedule_sinks(int n) {
         if (!circuit.net_outputs[n].empty()) observed.push_back(n);
-        for (int p : circuit.shift_sinks[n]) schedule_pin(p);
+        for (const Sink &sink : circuit.shift_sinks[n]) schedule_pin(sink);
         if (machine->fault->scope != Scope::Shift)
-            for (int p : circuit.other_sinks[n]) schedule_pin(p);
+            for (const Sink &sink : circuit.other_sinks[n]) schedule_pin(sink);
     }
 
     // The faulty value of a net, kept only where it differs from the good one
@@ -1151,12 +1206,10 @@ struct Worker {
     // ---- one vector -------------------------------------------------------
 
     Value next_state(int f) const {
-        const FlopInfo &flop = circuit.flops[f];
-        const CellType &type = model.type_of(flop.instance);
+        const Flat &flop = circuit.flat[f];
         Value in[6];
-        int count = 0;
-        for (int k : type.data) in[count++] = pin(flop.instance, k);
-        return evaluate(type.next, count, in);
+        for (int k = 0; k < flop.count; ++k) in[k] = pin(flop.instance, flop.data_local[k]);
+        return evaluate(flop.next, flop.count, in);
     }
 
     void strobe(long vector) {
@@ -1210,18 +1263,52 @@ struct Worker {
         return std::to_string(strobe / columns) + "/" + model.ports[vectors.outputs[strobe % columns]].name;
     }
 
-    void phase_low(Machine &m, long vector) {
+    void phase_low(Machine &m, long vector, bool pulse, bool ahead) {
+        const Fault &fault = *m.fault;
         load(m);
         settle();
         strobe(vector);
         m.pending.clear();
-        for (int f : touched) {
-            const FlopInfo &flop = circuit.flops[f];
-            m.pending.push_back(Pending{f, pin(flop.instance, flop.clock), next_state(f)});
+        m.high = hit_clock || fault.clock_site;
+        m.clear = hit_clear || fault.clear_site;
+        m.deferred = pulse && (m.high || !ahead);
+        if (!pulse || fault.detected) {
+            store();
+            return;
         }
-        m.high = hit_clock || m.fault->clock_site;
-        m.clear = hit_clear || m.fault->clear_site;
-        store();
+        if (m.deferred) {
+            for (int f : touched) {
+                const FlopInfo &flop = circuit.flops[f];
+                m.pending.push_back(Pending{f, pin(flop.instance, flop.clock), next_state(f)});
+            }
+            store();
+            return;
+        }
+
+        // Edge straight away: the clock pins follow the good ones
+        ++edge_epoch;
+        candidates.clear();
+        for (int f : touched) candidate(f);
+        for (int f : state_list)
+            if (state_mark[f] == epoch) candidate(f);
+        std::vector<std::pair<int, Value>> states;
+        bool clear = false;
+        for (int f : candidates) {
+            const Flat &flop = circuit.flat[f];
+            Value before = net_of(flop.clock_net), after = good.clock_after[f];
+            if (fault.input && fault.instance == flop.instance && fault.local == circuit.flops[f].clock)
+                before = after = fault.stuck;
+            Value value = update(before, after, state_after(f), next_state(f));
+            if (value != good.after[f]) {
+                states.emplace_back(f, value);
+                clear = clear || circuit.clear_fanout[f];
+            }
+        }
+        m.latches.clear();
+        for (int g : latch_list)
+            if (latch_mark[g] == epoch && latch_value[g] != good.latch[g]) m.latches.emplace_back(g, latch_value[g]);
+        m.states = std::move(states);
+        m.high = m.clear || clear;
     }
 
     void candidate(int f) {
@@ -1235,6 +1322,7 @@ struct Worker {
     // come from the pending next states without a settle.
     void phase_edge(Machine &m) {
         const Fault &fault = *m.fault;
+        if (!m.deferred) return;
         load(m);
         if (m.high) settle();
         ++edge_epoch;
@@ -1321,14 +1409,12 @@ struct Worker {
             good.settle();
             if (!check_good(vector)) return;
             good.sample();
-            for (Machine *m : active) phase_low(*m, vector);
+            bool pulse = vectors.drive[vector].find('P') != std::string::npos;
+            bool ahead = pulse && good.look_ahead([&](bool high) { apply(vector, high); });
+            for (Machine *m : active) phase_low(*m, vector, pulse, ahead);
             active.erase(std::remove_if(active.begin(), active.end(), [](Machine *m) { return m->fault->detected; }),
                          active.end());
-
-            if (vectors.drive[vector].find('P') == std::string::npos) {
-                for (Machine *m : active) m->pending.clear();
-                continue;
-            }
+            if (!pulse) continue;
             if (report && vector % 500 == 0)
                 std::cerr << "chainsim: cycle " << vector << ", " << active.size() << " of " << machines.size()
                           << " faults of the first thread still running" << std::endl;
