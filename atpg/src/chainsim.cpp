@@ -1465,6 +1465,7 @@ int main(int argc, char **argv) {
     }
     if (positional.size() != 2 || output_path.empty() || threads < 1 || threads > 64) return usage();
     if (good_only && !faults_path.empty()) return usage();
+    if (good_only) threads = 1;
     model_path = positional[0];
     vectors_path = positional[1];
 
