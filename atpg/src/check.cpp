@@ -9,6 +9,7 @@
 #include <fstream>
 #include <iostream>
 #include <stdexcept>
+#include <thread>
 #include <unistd.h>
 
 namespace atpg {
@@ -25,17 +26,47 @@ std::vector<std::string> content_lines(const std::string &path) {
     return lines;
 }
 
+// Full levelized simulation of the good and the faulty machine of one pattern
+bool reference_detects(const Circuit &circuit, const Access &access, const Pattern &pattern, int fault) {
+    std::vector<int> controls = control_signals(circuit, access);
+    std::vector<uint8_t> values(circuit.signal_count, VX);
+    for (int s = 0; s < circuit.signal_count; ++s)
+        if (circuit.driver[s] < 0) values[s] = circuit.source_value(s, Frame::Capture);
+    for (size_t c = 0; c < controls.size(); ++c) values[controls[c]] = pattern[c];
+    std::vector<uint8_t> good = simulate(circuit, values);
+    std::vector<uint8_t> faulty = values;
+    FaultSite site = fault_site(circuit, fault);
+    uint8_t local[8];
+    for (int e : circuit.order) {
+        const Element &element = circuit.elements[e];
+        if (site.stem && e == site.element) {
+            faulty[element.output] = site.value;
+            continue;
+        }
+        const int *inputs = circuit.element_inputs(e);
+        for (int k = 0; k < element.count; ++k) local[k] = faulty[inputs[k]];
+        for (int b = 0; b < site.branch_count; ++b)
+            if (site.branches[b].element == e) local[site.branches[b].input] = site.value;
+        faulty[element.output] = evaluate(circuit.functions[element.function], local);
+    }
+    for (int s = 0; s < circuit.signal_count; ++s)
+        if ((circuit.observe[s] & access.observe) && good[s] != VX && faulty[s] != VX && good[s] != faulty[s])
+            return true;
+    return false;
+}
+
 }
 
 int command_check(int argc, char **argv) {
     Clock clock;
     Options options = parse_options(
-        argc, argv, {"--faults", "--patterns", "--chain", "--prove", "--seed", "--threads", "--backtracks"}, {});
+        argc, argv, {"--faults", "--patterns", "--chain", "--prove", "--seed", "--threads", "--backtracks", "--verify"}, {});
     if (options.positional.size() != 1) throw std::runtime_error("one model file expected");
     int threads = static_cast<int>(options.number("--threads", 4));
     uint64_t seed = static_cast<uint64_t>(options.number("--seed", 1));
     long prove = options.number("--prove", 0);
     long backtracks = options.number("--backtracks", 100000);
+    long verify = options.number("--verify", 2000);
 
     Model model = load_model(options.positional[0]);
     Circuit circuit = build_circuit(model);
@@ -113,6 +144,33 @@ int command_check(int argc, char **argv) {
         live.swap(next);
     }
 
+    // Detections of record confirmed by a plain full simulation of the faulty machine
+    std::vector<int> credited;
+    for (int r : faults.representatives)
+        if (record[r] && record[r]->cls == Class::DT && cls[r] == Class::DT) credited.push_back(r);
+    Random draw(seed * 7 + 1);
+    for (size_t i = 0; i + 1 < credited.size(); ++i)
+        std::swap(credited[i], credited[i + draw.next() % (credited.size() - i)]);
+    if (verify >= 0 && static_cast<long>(credited.size()) > verify) credited.resize(verify);
+    std::vector<uint8_t> confirmed(credited.size(), 0);
+    std::vector<std::thread> pool;
+    for (int t = 0; t < threads; ++t)
+        pool.emplace_back([&, t]() {
+            for (size_t i = t; i < credited.size(); i += threads) {
+                int r = credited[i];
+                long index = std::stol(record[r]->detail);
+                if (index < 0 || index >= static_cast<long>(set.patterns.size())) continue;
+                confirmed[i] = reference_detects(circuit, access, set.patterns[index], r);
+            }
+        });
+    for (auto &thread : pool) thread.join();
+    long verified = 0;
+    for (size_t i = 0; i < credited.size(); ++i) {
+        if (confirmed[i]) ++verified;
+        else differ(std::to_string(credited[i]) + " " + model.fault_name(credited[i]) + ": pattern " +
+                    record[credited[i]]->detail + " does not detect it in the full simulation");
+    }
+
     long compared = 0;
     for (int r : faults.representatives) {
         const FaultRecord *entry = record[r];
@@ -153,6 +211,7 @@ int command_check(int argc, char **argv) {
                    (outcome == Outcome::Detected ? "a test exists" : "search aborted"));
     }
 
+    std::cout << "detections confirmed by full simulation " << verified << " of " << credited.size() << "\n";
     std::cout << "patterns " << set.patterns.size() << ", faults compared " << compared << ", redundant proven "
               << proven << " of " << prove << " drawn (" << redundant.size() << " in the list)\n";
     for (size_t i = 0; i < differences.size() && i < 20; ++i) std::cout << "difference: " << differences[i] << "\n";

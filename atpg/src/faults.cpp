@@ -414,10 +414,17 @@ std::vector<ChainRecord> read_chain(const std::string &path, const std::string &
         }
         ChainRecord record;
         std::string reason, extra;
-        record.fault = std::stoi(first);
+        size_t used = 0;
+        try {
+            record.fault = std::stoi(first, &used);
+        } catch (const std::exception &) {
+            used = 0;
+        }
+        if (used == 0 || used != first.size())
+            throw std::runtime_error(path + ":" + std::to_string(number) + ": not a fault id: " + first);
         words >> reason >> record.detail;
-        if (words >> extra) throw std::runtime_error(path + ":" + std::to_string(number) + ": extra words");
         if (!words) throw std::runtime_error(path + ":" + std::to_string(number) + ": short line");
+        if (words >> extra) throw std::runtime_error(path + ":" + std::to_string(number) + ": extra words");
         record.reason = parse_reason(reason);
         if (record.reason != Reason::Chain && record.reason != Reason::PowerUp)
             throw std::runtime_error(path + ":" + std::to_string(number) + ": reason must be chain or power-up");

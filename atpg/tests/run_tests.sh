@@ -1,0 +1,140 @@
+#!/bin/bash
+# ---------------------------------------------------------------------------
+# run_tests.sh
+# Pattern generator cases on hand-made models
+# ---------------------------------------------------------------------------
+set -u
+ATPG=${1:?usage: run_tests.sh ATPG_BINARY WORK_FOLDER}
+WORK=${2:?usage: run_tests.sh ATPG_BINARY WORK_FOLDER}
+HERE=$(cd "$(dirname "$0")" && pwd)
+rm -rf "$WORK"
+mkdir -p "$WORK"
+failures=0
+
+pass() { echo "PASS  $1"; }
+fail() { echo "FAIL  $1"; failures=$((failures + 1)); }
+
+# Every expected class must be the fault list's
+compare() {
+    local faults=$1 expect=$2
+    awk 'NR == FNR { if ($0 !~ /^#/ && NF == 4) want[$1 " " $2] = $3 " " $4; next }
+         FNR > 1 && $0 !~ /^#/ { key = $6 " " $7; if (key in want) { got[key] = $3 " " $4 } }
+         END { bad = 0
+               for (key in want) {
+                   if (!(key in got)) { print "  missing " key; bad = 1 }
+                   else if (got[key] != want[key]) { print "  " key ": " got[key] ", expected " want[key]; bad = 1 }
+               }
+               exit bad }' "$expect" "$faults"
+}
+
+run_model() {
+    local name=$1 shift_args=${2:-}
+    local folder=$WORK/$name$shift_args
+    mkdir -p "$folder"
+    printf 'chain 1 %s\nend 0 0\n' "$name" > "$folder/chain.txt"
+    "$ATPG" faults "$HERE/$name.model" -o "$folder/faults0.txt" > "$folder/faults.log" 2>&1 &&
+        "$ATPG" generate "$HERE/$name.model" --faults "$folder/faults0.txt" --chain "$folder/chain.txt" \
+            --threads 2 --seed 5 $shift_args -o "$folder/run" > "$folder/generate.log" 2>&1
+}
+
+# Classes on the hand-made models
+for model in basic gated; do
+    if run_model $model && compare "$WORK/$model/run/faults.txt" "$HERE/$model.expect"; then
+        pass "$model: classes as expected"
+    else
+        fail "$model: classes as expected"
+    fi
+done
+if run_model basic --access && compare "$WORK/basic--access/run/faults.txt" "$HERE/basic_access.expect"; then
+    pass "basic, access run: classes as expected"
+else
+    fail "basic, access run: classes as expected"
+fi
+
+# The comparison must catch a wrong class
+if compare "$WORK/basic/run/faults.txt" "$HERE/wrong.expect" > /dev/null; then
+    fail "basic: a wrong expected class is rejected"
+else
+    pass "basic: a wrong expected class is rejected"
+fi
+
+# Same patterns and classes for any thread count
+folder=$WORK/threads
+mkdir -p "$folder"
+for threads in 1 3; do
+    "$ATPG" generate "$HERE/basic.model" --faults "$WORK/basic/faults0.txt" --chain "$WORK/basic/chain.txt" \
+        --threads $threads --seed 5 -o "$folder/run$threads" > "$folder/generate$threads.log" 2>&1
+done
+if cmp -s "$folder/run1/patterns.txt" "$WORK/basic/run/patterns.txt" &&
+   cmp -s "$folder/run3/patterns.txt" "$WORK/basic/run/patterns.txt" &&
+   cmp -s "$folder/run1/faults.txt" "$WORK/basic/run/faults.txt" &&
+   cmp -s "$folder/run3/faults.txt" "$WORK/basic/run/faults.txt"; then
+    pass "basic: same result on 1, 2 and 3 threads"
+else
+    fail "basic: same result on 1, 2 and 3 threads"
+fi
+
+# Check against its own list passes
+check() {
+    "$ATPG" check "$HERE/basic.model" --faults "$1" --patterns "$2" --chain "$WORK/basic/chain.txt" \
+        --prove 5 --seed 2 --verify -1 > "$3" 2>&1
+}
+if check "$WORK/basic/run/faults.txt" "$WORK/basic/run/patterns.txt" "$WORK/check.log" &&
+   grep -q "ATPG CHECK PASS" "$WORK/check.log"; then
+    pass "basic: check of the generated list"
+else
+    fail "basic: check of the generated list"
+fi
+
+# Check must fail on a detected fault listed as not detected
+awk '$6 == "red_and/A" && $7 == "SA1" { $3 = "ND"; $4 = "aborted" } { print }' \
+    "$WORK/basic/run/faults.txt" > "$WORK/tampered_faults.txt"
+if check "$WORK/tampered_faults.txt" "$WORK/basic/run/patterns.txt" "$WORK/check_faults.log" ||
+   ! grep -q "ATPG CHECK FAIL" "$WORK/check_faults.log"; then
+    fail "basic: check rejects a changed class"
+else
+    pass "basic: check rejects a changed class"
+fi
+
+# Check must fail on a wrong expected value
+awk '/^unload/ && !done { sub(/H/, "L"); done = 1 } { print }' \
+    "$WORK/basic/run/patterns.txt" > "$WORK/tampered_patterns.txt"
+if check "$WORK/basic/run/faults.txt" "$WORK/tampered_patterns.txt" "$WORK/check_patterns.log" ||
+   ! grep -q "ATPG CHECK FAIL" "$WORK/check_patterns.log"; then
+    fail "basic: check rejects a wrong expected value"
+else
+    pass "basic: check rejects a wrong expected value"
+fi
+
+# A redundant fault must be proven again
+awk '$6 == "red_and/A" && $7 == "SA1" { $3 = "UD"; $4 = "redundant" } { print }' \
+    "$WORK/basic/run/faults.txt" > "$WORK/false_redundant.txt"
+if "$ATPG" check "$HERE/basic.model" --faults "$WORK/false_redundant.txt" --patterns "$WORK/basic/run/patterns.txt" \
+       --chain "$WORK/basic/chain.txt" --prove 100 --seed 2 > "$WORK/check_redundant.log" 2>&1 ||
+   ! grep -q "committed redundant, a test exists" "$WORK/check_redundant.log"; then
+    fail "basic: check rejects a testable fault listed redundant"
+else
+    pass "basic: check rejects a testable fault listed redundant"
+fi
+
+# Broken inputs are errors, never a pass
+head -n -3 "$HERE/basic.model" > "$WORK/short.model"
+if "$ATPG" faults "$WORK/short.model" -o "$WORK/short_faults.txt" > "$WORK/short.log" 2>&1 ||
+   ! grep -q "no end line" "$WORK/short.log"; then
+    fail "a model cut short is rejected"
+else
+    pass "a model cut short is rejected"
+fi
+printf 'chain 1 basic\n6 chain 3\n' > "$WORK/chain_short.txt"
+if "$ATPG" generate "$HERE/basic.model" --faults "$WORK/basic/faults0.txt" --chain "$WORK/chain_short.txt" \
+       -o "$WORK/chain_short" > "$WORK/chain_short.log" 2>&1 || ! grep -q "no end line" "$WORK/chain_short.log"; then
+    fail "a chain list without its end line is rejected"
+else
+    pass "a chain list without its end line is rejected"
+fi
+
+if [ $failures -ne 0 ]; then
+    echo "$failures case(s) failed"
+    exit 1
+fi
+echo "all cases passed"
