@@ -20,8 +20,10 @@ namespace atpg {
 namespace {
 
 constexpr int Block = 64;
-constexpr int RandomBlocks = 200;
-constexpr int SecondaryTries = 48;
+constexpr int RandomBlocks = 2;
+constexpr int TopUpBlocks = 200;
+constexpr int TopUpIdle = 16;
+constexpr size_t SecondaryTries = 1000;
 constexpr long SecondaryBacktracks = 8;
 
 int lowest_bit(uint64_t mask) { return __builtin_ctzll(mask); }
@@ -87,7 +89,7 @@ int command_generate(int argc, char **argv) {
     if (options.positional.size() != 1) throw std::runtime_error("one model file expected");
     int threads = static_cast<int>(options.number("--threads", 4));
     uint64_t seed = static_cast<uint64_t>(options.number("--seed", 1));
-    long backtracks = options.number("--backtracks", 100);
+    long backtracks = options.number("--backtracks", 1000);
     bool access_run = options.flag("--access");
     std::string folder = options.required("-o");
     if (threads < 1 || threads > 64) throw std::runtime_error("--threads out of range");
@@ -240,10 +242,94 @@ int command_generate(int argc, char **argv) {
     for (auto &count : counts) {
         total.decisions += count.decisions;
         total.backtracks += count.backtracks;
+        total.limited += count.limited;
+        total.unproven += count.unproven;
     }
     double search_time = clock.seconds();
     std::cout << "search: " << rounds << " rounds, " << patterns.size() << " patterns, " << total.decisions
-              << " decisions, " << total.backtracks << " backtracks, " << search_time - random_time << " s\n";
+              << " decisions, " << total.backtracks << " backtracks, " << total.limited << " aborts at the limit, "
+              << total.unproven << " unproven, " << search_time - random_time << " s\n";
+
+    // Aborted faults: a full-access search either proves them redundant or
+    // gives a cube whose scan part may still detect them
+    std::vector<Podem> wide;
+    Access full = full_access();
+    for (int t = 0; t < threads; ++t) wide.emplace_back(circuit, full);
+    std::vector<int> aborted;
+    for (int r : targets)
+        if (state[r] == Given) aborted.push_back(r);
+    std::vector<Outcome> second(aborted.size());
+    std::vector<Pattern> hints(aborted.size());
+    parallel(threads, aborted.size(), [&](int t, size_t i) {
+        wide[t].reset();
+        second[i] = wide[t].generate(aborted[i], backtracks, counts[t]);
+        if (second[i] != Outcome::Detected) return;
+        Random random(seed * 0x9E3779B97F4A7C15ull + static_cast<uint64_t>(aborted[i]));
+        Pattern pattern(controls.size());
+        uint64_t bits = 0;
+        for (size_t c = 0; c < controls.size(); ++c) {
+            if (c % 64 == 0) bits = random.next();
+            uint8_t value = wide[t].good(controls[c]);
+            pattern[c] = value == VX ? static_cast<uint8_t>((bits >> (c % 64)) & 1) : value;
+        }
+        hints[i] = pattern;
+    });
+    std::vector<uint8_t> redundant(faults.count, 0);
+    std::vector<Pattern> hinted;
+    for (size_t i = 0; i < aborted.size(); ++i) {
+        if (second[i] == Outcome::Untestable) redundant[aborted[i]] = 1;
+        if (second[i] == Outcome::Detected) hinted.push_back(hints[i]);
+    }
+    size_t hint_hits = 0;
+    for (size_t first = 0; first < hinted.size(); first += Block) {
+        std::vector<int> live;
+        for (int r : aborted)
+            if (state[r] == Given) live.push_back(r);
+        size_t count = std::min<size_t>(Block, hinted.size() - first);
+        simulator.load(hinted, first, count);
+        simulator.run(live, detected, possible);
+        uint64_t used = 0;
+        for (size_t i = 0; i < live.size(); ++i)
+            if (detected[i]) {
+                state[live[i]] = Found;
+                used |= 1ull << lowest_bit(detected[i]);
+                ++hint_hits;
+            }
+        for (size_t j = 0; j < count; ++j)
+            if ((used >> j) & 1) patterns.push_back(hinted[first + j]);
+    }
+    long second_found = std::count(second.begin(), second.end(), Outcome::Detected);
+    long second_proven = std::count(second.begin(), second.end(), Outcome::Untestable);
+    // Random top-up on what is still aborted
+    size_t topped = 0;
+    for (int block = 0, idle = 0; block < TopUpBlocks && idle < TopUpIdle; ++block) {
+        std::vector<int> live;
+        for (int r : aborted)
+            if (state[r] == Given) live.push_back(r);
+        if (live.empty()) break;
+        Random random(seed * 0xD6E8FEB86659FD93ull + static_cast<uint64_t>(block));
+        std::vector<Pattern> trial(Block, Pattern(controls.size()));
+        for (size_t c = 0; c < controls.size(); ++c) {
+            uint64_t bits = random.next();
+            for (int j = 0; j < Block; ++j) trial[j][c] = static_cast<uint8_t>((bits >> j) & 1);
+        }
+        simulator.load(trial, 0, Block);
+        simulator.run(live, detected, possible);
+        uint64_t used = 0;
+        for (size_t i = 0; i < live.size(); ++i)
+            if (detected[i]) {
+                state[live[i]] = Found;
+                used |= 1ull << lowest_bit(detected[i]);
+                ++topped;
+            }
+        idle = used ? 0 : idle + 1;
+        for (int j = 0; j < Block; ++j)
+            if ((used >> j) & 1) patterns.push_back(trial[j]);
+    }
+
+    std::cout << "aborted: " << aborted.size() << ", with full access " << second_found << " found, " << second_proven
+              << " proven redundant; " << hint_hits << " detected by the scan part of a full-access test, " << topped
+              << " by random top-up\n";
 
     // Reverse-order compaction
     std::vector<int> found_faults;
@@ -304,9 +390,6 @@ int command_generate(int argc, char **argv) {
     for (int r : targets)
         if (state[r] == Proven && first_pattern[r] < 0) proven.push_back(r);
     std::vector<Outcome> verdict(proven.size());
-    std::vector<Podem> wide;
-    Access full = full_access();
-    for (int t = 0; t < threads && !proven.empty(); ++t) wide.emplace_back(circuit, full);
     parallel(threads, proven.size(), [&](int t, size_t i) {
         wide[t].reset();
         verdict[i] = wide[t].generate(proven[i], backtracks, counts[t]);
@@ -326,6 +409,11 @@ int command_generate(int argc, char **argv) {
     }
     for (int r : targets) {
         if (results.cls[r] != Class::Open) continue;
+        if (redundant[r]) {
+            results.cls[r] = Class::UD;
+            results.reason[r] = Reason::Redundant;
+            continue;
+        }
         results.cls[r] = Class::ND;
         results.reason[r] = maybe[r] ? Reason::Possible : Reason::Aborted;
     }

@@ -447,10 +447,13 @@ Outcome Podem::generate(int fault, long backtrack_limit, SearchCount &count) {
         }
         if (stack.empty()) {
             undo(0);
-            return incomplete_ ? Outcome::Aborted : Outcome::Untestable;
+            if (!incomplete_) return Outcome::Untestable;
+            ++count.unproven;
+            return Outcome::Aborted;
         }
         if (backtracks > backtrack_limit) {
             undo(0);
+            ++count.limited;
             return Outcome::Aborted;
         }
     }

@@ -17,6 +17,8 @@ enum class Outcome { Detected, Untestable, Aborted };
 struct SearchCount {
     long decisions = 0;
     long backtracks = 0;
+    long limited = 0;           // aborts at the backtrack limit
+    long unproven = 0;          // exhausted searches with a cut that was not proven
 };
 
 class Podem {
