@@ -24,7 +24,8 @@ constexpr int RandomBlocks = 2;
 constexpr int TopUpBlocks = 200;
 constexpr int TopUpIdle = 16;
 constexpr size_t SecondaryTries = 1000;
-constexpr long SecondaryBacktracks = 8;
+constexpr size_t SlotShare = 64;
+constexpr long SecondaryBacktracks = 64;
 
 int lowest_bit(uint64_t mask) { return __builtin_ctzll(mask); }
 
@@ -184,23 +185,26 @@ int command_generate(int argc, char **argv) {
     std::vector<Podem> searches;
     for (int t = 0; t < threads; ++t) searches.emplace_back(circuit, access);
     std::vector<SearchCount> counts(threads);
-    long disagreements = 0;
+    long disagreements = 0, merged_total = 0;
     int rounds = 0;
+
     while (true) {
         std::vector<int> candidates;
         for (int r : remaining)
             if (state[r] == Open) candidates.push_back(r);
         if (candidates.empty()) break;
-        size_t slots = std::min<size_t>(Block, candidates.size());
+        // Fewer slots when few faults are left, so that each pattern can take more of them
+        size_t slots = std::min<size_t>(Block, (candidates.size() + SlotShare - 1) / SlotShare);
         std::vector<Outcome> outcome(slots);
         std::vector<Pattern> made(slots);
+        std::vector<long> merged(slots, 0);
         parallel(threads, slots, [&](int t, size_t j) {
             Podem &search = searches[t];
             search.reset();
             outcome[j] = search.generate(candidates[j], backtracks, counts[t]);
             if (outcome[j] != Outcome::Detected) return;
             for (size_t i = slots + j, tries = 0; i < candidates.size() && tries < SecondaryTries; i += slots, ++tries)
-                search.generate(candidates[i], SecondaryBacktracks, counts[t]);
+                if (search.generate(candidates[i], SecondaryBacktracks, counts[t]) == Outcome::Detected) ++merged[j];
             Random random(seed * 0x2545F4914F6CDD1Dull + static_cast<uint64_t>(rounds) * 131 + j);
             Pattern pattern(controls.size());
             uint64_t bits = 0;
@@ -232,6 +236,7 @@ int command_generate(int argc, char **argv) {
                 }
             for (auto &pattern : block) patterns.push_back(pattern);
         }
+        for (long count : merged) merged_total += count;
         std::vector<int> next;
         for (int r : remaining)
             if (state[r] != Found) next.push_back(r);
@@ -246,7 +251,8 @@ int command_generate(int argc, char **argv) {
         total.unproven += count.unproven;
     }
     double search_time = clock.seconds();
-    std::cout << "search: " << rounds << " rounds, " << patterns.size() << " patterns, " << total.decisions
+    std::cout << "search: " << rounds << " rounds, " << patterns.size() << " patterns, " << merged_total
+              << " secondary faults merged, " << total.decisions
               << " decisions, " << total.backtracks << " backtracks, " << total.limited << " aborts at the limit, "
               << total.unproven << " unproven, " << search_time - random_time << " s\n";
 
