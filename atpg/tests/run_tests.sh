@@ -51,12 +51,28 @@ else
     fail "basic, access run: classes as expected"
 fi
 
-# The comparison must catch a wrong class
-if compare "$WORK/basic/run/faults.txt" "$HERE/wrong.expect" > /dev/null; then
-    fail "basic: a wrong expected class is rejected"
+# Faults the chain test detects
+folder=$WORK/chain
+mkdir -p "$folder"
+printf 'chain 1 basic\n16 chain 3\n4 power-up f0,3,5\nend 40 2\n' > "$folder/chain.txt"
+if "$ATPG" generate "$HERE/basic.model" --faults "$WORK/basic/faults0.txt" --chain "$folder/chain.txt" \
+       --threads 2 --seed 5 -o "$folder/run" > "$folder/generate.log" 2>&1 &&
+   compare "$folder/run/faults.txt" "$HERE/basic_chain.expect"; then
+    pass "basic: chain test list taken"
 else
-    pass "basic: a wrong expected class is rejected"
+    fail "basic: chain test list taken"
 fi
+
+# The comparison must catch every wrong class
+while read -r pin stuck cls reason; do
+    case $pin in "#"*|"") continue ;; esac
+    echo "$pin $stuck $cls $reason" > "$WORK/wrong_one.expect"
+    if compare "$WORK/basic/run/faults.txt" "$WORK/wrong_one.expect" > /dev/null; then
+        fail "basic: wrong class $pin $stuck $cls is rejected"
+    else
+        pass "basic: wrong class $pin $stuck $cls is rejected"
+    fi
+done < "$HERE/wrong.expect"
 
 # Same patterns and classes for any thread count
 folder=$WORK/threads
