@@ -16,6 +16,8 @@ namespace atpg {
 
 namespace {
 
+constexpr int RandomBlocks = 16;
+
 std::vector<std::string> content_lines(const std::string &path) {
     std::ifstream in(path);
     if (!in) throw std::runtime_error("can't read " + path);
@@ -171,6 +173,36 @@ int command_check(int argc, char **argv) {
                     record[credited[i]]->detail + " does not detect it in the full simulation");
     }
 
+    // Random patterns must never detect what the list calls untestable:
+    // UD with full access, AU in the run's own frame
+    long sampled = 0;
+    for (int pass = 0; pass < 2; ++pass) {
+        Access frame = pass == 0 ? full_access() : access;
+        Class target = pass == 0 ? Class::UD : Class::AU;
+        std::vector<int> untestable;
+        for (int r : faults.representatives)
+            if (record[r]->cls == target && faults.cone[r] != Cone::Clock) untestable.push_back(r);
+        if (untestable.empty()) continue;
+        FaultSimulator random_simulator(circuit, frame, threads);
+        std::vector<int> sources = control_signals(circuit, frame);
+        for (int block = 0; block < RandomBlocks; ++block) {
+            Random random(seed * 31 + pass * 1000 + block);
+            std::vector<Pattern> trial(64, Pattern(sources.size()));
+            for (size_t c = 0; c < sources.size(); ++c) {
+                uint64_t bits = random.next();
+                for (int j = 0; j < 64; ++j) trial[j][c] = static_cast<uint8_t>((bits >> j) & 1);
+            }
+            random_simulator.load(trial, 0, 64);
+            random_simulator.run(untestable, detected, possible);
+            for (size_t i = 0; i < untestable.size(); ++i)
+                if (detected[i])
+                    differ(std::to_string(untestable[i]) + " " + model.fault_name(untestable[i]) + ": committed " +
+                           class_name(target) + " " + reason_name(record[untestable[i]]->reason) +
+                           ", detected by a random pattern" + (pass == 0 ? " with full access" : ""));
+        }
+        sampled += static_cast<long>(untestable.size());
+    }
+
     long compared = 0;
     for (int r : faults.representatives) {
         const FaultRecord *entry = record[r];
@@ -211,6 +243,7 @@ int command_check(int argc, char **argv) {
                    (outcome == Outcome::Detected ? "a test exists" : "search aborted"));
     }
 
+    std::cout << "untestable faults simulated with " << RandomBlocks * 64 << " random patterns " << sampled << "\n";
     std::cout << "detections confirmed by full simulation " << verified << " of " << credited.size() << "\n";
     std::cout << "patterns " << set.patterns.size() << ", faults compared " << compared << ", redundant proven "
               << proven << " of " << prove << " drawn (" << redundant.size() << " in the list)\n";
