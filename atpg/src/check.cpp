@@ -84,7 +84,7 @@ int command_check(int argc, char **argv) {
 
     // Expected values in the file must be the good machine's
     std::string rewritten = "/tmp/atpg_check_" + std::to_string(getpid()) + ".txt";
-    write_patterns(rewritten, circuit, access, set.run, set.patterns, threads);
+    write_patterns(rewritten, circuit, access, set.run, set.patterns, threads, "atpg check");
     auto given_lines = content_lines(patterns_path);
     auto own_lines = content_lines(rewritten);
     std::remove(rewritten.c_str());

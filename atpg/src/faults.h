@@ -63,7 +63,8 @@ struct FaultSite {
 FaultSite fault_site(const Circuit &circuit, int fault);
 
 // Text files
-void write_faults(const std::string &path, const Circuit &circuit, const FaultList &faults, bool with_cone);
+void write_faults(const std::string &path, const Circuit &circuit, const FaultList &faults, bool with_cone,
+                  const std::string &origin);
 
 struct FaultRecord {
     int fault = -1, representative = -1;

@@ -74,7 +74,8 @@ int command_faults(int argc, char **argv) {
     Circuit circuit = build_circuit(model);
     Access access = options.flag("--access") ? run_access() : record_access();
     FaultList faults = build_faults(circuit, access);
-    write_faults(options.required("-o"), circuit, faults, true);
+    write_faults(options.required("-o"), circuit, faults, true,
+                 "atpg faults from " + base_name(options.positional[0]) + (options.flag("--access") ? ", access run" : ""));
     print_counts(faults);
     std::cout << "frame: " << circuit.elements.size() << " elements, " << circuit.levels << " levels, "
               << circuit.flops.size() << " flops, " << circuit.loop_elements << " on loops, "
@@ -427,12 +428,15 @@ int command_generate(int argc, char **argv) {
         if (results.cls[r] == Class::Open) throw std::runtime_error("fault left without a class: " + model.fault_name(r));
 
     make_folder(folder);
-    write_patterns(folder + "/patterns.txt", circuit, access, access_run ? "access" : "record", kept, threads);
+    std::string origin = "atpg generate from " + base_name(options.positional[0]) + ", " +
+                         (access_run ? "access" : "record") + " run, seed " + std::to_string(seed) + ", " +
+                         std::to_string(threads) + " threads, backtrack limit " + std::to_string(backtracks);
+    write_patterns(folder + "/patterns.txt", circuit, access, access_run ? "access" : "record", kept, threads, origin);
     FaultList written = faults;
     written.cls = results.cls;
     written.reason = results.reason;
     written.detail = results.detail;
-    write_faults(folder + "/faults.txt", circuit, written, false);
+    write_faults(folder + "/faults.txt", circuit, written, false, origin);
 
     long counts_by_class[6] = {};
     for (int r : faults.representatives) ++counts_by_class[static_cast<int>(results.cls[r])];
@@ -447,7 +451,8 @@ int command_generate(int argc, char **argv) {
             << " collapsed faults; test coverage " << 100.0 * detected_all / std::max(1L, all - counts_by_class[3])
             << "%, fault coverage " << 100.0 * detected_all / std::max(1L, all) << "%";
     std::vector<std::string> header{
-        "model                   " + options.positional[0],
+        "model                   " + base_name(options.positional[0]) + " (" + std::to_string(model.instances.size()) +
+            " cells, " + std::to_string(circuit.flops.size()) + " flops, " + std::to_string(model.chains.size()) + " chains)",
         "run                     " + std::string(access_run ? "access" : "record"),
         "threads, seed           " + std::to_string(threads) + ", " + std::to_string(seed),
         "backtrack limit         " + std::to_string(backtracks),

@@ -62,7 +62,7 @@ struct PatternSet {
 };
 
 void write_patterns(const std::string &path, const Circuit &circuit, const Access &access, const std::string &run,
-                    const std::vector<Pattern> &patterns, int threads);
+                    const std::vector<Pattern> &patterns, int threads, const std::string &origin);
 PatternSet read_patterns(const std::string &path, const Circuit &circuit, const Access &access);
 
 // Outcome of a run, per representative
@@ -73,6 +73,7 @@ struct Results {
 };
 
 int longest_chain(const Model &model);
+std::string base_name(const std::string &path);
 
 void write_report(const std::string &path, const Circuit &circuit, const FaultList &faults, const Results &results,
                   const std::vector<std::string> &header, size_t patterns);

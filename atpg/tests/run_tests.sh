@@ -81,10 +81,11 @@ for threads in 1 3; do
     "$ATPG" generate "$HERE/basic.model" --faults "$WORK/basic/faults0.txt" --chain "$WORK/basic/chain.txt" \
         --threads $threads --seed 5 -o "$folder/run$threads" > "$folder/generate$threads.log" 2>&1
 done
-if cmp -s "$folder/run1/patterns.txt" "$WORK/basic/run/patterns.txt" &&
-   cmp -s "$folder/run3/patterns.txt" "$WORK/basic/run/patterns.txt" &&
-   cmp -s "$folder/run1/faults.txt" "$WORK/basic/run/faults.txt" &&
-   cmp -s "$folder/run3/faults.txt" "$WORK/basic/run/faults.txt"; then
+same() { cmp -s <(grep -v '^#' "$1") <(grep -v '^#' "$2"); }
+if same "$folder/run1/patterns.txt" "$WORK/basic/run/patterns.txt" &&
+   same "$folder/run3/patterns.txt" "$WORK/basic/run/patterns.txt" &&
+   same "$folder/run1/faults.txt" "$WORK/basic/run/faults.txt" &&
+   same "$folder/run3/faults.txt" "$WORK/basic/run/faults.txt"; then
     pass "basic: same result on 1, 2 and 3 threads"
 else
     fail "basic: same result on 1, 2 and 3 threads"
