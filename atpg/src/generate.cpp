@@ -26,6 +26,7 @@ constexpr int TopUpIdle = 16;
 constexpr size_t SecondaryTries = 1000;
 constexpr size_t SlotShare = 64;
 constexpr long SecondaryBacktracks = 64;
+constexpr int Restarts = 8;
 
 int lowest_bit(uint64_t mask) { return __builtin_ctzll(mask); }
 
@@ -257,17 +258,38 @@ int command_generate(int argc, char **argv) {
               << " decisions, " << total.backtracks << " backtracks, " << total.limited << " aborts at the limit, "
               << total.unproven << " unproven, " << search_time - random_time << " s\n";
 
-    // Aborted faults: a full-access search either proves them redundant or
-    // gives a cube whose scan part may still detect them
+    // Aborted faults: searched again with seeded choices, then with full
+    // access, which either proves them redundant or gives a cube whose scan
+    // part may still detect them
     std::vector<Podem> wide;
     Access full = full_access();
     for (int t = 0; t < threads; ++t) wide.emplace_back(circuit, full);
     std::vector<int> aborted;
     for (int r : targets)
         if (state[r] == Given) aborted.push_back(r);
-    std::vector<Outcome> second(aborted.size());
+    std::vector<Outcome> second(aborted.size(), Outcome::Aborted), restarted(aborted.size(), Outcome::Aborted);
+    std::vector<Pattern> retried(aborted.size());
     std::vector<Pattern> hints(aborted.size());
     parallel(threads, aborted.size(), [&](int t, size_t i) {
+        for (int restart = 0; restart < Restarts; ++restart) {
+            searches[t].reset();
+            searches[t].shake(mix(seed + static_cast<uint64_t>(aborted[i]) * 977 + restart) | 1);
+            Outcome outcome = searches[t].generate(aborted[i], backtracks, counts[t]);
+            if (outcome == Outcome::Aborted) continue;
+            restarted[i] = outcome;
+            Random random(seed * 0x94D049BB133111EBull + static_cast<uint64_t>(aborted[i]));
+            Pattern pattern(controls.size());
+            uint64_t bits = 0;
+            for (size_t c = 0; c < controls.size(); ++c) {
+                if (c % 64 == 0) bits = random.next();
+                uint8_t value = searches[t].good(controls[c]);
+                pattern[c] = value == VX ? static_cast<uint8_t>((bits >> (c % 64)) & 1) : value;
+            }
+            if (outcome == Outcome::Detected) retried[i] = pattern;
+            break;
+        }
+        searches[t].shake(0);
+        if (restarted[i] != Outcome::Aborted) return;
         wide[t].reset();
         second[i] = wide[t].generate(aborted[i], backtracks, counts[t]);
         if (second[i] != Outcome::Detected) return;
@@ -283,7 +305,16 @@ int command_generate(int argc, char **argv) {
     });
     std::vector<uint8_t> redundant(faults.count, 0);
     std::vector<Pattern> hinted;
+    long restart_found = 0, restart_proven = 0;
     for (size_t i = 0; i < aborted.size(); ++i) {
+        if (restarted[i] == Outcome::Untestable) {
+            state[aborted[i]] = Proven;
+            ++restart_proven;
+        }
+        if (restarted[i] == Outcome::Detected) {
+            hinted.push_back(retried[i]);
+            ++restart_found;
+        }
         if (second[i] == Outcome::Untestable) redundant[aborted[i]] = 1;
         if (second[i] == Outcome::Detected) hinted.push_back(hints[i]);
     }
@@ -307,6 +338,9 @@ int command_generate(int argc, char **argv) {
     }
     long second_found = std::count(second.begin(), second.end(), Outcome::Detected);
     long second_proven = std::count(second.begin(), second.end(), Outcome::Untestable);
+    for (size_t i = 0; i < aborted.size(); ++i)
+        if (restarted[i] == Outcome::Detected && state[aborted[i]] != Found) ++disagreements;
+
     // Random top-up on what is still aborted
     size_t topped = 0;
     for (int block = 0, idle = 0; block < TopUpBlocks && idle < TopUpIdle; ++block) {
@@ -334,8 +368,9 @@ int command_generate(int argc, char **argv) {
             if ((used >> j) & 1) patterns.push_back(trial[j]);
     }
 
-    std::cout << "aborted: " << aborted.size() << ", with full access " << second_found << " found, " << second_proven
-              << " proven redundant; " << hint_hits << " detected by the scan part of a full-access test, " << topped
+    std::cout << "aborted: " << aborted.size() << ", after restarts " << restart_found << " found, " << restart_proven
+              << " proven untestable by scan; with full access " << second_found << " found, " << second_proven
+              << " proven redundant; " << hint_hits << " detected by those cubes, " << topped
               << " by random top-up\n";
 
     // Reverse-order compaction

@@ -164,6 +164,14 @@ void Podem::set_fault(int fault) {
     trail_.clear();
 }
 
+bool Podem::coin() {
+    if (!noise_) return false;
+    noise_ ^= noise_ << 13;
+    noise_ ^= noise_ >> 7;
+    noise_ ^= noise_ << 17;
+    return (noise_ & 3) == 0;
+}
+
 bool Podem::backtrace(int signal, uint8_t value, int &source, uint8_t &source_value) {
     int s = signal;
     uint8_t v = value;
@@ -189,7 +197,7 @@ bool Podem::backtrace(int signal, uint8_t value, int &source, uint8_t &source_va
                 if (have == VX) cost = add(cost, want ? cost1_[inputs[k]] : cost0_[inputs[k]]);
                 else if (have != want) cost = Infinite;
             }
-            if (cost < best_cost) {
+            if (cost < best_cost || (cost < Infinite && coin())) {
                 best_cost = cost;
                 best = &cube;
             }
@@ -200,7 +208,7 @@ bool Podem::backtrace(int signal, uint8_t value, int &source, uint8_t &source_va
             if (!((best->care >> k) & 1) || good_[inputs[k]] != VX) continue;
             uint8_t want = (best->value >> k) & 1;
             int cost = want ? cost1_[inputs[k]] : cost0_[inputs[k]];
-            if (cost > pick_cost) {
+            if (cost > pick_cost || coin()) {
                 pick_cost = cost;
                 pick = k;
             }

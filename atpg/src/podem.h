@@ -35,6 +35,10 @@ public:
 
     uint8_t good(int signal) const { return good_[signal]; }
 
+    // Seeded random choices in the backtrace, for searches started again
+    // after an abort; zero keeps the plain heuristics
+    void shake(uint64_t seed) { noise_ = seed; }
+
 private:
     struct Entry {
         int signal;
@@ -85,6 +89,8 @@ private:
     long path_budget_ = 0;
     int low_ = 0, high_ = -1;
     bool incomplete_ = false;
+    uint64_t noise_ = 0;
+    bool coin();
 };
 
 }
