@@ -100,7 +100,8 @@ int command_check(int argc, char **argv) {
     auto committed = read_faults(options.required("--faults"), model.level);
     std::vector<const FaultRecord *> record(faults.count, nullptr);
     for (const FaultRecord &entry : committed) {
-        if (entry.fault < 0 || entry.fault >= faults.count || faults.representative[entry.fault] != entry.representative)
+        if (entry.fault < 0 || entry.fault >= faults.count || faults.representative[entry.fault] != entry.representative ||
+            model.fault_name(entry.fault) != entry.name)
             throw std::runtime_error("committed list differs from the model at fault " + std::to_string(entry.fault));
         record[entry.fault] = &entry;
     }

@@ -377,8 +377,9 @@ std::vector<FaultRecord> read_faults(const std::string &path, const std::string 
             continue;
         }
         FaultRecord record;
-        std::string cls, reason;
-        words >> record.fault >> record.representative >> cls >> reason >> record.detail;
+        std::string cls, reason, pin, stuck;
+        words >> record.fault >> record.representative >> cls >> reason >> record.detail >> pin >> stuck;
+        record.name = pin + " " + stuck;
         if (!words) throw std::runtime_error(path + ":" + std::to_string(number) + ": short line");
         record.cls = parse_class(cls);
         record.reason = parse_reason(reason);

@@ -71,6 +71,7 @@ struct FaultRecord {
     Class cls = Class::Open;
     Reason reason = Reason::None;
     std::string detail;
+    std::string name;           // pin and stuck value, as fault_name() gives them
 };
 std::vector<FaultRecord> read_faults(const std::string &path, const std::string &level);
 

@@ -108,7 +108,8 @@ int command_generate(int argc, char **argv) {
         throw std::runtime_error("fault list has " + std::to_string(given.size()) + " faults, the model " +
                                  std::to_string(faults.uncollapsed()));
     for (const FaultRecord &record : given)
-        if (record.fault < 0 || record.fault >= faults.count || faults.representative[record.fault] != record.representative)
+        if (record.fault < 0 || record.fault >= faults.count || faults.representative[record.fault] != record.representative ||
+            model.fault_name(record.fault) != record.name)
             throw std::runtime_error("fault list differs from the model at fault " + std::to_string(record.fault));
 
     Results results;
