@@ -73,10 +73,11 @@ int command_check(int argc, char **argv) {
     Model model = load_model(options.positional[0]);
     Circuit circuit = build_circuit(model);
     std::string patterns_path = options.required("--patterns");
-    PatternSet set = read_patterns(patterns_path, circuit, record_access());
-    if (set.run != "record" && set.run != "access") throw std::runtime_error("unknown run " + set.run);
-    Access access = set.run == "access" ? run_access() : record_access();
-    if (set.run == "access") set = read_patterns(patterns_path, circuit, access);
+    auto header = content_lines(patterns_path);
+    std::string run = header.empty() ? "" : header[0].substr(header[0].rfind(' ') + 1);
+    if (run != "record" && run != "access") throw std::runtime_error(patterns_path + ": unknown run " + run);
+    Access access = run == "access" ? run_access() : record_access();
+    PatternSet set = read_patterns(patterns_path, circuit, access);
     FaultList faults = build_faults(circuit, access);
 
     std::vector<std::string> differences;

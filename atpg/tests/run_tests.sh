@@ -103,6 +103,13 @@ else
     fail "basic: check of the generated list"
 fi
 
+if check "$WORK/basic--access/run/faults.txt" "$WORK/basic--access/run/patterns.txt" "$WORK/check_access.log" &&
+   grep -q "ATPG CHECK PASS" "$WORK/check_access.log"; then
+    pass "basic: check of the access run"
+else
+    fail "basic: check of the access run"
+fi
+
 # Check must fail on a detected fault listed as not detected
 awk '$6 == "red_and/A" && $7 == "SA1" { $3 = "ND"; $4 = "aborted" } { print }' \
     "$WORK/basic/run/faults.txt" > "$WORK/tampered_faults.txt"
