@@ -198,16 +198,26 @@ int command_generate(int argc, char **argv) {
         if (candidates.empty()) break;
         // Fewer slots when few faults are left, so that each pattern can take more of them
         size_t slots = std::min<size_t>(Block, (candidates.size() + SlotShare - 1) / SlotShare);
+        // Primaries spread over the list, the other faults dealt to the slots in turn
+        std::vector<size_t> primary(slots);
+        std::vector<uint8_t> taken(candidates.size(), 0);
+        for (size_t j = 0; j < slots; ++j) {
+            primary[j] = j * candidates.size() / slots;
+            taken[primary[j]] = 1;
+        }
+        std::vector<std::vector<int>> others(slots);
+        for (size_t i = 0; i < candidates.size(); ++i)
+            if (!taken[i] && others[i % slots].size() < SecondaryTries) others[i % slots].push_back(candidates[i]);
         std::vector<Outcome> outcome(slots);
         std::vector<Pattern> made(slots);
         std::vector<long> merged(slots, 0);
         parallel(threads, slots, [&](int t, size_t j) {
             Podem &search = searches[t];
             search.reset();
-            outcome[j] = search.generate(candidates[j], backtracks, counts[t]);
+            outcome[j] = search.generate(candidates[primary[j]], backtracks, counts[t]);
             if (outcome[j] != Outcome::Detected) return;
-            for (size_t i = slots + j, tries = 0; i < candidates.size() && tries < SecondaryTries; i += slots, ++tries)
-                if (search.generate(candidates[i], SecondaryBacktracks, counts[t]) == Outcome::Detected) ++merged[j];
+            for (int fault : others[j])
+                if (search.generate(fault, SecondaryBacktracks, counts[t]) == Outcome::Detected) ++merged[j];
             Random random(seed * 0x2545F4914F6CDD1Dull + static_cast<uint64_t>(rounds) * 131 + j);
             Pattern pattern(controls.size());
             uint64_t bits = 0;
@@ -220,8 +230,8 @@ int command_generate(int argc, char **argv) {
         });
         std::vector<Pattern> block;
         for (size_t j = 0; j < slots; ++j) {
-            if (outcome[j] == Outcome::Untestable) state[candidates[j]] = Proven;
-            else if (outcome[j] == Outcome::Aborted) state[candidates[j]] = Given;
+            if (outcome[j] == Outcome::Untestable) state[candidates[primary[j]]] = Proven;
+            else if (outcome[j] == Outcome::Aborted) state[candidates[primary[j]]] = Given;
             else block.push_back(made[j]);
         }
         if (!block.empty()) {
@@ -233,9 +243,9 @@ int command_generate(int argc, char **argv) {
             for (size_t i = 0; i < live.size(); ++i)
                 if (detected[i]) state[live[i]] = Found;
             for (size_t j = 0; j < slots; ++j)
-                if (outcome[j] == Outcome::Detected && state[candidates[j]] != Found) {
+                if (outcome[j] == Outcome::Detected && state[candidates[primary[j]]] != Found) {
                     ++disagreements;
-                    state[candidates[j]] = Given;
+                    state[candidates[primary[j]]] = Given;
                 }
             for (auto &pattern : block) patterns.push_back(pattern);
         }
