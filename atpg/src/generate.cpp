@@ -20,7 +20,7 @@ namespace atpg {
 namespace {
 
 constexpr int Block = 64;
-constexpr int RandomBlocks = 2;
+constexpr int RandomBlocks = 1;
 constexpr int TopUpBlocks = 200;
 constexpr int TopUpIdle = 16;
 constexpr size_t SecondaryTries = 1000;
@@ -384,30 +384,33 @@ int command_generate(int argc, char **argv) {
               << " proven redundant; " << hint_hits << " detected by those cubes, " << topped
               << " by random top-up\n";
 
-    // Reverse-order compaction
+    // Reverse-order compaction; further passes in either order were seen to
+    // drop no pattern
     std::vector<int> found_faults;
     for (int r : targets)
         if (state[r] == Found) found_faults.push_back(r);
-    std::vector<uint8_t> needed(patterns.size(), 0);
-    std::vector<int> pending = found_faults;
-    for (size_t end = patterns.size(); end > 0 && !pending.empty();) {
-        size_t first = end >= Block ? end - Block : 0;
-        simulator.load(patterns, first, end - first);
-        simulator.run(pending, detected, possible);
-        std::vector<int> next;
-        for (size_t i = 0; i < pending.size(); ++i) {
-            if (!detected[i]) {
-                next.push_back(pending[i]);
-                continue;
+    auto compact = [&](const std::vector<Pattern> &set, bool reverse) {
+        std::vector<uint8_t> needed(set.size(), 0);
+        std::vector<int> pending = found_faults;
+        size_t blocks = (set.size() + Block - 1) / Block;
+        for (size_t b = 0; b < blocks && !pending.empty(); ++b) {
+            size_t first = (reverse ? blocks - 1 - b : b) * Block;
+            size_t count = std::min<size_t>(Block, set.size() - first);
+            simulator.load(set, first, count);
+            simulator.run(pending, detected, possible);
+            std::vector<int> next;
+            for (size_t i = 0; i < pending.size(); ++i) {
+                if (!detected[i]) next.push_back(pending[i]);
+                else needed[first + (reverse ? 63 - __builtin_clzll(detected[i]) : lowest_bit(detected[i]))] = 1;
             }
-            needed[first + 63 - __builtin_clzll(detected[i])] = 1;
+            pending.swap(next);
         }
-        pending.swap(next);
-        end = first;
-    }
-    std::vector<Pattern> kept;
-    for (size_t p = 0; p < patterns.size(); ++p)
-        if (needed[p]) kept.push_back(patterns[p]);
+        std::vector<Pattern> kept;
+        for (size_t p = 0; p < set.size(); ++p)
+            if (needed[p]) kept.push_back(set[p]);
+        return kept;
+    };
+    std::vector<Pattern> kept = compact(patterns, true);
     std::cout << "compaction: " << patterns.size() << " to " << kept.size() << " patterns\n";
 
     // Credit only from simulating the final set
