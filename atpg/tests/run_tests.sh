@@ -51,6 +51,26 @@ else
     fail "basic, access run: classes as expected"
 fi
 
+# Cone of every fault in the list before generation
+cones() {
+    awk 'NR == FNR { if ($0 !~ /^#/ && NF == 3) want[$1 " " $2] = $3; next }
+         FNR > 1 && $0 !~ /^#/ { key = $6 " " $7; if (key in want) got[key] = $10 }
+         END { bad = 0
+               for (key in want) if (got[key] != want[key]) { print "  " key ": " got[key] ", expected " want[key]; bad = 1 }
+               exit bad }' "$1" "$2"
+}
+if cones "$HERE/basic_cone.expect" "$WORK/basic/faults0.txt"; then
+    pass "basic: shift, clock and capture cones"
+else
+    fail "basic: shift, clock and capture cones"
+fi
+echo "f0/D SA0 shift" > "$WORK/wrong_cone.expect"
+if cones "$WORK/wrong_cone.expect" "$WORK/basic/faults0.txt" > /dev/null; then
+    fail "basic: a wrong cone is rejected"
+else
+    pass "basic: a wrong cone is rejected"
+fi
+
 # Faults the chain test detects
 folder=$WORK/chain
 mkdir -p "$folder"
