@@ -138,7 +138,7 @@ int command_generate(int argc, char **argv) {
             results.reason[r] = Reason::ShiftPath;
         }
     }
-    std::cout << "targets: " << targets.size() << " of " << faults.representatives.size() << " collapsed faults\n";
+    std::cout << "targets: " << targets.size() << " of " << faults.representatives.size() << " collapsed faults\n" << std::flush;
 
     enum State : uint8_t { Open, Found, Proven, Given };
     std::vector<uint8_t> state(faults.count, Open);
@@ -182,7 +182,7 @@ int command_generate(int argc, char **argv) {
     }
     random_time = clock.seconds();
     std::cout << "random: " << random_blocks << " blocks, " << patterns.size() << " patterns kept, "
-              << remaining.size() << " faults left, " << random_time << " s\n";
+              << remaining.size() << " faults left, " << random_time << " s\n" << std::flush;
 
     // Deterministic patterns, 64 at a time, each from its own search
     std::vector<Podem> searches;
@@ -267,7 +267,7 @@ int command_generate(int argc, char **argv) {
     std::cout << "search: " << rounds << " rounds, " << patterns.size() << " patterns, " << merged_total
               << " secondary faults merged, " << total.decisions
               << " decisions, " << total.backtracks << " backtracks, " << total.limited << " aborts at the limit, "
-              << total.unproven << " unproven, " << search_time - random_time << " s\n";
+              << total.unproven << " unproven, " << search_time - random_time << " s\n" << std::flush;
 
     // Aborted faults: searched again with seeded choices, then with full
     // access, which either proves them redundant or gives a cube whose scan
@@ -380,7 +380,7 @@ int command_generate(int argc, char **argv) {
     }
 
     std::cout << "aborted: " << aborted.size() << ", after restarts " << restart_found << " found, " << restart_proven
-              << " proven untestable by scan; with full access " << second_found << " found, " << second_proven
+              << " proven untestable by scan << std::flush; with full access " << second_found << " found, " << second_proven
               << " proven redundant; " << hint_hits << " detected by those cubes, " << topped
               << " by random top-up\n";
 
@@ -411,7 +411,7 @@ int command_generate(int argc, char **argv) {
         return kept;
     };
     std::vector<Pattern> kept = compact(patterns, true);
-    std::cout << "compaction: " << patterns.size() << " to " << kept.size() << " patterns\n";
+    std::cout << "compaction: " << patterns.size() << " to " << kept.size() << " patterns\n" << std::flush;
 
     // Credit only from simulating the final set
     std::vector<int> first_pattern(faults.count, -1);
