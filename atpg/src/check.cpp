@@ -112,14 +112,13 @@ int command_check(int argc, char **argv) {
 
     std::vector<Class> cls = faults.cls;
     std::vector<Reason> reason = faults.reason;
-    if (!options.value("--chain").empty())
-        for (const ChainRecord &entry : read_chain(options.value("--chain"), model.level)) {
-            if (entry.fault < 0 || entry.fault >= faults.count || faults.representative[entry.fault] < 0)
-                throw std::runtime_error("chain list names no fault " + std::to_string(entry.fault));
-            int root = faults.representative[entry.fault];
-            cls[root] = Class::DTChain;
-            reason[root] = entry.reason;
-        }
+    for (const ChainRecord &entry : read_chain(options.required("--chain"), model.level)) {
+        if (entry.fault < 0 || entry.fault >= faults.count || faults.representative[entry.fault] < 0)
+            throw std::runtime_error("chain list names no fault " + std::to_string(entry.fault));
+        int root = faults.representative[entry.fault];
+        cls[root] = Class::DTChain;
+        reason[root] = entry.reason;
+    }
 
     std::vector<int> live;
     for (int r : faults.representatives) {

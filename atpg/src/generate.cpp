@@ -9,6 +9,7 @@
 
 #include <algorithm>
 #include <atomic>
+#include <cerrno>
 #include <cstdio>
 #include <iostream>
 #include <sstream>
@@ -117,16 +118,14 @@ int command_generate(int argc, char **argv) {
     results.reason = faults.reason;
     results.detail = faults.detail;
     long chain_over_structural = 0;
-    if (!options.value("--chain").empty()) {
-        for (const ChainRecord &record : read_chain(options.value("--chain"), model.level)) {
-            if (record.fault < 0 || record.fault >= faults.count || faults.representative[record.fault] < 0)
-                throw std::runtime_error("chain list names no fault " + std::to_string(record.fault));
-            int root = faults.representative[record.fault];
-            if (results.cls[root] == Class::UD) ++chain_over_structural;
-            results.cls[root] = Class::DTChain;
-            results.reason[root] = record.reason;
-            results.detail[root] = record.detail;
-        }
+    for (const ChainRecord &record : read_chain(options.required("--chain"), model.level)) {
+        if (record.fault < 0 || record.fault >= faults.count || faults.representative[record.fault] < 0)
+            throw std::runtime_error("chain list names no fault " + std::to_string(record.fault));
+        int root = faults.representative[record.fault];
+        if (results.cls[root] == Class::UD) ++chain_over_structural;
+        results.cls[root] = Class::DTChain;
+        results.reason[root] = record.reason;
+        results.detail[root] = record.detail;
     }
 
     std::vector<int> targets;

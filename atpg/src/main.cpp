@@ -11,10 +11,10 @@
 int main(int argc, char **argv) {
     std::string usage =
         "usage: atpg faults MODEL [--access] -o FILE\n"
-        "       atpg generate MODEL --faults FILE [--chain FILE] [--threads N] [--seed S] [--access]\n"
+        "       atpg generate MODEL --faults FILE --chain FILE [--threads N] [--seed S] [--access]\n"
         "                     [--backtracks B] -o DIR\n"
-        "       atpg check MODEL --faults FILE --patterns FILE [--chain FILE] [--prove K] [--seed S]\n"
-        "                  [--threads N] [--backtracks B]\n";
+        "       atpg check MODEL --faults FILE --patterns FILE --chain FILE [--prove K] [--seed S]\n"
+        "                  [--threads N] [--backtracks B] [--verify N]\n";
     if (argc < 2) {
         std::cerr << usage;
         return 2;

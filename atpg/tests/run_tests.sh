@@ -177,6 +177,13 @@ else
     pass "a chain list without its end line is rejected"
 fi
 
+if "$ATPG" generate "$HERE/basic.model" --faults "$WORK/basic/faults0.txt" -o "$WORK/no_chain" \
+       > "$WORK/no_chain.log" 2>&1 || ! grep -q "option --chain is required" "$WORK/no_chain.log"; then
+    fail "a run without a chain test list is refused"
+else
+    pass "a run without a chain test list is refused"
+fi
+
 if [ $failures -ne 0 ]; then
     echo "$failures case(s) failed"
     exit 1
