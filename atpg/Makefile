@@ -7,6 +7,7 @@ BIN      := $(BUILD)/atpg/bin
 CXX      ?= g++
 CXXFLAGS ?= -std=c++17 -O2 -pthread -Wall -Wextra
 
+REVISION := $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 SOURCES  := $(filter-out src/chainsim%.cpp,$(wildcard src/*.cpp))
 HEADERS  := $(wildcard src/*.h)
 
@@ -15,7 +16,7 @@ all: $(BIN)/atpg
 
 $(BIN)/atpg: $(SOURCES) $(HEADERS)
 	mkdir -p $(BIN)
-	$(CXX) $(CXXFLAGS) -o $@ $(SOURCES)
+	$(CXX) $(CXXFLAGS) -DATPG_REVISION='"$(REVISION)"' -o $@ $(SOURCES)
 
 test: $(BIN)/atpg
 	./tests/run_tests.sh $(BIN)/atpg $(BUILD)/atpg/tests

@@ -16,6 +16,10 @@
 #include <stdexcept>
 #include <thread>
 
+#ifndef ATPG_REVISION
+#define ATPG_REVISION "unknown"
+#endif
+
 namespace atpg {
 
 namespace {
@@ -498,22 +502,30 @@ int command_generate(int argc, char **argv) {
             << ", AU " << counts_by_class[4] << ", ND " << counts_by_class[5] << " of " << all
             << " collapsed faults; test coverage " << 100.0 * detected_all / std::max(1L, all - counts_by_class[3])
             << "%, fault coverage " << 100.0 * detected_all / std::max(1L, all) << "%";
-    std::vector<std::string> header{
-        "model                   " + base_name(options.positional[0]) + " (" + std::to_string(model.instances.size()) +
-            " cells, " + std::to_string(circuit.flops.size()) + " flops, " + std::to_string(model.chains.size()) + " chains)",
-        "run                     " + std::string(access_run ? "access" : "record"),
-        "threads, seed           " + std::to_string(threads) + ", " + std::to_string(seed),
-        "backtrack limit         " + std::to_string(backtracks),
-        "random blocks           " + std::to_string(random_blocks),
-        "search rounds           " + std::to_string(rounds) + " (" + std::to_string(total.decisions) + " decisions, " +
-            std::to_string(total.backtracks) + " backtracks)",
-        "patterns before compaction " + std::to_string(patterns.size()),
-        "search/simulation disagreements " + std::to_string(disagreements + lost + proof_conflicts),
-        "chain list over a structural class " + std::to_string(chain_over_structural),
-        "run time                " + std::to_string(static_cast<long>(elapsed)) + " s",
-        "memory peak             " + std::to_string(peak_memory_kb() / 1024) + " MB",
-        "summary                 " + summary.str(),
-        ""};
+    std::vector<std::pair<std::string, std::string>> items{
+        {"model", base_name(options.positional[0]) + " (" + std::to_string(model.instances.size()) + " cells, " +
+                      std::to_string(circuit.flops.size()) + " flops, " + std::to_string(model.chains.size()) +
+                      " chains)"},
+        {"generator", ATPG_REVISION},
+        {"run", access_run ? "access" : "record"},
+        {"threads, seed", std::to_string(threads) + ", " + std::to_string(seed)},
+        {"backtrack limit", std::to_string(backtracks)},
+        {"random blocks", std::to_string(random_blocks)},
+        {"search rounds", std::to_string(rounds) + " (" + std::to_string(total.decisions) + " decisions, " +
+                              std::to_string(total.backtracks) + " backtracks)"},
+        {"patterns before compaction", std::to_string(patterns.size())},
+        {"search and simulation disagreements", std::to_string(disagreements + lost + proof_conflicts)},
+        {"chain list over a structural class", std::to_string(chain_over_structural)},
+        {"run time", std::to_string(static_cast<long>(elapsed)) + " s"},
+        {"memory peak", std::to_string(peak_memory_kb() / 1024) + " MB"},
+        {"summary", summary.str()}};
+    std::vector<std::string> header;
+    for (auto &item : items) {
+        std::string label = item.first;
+        label.resize(38, ' ');
+        header.push_back(label + item.second);
+    }
+    header.push_back("");
     write_report(folder + "/report.txt", circuit, written, results, header, kept.size());
 
     std::cout << "patterns: " << kept.size() << "\n" << summary.str() << "\n";

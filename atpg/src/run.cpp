@@ -301,10 +301,10 @@ void write_report(const std::string &path, const Circuit &circuit, const FaultLi
     for (const std::string &line : header) out << line << "\n";
     int longest = longest_chain(model);
     double cycles = static_cast<double>(patterns) * (longest + 1) + longest;
-    out << std::left << std::setw(24) << "patterns" << patterns << "\n";
-    out << std::setw(24) << "longest chain" << longest << "\n";
-    out << std::setw(24) << "tester cycles" << std::fixed << std::setprecision(0) << cycles << "\n";
-    out << std::setw(24) << "tester time at 25 MHz" << std::setprecision(3) << cycles / 25e6 * 1e3 << " ms\n\n";
+    out << std::left << std::setw(38) << "patterns" << patterns << "\n";
+    out << std::setw(38) << "longest chain" << longest << "\n";
+    out << std::setw(38) << "tester cycles" << std::fixed << std::setprecision(0) << cycles << "\n";
+    out << std::setw(38) << "tester time at 25 MHz" << std::setprecision(3) << cycles / 25e6 * 1e3 << " ms\n\n";
 
     out << "# " << rule << "\n# Coverage, collapsed faults by class, uncollapsed beside\n# " << rule << "\n";
     out << titles.str() << "\n" << coverage_line("all", total) << "\n";
