@@ -161,8 +161,10 @@ int command_check(int argc, char **argv) {
         pool.emplace_back([&, t]() {
             for (size_t i = t; i < credited.size(); i += threads) {
                 int r = credited[i];
-                long index = std::stol(record[r]->detail);
-                if (index < 0 || index >= static_cast<long>(set.patterns.size())) continue;
+                const std::string &detail = record[r]->detail;
+                if (detail.empty() || detail.find_first_not_of("0123456789") != std::string::npos) continue;
+                long index = std::stol(detail);
+                if (index >= static_cast<long>(set.patterns.size())) continue;
                 confirmed[i] = reference_detects(circuit, access, set.patterns[index], r);
             }
         });
