@@ -383,9 +383,9 @@ int command_generate(int argc, char **argv) {
     }
 
     std::cout << "aborted: " << aborted.size() << ", after restarts " << restart_found << " found, " << restart_proven
-              << " proven untestable by scan << std::flush; with full access " << second_found << " found, " << second_proven
+              << " proven untestable by scan; with full access " << second_found << " found, " << second_proven
               << " proven redundant; " << hint_hits << " detected by those cubes, " << topped
-              << " by random top-up\n";
+              << " by random top-up\n" << std::flush;
 
     // Reverse-order compaction; further passes in either order were seen to
     // drop no pattern
