@@ -16,10 +16,10 @@ PLANT_COUNT_rosebud_das      := 60
 PLANT_UNDETECTED_pc_engine   := 0.33
 PLANT_UNDETECTED_rosebud_das := 0.2
 
-PLANT_FAULTS_pc_engine       ?= $(BUILD)/atpg/pc_engine/faults.txt
-PLANT_FAULTS_rosebud_das     ?= $(BUILD)/atpg/rosebud_das/faults.txt
-PLANT_PATTERNS_pc_engine     ?= $(BUILD)/atpg/pc_engine/patterns.txt
-PLANT_PATTERNS_rosebud_das   ?= $(BUILD)/atpg/rosebud_das/patterns.txt
+PLANT_FAULTS_pc_engine       ?= $(ATPG)/pc_engine/kept/faults.txt
+PLANT_FAULTS_rosebud_das     ?= $(ATPG)/rosebud_das/kept/faults.txt
+PLANT_PATTERNS_pc_engine     ?= $(ATPG)/pc_engine/kept/patterns.txt
+PLANT_PATTERNS_rosebud_das   ?= $(ATPG)/rosebud_das/kept/patterns.txt
 PLANT_STIL_pc_engine         ?= $(STUCK_STIL_pc_engine)
 PLANT_STIL_rosebud_das       ?= $(STUCK_STIL_rosebud_das)
 
@@ -63,7 +63,8 @@ plant_verdict = \
 # Each level's draw runs the chain test serially and the capture patterns
 # in parallel with every fault selected in turn from one compiled image. A
 # DT fault also runs the stuck-at STIL at the pattern that names it.
-check-atpg-faults:
+check-atpg-faults: $(foreach level,pc_engine rosebud_das,$(PLANT_FAULTS_$(level)) $(PLANT_PATTERNS_$(level))) \
+        $(BUILD)/rosebud_das/7_eco.odb $(SIM_ENGINE_ODB)
 	@mkdir -p $(PLANT)
 	@start=$$(date +%s); \
 	$(call plant_netlist,pc_engine,$(PLANT)/pc_engine) && $(call plant_stil,pc_engine,$(PLANT)/pc_engine) && \
@@ -80,7 +81,7 @@ check-atpg-faults:
 # The engine with the draw's first DT fault tied for good: its capture
 # patterns must fail, where the same patterns pass on the copy with no
 # fault selected.
-check-atpg-faults-bad:
+check-atpg-faults-bad: $(PLANT_FAULTS_pc_engine) $(PLANT_PATTERNS_pc_engine) $(SIM_ENGINE_ODB)
 	@mkdir -p $(PLANT)
 	$(call plant_netlist,pc_engine,$(PLANT)/bad_clean)
 	$(call plant_netlist,pc_engine,$(PLANT)/bad,--permanent DT)

@@ -3,14 +3,14 @@
 # Stuck-at STIL patterns on the routed netlists
 # ---------------------------------------------------------------------------
 
-.PHONY: stuck-stil check-stuck-patterns-pc_engine check-stuck-patterns-rosebud_das check-stuck-patterns-bad
+.PHONY: check-stuck-patterns-pc_engine check-stuck-patterns-rosebud_das check-stuck-patterns-bad
 
 # The models, netlists and log folder are those of sim_checks.mk, which the
 # Makefile includes first.
 STUCK_SCRATCH              := $(BUILD)/h_sim/stuck
 STUCK_CHAINS               := tests/cases/scan
-STUCK_STIL_pc_engine       ?= $(BUILD)/atpg/pc_engine/pc_engine_stuck.stil
-STUCK_STIL_rosebud_das     ?= $(BUILD)/atpg/rosebud_das/rosebud_das_stuck.stil
+STUCK_STIL_pc_engine       ?= $(ATPG_KEPT)/pc_engine_stuck.stil
+STUCK_STIL_rosebud_das     ?= $(ATPG_KEPT)/rosebud_das_stuck.stil
 STUCK_NETLISTS_pc_engine   := $(SIM_ENGINE_FINAL)
 STUCK_NETLISTS_rosebud_das := $(SIM_TOP_FINAL) $(SIM_ENGINE_FINAL)
 
@@ -26,21 +26,6 @@ STUCK_FORCED               ?= 100
 # supplies every other cell
 STUCK_KIT_CELLS            := $(SIM_IHP_CELLS)/sg13g2_stdcell.v
 STUCK_MODELS               := $(filter-out $(STUCK_KIT_CELLS),$(SIM_IHP_MODELS))
-
-# ---------------------------------------------------------------------------
-# STIL
-# ---------------------------------------------------------------------------
-
-# $(call stuck_stil,LEVEL): from the pattern generator's run in $(BUILD)/atpg/LEVEL
-define stuck_stil
-$(BUILD)/atpg/$(1)/$(1)_stuck.stil: $(BUILD)/atpg/$(1)/patterns.txt $(BUILD)/atpg/$(1)/model.txt \
-        $(STUCK_CHAINS)/$(1).stil atpg/stil.py
-	$$(PYTHON) atpg/stil.py $(1) --patterns $(BUILD)/atpg/$(1)/patterns.txt --model $(BUILD)/atpg/$(1)/model.txt \
-	    --chain-stil $(STUCK_CHAINS)/$(1).stil --netlist $(STUCK_NETLISTS_$(1)) -o $$@
-endef
-$(foreach level,pc_engine rosebud_das,$(eval $(call stuck_stil,$(level))))
-
-stuck-stil: $(BUILD)/atpg/pc_engine/pc_engine_stuck.stil $(BUILD)/atpg/rosebud_das/rosebud_das_stuck.stil
 
 # ---------------------------------------------------------------------------
 # Runs
@@ -129,7 +114,7 @@ check-stuck-patterns-rosebud_das: $(BUILD)/rosebud_das/7_eco.odb $(SIM_ENGINE_OD
 # in both modes, and the writer on a chain file with two cells swapped
 STUCK_BAD                  := $(STUCK_SCRATCH)/bad
 
-check-stuck-patterns-bad: $(SIM_ENGINE_ODB) $(STUCK_STIL_pc_engine)
+check-stuck-patterns-bad: $(SIM_ENGINE_ODB) $(STUCK_STIL_pc_engine) $(ATPG)/pc_engine/kept/patterns.txt
 	rm -rf $(STUCK_BAD) $(SIM_OUT)/stuck_bad_*.log && mkdir -p $(STUCK_BAD) $(SIM_OUT)
 	$(PYTHON) atpg/stil_spoil.py --flip $(STUCK_STIL_pc_engine) -o $(STUCK_BAD)/flipped.stil
 	$(call stuck_bench,pc_engine,$(STUCK_BAD)/flipped.stil,$(STUCK_BAD)/parallel,--mode parallel --load model) && \
@@ -139,7 +124,7 @@ check-stuck-patterns-bad: $(SIM_ENGINE_ODB) $(STUCK_STIL_pc_engine)
 	$(call simulate,$(SIM_IHP_MODELS) $(STUCK_NETLISTS_pc_engine) $(STUCK_BAD)/serial/stuck_tb.sv,stuck_tb,$(SIM_OUT)/stuck_bad_serial.log); \
 	$(call stuck_rejects,$(SIM_OUT)/stuck_bad_serial.log,serial shift)
 	$(PYTHON) atpg/stil_spoil.py --swap $(STUCK_CHAINS)/pc_engine.stil -o $(STUCK_BAD)/swapped.stil
-	$(PYTHON) atpg/stil.py pc_engine --patterns $(BUILD)/atpg/pc_engine/patterns.txt --model $(BUILD)/atpg/pc_engine/model.txt \
+	$(PYTHON) atpg/stil.py pc_engine --patterns $(ATPG)/pc_engine/kept/patterns.txt --model $(ATPG)/pc_engine/model.txt \
 	    --chain-stil $(STUCK_BAD)/swapped.stil -o $(STUCK_BAD)/swapped_stuck.stil > $(SIM_OUT)/stuck_bad_writer.log 2>&1; \
 	status=$$?; cat $(SIM_OUT)/stuck_bad_writer.log; \
 	if [ $$status -ne 0 ] && grep -q 'chain 0 of the model differs' $(SIM_OUT)/stuck_bad_writer.log && \

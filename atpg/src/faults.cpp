@@ -130,7 +130,33 @@ FaultList build_faults(const Circuit &circuit, const Access &access) {
         ++faults.members[root];
     }
 
-    // Shift cone: fan-in of the shift, clock and clear pins and the scan outputs
+    // Shift cone: fan-in of the shift, clock and clear pins and the scan
+    // outputs. An input that a shift-mode constant on another input of the
+    // same cell blocks is left out, such as a clock gate's GATE pin behind
+    // SCE at 1, since no value on it can change the cell's output in shift.
+    std::vector<uint8_t> shift = frame_values(circuit, Frame::Shift);
+    auto pin_value = [&](const std::vector<uint8_t> &values, int pin) {
+        int signal = circuit.sites[pin].signal;
+        return signal < 0 ? VX : values[signal];
+    };
+    auto shift_sensitive = [&](const Instance &instance, uint64_t table, const std::vector<int> &inputs, int local) {
+        int count = static_cast<int>(inputs.size());
+        int position = -1;
+        for (int k = 0; k < count; ++k)
+            if (inputs[k] == local) position = k;
+        for (int assignment = 0; assignment < (1 << count); ++assignment) {
+            if (assignment & (1 << position)) continue;
+            bool consistent = true;
+            for (int k = 0; k < count && consistent; ++k) {
+                if (k == position) continue;
+                uint8_t value = pin_value(shift, instance.first_pin + inputs[k]);
+                if (value != VX && value != ((assignment >> k) & 1)) consistent = false;
+            }
+            if (consistent && ((table >> assignment) & 1) != ((table >> (assignment | (1 << position))) & 1))
+                return true;
+        }
+        return false;
+    };
     faults.shift_pin.assign(pins, 0);
     std::vector<uint8_t> cone_net(model.nets.size(), 0);
     std::vector<int> work;
@@ -150,6 +176,8 @@ FaultList build_faults(const Circuit &circuit, const Access &access) {
             }
         } else if (type.kind == Kind::Gate) {
             for (size_t local = 0; local < instance.nets.size(); ++local) {
+                bool data = local < type.inputs.size() && static_cast<int>(local) != type.clock;
+                if (data && !shift_sensitive(instance, type.enable, type.data, static_cast<int>(local))) continue;
                 faults.shift_pin[instance.first_pin + local] = 1;
                 if (local < type.inputs.size()) add_net(instance.nets[local]);
             }
@@ -166,7 +194,11 @@ FaultList build_faults(const Circuit &circuit, const Access &access) {
         const Instance &instance = model.instances[model.pin_instance[driver]];
         const CellType &type = model.types[instance.type];
         if (type.kind != Kind::Comb) continue;
+        int output = model.pin_local[driver] - static_cast<int>(type.inputs.size());
+        std::vector<int> inputs(type.inputs.size());
+        for (size_t k = 0; k < inputs.size(); ++k) inputs[k] = static_cast<int>(k);
         for (size_t local = 0; local < type.inputs.size(); ++local) {
+            if (!shift_sensitive(instance, type.tables[output], inputs, static_cast<int>(local))) continue;
             faults.shift_pin[instance.first_pin + local] = 1;
             add_net(instance.nets[local]);
         }
@@ -174,11 +206,6 @@ FaultList build_faults(const Circuit &circuit, const Access &access) {
 
     std::vector<uint8_t> tied = frame_values(circuit, Frame::Tied);
     std::vector<uint8_t> test = frame_values(circuit, Frame::TestMode);
-    std::vector<uint8_t> shift = frame_values(circuit, Frame::Shift);
-    auto pin_value = [&](const std::vector<uint8_t> &values, int pin) {
-        int signal = circuit.sites[pin].signal;
-        return signal < 0 ? VX : values[signal];
-    };
 
     faults.cone.assign(faults.count, Cone::Capture);
     for (int f = 0; f < faults.count; ++f) {

@@ -1,0 +1,209 @@
+# ---------------------------------------------------------------------------
+# atpg.mk
+# Stuck-at patterns and coverage of the routed netlists
+# ---------------------------------------------------------------------------
+
+.PHONY: atpg atpg-bin atpg-rules atpg-unit check-atpg-rules-bad check-atpg-coverage \
+        check-atpg-coverage-pc_engine check-atpg-coverage-rosebud_das check-atpg-coverage-bad
+
+ATPG             := $(BUILD)/atpg
+ATPG_BIN         := $(ATPG)/bin
+ATPG_CXX         := g++ -std=c++17 -O2 -pthread -Wall -Wextra
+ATPG_SEED        := 1
+ATPG_LEVELS      := pc_engine rosebud_das
+ATPG_KEPT        := tests/cases/scan
+
+# Redundant faults that the coverage check proves again, a level
+ATPG_PROVE       := 100
+
+# ---------------------------------------------------------------------------
+# Binaries
+# ---------------------------------------------------------------------------
+
+ATPG_SOURCES     := $(filter-out atpg/src/chainsim.cpp,$(wildcard atpg/src/*.cpp))
+CHAIN_SOURCES    := atpg/src/chainsim.cpp atpg/src/model.cpp
+
+$(ATPG_BIN)/sources.stamp: FORCE
+	@$(STAMP) $@ --text '$(ATPG_CXX)' $(wildcard atpg/src/*.cpp atpg/src/*.h)
+
+$(ATPG_BIN)/atpg: $(ATPG_BIN)/sources.stamp
+	$(ATPG_CXX) -o $@ $(ATPG_SOURCES)
+
+$(ATPG_BIN)/chainsim: $(ATPG_BIN)/sources.stamp
+	$(ATPG_CXX) -o $@ $(CHAIN_SOURCES)
+
+atpg-bin: $(ATPG_BIN)/atpg $(ATPG_BIN)/chainsim
+
+# The generator's cases on hand-made models and the chain simulator's known
+# answers, each with inputs that must fail
+atpg-unit: atpg-bin
+	atpg/tests/run_tests.sh $(ATPG_BIN)/atpg $(ATPG)/tests
+	$(PYTHON) atpg/chain_cases.py --bin $(ATPG_BIN)/chainsim --work $(ATPG)/chain_cases
+
+# ---------------------------------------------------------------------------
+# Models, scan rules, fault lists and chain test
+# ---------------------------------------------------------------------------
+
+ATPG_LIBS_pc_engine    := $(ENGINE_LIBS)
+ATPG_LIBS_rosebud_das  := $(IHP_CELLS_SLOW) $(filter-out $(IHP_CELLS_SLOW),$(sort $(ENGINE_LIBS) $(TOP_LIBS)))
+ATPG_NETS_pc_engine    := $(ENGINE)/final.v $(ENGINE)/4_place.log
+ATPG_NETS_rosebud_das  := $(TOP)/final.v $(TOP)/4_place.log $(ENGINE)/final.v $(ENGINE)/4_place.log
+ATPG_MODEL_pc_engine   := --netlist $(ENGINE)/final.v --log $(ENGINE)/4_place.log
+ATPG_MODEL_rosebud_das := --netlist $(TOP)/final.v --log $(TOP)/4_place.log \
+                          --partition $(ENGINE)/final.v $(ENGINE)/4_place.log \
+                          --clocks clk_core clk_cfg --resets rst_core_n rst_cfg_n
+ATPG_RULES_pc_engine   := --log $(ENGINE)/4_place.log
+ATPG_RULES_rosebud_das := --log $(TOP)/4_place.log --resets rst_core_n rst_cfg_n \
+                          $(foreach engine,0 1 2 3,--partition u_engine$(engine) $(ENGINE)/4_place.log)
+
+# $(call replace_if_changed,FILE): FILE.new takes FILE's place where the
+# content differs, so that later steps keep their dates otherwise
+replace_if_changed = if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+
+# $(call atpg_level,LEVEL)
+define atpg_level
+$(ATPG)/$(1)/model.stamp: FORCE
+	@$$(STAMP) $$@ --text '$$(ATPG_MODEL_$(1)) $$(ATPG_LIBS_$(1))' $$(ATPG_NETS_$(1)) \
+	    atpg/model.py atpg/liberty.py scripts/scan_patterns.py
+
+$(ATPG)/$(1)/model.txt: $(ATPG)/$(1)/model.stamp
+	$$(PYTHON) atpg/model.py $(1) $$(ATPG_MODEL_$(1)) $$(addprefix --liberty ,$$(ATPG_LIBS_$(1))) -o $$@.new
+	@$$(call replace_if_changed,$$@)
+
+$(ATPG)/$(1)/rules.txt: $(ATPG)/$(1)/model.txt atpg/rules.py
+	$$(PYTHON) atpg/rules.py $(1) --model $$< $$(ATPG_RULES_$(1)) -o $$@.new
+	@$$(call replace_if_changed,$$@)
+	@cat $$@
+
+$(ATPG)/$(1)/faults0.txt: $(ATPG)/$(1)/model.txt $(ATPG)/$(1)/rules.txt $(ATPG_BIN)/atpg
+	$(ATPG_BIN)/atpg faults $$< -o $$@.new
+	@$$(call replace_if_changed,$$@)
+
+$(ATPG)/$(1)/vectors.txt: $(ATPG)/$(1)/model.txt $(ATPG_KEPT)/$(1).stil atpg/chain_vectors.py
+	$$(PYTHON) atpg/chain_vectors.py $(1) --stil $(ATPG_KEPT)/$(1).stil --model $$< -o $$@.new
+	@$$(call replace_if_changed,$$@)
+
+$(ATPG)/$(1)/record/patterns.txt: $(ATPG)/$(1)/model.txt $(ATPG)/$(1)/faults0.txt $(ATPG)/$(1)/chain_detected.txt
+	rm -rf $(ATPG)/$(1)/record
+	$(ATPG_BIN)/atpg generate $$< --faults $(ATPG)/$(1)/faults0.txt --chain $(ATPG)/$(1)/chain_detected.txt \
+	    --threads $(THREADS) --seed $(ATPG_SEED) -o $(ATPG)/$(1)/record
+
+$(ATPG)/$(1)/access/patterns.txt: $(ATPG)/$(1)/model.txt $(ATPG)/$(1)/faults0.txt $(ATPG)/$(1)/chain_detected.txt
+	rm -rf $(ATPG)/$(1)/access
+	$(ATPG_BIN)/atpg generate $$< --faults $(ATPG)/$(1)/faults0.txt --chain $(ATPG)/$(1)/chain_detected.txt \
+	    --threads $(THREADS) --seed $(ATPG_SEED) --access -o $(ATPG)/$(1)/access
+
+$(ATPG)/$(1)/kept/patterns.txt: $(ATPG_KEPT)/$(1)_stuck.stil $(ATPG)/$(1)/model.txt atpg/stil_patterns.py atpg/stil_bench.py
+	mkdir -p $$(@D)
+	$$(PYTHON) atpg/stil_patterns.py $(1) --stil $$< --model $(ATPG)/$(1)/model.txt -o $$@
+
+$(ATPG)/$(1)/kept/faults.txt: $(ATPG_KEPT)/$(1)_faults.txt.gz
+	mkdir -p $$(@D)
+	gzip -dc $$< > $$@
+
+$(ATPG)/$(1)/record/$(1)_stuck.stil: $(ATPG)/$(1)/record/patterns.txt atpg/stil.py
+	$$(PYTHON) atpg/stil.py $(1) --patterns $$< --model $(ATPG)/$(1)/model.txt \
+	    --chain-stil $(ATPG_KEPT)/$(1).stil --netlist $$(STUCK_NETLISTS_$(1)) -o $$@
+endef
+$(foreach level,$(ATPG_LEVELS),$(eval $(call atpg_level,$(level))))
+
+# The engine's chain test simulated on its own model
+$(ATPG)/pc_engine/chain_detected.txt: $(ATPG)/pc_engine/model.txt $(ATPG)/pc_engine/vectors.txt \
+        $(ATPG)/pc_engine/faults0.txt $(ATPG_BIN)/chainsim
+	$(ATPG_BIN)/chainsim $< $(ATPG)/pc_engine/vectors.txt --faults $(ATPG)/pc_engine/faults0.txt \
+	    --threads $(THREADS) -o $@.new
+	@$(call replace_if_changed,$@)
+
+# The top's: the engine run's detections carried over to each engine's
+# faults, on streams proven equal, and every other candidate simulated flat
+$(ATPG)/rosebud_das/candidates.txt: $(ATPG)/rosebud_das/faults0.txt $(ATPG)/rosebud_das/vectors.txt \
+        $(ATPG)/pc_engine/chain_detected.txt atpg/chain_transfer.py
+	$(PYTHON) atpg/chain_transfer.py split --engine-vectors $(ATPG)/pc_engine/vectors.txt \
+	    --top-vectors $(ATPG)/rosebud_das/vectors.txt --engine-faults $(ATPG)/pc_engine/faults0.txt \
+	    --engine-chain $(ATPG)/pc_engine/chain_detected.txt --top-faults $< \
+	    --candidates $@.new --transferred $(ATPG)/rosebud_das/transferred.txt
+	@$(call replace_if_changed,$@)
+
+$(ATPG)/rosebud_das/chain_own.txt: $(ATPG)/rosebud_das/model.txt $(ATPG)/rosebud_das/candidates.txt $(ATPG_BIN)/chainsim
+	$(ATPG_BIN)/chainsim $< $(ATPG)/rosebud_das/vectors.txt --faults $(ATPG)/rosebud_das/candidates.txt \
+	    --threads $(THREADS) -o $@.new
+	@$(call replace_if_changed,$@)
+
+$(ATPG)/rosebud_das/chain_detected.txt: $(ATPG)/rosebud_das/chain_own.txt
+	$(PYTHON) atpg/chain_transfer.py merge --top-chain $< --transferred $(ATPG)/rosebud_das/transferred.txt -o $@.new
+	@$(call replace_if_changed,$@)
+
+atpg-rules: $(foreach level,$(ATPG_LEVELS),$(ATPG)/$(level)/rules.txt)
+
+# Every rule must reject its own spoiled model
+check-atpg-rules-bad: $(foreach level,$(ATPG_LEVELS),$(ATPG)/$(level)/model.txt)
+	$(PYTHON) atpg/rules.py pc_engine --model $(ATPG)/pc_engine/model.txt $(ATPG_RULES_pc_engine) --bad \
+	    -o $(ATPG)/pc_engine/rules_bad.txt
+	$(PYTHON) atpg/rules.py rosebud_das --model $(ATPG)/rosebud_das/model.txt $(ATPG_RULES_rosebud_das) --bad \
+	    -o $(ATPG)/rosebud_das/rules_bad.txt
+
+# ---------------------------------------------------------------------------
+# Patterns of record
+# ---------------------------------------------------------------------------
+
+# Both levels' STIL, fault lists and coverage reports, written into the
+# scan cases from the routed netlists
+atpg: $(foreach level,$(ATPG_LEVELS),$(ATPG)/$(level)/record/$(level)_stuck.stil $(ATPG)/$(level)/access/patterns.txt)
+	@for level in $(ATPG_LEVELS); do \
+	    cp $(ATPG)/$$level/record/$${level}_stuck.stil $(ATPG_KEPT)/$${level}_stuck.stil; \
+	    gzip -n -9 -c $(ATPG)/$$level/record/faults.txt > $(ATPG_KEPT)/$${level}_faults.txt.gz; \
+	    cp $(ATPG)/$$level/record/report.txt $(ATPG_KEPT)/$${level}_coverage.txt; \
+	    cp $(ATPG)/$$level/access/report.txt $(ATPG_KEPT)/$${level}_coverage_access.txt; \
+	    grep -h '^summary' $(ATPG)/$$level/record/report.txt $(ATPG)/$$level/access/report.txt; \
+	done
+	git status --short $(ATPG_KEPT)
+
+# ---------------------------------------------------------------------------
+# Coverage as committed
+# ---------------------------------------------------------------------------
+
+# $(call atpg_check,LEVEL,FOLDER,PATTERNS,FAULTS): the patterns fault-simulated
+# with the chain test found again, every fault held to the list
+atpg_check = \
+    $(ATPG_BIN)/atpg check $(ATPG)/$(1)/model.txt --faults $(4) --patterns $(3) \
+        --chain $(ATPG)/$(1)/chain_detected.txt --prove $(ATPG_PROVE) --seed $(ATPG_SEED) --threads $(THREADS) \
+        > $(2)/check.log 2>&1; \
+    status=$$?; grep -hE '^(difference|patterns|detections|untestable|run time|ATPG CHECK)' $(2)/check.log; \
+    test $$status -eq 0 && grep -q '^ATPG CHECK PASS' $(2)/check.log
+
+define atpg_coverage
+check-atpg-coverage-$(1): $(ATPG)/$(1)/kept/patterns.txt $(ATPG)/$(1)/kept/faults.txt $(ATPG)/$(1)/chain_detected.txt \
+        $(ATPG_BIN)/atpg
+	@$$(call atpg_check,$(1),$(ATPG)/$(1)/kept,$(ATPG)/$(1)/kept/patterns.txt,$(ATPG)/$(1)/kept/faults.txt)
+endef
+$(foreach level,$(ATPG_LEVELS),$(eval $(call atpg_coverage,$(level))))
+
+check-atpg-coverage: check-atpg-coverage-pc_engine check-atpg-coverage-rosebud_das
+
+# The engine's check on a STIL with one expected value flipped and on a
+# list with one detected fault called not detected; each must fail
+ATPG_BAD         := $(ATPG)/bad
+
+check-atpg-coverage-bad: $(ATPG)/pc_engine/kept/patterns.txt $(ATPG)/pc_engine/kept/faults.txt \
+        $(ATPG)/pc_engine/chain_detected.txt $(ATPG_BIN)/atpg
+	rm -rf $(ATPG_BAD) && mkdir -p $(ATPG_BAD)/flipped $(ATPG_BAD)/moved
+	$(PYTHON) atpg/stil_spoil.py --flip $(ATPG_KEPT)/pc_engine_stuck.stil -o $(ATPG_BAD)/flipped.stil
+	$(PYTHON) atpg/stil_patterns.py pc_engine --stil $(ATPG_BAD)/flipped.stil --model $(ATPG)/pc_engine/model.txt \
+	    -o $(ATPG_BAD)/flipped/patterns.txt
+	cp $(ATPG)/pc_engine/kept/faults.txt $(ATPG_BAD)/flipped/faults.txt
+	cp $(ATPG)/pc_engine/kept/patterns.txt $(ATPG_BAD)/moved/patterns.txt
+	awk '!done && $$3 == "DT" && $$1 == $$2 { $$3 = "ND"; $$4 = "aborted"; $$5 = "-"; done = 1 } { print }' \
+	    $(ATPG)/pc_engine/kept/faults.txt > $(ATPG_BAD)/moved/faults.txt
+	@failed=0; \
+	for name in flipped moved; do \
+	    if cmp -s $(ATPG_BAD)/$$name/patterns.txt $(ATPG)/pc_engine/kept/patterns.txt && \
+	       cmp -s $(ATPG_BAD)/$$name/faults.txt $(ATPG)/pc_engine/kept/faults.txt; then \
+	        echo "check-atpg-coverage-bad: $$name is the kept input unchanged"; failed=1; continue; fi; \
+	    if ( $(call atpg_check,pc_engine,$(ATPG_BAD)/$$name,$(ATPG_BAD)/$$name/patterns.txt,$(ATPG_BAD)/$$name/faults.txt) ); then \
+	        echo "check-atpg-coverage-bad: $$name was not rejected"; failed=1; \
+	    else echo "check-atpg-coverage-bad: $$name rejected, as it must be"; fi; \
+	done; \
+	test $$failed -eq 0
+
+include scripts/atpg_sim.mk
+include scripts/atpg_plant.mk
