@@ -283,6 +283,7 @@ struct Circuit {
     std::vector<int> sink_begin, sink_split;         // per net: its sinks, those in the shift cone first
     std::vector<Sink> sinks;
     std::vector<uint8_t> observed;                   // per net: a compared output
+    std::vector<std::pair<int, uint8_t>> clear_nets; // every clear and preset pin's net and inactive value
 
     explicit Circuit(const Model &source) : model(source) {}
     bool combinational(int i) const { return kind[i] == Kind::Comb || kind[i] == Kind::Gate; }
@@ -594,6 +595,12 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
         circuit.observed[net] = !circuit.net_outputs[net].empty();
     }
     circuit.sink_begin[nets] = static_cast<int>(circuit.sinks.size());
+    for (const Flop &flop : circuit.flops) {
+        if (flop.clear >= 0) circuit.clear_nets.emplace_back(circuit.net(flop.instance, flop.clear), !flop.clear_active);
+        if (flop.preset >= 0) circuit.clear_nets.emplace_back(circuit.net(flop.instance, flop.preset), !flop.preset_active);
+    }
+    std::sort(circuit.clear_nets.begin(), circuit.clear_nets.end());
+    circuit.clear_nets.erase(std::unique(circuit.clear_nets.begin(), circuit.clear_nets.end()), circuit.clear_nets.end());
 
     // Chain position of the first flop that each cell reaches, for grouping
     circuit.position.assign(count, LONG_MAX);
@@ -684,16 +691,10 @@ struct Good {
     void set(int n, uint8_t value) {
         if (n < 0 || net[n] == value) return;
         net[n] = value;
-        for (int pin : model.nets[n].sinks) {
-            int sink = model.pin_instance[pin];
-            if (circuit.combinational(sink)) {
-                schedule(sink);
-            } else if (circuit.kind[sink] == Kind::Flop) {
-                const Flop &flop = circuit.flops[circuit.flop_of[sink]];
-                int local = model.pin_local[pin];
-                if (local == flop.clear || local == flop.preset) schedule(sink);
-            }
-        }
+        const Sink *sink = circuit.sinks.data() + circuit.sink_begin[n];
+        const Sink *end = circuit.sinks.data() + circuit.sink_begin[n + 1];
+        for (; sink != end; ++sink)
+            if (sink->flop < 0 || sink->role == SINK_CLEAR) schedule(sink->instance);
     }
 
     void drive(int f) {
@@ -712,15 +713,14 @@ struct Good {
 
     void evaluate(int i) {
         ++evaluations;
-        const Instance &instance = model.instances[i];
-        const CellType &type = model.types[instance.type];
-        int inputs = static_cast<int>(type.inputs.size());
-        if (type.kind == Kind::Comb) {
+        Kind kind = circuit.kind[i];
+        if (kind == Kind::Comb) {
+            int inputs = circuit.input_count[i];
+            const int *nets = circuit.pin_net.data() + circuit.pin_begin[i];
             Tri in[6];
-            for (int k = 0; k < inputs; ++k) in[k] = pin(i, k);
-            for (size_t k = 0; k < type.outputs.size(); ++k)
-                set(instance.nets[inputs + k], lane_code(run(circuit.programs[instance.type][k], in), 0));
-        } else if (type.kind == Kind::Gate) {
+            for (int k = 0; k < inputs; ++k) in[k] = broadcast(nets[k] < 0 ? X : net[nets[k]]);
+            for (int k = 0; k < circuit.output_count[i]; ++k) set(nets[inputs + k], lane_code(run(circuit.program[i][k], in), 0));
+        } else if (kind == Kind::Gate) {
             const Gate &gate = circuit.gates[circuit.gate_of[i]];
             Tri in[6];
             for (size_t k = 0; k < gate.data.size(); ++k) in[k] = pin(i, gate.data[k]);
@@ -729,7 +729,7 @@ struct Good {
             latch[circuit.gate_of[i]] = lane_code(held, 0);
             Tri out{clock.zero | held.zero, clock.one & held.one};
             set(gate.output, lane_code(out, 0));
-        } else if (type.kind == Kind::Flop) {
+        } else if (kind == Kind::Flop) {
             int f = circuit.flop_of[i];
             const Flop &flop = circuit.flops[f];
             Tri value = broadcast(state[f]);
@@ -760,14 +760,8 @@ struct Good {
     }
 
     bool clears_held() const {
-        for (const Flop &flop : circuit.flops) {
-            const CellType &type = model.type_of(flop.instance);
-            for (auto [pin, active] : {std::make_pair(flop.clear, type.clear_active), std::make_pair(flop.preset, type.preset_active)}) {
-                if (pin < 0) continue;
-                int n = circuit.net(flop.instance, pin);
-                if (n < 0 || net[n] != static_cast<uint8_t>(!active)) return false;
-            }
-        }
+        for (auto [n, inactive] : circuit.clear_nets)
+            if (n < 0 || net[n] != inactive) return false;
         return true;
     }
 
@@ -847,7 +841,7 @@ struct Fault {
     int stuck = 0;
     int scope = 0;                  // shift cone, D cones of the SCE pins reached, whole circuit
     std::vector<int> reached;       // flops whose SCE pin the fault reaches
-    bool high = false;              // site on a clock path, or a flop's clock, clear or preset pin
+    bool high = false;              // site on a clock path, or a flop's clear or preset pin
     int cone = 0;                   // shift, shift-held, clock
     long position = LONG_MAX;
 
@@ -949,8 +943,7 @@ Fault make_fault(const Circuit &circuit, int id, int cone) {
         if (!fault.reached.empty()) fault.scope = SCOPE_CONES;
     }
     fault.high = (circuit.zone[fault.instance] & CLOCK_PATH) != 0 ||
-                 (kind == Kind::Flop && fault.input &&
-                  (fault.local == type.clock || fault.local == type.clear || fault.local == type.preset));
+                 (kind == Kind::Flop && fault.input && (fault.local == type.clear || fault.local == type.preset));
     fault.position = circuit.position[fault.instance];
     return fault;
 }
@@ -1398,8 +1391,8 @@ struct Worker {
             int i = item.instance;
             if (circuit.kind[i] == Kind::Flop) {
                 const Flop &flop = circuit.flops[circuit.flop_of[i]];
+                // A flop's own clock pin is forced where the edge reads it
                 touch(circuit.flop_of[i]);
-                if (item.local == flop.clock) hit_clock = true;
                 if (item.local == flop.clear || item.local == flop.preset) {
                     hit_clear = true;
                     schedule(i);
@@ -1626,7 +1619,7 @@ int main(int argc, char **argv) {
                   << vectors.drive.size() << " vectors\n"
                   << "chainpar: " << faults.size() << " faults: " << counts[SCOPE_SHIFT] << " on the shift cone alone, "
                   << counts[SCOPE_CONES] << " with D cones, " << counts[SCOPE_WHOLE] << " on the whole circuit, " << high
-                  << " in the clock or clear zone"
+                  << " on a clock path or a clear pin"
                   << (circuit.through_state ? " (an SCE pin's fan-in runs through a flop, so all are whole)" : "")
                   << "\n";
 
