@@ -1700,11 +1700,15 @@ int main(int argc, char **argv) {
         }
         long evaluations = 0;
         for (auto &worker : workers) evaluations += worker->evaluations;
+        const char *classes[4] = {"shift cone", "shift cone, clock path", "D cones", "D cones, clock path"};
         for (int c = 0; c < 4; ++c) {
-            long e = 0, n = 0;
-            for (auto &worker : workers) e += worker->class_evaluations[c], n += worker->class_settles[c];
-            std::cerr << "chainpar: groups " << (c / 2 ? "whole" : "shift") << (c % 2 ? " high" : " low") << ": "
-                      << n << " settles, " << e << " evaluations\n";
+            long settles = 0, count = 0;
+            for (auto &worker : workers) {
+                settles += worker->class_settles[c];
+                count += worker->class_evaluations[c];
+            }
+            std::cerr << "chainpar: groups on the " << classes[c] << ": " << settles << " settles, " << count
+                      << " evaluations\n";
         }
 
         // Results
