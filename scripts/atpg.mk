@@ -3,7 +3,7 @@
 # Stuck-at patterns and coverage of the routed netlists
 # ---------------------------------------------------------------------------
 
-.PHONY: atpg atpg-bin atpg-rules atpg-unit check-atpg-rules-bad check-atpg-coverage \
+.PHONY: atpg atpg-bin atpg-rules atpg-unit check-chain-simulators check-atpg-rules-bad check-atpg-coverage \
         check-atpg-coverage-pc_engine check-atpg-coverage-rosebud_das check-atpg-coverage-bad
 
 ATPG             := $(BUILD)/atpg
@@ -20,19 +20,25 @@ ATPG_PROVE       := 100
 # Binaries
 # ---------------------------------------------------------------------------
 
-ATPG_SOURCES     := $(filter-out atpg/src/chainsim.cpp,$(wildcard atpg/src/*.cpp))
+ATPG_SOURCES     := $(filter-out atpg/src/chainsim.cpp atpg/src/chainpar.cpp,$(wildcard atpg/src/*.cpp))
 CHAIN_SOURCES    := atpg/src/chainsim.cpp atpg/src/model.cpp
 
 $(ATPG_BIN)/sources.stamp: FORCE
-	@$(STAMP) $@ --text '$(ATPG_CXX)' $(wildcard atpg/src/*.cpp atpg/src/*.h)
+	@$(STAMP) $@ --text '$(ATPG_CXX) $(ATPG_REVISION)' $(wildcard atpg/src/*.cpp atpg/src/*.h)
+
+# The generator names in its report the last commit of its sources
+ATPG_REVISION    := $(shell git log -1 --format=%h -- atpg/src 2>/dev/null)
 
 $(ATPG_BIN)/atpg: $(ATPG_BIN)/sources.stamp
-	$(ATPG_CXX) -o $@ $(ATPG_SOURCES)
+	$(ATPG_CXX) -DATPG_REVISION='"$(or $(ATPG_REVISION),unknown)"' -o $@ $(ATPG_SOURCES)
 
 $(ATPG_BIN)/chainsim: $(ATPG_BIN)/sources.stamp
 	$(ATPG_CXX) -o $@ $(CHAIN_SOURCES)
 
-atpg-bin: $(ATPG_BIN)/atpg $(ATPG_BIN)/chainsim
+$(ATPG_BIN)/chainpar: $(ATPG_BIN)/sources.stamp
+	$(ATPG_CXX) -o $@ atpg/src/chainpar.cpp atpg/src/model.cpp
+
+atpg-bin: $(ATPG_BIN)/atpg $(ATPG_BIN)/chainsim $(ATPG_BIN)/chainpar
 
 # The generator's cases on hand-made models and the chain simulator's known
 # answers, each with inputs that must fail
@@ -132,6 +138,29 @@ $(ATPG)/rosebud_das/chain_own.txt: $(ATPG)/rosebud_das/model.txt $(ATPG)/rosebud
 $(ATPG)/rosebud_das/chain_detected.txt: $(ATPG)/rosebud_das/chain_own.txt
 	$(PYTHON) atpg/chain_transfer.py merge --top-chain $< --transferred $(ATPG)/rosebud_das/transferred.txt -o $@.new
 	@$(call replace_if_changed,$@)
+
+# The three-valued bit-parallel simulator against the labelled one on a
+# drawn sample of the engine's candidates: every detection of the first must
+# be one of the second's, at the same strobe or a later one, and a list with
+# one detection added must be refused.
+CHAIN_CHECK      := $(ATPG)/chain_check
+
+check-chain-simulators: $(ATPG)/pc_engine/model.txt $(ATPG)/pc_engine/vectors.txt $(ATPG)/pc_engine/faults0.txt atpg-bin
+	rm -rf $(CHAIN_CHECK) && mkdir -p $(CHAIN_CHECK)
+	$(PYTHON) atpg/chainpar_compare.py sample $(ATPG)/pc_engine/faults0.txt --count 300 --seed $(ATPG_SEED) \
+	    -o $(CHAIN_CHECK)/sample.txt
+	$(ATPG_BIN)/chainsim $(ATPG)/pc_engine/model.txt $(ATPG)/pc_engine/vectors.txt --faults $(CHAIN_CHECK)/sample.txt \
+	    --threads $(THREADS) -o $(CHAIN_CHECK)/labelled.txt
+	$(ATPG_BIN)/chainpar $(ATPG)/pc_engine/model.txt $(ATPG)/pc_engine/vectors.txt --faults $(CHAIN_CHECK)/sample.txt \
+	    --threads $(THREADS) -o $(CHAIN_CHECK)/parallel.txt
+	$(PYTHON) atpg/chainpar_compare.py compare --sample $(CHAIN_CHECK)/sample.txt --chainsim $(CHAIN_CHECK)/labelled.txt \
+	    --chainpar $(CHAIN_CHECK)/parallel.txt
+	$(PYTHON) atpg/chainpar_compare.py spoil --sample $(CHAIN_CHECK)/sample.txt --chainsim $(CHAIN_CHECK)/labelled.txt \
+	    --chainpar $(CHAIN_CHECK)/parallel.txt -o $(CHAIN_CHECK)/spoiled.txt
+	@if $(PYTHON) atpg/chainpar_compare.py compare --sample $(CHAIN_CHECK)/sample.txt \
+	        --chainsim $(CHAIN_CHECK)/labelled.txt --chainpar $(CHAIN_CHECK)/spoiled.txt; then \
+	    echo "check-chain-simulators: the spoiled list was not refused"; false; \
+	else echo "check-chain-simulators: the spoiled list refused, as it must be"; fi
 
 atpg-rules: $(foreach level,$(ATPG_LEVELS),$(ATPG)/$(level)/rules.txt)
 
