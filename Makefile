@@ -439,7 +439,9 @@ CI_STEPS        := synth-pc_engine synth-rosebud_das synth-sky130 \
                    layout-rosebud_das reports-rosebud_das early-rosebud_das check-rosebud_das \
                    bench-pc_engine bench-rosebud_das equiv-pc_engine equiv-rosebud_das \
                    check-kit-files check-kit-files-bad check-engine-workload check-engine-workload-bad \
-                   check-revision-ties check-spares check-grades check-rtl-1.5
+                   check-revision-ties check-spares check-grades check-rtl-1.5 \
+                   atpg-unit check-atpg-rules-bad check-chain-simulators check-stuck-patterns-pc_engine \
+                   check-stuck-patterns-bad check-scan-exit check-scan-exit-bad
 
 # Every step runs, whatever the steps before it gave, and the last line
 # counts them.
@@ -603,7 +605,10 @@ SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-tm2 \
                    check-ports-1.5 check-ports-1.5-bad check-rtl-1.5 check-rtl-1.5-bad check-grades check-grades-bad \
                    check-revision-ties check-revision-ties-bad \
                    check-spares check-spares-bad prove-mutants prove-mutants-bad \
-                   check-memory-program check-memory-program-bad
+                   check-memory-program check-memory-program-bad \
+                   check-scan-exit check-scan-exit-bad atpg-unit check-atpg-rules-bad check-chain-simulators \
+                   check-atpg-coverage check-atpg-coverage-bad check-stuck-patterns-pc_engine \
+                   check-stuck-patterns-rosebud_das check-stuck-patterns-bad check-atpg-faults check-atpg-faults-bad
 
 # The project's own checks, in parallel under -j
 own-checks: $(SIGNOFF_SCRIPTS)
