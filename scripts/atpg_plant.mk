@@ -28,6 +28,16 @@ PLANT_NETLIST_rosebud_das    := --netlist $(SIM_TOP_FINAL) --engine $(SIM_ENGINE
 PLANT_CLOCKS_pc_engine       := clk_core
 PLANT_CLOCKS_rosebud_das     := clk_core clk_cfg
 
+# The chain and capture benches take SRAMs whose read data is unknown, as
+# the pattern generator's fault model has them, since the kit's models
+# return data written during shift and would show detections that the
+# generator never claims. The stuck-at STIL's own bench keeps the kit's.
+PLANT_MODELS                 := $(SIM_IHP_CELLS)/sg13g2_udp.v $(SIM_IHP_CELLS)/sg13g2_stdcell.v $(PLANT)/sram_stubs.v
+
+$(PLANT)/sram_stubs.v: $(ATPG)/rosebud_das/model.txt atpg/sram_stubs.py
+	mkdir -p $(@D)
+	$(PYTHON) atpg/sram_stubs.py $< -o $@
+
 # $(call plant_netlist,LEVEL,FOLDER,OPTIONS): the planted copy and its table
 plant_netlist = \
     rm -rf $(2) && mkdir -p $(2) && \
@@ -38,7 +48,7 @@ plant_netlist = \
 # $(call plant_bench,FOLDER,BENCH,FLOPS): the simulator command of one bench,
 # with the flops that load in parallel or the plain ones
 plant_bench = \
-    '$(call simulator_command,$(SIM_IHP_MODELS) $(1)/plant.v $(1)/plant_$(3).v $(1)/$(2)_tb.sv,plant_tb,$(1)/image_$(2))'
+    '$(call simulator_command,$(PLANT_MODELS) $(1)/plant.v $(1)/plant_$(3).v $(1)/$(2)_tb.sv,plant_tb,$(1)/image_$(2))'
 
 # $(call plant_stil,LEVEL,FOLDER): the stuck-at STIL bench on the copy with
 # the kit's flops, and its simulator command
@@ -63,7 +73,7 @@ plant_verdict = \
 # Each level's draw runs the chain test serially and the capture patterns
 # in parallel with every fault selected in turn from one compiled image. A
 # DT fault also runs the stuck-at STIL at the pattern that names it.
-check-atpg-faults: $(foreach level,pc_engine rosebud_das,$(PLANT_FAULTS_$(level)) $(PLANT_PATTERNS_$(level))) \
+check-atpg-faults: $(foreach level,pc_engine rosebud_das,$(PLANT_FAULTS_$(level)) $(PLANT_PATTERNS_$(level))) $(PLANT)/sram_stubs.v \
         $(BUILD)/rosebud_das/7_eco.odb $(SIM_ENGINE_ODB)
 	@mkdir -p $(PLANT)
 	@start=$$(date +%s); \
@@ -81,7 +91,7 @@ check-atpg-faults: $(foreach level,pc_engine rosebud_das,$(PLANT_FAULTS_$(level)
 # The engine with the draw's first DT fault tied for good: its capture
 # patterns must fail, where the same patterns pass on the copy with no
 # fault selected.
-check-atpg-faults-bad: $(PLANT_FAULTS_pc_engine) $(PLANT_PATTERNS_pc_engine) $(SIM_ENGINE_ODB)
+check-atpg-faults-bad: $(PLANT_FAULTS_pc_engine) $(PLANT_PATTERNS_pc_engine) $(PLANT)/sram_stubs.v $(SIM_ENGINE_ODB)
 	@mkdir -p $(PLANT)
 	$(call plant_netlist,pc_engine,$(PLANT)/bad_clean)
 	$(call plant_netlist,pc_engine,$(PLANT)/bad,--permanent DT)
