@@ -255,6 +255,19 @@ struct Circuit {
     std::vector<std::vector<Sink>> shift_sinks, other_sinks;  // per net: sinks in and out of the shift cone
     std::vector<Flat> flat;              // per flop
 
+    // Flat copies of the model for the inner loops
+    std::vector<int> first;              // per instance: offset into pins
+    std::vector<int> pins;               // nets of each instance, inputs then outputs
+    std::vector<uint8_t> input_count, output_count;
+    std::vector<uint64_t> table;         // per instance: first output's table or next state
+    std::vector<uint8_t> observed;       // per net: reaches a compared output
+    std::vector<int> shift_first, other_first;   // per net + 1: offsets into the sink lists
+    std::vector<Sink> shift_list, other_list;
+    std::vector<int> good_first, good_list;      // per net: nodes the good machine schedules
+    std::vector<std::vector<uint8_t>> inverted;  // per flop, per output
+
+    int net(int instance, int local) const { return pins[first[instance] + local]; }
+
     explicit Circuit(const Model &source) : model(source) {}
     int label_count() const { return static_cast<int>(flops.size() + gates.size()); }
     std::string label_name(int label) const {
@@ -489,6 +502,56 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
         for (int k : type.data) item.data_local[item.count++] = k;
         circuit.flat.push_back(item);
     }
+    // Flat copies
+    circuit.first.resize(count + 1);
+    circuit.input_count.resize(count);
+    circuit.output_count.resize(count);
+    circuit.table.assign(count, 0);
+    for (int i = 0; i < count; ++i) {
+        const CellType &type = model.type_of(i);
+        circuit.first[i] = static_cast<int>(circuit.pins.size());
+        circuit.input_count[i] = static_cast<uint8_t>(type.inputs.size());
+        circuit.output_count[i] = static_cast<uint8_t>(type.outputs.size());
+        for (int n : model.instances[i].nets) circuit.pins.push_back(n);
+        if (type.kind == Kind::Comb && !type.tables.empty()) circuit.table[i] = type.tables[0];
+        if (type.kind == Kind::Flop) circuit.table[i] = type.next;
+    }
+    circuit.first[count] = static_cast<int>(circuit.pins.size());
+    circuit.observed.assign(nets, 0);
+    circuit.shift_first.assign(nets + 1, 0);
+    circuit.other_first.assign(nets + 1, 0);
+    for (int n = 0; n < nets; ++n) {
+        circuit.observed[n] = !circuit.net_outputs[n].empty();
+        circuit.shift_first[n] = static_cast<int>(circuit.shift_list.size());
+        circuit.other_first[n] = static_cast<int>(circuit.other_list.size());
+        circuit.shift_list.insert(circuit.shift_list.end(), circuit.shift_sinks[n].begin(), circuit.shift_sinks[n].end());
+        circuit.other_list.insert(circuit.other_list.end(), circuit.other_sinks[n].begin(), circuit.other_sinks[n].end());
+    }
+    circuit.good_first.assign(nets + 1, 0);
+    for (int n = 0; n < nets; ++n) {
+        circuit.good_first[n] = static_cast<int>(circuit.good_list.size());
+        for (int p : model.nets[n].sinks) {
+            int sink = model.pin_instance[p];
+            Kind kind = circuit.kind[sink];
+            if (kind == Kind::Comb || kind == Kind::Gate) {
+                circuit.good_list.push_back(sink);
+            } else if (kind == Kind::Flop) {
+                const FlopInfo &flop = circuit.flops[circuit.flop_of[sink]];
+                int local = model.pin_local[p];
+                if (local == flop.clear || local == flop.preset) circuit.good_list.push_back(sink);
+            }
+        }
+    }
+    circuit.good_first[nets] = static_cast<int>(circuit.good_list.size());
+    circuit.shift_first[nets] = static_cast<int>(circuit.shift_list.size());
+    circuit.other_first[nets] = static_cast<int>(circuit.other_list.size());
+    for (auto &flop : circuit.flops) {
+        const CellType &type = model.type_of(flop.instance);
+        std::vector<uint8_t> flags;
+        for (size_t k = 0; k < flop.outputs.size(); ++k) flags.push_back(type.inverted[k]);
+        circuit.inverted.push_back(flags);
+    }
+
     circuit.clear_fanout.assign(circuit.flops.size(), 0);
     for (size_t f = 0; f < circuit.flops.size(); ++f)
         for (int net : circuit.flops[f].outputs) {
@@ -805,7 +868,7 @@ struct Good {
     }
 
     Value pin(int instance, int local) const {
-        int n = model.instances[instance].nets[local];
+        int n = circuit.net(instance, local);
         return n < 0 ? UNKNOWN : net[n];
     }
 
@@ -816,17 +879,8 @@ struct Good {
     }
 
     void schedule_sinks(int n) {
-        for (int p : model.nets[n].sinks) {
-            int sink = model.pin_instance[p];
-            Kind kind = circuit.kind[sink];
-            if (kind == Kind::Comb || kind == Kind::Gate) {
-                schedule(sink);
-            } else if (kind == Kind::Flop) {
-                const FlopInfo &flop = circuit.flops[circuit.flop_of[sink]];
-                int local = model.pin_local[p];
-                if (local == flop.clear || local == flop.preset) schedule(sink);
-            }
-        }
+        for (int k = circuit.good_first[n], end = circuit.good_first[n + 1]; k < end; ++k)
+            schedule(circuit.good_list[k]);
     }
 
     void set(int n, Value value) {
@@ -848,15 +902,25 @@ struct Good {
     }
 
     void evaluate_node(int i) {
+        Kind kind = circuit.kind[i];
+        if (kind == Kind::Comb) {
+            const int *pins = &circuit.pins[circuit.first[i]];
+            int inputs = circuit.input_count[i];
+            Value in[6];
+            for (int k = 0; k < inputs; ++k) in[k] = pins[k] < 0 ? UNKNOWN : net[pins[k]];
+            if (circuit.output_count[i] == 1) {
+                set(pins[inputs], evaluate(circuit.table[i], inputs, in));
+                return;
+            }
+            const CellType &type = model.type_of(i);
+            for (size_t k = 0; k < type.outputs.size(); ++k)
+                set(pins[inputs + k], evaluate(type.tables[k], inputs, in));
+            return;
+        }
         const CellType &type = model.type_of(i);
         const Instance &instance = model.instances[i];
         int inputs = static_cast<int>(type.inputs.size());
-        if (type.kind == Kind::Comb) {
-            Value in[6];
-            for (int k = 0; k < inputs; ++k) in[k] = pin(i, k);
-            for (size_t k = 0; k < type.outputs.size(); ++k)
-                set(instance.nets[inputs + k], evaluate(type.tables[k], inputs, in));
-        } else if (type.kind == Kind::Gate) {
+        if (type.kind == Kind::Gate) {
             int g = circuit.gate_of[i];
             Value in[6];
             int count = 0;
@@ -1061,7 +1125,7 @@ struct Worker {
     Value pin(int instance, int local) const {
         const Fault &fault = *machine->fault;
         if (fault.input && instance == fault.instance && local == fault.local) return fault.stuck;
-        return net_of(model.instances[instance].nets[local]);
+        return net_of(circuit.net(instance, local));
     }
 
     // ---- settling ---------------------------------------------------------
@@ -1102,10 +1166,12 @@ struct Worker {
     }
 
     void schedule_sinks(int n) {
-        if (!circuit.net_outputs[n].empty()) observed.push_back(n);
-        for (const Sink &sink : circuit.shift_sinks[n]) schedule_pin(sink);
+        if (circuit.observed[n]) observed.push_back(n);
+        for (int k = circuit.shift_first[n], end = circuit.shift_first[n + 1]; k < end; ++k)
+            schedule_pin(circuit.shift_list[k]);
         if (machine->fault->scope != Scope::Shift)
-            for (const Sink &sink : circuit.other_sinks[n]) schedule_pin(sink);
+            for (int k = circuit.other_first[n], end = circuit.other_first[n + 1]; k < end; ++k)
+                schedule_pin(circuit.other_list[k]);
     }
 
     // The faulty value of a net, kept only where it differs from the good one
@@ -1125,10 +1191,10 @@ struct Worker {
 
     void drive_outputs(int f, Value state) {
         const FlopInfo &flop = circuit.flops[f];
-        const CellType &type = model.type_of(flop.instance);
+        const std::vector<uint8_t> &inverted = circuit.inverted[f];
         for (size_t k = 0; k < flop.outputs.size(); ++k) {
             Value value = state;
-            if (type.inverted[k] && value != UNKNOWN) value ^= 1;
+            if (inverted[k] && value != UNKNOWN) value ^= 1;
             set(flop.outputs[k], value);
         }
     }
@@ -1137,15 +1203,26 @@ struct Worker {
         ++evaluations;
         if (circuit.zone[i] & CLOCK_ZONE) hit_clock = true;
         if (circuit.zone[i] & CLEAR_ZONE) hit_clear = true;
+        if (circuit.kind[i] == Kind::Comb) {
+            const Fault &fault = *machine->fault;
+            const int *pins = &circuit.pins[circuit.first[i]];
+            int inputs = circuit.input_count[i];
+            Value in[6];
+            for (int k = 0; k < inputs; ++k) in[k] = net_of(pins[k]);
+            if (fault.input && fault.instance == i) in[fault.local] = fault.stuck;
+            if (circuit.output_count[i] == 1) {
+                set(pins[inputs], evaluate(circuit.table[i], inputs, in));
+                return;
+            }
+            const CellType &type = model.type_of(i);
+            for (size_t k = 0; k < type.outputs.size(); ++k)
+                set(pins[inputs + k], evaluate(type.tables[k], inputs, in));
+            return;
+        }
         const CellType &type = model.type_of(i);
         const Instance &instance = model.instances[i];
         int inputs = static_cast<int>(type.inputs.size());
-        if (type.kind == Kind::Comb) {
-            Value in[6];
-            for (int k = 0; k < inputs; ++k) in[k] = pin(i, k);
-            for (size_t k = 0; k < type.outputs.size(); ++k)
-                set(instance.nets[inputs + k], evaluate(type.tables[k], inputs, in));
-        } else if (type.kind == Kind::Gate) {
+        if (type.kind == Kind::Gate) {
             int g = circuit.gate_of[i];
             Value in[6];
             int count = 0;
