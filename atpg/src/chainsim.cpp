@@ -265,6 +265,7 @@ struct Circuit {
     std::vector<Sink> shift_list, other_list;
     std::vector<int> good_first, good_list;      // per net: nodes the good machine schedules
     std::vector<std::vector<uint8_t>> inverted;  // per flop, per output
+    std::vector<int> output_first, output_net;   // per flop + 1: offsets; output nets, ~net where inverted
 
     int net(int instance, int local) const { return pins[first[instance] + local]; }
 
@@ -547,11 +548,15 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
     circuit.other_first[nets] = static_cast<int>(circuit.other_list.size());
     for (auto &flop : circuit.flops) {
         const CellType &type = model.type_of(flop.instance);
+        circuit.output_first.push_back(static_cast<int>(circuit.output_net.size()));
+        for (size_t k = 0; k < flop.outputs.size(); ++k)
+            if (flop.outputs[k] >= 0) circuit.output_net.push_back(type.inverted[k] ? ~flop.outputs[k] : flop.outputs[k]);
         std::vector<uint8_t> flags;
         for (size_t k = 0; k < flop.outputs.size(); ++k) flags.push_back(type.inverted[k]);
         circuit.inverted.push_back(flags);
     }
 
+    circuit.output_first.push_back(static_cast<int>(circuit.output_net.size()));
     circuit.clear_fanout.assign(circuit.flops.size(), 0);
     for (size_t f = 0; f < circuit.flops.size(); ++f)
         for (int net : circuit.flops[f].outputs) {
@@ -837,10 +842,27 @@ struct Level {
     }
 };
 
+// Good and faulty values of a net side by side, so that a faulty read
+// touches one cache line
+struct NetSlot {
+    Value good;
+    Value value;                    // faulty value, valid while mark is the settle
+    uint64_t mark;
+};
+
+struct NetArray {
+    std::vector<NetSlot> slots;
+    Value &operator[](size_t n) { return slots[n].good; }
+    const Value &operator[](size_t n) const { return slots[n].good; }
+    size_t size() const { return slots.size(); }
+    void assign(size_t count, Value value) { slots.assign(count, NetSlot{value, 0, 0}); }
+};
+
 struct Good {
     const Circuit &circuit;
     const Model &model;
-    std::vector<Value> net, state, latch, state_before, latch_before;
+    NetArray net;
+    std::vector<Value> state, latch, state_before, latch_before;
     std::vector<Value> clock_before, clock_after, next, after;   // per flop, around the edge
     bool clears_held = false;       // every clear and preset pin at its inactive constant
     bool recording = false;
@@ -1046,8 +1068,14 @@ struct Worker {
 
     // Scratch of the machine in hand
     uint64_t epoch = 0;
-    std::vector<uint64_t> net_mark, state_mark, latch_mark, queued, touched_mark, edge_mark;
-    std::vector<Value> net_value, state_value, latch_value;
+    struct StateSlot {
+        uint64_t mark;
+        Value value;
+    };
+    std::vector<NetSlot> &nets;
+    std::vector<StateSlot> states;
+    std::vector<uint64_t> latch_mark, queued, touched_mark, edge_mark;
+    std::vector<Value> latch_value;
     std::vector<int> state_list, latch_list, touched, observed, pending_slot, candidates;
     bool hit_clock = false, hit_clear = false;
     uint64_t edge_epoch = 0;
@@ -1060,11 +1088,9 @@ struct Worker {
     bool report = false;
 
     Worker(const Circuit &source, const Vectors &vectors_in)
-        : circuit(source), model(source.model), vectors(vectors_in), good(source), queue(source.levels) {
-        net_mark.assign(model.nets.size(), 0);
-        net_value.assign(model.nets.size(), 0);
-        state_mark.assign(circuit.flops.size(), 0);
-        state_value.assign(circuit.flops.size(), 0);
+        : circuit(source), model(source.model), vectors(vectors_in), good(source), nets(good.net.slots),
+          queue(source.levels) {
+        states.assign(circuit.flops.size(), StateSlot{0, 0});
         latch_mark.assign(circuit.gates.size(), 0);
         latch_value.assign(circuit.gates.size(), 0);
         queued.assign(circuit.instance_count, 0);
@@ -1089,17 +1115,17 @@ struct Worker {
         m.states.clear();
         m.latches.clear();
         for (int f : state_list)
-            if (state_mark[f] == epoch && state_value[f] != good.state[f]) m.states.emplace_back(f, state_value[f]);
+            if (states[f].mark == epoch && states[f].value != good.state[f]) m.states.emplace_back(f, states[f].value);
         for (int g : latch_list)
             if (latch_mark[g] == epoch && latch_value[g] != good.latch[g]) m.latches.emplace_back(g, latch_value[g]);
     }
 
     void set_state(int f, Value value) {
-        if (state_mark[f] != epoch) {
-            state_mark[f] = epoch;
+        if (states[f].mark != epoch) {
+            states[f].mark = epoch;
             state_list.push_back(f);
         }
-        state_value[f] = value;
+        states[f].value = value;
     }
 
     void set_latch(int g, Value value) {
@@ -1111,15 +1137,16 @@ struct Worker {
     }
 
     // Faulty state before this settle
-    Value state_of(int f) const { return state_mark[f] == epoch ? state_value[f] : good.state_before[f]; }
+    Value state_of(int f) const { return states[f].mark == epoch ? states[f].value : good.state_before[f]; }
     Value latch_of(int g) const { return latch_mark[g] == epoch ? latch_value[g] : good.latch_before[g]; }
 
     // Faulty state after it
-    Value state_after(int f) const { return state_mark[f] == epoch ? state_value[f] : good.state[f]; }
+    Value state_after(int f) const { return states[f].mark == epoch ? states[f].value : good.state[f]; }
 
     Value net_of(int n) const {
         if (n < 0) return UNKNOWN;
-        return net_mark[n] == settle_epoch ? net_value[n] : good.net[n];
+        const NetSlot &slot = nets[n];
+        return slot.mark == settle_epoch ? slot.value : slot.good;
     }
 
     Value pin(int instance, int local) const {
@@ -1177,25 +1204,27 @@ struct Worker {
     // The faulty value of a net, kept only where it differs from the good one
     void set(int n, Value value) {
         if (n < 0 || n == machine->fault->stem) return;
-        bool marked = net_mark[n] == settle_epoch;
-        Value old = marked ? net_value[n] : good.net[n];
+        NetSlot &slot = nets[n];
+        bool marked = slot.mark == settle_epoch;
+        Value old = marked ? slot.value : slot.good;
         if (value == old) return;
-        if (value == good.net[n]) {
-            net_mark[n] = 0;
+        if (value == slot.good) {
+            slot.mark = 0;
         } else {
-            net_mark[n] = settle_epoch;
-            net_value[n] = value;
+            slot.mark = settle_epoch;
+            slot.value = value;
         }
         schedule_sinks(n);
     }
 
     void drive_outputs(int f, Value state) {
-        const FlopInfo &flop = circuit.flops[f];
-        const std::vector<uint8_t> &inverted = circuit.inverted[f];
-        for (size_t k = 0; k < flop.outputs.size(); ++k) {
-            Value value = state;
-            if (inverted[k] && value != UNKNOWN) value ^= 1;
-            set(flop.outputs[k], value);
+        for (int k = circuit.output_first[f], end = circuit.output_first[f + 1]; k < end; ++k) {
+            int n = circuit.output_net[k];
+            if (n >= 0) {
+                set(n, state);
+            } else {
+                set(~n, state == UNKNOWN ? state : state ^ 1);
+            }
         }
     }
 
@@ -1238,7 +1267,7 @@ struct Worker {
             Value value = state_of(f);
             if (type.clear >= 0) value = evaluate2(clear_table(type.clear_active), pin(i, type.clear), value);
             if (type.preset >= 0) value = evaluate2(preset_table(type.preset_active), pin(i, type.preset), value);
-            if (value != good.state[f] || state_mark[f] == epoch) set_state(f, value);
+            if (value != good.state[f] || states[f].mark == epoch) set_state(f, value);
             drive_outputs(f, value);
         }
     }
@@ -1252,8 +1281,8 @@ struct Worker {
         observed.clear();
         hit_clock = hit_clear = false;
         if (fault.stem >= 0 && good.net[fault.stem] != fault.stuck) {
-            net_mark[fault.stem] = settle_epoch;
-            net_value[fault.stem] = fault.stuck;
+            nets[fault.stem].mark = settle_epoch;
+            nets[fault.stem].value = fault.stuck;
             schedule_sinks(fault.stem);
         }
         if (fault.input && circuit.kind[fault.instance] == Kind::Flop) {
@@ -1266,8 +1295,8 @@ struct Worker {
         if (fault.input && circuit.kind[fault.instance] != Kind::Macro && allowed(fault.instance))
             schedule(fault.instance);
         for (int f : state_list) {
-            if (state_mark[f] != epoch) continue;
-            drive_outputs(f, state_value[f]);
+            if (states[f].mark != epoch) continue;
+            drive_outputs(f, states[f].value);
             if (!good.clears_held) schedule(circuit.flops[f].instance);
             touch(f);
         }
@@ -1367,7 +1396,7 @@ struct Worker {
         candidates.clear();
         for (int f : touched) candidate(f);
         for (int f : state_list)
-            if (state_mark[f] == epoch) candidate(f);
+            if (states[f].mark == epoch) candidate(f);
         std::vector<std::pair<int, Value>> states;
         bool clear = false;
         for (int f : candidates) {
