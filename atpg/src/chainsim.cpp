@@ -451,8 +451,10 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
         }
     }
 
-    // Clock zone: the fan-in of clock pins and whatever the clock ports reach;
-    // clear zone: the fan-in of clear and preset pins
+    // Clock zone: the fan-in of the clock pins of flops and clock gates, the
+    // gates themselves and whatever the clock ports reach; clear zone: the
+    // fan-in of clear and preset pins. A gate's enable logic is left out of
+    // the clock zone, since its latch is compared instead.
     circuit.zone.assign(count, 0);
     auto backward = [&](uint8_t flag, const std::vector<int> &start) {
         std::vector<int> work = start;
@@ -465,7 +467,12 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
             int driver = driver_of(net);
             if (driver < 0 || !combinational(driver)) continue;
             circuit.zone[driver] |= flag;
-            for (size_t k = 0; k < model.type_of(driver).inputs.size(); ++k) work.push_back(model.instances[driver].nets[k]);
+            const CellType &type = model.type_of(driver);
+            if (flag == CLOCK_ZONE && type.kind == Kind::Gate) {
+                work.push_back(model.instances[driver].nets[type.clock]);
+                continue;
+            }
+            for (size_t k = 0; k < type.inputs.size(); ++k) work.push_back(model.instances[driver].nets[k]);
         }
     };
     std::vector<int> clock_pins, clear_pins;
@@ -476,7 +483,7 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
     }
     for (int gate : circuit.gates) {
         circuit.zone[gate] |= CLOCK_ZONE;
-        for (size_t k = 0; k < model.type_of(gate).inputs.size(); ++k) clock_pins.push_back(model.instances[gate].nets[k]);
+        clock_pins.push_back(model.instances[gate].nets[model.type_of(gate).clock]);
     }
     backward(CLOCK_ZONE, clock_pins);
     backward(CLEAR_ZONE, clear_pins);
@@ -1230,7 +1237,7 @@ struct Worker {
 
     void evaluate_node(int i) {
         ++evaluations;
-        if (circuit.zone[i] & CLOCK_ZONE) hit_clock = true;
+        if ((circuit.zone[i] & CLOCK_ZONE) && circuit.kind[i] != Kind::Gate) hit_clock = true;
         if (circuit.zone[i] & CLEAR_ZONE) hit_clear = true;
         if (circuit.kind[i] == Kind::Comb) {
             const Fault &fault = *machine->fault;
@@ -1261,7 +1268,12 @@ struct Worker {
             Value held = latch_of(g);
             Value value = clock == ZERO ? enable : clock == ONE ? held : evaluate3(SELECT, clock, enable, held);
             if (value != good.latch[g] || latch_mark[g] == epoch) set_latch(g, value);
-            set(instance.nets[inputs], evaluate2(AND2, clock, value));
+            Value output = evaluate2(AND2, clock, value);
+            int clock_net = instance.nets[type.clock], output_net = instance.nets[inputs];
+            if (value != good.latch[g] || clock != (clock_net < 0 ? UNKNOWN : good.net[clock_net]) ||
+                (output_net >= 0 && output != good.net[output_net]))
+                hit_clock = true;
+            set(instance.nets[inputs], output);
         } else if (type.kind == Kind::Flop) {
             int f = circuit.flop_of[i];
             Value value = state_of(f);
