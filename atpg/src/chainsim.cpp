@@ -12,6 +12,7 @@
 #include <fstream>
 #include <functional>
 #include <iostream>
+#include <limits>
 #include <memory>
 #include <mutex>
 #include <sstream>
@@ -237,6 +238,7 @@ struct Flat {
     int count;                      // data inputs
     int data_local[6];
     uint64_t next;
+    int mode = -1, shift = -1;      // data slots: with the mode input at 1 the next state is the shift input
 };
 
 struct Circuit {
@@ -508,6 +510,18 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
         const CellType &type = model.type_of(flop.instance);
         Flat item{flop.instance, model.instances[flop.instance].nets[flop.clock], 0, {}, type.next};
         for (int k : type.data) item.data_local[item.count++] = k;
+        for (int m = 0; m < item.count; ++m) {
+            if (item.data_local[m] != flop.mode) continue;
+            for (int k = 0; k < item.count; ++k) {
+                bool copies = k != m;
+                for (int i = 0; i < (1 << item.count) && copies; ++i)
+                    if (((i >> m) & 1) && ((type.next >> i) & 1) != static_cast<uint64_t>((i >> k) & 1)) copies = false;
+                if (copies) {
+                    item.mode = m;
+                    item.shift = k;
+                }
+            }
+        }
         circuit.flat.push_back(item);
     }
     // Flat copies
@@ -775,6 +789,63 @@ Fault make_fault(const Circuit &circuit, int id) {
     fault.clear_site = (circuit.zone[fault.instance] & CLEAR_ZONE) ||
                        (type.kind == Kind::Flop && (fault.local == type.clear || fault.local == type.preset));
     return fault;
+}
+
+// Faults in chain order of the first flops that they reach, so that a
+// worker meets neighbouring faults one after the other and finds their
+// nets still in its caches. Every machine runs on its own, so the order
+// changes no result.
+void sort_by_chain(const Circuit &circuit, std::vector<Fault> &faults) {
+    const Model &model = circuit.model;
+    std::vector<long> position(circuit.flops.size(), -1);
+    long next = 0;
+    for (const Chain &chain : model.chains)
+        for (const Link &link : chain.links)
+            if (link.instance >= 0 && circuit.flop_of[link.instance] >= 0) position[circuit.flop_of[link.instance]] = next++;
+    for (long &value : position)
+        if (value < 0) value = next++;
+
+    std::vector<int> seen(model.nets.size(), -1), layer, following;
+    std::vector<std::pair<long, int>> keys;
+    for (size_t k = 0; k < faults.size(); ++k) {
+        const Fault &fault = faults[k];
+        long key = std::numeric_limits<long>::max();
+        layer.clear();
+        if (circuit.kind[fault.instance] == Kind::Flop) {
+            key = position[circuit.flop_of[fault.instance]];
+        } else if (fault.stem >= 0) {
+            layer.push_back(fault.stem);
+        } else if (circuit.kind[fault.instance] != Kind::Macro) {
+            for (int local = circuit.input_count[fault.instance]; local < circuit.input_count[fault.instance] + circuit.output_count[fault.instance]; ++local)
+                if (circuit.net(fault.instance, local) >= 0) layer.push_back(circuit.net(fault.instance, local));
+        }
+        for (int depth = 0; depth < 16 && !layer.empty() && key == std::numeric_limits<long>::max(); ++depth) {
+            following.clear();
+            for (int n : layer) {
+                if (seen[n] == static_cast<int>(k)) continue;
+                seen[n] = static_cast<int>(k);
+                for (int i = circuit.shift_first[n]; i < circuit.shift_first[n + 1]; ++i) {
+                    const Sink &sink = circuit.shift_list[i];
+                    if (sink.flop >= 0) {
+                        key = std::min(key, position[sink.flop]);
+                    } else {
+                        for (int local = circuit.input_count[sink.instance];
+                             local < circuit.input_count[sink.instance] + circuit.output_count[sink.instance]; ++local)
+                            if (circuit.net(sink.instance, local) >= 0) following.push_back(circuit.net(sink.instance, local));
+                    }
+                }
+            }
+            layer.swap(following);
+        }
+        keys.emplace_back(key, fault.id);
+    }
+    std::vector<size_t> order(faults.size());
+    for (size_t k = 0; k < order.size(); ++k) order[k] = k;
+    std::sort(order.begin(), order.end(), [&](size_t a, size_t b) { return keys[a] < keys[b]; });
+    std::vector<Fault> sorted;
+    sorted.reserve(faults.size());
+    for (size_t k : order) sorted.push_back(std::move(faults[k]));
+    faults = std::move(sorted);
 }
 
 // Representatives in the shift cone or the clock network (cone column of
@@ -1323,8 +1394,12 @@ struct Worker {
 
     // ---- one vector -------------------------------------------------------
 
+    // While the mode pin is 1 the next state is exactly the shift input, D
+    // and the rest unread
     Value next_state(int f) const {
         const Flat &flop = circuit.flat[f];
+        if (flop.mode >= 0 && pin(flop.instance, flop.data_local[flop.mode]) == ONE)
+            return pin(flop.instance, flop.data_local[flop.shift]);
         Value in[6];
         for (int k = 0; k < flop.count; ++k) in[k] = pin(flop.instance, flop.data_local[k]);
         return evaluate(flop.next, flop.count, in);
@@ -1621,6 +1696,7 @@ int main(int argc, char **argv) {
 
         // Faults go round the workers by index, so each result is the same
         // for any thread count
+        sort_by_chain(circuit, faults);
         std::vector<std::unique_ptr<Worker>> workers;
         for (int t = 0; t < threads; ++t) workers.push_back(std::make_unique<Worker>(circuit, vectors));
         workers[0]->report = true;
