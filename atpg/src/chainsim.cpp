@@ -269,6 +269,15 @@ struct Circuit {
     std::vector<std::vector<uint8_t>> inverted;  // per flop, per output
     std::vector<int> output_first, output_net;   // per flop + 1: offsets; output nets, ~net where inverted
 
+    // Scan paths: a flop whose only output reaches nothing in the shift cone
+    // but one flop's shift input, through buffers and inverters alone
+    std::vector<int> path_target;        // per flop: the flop it feeds, or -1
+    std::vector<uint8_t> path_parity;    // per flop: inverted on the way
+    std::vector<int> path_owner_net;     // per net: the flop whose path holds it, or -1
+    std::vector<int> path_owner_cell;    // per instance: the flop whose path holds it, or -1
+    std::vector<int> path_source;        // per flop: the flop feeding its shift input, or -1
+    int paths = 0;
+
     int net(int instance, int local) const { return pins[first[instance] + local]; }
 
     explicit Circuit(const Model &source) : model(source) {}
@@ -578,6 +587,54 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
     }
 
     circuit.output_first.push_back(static_cast<int>(circuit.output_net.size()));
+
+    // Scan paths
+    int flop_count = static_cast<int>(circuit.flops.size());
+    circuit.path_target.assign(flop_count, -1);
+    circuit.path_parity.assign(flop_count, 0);
+    circuit.path_source.assign(flop_count, -1);
+    circuit.path_owner_net.assign(nets, -1);
+    circuit.path_owner_cell.assign(count, -1);
+    for (int f = 0; f < flop_count; ++f) {
+        if (circuit.output_first[f + 1] - circuit.output_first[f] != 1) continue;
+        int n = circuit.output_net[circuit.output_first[f]];
+        uint8_t parity = n < 0;
+        if (n < 0) n = ~n;
+        std::vector<int> path_nets, cells;
+        int target = -1;
+        for (int step = 0; step < 16; ++step) {
+            if (circuit.observed[n] || circuit.shift_sinks[n].size() != 1) break;
+            path_nets.push_back(n);
+            const Sink &sink = circuit.shift_sinks[n][0];
+            int pins_on_net = 0, local = -1;
+            for (int p : model.nets[n].sinks)
+                if (model.pin_instance[p] == sink.instance) {
+                    ++pins_on_net;
+                    local = model.pin_local[p];
+                }
+            if (pins_on_net != 1) break;
+            if (sink.flop >= 0) {
+                const Flat &flop = circuit.flat[sink.flop];
+                if (flop.mode >= 0 && flop.shift >= 0 && flop.data_local[flop.shift] == local) target = sink.flop;
+                break;
+            }
+            int i = sink.instance;
+            if (circuit.kind[i] != Kind::Comb || circuit.input_count[i] != 1 || circuit.output_count[i] != 1 ||
+                circuit.zone[i] || (circuit.table[i] != 2 && circuit.table[i] != 1) || circuit.net(i, 1) < 0)
+                break;
+            parity ^= circuit.table[i] == 1;
+            cells.push_back(i);
+            n = circuit.net(i, 1);
+        }
+        if (target < 0) continue;
+        circuit.path_target[f] = target;
+        circuit.path_parity[f] = parity;
+        circuit.path_source[target] = f;
+        for (int net : path_nets) circuit.path_owner_net[net] = f;
+        for (int cell : cells) circuit.path_owner_cell[cell] = f;
+        ++circuit.paths;
+    }
+
     circuit.clear_fanout.assign(circuit.flops.size(), 0);
     for (size_t f = 0; f < circuit.flops.size(); ++f)
         for (int net : circuit.flops[f].outputs) {
@@ -611,6 +668,7 @@ struct Fault {
     bool clock_site = false;        // in the clock zone (a flop's own clock pin is not)
     bool clear_site = false;        // at a clear or preset pin or in the clear zone
     std::shared_ptr<const std::vector<int>> extended;   // nodes beyond the shift cone, sorted
+    int path_block = -1;            // the flop whose scan path holds the fault site
 
     // Result
     bool detected = false;
@@ -788,6 +846,15 @@ Fault make_fault(const Circuit &circuit, int id) {
     fault.clock_site = circuit.zone[fault.instance] & CLOCK_ZONE;
     fault.clear_site = (circuit.zone[fault.instance] & CLEAR_ZONE) ||
                        (type.kind == Kind::Flop && (fault.local == type.clear || fault.local == type.preset));
+    if (fault.stem >= 0) {
+        fault.path_block = circuit.path_owner_net[fault.stem];
+    } else if (type.kind == Kind::Flop) {
+        int g = circuit.flop_of[fault.instance];
+        const Flat &flop = circuit.flat[g];
+        if (flop.shift >= 0 && flop.data_local[flop.shift] == fault.local) fault.path_block = circuit.path_source[g];
+    } else {
+        fault.path_block = circuit.path_owner_cell[fault.instance];
+    }
     return fault;
 }
 
@@ -1151,7 +1218,7 @@ struct Worker {
         Value value;
     };
     std::vector<NetSlot> &nets;
-    std::vector<StateSlot> states;
+    std::vector<StateSlot> states, shift_inputs;
     std::vector<uint64_t> latch_mark, queued, touched_mark, edge_mark;
     std::vector<Value> latch_value;
     std::vector<int> state_list, latch_list, touched, observed, pending_slot, candidates;
@@ -1169,6 +1236,7 @@ struct Worker {
         : circuit(source), model(source.model), vectors(vectors_in), good(source), nets(good.net.slots),
           queue(source.levels) {
         states.assign(circuit.flops.size(), StateSlot{0, 0});
+        shift_inputs.assign(circuit.flops.size(), StateSlot{0, 0});
         latch_mark.assign(circuit.gates.size(), 0);
         latch_value.assign(circuit.gates.size(), 0);
         queued.assign(circuit.instance_count, 0);
@@ -1295,7 +1363,16 @@ struct Worker {
         schedule_sinks(n);
     }
 
+    // A scan path is not settled in the shift cone alone: its value goes
+    // straight to the shift input of the flop at its end
     void drive_outputs(int f, Value state) {
+        int target = circuit.path_target[f];
+        if (target >= 0 && machine->fault->scope == Scope::Shift && machine->fault->path_block != f) {
+            shift_inputs[target].mark = settle_epoch;
+            shift_inputs[target].value = circuit.path_parity[f] && state != UNKNOWN ? state ^ 1 : state;
+            touch(target);
+            return;
+        }
         for (int k = circuit.output_first[f], end = circuit.output_first[f + 1]; k < end; ++k) {
             int n = circuit.output_net[k];
             if (n >= 0) {
@@ -1398,10 +1475,12 @@ struct Worker {
     // and the rest unread
     Value next_state(int f) const {
         const Flat &flop = circuit.flat[f];
+        bool path = flop.shift >= 0 && shift_inputs[f].mark == settle_epoch;
         if (flop.mode >= 0 && pin(flop.instance, flop.data_local[flop.mode]) == ONE)
-            return pin(flop.instance, flop.data_local[flop.shift]);
+            return path ? shift_inputs[f].value : pin(flop.instance, flop.data_local[flop.shift]);
         Value in[6];
         for (int k = 0; k < flop.count; ++k) in[k] = pin(flop.instance, flop.data_local[k]);
+        if (path) in[flop.shift] = shift_inputs[f].value;
         return evaluate(flop.next, flop.count, in);
     }
 
@@ -1689,7 +1768,8 @@ int main(int argc, char **argv) {
         for (uint8_t flag : circuit.shift_cone) shift_nodes += flag;
         std::cerr << "chainsim: " << model.level << ": " << model.instances.size() << " cells, "
                   << circuit.flops.size() << " flops, " << circuit.gates.size() << " clock gates, "
-                  << shift_nodes << " cells in the shift cone, " << vectors.drive.size() << " vectors\n"
+                  << shift_nodes << " cells in the shift cone, " << circuit.paths << " plain scan paths, "
+                  << vectors.drive.size() << " vectors\n"
                   << "chainsim: " << faults.size() << " faults, " << counts[0] << " in the shift cone alone, "
                   << counts[1] << " with D cones, " << counts[2] << " on the whole circuit"
                   << (scopes.through_state ? " (an SCE pin's fan-in runs through a flop)" : "") << "\n";
