@@ -276,6 +276,7 @@ struct Circuit {
     std::vector<int> path_owner_net;     // per net: the flop whose path holds it, or -1
     std::vector<int> path_owner_cell;    // per instance: the flop whose path holds it, or -1
     std::vector<int> path_source;        // per flop: the flop feeding its shift input, or -1
+    std::vector<uint8_t> path_quiet;     // per flop: only the flop's output has sinks off the path
     int paths = 0;
 
     int net(int instance, int local) const { return pins[first[instance] + local]; }
@@ -593,6 +594,7 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
     circuit.path_target.assign(flop_count, -1);
     circuit.path_parity.assign(flop_count, 0);
     circuit.path_source.assign(flop_count, -1);
+    circuit.path_quiet.assign(flop_count, 0);
     circuit.path_owner_net.assign(nets, -1);
     circuit.path_owner_cell.assign(count, -1);
     for (int f = 0; f < flop_count; ++f) {
@@ -630,6 +632,9 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
         circuit.path_target[f] = target;
         circuit.path_parity[f] = parity;
         circuit.path_source[target] = f;
+        circuit.path_quiet[f] = 1;
+        for (size_t k = 1; k < path_nets.size(); ++k)
+            if (!circuit.other_sinks[path_nets[k]].empty()) circuit.path_quiet[f] = 0;
         for (int net : path_nets) circuit.path_owner_net[net] = f;
         for (int cell : cells) circuit.path_owner_cell[cell] = f;
         ++circuit.paths;
@@ -1349,28 +1354,40 @@ struct Worker {
 
     // The faulty value of a net, kept only where it differs from the good one
     void set(int n, Value value) {
-        if (n < 0 || n == machine->fault->stem) return;
+        if (assign(n, value)) schedule_sinks(n);
+    }
+
+    bool assign(int n, Value value) {
+        if (n < 0 || n == machine->fault->stem) return false;
         NetSlot &slot = nets[n];
         bool marked = slot.mark == settle_epoch;
         Value old = marked ? slot.value : slot.good;
-        if (value == old) return;
+        if (value == old) return false;
         if (value == slot.good) {
             slot.mark = 0;
         } else {
             slot.mark = settle_epoch;
             slot.value = value;
         }
-        schedule_sinks(n);
+        return true;
     }
 
     // A scan path is not settled in the shift cone alone: its value goes
     // straight to the shift input of the flop at its end
     void drive_outputs(int f, Value state) {
         int target = circuit.path_target[f];
-        if (target >= 0 && machine->fault->scope == Scope::Shift && machine->fault->path_block != f) {
+        const Fault &fault = *machine->fault;
+        if (target >= 0 && fault.path_block != f && (fault.scope == Scope::Shift || circuit.path_quiet[f])) {
             shift_inputs[target].mark = settle_epoch;
             shift_inputs[target].value = circuit.path_parity[f] && state != UNKNOWN ? state ^ 1 : state;
             touch(target);
+            if (fault.scope == Scope::Shift) return;
+            int n = circuit.output_net[circuit.output_first[f]];
+            bool inverted = n < 0;
+            if (inverted) n = ~n;
+            if (assign(n, inverted && state != UNKNOWN ? state ^ 1 : state))
+                for (int k = circuit.other_first[n], end = circuit.other_first[n + 1]; k < end; ++k)
+                    schedule_pin(circuit.other_list[k]);
             return;
         }
         for (int k = circuit.output_first[f], end = circuit.output_first[f + 1]; k < end; ++k) {
