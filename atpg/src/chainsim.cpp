@@ -1218,13 +1218,15 @@ struct Worker {
 
     // Scratch of the machine in hand
     uint64_t epoch = 0;
-    struct StateSlot {
-        uint64_t mark;
-        Value value;
+    // Per flop, in one cache line: the faulty state and the scan path value
+    // with the load and settle that wrote them, and the settle and edge marks
+    struct FlopSlot {
+        uint64_t state_mark = 0, shift_mark = 0, touched_mark = 0, edge_mark = 0;
+        Value state = 0, shift = 0;
     };
     std::vector<NetSlot> &nets;
-    std::vector<StateSlot> states, shift_inputs;
-    std::vector<uint64_t> latch_mark, queued, touched_mark, edge_mark;
+    std::vector<FlopSlot> flop_slots;
+    std::vector<uint64_t> latch_mark, queued;
     std::vector<Value> latch_value;
     std::vector<int> state_list, latch_list, touched, observed, pending_slot, candidates;
     bool hit_clock = false, hit_clear = false;
@@ -1240,13 +1242,10 @@ struct Worker {
     Worker(const Circuit &source, const Vectors &vectors_in)
         : circuit(source), model(source.model), vectors(vectors_in), good(source), nets(good.net.slots),
           queue(source.levels) {
-        states.assign(circuit.flops.size(), StateSlot{0, 0});
-        shift_inputs.assign(circuit.flops.size(), StateSlot{0, 0});
+        flop_slots.assign(circuit.flops.size(), FlopSlot{});
         latch_mark.assign(circuit.gates.size(), 0);
         latch_value.assign(circuit.gates.size(), 0);
         queued.assign(circuit.instance_count, 0);
-        touched_mark.assign(circuit.flops.size(), 0);
-        edge_mark.assign(circuit.flops.size(), 0);
         pending_slot.assign(circuit.flops.size(), -1);
     }
 
@@ -1266,17 +1265,17 @@ struct Worker {
         m.states.clear();
         m.latches.clear();
         for (int f : state_list)
-            if (states[f].mark == epoch && states[f].value != good.state[f]) m.states.emplace_back(f, states[f].value);
+            if (flop_slots[f].state_mark == epoch && flop_slots[f].state != good.state[f]) m.states.emplace_back(f, flop_slots[f].state);
         for (int g : latch_list)
             if (latch_mark[g] == epoch && latch_value[g] != good.latch[g]) m.latches.emplace_back(g, latch_value[g]);
     }
 
     void set_state(int f, Value value) {
-        if (states[f].mark != epoch) {
-            states[f].mark = epoch;
+        if (flop_slots[f].state_mark != epoch) {
+            flop_slots[f].state_mark = epoch;
             state_list.push_back(f);
         }
-        states[f].value = value;
+        flop_slots[f].state = value;
     }
 
     void set_latch(int g, Value value) {
@@ -1288,11 +1287,11 @@ struct Worker {
     }
 
     // Faulty state before this settle
-    Value state_of(int f) const { return states[f].mark == epoch ? states[f].value : good.state_before[f]; }
+    Value state_of(int f) const { return flop_slots[f].state_mark == epoch ? flop_slots[f].state : good.state_before[f]; }
     Value latch_of(int g) const { return latch_mark[g] == epoch ? latch_value[g] : good.latch_before[g]; }
 
     // Faulty state after it
-    Value state_after(int f) const { return states[f].mark == epoch ? states[f].value : good.state[f]; }
+    Value state_after(int f) const { return flop_slots[f].state_mark == epoch ? flop_slots[f].state : good.state[f]; }
 
     Value net_of(int n) const {
         if (n < 0) return UNKNOWN;
@@ -1325,8 +1324,8 @@ struct Worker {
     }
 
     void touch(int f) {
-        if (touched_mark[f] == settle_epoch) return;
-        touched_mark[f] = settle_epoch;
+        if (flop_slots[f].touched_mark == settle_epoch) return;
+        flop_slots[f].touched_mark = settle_epoch;
         touched.push_back(f);
     }
 
@@ -1378,8 +1377,8 @@ struct Worker {
         int target = circuit.path_target[f];
         const Fault &fault = *machine->fault;
         if (target >= 0 && fault.path_block != f && (fault.scope == Scope::Shift || circuit.path_quiet[f])) {
-            shift_inputs[target].mark = settle_epoch;
-            shift_inputs[target].value = circuit.path_parity[f] && state != UNKNOWN ? state ^ 1 : state;
+            flop_slots[target].shift_mark = settle_epoch;
+            flop_slots[target].shift = circuit.path_parity[f] && state != UNKNOWN ? state ^ 1 : state;
             touch(target);
             if (fault.scope == Scope::Shift) return;
             int n = circuit.output_net[circuit.output_first[f]];
@@ -1444,7 +1443,7 @@ struct Worker {
             Value value = state_of(f);
             if (type.clear >= 0) value = evaluate2(clear_table(type.clear_active), pin(i, type.clear), value);
             if (type.preset >= 0) value = evaluate2(preset_table(type.preset_active), pin(i, type.preset), value);
-            if (value != good.state[f] || states[f].mark == epoch) set_state(f, value);
+            if (value != good.state[f] || flop_slots[f].state_mark == epoch) set_state(f, value);
             drive_outputs(f, value);
         }
     }
@@ -1466,14 +1465,13 @@ struct Worker {
             int f = circuit.flop_of[fault.instance];
             const FlopInfo &flop = circuit.flops[f];
             touch(f);
-            if (fault.local == flop.clock) hit_clock = true;
             if (fault.local == flop.clear || fault.local == flop.preset) hit_clear = true;
         }
         if (fault.input && circuit.kind[fault.instance] != Kind::Macro && allowed(fault.instance))
             schedule(fault.instance);
         for (int f : state_list) {
-            if (states[f].mark != epoch) continue;
-            drive_outputs(f, states[f].value);
+            if (flop_slots[f].state_mark != epoch) continue;
+            drive_outputs(f, flop_slots[f].state);
             if (!good.clears_held) schedule(circuit.flops[f].instance);
             touch(f);
         }
@@ -1492,12 +1490,12 @@ struct Worker {
     // and the rest unread
     Value next_state(int f) const {
         const Flat &flop = circuit.flat[f];
-        bool path = flop.shift >= 0 && shift_inputs[f].mark == settle_epoch;
+        bool path = flop.shift >= 0 && flop_slots[f].shift_mark == settle_epoch;
         if (flop.mode >= 0 && pin(flop.instance, flop.data_local[flop.mode]) == ONE)
-            return path ? shift_inputs[f].value : pin(flop.instance, flop.data_local[flop.shift]);
+            return path ? flop_slots[f].shift : pin(flop.instance, flop.data_local[flop.shift]);
         Value in[6];
         for (int k = 0; k < flop.count; ++k) in[k] = pin(flop.instance, flop.data_local[k]);
-        if (path) in[flop.shift] = shift_inputs[f].value;
+        if (path) in[flop.shift] = flop_slots[f].shift;
         return evaluate(flop.next, flop.count, in);
     }
 
@@ -1579,7 +1577,7 @@ struct Worker {
         candidates.clear();
         for (int f : touched) candidate(f);
         for (int f : state_list)
-            if (states[f].mark == epoch) candidate(f);
+            if (flop_slots[f].state_mark == epoch) candidate(f);
         std::vector<std::pair<int, Value>> states;
         bool clear = false;
         for (int f : candidates) {
@@ -1601,8 +1599,8 @@ struct Worker {
     }
 
     void candidate(int f) {
-        if (edge_mark[f] == edge_epoch) return;
-        edge_mark[f] = edge_epoch;
+        if (flop_slots[f].edge_mark == edge_epoch) return;
+        flop_slots[f].edge_mark = edge_epoch;
         candidates.push_back(f);
     }
 
