@@ -278,14 +278,19 @@ struct Circuit {
     std::vector<int> path_source;        // per flop: the flop feeding its shift input, or -1
     std::vector<uint8_t> path_quiet;     // per flop: only the flop's output has sinks off the path
     int paths = 0;
+    bool states_reach_clock = false;     // a flop output feeds the clock network
 
     int net(int instance, int local) const { return pins[first[instance] + local]; }
+
+    // Flops are kept in chain order, labels in model order
+    std::vector<int> label;              // per flop: its power-up label
+    std::vector<int> labelled;           // per flop label: the instance
 
     explicit Circuit(const Model &source) : model(source) {}
     int label_count() const { return static_cast<int>(flops.size() + gates.size()); }
     std::string label_name(int label) const {
         int size = static_cast<int>(flops.size());
-        return model.instances[label < size ? flops[label].instance : gates[label - size]].name;
+        return model.instances[label < size ? labelled[label] : gates[label - size]].name;
     }
 };
 
@@ -333,6 +338,26 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
             circuit.gates.push_back(i);
         }
     }
+
+    // Chain order, so that the flops of a shifting chain sit side by side
+    for (const FlopInfo &flop : circuit.flops) circuit.labelled.push_back(flop.instance);
+    std::vector<FlopInfo> ordered;
+    std::vector<uint8_t> placed_flop(circuit.flops.size(), 0);
+    for (const Chain &chain : model.chains)
+        for (const Link &link : chain.links) {
+            int f = link.instance >= 0 && link.instance < count ? circuit.flop_of[link.instance] : -1;
+            if (f < 0 || placed_flop[f]) continue;
+            placed_flop[f] = 1;
+            ordered.push_back(circuit.flops[f]);
+            circuit.label.push_back(f);
+        }
+    for (size_t f = 0; f < circuit.flops.size(); ++f)
+        if (!placed_flop[f]) {
+            ordered.push_back(circuit.flops[f]);
+            circuit.label.push_back(static_cast<int>(f));
+        }
+    circuit.flops = std::move(ordered);
+    for (size_t f = 0; f < circuit.flops.size(); ++f) circuit.flop_of[circuit.flops[f].instance] = static_cast<int>(f);
 
     // Levels: comb cells and gates in topological order, a flop one past its
     // clear and preset
@@ -639,6 +664,19 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
         for (int cell : cells) circuit.path_owner_cell[cell] = f;
         ++circuit.paths;
     }
+
+    for (const FlopInfo &flop : circuit.flops)
+        for (int net : flop.outputs) {
+            if (net < 0) continue;
+            for (int pin : model.nets[net].sinks) {
+                int sink = model.pin_instance[pin];
+                int local = model.pin_local[pin];
+                Kind kind = circuit.kind[sink];
+                if ((kind == Kind::Comb && (circuit.zone[sink] & CLOCK_ZONE)) ||
+                    ((kind == Kind::Flop || kind == Kind::Gate) && local == model.type_of(sink).clock))
+                    circuit.states_reach_clock = true;
+            }
+        }
 
     circuit.clear_fanout.assign(circuit.flops.size(), 0);
     for (size_t f = 0; f < circuit.flops.size(); ++f)
@@ -1025,7 +1063,7 @@ struct Good {
         net.assign(model.nets.size(), UNKNOWN);
         state.resize(circuit.flops.size());
         latch.resize(circuit.gates.size());
-        for (size_t f = 0; f < state.size(); ++f) state[f] = make_label(static_cast<int>(f));
+        for (size_t f = 0; f < state.size(); ++f) state[f] = make_label(circuit.label[f]);
         for (size_t g = 0; g < latch.size(); ++g) latch[g] = make_label(static_cast<int>(state.size() + g));
         clock_before.assign(state.size(), UNKNOWN);
         clock_after.assign(state.size(), UNKNOWN);
@@ -1207,6 +1245,7 @@ struct Machine {
     bool high = false;              // the clock-high settles are needed
     bool clear = false;             // a clear or preset pin is reached
     bool deferred = false;          // the edge waits for the clock-high settle
+    bool settled_high = false;      // the clock-high settle after the edge would change nothing
 };
 
 struct Worker {
@@ -1229,7 +1268,8 @@ struct Worker {
     std::vector<uint64_t> latch_mark, queued;
     std::vector<Value> latch_value;
     std::vector<int> state_list, latch_list, touched, observed, pending_slot, candidates;
-    bool hit_clock = false, hit_clear = false;
+    bool hit_clock = false, hit_clear = false, gate_open = false;
+    bool gates_high = false;        // every clock gate's good clock pin is 1 with the clocks high
     uint64_t edge_epoch = 0;
     Level queue;
     Machine *machine = nullptr;
@@ -1431,6 +1471,7 @@ struct Worker {
             Value enable = evaluate(type.enable, count, in);
             Value held = latch_of(g);
             Value value = clock == ZERO ? enable : clock == ONE ? held : evaluate3(SELECT, clock, enable, held);
+            if (clock != ONE) gate_open = true;
             if (value != good.latch[g] || latch_mark[g] == epoch) set_latch(g, value);
             Value output = evaluate2(AND2, clock, value);
             int clock_net = instance.nets[type.clock], output_net = instance.nets[inputs];
@@ -1455,7 +1496,7 @@ struct Worker {
         ++settle_epoch;
         touched.clear();
         observed.clear();
-        hit_clock = hit_clear = false;
+        hit_clock = hit_clear = gate_open = false;
         if (fault.stem >= 0 && good.net[fault.stem] != fault.stuck) {
             nets[fault.stem].mark = settle_epoch;
             nets[fault.stem].value = fault.stuck;
@@ -1559,6 +1600,7 @@ struct Worker {
         m.high = hit_clock || fault.clock_site;
         m.clear = hit_clear || fault.clear_site;
         m.deferred = pulse && (m.high || !ahead);
+        m.settled_high = false;
         if (!pulse || fault.detected) {
             store();
             return;
@@ -1648,11 +1690,16 @@ struct Worker {
                 if (latch_mark[g] == epoch && latch_value[g] != good.latch[g]) m.latches.emplace_back(g, latch_value[g]);
         }
         m.states = std::move(states);
+        m.settled_high = m.high && !gate_open && gates_high && !m.clear && !clear && good.clears_held &&
+                         !circuit.states_reach_clock;
         m.high = m.high || m.clear || clear || !good.clears_held;
     }
 
+    // With every clock gate's latch closed, no clear moving and no flop
+    // feeding the clock network, the settle after the edge keeps the states
+    // and latches that the edge left
     void phase_high(Machine &m) {
-        if (!m.high) return;
+        if (!m.high || m.settled_high) return;
         load(m);
         settle();
         store();
@@ -1708,6 +1755,9 @@ struct Worker {
             apply(vector, true);
             good.settle();
             good.edge_states();
+            gates_high = true;
+            for (int gate : circuit.gates)
+                if (good.pin(gate, model.type_of(gate).clock) != ONE) gates_high = false;
             for (Machine *m : active) phase_edge(*m);
             good.commit();
             good.settle();
