@@ -239,6 +239,7 @@ struct Flat {
     int data_local[6];
     uint64_t next;
     int mode = -1, shift = -1;      // data slots: with the mode input at 1 the next state is the shift input
+    int mode_net = -1;
 };
 
 struct Circuit {
@@ -554,6 +555,7 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
                 if (copies) {
                     item.mode = m;
                     item.shift = k;
+                    item.mode_net = model.instances[flop.instance].nets[item.data_local[m]];
                 }
             }
         }
@@ -1268,6 +1270,7 @@ struct Worker {
     std::vector<uint64_t> latch_mark, queued;
     std::vector<Value> latch_value;
     std::vector<int> state_list, latch_list, touched, observed, pending_slot, candidates;
+    std::vector<std::pair<int, Value>> edge_states;
     bool hit_clock = false, hit_clear = false, gate_open = false;
     bool gates_high = false;        // every clock gate's good clock pin is 1 with the clocks high
     uint64_t edge_epoch = 0;
@@ -1532,8 +1535,12 @@ struct Worker {
     Value next_state(int f) const {
         const Flat &flop = circuit.flat[f];
         bool path = flop.shift >= 0 && flop_slots[f].shift_mark == settle_epoch;
-        if (flop.mode >= 0 && pin(flop.instance, flop.data_local[flop.mode]) == ONE)
-            return path ? flop_slots[f].shift : pin(flop.instance, flop.data_local[flop.shift]);
+        if (flop.mode >= 0) {
+            const Fault &fault = *machine->fault;
+            bool stuck = fault.input && fault.instance == flop.instance && fault.local == flop.data_local[flop.mode];
+            if ((stuck ? fault.stuck : net_of(flop.mode_net)) == ONE)
+                return path ? flop_slots[f].shift : pin(flop.instance, flop.data_local[flop.shift]);
+        }
         Value in[6];
         for (int k = 0; k < flop.count; ++k) in[k] = pin(flop.instance, flop.data_local[k]);
         if (path) in[flop.shift] = flop_slots[f].shift;
@@ -1614,15 +1621,12 @@ struct Worker {
             return;
         }
 
-        // Edge straight away: the clock pins follow the good ones
-        ++edge_epoch;
-        candidates.clear();
-        for (int f : touched) candidate(f);
-        for (int f : state_list)
-            if (flop_slots[f].state_mark == epoch) candidate(f);
-        std::vector<std::pair<int, Value>> states;
+        // Edge straight away: the clock pins follow the good ones. The settle
+        // touched every flop that it met and every state that differs.
+        std::vector<std::pair<int, Value>> &states = edge_states;
+        states.clear();
         bool clear = false;
-        for (int f : candidates) {
+        for (int f : touched) {
             const Flat &flop = circuit.flat[f];
             Value before = net_of(flop.clock_net), after = good.clock_after[f];
             if (fault.input && fault.instance == flop.instance && fault.local == circuit.flops[f].clock)
@@ -1636,7 +1640,7 @@ struct Worker {
         m.latches.clear();
         for (int g : latch_list)
             if (latch_mark[g] == epoch && latch_value[g] != good.latch[g]) m.latches.emplace_back(g, latch_value[g]);
-        m.states = std::move(states);
+        m.states.swap(states);
         m.high = m.clear || clear;
     }
 
