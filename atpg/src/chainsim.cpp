@@ -1640,7 +1640,7 @@ struct Worker {
         m.latches.clear();
         for (int g : latch_list)
             if (latch_mark[g] == epoch && latch_value[g] != good.latch[g]) m.latches.emplace_back(g, latch_value[g]);
-        m.states.swap(states);
+        m.states.assign(states.begin(), states.end());
         m.high = m.clear || clear;
     }
 
