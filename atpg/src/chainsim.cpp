@@ -267,7 +267,6 @@ struct Circuit {
     std::vector<int> shift_first, other_first;   // per net + 1: offsets into the sink lists
     std::vector<Sink> shift_list, other_list;
     std::vector<int> good_first, good_list;      // per net: nodes the good machine schedules
-    std::vector<std::vector<uint8_t>> inverted;  // per flop, per output
     std::vector<int> output_first, output_net;   // per flop + 1: offsets; output nets, ~net where inverted
 
     // Scan paths: a flop whose only output reaches nothing in the shift cone
@@ -609,11 +608,7 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
         circuit.output_first.push_back(static_cast<int>(circuit.output_net.size()));
         for (size_t k = 0; k < flop.outputs.size(); ++k)
             if (flop.outputs[k] >= 0) circuit.output_net.push_back(type.inverted[k] ? ~flop.outputs[k] : flop.outputs[k]);
-        std::vector<uint8_t> flags;
-        for (size_t k = 0; k < flop.outputs.size(); ++k) flags.push_back(type.inverted[k]);
-        circuit.inverted.push_back(flags);
     }
-
     circuit.output_first.push_back(static_cast<int>(circuit.output_net.size()));
 
     // Scan paths
