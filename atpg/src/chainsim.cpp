@@ -12,6 +12,7 @@
 #include <fstream>
 #include <functional>
 #include <iostream>
+#include <limits>
 #include <memory>
 #include <mutex>
 #include <sstream>
@@ -237,6 +238,8 @@ struct Flat {
     int count;                      // data inputs
     int data_local[6];
     uint64_t next;
+    int mode = -1, shift = -1;      // data slots: with the mode input at 1 the next state is the shift input
+    int mode_net = -1;
 };
 
 struct Circuit {
@@ -255,11 +258,39 @@ struct Circuit {
     std::vector<std::vector<Sink>> shift_sinks, other_sinks;  // per net: sinks in and out of the shift cone
     std::vector<Flat> flat;              // per flop
 
+    // Flat copies of the model for the inner loops
+    std::vector<int> first;              // per instance: offset into pins
+    std::vector<int> pins;               // nets of each instance, inputs then outputs
+    std::vector<uint8_t> input_count, output_count;
+    std::vector<uint64_t> table;         // per instance: first output's table or next state
+    std::vector<uint8_t> observed;       // per net: reaches a compared output
+    std::vector<int> shift_first, other_first;   // per net + 1: offsets into the sink lists
+    std::vector<Sink> shift_list, other_list;
+    std::vector<int> good_first, good_list;      // per net: nodes the good machine schedules
+    std::vector<int> output_first, output_net;   // per flop + 1: offsets; output nets, ~net where inverted
+
+    // Scan paths: a flop whose only output reaches nothing in the shift cone
+    // but one flop's shift input, through buffers and inverters alone
+    std::vector<int> path_target;        // per flop: the flop it feeds, or -1
+    std::vector<uint8_t> path_parity;    // per flop: inverted on the way
+    std::vector<int> path_owner_net;     // per net: the flop whose path holds it, or -1
+    std::vector<int> path_owner_cell;    // per instance: the flop whose path holds it, or -1
+    std::vector<int> path_source;        // per flop: the flop feeding its shift input, or -1
+    std::vector<uint8_t> path_quiet;     // per flop: only the flop's output has sinks off the path
+    int paths = 0;
+    bool states_reach_clock = false;     // a flop output feeds the clock network
+
+    int net(int instance, int local) const { return pins[first[instance] + local]; }
+
+    // Flops are kept in chain order, labels in model order
+    std::vector<int> label;              // per flop: its power-up label
+    std::vector<int> labelled;           // per flop label: the instance
+
     explicit Circuit(const Model &source) : model(source) {}
     int label_count() const { return static_cast<int>(flops.size() + gates.size()); }
     std::string label_name(int label) const {
         int size = static_cast<int>(flops.size());
-        return model.instances[label < size ? flops[label].instance : gates[label - size]].name;
+        return model.instances[label < size ? labelled[label] : gates[label - size]].name;
     }
 };
 
@@ -307,6 +338,26 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
             circuit.gates.push_back(i);
         }
     }
+
+    // Chain order, so that the flops of a shifting chain sit side by side
+    for (const FlopInfo &flop : circuit.flops) circuit.labelled.push_back(flop.instance);
+    std::vector<FlopInfo> ordered;
+    std::vector<uint8_t> placed_flop(circuit.flops.size(), 0);
+    for (const Chain &chain : model.chains)
+        for (const Link &link : chain.links) {
+            int f = link.instance >= 0 && link.instance < count ? circuit.flop_of[link.instance] : -1;
+            if (f < 0 || placed_flop[f]) continue;
+            placed_flop[f] = 1;
+            ordered.push_back(circuit.flops[f]);
+            circuit.label.push_back(f);
+        }
+    for (size_t f = 0; f < circuit.flops.size(); ++f)
+        if (!placed_flop[f]) {
+            ordered.push_back(circuit.flops[f]);
+            circuit.label.push_back(static_cast<int>(f));
+        }
+    circuit.flops = std::move(ordered);
+    for (size_t f = 0; f < circuit.flops.size(); ++f) circuit.flop_of[circuit.flops[f].instance] = static_cast<int>(f);
 
     // Levels: comb cells and gates in topological order, a flop one past its
     // clear and preset
@@ -437,8 +488,10 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
         }
     }
 
-    // Clock zone: the fan-in of clock pins and whatever the clock ports reach;
-    // clear zone: the fan-in of clear and preset pins
+    // Clock zone: the fan-in of the clock pins of flops and clock gates, the
+    // gates themselves and whatever the clock ports reach; clear zone: the
+    // fan-in of clear and preset pins. A gate's enable logic is left out of
+    // the clock zone, since its latch is compared instead.
     circuit.zone.assign(count, 0);
     auto backward = [&](uint8_t flag, const std::vector<int> &start) {
         std::vector<int> work = start;
@@ -451,7 +504,12 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
             int driver = driver_of(net);
             if (driver < 0 || !combinational(driver)) continue;
             circuit.zone[driver] |= flag;
-            for (size_t k = 0; k < model.type_of(driver).inputs.size(); ++k) work.push_back(model.instances[driver].nets[k]);
+            const CellType &type = model.type_of(driver);
+            if (flag == CLOCK_ZONE && type.kind == Kind::Gate) {
+                work.push_back(model.instances[driver].nets[type.clock]);
+                continue;
+            }
+            for (size_t k = 0; k < type.inputs.size(); ++k) work.push_back(model.instances[driver].nets[k]);
         }
     };
     std::vector<int> clock_pins, clear_pins;
@@ -462,7 +520,7 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
     }
     for (int gate : circuit.gates) {
         circuit.zone[gate] |= CLOCK_ZONE;
-        for (size_t k = 0; k < model.type_of(gate).inputs.size(); ++k) clock_pins.push_back(model.instances[gate].nets[k]);
+        clock_pins.push_back(model.instances[gate].nets[model.type_of(gate).clock]);
     }
     backward(CLOCK_ZONE, clock_pins);
     backward(CLEAR_ZONE, clear_pins);
@@ -487,8 +545,136 @@ Circuit build_circuit(const Model &model, const Vectors &vectors) {
         const CellType &type = model.type_of(flop.instance);
         Flat item{flop.instance, model.instances[flop.instance].nets[flop.clock], 0, {}, type.next};
         for (int k : type.data) item.data_local[item.count++] = k;
+        for (int m = 0; m < item.count; ++m) {
+            if (item.data_local[m] != flop.mode) continue;
+            for (int k = 0; k < item.count; ++k) {
+                bool copies = k != m;
+                for (int i = 0; i < (1 << item.count) && copies; ++i)
+                    if (((i >> m) & 1) && ((type.next >> i) & 1) != static_cast<uint64_t>((i >> k) & 1)) copies = false;
+                if (copies) {
+                    item.mode = m;
+                    item.shift = k;
+                    item.mode_net = model.instances[flop.instance].nets[item.data_local[m]];
+                }
+            }
+        }
         circuit.flat.push_back(item);
     }
+    // Flat copies
+    circuit.first.resize(count + 1);
+    circuit.input_count.resize(count);
+    circuit.output_count.resize(count);
+    circuit.table.assign(count, 0);
+    for (int i = 0; i < count; ++i) {
+        const CellType &type = model.type_of(i);
+        circuit.first[i] = static_cast<int>(circuit.pins.size());
+        circuit.input_count[i] = static_cast<uint8_t>(type.inputs.size());
+        circuit.output_count[i] = static_cast<uint8_t>(type.outputs.size());
+        for (int n : model.instances[i].nets) circuit.pins.push_back(n);
+        if (type.kind == Kind::Comb && !type.tables.empty()) circuit.table[i] = type.tables[0];
+        if (type.kind == Kind::Flop) circuit.table[i] = type.next;
+    }
+    circuit.first[count] = static_cast<int>(circuit.pins.size());
+    circuit.observed.assign(nets, 0);
+    circuit.shift_first.assign(nets + 1, 0);
+    circuit.other_first.assign(nets + 1, 0);
+    for (int n = 0; n < nets; ++n) {
+        circuit.observed[n] = !circuit.net_outputs[n].empty();
+        circuit.shift_first[n] = static_cast<int>(circuit.shift_list.size());
+        circuit.other_first[n] = static_cast<int>(circuit.other_list.size());
+        circuit.shift_list.insert(circuit.shift_list.end(), circuit.shift_sinks[n].begin(), circuit.shift_sinks[n].end());
+        circuit.other_list.insert(circuit.other_list.end(), circuit.other_sinks[n].begin(), circuit.other_sinks[n].end());
+    }
+    circuit.good_first.assign(nets + 1, 0);
+    for (int n = 0; n < nets; ++n) {
+        circuit.good_first[n] = static_cast<int>(circuit.good_list.size());
+        for (int p : model.nets[n].sinks) {
+            int sink = model.pin_instance[p];
+            Kind kind = circuit.kind[sink];
+            if (kind == Kind::Comb || kind == Kind::Gate) {
+                circuit.good_list.push_back(sink);
+            } else if (kind == Kind::Flop) {
+                const FlopInfo &flop = circuit.flops[circuit.flop_of[sink]];
+                int local = model.pin_local[p];
+                if (local == flop.clear || local == flop.preset) circuit.good_list.push_back(sink);
+            }
+        }
+    }
+    circuit.good_first[nets] = static_cast<int>(circuit.good_list.size());
+    circuit.shift_first[nets] = static_cast<int>(circuit.shift_list.size());
+    circuit.other_first[nets] = static_cast<int>(circuit.other_list.size());
+    for (auto &flop : circuit.flops) {
+        const CellType &type = model.type_of(flop.instance);
+        circuit.output_first.push_back(static_cast<int>(circuit.output_net.size()));
+        for (size_t k = 0; k < flop.outputs.size(); ++k)
+            if (flop.outputs[k] >= 0) circuit.output_net.push_back(type.inverted[k] ? ~flop.outputs[k] : flop.outputs[k]);
+    }
+    circuit.output_first.push_back(static_cast<int>(circuit.output_net.size()));
+
+    // Scan paths
+    int flop_count = static_cast<int>(circuit.flops.size());
+    circuit.path_target.assign(flop_count, -1);
+    circuit.path_parity.assign(flop_count, 0);
+    circuit.path_source.assign(flop_count, -1);
+    circuit.path_quiet.assign(flop_count, 0);
+    circuit.path_owner_net.assign(nets, -1);
+    circuit.path_owner_cell.assign(count, -1);
+    for (int f = 0; f < flop_count; ++f) {
+        if (circuit.output_first[f + 1] - circuit.output_first[f] != 1) continue;
+        int n = circuit.output_net[circuit.output_first[f]];
+        uint8_t parity = n < 0;
+        if (n < 0) n = ~n;
+        std::vector<int> path_nets, cells;
+        int target = -1;
+        for (int step = 0; step < 16; ++step) {
+            if (circuit.observed[n] || circuit.shift_sinks[n].size() != 1) break;
+            path_nets.push_back(n);
+            const Sink &sink = circuit.shift_sinks[n][0];
+            int pins_on_net = 0, local = -1;
+            for (int p : model.nets[n].sinks)
+                if (model.pin_instance[p] == sink.instance) {
+                    ++pins_on_net;
+                    local = model.pin_local[p];
+                }
+            if (pins_on_net != 1) break;
+            if (sink.flop >= 0) {
+                const Flat &flop = circuit.flat[sink.flop];
+                if (flop.mode >= 0 && flop.shift >= 0 && flop.data_local[flop.shift] == local) target = sink.flop;
+                break;
+            }
+            int i = sink.instance;
+            if (circuit.kind[i] != Kind::Comb || circuit.input_count[i] != 1 || circuit.output_count[i] != 1 ||
+                circuit.zone[i] || (circuit.table[i] != 2 && circuit.table[i] != 1) || circuit.net(i, 1) < 0)
+                break;
+            parity ^= circuit.table[i] == 1;
+            cells.push_back(i);
+            n = circuit.net(i, 1);
+        }
+        if (target < 0) continue;
+        circuit.path_target[f] = target;
+        circuit.path_parity[f] = parity;
+        circuit.path_source[target] = f;
+        circuit.path_quiet[f] = 1;
+        for (size_t k = 1; k < path_nets.size(); ++k)
+            if (!circuit.other_sinks[path_nets[k]].empty()) circuit.path_quiet[f] = 0;
+        for (int net : path_nets) circuit.path_owner_net[net] = f;
+        for (int cell : cells) circuit.path_owner_cell[cell] = f;
+        ++circuit.paths;
+    }
+
+    for (const FlopInfo &flop : circuit.flops)
+        for (int net : flop.outputs) {
+            if (net < 0) continue;
+            for (int pin : model.nets[net].sinks) {
+                int sink = model.pin_instance[pin];
+                int local = model.pin_local[pin];
+                Kind kind = circuit.kind[sink];
+                if ((kind == Kind::Comb && (circuit.zone[sink] & CLOCK_ZONE)) ||
+                    ((kind == Kind::Flop || kind == Kind::Gate) && local == model.type_of(sink).clock))
+                    circuit.states_reach_clock = true;
+            }
+        }
+
     circuit.clear_fanout.assign(circuit.flops.size(), 0);
     for (size_t f = 0; f < circuit.flops.size(); ++f)
         for (int net : circuit.flops[f].outputs) {
@@ -522,6 +708,7 @@ struct Fault {
     bool clock_site = false;        // in the clock zone (a flop's own clock pin is not)
     bool clear_site = false;        // at a clear or preset pin or in the clear zone
     std::shared_ptr<const std::vector<int>> extended;   // nodes beyond the shift cone, sorted
+    int path_block = -1;            // the flop whose scan path holds the fault site
 
     // Result
     bool detected = false;
@@ -699,7 +886,73 @@ Fault make_fault(const Circuit &circuit, int id) {
     fault.clock_site = circuit.zone[fault.instance] & CLOCK_ZONE;
     fault.clear_site = (circuit.zone[fault.instance] & CLEAR_ZONE) ||
                        (type.kind == Kind::Flop && (fault.local == type.clear || fault.local == type.preset));
+    if (fault.stem >= 0) {
+        fault.path_block = circuit.path_owner_net[fault.stem];
+    } else if (type.kind == Kind::Flop) {
+        int g = circuit.flop_of[fault.instance];
+        const Flat &flop = circuit.flat[g];
+        if (flop.shift >= 0 && flop.data_local[flop.shift] == fault.local) fault.path_block = circuit.path_source[g];
+    } else {
+        fault.path_block = circuit.path_owner_cell[fault.instance];
+    }
     return fault;
+}
+
+// Faults in chain order of the first flops that they reach, so that a
+// worker meets neighbouring faults one after the other and finds their
+// nets still in its caches. Every machine runs on its own, so the order
+// changes no result.
+void sort_by_chain(const Circuit &circuit, std::vector<Fault> &faults) {
+    const Model &model = circuit.model;
+    std::vector<long> position(circuit.flops.size(), -1);
+    long next = 0;
+    for (const Chain &chain : model.chains)
+        for (const Link &link : chain.links)
+            if (link.instance >= 0 && circuit.flop_of[link.instance] >= 0) position[circuit.flop_of[link.instance]] = next++;
+    for (long &value : position)
+        if (value < 0) value = next++;
+
+    std::vector<int> seen(model.nets.size(), -1), layer, following;
+    std::vector<std::pair<long, int>> keys;
+    for (size_t k = 0; k < faults.size(); ++k) {
+        const Fault &fault = faults[k];
+        long key = std::numeric_limits<long>::max();
+        layer.clear();
+        if (circuit.kind[fault.instance] == Kind::Flop) {
+            key = position[circuit.flop_of[fault.instance]];
+        } else if (fault.stem >= 0) {
+            layer.push_back(fault.stem);
+        } else if (circuit.kind[fault.instance] != Kind::Macro) {
+            for (int local = circuit.input_count[fault.instance]; local < circuit.input_count[fault.instance] + circuit.output_count[fault.instance]; ++local)
+                if (circuit.net(fault.instance, local) >= 0) layer.push_back(circuit.net(fault.instance, local));
+        }
+        for (int depth = 0; depth < 16 && !layer.empty() && key == std::numeric_limits<long>::max(); ++depth) {
+            following.clear();
+            for (int n : layer) {
+                if (seen[n] == static_cast<int>(k)) continue;
+                seen[n] = static_cast<int>(k);
+                for (int i = circuit.shift_first[n]; i < circuit.shift_first[n + 1]; ++i) {
+                    const Sink &sink = circuit.shift_list[i];
+                    if (sink.flop >= 0) {
+                        key = std::min(key, position[sink.flop]);
+                    } else {
+                        for (int local = circuit.input_count[sink.instance];
+                             local < circuit.input_count[sink.instance] + circuit.output_count[sink.instance]; ++local)
+                            if (circuit.net(sink.instance, local) >= 0) following.push_back(circuit.net(sink.instance, local));
+                    }
+                }
+            }
+            layer.swap(following);
+        }
+        keys.emplace_back(key, fault.id);
+    }
+    std::vector<size_t> order(faults.size());
+    for (size_t k = 0; k < order.size(); ++k) order[k] = k;
+    std::sort(order.begin(), order.end(), [&](size_t a, size_t b) { return keys[a] < keys[b]; });
+    std::vector<Fault> sorted;
+    sorted.reserve(faults.size());
+    for (size_t k : order) sorted.push_back(std::move(faults[k]));
+    faults = std::move(sorted);
 }
 
 // Representatives in the shift cone or the clock network (cone column of
@@ -774,10 +1027,27 @@ struct Level {
     }
 };
 
+// Good and faulty values of a net side by side, so that a faulty read
+// touches one cache line
+struct NetSlot {
+    Value good;
+    Value value;                    // faulty value, valid while mark is the settle
+    uint64_t mark;
+};
+
+struct NetArray {
+    std::vector<NetSlot> slots;
+    Value &operator[](size_t n) { return slots[n].good; }
+    const Value &operator[](size_t n) const { return slots[n].good; }
+    size_t size() const { return slots.size(); }
+    void assign(size_t count, Value value) { slots.assign(count, NetSlot{value, 0, 0}); }
+};
+
 struct Good {
     const Circuit &circuit;
     const Model &model;
-    std::vector<Value> net, state, latch, state_before, latch_before;
+    NetArray net;
+    std::vector<Value> state, latch, state_before, latch_before;
     std::vector<Value> clock_before, clock_after, next, after;   // per flop, around the edge
     bool clears_held = false;       // every clear and preset pin at its inactive constant
     bool recording = false;
@@ -790,7 +1060,7 @@ struct Good {
         net.assign(model.nets.size(), UNKNOWN);
         state.resize(circuit.flops.size());
         latch.resize(circuit.gates.size());
-        for (size_t f = 0; f < state.size(); ++f) state[f] = make_label(static_cast<int>(f));
+        for (size_t f = 0; f < state.size(); ++f) state[f] = make_label(circuit.label[f]);
         for (size_t g = 0; g < latch.size(); ++g) latch[g] = make_label(static_cast<int>(state.size() + g));
         clock_before.assign(state.size(), UNKNOWN);
         clock_after.assign(state.size(), UNKNOWN);
@@ -805,7 +1075,7 @@ struct Good {
     }
 
     Value pin(int instance, int local) const {
-        int n = model.instances[instance].nets[local];
+        int n = circuit.net(instance, local);
         return n < 0 ? UNKNOWN : net[n];
     }
 
@@ -816,17 +1086,8 @@ struct Good {
     }
 
     void schedule_sinks(int n) {
-        for (int p : model.nets[n].sinks) {
-            int sink = model.pin_instance[p];
-            Kind kind = circuit.kind[sink];
-            if (kind == Kind::Comb || kind == Kind::Gate) {
-                schedule(sink);
-            } else if (kind == Kind::Flop) {
-                const FlopInfo &flop = circuit.flops[circuit.flop_of[sink]];
-                int local = model.pin_local[p];
-                if (local == flop.clear || local == flop.preset) schedule(sink);
-            }
-        }
+        for (int k = circuit.good_first[n], end = circuit.good_first[n + 1]; k < end; ++k)
+            schedule(circuit.good_list[k]);
     }
 
     void set(int n, Value value) {
@@ -848,15 +1109,25 @@ struct Good {
     }
 
     void evaluate_node(int i) {
+        Kind kind = circuit.kind[i];
+        if (kind == Kind::Comb) {
+            const int *pins = &circuit.pins[circuit.first[i]];
+            int inputs = circuit.input_count[i];
+            Value in[6];
+            for (int k = 0; k < inputs; ++k) in[k] = pins[k] < 0 ? UNKNOWN : net[pins[k]];
+            if (circuit.output_count[i] == 1) {
+                set(pins[inputs], evaluate(circuit.table[i], inputs, in));
+                return;
+            }
+            const CellType &type = model.type_of(i);
+            for (size_t k = 0; k < type.outputs.size(); ++k)
+                set(pins[inputs + k], evaluate(type.tables[k], inputs, in));
+            return;
+        }
         const CellType &type = model.type_of(i);
         const Instance &instance = model.instances[i];
         int inputs = static_cast<int>(type.inputs.size());
-        if (type.kind == Kind::Comb) {
-            Value in[6];
-            for (int k = 0; k < inputs; ++k) in[k] = pin(i, k);
-            for (size_t k = 0; k < type.outputs.size(); ++k)
-                set(instance.nets[inputs + k], evaluate(type.tables[k], inputs, in));
-        } else if (type.kind == Kind::Gate) {
+        if (type.kind == Kind::Gate) {
             int g = circuit.gate_of[i];
             Value in[6];
             int count = 0;
@@ -971,6 +1242,7 @@ struct Machine {
     bool high = false;              // the clock-high settles are needed
     bool clear = false;             // a clear or preset pin is reached
     bool deferred = false;          // the edge waits for the clock-high settle
+    bool settled_high = false;      // the clock-high settle after the edge would change nothing
 };
 
 struct Worker {
@@ -982,10 +1254,20 @@ struct Worker {
 
     // Scratch of the machine in hand
     uint64_t epoch = 0;
-    std::vector<uint64_t> net_mark, state_mark, latch_mark, queued, touched_mark, edge_mark;
-    std::vector<Value> net_value, state_value, latch_value;
+    // Per flop, in one cache line: the faulty state and the scan path value
+    // with the load and settle that wrote them, and the settle and edge marks
+    struct FlopSlot {
+        uint64_t state_mark = 0, shift_mark = 0, touched_mark = 0, edge_mark = 0;
+        Value state = 0, shift = 0;
+    };
+    std::vector<NetSlot> &nets;
+    std::vector<FlopSlot> flop_slots;
+    std::vector<uint64_t> latch_mark, queued;
+    std::vector<Value> latch_value;
     std::vector<int> state_list, latch_list, touched, observed, pending_slot, candidates;
-    bool hit_clock = false, hit_clear = false;
+    std::vector<std::pair<int, Value>> edge_states;
+    bool hit_clock = false, hit_clear = false, gate_open = false;
+    bool gates_high = false;        // every clock gate's good clock pin is 1 with the clocks high
     uint64_t edge_epoch = 0;
     Level queue;
     Machine *machine = nullptr;
@@ -996,16 +1278,12 @@ struct Worker {
     bool report = false;
 
     Worker(const Circuit &source, const Vectors &vectors_in)
-        : circuit(source), model(source.model), vectors(vectors_in), good(source), queue(source.levels) {
-        net_mark.assign(model.nets.size(), 0);
-        net_value.assign(model.nets.size(), 0);
-        state_mark.assign(circuit.flops.size(), 0);
-        state_value.assign(circuit.flops.size(), 0);
+        : circuit(source), model(source.model), vectors(vectors_in), good(source), nets(good.net.slots),
+          queue(source.levels) {
+        flop_slots.assign(circuit.flops.size(), FlopSlot{});
         latch_mark.assign(circuit.gates.size(), 0);
         latch_value.assign(circuit.gates.size(), 0);
         queued.assign(circuit.instance_count, 0);
-        touched_mark.assign(circuit.flops.size(), 0);
-        edge_mark.assign(circuit.flops.size(), 0);
         pending_slot.assign(circuit.flops.size(), -1);
     }
 
@@ -1025,17 +1303,17 @@ struct Worker {
         m.states.clear();
         m.latches.clear();
         for (int f : state_list)
-            if (state_mark[f] == epoch && state_value[f] != good.state[f]) m.states.emplace_back(f, state_value[f]);
+            if (flop_slots[f].state_mark == epoch && flop_slots[f].state != good.state[f]) m.states.emplace_back(f, flop_slots[f].state);
         for (int g : latch_list)
             if (latch_mark[g] == epoch && latch_value[g] != good.latch[g]) m.latches.emplace_back(g, latch_value[g]);
     }
 
     void set_state(int f, Value value) {
-        if (state_mark[f] != epoch) {
-            state_mark[f] = epoch;
+        if (flop_slots[f].state_mark != epoch) {
+            flop_slots[f].state_mark = epoch;
             state_list.push_back(f);
         }
-        state_value[f] = value;
+        flop_slots[f].state = value;
     }
 
     void set_latch(int g, Value value) {
@@ -1047,21 +1325,22 @@ struct Worker {
     }
 
     // Faulty state before this settle
-    Value state_of(int f) const { return state_mark[f] == epoch ? state_value[f] : good.state_before[f]; }
+    Value state_of(int f) const { return flop_slots[f].state_mark == epoch ? flop_slots[f].state : good.state_before[f]; }
     Value latch_of(int g) const { return latch_mark[g] == epoch ? latch_value[g] : good.latch_before[g]; }
 
     // Faulty state after it
-    Value state_after(int f) const { return state_mark[f] == epoch ? state_value[f] : good.state[f]; }
+    Value state_after(int f) const { return flop_slots[f].state_mark == epoch ? flop_slots[f].state : good.state[f]; }
 
     Value net_of(int n) const {
         if (n < 0) return UNKNOWN;
-        return net_mark[n] == settle_epoch ? net_value[n] : good.net[n];
+        const NetSlot &slot = nets[n];
+        return slot.mark == settle_epoch ? slot.value : slot.good;
     }
 
     Value pin(int instance, int local) const {
         const Fault &fault = *machine->fault;
         if (fault.input && instance == fault.instance && local == fault.local) return fault.stuck;
-        return net_of(model.instances[instance].nets[local]);
+        return net_of(circuit.net(instance, local));
     }
 
     // ---- settling ---------------------------------------------------------
@@ -1083,8 +1362,8 @@ struct Worker {
     }
 
     void touch(int f) {
-        if (touched_mark[f] == settle_epoch) return;
-        touched_mark[f] = settle_epoch;
+        if (flop_slots[f].touched_mark == settle_epoch) return;
+        flop_slots[f].touched_mark = settle_epoch;
         touched.push_back(f);
     }
 
@@ -1102,50 +1381,86 @@ struct Worker {
     }
 
     void schedule_sinks(int n) {
-        if (!circuit.net_outputs[n].empty()) observed.push_back(n);
-        for (const Sink &sink : circuit.shift_sinks[n]) schedule_pin(sink);
+        if (circuit.observed[n]) observed.push_back(n);
+        for (int k = circuit.shift_first[n], end = circuit.shift_first[n + 1]; k < end; ++k)
+            schedule_pin(circuit.shift_list[k]);
         if (machine->fault->scope != Scope::Shift)
-            for (const Sink &sink : circuit.other_sinks[n]) schedule_pin(sink);
+            for (int k = circuit.other_first[n], end = circuit.other_first[n + 1]; k < end; ++k)
+                schedule_pin(circuit.other_list[k]);
     }
 
     // The faulty value of a net, kept only where it differs from the good one
     void set(int n, Value value) {
-        if (n < 0 || n == machine->fault->stem) return;
-        bool marked = net_mark[n] == settle_epoch;
-        Value old = marked ? net_value[n] : good.net[n];
-        if (value == old) return;
-        if (value == good.net[n]) {
-            net_mark[n] = 0;
-        } else {
-            net_mark[n] = settle_epoch;
-            net_value[n] = value;
-        }
-        schedule_sinks(n);
+        if (assign(n, value)) schedule_sinks(n);
     }
 
+    bool assign(int n, Value value) {
+        if (n < 0 || n == machine->fault->stem) return false;
+        NetSlot &slot = nets[n];
+        bool marked = slot.mark == settle_epoch;
+        Value old = marked ? slot.value : slot.good;
+        if (value == old) return false;
+        if (value == slot.good) {
+            slot.mark = 0;
+        } else {
+            slot.mark = settle_epoch;
+            slot.value = value;
+        }
+        return true;
+    }
+
+    // A scan path is not settled in the shift cone alone: its value goes
+    // straight to the shift input of the flop at its end
     void drive_outputs(int f, Value state) {
-        const FlopInfo &flop = circuit.flops[f];
-        const CellType &type = model.type_of(flop.instance);
-        for (size_t k = 0; k < flop.outputs.size(); ++k) {
-            Value value = state;
-            if (type.inverted[k] && value != UNKNOWN) value ^= 1;
-            set(flop.outputs[k], value);
+        int target = circuit.path_target[f];
+        const Fault &fault = *machine->fault;
+        if (target >= 0 && fault.path_block != f && (fault.scope == Scope::Shift || circuit.path_quiet[f])) {
+            flop_slots[target].shift_mark = settle_epoch;
+            flop_slots[target].shift = circuit.path_parity[f] && state != UNKNOWN ? state ^ 1 : state;
+            touch(target);
+            if (fault.scope == Scope::Shift) return;
+            int n = circuit.output_net[circuit.output_first[f]];
+            bool inverted = n < 0;
+            if (inverted) n = ~n;
+            if (assign(n, inverted && state != UNKNOWN ? state ^ 1 : state))
+                for (int k = circuit.other_first[n], end = circuit.other_first[n + 1]; k < end; ++k)
+                    schedule_pin(circuit.other_list[k]);
+            return;
+        }
+        for (int k = circuit.output_first[f], end = circuit.output_first[f + 1]; k < end; ++k) {
+            int n = circuit.output_net[k];
+            if (n >= 0) {
+                set(n, state);
+            } else {
+                set(~n, state == UNKNOWN ? state : state ^ 1);
+            }
         }
     }
 
     void evaluate_node(int i) {
         ++evaluations;
-        if (circuit.zone[i] & CLOCK_ZONE) hit_clock = true;
+        if ((circuit.zone[i] & CLOCK_ZONE) && circuit.kind[i] != Kind::Gate) hit_clock = true;
         if (circuit.zone[i] & CLEAR_ZONE) hit_clear = true;
+        if (circuit.kind[i] == Kind::Comb) {
+            const Fault &fault = *machine->fault;
+            const int *pins = &circuit.pins[circuit.first[i]];
+            int inputs = circuit.input_count[i];
+            Value in[6];
+            for (int k = 0; k < inputs; ++k) in[k] = net_of(pins[k]);
+            if (fault.input && fault.instance == i) in[fault.local] = fault.stuck;
+            if (circuit.output_count[i] == 1) {
+                set(pins[inputs], evaluate(circuit.table[i], inputs, in));
+                return;
+            }
+            const CellType &type = model.type_of(i);
+            for (size_t k = 0; k < type.outputs.size(); ++k)
+                set(pins[inputs + k], evaluate(type.tables[k], inputs, in));
+            return;
+        }
         const CellType &type = model.type_of(i);
         const Instance &instance = model.instances[i];
         int inputs = static_cast<int>(type.inputs.size());
-        if (type.kind == Kind::Comb) {
-            Value in[6];
-            for (int k = 0; k < inputs; ++k) in[k] = pin(i, k);
-            for (size_t k = 0; k < type.outputs.size(); ++k)
-                set(instance.nets[inputs + k], evaluate(type.tables[k], inputs, in));
-        } else if (type.kind == Kind::Gate) {
+        if (type.kind == Kind::Gate) {
             int g = circuit.gate_of[i];
             Value in[6];
             int count = 0;
@@ -1154,14 +1469,20 @@ struct Worker {
             Value enable = evaluate(type.enable, count, in);
             Value held = latch_of(g);
             Value value = clock == ZERO ? enable : clock == ONE ? held : evaluate3(SELECT, clock, enable, held);
+            if (clock != ONE) gate_open = true;
             if (value != good.latch[g] || latch_mark[g] == epoch) set_latch(g, value);
-            set(instance.nets[inputs], evaluate2(AND2, clock, value));
+            Value output = evaluate2(AND2, clock, value);
+            int clock_net = instance.nets[type.clock], output_net = instance.nets[inputs];
+            if (value != good.latch[g] || clock != (clock_net < 0 ? UNKNOWN : good.net[clock_net]) ||
+                (output_net >= 0 && output != good.net[output_net]))
+                hit_clock = true;
+            set(instance.nets[inputs], output);
         } else if (type.kind == Kind::Flop) {
             int f = circuit.flop_of[i];
             Value value = state_of(f);
             if (type.clear >= 0) value = evaluate2(clear_table(type.clear_active), pin(i, type.clear), value);
             if (type.preset >= 0) value = evaluate2(preset_table(type.preset_active), pin(i, type.preset), value);
-            if (value != good.state[f] || state_mark[f] == epoch) set_state(f, value);
+            if (value != good.state[f] || flop_slots[f].state_mark == epoch) set_state(f, value);
             drive_outputs(f, value);
         }
     }
@@ -1173,24 +1494,23 @@ struct Worker {
         ++settle_epoch;
         touched.clear();
         observed.clear();
-        hit_clock = hit_clear = false;
+        hit_clock = hit_clear = gate_open = false;
         if (fault.stem >= 0 && good.net[fault.stem] != fault.stuck) {
-            net_mark[fault.stem] = settle_epoch;
-            net_value[fault.stem] = fault.stuck;
+            nets[fault.stem].mark = settle_epoch;
+            nets[fault.stem].value = fault.stuck;
             schedule_sinks(fault.stem);
         }
         if (fault.input && circuit.kind[fault.instance] == Kind::Flop) {
             int f = circuit.flop_of[fault.instance];
             const FlopInfo &flop = circuit.flops[f];
             touch(f);
-            if (fault.local == flop.clock) hit_clock = true;
             if (fault.local == flop.clear || fault.local == flop.preset) hit_clear = true;
         }
         if (fault.input && circuit.kind[fault.instance] != Kind::Macro && allowed(fault.instance))
             schedule(fault.instance);
         for (int f : state_list) {
-            if (state_mark[f] != epoch) continue;
-            drive_outputs(f, state_value[f]);
+            if (flop_slots[f].state_mark != epoch) continue;
+            drive_outputs(f, flop_slots[f].state);
             if (!good.clears_held) schedule(circuit.flops[f].instance);
             touch(f);
         }
@@ -1205,10 +1525,20 @@ struct Worker {
 
     // ---- one vector -------------------------------------------------------
 
+    // While the mode pin is 1 the next state is exactly the shift input, D
+    // and the rest unread
     Value next_state(int f) const {
         const Flat &flop = circuit.flat[f];
+        bool path = flop.shift >= 0 && flop_slots[f].shift_mark == settle_epoch;
+        if (flop.mode >= 0) {
+            const Fault &fault = *machine->fault;
+            bool stuck = fault.input && fault.instance == flop.instance && fault.local == flop.data_local[flop.mode];
+            if ((stuck ? fault.stuck : net_of(flop.mode_net)) == ONE)
+                return path ? flop_slots[f].shift : pin(flop.instance, flop.data_local[flop.shift]);
+        }
         Value in[6];
         for (int k = 0; k < flop.count; ++k) in[k] = pin(flop.instance, flop.data_local[k]);
+        if (path) in[flop.shift] = flop_slots[f].shift;
         return evaluate(flop.next, flop.count, in);
     }
 
@@ -1272,6 +1602,7 @@ struct Worker {
         m.high = hit_clock || fault.clock_site;
         m.clear = hit_clear || fault.clear_site;
         m.deferred = pulse && (m.high || !ahead);
+        m.settled_high = false;
         if (!pulse || fault.detected) {
             store();
             return;
@@ -1285,15 +1616,12 @@ struct Worker {
             return;
         }
 
-        // Edge straight away: the clock pins follow the good ones
-        ++edge_epoch;
-        candidates.clear();
-        for (int f : touched) candidate(f);
-        for (int f : state_list)
-            if (state_mark[f] == epoch) candidate(f);
-        std::vector<std::pair<int, Value>> states;
+        // Edge straight away: the clock pins follow the good ones. The settle
+        // touched every flop that it met and every state that differs.
+        std::vector<std::pair<int, Value>> &states = edge_states;
+        states.clear();
         bool clear = false;
-        for (int f : candidates) {
+        for (int f : touched) {
             const Flat &flop = circuit.flat[f];
             Value before = net_of(flop.clock_net), after = good.clock_after[f];
             if (fault.input && fault.instance == flop.instance && fault.local == circuit.flops[f].clock)
@@ -1307,13 +1635,13 @@ struct Worker {
         m.latches.clear();
         for (int g : latch_list)
             if (latch_mark[g] == epoch && latch_value[g] != good.latch[g]) m.latches.emplace_back(g, latch_value[g]);
-        m.states = std::move(states);
+        m.states.assign(states.begin(), states.end());
         m.high = m.clear || clear;
     }
 
     void candidate(int f) {
-        if (edge_mark[f] == edge_epoch) return;
-        edge_mark[f] = edge_epoch;
+        if (flop_slots[f].edge_mark == edge_epoch) return;
+        flop_slots[f].edge_mark = edge_epoch;
         candidates.push_back(f);
     }
 
@@ -1361,11 +1689,16 @@ struct Worker {
                 if (latch_mark[g] == epoch && latch_value[g] != good.latch[g]) m.latches.emplace_back(g, latch_value[g]);
         }
         m.states = std::move(states);
+        m.settled_high = m.high && !gate_open && gates_high && !m.clear && !clear && good.clears_held &&
+                         !circuit.states_reach_clock;
         m.high = m.high || m.clear || clear || !good.clears_held;
     }
 
+    // With every clock gate's latch closed, no clear moving and no flop
+    // feeding the clock network, the settle after the edge keeps the states
+    // and latches that the edge left
     void phase_high(Machine &m) {
-        if (!m.high) return;
+        if (!m.high || m.settled_high) return;
         load(m);
         settle();
         store();
@@ -1421,6 +1754,9 @@ struct Worker {
             apply(vector, true);
             good.settle();
             good.edge_states();
+            gates_high = true;
+            for (int gate : circuit.gates)
+                if (good.pin(gate, model.type_of(gate).clock) != ONE) gates_high = false;
             for (Machine *m : active) phase_edge(*m);
             good.commit();
             good.settle();
@@ -1496,13 +1832,15 @@ int main(int argc, char **argv) {
         for (uint8_t flag : circuit.shift_cone) shift_nodes += flag;
         std::cerr << "chainsim: " << model.level << ": " << model.instances.size() << " cells, "
                   << circuit.flops.size() << " flops, " << circuit.gates.size() << " clock gates, "
-                  << shift_nodes << " cells in the shift cone, " << vectors.drive.size() << " vectors\n"
+                  << shift_nodes << " cells in the shift cone, " << circuit.paths << " plain scan paths, "
+                  << vectors.drive.size() << " vectors\n"
                   << "chainsim: " << faults.size() << " faults, " << counts[0] << " in the shift cone alone, "
                   << counts[1] << " with D cones, " << counts[2] << " on the whole circuit"
                   << (scopes.through_state ? " (an SCE pin's fan-in runs through a flop)" : "") << "\n";
 
         // Faults go round the workers by index, so each result is the same
         // for any thread count
+        sort_by_chain(circuit, faults);
         std::vector<std::unique_ptr<Worker>> workers;
         for (int t = 0; t < threads; ++t) workers.push_back(std::make_unique<Worker>(circuit, vectors));
         workers[0]->report = true;
