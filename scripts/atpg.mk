@@ -89,12 +89,14 @@ $(ATPG)/$(1)/vectors.txt: $(ATPG)/$(1)/model.txt $(ATPG_KEPT)/$(1).stil atpg/cha
 	$$(PYTHON) atpg/chain_vectors.py $(1) --stil $(ATPG_KEPT)/$(1).stil --model $$< -o $$@.new
 	@$$(call replace_if_changed,$$@)
 
-$(ATPG)/$(1)/record/patterns.txt: $(ATPG)/$(1)/model.txt $(ATPG)/$(1)/faults0.txt $(ATPG)/$(1)/chain_detected.txt
+$(ATPG)/$(1)/record/patterns.txt: $(ATPG)/$(1)/model.txt $(ATPG)/$(1)/faults0.txt $(ATPG)/$(1)/chain_detected.txt \
+        $(ATPG_BIN)/atpg
 	rm -rf $(ATPG)/$(1)/record
 	$(ATPG_BIN)/atpg generate $$< --faults $(ATPG)/$(1)/faults0.txt --chain $(ATPG)/$(1)/chain_detected.txt \
 	    --threads $(THREADS) --seed $(ATPG_SEED) -o $(ATPG)/$(1)/record
 
-$(ATPG)/$(1)/access/patterns.txt: $(ATPG)/$(1)/model.txt $(ATPG)/$(1)/faults0.txt $(ATPG)/$(1)/chain_detected.txt
+$(ATPG)/$(1)/access/patterns.txt: $(ATPG)/$(1)/model.txt $(ATPG)/$(1)/faults0.txt $(ATPG)/$(1)/chain_detected.txt \
+        $(ATPG_BIN)/atpg
 	rm -rf $(ATPG)/$(1)/access
 	$(ATPG_BIN)/atpg generate $$< --faults $(ATPG)/$(1)/faults0.txt --chain $(ATPG)/$(1)/chain_detected.txt \
 	    --threads $(THREADS) --seed $(ATPG_SEED) --access -o $(ATPG)/$(1)/access
@@ -185,7 +187,10 @@ atpg: $(foreach level,$(ATPG_LEVELS),$(ATPG)/$(level)/record/$(level)_stuck.stil
 	    cp $(ATPG)/$$level/access/report.txt $(ATPG_KEPT)/$${level}_coverage_access.txt; \
 	    grep -h '^summary' $(ATPG)/$$level/record/report.txt $(ATPG)/$$level/access/report.txt; \
 	done
-	git status --short $(ATPG_KEPT)
+	@{ echo "SHA-256 of the stuck-at test views, as make atpg wrote them (paths under $(ATPG_KEPT)/)"; echo; \
+	  cd $(ATPG_KEPT) && sha256sum $(foreach level,$(ATPG_LEVELS),$(level)_stuck.stil $(level)_faults.txt.gz \
+	      $(level)_coverage.txt $(level)_coverage_access.txt); } > doc/release_test_views.txt
+	git status --short $(ATPG_KEPT) doc/release_test_views.txt
 
 # ---------------------------------------------------------------------------
 # Coverage as committed
