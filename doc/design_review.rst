@@ -329,3 +329,34 @@ PX-5   Five engine control mutant survivors without a    Minor     Proofs under 
        test or proof, and top mutant 92 proved only                90 and 100, and of top 92 with ``bist_start``       ``prove-mutants-bad``; 94, 97 and 104 stay open
        with no memory test started                                 free, each with a bad twin                          with their reasoning (runs/20/mutants.rst)
 =====  ================================================  ========  ==================================================  ================================================
+
+9 Release 1.5.3
+===============
+
+Release 1.5.3 adds stuck-at capture patterns and a coverage report to
+release 1.5.2's netlists and layouts, which do not change. The findings of
+its review are listed below.
+
+=====  ================================================  ========  ==================================================  ================================================
+No.    Failing case                                      Severity  Fix                                                 Covered by
+=====  ================================================  ========  ==================================================  ================================================
+AT-1   Engine patterns that set and observe the          Serious   The engine's own run holds its functional inputs    ``make atpg`` (both reports); the engine's
+       engine's functional ports, which no tester                  unknown and leaves its functional outputs           figure of record is its share of the flat run
+       reaches in the block                                        unobserved, as the top's run does, and its file     (integration notes, section 7.6.6)
+                                                                   is a trial, not retargeted onto the top's chains
+AT-2   A fault planted by forcing an input port forces   Serious   Each drawn fault is planted through a multiplexer   ``make check-atpg-faults`` (210 faults of every
+       the whole net, so a correct tool's UD fault                 on its own pin, or on the stem for an output pin,   class at both levels) and its spoiled twin,
+       shows as detected                                           chosen at run time in one compile                   which must fail with one DT fault tied
+AT-3   Chain-test credit checked with parallel load,     Serious   DT-chain credit comes only from replaying the       ``make check-atpg-faults`` (DT-chain faults run
+       which never uses the shift path, and a serial               chain-integrity patterns cycle by cycle; capture    serially); ``make check-stuck-patterns-LEVEL``
+       cross-check over every pattern far over budget              credit is refused to faults that change the shift   (every pattern in parallel, 40 shifted through
+                                                                   path; the serial check of the capture patterns is   the ports); ``make check-chain-simulators``
+                                                                   a drawn sample of 40
+AT-4   A coverage check of committed patterns cannot     Serious   The fault list of each level, with every fault's    ``make check-atpg-coverage`` and its spoiled
+       tell UD, AU and ND apart without the committed              class and reason, is committed beside the STIL;     twin (a flipped expected value and a detected
+       lists, and time-based aborts vary with load                 aborts are counts of backtracks and decisions       fault called aborted must each fail)
+AT-5   Leaving scan mode with ``en_reg`` at 1 raises     Serious   Every tester program ends with an all-zero load     ``make check-scan-exit`` and its spoiled twin
+       ``BIST_EN`` beside a functional SRAM access                 before ``scan_mode`` falls, and the entry and exit  without the load, or with a reset in its place,
+                                                                   order is given in the integration notes, section    which must fail
+                                                                   7.6.3; the stuck-at STIL ends with a zero unload
+=====  ================================================  ========  ==================================================  ================================================

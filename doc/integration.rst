@@ -736,6 +736,250 @@ review row R6-6 put a stuck functional address pin on one macro of each kind
 benches' runs, which compare known records as the program does, must catch
 each.
 
+7.6 Stuck-At Test
+-----------------
+
+Capture patterns test the logic between the scan flops for stuck-at faults.
+They are written by the project's own pattern generator and fault simulator
+(``atpg/``), from the routed netlists of release 1.5.2, and stand beside the
+chain-integrity patterns in ``tests/cases/scan``. This section gives the
+fault model, the test mode that the patterns assume and what the SoC must
+give in test, and the coverage that they reach.
+
+7.6.1 Fault Model
+~~~~~~~~~~~~~~~~~
+
+The faults are stuck-at 0 and stuck-at 1 on every pin of every standard cell
+of the routed netlists. A fault on an input pin acts on that pin alone, and a
+fault on an output pin acts on the whole net. Fill, tap, decap and antenna
+cells hold no logic and are left out. Spare cells and the test logic's cells
+(the ``scan_en`` and ``scan_mode`` trees, the reset gates and the clock gates'
+test pins) are in, and the report gives the spare cells a line of their own.
+The SRAM macros' pins are not in the list. Sections 7.4 and 7.5 give the tests
+that reach them, and no coverage is claimed for them here.
+
+The list is collapsed by the usual equivalence rules. Within a cell, faults
+whose faulty functions are the same form one class, so an AND gate's input
+stuck-at 0 joins its output stuck-at 0. A net with one load joins its driver's
+output fault to that load's input fault. Flops and clock gates are not
+collapsed. Every figure below counts collapsed faults, with the uncollapsed
+count beside it.
+
+Each fault is counted once, in the first of the following classes that
+holds.
+
+========  ==================================================================
+Class     Meaning
+========  ==================================================================
+DT-chain  Detected by the chain-integrity patterns, found by simulating them
+          with the fault, the functional inputs unknown and every flop
+          powering up unknown
+DT        Detected by a capture pattern
+UD        Untestable, by a named structural rule (tied, constant in test
+          mode, unused, blocked by a test-mode constant) or by a complete
+          search that finds no pattern (redundant)
+AU        Untestable by scan because it needs a value that scan can neither
+          set nor see, such as an SRAM's read data or inputs
+ND        Not detected: aborted, undecided, or possibly detected only
+========  ==================================================================
+
+Test coverage is (DT-chain + DT) / (all - UD) and fault coverage is
+(DT-chain + DT) / all.
+
+7.6.2 Test Mode
+~~~~~~~~~~~~~~~
+
+Every pattern runs with ``scan_mode`` at 1 and both reset pins held at 1,
+so no flop can be reset and every flop powers up unknown. A pattern shifts
+with ``scan_en`` at 1, then captures with ``scan_en`` at 0 and one pulse of
+both clocks in phase, as the capture mode's SDC times it (40 ns period), and
+then shifts out while the next pattern shifts in. The capture cycle follows
+the shift cycle's waveform: inputs change at 0 ns, outputs are strobed at
+28 ns, before the clocks, and the clocks are high from 30 to 40 ns. Each
+capture cycle strobes ``scan_out``, and each unload compares every flop's
+captured value.
+
+The SRAMs have no model in test. Their enables follow the shifting flops,
+since ``BIST_EN`` is 0 in ``scan_mode`` and the functional enables are free,
+so the SRAMs are read and written at random during shift and their contents
+are lost. With one capture pulse and a read latency of one cycle, a capture
+register sees a read made during the last shift cycle, so every SRAM output
+is unknown at capture and the faults that need one are AU. No SRAM input is
+observed.
+
+The top's functional inputs (``adc_*``, ``s_axil_*`` and ``m_axis_tready``)
+are neither driven nor compared by the SoC's tester, so the figures of
+record hold them unknown and leave the functional outputs unobserved. A
+second set of figures, with those inputs set by the patterns and the
+outputs compared, stands beside them. The engine alone is treated the same
+way at its functional ports, which are nets between the engine and the
+top's logic in the block.
+
+7.6.3 Entry and Exit
+~~~~~~~~~~~~~~~~~~~~
+
+``BIST_EN`` of every SRAM is ``en_reg & ~scan_mode`` of its memory test
+controller, and any load or capture can leave ``en_reg`` at 1 in any of the
+five controllers. Dropping ``scan_mode`` with the clocks running would then
+raise ``BIST_EN`` beside a functional access, which the kit forbids
+(specification, section 5.5). The SoC must therefore enter and leave scan
+mode in the order below, with both clocks running throughout.
+
+====  ==========================================  ==========================================
+Step  Entry                                       Exit
+====  ==========================================  ==========================================
+1     Both reset pins low for their minimum       All-zero load: every chain shifted with 0
+      lengths                                     for the longest chain's length (737 cycles)
+2     ``scan_mode`` rises                         ``scan_en`` falls
+3     Both reset pins released                    ``scan_mode`` falls
+4     ``scan_en`` rises                           Both reset pins low for their minimum
+                                                  lengths, then released
+5                                                 Replica and settings loaded again
+====  ==========================================  ==========================================
+
+The reset at entry clears ``en_reg``, which is unknown at power-up. In scan
+mode the reset pins reach no flop, so only a load of 0 clears ``en_reg``
+before ``scan_mode`` falls, and a reset in its place acts one edge too late.
+``scan_en`` falls first because a shift in mode func would move chain data
+into ``en_reg``. The stuck-at STIL ends with its last unload shifting 0 into
+every chain, which is the all-zero load, and every tester program must end
+so. Shift and capture write the SRAMs at random, so the replica and the
+settings are loaded again after the reset.
+
+7.6.4 Scan Rules
+~~~~~~~~~~~~~~~~
+
+The pattern generator runs only after a scan rule check on its gate model
+of the routed netlists passes (``atpg/rules.py``). It fails on a flop that
+no chain holds or a chain whose length differs from the stitch's, a scan
+flop or clock gate whose clock does not trace to a clock port with every
+clock gate enabled by ``scan_mode``, a clear or preset pin that is not held
+inactive with ``scan_mode`` at 1 and the reset pins at 1, and a
+combinational loop. Its results on the routed netlists are listed below.
+
+=======================================  ===============  ===================
+Rule                                     ``pc_engine``    ``rosebud_das``
+=======================================  ===============  ===================
+Flops on chains, as stitched             4,421 on 6       21,069 on 30
+Clock pins from a clock port             4,460            21,302
+Clock gates enabled by ``scan_mode``     39 of 39         233 of 233
+Clears held inactive                     4,421            21,069
+Combinational loops                      None             None
+X sources: functional input ports        47               103
+X sources: SRAM outputs (with loads)     192 (104)        1,216 (768)
+=======================================  ===============  ===================
+
+7.6.5 Patterns
+~~~~~~~~~~~~~~
+
+The capture patterns stand in ``tests/cases/scan/rosebud_das_stuck.stil``
+and ``pc_engine_stuck.stil``, in STIL 1.0 with ``load_unload`` and
+``capture`` procedures and the chain-integrity files' waveform. Each
+``load_unload`` call shifts the longest chain's length, 737 cycles, and
+unloads the last pattern while it loads the next. The last call unloads the
+last pattern and shifts 0 into every chain. The pattern counts and tester
+times are listed below, at 25 MHz with one capture cycle a pattern.
+
+===================  ===========  =============  ===========  ============
+Level                Patterns     Tester cycles  Time         File size
+===================  ===========  =============  ===========  ============
+``rosebud_das``      896          661,985        26.48 ms     43.0 MB
+``pc_engine``        393          290,771        11.63 ms     4.0 MB
+===================  ===========  =============  ===========  ============
+
+The figure of record is the flat run of ``rosebud_das``, on the routed
+netlists of both levels linked together, which tests the four engines in
+parallel. The engine's own file sets the engine's functional ports to X and
+leaves them unobserved, as the block does, and is a trial for a test of the
+hard block alone. It is not retargeted onto the top's chains.
+
+7.6.6 Coverage
+~~~~~~~~~~~~~~
+
+Stuck-at coverage of the routed netlists is listed below by class, as
+collapsed faults, with the uncollapsed count of all faults beside it. The
+engines' share of the flat run counts the faults inside ``u_engine0`` to
+``u_engine3``.
+
+=============================  ==========  =========  ========  ========  ======  =========  =========  ==========
+Run                            DT-chain    DT         UD        AU        ND      Faults     Test       Fault
+=============================  ==========  =========  ========  ========  ======  =========  =========  ==========
+``rosebud_das``, all           186,992     546,466    58,785    13,807    4,562   810,612    97.56%     90.48%
+Engines' share (of record)     157,897     472,665    48,928    9,956     3,084   692,530    97.97%     91.05%
+Top's share                    29,095      73,801     9,857     3,851     1,478   118,082    95.08%     87.14%
+``pc_engine`` alone            39,443      118,080    12,234    2,711     833     173,301    97.80%     90.90%
+=============================  ==========  =========  ========  ========  ======  =========  =========  ==========
+
+The uncollapsed figures of the flat run are 97.05% test coverage and 90.93%
+fault coverage of 1,180,390 faults. The chain-integrity patterns detect
+124,271 faults outright and 62,721 more whatever value the flops power up
+with, such as a stopped clock. UD is mostly tied inputs (37,170), unused
+outputs (17,962) and the spare cells, whose inputs are tied. A second run
+with the functional inputs set by the patterns and the functional outputs
+compared reaches 97.64% at the top and 97.94% for the engine alone.
+
+The aim of 98% test coverage at each level is missed, by 0.44% at the top
+and by 0.03% for the engines, whose figure of record is their share of the
+flat run (0.20% for the engine's trial alone). What stays untested is listed below, with the
+test logic that would recover it. That logic is a proposal for a later
+release and is not in this one.
+
+=============================  ======  ==================================================
+Untested faults, flat run      Number  Cause and recovery
+=============================  ======  ==================================================
+AU, seen through SRAMs alone   7,650   Seen only at SRAM inputs or functional outputs,
+                                       recovered by observe points on the SRAM inputs
+AU, need SRAM read data        6,157   Every SRAM output is unknown at capture. A bypass
+                                       in each memory wrapper that, in ``scan_mode``,
+                                       returns the write data and an XOR of the address
+                                       and enables as read data recovers both AU classes
+ND, shift path                 4,326   Mode-pin and ``scan_en`` tree faults that make
+                                       flops take D during shift, where D depends on
+                                       unknown inputs. The functional inputs held at 0
+                                       in ``scan_mode`` and the SRAM bypass make D known
+ND, aborted or undecided       226     Mostly in the twiddle multipliers, over the
+                                       search limit of 1,000 backtracks
+ND, possibly detected          10      Unknown where a value is expected
+=============================  ======  ==================================================
+
+The SRAM bypass would take one 2-to-1 multiplexer per read-data bit and
+about 15 XOR cells per macro, about 1,200 cells for the 23 SRAMs, and it
+changes the four memory wrappers (``rtl/ihp/mem_*.v``) and their sky130
+twins. The input hold would take about 100 AND cells at the top's
+functional inputs (``rtl/das_adc_capture.v``, ``rtl/das_axil_slave.v`` and
+``rtl/das_output.v``). Together they address the 18,133 AU and shift-path
+faults, enough for more than 99% on the flat run if most are detected. These
+counts are estimates, and nothing of the proposal was built or simulated.
+The coverage reports in ``tests/cases/scan`` list every class by unit. The
+largest AU counts are the engines' FFT delay memories (1,682 each) and the
+top's unwrap banks (1,935) and ring memories (775).
+
+7.6.7 Checks
+~~~~~~~~~~~~
+
+``make atpg`` writes the patterns, the fault lists and the coverage reports
+from the routed netlists. The own checks in ``make signoff`` hold the
+committed files without generating them again, as listed below.
+
+===============================  ===============================================================
+Target                           Check
+===============================  ===============================================================
+``check-atpg-coverage``          Fault-simulates the committed STIL of each level, with the chain
+                                 test simulated again, and holds every fault's class and reason to
+                                 the committed list, proving 100 redundant faults again
+``check-stuck-patterns-LEVEL``   Applies the STIL to the routed netlists in the simulator, every
+                                 pattern with the flops loaded at once and every captured state
+                                 compared, and 40 patterns shifted through the scan ports
+``check-atpg-faults``            Plants 210 faults of every class in the simulation, each
+                                 through a multiplexer on its pin chosen at run time, and holds
+                                 detected or not to the generator's list
+``check-scan-exit``              The entry and exit order of section 7.6.3 with the SRAMs'
+                                 ``BIST_EN`` watched
+===============================  ===============================================================
+
+Each has a spoiled twin that must fail, and run record 21 gives their
+results.
+
 8 Registers and Replica
 =======================
 

@@ -37,6 +37,8 @@ No.  Run                               Stage         Setup WNS   TNS      Hold W
 20   Sign-off parasitics, release      sign-off      +0.100 ns   0        +0.088 ns  32        0    6.998 mm2
      1.5.2 (7.5 ns; +0.600 ns at
      8.0 ns)
+21   Stuck-at patterns, release        test, sign-   +0.100 ns   0        +0.088 ns  32        0    6.998 mm2
+     1.5.3 (layouts of run 20)         off
 ===  ================================  ============  ==========  =======  =========  ========  ===  ===========
 
 From run 06 on, the timing is the sign-off command's (hold at the fast corner
@@ -90,4 +92,8 @@ ECO-trial and release runs of release 1.5.2 (20_parasitics.rst). Its parts
 under runs/20 give the flat checks on the sign-off's run folders
 (flat_baseline.rst), the engine's Liberty against its layout
 (engine_liberty.rst), the functional memory test program and its fault
-grading (memory_program.rst) and the mutant proofs (mutants.rst).
+grading (memory_program.rst) and the mutant proofs (mutants.rst). Run 21
+adds stuck-at capture patterns and coverage to release 1.5.2's netlists with
+the project's own pattern generator and chain-test simulators, checks them
+on the gates, and holds the release run of release 1.5.3
+(21_stuck_at.rst).

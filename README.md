@@ -13,38 +13,37 @@ same RTL synthesizes on sky130 as a reference.
 
 ## Status
 
-**Release 1.5.2** is commit fa15da4. It is release 1.5's logic (commit
-480db97), with the same RTL, ports and `REVISION` (0x00000105), laid out
-once more with parasitics and timing views that agree with the sign-off's
-own extraction, and signed off at both speed grades, 125 MHz and 133.33 MHz
-(`clk_core` at 7.5 ns), from one layout. On release 1.5.1's layouts the
-flow's extraction read 5.0% (engine) and 2.5% (top) more capacitance than
-the sign-off's, with 2,860 of 4,701 engine nets over 10 fF more than 2%
-apart, and the engine's Liberty, characterized on the nominal SPEF at every
-corner, was up to 86 ps optimistic in setup and 125 ps in clock to output
-at the slow corner (run 20, section 1). The flow now extracts every routed
-layout as the sign-off does, in the open OpenROAD, and each corner's repair,
-SPEF and Liberty read that corner's parasitics: on the new layouts the
-hand-off SPEFs equal the sign-off's net for net (`make check-parasitics`),
-and the engine's Liberty holds to its layout within 3 ps of setup and hold
-and 15 ps of clock to output (`make check-engine-liberty`). The flat timing,
-insertion and port-register checks now read the sign-off's own run folders,
-after the whole runs. Both levels are signed off at both grades: the
-sign-off command ends SIGNOFF PASS for `pc_engine` and `pc_engine_133`
-(runs 20m and 20n), `rosebud_das` and `rosebud_das_133` (runs 20q and 20r),
-the memory-test configurations (20o, 20p, 20s, 20t) and the ECO trials of
-both grades (20u to 20x). Runs 20m, 20n, 20q and 20r are the whole runs of
-run 20y, `make -j4 signoff SIGNOFF_FLAGS=--release` from a clean clone of
-fa15da4 with an empty home folder, which passed at both levels and grades in
-54 minutes with the release bars, the own checks, the flat checks on
-its runs and view sums equal to the committed ones. Its record check held
-its figures to runs/signoff.csv, written by `--record` runs of every
-configuration on the same layouts. The figures come from those runs, on the
-layouts of commit 32be856, which later commits build unchanged; the commits
-after fa15da4 add records and documents. The release
-notes are [doc/release_notes.rst](doc/release_notes.rst) and the run record
-is [runs/20_parasitics.rst](runs/20_parasitics.rst), with its parts under
-runs/20.
+**Release 1.5.3** adds stuck-at scan test patterns for the tester and a
+fault coverage report to release 1.5.2's netlists and layouts, which do not
+change: the RTL is release 1.5's file for file (`make check-rtl-1.5`),
+`REVISION` stays 0x00000105 and every layout view's sum equals
+`doc/release_views.txt`. No ATPG is installed, so the patterns come from
+the project's own pattern generator and fault simulators (`atpg/`, C++ and
+Python, `make atpg`). The flat run of `rosebud_das`, on the routed netlists
+of both levels linked together, gives 896 capture patterns (26.48 ms at
+25 MHz) and 97.56% stuck-at test coverage (90.48% fault coverage) of
+810,612 collapsed faults; the engines' share is 97.97% and the top's
+95.08%, and the engine alone (a trial) gives 393 patterns and 97.80%. The
+aim of 98% is missed, mostly by faults that need SRAM read data or are seen
+only at SRAM inputs (13,807 AU at the top), and the integration notes'
+section 7.6.6 proposes the test logic that would recover them. The STIL,
+fault lists and reports are in `tests/cases/scan`, the entry and exit order
+with an all-zero load before `scan_mode` falls is in section 7.6.3, and the
+new own checks hold the committed files to the routed netlists (run record
+[runs/21_stuck_at.rst](runs/21_stuck_at.rst)). RELEASE_RUN_STATUS The
+release notes are [doc/release_notes.rst](doc/release_notes.rst).
+
+**Release 1.5.2** is commit fa15da4, with its layouts of commit 32be856,
+which later commits build unchanged; its notes are
+[doc/release_notes_1.5.2.rst](doc/release_notes_1.5.2.rst) and its run
+record [runs/20_parasitics.rst](runs/20_parasitics.rst). It is release 1.5's
+logic laid out once more with parasitics and timing views that agree with
+the sign-off's own extraction, signed off at both speed grades, 125 MHz and
+133.33 MHz, from one layout: the sign-off command ends SIGNOFF PASS for
+`pc_engine` and `pc_engine_133` (runs 20m and 20n), `rosebud_das` and
+`rosebud_das_133` (runs 20q and 20r), the memory-test configurations (20o,
+20p, 20s, 20t) and the ECO trials of both grades (20u to 20x). Those runs
+stand for release 1.5.3 as well, since the layouts are the same.
 
 Release 1.5.1 is rebuilt from a clean clone of 87e76da with `make -j4
 signoff`, its text views stay under `views/release_1.5.1` and its notes are
@@ -140,6 +139,15 @@ Closed:
   run over all 34,520 edges (`make check-engine-workload`, in `make ci`).
 - Parallel make: every built file has its rule, and `make -j4` builds from
   an empty build folder.
+- Stuck-at capture patterns of both levels in STIL 1.0 with their fault
+  lists and coverage reports (`make atpg`), the scan rule check before any
+  pattern, and own checks that hold the committed files to the routed
+  netlists: coverage as committed (`make check-atpg-coverage`), every pattern
+  on the gates with 40 shifted serially (`make check-stuck-patterns-LEVEL`),
+  210 planted faults of every class agreeing with the lists (`make
+  check-atpg-faults`), the two chain-test simulators against each other
+  (`make check-chain-simulators`) and the scan exit with `BIST_EN` watched
+  (`make check-scan-exit`), each with a spoiled twin (run record 21).
 
 Open, in [signoff/pending](signoff/pending) with its figure and cause:
 
@@ -154,6 +162,17 @@ Open, in [signoff/pending](signoff/pending) with its figure and cause:
   gave crowds the pin edges again, which moves with every placement (1 to
   183 edges in runs 19 and 20). Best figure of this release: 3 edges (run
   20a). The engine's overflow is 0.
+
+Open, a target of release 1.5.3 that the sign-off does not judge:
+
+- Stuck-at test coverage of at least 98% of collapsed faults at each level:
+  97.56% at the top and 97.97% for the engines' share of the flat run
+  (97.80% for the engine alone). The 13,807 AU faults at the top need SRAM
+  read data or are seen only at SRAM inputs, and 4,326 ND faults are
+  shift-path faults that make flops take D during shift. An SRAM bypass and a
+  hold of the functional inputs in `scan_mode`, about 1,300 cells, are
+  proposed for a later release (integration notes, section 7.6.6); nothing
+  of them was built.
 
 Known weaknesses, which fail no check:
 
@@ -229,6 +248,31 @@ Known weaknesses, which fail no check:
 - `make signoff-mbist` runs the memory test's configurations with
   `--only power,ir`, where the top counts the engines' power as zero; the
   test-mode figures of record come from whole runs (20o, 20p, 20s, 20t).
+- The flat top's DT-chain credit for the engines' faults is carried over
+  from the engine's own chain test (`atpg/chain_transfer.py`), on streams
+  checked equal in every vector and on the monotony of three-valued
+  simulation, rather than simulated flat; only the engines' undetected
+  faults and the top's are simulated flat.
+- The chain-test simulators are the project's own; the labelled one and the
+  bit-parallel one agree on drawn samples and on the whole engine, and the
+  gate-level cross-check plants 210 faults, not every one.
+- The fault cross-check simulates the SRAMs as unknown at their outputs, as
+  the generator's fault model does. With the kit's models a top scan-enable
+  buffer fault showed detected through data written during shift, so the
+  real coverage of such faults can be higher than the report's.
+- The parallel load of the flat top's bench uses a bench flop model built
+  from the kit's primitives; its equality with the kit's model is shown on
+  the engine's first 100 patterns, and the top's serial sample (40
+  patterns) runs on the kit's model.
+- The SRAMs take one clock edge in the parallel load instead of 737 shifts;
+  this is harmless only while every SRAM output is unknown in the
+  expectations.
+- The coverage check proves 100 drawn redundant faults again, not all 528,
+  and confirms 2,000 drawn detections by a second simulation.
+- The engine's own file is a trial, not retargeted onto the top's chains.
+- 226 faults stay ND aborted or undecided at the top, mostly in the twiddle
+  multipliers, over 1,000 backtracks.
+- The flat top's file is 43.0 MB, at 99.4% of its stated size budget.
 - `make check-revision-ties` holds its expected value (0x0105) apart from
   the RTL and the bench, and the top's bench uses all 12 of its runs, so a
   new test joins an existing run, as the memory test program joined
@@ -237,7 +281,8 @@ Known weaknesses, which fail no check:
 ## Targets and results
 
 Figures come from the runs of release 1.5.2 on the layouts of commit
-32be856: 20m and 20n (`pc_engine` at 125 and 133 MHz), 20q and 20r
+32be856, which release 1.5.3 keeps, and the stuck-at figures from `make
+atpg` on them (run record 21): 20m and 20n (`pc_engine` at 125 and 133 MHz), 20q and 20r
 (`rosebud_das`), which are the whole runs of the release run 20y, 20o,
 20p, 20s and 20t (the memory test's own configurations) and 20u to 20x
 (the ECO trials), and from the project's own checks on the same layouts
@@ -299,6 +344,9 @@ one layout are listed below.
 | Mutants caught, all / control | 85% and 70% | 100% / 70% | 100% / 95% | met |
 | TM2.bR spacing (own check) | 5 um by wide lines | - | no place under 5 um beside a wider line | met |
 | Scan chains | <= 1,200 flops | 6 chains, at most 737 | 30 chains, at most 737 | met |
+| Stuck-at test coverage, collapsed faults (own run, `make atpg`) | aim >= 98% | 97.97%, share of the flat run (97.80% alone) | 97.56% (fault coverage 90.48%) | open |
+| Stuck-at patterns and tester time at 25 MHz | reported | 393, 11.63 ms (trial) | 896, 26.48 ms | met |
+| Committed stuck-at patterns on the routed netlists (own checks) | every value, no difference | pass | pass | met |
 | sky130 against IHP, cycle for cycle (own check) | identical | - | identical, 34,519, 35,973 and 145,915 cycles (`registers`, with the memory test program) | met |
 
 ## Use
@@ -391,7 +439,8 @@ record.
 | [doc/interface.rst](doc/interface.rst) | Ports, registers and the rules where requests meet |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings with their fixes and tests |
 | [doc/integration.rst](doc/integration.rst) | Notes for the SoC integrator |
-| [doc/release_notes.rst](doc/release_notes.rst) | Release 1.5.2: parasitics and timing views from the sign-off's extraction on a new layout of release 1.5's logic, figures of both grades, open items, view checksums |
+| [doc/release_notes.rst](doc/release_notes.rst) | Release 1.5.3: stuck-at patterns and coverage, open items, test view checksums |
+| [doc/release_notes_1.5.2.rst](doc/release_notes_1.5.2.rst) | Release 1.5.2: parasitics and timing views from the sign-off's extraction on a new layout of release 1.5's logic, figures of both grades, view checksums |
 | [doc/release_notes_1.5.1.rst](doc/release_notes_1.5.1.rst) | Release 1.5.1: the 133 MHz grade |
 | [doc/release_notes_1.5.rst](doc/release_notes_1.5.rst) | Release 1.5: the memory BIST |
 | [doc/release_notes_1.4.rst](doc/release_notes_1.4.rst) | Release 1.4: spares, `REVISION`, the metal-only ECO stage |
