@@ -26,11 +26,13 @@ modes func, shift and capture at both grades on the layouts of commit
 32be856: ``pc_engine`` in runs 20m (125 MHz) and 20n (133 MHz) and
 ``rosebud_das`` in runs 20q and 20r (SIGNOFF PASS). The RTL, ports,
 register map and ``REVISION`` value are release 1.5's, and so are the
-outline and every pin (sections 1.3 and 1.4). Release 1.5 added a memory test of all 23 SRAMs, started and
+outline and every pin (sections 1.3 and 1.4). Release 1.5.3 keeps release
+1.5.2's netlists and layouts and adds stuck-at scan test patterns and their
+coverage (sections 1.5 and 7.6). Release 1.5 added a memory test of all 23 SRAMs, started and
 read over AXI4-Lite (section 7.4), to release 1.4's ``REVISION`` register
 (section 8.4) and spare cells (section 8.5). One target of the layout flow
-that the sign-off does not judge, the top's global-route overflow, is still
-missed (section 10). Section 11 names the run or make target of each figure.
+that the sign-off does not judge, the top's global-route overflow, and the
+stuck-at coverage aim of 98% are still missed (section 10). Section 11 names the run or make target of each figure.
 
 1.1 Deliverables
 ----------------
@@ -41,7 +43,9 @@ under ``build/LEVEL/views/``. The text views are also committed under
 ``views/LEVEL/``, and the sign-off's rebuilt check holds them equal to the
 built ones. ``make views`` writes the SHA-256 of every built view to
 ``build/views.sha256``, and ``doc/release_views.txt`` lists them for the
-layouts of commit 32be856. Release 1.5.1's text views stay under
+layouts of commit 32be856, which release 1.5.3 keeps. The stuck-at test
+views of release 1.5.3 are committed files in ``tests/cases/scan``, listed
+with their sums in ``doc/release_test_views.txt``. Release 1.5.1's text views stay under
 ``views/release_1.5.1``, release 1.5's under ``views/release_1.5``,
 release 1.4's under ``views/release_1.4``, release
 1.3's under ``views/release_1.3`` and release 1.2's under
@@ -200,6 +204,18 @@ Setup is timed at the slow corner and hold at the fast one. On the
 sign-off's parasitics the flat timing across the hierarchy, with each
 engine's netlist and SPEF in place of its Liberty, keeps +0.599 ns of setup
 at 125 MHz, +0.099 ns at 133 MHz and +0.089 ns of hold (section 5.5).
+
+1.5 Release 1.5.3
+-----------------
+
+Release 1.5.3 is release 1.5.2's netlists and layouts with stuck-at capture
+patterns for the tester and a coverage report (section 7.6). Every view of
+release 1.5.2 is unchanged, with the sums of ``doc/release_views.txt``.
+The test views that it adds are the STIL files, fault lists and coverage
+reports of both levels in ``tests/cases/scan``, with the sums of
+``doc/release_test_views.txt``. The SoC's test program must enter and leave
+scan mode in the order of section 7.6.3 and end with an all-zero load
+before ``scan_mode`` falls.
 
 2 Outline and Keep-Out
 ======================
@@ -1252,6 +1268,9 @@ Spare flops                       The spare flops run on the free clock and cost
                                   pins and 1.13 mW in its tree (run 17).
 Memories' functional pins         The memory test bypasses them. The functional test program of section 7.5 covers
                                   211 of 232 graded stuck pins on the RTL; the misses are listed there.
+Stuck-at coverage                 The aim of 98% test coverage is missed: 97.56% at the top and 97.97% for the
+                                  engines' share of the flat run, mostly for lack of access to the SRAMs' inputs
+                                  and read data in scan mode (section 7.6.6).
 ================================  ================================================================================
 
 11 Sources of the Figures
@@ -1283,6 +1302,10 @@ Spare groups                    Both layouts  ``make check-spares``, ``make spar
 Throughput, latency             RTL           Bench checks of runs 20m and 20q                  RTL of 480db97
 Memory test length              RTL           Top bench run ``registers``, engine bench run     RTL of 480db97
 (section 7.4)                                 ``mbist``, runs 20m and 20q
+Stuck-at patterns, coverage     Both layouts  ``make atpg``, run record 21                      32be856 (routed
+(section 7.6)                                                                                   netlists)
+Scan rules (section 7.6.4)      Both layouts  ``make atpg-rules``                               32be856
+Scan exit (section 7.6.3)       Both layouts  ``make check-scan-exit``                          32be856
 ==============================  ============  ================================================  ==========================
 
 The pin and strap tables are generated (section 3) from release 1.5.2's
