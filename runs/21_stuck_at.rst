@@ -20,6 +20,8 @@ Run        Target or command                           What                     
 21c        ``make atpg``                               Patterns, lists and reports of both levels  Section 3
 21d        Own checks of the stuck-at patterns         Committed files against the netlists        Section 4
 21e        ``chainpar``, both levels                   The bit-parallel chain simulator            Section 2
+21f, 21g   ``chainsim``, faster version                Engine and flat rest, committed lists       Identical lists, 316 s and 523 s
+21h        ``chainsim``, faster version, flat top      All 218,638 candidates simulated flat       Same 186,992 detected, 28.8 min
 21y        ``make -j4 signoff SIGNOFF_FLAGS=--release`` Release run from a clean clone             Section 5
 21z        ``.ci/run``                                 CI from a clean clone                       Section 5
 =========  ==========================================  ==========================================  =================================
@@ -92,10 +94,16 @@ top's 218,638. Two steps brought it within reach:
   monotone. The flat run then simulates the top's 33,365 candidates and the
   engines' 25,413 undetected ones (run 21b, 47 min 16 s at 8 threads). It
   found 1,436 of the latter, detected through the top's known values.
+  A one-off flat run of every one of the top's candidates with the faster
+  simulator below (run 21h, 28.8 min at 4 threads) detected the same
+  186,992 faults of the committed list; four (one pin in each engine) come
+  out detected outright rather than by power-up.
 * The simulator keeps each fault's differences from cycle to cycle, skips
   plain scan paths and most clock-high settles, and walks only the flops
-  that change. The engine now takes 339 s at 4 threads with the same list,
-  line for line.
+  that change. The engine now takes 262 to 316 s at 4 threads with the same
+  list, line for line (run 21f), and the flat rest 523 s at 8 threads
+  (run 21g), both identical to runs 21a and 21b on the committed list's
+  candidates.
 
 A second, bit-parallel simulator (``chainpar``, three-valued without
 labels) checks the first: on the whole engine none of its 26,098

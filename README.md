@@ -251,8 +251,9 @@ Known weaknesses, which fail no check:
 - The flat top's DT-chain credit for the engines' faults is carried over
   from the engine's own chain test (`atpg/chain_transfer.py`), on streams
   checked equal in every vector and on the monotony of three-valued
-  simulation, rather than simulated flat; only the engines' undetected
-  faults and the top's are simulated flat.
+  simulation; only the engines' undetected faults and the top's are
+  simulated flat in `make atpg` and `make signoff`. A one-off flat run of
+  every candidate (run 21h, 29 minutes) found the same 186,992 faults.
 - The chain-test simulators are the project's own; the labelled one and the
   bit-parallel one agree on drawn samples and on the whole engine, and the
   gate-level cross-check plants 210 faults, not every one.
