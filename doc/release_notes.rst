@@ -10,7 +10,7 @@ stuck-at scan test patterns for the tester and a fault coverage report of
 both levels. The RTL is release 1.5's byte for byte (``make
 check-rtl-1.5``), ``REVISION`` stays 0x00000105, and every layout view's sum
 equals release 1.5.2's (``doc/release_views.txt``). Release 1.5.3 is commit
-RELEASE_COMMIT. It contains the following:
+a0ee2af. It contains the following:
 
 * Everything of release 1.5.2 (doc/release_notes_1.5.2.rst), unchanged.
 * Stuck-at capture patterns of both levels in STIL 1.0, beside the
@@ -121,7 +121,8 @@ The open row of signoff/pending is release 1.5.2's (global-route overflow,
 32 edges). The stuck-at aim of 98% is missed at both levels, and the known
 weaknesses of the stuck-at work are listed in the README, among them the
 engines' DT-chain credit at the flat level carried over from the engine's
-own chain test on streams proven equal, and the budget of the new checks.
+own chain test on streams proven equal, and the budget of 20 minutes for the
+new checks, which the release run probably exceeded (section 8).
 
 7 Tools
 =======
@@ -135,4 +136,22 @@ simulators are the project's own, built by g++ from ``atpg/src``.
 
 ``make atpg`` writes the stuck-at files of both levels from the routed
 netlists; its chain tests dominate its run time. ``make signoff`` runs the
-new checks among the own checks. RELEASE_RUN_SENTENCE
+new checks among the own checks. The release run of the sign-off command is
+listed below.
+
+======  ==========================  ==============================  ========================  =======
+Run     Configuration               Command                         Verdict                   Time
+======  ==========================  ==============================  ========================  =======
+21y     ``pc_engine``,              ``make -j4 signoff              PASS, 31, 31, 32 and 32   84 min
+        ``pc_engine_133``,          SIGNOFF_FLAGS=--release`` from  checks with the release
+        ``rosebud_das``,            a clean clone of a0ee2af        bars, own, stuck-at and
+        ``rosebud_das_133``                                         flat checks pass, view
+                                                                    sums equal
+======  ==========================  ==============================  ========================  =======
+
+Its record check held its figures to runs/signoff.csv, whose rows are the
+runs of record of release 1.5.2 on the same layouts. The own checks took
+25 minutes of it, ending with the flat top's coverage check, whose chain
+test took 314 s for the engine and 1,052 s for the flat rest at 4 threads.
+Release 1.5.2 is reproduced the same way from a clean clone of fa15da4
+(run 20y).

@@ -180,3 +180,49 @@ Target                                  Result                                  
 ``check-scan-exit``, ``-bad``           BIST_EN stays 0 at 23 SRAMs; without the zero load,    8 s,
                                         or with a reset in its place, it rises                 10 s
 ======================================  =====================================================  ======
+
+5 Release Run and CI
+====================
+
+The release run (21y) ran ``make -j4 signoff SIGNOFF_FLAGS=--release`` from
+a clean clone of a0ee2af with an empty home folder. Its lines are listed
+below (runs/21/release_checks.txt holds more).
+
+======  ======================  =========================================
+Run     Configuration           Verdict
+======  ======================  =========================================
+21y     ``pc_engine``           SIGNOFF PASS, 31 checks, release bars
+        ``pc_engine_133``       SIGNOFF PASS, 31 checks, release bars
+        ``rosebud_das``         SIGNOFF PASS, 32 checks, release bars
+        ``rosebud_das_133``     SIGNOFF PASS, 32 checks, release bars
+        Own and flat checks     Every one passed, each spoiled twin
+                                refused; flat setup +0.599 / +0.099 ns,
+                                hold +0.089 ns, as in run 20y
+        View sums               Equal to ``doc/release_views.txt``
+======  ======================  =========================================
+
+The new own checks ran among the others under ``-j4``. The chain test of
+the coverage check took 314 s for the engine and 1,052 s for the flat rest
+at 4 threads, and the whole own-check step 25 minutes (08:28 to 08:53 on
+the run's clock), ending with the flat top's coverage check. The release run
+took 84 minutes in all, against release 1.5.2's 54 (run 20y), on a machine
+that ran CI beside it for 17 of them. The budget of 20 minutes for the new
+checks is probably exceeded: the run took 30 minutes longer, part of it from
+the load, and the flat top's chain test (17.5 minutes) is the longest new
+part. No run without the load was made to settle it.
+
+CI (21z) ran ``.ci/run`` from a clean clone of a0ee2af with an empty home
+folder: 30 steps passed in 17 minutes on a machine loaded by the release
+run, the new ones among them (runs/21/ci.txt).
+
+=================================  ======
+Step                               Time
+=================================  ======
+``atpg-unit``                      42 s
+``check-atpg-rules-bad``           27 s
+``check-chain-simulators``         25 s
+``check-stuck-patterns-pc_engine`` 40 s
+``check-stuck-patterns-bad``       29 s
+``check-scan-exit``                10 s
+``check-scan-exit-bad``            14 s
+=================================  ======

@@ -30,8 +30,16 @@ section 7.6.6 proposes the test logic that would recover them. The STIL,
 fault lists and reports are in `tests/cases/scan`, the entry and exit order
 with an all-zero load before `scan_mode` falls is in section 7.6.3, and the
 new own checks hold the committed files to the routed netlists (run record
-[runs/21_stuck_at.rst](runs/21_stuck_at.rst)). RELEASE_RUN_STATUS The
-release notes are [doc/release_notes.rst](doc/release_notes.rst).
+[runs/21_stuck_at.rst](runs/21_stuck_at.rst)). Release 1.5.3 is commit
+a0ee2af: run 21y, `make -j4 signoff SIGNOFF_FLAGS=--release` from a clean
+clone with an empty home folder, passed at both levels and grades in 84
+minutes (SIGNOFF PASS with 31, 31, 32 and 32 checks and the release bars),
+with every own check, the stuck-at ones among them, the flat checks and view
+sums equal to the committed ones. CI from a clean clone of a0ee2af passed
+its 30 steps in 17 minutes (run 21z). The figures come from those runs and
+from `make atpg` on the layouts of 32be856; the commits after a0ee2af add
+records and documents. The release notes are
+[doc/release_notes.rst](doc/release_notes.rst).
 
 **Release 1.5.2** is commit fa15da4, with its layouts of commit 32be856,
 which later commits build unchanged; its notes are
@@ -274,6 +282,10 @@ Known weaknesses, which fail no check:
 - 226 faults stay ND aborted or undecided at the top, mostly in the twiddle
   multipliers, over 1,000 backtracks.
 - The flat top's file is 43.0 MB, at 99.4% of its stated size budget.
+- The budget of 20 minutes for the stuck-at checks in `make -j4 signoff` is
+  probably exceeded: the release run took 84 minutes against 54 for release
+  1.5.2, with CI running beside it, and the flat top's chain test alone takes
+  17.5 minutes at 4 threads.
 - `make check-revision-ties` holds its expected value (0x0105) apart from
   the RTL and the bench, and the top's bench uses all 12 of its runs, so a
   new test joins an existing run, as the memory test program joined
