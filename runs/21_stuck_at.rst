@@ -22,7 +22,7 @@ Run        Target or command                           What                     
 21e        ``chainpar``, both levels                   The bit-parallel chain simulator            Section 2
 21f, 21g   ``chainsim``, faster version                Engine and flat rest, committed lists       Identical lists, 316 s and 523 s
 21h        ``chainsim``, faster version, flat top      All 218,638 candidates simulated flat       Same 186,992 detected, 28.8 min
-21y        ``make -j4 signoff SIGNOFF_FLAGS=--release`` Release run from a clean clone             Section 5
+21y        ``make -j4 signoff``, release bars          Release run from a clean clone              Section 5
 21z        ``.ci/run``                                 CI from a clean clone                       Section 5
 =========  ==========================================  ==========================================  =================================
 
@@ -215,9 +215,17 @@ CI (21z) ran ``.ci/run`` from a clean clone of a0ee2af with an empty home
 folder: 30 steps passed in 17 minutes on a machine loaded by the release
 run, the new ones among them (runs/21/ci.txt).
 
-=================================  ======
-Step                               Time
-=================================  ======
+====================================  ======
+Step                                  Time
+====================================  ======
+``atpg-unit``                         42 s
+``check-atpg-rules-bad``              27 s
+``check-chain-simulators``            25 s
+``check-stuck-patterns-pc_engine``    40 s
+``check-stuck-patterns-bad``          29 s
+``check-scan-exit``                   10 s
+``check-scan-exit-bad``               14 s
+====================================  ======
 ``atpg-unit``                      42 s
 ``check-atpg-rules-bad``           27 s
 ``check-chain-simulators``         25 s
