@@ -226,11 +226,3 @@ Step                                  Time
 ``check-scan-exit``                   10 s
 ``check-scan-exit-bad``               14 s
 ====================================  ======
-``atpg-unit``                      42 s
-``check-atpg-rules-bad``           27 s
-``check-chain-simulators``         25 s
-``check-stuck-patterns-pc_engine`` 40 s
-``check-stuck-patterns-bad``       29 s
-``check-scan-exit``                10 s
-``check-scan-exit-bad``            14 s
-=================================  ======
