@@ -377,9 +377,13 @@ level's routed netlist with its RTL, the check that only the wrappers
 differ by kit, the comparison of the engine bench's workload with the
 top's, the revision ties of both kits' netlists and the spare groups of
 both layouts, the 133 MHz grade's files against their generator and rtl/
-against release 1.5's. The benches hold the memory tests of both levels. It
-ends with a line `ci: N passed, N failed`; from a clean clone of commit 19a23ba, with an empty home folder, it
-passed in 10 minutes (23 passed, 0 failed, run 20z).
+against release 1.5's, and the stuck-at tool's hand-made cases, the scan
+rule and chain simulator checks, the engine's stuck-at STIL on its routed
+netlist and the scan exit, each with its spoiled inputs. The benches hold
+the memory tests of both levels. It ends with a line `ci: N passed, N
+failed`; from a clean clone of commit a0ee2af, with an empty home folder,
+it passed in 17 minutes beside the release run (30 passed, 0 failed, run
+21z).
 
 Other targets are listed below.
 
@@ -392,6 +396,8 @@ Other targets are listed below.
 | `make views-commit` | Copies the built LEF, Liberty and SDC over the committed ones in `views/` |
 | `make engine-feed`, `make engine-feed-commit` | The engine's supply feed points where the top joins it, for the engine's IR check |
 | `make scan-patterns` | Writes the tester's STIL patterns in tests/cases/scan from the routed netlists |
+| `make atpg` | Writes the stuck-at STIL, fault lists and coverage reports of both levels in tests/cases/scan from the routed netlists, with the chain tests (about 5 minutes for the engine and 17 for the flat rest at 4 threads) and the pattern generation (under 2 minutes) |
+| `make check-atpg-coverage`, `make check-stuck-patterns-LEVEL`, `make check-atpg-faults`, `make check-chain-simulators`, `make check-scan-exit` | The stuck-at checks of the committed files, each with a `-bad` twin (`check-atpg-rules-bad` for the scan rules) |
 | `make pictures` | Routed pictures of both levels and the top's congestion map |
 | `make pin-places` | Writes `flow/LEVEL/pins.tcl`, a `place_pin` command for each signal pin of release 1.5's abstracts (the top's north pins from the die's height), which the floorplans source |
 | `make check-pins`, `make check-pins-bad` | Each level's built LEF against release 1.5's pins and outline: every pin on its edge, layer and place along the edge and in its order, no new pin and the same outline (routed stubs and antenna figures left out); and the check on a moved pin, two swapped pins, a POLYGON pin, a missing pin, a wider and a taller top and a missing LEF, which it must refuse |
