@@ -448,6 +448,85 @@ proc flatten_tie_trees {high high_pin low low_pin} {
 }
 
 # ---------------------------------------------------------------------------
+# Macro ties
+# ---------------------------------------------------------------------------
+
+# Gives the tied pins of each macro one tie cell per value and per group of
+# at most $limit pins, taken in order along the macro's edge, in place of
+# the tie cell a pin that the tie repair leaves. A tie output stuck at the
+# other value is seen only in the macro's read data, so every tie cell on a
+# macro pin is a fault that scan cannot test. The limit is the kit's fanout
+# limit. The kept tie moves to the middle of its group's pins and its net
+# is held. Returns the tie cells removed and kept.
+proc share_macro_ties {high high_pin low low_pin limit} {
+    set block [ord::get_db_block]
+    set port($high) $high_pin
+    set port($low)  $low_pin
+    set removed 0
+    set kept 0
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    foreach macro $macros {
+
+        # Tied pins of this macro by value, each with its own tie
+        set pins($high) {}
+        set pins($low)  {}
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set kind [[[$other getInst] getMaster] getName]
+                if {[$other isOutputSignal] && $kind in [list $high $low]} {
+                    lassign [lrange [$iterm getAvgXY] end-1 end] x y
+                    lappend pins($kind) [list [expr {$x + $y}] $iterm [$other getInst]]
+                }
+            }
+        }
+
+        # One tie for each run of pins along the edge
+        foreach kind [list $high $low] {
+            set ordered [lsort -integer -index 0 $pins($kind)]
+            for {set start 0} {$start < [llength $ordered]} {incr start $limit} {
+                set group [lrange $ordered $start [expr {$start + $limit - 1}]]
+                set tie [lindex $group 0 2]
+                set tie_net [[$tie findITerm $port($kind)] getNet]
+                $tie_net setDoNotTouch 0
+                set sum_x 0
+                set sum_y 0
+                foreach item [lrange $group 1 end] {
+                    lassign $item position iterm other
+                    set net [$iterm getNet]
+                    $net setDoNotTouch 0
+                    $iterm disconnect
+                    $iterm connect $tie_net
+                    [$other findITerm $port($kind)] disconnect
+                    odb::dbNet_destroy $net
+                    odb::dbInst_destroy $other
+                    incr removed
+                }
+                foreach item $group {
+                    lassign [lrange [[lindex $item 1] getAvgXY] end-1 end] x y
+                    incr sum_x $x
+                    incr sum_y $y
+                }
+                set count [llength $group]
+                $tie setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+                $tie setPlacementStatus PLACED
+                $tie_net setDoNotTouch 1
+                incr kept
+            }
+        }
+    }
+    return [list $removed $kept]
+}
+
+# ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
 

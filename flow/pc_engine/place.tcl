@@ -70,6 +70,10 @@ repair_design
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
+# One tie per value and eight pins of each macro, in place of one a pin
+set shared [share_macro_ties sg13g2_tiehi L_HI sg13g2_tielo L_LO 8]
+puts "macro ties: [lindex $shared 0] removed, [lindex $shared 1] kept"
+
 # ---------------------------------------------------------------------------
 # Spare gates
 # ---------------------------------------------------------------------------

@@ -96,6 +96,10 @@ set ties [flatten_tie_trees sg13g2_tiehi L_HI sg13g2_tielo L_LO]
 puts "tie trees: [lindex $ties 0] buffers and inverters removed, [lindex $ties 1] tie cells added,\
       [lindex $ties 2] tie nets held"
 
+# One tie per value and eight pins of each macro, in place of one a pin
+set shared [share_macro_ties sg13g2_tiehi L_HI sg13g2_tielo L_LO 8]
+puts "macro ties: [lindex $shared 0] removed, [lindex $shared 1] kept"
+
 # ---------------------------------------------------------------------------
 # Revision ties and spare gates
 # ---------------------------------------------------------------------------
