@@ -16,6 +16,7 @@
     "rtl/product_file.v",
     "rtl/mbist_control.v",
     "rtl/mbist_compare.v",
+    "rtl/sram_observe.v",
     "rtl/gen/twiddle_rom_*.v",
     "rtl/ihp/clock_gate.v",
     "rtl/ihp/mem_1p_512x32.v",

@@ -13,7 +13,8 @@ module mem_1p_512x32 #(
     input  [31:0] wr_data,
     output [31:0] rd_data,
     input  [18:0] bist_bus,
-    output        bist_mismatch
+    output        bist_mismatch,
+    input         scan_mode
 );
 
     wire [31:0] macro_dout;
@@ -32,9 +33,13 @@ module mem_1p_512x32 #(
     wire bist_men   = bist_write | bist_read;
     wire access     = memory_men | bist_men;
 
+    // Enables held off in scan_mode, so that the macro neither reads nor
+    // writes during shift and capture
+    wire run        = ~scan_mode;
+
     RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (memory_men),
+        .A_MEN       (memory_men & run),
         .A_WEN       (we),
         .A_REN       (~we),
         .A_ADDR      (addr),
@@ -44,9 +49,9 @@ module mem_1p_512x32 #(
         .A_BM        ({32{1'b1}}),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_en),
-        .A_BIST_MEN  (bist_men),
-        .A_BIST_WEN  (bist_write),
-        .A_BIST_REN  (bist_read),
+        .A_BIST_MEN  (bist_men & run),
+        .A_BIST_WEN  (bist_write & run),
+        .A_BIST_REN  (bist_read & run),
         .A_BIST_ADDR (bist_addr),
         .A_BIST_DIN  (bist_data),
         .A_BIST_BM   ({32{1'b1}})
@@ -58,6 +63,29 @@ module mem_1p_512x32 #(
     end
 
     assign rd_data = capture;
+
+    // Input observation
+    // Pins that only the macro reads are seen in scan through these flops.
+    localparam OBSERVED      = 58;
+    localparam OBSERVE_FLOPS = 4;
+
+    wire [OBSERVED-1:0] observed = {
+        memory_men, bist_men, we,
+        addr,
+        wr_data,
+        bist_en, bist_write, bist_read,
+        bist_addr,
+        bist_bus[14:13]
+    };
+
+    sram_observe #(
+        .WIDTH (OBSERVED),
+        .FLOPS (OBSERVE_FLOPS)
+    ) u_observe (
+        .clk       (clk),
+        .scan_mode (scan_mode),
+        .observed  (observed)
+    );
 
     // BIST compare
     mbist_compare #(

@@ -14,7 +14,8 @@ module mem_2p_256x32 #(
     input  [7:0]  rd_addr,
     output [31:0] rd_data,
     input  [18:0] bist_bus,
-    output        bist_mismatch
+    output        bist_mismatch,
+    input         scan_mode
 );
 
     wire [31:0] macro_dout;
@@ -37,9 +38,13 @@ module mem_2p_256x32 #(
     wire bist_rmen  = bist_read & bist_low;
     wire access     = write_men | read_men | bist_wmen | bist_rmen;
 
+    // Enables held off in scan_mode, so that the macro neither reads nor
+    // writes during shift and capture
+    wire run        = ~scan_mode;
+
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (write_men),
+        .A_MEN       (write_men & run),
         .A_WEN       (wr_en),
         .A_REN       (1'b0),
         .A_ADDR      (wr_addr),
@@ -49,14 +54,14 @@ module mem_2p_256x32 #(
         .A_BM        ({32{1'b1}}),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_en),
-        .A_BIST_MEN  (bist_wmen),
-        .A_BIST_WEN  (bist_wmen),
+        .A_BIST_MEN  (bist_wmen & run),
+        .A_BIST_WEN  (bist_wmen & run),
         .A_BIST_REN  (1'b0),
         .A_BIST_ADDR (bist_addr[7:0]),
         .A_BIST_DIN  (bist_data),
         .A_BIST_BM   ({32{1'b1}}),
         .B_CLK       (clk),
-        .B_MEN       (read_men),
+        .B_MEN       (read_men & run),
         .B_WEN       (1'b0),
         .B_REN       (rd_en),
         .B_ADDR      (rd_addr),
@@ -66,9 +71,9 @@ module mem_2p_256x32 #(
         .B_BM        ({32{1'b1}}),
         .B_BIST_CLK  (clk),
         .B_BIST_EN   (bist_en),
-        .B_BIST_MEN  (bist_rmen),
+        .B_BIST_MEN  (bist_rmen & run),
         .B_BIST_WEN  (1'b0),
-        .B_BIST_REN  (bist_rmen),
+        .B_BIST_REN  (bist_rmen & run),
         .B_BIST_ADDR (bist_addr[7:0]),
         .B_BIST_DIN  (32'd0),
         .B_BIST_BM   ({32{1'b1}})
@@ -80,6 +85,29 @@ module mem_2p_256x32 #(
     end
 
     assign rd_data = capture;
+
+    // Input observation
+    // Pins that only the macro reads are seen in scan through these flops.
+    localparam OBSERVED      = 68;
+    localparam OBSERVE_FLOPS = 4;
+
+    wire [OBSERVED-1:0] observed = {
+        write_men, read_men, wr_en, rd_en,
+        wr_addr, rd_addr,
+        wr_data,
+        bist_en, bist_wmen, bist_rmen, bist_write, bist_read,
+        bist_addr,
+        bist_bus[14:13]
+    };
+
+    sram_observe #(
+        .WIDTH (OBSERVED),
+        .FLOPS (OBSERVE_FLOPS)
+    ) u_observe (
+        .clk       (clk),
+        .scan_mode (scan_mode),
+        .observed  (observed)
+    );
 
     // BIST compare
     mbist_compare #(

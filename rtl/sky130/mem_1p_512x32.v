@@ -13,7 +13,8 @@ module mem_1p_512x32 #(
     input  [31:0] wr_data,
     output [31:0] rd_data,
     input  [18:0] bist_bus,
-    output        bist_mismatch
+    output        bist_mismatch,
+    input         scan_mode
 );
 
     wire [31:0] macro_dout;
@@ -28,15 +29,21 @@ module mem_1p_512x32 #(
     wire [31:0] bist_data  = {16{bist_bus[14], bist_bus[13]}};
 
     // BIST accesses take the read-write port while en is 1
-    wire        port_en   = bist_en ? (bist_write | bist_read) : (en & ~bist_hold);
-    wire        port_we   = bist_en ? bist_write : we;
-    wire [8:0]  port_addr = bist_en ? bist_addr : addr;
-    wire [31:0] port_data = bist_en ? bist_data : wr_data;
+    wire        memory_men = en & ~bist_hold;
+    wire        bist_men   = bist_write | bist_read;
+    wire        port_en    = bist_en ? bist_men : memory_men;
+    wire        port_we    = bist_en ? bist_write : we;
+    wire [8:0]  port_addr  = bist_en ? bist_addr : addr;
+    wire [31:0] port_data  = bist_en ? bist_data : wr_data;
+
+    // Enables held off in scan_mode, so that the macro neither reads nor
+    // writes during shift and capture
+    wire        run        = ~scan_mode;
 
     // Read-write port only, read port idle
     sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
         .clk0   (clk),
-        .csb0   (~port_en),
+        .csb0   (~(port_en & run)),
         .web0   (~port_we),
         .wmask0 (4'hf),
         .addr0  (port_addr),
@@ -55,6 +62,29 @@ module mem_1p_512x32 #(
     end
 
     assign rd_data = capture;
+
+    // Input observation
+    // Pins that only the macro reads are seen in scan through these flops.
+    localparam OBSERVED      = 58;
+    localparam OBSERVE_FLOPS = 4;
+
+    wire [OBSERVED-1:0] observed = {
+        memory_men, bist_men, we,
+        addr,
+        wr_data,
+        bist_en, bist_write, bist_read,
+        bist_addr,
+        bist_bus[14:13]
+    };
+
+    sram_observe #(
+        .WIDTH (OBSERVED),
+        .FLOPS (OBSERVE_FLOPS)
+    ) u_observe (
+        .clk       (clk),
+        .scan_mode (scan_mode),
+        .observed  (observed)
+    );
 
     // BIST compare
     mbist_compare #(

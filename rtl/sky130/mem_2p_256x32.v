@@ -14,7 +14,8 @@ module mem_2p_256x32 #(
     input  [7:0]  rd_addr,
     output [31:0] rd_data,
     input  [18:0] bist_bus,
-    output        bist_mismatch
+    output        bist_mismatch,
+    input         scan_mode
 );
 
     wire [31:0] macro_dout;
@@ -30,24 +31,32 @@ module mem_2p_256x32 #(
 
     // BIST accesses take both ports while en is 1, and reach this 256-word
     // macro only at addresses below 256
-    wire       bist_low   = ~bist_addr[8];
-    wire       write_en   = bist_en ? (bist_write & bist_low) : (wr_en & ~bist_hold);
-    wire       read_en    = bist_en ? (bist_read & bist_low) : (rd_en & ~bist_hold);
-    wire [7:0] write_addr = bist_en ? bist_addr[7:0] : wr_addr;
-    wire [7:0] read_addr  = bist_en ? bist_addr[7:0] : rd_addr;
+    wire        bist_low   = ~bist_addr[8];
+    wire        write_men  = wr_en & ~bist_hold;
+    wire        read_men   = rd_en & ~bist_hold;
+    wire        bist_wmen  = bist_write & bist_low;
+    wire        bist_rmen  = bist_read & bist_low;
+    wire        write_en   = bist_en ? bist_wmen : write_men;
+    wire        read_en    = bist_en ? bist_rmen : read_men;
+    wire [7:0]  write_addr = bist_en ? bist_addr[7:0] : wr_addr;
+    wire [7:0]  read_addr  = bist_en ? bist_addr[7:0] : rd_addr;
     wire [31:0] write_data = bist_en ? bist_data : wr_data;
+
+    // Enables held off in scan_mode, so that the macro neither reads nor
+    // writes during shift and capture
+    wire        run        = ~scan_mode;
 
     // Port 0 writes, port 1 reads
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
         .clk0   (clk),
-        .csb0   (~write_en),
+        .csb0   (~(write_en & run)),
         .web0   (1'b0),
         .wmask0 (4'hf),
         .addr0  (write_addr),
         .din0   (write_data),
         .dout0  (),
         .clk1   (clk),
-        .csb1   (~read_en),
+        .csb1   (~(read_en & run)),
         .addr1  (read_addr),
         .dout1  (macro_dout)
     );
@@ -59,6 +68,29 @@ module mem_2p_256x32 #(
     end
 
     assign rd_data = capture;
+
+    // Input observation
+    // Pins that only the macro reads are seen in scan through these flops.
+    localparam OBSERVED      = 68;
+    localparam OBSERVE_FLOPS = 4;
+
+    wire [OBSERVED-1:0] observed = {
+        write_men, read_men, wr_en, rd_en,
+        wr_addr, rd_addr,
+        wr_data,
+        bist_en, bist_wmen, bist_rmen, bist_write, bist_read,
+        bist_addr,
+        bist_bus[14:13]
+    };
+
+    sram_observe #(
+        .WIDTH (OBSERVED),
+        .FLOPS (OBSERVE_FLOPS)
+    ) u_observe (
+        .clk       (clk),
+        .scan_mode (scan_mode),
+        .observed  (observed)
+    );
 
     // BIST compare
     mbist_compare #(
