@@ -7,6 +7,7 @@ module das_framer (
     input             clk_core,
     input             rst_core_n,
     input             en_core,
+    input             scan_mode,
     input      [31:0] sample_data,
 
     output reg        lane0_valid,
@@ -100,7 +101,8 @@ module das_framer (
         .rd_addr       (ring0_rd_addr),
         .rd_data       (lane0_data),
         .bist_bus      (bist_bus),
-        .bist_mismatch (bist_mismatch[0])
+        .bist_mismatch (bist_mismatch[0]),
+        .scan_mode     (scan_mode)
     );
 
     mem_2p_512x32 #(
@@ -114,7 +116,8 @@ module das_framer (
         .rd_addr       (ring1_rd_addr),
         .rd_data       (lane1_data),
         .bist_bus      (bist_bus),
-        .bist_mismatch (bist_mismatch[1])
+        .bist_mismatch (bist_mismatch[1]),
+        .scan_mode     (scan_mode)
     );
 
     // -----------------------------------------------------------------------

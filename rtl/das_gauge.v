@@ -81,7 +81,8 @@ module das_gauge (
         .rd_addr       (delay_index),
         .rd_data       (delay_data),
         .bist_bus      (bist_bus),
-        .bist_mismatch (bist_mismatch)
+        .bist_mismatch (bist_mismatch),
+        .scan_mode     (scan_mode)
     );
 
     // -----------------------------------------------------------------------

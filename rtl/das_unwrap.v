@@ -281,7 +281,8 @@ module das_unwrap (
                 .wr_data       (bank_wdata),
                 .rd_data       (bank_rdata[64*b+63:64*b]),
                 .bist_bus      (bist_bus),
-                .bist_mismatch (bist_mismatch[b])
+                .bist_mismatch (bist_mismatch[b]),
+                .scan_mode     (scan_mode)
             );
         end
     endgenerate

@@ -10,6 +10,7 @@ module delay_memory #(
     input              clk,
     input              rst_n,
     input              enable,
+    input              test_enable,
     input  [WIDTH-1:0] in_data,
     output [WIDTH-1:0] out_data,
     input  [18:0]      bist_bus,
@@ -69,7 +70,8 @@ module delay_memory #(
         .rd_addr       (read_address),
         .rd_data       (memory_out),
         .bist_bus      (bist_bus),
-        .bist_mismatch (bist_mismatch)
+        .bist_mismatch (bist_mismatch),
+        .scan_mode     (test_enable)
     );
 
     assign out_data = memory_out[WIDTH-1:0];

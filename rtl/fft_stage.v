@@ -95,6 +95,7 @@ module fft_stage #(
                 .clk           (clk),
                 .rst_n         (rst_n),
                 .enable        (enable),
+                .test_enable   (test_enable),
                 .in_data       (delay_in),
                 .out_data      (delayed),
                 .bist_bus      (bist_bus),

@@ -56,7 +56,8 @@ module product_buffer #(
         .wr_data       (memory_in),
         .rd_data       (memory_out),
         .bist_bus      (bist_bus),
-        .bist_mismatch (bist_mismatch)
+        .bist_mismatch (bist_mismatch),
+        .scan_mode     (test_enable)
     );
 
     product_file #(

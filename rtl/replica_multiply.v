@@ -43,7 +43,8 @@ module replica_multiply #(
         .wr_data       (rep_wdata),
         .rd_data       (replica),
         .bist_bus      (bist_bus),
-        .bist_mismatch (bist_mismatch)
+        .bist_mismatch (bist_mismatch),
+        .scan_mode     (test_enable)
     );
 
     assign rep_rdata = replica;
