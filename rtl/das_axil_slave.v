@@ -6,6 +6,7 @@
 module das_axil_slave (
     input             clk,
     input             rst_n,
+    input             scan_mode,
 
     input      [13:0] s_axil_awaddr,
     input             s_axil_awvalid,
@@ -67,6 +68,22 @@ module das_axil_slave (
     reg  [31:0] rdata;
     reg         test_started;
     reg         test_busy_seen;
+
+    // -----------------------------------------------------------------------
+    // Port holds
+    // -----------------------------------------------------------------------
+
+    // Every input is a known 0 in scan_mode, for the pattern generator
+    wire        run     = ~scan_mode;
+    wire [13:0] awaddr  = s_axil_awaddr & {14{run}};
+    wire        awvalid = s_axil_awvalid & run;
+    wire [31:0] wdata   = s_axil_wdata & {32{run}};
+    wire [3:0]  wstrb   = s_axil_wstrb & {4{run}};
+    wire        wvalid  = s_axil_wvalid & run;
+    wire        bready  = s_axil_bready & run;
+    wire [13:0] araddr  = s_axil_araddr & {14{run}};
+    wire        arvalid = s_axil_arvalid & run;
+    wire        rready  = s_axil_rready & run;
 
     // Byte offsets within a word are ignored
     wire [3:0] unused_byte_offset = {s_axil_awaddr[1:0], s_axil_araddr[1:0]};
@@ -163,9 +180,9 @@ module das_axil_slave (
 
     // Reads wait while either write channel is valid, so that a write and a
     // read that meet are served write first.
-    wire write_waiting = s_axil_awvalid | s_axil_wvalid;
-    wire start_write   = in_idle & s_axil_awvalid & s_axil_wvalid;
-    wire start_read    = in_idle & s_axil_arvalid & ~write_waiting;
+    wire write_waiting = awvalid | wvalid;
+    wire start_write   = in_idle & awvalid & wvalid;
+    wire start_read    = in_idle & arvalid & ~write_waiting;
 
     wire to_core       = sel_core & ~access_error;
     wire finish_local  = in_accept & ~to_core;
@@ -173,7 +190,7 @@ module das_axil_slave (
     wire finish_core   = in_access & core_ready & req & ack;
     wire raise_req     = (in_accept | in_access) & to_core & core_ready & ~req & ~ack;
     wire finish        = finish_local | finish_refuse | finish_core;
-    wire respond_done  = in_respond & ((bvalid & s_axil_bready) | (rvalid & s_axil_rready));
+    wire respond_done  = in_respond & ((bvalid & bready) | (rvalid & rready));
 
     wire local_write = finish_local & req_write & ~access_error;
 
@@ -207,12 +224,12 @@ module das_axil_slave (
             strobe_full <= 1'b0;
         end else if (start_write) begin
             req_write   <= 1'b1;
-            req_address <= s_axil_awaddr[13:2];
-            req_wdata   <= s_axil_wdata;
-            strobe_full <= (s_axil_wstrb == 4'hF);
+            req_address <= awaddr[13:2];
+            req_wdata   <= wdata;
+            strobe_full <= (wstrb == 4'hF);
         end else if (start_read) begin
             req_write   <= 1'b0;
-            req_address <= s_axil_araddr[13:2];
+            req_address <= araddr[13:2];
         end
     end
 

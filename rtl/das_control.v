@@ -91,6 +91,7 @@ module das_control (
     das_axil_slave u_slave (
         .clk                 (clk_cfg),
         .rst_n               (rst_cfg_sync_n),
+        .scan_mode           (scan_mode),
         .s_axil_awaddr       (s_axil_awaddr),
         .s_axil_awvalid      (s_axil_awvalid),
         .s_axil_awready      (s_axil_awready),

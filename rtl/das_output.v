@@ -58,6 +58,7 @@ module das_output (
     wire        pop;
     wire        arrive;
     wire        load_output;
+    wire        tready;
 
     // -----------------------------------------------------------------------
     // Held-back bin
@@ -160,8 +161,10 @@ module das_output (
     // Pads the read select to eight entries
     assign entry_words[34*7 +: 34] = 34'd0;
 
-    assign pop         = m_axis_tvalid & m_axis_tready;
-    assign load_output = (stored != 3'd0) & (~m_axis_tvalid | m_axis_tready);
+    // tready is held at 0 in scan_mode, for the pattern generator
+    assign tready      = m_axis_tready & ~scan_mode;
+    assign pop         = m_axis_tvalid & tready;
+    assign load_output = (stored != 3'd0) & (~m_axis_tvalid | tready);
 
     always @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin

@@ -262,6 +262,7 @@ module rosebud_das (
 
     das_adc_capture u_adc_capture (
         .clk_core        (clk_core),
+        .scan_mode       (scan_mode),
         .adc_i           (adc_i),
         .adc_q           (adc_q),
         .adc_pulse_start (adc_pulse_start),
@@ -273,6 +274,7 @@ module rosebud_das (
         .clk_core      (clk_core),
         .rst_core_n    (rst_core_async_n),
         .en_core       (en_core),
+        .scan_mode     (scan_mode),
         .sample_data   (sample_data),
         .lane0_valid   (lane0_valid),
         .lane0_engine  (lane0_engine),
