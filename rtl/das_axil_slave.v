@@ -54,9 +54,9 @@ module das_axil_slave (
 
     localparam [31:0] ID_VALUE = 32'h524F_5344;
 
-    // Release 1.5
+    // Release 1.6
     localparam [7:0]  REVISION_MAJOR = 8'd1;
-    localparam [7:0]  REVISION_MINOR = 8'd5;
+    localparam [7:0]  REVISION_MINOR = 8'd6;
 
     reg  [1:0]  state;
     reg         strobe_full;

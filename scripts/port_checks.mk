@@ -144,7 +144,7 @@ $(addsuffix -bad,$(addprefix check-ports-,$(PORT_RELEASES))): check-ports-%-bad:
 # Each bit of REVISION must reach a gate of the kept revision module from a
 # tie cell in both kits' synthesized netlists, where a metal-only change
 # can rewire it.
-REVISION_VALUE    := 0x0105
+REVISION_VALUE    := 0x0106
 REVISION_OUT      := $(BUILD)/revision_ties
 
 # $(call revision_ties,NETLIST,TIE_HIGH,TIE_LOW,LOG)
@@ -163,7 +163,7 @@ check-revision-ties: $(SIM_TOP_SYNTH) $(SIM_SKY_SYNTH)
 # moved to bit 4. Each must be refused for its own fault.
 REVISION_BAD      := $(REVISION_OUT)/bad
 REVISION_SPOILS   := 'constant:s/(\.value\(\{( [^ ,]+,){12}) [^ ,]+,/\1 1'"'"'b0,/:value[3] is 1'"'"'b0, which no tie cell drives' \
-                     'exchanged:s/(\.value\(\{( [^ ,]+,){14}) ([^ ,]+), ([^ ,]+) \}\)/\1 \4, \3 })/:the ties give 0x0106, expected 0x0105' \
+                     'exchanged:s/(\.value\(\{( [^ ,]+,){14}) ([^ ,]+), ([^ ,]+) \}\)/\1 \4, \3 })/:the ties give 0x0105, expected 0x0106' \
                      'moved:s/\.B\(value\[5\]\)/.B(value[4])/:reads value[4] at 2 gates, expected 1'
 
 check-revision-ties-bad: $(SIM_TOP_SYNTH)
