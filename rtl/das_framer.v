@@ -105,8 +105,10 @@ module das_framer (
         .scan_mode     (scan_mode)
     );
 
+    // Ring 0 observes the write port that both rings share
     mem_2p_512x32 #(
-        .CHECK_MASK (32'hFFFF_FFFF)
+        .CHECK_MASK   (32'hFFFF_FFFF),
+        .OBSERVE_PORT (0)
     ) u_ring1 (
         .clk           (clk_core),
         .wr_en         (en_core & sample_count[0]),

@@ -70,8 +70,10 @@ module das_gauge (
     assign delay_zero = ~y_past & (y_index < cfg_gauge_length);
 
     // The half products read all four bytes of the delayed word
+    // The top's BIST bus is observed here
     mem_2p_256x32 #(
-        .CHECK_MASK (32'hFFFF_FFFF)
+        .CHECK_MASK   (32'hFFFF_FFFF),
+        .OBSERVE_BIST (1)
     ) u_delay (
         .clk           (clk_core),
         .wr_en         (y_valid),

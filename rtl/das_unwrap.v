@@ -271,8 +271,10 @@ module das_unwrap (
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
             // Both halves of a word hold a bin's whole state
+            // Bank 0 observes the port that all four banks share
             mem_1p_512x64 #(
-                .CHECK_MASK (64'hFFFF_FFFF_FFFF_FFFF)
+                .CHECK_MASK   (64'hFFFF_FFFF_FFFF_FFFF),
+                .OBSERVE_PORT (b == 0)
             ) u_bank (
                 .clk           (clk_core),
                 .en            (bank_en[b]),

@@ -46,8 +46,10 @@ module product_buffer #(
         end
     endgenerate
 
+    // The engine's BIST bus is observed here
     mem_1p_512x32 #(
-        .CHECK_MASK (READ_MASK)
+        .CHECK_MASK   (READ_MASK),
+        .OBSERVE_BIST (1)
     ) u_memory (
         .clk           (clk),
         .en            (to_memory | read),

@@ -4,7 +4,9 @@
 // ---------------------------------------------------------------------------
 
 module mem_2p_512x32 #(
-    parameter [31:0] CHECK_MASK = {32{1'b1}}
+    parameter [31:0] CHECK_MASK   = {32{1'b1}},
+    parameter        OBSERVE_PORT = 1,
+    parameter        OBSERVE_BIST = 0
 ) (
     input         clk,
     input         wr_en,
@@ -68,22 +70,35 @@ module mem_2p_512x32 #(
     assign rd_data = capture;
 
     // Input observation
-    // Pins that only the macro reads are seen in scan through these flops.
-    localparam OBSERVED      = 68;
-    localparam OBSERVE_FLOPS = 4;
+    // Nets that only the macro reads are seen in scan through the observe
+    // flops. A port that a unit gives several memories alike, and the BIST
+    // bus, are observed at one memory of the unit, chosen by OBSERVE_PORT
+    // and OBSERVE_BIST.
+    localparam OWN_BITS  = 13;
+    localparam PORT_BITS = 41;
+    localparam BIST_BITS = 13;
+    localparam OBSERVED  = OWN_BITS + (OBSERVE_PORT ? PORT_BITS : 0) + (OBSERVE_BIST ? BIST_BITS : 0);
 
-    wire [OBSERVED-1:0] observed = {
-        write_men, read_men, wr_en, rd_en,
-        wr_addr, rd_addr,
-        wr_data,
-        bist_en, bist_write, bist_read,
-        bist_addr,
-        bist_bus[14:13]
-    };
+    wire [OWN_BITS-1:0]  own_nets  = {write_men, read_men, wr_en, rd_en, rd_addr};
+    wire [PORT_BITS-1:0] port_nets = {wr_addr, wr_data};
+    wire [BIST_BITS-1:0] bist_nets = {bist_write, bist_read, bist_addr, bist_bus[14:13]};
+    wire [OBSERVED-1:0]  observed;
+
+    generate
+        if (OBSERVE_PORT && OBSERVE_BIST) begin : g_port_bist
+            assign observed = {bist_nets, port_nets, own_nets};
+        end else if (OBSERVE_PORT) begin : g_port
+            assign observed = {port_nets, own_nets};
+        end else if (OBSERVE_BIST) begin : g_bist
+            assign observed = {bist_nets, own_nets};
+        end else begin : g_own
+            assign observed = own_nets;
+        end
+    endgenerate
 
     sram_observe #(
         .WIDTH (OBSERVED),
-        .FLOPS (OBSERVE_FLOPS)
+        .FLOPS ((OBSERVED > 1) ? 2 : 1)
     ) u_observe (
         .clk       (clk),
         .scan_mode (scan_mode),
