@@ -271,8 +271,10 @@ module das_unwrap (
     generate
         for (b = 0; b < 4; b = b + 1) begin : g_bank
             // Both halves of a word hold a bin's whole state
+            // Bank 0 observes the port that all four banks share
             mem_1p_512x64 #(
-                .CHECK_MASK (64'hFFFF_FFFF_FFFF_FFFF)
+                .CHECK_MASK   (64'hFFFF_FFFF_FFFF_FFFF),
+                .OBSERVE_PORT (b == 0)
             ) u_bank (
                 .clk           (clk_core),
                 .en            (bank_en[b]),
@@ -281,7 +283,8 @@ module das_unwrap (
                 .wr_data       (bank_wdata),
                 .rd_data       (bank_rdata[64*b+63:64*b]),
                 .bist_bus      (bist_bus),
-                .bist_mismatch (bist_mismatch[b])
+                .bist_mismatch (bist_mismatch[b]),
+                .scan_mode     (scan_mode)
             );
         end
     endgenerate

@@ -46,8 +46,10 @@ module product_buffer #(
         end
     endgenerate
 
+    // The engine's BIST bus is observed here
     mem_1p_512x32 #(
-        .CHECK_MASK (READ_MASK)
+        .CHECK_MASK   (READ_MASK),
+        .OBSERVE_BIST (1)
     ) u_memory (
         .clk           (clk),
         .en            (to_memory | read),
@@ -56,7 +58,8 @@ module product_buffer #(
         .wr_data       (memory_in),
         .rd_data       (memory_out),
         .bist_bus      (bist_bus),
-        .bist_mismatch (bist_mismatch)
+        .bist_mismatch (bist_mismatch),
+        .scan_mode     (test_enable)
     );
 
     product_file #(

@@ -4,7 +4,9 @@
 // ---------------------------------------------------------------------------
 
 module mem_1p_512x32 #(
-    parameter [31:0] CHECK_MASK = {32{1'b1}}
+    parameter [31:0] CHECK_MASK   = {32{1'b1}},
+    parameter        OBSERVE_PORT = 1,
+    parameter        OBSERVE_BIST = 0
 ) (
     input         clk,
     input         en,
@@ -13,7 +15,8 @@ module mem_1p_512x32 #(
     input  [31:0] wr_data,
     output [31:0] rd_data,
     input  [18:0] bist_bus,
-    output        bist_mismatch
+    output        bist_mismatch,
+    input         scan_mode
 );
 
     wire [31:0] macro_dout;
@@ -32,9 +35,13 @@ module mem_1p_512x32 #(
     wire bist_men   = bist_write | bist_read;
     wire access     = memory_men | bist_men;
 
+    // Enables held off in scan_mode, so that the macro neither reads nor
+    // writes during shift and capture
+    wire run        = ~scan_mode;
+
     RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (memory_men),
+        .A_MEN       (memory_men & run),
         .A_WEN       (we),
         .A_REN       (~we),
         .A_ADDR      (addr),
@@ -44,9 +51,9 @@ module mem_1p_512x32 #(
         .A_BM        ({32{1'b1}}),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_en),
-        .A_BIST_MEN  (bist_men),
-        .A_BIST_WEN  (bist_write),
-        .A_BIST_REN  (bist_read),
+        .A_BIST_MEN  (bist_men & run),
+        .A_BIST_WEN  (bist_write & run),
+        .A_BIST_REN  (bist_read & run),
         .A_BIST_ADDR (bist_addr),
         .A_BIST_DIN  (bist_data),
         .A_BIST_BM   ({32{1'b1}})
@@ -58,6 +65,42 @@ module mem_1p_512x32 #(
     end
 
     assign rd_data = capture;
+
+    // Input observation
+    // Nets that only the macro reads are seen in scan through the observe
+    // flops. A port that a unit gives several memories alike, and the BIST
+    // bus, are observed at one memory of the unit, chosen by OBSERVE_PORT
+    // and OBSERVE_BIST.
+    localparam OWN_BITS  = 1;
+    localparam PORT_BITS = 42;
+    localparam BIST_BITS = 14;
+    localparam OBSERVED  = OWN_BITS + (OBSERVE_PORT ? PORT_BITS : 0) + (OBSERVE_BIST ? BIST_BITS : 0);
+
+    wire [OWN_BITS-1:0]  own_nets  = {memory_men};
+    wire [PORT_BITS-1:0] port_nets = {we, addr, wr_data};
+    wire [BIST_BITS-1:0] bist_nets = {bist_men, bist_write, bist_read, bist_addr, bist_bus[14:13]};
+    wire [OBSERVED-1:0]  observed;
+
+    generate
+        if (OBSERVE_PORT && OBSERVE_BIST) begin : g_port_bist
+            assign observed = {bist_nets, port_nets, own_nets};
+        end else if (OBSERVE_PORT) begin : g_port
+            assign observed = {port_nets, own_nets};
+        end else if (OBSERVE_BIST) begin : g_bist
+            assign observed = {bist_nets, own_nets};
+        end else begin : g_own
+            assign observed = own_nets;
+        end
+    endgenerate
+
+    sram_observe #(
+        .WIDTH (OBSERVED),
+        .FLOPS ((OBSERVED > 1) ? 2 : 1)
+    ) u_observe (
+        .clk       (clk),
+        .scan_mode (scan_mode),
+        .observed  (observed)
+    );
 
     // BIST compare
     mbist_compare #(

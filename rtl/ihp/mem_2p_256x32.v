@@ -4,7 +4,9 @@
 // ---------------------------------------------------------------------------
 
 module mem_2p_256x32 #(
-    parameter [31:0] CHECK_MASK = {32{1'b1}}
+    parameter [31:0] CHECK_MASK   = {32{1'b1}},
+    parameter        OBSERVE_PORT = 1,
+    parameter        OBSERVE_BIST = 0
 ) (
     input         clk,
     input         wr_en,
@@ -14,7 +16,8 @@ module mem_2p_256x32 #(
     input  [7:0]  rd_addr,
     output [31:0] rd_data,
     input  [18:0] bist_bus,
-    output        bist_mismatch
+    output        bist_mismatch,
+    input         scan_mode
 );
 
     wire [31:0] macro_dout;
@@ -37,9 +40,13 @@ module mem_2p_256x32 #(
     wire bist_rmen  = bist_read & bist_low;
     wire access     = write_men | read_men | bist_wmen | bist_rmen;
 
+    // Enables held off in scan_mode, so that the macro neither reads nor
+    // writes during shift and capture
+    wire run        = ~scan_mode;
+
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (write_men),
+        .A_MEN       (write_men & run),
         .A_WEN       (wr_en),
         .A_REN       (1'b0),
         .A_ADDR      (wr_addr),
@@ -49,14 +56,14 @@ module mem_2p_256x32 #(
         .A_BM        ({32{1'b1}}),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_en),
-        .A_BIST_MEN  (bist_wmen),
-        .A_BIST_WEN  (bist_wmen),
+        .A_BIST_MEN  (bist_wmen & run),
+        .A_BIST_WEN  (bist_wmen & run),
         .A_BIST_REN  (1'b0),
         .A_BIST_ADDR (bist_addr[7:0]),
         .A_BIST_DIN  (bist_data),
         .A_BIST_BM   ({32{1'b1}}),
         .B_CLK       (clk),
-        .B_MEN       (read_men),
+        .B_MEN       (read_men & run),
         .B_WEN       (1'b0),
         .B_REN       (rd_en),
         .B_ADDR      (rd_addr),
@@ -66,9 +73,9 @@ module mem_2p_256x32 #(
         .B_BM        ({32{1'b1}}),
         .B_BIST_CLK  (clk),
         .B_BIST_EN   (bist_en),
-        .B_BIST_MEN  (bist_rmen),
+        .B_BIST_MEN  (bist_rmen & run),
         .B_BIST_WEN  (1'b0),
-        .B_BIST_REN  (bist_rmen),
+        .B_BIST_REN  (bist_rmen & run),
         .B_BIST_ADDR (bist_addr[7:0]),
         .B_BIST_DIN  (32'd0),
         .B_BIST_BM   ({32{1'b1}})
@@ -80,6 +87,42 @@ module mem_2p_256x32 #(
     end
 
     assign rd_data = capture;
+
+    // Input observation
+    // Nets that only the macro reads are seen in scan through the observe
+    // flops. A port that a unit gives several memories alike, and the BIST
+    // bus, are observed at one memory of the unit, chosen by OBSERVE_PORT
+    // and OBSERVE_BIST.
+    localparam OWN_BITS  = 12;
+    localparam PORT_BITS = 40;
+    localparam BIST_BITS = 13;
+    localparam OBSERVED  = OWN_BITS + (OBSERVE_PORT ? PORT_BITS : 0) + (OBSERVE_BIST ? BIST_BITS : 0);
+
+    wire [OWN_BITS-1:0]  own_nets  = {write_men, read_men, wr_en, rd_en, rd_addr};
+    wire [PORT_BITS-1:0] port_nets = {wr_addr, wr_data};
+    wire [BIST_BITS-1:0] bist_nets = {bist_wmen, bist_rmen, bist_addr, bist_bus[14:13]};
+    wire [OBSERVED-1:0]  observed;
+
+    generate
+        if (OBSERVE_PORT && OBSERVE_BIST) begin : g_port_bist
+            assign observed = {bist_nets, port_nets, own_nets};
+        end else if (OBSERVE_PORT) begin : g_port
+            assign observed = {port_nets, own_nets};
+        end else if (OBSERVE_BIST) begin : g_bist
+            assign observed = {bist_nets, own_nets};
+        end else begin : g_own
+            assign observed = own_nets;
+        end
+    endgenerate
+
+    sram_observe #(
+        .WIDTH (OBSERVED),
+        .FLOPS ((OBSERVED > 1) ? 2 : 1)
+    ) u_observe (
+        .clk       (clk),
+        .scan_mode (scan_mode),
+        .observed  (observed)
+    );
 
     // BIST compare
     mbist_compare #(
