@@ -96,14 +96,14 @@ $(eval $(call handoff,pc_engine,$(ECO_ENGINE),eco-engine))
 eco-engine: $(call view_files,$(ECO_ENGINE),pc_engine)
 
 # ---------------------------------------------------------------------------
-# Top: REVISION bits 1 and 0 set on metal
+# Top: REVISION bit 0 set on metal
 # ---------------------------------------------------------------------------
 
-# eco/rosebud_das.patch sets the RTL's revision from 0x0105 to 0x0106 and
+# eco/rosebud_das.patch sets the RTL's revision from 0x0106 to 0x0107 and
 # the bench's expected value with it, which the trial's equivalence and
 # bench check.
-ECO_BITS        := 0 1
-ECO_VALUES      := 0 1
+ECO_BITS        := 0
+ECO_VALUES      := 1
 
 $(ECO_TOP)/eco.stamp: $(TOP)/7_eco.odb FORCE
 	@$(STAMP) $@ --text 'bits $(ECO_BITS) values $(ECO_VALUES)' $(TOP)/eco.stamp $< eco/revision_bit.tcl eco/metal.tcl \
