@@ -439,7 +439,7 @@ CI_STEPS        := synth-pc_engine synth-rosebud_das synth-sky130 \
                    layout-rosebud_das reports-rosebud_das early-rosebud_das check-rosebud_das \
                    bench-pc_engine bench-rosebud_das equiv-pc_engine equiv-rosebud_das \
                    check-kit-files check-kit-files-bad check-engine-workload check-engine-workload-bad \
-                   check-revision-ties check-spares check-grades check-rtl-1.5 \
+                   check-revision-ties check-spares check-grades check-rtl-equal-1.5 \
                    atpg-unit check-atpg-rules-bad check-chain-simulators check-stuck-patterns-pc_engine \
                    check-stuck-patterns-bad check-scan-exit check-scan-exit-bad
 
@@ -602,7 +602,7 @@ SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-tm2 \
                    check-engine-feed-bad check-short-disable-bad check-pins check-pins-bad \
                    check-ports-1.2 check-ports-1.2-bad check-engine-workload check-engine-workload-bad \
                    check-ports-1.3 check-ports-1.3-bad check-ports-1.4 check-ports-1.4-bad \
-                   check-ports-1.5 check-ports-1.5-bad check-rtl-1.5 check-rtl-1.5-bad check-grades check-grades-bad \
+                   check-ports-1.5 check-ports-1.5-bad check-rtl-equal-1.5 check-rtl-equal-1.5-bad check-grades check-grades-bad \
                    check-revision-ties check-revision-ties-bad \
                    check-spares check-spares-bad prove-mutants prove-mutants-bad \
                    check-memory-program check-memory-program-bad \
@@ -765,5 +765,6 @@ include scripts/liberty_checks.mk
 include scripts/memory_program.mk
 include scripts/scan_exit.mk
 include scripts/atpg.mk
+include scripts/rtl_equal.mk
 
 FORCE:
