@@ -516,6 +516,17 @@ $(VIEW_MANIFEST): $(VIEW_FILES)
 	mv $@.part $@
 	@echo "views: $$(wc -l < $@) views summed in $@"
 
+# The sums of the views of record, for the release notes and the release
+# run's comparison
+RELEASE         := 1.6
+RELEASE_VIEWS   := doc/release_views.txt
+
+release-views: $(VIEW_MANIFEST)
+	{ echo "SHA-256 of the hand-off views of release $(RELEASE), as written by make views to build/views.sha256"; \
+	  echo "at commit $$(git rev-parse --short HEAD), by make release-views (paths under build/):"; \
+	  echo; cat $<; } > $(RELEASE_VIEWS)
+	git status --short $(RELEASE_VIEWS)
+
 # After the final layout, the built text views replace the committed ones.
 views-commit: $(foreach level,$(VIEW_LEVELS),$(addprefix $(BUILD)/$(level)/views/,$(call view_texts,$(level))))
 	$(foreach level,$(VIEW_LEVELS),rm -rf views/$(level) && mkdir -p views/$(level) && \
