@@ -12,9 +12,8 @@ module sram_observe #(
     input [WIDTH-1:0] observed
 );
 
-    wire             observe_clk;
-    reg  [FLOPS-1:0] parity;
-    integer          index;
+    reg     [FLOPS-1:0] parity;
+    integer             index;
 
     // Bit i goes to flop i mod FLOPS, so a fault that flips two neighbouring
     // bits is not cancelled in one XOR tree.
@@ -25,19 +24,17 @@ module sram_observe #(
         end
     end
 
-    // The gate opens only in scan_mode, so the flops never toggle in
-    // function. Nothing reads them but the scan chain, so they are kept.
-    clock_gate u_gate (
-        .clk         (clk),
-        .enable      (1'b0),
-        .test_enable (scan_mode),
-        .gclk        (observe_clk)
-    );
-
+    // The flops load only in scan_mode and hold in function. They run on the
+    // free clock, not behind a gate held off: the timer stops the clock at
+    // a gate whose enable is tied low, in shift too, which leaves the next
+    // flop's scan input untimed. Nothing reads them but the scan chain, so
+    // they are kept.
     (* keep *) reg [FLOPS-1:0] observe;
 
-    always @(posedge observe_clk) begin
-        observe <= parity;
+    always @(posedge clk) begin
+        if (scan_mode) begin
+            observe <= parity;
+        end
     end
 
 endmodule
