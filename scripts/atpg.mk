@@ -241,3 +241,4 @@ check-atpg-coverage-bad: $(ATPG)/pc_engine/kept/patterns.txt $(ATPG)/pc_engine/k
 
 include scripts/atpg_sim.mk
 include scripts/atpg_plant.mk
+include scripts/atpg_budget.mk
