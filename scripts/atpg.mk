@@ -3,7 +3,8 @@
 # Stuck-at patterns and coverage of the routed netlists
 # ---------------------------------------------------------------------------
 
-.PHONY: atpg atpg-bin atpg-rules atpg-unit check-chain-simulators check-atpg-rules-bad check-atpg-coverage \
+.PHONY: atpg atpg-bin atpg-rules atpg-unit atpg-chain atpg-chain-start atpg-chain-wait atpg-chain-checks \
+        check-chain-simulators check-atpg-rules-bad check-atpg-coverage \
         check-atpg-coverage-pc_engine check-atpg-coverage-rosebud_das check-atpg-coverage-bad
 
 ATPG             := $(BUILD)/atpg
@@ -32,7 +33,12 @@ ATPG_REVISION    := $(shell git log -1 --format=%h -- atpg/src 2>/dev/null)
 $(ATPG_BIN)/atpg: $(ATPG_BIN)/sources.stamp
 	$(ATPG_CXX) -DATPG_REVISION='"$(or $(ATPG_REVISION),unknown)"' -o $@ $(ATPG_SOURCES)
 
-$(ATPG_BIN)/chainsim: $(ATPG_BIN)/sources.stamp
+# The chain simulator has a stamp of its own sources, so that a change to
+# the generator alone never reruns the chain tests.
+$(ATPG_BIN)/chain_sources.stamp: FORCE
+	@$(STAMP) $@ --text '$(ATPG_CXX)' $(CHAIN_SOURCES) atpg/src/model.h
+
+$(ATPG_BIN)/chainsim: $(ATPG_BIN)/chain_sources.stamp
 	$(ATPG_CXX) -o $@ $(CHAIN_SOURCES)
 
 $(ATPG_BIN)/chainpar: $(ATPG_BIN)/sources.stamp
@@ -68,7 +74,7 @@ replace_if_changed = if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).
 
 # $(call atpg_level,LEVEL)
 define atpg_level
-$(ATPG)/$(1)/model.stamp: FORCE
+$(ATPG)/$(1)/model.stamp: $$(ATPG_NETS_$(1)) FORCE
 	@$$(STAMP) $$@ --text '$$(ATPG_MODEL_$(1)) $$(ATPG_LIBS_$(1))' $$(ATPG_NETS_$(1)) \
 	    atpg/model.py atpg/liberty.py scripts/scan_patterns.py
 
@@ -115,11 +121,16 @@ $(ATPG)/$(1)/record/$(1)_stuck.stil: $(ATPG)/$(1)/record/patterns.txt atpg/stil.
 endef
 $(foreach level,$(ATPG_LEVELS),$(eval $(call atpg_level,$(level))))
 
+# Chain test threads. The flat run is the longest of the stuck-at checks and
+# runs beside the sign-off, so it takes two jobs' share.
+CHAIN_THREADS_pc_engine     ?= $(THREADS)
+CHAIN_THREADS_rosebud_das   ?= 8
+
 # The engine's chain test simulated on its own model
 $(ATPG)/pc_engine/chain_detected.txt: $(ATPG)/pc_engine/model.txt $(ATPG)/pc_engine/vectors.txt \
         $(ATPG)/pc_engine/faults0.txt $(ATPG_BIN)/chainsim
 	$(ATPG_BIN)/chainsim $< $(ATPG)/pc_engine/vectors.txt --faults $(ATPG)/pc_engine/faults0.txt \
-	    --threads $(THREADS) -o $@.new
+	    --threads $(CHAIN_THREADS_pc_engine) -o $@.new
 	@$(call replace_if_changed,$@)
 
 # The top's: the engine run's detections carried over to each engine's
@@ -134,12 +145,58 @@ $(ATPG)/rosebud_das/candidates.txt: $(ATPG)/rosebud_das/faults0.txt $(ATPG)/rose
 
 $(ATPG)/rosebud_das/chain_own.txt: $(ATPG)/rosebud_das/model.txt $(ATPG)/rosebud_das/candidates.txt $(ATPG_BIN)/chainsim
 	$(ATPG_BIN)/chainsim $< $(ATPG)/rosebud_das/vectors.txt --faults $(ATPG)/rosebud_das/candidates.txt \
-	    --threads $(THREADS) -o $@.new
+	    --threads $(CHAIN_THREADS_rosebud_das) -o $@.new
 	@$(call replace_if_changed,$@)
 
 $(ATPG)/rosebud_das/chain_detected.txt: $(ATPG)/rosebud_das/chain_own.txt
 	$(PYTHON) atpg/chain_transfer.py merge --top-chain $< --transferred $(ATPG)/rosebud_das/transferred.txt -o $@.new
 	@$(call replace_if_changed,$@)
+
+# ---------------------------------------------------------------------------
+# Chain tests beside the sign-off
+# ---------------------------------------------------------------------------
+
+CHAIN_LISTS      := $(foreach level,$(ATPG_LEVELS),$(ATPG)/$(level)/chain_detected.txt)
+CHAIN_INPUTS     := $(foreach level,$(ATPG_LEVELS),$(ATPG)/$(level)/model.txt $(ATPG)/$(level)/vectors.txt \
+                        $(ATPG)/$(level)/faults0.txt) $(ATPG_BIN)/chainsim
+CHAIN_BACKGROUND := $(ATPG)/chain_background
+
+# The checks that read the chain lists, which the sign-off runs after its
+# pairs
+ATPG_CHAIN_CHECKS := check-atpg-coverage check-atpg-coverage-bad
+
+atpg-chain: $(CHAIN_LISTS)
+	@for list in $(CHAIN_LISTS); do echo "$$list: $$(tail -1 $$list)"; done
+
+# The inputs are built here and taken as they stand by the background make
+# (-o), which then writes the chain lists alone and never races another
+# make for a file. It has a jobserver of its own, because the make that
+# started it may end first.
+atpg-chain-start: $(CHAIN_INPUTS)
+	@rm -rf $(CHAIN_BACKGROUND) && mkdir -p $(CHAIN_BACKGROUND)
+	@{ SECONDS=0; $(MAKE) -j1 --no-print-directory $(addprefix -o ,$(CHAIN_INPUTS)) atpg-chain \
+	       > $(CHAIN_BACKGROUND)/make.log 2>&1; \
+	   status=$$?; echo "$$status $$SECONDS" > $(CHAIN_BACKGROUND)/status; } < /dev/null > /dev/null 2>&1 & \
+	echo $$! > $(CHAIN_BACKGROUND)/pid; \
+	echo "atpg-chain-start: chain tests started in the background (pid $$(cat $(CHAIN_BACKGROUND)/pid)," \
+	    "log $(CHAIN_BACKGROUND)/make.log)"
+
+# Waits for the background chain tests and fails with them. With none
+# started it passes, and the checks build the lists themselves.
+atpg-chain-wait:
+	@if [ ! -e $(CHAIN_BACKGROUND)/pid ]; then echo "atpg-chain-wait: no chain tests in the background"; exit 0; fi; \
+	pid=$$(cat $(CHAIN_BACKGROUND)/pid); SECONDS=0; \
+	while [ ! -e $(CHAIN_BACKGROUND)/status ] && kill -0 $$pid 2>/dev/null; do sleep 5; done; \
+	rm -f $(CHAIN_BACKGROUND)/pid; \
+	if [ ! -e $(CHAIN_BACKGROUND)/status ]; then \
+	    tail -5 $(CHAIN_BACKGROUND)/make.log; echo "atpg-chain-wait: the chain tests ended without a status"; exit 1; fi; \
+	read status seconds < $(CHAIN_BACKGROUND)/status; \
+	grep -hE '^(chainsim: [0-9]+ simulated|make)' $(CHAIN_BACKGROUND)/make.log; \
+	echo "atpg-chain-wait: chain tests ended with exit $$status after $$seconds s, waited $$SECONDS s"; \
+	test "$$status" -eq 0
+
+atpg-chain-checks: atpg-chain-wait
+	$(MAKE) --no-print-directory $(ATPG_CHAIN_CHECKS)
 
 # The three-valued bit-parallel simulator against the labelled one on a
 # drawn sample of the engine's candidates: every detection of the first must
