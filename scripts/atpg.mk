@@ -46,10 +46,11 @@ $(ATPG_BIN)/chainpar: $(ATPG_BIN)/sources.stamp
 
 atpg-bin: $(ATPG_BIN)/atpg $(ATPG_BIN)/chainsim $(ATPG_BIN)/chainpar
 
-# The generator's cases on hand-made models and the chain simulator's known
+# The generator's cases on hand-made models, the model writer and rule check
+# on a hand-made netlist of the test logic, and the chain simulator's known
 # answers, each with inputs that must fail
 atpg-unit: atpg-bin
-	atpg/tests/run_tests.sh $(ATPG_BIN)/atpg $(ATPG)/tests
+	PYTHON=$(PYTHON) atpg/tests/run_tests.sh $(ATPG_BIN)/atpg $(ATPG)/tests $(IHP_CELLS_SLOW)
 	$(PYTHON) atpg/chain_cases.py --bin $(ATPG_BIN)/chainsim --work $(ATPG)/chain_cases
 
 # ---------------------------------------------------------------------------

@@ -92,15 +92,19 @@ int command_faults(int argc, char **argv) {
 
 int command_generate(int argc, char **argv) {
     Clock clock;
-    Options options = parse_options(argc, argv, {"-o", "--faults", "--chain", "--threads", "--seed", "--backtracks"},
+    Options options = parse_options(argc, argv,
+                                    {"-o", "--faults", "--chain", "--threads", "--seed", "--backtracks", "--second-backtracks"},
                                     {"--access"});
     if (options.positional.size() != 1) throw std::runtime_error("one model file expected");
     int threads = static_cast<int>(options.number("--threads", 4));
     uint64_t seed = static_cast<uint64_t>(options.number("--seed", 1));
     long backtracks = options.number("--backtracks", 1000);
+    long second_backtracks = options.number("--second-backtracks", 0);
     bool access_run = options.flag("--access");
     std::string folder = options.required("-o");
     if (threads < 1 || threads > 64) throw std::runtime_error("--threads out of range");
+    if (second_backtracks != 0 && second_backtracks <= backtracks)
+        throw std::runtime_error("--second-backtracks must be 0 or above --backtracks");
 
     Model model = load_model(options.positional[0]);
     Circuit circuit = build_circuit(model);
@@ -382,10 +386,83 @@ int command_generate(int argc, char **argv) {
             if ((used >> j) & 1) patterns.push_back(trial[j]);
     }
 
+    // Second pass at the higher limit over what is still aborted: first in
+    // the run's own frame, then with full access for a proof of redundancy
+    // or a cube whose scan part may still detect the fault
+    long second_tried = 0, second_detected = 0, second_scan_proven = 0, second_redundant = 0;
+    double second_start = clock.seconds(), second_time = 0;
+    if (second_backtracks > 0) {
+        std::vector<int> stubborn;
+        for (int r : aborted)
+            if (state[r] == Given) stubborn.push_back(r);
+        second_tried = static_cast<long>(stubborn.size());
+        std::vector<Outcome> own(stubborn.size(), Outcome::Aborted), wide_outcome(stubborn.size(), Outcome::Aborted);
+        std::vector<Pattern> cubes(stubborn.size());
+        parallel(threads, stubborn.size(), [&](int t, size_t i) {
+            Podem *search = &searches[t];
+            search->reset();
+            own[i] = search->generate(stubborn[i], second_backtracks, counts[t]);
+            if (own[i] == Outcome::Aborted) {
+                search = &wide[t];
+                search->reset();
+                wide_outcome[i] = search->generate(stubborn[i], second_backtracks, counts[t]);
+                if (wide_outcome[i] != Outcome::Detected) return;
+            } else if (own[i] != Outcome::Detected) {
+                return;
+            }
+            Random random(seed * 0xC2B2AE3D27D4EB4Full + static_cast<uint64_t>(stubborn[i]));
+            Pattern pattern(controls.size());
+            uint64_t bits = 0;
+            for (size_t c = 0; c < controls.size(); ++c) {
+                if (c % 64 == 0) bits = random.next();
+                uint8_t value = search->good(controls[c]);
+                pattern[c] = value == VX ? static_cast<uint8_t>((bits >> (c % 64)) & 1) : value;
+            }
+            cubes[i] = pattern;
+        });
+        std::vector<Pattern> tries;
+        for (size_t i = 0; i < stubborn.size(); ++i) {
+            if (own[i] == Outcome::Untestable) {
+                state[stubborn[i]] = Proven;
+                ++second_scan_proven;
+            }
+            if (wide_outcome[i] == Outcome::Untestable) {
+                redundant[stubborn[i]] = 1;
+                ++second_redundant;
+            }
+            if (own[i] == Outcome::Detected || wide_outcome[i] == Outcome::Detected) tries.push_back(cubes[i]);
+        }
+        for (size_t first = 0; first < tries.size(); first += Block) {
+            std::vector<int> live;
+            for (int r : stubborn)
+                if (state[r] == Given) live.push_back(r);
+            if (live.empty()) break;
+            size_t count = std::min<size_t>(Block, tries.size() - first);
+            simulator.load(tries, first, count);
+            simulator.run(live, detected, possible);
+            uint64_t used = 0;
+            for (size_t i = 0; i < live.size(); ++i)
+                if (detected[i]) {
+                    state[live[i]] = Found;
+                    used |= 1ull << lowest_bit(detected[i]);
+                    ++second_detected;
+                }
+            for (size_t j = 0; j < count; ++j)
+                if ((used >> j) & 1) patterns.push_back(tries[first + j]);
+        }
+        for (size_t i = 0; i < stubborn.size(); ++i)
+            if (own[i] == Outcome::Detected && state[stubborn[i]] != Found) ++disagreements;
+        second_time = clock.seconds() - second_start;
+    }
+
     std::cout << "aborted: " << aborted.size() << ", after restarts " << restart_found << " found, " << restart_proven
               << " proven untestable by scan; with full access " << second_found << " found, " << second_proven
               << " proven redundant; " << hint_hits << " detected by those cubes, " << topped
               << " by random top-up\n" << std::flush;
+    if (second_backtracks > 0)
+        std::cout << "second pass at " << second_backtracks << " backtracks: " << second_tried << " aborted, "
+                  << second_detected << " detected, " << second_scan_proven << " proven untestable by scan, "
+                  << second_redundant << " proven redundant, " << second_time << " s\n" << std::flush;
 
     // Reverse-order compaction; further passes in either order were seen to
     // drop no pattern
@@ -449,10 +526,19 @@ int command_generate(int argc, char **argv) {
     for (int r : targets)
         if (state[r] == Proven && first_pattern[r] < 0) proven.push_back(r);
     std::vector<Outcome> verdict(proven.size());
+    std::vector<uint8_t> decided_late(proven.size(), 0);
     parallel(threads, proven.size(), [&](int t, size_t i) {
         wide[t].reset();
         verdict[i] = wide[t].generate(proven[i], backtracks, counts[t]);
+        if (verdict[i] != Outcome::Aborted || second_backtracks == 0) return;
+        wide[t].reset();
+        verdict[i] = wide[t].generate(proven[i], second_backtracks, counts[t]);
+        decided_late[i] = verdict[i] != Outcome::Aborted;
     });
+    long undecided_resolved = std::count(decided_late.begin(), decided_late.end(), 1);
+    if (second_backtracks > 0)
+        std::cout << "untestable by scan: " << proven.size() << ", " << undecided_resolved
+                  << " decided only at the second limit\n" << std::flush;
     for (size_t i = 0; i < proven.size(); ++i) {
         int r = proven[i];
         if (verdict[i] == Outcome::Detected) {
@@ -482,7 +568,8 @@ int command_generate(int argc, char **argv) {
     make_folder(folder);
     std::string origin = "atpg generate from " + base_name(options.positional[0]) + ", " +
                          (access_run ? "access" : "record") + " run, seed " + std::to_string(seed) + ", " +
-                         std::to_string(threads) + " threads, backtrack limit " + std::to_string(backtracks);
+                         std::to_string(threads) + " threads, backtrack limit " + std::to_string(backtracks) +
+                         (second_backtracks > 0 ? ", second pass " + std::to_string(second_backtracks) : "");
     write_patterns(folder + "/patterns.txt", circuit, access, access_run ? "access" : "record", kept, threads, origin);
     FaultList written = faults;
     written.cls = results.cls;
@@ -510,6 +597,12 @@ int command_generate(int argc, char **argv) {
         {"run", access_run ? "access" : "record"},
         {"threads, seed", std::to_string(threads) + ", " + std::to_string(seed)},
         {"backtrack limit", std::to_string(backtracks)},
+        {"second pass", second_backtracks > 0 ? std::to_string(second_backtracks) + " backtracks, " +
+                                                    std::to_string(second_tried) + " aborted faults, " +
+                                                    std::to_string(second_detected) + " detected, " +
+                                                    std::to_string(second_scan_proven + second_redundant) +
+                                                    " proven, " + std::to_string(static_cast<long>(second_time)) + " s"
+                                              : std::string("none")},
         {"random blocks", std::to_string(random_blocks)},
         {"search rounds", std::to_string(rounds) + " (" + std::to_string(total.decisions) + " decisions, " +
                               std::to_string(total.backtracks) + " backtracks)"},

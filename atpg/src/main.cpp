@@ -12,7 +12,7 @@ int main(int argc, char **argv) {
     std::string usage =
         "usage: atpg faults MODEL [--access] -o FILE\n"
         "       atpg generate MODEL --faults FILE --chain FILE [--threads N] [--seed S] [--access]\n"
-        "                     [--backtracks B] -o DIR\n"
+        "                     [--backtracks B] [--second-backtracks B2] -o DIR\n"
         "       atpg check MODEL --faults FILE --patterns FILE --chain FILE [--prove K] [--seed S]\n"
         "                  [--threads N] [--backtracks B] [--verify N]\n";
     if (argc < 2) {

@@ -4,8 +4,10 @@
 # Pattern generator cases on hand-made models
 # ---------------------------------------------------------------------------
 set -u
-ATPG=${1:?usage: run_tests.sh ATPG_BINARY WORK_FOLDER}
-WORK=${2:?usage: run_tests.sh ATPG_BINARY WORK_FOLDER}
+ATPG=${1:?usage: run_tests.sh ATPG_BINARY WORK_FOLDER CELL_LIBERTY}
+WORK=${2:?usage: run_tests.sh ATPG_BINARY WORK_FOLDER CELL_LIBERTY}
+LIBERTY=${3:?usage: run_tests.sh ATPG_BINARY WORK_FOLDER CELL_LIBERTY}
+PYTHON=${PYTHON:-python3}
 HERE=$(cd "$(dirname "$0")" && pwd)
 rm -rf "$WORK"
 mkdir -p "$WORK"
@@ -182,6 +184,59 @@ if "$ATPG" generate "$HERE/basic.model" --faults "$WORK/basic/faults0.txt" -o "$
     fail "a run without a chain test list is refused"
 else
     pass "a run without a chain test list is refused"
+fi
+
+# A second pass at a higher limit must leave the classes of a model with
+# nothing aborted as they were, and a limit below the first is refused
+folder=$WORK/second
+mkdir -p "$folder"
+if "$ATPG" generate "$HERE/basic.model" --faults "$WORK/basic/faults0.txt" --chain "$WORK/basic/chain.txt" \
+       --threads 2 --seed 5 --second-backtracks 100000 -o "$folder/run" > "$folder/generate.log" 2>&1 &&
+   grep -q "^second pass  *100000 backtracks, 0 aborted faults" "$folder/run/report.txt" &&
+   same "$folder/run/faults.txt" "$WORK/basic/run/faults.txt"; then
+    pass "basic: second pass over no aborted fault"
+else
+    fail "basic: second pass over no aborted fault"
+fi
+if "$ATPG" generate "$HERE/basic.model" --faults "$WORK/basic/faults0.txt" --chain "$WORK/basic/chain.txt" \
+       --backtracks 1000 --second-backtracks 10 -o "$folder/low" > "$folder/low.log" 2>&1 ||
+   ! grep -q "second-backtracks must be 0 or above" "$folder/low.log"; then
+    fail "a second limit below the first is refused"
+else
+    pass "a second limit below the first is refused"
+fi
+
+# Release 1.6's test logic from a netlist: an observe flop behind a clock
+# gate with its enable tied 0 and scan_mode as test enable, a tie cell with
+# many loads, and port registers behind AND gates with ~scan_mode. The
+# model writer and the rule check must take it, and with the clock gate's
+# test enable tied the rule check must refuse it.
+folder=$WORK/test_logic
+mkdir -p "$folder"
+printf 'scan chains: 4\n' > "$folder/place.log"
+netlist_case() {
+    "$PYTHON" "$HERE/../model.py" test_logic --netlist "$1" --log "$folder/place.log" --liberty "$LIBERTY" \
+        -o "$2/model.txt" > "$2/model.log" 2>&1 &&
+        "$PYTHON" "$HERE/../rules.py" test_logic --model "$2/model.txt" --log "$folder/place.log" \
+            -o "$2/rules.txt" > "$2/rules.log" 2>&1
+}
+mkdir -p "$folder/good" "$folder/tied"
+if netlist_case "$HERE/test_logic.v" "$folder/good" && grep -q "RULES PASS" "$folder/good/rules.log" &&
+   "$ATPG" faults "$folder/good/model.txt" -o "$folder/good/faults0.txt" > "$folder/good/faults.log" 2>&1 &&
+   printf 'chain 1 test_logic\nend 0 0\n' > "$folder/good/chain.txt" &&
+   "$ATPG" generate "$folder/good/model.txt" --faults "$folder/good/faults0.txt" --chain "$folder/good/chain.txt" \
+       --threads 2 --seed 5 -o "$folder/good/run" > "$folder/good/generate.log" 2>&1 &&
+   compare "$folder/good/run/faults.txt" "$HERE/test_logic.expect"; then
+    pass "test_logic: model, rules and classes as expected"
+else
+    fail "test_logic: model, rules and classes as expected"
+fi
+sed 's/\.SCE(scan_mode)/.SCE(zero)/' "$HERE/test_logic.v" > "$folder/tied.v"
+if cmp -s "$HERE/test_logic.v" "$folder/tied.v" || netlist_case "$folder/tied.v" "$folder/tied" ||
+   ! grep -q "rule clocks broken: 1 clock gates are not enabled" "$folder/tied/rules.log"; then
+    fail "test_logic: a clock gate with its test enable tied is refused"
+else
+    pass "test_logic: a clock gate with its test enable tied is refused"
 fi
 
 if [ $failures -ne 0 ]; then
