@@ -57,7 +57,10 @@ check-scan-exit: $(EXIT_NEEDS)
 # top with the reset pins asserted in its place. scan_mode then falls with
 # en_reg at 1, so BIST_EN must rise at every SRAM of the level and the run
 # must fail on it. The engine alone takes its reset straight from the pin,
-# without the top's synchronizer, so its reset case would prove nothing.
+# without the top's synchronizer, so its reset case would prove nothing. A
+# fourth run drives the engine's first macro enable that scan_mode or a tie
+# holds at 0 unknown from the load on, which must fail in scan mode and in
+# function.
 EXIT_SRAMS_pc_engine   := 4
 EXIT_SRAMS_rosebud_das := 23
 
@@ -70,11 +73,23 @@ exit_refused = \
         echo "check-scan-exit-bad: $(1) $(3) was not refused for BIST_EN at every SRAM"; false; \
     fi
 
+# $(call enable_refused,LEVEL,LOG): the run with a held enable driven
+# unknown must fail on it
+enable_refused = \
+    status=$$?; $(call exit_verdict,$(2)); \
+    if [ $$status -ne 0 ] && grep -q '^SCAN EXIT FAIL $(1): .* [1-9][0-9]* held enables off 0 in scan mode, [1-9][0-9]* enables unknown in function' $(2); then \
+        echo "check-scan-exit-bad: $(1) with an enable unknown refused, as it must be"; \
+    else \
+        echo "check-scan-exit-bad: $(1) with an enable unknown was not refused for it"; false; \
+    fi
+
 check-scan-exit-bad: $(EXIT_NEEDS)
 	@$(call scan_exit,pc_engine,$(EXIT_OUT)/bad_pc_engine,+exit=no_zero_load); \
 	$(call exit_refused,pc_engine,$(EXIT_OUT)/bad_pc_engine/run.log,without the all-zero load); \
 	engine=$$?; $(call scan_exit,rosebud_das,$(EXIT_OUT)/bad_rosebud_das,+exit=no_zero_load); \
 	$(call exit_refused,rosebud_das,$(EXIT_OUT)/bad_rosebud_das/run.log,without the all-zero load); \
 	top=$$?; $(call scan_exit,rosebud_das,$(EXIT_OUT)/reset_rosebud_das,+exit=reset); \
-	$(call exit_refused,rosebud_das,$(EXIT_OUT)/reset_rosebud_das/run.log,with a reset in place of the all-zero load) \
-	    && test $$engine -eq 0 && test $$top -eq 0
+	$(call exit_refused,rosebud_das,$(EXIT_OUT)/reset_rosebud_das/run.log,with a reset in place of the all-zero load); \
+	reset=$$?; $(call scan_exit,pc_engine,$(EXIT_OUT)/enable_pc_engine,+exit=enable_unknown); \
+	$(call enable_refused,pc_engine,$(EXIT_OUT)/enable_pc_engine/run.log) \
+	    && test $$engine -eq 0 && test $$top -eq 0 && test $$reset -eq 0

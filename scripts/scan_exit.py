@@ -4,7 +4,7 @@
 # Scan entry and exit testbench of one routed level
 # ---------------------------------------------------------------------------
 """Scan entry and exit testbench of one routed level, with the BIST enable
-rule watched at every SRAM's pins."""
+rule and every macro enable watched at every SRAM's pins."""
 
 import argparse
 import hashlib
@@ -14,6 +14,9 @@ import sys
 from pathlib import Path
 
 from scan_patterns import CLOCK_RISE, STROBE, Level, check_lengths, display, read_library, read_netlist, shift_mode
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "atpg"))
+import liberty                                      # noqa: E402
 
 # Entry and exit order, both clocks running throughout:
 #
@@ -43,6 +46,12 @@ FLOP = re.compile(r"(?:^|/)u_mbist\.(" + "|".join(BIST_FLOPS) + r")\$")
 # follows the load: en_reg takes testing, en_d1 takes en_reg, en_d2 takes
 # en_d1. testing may fall at capture when the loaded index ends the test.
 CAPTURED = {"en_reg": 1, "en_d1": 1, "en_d2": 1}
+
+# Macro enables watched at each port. One that its combinational fan-in
+# holds at 0 with scan_mode at 1 and every flop, partition output and other
+# input unknown must be 0 throughout scan mode, and none may be unknown once
+# the level is back in function.
+ENABLE_PINS = ("MEN", "BIST_MEN", "BIST_WEN", "BIST_REN")
 
 RESET_CYCLES      = 20
 FUNCTIONAL_CYCLES = 64
@@ -94,6 +103,98 @@ def macros(module, partitions):
     return found
 
 
+def cell_functions(path):
+    """Each combinational output pin's function, as (tree, inputs)."""
+    try:
+        library = liberty.parse(path)
+    except liberty.LibertyError as error:
+        fail(str(error))
+    functions = {}
+    for cell in library.children("cell"):
+        if cell.children("ff") or cell.children("latch") or cell.children("statetable"):
+            continue
+        inputs = sorted(pin.args[0] for pin in cell.children("pin") if pin.get("direction") == "input")
+        for pin in cell.children("pin"):
+            if pin.get("direction") == "output" and pin.get("function"):
+                functions[(cell.args[0], pin.args[0])] = (liberty.expression(pin.get("function")), inputs)
+    return functions
+
+
+def scan_value(level, functions, net, port="scan_mode", values=None, port_value=1):
+    """The three-valued value of a net with PORT at PORT_VALUE and every
+    flop, partition output and other input unknown ("x")."""
+    values = {} if values is None else values
+    stack = [net]
+    while stack:
+        net = stack[-1]
+        if net in values:
+            stack.pop()
+            continue
+        driver = level.drivers.get(net)
+        if driver is None:
+            fail(f"net {display(net)} has no driver")
+        instance, pin = driver
+        if instance == "port":
+            values[net] = port_value if pin == port else "x"
+            stack.pop()
+            continue
+        cell = level.cell(instance)
+        function = functions.get((cell, pin))
+        if function is None:
+            values[net] = "x"
+            stack.pop()
+            continue
+        tree, inputs = function
+        sources = [level.pins[instance].get(name) for name in inputs]
+        if None in sources:
+            fail(f"{display(instance)} has an open input")
+        waiting = [source for source in sources if source not in values]
+        if waiting:
+            if len(stack) > 100000:
+                fail(f"fan-in of {display(net)} too deep")
+            stack += waiting
+            continue
+        known = {name: values[source] for name, source in zip(inputs, sources)}
+        free = [name for name in inputs if known[name] == "x"]
+        results = set()
+        for assignment in range(1 << len(free)):
+            trial = dict(known)
+            for bit, name in enumerate(free):
+                trial[name] = (assignment >> bit) & 1
+            results.add(liberty.evaluate(tree, trial))
+            if len(results) > 1:
+                break
+        values[net] = results.pop() if len(results) == 1 else "x"
+        stack.pop()
+    return values[net]
+
+
+def enables(level, memories, functions):
+    """Every enable pin of every macro, as held at 0 by scan_mode, tied or
+    free."""
+    found = []
+    known, unheld = {}, {}
+    raw = {id(owner): {display(instance): instance for instance in owner.pins}
+           for owner in [level] + list(level.partitions.values())}
+    for name, cell in memories:
+        owner, instance = level, name
+        if "/" in name:
+            outer, instance = name.split("/", 1)
+            owner = level.partitions[level.cell(raw[id(level)][outer])]
+        instance = raw[id(owner)][instance]
+        ports = ["A", "B"] if "_2P_" in cell else ["A"]
+        for port in ports:
+            for pin in ENABLE_PINS:
+                net = owner.pins[instance].get(f"{port}_{pin}")
+                if net is None:
+                    fail(f"{name}.{port}_{pin} is open")
+                value = scan_value(owner, functions, net, values=known.setdefault(id(owner), {}))
+                alone = scan_value(owner, functions, net, values=unheld.setdefault(id(owner), {}), port_value="x")
+                kind = "free" if value != 0 else "tied" if alone == 0 else "held"
+                found.append((name, f"{port}_{pin}", kind))
+    return found
+
+
 # ---------------------------------------------------------------------------
 # Load
 # ---------------------------------------------------------------------------
@@ -137,7 +238,7 @@ def plan(chains, controllers):
 # Bench
 # ---------------------------------------------------------------------------
 
-def bench(top, module, chains, longest, words, targets, memories, clocks, resets, period):
+def bench(top, module, chains, longest, words, targets, memories, watched_enables, clocks, resets, period):
     width = {name: size for _, name, size in module.ports}
     for name in clocks + resets + ["scan_en", "scan_mode", "scan_in", "scan_out"]:
         if name not in width:
@@ -161,6 +262,7 @@ def bench(top, module, chains, longest, words, targets, memories, clocks, resets
         f"  localparam int LONGEST     = {longest};",
         f"  localparam int TARGETS     = {len(targets)};",
         f"  localparam int MACROS      = {len(memories)};",
+        f"  localparam int ENABLES     = {len(watched_enables)};",
         f"  localparam int RESET       = {RESET_CYCLES};",
         f"  localparam int FUNCTIONAL  = {FUNCTIONAL_CYCLES};",
         f"  localparam real PERIOD     = {period:g};",
@@ -213,6 +315,20 @@ def bench(top, module, chains, longest, words, targets, memories, clocks, resets
         lines.append(f"  assign access[{index}] = " + " | ".join(
             f"{pins}.{port}_{pin}" for port in ports for pin in ("MEN", "BIST_MEN")) + ";")
     lines.append("")
+
+    # Macro enables
+    index_of = {name: index for index, (name, _) in enumerate(memories)}
+    lines.append("  string enable_name [ENABLES] = '{")
+    lines.append(",\n".join(f'    "{name}.{pin}"' for name, pin, _ in watched_enables))
+    lines += ["  };"]
+    lines.append("  int enable_macro [ENABLES] = '{" + ", ".join(str(index_of[name]) for name, _, _ in watched_enables) + "};")
+    lines.append("  bit enable_held [ENABLES] = '{"
+                 + ", ".join("0" if kind == "free" else "1" for _, _, kind in watched_enables) + "};")
+    lines.append("  wire enable_pin [ENABLES];")
+    for index, (name, pin, _) in enumerate(watched_enables):
+        lines.append(f"  assign enable_pin[{index}] = {path(name)}.{pin};")
+    name, pin, _ = next((enable for enable in watched_enables if enable[2] != "free"), watched_enables[0])
+    lines += ["", "  task automatic force_enable();", f"    force {path(name)}.{pin} = 1'bx;", "  endtask", ""]
 
     set_clocks = " ".join(f"{clock} = level;" for clock in clocks)
     set_resets = " ".join(f"{reset} = level;" for reset in resets)
@@ -297,7 +413,60 @@ STATIC = """\
       access_before[m] = access[m];
     end
     if (armed) watched++;
+    if (armed) sample_enables();
     if (unloading) compare_unload();
+  endfunction
+
+  // ===========================================================================
+  // Macro enables
+  // ===========================================================================
+
+  // An enable that scan_mode holds at 0, or a tie, must be 0 at every edge
+  // in scan mode. The others are counted there, and none may be unknown in
+  // function after the exit.
+  int active   [ENABLES];
+  int unknown  [ENABLES];
+  bit exited = 1'b0;
+  int held_broken = 0;
+  int unknown_after = 0;
+
+  function automatic void sample_enables();
+    for (int e = 0; e < ENABLES; e++) begin
+      if (scan_mode === 1'b1 && enable_pin[e] !== 1'b0) begin
+        if (active[e]++ == 0 && enable_held[e]) begin
+          held_broken++;
+          $display("SCAN EXIT edge %0d (%s): %s, held at 0 in scan mode, is %b", clock_edge, phase, enable_name[e],
+                   enable_pin[e]);
+        end
+      end
+      if (exited && enable_pin[e] === 1'bx) begin
+        if (unknown[e]++ == 0) begin
+          unknown_after++;
+          $display("SCAN EXIT edge %0d (%s): %s is unknown in function", clock_edge, phase, enable_name[e]);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void report_enables();
+    int held, free, free_active;
+    bit macro_active [MACROS];
+    int macros_active;
+    held = 0; free = 0; free_active = 0; macros_active = 0;
+    for (int m = 0; m < MACROS; m++) macro_active[m] = 1'b0;
+    for (int e = 0; e < ENABLES; e++) begin
+      if (enable_held[e]) held++;
+      else begin
+        free++;
+        if (active[e] > 0) begin
+          free_active++;
+          macro_active[enable_macro[e]] = 1'b1;
+        end
+      end
+    end
+    for (int m = 0; m < MACROS; m++) if (macro_active[m]) macros_active++;
+    $display("SCAN EXIT enables: %0d of %0d held at 0 by scan_mode or a tie, %0d of them off 0 in scan mode; %0d of the other %0d at 1 or X in scan mode at %0d SRAMs; %0d unknown in function after the exit",
+             held, ENABLES, held_broken, free_active, free, macros_active, unknown_after);
   endfunction
 
   // ===========================================================================
@@ -341,6 +510,7 @@ STATIC = """\
   bit zero_load = 1'b1;
   bit reset_exit = 1'b0;
   bit finished  = 1'b0;
+  bit spoil_enable = 1'b0;
 
   initial begin
     string exit_kind;
@@ -350,7 +520,10 @@ STATIC = """\
     end else if (exit_kind == "reset") begin
       zero_load = 1'b0;
       reset_exit = 1'b1;
-    end else if (exit_kind != "zero_load") $fatal(1, "+exit=%s is not zero_load, no_zero_load or reset", exit_kind);
+    end else if (exit_kind == "enable_unknown") begin
+      spoil_enable = 1'b1;
+    end else if (exit_kind != "zero_load")
+      $fatal(1, "+exit=%s is not zero_load, no_zero_load, reset or enable_unknown", exit_kind);
     $display("SCAN EXIT {top}: %0d chains, %0d SRAMs watched, %0d enable chain flops, exit %s",
              CHAINS, MACROS, TARGETS, exit_kind);
 
@@ -369,7 +542,9 @@ STATIC = """\
     scan_en = 1'b1;
     step(1);
 
-    // Load with every enable chain flop at 1
+    // Load with every enable chain flop at 1. +exit=enable_unknown drives
+    // the first held or tied enable unknown from here on, which must fail.
+    if (spoil_enable) force_enable();
     phase = "load";
     for (int t = 0; t < LONGEST; t++) begin
       scan_in = load[t];
@@ -406,6 +581,7 @@ STATIC = """\
 
     // Functional cycles, a reset, functional cycles
     phase = "functional";
+    exited = 1'b1;
     step(FUNCTIONAL);
     phase = "reset";
     resets(1'b0);
@@ -423,15 +599,18 @@ STATIC = """\
 
   final begin
     int unload_expected;
+    report_enables();
     unload_expected = 0;
     for (int t = 0; t < TARGETS; t++) if (target_expect[t] !== 1'bx) unload_expected++;
     if (!zero_load) unload_expected = 0;
-    if (finished && rose_at == 0 && broken_at == 0 && wrong == 0 && compared == unload_expected)
+    if (finished && rose_at == 0 && broken_at == 0 && wrong == 0 && compared == unload_expected
+        && held_broken == 0 && unknown_after == 0)
       $display("SCAN EXIT PASS {top}: BIST_EN 0 at %0d SRAMs over %0d edges, %0d captured enable flops unloaded",
                MACROS, watched, compared);
     else begin
-      $display("SCAN EXIT FAIL {top}: BIST_EN rose at %0d of %0d SRAMs, rule broken at %0d, %0d flop or unload errors, %0d of %0d unload values compared%s",
-               rose_at, MACROS, broken_at, wrong, compared, unload_expected, finished ? "" : ", sequence not finished");
+      $display("SCAN EXIT FAIL {top}: BIST_EN rose at %0d of %0d SRAMs, rule broken at %0d, %0d flop or unload errors, %0d of %0d unload values compared, %0d held enables off 0 in scan mode, %0d enables unknown in function%s",
+               rose_at, MACROS, broken_at, wrong, compared, unload_expected, held_broken, unknown_after,
+               finished ? "" : ", sequence not finished");
       $error("scan exit check failed");
     end
   end
@@ -482,12 +661,16 @@ def main():
     memories = macros(level.module, partitions)
     if not memories:
         fail(f"{args.top} holds no SRAM macro")
+    watched_enables = enables(level, memories, cell_functions(args.liberty))
     longest, words, targets = plan(chains, args.controllers)
 
     args.output.parent.mkdir(parents=True, exist_ok=True)
-    args.output.write_text(bench(args.top, level.module, chains, longest, words, targets, memories,
+    args.output.write_text(bench(args.top, level.module, chains, longest, words, targets, memories, watched_enables,
                                  args.clocks, args.resets, period))
+    kinds = [kind for _, _, kind in watched_enables]
     print(f"scan_exit.py: {args.top}: {len(chains)} chains of up to {longest} flops, {len(memories)} SRAMs, "
+          f"{len(watched_enables)} macro enables ({kinds.count('held')} held at 0 by scan_mode, "
+          f"{kinds.count('tied')} tied to 0, {kinds.count('free')} free in scan mode), "
           f"{len(targets)} enable chain flops of {args.controllers} controllers, shift at {period:g} ns")
 
 
