@@ -17,6 +17,12 @@ ATPG_KEPT        := tests/cases/scan
 # Redundant faults that the coverage check proves again, a level
 ATPG_PROVE       := 100
 
+# Backtrack limit of the second pass over the faults still aborted. The
+# coverage check proves redundant faults again at the same limit. On
+# 1.5.3's flat top 100,000 left 170 of 226 aborted or undecided faults in
+# 131 s of generation, and 1,000,000 left 75 in 621 s.
+ATPG_BACKTRACKS_SECOND := 100000
+
 # ---------------------------------------------------------------------------
 # Binaries
 # ---------------------------------------------------------------------------
@@ -100,13 +106,15 @@ $(ATPG)/$(1)/record/patterns.txt: $(ATPG)/$(1)/model.txt $(ATPG)/$(1)/faults0.tx
         $(ATPG_BIN)/atpg
 	rm -rf $(ATPG)/$(1)/record
 	$(ATPG_BIN)/atpg generate $$< --faults $(ATPG)/$(1)/faults0.txt --chain $(ATPG)/$(1)/chain_detected.txt \
-	    --threads $(THREADS) --seed $(ATPG_SEED) -o $(ATPG)/$(1)/record
+	    --threads $(THREADS) --seed $(ATPG_SEED) --second-backtracks $(ATPG_BACKTRACKS_SECOND) \
+	    -o $(ATPG)/$(1)/record
 
 $(ATPG)/$(1)/access/patterns.txt: $(ATPG)/$(1)/model.txt $(ATPG)/$(1)/faults0.txt $(ATPG)/$(1)/chain_detected.txt \
         $(ATPG_BIN)/atpg
 	rm -rf $(ATPG)/$(1)/access
 	$(ATPG_BIN)/atpg generate $$< --faults $(ATPG)/$(1)/faults0.txt --chain $(ATPG)/$(1)/chain_detected.txt \
-	    --threads $(THREADS) --seed $(ATPG_SEED) --access -o $(ATPG)/$(1)/access
+	    --threads $(THREADS) --seed $(ATPG_SEED) --second-backtracks $(ATPG_BACKTRACKS_SECOND) --access \
+	    -o $(ATPG)/$(1)/access
 
 $(ATPG)/$(1)/kept/patterns.txt: $(ATPG_KEPT)/$(1)_stuck.stil $(ATPG)/$(1)/model.txt atpg/stil_patterns.py atpg/stil_bench.py
 	mkdir -p $$(@D)
@@ -244,6 +252,8 @@ atpg: $(foreach level,$(ATPG_LEVELS),$(ATPG)/$(level)/record/$(level)_stuck.stil
 	    cp $(ATPG)/$$level/record/report.txt $(ATPG_KEPT)/$${level}_coverage.txt; \
 	    cp $(ATPG)/$$level/access/report.txt $(ATPG_KEPT)/$${level}_coverage_access.txt; \
 	    grep -h '^summary' $(ATPG)/$$level/record/report.txt $(ATPG)/$$level/access/report.txt; \
+	    awk '$$1 == $$2 && $$3 == "ND" && ($$4 == "aborted" || $$4 == "undecided") { count[$$4 " " $$9]++ } \
+	         END { for (key in count) print "still " key ": " count[key] }' $(ATPG)/$$level/record/faults.txt | sort; \
 	done
 	@{ echo "SHA-256 of the stuck-at test views, as make atpg wrote them (paths under $(ATPG_KEPT)/)"; echo; \
 	  cd $(ATPG_KEPT) && sha256sum $(foreach level,$(ATPG_LEVELS),$(level)_stuck.stil $(level)_faults.txt.gz \
@@ -258,7 +268,8 @@ atpg: $(foreach level,$(ATPG_LEVELS),$(ATPG)/$(level)/record/$(level)_stuck.stil
 # with the chain test found again, every fault held to the list
 atpg_check = \
     $(ATPG_BIN)/atpg check $(ATPG)/$(1)/model.txt --faults $(4) --patterns $(3) \
-        --chain $(ATPG)/$(1)/chain_detected.txt --prove $(ATPG_PROVE) --seed $(ATPG_SEED) --threads $(THREADS) \
+        --chain $(ATPG)/$(1)/chain_detected.txt --prove $(ATPG_PROVE) --backtracks $(ATPG_BACKTRACKS_SECOND) \
+        --seed $(ATPG_SEED) --threads $(THREADS) \
         > $(2)/check.log 2>&1; \
     status=$$?; grep -hE '^(difference|patterns|detections|untestable|run time|ATPG CHECK)' $(2)/check.log; \
     test $$status -eq 0 && grep -q '^ATPG CHECK PASS' $(2)/check.log
