@@ -428,9 +428,14 @@ def write(args):
     if per_pattern > budget:
         scratch.unlink()
         fail(f"{per_pattern:.0f} bytes a pattern, over the budget of {budget}")
+    total = scratch.stat().st_size
+    if args.max_bytes is not None and total > args.max_bytes:
+        scratch.unlink()
+        fail(f"{total} bytes in {count} patterns, over the file budget of {args.max_bytes}")
     scratch.replace(args.output)
     print(f"stil.py: {args.output}: {count} {run} patterns, {len(chains)} chains of up to {longest} flops, "
-          f"{per_pattern:.0f} bytes a pattern (budget {budget}), {args.output.stat().st_size} bytes")
+          f"{per_pattern:.0f} bytes a pattern (budget {budget}), {total} bytes"
+          + (f" (file budget {args.max_bytes})" if args.max_bytes is not None else ""))
 
 
 def main():
@@ -440,6 +445,7 @@ def main():
     parser.add_argument("--model", required=True, help="the gate model the patterns were made on")
     parser.add_argument("--chain-stil", required=True, help="the level's chain integrity file")
     parser.add_argument("--netlist", nargs="+", help="routed netlists that must be those of the model")
+    parser.add_argument("--max-bytes", type=int, help="largest file allowed")
     parser.add_argument("-o", "--output", type=Path, required=True)
     args = parser.parse_args()
     args.output.parent.mkdir(parents=True, exist_ok=True)

@@ -23,6 +23,12 @@ ATPG_PROVE       := 100
 # 131 s of generation, and 1,000,000 left 75 in 621 s.
 ATPG_BACKTRACKS_SECOND := 100000
 
+# STIL size budget in bytes, set before generation: release 1.5.3's files
+# (4.0 and 43.0 MB) and half as much again for the test logic's flops and
+# the patterns they add. The writer fails a file over it.
+STIL_BUDGET_pc_engine   := 6000000
+STIL_BUDGET_rosebud_das := 64000000
+
 # ---------------------------------------------------------------------------
 # Binaries
 # ---------------------------------------------------------------------------
@@ -126,7 +132,8 @@ $(ATPG)/$(1)/kept/faults.txt: $(ATPG_KEPT)/$(1)_faults.txt.gz
 
 $(ATPG)/$(1)/record/$(1)_stuck.stil: $(ATPG)/$(1)/record/patterns.txt atpg/stil.py
 	$$(PYTHON) atpg/stil.py $(1) --patterns $$< --model $(ATPG)/$(1)/model.txt \
-	    --chain-stil $(ATPG_KEPT)/$(1).stil --netlist $$(STUCK_NETLISTS_$(1)) -o $$@
+	    --chain-stil $(ATPG_KEPT)/$(1).stil --netlist $$(STUCK_NETLISTS_$(1)) \
+	    --max-bytes $(STIL_BUDGET_$(1)) -o $$@
 endef
 $(foreach level,$(ATPG_LEVELS),$(eval $(call atpg_level,$(level))))
 
@@ -259,6 +266,40 @@ atpg: $(foreach level,$(ATPG_LEVELS),$(ATPG)/$(level)/record/$(level)_stuck.stil
 	  cd $(ATPG_KEPT) && sha256sum $(foreach level,$(ATPG_LEVELS),$(level)_stuck.stil $(level)_faults.txt.gz \
 	      $(level)_coverage.txt $(level)_coverage_access.txt); } > doc/release_test_views.txt
 	git status --short $(ATPG_KEPT) doc/release_test_views.txt
+
+# ---------------------------------------------------------------------------
+# STIL size
+# ---------------------------------------------------------------------------
+
+.PHONY: check-stil-budget check-stil-budget-bad
+
+check-stil-budget:
+	@failed=0; \
+	for level in $(ATPG_LEVELS); do \
+	    file=$(ATPG_KEPT)/$${level}_stuck.stil; \
+	    case $$level in pc_engine) budget=$(STIL_BUDGET_pc_engine);; rosebud_das) budget=$(STIL_BUDGET_rosebud_das);; esac; \
+	    size=$$(stat -c %s $$file) || { failed=1; continue; }; \
+	    if [ "$$size" -le "$$budget" ]; then echo "PASS $$file: $$size bytes, budget $$budget"; \
+	    else echo "FAIL $$file: $$size bytes, over the budget of $$budget"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0
+
+# The engine's kept patterns written again with a budget of half the
+# committed file, which the writer must refuse
+STIL_BUDGET_BAD  := $(ATPG)/stil_budget_bad
+
+check-stil-budget-bad: $(ATPG)/pc_engine/kept/patterns.txt $(ATPG)/pc_engine/model.txt
+	@rm -rf $(STIL_BUDGET_BAD) && mkdir -p $(STIL_BUDGET_BAD); \
+	size=$$(stat -c %s $(ATPG_KEPT)/pc_engine_stuck.stil) || exit 1; \
+	$(PYTHON) atpg/stil.py pc_engine --patterns $(ATPG)/pc_engine/kept/patterns.txt --model $(ATPG)/pc_engine/model.txt \
+	    --chain-stil $(ATPG_KEPT)/pc_engine.stil --netlist $(STUCK_NETLISTS_pc_engine) --max-bytes $$((size / 2)) \
+	    -o $(STIL_BUDGET_BAD)/pc_engine_stuck.stil \
+	    > $(STIL_BUDGET_BAD)/writer.log 2>&1; \
+	status=$$?; cat $(STIL_BUDGET_BAD)/writer.log; \
+	if [ $$status -ne 0 ] && grep -q "^stil.py: .* over the file budget of $$((size / 2))$$" \
+	        $(STIL_BUDGET_BAD)/writer.log && [ ! -e $(STIL_BUDGET_BAD)/pc_engine_stuck.stil ]; then \
+	    echo "check-stil-budget-bad: a file twice its budget refused, as it must be"; \
+	else echo "check-stil-budget-bad: a file twice its budget was not refused"; false; fi
 
 # ---------------------------------------------------------------------------
 # Coverage as committed
