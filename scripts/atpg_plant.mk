@@ -3,9 +3,11 @@
 # Planted stuck-at faults against the simulator
 # ---------------------------------------------------------------------------
 
-.PHONY: check-atpg-faults check-atpg-faults-bad
+.PHONY: check-atpg-faults check-atpg-faults-bad check-atpg-faults-kit check-atpg-faults-kit-bad
 
-PLANT                        := $(BUILD)/atpg_plant
+PLANT_STUBS                  := $(BUILD)/atpg_plant
+PLANT_KIT                    := $(BUILD)/atpg_plant_kit
+PLANT                        ?= $(PLANT_STUBS)
 PLANT_SEED                   := 153
 PLANT_JOBS                   := 4
 
@@ -32,9 +34,18 @@ PLANT_CLOCKS_rosebud_das     := clk_core clk_cfg
 # the pattern generator's fault model has them, since the kit's models
 # return data written during shift and would show detections that the
 # generator never claims. The stuck-at STIL's own bench keeps the kit's.
-PLANT_MODELS                 := $(SIM_IHP_CELLS)/sg13g2_udp.v $(SIM_IHP_CELLS)/sg13g2_stdcell.v $(PLANT)/sram_stubs.v
+# PLANT_SRAMS=kit takes the kit's models for the cross-check of
+# check-atpg-faults-kit.
+PLANT_SRAMS                  ?= stubs
+ifeq ($(PLANT_SRAMS),kit)
+PLANT_MODELS                 := $(SIM_IHP_MODELS)
+else ifeq ($(PLANT_SRAMS),stubs)
+PLANT_MODELS                 := $(SIM_IHP_CELLS)/sg13g2_udp.v $(SIM_IHP_CELLS)/sg13g2_stdcell.v $(PLANT_STUBS)/sram_stubs.v
+else
+$(error PLANT_SRAMS is stubs or kit, not $(PLANT_SRAMS))
+endif
 
-$(PLANT)/sram_stubs.v: $(ATPG)/rosebud_das/model.txt atpg/sram_stubs.py
+$(PLANT_STUBS)/sram_stubs.v: $(ATPG)/rosebud_das/model.txt atpg/sram_stubs.py
 	mkdir -p $(@D)
 	$(PYTHON) atpg/sram_stubs.py $< -o $@
 
@@ -73,7 +84,7 @@ plant_verdict = \
 # Each level's draw runs the chain test serially and the capture patterns
 # in parallel with every fault selected in turn from one compiled image. A
 # DT fault also runs the stuck-at STIL at the pattern that names it.
-check-atpg-faults: $(foreach level,pc_engine rosebud_das,$(PLANT_FAULTS_$(level)) $(PLANT_PATTERNS_$(level))) $(PLANT)/sram_stubs.v \
+check-atpg-faults: $(foreach level,pc_engine rosebud_das,$(PLANT_FAULTS_$(level)) $(PLANT_PATTERNS_$(level))) $(PLANT_STUBS)/sram_stubs.v \
         $(BUILD)/rosebud_das/7_eco.odb $(SIM_ENGINE_ODB)
 	@mkdir -p $(PLANT)
 	@start=$$(date +%s); \
@@ -91,7 +102,7 @@ check-atpg-faults: $(foreach level,pc_engine rosebud_das,$(PLANT_FAULTS_$(level)
 # The engine with the draw's first DT fault tied for good: its capture
 # patterns must fail, where the same patterns pass on the copy with no
 # fault selected.
-check-atpg-faults-bad: $(PLANT_FAULTS_pc_engine) $(PLANT_PATTERNS_pc_engine) $(PLANT)/sram_stubs.v $(SIM_ENGINE_ODB)
+check-atpg-faults-bad: $(PLANT_FAULTS_pc_engine) $(PLANT_PATTERNS_pc_engine) $(PLANT_STUBS)/sram_stubs.v $(SIM_ENGINE_ODB)
 	@mkdir -p $(PLANT)
 	$(call plant_netlist,pc_engine,$(PLANT)/bad_clean)
 	$(call plant_netlist,pc_engine,$(PLANT)/bad,--permanent DT)
@@ -104,4 +115,44 @@ check-atpg-faults-bad: $(PLANT_FAULTS_pc_engine) $(PLANT_PATTERNS_pc_engine) $(P
 	    echo "check-atpg-faults-bad: the engine with $$(sed -n 's/.*; fault \(.*\) tied$$/\1/p' $(PLANT)/bad/plant.v | head -1) tied rejected, as it must be"; \
 	else \
 	    echo "check-atpg-faults-bad: the engine with a DT fault tied was not rejected"; false; \
+	fi
+
+# ---------------------------------------------------------------------------
+# The kit's SRAM models
+# ---------------------------------------------------------------------------
+
+# The same draw with the kit's SRAM models in the chain and capture benches.
+# The kit's models read back data written during shift and capture, which
+# the generator takes as unknown, so a fault of a class that is not
+# detected may show detected here. Each level's log is then held to the
+# stand-ins' run of the same draw: a difference must be such a fault, which
+# agreed with the stand-ins, and any other is a failure.
+PLANT_KIT_LEVELS             := pc_engine rosebud_das
+
+check-atpg-faults-kit: $(foreach level,$(PLANT_KIT_LEVELS),$(PLANT_STUBS)/$(level).log)
+	-@$(MAKE) --no-print-directory check-atpg-faults PLANT=$(PLANT_KIT) PLANT_SRAMS=kit
+	@failed=0; \
+	for level in $(PLANT_KIT_LEVELS); do \
+	    $(PYTHON) atpg/kit_compare.py $$level --stubs $(PLANT_STUBS)/$$level.log --kit $(PLANT_KIT)/$$level.log \
+	        || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+$(PLANT_STUBS)/%.log:
+	@echo "check-atpg-faults-kit: no $@, run make check-atpg-faults first"; false
+
+# The stand-ins' engine log against itself with one DT fault marked as
+# differing, which must be refused
+check-atpg-faults-kit-bad: $(PLANT_STUBS)/pc_engine.log
+	@rm -rf $(PLANT_KIT)/bad && mkdir -p $(PLANT_KIT)/bad
+	@awk '!done && $$3 == "DT" && $$6 == "agrees" { sub(/agrees /, "DIFFERS"); done = 1 } { print }' \
+	    $(PLANT_STUBS)/pc_engine.log > $(PLANT_KIT)/bad/pc_engine.log
+	@if cmp -s $(PLANT_STUBS)/pc_engine.log $(PLANT_KIT)/bad/pc_engine.log; then \
+	    echo "check-atpg-faults-kit-bad: the spoiled log is unchanged"; exit 1; fi
+	@if $(PYTHON) atpg/kit_compare.py pc_engine --stubs $(PLANT_STUBS)/pc_engine.log --kit $(PLANT_KIT)/bad/pc_engine.log \
+	        > $(PLANT_KIT)/bad/compare.log 2>&1; then \
+	    cat $(PLANT_KIT)/bad/compare.log; echo "check-atpg-faults-kit-bad: a DT fault that differs was not refused"; false; \
+	else \
+	    grep -E '^(unexplained|ATPG KIT)' $(PLANT_KIT)/bad/compare.log; \
+	    echo "check-atpg-faults-kit-bad: a DT fault that differs refused, as it must be"; \
 	fi
