@@ -142,12 +142,21 @@ $(foreach level,$(ATPG_LEVELS),$(eval $(call atpg_level,$(level))))
 CHAIN_THREADS_pc_engine     ?= $(THREADS)
 CHAIN_THREADS_rosebud_das   ?= 8
 
+# A chain list keeps its date where a run gives it again unchanged, so a
+# stamp beside it records the run. Otherwise a list older than a rebuilt
+# input would be simulated again at every make.
+chain_list = @test -e $(1) || { rm -f $(2); echo "$(1) is missing, make again"; false; }
+
 # The engine's chain test simulated on its own model
-$(ATPG)/pc_engine/chain_detected.txt: $(ATPG)/pc_engine/model.txt $(ATPG)/pc_engine/vectors.txt \
+$(ATPG)/pc_engine/chain_detected.txt: $(ATPG)/pc_engine/chain_detected.stamp
+	$(call chain_list,$@,$<)
+
+$(ATPG)/pc_engine/chain_detected.stamp: $(ATPG)/pc_engine/model.txt $(ATPG)/pc_engine/vectors.txt \
         $(ATPG)/pc_engine/faults0.txt $(ATPG_BIN)/chainsim
 	$(ATPG_BIN)/chainsim $< $(ATPG)/pc_engine/vectors.txt --faults $(ATPG)/pc_engine/faults0.txt \
-	    --threads $(CHAIN_THREADS_pc_engine) -o $@.new
-	@$(call replace_if_changed,$@)
+	    --threads $(CHAIN_THREADS_pc_engine) -o $(@:.stamp=.txt).new
+	@$(call replace_if_changed,$(@:.stamp=.txt))
+	@touch $@
 
 # The top's: the engine run's detections carried over to each engine's
 # faults, on streams proven equal, and every other candidate simulated flat
@@ -159,10 +168,14 @@ $(ATPG)/rosebud_das/candidates.txt: $(ATPG)/rosebud_das/faults0.txt $(ATPG)/rose
 	    --candidates $@.new --transferred $(ATPG)/rosebud_das/transferred.txt
 	@$(call replace_if_changed,$@)
 
-$(ATPG)/rosebud_das/chain_own.txt: $(ATPG)/rosebud_das/model.txt $(ATPG)/rosebud_das/candidates.txt $(ATPG_BIN)/chainsim
+$(ATPG)/rosebud_das/chain_own.txt: $(ATPG)/rosebud_das/chain_own.stamp
+	$(call chain_list,$@,$<)
+
+$(ATPG)/rosebud_das/chain_own.stamp: $(ATPG)/rosebud_das/model.txt $(ATPG)/rosebud_das/candidates.txt $(ATPG_BIN)/chainsim
 	$(ATPG_BIN)/chainsim $< $(ATPG)/rosebud_das/vectors.txt --faults $(ATPG)/rosebud_das/candidates.txt \
-	    --threads $(CHAIN_THREADS_rosebud_das) -o $@.new
-	@$(call replace_if_changed,$@)
+	    --threads $(CHAIN_THREADS_rosebud_das) -o $(@:.stamp=.txt).new
+	@$(call replace_if_changed,$(@:.stamp=.txt))
+	@touch $@
 
 $(ATPG)/rosebud_das/chain_detected.txt: $(ATPG)/rosebud_das/chain_own.txt
 	$(PYTHON) atpg/chain_transfer.py merge --top-chain $< --transferred $(ATPG)/rosebud_das/transferred.txt -o $@.new
