@@ -3,16 +3,33 @@
 # Stuck-at patterns and coverage of the routed netlists
 # ---------------------------------------------------------------------------
 
-.PHONY: atpg atpg-bin atpg-rules atpg-unit atpg-chain atpg-chain-start atpg-chain-wait atpg-chain-checks \
+.PHONY: atpg atpg-bin atpg-rules atpg-unit atpg-chain atpg-chain-start atpg-chain-wait atpg-chain-checks atpg-placed \
         check-chain-simulators check-atpg-rules-bad check-atpg-coverage \
         check-atpg-coverage-pc_engine check-atpg-coverage-rosebud_das check-atpg-coverage-bad
 
 ATPG             := $(BUILD)/atpg
-ATPG_BIN         := $(ATPG)/bin
+ATPG_BIN         := $(BUILD)/atpg/bin
 ATPG_CXX         := g++ -std=c++17 -O2 -pthread -Wall -Wextra
 ATPG_SEED        := 1
 ATPG_LEVELS      := pc_engine rosebud_das
 ATPG_KEPT        := tests/cases/scan
+
+# make atpg-placed runs this file again with ATPG_STAGE=placed, on the
+# netlists written from the placed DEFs and into a folder of its own
+ATPG_STAGE       ?= final
+ATPG_PLACED      := $(BUILD)/atpg_placed
+ifeq ($(ATPG_STAGE),placed)
+ATPG             := $(ATPG_PLACED)
+ATPG_NETLIST_pc_engine   := $(ATPG_PLACED)/netlists/pc_engine.v
+ATPG_NETLIST_rosebud_das := $(ATPG_PLACED)/netlists/rosebud_das.v
+ATPG_CHAIN_FILES         := $(ATPG_PLACED)/netlists
+else ifeq ($(ATPG_STAGE),final)
+ATPG_NETLIST_pc_engine   := $(ENGINE)/final.v
+ATPG_NETLIST_rosebud_das := $(TOP)/final.v
+ATPG_CHAIN_FILES         := $(ATPG_KEPT)
+else
+$(error ATPG_STAGE is final or placed, not $(ATPG_STAGE))
+endif
 
 # Redundant faults that the coverage check proves again, a level
 ATPG_PROVE       := 100
@@ -71,11 +88,11 @@ atpg-unit: atpg-bin
 
 ATPG_LIBS_pc_engine    := $(ENGINE_LIBS)
 ATPG_LIBS_rosebud_das  := $(IHP_CELLS_SLOW) $(filter-out $(IHP_CELLS_SLOW),$(sort $(ENGINE_LIBS) $(TOP_LIBS)))
-ATPG_NETS_pc_engine    := $(ENGINE)/final.v $(ENGINE)/4_place.log
-ATPG_NETS_rosebud_das  := $(TOP)/final.v $(TOP)/4_place.log $(ENGINE)/final.v $(ENGINE)/4_place.log
-ATPG_MODEL_pc_engine   := --netlist $(ENGINE)/final.v --log $(ENGINE)/4_place.log
-ATPG_MODEL_rosebud_das := --netlist $(TOP)/final.v --log $(TOP)/4_place.log \
-                          --partition $(ENGINE)/final.v $(ENGINE)/4_place.log \
+ATPG_NETS_pc_engine    := $(ATPG_NETLIST_pc_engine) $(ENGINE)/4_place.log
+ATPG_NETS_rosebud_das  := $(ATPG_NETLIST_rosebud_das) $(TOP)/4_place.log $(ATPG_NETLIST_pc_engine) $(ENGINE)/4_place.log
+ATPG_MODEL_pc_engine   := --netlist $(ATPG_NETLIST_pc_engine) --log $(ENGINE)/4_place.log
+ATPG_MODEL_rosebud_das := --netlist $(ATPG_NETLIST_rosebud_das) --log $(TOP)/4_place.log \
+                          --partition $(ATPG_NETLIST_pc_engine) $(ENGINE)/4_place.log \
                           --clocks clk_core clk_cfg --resets rst_core_n rst_cfg_n
 ATPG_RULES_pc_engine   := --log $(ENGINE)/4_place.log
 ATPG_RULES_rosebud_das := --log $(TOP)/4_place.log --resets rst_core_n rst_cfg_n \
@@ -104,8 +121,8 @@ $(ATPG)/$(1)/faults0.txt: $(ATPG)/$(1)/model.txt $(ATPG)/$(1)/rules.txt $(ATPG_B
 	$(ATPG_BIN)/atpg faults $$< -o $$@.new
 	@$$(call replace_if_changed,$$@)
 
-$(ATPG)/$(1)/vectors.txt: $(ATPG)/$(1)/model.txt $(ATPG_KEPT)/$(1).stil atpg/chain_vectors.py
-	$$(PYTHON) atpg/chain_vectors.py $(1) --stil $(ATPG_KEPT)/$(1).stil --model $$< -o $$@.new
+$(ATPG)/$(1)/vectors.txt: $(ATPG)/$(1)/model.txt $(ATPG_CHAIN_FILES)/$(1).stil atpg/chain_vectors.py
+	$$(PYTHON) atpg/chain_vectors.py $(1) --stil $(ATPG_CHAIN_FILES)/$(1).stil --model $$< -o $$@.new
 	@$$(call replace_if_changed,$$@)
 
 $(ATPG)/$(1)/record/patterns.txt: $(ATPG)/$(1)/model.txt $(ATPG)/$(1)/faults0.txt $(ATPG)/$(1)/chain_detected.txt \
@@ -132,7 +149,7 @@ $(ATPG)/$(1)/kept/faults.txt: $(ATPG_KEPT)/$(1)_faults.txt.gz
 
 $(ATPG)/$(1)/record/$(1)_stuck.stil: $(ATPG)/$(1)/record/patterns.txt atpg/stil.py
 	$$(PYTHON) atpg/stil.py $(1) --patterns $$< --model $(ATPG)/$(1)/model.txt \
-	    --chain-stil $(ATPG_KEPT)/$(1).stil --netlist $$(STUCK_NETLISTS_$(1)) \
+	    --chain-stil $(ATPG_CHAIN_FILES)/$(1).stil --netlist $$(filter %.v,$$(ATPG_NETS_$(1))) \
 	    --max-bytes $(STIL_BUDGET_$(1)) -o $$@
 endef
 $(foreach level,$(ATPG_LEVELS),$(eval $(call atpg_level,$(level))))
@@ -305,7 +322,7 @@ check-stil-budget-bad: $(ATPG)/pc_engine/kept/patterns.txt $(ATPG)/pc_engine/mod
 	@rm -rf $(STIL_BUDGET_BAD) && mkdir -p $(STIL_BUDGET_BAD); \
 	size=$$(stat -c %s $(ATPG_KEPT)/pc_engine_stuck.stil) || exit 1; \
 	$(PYTHON) atpg/stil.py pc_engine --patterns $(ATPG)/pc_engine/kept/patterns.txt --model $(ATPG)/pc_engine/model.txt \
-	    --chain-stil $(ATPG_KEPT)/pc_engine.stil --netlist $(STUCK_NETLISTS_pc_engine) --max-bytes $$((size / 2)) \
+	    --chain-stil $(ATPG_KEPT)/pc_engine.stil --netlist $(filter %.v,$(ATPG_NETS_pc_engine)) --max-bytes $$((size / 2)) \
 	    -o $(STIL_BUDGET_BAD)/pc_engine_stuck.stil \
 	    > $(STIL_BUDGET_BAD)/writer.log 2>&1; \
 	status=$$?; cat $(STIL_BUDGET_BAD)/writer.log; \
@@ -313,6 +330,45 @@ check-stil-budget-bad: $(ATPG)/pc_engine/kept/patterns.txt $(ATPG)/pc_engine/mod
 	        $(STIL_BUDGET_BAD)/writer.log && [ ! -e $(STIL_BUDGET_BAD)/pc_engine_stuck.stil ]; then \
 	    echo "check-stil-budget-bad: a file twice its budget refused, as it must be"; \
 	else echo "check-stil-budget-bad: a file twice its budget was not refused"; false; fi
+
+# ---------------------------------------------------------------------------
+# Patterns at placement
+# ---------------------------------------------------------------------------
+
+# The test logic judged before routing: both levels' netlists written from
+# their placed DEFs, chain files traced in them, and the whole generation
+# run on them under $(ATPG_PLACED). Nothing is copied into the scan cases.
+ATPG_PLACED_LEFS_pc_engine   := $(ENGINE_LEFS)
+ATPG_PLACED_LEFS_rosebud_das := $(TOP_LEFS)
+ATPG_PLACED_DEF_pc_engine    := $(ENGINE)/4_place.def
+ATPG_PLACED_DEF_rosebud_das  := $(TOP)/4_place.def
+ATPG_PLACED_CHAINS_rosebud_das := --partition $(ATPG_PLACED)/netlists/pc_engine.v $(ENGINE)/4_place.log \
+                                  --clocks clk_core clk_cfg --resets rst_core_n rst_cfg_n
+
+define atpg_placed_level
+$(ATPG_PLACED)/netlists/$(1).v: $$(ATPG_PLACED_DEF_$(1)) atpg/placed_netlist.tcl
+	mkdir -p $$(@D)
+	PLACED_LEFS='$$(ATPG_PLACED_LEFS_$(1))' PLACED_DEF=$$< PLACED_NETLIST=$$@.new \
+	    timeout 600 $$(OPENROAD) -exit -no_splash -no_init atpg/placed_netlist.tcl > $$(@D)/$(1).log 2>&1 \
+	    && test -s $$@.new || { tail -20 $$(@D)/$(1).log; rm -f $$@.new; exit 1; }
+	@$$(call replace_if_changed,$$@)
+
+$(ATPG_PLACED)/netlists/$(1).stil: $(ATPG_PLACED)/netlists/$(1).v $(foreach level,$(filter-out $(1),pc_engine),$(ATPG_PLACED)/netlists/$(level).v) \
+        scripts/scan_patterns.py
+	$$(PYTHON) scripts/scan_patterns.py $(1) --netlist $$< --log $(BUILD)/$(1)/4_place.log --sdc constraints/$(1).sdc \
+	    --liberty $$(IHP_CELLS_SLOW) $$(ATPG_PLACED_CHAINS_$(1)) -o $$@
+endef
+$(foreach level,$(ATPG_LEVELS),$(eval $(call atpg_placed_level,$(level))))
+
+atpg-placed: $(foreach level,$(ATPG_LEVELS),$(ATPG_PLACED)/netlists/$(level).v $(ATPG_PLACED)/netlists/$(level).stil)
+	$(MAKE) --no-print-directory ATPG_STAGE=placed \
+	    $(foreach level,$(ATPG_LEVELS),$(ATPG_PLACED)/$(level)/record/$(level)_stuck.stil $(ATPG_PLACED)/$(level)/access/patterns.txt)
+	@for level in $(ATPG_LEVELS); do \
+	    grep -h '^summary' $(ATPG_PLACED)/$$level/record/report.txt $(ATPG_PLACED)/$$level/access/report.txt \
+	        | sed "s/^summary */$$level: /"; \
+	    awk '$$1 == $$2 && $$3 == "ND" && ($$4 == "aborted" || $$4 == "undecided") { count[$$4 " " $$9]++ } \
+	         END { for (key in count) print "still " key ": " count[key] }' $(ATPG_PLACED)/$$level/record/faults.txt | sort; \
+	done
 
 # ---------------------------------------------------------------------------
 # Coverage as committed
