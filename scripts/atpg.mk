@@ -64,11 +64,13 @@ $(ATPG_BIN)/atpg: $(ATPG_BIN)/sources.stamp
 
 # The chain simulator has a stamp of its own sources, so that a change to
 # the generator alone never reruns the chain tests.
+ifneq ($(ATPG_CHAIN_TAKEN),1)
 $(ATPG_BIN)/chain_sources.stamp: FORCE
 	@$(STAMP) $@ --text '$(ATPG_CXX)' $(CHAIN_SOURCES) atpg/src/model.h
 
 $(ATPG_BIN)/chainsim: $(ATPG_BIN)/chain_sources.stamp
 	$(ATPG_CXX) -o $@ $(CHAIN_SOURCES)
+endif
 
 $(ATPG_BIN)/chainpar: $(ATPG_BIN)/sources.stamp
 	$(ATPG_CXX) -o $@ atpg/src/chainpar.cpp atpg/src/model.cpp
@@ -152,7 +154,10 @@ $(ATPG)/$(1)/record/$(1)_stuck.stil: $(ATPG)/$(1)/record/patterns.txt atpg/stil.
 	    --chain-stil $(ATPG_CHAIN_FILES)/$(1).stil --netlist $$(filter %.v,$$(ATPG_NETS_$(1))) \
 	    --max-bytes $(STIL_BUDGET_$(1)) -o $$@
 endef
+# The background chain tests take these files as they stand
+ifneq ($(ATPG_CHAIN_TAKEN),1)
 $(foreach level,$(ATPG_LEVELS),$(eval $(call atpg_level,$(level))))
+endif
 
 # Chain test threads. The flat run is the longest of the stuck-at checks and
 # runs beside the sign-off, so it takes two jobs' share.
@@ -214,13 +219,14 @@ ATPG_CHAIN_CHECKS := check-atpg-coverage check-atpg-coverage-bad
 atpg-chain: $(CHAIN_LISTS)
 	@for list in $(CHAIN_LISTS); do echo "$$list: $$(tail -1 $$list)"; done
 
-# The inputs are built here and taken as they stand by the background make
-# (-o), which then writes the chain lists alone and never races another
-# make for a file. It has a jobserver of its own, because the make that
-# started it may end first.
+# The inputs are built here and taken as they stand by the background make,
+# which has no rule for them, so it writes the chain lists alone and never
+# races another make for a file. (make -o in their place reran the chain
+# tests.) It has a jobserver of its own, because the make that started it
+# may end first.
 atpg-chain-start: $(CHAIN_INPUTS)
 	@rm -rf $(CHAIN_BACKGROUND) && mkdir -p $(CHAIN_BACKGROUND)
-	@{ SECONDS=0; $(MAKE) -j1 --no-print-directory $(addprefix -o ,$(CHAIN_INPUTS)) atpg-chain \
+	@{ SECONDS=0; $(MAKE) -j1 --no-print-directory ATPG_CHAIN_TAKEN=1 atpg-chain \
 	       > $(CHAIN_BACKGROUND)/make.log 2>&1; \
 	   status=$$?; echo "$$status $$SECONDS" > $(CHAIN_BACKGROUND)/status; } < /dev/null > /dev/null 2>&1 & \
 	echo $$! > $(CHAIN_BACKGROUND)/pid; \
