@@ -441,7 +441,8 @@ CI_STEPS        := synth-pc_engine synth-rosebud_das synth-sky130 \
                    check-kit-files check-kit-files-bad check-engine-workload check-engine-workload-bad \
                    check-revision-ties check-spares check-grades check-rtl-equal-1.5 \
                    atpg-unit check-atpg-rules-bad check-chain-simulators check-stuck-patterns-pc_engine \
-                   check-stuck-patterns-bad check-scan-exit check-scan-exit-bad
+                   check-stuck-patterns-bad check-scan-exit check-scan-exit-bad \
+                   check-stil-budget check-stil-budget-bad atpg-budget-unit
 
 # Every step runs, whatever the steps before it gave, and the last line
 # counts them.
@@ -619,7 +620,8 @@ SIGNOFF_SCRIPTS := check-pc_engine check-rosebud_das check-tm2 \
                    check-memory-program check-memory-program-bad \
                    check-scan-exit check-scan-exit-bad atpg-unit check-atpg-rules-bad check-chain-simulators \
                    check-atpg-coverage check-atpg-coverage-bad check-stuck-patterns-pc_engine \
-                   check-stuck-patterns-rosebud_das check-stuck-patterns-bad check-atpg-faults check-atpg-faults-bad
+                   check-stuck-patterns-rosebud_das check-stuck-patterns-bad check-atpg-faults-both check-atpg-faults-bad \
+                   check-stil-budget check-stil-budget-bad atpg-budget-unit atpg-budget-bad
 
 # The project's own checks, in parallel under -j
 own-checks: $(SIGNOFF_SCRIPTS)
@@ -639,10 +641,20 @@ signoff_pair    = \
     grep -h -e '^SIGNOFF' -e '^FAIL' $(BUILD)/signoff_$(1).log $(BUILD)/signoff_$(1)_133.log; \
     test $$first -eq 0 && test $$second -eq 0
 
+# The own checks run beside the sign-off runs, since the stuck-at chain tests
+# and fault cross-checks would otherwise add half an hour; their log is
+# shown when both have ended.
+OWN_CHECKS_LOG  := $(BUILD)/own_checks.log
+
 signoff: synth views feed engine-feed
-	$(MAKE) --no-print-directory own-checks
-	@$(call signoff_pair,pc_engine)
-	@$(call signoff_pair,rosebud_das)
+	@$(MAKE) --no-print-directory own-checks > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
+	start=$$(date +%s); \
+	( $(call signoff_pair,pc_engine) ) && engines=0 || engines=1; \
+	( $(call signoff_pair,rosebud_das) ) && top=0 || top=1; \
+	echo "signoff: sign-off runs ended after $$(( $$(date +%s) - start )) s"; \
+	wait $$own; checks=$$?; cat $(OWN_CHECKS_LOG); \
+	echo "signoff: own checks ended with exit $$checks after $$(( $$(date +%s) - start )) s"; \
+	test $$engines -eq 0 && test $$top -eq 0 && test $$checks -eq 0
 	$(MAKE) --no-print-directory -k $(FLAT_CHECKS)
 	$(MAKE) --no-print-directory $(foreach config,pc_engine rosebud_das,power-breakdown-$(config) power-breakdown-$(config)_133) \
 	    check-power-breakdown-bad

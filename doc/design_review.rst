@@ -360,3 +360,33 @@ AT-5   Leaving scan mode with ``en_reg`` at 1 raises     Serious   Every tester 
                                                                    order is given in the integration notes, section    which must fail
                                                                    7.6.3; the stuck-at STIL ends with a zero unload
 =====  ================================================  ========  ==================================================  ================================================
+
+10 Release 1.6
+==============
+
+Release 1.6 adds test logic for stuck-at coverage in scan mode (SRAM input
+observation, macro enables held off and the top's functional inputs held at
+0 in ``scan_mode``), shares the macros' tie cells, and lays both levels out
+again. The findings of its review are listed below.
+
+=====  ================================================  ========  ==================================================  ================================================
+No.    Failing case                                      Severity  Fix                                                 Covered by
+=====  ================================================  ========  ==================================================  ================================================
+TL-1   A bypass multiplexer on the SRAM read path costs  Serious   No bypass is built. The SRAM inputs are observed    The SRAM-read class before and after at both
+       more than the 7.5 ns grade's +0.154 ns in that              off the read path, by XOR trees into observe scan   grades (run record 22, section 3); the capture
+       class                                                       flops, and the capture registers' D and SCE faults  pins' faults stay AU in the budget
+                                                                   stay AU                                             (``runs/22/budget.txt``)
+TL-2   The proposed logic reaches neither the macros'    Serious   The budget counts each class apart before any RTL:  ``make atpg-budget`` and its spoiled twin;
+       tie cells, nor the capture pins without a                   the tie cells are shared in layout (one a value     ``make atpg`` on the new netlists (run record
+       bypass, nor the functional outputs, and adds                and eight pins of a macro), the capture pins and    22, section 4)
+       untestable faults of its own, so the top's                  functional outputs stay untested, and the new
+       share cannot reach 98% without a budget                     logic's own untestable faults are counted
+TL-3   An equivalence proof of 1.6 against 1.5 fails on  Serious   The proof sets the candidate's revision back to     ``make check-rtl-equal-1.5`` (four proofs) and
+       the revision read, and ``check-rtl-1.5`` fails              0x0105 in its own copy, and replaces                its spoiled twin, in which every hold written
+       on any RTL change                                           ``check-rtl-1.5`` in CI and the own checks;         with ``~scan_mode`` acts at ``scan_mode`` 0;
+                                                                   0x0106 is held by the bench's read and              ``make check-revision-ties``
+                                                                   ``check-revision-ties``
+TL-4   The stuck-at checks already take about 23 of the  Serious   Both chain tests start in the background as soon    The release run (run record 22, section 6),
+       20 minutes allowed                                          as the routed netlists exist and overlap the        with the own checks' time against the sign-off
+                                                                   sign-off runs, and the flat one runs at 8 threads   runs'
+=====  ================================================  ========  ==================================================  ================================================

@@ -3,7 +3,7 @@
 # Planted stuck-at faults against the simulator
 # ---------------------------------------------------------------------------
 
-.PHONY: check-atpg-faults check-atpg-faults-bad check-atpg-faults-kit check-atpg-faults-kit-bad
+.PHONY: check-atpg-faults check-atpg-faults-bad check-atpg-faults-kit check-atpg-faults-kit-bad check-atpg-faults-both
 
 PLANT_STUBS                  := $(BUILD)/atpg_plant
 PLANT_KIT                    := $(BUILD)/atpg_plant_kit
@@ -156,3 +156,7 @@ check-atpg-faults-kit-bad: $(PLANT_STUBS)/pc_engine.log
 	    grep -E '^(unexplained|ATPG KIT)' $(PLANT_KIT)/bad/compare.log; \
 	    echo "check-atpg-faults-kit-bad: a DT fault that differs refused, as it must be"; \
 	fi
+
+# The stand-ins' draw, then the kit's models on the same draw, in one job
+check-atpg-faults-both: check-atpg-faults
+	@$(MAKE) --no-print-directory check-atpg-faults-kit check-atpg-faults-kit-bad
