@@ -111,7 +111,7 @@ The layout views are release 1.5.2's, with the sums of
 ``doc/release_views.txt``, which a clean clone built equal. The test views
 of this release are the committed files listed below, with their SHA-256.
 
-.. include:: release_test_views.txt
+.. include:: release_test_views_1.5.3.txt
    :literal:
 
 6 Open Items
