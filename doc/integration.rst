@@ -18,48 +18,46 @@ holds four copies of the hardened partition ``pc_engine`` (``u_engine0`` to
 SRAM macros in a band along its south edge. The same RTL synthesizes on sky130
 as a reference netlist, which is not a deliverable for integration.
 
-Release 1.5.2 is release 1.5's logic laid out once more, with parasitics
-and timing views that agree with the sign-off's own extraction at every
-corner, so that one GDS and one netlist serve two speed grades, 125 MHz and
-133 MHz (specification, section 9). Both levels pass the whole sign-off in
-modes func, shift and capture at both grades on the layouts of commit
-32be856: ``pc_engine`` in runs 20m (125 MHz) and 20n (133 MHz) and
-``rosebud_das`` in runs 20q and 20r (SIGNOFF PASS). The RTL, ports,
-register map and ``REVISION`` value are release 1.5's, and so are the
-outline and every pin (sections 1.3 and 1.4). Release 1.5.3 keeps release
-1.5.2's netlists and layouts and adds stuck-at scan test patterns and their
-coverage (sections 1.5 and 7.6). Release 1.5 added a memory test of all 23 SRAMs, started and
+Release 1.6 adds test logic for the stuck-at test and lays both levels out
+again from release 1.5.2's floorplans (section 1.6). In scan mode every
+memory wrapper observes its SRAM's input pins through XOR trees into scan
+flops and holds the macro's enables off, and the top holds its functional
+inputs at 0 (section 7.6.8). Nothing changes in function, as an
+equivalence proof of the RTL with ``scan_mode`` at 0 against release 1.5's
+shows at both levels and in both kits. ``REVISION`` reads 0x00000106, and the outline and every
+pin are release 1.5's. The layouts are those of commit a0b3054, and the
+figures of these notes come from the sign-off runs of run record 22, which
+section 11 lists.
+
+Release 1.5.3 added stuck-at capture patterns and their coverage to
+release 1.5.2's layouts, which release 1.5.2 had laid out with parasitics
+and timing views from the sign-off's own extraction, so that one GDS and
+one netlist serve two speed grades, 125 MHz and 133 MHz (specification,
+section 9). Release 1.5 added a memory test of all 23 SRAMs, started and
 read over AXI4-Lite (section 7.4), to release 1.4's ``REVISION`` register
-(section 8.4) and spare cells (section 8.5). One target of the layout flow
-that the sign-off does not judge, the top's global-route overflow, and the
-stuck-at coverage aim of 98% are still missed (section 10). Section 11 names the run or make target of each figure.
+(section 8.4) and spare cells (section 8.5). The targets that are still
+missed, among them the top's share of the stuck-at coverage, are listed in
+section 10.
 
 1.1 Deliverables
 ----------------
 
-The views of release 1.5.2 are built by ``make views`` from the repository
+The views of release 1.6 are built by ``make views`` from the repository
 and the installed kits, for ``rosebud_das`` and alike for ``pc_engine``,
 under ``build/LEVEL/views/``. The text views are also committed under
 ``views/LEVEL/``, and the sign-off's rebuilt check holds them equal to the
 built ones. ``make views`` writes the SHA-256 of every built view to
-``build/views.sha256``, and ``doc/release_views.txt`` lists them for the
-layouts of commit 32be856, which release 1.5.3 keeps. The stuck-at test
-views of release 1.5.3 are committed files in ``tests/cases/scan``, listed
-with their sums in ``doc/release_test_views.txt``. Release 1.5.1's text views stay under
-``views/release_1.5.1``, release 1.5's under ``views/release_1.5``,
-release 1.4's under ``views/release_1.4``, release
-1.3's under ``views/release_1.3`` and release 1.2's under
-``views/release_1.2``.
+``build/views.sha256``, and ``make release-views`` copies them into
+``doc/release_views.txt`` for the layouts of commit a0b3054. The stuck-at
+test views are committed files in ``tests/cases/scan``, listed with their
+sums in ``doc/release_test_views.txt``, which ``make atpg`` writes.
 
-Against release 1.5.1, the integrator sees the following change. Both
-levels are new layouts, so the GDS, netlists and parasitics are new. The LEF
-keeps every pin and the outline (``make check-pins`` against release 1.5's
-LEF finds no new pin and no taller outline), while the routed pin stubs, the
-antenna areas and the obstructions changed, so a route built on an earlier
-abstract must be checked again for antennas. The parasitics come as one SPEF
-for each corner, in place of the maximum and minimum files, and each
-corner's Liberty is characterized on that corner's parasitics (section 1.4).
-The engine's clock latency at the slow corner stays 1.312 ns.
+Release 1.5.3's text views stay under ``views/release_1.5.3``, with the
+sums of its hand-off views in ``doc/release_views_1.5.2.txt`` and of its
+test views in ``doc/release_test_views_1.5.3.txt``. The text views of
+releases 1.5.1, 1.5, 1.4, 1.3 and 1.2 stay under ``views/release_1.5.1``,
+``views/release_1.5``, ``views/release_1.4``, ``views/release_1.3`` and
+``views/release_1.2``.
 
 The top's views are listed below, and the engine's are named alike. Every
 view but the mode constraints serves both grades.
@@ -180,13 +178,12 @@ Liberty                         Every corner on the nominal     Each corner on i
 LEF pins and outline            Release 1.5's                   Unchanged (``make check-pins``)
 ``REVISION``                    0x00000105                      0x00000105
 Ports, register map, grades     Sections 5.1 and 8.1            Unchanged
-View sums                       ``release_views_1.5.1.txt``     ``doc/release_views.txt``
+View sums                       ``release_views_1.5.1.txt``     ``doc/release_views_1.5.2.txt``
 ==============================  ==============================  ==================================================
 
-Releases 1.5, 1.5.1 and 1.5.2 all read 0x00000105, so the integrator tells
-the layouts apart by the SHA-256 of their views, listed in
-``doc/release_views.txt`` for release 1.5.2. A metal-only fix is made on
-release 1.5.2's layout (section 8.4).
+Releases 1.5, 1.5.1, 1.5.2 and 1.5.3 all read 0x00000105, so the
+integrator tells the layouts apart by the SHA-256 of their views, listed in
+``doc/release_views_1.5.2.txt`` for releases 1.5.2 and 1.5.3.
 
 The views of each corner go together as listed below. Each corner's SPEF is
 the nominal extraction with its capacitance unit scaled, and resistance is
@@ -209,13 +206,48 @@ at 125 MHz, +0.099 ns at 133 MHz and +0.089 ns of hold (section 5.5).
 -----------------
 
 Release 1.5.3 is release 1.5.2's netlists and layouts with stuck-at capture
-patterns for the tester and a coverage report (section 7.6). Every view of
-release 1.5.2 is unchanged, with the sums of ``doc/release_views.txt``.
-The test views that it adds are the STIL files, fault lists and coverage
-reports of both levels in ``tests/cases/scan``, with the sums of
-``doc/release_test_views.txt``. The SoC's test program must enter and leave
-scan mode in the order of section 7.6.3 and end with an all-zero load
-before ``scan_mode`` falls.
+patterns for the tester and a coverage report. Every view of release 1.5.2
+is unchanged, with the sums of ``doc/release_views_1.5.2.txt``. The test
+views that it adds are the STIL files, fault lists and coverage reports of
+both levels, with the sums of ``doc/release_test_views_1.5.3.txt``. Its
+coverage missed the aim of 98% (97.56% flat, 97.97% for the engines' share
+and 95.08% for the top's, run record 21), which release 1.6's test logic
+addresses. The SoC's test program must enter and leave scan mode in the
+order of section 7.6.3 and end with an all-zero load before ``scan_mode``
+falls.
+
+1.6 Release 1.6
+---------------
+
+Release 1.6 adds test logic that makes more of the block's stuck-at faults
+testable by scan, chosen from release 1.5.3's fault lists by the budget of
+run record 22, and lays both levels out again with it (section 7.6.8).
+Against release 1.5.3, the integrator sees the changes listed below.
+
+==============================  ==================================  ==================================================
+Item                            Release 1.5.3                       Release 1.6
+==============================  ==================================  ==================================================
+Layout, GDS, netlists,          Layouts of commit 32be856           New, layouts of commit a0b3054
+parasitics and Liberty
+LEF pins and outline            Release 1.5's                       Unchanged (``make check-pins``)
+``REVISION``                    0x00000105                          0x00000106
+Function, ports, register map   Release 1.5's                       Unchanged, with ``scan_mode`` at 0 proved equal
+and grades                                                          to release 1.5's RTL (``make
+                                                                    check-rtl-equal-1.5``)
+Functional inputs in test       Left unknown, so the figures        Held at 0 inside the block in scan mode, so the
+                                of record hold them unknown         tester need not drive them
+SRAMs in scan mode              Read and written at random          Neither read nor written, every macro enable held
+                                as the flops shift                  off, outputs unknown
+SRAM inputs in scan mode        Not observed                        Observed by 43 scan flops through XOR trees
+Scan chains                     30, at most 737 flops               30, at most 739 flops (section 7.1)
+View sums                       ``release_views_1.5.2.txt``         ``doc/release_views.txt``
+Test view sums                  ``release_test_views_1.5.3.txt``    ``doc/release_test_views.txt``
+==============================  ==================================  ==================================================
+
+``REVISION`` tells release 1.6 apart from every earlier layout. A new tester
+program is needed for the new chains, from the STIL files of release 1.6
+(sections 7.3 and 7.6.5). The entry and exit order of section 7.6.3 holds
+as before. A metal-only fix is made on release 1.6's layout (section 8.4).
 
 2 Outline and Keep-Out
 ======================
@@ -560,19 +592,20 @@ Scan is full, with mux-D scan flops. The block has 30 chains, each from
 ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two clock domains, so
 there is no lockup latch. The chains and their lengths are listed below, as
 the scan stitch printed them at placement (``make place-rosebud_das`` and
-``make place-pc_engine``, commit 32be856). They hold the spare flops and the
-memory test's flops.
+``make place-pc_engine``, layouts of commit a0b3054). They hold the spare
+flops, the memory test's flops and the test logic's observe flops.
 
 =============  =========  ===============================  =============================
 Chains         Clock      Flops                            Through
 =============  =========  ===============================  =============================
-6k to 6k+5     clk_core   736, 737, 737, 737, 737, 737     Engine k, for k = 0 to 3
-24 to 28       clk_core   646, 646, 646, 646, 646          The top
+6k to 6k+5     clk_core   738, 738, 738, 738, 738, 739     Engine k, for k = 0 to 3
+24 to 28       clk_core   648, 648, 648, 648, 649          The top
 29             clk_cfg    155                              The top
 =============  =========  ===============================  =============================
 
-The longest chain holds 737 flops, within the limit of 1,200, so a full load
-takes 737 shift cycles (29.48 us at 25 MHz).
+The longest chain holds 739 flops, within the limit of 1,200, so a full load
+takes 739 shift cycles (29.56 us at 25 MHz). Release 1.5.3's chains held
+at most 737 flops.
 
 7.2 Protocol
 ------------
@@ -588,15 +621,17 @@ The scan shift check (``make check-scan-rosebud_das``) shifted a random
 pattern through the 30 chains of the routed netlists with ``scan_mode`` and
 ``scan_en`` at 1, the reset pins released and both clocks at 40 ns in phase.
 Each chain delivered it after its length (``SCAN PASS 30 chains of
-rosebud_das``). The check ran on the routed layouts of commit 32be856
-(run 20y).
+rosebud_das``). The check ran on release 1.5.3's routed layouts, commit
+32be856 (run 20y), and it runs on those of commit a0b3054 in ``make
+signoff``.
 
 7.3 Tester Patterns
 -------------------
 
 The chain-integrity patterns for the tester stand in STIL 1.0 files,
 ``tests/cases/scan/rosebud_das.stil`` and ``pc_engine.stil``, written by
-``make scan-patterns`` from the routed netlists. Each holds the chains with
+``make scan-patterns`` from the routed netlists and written again for the
+layouts of commit a0b3054. Each holds the chains with
 their pins, clocks, lengths and cells, a flush pattern (0, then 1, then 0,
 each for the longest chain's length, the last plus 4 cycles) and a 0011
 pattern (twice the longest chain's length plus 4 cycles), with the expected
@@ -605,9 +640,9 @@ outputs are strobed at 28 ns and the clocks are high from 30 to 40 ns, which
 keeps the tester inside the shift mode's port budgets for an insertion delay
 up to 8 ns. ``make check-patterns-rosebud_das`` applies the file to the
 routed netlists and compares every expected value (``PATTERNS PASS 3695
-vectors, 68652 scan-out values compared`` on commit 32be856, run 20y), and
-``make check-scan-patterns``
-holds the committed files to a fresh trace. The simulations carry no cell
+vectors, 68652 scan-out values compared`` on release 1.5.3's layouts,
+commit 32be856, run 20y), and ``make check-scan-patterns`` holds the
+committed files to a fresh trace. The simulations carry no cell
 delays, so they prove the chains' wiring and order. The strobe and clock
 edges rest on the shift mode's sign-off timing.
 
@@ -757,10 +792,12 @@ each.
 
 Capture patterns test the logic between the scan flops for stuck-at faults.
 They are written by the project's own pattern generator and fault simulator
-(``atpg/``), from the routed netlists of release 1.5.2, and stand beside the
-chain-integrity patterns in ``tests/cases/scan``. This section gives the
-fault model, the test mode that the patterns assume and what the SoC must
-give in test, and the coverage that they reach.
+(``atpg/``) from the routed netlists of release 1.6, the layouts of commit
+a0b3054, and stand beside the chain-integrity patterns in
+``tests/cases/scan``. Release 1.6's test logic (section 7.6.8) holds the
+SRAMs and the top's functional inputs still in scan mode and observes the
+SRAMs' inputs, so the SoC's tester drives only the clocks, resets and scan
+pins.
 
 7.6.1 Fault Model
 ~~~~~~~~~~~~~~~~~
@@ -815,21 +852,22 @@ the shift cycle's waveform: inputs change at 0 ns, outputs are strobed at
 capture cycle strobes ``scan_out``, and each unload compares every flop's
 captured value.
 
-The SRAMs have no model in test. Their enables follow the shifting flops,
-since ``BIST_EN`` is 0 in ``scan_mode`` and the functional enables are free,
-so the SRAMs are read and written at random during shift and their contents
-are lost. With one capture pulse and a read latency of one cycle, a capture
-register sees a read made during the last shift cycle, so every SRAM output
-is unknown at capture and the faults that need one are AU. No SRAM input is
-observed.
+Every macro enable, functional and BIST, is held off in scan mode by its
+memory wrapper, and ``BIST_EN`` is ``en_reg & ~scan_mode`` of the memory
+test controller, so the SRAMs are neither read nor written during shift and
+capture. Their outputs stay unknown, as the pattern generator's model has
+them, and the faults that need SRAM read data are AU. The nets that only an
+SRAM reads are observed instead, by scan flops that load an XOR of them in
+scan mode (section 7.6.8).
 
 The top's functional inputs (``adc_*``, ``s_axil_*`` and ``m_axis_tready``)
-are neither driven nor compared by the SoC's tester, so the figures of
-record hold them unknown and leave the functional outputs unobserved. A
-second set of figures, with those inputs set by the patterns and the
-outputs compared, stands beside them. The engine alone is treated the same
-way at its functional ports, which are nets between the engine and the
-top's logic in the block.
+are held at 0 inside the block while ``scan_mode`` is 1, so the tester need
+not drive them, and their logic sees a known value. The functional outputs
+are not compared in the figures of record. A second set of figures, with
+the outputs compared, stands beside them. The engine's ports are neither
+held nor observed, since in the block they are nets between the engine and
+the top's logic, and the engine's own run sets its functional inputs to X
+and leaves its outputs unobserved.
 
 7.6.3 Entry and Exit
 ~~~~~~~~~~~~~~~~~~~~
@@ -845,7 +883,7 @@ mode in the order below, with both clocks running throughout.
 Step  Entry                                       Exit
 ====  ==========================================  ==========================================
 1     Both reset pins low for their minimum       All-zero load: every chain shifted with 0
-      lengths                                     for the longest chain's length (737 cycles)
+      lengths                                     for the longest chain's length (739 cycles)
 2     ``scan_mode`` rises                         ``scan_en`` falls
 3     Both reset pins released                    ``scan_mode`` falls
 4     ``scan_en`` rises                           Both reset pins low for their minimum
@@ -859,8 +897,9 @@ before ``scan_mode`` falls, and a reset in its place acts one edge too late.
 ``scan_en`` falls first because a shift in mode func would move chain data
 into ``en_reg``. The stuck-at STIL ends with its last unload shifting 0 into
 every chain, which is the all-zero load, and every tester program must end
-so. Shift and capture write the SRAMs at random, so the replica and the
-settings are loaded again after the reset.
+so. The settings are flops on the chains and are loaded again after the
+reset. The SRAMs are not written in scan mode, but the replica is loaded
+again as well, since no check covers the SRAMs' contents across a test.
 
 7.6.4 Scan Rules
 ~~~~~~~~~~~~~~~~
@@ -995,6 +1034,104 @@ Target                           Check
 
 Each has a spoiled twin that must fail, and run record 21 gives their
 results.
+
+7.6.8 Test Logic
+~~~~~~~~~~~~~~~~
+
+Release 1.6's test logic lies in the memory wrappers (``rtl/ihp/mem_*.v``
+and their sky130 twins, which differ only in the macro instance) and in the
+three top units that take functional inputs. It acts only while
+``scan_mode`` is 1.
+
+Each wrapper holds one ``sram_observe`` (``rtl/sram_observe.v``). Bit i of
+its observed nets is XORed into observe flop i mod 2, so two neighbouring
+bits never share a flop, and a wrapper with one observed net has one flop.
+The flops load the XOR in scan mode and hold in function, and they carry
+``keep`` because only the scan chain reads them. A wrapper observes its
+own enables (and a two-port macro's read address), its port's address and
+write data, and the BIST bus's address, data and enables. A port or BIST
+bus that several memories of a unit share is observed at one of them
+(parameters ``OBSERVE_PORT`` and ``OBSERVE_BIST``), after the stuck-at
+budget's pin groups in run record 22. The observed groups are listed
+below.
+
+=======================  ====================  ==========  ===================================  =====
+Memory                   Wrapper               Level       Observed                             Flops
+=======================  ====================  ==========  ===================================  =====
+Replica                  ``mem_1p_512x32``     Engine      Enables, port                        2
+Product buffer           ``mem_1p_512x32``     Engine      Enables, port, BIST bus              2
+Stage 8 and 9 delays     ``mem_2p_256x32``     Engine      Enables, read address, port          2 each
+Framer ring 0            ``mem_2p_512x32``     Top         Enables, read address, port          2
+Framer ring 1            ``mem_2p_512x32``     Top         Enables, read address                2
+Gauge delay              ``mem_2p_256x32``     Top         Enables, read address, port, BIST    2
+                                                           bus
+Unwrap bank 0            ``mem_1p_512x64``     Top         Enables, port                        2
+Unwrap banks 1 to 3      ``mem_1p_512x64``     Top         Enable                               1 each
+=======================  ====================  ==========  ===================================  =====
+
+The block holds 43 observe flops, 8 in each engine and 11 at the top. The
+test logic's cells in the routed netlists of commit a0b3054, traced from
+the observe flops and from the macros' enable pins and the functional
+input ports, are listed below by role.
+
+===========================================  ===============================  ===============================
+Role                                         ``pc_engine``                    ``rosebud_das``, own logic
+===========================================  ===============================  ===============================
+Observe flops (``sg13g2_sdfrbpq_1``)         8                                11
+XOR trees, cells that feed only them         168 (158 XNOR2, 10 XOR2)         155 (147 XNOR2, 8 XOR2)
+Hold of the observe flops in function        8 (5 MUX2, 3 merged into the     11 (8 MUX2, 3 merged into the
+                                             trees' last gates)               trees' last gates)
+Macro enables held off by ``~scan_mode``     20 pins, each from an AND2       34 pins, from NOR2, NOR2B,
+                                                                              AND3 and OR3 with inverter
+Macro enables tied off                       4                                6
+Functional inputs held at 0                  None                             103 bits, 34 (``adc_*``,
+                                                                              ``m_axis_tready``) at an AND2;
+                                                                              ``s_axil_*`` merged into the
+                                                                              slave's first gates
+===========================================  ===============================  ===============================
+
+Synthesis added 2,338 um2 to the engine and 3,671 um2 to the top for the
+test logic (commit 35bd292, with the observe flops still behind a clock
+gate), within the spare area of the floorplan section. The layouts start
+at 64.9% (engine) and 59.7% (top) utilization.
+
+The macros' constant pins (``A_DLY``, the bit masks, a two-port macro's
+unused read and write enables and data) are tied. The layout flow gives
+each macro one tie cell per value and per run of at most eight tied pins,
+the kit's fanout limit, in place of one cell a pin. An engine holds 73 such
+tie cells, where release 1.5.3 held 552, and the top 146, where it held
+1,110 (``build/*/4_place.log``). A tie cell's fault at the other value is
+seen only at the macro's pins, so each cell that goes removes an AU fault.
+
+In shift and capture each macro stands still. ``BIST_EN`` is 0, and every
+functional and BIST enable (``MEN``, ``BIST_MEN``, ``BIST_WEN``,
+``BIST_REN``) is ANDed with ``~scan_mode`` in the wrapper, so the macro
+neither reads nor writes. Left to follow the flops, the enables would read
+and write the macros at random as the chains shift, and a read's data would
+depend on contents that no pattern sets. Held off, the kit model's output
+stays unknown, as the pattern generator's stand-in has it, and the scan
+exit check (``make check-scan-exit``) watches ``BIST_EN`` and every macro
+enable on the kit's models. The read data are not bypassed in scan mode,
+because a 2-to-1 multiplexer between a macro's output and its capture
+register costs more than the +0.154 ns that the SRAM read paths keep at
+7.5 ns (run record 20, section 4). The capture registers' data and
+scan-enable pin faults therefore stay AU.
+
+The top's functional inputs (``adc_i``, ``adc_q``, ``adc_pulse_start``,
+``m_axis_tready`` and every ``s_axil_*`` input) are ANDed with
+``~scan_mode`` at the first gate after each port, in ``das_adc_capture``,
+``das_axil_slave`` and ``das_output``. The functional outputs are not
+observed, and the engines' ports are neither held nor observed.
+
+The observe flops run on the free ``clk_core`` and load only in scan mode,
+through a hold multiplexer. A clock gate with its enable tied low and
+``scan_mode`` as test enable was tried first, on a trial layout, and the
+timer then stopped the clock at the gate in shift as well, which left the
+next flop's scan input untimed. The free clock costs the flops' clock pins
+and the hold multiplexers' power in function. The engine draws 32.05 mW on
+the workload at 125 MHz (run 22d) against release 1.5.2's 31.75 mW (run
+20m), a difference that includes the rest of the test logic and the new
+layout.
 
 8 Registers and Replica
 =======================
