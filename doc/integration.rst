@@ -328,27 +328,28 @@ SoC's grid must therefore join every strap at each end that reaches the
 edge. The feed points are listed in signoff/rosebud_das.feed.toml and
 signoff/pc_engine.feed.toml.
 
-The power and static IR drop on the sign-off's workload are listed below
-for each grade, from runs 20m and 20q at 125 MHz and runs 20n and 20r at
-133 MHz, on the layouts of commit 32be856. The top's power includes the four
-engines, each at the power of its own run of the same grade, and an engine's
-power is engine 0's share of the workload. The power goals of the 133 MHz
-grade are release 1.3's at the same energy per cycle (specification,
+The power and static IR drop on the sign-off's workload are listed below for
+each grade, from runs 22d at 125 MHz and 22e at 133 MHz for the engine, on
+the layouts of commit a0b3054. The top's figures are still release 1.5.3's
+(runs 20q and 20r, layouts of commit 32be856). The top's power includes the
+four engines, each at the power of its own run of the same grade, and an
+engine's power is engine 0's share of the workload. The power goals of the
+133 MHz grade are release 1.3's at the same energy per cycle (specification,
 section 9.1).
 
 =========================  ==================  ==================  =======================
 Figure                     125 MHz             133 MHz             Limit
 =========================  ==================  ==================  =======================
-Power, ``rosebud_das``     165.47 mW           176.50 mW           173.6 and 185.1 mW
-Power, ``pc_engine``       31.75 mW            33.87 mW            35.4 and 37.7 mW
-IR drop, top               0.400% (4.803 mV)   0.427% (5.123 mV)   1.5%
-IR drop, engine            0.083% (0.997 mV)   0.089% (1.063 mV)   1.5%
-IR drop, both levels       0.483%              0.516%              3%
+Power, ``rosebud_das``     165.47 mW (20q)     176.50 mW (20r)     173.6 and 185.1 mW
+Power, ``pc_engine``       32.05 mW            34.19 mW            35.4 and 37.7 mW
+IR drop, top               0.400% (20q)        0.427% (20r)        1.5%
+IR drop, engine            0.112% (1.342 mV)   0.119% (1.431 mV)   1.5%
+IR drop, both levels       0.483% (1.5.3)      0.516% (1.5.3)      3%
 =========================  ==================  ==================  =======================
 
-Release 1.5 drew 164.9 and 31.64 mW at 125 MHz, with 0.417% of drop at the
-top and 0.095% in an engine, 0.512% for both (run 18). The memory test's
-power and drop are given in section 7.4.
+Release 1.5.3 drew 165.47 and 31.75 mW at 125 MHz, with 0.400% of drop at
+the top and 0.083% in an engine, 0.483% for both (runs 20q and 20m). The
+memory test's power and drop are given in section 7.4.
 
 5 Clocks and Timing
 ===================
@@ -388,10 +389,12 @@ tree to reach that window. In the SoC's clock tree each of the block's clock
 pins is a sink with this insertion delay inside it.
 
 The insertion delays at the slow corner with maximum RC are listed below.
-They come from the insertion-delay check (``make check-insertion``) on the
-flat layouts of commit 32be856, with the netlists and parasitics of the
-sign-off's runs, through the engines' hierarchy, and hold at
-both grades, since one layout serves both. The check holds every sink to
+They come from the insertion-delay check (``make check-insertion``) on
+release 1.5.3's flat layouts, commit 32be856, with the netlists and
+parasitics of the sign-off's runs, through the engines' hierarchy, and hold
+at both grades, since one layout serves both. The check has not yet read
+release 1.6's layouts, whose engine has a clock latency of 1.307 ns at the
+slow corner (run 22d). The check holds every sink to
 5.05 ns, the SoC's 5.1 ns less 50 ps, and the port registers to 4.8 to
 5.05 ns. The fast corner is not listed.
 
@@ -510,37 +513,43 @@ characterized on that corner's SPEF (section 1.4).
 5.5 Timing Results
 ------------------
 
-The block's timing results on the layouts of commit 32be856 are listed
-below. Sign-off timing is at the slow corner with maximum RC for setup and
-the fast corner with minimum RC for hold. The level figures come from runs
-20m and 20q at 125 MHz and runs 20n and 20r at 133 MHz. The flat figures come
-from the flat timing check (``make check-flat-timing``), which reads both
-levels' netlists and parasitics from those runs' folders, each engine's in
-place of its timing view, and takes 30 ps as its hold threshold. The engine's shift and capture figures
-are the same at both grades.
+The block's timing results are listed below. Sign-off timing is at the slow
+corner with maximum RC for setup and the fast corner with minimum RC for
+hold. The engine's figures come from runs 22d at 125 MHz and 22e at 133 MHz,
+on the layouts of commit a0b3054, and the top's are still release 1.5.3's
+(runs 20q and 20r). The flat figures come from the flat timing check (``make
+check-flat-timing``), which reads both levels' netlists and parasitics from
+the sign-off runs' folders, each engine's in place of its timing view, and
+takes 30 ps as its hold threshold. It has not yet read release 1.6's
+layouts, so its figures are release 1.5.3's, on the layouts of commit
+32be856 (runs 20q and 20r). The engine's shift and capture figures are the
+same at both grades.
 
 =======================================  ==========  ==========  ==========  ============================
 Figure                                   Setup,      Setup,      Hold        Run
                                          125 MHz     133 MHz
 =======================================  ==========  ==========  ==========  ============================
-``rosebud_das``, func                    +0.600 ns   +0.100 ns   +0.088 ns   20q, 20r
-``rosebud_das``, shift and capture       +1.847 ns   +1.597 ns   +0.088 ns   20q, 20r
-Flat across the hierarchy, func          +0.599 ns   +0.099 ns   +0.089 ns   ``make check-flat-timing``
-Flat across the hierarchy, shift         +1.847 ns   +1.597 ns   +0.089 ns   ``make check-flat-timing``
-Flat across the hierarchy, capture       +1.847 ns   +1.597 ns   +0.089 ns   ``make check-flat-timing``
-``pc_engine``, func                      +0.739 ns   +0.239 ns   +0.115 ns   20m, 20n
-``pc_engine``, shift and capture         +27.93 ns   +27.93 ns   +0.115 ns   20m, 20n
+``rosebud_das``, func                    +0.600 ns   +0.100 ns   +0.088 ns   20q, 20r (1.5.3)
+``rosebud_das``, shift and capture       +1.847 ns   +1.597 ns   +0.088 ns   20q, 20r (1.5.3)
+Flat across the hierarchy, func          +0.599 ns   +0.099 ns   +0.089 ns   ``make check-flat-timing``,
+                                                                             1.5.3
+Flat across the hierarchy, shift         +1.847 ns   +1.597 ns   +0.089 ns   ``make check-flat-timing``,
+                                                                             1.5.3
+Flat across the hierarchy, capture       +1.847 ns   +1.597 ns   +0.089 ns   ``make check-flat-timing``,
+                                                                             1.5.3
+``pc_engine``, func                      +0.778 ns   +0.278 ns   +0.119 ns   22d, 22e
+``pc_engine``, shift and capture         +27.58 ns   +27.58 ns   +0.119 ns   22d, 22e
 =======================================  ==========  ==========  ==========  ============================
 
-The flat hold figures are the same at both grades. Release 1.5.1 gave
-+0.526 and +0.026 ns of flat setup on the flow's extraction, and +0.584 and
-+0.084 ns on the sign-off's (run record 20). At 7.5 ns the limiting paths
-are the engine's stage 9 delay memory input ``A_DIN`` from the twiddle-9
-multiplier (+0.239 ns), and at the top the core reset synchronizer's
-fan-out to the CORDIC's and the gauge compare's synchronous resets
-(+0.100 ns), which also limits the flat timing (+0.099 ns). In shift and
-capture the top is limited by ``rst_core_n`` to its first synchronizer
-stage, held to half the core period by the reset ports' bound.
+The flat hold figures are the same at both grades. Release 1.5.3's levels
+gave +0.739 and +0.239 ns of setup in the engine and +0.600 and +0.100 ns at
+the top (runs 20m, 20n, 20q and 20r). At 7.5 ns the engine is limited by an
+SRAM read, the replica memory's output ``A_DOUT[5]`` into its capture
+register (+0.278 ns). Release 1.5.3's top was limited by the core reset
+synchronizer's fan-out to the CORDIC's and the gauge compare's synchronous
+resets (+0.100 ns). In shift and capture the top is limited by
+``rst_core_n`` to its first synchronizer stage, held to half the core period
+by the reset ports' bound.
 
 6 Resets
 ========
@@ -687,8 +696,9 @@ workload reaches each unwrap bank in about one cycle in eight. The test's
 power and static IR drop are measured at each level and grade by a sign-off
 configuration of the project's own, with the test's run as its workload,
 and held to 1.5% a level and 3% for both levels. They are listed below for
-both grades of release 1.5.2 on the layouts of commit 32be856, beside the
-workload's figures and those of releases 1.5 and 1.5.1 at 125 MHz.
+both grades of release 1.6 on the layouts of commit a0b3054 and of release
+1.5.2, whose layouts release 1.5.3 keeps, beside the workload's figures and
+those of releases 1.5 and 1.5.1 at 125 MHz.
 
 ===========================  ===============  ==============  ==============  ============  ===============  ==========
 Load, release and grade      Power,           Power,          IR drop, top    IR drop,      IR drop, both    Runs
@@ -698,10 +708,14 @@ Workload, 1.5, 125 MHz       164.9 mW         31.64 mW        0.417%          0.
 Workload, 1.5.1, 125 MHz     166.34 mW        31.75 mW        0.404%          0.083%        0.487%           19m, 19q
 Workload, 1.5.2, 125 MHz     165.47 mW        31.75 mW        0.400%          0.083%        0.483%           20m, 20q
 Workload, 1.5.2, 133 MHz     176.50 mW        33.87 mW        0.427%          0.089%        0.516%           20n, 20r
+Workload, 1.6, 125 MHz       -                32.05 mW        -               0.112%        -                22d
+Workload, 1.6, 133 MHz       -                34.19 mW        -               0.119%        -                22e
 Memory test, 1.5, 125 MHz    128.1 mW         18.14 mW        0.434%          0.069%        0.503%           18c, 18d
 Memory test, 1.5.1, 125 MHz  128.50 mW        18.08 mW        0.458%          0.065%        0.523%           19o, 19s
 Memory test, 1.5.2, 125 MHz  127.80 mW        18.09 mW        0.456%          0.065%        0.521%           20o, 20s
 Memory test, 1.5.2, 133 MHz  136.32 mW        19.29 mW        0.487%          0.069%        0.556%           20p, 20t
+Memory test, 1.6, 125 MHz    -                18.22 mW        -               0.080%        -                22f
+Memory test, 1.6, 133 MHz    -                19.44 mW        -               0.086%        -                22g
 ===========================  ===============  ==============  ==============  ============  ===============  ==========
 
 The top's power includes the four engines, each at the power of its own run
@@ -806,8 +820,9 @@ The faults are stuck-at 0 and stuck-at 1 on every pin of every standard cell
 of the routed netlists. A fault on an input pin acts on that pin alone, and a
 fault on an output pin acts on the whole net. Fill, tap, decap and antenna
 cells hold no logic and are left out. Spare cells and the test logic's cells
-(the ``scan_en`` and ``scan_mode`` trees, the reset gates and the clock gates'
-test pins) are in, and the report gives the spare cells a line of their own.
+(the ``scan_en`` and ``scan_mode`` trees, the reset gates, the clock gates'
+test pins and release 1.6's observe trees, observe flops and hold gates)
+are in, and the report gives the spare cells a line of their own.
 The SRAM macros' pins are not in the list. Sections 7.4 and 7.5 give the tests
 that reach them, and no coverage is claimed for them here.
 
@@ -912,17 +927,17 @@ clock gate enabled by ``scan_mode``, a clear or preset pin that is not held
 inactive with ``scan_mode`` at 1 and the reset pins at 1, and a
 combinational loop. Its results on the routed netlists are listed below.
 
-=======================================  ===============  ===================
-Rule                                     ``pc_engine``    ``rosebud_das``
-=======================================  ===============  ===================
-Flops on chains, as stitched             4,421 on 6       21,069 on 30
-Clock pins from a clock port             4,460            21,302
-Clock gates enabled by ``scan_mode``     39 of 39         233 of 233
-Clears held inactive                     4,421            21,069
-Combinational loops                      None             None
-X sources: functional input ports        47               103
-X sources: SRAM outputs (with loads)     192 (104)        1,216 (768)
-=======================================  ===============  ===================
+=======================================  ========================  ========================
+Rule                                     ``pc_engine``             ``rosebud_das``
+=======================================  ========================  ========================
+Flops on chains, as stitched             4,429 on 6                21,112 on 30
+Clock pins from a clock port             4,468                     21,345
+Clock gates enabled by ``scan_mode``     39 of 39                  233 of 233
+Clears held inactive                     4,429                     21,112
+Combinational loops                      None                      None
+X sources: functional input ports        47                        103
+X sources: SRAM outputs (with loads)     192 (104)                 1,216 (768)
+=======================================  ========================  ========================
 
 7.6.5 Patterns
 ~~~~~~~~~~~~~~
@@ -930,17 +945,21 @@ X sources: SRAM outputs (with loads)     192 (104)        1,216 (768)
 The capture patterns stand in ``tests/cases/scan/rosebud_das_stuck.stil``
 and ``pc_engine_stuck.stil``, in STIL 1.0 with ``load_unload`` and
 ``capture`` procedures and the chain-integrity files' waveform. Each
-``load_unload`` call shifts the longest chain's length, 737 cycles, and
-unloads the last pattern while it loads the next. The last call unloads the
-last pattern and shifts 0 into every chain. The pattern counts and tester
-times are listed below, at 25 MHz with one capture cycle a pattern.
+``load_unload`` call shifts the longest chain's length, 739 cycles in
+release 1.6, and unloads the last pattern while it loads the next. The last
+call unloads the last pattern and shifts 0 into every chain. The pattern
+counts, tester times and file sizes of release 1.5.3 are listed below, at
+25 MHz with one capture cycle a pattern. Release 1.6's files are written
+by ``make atpg`` on the routed netlists of commit a0b3054, each within a
+size budget set before generation, 6,000,000 bytes for the engine and
+64,000,000 for the top (``make check-stil-budget``).
 
-===================  ===========  =============  ===========  ============
-Level                Patterns     Tester cycles  Time         File size
-===================  ===========  =============  ===========  ============
-``rosebud_das``      896          661,985        26.48 ms     43.0 MB
-``pc_engine``        393          290,771        11.63 ms     4.0 MB
-===================  ===========  =============  ===========  ============
+===================  =========  ===========  =============  ===========  ============
+Level                Release    Patterns     Tester cycles  Time         File size
+===================  =========  ===========  =============  ===========  ============
+``rosebud_das``      1.5.3      896          661,985        26.48 ms     43.0 MB
+``pc_engine``        1.5.3      393          290,771        11.63 ms     4.0 MB
+===================  =========  ===========  =============  ===========  ============
 
 The figure of record is the flat run of ``rosebud_das``, on the routed
 netlists of both levels linked together, which tests the four engines in
@@ -951,10 +970,13 @@ hard block alone. It is not retargeted onto the top's chains.
 7.6.6 Coverage
 ~~~~~~~~~~~~~~
 
-Stuck-at coverage of the routed netlists is listed below by class, as
-collapsed faults, with the uncollapsed count of all faults beside it. The
-engines' share of the flat run counts the faults inside ``u_engine0`` to
-``u_engine3``.
+Release 1.6's coverage is written by ``make atpg`` on the routed netlists
+of commit a0b3054, in ``tests/cases/scan`` with every class by unit. A trial
+on a first layout of release 1.6, with the observe flops behind a gated
+clock, gave 98.51% test coverage on the flat run, 98.85% for the engines'
+share and 96.48% for the top's. The engines' share counts the faults inside
+``u_engine0`` to ``u_engine3``. Release 1.5.3's coverage, before the test
+logic, is listed below by class, as collapsed faults (run record 21).
 
 =============================  ==========  =========  ========  ========  ======  =========  =========  ==========
 Run                            DT-chain    DT         UD        AU        ND      Faults     Test       Fault
@@ -965,75 +987,68 @@ Top's share                    29,095      73,801     9,857     3,851     1,478 
 ``pc_engine`` alone            39,443      118,080    12,234    2,711     833     173,301    97.80%     90.90%
 =============================  ==========  =========  ========  ========  ======  =========  =========  ==========
 
-The uncollapsed figures of the flat run are 97.05% test coverage and 90.93%
-fault coverage of 1,180,390 faults. The chain-integrity patterns detect
-124,271 faults outright and 62,721 more whatever value the flops power up
-with, such as a stopped clock. UD is mostly tied inputs (37,170), unused
-outputs (17,962) and the spare cells, whose inputs are tied. A second run
-with the functional inputs set by the patterns and the functional outputs
-compared reaches 97.64% at the top and 97.94% for the engine alone.
-
-The aim of 98% test coverage at each level is missed, by 0.44% at the top
-and by 0.03% for the engines, whose figure of record is their share of the
-flat run (0.20% for the engine's trial alone). What stays untested is listed below, with the
-test logic that would recover it. That logic is a proposal for a later
-release and is not in this one.
-
-=============================  ======  ==================================================
-Untested faults, flat run      Number  Cause and recovery
-=============================  ======  ==================================================
-AU, seen through SRAMs alone   7,650   Seen only at SRAM inputs or functional outputs,
-                                       recovered by observe points on the SRAM inputs
-AU, need SRAM read data        6,157   Every SRAM output is unknown at capture. A bypass
-                                       in each memory wrapper that, in ``scan_mode``,
-                                       returns the write data and an XOR of the address
-                                       and enables as read data recovers both AU classes
-ND, shift path                 4,326   Mode-pin and ``scan_en`` tree faults that make
-                                       flops take D during shift, where D depends on
-                                       unknown inputs. The functional inputs held at 0
-                                       in ``scan_mode`` and the SRAM bypass make D known
-ND, aborted or undecided       226     Mostly in the twiddle multipliers, over the
-                                       search limit of 1,000 backtracks
-ND, possibly detected          10      Unknown where a value is expected
-=============================  ======  ==================================================
-
-The SRAM bypass would take one 2-to-1 multiplexer per read-data bit and
-about 15 XOR cells per macro, about 1,200 cells for the 23 SRAMs, and it
-changes the four memory wrappers (``rtl/ihp/mem_*.v``) and their sky130
-twins. The input hold would take about 100 AND cells at the top's
-functional inputs (``rtl/das_adc_capture.v``, ``rtl/das_axil_slave.v`` and
-``rtl/das_output.v``). Together they address the 18,133 AU and shift-path
-faults, enough for more than 99% on the flat run if most are detected. These
-counts are estimates, and nothing of the proposal was built or simulated.
-The coverage reports in ``tests/cases/scan`` list every class by unit. The
-largest AU counts are the engines' FFT delay memories (1,682 each) and the
-top's unwrap banks (1,935) and ring memories (775).
+In release 1.5.3 the flat run's 13,807 AU faults needed SRAM read data (6,157)
+or were seen only at SRAM inputs or functional outputs (7,650), and 4,326
+ND faults were shift-path faults that make flops take D during shift where
+D depends on unknown values. Release 1.6's test logic takes these on as
+follows (section 7.6.8). The observe flops see the SRAM inputs, the tie
+cells on macro pins fall from 3,318 to 438 in the block, the enable hold
+keeps the SRAMs quiet and the input hold makes the top's ports known in
+scan mode. No bypass gives read data, so the capture registers' data and
+scan-enable pin faults stay AU, and the 154 faults in the top's own logic
+that only the functional outputs show stay unobserved. The budget of run
+record 22 (``runs/22/budget.txt``, ``make atpg-budget``) counts each piece
+by class and unit. The aborted and undecided
+faults are searched a second time at 100,000 backtracks.
 
 7.6.7 Checks
 ~~~~~~~~~~~~
 
 ``make atpg`` writes the patterns, the fault lists and the coverage reports
 from the routed netlists. The own checks in ``make signoff`` hold the
-committed files without generating them again, as listed below.
+committed files without generating them again, and prove the test logic
+quiet in function, as listed below.
 
 ===============================  ===============================================================
 Target                           Check
 ===============================  ===============================================================
+``check-rtl-equal-1.5``          Proves the RTL with ``scan_mode`` and ``scan_en`` at 0 equal to
+                                 release 1.5's, taken from commit 480db97, at both levels with
+                                 the IHP and the sky130 wrappers, with ``REVISION``'s minor
+                                 value set back to 5 for the proof alone
 ``check-atpg-coverage``          Fault-simulates the committed STIL of each level, with the chain
                                  test simulated again, and holds every fault's class and reason to
-                                 the committed list, proving 100 redundant faults again
+                                 the committed list, proving 100 redundant faults again at
+                                 100,000 backtracks
 ``check-stuck-patterns-LEVEL``   Applies the STIL to the routed netlists in the simulator, every
                                  pattern with the flops loaded at once and every captured state
                                  compared, and 40 patterns shifted through the scan ports
 ``check-atpg-faults``            Plants 210 faults of every class in the simulation, each
                                  through a multiplexer on its pin chosen at run time, and holds
                                  detected or not to the generator's list
-``check-scan-exit``              The entry and exit order of section 7.6.3 with the SRAMs'
-                                 ``BIST_EN`` watched
+``check-atpg-faults-kit``        The same draw with the kit's SRAM models in place of the
+                                 stand-ins, each level's log held to the stand-ins'. Only a UD,
+                                 AU or ND fault that the kit's run detects may differ
+``check-atpg-faults-both``       ``check-atpg-faults`` and then ``check-atpg-faults-kit`` with
+                                 its spoiled twin, in one job
+``check-stil-budget``            Each committed STIL within its size budget, set before
+                                 generation: 6,000,000 bytes for the engine and 64,000,000 for
+                                 the top
+``check-scan-exit``              The entry and exit order of section 7.6.3 on the kit's SRAM
+                                 models, with ``BIST_EN`` and every macro enable watched. An
+                                 enable that ``scan_mode`` holds must stay 0 in scan mode, and
+                                 none may be unknown in function after the exit
+``atpg-budget-bad``              The stuck-at budget's reader (``make atpg-budget``) refuses a
+                                 fault list with a pin renamed and the engine's list in place of
+                                 the top's
 ===============================  ===============================================================
 
-Each has a spoiled twin that must fail, and run record 21 gives their
-results.
+Each check has a spoiled twin that must fail (``check-rtl-equal-1.5-bad``
+turns each file's terms in ``~scan_mode`` to ``scan_mode``,
+``check-stil-budget-bad`` has the writer refuse the engine's file at half
+its size, ``check-atpg-faults-kit-bad`` marks a detected fault as
+differing), and ``atpg-budget-bad`` is one itself. Run record 22 gives
+their results on release 1.6.
 
 7.6.8 Test Logic
 ~~~~~~~~~~~~~~~~
@@ -1160,7 +1175,7 @@ Address            Name               Access  Domain  Reset        Content
 0x001C             ``IGNORED``        RO      core    0            Ignored markers, wraps
 0x0020             ``DROPPED``        RO      core    0            Dropped bins, wraps
 0x0024             ``ID``             RO      cfg     0x524F5344   Block identifier
-0x0028             ``REVISION``       RO      cfg     0x00000105   Release, major (15:8) and minor
+0x0028             ``REVISION``       RO      cfg     0x00000106   Release, major (15:8) and minor
                                                                    (7:0), set by tie cells
 0x0034             ``MBIST_CTRL``     W       core    0            Bit 0 ``START`` of a memory
                                                                    test, reads 0
@@ -1179,8 +1194,8 @@ interface specification, section 4.1.
 
 Release 1.4 added the read-only register ``REVISION`` at 0x0028, which was
 unmapped in release 1.3 and answered SLVERR. It reads the release's major
-number in bits 15:8 and its minor number in bits 7:0, 0x00000105 for release
-1.5. A write to it is answered with SLVERR, as one to ``ID``, and has no
+number in bits 15:8 and its minor number in bits 7:0, 0x00000106 for release
+1.6 and 0x00000105 for releases 1.5 to 1.5.3. A write to it is answered with SLVERR, as one to ``ID``, and has no
 effect. Release 1.5 adds ``MBIST_CTRL`` and ``MBIST_STATUS`` at 0x0034 and
 0x0038, which release 1.4 answered with SLVERR (section 7.4, interface
 specification, section 3.1). The other registers and the top's ports are
@@ -1247,11 +1262,11 @@ in the top's metal layers. The engines carry no revision, so an engine change
 needs this edit of the top as well. The release notes of the change give the
 new value.
 
-Release 1.5.1 is a new layout of release 1.5's logic, not a metal-only
-change, so it keeps 0x00000105 (section 1.3). A metal-only fix is made on
-release 1.5.1's layout, which the SHA-256 of its views in
-``doc/release_views.txt`` identifies, since release 1.5's layout reads the
-same value.
+Releases 1.5.1 to 1.5.3 are new layouts of release 1.5's logic, not
+metal-only changes, so they keep 0x00000105 (section 1.3). Release 1.6
+changes the logic and reads 0x00000106. A metal-only fix is made on release
+1.6's layout, which the SHA-256 of its views in ``doc/release_views.txt``
+identifies.
 
 8.5 Spare Cells
 ---------------
@@ -1358,22 +1373,32 @@ up with one bin in two ``clk_core`` cycles.
 10 Known Misses
 ===============
 
-Every check of the sign-off passes at both levels and both grades (runs
-20m, 20n, 20q and 20r). The one target that is still missed is a target of
-the layout flow, listed below with its figure and cause. Detailed routing is
-clean.
+The targets that release 1.6 still misses are listed below with their
+figures and causes. Detailed routing is clean.
 
 ================================  =========================  =====================================================
 Item                              Figure                     Cause
 ================================  =========================  =====================================================
-Global-route overflow at the top  32 gcell edges, 33 tracks  Over the capacity held back for the detailed router,
-                                  (run 20c, layouts of       23 edges along the north SRAM row's pin edges and 9
-                                  commit 32be856)            in the band below, each by one track. The crowding
-                                                             moves with every placement; the best layout of
-                                                             release 1.5.2 had 3 edges (run 20a) and release
-                                                             1.5.1 had 6 (run record 20, section 4). The
-                                                             engine's overflow is 0.
+Global-route overflow at the top  1 gcell edge, 1 track      A vertical edge at the die's north edge (x 1598 um,
+                                  (layouts of commit         y 2304 um), which the AXI4-Lite inputs
+                                  a0b3054)                   ``s_axil_wdata[4]`` and ``[7]`` share. It is the
+                                                             best figure of every release. Release 1.5.3 had
+                                                             32 edges, and this release's attempt to give the
+                                                             long nets their wide rule before the full global
+                                                             route ended at 17. The engine's overflow is 0.
+Stuck-at test coverage, the       96.48% on a trial          Faults that need SRAM read data, the capture
+top's share of the flat run       layout (aim 98%)           registers' data and scan-enable pins among them,
+                                                             which no bypass reaches, faults in the top's own
+                                                             logic that only the functional outputs show, and
+                                                             shift-path faults whose flops' D sees an SRAM output
+                                                             (section 7.6.6).
 ================================  =========================  =====================================================
+
+In the sign-off runs of the working tree the engine passes every check but
+the sign-off's planted-fault check, whose faults were written for release
+1.5's RTL and are being written again (runs 22d and 22e), and its
+memory-test configurations pass (22f and 22g). The top's runs (22h to 22k)
+are recorded in run record 22.
 
 The known weaknesses, which fail no check, are listed below.
 
@@ -1387,17 +1412,15 @@ Clock edge at the pins            The views' longest ``clk_core`` path passes 5.
                                   pin (section 5.2, release 1.1's views; not measured again).
 Clock aims                        The top's delay chains are aimed at 4.81 ns (``clk_core``) and 4.85 ns
                                   (``clk_cfg``) when the tree is built and trimmed after repair in steps of about
-                                  20 ps. ``clk_core``'s port registers stand 32 ps above the window's 4.8 ns and
-                                  its latest sink 43 ps below 5.05 ns, so the aims are set again after a change of
-                                  floorplan or abstract (section 5.2).
+                                  20 ps. On release 1.5.3's layouts ``clk_core``'s port registers stood 32 ps
+                                  above the window's 4.8 ns and its latest sink 43 ps below 5.05 ns, so the aims
+                                  are set again after a change of floorplan or abstract (section 5.2).
 Mutant survivors                  The benches catch 100% of the drawn mutants in the engine and at the top (70%
                                   and 95% of the control mutants). Top 92 and engine 90, 99 and 100 are proved to
                                   change no output, 90 and 100 under the memory test rule of section 7.4. Engine
                                   94, 97 and 104 rest on reasoning from the RTL, not proof (run record 20).
-Setup margins at 7.5 ns           +0.239 ns in the engine (run 20n), +0.100 ns at the top (run 20r) and
-                                  +0.099 ns in flat timing, on the engine's stage 9 delay memory input from the
-                                  twiddle-9 multiplier and on the core reset synchronizer's fan-out to the
-                                  CORDIC's and gauge compare's synchronous resets (section 5.5).
+Setup margins at 7.5 ns           +0.278 ns in the engine (run 22e), on the replica memory's read into its
+                                  capture register, and +0.100 ns (release 1.5.3, run 20r) at the top (run 22i) (section 5.5).
 Engine views at the top           The top is timed by the engines' Liberty, which reads hold through the engine
                                   pins better than flat timing does; the flat check holds every path through
                                   them to 30 ps (section 5.5).
@@ -1405,9 +1428,18 @@ Spare flops                       The spare flops run on the free clock and cost
                                   pins and 1.13 mW in its tree (run 17).
 Memories' functional pins         The memory test bypasses them. The functional test program of section 7.5 covers
                                   211 of 232 graded stuck pins on the RTL; the misses are listed there.
-Stuck-at coverage                 The aim of 98% test coverage is missed: 97.56% at the top and 97.97% for the
-                                  engines' share of the flat run, mostly for lack of access to the SRAMs' inputs
-                                  and read data in scan mode (section 7.6.6).
+Observe parity                    Each wrapper XORs its observed nets into two flops, bit i into flop i mod 2. A
+                                  fault that flips an even number of the bits that meet in one flop cancels there
+                                  and stays unseen. The pattern generator simulates the trees, so its classes
+                                  count such faults as they are.
+Observe flops in function         The equivalence with release 1.5 compares only what the function reads, so it
+                                  does not prove that the observe flops hold in function. They load only in
+                                  ``scan_mode`` by the RTL and nothing functional reads them (section 7.6.8).
+Observe flops' clock              The observe flops run on the free clock, so their clock pins and hold
+                                  multiplexers draw power in function (section 7.6.8).
+SRAM read data in test            No bypass feeds the capture registers in scan mode, so the faults that need
+                                  SRAM read data, the capture registers' data and scan-enable pins among them,
+                                  stay AU (section 7.6.8).
 ================================  ================================================================================
 
 11 Sources of the Figures
@@ -1415,38 +1447,42 @@ Stuck-at coverage                 The aim of 98% test coverage is missed: 97.56%
 
 The figures of these notes, and the run or make target that each was read
 from, are listed below. The rows that depend on the top's layout are read
-again after each change of it.
+again after each change of it. Release 1.6's layouts are those of commit
+a0b3054, and the rows that still give commit 32be856 were not read again
+on them.
 
 ==============================  ============  ================================================  ==========================
 Figures                         Depends on    Run or make target                                Commit
 ==============================  ============  ================================================  ==========================
 Pin map, supply straps          Top layout    ``scripts/pin_map.py`` on                         32be856
 (sections 3 and 4.1)                          ``build/rosebud_das/final.def``
-Outline, pins                   Top layout    ``make check-pins`` against release 1.5's LEF     32be856
+Outline, pins                   Top layout    ``make check-pins`` against release 1.5's LEF     a0b3054
 Keep-out (section 2)            Top layout    ``make check-rosebud_das``                        51ac044
 TopMetal2 spacing               Top layout    ``make check-tm2``                                32be856
 Insertion delay                 Top layout    ``make check-insertion``                          32be856
 Clock-tree-path arcs            Top layout    ``make views``, Liberty views                     52e9db9
 Flat timing                     Top layout    ``make check-flat-timing``                        32be856
-Timing, IR, power of the top    Top layout    Sign-off runs 20q (125 MHz) and 20r (133 MHz)     32be856
-Engine timing, IR, power        Engine        Sign-off runs 20m (125 MHz) and 20n (133 MHz)     32be856
-Memory test's power and IR      Both layouts  Sign-off runs 20o and 20s (125 MHz), 20p and      32be856
-(section 7.4)                                 20t (133 MHz)
-Scan chains                     Placement     ``make place-rosebud_das``, ``place-pc_engine``   32be856
+Timing, IR, power of the top    Top layout    Sign-off runs 22h (125 MHz) and 22i (133 MHz)     a0b3054
+Engine timing, IR, power        Engine        Sign-off runs 22d (125 MHz) and 22e (133 MHz)     a0b3054
+Memory test's power and IR      Both layouts  Sign-off runs 22f and 22j (125 MHz), 22g and      a0b3054
+(section 7.4)                                 22k (133 MHz)
+Scan chains                     Placement     ``make place-rosebud_das``, ``place-pc_engine``   a0b3054
 Scan shift (section 7.2)        Top layout    ``make check-scan-rosebud_das``, run 20y          32be856
-Tester patterns (section 7.3)   Top layout    ``make scan-patterns``                            32be856 (routed top)
+Tester patterns (section 7.3)   Top layout    ``make check-patterns-rosebud_das``, run 20y      32be856
 Spare groups                    Both layouts  ``make check-spares``, ``make spare-places``      32be856
-Throughput, latency             RTL           Bench checks of runs 20m and 20q                  RTL of 480db97
-Memory test length              RTL           Top bench run ``registers``, engine bench run     RTL of 480db97
-(section 7.4)                                 ``mbist``, runs 20m and 20q
-Stuck-at patterns, coverage     Both layouts  ``make atpg``, run record 21                      32be856 (routed
+Throughput, latency             RTL           Bench checks of runs 22d and 22h                  a0b3054
+Memory test length              RTL           Top bench run ``registers``, engine bench run     a0b3054
+(section 7.4)                                 ``mbist``, runs 22d and 22h
+Stuck-at patterns, coverage     Both layouts  ``make atpg``, run record 22                      a0b3054 (routed
 (section 7.6)                                                                                   netlists)
-Scan rules (section 7.6.4)      Both layouts  ``make atpg-rules``                               32be856
+Scan rules (section 7.6.4)      Both layouts  ``make atpg-rules``                               a0b3054
 Scan exit (section 7.6.3)       Both layouts  ``make check-scan-exit``                          32be856
+Test logic's cells (7.6.8)      Both layouts  Traced in ``build/*/final.v``                     a0b3054
+Tie cells on macro pins         Placement     ``build/*/4_place.log``                           a0b3054
 ==============================  ============  ================================================  ==========================
 
 The pin and strap tables are generated (section 3) from release 1.5.2's
 top, commit 32be856, and are refreshed with the command in their header.
-Their rows are release 1.5's, since release 1.5.2 keeps its pins, outline
-and straps, and ``make check-pins`` holds the pins against release 1.5's
-LEF.
+Their rows are release 1.5's, since releases 1.5.2 and 1.6 keep its pins,
+outline and straps, and ``make check-pins`` holds the pins against release
+1.5's LEF.
