@@ -714,8 +714,8 @@ Memory test, 1.5, 125 MHz    128.1 mW         18.14 mW        0.434%          0.
 Memory test, 1.5.1, 125 MHz  128.50 mW        18.08 mW        0.458%          0.065%        0.523%           19o, 19s
 Memory test, 1.5.2, 125 MHz  127.80 mW        18.09 mW        0.456%          0.065%        0.521%           20o, 20s
 Memory test, 1.5.2, 133 MHz  136.32 mW        19.29 mW        0.487%          0.069%        0.556%           20p, 20t
-Memory test, 1.6, 125 MHz    -                18.22 mW        -               0.080%        -                22f
-Memory test, 1.6, 133 MHz    -                19.44 mW        -               0.086%        -                22g
+Memory test, 1.6, 125 MHz    129.06 mW        18.22 mW        0.450%          0.080%        0.531%           22f, 22j
+Memory test, 1.6, 133 MHz    137.66 mW        19.44 mW        0.480%          0.086%        0.566%           22g, 22k
 ===========================  ===============  ==============  ==============  ============  ===============  ==========
 
 The top's power includes the four engines, each at the power of its own run
@@ -925,7 +925,9 @@ no chain holds or a chain whose length differs from the stitch's, a scan
 flop or clock gate whose clock does not trace to a clock port with every
 clock gate enabled by ``scan_mode``, a clear or preset pin that is not held
 inactive with ``scan_mode`` at 1 and the reset pins at 1, and a
-combinational loop. Its results on the routed netlists are listed below.
+combinational loop. Its results on the routed netlists of commit a0b3054
+are listed below. Release 1.5.3's netlists held 4,421 flops in the engine
+and 21,069 in the block, without the 8 and 43 observe flops.
 
 =======================================  ========================  ========================
 Rule                                     ``pc_engine``             ``rosebud_das``
@@ -948,16 +950,17 @@ and ``pc_engine_stuck.stil``, in STIL 1.0 with ``load_unload`` and
 ``load_unload`` call shifts the longest chain's length, 739 cycles in
 release 1.6, and unloads the last pattern while it loads the next. The last
 call unloads the last pattern and shifts 0 into every chain. The pattern
-counts, tester times and file sizes of release 1.5.3 are listed below, at
-25 MHz with one capture cycle a pattern. Release 1.6's files are written
-by ``make atpg`` on the routed netlists of commit a0b3054, each within a
+counts, tester times and file sizes are listed below, at 25 MHz with one
+capture cycle a pattern, beside release 1.5.3's. Each file is held to a
 size budget set before generation, 6,000,000 bytes for the engine and
 64,000,000 for the top (``make check-stil-budget``).
 
 ===================  =========  ===========  =============  ===========  ============
 Level                Release    Patterns     Tester cycles  Time         File size
 ===================  =========  ===========  =============  ===========  ============
+``rosebud_das``      1.6        870          644,539        25.78 ms     41.9 MB
 ``rosebud_das``      1.5.3      896          661,985        26.48 ms     43.0 MB
+``pc_engine``        1.6        369          273,799        10.95 ms     3.8 MB
 ``pc_engine``        1.5.3      393          290,771        11.63 ms     4.0 MB
 ===================  =========  ===========  =============  ===========  ============
 
@@ -970,36 +973,74 @@ hard block alone. It is not retargeted onto the top's chains.
 7.6.6 Coverage
 ~~~~~~~~~~~~~~
 
-Release 1.6's coverage is written by ``make atpg`` on the routed netlists
-of commit a0b3054, in ``tests/cases/scan`` with every class by unit. A trial
-on a first layout of release 1.6, with the observe flops behind a gated
-clock, gave 98.51% test coverage on the flat run, 98.85% for the engines'
-share and 96.48% for the top's. The engines' share counts the faults inside
-``u_engine0`` to ``u_engine3``. Release 1.5.3's coverage, before the test
-logic, is listed below by class, as collapsed faults (run record 21).
+Stuck-at coverage of the routed netlists of commit a0b3054 is listed below
+by class, as collapsed faults. The engines' share of the flat run counts
+the faults inside ``u_engine0`` to ``u_engine3``.
 
 =============================  ==========  =========  ========  ========  ======  =========  =========  ==========
 Run                            DT-chain    DT         UD        AU        ND      Faults     Test       Fault
 =============================  ==========  =========  ========  ========  ======  =========  =========  ==========
-``rosebud_das``, all           186,992     546,466    58,785    13,807    4,562   810,612    97.56%     90.48%
-Engines' share (of record)     157,897     472,665    48,928    9,956     3,084   692,530    97.97%     91.05%
-Top's share                    29,095      73,801     9,857     3,851     1,478   118,082    95.08%     87.14%
-``pc_engine`` alone            39,443      118,080    12,234    2,711     833     173,301    97.80%     90.90%
+``rosebud_das``, all           186,680     558,852    56,767    5,556     4,911   812,766    98.62%     91.73%
+Engines' share (of record)     157,519     483,962    47,356    3,080     3,385   695,302    99.00%     92.26%
+Top's share                    29,161      74,890     9,411     2,476     1,526   117,464    96.30%     88.58%
+``pc_engine`` alone            39,347      120,899    11,840    991       907     173,984    98.83%     92.10%
 =============================  ==========  =========  ========  ========  ======  =========  =========  ==========
 
-In release 1.5.3 the flat run's 13,807 AU faults needed SRAM read data (6,157)
-or were seen only at SRAM inputs or functional outputs (7,650), and 4,326
-ND faults were shift-path faults that make flops take D during shift where
-D depends on unknown values. Release 1.6's test logic takes these on as
-follows (section 7.6.8). The observe flops see the SRAM inputs, the tie
-cells on macro pins fall from 3,318 to 438 in the block, the enable hold
-keeps the SRAMs quiet and the input hold makes the top's ports known in
-scan mode. No bypass gives read data, so the capture registers' data and
-scan-enable pin faults stay AU, and the 154 faults in the top's own logic
-that only the functional outputs show stay unobserved. The budget of run
-record 22 (``runs/22/budget.txt``, ``make atpg-budget``) counts each piece
-by class and unit. The aborted and undecided
-faults are searched a second time at 100,000 backtracks.
+The uncollapsed figures of the flat run are 98.29% test coverage and 92.17%
+fault coverage of 1,187,796 faults. Release 1.5.3 gave 97.56% on the flat
+run, 97.97% for the engines' share and 95.08% for the top's (run record
+21), and a trial on a first layout of release 1.6, with the observe flops
+behind a gated clock, gave 98.51%, 98.85% and 96.48%.
+
+The aim of 98% test coverage is met on the flat run and for the engines'
+share, the figures of record. The top's own logic, which aims at 98% too,
+reaches 96.30%. The top's share stays short for three reasons
+(``runs/22/budget.txt``, section 4). The faults that need SRAM read data
+stay AU, the capture registers' data and scan-enable pins among them, since
+no bypass feeds those registers. The faults of the top's own logic that
+only the functional outputs show stay unobserved. The shift-path faults
+whose flops' D sees an SRAM output stay ND. A second run with the
+functional outputs compared reaches 98.64% on the flat run and 98.97% for
+the engine alone.
+
+The flat run's untested faults are listed below by class and reason, beside
+release 1.5.3's.
+
+=====  =============  ===============================================  ========  ========
+Class  Reason         Meaning                                          1.6       1.5.3
+=====  =============  ===============================================  ========  ========
+UD     tied           Tied input or tie cell                           34,289    37,170
+UD     constant       Constant in test mode                            2,438     2,208
+UD     unused         Unused output                                    17,962    17,962
+UD     blocked        Blocked by a test-mode constant                  1,323     917
+UD     redundant      No pattern exists                                755       528
+AU     au-unobserved  Seen only at SRAM inputs or functional outputs   2,582     7,650
+AU     au-access      Needs SRAM read data or a macro pin              2,974     6,157
+ND     aborted        Aborted, 100,000 backtracks (1.5.3: 1,000)       289       222
+ND     undecided      Search undecided                                 0         4
+ND     shift-path     Shift-path fault, D unknown in shift             4,618     4,326
+ND     possible       Possibly detected only                           4         10
+=====  =============  ===============================================  ========  ========
+
+Every unit under 95% test coverage in the flat run is listed below with its
+untested classes. The coverage reports in ``tests/cases/scan`` list every
+class by unit.
+
+====================================  ========  =======  =======
+Unit                                  Test      AU       ND
+====================================  ========  =======  =======
+``(glue)``, each engine               91.25%    45       71
+``u_out_gate``, each engine           66.67%    0        1
+``top/(glue)``                        89.02%    93       140
+``top/(own)``                         72.85%    158      6
+``top/u_adc_capture``                 89.67%    35       3
+``top/u_framer``                      84.24%    422      103
+``top/u_unwrap``                      87.05%    1,503    343
+====================================  ========  =======  =======
+
+After the second search at 100,000 backtracks 289 faults of the flat run
+stay ND aborted or undecided, most in the engines' ``u_fft`` (260),
+``u_cordic`` at the top (16) and the engines' ``u_replica`` (8).
 
 7.6.7 Checks
 ~~~~~~~~~~~~
@@ -1386,8 +1427,8 @@ Global-route overflow at the top  1 gcell edge, 1 track      A vertical edge at 
                                                              32 edges, and this release's attempt to give the
                                                              long nets their wide rule before the full global
                                                              route ended at 17. The engine's overflow is 0.
-Stuck-at test coverage, the       96.48% on a trial          Faults that need SRAM read data, the capture
-top's share of the flat run       layout (aim 98%)           registers' data and scan-enable pins among them,
+Stuck-at test coverage, the       96.30% of collapsed        Faults that need SRAM read data, the capture
+top's share of the flat run       faults (aim 98%)           registers' data and scan-enable pins among them,
                                                              which no bypass reaches, faults in the top's own
                                                              logic that only the functional outputs show, and
                                                              shift-path faults whose flops' D sees an SRAM output

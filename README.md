@@ -29,17 +29,19 @@ which `make check-rtl-equal-1.5` proves by equivalence of the RTL with
 and the pins and outline are release 1.5's (`make check-pins`). The layouts
 are those of commit a0b3054, with chains of at most 739 flops.
 
-`make atpg` on the routed netlists of commit a0b3054 writes release 1.6's
-patterns and coverage into `tests/cases/scan` (integration notes, section
-7.6.6). A trial on a first layout, with the observe flops behind a gated
-clock, gave 98.51% flat, 98.85% for the engines' share and 96.48% for the
-top's. The sign-off runs of the working tree at both grades are runs 22d to
-22k (run record 22). The engine (`pc_engine` 22d, `pc_engine_133` 22e)
-passed every check but the sign-off's planted-fault check, whose faults were
-written for release 1.5's RTL and are being written again, and its
-memory-test configurations (22f, 22g) passed. The top's runs (22h to 22k)
-are recorded in run record 22. The release notes are
-[doc/release_notes.rst](doc/release_notes.rst).
+`make atpg` on the routed netlists of commit a0b3054 gives 870 capture
+patterns (25.78 ms at 25 MHz) and 98.62% stuck-at test coverage (91.73%
+fault coverage) of 812,766 collapsed faults on the flat run, 99.00% for the
+engines' share and 96.30% for the top's, and the engine alone (a trial)
+gives 369 patterns and 98.83% (integration notes, section 7.6.6). A trial on
+a first layout, with the observe flops behind a gated clock, gave 98.51%
+flat, 98.85% for the engines' share and 96.48% for the top's. The sign-off
+runs of the working tree at both grades are runs 22d to 22k (run record 22).
+The engine (`pc_engine` 22d, `pc_engine_133` 22e) passed every check but the
+sign-off's planted-fault check, whose faults were written for release 1.5's
+RTL and are being written again, and its memory-test configurations (22f,
+22g) passed. The top's runs (22h to 22k) are recorded in run record 22. The
+release notes are [doc/release_notes.rst](doc/release_notes.rst).
 
 **Release 1.5.3** is commit a0ee2af. It added stuck-at capture patterns
 and a fault coverage report to release 1.5.2's netlists and layouts, with
@@ -193,19 +195,16 @@ Open, in [signoff/pending](signoff/pending) with its figure and cause:
 
 Open, a target of the stuck-at test that the sign-off does not judge:
 
-- Stuck-at test coverage of at least 98% of collapsed faults on the flat run
-  and for the engines' share, with the top's own logic aiming at 98% too.
-  Release 1.6's figures come from `make atpg` on the layouts of commit
-  a0b3054. A trial on a first layout gave 98.51% flat, 98.85% for the
-  engines' share and 96.48% for the top's. The top's share stays short
-  because of three groups of faults (`runs/22/budget.txt`, section 4).
-  Faults that need SRAM read data, the capture registers' data and
-  scan-enable pins among them, stay AU, since no bypass feeds those
-  registers. A multiplexer on the read path would cost more than the 7.5 ns
-  grade's margin in that class. The 154 faults of the top's own logic that
-  only the functional outputs show stay unobserved, because their observe
-  logic did not fit the top's spare area. Shift-path faults whose flops' D
-  sees an SRAM output stay ND.
+- Stuck-at test coverage of the top's own logic: 96.30% of its collapsed
+  faults in the flat run, under the aim of 98%, where the flat run (98.62%)
+  and the engines' share (99.00%) meet it. The shortfall comes from three
+  groups of faults (`runs/22/budget.txt`, section 4). Faults that need SRAM
+  read data, the capture registers' data and scan-enable pins among them,
+  stay AU, since no bypass feeds those registers. A multiplexer on the read
+  path would cost more than the 7.5 ns grade's margin in that class. The 154
+  faults of the top's own logic that only the functional outputs show stay
+  unobserved, because their observe logic did not fit the top's spare area.
+  Shift-path faults whose flops' D sees an SRAM output stay ND.
 
 Known weaknesses, which fail no check:
 
@@ -220,110 +219,120 @@ Known weaknesses, which fail no check:
   cell, and the bad twin of 100 is a failed induction, since its difference
   lies 1,024 cycles from reset. The sign-off took engine mutant 26 (`active`
   stuck at 1 in `mbist_control`) as proved equivalent, though the `mbist`
-  run fails with that change made by hand. - The fault grading of the memory
-  test program runs on the RTL, one macro of each role, three data bits a
-  macro and no data-out pins, with the fault on the kit model's input
-  multiplexer behind each pin. Two unwrap bank bits (31 and 63 at 0) are
-  beyond any two-record program as the notes write it. - The engine's
-  Liberty check compares clock to output at loads up to the engine's design
-  load of 0.35 pF, leaves out pulse-width, minimum-period and clock-tree
-  arcs, output transitions, pin capacitances, the typical view and modes
-  shift and capture, and allows 15 ps on clock to output, the model's own
-  error between its table points. - The top's sign-off times the engines by
-  their Liberty. On release 1.5.2's layouts it agrees with flat timing
-  through every engine pin group within 7 ps, but for `scan_out`, whose hold
-  it reads 69 ps better (0.516 against 0.447 ns), and `rst_core_n`, whose
-  setup it reads 0.23 ns worse (runs/20/engine_boundary_1.5.2.txt; release
-  1.5.1's Liberty read hold up to 199 ps better,
-  runs/20/engine_boundary.txt). The flat check holds every path through the
-  pins to 30 ps of hold. - The estimates before routing keep the platform's
-  wire values at both corners; only the repair after routing reads each
-  corner's extraction. - Setup margins at 7.5 ns stay thin: +0.239 ns in the
-  engine (the stage 9 delay memory's data input), +0.100 ns at the top and
-  +0.099 ns flat, at the core reset synchronizer's fan-out to the CORDIC's
-  and the gauge compare's synchronous resets. - The top's clock aims (4.81
-  ns for clk_core, 4.85 ns for clk_cfg) leave clk_core a window of about
-  0.08 ns on the sign-off's extraction: its port registers stand 32 ps above
-  4.8 ns and its latest sink 43 ps below 5.05 ns. The aims are set again
-  after a change of floorplan or abstract. - The flat checks accept a run
-  folder of any verdict that holds the layout of record, and compare the
-  top's DEF by its sorted lines, since the sign-off writes its blockages in
-  another order. - The top's eco stage routes every signal net wide whose
-  slew at the slow corner passes 0.9 ns; on the layouts of record it widened
-  four AXI4-Lite nets that read 0.96 to 1.08 ns, over the limit of 1.0 ns,
-  before. - The IHP macros' BIST port bypasses their functional address,
-  data and enable pins, so the memory test cannot see faults there; the
-  functional test program covers them. The stored-bit faults are modelled at
-  the wrapper's write data, not inside the macro. Bits 31:24 of the engine's
-  delay and product memories are written by the test but never compared. -
-  The top's cfg-side flag that refuses ENABLE and replica accesses right
+  run fails with that change made by hand.
+- The fault grading of the memory test program runs on the RTL, one macro of
+  each role, three data bits a macro and no data-out pins, with the fault
+  on the kit model's input multiplexer behind each pin. Two unwrap bank bits
+  (31 and 63 at 0) are beyond any two-record program as the notes write it.
+- The engine's Liberty check compares clock to output at loads up to the
+  engine's design load of 0.35 pF, leaves out pulse-width, minimum-period
+  and clock-tree arcs, output transitions, pin capacitances, the typical
+  view and modes shift and capture, and allows 15 ps on clock to output,
+  the model's own error between its table points.
+- The top's sign-off times the engines by their Liberty. On release 1.5.2's
+  layouts it agrees with flat timing through every engine pin group within
+  7 ps, but for `scan_out`, whose hold it reads 69 ps better (0.516 against
+  0.447 ns), and `rst_core_n`, whose setup it reads 0.23 ns worse
+  (runs/20/engine_boundary_1.5.2.txt; release 1.5.1's Liberty read hold up
+  to 199 ps better, runs/20/engine_boundary.txt). The flat check holds
+  every path through the pins to 30 ps of hold.
+- The estimates before routing keep the platform's wire values at both
+  corners; only the repair after routing reads each corner's extraction.
+- Setup margins at 7.5 ns stay thin: +0.278 ns in the engine, on the replica
+  memory's read into its capture register (run 22e). The top's +0.100 ns and
+  the flat +0.099 ns are release 1.5.3's, at the core reset synchronizer's
+  fan-out to the CORDIC's and the gauge compare's synchronous resets.
+- The top's clock aims (4.81 ns for clk_core, 4.85 ns for clk_cfg) leave
+  clk_core a window of about 0.08 ns on the sign-off's extraction. On
+  release 1.5.3's layouts its port registers stood 32 ps above 4.8 ns and
+  its latest sink 43 ps below 5.05 ns. The aims are set again after a change of floorplan or abstract.
+- The flat checks accept a run folder of any verdict that holds the layout
+  of record, and compare the top's DEF by its sorted lines, since the
+  sign-off writes its blockages in another order.
+- The top's eco stage routes every signal net wide whose slew at the slow
+  corner passes 0.9 ns; on release 1.5.3's layouts it widened four AXI4-Lite
+  nets that read 0.96 to 1.08 ns, over the limit of 1.0 ns, before.
+- The IHP macros' BIST port bypasses their functional address, data and
+  enable pins, so the memory test cannot see faults there; the functional
+  test program covers them. The stored-bit faults are modelled at the
+  wrapper's write data, not inside the macro. Bits 31:24 of the engine's
+  delay and product memories are written by the test but never compared.
+- The top's cfg-side flag that refuses ENABLE and replica accesses right
   after a START is answered is not needed at today's timings, so a mutant
-  that holds it at 0 would survive. No such mutant was drawn. - A START in
-  the first cycle after a core reset ends cannot be placed from the top's
-  ports. The top bench uses the first START that the slave accepts, and the
-  engine bench covers the controller's first edge. - `rep_we_reg` samples
-  `rst_core_n`, whose assertion is asynchronous, on its data input. A reset
-  that falls within the setup time of an edge can leave it metastable for
-  that edge. It resolves a cycle before the RAM samples it (reasoning, not a
-  test). - The engine bench's `reset_read` passes on release 1.1 as well. -
-  `short_disable`'s lead from the fourth FFT stage to the output port and
-  its model of the enable path are constants of the present RTL. - `make
-  check-engine-workload` takes the top's engine inputs that are unknown (at
-  edge 0, and `in_data` and `rep_addr` up to the first replica write) as
-  equal. - The spare flops run on the free clock and cost about 0.8 mW an
-  engine at their clock pins, and the engine's tree about 1.1 mW more (run
-  17). - Synthesis's estimate of the top misses the clock by 0.59 ns at 8.0
-  ns, which layout repairs; the syntheses stay at 8.0 ns for both grades. -
-  `make signoff-mbist` runs the memory test's configurations with `--only
-  power,ir`, where the top counts the engines' power as zero; the test-mode
-  figures of record come from whole runs (22f, 22g, 22j, 22k). - The flat
-  top's DT-chain credit for the engines' faults is carried over from the
-  engine's own chain test (`atpg/chain_transfer.py`), on streams checked
-  equal in every vector and on the monotony of three-valued simulation; only
-  the engines' undetected faults and the top's are simulated flat in `make
-  atpg` and `make signoff`. A one-off flat run of every candidate on release
-  1.5.3's netlists (run 21h, 29 minutes) found the same 186,992 faults, and
-  it was not repeated on release 1.6's. - The chain-test simulators are the
-  project's own; the labelled one and the bit-parallel one agree on drawn
-  samples and on the whole engine, and the gate-level cross-check plants 210
-  faults, not every one. - The planted-fault cross-check with the kit's SRAM
-  models (`make check-atpg-faults-kit`) accepts a difference only for a UD,
-  AU or ND fault that the kit's run detects. On release 1.5.3's netlists the
-  one difference was a top scan-enable buffer fault seen through SRAM data
+  that holds it at 0 would survive. No such mutant was drawn.
+- A START in the first cycle after a core reset ends cannot be placed from
+  the top's ports. The top bench uses the first START that the slave
+  accepts, and the engine bench covers the controller's first edge.
+- `rep_we_reg` samples `rst_core_n`, whose assertion is asynchronous, on its
+  data input. A reset that falls within the setup time of an edge can leave
+  it metastable for that edge. It resolves a cycle before the RAM samples it
+  (reasoning, not a test).
+- The engine bench's `reset_read` passes on release 1.1 as well.
+- `short_disable`'s lead from the fourth FFT stage to the output port and
+  its model of the enable path are constants of the present RTL.
+- `make check-engine-workload` takes the top's engine inputs that are
+  unknown (at edge 0, and `in_data` and `rep_addr` up to the first replica
+  write) as equal.
+- The spare flops run on the free clock and cost about 0.8 mW an engine at
+  their clock pins, and the engine's tree about 1.1 mW more (run 17).
+- Synthesis's estimate of the top misses the clock by 0.59 ns at 8.0 ns,
+  which layout repairs; the syntheses stay at 8.0 ns for both grades.
+- `make signoff-mbist` runs the memory test's configurations with
+  `--only power,ir`, where the top counts the engines' power as zero; the
+  test-mode figures of record come from whole runs (22f, 22g, 22j, 22k).
+- The flat top's DT-chain credit for the engines' faults is carried over
+  from the engine's own chain test (`atpg/chain_transfer.py`), on streams
+  checked equal in every vector and on the monotony of three-valued
+  simulation; only the engines' undetected faults and the top's are
+  simulated flat in `make atpg` and `make signoff`. A one-off flat run of
+  every candidate on release 1.5.3's netlists (run 21h, 29 minutes) found
+  the same 186,992 faults, and it was not repeated on release 1.6's.
+- The chain-test simulators are the project's own; the labelled one and the
+  bit-parallel one agree on drawn samples and on the whole engine, and the
+  gate-level cross-check plants 210 faults, not every one.
+- The planted-fault cross-check with the kit's SRAM models (`make
+  check-atpg-faults-kit`) accepts a difference only for a UD, AU or ND fault
+  that the kit's run detects. On release 1.5.3's netlists the one
+  difference was a top scan-enable buffer fault seen through SRAM data
   written during shift. Release 1.6 holds every macro enable off in scan
   mode, which closes that route, and run record 22 gives the result on its
-  netlists. - The parallel load of the flat top's bench uses a bench flop
-  model built from the kit's primitives; its equality with the kit's model
-  is shown on the engine's first 100 patterns, and the top's serial sample
-  (40 patterns) runs on the kit's model. - The SRAMs take one clock edge in
-  the parallel load instead of 739 shifts; this is harmless only while every
-  SRAM output is unknown in the expectations. - The coverage check proves
-  100 drawn redundant faults again, not all of them, and confirms 2,000
-  drawn detections by a second simulation. - The engine's own file is a
-  trial, not retargeted onto the top's chains. - The aborted and undecided
-  faults are searched a second time at 100,000 backtracks. On release
-  1.5.3's flat top that left 170 of the 226, 127 of them in the engines' FFT
-  and 13 in `u_cordic`, and 1,000,000 backtracks would leave 75 (commit
-  ec45385). - The stuck-at checks of `make -j4 signoff` start both chain
-  tests in the background as soon as the routed netlists exist and give the
-  flat one 8 threads (`make atpg-chain-start`). Their time beside the
-  sign-off runs has not been measured with nothing else running, so the
-  budget of 20 minutes is not shown met. - Each wrapper XORs its observed
-  nets into two observe flops, bit i into flop i mod 2. A fault that flips
-  an even number of bits that meet in one flop, such as a stuck net that
-  reaches two such bits, cancels in the parity and stays unseen. The pattern
-  generator simulates the trees, so the coverage counts such a fault as
-  untested. - The equivalence with release 1.5 compares only what the
-  function reads, so it does not prove that the observe flops hold in
-  function. They load only in `scan_mode` by the RTL, and nothing functional
-  reads them, but no check shows them quiet with `scan_mode` at 0, and their
-  spoiled twin turns only the terms in `~scan_mode`. - The observe flops run
-  on the free clock, so their clock pins and hold multiplexers draw power in
-  function. A clock gate held off stopped their clock in shift too, in the
-  timer, and left the next flop's scan input untimed. - `make
-  check-revision-ties` holds its expected value (0x0106) apart from the RTL
-  and the bench, and the top's bench uses all 12 of its runs, so a new test
-  joins an existing run, as the memory test program joined `registers`.
+  netlists.
+- The parallel load of the flat top's bench uses a bench flop model built
+  from the kit's primitives; its equality with the kit's model is shown on
+  the engine's first 100 patterns, and the top's serial sample (40
+  patterns) runs on the kit's model.
+- The SRAMs take one clock edge in the parallel load instead of 739 shifts;
+  this is harmless only while every SRAM output is unknown in the
+  expectations.
+- The coverage check proves 100 drawn redundant faults again, not all of
+  them, and confirms 2,000 drawn detections by a second simulation.
+- The engine's own file is a trial, not retargeted onto the top's chains.
+- 289 faults stay ND aborted or undecided in the flat run after the second
+  pass at 100,000 backtracks, most in the engines' `u_fft` (260), `u_cordic`
+  at the top (16) and the engines' `u_replica` (8).
+- The stuck-at checks of `make -j4 signoff` start both chain tests in the
+  background as soon as the routed netlists exist and give the flat one
+  8 threads (`make atpg-chain-start`). Their time beside the sign-off runs
+  has not been measured with nothing else running, so the budget of 20
+  minutes is not shown met.
+- Each wrapper XORs its observed nets into two observe flops, bit i into
+  flop i mod 2. A fault that flips an even number of bits that meet in one
+  flop, such as a stuck net that reaches two such bits, cancels in the
+  parity and stays unseen. The pattern generator simulates the trees, so
+  the coverage counts such a fault as untested.
+- The equivalence with release 1.5 compares only what the function reads,
+  so it does not prove that the observe flops hold in function. They load
+  only in `scan_mode` by the RTL, and nothing functional reads them, but no
+  check shows them quiet with `scan_mode` at 0, and their spoiled twin
+  turns only the terms in `~scan_mode`.
+- The observe flops run on the free clock, so their clock pins and hold
+  multiplexers draw power in function. A clock gate held off stopped their
+  clock in shift too, in the timer, and left the next flop's scan input
+  untimed.
+- `make check-revision-ties` holds its expected value (0x0106) apart from
+  the RTL and the bench, and the top's bench uses all 12 of its runs, so a
+  new test joins an existing run, as the memory test program joined
+  `registers`.
 
 ## Targets and results
 
@@ -352,7 +361,7 @@ below.
 | Flat timing on the sign-off's parasitics (own check) | setup >= 0, hold >= 30 ps | - | +0.099 / +0.089 ns (func, 1.5.3) | met |
 | Power on the workload at 133.33 MHz | <= 37.7 / 185.1 mW | 34.19 mW (33.87) | 176.5 mW (1.5.3, 20r) | met |
 | IR drop a level / both added, workload | <= 1.5% / 3% | 0.119% (0.089%) | 0.427%; 0.516% added (1.5.3, 20r) | met |
-| Memory test's power and IR drop at 133.33 MHz (own configuration) | measured, <= 1.5% a level | 19.44 mW, 0.086% (22g) | 136.3 mW, 0.487%; 0.556% added (1.5.3, 20t) | met |
+| Memory test's power and IR drop at 133.33 MHz (own configuration) | measured, <= 1.5% a level | 19.44 mW, 0.086% (22g) | 137.7 mW, 0.480%; 0.566% added (22k) | met |
 | Reset ports' bound | half the period, 3.75 ns | - | met (1.5.3, 20r) | met |
 | Metal-only ECO trial at 7.5 ns (own configuration) | SIGNOFF PASS, frozen base layers | PASS, 4 nets rerouted (20v, 1.5.3) | PASS, bits 1 and 0 of `REVISION` on spare ties, 2 nets rerouted (20x, 1.5.3) | met |
 
@@ -367,7 +376,7 @@ one layout are listed below.
 | Memory test of every SRAM, at speed | passes, each fault found | 4 SRAMs, 10,248 cycles at the ports (22f) | 7 SRAMs, DONE 10,251 cycles after the start write (1.5.3) | met |
 | Functional memory test program (own checks) | runs as written | - | passes on the RTL and the routed netlists; 211 of 232 stuck pins detected (1.5.3) | met |
 | Power on the workload (goal of release 1.3) | <= 35.4 / 173.6 mW | 32.05 mW (31.75) | 165.5 mW (1.5.3, 20q) | met |
-| Power during the memory test (own configuration) | measured | 18.22 mW (22f) | 127.8 mW, engines included (1.5.3, 20s) | met |
+| Power during the memory test (own configuration) | measured | 18.22 mW (22f) | 129.1 mW, engines included (22j) | met |
 | Setup, func, slow max RC | >= 0 at 8.0 / 16.0 ns | +0.778 ns (+0.739) | +0.600 ns (1.5.3, 20q) | met |
 | Hold, every mode, fast min RC | >= +30 ps | +0.119 ns (+0.115) | +0.088 ns (1.5.3, 20q) | met |
 | Flat timing on the sign-off's parasitics (own check) | setup >= 0, hold >= 30 ps | - | +0.599 / +0.089 ns (func, 1.5.3) | met |
@@ -383,7 +392,7 @@ one layout are listed below.
 | Routing, antenna, DRC, LVS | clean | clean (22d) | clean (1.5.3) | met |
 | IR drop a level, workload | <= 1.5% | 0.112%, fed at the top's joins (0.083%) | 0.400%, fed at the straps' ends (1.5.3, 20q) | met |
 | IR drop, both levels added, workload | <= 3% | 0.483% (1.5.3) | | met |
-| IR drop during the memory test (own configuration) | <= 1.5% a level, 3% added | 0.080% (22f) | 0.456%; 0.521% added (1.5.3, 20s) | met |
+| IR drop during the memory test (own configuration) | <= 1.5% a level, 3% added | 0.080% (22f) | 0.450%; 0.531% added (22j) | met |
 | Die area | <= 7,000,000 um2 | 1,208,260 um2 | 6,997,506 um2 (3,009.68 x 2,325 um) | met |
 | Starting utilization (own check) | 64 +- 1% / at most 60% | 64.9% (64.5%) | 59.7% (59.0%) | met |
 | Throughput | >= 500 bins a kcycle | - | 500.04 (1.5.3) | met |
@@ -394,9 +403,9 @@ one layout are listed below.
 | Mutants caught, all / control | 85% and 70% | 100% / 70% | 100% / 95% (1.5.3) | met |
 | TM2.bR spacing (own check) | 5 um by wide lines | - | no place under 5 um beside a wider line (1.5.3) | met |
 | Scan chains | <= 1,200 flops | 6 chains, at most 739 | 30 chains, at most 739 | met |
-| Stuck-at test coverage, collapsed faults (own run, `make atpg`) | aim >= 98% | 98.85%, share of the flat run (trial layout; 97.97% in 1.5.3) | 98.51%, top's share 96.48% (trial layout; 97.56% in 1.5.3) | open |
-| Stuck-at patterns and tester time at 25 MHz | reported | 393, 11.63 ms (trial, 1.5.3) | 896, 26.48 ms (1.5.3) | met |
-| STIL size (own check, `check-stil-budget`) | within the budget set before generation | 4,004,046 (1.5.3) of 6,000,000 bytes | 42,996,819 (1.5.3) of 64,000,000 bytes | met |
+| Stuck-at test coverage, collapsed faults (own run, `make atpg`) | aim >= 98% | 99.00%, share of the flat run (98.83% alone; 97.97%) | 98.62% (fault coverage 91.73%; 97.56%), top's share 96.30% (95.08%) | met flat and engines; top open |
+| Stuck-at patterns and tester time at 25 MHz | reported | 369, 10.95 ms (trial) | 870, 25.78 ms | met |
+| STIL size (own check, `check-stil-budget`) | within the budget set before generation | 3,789,253 of 6,000,000 bytes | 41,905,294 of 64,000,000 bytes | met |
 | Committed stuck-at patterns on the routed netlists (own checks) | every value, no difference | pass (1.5.3) | pass (1.5.3) | met |
 | sky130 against IHP, cycle for cycle (own check) | identical | - | identical, 34,519, 35,973 and 145,915 cycles (`registers`, with the memory test program; 1.5.3) | met |
 
