@@ -329,22 +329,21 @@ edge. The feed points are listed in signoff/rosebud_das.feed.toml and
 signoff/pc_engine.feed.toml.
 
 The power and static IR drop on the sign-off's workload are listed below for
-each grade, from runs 22d at 125 MHz and 22e at 133 MHz for the engine, on
-the layouts of commit a0b3054. The top's figures are still release 1.5.3's
-(runs 20q and 20r, layouts of commit 32be856). The top's power includes the
-four engines, each at the power of its own run of the same grade, and an
-engine's power is engine 0's share of the workload. The power goals of the
-133 MHz grade are release 1.3's at the same energy per cycle (specification,
-section 9.1).
+each grade, from runs 22d and 22h at 125 MHz and runs 22e and 22i at 133
+MHz, on the layouts of commit a0b3054. The top's power includes the four
+engines, each at the power of its own run of the same grade, and an engine's
+power is engine 0's share of the workload. The power goals of the 133 MHz
+grade are release 1.3's at the same energy per cycle (specification, section
+9.1).
 
 =========================  ==================  ==================  =======================
 Figure                     125 MHz             133 MHz             Limit
 =========================  ==================  ==================  =======================
-Power, ``rosebud_das``     165.47 mW (20q)     176.50 mW (20r)     173.6 and 185.1 mW
+Power, ``rosebud_das``     167.13 mW           178.27 mW           173.6 and 185.1 mW
 Power, ``pc_engine``       32.05 mW            34.19 mW            35.4 and 37.7 mW
-IR drop, top               0.400% (20q)        0.427% (20r)        1.5%
+IR drop, top               0.399% (4.789 mV)   0.426% (5.108 mV)   1.5%
 IR drop, engine            0.112% (1.342 mV)   0.119% (1.431 mV)   1.5%
-IR drop, both levels       0.483% (1.5.3)      0.516% (1.5.3)      3%
+IR drop, both levels       0.511%              0.545%              3%
 =========================  ==================  ==================  =======================
 
 Release 1.5.3 drew 165.47 and 31.75 mW at 125 MHz, with 0.400% of drop at
@@ -389,31 +388,27 @@ tree to reach that window. In the SoC's clock tree each of the block's clock
 pins is a sink with this insertion delay inside it.
 
 The insertion delays at the slow corner with maximum RC are listed below.
-They come from the insertion-delay check (``make check-insertion``) on
-release 1.5.3's flat layouts, commit 32be856, with the netlists and
-parasitics of the sign-off's runs, through the engines' hierarchy, and hold
-at both grades, since one layout serves both. The check has not yet read
-release 1.6's layouts, whose engine has a clock latency of 1.307 ns at the
-slow corner (run 22d). The check holds every sink to
+They come from the insertion-delay check (``make check-insertion``) on the
+flat layouts of commit a0b3054, with the netlists and parasitics of the
+sign-off's runs 22d and 22h, through the engines' hierarchy, and hold at
+both grades, since one layout serves both. The check holds every sink to
 5.05 ns, the SoC's 5.1 ns less 50 ps, and the port registers to 4.8 to
 5.05 ns. The fast corner is not listed.
 
 ============  ======  ===================  ==============  ======================
 Clock         Sinks   Arrival, all sinks   Port registers  Arrival, port registers
 ============  ======  ===================  ==============  ======================
-``clk_core``  20,982  4.524 to 5.007 ns    74              4.832 to 4.950 ns
-``clk_cfg``   155     4.903 to 4.952 ns    86              4.903 to 4.946 ns
+``clk_core``  21,025  4.586 to 4.990 ns    74              4.824 to 4.946 ns
+``clk_cfg``   155     4.859 to 4.925 ns    86              4.859 to 4.915 ns
 ============  ======  ===================  ==============  ======================
 
-The sinks include the engines' registers and the spare flops of both
-levels. The engines' sinks are not port registers, and they are held to the
-ceiling and to flat timing across the hierarchy. The latest ``clk_core``
-sink is ``u_pair.bin_first_record``, 43 ps below the 5.05 ns limit. On the
-sign-off's parasitics release 1.5.1's ``clk_core`` port registers stood at
-4.827 to 4.869 ns and its ``clk_cfg`` port registers at 4.815 to 4.836 ns
-(run record 20, runs 20h and 20i); the figures that release 1.5.1 gave,
-4.910 to 4.932 and 4.839 to 4.860 ns, came from the flow's own extraction,
-whose clock nets were 6% to 8% heavier.
+The sinks include the engines' registers, the spare flops of both levels and
+the observe flops. The engines' sinks are not port registers, and they are
+held to the ceiling and to flat timing across the hierarchy. The latest
+``clk_core`` sink is ``u_pair.bin_first_record``, 60 ps below the 5.05 ns
+limit, and the earliest port register stands 24 ps above 4.8 ns. On release
+1.5.3's layouts ``clk_core``'s port registers stood at 4.832 to 4.950 ns
+and ``clk_cfg``'s at 4.903 to 4.946 ns.
 
 The Liberty views carry the trees as clock-tree-path arcs on the clock pins.
 At the slow corner the longest path of ``clk_core`` grows from 4.946 ns with a
@@ -515,41 +510,35 @@ characterized on that corner's SPEF (section 1.4).
 
 The block's timing results are listed below. Sign-off timing is at the slow
 corner with maximum RC for setup and the fast corner with minimum RC for
-hold. The engine's figures come from runs 22d at 125 MHz and 22e at 133 MHz,
-on the layouts of commit a0b3054, and the top's are still release 1.5.3's
-(runs 20q and 20r). The flat figures come from the flat timing check (``make
-check-flat-timing``), which reads both levels' netlists and parasitics from
-the sign-off runs' folders, each engine's in place of its timing view, and
-takes 30 ps as its hold threshold. It has not yet read release 1.6's
-layouts, so its figures are release 1.5.3's, on the layouts of commit
-32be856 (runs 20q and 20r). The engine's shift and capture figures are the
-same at both grades.
+hold. The level figures come from runs 22d and 22h at 125 MHz and runs 22e
+and 22i at 133 MHz, on the layouts of commit a0b3054. The flat figures come
+from the flat timing check (``make check-flat-timing``), which reads both
+levels' netlists and parasitics from the sign-off runs' folders, each
+engine's in place of its timing view, and takes 30 ps as its hold threshold.
+The engine's shift and capture figures are the same at both grades.
 
 =======================================  ==========  ==========  ==========  ============================
 Figure                                   Setup,      Setup,      Hold        Run
                                          125 MHz     133 MHz
 =======================================  ==========  ==========  ==========  ============================
-``rosebud_das``, func                    +0.600 ns   +0.100 ns   +0.088 ns   20q, 20r (1.5.3)
-``rosebud_das``, shift and capture       +1.847 ns   +1.597 ns   +0.088 ns   20q, 20r (1.5.3)
-Flat across the hierarchy, func          +0.599 ns   +0.099 ns   +0.089 ns   ``make check-flat-timing``,
-                                                                             1.5.3
-Flat across the hierarchy, shift         +1.847 ns   +1.597 ns   +0.089 ns   ``make check-flat-timing``,
-                                                                             1.5.3
-Flat across the hierarchy, capture       +1.847 ns   +1.597 ns   +0.089 ns   ``make check-flat-timing``,
-                                                                             1.5.3
+``rosebud_das``, func                    +0.617 ns   +0.117 ns   +0.107 ns   22h, 22i
+``rosebud_das``, shift and capture       +3.400 ns   +3.150 ns   +0.107 ns   22h, 22i
+Flat across the hierarchy, func          +0.617 ns   +0.117 ns   +0.092 ns   ``make check-flat-timing``
+Flat across the hierarchy, shift         +3.400 ns   +3.150 ns   +0.092 ns   ``make check-flat-timing``
+Flat across the hierarchy, capture       +3.400 ns   +3.150 ns   +0.092 ns   ``make check-flat-timing``
 ``pc_engine``, func                      +0.778 ns   +0.278 ns   +0.119 ns   22d, 22e
 ``pc_engine``, shift and capture         +27.58 ns   +27.58 ns   +0.119 ns   22d, 22e
 =======================================  ==========  ==========  ==========  ============================
 
-The flat hold figures are the same at both grades. Release 1.5.3's levels
-gave +0.739 and +0.239 ns of setup in the engine and +0.600 and +0.100 ns at
-the top (runs 20m, 20n, 20q and 20r). At 7.5 ns the engine is limited by an
-SRAM read, the replica memory's output ``A_DOUT[5]`` into its capture
-register (+0.278 ns). Release 1.5.3's top was limited by the core reset
-synchronizer's fan-out to the CORDIC's and the gauge compare's synchronous
-resets (+0.100 ns). In shift and capture the top is limited by
-``rst_core_n`` to its first synchronizer stage, held to half the core period
-by the reset ports' bound.
+The flat hold figures are the same at both grades. Release 1.5.3 gave +0.739
+and +0.239 ns of setup in the engine, +0.600 and +0.100 ns at the top and
++0.599 and +0.099 ns flat (runs 20m, 20n, 20q and 20r). At 7.5 ns the engine
+is limited by an SRAM read, the replica memory's output ``A_DOUT[5]`` into
+its capture register (+0.278 ns), and the top by an SRAM read as well,
+framer ring 0's output ``B_DOUT[31]`` into its capture register (+0.117 ns).
+In shift and capture the top is limited by ``rst_cfg_n`` to its first
+synchronizer stage (+3.400 ns at 125 MHz), held to half the core period by
+the reset ports' bound.
 
 6 Resets
 ========
@@ -708,8 +697,8 @@ Workload, 1.5, 125 MHz       164.9 mW         31.64 mW        0.417%          0.
 Workload, 1.5.1, 125 MHz     166.34 mW        31.75 mW        0.404%          0.083%        0.487%           19m, 19q
 Workload, 1.5.2, 125 MHz     165.47 mW        31.75 mW        0.400%          0.083%        0.483%           20m, 20q
 Workload, 1.5.2, 133 MHz     176.50 mW        33.87 mW        0.427%          0.089%        0.516%           20n, 20r
-Workload, 1.6, 125 MHz       -                32.05 mW        -               0.112%        -                22d
-Workload, 1.6, 133 MHz       -                34.19 mW        -               0.119%        -                22e
+Workload, 1.6, 125 MHz       167.13 mW        32.05 mW        0.399%          0.112%        0.511%           22d, 22h
+Workload, 1.6, 133 MHz       178.27 mW        34.19 mW        0.426%          0.119%        0.545%           22e, 22i
 Memory test, 1.5, 125 MHz    128.1 mW         18.14 mW        0.434%          0.069%        0.503%           18c, 18d
 Memory test, 1.5.1, 125 MHz  128.50 mW        18.08 mW        0.458%          0.065%        0.523%           19o, 19s
 Memory test, 1.5.2, 125 MHz  127.80 mW        18.09 mW        0.456%          0.065%        0.521%           20o, 20s
@@ -1438,8 +1427,10 @@ top's share of the flat run       faults (aim 98%)           registers' data and
 In the sign-off runs of the working tree the engine passes every check but
 the sign-off's planted-fault check, whose faults were written for release
 1.5's RTL and are being written again (runs 22d and 22e), and its
-memory-test configurations pass (22f and 22g). The top's runs (22h to 22k)
-are recorded in run record 22.
+memory-test configurations pass (22f and 22g). Of the top's runs, 22h failed
+mutants (its bench did not start) and levels (the engine's run failed), with
+30 checks passed, and 22i failed levels (the engine's run failed), with 31
+checks passed. Its memory-test configurations passed (22j, 22k).
 
 The known weaknesses, which fail no check, are listed below.
 
@@ -1453,15 +1444,16 @@ Clock edge at the pins            The views' longest ``clk_core`` path passes 5.
                                   pin (section 5.2, release 1.1's views; not measured again).
 Clock aims                        The top's delay chains are aimed at 4.81 ns (``clk_core``) and 4.85 ns
                                   (``clk_cfg``) when the tree is built and trimmed after repair in steps of about
-                                  20 ps. On release 1.5.3's layouts ``clk_core``'s port registers stood 32 ps
-                                  above the window's 4.8 ns and its latest sink 43 ps below 5.05 ns, so the aims
-                                  are set again after a change of floorplan or abstract (section 5.2).
+                                  20 ps. ``clk_core``'s port registers stand 24 ps above the window's 4.8 ns and
+                                  its latest sink 60 ps below 5.05 ns, so the aims are set again after a change of
+                                  floorplan or abstract (section 5.2).
 Mutant survivors                  The benches catch 100% of the drawn mutants in the engine and at the top (70%
                                   and 95% of the control mutants). Top 92 and engine 90, 99 and 100 are proved to
                                   change no output, 90 and 100 under the memory test rule of section 7.4. Engine
                                   94, 97 and 104 rest on reasoning from the RTL, not proof (run record 20).
 Setup margins at 7.5 ns           +0.278 ns in the engine (run 22e), on the replica memory's read into its
-                                  capture register, and +0.100 ns (release 1.5.3, run 20r) at the top (run 22i) (section 5.5).
+                                  capture register, and +0.117 ns at the top (run 22i), on ring 0's read, and
+                                  +0.117 ns in flat timing (section 5.5).
 Engine views at the top           The top is timed by the engines' Liberty, which reads hold through the engine
                                   pins better than flat timing does; the flat check holds every path through
                                   them to 30 ps (section 5.5).
@@ -1500,9 +1492,9 @@ Pin map, supply straps          Top layout    ``scripts/pin_map.py`` on         
 Outline, pins                   Top layout    ``make check-pins`` against release 1.5's LEF     a0b3054
 Keep-out (section 2)            Top layout    ``make check-rosebud_das``                        51ac044
 TopMetal2 spacing               Top layout    ``make check-tm2``                                32be856
-Insertion delay                 Top layout    ``make check-insertion``                          32be856
+Insertion delay                 Top layout    ``make check-insertion``                          a0b3054
 Clock-tree-path arcs            Top layout    ``make views``, Liberty views                     52e9db9
-Flat timing                     Top layout    ``make check-flat-timing``                        32be856
+Flat timing                     Top layout    ``make check-flat-timing``                        a0b3054
 Timing, IR, power of the top    Top layout    Sign-off runs 22h (125 MHz) and 22i (133 MHz)     a0b3054
 Engine timing, IR, power        Engine        Sign-off runs 22d (125 MHz) and 22e (133 MHz)     a0b3054
 Memory test's power and IR      Both layouts  Sign-off runs 22f and 22j (125 MHz), 22g and      a0b3054

@@ -40,8 +40,11 @@ runs of the working tree at both grades are runs 22d to 22k (run record 22).
 The engine (`pc_engine` 22d, `pc_engine_133` 22e) passed every check but the
 sign-off's planted-fault check, whose faults were written for release 1.5's
 RTL and are being written again, and its memory-test configurations (22f,
-22g) passed. The top's runs (22h to 22k) are recorded in run record 22. The
-release notes are [doc/release_notes.rst](doc/release_notes.rst).
+22g) passed. Of the top's runs, 22h failed mutants (its bench did not start)
+and levels (the engine's run failed), with 30 checks passed, and 22i failed
+levels (the engine's run failed), with 31 checks passed. Its memory-test
+configurations passed (22j, 22k). The release notes are
+[doc/release_notes.rst](doc/release_notes.rst).
 
 **Release 1.5.3** is commit a0ee2af. It added stuck-at capture patterns
 and a fault coverage report to release 1.5.2's netlists and layouts, with
@@ -95,6 +98,10 @@ Closed:
   its spoiled twin, each file's terms in `~scan_mode` turned to `scan_mode`,
   must fail every proof that reads the file. It replaces `check-rtl-1.5` in
   CI and in `make signoff`.
+- The stuck-at aim of 98% test coverage of collapsed faults on the figures
+  of record: 98.62% on the flat run and 99.00% for the engines' share, on the
+  routed netlists of commit a0b3054 (`make atpg`, integration notes,
+  section 7.6.6).
 - Hand-off parasitics and timing views that agree with the sign-off: the SPEF
   of each corner is the sign-off's extraction, equal net for net on both
   levels at every corner (every net over 10 fF within 2%, `make
@@ -111,13 +118,13 @@ Closed:
   (`make report-engine-boundary`).
 - Flat timing across the hierarchy, clock insertion and the port-register
   window on the sign-off's own netlists and parasitics, at both grades, every
-  mode and both corners, after the whole runs in `make signoff`, on release
-  1.5.3's layouts (commit 32be856): +0.599 ns
-  of setup at 8.0 ns, +0.099 ns at 7.5 ns and +0.089 ns of hold; clk_core's
-  sinks at 4.524 to 5.007 ns and its port registers at 4.832 to 4.950 ns,
-  clk_cfg's at 4.903 to 4.946 ns (limit 5.05 ns, window 4.8 to 5.05 ns).
-  The checks fail on a missing file, an unannotated net or a run of another
-  layout (`make check-layout-bad`, seven spoiled cases).
+  mode and both corners, after the whole runs in `make signoff`, on the
+  layouts of commit a0b3054: +0.617 ns of setup at 8.0 ns, +0.117 ns at
+  7.5 ns and +0.092 ns of hold; clk_core's sinks at 4.586 to 4.990 ns and
+  its port registers at 4.824 to 4.946 ns, clk_cfg's at 4.859 to 4.925 ns
+  (limit 5.05 ns, window 4.8 to 5.05 ns). The checks fail on a missing
+  file, an unannotated net or a run of another layout (`make
+  check-layout-bad`, seven spoiled cases).
 - The functional memory test program of the integration notes (section
   7.5) as written: in the top bench's `registers` run on the RTL, and on the
   routed netlists of both levels linked together (`make
@@ -145,7 +152,7 @@ Closed:
   `make check-grades`).
 - Hold of at least 30 ps at the fast corner at each level, in every mode
   and grade, and in the flat timing: 119 ps in the engine (runs 22d and
-  22e), 88 ps at the top on release 1.5.3's layouts (run 20q), and 89 ps flat on release 1.5.3's layouts.
+  22e), 107 ps at the top (runs 22h and 22i), and 92 ps flat.
 - The memory BIST of all 23 SRAMs at both levels, its power and static IR
   drop in own configurations at both grades (runs 22f, 22g, 22j and 22k).
 - Spare groups at both levels, their places and mix in the integration
@@ -239,13 +246,13 @@ Known weaknesses, which fail no check:
 - The estimates before routing keep the platform's wire values at both
   corners; only the repair after routing reads each corner's extraction.
 - Setup margins at 7.5 ns stay thin: +0.278 ns in the engine, on the replica
-  memory's read into its capture register (run 22e). The top's +0.100 ns and
-  the flat +0.099 ns are release 1.5.3's, at the core reset synchronizer's
-  fan-out to the CORDIC's and the gauge compare's synchronous resets.
+  memory's read into its capture register (run 22e), and +0.117 ns at the
+  top (run 22i) and in flat timing, on framer ring 0's read into its capture
+  register.
 - The top's clock aims (4.81 ns for clk_core, 4.85 ns for clk_cfg) leave
-  clk_core a window of about 0.08 ns on the sign-off's extraction. On
-  release 1.5.3's layouts its port registers stood 32 ps above 4.8 ns and
-  its latest sink 43 ps below 5.05 ns. The aims are set again after a change of floorplan or abstract.
+  clk_core a window of about 0.08 ns on the sign-off's extraction: its port
+  registers stand 24 ps above 4.8 ns and its latest sink 60 ps below
+  5.05 ns. The aims are set again after a change of floorplan or abstract.
 - The flat checks accept a run folder of any verdict that holds the layout
   of record, and compare the top's DEF by its sorted lines, since the
   sign-off writes its blockages in another order.
@@ -341,7 +348,7 @@ layouts of commit a0b3054 (run record 22): 22d and 22e (`pc_engine` at 125
 and 133 MHz), 22h and 22i (`rosebud_das`), and 22f, 22g, 22j and 22k (the
 memory test's own configurations). The stuck-at figures come from `make
 atpg` on the same layouts. The project's own checks that `make signoff`
-runs after the sign-off runs (flat timing, insertion, parasitics, the
+runs after the sign-off runs and that read the layouts (parasitics, the
 engine's Liberty, ports, spares, the memory test program, sky130 against
 IHP) and the ECO trials give release 1.5.3's figures on the layouts of
 commit 32be856 (run 20y), marked 1.5.3, until the release run reads them
@@ -355,14 +362,14 @@ below.
 
 | Target | Required | `pc_engine` | `rosebud_das` | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL on the planted-fault check alone, 30 checks passed (22e) | not yet recorded (22i) | open |
-| Setup, func, slow max RC | >= 0 at 7.5 / 15.0 ns | +0.278 ns (+0.239) | +0.100 ns (1.5.3, 20r) | met |
-| Hold, every mode, fast min RC | >= +30 ps | +0.119 ns (+0.115) | +0.088 ns (1.5.3, 20r) | met |
-| Flat timing on the sign-off's parasitics (own check) | setup >= 0, hold >= 30 ps | - | +0.099 / +0.089 ns (func, 1.5.3) | met |
-| Power on the workload at 133.33 MHz | <= 37.7 / 185.1 mW | 34.19 mW (33.87) | 176.5 mW (1.5.3, 20r) | met |
-| IR drop a level / both added, workload | <= 1.5% / 3% | 0.119% (0.089%) | 0.427%; 0.516% added (1.5.3, 20r) | met |
+| Sign-off verdict | SIGNOFF PASS | FAIL on the planted-fault check alone, 30 checks passed (22e) | FAIL on levels (the engine's run failed), 31 checks passed (22i) | open |
+| Setup, func, slow max RC | >= 0 at 7.5 / 15.0 ns | +0.278 ns (+0.239) | +0.117 ns (+0.100) | met |
+| Hold, every mode, fast min RC | >= +30 ps | +0.119 ns (+0.115) | +0.107 ns (+0.088) | met |
+| Flat timing on the sign-off's parasitics (own check) | setup >= 0, hold >= 30 ps | - | +0.117 / +0.092 ns (func; +0.099 / +0.089) | met |
+| Power on the workload at 133.33 MHz | <= 37.7 / 185.1 mW | 34.19 mW (33.87) | 178.3 mW (176.5) | met |
+| IR drop a level / both added, workload | <= 1.5% / 3% | 0.119% (0.089%) | 0.426%; 0.545% added (0.427%; 0.516%) | met |
 | Memory test's power and IR drop at 133.33 MHz (own configuration) | measured, <= 1.5% a level | 19.44 mW, 0.086% (22g) | 137.7 mW, 0.480%; 0.566% added (22k) | met |
-| Reset ports' bound | half the period, 3.75 ns | - | met (1.5.3, 20r) | met |
+| Reset ports' bound | half the period, 3.75 ns | - | met (22i) | met |
 | Metal-only ECO trial at 7.5 ns (own configuration) | SIGNOFF PASS, frozen base layers | PASS, 4 nets rerouted (20v, 1.5.3) | PASS, bits 1 and 0 of `REVISION` on spare ties, 2 nets rerouted (20x, 1.5.3) | met |
 
 The targets of the 125 MHz grade and those that both grades share on the
@@ -370,37 +377,37 @@ one layout are listed below.
 
 | Target | Required | `pc_engine` | `rosebud_das` | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL on the planted-fault check alone, 30 checks passed (22d) | not yet recorded (22h) | open |
+| Sign-off verdict | SIGNOFF PASS | FAIL on the planted-fault check alone, 30 checks passed (22d) | FAIL on mutants (its bench did not start) and levels (the engine's run failed), 30 checks passed (22h) | open |
 | Hand-off SPEF against the sign-off's (own check) | every net over 10 fF within 2%, each corner | 0.00% (1.5.3) | 0.00% (1.5.3) | met |
 | Engine Liberty against its layout (own check) | 3 ps setup and hold, 15 ps clock to output | pass at slow and fast (1.5.3) | - | met |
-| Memory test of every SRAM, at speed | passes, each fault found | 4 SRAMs, 10,248 cycles at the ports (22f) | 7 SRAMs, DONE 10,251 cycles after the start write (1.5.3) | met |
+| Memory test of every SRAM, at speed | passes, each fault found | 4 SRAMs, 10,248 cycles at the ports (22f) | 7 SRAMs, DONE 10,251 cycles after the start write (22h) | met |
 | Functional memory test program (own checks) | runs as written | - | passes on the RTL and the routed netlists; 211 of 232 stuck pins detected (1.5.3) | met |
-| Power on the workload (goal of release 1.3) | <= 35.4 / 173.6 mW | 32.05 mW (31.75) | 165.5 mW (1.5.3, 20q) | met |
+| Power on the workload (goal of release 1.3) | <= 35.4 / 173.6 mW | 32.05 mW (31.75) | 167.1 mW (165.5) | met |
 | Power during the memory test (own configuration) | measured | 18.22 mW (22f) | 129.1 mW, engines included (22j) | met |
-| Setup, func, slow max RC | >= 0 at 8.0 / 16.0 ns | +0.778 ns (+0.739) | +0.600 ns (1.5.3, 20q) | met |
-| Hold, every mode, fast min RC | >= +30 ps | +0.119 ns (+0.115) | +0.088 ns (1.5.3, 20q) | met |
-| Flat timing on the sign-off's parasitics (own check) | setup >= 0, hold >= 30 ps | - | +0.599 / +0.089 ns (func, 1.5.3) | met |
-| Slew, capacitance, fanout, port buffers | within limits | pass | pass (1.5.3) | met |
-| Clock insertion, every sink (own check, sign-off's parasitics) | <= 5.1 ns, 50 ps to spare | 1.307 ns inside the engine (22d) | clk_core 4.524 to 5.007 ns, clk_cfg 4.903 to 4.952 ns (1.5.3) | met |
-| Port registers' clock (own check) | 4.8 to 5.05 ns | - | clk_core 4.832 to 4.950 ns, clk_cfg 4.903 to 4.946 ns (1.5.3) | met |
+| Setup, func, slow max RC | >= 0 at 8.0 / 16.0 ns | +0.778 ns (+0.739) | +0.617 ns (+0.600) | met |
+| Hold, every mode, fast min RC | >= +30 ps | +0.119 ns (+0.115) | +0.107 ns (+0.088) | met |
+| Flat timing on the sign-off's parasitics (own check) | setup >= 0, hold >= 30 ps | - | +0.617 / +0.092 ns (func; +0.599 / +0.089) | met |
+| Slew, capacitance, fanout, port buffers | within limits | pass | pass | met |
+| Clock insertion, every sink (own check, sign-off's parasitics) | <= 5.1 ns, 50 ps to spare | 1.307 ns inside the engine (22d) | clk_core 4.586 to 4.990 ns, clk_cfg 4.859 to 4.925 ns | met |
+| Port registers' clock (own check) | 4.8 to 5.05 ns | - | clk_core 4.824 to 4.946 ns, clk_cfg 4.859 to 4.915 ns (4.832 to 4.950 and 4.903 to 4.946 ns) | met |
 | Pins and outline against release 1.5 (own check) | same pins, edges, order and outline | 101 pins in place | 245 signal pins in place, same outline | met |
 | RTL with `scan_mode` at 0 against release 1.5 (own check) | equivalent, both levels and kits | proved (run record 22) | proved (run record 22) | met |
 | Ports against release 1.5, cycle for cycle (own check) | identical | - | identical, 34,519 and 35,973 cycles (also against 1.4, 1.3 and 1.2; 1.5.3) | met |
 | Spare of each kind within 150 um of every cell (own check) | each kind | 132.1 um, 72 groups (1.5.3) | 142.1 um, 50 groups (1.5.3) | met |
 | Metal-only ECO trial (own configuration) | SIGNOFF PASS, frozen base layers | PASS, a replica gate taken over by a spare, 4 nets rerouted (20u, 1.5.3) | PASS, the same change (20w, 1.5.3) | met |
 | Global-route overflow (flow) | 0 | 0 | 1 gcell edge (32) | open |
-| Routing, antenna, DRC, LVS | clean | clean (22d) | clean (1.5.3) | met |
-| IR drop a level, workload | <= 1.5% | 0.112%, fed at the top's joins (0.083%) | 0.400%, fed at the straps' ends (1.5.3, 20q) | met |
-| IR drop, both levels added, workload | <= 3% | 0.483% (1.5.3) | | met |
+| Routing, antenna, DRC, LVS | clean | clean (22d) | clean (22h) | met |
+| IR drop a level, workload | <= 1.5% | 0.112%, fed at the top's joins (0.083%) | 0.399%, fed at the straps' ends (0.400%) | met |
+| IR drop, both levels added, workload | <= 3% | 0.511% (0.483%) | | met |
 | IR drop during the memory test (own configuration) | <= 1.5% a level, 3% added | 0.080% (22f) | 0.450%; 0.531% added (22j) | met |
 | Die area | <= 7,000,000 um2 | 1,208,260 um2 | 6,997,506 um2 (3,009.68 x 2,325 um) | met |
 | Starting utilization (own check) | 64 +- 1% / at most 60% | 64.9% (64.5%) | 59.7% (59.0%) | met |
-| Throughput | >= 500 bins a kcycle | - | 500.04 (1.5.3) | met |
-| Sample to bin | <= 3,000 cycles | - | 2,046 (1.5.3) | met |
+| Throughput | >= 500 bins a kcycle | - | 500.04 (22h) | met |
+| Sample to bin | <= 3,000 cycles | - | 2,046 (22h) | met |
 | Engine block latency | <= 2,300 cycles | 2,057 | - | met |
-| Cells (synthesis) | at most 1.5 times the plan | 28,161 (27,936) | 18,531 (1.5.3) | met |
-| Coverage, lines / branches | >= 90% | 98.4% / 97.6% (98.9% / 98.0%) | 99.4% / 98.9% (1.5.3) | met |
-| Mutants caught, all / control | 85% and 70% | 100% / 70% | 100% / 95% (1.5.3) | met |
+| Cells (synthesis) | at most 1.5 times the plan | 28,161 (27,936) | 18,737 (18,531) | met |
+| Coverage, lines / branches | >= 90% | 98.4% / 97.6% (98.9% / 98.0%) | 99.5% / 98.9% (99.4% / 98.9%) | met |
+| Mutants caught, all / control | 85% and 70% | 100% / 70% | 100% / 95% (22i; 1.5.3: 100% / 95%) | met |
 | TM2.bR spacing (own check) | 5 um by wide lines | - | no place under 5 um beside a wider line (1.5.3) | met |
 | Scan chains | <= 1,200 flops | 6 chains, at most 739 | 30 chains, at most 739 | met |
 | Stuck-at test coverage, collapsed faults (own run, `make atpg`) | aim >= 98% | 99.00%, share of the flat run (98.83% alone; 97.97%) | 98.62% (fault coverage 91.73%; 97.56%), top's share 96.30% (95.08%) | met flat and engines; top open |
