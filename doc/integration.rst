@@ -18,48 +18,46 @@ holds four copies of the hardened partition ``pc_engine`` (``u_engine0`` to
 SRAM macros in a band along its south edge. The same RTL synthesizes on sky130
 as a reference netlist, which is not a deliverable for integration.
 
-Release 1.5.2 is release 1.5's logic laid out once more, with parasitics
-and timing views that agree with the sign-off's own extraction at every
-corner, so that one GDS and one netlist serve two speed grades, 125 MHz and
-133 MHz (specification, section 9). Both levels pass the whole sign-off in
-modes func, shift and capture at both grades on the layouts of commit
-32be856: ``pc_engine`` in runs 20m (125 MHz) and 20n (133 MHz) and
-``rosebud_das`` in runs 20q and 20r (SIGNOFF PASS). The RTL, ports,
-register map and ``REVISION`` value are release 1.5's, and so are the
-outline and every pin (sections 1.3 and 1.4). Release 1.5.3 keeps release
-1.5.2's netlists and layouts and adds stuck-at scan test patterns and their
-coverage (sections 1.5 and 7.6). Release 1.5 added a memory test of all 23 SRAMs, started and
+Release 1.6 adds test logic for the stuck-at test and lays both levels out
+again from release 1.5.2's floorplans (section 1.6). In scan mode every
+memory wrapper observes its SRAM's input pins through XOR trees into scan
+flops and holds the macro's enables off, and the top holds its functional
+inputs at 0 (section 7.6.8). Nothing changes in function, as an
+equivalence proof of the RTL with ``scan_mode`` at 0 against release 1.5's
+shows at both levels and in both kits. ``REVISION`` reads 0x00000106, and the outline and every
+pin are release 1.5's. The layouts are those of commit a0b3054, and the
+figures of these notes come from the sign-off runs of run record 22, which
+section 11 lists.
+
+Release 1.5.3 added stuck-at capture patterns and their coverage to
+release 1.5.2's layouts, which release 1.5.2 had laid out with parasitics
+and timing views from the sign-off's own extraction, so that one GDS and
+one netlist serve two speed grades, 125 MHz and 133 MHz (specification,
+section 9). Release 1.5 added a memory test of all 23 SRAMs, started and
 read over AXI4-Lite (section 7.4), to release 1.4's ``REVISION`` register
-(section 8.4) and spare cells (section 8.5). One target of the layout flow
-that the sign-off does not judge, the top's global-route overflow, and the
-stuck-at coverage aim of 98% are still missed (section 10). Section 11 names the run or make target of each figure.
+(section 8.4) and spare cells (section 8.5). The targets that are still
+missed, among them the top's share of the stuck-at coverage, are listed in
+section 10.
 
 1.1 Deliverables
 ----------------
 
-The views of release 1.5.2 are built by ``make views`` from the repository
+The views of release 1.6 are built by ``make views`` from the repository
 and the installed kits, for ``rosebud_das`` and alike for ``pc_engine``,
 under ``build/LEVEL/views/``. The text views are also committed under
 ``views/LEVEL/``, and the sign-off's rebuilt check holds them equal to the
 built ones. ``make views`` writes the SHA-256 of every built view to
-``build/views.sha256``, and ``doc/release_views.txt`` lists them for the
-layouts of commit 32be856, which release 1.5.3 keeps. The stuck-at test
-views of release 1.5.3 are committed files in ``tests/cases/scan``, listed
-with their sums in ``doc/release_test_views.txt``. Release 1.5.1's text views stay under
-``views/release_1.5.1``, release 1.5's under ``views/release_1.5``,
-release 1.4's under ``views/release_1.4``, release
-1.3's under ``views/release_1.3`` and release 1.2's under
-``views/release_1.2``.
+``build/views.sha256``, and ``make release-views`` copies them into
+``doc/release_views.txt`` for the layouts of commit a0b3054. The stuck-at
+test views are committed files in ``tests/cases/scan``, listed with their
+sums in ``doc/release_test_views.txt``, which ``make atpg`` writes.
 
-Against release 1.5.1, the integrator sees the following change. Both
-levels are new layouts, so the GDS, netlists and parasitics are new. The LEF
-keeps every pin and the outline (``make check-pins`` against release 1.5's
-LEF finds no new pin and no taller outline), while the routed pin stubs, the
-antenna areas and the obstructions changed, so a route built on an earlier
-abstract must be checked again for antennas. The parasitics come as one SPEF
-for each corner, in place of the maximum and minimum files, and each
-corner's Liberty is characterized on that corner's parasitics (section 1.4).
-The engine's clock latency at the slow corner stays 1.312 ns.
+Release 1.5.3's text views stay under ``views/release_1.5.3``, with the
+sums of its hand-off views in ``doc/release_views_1.5.2.txt`` and of its
+test views in ``doc/release_test_views_1.5.3.txt``. The text views of
+releases 1.5.1, 1.5, 1.4, 1.3 and 1.2 stay under ``views/release_1.5.1``,
+``views/release_1.5``, ``views/release_1.4``, ``views/release_1.3`` and
+``views/release_1.2``.
 
 The top's views are listed below, and the engine's are named alike. Every
 view but the mode constraints serves both grades.
@@ -180,13 +178,12 @@ Liberty                         Every corner on the nominal     Each corner on i
 LEF pins and outline            Release 1.5's                   Unchanged (``make check-pins``)
 ``REVISION``                    0x00000105                      0x00000105
 Ports, register map, grades     Sections 5.1 and 8.1            Unchanged
-View sums                       ``release_views_1.5.1.txt``     ``doc/release_views.txt``
+View sums                       ``release_views_1.5.1.txt``     ``doc/release_views_1.5.2.txt``
 ==============================  ==============================  ==================================================
 
-Releases 1.5, 1.5.1 and 1.5.2 all read 0x00000105, so the integrator tells
-the layouts apart by the SHA-256 of their views, listed in
-``doc/release_views.txt`` for release 1.5.2. A metal-only fix is made on
-release 1.5.2's layout (section 8.4).
+Releases 1.5, 1.5.1, 1.5.2 and 1.5.3 all read 0x00000105, so the
+integrator tells the layouts apart by the SHA-256 of their views, listed in
+``doc/release_views_1.5.2.txt`` for releases 1.5.2 and 1.5.3.
 
 The views of each corner go together as listed below. Each corner's SPEF is
 the nominal extraction with its capacitance unit scaled, and resistance is
@@ -209,13 +206,48 @@ at 125 MHz, +0.099 ns at 133 MHz and +0.089 ns of hold (section 5.5).
 -----------------
 
 Release 1.5.3 is release 1.5.2's netlists and layouts with stuck-at capture
-patterns for the tester and a coverage report (section 7.6). Every view of
-release 1.5.2 is unchanged, with the sums of ``doc/release_views.txt``.
-The test views that it adds are the STIL files, fault lists and coverage
-reports of both levels in ``tests/cases/scan``, with the sums of
-``doc/release_test_views.txt``. The SoC's test program must enter and leave
-scan mode in the order of section 7.6.3 and end with an all-zero load
-before ``scan_mode`` falls.
+patterns for the tester and a coverage report. Every view of release 1.5.2
+is unchanged, with the sums of ``doc/release_views_1.5.2.txt``. The test
+views that it adds are the STIL files, fault lists and coverage reports of
+both levels, with the sums of ``doc/release_test_views_1.5.3.txt``. Its
+coverage missed the aim of 98% (97.56% flat, 97.97% for the engines' share
+and 95.08% for the top's, run record 21), which release 1.6's test logic
+addresses. The SoC's test program must enter and leave scan mode in the
+order of section 7.6.3 and end with an all-zero load before ``scan_mode``
+falls.
+
+1.6 Release 1.6
+---------------
+
+Release 1.6 adds test logic that makes more of the block's stuck-at faults
+testable by scan, chosen from release 1.5.3's fault lists by the budget of
+run record 22, and lays both levels out again with it (section 7.6.8).
+Against release 1.5.3, the integrator sees the changes listed below.
+
+==============================  ==================================  ==================================================
+Item                            Release 1.5.3                       Release 1.6
+==============================  ==================================  ==================================================
+Layout, GDS, netlists,          Layouts of commit 32be856           New, layouts of commit a0b3054
+parasitics and Liberty
+LEF pins and outline            Release 1.5's                       Unchanged (``make check-pins``)
+``REVISION``                    0x00000105                          0x00000106
+Function, ports, register map   Release 1.5's                       Unchanged, with ``scan_mode`` at 0 proved equal
+and grades                                                          to release 1.5's RTL (``make
+                                                                    check-rtl-equal-1.5``)
+Functional inputs in test       Left unknown, so the figures        Held at 0 inside the block in scan mode, so the
+                                of record hold them unknown         tester need not drive them
+SRAMs in scan mode              Read and written at random          Neither read nor written, every macro enable held
+                                as the flops shift                  off, outputs unknown
+SRAM inputs in scan mode        Not observed                        Observed by 43 scan flops through XOR trees
+Scan chains                     30, at most 737 flops               30, at most 739 flops (section 7.1)
+View sums                       ``release_views_1.5.2.txt``         ``doc/release_views.txt``
+Test view sums                  ``release_test_views_1.5.3.txt``    ``doc/release_test_views.txt``
+==============================  ==================================  ==================================================
+
+``REVISION`` tells release 1.6 apart from every earlier layout. A new tester
+program is needed for the new chains, from the STIL files of release 1.6
+(sections 7.3 and 7.6.5). The entry and exit order of section 7.6.3 holds
+as before. A metal-only fix is made on release 1.6's layout (section 8.4).
 
 2 Outline and Keep-Out
 ======================
@@ -296,27 +328,27 @@ SoC's grid must therefore join every strap at each end that reaches the
 edge. The feed points are listed in signoff/rosebud_das.feed.toml and
 signoff/pc_engine.feed.toml.
 
-The power and static IR drop on the sign-off's workload are listed below
-for each grade, from runs 20m and 20q at 125 MHz and runs 20n and 20r at
-133 MHz, on the layouts of commit 32be856. The top's power includes the four
+The power and static IR drop on the sign-off's workload are listed below for
+each grade, from runs 22d and 22h at 125 MHz and runs 22e and 22i at 133
+MHz, on the layouts of commit a0b3054. The top's power includes the four
 engines, each at the power of its own run of the same grade, and an engine's
 power is engine 0's share of the workload. The power goals of the 133 MHz
-grade are release 1.3's at the same energy per cycle (specification,
-section 9.1).
+grade are release 1.3's at the same energy per cycle (specification, section
+9.1).
 
 =========================  ==================  ==================  =======================
 Figure                     125 MHz             133 MHz             Limit
 =========================  ==================  ==================  =======================
-Power, ``rosebud_das``     165.47 mW           176.50 mW           173.6 and 185.1 mW
-Power, ``pc_engine``       31.75 mW            33.87 mW            35.4 and 37.7 mW
-IR drop, top               0.400% (4.803 mV)   0.427% (5.123 mV)   1.5%
-IR drop, engine            0.083% (0.997 mV)   0.089% (1.063 mV)   1.5%
-IR drop, both levels       0.483%              0.516%              3%
+Power, ``rosebud_das``     167.13 mW           178.27 mW           173.6 and 185.1 mW
+Power, ``pc_engine``       32.05 mW            34.19 mW            35.4 and 37.7 mW
+IR drop, top               0.399% (4.789 mV)   0.426% (5.108 mV)   1.5%
+IR drop, engine            0.112% (1.342 mV)   0.119% (1.431 mV)   1.5%
+IR drop, both levels       0.511%              0.545%              3%
 =========================  ==================  ==================  =======================
 
-Release 1.5 drew 164.9 and 31.64 mW at 125 MHz, with 0.417% of drop at the
-top and 0.095% in an engine, 0.512% for both (run 18). The memory test's
-power and drop are given in section 7.4.
+Release 1.5.3 drew 165.47 and 31.75 mW at 125 MHz, with 0.400% of drop at
+the top and 0.083% in an engine, 0.483% for both (runs 20q and 20m). The
+memory test's power and drop are given in section 7.4.
 
 5 Clocks and Timing
 ===================
@@ -357,8 +389,8 @@ pins is a sink with this insertion delay inside it.
 
 The insertion delays at the slow corner with maximum RC are listed below.
 They come from the insertion-delay check (``make check-insertion``) on the
-flat layouts of commit 32be856, with the netlists and parasitics of the
-sign-off's runs, through the engines' hierarchy, and hold at
+flat layouts of commit a0b3054, with the netlists and parasitics of the
+sign-off's runs 22d and 22h, through the engines' hierarchy, and hold at
 both grades, since one layout serves both. The check holds every sink to
 5.05 ns, the SoC's 5.1 ns less 50 ps, and the port registers to 4.8 to
 5.05 ns. The fast corner is not listed.
@@ -366,19 +398,17 @@ both grades, since one layout serves both. The check holds every sink to
 ============  ======  ===================  ==============  ======================
 Clock         Sinks   Arrival, all sinks   Port registers  Arrival, port registers
 ============  ======  ===================  ==============  ======================
-``clk_core``  20,982  4.524 to 5.007 ns    74              4.832 to 4.950 ns
-``clk_cfg``   155     4.903 to 4.952 ns    86              4.903 to 4.946 ns
+``clk_core``  21,025  4.586 to 4.990 ns    74              4.824 to 4.946 ns
+``clk_cfg``   155     4.859 to 4.925 ns    86              4.859 to 4.915 ns
 ============  ======  ===================  ==============  ======================
 
-The sinks include the engines' registers and the spare flops of both
-levels. The engines' sinks are not port registers, and they are held to the
-ceiling and to flat timing across the hierarchy. The latest ``clk_core``
-sink is ``u_pair.bin_first_record``, 43 ps below the 5.05 ns limit. On the
-sign-off's parasitics release 1.5.1's ``clk_core`` port registers stood at
-4.827 to 4.869 ns and its ``clk_cfg`` port registers at 4.815 to 4.836 ns
-(run record 20, runs 20h and 20i); the figures that release 1.5.1 gave,
-4.910 to 4.932 and 4.839 to 4.860 ns, came from the flow's own extraction,
-whose clock nets were 6% to 8% heavier.
+The sinks include the engines' registers, the spare flops of both levels and
+the observe flops. The engines' sinks are not port registers, and they are
+held to the ceiling and to flat timing across the hierarchy. The latest
+``clk_core`` sink is ``u_pair.bin_first_record``, 60 ps below the 5.05 ns
+limit, and the earliest port register stands 24 ps above 4.8 ns. On release
+1.5.3's layouts ``clk_core``'s port registers stood at 4.832 to 4.950 ns
+and ``clk_cfg``'s at 4.903 to 4.946 ns.
 
 The Liberty views carry the trees as clock-tree-path arcs on the clock pins.
 At the slow corner the longest path of ``clk_core`` grows from 4.946 ns with a
@@ -478,37 +508,37 @@ characterized on that corner's SPEF (section 1.4).
 5.5 Timing Results
 ------------------
 
-The block's timing results on the layouts of commit 32be856 are listed
-below. Sign-off timing is at the slow corner with maximum RC for setup and
-the fast corner with minimum RC for hold. The level figures come from runs
-20m and 20q at 125 MHz and runs 20n and 20r at 133 MHz. The flat figures come
+The block's timing results are listed below. Sign-off timing is at the slow
+corner with maximum RC for setup and the fast corner with minimum RC for
+hold. The level figures come from runs 22d and 22h at 125 MHz and runs 22e
+and 22i at 133 MHz, on the layouts of commit a0b3054. The flat figures come
 from the flat timing check (``make check-flat-timing``), which reads both
-levels' netlists and parasitics from those runs' folders, each engine's in
-place of its timing view, and takes 30 ps as its hold threshold. The engine's shift and capture figures
-are the same at both grades.
+levels' netlists and parasitics from the sign-off runs' folders, each
+engine's in place of its timing view, and takes 30 ps as its hold threshold.
+The engine's shift and capture figures are the same at both grades.
 
 =======================================  ==========  ==========  ==========  ============================
 Figure                                   Setup,      Setup,      Hold        Run
                                          125 MHz     133 MHz
 =======================================  ==========  ==========  ==========  ============================
-``rosebud_das``, func                    +0.600 ns   +0.100 ns   +0.088 ns   20q, 20r
-``rosebud_das``, shift and capture       +1.847 ns   +1.597 ns   +0.088 ns   20q, 20r
-Flat across the hierarchy, func          +0.599 ns   +0.099 ns   +0.089 ns   ``make check-flat-timing``
-Flat across the hierarchy, shift         +1.847 ns   +1.597 ns   +0.089 ns   ``make check-flat-timing``
-Flat across the hierarchy, capture       +1.847 ns   +1.597 ns   +0.089 ns   ``make check-flat-timing``
-``pc_engine``, func                      +0.739 ns   +0.239 ns   +0.115 ns   20m, 20n
-``pc_engine``, shift and capture         +27.93 ns   +27.93 ns   +0.115 ns   20m, 20n
+``rosebud_das``, func                    +0.617 ns   +0.117 ns   +0.107 ns   22h, 22i
+``rosebud_das``, shift and capture       +3.400 ns   +3.150 ns   +0.107 ns   22h, 22i
+Flat across the hierarchy, func          +0.617 ns   +0.117 ns   +0.092 ns   ``make check-flat-timing``
+Flat across the hierarchy, shift         +3.400 ns   +3.150 ns   +0.092 ns   ``make check-flat-timing``
+Flat across the hierarchy, capture       +3.400 ns   +3.150 ns   +0.092 ns   ``make check-flat-timing``
+``pc_engine``, func                      +0.778 ns   +0.278 ns   +0.119 ns   22d, 22e
+``pc_engine``, shift and capture         +27.58 ns   +27.58 ns   +0.119 ns   22d, 22e
 =======================================  ==========  ==========  ==========  ============================
 
-The flat hold figures are the same at both grades. Release 1.5.1 gave
-+0.526 and +0.026 ns of flat setup on the flow's extraction, and +0.584 and
-+0.084 ns on the sign-off's (run record 20). At 7.5 ns the limiting paths
-are the engine's stage 9 delay memory input ``A_DIN`` from the twiddle-9
-multiplier (+0.239 ns), and at the top the core reset synchronizer's
-fan-out to the CORDIC's and the gauge compare's synchronous resets
-(+0.100 ns), which also limits the flat timing (+0.099 ns). In shift and
-capture the top is limited by ``rst_core_n`` to its first synchronizer
-stage, held to half the core period by the reset ports' bound.
+The flat hold figures are the same at both grades. Release 1.5.3 gave +0.739
+and +0.239 ns of setup in the engine, +0.600 and +0.100 ns at the top and
++0.599 and +0.099 ns flat (runs 20m, 20n, 20q and 20r). At 7.5 ns the engine
+is limited by an SRAM read, the replica memory's output ``A_DOUT[5]`` into
+its capture register (+0.278 ns), and the top by an SRAM read as well,
+framer ring 0's output ``B_DOUT[31]`` into its capture register (+0.117 ns).
+In shift and capture the top is limited by ``rst_cfg_n`` to its first
+synchronizer stage (+3.400 ns at 125 MHz), held to half the core period by
+the reset ports' bound.
 
 6 Resets
 ========
@@ -560,19 +590,20 @@ Scan is full, with mux-D scan flops. The block has 30 chains, each from
 ``scan_in[k]`` to ``scan_out[k]``. No chain mixes the two clock domains, so
 there is no lockup latch. The chains and their lengths are listed below, as
 the scan stitch printed them at placement (``make place-rosebud_das`` and
-``make place-pc_engine``, commit 32be856). They hold the spare flops and the
-memory test's flops.
+``make place-pc_engine``, layouts of commit a0b3054). They hold the spare
+flops, the memory test's flops and the test logic's observe flops.
 
 =============  =========  ===============================  =============================
 Chains         Clock      Flops                            Through
 =============  =========  ===============================  =============================
-6k to 6k+5     clk_core   736, 737, 737, 737, 737, 737     Engine k, for k = 0 to 3
-24 to 28       clk_core   646, 646, 646, 646, 646          The top
+6k to 6k+5     clk_core   738, 738, 738, 738, 738, 739     Engine k, for k = 0 to 3
+24 to 28       clk_core   648, 648, 648, 648, 649          The top
 29             clk_cfg    155                              The top
 =============  =========  ===============================  =============================
 
-The longest chain holds 737 flops, within the limit of 1,200, so a full load
-takes 737 shift cycles (29.48 us at 25 MHz).
+The longest chain holds 739 flops, within the limit of 1,200, so a full load
+takes 739 shift cycles (29.56 us at 25 MHz). Release 1.5.3's chains held
+at most 737 flops.
 
 7.2 Protocol
 ------------
@@ -588,15 +619,17 @@ The scan shift check (``make check-scan-rosebud_das``) shifted a random
 pattern through the 30 chains of the routed netlists with ``scan_mode`` and
 ``scan_en`` at 1, the reset pins released and both clocks at 40 ns in phase.
 Each chain delivered it after its length (``SCAN PASS 30 chains of
-rosebud_das``). The check ran on the routed layouts of commit 32be856
-(run 20y).
+rosebud_das``). The check ran on release 1.5.3's routed layouts, commit
+32be856 (run 20y), and it runs on those of commit a0b3054 in ``make
+signoff``.
 
 7.3 Tester Patterns
 -------------------
 
 The chain-integrity patterns for the tester stand in STIL 1.0 files,
 ``tests/cases/scan/rosebud_das.stil`` and ``pc_engine.stil``, written by
-``make scan-patterns`` from the routed netlists. Each holds the chains with
+``make scan-patterns`` from the routed netlists and written again for the
+layouts of commit a0b3054. Each holds the chains with
 their pins, clocks, lengths and cells, a flush pattern (0, then 1, then 0,
 each for the longest chain's length, the last plus 4 cycles) and a 0011
 pattern (twice the longest chain's length plus 4 cycles), with the expected
@@ -605,9 +638,9 @@ outputs are strobed at 28 ns and the clocks are high from 30 to 40 ns, which
 keeps the tester inside the shift mode's port budgets for an insertion delay
 up to 8 ns. ``make check-patterns-rosebud_das`` applies the file to the
 routed netlists and compares every expected value (``PATTERNS PASS 3695
-vectors, 68652 scan-out values compared`` on commit 32be856, run 20y), and
-``make check-scan-patterns``
-holds the committed files to a fresh trace. The simulations carry no cell
+vectors, 68652 scan-out values compared`` on release 1.5.3's layouts,
+commit 32be856, run 20y), and ``make check-scan-patterns`` holds the
+committed files to a fresh trace. The simulations carry no cell
 delays, so they prove the chains' wiring and order. The strobe and clock
 edges rest on the shift mode's sign-off timing.
 
@@ -652,8 +685,9 @@ workload reaches each unwrap bank in about one cycle in eight. The test's
 power and static IR drop are measured at each level and grade by a sign-off
 configuration of the project's own, with the test's run as its workload,
 and held to 1.5% a level and 3% for both levels. They are listed below for
-both grades of release 1.5.2 on the layouts of commit 32be856, beside the
-workload's figures and those of releases 1.5 and 1.5.1 at 125 MHz.
+both grades of release 1.6 on the layouts of commit a0b3054 and of release
+1.5.2, whose layouts release 1.5.3 keeps, beside the workload's figures and
+those of releases 1.5 and 1.5.1 at 125 MHz.
 
 ===========================  ===============  ==============  ==============  ============  ===============  ==========
 Load, release and grade      Power,           Power,          IR drop, top    IR drop,      IR drop, both    Runs
@@ -663,10 +697,14 @@ Workload, 1.5, 125 MHz       164.9 mW         31.64 mW        0.417%          0.
 Workload, 1.5.1, 125 MHz     166.34 mW        31.75 mW        0.404%          0.083%        0.487%           19m, 19q
 Workload, 1.5.2, 125 MHz     165.47 mW        31.75 mW        0.400%          0.083%        0.483%           20m, 20q
 Workload, 1.5.2, 133 MHz     176.50 mW        33.87 mW        0.427%          0.089%        0.516%           20n, 20r
+Workload, 1.6, 125 MHz       167.13 mW        32.05 mW        0.399%          0.112%        0.511%           22d, 22h
+Workload, 1.6, 133 MHz       178.27 mW        34.19 mW        0.426%          0.119%        0.545%           22e, 22i
 Memory test, 1.5, 125 MHz    128.1 mW         18.14 mW        0.434%          0.069%        0.503%           18c, 18d
 Memory test, 1.5.1, 125 MHz  128.50 mW        18.08 mW        0.458%          0.065%        0.523%           19o, 19s
 Memory test, 1.5.2, 125 MHz  127.80 mW        18.09 mW        0.456%          0.065%        0.521%           20o, 20s
 Memory test, 1.5.2, 133 MHz  136.32 mW        19.29 mW        0.487%          0.069%        0.556%           20p, 20t
+Memory test, 1.6, 125 MHz    129.06 mW        18.22 mW        0.450%          0.080%        0.531%           22f, 22j
+Memory test, 1.6, 133 MHz    137.66 mW        19.44 mW        0.480%          0.086%        0.566%           22g, 22k
 ===========================  ===============  ==============  ==============  ============  ===============  ==========
 
 The top's power includes the four engines, each at the power of its own run
@@ -757,10 +795,12 @@ each.
 
 Capture patterns test the logic between the scan flops for stuck-at faults.
 They are written by the project's own pattern generator and fault simulator
-(``atpg/``), from the routed netlists of release 1.5.2, and stand beside the
-chain-integrity patterns in ``tests/cases/scan``. This section gives the
-fault model, the test mode that the patterns assume and what the SoC must
-give in test, and the coverage that they reach.
+(``atpg/``) from the routed netlists of release 1.6, the layouts of commit
+a0b3054, and stand beside the chain-integrity patterns in
+``tests/cases/scan``. Release 1.6's test logic (section 7.6.8) holds the
+SRAMs and the top's functional inputs still in scan mode and observes the
+SRAMs' inputs, so the SoC's tester drives only the clocks, resets and scan
+pins.
 
 7.6.1 Fault Model
 ~~~~~~~~~~~~~~~~~
@@ -769,8 +809,9 @@ The faults are stuck-at 0 and stuck-at 1 on every pin of every standard cell
 of the routed netlists. A fault on an input pin acts on that pin alone, and a
 fault on an output pin acts on the whole net. Fill, tap, decap and antenna
 cells hold no logic and are left out. Spare cells and the test logic's cells
-(the ``scan_en`` and ``scan_mode`` trees, the reset gates and the clock gates'
-test pins) are in, and the report gives the spare cells a line of their own.
+(the ``scan_en`` and ``scan_mode`` trees, the reset gates, the clock gates'
+test pins and release 1.6's observe trees, observe flops and hold gates)
+are in, and the report gives the spare cells a line of their own.
 The SRAM macros' pins are not in the list. Sections 7.4 and 7.5 give the tests
 that reach them, and no coverage is claimed for them here.
 
@@ -815,21 +856,22 @@ the shift cycle's waveform: inputs change at 0 ns, outputs are strobed at
 capture cycle strobes ``scan_out``, and each unload compares every flop's
 captured value.
 
-The SRAMs have no model in test. Their enables follow the shifting flops,
-since ``BIST_EN`` is 0 in ``scan_mode`` and the functional enables are free,
-so the SRAMs are read and written at random during shift and their contents
-are lost. With one capture pulse and a read latency of one cycle, a capture
-register sees a read made during the last shift cycle, so every SRAM output
-is unknown at capture and the faults that need one are AU. No SRAM input is
-observed.
+Every macro enable, functional and BIST, is held off in scan mode by its
+memory wrapper, and ``BIST_EN`` is ``en_reg & ~scan_mode`` of the memory
+test controller, so the SRAMs are neither read nor written during shift and
+capture. Their outputs stay unknown, as the pattern generator's model has
+them, and the faults that need SRAM read data are AU. The nets that only an
+SRAM reads are observed instead, by scan flops that load an XOR of them in
+scan mode (section 7.6.8).
 
 The top's functional inputs (``adc_*``, ``s_axil_*`` and ``m_axis_tready``)
-are neither driven nor compared by the SoC's tester, so the figures of
-record hold them unknown and leave the functional outputs unobserved. A
-second set of figures, with those inputs set by the patterns and the
-outputs compared, stands beside them. The engine alone is treated the same
-way at its functional ports, which are nets between the engine and the
-top's logic in the block.
+are held at 0 inside the block while ``scan_mode`` is 1, so the tester need
+not drive them, and their logic sees a known value. The functional outputs
+are not compared in the figures of record. A second set of figures, with
+the outputs compared, stands beside them. The engine's ports are neither
+held nor observed, since in the block they are nets between the engine and
+the top's logic, and the engine's own run sets its functional inputs to X
+and leaves its outputs unobserved.
 
 7.6.3 Entry and Exit
 ~~~~~~~~~~~~~~~~~~~~
@@ -845,7 +887,7 @@ mode in the order below, with both clocks running throughout.
 Step  Entry                                       Exit
 ====  ==========================================  ==========================================
 1     Both reset pins low for their minimum       All-zero load: every chain shifted with 0
-      lengths                                     for the longest chain's length (737 cycles)
+      lengths                                     for the longest chain's length (739 cycles)
 2     ``scan_mode`` rises                         ``scan_en`` falls
 3     Both reset pins released                    ``scan_mode`` falls
 4     ``scan_en`` rises                           Both reset pins low for their minimum
@@ -859,8 +901,9 @@ before ``scan_mode`` falls, and a reset in its place acts one edge too late.
 ``scan_en`` falls first because a shift in mode func would move chain data
 into ``en_reg``. The stuck-at STIL ends with its last unload shifting 0 into
 every chain, which is the all-zero load, and every tester program must end
-so. Shift and capture write the SRAMs at random, so the replica and the
-settings are loaded again after the reset.
+so. The settings are flops on the chains and are loaded again after the
+reset. The SRAMs are not written in scan mode, but the replica is loaded
+again as well, since no check covers the SRAMs' contents across a test.
 
 7.6.4 Scan Rules
 ~~~~~~~~~~~~~~~~
@@ -871,19 +914,21 @@ no chain holds or a chain whose length differs from the stitch's, a scan
 flop or clock gate whose clock does not trace to a clock port with every
 clock gate enabled by ``scan_mode``, a clear or preset pin that is not held
 inactive with ``scan_mode`` at 1 and the reset pins at 1, and a
-combinational loop. Its results on the routed netlists are listed below.
+combinational loop. Its results on the routed netlists of commit a0b3054
+are listed below. Release 1.5.3's netlists held 4,421 flops in the engine
+and 21,069 in the block, without the 8 and 43 observe flops.
 
-=======================================  ===============  ===================
-Rule                                     ``pc_engine``    ``rosebud_das``
-=======================================  ===============  ===================
-Flops on chains, as stitched             4,421 on 6       21,069 on 30
-Clock pins from a clock port             4,460            21,302
-Clock gates enabled by ``scan_mode``     39 of 39         233 of 233
-Clears held inactive                     4,421            21,069
-Combinational loops                      None             None
-X sources: functional input ports        47               103
-X sources: SRAM outputs (with loads)     192 (104)        1,216 (768)
-=======================================  ===============  ===================
+=======================================  ========================  ========================
+Rule                                     ``pc_engine``             ``rosebud_das``
+=======================================  ========================  ========================
+Flops on chains, as stitched             4,429 on 6                21,112 on 30
+Clock pins from a clock port             4,468                     21,345
+Clock gates enabled by ``scan_mode``     39 of 39                  233 of 233
+Clears held inactive                     4,429                     21,112
+Combinational loops                      None                      None
+X sources: functional input ports        47                        103
+X sources: SRAM outputs (with loads)     192 (104)                 1,216 (768)
+=======================================  ========================  ========================
 
 7.6.5 Patterns
 ~~~~~~~~~~~~~~
@@ -891,17 +936,22 @@ X sources: SRAM outputs (with loads)     192 (104)        1,216 (768)
 The capture patterns stand in ``tests/cases/scan/rosebud_das_stuck.stil``
 and ``pc_engine_stuck.stil``, in STIL 1.0 with ``load_unload`` and
 ``capture`` procedures and the chain-integrity files' waveform. Each
-``load_unload`` call shifts the longest chain's length, 737 cycles, and
-unloads the last pattern while it loads the next. The last call unloads the
-last pattern and shifts 0 into every chain. The pattern counts and tester
-times are listed below, at 25 MHz with one capture cycle a pattern.
+``load_unload`` call shifts the longest chain's length, 739 cycles in
+release 1.6, and unloads the last pattern while it loads the next. The last
+call unloads the last pattern and shifts 0 into every chain. The pattern
+counts, tester times and file sizes are listed below, at 25 MHz with one
+capture cycle a pattern, beside release 1.5.3's. Each file is held to a
+size budget set before generation, 6,000,000 bytes for the engine and
+64,000,000 for the top (``make check-stil-budget``).
 
-===================  ===========  =============  ===========  ============
-Level                Patterns     Tester cycles  Time         File size
-===================  ===========  =============  ===========  ============
-``rosebud_das``      896          661,985        26.48 ms     43.0 MB
-``pc_engine``        393          290,771        11.63 ms     4.0 MB
-===================  ===========  =============  ===========  ============
+===================  =========  ===========  =============  ===========  ============
+Level                Release    Patterns     Tester cycles  Time         File size
+===================  =========  ===========  =============  ===========  ============
+``rosebud_das``      1.6        870          644,539        25.78 ms     41.9 MB
+``rosebud_das``      1.5.3      896          661,985        26.48 ms     43.0 MB
+``pc_engine``        1.6        369          273,799        10.95 ms     3.8 MB
+``pc_engine``        1.5.3      393          290,771        11.63 ms     4.0 MB
+===================  =========  ===========  =============  ===========  ============
 
 The figure of record is the flat run of ``rosebud_das``, on the routed
 netlists of both levels linked together, which tests the four engines in
@@ -912,89 +962,221 @@ hard block alone. It is not retargeted onto the top's chains.
 7.6.6 Coverage
 ~~~~~~~~~~~~~~
 
-Stuck-at coverage of the routed netlists is listed below by class, as
-collapsed faults, with the uncollapsed count of all faults beside it. The
-engines' share of the flat run counts the faults inside ``u_engine0`` to
-``u_engine3``.
+Stuck-at coverage of the routed netlists of commit a0b3054 is listed below
+by class, as collapsed faults. The engines' share of the flat run counts
+the faults inside ``u_engine0`` to ``u_engine3``.
 
 =============================  ==========  =========  ========  ========  ======  =========  =========  ==========
 Run                            DT-chain    DT         UD        AU        ND      Faults     Test       Fault
 =============================  ==========  =========  ========  ========  ======  =========  =========  ==========
-``rosebud_das``, all           186,992     546,466    58,785    13,807    4,562   810,612    97.56%     90.48%
-Engines' share (of record)     157,897     472,665    48,928    9,956     3,084   692,530    97.97%     91.05%
-Top's share                    29,095      73,801     9,857     3,851     1,478   118,082    95.08%     87.14%
-``pc_engine`` alone            39,443      118,080    12,234    2,711     833     173,301    97.80%     90.90%
+``rosebud_das``, all           186,680     558,852    56,767    5,556     4,911   812,766    98.62%     91.73%
+Engines' share (of record)     157,519     483,962    47,356    3,080     3,385   695,302    99.00%     92.26%
+Top's share                    29,161      74,890     9,411     2,476     1,526   117,464    96.30%     88.58%
+``pc_engine`` alone            39,347      120,899    11,840    991       907     173,984    98.83%     92.10%
 =============================  ==========  =========  ========  ========  ======  =========  =========  ==========
 
-The uncollapsed figures of the flat run are 97.05% test coverage and 90.93%
-fault coverage of 1,180,390 faults. The chain-integrity patterns detect
-124,271 faults outright and 62,721 more whatever value the flops power up
-with, such as a stopped clock. UD is mostly tied inputs (37,170), unused
-outputs (17,962) and the spare cells, whose inputs are tied. A second run
-with the functional inputs set by the patterns and the functional outputs
-compared reaches 97.64% at the top and 97.94% for the engine alone.
+The uncollapsed figures of the flat run are 98.29% test coverage and 92.17%
+fault coverage of 1,187,796 faults. Release 1.5.3 gave 97.56% on the flat
+run, 97.97% for the engines' share and 95.08% for the top's (run record
+21), and a trial on a first layout of release 1.6, with the observe flops
+behind a gated clock, gave 98.51%, 98.85% and 96.48%.
 
-The aim of 98% test coverage at each level is missed, by 0.44% at the top
-and by 0.03% for the engines, whose figure of record is their share of the
-flat run (0.20% for the engine's trial alone). What stays untested is listed below, with the
-test logic that would recover it. That logic is a proposal for a later
-release and is not in this one.
+The aim of 98% test coverage is met on the flat run and for the engines'
+share, the figures of record. The top's own logic, which aims at 98% too,
+reaches 96.30%. The top's share stays short for three reasons
+(``runs/22/budget.txt``, section 4). The faults that need SRAM read data
+stay AU, the capture registers' data and scan-enable pins among them, since
+no bypass feeds those registers. The faults of the top's own logic that
+only the functional outputs show stay unobserved. The shift-path faults
+whose flops' D sees an SRAM output stay ND. A second run with the
+functional outputs compared reaches 98.64% on the flat run and 98.97% for
+the engine alone.
 
-=============================  ======  ==================================================
-Untested faults, flat run      Number  Cause and recovery
-=============================  ======  ==================================================
-AU, seen through SRAMs alone   7,650   Seen only at SRAM inputs or functional outputs,
-                                       recovered by observe points on the SRAM inputs
-AU, need SRAM read data        6,157   Every SRAM output is unknown at capture. A bypass
-                                       in each memory wrapper that, in ``scan_mode``,
-                                       returns the write data and an XOR of the address
-                                       and enables as read data recovers both AU classes
-ND, shift path                 4,326   Mode-pin and ``scan_en`` tree faults that make
-                                       flops take D during shift, where D depends on
-                                       unknown inputs. The functional inputs held at 0
-                                       in ``scan_mode`` and the SRAM bypass make D known
-ND, aborted or undecided       226     Mostly in the twiddle multipliers, over the
-                                       search limit of 1,000 backtracks
-ND, possibly detected          10      Unknown where a value is expected
-=============================  ======  ==================================================
+The flat run's untested faults are listed below by class and reason, beside
+release 1.5.3's.
 
-The SRAM bypass would take one 2-to-1 multiplexer per read-data bit and
-about 15 XOR cells per macro, about 1,200 cells for the 23 SRAMs, and it
-changes the four memory wrappers (``rtl/ihp/mem_*.v``) and their sky130
-twins. The input hold would take about 100 AND cells at the top's
-functional inputs (``rtl/das_adc_capture.v``, ``rtl/das_axil_slave.v`` and
-``rtl/das_output.v``). Together they address the 18,133 AU and shift-path
-faults, enough for more than 99% on the flat run if most are detected. These
-counts are estimates, and nothing of the proposal was built or simulated.
-The coverage reports in ``tests/cases/scan`` list every class by unit. The
-largest AU counts are the engines' FFT delay memories (1,682 each) and the
-top's unwrap banks (1,935) and ring memories (775).
+=====  =============  ===============================================  ========  ========
+Class  Reason         Meaning                                          1.6       1.5.3
+=====  =============  ===============================================  ========  ========
+UD     tied           Tied input or tie cell                           34,289    37,170
+UD     constant       Constant in test mode                            2,438     2,208
+UD     unused         Unused output                                    17,962    17,962
+UD     blocked        Blocked by a test-mode constant                  1,323     917
+UD     redundant      No pattern exists                                755       528
+AU     au-unobserved  Seen only at SRAM inputs or functional outputs   2,582     7,650
+AU     au-access      Needs SRAM read data or a macro pin              2,974     6,157
+ND     aborted        Aborted, 100,000 backtracks (1.5.3: 1,000)       289       222
+ND     undecided      Search undecided                                 0         4
+ND     shift-path     Shift-path fault, D unknown in shift             4,618     4,326
+ND     possible       Possibly detected only                           4         10
+=====  =============  ===============================================  ========  ========
+
+Every unit under 95% test coverage in the flat run is listed below with its
+untested classes. The coverage reports in ``tests/cases/scan`` list every
+class by unit.
+
+====================================  ========  =======  =======
+Unit                                  Test      AU       ND
+====================================  ========  =======  =======
+``(glue)``, each engine               91.25%    45       71
+``u_out_gate``, each engine           66.67%    0        1
+``top/(glue)``                        89.02%    93       140
+``top/(own)``                         72.85%    158      6
+``top/u_adc_capture``                 89.67%    35       3
+``top/u_framer``                      84.24%    422      103
+``top/u_unwrap``                      87.05%    1,503    343
+====================================  ========  =======  =======
+
+After the second search at 100,000 backtracks 289 faults of the flat run
+stay ND aborted or undecided, most in the engines' ``u_fft`` (260),
+``u_cordic`` at the top (16) and the engines' ``u_replica`` (8).
 
 7.6.7 Checks
 ~~~~~~~~~~~~
 
 ``make atpg`` writes the patterns, the fault lists and the coverage reports
 from the routed netlists. The own checks in ``make signoff`` hold the
-committed files without generating them again, as listed below.
+committed files without generating them again, and prove the test logic
+quiet in function, as listed below.
 
 ===============================  ===============================================================
 Target                           Check
 ===============================  ===============================================================
+``check-rtl-equal-1.5``          Proves the RTL with ``scan_mode`` and ``scan_en`` at 0 equal to
+                                 release 1.5's, taken from commit 480db97, at both levels with
+                                 the IHP and the sky130 wrappers, with ``REVISION``'s minor
+                                 value set back to 5 for the proof alone
 ``check-atpg-coverage``          Fault-simulates the committed STIL of each level, with the chain
                                  test simulated again, and holds every fault's class and reason to
-                                 the committed list, proving 100 redundant faults again
+                                 the committed list, proving 100 redundant faults again at
+                                 100,000 backtracks
 ``check-stuck-patterns-LEVEL``   Applies the STIL to the routed netlists in the simulator, every
                                  pattern with the flops loaded at once and every captured state
                                  compared, and 40 patterns shifted through the scan ports
 ``check-atpg-faults``            Plants 210 faults of every class in the simulation, each
                                  through a multiplexer on its pin chosen at run time, and holds
                                  detected or not to the generator's list
-``check-scan-exit``              The entry and exit order of section 7.6.3 with the SRAMs'
-                                 ``BIST_EN`` watched
+``check-atpg-faults-kit``        The same draw with the kit's SRAM models in place of the
+                                 stand-ins, each level's log held to the stand-ins'. Only a UD,
+                                 AU or ND fault that the kit's run detects may differ
+``check-atpg-faults-both``       ``check-atpg-faults`` and then ``check-atpg-faults-kit`` with
+                                 its spoiled twin, in one job
+``check-stil-budget``            Each committed STIL within its size budget, set before
+                                 generation: 6,000,000 bytes for the engine and 64,000,000 for
+                                 the top
+``check-scan-exit``              The entry and exit order of section 7.6.3 on the kit's SRAM
+                                 models, with ``BIST_EN`` and every macro enable watched. An
+                                 enable that ``scan_mode`` holds must stay 0 in scan mode, and
+                                 none may be unknown in function after the exit
+``atpg-budget-bad``              The stuck-at budget's reader (``make atpg-budget``) refuses a
+                                 fault list with a pin renamed and the engine's list in place of
+                                 the top's
 ===============================  ===============================================================
 
-Each has a spoiled twin that must fail, and run record 21 gives their
-results.
+Each check has a spoiled twin that must fail (``check-rtl-equal-1.5-bad``
+turns each file's terms in ``~scan_mode`` to ``scan_mode``,
+``check-stil-budget-bad`` has the writer refuse the engine's file at half
+its size, ``check-atpg-faults-kit-bad`` marks a detected fault as
+differing), and ``atpg-budget-bad`` is one itself. Run record 22 gives
+their results on release 1.6.
+
+7.6.8 Test Logic
+~~~~~~~~~~~~~~~~
+
+Release 1.6's test logic lies in the memory wrappers (``rtl/ihp/mem_*.v``
+and their sky130 twins, which differ only in the macro instance) and in the
+three top units that take functional inputs. It acts only while
+``scan_mode`` is 1.
+
+Each wrapper holds one ``sram_observe`` (``rtl/sram_observe.v``). Bit i of
+its observed nets is XORed into observe flop i mod 2, so two neighbouring
+bits never share a flop, and a wrapper with one observed net has one flop.
+The flops load the XOR in scan mode and hold in function, and they carry
+``keep`` because only the scan chain reads them. A wrapper observes its
+own enables (and a two-port macro's read address), its port's address and
+write data, and the BIST bus's address, data and enables. A port or BIST
+bus that several memories of a unit share is observed at one of them
+(parameters ``OBSERVE_PORT`` and ``OBSERVE_BIST``), after the stuck-at
+budget's pin groups in run record 22. The observed groups are listed
+below.
+
+=======================  ====================  ==========  ===================================  =====
+Memory                   Wrapper               Level       Observed                             Flops
+=======================  ====================  ==========  ===================================  =====
+Replica                  ``mem_1p_512x32``     Engine      Enables, port                        2
+Product buffer           ``mem_1p_512x32``     Engine      Enables, port, BIST bus              2
+Stage 8 and 9 delays     ``mem_2p_256x32``     Engine      Enables, read address, port          2 each
+Framer ring 0            ``mem_2p_512x32``     Top         Enables, read address, port          2
+Framer ring 1            ``mem_2p_512x32``     Top         Enables, read address                2
+Gauge delay              ``mem_2p_256x32``     Top         Enables, read address, port, BIST    2
+                                                           bus
+Unwrap bank 0            ``mem_1p_512x64``     Top         Enables, port                        2
+Unwrap banks 1 to 3      ``mem_1p_512x64``     Top         Enable                               1 each
+=======================  ====================  ==========  ===================================  =====
+
+The block holds 43 observe flops, 8 in each engine and 11 at the top. The
+test logic's cells in the routed netlists of commit a0b3054, traced from
+the observe flops and from the macros' enable pins and the functional
+input ports, are listed below by role.
+
+===========================================  ===============================  ===============================
+Role                                         ``pc_engine``                    ``rosebud_das``, own logic
+===========================================  ===============================  ===============================
+Observe flops (``sg13g2_sdfrbpq_1``)         8                                11
+XOR trees, cells that feed only them         168 (158 XNOR2, 10 XOR2)         155 (147 XNOR2, 8 XOR2)
+Hold of the observe flops in function        8 (5 MUX2, 3 merged into the     11 (8 MUX2, 3 merged into the
+                                             trees' last gates)               trees' last gates)
+Macro enables held off by ``~scan_mode``     20 pins, each from an AND2       34 pins, from NOR2, NOR2B,
+                                                                              AND3 and OR3 with inverter
+Macro enables tied off                       4                                6
+Functional inputs held at 0                  None                             103 bits, 34 (``adc_*``,
+                                                                              ``m_axis_tready``) at an AND2;
+                                                                              ``s_axil_*`` merged into the
+                                                                              slave's first gates
+===========================================  ===============================  ===============================
+
+Synthesis added 2,338 um2 to the engine and 3,671 um2 to the top for the
+test logic (commit 35bd292, with the observe flops still behind a clock
+gate), within the spare area of the floorplan section. The layouts start
+at 64.9% (engine) and 59.7% (top) utilization.
+
+The macros' constant pins (``A_DLY``, the bit masks, a two-port macro's
+unused read and write enables and data) are tied. The layout flow gives
+each macro one tie cell per value and per run of at most eight tied pins,
+the kit's fanout limit, in place of one cell a pin. An engine holds 73 such
+tie cells, where release 1.5.3 held 552, and the top 146, where it held
+1,110 (``build/*/4_place.log``). A tie cell's fault at the other value is
+seen only at the macro's pins, so each cell that goes removes an AU fault.
+
+In shift and capture each macro stands still. ``BIST_EN`` is 0, and every
+functional and BIST enable (``MEN``, ``BIST_MEN``, ``BIST_WEN``,
+``BIST_REN``) is ANDed with ``~scan_mode`` in the wrapper, so the macro
+neither reads nor writes. Left to follow the flops, the enables would read
+and write the macros at random as the chains shift, and a read's data would
+depend on contents that no pattern sets. Held off, the kit model's output
+stays unknown, as the pattern generator's stand-in has it, and the scan
+exit check (``make check-scan-exit``) watches ``BIST_EN`` and every macro
+enable on the kit's models. The read data are not bypassed in scan mode,
+because a 2-to-1 multiplexer between a macro's output and its capture
+register costs more than the +0.154 ns that the SRAM read paths keep at
+7.5 ns (run record 20, section 4). The capture registers' data and
+scan-enable pin faults therefore stay AU.
+
+The top's functional inputs (``adc_i``, ``adc_q``, ``adc_pulse_start``,
+``m_axis_tready`` and every ``s_axil_*`` input) are ANDed with
+``~scan_mode`` at the first gate after each port, in ``das_adc_capture``,
+``das_axil_slave`` and ``das_output``. The functional outputs are not
+observed, and the engines' ports are neither held nor observed.
+
+The observe flops run on the free ``clk_core`` and load only in scan mode,
+through a hold multiplexer. A clock gate with its enable tied low and
+``scan_mode`` as test enable was tried first, on a trial layout, and the
+timer then stopped the clock at the gate in shift as well, which left the
+next flop's scan input untimed. The free clock costs the flops' clock pins
+and the hold multiplexers' power in function. The engine draws 32.05 mW on
+the workload at 125 MHz (run 22d) against release 1.5.2's 31.75 mW (run
+20m), a difference that includes the rest of the test logic and the new
+layout.
 
 8 Registers and Replica
 =======================
@@ -1023,7 +1205,7 @@ Address            Name               Access  Domain  Reset        Content
 0x001C             ``IGNORED``        RO      core    0            Ignored markers, wraps
 0x0020             ``DROPPED``        RO      core    0            Dropped bins, wraps
 0x0024             ``ID``             RO      cfg     0x524F5344   Block identifier
-0x0028             ``REVISION``       RO      cfg     0x00000105   Release, major (15:8) and minor
+0x0028             ``REVISION``       RO      cfg     0x00000106   Release, major (15:8) and minor
                                                                    (7:0), set by tie cells
 0x0034             ``MBIST_CTRL``     W       core    0            Bit 0 ``START`` of a memory
                                                                    test, reads 0
@@ -1042,8 +1224,8 @@ interface specification, section 4.1.
 
 Release 1.4 added the read-only register ``REVISION`` at 0x0028, which was
 unmapped in release 1.3 and answered SLVERR. It reads the release's major
-number in bits 15:8 and its minor number in bits 7:0, 0x00000105 for release
-1.5. A write to it is answered with SLVERR, as one to ``ID``, and has no
+number in bits 15:8 and its minor number in bits 7:0, 0x00000106 for release
+1.6 and 0x00000105 for releases 1.5 to 1.5.3. A write to it is answered with SLVERR, as one to ``ID``, and has no
 effect. Release 1.5 adds ``MBIST_CTRL`` and ``MBIST_STATUS`` at 0x0034 and
 0x0038, which release 1.4 answered with SLVERR (section 7.4, interface
 specification, section 3.1). The other registers and the top's ports are
@@ -1110,11 +1292,11 @@ in the top's metal layers. The engines carry no revision, so an engine change
 needs this edit of the top as well. The release notes of the change give the
 new value.
 
-Release 1.5.1 is a new layout of release 1.5's logic, not a metal-only
-change, so it keeps 0x00000105 (section 1.3). A metal-only fix is made on
-release 1.5.1's layout, which the SHA-256 of its views in
-``doc/release_views.txt`` identifies, since release 1.5's layout reads the
-same value.
+Releases 1.5.1 to 1.5.3 are new layouts of release 1.5's logic, not
+metal-only changes, so they keep 0x00000105 (section 1.3). Release 1.6
+changes the logic and reads 0x00000106. A metal-only fix is made on release
+1.6's layout, which the SHA-256 of its views in ``doc/release_views.txt``
+identifies.
 
 8.5 Spare Cells
 ---------------
@@ -1221,22 +1403,34 @@ up with one bin in two ``clk_core`` cycles.
 10 Known Misses
 ===============
 
-Every check of the sign-off passes at both levels and both grades (runs
-20m, 20n, 20q and 20r). The one target that is still missed is a target of
-the layout flow, listed below with its figure and cause. Detailed routing is
-clean.
+The targets that release 1.6 still misses are listed below with their
+figures and causes. Detailed routing is clean.
 
 ================================  =========================  =====================================================
 Item                              Figure                     Cause
 ================================  =========================  =====================================================
-Global-route overflow at the top  32 gcell edges, 33 tracks  Over the capacity held back for the detailed router,
-                                  (run 20c, layouts of       23 edges along the north SRAM row's pin edges and 9
-                                  commit 32be856)            in the band below, each by one track. The crowding
-                                                             moves with every placement; the best layout of
-                                                             release 1.5.2 had 3 edges (run 20a) and release
-                                                             1.5.1 had 6 (run record 20, section 4). The
-                                                             engine's overflow is 0.
+Global-route overflow at the top  1 gcell edge, 1 track      A vertical edge at the die's north edge (x 1598 um,
+                                  (layouts of commit         y 2304 um), which the AXI4-Lite inputs
+                                  a0b3054)                   ``s_axil_wdata[4]`` and ``[7]`` share. It is the
+                                                             best figure of every release. Release 1.5.3 had
+                                                             32 edges, and this release's attempt to give the
+                                                             long nets their wide rule before the full global
+                                                             route ended at 17. The engine's overflow is 0.
+Stuck-at test coverage, the       96.30% of collapsed        Faults that need SRAM read data, the capture
+top's share of the flat run       faults (aim 98%)           registers' data and scan-enable pins among them,
+                                                             which no bypass reaches, faults in the top's own
+                                                             logic that only the functional outputs show, and
+                                                             shift-path faults whose flops' D sees an SRAM output
+                                                             (section 7.6.6).
 ================================  =========================  =====================================================
+
+In the sign-off runs of the working tree the engine passes every check but
+the sign-off's planted-fault check, whose faults were written for release
+1.5's RTL and are being written again (runs 22d and 22e), and its
+memory-test configurations pass (22f and 22g). Of the top's runs, 22h failed
+mutants (its bench did not start) and levels (the engine's run failed), with
+30 checks passed, and 22i failed levels (the engine's run failed), with 31
+checks passed. Its memory-test configurations passed (22j, 22k).
 
 The known weaknesses, which fail no check, are listed below.
 
@@ -1250,17 +1444,16 @@ Clock edge at the pins            The views' longest ``clk_core`` path passes 5.
                                   pin (section 5.2, release 1.1's views; not measured again).
 Clock aims                        The top's delay chains are aimed at 4.81 ns (``clk_core``) and 4.85 ns
                                   (``clk_cfg``) when the tree is built and trimmed after repair in steps of about
-                                  20 ps. ``clk_core``'s port registers stand 32 ps above the window's 4.8 ns and
-                                  its latest sink 43 ps below 5.05 ns, so the aims are set again after a change of
+                                  20 ps. ``clk_core``'s port registers stand 24 ps above the window's 4.8 ns and
+                                  its latest sink 60 ps below 5.05 ns, so the aims are set again after a change of
                                   floorplan or abstract (section 5.2).
 Mutant survivors                  The benches catch 100% of the drawn mutants in the engine and at the top (70%
                                   and 95% of the control mutants). Top 92 and engine 90, 99 and 100 are proved to
                                   change no output, 90 and 100 under the memory test rule of section 7.4. Engine
                                   94, 97 and 104 rest on reasoning from the RTL, not proof (run record 20).
-Setup margins at 7.5 ns           +0.239 ns in the engine (run 20n), +0.100 ns at the top (run 20r) and
-                                  +0.099 ns in flat timing, on the engine's stage 9 delay memory input from the
-                                  twiddle-9 multiplier and on the core reset synchronizer's fan-out to the
-                                  CORDIC's and gauge compare's synchronous resets (section 5.5).
+Setup margins at 7.5 ns           +0.278 ns in the engine (run 22e), on the replica memory's read into its
+                                  capture register, and +0.117 ns at the top (run 22i), on ring 0's read, and
+                                  +0.117 ns in flat timing (section 5.5).
 Engine views at the top           The top is timed by the engines' Liberty, which reads hold through the engine
                                   pins better than flat timing does; the flat check holds every path through
                                   them to 30 ps (section 5.5).
@@ -1268,9 +1461,18 @@ Spare flops                       The spare flops run on the free clock and cost
                                   pins and 1.13 mW in its tree (run 17).
 Memories' functional pins         The memory test bypasses them. The functional test program of section 7.5 covers
                                   211 of 232 graded stuck pins on the RTL; the misses are listed there.
-Stuck-at coverage                 The aim of 98% test coverage is missed: 97.56% at the top and 97.97% for the
-                                  engines' share of the flat run, mostly for lack of access to the SRAMs' inputs
-                                  and read data in scan mode (section 7.6.6).
+Observe parity                    Each wrapper XORs its observed nets into two flops, bit i into flop i mod 2. A
+                                  fault that flips an even number of the bits that meet in one flop cancels there
+                                  and stays unseen. The pattern generator simulates the trees, so its classes
+                                  count such faults as they are.
+Observe flops in function         The equivalence with release 1.5 compares only what the function reads, so it
+                                  does not prove that the observe flops hold in function. They load only in
+                                  ``scan_mode`` by the RTL and nothing functional reads them (section 7.6.8).
+Observe flops' clock              The observe flops run on the free clock, so their clock pins and hold
+                                  multiplexers draw power in function (section 7.6.8).
+SRAM read data in test            No bypass feeds the capture registers in scan mode, so the faults that need
+                                  SRAM read data, the capture registers' data and scan-enable pins among them,
+                                  stay AU (section 7.6.8).
 ================================  ================================================================================
 
 11 Sources of the Figures
@@ -1278,38 +1480,42 @@ Stuck-at coverage                 The aim of 98% test coverage is missed: 97.56%
 
 The figures of these notes, and the run or make target that each was read
 from, are listed below. The rows that depend on the top's layout are read
-again after each change of it.
+again after each change of it. Release 1.6's layouts are those of commit
+a0b3054, and the rows that still give commit 32be856 were not read again
+on them.
 
 ==============================  ============  ================================================  ==========================
 Figures                         Depends on    Run or make target                                Commit
 ==============================  ============  ================================================  ==========================
 Pin map, supply straps          Top layout    ``scripts/pin_map.py`` on                         32be856
 (sections 3 and 4.1)                          ``build/rosebud_das/final.def``
-Outline, pins                   Top layout    ``make check-pins`` against release 1.5's LEF     32be856
+Outline, pins                   Top layout    ``make check-pins`` against release 1.5's LEF     a0b3054
 Keep-out (section 2)            Top layout    ``make check-rosebud_das``                        51ac044
 TopMetal2 spacing               Top layout    ``make check-tm2``                                32be856
-Insertion delay                 Top layout    ``make check-insertion``                          32be856
+Insertion delay                 Top layout    ``make check-insertion``                          a0b3054
 Clock-tree-path arcs            Top layout    ``make views``, Liberty views                     52e9db9
-Flat timing                     Top layout    ``make check-flat-timing``                        32be856
-Timing, IR, power of the top    Top layout    Sign-off runs 20q (125 MHz) and 20r (133 MHz)     32be856
-Engine timing, IR, power        Engine        Sign-off runs 20m (125 MHz) and 20n (133 MHz)     32be856
-Memory test's power and IR      Both layouts  Sign-off runs 20o and 20s (125 MHz), 20p and      32be856
-(section 7.4)                                 20t (133 MHz)
-Scan chains                     Placement     ``make place-rosebud_das``, ``place-pc_engine``   32be856
+Flat timing                     Top layout    ``make check-flat-timing``                        a0b3054
+Timing, IR, power of the top    Top layout    Sign-off runs 22h (125 MHz) and 22i (133 MHz)     a0b3054
+Engine timing, IR, power        Engine        Sign-off runs 22d (125 MHz) and 22e (133 MHz)     a0b3054
+Memory test's power and IR      Both layouts  Sign-off runs 22f and 22j (125 MHz), 22g and      a0b3054
+(section 7.4)                                 22k (133 MHz)
+Scan chains                     Placement     ``make place-rosebud_das``, ``place-pc_engine``   a0b3054
 Scan shift (section 7.2)        Top layout    ``make check-scan-rosebud_das``, run 20y          32be856
-Tester patterns (section 7.3)   Top layout    ``make scan-patterns``                            32be856 (routed top)
+Tester patterns (section 7.3)   Top layout    ``make check-patterns-rosebud_das``, run 20y      32be856
 Spare groups                    Both layouts  ``make check-spares``, ``make spare-places``      32be856
-Throughput, latency             RTL           Bench checks of runs 20m and 20q                  RTL of 480db97
-Memory test length              RTL           Top bench run ``registers``, engine bench run     RTL of 480db97
-(section 7.4)                                 ``mbist``, runs 20m and 20q
-Stuck-at patterns, coverage     Both layouts  ``make atpg``, run record 21                      32be856 (routed
+Throughput, latency             RTL           Bench checks of runs 22d and 22h                  a0b3054
+Memory test length              RTL           Top bench run ``registers``, engine bench run     a0b3054
+(section 7.4)                                 ``mbist``, runs 22d and 22h
+Stuck-at patterns, coverage     Both layouts  ``make atpg``, run record 22                      a0b3054 (routed
 (section 7.6)                                                                                   netlists)
-Scan rules (section 7.6.4)      Both layouts  ``make atpg-rules``                               32be856
+Scan rules (section 7.6.4)      Both layouts  ``make atpg-rules``                               a0b3054
 Scan exit (section 7.6.3)       Both layouts  ``make check-scan-exit``                          32be856
+Test logic's cells (7.6.8)      Both layouts  Traced in ``build/*/final.v``                     a0b3054
+Tie cells on macro pins         Placement     ``build/*/4_place.log``                           a0b3054
 ==============================  ============  ================================================  ==========================
 
 The pin and strap tables are generated (section 3) from release 1.5.2's
 top, commit 32be856, and are refreshed with the command in their header.
-Their rows are release 1.5's, since release 1.5.2 keeps its pins, outline
-and straps, and ``make check-pins`` holds the pins against release 1.5's
-LEF.
+Their rows are release 1.5's, since releases 1.5.2 and 1.6 keep its pins,
+outline and straps, and ``make check-pins`` holds the pins against release
+1.5's LEF.
