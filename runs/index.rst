@@ -39,6 +39,8 @@ No.  Run                               Stage         Setup WNS   TNS      Hold W
      8.0 ns)
 21   Stuck-at patterns, release        test, sign-   +0.100 ns   0        +0.088 ns  32        0    6.998 mm2
      1.5.3 (layouts of run 20)         off
+22   Test logic, release 1.6 (7.5 ns;  sign-off      +0.117 ns   0        +0.107 ns  1         0    6.998 mm2
+     +0.617 ns at 8.0 ns)
 ===  ================================  ============  ==========  =======  =========  ========  ===  ===========
 
 From run 06 on, the timing is the sign-off command's (hold at the fast corner
@@ -96,4 +98,8 @@ grading (memory_program.rst) and the mutant proofs (mutants.rst). Run 21
 adds stuck-at capture patterns and coverage to release 1.5.2's netlists with
 the project's own pattern generator and chain-test simulators, checks them
 on the gates, and holds the release run of release 1.5.3
-(21_stuck_at.rst).
+(21_stuck_at.rst). Run 22 adds the test logic that a recovery budget chose (SRAM
+input observation, the macros' enables held off and the top's functional
+inputs held in ``scan_mode``, shared macro ties), lays both levels out
+again, generates the stuck-at patterns again and holds the whole runs and
+the release run of release 1.6 (22_test_logic.rst, excerpts in runs/22).
