@@ -436,9 +436,9 @@ hand-made cases, the scan rule and chain simulator checks, the engine's
 stuck-at STIL on its routed netlist, the scan exit, the STIL size budget and
 the stuck-at budget's hand-made cases, each with its spoiled inputs. The benches hold
 the memory tests of both levels. It ends with a line `ci: N passed, N
-failed`; from a clean clone of commit a0ee2af, with an empty home folder,
-it passed in 17 minutes beside the release run of release 1.5.3 (30
-passed, 0 failed, run 21z).
+failed`; from a clean clone of commit 8603323, with an empty home folder,
+it passed in 23 minutes beside the release run of release 1.6 (33 passed,
+0 failed, run 22z, runs/22/ci.txt).
 
 Other targets are listed below.
 
