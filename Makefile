@@ -647,7 +647,7 @@ signoff_pair    = \
 OWN_CHECKS_LOG  := $(BUILD)/own_checks.log
 
 signoff: synth views feed engine-feed
-	@$(MAKE) --no-print-directory own-checks > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
+	@$(MAKE) --no-print-directory -k own-checks > $(OWN_CHECKS_LOG) 2>&1 & own=$$!; \
 	start=$$(date +%s); \
 	( $(call signoff_pair,pc_engine) ) && engines=0 || engines=1; \
 	( $(call signoff_pair,rosebud_das) ) && top=0 || top=1; \

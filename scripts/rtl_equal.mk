@@ -112,6 +112,12 @@ rtl_equal_spoil = \
         fi; \
     fi;
 
+# A spoiled top can take the proof minutes to tell apart: with m_axis_tready
+# held in function, the difference shows only once a bin reaches the output.
+# On a loaded machine the IHP proof of that copy ran out of the 300 s that
+# the main proofs get (release run of 8603323), so the twin gets 900 s.
+check-rtl-equal-1.5-bad: RTL_EQUAL_WALL := 900
+
 check-rtl-equal-1.5-bad:
 	@mkdir -p $(RTL_EQUAL_BAD); \
 	{ $(call rtl_equal_trees,$(RTL_EQUAL_BAD)); } || exit 1; \
