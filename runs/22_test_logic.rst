@@ -146,8 +146,10 @@ Gcell edges over capacity, last route       0                           1 (32)
 Release 1.5.3's figures are given in brackets where they differ. The
 trial layouts of 22b were judged from their routes, which take about four
 minutes for both levels, and the placed netlists of the layouts of record
-were run through ``make atpg-placed`` for this record afterwards (section
-4). No layout was routed on a guess: each was read at placement (flow setup
+were run through ``make atpg-placed`` for this record afterwards: 98.74%
+flat of 792,194 collapsed faults (no clock-tree or hold buffers yet) and
+98.92% for the engine alone, against 98.62% and 98.83% on the routed
+netlists (53 minutes, at low priority beside the release run). No layout was routed on a guess: each was read at placement (flow setup
 at the placed stage +0.017 ns at the top) and again after routing.
 
 The SRAM-read class and the input ports' paths are listed below at both
@@ -316,7 +318,21 @@ each spoiled input refused. At 7.5 ns the flat SRAM-read class holds 168
 endpoints under 0.3 ns with +0.117 ns the least, against 234 and +0.099 ns
 on release 1.5.3's layouts.
 
-«ECO»
+The metal-only ECO trials were made again on the layouts of record with
+``make eco-checks SIGNOFF_FLAGS=--record``. The engine's trial gives a
+replica multiplier's XOR gate to a spare 13.4 um away, and the top's moves
+``REVISION`` bit 0 from its low tie to the spare high tie 3.8 um away, so
+that the top reads 0x00000107 (``eco/rosebud_das.patch`` now sets 0x0106
+to 0x0107). The engine's trials passed at both grades (22u, 22v:
+``SIGNOFF PASS pc_engine_eco`` and ``pc_engine_133_eco``, 30 checks each,
+figures recorded; a first run without ``--record`` failed only its record
+check, whose rows were release 1.5.2's). The top's trials (22w, 22x) passed
+every check that ran, 30 and 28 of them, DRC and LVS among them, but
+``levels``, which reads the engine's run of record 22d and its FAIL of the
+old planted faults; they were stopped before their record check, together
+with the release run that a full disk had failed (section 6), and the
+trials' own checks on the ECO'd databases did not run. The top's trials are not signed off in this
+release.
 
 6 Release Run and CI
 ====================
@@ -341,7 +357,7 @@ The following were not done, or were checked only in part.
   function, since no compared point reads them.
 * The trial layouts were judged after routing, which takes four minutes,
   and ``make atpg-placed`` on the placed netlists of the layouts of record
-  ran after their routing, for this record.
+  ran after their routing, for this record (section 3).
 * The sky130 reference's cycle-for-cycle match, the ports against releases
   1.2 to 1.5 and the memory test program run in the release run's own
   checks (section 6), not separately.

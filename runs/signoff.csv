@@ -35,18 +35,18 @@ pc_engine_133_eco,bench_block_latency_cycles,2057
 pc_engine_133_eco,bench_mbist_cycles,10248
 pc_engine_133_eco,bench_mbist_end_ns,77074
 pc_engine_133_eco,bench_mbist_start_ns,214
-pc_engine_133_eco,cell_area_um2,585273
+pc_engine_133_eco,cell_area_um2,585694
 pc_engine_133_eco,core_area_um2,1.17896e+06
 pc_engine_133_eco,die_area_um2,1.20826e+06
 pc_engine_133_eco,excepted_endpoints,0
 pc_engine_133_eco,exceptions,6
-pc_engine_133_eco,hold_slack_ns,0.115249
+pc_engine_133_eco,hold_slack_ns,0.119079
 pc_engine_133_eco,period_ns,7.5
-pc_engine_133_eco,power_mw,33.866
-pc_engine_133_eco,setup_slack_ns,0.239105
-pc_engine_133_eco,synth_cells,27936
-pc_engine_133_eco,timed_endpoints,28116
-pc_engine_133_eco,wire_length_um,1.29999e+06
+pc_engine_133_eco,power_mw,34.1858
+pc_engine_133_eco,setup_slack_ns,0.27809
+pc_engine_133_eco,synth_cells,28161
+pc_engine_133_eco,timed_endpoints,27448
+pc_engine_133_eco,wire_length_um,1.31263e+06
 pc_engine_133_mbist,bench_block_latency_cycles,2057
 pc_engine_133_mbist,bench_mbist_cycles,10248
 pc_engine_133_mbist,bench_mbist_end_ns,77074
@@ -67,18 +67,18 @@ pc_engine_eco,bench_block_latency_cycles,2057
 pc_engine_eco,bench_mbist_cycles,10248
 pc_engine_eco,bench_mbist_end_ns,82212
 pc_engine_eco,bench_mbist_start_ns,228
-pc_engine_eco,cell_area_um2,585273
+pc_engine_eco,cell_area_um2,585694
 pc_engine_eco,core_area_um2,1.17896e+06
 pc_engine_eco,die_area_um2,1.20826e+06
 pc_engine_eco,excepted_endpoints,0
 pc_engine_eco,exceptions,6
-pc_engine_eco,hold_slack_ns,0.115249
+pc_engine_eco,hold_slack_ns,0.119079
 pc_engine_eco,period_ns,8
-pc_engine_eco,power_mw,31.7499
-pc_engine_eco,setup_slack_ns,0.739105
-pc_engine_eco,synth_cells,27936
-pc_engine_eco,timed_endpoints,28116
-pc_engine_eco,wire_length_um,1.29999e+06
+pc_engine_eco,power_mw,32.0497
+pc_engine_eco,setup_slack_ns,0.77809
+pc_engine_eco,synth_cells,28161
+pc_engine_eco,timed_endpoints,27448
+pc_engine_eco,wire_length_um,1.31263e+06
 pc_engine_mbist,bench_block_latency_cycles,2057
 pc_engine_mbist,bench_mbist_cycles,10248
 pc_engine_mbist,bench_mbist_end_ns,82212

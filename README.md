@@ -157,8 +157,9 @@ Closed:
   drop in own configurations at both grades (runs 22f, 22g, 22j and 22k).
 - Spare groups at both levels, their places and mix in the integration
   notes (section 8.5) and `doc/spare_groups_*.txt`, and the metal-only ECO
-  stage with its two trials signed off on release 1.5.2's layouts at both
-  grades (`make eco`, `make eco-checks`, runs 20u to 20x).
+  stage, whose engine trial is signed off on release 1.6's layouts at both
+  grades (`make eco-checks`, runs 22u and 22v); the top's trial is open
+  (below).
 - The SoC sees no change at the ports: the routed netlists equal release
   1.5's, 1.4's, 1.3's and 1.2's RTL, taken from git, at `m_axis_*` and
   `s_axil_*` in every cycle of the workload (`make check-ports-1.5` and the
@@ -212,6 +213,15 @@ Open, a target of the stuck-at test that the sign-off does not judge:
   faults of the top's own logic that only the functional outputs show stay
   unobserved, because their observe logic did not fit the top's spare area.
   Shift-path faults whose flops' D sees an SRAM output stay ND.
+
+Open, the top's metal-only ECO trial on the new layouts:
+
+- The top's trials (runs 22w and 22x, `REVISION` bit 0 moved to a spare
+  tie) passed every check that ran, DRC and LVS among them, but `levels`,
+  which read the engine's run of record 22d and its failure of the planted
+  faults written for release 1.5's RTL. They were stopped before their
+  record check, and the trials' own checks on the ECO'd databases did not
+  run (run record 22, section 5). The engine's trials passed (22u, 22v).
 
 Known weaknesses, which fail no check:
 
@@ -370,7 +380,7 @@ below.
 | IR drop a level / both added, workload | <= 1.5% / 3% | 0.119% (0.089%) | 0.426%; 0.545% added (0.427%; 0.516%) | met |
 | Memory test's power and IR drop at 133.33 MHz (own configuration) | measured, <= 1.5% a level | 19.44 mW, 0.086% (22g) | 137.7 mW, 0.480%; 0.566% added (22k) | met |
 | Reset ports' bound | half the period, 3.75 ns | - | met (22i) | met |
-| Metal-only ECO trial at 7.5 ns (own configuration) | SIGNOFF PASS, frozen base layers | PASS, 4 nets rerouted (20v, 1.5.3) | PASS, bits 1 and 0 of `REVISION` on spare ties, 2 nets rerouted (20x, 1.5.3) | met |
+| Metal-only ECO trial at 7.5 ns (own configuration) | SIGNOFF PASS, frozen base layers | PASS, a replica gate taken over by a spare (22v) | every check that ran passed but levels, stopped before record (22x); bit 0 of `REVISION` on a spare tie | open |
 
 The targets of the 125 MHz grade and those that both grades share on the
 one layout are listed below.
@@ -394,7 +404,7 @@ one layout are listed below.
 | RTL with `scan_mode` at 0 against release 1.5 (own check) | equivalent, both levels and kits | proved (run record 22) | proved (run record 22) | met |
 | Ports against release 1.5, cycle for cycle (own check) | identical | - | identical, 34,519 and 35,973 cycles (also against 1.4, 1.3 and 1.2; 1.5.3) | met |
 | Spare of each kind within 150 um of every cell (own check) | each kind | 132.1 um, 72 groups (1.5.3) | 142.1 um, 50 groups (1.5.3) | met |
-| Metal-only ECO trial (own configuration) | SIGNOFF PASS, frozen base layers | PASS, a replica gate taken over by a spare, 4 nets rerouted (20u, 1.5.3) | PASS, the same change (20w, 1.5.3) | met |
+| Metal-only ECO trial (own configuration) | SIGNOFF PASS, frozen base layers | PASS, a replica gate taken over by a spare (22u) | every check that ran passed but levels, stopped before record (22w) | open |
 | Global-route overflow (flow) | 0 | 0 | 1 gcell edge (32) | open |
 | Routing, antenna, DRC, LVS | clean | clean (22d) | clean (22h) | met |
 | IR drop a level, workload | <= 1.5% | 0.112%, fed at the top's joins (0.083%) | 0.399%, fed at the straps' ends (0.400%) | met |
