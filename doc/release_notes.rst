@@ -10,7 +10,7 @@ mode and lays both levels out again. Nothing changes in function: with
 ``scan_mode`` at 0 the RTL is proved equal to release 1.5's at both levels
 and with both kits' memory wrappers (``make check-rtl-equal-1.5``), and
 only ``REVISION`` reads 0x00000106. The outline and every pin are release
-1.5's (``make check-pins``). Release 1.6 is commit «COMMIT». It contains
+1.5's (``make check-pins``). Release 1.6 is commit b1025c4 (later commits add records and documents). It contains
 the following:
 
 * The RTL change of section 2, with its reason in section 3.
@@ -97,7 +97,7 @@ release run 22y and of ``make atpg`` on the routed netlists of commit a0b3054.
 ==========================================  ==================  ===================  ===================
 Target                                      Required            ``pc_engine``        ``rosebud_das``
 ==========================================  ==================  ===================  ===================
-Sign-off verdict, both grades, release      SIGNOFF PASS        «E»                  «T»
+Sign-off verdict, both grades, release      SIGNOFF PASS        PASS, 31 checks      PASS, 32 checks
 bars
 Setup, slow corner, 8.0 / 7.5 ns            >= 0                +0.778 / +0.278 ns   +0.617 / +0.117 ns
 Hold, fast corner, every mode               >= 30 ps            +0.119 ns            +0.107 ns
@@ -170,4 +170,13 @@ the equivalence proof does not show.
 8 Reproduction
 ==============
 
-«REPRO»
+``make -j4 signoff SIGNOFF_FLAGS=--release`` from a clean clone of
+b1025c4 with an empty home folder (release run 22y) ends with SIGNOFF PASS
+for ``pc_engine``, ``pc_engine_133``, ``rosebud_das`` and
+``rosebud_das_133`` with the release bars, every own check, the flat
+checks and the memory test's power and IR runs, and the views' sums equal
+to ``doc/release_views.txt``. The own checks, the stuck-at ones among them,
+run beside the sign-off runs, so they add «ADDED» to the run, which took
+«TOTAL» minutes (run record 22, section 6). CI from a clean clone of
+8603323 passed its 33 steps in 23 minutes (run 22z). Release 1.5.3 is
+rebuilt from a clean clone of a0ee2af as before; that was not run again.

@@ -297,17 +297,17 @@ The figures of the runs of record are listed below. The power goals of
 release 1.3 and the IR-drop limits hold at both grades, and the top counts
 each engine at its own run's power.
 
-================================  ==============  ==============  ==============  ==============
-Figure                            ``pc_engine``   ``pc_engine``   ``rosebud_das``  ``rosebud_das``
-                                  125 MHz         133 MHz         125 MHz          133 MHz
-================================  ==============  ==============  ==============  ==============
-Setup, slow corner                +0.778 ns       +0.278 ns       +0.617 ns        +0.117 ns
-Hold, fast corner                 +0.119 ns       +0.119 ns       +0.107 ns        +0.107 ns
-Power, workload                   32.05 mW        34.19 mW        167.13 mW        178.27 mW
-IR drop, workload                 0.112%          0.119%          0.399%           0.426%
-Power, memory test                18.22 mW        19.44 mW        129.06 mW        137.66 mW
-IR drop, memory test              0.080%          0.086%          0.450%           0.480%
-================================  ==============  ==============  ==============  ==============
+================================  ================  ================  ================  ================
+Figure                            ``pc_engine``     ``pc_engine``     ``rosebud_das``   ``rosebud_das``
+                                  125 MHz           133 MHz           125 MHz           133 MHz
+================================  ================  ================  ================  ================
+Setup, slow corner                +0.778 ns         +0.278 ns         +0.617 ns         +0.117 ns
+Hold, fast corner                 +0.119 ns         +0.119 ns         +0.107 ns         +0.107 ns
+Power, workload                   32.05 mW          34.19 mW          167.13 mW         178.27 mW
+IR drop, workload                 0.112%            0.119%            0.399%            0.426%
+Power, memory test                18.22 mW          19.44 mW          129.06 mW         137.66 mW
+IR drop, memory test              0.080%            0.086%            0.450%            0.480%
+================================  ================  ================  ================  ================
 
 The flat checks on the sign-off's netlists and parasitics (22m,
 ``runs/22/flat_checks.txt``) pass at both grades: +0.617 ns of setup at
