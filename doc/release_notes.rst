@@ -176,7 +176,7 @@ for ``pc_engine``, ``pc_engine_133``, ``rosebud_das`` and
 ``rosebud_das_133`` with the release bars, every own check, the flat
 checks and the memory test's power and IR runs, and the views' sums equal
 to ``doc/release_views.txt``. The own checks, the stuck-at ones among them,
-run beside the sign-off runs, so they add «ADDED» to the run, which took
-«TOTAL» minutes (run record 22, section 6). CI from a clean clone of
+run beside the sign-off runs, and had ended when the sign-off runs did, 2,800 s after the start;
+the run took 65 minutes (run record 22, section 6). CI from a clean clone of
 8603323 passed its 33 steps in 23 minutes (run 22z). Release 1.5.3 is
 rebuilt from a clean clone of a0ee2af as before; that was not run again.

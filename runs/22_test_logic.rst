@@ -337,7 +337,54 @@ release.
 6 Release Run and CI
 ====================
 
-«RELEASE»
+The release run 22y, ``make -j4 signoff SIGNOFF_FLAGS=--release`` from a
+clean clone of b1025c4 with an empty home folder, ended as listed below
+(excerpts in ``runs/22/release_checks.txt``).
+
+==============================  ==============================================================
+Step                            Result
+==============================  ==============================================================
+Syntheses, layouts, views       View sums equal to ``doc/release_views.txt`` (32 views)
+``pc_engine``, ``_133``         SIGNOFF PASS, 31 checks each, release bars
+``rosebud_das``, ``_133``       SIGNOFF PASS, 32 checks each, release bars
+Own checks, beside the          Every one passed, each spoiled twin refused (exit 0 after
+sign-off runs                   2,800 s, when the sign-off runs ended)
+Flat checks, power breakdowns,  Pass: flat timing, insertion, parasitics, the engine's Liberty,
+                                each spoiled input refused; memory test's power and IR
+                                with ``--only power,ir``
+memory test's power and IR
+Whole run                       65 minutes (3,890 s)
+==============================  ==============================================================
+
+The own checks ran beside the sign-off runs and had ended when the top's
+pair ended, 2,800 s after the start, so the stuck-at checks add no time of
+their own to the run (release 1.5.3's took about 23 minutes after its
+sign-off runs). They share the machine with the sign-off runs, which slows
+both; the run was not repeated with the stuck-at checks left out, so their
+share of the load is not measured. Among the own checks, the planted-fault
+cross-check with the kit's SRAM models agrees with the stand-ins on all
+150 engine faults and 60 top faults, none detected through read data,
+which retires release 1.5.3's one difference; the equivalence with release
+1.5's RTL passes its four proofs in 41 s and its twin refuses all 12
+spoiled files; ports against releases 1.2 to 1.5, sky130 against IHP, the
+memory test program and the scan exit with every macro enable watched
+pass.
+
+Two earlier attempts did not pass. At 8603323 the four sign-off runs passed,
+but the equivalence twin's IHP proof of the top with ``das_output.v``
+spoiled ended undecided at its 300 s wall on a machine loaded by CI and the
+other own checks, where the sky130 proof of the same copy found the
+difference at ``m_axis_tvalid``; the twin now has 900 s a proof, and the own
+checks run on with ``-k`` so that one failure hides no other. The first
+attempt at b1025c4 failed the engine's planted-fault check when the disk
+filled with the faults' project copies beside the ECO trials and the
+placed stuck-at run; it was stopped, the disk cleared and the run started
+again with nothing else but the placed run at low priority.
+
+CI from a clean clone of 8603323 with an empty home folder passed its 33
+steps in 23 minutes beside the first release attempt (22z,
+``runs/22/ci.txt``). The later commits change the own checks' recipe, the
+twin's wall and documents.
 
 7 Not Done or Unchecked
 =======================

@@ -35,15 +35,21 @@ fault coverage) of 812,766 collapsed faults on the flat run, 99.00% for the
 engines' share and 96.30% for the top's, and the engine alone (a trial)
 gives 369 patterns and 98.83% (integration notes, section 7.6.6). A trial on
 a first layout, with the observe flops behind a gated clock, gave 98.51%
-flat, 98.85% for the engines' share and 96.48% for the top's. The sign-off
-runs of the working tree at both grades are runs 22d to 22k (run record 22).
-The engine (`pc_engine` 22d, `pc_engine_133` 22e) passed every check but the
-sign-off's planted-fault check, whose faults were written for release 1.5's
-RTL and are being written again, and its memory-test configurations (22f,
-22g) passed. Of the top's runs, 22h failed mutants (its bench did not start)
-and levels (the engine's run failed), with 30 checks passed, and 22i failed
-levels (the engine's run failed), with 31 checks passed. Its memory-test
-configurations passed (22j, 22k). The release notes are
+flat, 98.85% for the engines' share and 96.48% for the top's. Release 1.6
+is commit b1025c4: run 22y, `make -j4 signoff SIGNOFF_FLAGS=--release`
+from a clean clone with an empty home folder, passed at both levels and
+grades in 65 minutes (SIGNOFF PASS with 31, 31, 32 and 32 checks and
+the release bars), with every own check, the stuck-at ones beside the
+sign-off runs, the flat checks and the views' sums equal to
+`doc/release_views.txt`. CI from a clean clone of 8603323 passed its 33
+steps in 23 minutes (run 22z). The whole runs of the working tree with
+`--record` (22d to 22k) give the figures of record; there the engine failed
+only the planted-fault check, whose patches were then written again for
+the new wrappers, and the top only `levels`, which read that engine run
+(with, in 22h, an error of the mutants check, whose bench did not start).
+The engine's metal-only ECO trials pass on the new layouts (22u, 22v); the
+top's (22w, 22x) are open. The commits after b1025c4 add records and
+documents. The release notes are
 [doc/release_notes.rst](doc/release_notes.rst).
 
 **Release 1.5.3** is commit a0ee2af. It added stuck-at capture patterns
@@ -312,8 +318,10 @@ Known weaknesses, which fail no check:
   that the kit's run detects. On release 1.5.3's netlists the one
   difference was a top scan-enable buffer fault seen through SRAM data
   written during shift. Release 1.6 holds every macro enable off in scan
-  mode, which closes that route, and run record 22 gives the result on its
-  netlists.
+  mode, which closes that route: on its netlists all 150 engine faults and
+  60 top faults agree with the kit's models, and none is detected through
+  read data (release run 22y). The draw is still 210 faults, not every
+  one.
 - The parallel load of the flat top's bench uses a bench flop model built
   from the kit's primitives; its equality with the kit's model is shown on
   the engine's first 100 patterns, and the top's serial sample (40
@@ -388,10 +396,10 @@ one layout are listed below.
 | Target | Required | `pc_engine` | `rosebud_das` | State |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | FAIL on the planted-fault check alone, 30 checks passed (22d) | FAIL on mutants (its bench did not start) and levels (the engine's run failed), 30 checks passed (22h) | open |
-| Hand-off SPEF against the sign-off's (own check) | every net over 10 fF within 2%, each corner | 0.00% (1.5.3) | 0.00% (1.5.3) | met |
-| Engine Liberty against its layout (own check) | 3 ps setup and hold, 15 ps clock to output | pass at slow and fast (1.5.3) | - | met |
+| Hand-off SPEF against the sign-off's (own check) | every net over 10 fF within 2%, each corner | pass (22y) | pass (22y) | met |
+| Engine Liberty against its layout (own check) | 3 ps setup and hold, 15 ps clock to output | pass at slow and fast (22y) | - | met |
 | Memory test of every SRAM, at speed | passes, each fault found | 4 SRAMs, 10,248 cycles at the ports (22f) | 7 SRAMs, DONE 10,251 cycles after the start write (22h) | met |
-| Functional memory test program (own checks) | runs as written | - | passes on the RTL and the routed netlists; 211 of 232 stuck pins detected (1.5.3) | met |
+| Functional memory test program (own checks) | runs as written | - | passes on the RTL and the routed netlists; 211 of 232 stuck pins detected on release 1.5's RTL (20y); program passes (22y) | met |
 | Power on the workload (goal of release 1.3) | <= 35.4 / 173.6 mW | 32.05 mW (31.75) | 167.1 mW (165.5) | met |
 | Power during the memory test (own configuration) | measured | 18.22 mW (22f) | 129.1 mW, engines included (22j) | met |
 | Setup, func, slow max RC | >= 0 at 8.0 / 16.0 ns | +0.778 ns (+0.739) | +0.617 ns (+0.600) | met |
@@ -402,8 +410,8 @@ one layout are listed below.
 | Port registers' clock (own check) | 4.8 to 5.05 ns | - | clk_core 4.824 to 4.946 ns, clk_cfg 4.859 to 4.915 ns (4.832 to 4.950 and 4.903 to 4.946 ns) | met |
 | Pins and outline against release 1.5 (own check) | same pins, edges, order and outline | 101 pins in place | 245 signal pins in place, same outline | met |
 | RTL with `scan_mode` at 0 against release 1.5 (own check) | equivalent, both levels and kits | proved (run record 22) | proved (run record 22) | met |
-| Ports against release 1.5, cycle for cycle (own check) | identical | - | identical, 34,519 and 35,973 cycles (also against 1.4, 1.3 and 1.2; 1.5.3) | met |
-| Spare of each kind within 150 um of every cell (own check) | each kind | 132.1 um, 72 groups (1.5.3) | 142.1 um, 50 groups (1.5.3) | met |
+| Ports against release 1.5, cycle for cycle (own check) | identical | - | identical, 34,519 and 35,973 cycles (also against 1.4, 1.3 and 1.2; 22y) | met |
+| Spare of each kind within 150 um of every cell (own check) | each kind | 132.4 um, 72 groups (22y) | 139.1 um, 50 groups (22y) | met |
 | Metal-only ECO trial (own configuration) | SIGNOFF PASS, frozen base layers | PASS, a replica gate taken over by a spare (22u) | every check that ran passed but levels, stopped before record (22w) | open |
 | Global-route overflow (flow) | 0 | 0 | 1 gcell edge (32) | open |
 | Routing, antenna, DRC, LVS | clean | clean (22d) | clean (22h) | met |
@@ -418,13 +426,13 @@ one layout are listed below.
 | Cells (synthesis) | at most 1.5 times the plan | 28,161 (27,936) | 18,737 (18,531) | met |
 | Coverage, lines / branches | >= 90% | 98.4% / 97.6% (98.9% / 98.0%) | 99.5% / 98.9% (99.4% / 98.9%) | met |
 | Mutants caught, all / control | 85% and 70% | 100% / 70% | 100% / 95% (22i; 1.5.3: 100% / 95%) | met |
-| TM2.bR spacing (own check) | 5 um by wide lines | - | no place under 5 um beside a wider line (1.5.3) | met |
+| TM2.bR spacing (own check) | 5 um by wide lines | - | no place under 5 um beside a wider line (22y) | met |
 | Scan chains | <= 1,200 flops | 6 chains, at most 739 | 30 chains, at most 739 | met |
 | Stuck-at test coverage, collapsed faults (own run, `make atpg`) | aim >= 98% | 99.00%, share of the flat run (98.83% alone; 97.97%) | 98.62% (fault coverage 91.73%; 97.56%), top's share 96.30% (95.08%) | met flat and engines; top open |
 | Stuck-at patterns and tester time at 25 MHz | reported | 369, 10.95 ms (trial) | 870, 25.78 ms | met |
 | STIL size (own check, `check-stil-budget`) | within the budget set before generation | 3,789,253 of 6,000,000 bytes | 41,905,294 of 64,000,000 bytes | met |
-| Committed stuck-at patterns on the routed netlists (own checks) | every value, no difference | pass (1.5.3) | pass (1.5.3) | met |
-| sky130 against IHP, cycle for cycle (own check) | identical | - | identical, 34,519, 35,973 and 145,915 cycles (`registers`, with the memory test program; 1.5.3) | met |
+| Committed stuck-at patterns on the routed netlists (own checks) | every value, no difference | pass (22y) | pass (22y) | met |
+| sky130 against IHP, cycle for cycle (own check) | identical | - | identical, 34,519, 35,973 and 145,915 cycles (`registers`, with the memory test program; 22y) | met |
 
 ## Use
 
