@@ -364,14 +364,10 @@ Known weaknesses, which fail no check:
 Figures come from the sign-off runs of release 1.6's working tree on the
 layouts of commit a0b3054 (run record 22): 22d and 22e (`pc_engine` at 125
 and 133 MHz), 22h and 22i (`rosebud_das`), and 22f, 22g, 22j and 22k (the
-memory test's own configurations). The stuck-at figures come from `make
-atpg` on the same layouts. The project's own checks that `make signoff`
-runs after the sign-off runs and that read the layouts (parasitics, the
-engine's Liberty, ports, spares, the memory test program, sky130 against
-IHP) and the ECO trials give release 1.5.3's figures on the layouts of
-commit 32be856 (run 20y), marked 1.5.3, until the release run reads them
-again. Timing is the sign-off command's, at the slow corner (1.08 V, 125 C)
-with maximum RC and the fast corner (1.32 V, -40 C) with minimum RC, with
+memory test's own configurations), and from the release run 22y on the
+same layouts (verdicts and the project's own checks). The stuck-at figures
+come from `make atpg` on the same layouts. Timing is the sign-off
+command's, at the slow corner (1.08 V, 125 C) with maximum RC and the fast corner (1.32 V, -40 C) with minimum RC, with
 5% derates and the specification's uncertainty. Release 1.5.3's figure
 (runs 20m, 20n, 20q and 20r) is given in brackets where it differs.
 
@@ -380,7 +376,7 @@ below.
 
 | Target | Required | `pc_engine` | `rosebud_das` | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL on the planted-fault check alone, 30 checks passed (22e) | FAIL on levels (the engine's run failed), 31 checks passed (22i) | open |
+| Sign-off verdict | SIGNOFF PASS | PASS, 31 checks (22y; working-tree run 22e failed only the planted faults of the old wrappers) | PASS, 32 checks (22y) | met |
 | Setup, func, slow max RC | >= 0 at 7.5 / 15.0 ns | +0.278 ns (+0.239) | +0.117 ns (+0.100) | met |
 | Hold, every mode, fast min RC | >= +30 ps | +0.119 ns (+0.115) | +0.107 ns (+0.088) | met |
 | Flat timing on the sign-off's parasitics (own check) | setup >= 0, hold >= 30 ps | - | +0.117 / +0.092 ns (func; +0.099 / +0.089) | met |
@@ -395,7 +391,7 @@ one layout are listed below.
 
 | Target | Required | `pc_engine` | `rosebud_das` | State |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL on the planted-fault check alone, 30 checks passed (22d) | FAIL on mutants (its bench did not start) and levels (the engine's run failed), 30 checks passed (22h) | open |
+| Sign-off verdict | SIGNOFF PASS | PASS, 31 checks (22y; working-tree run 22d failed only the planted faults of the old wrappers) | PASS, 32 checks (22y) | met |
 | Hand-off SPEF against the sign-off's (own check) | every net over 10 fF within 2%, each corner | pass (22y) | pass (22y) | met |
 | Engine Liberty against its layout (own check) | 3 ps setup and hold, 15 ps clock to output | pass at slow and fast (22y) | - | met |
 | Memory test of every SRAM, at speed | passes, each fault found | 4 SRAMs, 10,248 cycles at the ports (22f) | 7 SRAMs, DONE 10,251 cycles after the start write (22h) | met |
