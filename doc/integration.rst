@@ -27,7 +27,8 @@ equivalence proof of the RTL with ``scan_mode`` at 0 against release 1.5's
 shows at both levels and in both kits. ``REVISION`` reads 0x00000106, and the outline and every
 pin are release 1.5's. The layouts are those of commit a0b3054, and the
 figures of these notes come from the sign-off runs of run record 22, which
-section 11 lists.
+section 11 lists. Both levels pass the whole sign-off at both grades with
+the release bars in the release run 22y (SIGNOFF PASS, commit b1025c4).
 
 Release 1.5.3 added stuck-at capture patterns and their coverage to
 release 1.5.2's layouts, which release 1.5.2 had laid out with parasitics
