@@ -42,7 +42,12 @@ Port                     Dir    Clock      Function
 ``s_axil_rvalid``        out    clk_cfg
 ``s_axil_rready``        in     clk_cfg
 ``scan_en``              in     shift      Scan shift enable
-``scan_mode``            in     static     Test mode: clock gates open, resets released
+``scan_mode``            in     static     Test mode: clock gates open, resets released.
+                                           ``adc_*``, ``s_axil_*`` and ``m_axis_tready`` are
+                                           held at 0 inside, so the AXI4-Lite slave makes no
+                                           handshake and the ADC and ``m_axis_tready`` are
+                                           ignored, and every macro enable is held off
+                                           (integration notes, section 7.6.2)
 ``scan_in[29:0]``        in     shift      Chain inputs
 ``scan_out[29:0]``       out    shift      Chain outputs
 =======================  =====  =========  ==================================================
@@ -142,7 +147,7 @@ Address            Name               Access  Domain  Reset        Content
 0x001C             ``IGNORED``        RO      core    0            Ignored markers, wraps
 0x0020             ``DROPPED``        RO      core    0            Dropped bins, wraps
 0x0024             ``ID``             RO      cfg     0x524F5344   Block identifier
-0x0028             ``REVISION``       RO      cfg     0x00000105   Release, major (15:8) and minor
+0x0028             ``REVISION``       RO      cfg     0x00000106   Release, major (15:8) and minor
                                                                    (7:0), set by tie cells
 0x0034             ``MBIST_CTRL``     W       core    0            Bit 0 ``START`` of a memory
                                                                    test, reads 0 (section 3.1)
@@ -157,7 +162,7 @@ Address            Name               Access  Domain  Reset        Content
 Unused bits read as 0 and are ignored on write. The bits of ``STATUS`` and the
 counters are cleared by a core reset only, and counters wrap at 2^32.
 
-``REVISION`` reads the release of the block, 0x00000105 for release 1.5, with
+``REVISION`` reads the release of the block, 0x00000106 for release 1.6, with
 bits 31:16 at 0. It needs no reset and is answered while the core domain is in
 reset. The engines carry no revision, so a metal-only change of either level
 sets a new value in the top, and the release notes of that change give it.
@@ -221,7 +226,9 @@ the table below.
 Case                                             Outcome
 ===============================================  ================================================
 A read and a write are both waiting when the     The write is served first, so a read of the same
-slave is idle                                    address returns the new value
+slave is idle                                    address returns the new value. A write is
+                                                 waiting while AWVALID or WVALID is high, and no
+                                                 read starts then
 A data-path setting write (``RECORD_BINS``,       SLVERR and no effect while ``ENABLE`` is 1
 ``GAUGE_LENGTH``, ``AMP_THRESHOLD``,
 ``MAG_SHIFT``)
@@ -284,11 +291,23 @@ Case                                               Outcome
 ``m_axis_tready`` high                             Every bin is sent; bin R-1 carries ``tlast``
 The held-back bin must enter a full FIFO           That bin is kept with ``tlast`` set and is sent
                                                    once there is room. The rest of the record is
-                                                   dropped and counted, ``TRUNCATED`` is set
-Bin 0 of a record arrives while a truncated        The whole record is dropped and counted
-record's last bin still waits
+                                                   dropped and counted, ``TRUNCATED`` is set. The
+                                                   FIFO is full if it holds 8 bins in the cycle in
+                                                   which the next bin arrives. A bin taken in that
+                                                   cycle does not make room
+Bin 0 of a record arrives while the previous       The whole record is dropped and counted in
+record's last bin, truncated or not, still waits   ``DROPPED``, and ``TRUNCATED`` is not set by it
 ``ENABLE`` falls in mid-record                     The held-back bin is sent with ``tlast``; bins
-                                                   already in the FIFO are sent as they are
+                                                   already in the FIFO are sent as they are. From
+                                                   the second ``clk_core`` rising edge after the
+                                                   one at which ``s_axil_bvalid`` rises for the
+                                                   write, the output stage discards every bin that
+                                                   reaches it, so the last bin sent is the last
+                                                   one that it kept before that edge. Discarded
+                                                   bins are not counted in ``DROPPED`` and do not
+                                                   set ``TRUNCATED``, and after a truncation
+                                                   ``DROPPED`` counts only the bins that arrived
+                                                   before the cut
 Core reset in mid-record                           The FIFO and held-back bin are cleared,
                                                    ``tvalid`` falls with no ``tlast``; a sink finds
                                                    the next record by ``tuser``
@@ -312,7 +331,15 @@ Event                           Outcome
                                 ports accept nothing and drive no valid while the
                                 domain is in reset. A core access that the core had
                                 already taken completes in the core, and its
-                                response is lost. The core keeps running.
+                                response is lost. A core access that the slave
+                                registered before the domain entered reset may be
+                                carried out although the reset cuts its handshake,
+                                and its response is lost. The core keeps running.
+                                The output stage discards every bin that reaches it
+                                from the fourth ``clk_core`` rising edge after
+                                ``rst_cfg_n`` falls, or one edge later where the
+                                fall is within the setup time of an edge, as when
+                                ``ENABLE`` falls in mid-record (section 4.3).
 ``rst_core_n`` low, at least    The core domain and the engines are cleared, the
 16 ``clk_core`` cycles          output FIFO is emptied and ``m_axis_tvalid`` falls.
                                 Replica RAM contents are kept. An access waiting for
@@ -320,12 +347,15 @@ Event                           Outcome
                                 registers keep their values, so processing restarts
                                 with sample 0 if ``ENABLE`` is still set.
 Both together                   Both of the above.
-First cycle after a reset       The domain accepts a transfer from the first
-                                rising edge at which it is out of reset. A cfg access
-                                to the core in the first cycles after a core reset
-                                is answered with SLVERR until the cfg domain sees
-                                the core's reset released, two ``clk_cfg`` edges at
-                                most.
+First cycle after a reset       The domain accepts a transfer from the first rising
+                                edge at which it is out of reset. The slave
+                                registers a waiting request at that edge and raises
+                                ready after it, so the handshake completes at the
+                                next ``clk_cfg`` edge, as at any other time. A cfg
+                                access to the core in the first cycles after a core
+                                reset is answered with SLVERR until the cfg domain
+                                sees the core's reset released, two ``clk_cfg``
+                                edges at most.
 ==============================  ====================================================
 
 Processing may also be stopped by writing ``ENABLE`` to 0. The engines then drop
