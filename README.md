@@ -104,6 +104,17 @@ Closed:
   its spoiled twin, each file's terms in `~scan_mode` turned to `scan_mode`,
   must fail every proof that reads the file. It replaces `check-rtl-1.5` in
   CI and in `make signoff`.
+- The interface specification at release 1.6: `REVISION` at 0x00000106,
+  what `scan_mode` holds at the ports, and the rules that it left open where
+  requests, resets and back-pressure meet (sections 4.1, 4.3 and 4.4): when
+  a write counts as waiting, when the output FIFO counts as full, a record
+  dropped behind a last bin that waits, the `clk_core` edge from which a
+  stop discards bins (the second after the one at which `s_axil_bvalid`
+  rises for the `ENABLE` write, the fourth after `rst_cfg_n` falls), a core
+  access that a cfg reset cuts, and the handshake after a reset. The RTL
+  and the benches are unchanged. The rules were read from the RTL, and the
+  discard edges and the cut access were also seen in simulations of the RTL
+  that are not kept as benches.
 - The stuck-at aim of 98% test coverage of collapsed faults on the figures
   of record: 98.62% on the flat run and 99.00% for the engines' share, on the
   routed netlists of commit a0b3054 (`make atpg`, integration notes,
@@ -354,6 +365,16 @@ Known weaknesses, which fail no check:
   multiplexers draw power in function. A clock gate held off stopped their
   clock in shift too, in the timer, and left the next flop's scan input
   untimed.
+- No bench checks the stop rules of the interface specification, sections
+  4.3 and 4.4 (the edge from which bins are discarded and so which bin ends
+  a cut record), or the core access that a cfg reset cuts after the slave
+  registered it: the top bench accepts any cut point, and these rules were
+  seen only in simulations that are not kept.
+- The metal-only ECO configurations (`signoff/*_eco.toml`) still describe
+  release 1.5.1 in their comments and frozen reasons, and the top's its
+  change of `REVISION` from 0x00000105 to 0x00000106 on two bits, while
+  `make eco-top` applies release 1.6's change, 0x00000106 to 0x00000107 on
+  bit 0.
 - `make check-revision-ties` holds its expected value (0x0106) apart from
   the RTL and the bench, and the top's bench uses all 12 of its runs, so a
   new test joins an existing run, as the memory test program joined
