@@ -1391,9 +1391,14 @@ below.
 Figure                        Value                    Limit
 ============================  =======================  ===========
 Output rate                   500.04 bins a kcycle     500
-Sample to output bin          2,046 cycles             3,000
+Sample to output bin          2,045 to 2,048 cycles    3,000
 Engine block latency          2,057 cycles             2,300
 ============================  =======================  ===========
+
+Sample to output bin counts, with ``m_axis_tready`` held high, from the
+``clk_core`` rising edge that captures ADC sample s + 2b to the edge at which
+bin b of a record that starts at compressed sample s is transferred
+(specification, section 8, with the values of each kind of bin).
 
 The output holds a FIFO of 8 bins. A sink that stalls until the FIFO is full
 truncates the record, which ends early with ``tlast``, and the rest of the

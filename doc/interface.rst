@@ -294,7 +294,9 @@ The held-back bin must enter a full FIFO           That bin is kept with ``tlast
                                                    dropped and counted, ``TRUNCATED`` is set. The
                                                    FIFO is full if it holds 8 bins in the cycle in
                                                    which the next bin arrives. A bin taken in that
-                                                   cycle does not make room
+                                                   cycle does not make room. A record's last bin
+                                                   that waits for room is not truncated and does
+                                                   not set ``TRUNCATED``
 Bin 0 of a record arrives while the previous       The whole record is dropped and counted in
 record's last bin, truncated or not, still waits   ``DROPPED``, and ``TRUNCATED`` is not set by it
 ``ENABLE`` falls in mid-record                     The held-back bin is sent with ``tlast``; bins

@@ -133,7 +133,11 @@ on ``adc_i`` and ``adc_q`` at the first ``clk_core`` rising edge at which the co
 domain sees ``ENABLE`` set. That is the first ``clk_core`` rising edge after the
 one at which ``s_axil_bvalid`` rises for the write that sets ``ENABLE``, or the
 third ``clk_core`` rising edge after ``rst_core_n`` rises while ``ENABLE`` is set.
-A marker belongs to the sample that is captured with it.
+The last numbered sample is the one at the ``clk_core`` rising edge at which
+``s_axil_bvalid`` rises for the write that clears ``ENABLE``, or at the second
+``clk_core`` rising edge after ``rst_cfg_n`` falls (one edge later where the
+fall is within the setup time of an edge). A marker belongs to the sample that
+is captured with it.
 
 3.2 Framer
 ----------
@@ -365,7 +369,7 @@ Figure                              Plan                             Limit
 Engine block latency                ``2,046 + L`` cycles             2,300
 Sample to ``y[n]``                  ``341 + 1,535 + 128 + 1 + L`` =  -
                                     ``2,005 + L`` cycles
-Sample to output bin                ``2,003 + L`` + post-processing  3,000
+Sample to output bin (section 8)    ``2,003 + L`` + post-processing  3,000
 Output rate                         one bin every two cycles         500 a
                                                                      kcycle
 ==================================  ===============================  ==========
@@ -819,16 +823,27 @@ The cycle constants of the RTL, measured by the benches, are listed below
 (L = 11, M = 1, R = 2, so ``L + M + R`` = 14 and the register file holds
 11 words).
 
-===============================  ===============  ========
-Figure                           Value            Limit
-===============================  ===============  ========
-Engine block latency             2,057 cycles     2,300
-Framer start after sample 384k   341 cycles       -
-Sample to y[n]                   2,005 + L        -
-Sample to output bin             2,046 cycles     3,000
-Output rate                      500.04 a kcycle  500
-Replica read at the engine       4 cycles         -
-===============================  ===============  ========
+===============================  =====================  ========
+Figure                           Value                  Limit
+===============================  =====================  ========
+Engine block latency             2,057 cycles           2,300
+Framer start after sample 384k   341 cycles             -
+Sample to y[n]                   2,005 + L              -
+Sample to output bin             2,045 to 2,048 cycles  3,000
+Output rate                      500.04 a kcycle        500
+Replica read at the engine       4 cycles               -
+===============================  =====================  ========
+
+Sample to output bin is counted for bin b of a record that starts at
+compressed sample s (section 3.5), with ``m_axis_tready`` held high, from the
+``clk_core`` rising edge that captures ADC sample s + 2b (the number of the
+bin's first compressed sample) to the edge at which the bin is transferred. It
+is 2,046 or 2,047 cycles for a bin inside a record, by the record's start
+against the free-running two-cycle phase of section 3.6; 2,045 or 2,046 for a
+record's last bin, which leaves the held-back register without waiting for a
+next bin; and 2,046 to 2,048 for a bin that a stop sends with ``tlast``. The
+top bench's figure is the largest in its workload case, whose records all
+start in one phase: 2,046.
 
 Layout figures are kept in the run records, which name the run that made each.
 

@@ -111,10 +111,7 @@ Closed:
   dropped behind a last bin that waits, the `clk_core` edge from which a
   stop discards bins (the second after the one at which `s_axil_bvalid`
   rises for the `ENABLE` write, the fourth after `rst_cfg_n` falls), a core
-  access that a cfg reset cuts, and the handshake after a reset. The RTL
-  and the benches are unchanged. The rules were read from the RTL, and the
-  discard edges and the cut access were also seen in simulations of the RTL
-  that are not kept as benches.
+  access that a cfg reset cuts, and the handshake after a reset.
 - The stuck-at aim of 98% test coverage of collapsed faults on the figures
   of record: 98.62% on the flat run and 99.00% for the engines' share, on the
   routed netlists of commit a0b3054 (`make atpg`, integration notes,
@@ -367,9 +364,14 @@ Known weaknesses, which fail no check:
   untimed.
 - No bench checks the stop rules of the interface specification, sections
   4.3 and 4.4 (the edge from which bins are discarded and so which bin ends
-  a cut record), or the core access that a cfg reset cuts after the slave
-  registered it: the top bench accepts any cut point, and these rules were
-  seen only in simulations that are not kept.
+  a cut record), the last numbered sample of the specification, section
+  3.1, or the core access that a cfg reset cuts after the slave registered
+  it: the top bench accepts any cut point, and these rules were seen only in
+  simulations that are not kept.
+- No bench checks Sample to output bin by kind of bin (specification,
+  section 8): the top bench reports the largest of each pass, and the ends
+  of the range for a bin that a stop sends with `tlast` (2,046 and 2,048)
+  are read from the RTL, not seen in a simulation.
 - The metal-only ECO configurations (`signoff/*_eco.toml`) still describe
   release 1.5.1 in their comments and frozen reasons, and the top's its
   change of `REVISION` from 0x00000105 to 0x00000106 on two bits, while
@@ -438,7 +440,7 @@ one layout are listed below.
 | Die area | <= 7,000,000 um2 | 1,208,260 um2 | 6,997,506 um2 (3,009.68 x 2,325 um) | met |
 | Starting utilization (own check) | 64 +- 1% / at most 60% | 64.9% (64.5%) | 59.7% (59.0%) | met |
 | Throughput | >= 500 bins a kcycle | - | 500.04 (22h) | met |
-| Sample to bin | <= 3,000 cycles | - | 2,046 (22h) | met |
+| Sample to output bin: from the edge that captures ADC sample s + 2b to the transfer of bin b, sink ready (specification, section 8) | <= 3,000 cycles | - | 2,045 to 2,048 (specification, section 8); 2,046, the largest of the workload case (22h) | met |
 | Engine block latency | <= 2,300 cycles | 2,057 | - | met |
 | Cells (synthesis) | at most 1.5 times the plan | 28,161 (27,936) | 18,737 (18,531) | met |
 | Coverage, lines / branches | >= 90% | 98.4% / 97.6% (98.9% / 98.0%) | 99.5% / 98.9% (99.4% / 98.9%) | met |
