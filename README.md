@@ -112,6 +112,10 @@ Closed:
   stop discards bins (the second after the one at which `s_axil_bvalid`
   rises for the `ENABLE` write, the fourth after `rst_cfg_n` falls), a core
   access that a cfg reset cuts, and the handshake after a reset.
+- The last numbered sample (specification, section 3.1), how Sample to
+  output bin is counted and its range by kind of bin, 2,045 to 2,048 cycles
+  (specification, section 8), and `TRUNCATED` left clear by a record's last
+  bin that waits for room (interface specification, section 4.3).
 - The stuck-at aim of 98% test coverage of collapsed faults on the figures
   of record: 98.62% on the flat run and 99.00% for the engines' share, on the
   routed netlists of commit a0b3054 (`make atpg`, integration notes,
